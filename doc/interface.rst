@@ -357,12 +357,16 @@ c is at 16'h1000 + 256 c + 16 s + w.
    4       d: [31:16] Q, [15:0] I, signed, units of the input LSB
    5 to 9  previous set, in the same format
    10..14  engine working words (datapath specification)
-   15      valid word: [31:16] 16'hC0EF, [7:0] version of the set
+   15      valid word: [31:16] 16'hC0EF, [8] previous, [7:0] version
    ======  =====================================================
 
-The set in force is words 0 to 4 with the version of word 15. The engine
-writes words 5 to 9 (the old set), words 0 to 4 and then word 15 with the
-version increased by one.
+The set in force is words 0 to 4 with the version of word 15, or words 5 to 9
+when bit 8 of word 15 is set. The engine writes words 5 to 9 (the old set),
+then word 15 with bit 8 set and the old version, then words 0 to 4, and last
+word 15 with bit 8 clear and the version increased by one. A write cut at any
+point by a core reset therefore leaves either the old set or the new set in
+force, never a mixture. A command that writes a set writes word 15 last in
+the same way.
 
 6.3 Statistics bins
 -------------------

@@ -234,6 +234,8 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
 The engine's arithmetic is bit-exact with the reference model
 (``model/``), which is the executable form of this section.
 
+.. include:: spec_capture.rst
+
 .. include:: spec_alignment.rst
 
 .. include:: spec_estimation.rst

@@ -1,0 +1,351 @@
+..  ==========================================================================
+..  spec_alignment.rst    Alignment datapath: aligner and correlator
+..  ==========================================================================
+
+5.2 Alignment
+-------------
+
+The aligner removes the fractional part of the loopback delay. Its cubic
+Farrow interpolator works on the four-sample loopback window that the reader
+streams around the integer delay D, and an early-late timing loop steers the
+fraction mu during the settle pass. In the two statistics passes mu is held,
+the same three multiplier pairs form the on-time interpolant y(mu), and the
+correlator accumulates sum words 15 to 29 from it. Both units sit inside
+``iqc_capture_reader`` and run on ``clk_core``. The reference model is
+``model/iqc_align.py``, and every format below is bit-exact with it.
+
+5.2.1 Stream and pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge that launches the loopback read on port B
+(edge 0). The stream registers are valid after edge 2. The aligner takes a
+settle sample into its coefficient registers at edge 3 and writes mu updated
+from it at edge 12, within the specification's limit of 14. The schedule of
+one sample is given below.
+
+.. table:: Pipeline of one sample
+
+   ======  ====================================  ====================================
+   Edge    Settle pass                           Statistics passes
+   ======  ====================================  ====================================
+   3       c1 to c3, 3 c3 and 2 c2, TX rotated,  c1 to c3, mu taken
+           mu taken
+   4       partial products of 3 c3 m            partial products of c3 m
+   5       a = 3 c3 t + 2 c2                     a = c3 t + c2
+   6       partial products of a m               partial products of a m
+   7       b = a t + c1 + c3 / 4                 b = a t + c1
+   8       partial products of b and rotated TX  partial products of b m6
+   9       timing error e                        y(t) before saturation
+   10      loop terms                            y(mu) to the correlator
+   11      integral and loop step                correlator partial products, DC sums
+   12      mu written                            complex products
+   13      mu restored if out of range           p_k and G accumulated
+   ======  ====================================  ====================================
+
+A settle sample k therefore meets the mu that holds the updates of samples 0
+to k - 10. The stream must meet these rules, which the model assumes:
+
+- ``strm_valid`` is high only in the three passes, and for every cycle from
+  ``strm_first`` to ``strm_last`` of a pass.
+- At least 10 idle cycles separate the last settle sample from the first
+  sample of pass A, so pass A starts with the final mu. Passes A and B may follow each
+  other directly.
+- ``quadrant``, ``tx_absum``, ``lb_absum`` and ``align_cfg`` are static from
+  one cycle before the first settle sample to the end of pass B.
+
+``mu`` and ``lock_lost`` are final after edge 13 of the last settle sample.
+The sum words are final after edge 13 of the last sample of pass B and are
+held until the first settle sample of the next block enters the stream
+registers, when all of them clear.
+
+A core reset clears mu, ``lock_lost`` and the pipeline valid bits. The
+datapath registers and the sums have no reset, so the sum words are defined
+only from the first settle sample of a block on.
+
+5.2.2 Interpolator
+~~~~~~~~~~~~~~~~~~
+
+The interpolator is the cubic Lagrange polynomial through the window
+y(-1) = y(n+D-1), y(0), y(1), y(2), evaluated at t = mu. Its coefficients are
+formed by shifts and adds at six times their value, per component:
+
+    c1 = -2 y(-1) - 3 y(0) + 6 y(1) - y(2)
+
+    c2 = 3 y(-1) - 6 y(0) + 3 y(1)
+
+    c3 = -y(-1) + 3 y(0) - 3 y(1) + y(2)
+
+    y(t) = y(0) + (c1 t + c2 t^2 + c3 t^3) / 6
+
+The Lagrange form is used because the early and late points lie on both
+sides of y(0). It passes through all four samples, so the point at t - 1/2 is
+still interpolated when t is negative.
+
+Each multiplication by t uses m = mu_acc[28:17], mu in units of 2^-11 sample.
+A Horner step on an operand v with addend u is
+
+    h(v, m, u) = floor((v m + 2^10 + u 2^11) / 2^11)
+
+that is, the product rounded half up at 2^-11 and the addend added exactly.
+The on-time interpolant of the statistics passes is
+
+    a = h(c3, m, c2)
+
+    b = h(a, m, c1)
+
+    y(mu) = saturate12(floor((b m6 + 2^13 + y(0) 2^14) / 2^14))
+
+    m6 = floor((5461 m + 2048) / 2^12)
+
+where m6 is t/6 in units of 2^-14, taken from the held mu one cycle after it
+is written. The formats are listed below.
+
+.. table:: Interpolator formats
+
+   ==================  =========  ===================================================
+   Quantity            Bits       Format
+   ==================  =========  ===================================================
+   y(-1) to y(2)       12         loopback LSB, from ``strm_y``
+   c1, c2, c3          16         six times the coefficient, exact
+   m                   12         mu in units of 2^-11 sample, mu_acc[28:17]
+   m6                  14         t/6 in units of 2^-14
+   a                   18         settle 3 c3 t + 2 c2, statistics c3 t + c2
+   b                   18         settle 6 (y(t+1/2) - y(t-1/2)), statistics c1 + a t
+   y(mu)               12         loopback LSB, saturated to -2048 to 2047
+   ==================  =========  ===================================================
+
+5.2.3 Early-late detector
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the settle pass the second Horner step gives six times the early-late
+difference directly from the coefficients:
+
+    a = h(3 c3, m, 2 c2)
+
+    b = h(a, m, c1 + floor((c3 + 2) / 4))
+
+The coarse peak C(D) = sum xq conj(yq) carries the conjugate of the loopback
+phase, so the TX sample is turned by the direction of conj(C(D)) before the
+product. With sI and sQ the signs of the quadrant of C(D) (section 5.1), the
+rotated sample is r = (sI - j sQ) x, 14 bits a component, and
+
+    e = r_I b_I + r_Q b_Q
+
+is the 31-bit timing error. Its sign is right for any loopback phase and its
+gain lies within 3 dB of the phase-aligned case. The rotation for each
+quadrant is listed below.
+
+.. table:: TX rotation
+
+   ========  ======================  =============================
+   Quadrant  C(D)                    r = (sI - j sQ) x
+   ========  ======================  =============================
+   0         Re >= 0, Im >= 0        (1 - j) x
+   1         Re < 0, Im >= 0         (-1 - j) x
+   2         Re < 0, Im < 0          (-1 + j) x
+   3         Re >= 0, Im < 0         (1 + j) x
+   ========  ======================  =============================
+
+5.2.4 Loop filter
+~~~~~~~~~~~~~~~~~
+
+The detector gain grows with the product of TX and loopback amplitude. The
+loop gain is normalized by shifts taken from the bit positions of the two
+absolute sums of the first coarse pass:
+
+    L = msb(tx_absum) + msb(lb_absum)
+
+    shift = clamp(L - base, -15, 15)
+
+with msb(0) = 0 and one base for each of the four gains. A positive shift
+divides, a negative shift multiplies:
+
+    term(e, shift) = saturate30(floor(e 2^-shift))
+
+For settle sample j the integral is updated at edge 11 and mu_acc at edge 12:
+
+    integral = integral + term(e_j, shift_ki)
+
+    mu_acc   = mu_acc + term(e_j, shift_kp) + integral
+
+where the acquisition shifts apply while fewer than ``ALIGN_CFG2`` settle
+samples have been taken and the tracking shifts after that. The first settle
+sample clears the integral, the sample count and ``lock_lost``, and sets
+mu_acc to zero (or to the manual mu). mu_acc is a signed 29-bit number in
+units of 2^-28 sample, and ``mu`` is mu_acc[28:13].
+
+mu_acc takes every sum at edge 12. A sum outside [-1, 1) is undone at edge 13,
+which restores the last mu in range and sets ``lock_lost``, so ``mu`` shows
+the rejected sum for one cycle. The flag holds until the next block, and from
+then on mu is frozen. The integral is written
+one edge ahead of mu and takes the terms of two more samples after the one
+that failed before it freezes, which keeps it within 32 bits. The formats are
+listed below.
+
+.. table:: Loop formats
+
+   ==================  =========  ===================================================
+   Quantity            Bits       Format
+   ==================  =========  ===================================================
+   e                   31         signed, six times loopback LSB times TX LSB
+   loop terms          30         saturated, units of 2^-28 sample
+   integral            32         units of 2^-28 sample
+   loop step           33         proportional term plus integral
+   mu_acc              29         units of 2^-28 sample, [-1, 1)
+   mu                  16         units of 2^-15 sample, to ``blk_mu``
+   ==================  =========  ===================================================
+
+With the reset settings a block at typical level (L = 35) gives
+proportional shifts of -1 in acquisition and 1 in tracking, and integral
+shifts of 13 and 15. The integral gain is kept far below the proportional
+gain because the delay is constant within a block.
+
+5.2.5 Correlator
+~~~~~~~~~~~~~~~~
+
+The correlator holds two complex 12x12 multipliers. Each takes y(mu) and one
+TX sample and forms y x and y conj(x) from the same four real products. The
+TX samples are delayed by 8 cycles to meet the interpolant of the same
+sample. Pass A correlates with x(n) and x(n-1), pass B with x(n-2) and
+x(n-3). The sums over n = 3 to 446 are the words below, read through
+``corr_sum_sel`` and ``corr_sum_data`` (sign-extended to 48 bits, zero for
+other selects).
+
+.. table:: Sum words
+
+   ======  =========================  ======  =====
+   Word    Sum                        Pass    Bits
+   ======  =========================  ======  =====
+   15, 16  p_0 = sum y(mu) x(n)       A       34
+   17, 18  p_1 = sum y(mu) x(n-1)     A       34
+   19, 20  p_2 = sum y(mu) x(n-2)     B       34
+   21, 22  p_3 = sum y(mu) x(n-3)     B       34
+   23, 24  G = sum y(mu) conj(x(n))   A       34
+   25, 26  DCx = sum x(n)             A       21
+   27, 28  DCy = sum y(mu)            A       21
+   29      count of pass A samples    A       10
+   ======  =========================  ======  =====
+
+Re comes before Im in every pair. No sum can overflow for a pass of up to 512
+samples.
+
+5.2.6 Registers
+~~~~~~~~~~~~~~~
+
+The timing loop is set by ``ALIGN_CFG0`` to ``ALIGN_CFG3``. Their reset
+values are ``ALIGN_CFG_RESET`` in ``rtl/iqc_align_pkg.sv``. Bits not listed
+have no function. The fields are listed below.
+
+.. table:: ALIGN_CFG fields
+
+   ============  ======  ========================  =====  =======================================
+   Register      Bits    Field                     Reset  Use
+   ============  ======  ========================  =====  =======================================
+   ALIGN_CFG0    5:0     kp base, acquisition      36     proportional shift L - base
+   ALIGN_CFG0    21:16   kp base, tracking         34
+   ALIGN_CFG1    5:0     ki base, acquisition      22     integral shift L - base
+   ALIGN_CFG1    21:16   ki base, tracking         16
+   ALIGN_CFG2    8:0     acquisition samples       150    settle samples with acquisition gains
+   ALIGN_CFG3    15:0    manual mu                 0      units of 2^-15 sample
+   ALIGN_CFG3    31      manual                    0      1 holds mu at the manual value
+   ============  ======  ========================  =====  =======================================
+
+A larger base gives a larger gain. With the manual bit set, mu is the manual
+value for the whole block, the loop is not updated, and ``lock_lost`` stays
+low. This allows the interpolant to be checked at a known delay.
+
+5.2.7 Unit ports
+~~~~~~~~~~~~~~~~
+
+``iqc_capture_reader`` connects the stream to both units and ``pipe_busy``,
+``interp_valid``, ``interp_pass_b`` and ``interp_y`` from the aligner to the
+correlator. Both units take ``clk``, ``rst_n`` and ``scan_en`` and clock their
+datapath through one ``iqc_clock_gate`` each, enabled while samples are in
+flight. The ports of the aligner are listed below.
+
+.. table:: iqc_aligner ports
+
+   ====================  ====  ===  ===================================================
+   Port                  Bits  Dir  Meaning
+   ====================  ====  ===  ===================================================
+   strm_valid            1     in   stream sample valid
+   strm_phase            2     in   0 settle, 1 statistics pass A, 2 pass B
+   strm_first            1     in   first sample of a pass
+   strm_x                24    in   {Q, I} x12(n)
+   strm_y                96    in   {y(n+D+2), y(n+D+1), y(n+D), y(n+D-1)}
+   quadrant              2     in   quadrant of C(D)
+   tx_absum, lb_absum    32    in   absolute sums of the first coarse pass
+   align_cfg             128   in   ALIGN_CFG3 to ALIGN_CFG0, ALIGN_CFG0 in [31:0]
+   mu                    16    out  fractional delay, units of 2^-15 sample
+   lock_lost             1     out  mu left [-1, 1) in this block
+   pipe_busy             1     out  a sample is in edges 3 to 9
+   interp_valid          1     out  y(mu) of a statistics sample is valid
+   interp_pass_b         1     out  that sample belongs to pass B
+   interp_y              24    out  {Q, I} y(mu)
+   ====================  ====  ===  ===================================================
+
+The correlator takes ``strm_valid``, ``strm_phase``, ``strm_first``,
+``strm_x`` and ``strm_xd`` of the stream, the four aligner outputs above and
+``corr_sum_sel``, and drives ``corr_sum_data``. ``strm_last`` is not used by
+either unit.
+
+5.2.8 Loop latency assertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``iqc_aligner`` carries the assertions of the loop latency, since the
+testbench cannot observe it. A settle sample in the stream registers must
+reach the mu write stage exactly ``MU_WRITE_EDGE - 3`` edges later, and
+``MU_WRITE_EDGE`` (12) must not exceed ``LOOP_LIMIT_EDGES`` (14). Icarus does
+not parse these properties, so it must be run with
+``-gsupported-assertions``. Verilator checks them with ``--assert``.
+
+5.2.9 Convergence
+~~~~~~~~~~~~~~~~~
+
+The loop was run in the model on band-limited Gaussian TX that fills 0.6 of
+the sample rate, with loopback gain 0.9, an image of -34 dB, a DC offset and
+loopback noise of 1 LSB rms. Each delay was run at loopback phases of 0, 90,
+180 and 270 degrees and at two TX levels 12 dB apart (6000 and 1500 LSB rms
+a component, 15 and 27 dB below full scale). The command is
+
+    python3 model/iqc_align.py 0.6
+
+and the results with the reset settings are listed below (mu range and worst
+error over the four phases, in samples).
+
+.. table:: Convergence at 0.6 band
+
+   ========  =====  ==  ======  ======  ======  =====  ====
+   Level     Delay  D   Target  mu min  mu max  Worst  Lost
+   ========  =====  ==  ======  ======  ======  =====  ====
+   0 dB      0.0    0   0.000   -0.095  -0.068  0.095  0
+   0 dB      0.3    0   0.300   0.098   0.291   0.202  0
+   0 dB      1.0    1   0.000   -0.197  -0.001  0.197  0
+   0 dB      1.6    2   -0.400  -0.462  -0.410  0.062  0
+   0 dB      62.0   62  0.000   -0.163  -0.046  0.163  0
+   0 dB      62.4   62  0.400   0.236   0.388   0.164  0
+   0 dB      63.0   63  0.000   -0.183  -0.103  0.183  0
+   0 dB      63.7   63  0.700   0.626   0.759   0.074  0
+   -12 dB    0.0    0   0.000   -0.221  -0.038  0.221  0
+   -12 dB    0.3    0   0.300   0.113   0.297   0.187  0
+   -12 dB    1.0    1   0.000   -0.114  -0.074  0.114  0
+   -12 dB    1.6    2   -0.400  -0.516  -0.361  0.116  0
+   -12 dB    62.0   62  0.000   -0.127  -0.055  0.127  0
+   -12 dB    62.4   62  0.400   0.192   0.363   0.208  0
+   -12 dB    63.0   63  0.000   -0.140  -0.042  0.140  0
+   -12 dB    63.7   63  0.700   0.498   0.740   0.202  0
+   ========  =====  ==  ======  ======  ======  =====  ====
+
+All 64 blocks lock with the same gains at both levels, and the error stays
+below 0.23 sample. The mean error is -0.086 sample. The error comes from the
+detector, whose zero over one block does not fall on the true delay. The
+early point lies in the outer segment of the window and the late point in
+its centre, so their interpolation errors differ. Over 444 samples the
+detector sum at zero error also keeps a remainder that depends on the block.
+The floating-point detector has the same zero as the fixed-point one.
+
+The same command with a band of 0.8 gives a mean error of -0.103 sample and
+loses lock in one block of 64 (delay 63.7). With a band of 0.3 no block loses
+lock, but the detector gain falls by about four, and the loop has not settled
+within the pass for fractions near 0.5 and 0.7 (worst error 0.59 sample). The
+normalization follows the signal amplitude only, not its bandwidth.

@@ -1,0 +1,441 @@
+..  ==========================================================================
+..  spec_capture.rst    Capture, coarse search and TX statistics
+..  ==========================================================================
+
+5.1 Capture and coarse search
+-----------------------------
+
+The capture writer fills the two capture banks on the converter clock. The
+capture reader on the core clock takes each full bank, runs the coarse delay
+search and the TX statistics in the coarse passes, and then streams the block
+three times to the aligner and correlator (section 5.2) for the settle pass and
+the two statistics passes. It presents the block sums to the stat store
+(section 5.3) and releases the bank. The functions ``precorrect``,
+``capture_block``, ``coarse_search``, ``tx_stats`` and ``stream`` of
+``model/iqc_capture.py`` are the bit-exact reference for this section, and
+``precorrect`` is the reference of the pre-corrector arithmetic of the
+interface specification (section 3.1).
+
+5.1.1 Block capture
+~~~~~~~~~~~~~~~~~~~
+
+The observed chain is ``orx_sel``, a register of the writer. With
+``CTRL.alternate`` clear it follows ``CTRL.chain`` whenever no block is being
+captured. With ``CTRL.alternate`` set it is inverted when a block completes,
+and an aborted block does not move it. After ``orx_sel`` changes, and after a
+converter reset, the writer lets 64 accepted samples of the observed chain pass
+before a block may start. A sample whose ``tx_valid`` is seen in the first
+cycle of the new selection counts as the first of the 64.
+
+A block starts at the first accepted sample of the observed chain for which
+capture is enabled (``CTRL.capture`` set, no capture hold), the chain has
+settled and a bank is free. That sample is TX sample 0. ``orx_i``, ``orx_q``
+and ``orx_valid`` are registered at the input, so a loopback sample taken at
+the edge that accepted TX sample 0 is seen in the same cycle as ``tx_valid``
+and becomes loopback sample 0. The block is complete when 512 TX and 512
+loopback samples are written, and further samples are not written.
+``bank_full`` rises at the edge that writes the last sample. A block waits for
+its 512 loopback samples, so without ``orx_valid`` it never completes.
+Clearing ``CTRL.capture`` or asserting the capture hold aborts a block in
+progress, and its bank stays free.
+
+Sample n of a bank is written to address n[7:0] of the macro n[8] of the bank
+(L for samples 0 to 255, H for 256 to 511). TX words hold x16 as [31:16] Q and
+[15:0] I. Loopback words hold [27:16] Q and [11:0] I, with the other bits zero.
+The port A strobes, address and data are registered, so a sample seen in cycle
+k is written at the edge that ends cycle k+1.
+
+The writer prefers the bank after the one it filled last and takes the other
+bank when that one is not free. The reader prefers the bank after the one it
+took last. A full bank is taken when the reader is idle, so in steady operation
+the blocks are processed in capture order.
+
+The tag of a bank is written at TX sample 0 and at TX sample 511. Its fields
+are given in the table below.
+
+.. table:: Bank tag
+
+   =======  ==========================================================
+   Bits     Contents
+   =======  ==========================================================
+   25       chain (``orx_sel`` at TX sample 0)
+   24:21    ``active_state`` of the chain at TX sample 0
+   20:13    ``active_version`` of the chain at TX sample 0
+   12:9     ``active_state`` at TX sample 511
+   8:1      ``active_version`` at TX sample 511
+   0        chain state valid at both TX sample 0 and TX sample 511
+   =======  ==========================================================
+
+The state-valid bit of the tag uses the writer's synchronized copy of
+``state_valid``. It closes the gap between a core reset and the next state
+write, in which the chains keep their active state although no state is
+valid.
+
+5.1.2 Bank handshake
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a four-phase level handshake. The writer drives ``bank_full``
+and the tag from its own registers, and the reader drives ``bank_busy``. Each
+side reads the other through a two-stage ``iqc_sync``. The phases are listed
+below.
+
+.. table:: Bank handshake
+
+   =====  ==============================================  =====================
+   Phase  Event                                           Bank belongs to
+   =====  ==============================================  =====================
+   1      writer sets ``bank_full`` at block completion   writer, waiting
+   2      reader sees full, sets ``bank_busy``, takes     engine
+          the tag
+   3      writer sees busy, clears ``bank_full``          engine
+   4      reader has finished and sees full low, clears   engine until the
+          ``bank_busy``                                   writer sees busy low
+   =====  ==============================================  =====================
+
+The writer may use a bank only when its own ``bank_full`` is clear and its
+synchronized ``bank_busy`` is clear. The reader takes a bank only when the
+synchronized ``bank_full`` is set, its own ``bank_busy`` is clear,
+``conv_in_reset`` is low and ``engine_hold`` is low. The tag is held from
+before ``bank_full`` rises until the writer sees busy low, so the reader copies
+it once, at the take, from a register that is not moving.
+
+The rules below keep the ownership correct when either domain is reset alone.
+
+- ``bank_full`` has a reset, and the tag registers have none. A converter
+  reset therefore never changes a tag that the reader may be copying.
+- A converter reset clears ``bank_full``, so a full bank not yet taken is lost.
+  A bank already taken keeps ``bank_busy`` set in the core, and the writer sees
+  it when it leaves reset. The reader may take a bank in the one or two cycles
+  in which the falling ``bank_full`` and the rising ``conv_in_reset`` are still
+  on their way. That bank was complete, and the writer in reset does not
+  write it, so the block is processed normally.
+- The writer synchronizers are cleared by a converter reset, so ``bank_busy``
+  reads low for two or three cycles after it. The writer cannot start a block
+  in that time, because it first waits for 64 samples of the chain.
+- A core reset clears ``bank_busy``, which returns a bank in progress to the
+  writer. While ``core_in_reset_conv`` is set the writer treats every bank as
+  not busy and reads the control bits from the core as zero, so no new block
+  starts. A full bank that the reader had not taken
+  stays full and is taken after the reset. If the reset falls between the take
+  and the writer seeing busy, the writer either clears ``bank_full`` (the
+  block is lost) or keeps it (the block is taken again after the reset). Both
+  are consistent, because the writer has not written the bank.
+- The reader releases a bank only after the writer has cleared ``bank_full``.
+  A release during a converter reset is allowed, since ``bank_full`` is then
+  low from reset and the writer frees the bank when it leaves reset.
+
+5.1.3 Capture hold
+~~~~~~~~~~~~~~~~~~
+
+``capture_hold`` from the BIST controller is synchronized in the writer. The
+writer aborts a block in progress, clears ``bank_full`` of every bank that the
+reader has not taken (BIST overwrites it) and, once its port A strobes are low,
+sets its held flag. ``capture_held`` in the core domain is the synchronized
+held flag or ``conv_in_reset``. It follows a rising ``capture_hold`` within
+about ten core cycles.
+
+Note that ``capture_held`` can drop during a hold when the converter domain
+enters or leaves reset, because the held flag and the reset flag cross
+separately. It can drop for a cycle when the reset starts, and for about ten
+core cycles after the reset ends, until the writer has seen the hold again.
+The writer does not write in either window, since it is in reset or waits for
+64 samples of the chain. In the ``mbist`` mode the converter domain stays in
+reset, so ``capture_held`` stays high.
+
+5.1.4 Block sequence
+~~~~~~~~~~~~~~~~~~~~
+
+The reader takes a bank, checks its tag in the next cycle and then runs the
+passes below. The outcome of the check is given in the first table.
+
+.. table:: Tag check
+
+   ============================================  ==========================================
+   Condition                                     Outcome
+   ============================================  ==========================================
+   ``cfg_engine`` clear, ``state_valid`` of the  bank released, no ``blk_discard``, no
+   tag's chain clear, or tag bit 0 clear         ``blk_valid``
+   first and last state or version differ        ``blk_discard`` with result 1, released
+   otherwise                                     coarse, settle and statistics passes
+   ============================================  ==========================================
+
+After the statistics passes, a set ``lock_lost`` gives ``blk_discard`` with
+result 2 and the bank is released. Otherwise ``blk_valid`` rises and stays
+high until ``blk_taken``, and the bank is released after it. ``blk_chain``,
+``blk_state`` and ``blk_version`` are taken from the first-sample fields of
+the tag. They, ``blk_delay`` and ``blk_mu`` hold from the check until the next
+take, so they are valid with ``blk_discard`` as well. ``blk_delay`` and
+``blk_mu`` are zero for a result 1. ``blk_discard`` is a one-cycle pulse with
+``blk_discard_code`` valid in the same cycle.
+
+The passes and their lengths are given in the table below, in core cycles, with
+P = ceil(64 / LAGS) coarse passes.
+
+.. table:: Pass schedule
+
+   ============  ==========  ======================================  ============
+   Pass          Reads       Samples                                 Length
+   ============  ==========  ======================================  ============
+   coarse p      447 + LAGS  loopback p LAGS + t, TX t - LAGS + 1    452 + LAGS
+   search wait               peak scan of the last pass              LAGS + 5
+   settle        447         TX t, loopback t + D + 2                460
+   statistics A  447         as settle                               460
+   statistics B  447         as settle                               447
+   drain                                                             16
+   ============  ==========  ======================================  ============
+
+t counts the reads of a pass from 0. In a coarse pass TX is read only for t of
+LAGS - 1 or more, and a pass is followed by 5 idle cycles. A statistics pass
+streams the samples of t = 3 to 446 and is followed by 13 idle cycles, so the
+first read of the next pass is launched at edge 14 of the last read of the
+pass before. A loopback address that passes 511 wraps within the bank. This
+happens only for lags above 63, whose sums are discarded.
+
+From the take to ``blk_valid`` the block takes P (452 + LAGS) + LAGS + 1,389
+core cycles, which is 5,077 at LAGS = 8. The part beyond the coarse allowance
+of 512 cycles a pass is 981 cycles at LAGS = 8. The next bank, when already
+full, is taken 3 cycles after the cycle of ``blk_taken``. This leaves 2,166
+cycles of the specification's 3,150 for the stat store and solver if they run
+strictly after the reader.
+
+``engine_busy`` is high from the take until the reader returns to idle, and
+``engine_idle`` is its inverse. With ``engine_hold`` high no bank is taken,
+and a block in progress runs to its end.
+
+5.1.5 Read path
+~~~~~~~~~~~~~~~
+
+Port B is read as stated below. Edge 0 is the port B clock edge at which a
+macro samples ``B_MEN`` and ``B_ADDR``.
+
+.. table:: Read timing
+
+   ======  ===================================================================
+   Edge    Register
+   ======  ===================================================================
+   -1      ``tx_b_men``, ``tx_b_addr``, ``lb_b_men``, ``lb_b_addr`` and the
+           flags of the read
+   0       macro read
+   1       output of the macro read, registered beside it (26 TX bits, 24
+           loopback bits a macro)
+   2       bank and half selected, TX rounded to 12 bits, stream registers
+           and coarse samples
+   ======  ===================================================================
+
+The TX registers beside a macro keep bits [31:19] and [15:3], the only bits
+that the rounding and the coarse samples use. They load in every cycle without
+an enable, which relies on a macro output holding its last read.
+
+5.1.6 Stream
+~~~~~~~~~~~~
+
+The stream to the aligner and correlator is registered at edge 2 and carries
+one sample a cycle while ``strm_valid`` is high. Its signals are listed below.
+Each complex sample is 24 bits, [23:12] Q and [11:0] I.
+
+.. table:: Stream signals
+
+   ===============  ====  ========================================================
+   Signal           Bits  Contents
+   ===============  ====  ========================================================
+   ``strm_valid``   1     a sample n of 3 to 446 of a settle or statistics pass
+   ``strm_phase``   2     0 settle, 1 statistics A, 2 statistics B, held between
+                          passes
+   ``strm_first``   1     n = 3
+   ``strm_x``       24    x12(n)
+   ``strm_xd``      72    {x12(n-3), x12(n-2), x12(n-1)}
+   ``strm_y``       96    {y(n+D+2), y(n+D+1), y(n+D), y(n+D-1)}
+   ``quadrant``     2     quadrant of C(D), static from the end of the search
+   ``tx_absum``     32    section 5.1.9, static from the end of coarse pass 0
+   ``lb_absum``     32    section 5.1.9, static from the end of coarse pass 0
+   ===============  ====  ========================================================
+
+``strm_x``, ``strm_xd`` and ``strm_y`` shift in every cycle. The reads of a
+pass are back to back, and a pass reads the three samples before n = 3 (and in
+a coarse pass the LAGS - 1 loopback samples before TX sample 0) before their
+first use, so what shifts in between passes is pushed out unused.
+The aligner must have written ``mu`` and ``lock_lost``, and the correlator its
+sums, by edge 14 of the last loopback read of statistics pass B. The reader
+samples them at edge 15 and raises ``blk_valid`` there.
+
+5.1.7 Engine samples
+~~~~~~~~~~~~~~~~~~~~
+
+The engine TX sample is
+
+    x12 = saturate((x16 + 8) >>> 4)  to -2048 ... 2047
+
+per I and Q, where only x16 of 32,760 or more saturates. The loopback sample
+y12 is the captured 12-bit value. The coarse samples are the odd levels
+
+    xq = 2 (x16 >>> 12) + 1,    yq = 2 (y12 >>> 8) + 1
+
+from -15 to 15. The hardware takes the top four bits of a sample as s and
+works on the level 2s + 1 (section 5.1.8).
+
+5.1.8 Coarse search
+~~~~~~~~~~~~~~~~~~~
+
+Coarse pass p covers lags p LAGS to p LAGS + LAGS - 1 and forms
+
+    C(lag) = sum over n = 0 ... 447 of xq(n) conj(yq(n + lag))
+
+for each lag in parallel. The loopback window of LAGS coarse samples is
+shifted at edge 3, the products xq conj(yq) are registered at edge 4 (10 bits
+signed for Re and Im) and the sums at edge 5. A coarse sample is held as its
+sign and a magnitude index m = s[2:0] xor s[3], with abs(2s + 1) = 2m + 1, so
+every product is a 4x4 unsigned multiply followed by a conditional negate. The
+sums are 19 bits signed, which holds the largest magnitude of 448 x 450
+without overflow, and the first sample of a pass loads instead of adding.
+
+After a pass the lags are scanned one a cycle in rising order. The metric is
+abs(Re) + abs(Im), 19 bits unsigned. A lag replaces the peak when it is the
+first lag of the block or its metric is strictly greater, so the lowest lag wins
+a tie. Lags above 63 are skipped. D is the lag of the peak. The quadrant of
+C(D) is given in the table below.
+
+.. table:: Quadrant of the coarse peak
+
+   ========  ============  ============
+   quadrant  Re C(D)       Im C(D)
+   ========  ============  ============
+   0         0 or more     0 or more
+   1         below 0       0 or more
+   2         below 0       below 0
+   3         0 or more     below 0
+   ========  ============  ============
+
+Note that C(D) carries the conjugate of the loopback phase. A loopback gain of
+0.7 + 0.3j gives quadrant 3.
+
+The scan reads the sums in the LAGS cycles after the last sum of a pass, and
+the first sum of the next pass is written LAGS + 5 cycles after it, so the gap
+of 5 idle cycles leaves a margin of 4. The scan of the last pass ends with
+``search_done``, after which the settle pass starts. Every block starts with a
+one-cycle ``block_start`` at the take, which clears the peak, D and the
+quadrant.
+
+5.1.9 TX statistics
+~~~~~~~~~~~~~~~~~~~
+
+Coarse pass k of 0 to 3 accumulates for n = 3 to 446
+
+    R_k = sum x12(n) conj(x12(n-k)),    P_k = sum x12(n) x12(n-k)
+
+on one complex 12x12 multiplier. The four real products are split on the six
+low bits of x12(n-k) and registered as partial products at edge 3, joined at
+edge 4 and accumulated at edge 5 into 33-bit signed sums. The largest magnitude
+is 444 x 2^23, so the sums never overflow. When a pass starts, the finished
+sums of the pass before move down a chain of registers, so after pass 3 the
+sums of lags 0 to 3 stand in fixed registers and need no write multiplexer.
+The imaginary part of R_0 is not kept. The sums hold until pass 0 of the next
+block, which starts after ``blk_taken``.
+
+Coarse pass 0 also forms
+
+    tx_absum = sum over n = 0 ... 447 of abs(I) + abs(Q) of x12(n)
+
+    lb_absum = sum over m = 0 ... 447 of abs(I) + abs(Q) of y12(m)
+
+as 21-bit unsigned sums, zero-extended to 32 bits. They are cleared at the
+take.
+
+The block sum words are read through ``blk_sum_sel`` and ``blk_sum_data``.
+The read is combinational, so ``blk_sum_data`` is valid in the cycle in which
+``blk_sum_sel`` is driven. The words below come from the reader. Words 15 to
+29 come from the correlator (section 5.2), and ``blk_sum_sel`` 30 and 31 read
+zero.
+
+.. table:: Block sum words 0 to 14
+
+   ======  ==================  ======  ==================
+   Word    Sum                 Word    Sum
+   ======  ==================  ======  ==================
+   0       Re R_0              7, 8    Re, Im P_0
+   1, 2    Re, Im R_1          9, 10   Re, Im P_1
+   3, 4    Re, Im R_2          11, 12  Re, Im P_2
+   5, 6    Re, Im R_3          13, 14  Re, Im P_3
+   ======  ==================  ======  ==================
+
+Each word is the 33-bit sum sign-extended to 48 bits.
+
+5.1.10 Clock gating
+~~~~~~~~~~~~~~~~~~~
+
+The product and sum registers of the coarse search, and the partial product,
+product and sum registers of the TX statistics, are clocked through
+``iqc_clock_gate``, each enabled by the valid flag of the stage before. The
+chain of finished TX sums has its own gate, enabled by the first sample of a
+pass. These registers run only in the coarse passes, about 70% of a block at
+LAGS = 8, and not at all between blocks.
+
+5.1.11 Size
+~~~~~~~~~~~
+
+The cell counts below come from Yosys ``synth`` and ABC mapping to the slow
+library at LAGS = 8, with the aligner and correlator left out. They are
+estimates before the block's own synthesis flow.
+
+.. table:: Cell estimate at LAGS = 8
+
+   ========================  ======  ==========  =============================
+   Unit                      Cells   Flip-flops  Largest part
+   ========================  ======  ==========  =============================
+   ``iqc_capture_writer``    681     207         port A and tag registers
+   ``iqc_capture_reader``    1,197   561         macro and stream registers
+   ``iqc_coarse_search``     5,688   643         32 level products
+   ``iqc_tx_stats``          6,483   781         four 12x12 products
+   ========================  ======  ==========  =============================
+
+A 12x12 signed multiplier maps to about 900 cells in this flow, about 6 cells
+a partial-product bit, because the library has no full-adder cell.
+
+5.1.12 Verification
+~~~~~~~~~~~~~~~~~~~
+
+The unit benches are run by ``tests/unit/capture/run.sh``. The vectors come
+from ``model/iqc_capture.py`` and, for the engine bench, from
+``model/iqc_align.py``. The Icarus benches use the PDK model of the clock gate
+cell, and the Verilator benches a behavioural model of it. The results are
+listed below.
+
+.. table:: Unit benches
+
+   ========================  ==================================================  ============
+   Bench                     Checks                                              Result
+   ========================  ==================================================  ============
+   ``check_model.py``        pre-corrector against hand-worked values and an     pass
+                             exact rational reference, rounding of x12, coarse
+                             levels, quadrant numbering, tie rule, independence
+                             of LAGS, R_k and P_k
+   ``tb_capture_reader``     six blocks (delays 0, 13, 17, 40, 63, zero signal,  pass at LAGS
+                             full-scale rounding) against the model: every lag   4, 5, 8 and
+                             sum, D, quadrant, sum words 0 to 14, absolute       12
+                             sums, every stream sample of the three passes, the
+                             sums mux, result 1, silent releases, lock loss,
+                             hold, the converter reset flag and a core reset in
+                             mid-block
+   ``tb_capture_writer``     bank contents and alignment of loopback to TX,      pass
+                             64-sample settling, tags with a state change and a
+                             chain without a valid state, alternate mode,
+                             capture hold, a converter reset and a core reset
+                             while the engine holds a bank
+   ``tb_capture_crossing``   writer and reader on their own clocks with the      pass
+                             top's reset synchronizers and flags. A converter,
+                             core or combined reset of 32 converter cycles is
+                             placed 0 to 7 core cycles after each of the four
+                             handshake edges (96 placements). No write may hit
+                             a busy bank, no bank may be taken twice for one
+                             fill, the stream must stay contiguous and blocks
+                             must keep flowing
+   ``tb_capture_engine``     reader with the aligner and correlator against      pass at LAGS
+                             both models: mu, lock loss and all 30 sum words     8 and 12
+   ========================  ==================================================  ============
+
+Two conditions are not shown to matter by any bench. The reader's refusal to
+take a bank while ``conv_in_reset`` is set, and the writer's masking of
+``bank_busy`` while ``core_in_reset_conv`` is set, can both be removed without
+a failure, because the two-stage synchronizers deliver the reset flag and the
+reset value of the other side's register within a cycle of each other. They
+are kept because the crossing rules of the design specification (section 3.2)
+require them.

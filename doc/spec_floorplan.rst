@@ -1,0 +1,217 @@
+..  ==========================================================================
+..  spec_floorplan.rst    Hakeon-IQC floorplan
+..  ==========================================================================
+
+6 Floorplan
+===========
+
+The block is one rectangle at 1.6:1 with its wide side horizontal. Eight
+capture macros stand in two columns on the south edge, the six statistics and
+coefficient macros hang from the north edge, and the logic fills the channels
+between them and the middle band. A keep-out for the converter-clock PLL takes
+the northeast corner. The floorplan is built by the flow's own scripts from
+the synthesized netlist, and the figures below are those of the current
+netlist.
+
+6.1 Die size
+------------
+
+The die is sized so that the starting utilization, the synthesized
+standard-cell area plus the macro area over the core area less the keep-out,
+is 53%. The cell area is counted after the buffers that ABC inserts are
+removed and before scan flops and tie cells are added. The core starts on
+the first site and row boundary 10 um in from the die edge, and the same
+margin is kept at the top and east. With the width fixed at 1.6 times the
+height, the condition is a quadratic in the die height. The script solves it,
+rounds to whole rows of 3.78 um and takes the number of rows that comes
+nearest 53%. The die width then follows from the height to 0.01 um.
+
+The sizing of the current netlist is given below.
+
+.. table:: Die sizing
+
+   ================================  ===================
+   Item                              Value
+   ================================  ===================
+   Standard cells at synthesis       96,310
+   Standard-cell area                1,272,254 um2
+   Macro area (14 SRAMs)             1,152,510 um2
+   Die                               2,800.22 x 1,750.14 um
+   Core                              2,779.68 x 1,727.46 um
+   Core origin                       (10.08, 11.34) um
+   Rows                              457
+   Keep-out                          560.06 x 438.48 um
+   Core area less keep-out           4,567,030 um2
+   Starting utilization              53.09 %
+   ================================  ===================
+
+The cell area is more than twice the 600,000 um2 of the first estimate, so the
+die is larger than the 2,360 x 1,475 um that the estimate gave. The macro
+arrangement below does not depend on the die size.
+
+6.2 Keep-out
+------------
+
+The keep-out covers one fifth of the die width and one quarter of its height
+at the northeast corner. Its west and south edges are moved outward to the
+next site and row boundary, so that no partial row is left beside it. It holds
+a hard placement blockage and a routing blockage on every routing and cut
+layer. Rows are cut back to its west edge, and every power strap that would
+enter it is cut at its edge, so it contains no cell and no metal.
+
+6.3 Macros
+----------
+
+Every SRAM has all its signal pins on the bottom edge in R0. An SRAM in MX
+therefore has its pins on the top edge. Macros are placed in facing pairs, so
+that each pin row faces a logic channel of 100 um between the two macros of a
+pair. A halo of 10 um is cut from the rows around each macro, which leaves
+80 um of rows in every channel. Back-to-back edges without pins are 20 um
+apart. Macro corners lie on the site and row grid of the core, and a macro
+stacked from the south edge is rounded up to the next row so that no channel
+narrows.
+
+The capture columns are stacked from the south edge of the core. The
+transmit column is flush with the west edge of the core, and the loopback
+column stands 80 um in from the east die edge, where the loopback input
+registers are placed. The statistics and coefficient macros form two rows
+under the north edge, west of the keep-out, 40 um apart within a row.
+
+The placement of each macro is listed below with the lower-left corner of its
+outline.
+
+.. table:: Macro placement
+
+   ======  ================================  ======  ==========  ==========
+   Macro   Instance                          Orient  x (um)      y (um)
+   ======  ================================  ======  ==========  ==========
+   TX0L    u_sram_tx0l/u_macro               MX         10.080      11.340
+   TX0H    u_sram_tx0h/u_macro               R0         10.080     249.480
+   TX1L    u_sram_tx1l/u_macro               MX         10.080     408.240
+   TX1H    u_sram_tx1h/u_macro               R0         10.080     646.380
+   LB0L    u_sram_lb0l/u_macro               MX       2016.960      11.340
+   LB0H    u_sram_lb0h/u_macro               R0       2016.960     249.480
+   LB1L    u_sram_lb1l/u_macro               MX       2016.960     408.240
+   LB1H    u_sram_lb1h/u_macro               R0       2016.960     646.380
+   STAT0   u_stat_store/g_macro[0].u_sram    R0         10.080    1617.840
+   STAT1   u_stat_store/g_macro[1].u_sram    R0        646.560    1617.840
+   COEF0   u_sram_coef0/u_macro              R0       1283.040    1617.840
+   STAT2   u_stat_store/g_macro[2].u_sram    MX         10.080    1398.600
+   STAT3   u_stat_store/g_macro[3].u_sram    MX        646.560    1398.600
+   COEF1   u_sram_coef1/u_macro              MX       1283.040    1398.600
+   ======  ================================  ======  ==========  ==========
+
+The capture columns end at 783.35 um and the inner north row starts at
+1,398.60 um, so the middle band for the pre-correctors, the command block and
+the MBIST controller is 615 um high. The centre of the south half, between the
+two columns, is 1,294 um wide.
+
+6.4 Pins
+--------
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge. No pin is placed on the north edge or beside the keep-out. Each
+group of ports is held to an interval of its edge, as listed below.
+
+.. table:: Pin edges
+
+   ======  ======================  ==============================================  =====
+   Edge    Interval (um)           Ports                                           Count
+   ======  ======================  ==============================================  =====
+   West    793.35 to 1,388.60      ``bb0_*``, ``bb1_*``, ``cmd_*``, ``rsp_*``,     138
+                                   ``clk_core``, ``rst_core_n``
+   East    21.34 to 783.35         ``orx_i``, ``orx_q``, ``orx_valid``             25
+   East    793.35 to 1,281.66      ``dac0_*``, ``dac1_*``, ``orx_sel``,            60
+                                   ``rst_conv_n``
+   East    1,296.54                ``clk_conv``                                    1
+   South   722.91 to 2,006.96      ``scan_*``, ``test_mode``, ``mbist_*``          21
+   ======  ======================  ==============================================  =====
+
+The west interval is the middle band between the transmit column and the
+north rows. On the east edge the loopback inputs face the loopback column, and
+the DAC outputs leave from the middle band. ``clk_conv`` enters 15 um below
+the keep-out, next to the PLL that will occupy it. The south interval lies
+between the two capture columns.
+
+6.5 Power grid
+--------------
+
+The grid carries ``VDD`` and ``VSS``. Metal1 rails follow the rows and are
+joined to vertical TopMetal1 straps by stacked vias. Horizontal TopMetal2
+straps cross the TopMetal1 straps. Over each SRAM, horizontal Metal5 straps
+cross the macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4 and
+join the TopMetal1 straps above. Signals route on Metal2 to Metal5, so Metal5
+is shared between signals and the SRAM straps.
+
+The straps are listed below. The pitch is that between two straps of one
+net, and the straps of the other net lie halfway between them.
+
+.. table:: Power straps
+
+   ==========  ===========  ==========  =========  ===========  ========
+   Layer       Direction    Width (um)  Pitch (um) Offset (um)  Extent
+   ==========  ===========  ==========  =========  ===========  ========
+   Metal1      horizontal   0.44        3.78       rows         core
+   Metal5      horizontal   2.0         20.0       4.0          SRAMs
+   TopMetal1   vertical     4.0         75.6       20.0         die
+   TopMetal2   horizontal   6.0         75.6       20.0         core
+   ==========  ===========  ==========  =========  ===========  ========
+
+Each rail is fed from the chip's TopMetal2 ring at five taps, three on the
+south edge and two on the north edge west of the keep-out. A tap is a
+TopMetal2 block pin of 6 x 6 um over the end of a TopMetal1 strap of its net,
+joined to it by the same via array as a strap crossing. These taps are the
+only pins of the supply nets and the only sources in IR analysis. The south
+taps sit near one sixth, one half and five sixths of the die width, and the
+north taps near one quarter and three quarters of the width west of the
+keep-out.
+
+.. table:: Supply taps
+
+   ======  =====  ====================================
+   Net     Edge   Tap centres, x (um)
+   ======  =====  ====================================
+   VDD     south  445.88, 1,428.68, 2,335.88
+   VDD     north  597.08, 1,655.48
+   VSS     south  483.68, 1,390.88, 2,298.08
+   VSS     north  559.28, 1,693.28
+   ======  =====  ====================================
+
+6.6 Scan chains
+---------------
+
+Every flip-flop except the spares is replaced by its scan twin
+(``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``) before the power grid is
+built, and its SCE pin is joined to ``scan_en``. After a first placement the
+flops of each clock domain are cut into vertical strips of equal count, one a
+chain, and each strip is walked in bands of 40 um, alternately west and east.
+No chain mixes domains. A chain that would end on the first stage of a
+synchronizer ends on the nearest earlier flop instead. The tie cell on each
+``scan_out`` bit is replaced by a buffer from the last flop of its chain.
+
+The chains of the current netlist are listed below.
+
+.. table:: Scan chains
+
+   =====  ========  =====
+   Chain  Clock     Flops
+   =====  ========  =====
+   0      clk_conv  1,073
+   1      clk_conv  1,074
+   2      clk_core  1,215
+   3      clk_core  1,216
+   4      clk_core  1,216
+   5      clk_core  1,215
+   6      clk_core  1,216
+   7      clk_core  1,216
+   =====  ========  =====
+
+6.7 Placement
+-------------
+
+Global placement runs at a target density of 0.55 with routability driven
+placement. It is not timing driven, because timing-driven placement fails
+on this kit once scan is inserted. Global routing reduces the capacity of
+Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. Routing tracks on
+Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y, which matches
+the cell pin grid.

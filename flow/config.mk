@@ -1,0 +1,110 @@
+# ============================================================================
+# config.mk    Flow settings for hakeon_iqc
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+DESIGN_JSON  := $(PROJECT_ROOT)/design.json
+
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
+  print(' '.join(str(x) for x in $(1)))" 2>/dev/null)
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export PLATFORM      = ihp-sg13g2
+export DESIGN_NAME   = hakeon_iqc
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(call design_field,d['files']))
+export FLOW_SDC      := $(addprefix $(PROJECT_ROOT)/,$(call design_field,d['flow']['sdc']))
+export SDC_FILE      := $(firstword $(FLOW_SDC))
+
+export NUM_CORES     = 8
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where every target holds.
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+
+# The solver's program ROM is read as a 1024 x 33 memory and built from
+# logic, so the memory guard is set above it.
+export SYNTH_MEMORY_MAX_BITS  = 40000
+export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
+  print(int(1000 * min(c['period_ns'] for c in d['clocks'])))" 2>/dev/null)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export REMOVE_ABC_BUFFERS      = 1
+export DIE_ASPECT_RATIO        = 1.6
+export START_UTILIZATION       = 0.53
+export CORE_MARGIN             = 10
+export KEEPOUT_WIDTH_FRACTION  = 0.20
+export KEEPOUT_HEIGHT_FRACTION = 0.25
+export MAKE_TRACKS             = $(PROJECT_ROOT)/flow/make_tracks.tcl
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+export MACRO_HALO        = 10
+export MACRO_CHANNEL     = 100
+export MACRO_BACK_GAP    = 20
+export MACRO_ROW_GAP     = 40
+export MACRO_EAST_MARGIN = 80
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_CHAINS_CORE = 6
+export SCAN_CHAINS_CONV = 2
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl

@@ -1,0 +1,64 @@
+# ============================================================================
+# load.tcl    Database, libraries and constraints for a stage
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+set build $::env(BUILD_DIR)
+
+proc read_libraries {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Stage database with its timing views
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  read_libraries
+  read_constraints
+}
+
+proc write_stage {name} {
+  write_db $::build/$name.odb
+}
+
+# Slack by clock at the slow corner, worst paths and design rules
+proc report_stage_timing {name} {
+  set reports $::build/reports
+  estimate_parasitics -placement
+
+  set summary [open $reports/${name}_timing.rpt w]
+  foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach end [find_timing_paths -path_delay max -path_group $clock -scenes slow \
+                   -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+      set slack [get_property $end slack]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr count
+    }
+    puts $summary [format "%-10s WNS %8.3f ns  TNS %10.3f ns  %6d failing endpoints" $clock $worst $total $count]
+  }
+  close $summary
+  puts [exec cat $reports/${name}_timing.rpt]
+
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/${name}_worst_paths.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 \
+    -format full_clock_expanded > $reports/${name}_worst_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
+  report_design_area
+}

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# hakeon_iqc_shift.sdc    Scan shift mode at 25 MHz
+# ----------------------------------------------------------------------------
+
+set sdc_dir [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+source $sdc_dir/clocks_shift.tcl
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Every flop takes its scan input and every clock gate is open. The reset
+# pins drive the domain resets directly, past their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Environment
+# ----------------------------------------------------------------------------
+
+source $sdc_dir/environment.tcl
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Interfaces
+# ----------------------------------------------------------------------------
+
+# The tester drives and strobes every pin on its one shift clock, with the
+# same share of the period as at speed.
+source $sdc_dir/ports_baseband.tcl
+source $sdc_dir/ports_loopback.tcl
+source $sdc_dir/ports_command.tcl
+source $sdc_dir/ports_bist.tcl
+source $sdc_dir/ports_scan_conv.tcl
+source $sdc_dir/ports_scan_core.tcl
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Both ports come from one tester clock here, but the functional paths
+# between the domains still reach the flops' D pins, whose setup arcs do not
+# depend on scan_en. The two clock trees are not balanced against each other,
+# so those paths keep their functional bounds.
+source $sdc_dir/crossings.tcl
+source $sdc_dir/ports_async.tcl

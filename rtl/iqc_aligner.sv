@@ -1,0 +1,527 @@
+// ============================================================================
+// iqc_aligner.sv    Farrow interpolator and early-late timing loop
+// ============================================================================
+
+module iqc_aligner
+    import iqc_align_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         strm_valid,
+    input  logic [1:0]   strm_phase,
+    input  logic         strm_first,
+    input  logic [23:0]  strm_x,
+    input  logic [95:0]  strm_y,
+    input  logic [1:0]   quadrant,
+    input  logic [31:0]  tx_absum,
+    input  logic [31:0]  lb_absum,
+    input  logic [127:0] align_cfg,
+
+    output logic [15:0]  mu,
+    output logic         lock_lost,
+    output logic         pipe_busy,
+    output logic         interp_valid,
+    output logic         interp_pass_b,
+    output logic [23:0]  interp_y
+);
+
+    // ------------------------------------------------------------------------
+    // Settings
+    // ------------------------------------------------------------------------
+
+    logic [5:0]  kp_base_acquire;
+    logic [5:0]  kp_base_track;
+    logic [5:0]  ki_base_acquire;
+    logic [5:0]  ki_base_track;
+    logic [8:0]  gear_samples;
+    logic [15:0] manual_mu;
+    logic        manual;
+
+    assign kp_base_acquire = align_cfg[5:0];
+    assign kp_base_track   = align_cfg[21:16];
+    assign ki_base_acquire = align_cfg[37:32];
+    assign ki_base_track   = align_cfg[53:48];
+    assign gear_samples    = align_cfg[72:64];
+    assign manual_mu       = align_cfg[111:96];
+    assign manual          = align_cfg[127];
+
+    // ------------------------------------------------------------------------
+    // Loop gain normalization
+    // ------------------------------------------------------------------------
+
+    function automatic logic [4:0] msb_index(input logic [31:0] value);
+        msb_index = 5'd0;
+        for (int i = 1; i < 32; i++) begin
+            if (value[i]) begin
+                msb_index = 5'(i);
+            end
+        end
+    endfunction
+
+    function automatic logic signed [4:0] gain_shift(input logic [5:0] level,
+                                                     input logic [5:0] base);
+        logic signed [7:0] difference;
+        difference = 8'(level) - 8'(base);
+        if (difference > 8'sd15) begin
+            gain_shift = 5'sd15;
+        end else if (difference < -8'sd15) begin
+            gain_shift = -5'sd15;
+        end else begin
+            gain_shift = difference[4:0];
+        end
+    endfunction
+
+    logic [5:0]        level;
+    logic signed [4:0] shift_kp_acquire;
+    logic signed [4:0] shift_ki_acquire;
+    logic signed [4:0] shift_kp_track;
+    logic signed [4:0] shift_ki_track;
+
+    assign level = 6'(msb_index(tx_absum)) + 6'(msb_index(lb_absum));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_kp_acquire <= '0;
+            shift_ki_acquire <= '0;
+            shift_kp_track   <= '0;
+            shift_ki_track   <= '0;
+        end else begin
+            shift_kp_acquire <= gain_shift(level, kp_base_acquire);
+            shift_ki_acquire <= gain_shift(level, ki_base_acquire);
+            shift_kp_track   <= gain_shift(level, kp_base_track);
+            shift_ki_track   <= gain_shift(level, ki_base_track);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pipeline control, edges 3 to 11
+    // ------------------------------------------------------------------------
+
+    logic [11:3] valid_pipe;
+    logic [11:3] settle_pipe;
+    logic [10:3] pass_b_pipe;
+    logic        stream_settle;
+    logic        block_start;
+
+    assign stream_settle = strm_phase == PHASE_SETTLE;
+    assign block_start   = strm_valid && strm_first && stream_settle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_pipe  <= '0;
+            settle_pipe <= '0;
+            pass_b_pipe <= '0;
+        end else begin
+            valid_pipe  <= {valid_pipe[10:3], strm_valid};
+            settle_pipe <= {settle_pipe[10:3], stream_settle};
+            pass_b_pipe <= {pass_b_pipe[9:3], strm_phase == PHASE_STATS_B};
+        end
+    end
+
+    assign pipe_busy = |valid_pipe[9:3];
+
+    logic datapath_enable;
+    logic datapath_clk;
+
+    assign datapath_enable = strm_valid || pipe_busy || valid_pipe[10];
+
+    iqc_clock_gate u_datapath_gate (
+        .clk         (clk),
+        .enable      (datapath_enable),
+        .test_enable (scan_en),
+        .gated_clk   (datapath_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Loop state
+    // ------------------------------------------------------------------------
+
+    logic signed [MU_FRACTION:0]     mu_acc;
+    logic signed [INTEGRAL_BITS-1:0] integral;
+    logic [8:0]                      settle_count;
+    logic signed [11:0]              mu_mult;
+    logic signed [13:0]              mu_sixth;
+
+    assign mu      = mu_acc[MU_FRACTION -: 16];
+    assign mu_mult = mu_acc[MU_FRACTION -: 12];
+
+    // t / 6 for the last Horner step of the on-time interpolant
+    always_ff @(posedge datapath_clk) begin
+        mu_sixth <= 14'((26'(mu_mult) * 26'sd5461 + 26'sd2048) >>> 12);
+    end
+
+    // ------------------------------------------------------------------------
+    // Rotated TX sample, edge 3
+    // ------------------------------------------------------------------------
+
+    logic signed [11:0] x_i;
+    logic signed [11:0] x_q;
+    logic signed [13:0] x_i_signed;
+    logic signed [13:0] x_q_signed;
+    logic               negate_i;
+    logic               negate_q;
+    logic signed [13:0] rotated_i;
+    logic signed [13:0] rotated_q;
+
+    assign x_i        = strm_x[11:0];
+    assign x_q        = strm_x[23:12];
+    assign x_i_signed = 14'(x_i);
+    assign x_q_signed = 14'(x_q);
+    assign negate_i   = quadrant == 2'd1 || quadrant == 2'd2;
+    assign negate_q   = quadrant == 2'd2 || quadrant == 2'd3;
+
+    // (sI - j sQ) x
+    always_comb begin
+        rotated_i = negate_i ? -x_i_signed : x_i_signed;
+        rotated_i = rotated_i + (negate_q ? -x_q_signed : x_q_signed);
+        rotated_q = negate_i ? -x_q_signed : x_q_signed;
+        rotated_q = rotated_q - (negate_q ? -x_i_signed : x_i_signed);
+    end
+
+    logic signed [11:0] mu_start;
+    logic signed [11:0] mult_e3;
+    logic signed [11:0] mult_e4;
+    logic signed [11:0] mult_e5;
+
+    assign mu_start = manual ? manual_mu[15:4] : 12'sd0;
+
+    always_ff @(posedge datapath_clk) begin
+        mult_e3 <= block_start ? mu_start : mu_mult;
+        mult_e4 <= mult_e3;
+        mult_e5 <= mult_e4;
+    end
+
+    // Each multiply by mu is split on its six low bits and finished in the
+    // next stage, so no full multiply sits in one cycle.
+    logic signed [5:0] mult_e3_high;
+    logic signed [6:0] mult_e3_low;
+    logic signed [5:0] mult_e5_high;
+    logic signed [6:0] mult_e5_low;
+
+    assign mult_e3_high = mult_e3[11:6];
+    assign mult_e3_low  = {1'b0, mult_e3[5:0]};
+    assign mult_e5_high = mult_e5[11:6];
+    assign mult_e5_low  = {1'b0, mult_e5[5:0]};
+
+    // ------------------------------------------------------------------------
+    // Farrow datapath, one lane per component
+    // ------------------------------------------------------------------------
+
+    logic signed [30:0] product_sum [2];
+    logic signed [14:0] interp_sum [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_lane
+
+        // Window and coefficients at six times their value
+        logic signed [11:0] window [4];
+        logic signed [17:0] ym1;
+        logic signed [17:0] y0;
+        logic signed [17:0] y1;
+        logic signed [17:0] y2;
+        logic signed [15:0] c1;
+        logic signed [17:0] c2;
+        logic signed [17:0] c3;
+
+        for (genvar k = 0; k < 4; k++) begin : g_window
+            assign window[k] = strm_y[24 * k + 12 * c +: 12];
+        end
+
+        assign ym1 = 18'(window[0]);
+        assign y0  = 18'(window[1]);
+        assign y1  = 18'(window[2]);
+        assign y2  = 18'(window[3]);
+
+        assign c1 = 16'(-(ym1 <<< 1) - (y0 <<< 1) - y0 + (y1 <<< 2) + (y1 <<< 1) - y2);
+        assign c2 = (ym1 <<< 1) + ym1 - (y0 <<< 2) - (y0 <<< 1) + (y1 <<< 1) + y1;
+        assign c3 = -ym1 + (y0 <<< 1) + y0 - (y1 <<< 1) - y1 + y2;
+
+        // Edge 3: settle uses 3 c3 and 2 c2 for the early-late difference.
+        // The carry chain holds the rotated TX sample in settle and y(0) in
+        // the statistics passes, since each pass needs only one of them.
+        logic signed [16:0] operand_a_e3;
+        logic signed [16:0] addend_a_e3;
+        logic signed [15:0] c1_e3;
+        logic signed [15:0] c3_e3;
+        logic signed [13:0] carry_e3;
+
+        always_ff @(posedge datapath_clk) begin
+            operand_a_e3 <= 17'(stream_settle ? (c3 <<< 1) + c3 : c3);
+            addend_a_e3  <= 17'(stream_settle ? c2 <<< 1 : c2);
+            c1_e3        <= c1;
+            c3_e3        <= 16'(c3);
+            carry_e3     <= stream_settle ? (c == 0 ? rotated_i : rotated_q) : 14'(y0);
+        end
+
+        // Edge 4: first partial products, c3 term
+        logic signed [22:0] partial_a_high;
+        logic signed [23:0] partial_a_low;
+        logic signed [16:0] addend_a_e4;
+        logic signed [15:0] addend_b_e4;
+        logic signed [13:0] carry_e4;
+
+        always_ff @(posedge datapath_clk) begin
+            partial_a_high <= 23'(operand_a_e3) * 23'(mult_e3_high);
+            partial_a_low  <= 24'(operand_a_e3) * 24'(mult_e3_low);
+            addend_a_e4    <= addend_a_e3;
+            addend_b_e4    <= settle_pipe[3] ? c1_e3 + ((c3_e3 + 16'sd2) >>> 2) : c1_e3;
+            carry_e4       <= carry_e3;
+        end
+
+        // Edge 5: first Horner step
+        logic signed [30:0] sum_a;
+        logic signed [17:0] horner_a;
+        logic signed [15:0] addend_b_e5;
+        logic signed [13:0] carry_e5;
+
+        assign sum_a = (31'(partial_a_high) <<< 6) + 31'(partial_a_low) + 31'sd1024
+                     + (31'(addend_a_e4) <<< 11);
+
+        always_ff @(posedge datapath_clk) begin
+            horner_a    <= 18'(sum_a >>> 11);
+            addend_b_e5 <= addend_b_e4;
+            carry_e5    <= carry_e4;
+        end
+
+        // Edge 6: second partial products
+        logic signed [23:0] partial_b_high;
+        logic signed [24:0] partial_b_low;
+        logic signed [15:0] addend_b_e6;
+        logic signed [13:0] carry_e6;
+
+        always_ff @(posedge datapath_clk) begin
+            partial_b_high <= 24'(horner_a) * 24'(mult_e5_high);
+            partial_b_low  <= 25'(horner_a) * 25'(mult_e5_low);
+            addend_b_e6    <= addend_b_e5;
+            carry_e6       <= carry_e5;
+        end
+
+        // Edge 7: second Horner step, the early-late difference in settle.
+        // The third multiplier operand is selected here to keep the select
+        // off the multiplier stage.
+        logic signed [31:0] sum_b;
+        logic signed [17:0] horner_b;
+        logic signed [13:0] carry_e7;
+        logic signed [13:0] operand_c;
+
+        assign sum_b = (32'(partial_b_high) <<< 6) + 32'(partial_b_low) + 32'sd1024
+                     + (32'(addend_b_e6) <<< 11);
+
+        always_ff @(posedge datapath_clk) begin
+            horner_b   <= 18'(sum_b >>> 11);
+            carry_e7   <= carry_e6;
+            operand_c  <= settle_pipe[6] ? carry_e6 : mu_sixth;
+        end
+
+        // Edge 8: rotated TX in settle, t / 6 in the statistics passes
+        logic signed [6:0]  operand_c_high;
+        logic signed [7:0]  operand_c_low;
+        logic signed [24:0] partial_c_high;
+        logic signed [25:0] partial_c_low;
+        logic signed [13:0] carry_e8;
+
+        assign operand_c_high = operand_c[13:7];
+        assign operand_c_low  = {1'b0, operand_c[6:0]};
+
+        always_ff @(posedge datapath_clk) begin
+            partial_c_high <= 25'(horner_b) * 25'(operand_c_high);
+            partial_c_low  <= 26'(horner_b) * 26'(operand_c_low);
+            carry_e8       <= carry_e7;
+        end
+
+        // Edge 9 inputs: full product, and the third Horner step
+        logic signed [32:0] sum_c;
+        logic signed [32:0] sum_y;
+
+        assign sum_c = (33'(partial_c_high) <<< 7) + 33'(partial_c_low);
+        assign sum_y = sum_c + 33'sd8192 + (33'(carry_e8) <<< 14);
+
+        assign product_sum[c] = 31'(sum_c);
+        assign interp_sum[c]  = 15'(sum_y >>> 14);
+
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 9: timing error and on-time interpolant
+    // ------------------------------------------------------------------------
+
+    logic signed [30:0] timing_error;
+    logic signed [14:0] interp_i_e9;
+    logic signed [14:0] interp_q_e9;
+
+    always_ff @(posedge datapath_clk) begin
+        timing_error <= product_sum[0] + product_sum[1];
+        interp_i_e9  <= interp_sum[0];
+        interp_q_e9  <= interp_sum[1];
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 10: interpolant to the correlator
+    // ------------------------------------------------------------------------
+
+    function automatic logic [11:0] saturate12(input logic signed [14:0] value);
+        if (value > 15'sd2047) begin
+            saturate12 = 12'h7FF;
+        end else if (value < -15'sd2048) begin
+            saturate12 = 12'h800;
+        end else begin
+            saturate12 = value[11:0];
+        end
+    endfunction
+
+    always_ff @(posedge datapath_clk) begin
+        interp_y <= {saturate12(interp_q_e9), saturate12(interp_i_e9)};
+    end
+
+    assign interp_valid  = valid_pipe[10] && !settle_pipe[10];
+    assign interp_pass_b = pass_b_pipe[10];
+
+    // ------------------------------------------------------------------------
+    // Edge 10: loop terms
+    // ------------------------------------------------------------------------
+
+    // error * 2^-shift, floored and saturated. The word is widened by 15 bits
+    // so that one right shift covers shifts from -15 to 15.
+    function automatic logic signed [TERM_BITS-1:0] loop_term(input logic signed [30:0] error,
+                                                              input logic signed [4:0] shift);
+        logic signed [45:0] wide;
+        logic [4:0]         amount;
+        amount = 5'(shift + 5'sd15);
+        wide = {error, 15'b0};
+        wide = wide >>> amount;
+        if (wide[45:TERM_BITS-1] == {(47 - TERM_BITS){wide[45]}}) begin
+            loop_term = wide[TERM_BITS-1:0];
+        end else begin
+            loop_term = {wide[45], {(TERM_BITS - 1){!wide[45]}}};
+        end
+    endfunction
+
+    logic                        acquire;
+    logic [8:0]                  count_next;
+    logic signed [4:0]           shift_kp;
+    logic signed [4:0]           shift_ki;
+    logic                        loop_update;
+    logic signed [TERM_BITS-1:0] proportional_e10;
+    logic signed [TERM_BITS-1:0] integral_step;
+    logic                        update_e10;
+    logic                        update_e11;
+
+    assign loop_update = valid_pipe[9] && settle_pipe[9] && !manual;
+    assign shift_kp    = acquire ? shift_kp_acquire : shift_kp_track;
+    assign shift_ki    = acquire ? shift_ki_acquire : shift_ki_track;
+
+    always_comb begin
+        count_next = settle_count;
+        if (block_start) begin
+            count_next = '0;
+        end else if (loop_update) begin
+            count_next = settle_count + 9'd1;
+        end
+    end
+
+    // The gear compare is registered ahead of its sample to keep it off the
+    // shifter path.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= '0;
+            acquire      <= 1'b1;
+        end else begin
+            settle_count <= count_next;
+            acquire      <= count_next < gear_samples;
+        end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        proportional_e10 <= loop_term(timing_error, shift_kp);
+        integral_step    <= loop_term(timing_error, shift_ki);
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 11: integral and loop step
+    // ------------------------------------------------------------------------
+
+    // The step takes the integral after this sample's increment. It is summed
+    // from the three terms here so that edge 12 needs only one adder. Once
+    // the integral is frozen the step is no longer used, so the increment
+    // is added without the freeze condition.
+    logic                        integrate;
+    logic signed [STEP_BITS-1:0] loop_step;
+
+    assign integrate = update_e10 && !lock_lost;
+
+    always_ff @(posedge datapath_clk) begin
+        loop_step <= STEP_BITS'(proportional_e10) + STEP_BITS'(integral)
+                   + STEP_BITS'(integral_step);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integral   <= '0;
+            update_e10 <= 1'b0;
+            update_e11 <= 1'b0;
+        end else if (block_start) begin
+            integral   <= '0;
+            update_e10 <= 1'b0;
+            update_e11 <= 1'b0;
+        end else begin
+            update_e10 <= loop_update;
+            update_e11 <= update_e10;
+            // The integral freezes with mu once lock is lost
+            if (integrate) begin
+                integral <= integral + INTEGRAL_BITS'(integral_step);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 12: mu sum, range check at edge 13
+    // ------------------------------------------------------------------------
+
+    // mu_acc takes every sum, and a sum out of range is undone one edge later
+    // from mu_last. This keeps the range check off the mu_acc inputs.
+    logic signed [STEP_BITS:0]   mu_next;
+    logic                        in_range;
+    logic signed [MU_FRACTION:0] mu_last;
+    logic                        range_fault;
+    logic                        mu_update;
+
+    assign mu_next   = (STEP_BITS + 1)'(mu_acc) + (STEP_BITS + 1)'(loop_step);
+    assign in_range  = mu_next[STEP_BITS:MU_FRACTION]
+                    == {(STEP_BITS + 1 - MU_FRACTION){mu_next[STEP_BITS]}};
+    assign mu_update = update_e11 && !lock_lost && !range_fault;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mu_acc      <= '0;
+            mu_last     <= '0;
+            range_fault <= 1'b0;
+            lock_lost   <= 1'b0;
+        end else if (block_start) begin
+            mu_acc      <= manual ? {manual_mu, 13'b0} : '0;
+            range_fault <= 1'b0;
+            lock_lost   <= 1'b0;
+        end else if (range_fault) begin
+            mu_acc      <= mu_last;
+            range_fault <= 1'b0;
+            lock_lost   <= 1'b1;
+        end else if (mu_update) begin
+            mu_acc      <= mu_next[MU_FRACTION:0];
+            mu_last     <= mu_acc;
+            range_fault <= !in_range;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // A settle sample in the stream registers (edge 2) updates mu at
+    // MU_WRITE_EDGE, counted from its port-B read launch.
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !$past(strm_valid && stream_settle, MU_WRITE_EDGE - STREAM_EDGE - 1)
+        || (valid_pipe[11] && settle_pipe[11]));
+
+    assert property (@(posedge clk) MU_WRITE_EDGE <= LOOP_LIMIT_EDGES);
+
+endmodule

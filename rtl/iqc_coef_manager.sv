@@ -1,0 +1,305 @@
+// ============================================================================
+// iqc_coef_manager.sv    Coefficient tables, loader and set crossing
+// ============================================================================
+
+module iqc_coef_manager (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             conv_in_reset,
+
+  input  logic [1:0]       state_write,
+  input  logic [3:0]       state_wdata,
+  output logic [1:0][3:0]  chain_state,
+  output logic [1:0]       state_valid,
+
+  input  logic             eng_req,
+  input  logic             eng_we,
+  input  logic [8:0]       eng_addr,
+  input  logic [31:0]      eng_wdata,
+  output logic [31:0]      eng_rdata,
+  output logic             eng_gnt,
+  input  logic             eng_lock,
+
+  input  logic             cmd_coef_req,
+  input  logic             cmd_coef_we,
+  input  logic [8:0]       cmd_coef_addr,
+  input  logic [31:0]      cmd_coef_wdata,
+  output logic [31:0]      cmd_coef_rdata,
+  output logic             cmd_coef_gnt,
+
+  input  logic             loader_hold,
+  output logic             loader_idle,
+  input  logic             bist_finished,
+
+  output logic [1:0]       coef_men,
+  output logic             coef_wen,
+  output logic [7:0]       coef_addr,
+  output logic [31:0]      coef_din,
+  input  logic [31:0]      coef_dout0,
+  input  logic [31:0]      coef_dout1,
+
+  input  logic             clk_conv,
+  input  logic             rst_conv_n,
+  input  logic             core_in_reset_conv,
+  output logic [1:0]       load,
+  output logic [159:0]     load_set,
+  output logic [7:0]       load_version,
+  output logic [3:0]       load_state,
+  output logic [1:0]       load_expected
+);
+
+  localparam logic [15:0] SIGNATURE = 16'hC0EF;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    FILL
+  } loader_t;
+
+  // --------------------------------------------------------------------------
+  // Chain state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      chain_state <= '0;
+      state_valid <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (state_write[c]) begin
+          chain_state[c] <= state_wdata;
+          state_valid[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table arbitration
+  // --------------------------------------------------------------------------
+
+  loader_t    loader;
+  logic       load_chain;
+  logic [3:0] load_entry;
+  logic [2:0] read_step;
+  logic [3:0] read_word;
+  logic       loader_access;
+  logic       command_locked;
+  logic [8:0] access_addr;
+  logic       access;
+  logic       access_write;
+
+  assign read_word      = (read_step == 3'd0) ? 4'd15 : 4'(read_step - 3'd1);
+  assign loader_access  = (loader == READ);
+  assign command_locked = eng_lock && (cmd_coef_addr[8:4] == eng_addr[8:4]);
+
+  assign eng_gnt      = eng_req && !loader_access;
+  assign cmd_coef_gnt = cmd_coef_req && !loader_access && !eng_req && !command_locked;
+
+  always_comb begin
+    if (loader_access)
+      access_addr = {load_chain, load_entry, read_word};
+    else if (eng_req)
+      access_addr = eng_addr;
+    else
+      access_addr = cmd_coef_addr;
+  end
+
+  assign access       = loader_access || eng_gnt || cmd_coef_gnt;
+  assign access_write = (eng_gnt && eng_we) || (cmd_coef_gnt && cmd_coef_we);
+
+  assign coef_men[0] = access && !access_addr[8];
+  assign coef_men[1] = access && access_addr[8];
+  assign coef_wen    = access_write;
+  assign coef_addr   = access_addr[7:0];
+  assign coef_din    = eng_gnt ? eng_wdata : cmd_coef_wdata;
+
+  logic        read_macro;
+  logic [31:0] read_data;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      read_macro <= 1'b0;
+    else if (access)
+      read_macro <= access_addr[8];
+  end
+
+  assign read_data      = read_macro ? coef_dout1 : coef_dout0;
+  assign eng_rdata      = read_data;
+  assign cmd_coef_rdata = read_data;
+
+  // --------------------------------------------------------------------------
+  // Load requests
+  // --------------------------------------------------------------------------
+
+  logic [1:0] load_pending;
+  logic [1:0] valid_word_write;
+  logic       conv_reset_last;
+  logic       conv_reset_end;
+  logic [1:0] load_start;
+
+  assign conv_reset_end = conv_reset_last && !conv_in_reset;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      valid_word_write[c] = access_write && (access_addr[3:0] == 4'd15)
+                         && (access_addr[8] == 1'(c)) && (access_addr[7:4] == chain_state[c])
+                         && state_valid[c];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      load_pending    <= '0;
+      conv_reset_last <= 1'b1;
+    end else begin
+      conv_reset_last <= conv_in_reset;
+      for (int c = 0; c < 2; c++) begin
+        if (load_start[c])
+          load_pending[c] <= 1'b0;
+        if (state_write[c])
+          load_pending[c] <= 1'b1;
+        if (state_valid[c] && (valid_word_write[c] || conv_reset_end || bist_finished))
+          load_pending[c] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Loader
+  // --------------------------------------------------------------------------
+
+  logic [1:0] request;
+  logic [1:0] acknowledged;
+  logic       crossing_idle;
+  logic [1:0] ready;
+
+  assign crossing_idle = (request == 2'b00) && (acknowledged == 2'b00);
+
+  // An entry that the engine holds is not loaded until its valid word is
+  // written, so a chain never takes half of a set.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      ready[c] = load_pending[c] && state_valid[c]
+              && !(eng_lock && (eng_addr[8:4] == {1'(c), chain_state[c]}));
+    end
+  end
+
+  assign load_start[0] = (loader == IDLE) && !loader_hold && !conv_in_reset && crossing_idle
+                      && ready[0];
+  assign load_start[1] = (loader == IDLE) && !loader_hold && !conv_in_reset && crossing_idle
+                      && ready[1] && !ready[0];
+
+  logic [2:0] fill_step;
+  logic       signature_ok;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      loader     <= IDLE;
+      load_chain <= 1'b0;
+      load_entry <= '0;
+      read_step  <= '0;
+      fill_step  <= '0;
+      request    <= '0;
+    end else begin
+      case (loader)
+        IDLE: begin
+          read_step <= '0;
+          fill_step <= '0;
+          if (|load_start) begin
+            load_chain <= load_start[1];
+            load_entry <= chain_state[load_start[1]];
+            loader     <= READ;
+          end
+        end
+
+        READ: begin
+          read_step <= read_step + 3'd1;
+          fill_step <= read_step;
+          if (read_step == 3'd5)
+            loader <= FILL;
+        end
+
+        FILL: begin
+          request[load_chain] <= 1'b1;
+          loader              <= IDLE;
+        end
+
+        default: loader <= IDLE;
+      endcase
+
+      for (int c = 0; c < 2; c++) begin
+        if (acknowledged[c])
+          request[c] <= 1'b0;
+      end
+    end
+  end
+
+  assign loader_idle = (loader == IDLE);
+
+  // --------------------------------------------------------------------------
+  // Set source register
+  // --------------------------------------------------------------------------
+
+  // The source register has no reset and changes only while no transfer is
+  // open, so a reset on either side never hands a chain a partial set.
+  logic       filling;
+  logic [2:0] fill_word;
+
+  assign filling   = ((loader == READ) || (loader == FILL)) && (fill_step != 3'd0);
+  assign fill_word = fill_step - 3'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (loader == READ && read_step == 3'd1) begin
+      signature_ok <= (read_data[31:16] == SIGNATURE);
+      load_version <= (read_data[31:16] == SIGNATURE) ? read_data[7:0] : 8'h00;
+      load_state   <= load_entry;
+    end
+    if (filling)
+      load_set[32*fill_word +: 32] <= signature_ok ? read_data : 32'h0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Converter side
+  // --------------------------------------------------------------------------
+
+  logic [1:0] request_conv;
+  logic [1:0] acknowledge;
+
+  iqc_sync #(.WIDTH(2)) u_request_sync (
+    .clk   (clk_conv),
+    .rst_n (rst_conv_n),
+    .d     (request),
+    .q     (request_conv)
+  );
+
+  assign load = request_conv & ~acknowledge & {2{!core_in_reset_conv}};
+
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n)
+      acknowledge <= '0;
+    else
+      acknowledge <= (acknowledge | load) & request_conv;
+  end
+
+  iqc_sync #(.WIDTH(2)) u_acknowledge_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (acknowledge),
+    .q     (acknowledged)
+  );
+
+  // State valid keeps following the core through a converter reset, so a
+  // chain knows at the first edge after the reset whether to wait.
+  logic [1:0] state_valid_conv;
+
+  iqc_sync #(.WIDTH(2)) u_state_valid_sync (
+    .clk   (clk_conv),
+    .rst_n (1'b1),
+    .d     (state_valid),
+    .q     (state_valid_conv)
+  );
+
+  assign load_expected = state_valid_conv & {2{!core_in_reset_conv}};
+
+endmodule

@@ -1,0 +1,709 @@
+// ============================================================================
+// iqc_command.sv    Packet decoder, registers, responses and events
+// ============================================================================
+
+module iqc_command #(
+  parameter int LAGS = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              cmd_valid,
+  input  logic [31:0]       cmd_data,
+  input  logic              cmd_last,
+  output logic              cmd_ready,
+  output logic              rsp_valid,
+  output logic [31:0]       rsp_data,
+  output logic              rsp_last,
+  input  logic              rsp_ready,
+
+  output logic              cfg_engine,
+  output logic              cfg_capture,
+  output logic              cfg_alternate,
+  output logic              cfg_chain,
+  output logic [3:0][31:0]  align_cfg,
+  output logic [7:0][31:0]  solve_cfg,
+
+  output logic [1:0]        state_write,
+  output logic [3:0]        state_wdata,
+  input  logic [1:0][3:0]   chain_state,
+  input  logic [1:0]        state_valid,
+
+  input  logic              engine_busy,
+  input  logic              capture_running,
+  input  logic              conv_in_reset,
+
+  output logic              bist_start,
+  input  logic              bist_pending,
+  input  logic              bist_running,
+  input  logic              bist_done,
+  input  logic              bist_fail,
+  input  logic [13:0]       bist_result,
+  input  logic              bist_finished,
+  input  logic              access_hold,
+
+  input  logic              blk_taken,
+  input  logic              blk_discard,
+  input  logic [2:0]        blk_discard_code,
+  input  logic              blk_chain,
+  input  logic [3:0]        blk_state,
+  input  logic [7:0]        blk_version,
+  input  logic [5:0]        blk_delay,
+  input  logic [15:0]       blk_mu,
+  input  logic              res_valid,
+  input  logic [2:0]        res_code,
+  input  logic              res_chain,
+  input  logic [3:0]        res_state,
+  input  logic [7:0]        res_version,
+
+  input  logic [1:0]        early_toggle,
+
+  output logic              cmd_coef_req,
+  output logic              cmd_coef_we,
+  output logic [8:0]        cmd_coef_addr,
+  output logic [31:0]       cmd_coef_wdata,
+  input  logic [31:0]       cmd_coef_rdata,
+  input  logic              cmd_coef_gnt,
+  output logic              cmd_stat_req,
+  output logic              cmd_stat_we,
+  output logic [9:0]        cmd_stat_addr,
+  output logic [47:0]       cmd_stat_wdata,
+  input  logic [47:0]       cmd_stat_rdata,
+  input  logic              cmd_stat_gnt
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4951_4301;
+  localparam int          PASSES   = (64 + LAGS - 1) / LAGS;
+  localparam logic [31:0] CAP      = {8'd0, 8'd14, 8'(PASSES), 8'(LAGS)};
+
+  localparam logic [3:0]  OP_WRITE  = 4'd1;
+  localparam logic [3:0]  OP_READ   = 4'd2;
+  localparam logic [3:0]  OP_EVENT  = 4'd14;
+  localparam logic [3:0]  OP_REJECT = 4'd15;
+
+  typedef enum logic [2:0] {
+    HEADER,
+    WRITE_DATA,
+    SKIP,
+    READ_HEADER,
+    READ_WORD,
+    READ_TABLE,
+    RESPOND,
+    FINISH
+  } phase_t;
+
+  // --------------------------------------------------------------------------
+  // Address map
+  // --------------------------------------------------------------------------
+
+  function automatic logic is_register(input logic [16:0] address);
+    return (address <= 17'h0000C) || (address >= 17'h00010 && address <= 17'h0001B);
+  endfunction
+
+  function automatic logic is_writable(input logic [16:0] address);
+    return (address >= 17'h00002 && address <= 17'h00004) ||
+           (address >= 17'h00006 && address <= 17'h00008) ||
+           (address >= 17'h00010 && address <= 17'h0001B);
+  endfunction
+
+  function automatic logic is_coef(input logic [16:0] address);
+    return (address >= 17'h01000) && (address <= 17'h011FF);
+  endfunction
+
+  function automatic logic is_stat(input logic [16:0] address);
+    return (address >= 17'h02000) && (address <= 17'h027FF);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Packet state
+  // --------------------------------------------------------------------------
+
+  phase_t      phase;
+  logic [3:0]  rsp_op;
+  logic [3:0]  tag;
+  logic [7:0]  count;
+  logic [15:0] base;
+  logic [8:0]  index;
+  logic [16:0] word_addr;
+  logic        bad_address;
+  logic        bad_length;
+  logic        last_seen;
+
+  logic        write_pending;
+  logic [31:0] write_data;
+  logic [16:0] write_addr;
+  logic        write_done;
+
+  logic        keep_valid;
+  logic [31:0] keep_word;
+
+  logic        out_free;
+  logic        header_accept;
+  logic        data_accept;
+  logic        skip_accept;
+
+  logic [3:0]  header_op;
+  logic [16:0] range_end;
+  logic        range_mapped;
+  logic [7:0]  status;
+
+  assign out_free      = !rsp_valid || rsp_ready;
+  assign header_accept = cmd_valid && cmd_ready && (phase == HEADER);
+  assign data_accept   = cmd_valid && cmd_ready && (phase == WRITE_DATA);
+  assign skip_accept   = cmd_valid && cmd_ready && (phase == SKIP);
+  assign header_op     = cmd_data[31:28];
+
+  assign cmd_ready = rst_n && ((phase == HEADER) || (phase == SKIP) ||
+                               ((phase == WRITE_DATA) && !write_pending && !last_seen));
+
+  // A read reports status 1 unless the whole range lies in one mapped block.
+  assign range_end    = 17'(base) + 17'(count);
+  assign range_mapped = (range_end <= 17'h0000C) ||
+                        (base >= 16'h0010 && range_end <= 17'h0001B) ||
+                        (base >= 16'h1000 && range_end <= 17'h011FF) ||
+                        (base >= 16'h2000 && range_end <= 17'h027FF);
+
+  always_comb begin
+    if (rsp_op == OP_REJECT)
+      status = 8'd3;
+    else if (bad_length)
+      status = 8'd2;
+    else if (bad_address || (rsp_op == OP_READ && !range_mapped))
+      status = 8'd1;
+    else
+      status = 8'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register file
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  errors;
+  logic [2:0]  event_mask;
+  logic [15:0] sets_written;
+  logic [15:0] blocks_discarded;
+  logic [15:0] events_dropped;
+  logic [29:0] last_result;
+  logic [7:0]  last_version;
+  logic        register_write;
+  logic [4:0]  register_index;
+  logic [31:0] register_data;
+
+  assign register_write = (phase == WRITE_DATA) && write_pending && is_writable(write_addr);
+  assign register_index = write_addr[4:0];
+
+  always_comb begin
+    case (word_addr[4:0])
+      5'h00:   register_data = ID_VALUE;
+      5'h01:   register_data = CAP;
+      5'h02:   register_data = {28'd0, cfg_chain, cfg_alternate, cfg_capture, cfg_engine};
+      5'h03:   register_data = {23'd0, state_valid[0], 4'd0, chain_state[0]};
+      5'h04:   register_data = {23'd0, state_valid[1], 4'd0, chain_state[1]};
+      5'h05:   register_data = {24'd0, capture_running, conv_in_reset, state_valid,
+                                bist_fail, bist_done, bist_running, engine_busy};
+      5'h06:   register_data = {29'd0, errors};
+      5'h07:   register_data = {29'd0, event_mask};
+      5'h08:   register_data = {31'd0, bist_pending};
+      5'h09:   register_data = {14'd0, bist_fail, bist_done, 2'd0, bist_result};
+      5'h0A:   register_data = {blocks_discarded, sets_written};
+      5'h0B:   register_data = {16'd0, events_dropped};
+      5'h0C:   register_data = {last_result[29:14], 2'd0, last_result[13:0]};
+      5'h10,
+      5'h11,
+      5'h12,
+      5'h13:   register_data = align_cfg[word_addr[1:0]];
+      default: register_data = solve_cfg[3'(word_addr[4:0] - 5'h14)];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_engine    <= 1'b0;
+      cfg_capture   <= 1'b0;
+      cfg_alternate <= 1'b0;
+      cfg_chain     <= 1'b0;
+      event_mask    <= 3'b111;
+      align_cfg     <= iqc_align_pkg::ALIGN_CFG_RESET;
+      solve_cfg     <= iqc_solve_pkg::SOLVE_CFG_RESET;
+    end else if (register_write) begin
+      case (register_index)
+        5'h02: begin
+          cfg_engine    <= write_data[0];
+          cfg_capture   <= write_data[1];
+          cfg_alternate <= write_data[2];
+          cfg_chain     <= write_data[3];
+        end
+        5'h07:   event_mask <= write_data[2:0];
+        5'h10,
+        5'h11,
+        5'h12,
+        5'h13:   align_cfg[register_index[1:0]] <= write_data;
+        5'h14,
+        5'h15,
+        5'h16,
+        5'h17,
+        5'h18,
+        5'h19,
+        5'h1A,
+        5'h1B:   solve_cfg[3'(register_index - 5'h14)] <= write_data;
+        default: ;
+      endcase
+    end
+  end
+
+  assign state_write[0] = register_write && (register_index == 5'h03);
+  assign state_write[1] = register_write && (register_index == 5'h04);
+  assign state_wdata    = write_data[3:0];
+  assign bist_start     = register_write && (register_index == 5'h08) && write_data[0];
+
+  // --------------------------------------------------------------------------
+  // Table access
+  // --------------------------------------------------------------------------
+
+  logic [10:0] access_addr;
+  logic        access_write;
+  logic        access_odd;
+  logic        read_coef;
+  logic        read_stat;
+
+  assign access_write = (phase == WRITE_DATA);
+  assign access_addr  = access_write ? write_addr[10:0] : word_addr[10:0];
+  assign access_odd   = access_addr[0];
+
+  // An odd bin address that follows its even half in the packet takes the
+  // kept half and makes no access of its own. Table reads wait for an empty
+  // return register, so no table request depends on rsp_ready.
+  logic table_word;
+
+  assign table_word = is_coef(word_addr) || (is_stat(word_addr) && !(word_addr[0] && keep_valid));
+  assign read_coef  = (phase == READ_WORD) && is_coef(word_addr) && !rsp_valid;
+  assign read_stat  = (phase == READ_WORD) && table_word && !is_coef(word_addr) && !rsp_valid;
+
+  assign cmd_coef_req   = !access_hold &&
+                          ((access_write && write_pending && is_coef(write_addr)) || read_coef);
+  assign cmd_coef_we    = access_write;
+  assign cmd_coef_addr  = access_addr[8:0];
+  assign cmd_coef_wdata = write_data;
+
+  assign cmd_stat_req   = !access_hold &&
+                          ((access_write && write_pending && is_stat(write_addr) && access_odd)
+                           || read_stat);
+  assign cmd_stat_we    = access_write;
+  assign cmd_stat_addr  = access_addr[10:1];
+  assign cmd_stat_wdata = {write_data[15:0], keep_valid ? keep_word : 32'h0};
+
+  always_comb begin
+    write_done = 1'b0;
+    if (write_pending) begin
+      if (is_coef(write_addr))
+        write_done = cmd_coef_gnt;
+      else if (is_stat(write_addr) && write_addr[0])
+        write_done = cmd_stat_gnt;
+      else
+        write_done = 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet sequence
+  // --------------------------------------------------------------------------
+
+  logic        word_load;
+  logic [31:0] word_out;
+  logic        word_last;
+  logic        table_coef;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase         <= HEADER;
+      rsp_op        <= '0;
+      tag           <= '0;
+      count         <= '0;
+      base          <= '0;
+      index         <= '0;
+      word_addr     <= '0;
+      bad_address   <= 1'b0;
+      bad_length    <= 1'b0;
+      last_seen     <= 1'b0;
+      write_pending <= 1'b0;
+      write_data    <= '0;
+      write_addr    <= '0;
+      keep_valid    <= 1'b0;
+      keep_word     <= '0;
+      table_coef    <= 1'b0;
+    end else begin
+      case (phase)
+        HEADER: begin
+          if (header_accept) begin
+            tag         <= cmd_data[27:24];
+            count       <= cmd_data[23:16];
+            base        <= cmd_data[15:0];
+            word_addr   <= {1'b0, cmd_data[15:0]};
+            index       <= '0;
+            bad_address <= 1'b0;
+            bad_length  <= 1'b0;
+            last_seen   <= 1'b0;
+            keep_valid  <= 1'b0;
+            if (header_op == OP_WRITE) begin
+              rsp_op <= OP_WRITE;
+              if (cmd_last) begin
+                bad_length <= 1'b1;
+                phase      <= RESPOND;
+              end else begin
+                phase <= WRITE_DATA;
+              end
+            end else begin
+              rsp_op <= (header_op == OP_READ) ? OP_READ : OP_REJECT;
+              if (!cmd_last) begin
+                bad_length <= (header_op == OP_READ);
+                phase      <= SKIP;
+              end else if (header_op == OP_READ) begin
+                phase <= READ_HEADER;
+              end else begin
+                phase <= RESPOND;
+              end
+            end
+          end
+        end
+
+        WRITE_DATA: begin
+          if (data_accept) begin
+            if (index <= 9'(count)) begin
+              write_pending <= 1'b1;
+              write_data    <= cmd_data;
+              write_addr    <= word_addr;
+              word_addr     <= word_addr + 17'd1;
+              index         <= index + 9'd1;
+            end
+            if (cmd_last) begin
+              last_seen <= 1'b1;
+              if (index != 9'(count))
+                bad_length <= 1'b1;
+            end
+          end
+          if (write_pending && write_done) begin
+            write_pending <= 1'b0;
+            if (!is_register(write_addr) && !is_coef(write_addr) && !is_stat(write_addr))
+              bad_address <= 1'b1;
+            else if (is_register(write_addr) && !is_writable(write_addr))
+              bad_address <= 1'b1;
+            if (is_stat(write_addr) && !write_addr[0]) begin
+              keep_valid <= 1'b1;
+              keep_word  <= write_data;
+            end else begin
+              keep_valid <= 1'b0;
+            end
+          end
+          if (last_seen && !write_pending)
+            phase <= RESPOND;
+        end
+
+        SKIP: begin
+          if (skip_accept && cmd_last)
+            phase <= (rsp_op == OP_READ) ? READ_HEADER : RESPOND;
+        end
+
+        READ_HEADER: begin
+          if (out_free)
+            phase <= READ_WORD;
+        end
+
+        READ_WORD: begin
+          if (read_coef && cmd_coef_gnt && !access_hold) begin
+            table_coef <= 1'b1;
+            phase      <= READ_TABLE;
+          end else if (read_stat && cmd_stat_gnt && !access_hold) begin
+            table_coef <= 1'b0;
+            phase      <= READ_TABLE;
+          end else if (word_load) begin
+            keep_valid <= 1'b0;
+            if (word_last)
+              phase <= FINISH;
+            else begin
+              index     <= index + 9'd1;
+              word_addr <= word_addr + 17'd1;
+            end
+          end
+        end
+
+        READ_TABLE: begin
+          if (!table_coef && !word_addr[0]) begin
+            keep_valid <= 1'b1;
+            keep_word  <= {{16{cmd_stat_rdata[47]}}, cmd_stat_rdata[47:32]};
+          end else begin
+            keep_valid <= 1'b0;
+          end
+          if (word_last) begin
+            phase <= FINISH;
+          end else begin
+            index     <= index + 9'd1;
+            word_addr <= word_addr + 17'd1;
+            phase     <= READ_WORD;
+          end
+        end
+
+        RESPOND: begin
+          if (out_free)
+            phase <= FINISH;
+        end
+
+        FINISH: begin
+          if (out_free)
+            phase <= HEADER;
+        end
+
+        default: phase <= HEADER;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response words
+  // --------------------------------------------------------------------------
+
+  logic [31:0] response_header;
+
+  assign response_header = {rsp_op, tag, status, base};
+  assign word_last       = (index == 9'(count));
+
+  always_comb begin
+    word_load = 1'b0;
+    word_out  = '0;
+    case (phase)
+      READ_HEADER: begin
+        word_load = out_free;
+        word_out  = response_header;
+      end
+
+      READ_WORD: begin
+        if (out_free && !table_word) begin
+          word_load = 1'b1;
+          if (is_register(word_addr))
+            word_out = register_data;
+          else if (is_stat(word_addr))
+            word_out = keep_word;
+        end
+      end
+
+      READ_TABLE: begin
+        word_load = 1'b1;
+        if (table_coef)
+          word_out = cmd_coef_rdata;
+        else if (word_addr[0])
+          word_out = {{16{cmd_stat_rdata[47]}}, cmd_stat_rdata[47:32]};
+        else
+          word_out = cmd_stat_rdata[31:0];
+      end
+
+      RESPOND: begin
+        word_load = out_free;
+        word_out  = response_header;
+      end
+
+      default: ;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Block results
+  // --------------------------------------------------------------------------
+
+  logic [21:0] taken;
+  logic        result_pending;
+  logic [15:0] result_hold;
+  logic        discard_pending;
+  logic [37:0] discard_hold;
+  logic        block_event;
+  logic        block_commit;
+  logic        commit_discard;
+  logic [3:0]  event_push;
+
+  assign block_commit   = (result_pending || discard_pending) && !block_event;
+  assign commit_discard = discard_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken            <= '0;
+      result_pending   <= 1'b0;
+      result_hold      <= '0;
+      discard_pending  <= 1'b0;
+      discard_hold     <= '0;
+      last_result      <= '0;
+      last_version     <= '0;
+      sets_written     <= '0;
+      blocks_discarded <= '0;
+      block_event      <= 1'b0;
+    end else begin
+      if (blk_taken)
+        taken <= {blk_mu, blk_delay};
+
+      if (block_commit && !commit_discard)
+        result_pending <= 1'b0;
+      if (res_valid) begin
+        result_pending <= 1'b1;
+        result_hold    <= {res_version, res_state, res_chain, res_code};
+      end
+
+      if (block_commit && commit_discard)
+        discard_pending <= 1'b0;
+      if (blk_discard) begin
+        discard_pending <= 1'b1;
+        discard_hold    <= {blk_mu, blk_delay, blk_version, blk_state, blk_chain, blk_discard_code};
+      end
+
+      if (block_commit) begin
+        block_event <= event_mask[0];
+        if (commit_discard) begin
+          last_result      <= {discard_hold[37:16], discard_hold[7:0]};
+          last_version     <= discard_hold[15:8];
+          blocks_discarded <= blocks_discarded + 16'd1;
+        end else begin
+          last_result  <= {taken, result_hold[7:0]};
+          last_version <= result_hold[15:8];
+          if (result_hold[2:0] == 3'd0)
+            sets_written <= sets_written + 16'd1;
+        end
+      end else if (event_push[0]) begin
+        block_event <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Early valid crossing
+  // --------------------------------------------------------------------------
+
+  // The toggles and their last copy run without reset and keep following the
+  // converter through a core reset. A third stage lets the converter reset
+  // flag arrive first, so the toggle clearing in that reset is not taken as
+  // an event.
+  logic [1:0] early_sync;
+  logic [1:0] early_delay;
+  logic [1:0] early_last;
+  logic [1:0] early_hit;
+
+  iqc_sync #(.WIDTH(2)) u_early_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (early_toggle),
+    .q     (early_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    early_delay <= early_sync;
+    early_last  <= early_delay;
+  end
+
+  assign early_hit = (early_delay ^ early_last) & {2{!conv_in_reset}};
+
+  // --------------------------------------------------------------------------
+  // Event queue
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  early_event;
+  logic        bist_event;
+  logic [25:0] push_entry;
+  logic [25:0] queue [8];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic        queue_pop;
+  logic        queue_room;
+  logic        event_allowed;
+
+  always_comb begin
+    event_push = '0;
+    if (block_event)
+      event_push[0] = 1'b1;
+    else if (bist_event)
+      event_push[1] = 1'b1;
+    else if (early_event[0])
+      event_push[2] = 1'b1;
+    else if (early_event[1])
+      event_push[3] = 1'b1;
+  end
+
+  always_comb begin
+    case (1'b1)
+      event_push[0]: push_entry = {2'd1, last_result[3], last_result[7:4], last_result[2:0],
+                                   last_version, 2'd0, last_result[13:8]};
+      event_push[1]: push_entry = {2'd2, 9'd0, bist_fail, bist_result};
+      event_push[2]: push_entry = {2'd3, 24'd0};
+      default:       push_entry = {2'd3, 24'd1};
+    endcase
+  end
+
+  assign event_allowed = (phase == HEADER) || (phase == WRITE_DATA) || (phase == SKIP);
+  assign queue_pop     = event_allowed && out_free && (queue_count != 4'd0);
+  assign queue_room    = (queue_count != 4'd8) || queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (|event_push && queue_room)
+      queue[queue_write] <= push_entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write    <= '0;
+      queue_read     <= '0;
+      queue_count    <= '0;
+      bist_event     <= 1'b0;
+      early_event    <= '0;
+      errors         <= '0;
+      events_dropped <= '0;
+    end else begin
+      if (|event_push && queue_room)
+        queue_write <= queue_write + 3'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 3'd1;
+      queue_count <= queue_count + 4'(|event_push && queue_room) - 4'(queue_pop);
+
+      if (event_push[1])
+        bist_event <= 1'b0;
+      if (bist_finished && event_mask[1])
+        bist_event <= 1'b1;
+
+      if (register_write && register_index == 5'h06)
+        errors <= errors & ~write_data[2:0];
+
+      for (int c = 0; c < 2; c++) begin
+        if (event_push[2 + c])
+          early_event[c] <= 1'b0;
+        if (early_hit[c]) begin
+          errors[c] <= 1'b1;
+          if (!errors[c] && event_mask[2])
+            early_event[c] <= 1'b1;
+        end
+      end
+
+      if (|event_push && !queue_room) begin
+        errors[2] <= 1'b1;
+        if (events_dropped != 16'hFFFF)
+          events_dropped <= events_dropped + 16'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Return link
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_data  <= '0;
+      rsp_last  <= 1'b0;
+    end else if (word_load) begin
+      rsp_valid <= 1'b1;
+      rsp_data  <= word_out;
+      rsp_last  <= (phase == RESPOND) || ((phase != READ_HEADER) && word_last);
+    end else if (queue_pop) begin
+      rsp_valid <= 1'b1;
+      rsp_data  <= {OP_EVENT, 2'd0, queue[queue_read]};
+      rsp_last  <= 1'b1;
+    end else if (rsp_ready) begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+endmodule

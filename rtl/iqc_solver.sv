@@ -1,0 +1,865 @@
+// ============================================================================
+// iqc_solver.sv    Sequenced qualification, solve, smoothing and set write
+// ============================================================================
+
+module iqc_solver
+  import iqc_solve_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [31:0]       r0_minimum,
+  input  logic [2:0]        gain_shift,
+  input  logic [3:0]        loading_shift,
+  input  logic [3:0]        floor_shift,
+  input  logic [2:0]        smoothing_shift,
+
+  input  logic              start,
+  input  logic              blk_chain,
+  input  logic [3:0]        blk_state,
+  input  logic [7:0]        blk_version,
+  output logic [4:0]        blk_sum_sel,
+  input  logic [47:0]       blk_sum_data,
+  output logic              taken,
+  output logic              merging,
+  output logic [4:0]        state_index,
+
+  output logic              bin_req,
+  output logic              bin_merge,
+  output logic              bin_replace,
+  output logic [4:0]        bin_sel,
+  output logic [47:0]       bin_value,
+  input  logic              bin_accept,
+  input  logic              bin_ack,
+  input  logic [47:0]       bin_rdata,
+
+  output logic              eng_req,
+  output logic              eng_we,
+  output logic [8:0]        eng_addr,
+  output logic [31:0]       eng_wdata,
+  input  logic [31:0]       eng_rdata,
+  input  logic              eng_gnt,
+  output logic              eng_lock,
+
+  output logic              res_valid,
+  output logic [2:0]        res_code,
+  output logic              res_chain,
+  output logic [3:0]        res_state,
+  output logic [7:0]        res_version,
+
+  output logic              busy
+);
+
+  // --------------------------------------------------------------------------
+  // Sequencer state
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    S_IDLE,
+    S_RUN,
+    S_WRITE,
+    S_REPORT
+  } phase_t;
+
+  phase_t       phase;
+  logic [9:0]   pc;
+  instruction_t ins;
+  logic         advance;
+  logic         fail;
+  logic [2:0]   fail_code;
+  logic         synced;
+  logic         chain;
+  logic [3:0]   state;
+  logic [7:0]   block_version;
+  logic [7:0]   version;
+  logic         zero_set;
+  logic         previous_set;
+  logic [2:0]   code;
+  logic         block_ready;
+  logic         table_data;
+  logic         staged;
+
+  // --------------------------------------------------------------------------
+  // Datapath clock
+  // --------------------------------------------------------------------------
+
+  logic datapath_clk;
+
+  iqc_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (busy || start),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Register file
+  // --------------------------------------------------------------------------
+
+  logic [31:0][23:0] rf;
+  logic              rf_write;
+  logic [23:0]       rf_data;
+  logic [4:0]        read_index_a;
+  logic [4:0]        read_index_b;
+  logic [23:0]       operand_a;
+  logic [23:0]       operand_b;
+  instruction_t      next_ins;
+
+  // The read indices are registers of their own, loaded with the
+  // instruction or with the target pair of the set write, so the read
+  // multiplexers start from flops.
+  assign next_ins  = program_word(phase == S_IDLE ? 10'd0 : pc);
+  assign operand_a = rf[read_index_a];
+  assign operand_b = rf[read_index_b];
+
+  assert property (@(posedge clk)
+    !(rst_n && phase == S_RUN) || (read_index_a == ins.a && read_index_b == ins.b));
+
+  assert property (@(posedge clk)
+    !(rst_n && phase == S_RUN) || pc <= 10'(PROGRAM_LENGTH));
+
+  always_ff @(posedge datapath_clk)
+    if (rf_write)
+      rf[ins.d] <= rf_data;
+
+  // --------------------------------------------------------------------------
+  // Multiply-accumulate pipeline
+  // --------------------------------------------------------------------------
+
+  // A MAC issues twice: the low 12 bits of b unsigned, then the high 12 bits
+  // signed with 12 more shift. ADD issues once with b = 1, so the accumulator
+  // sees every term in program order. Each issue adds two partial products
+  // (b bits 5:0 unsigned, 12:6 signed) into a carry-save accumulator, because
+  // a 52-bit carry-propagate add does not fit a cycle with this library. The
+  // sum is resolved in two 26-bit halves.
+  logic               issue_mac;
+  logic               high_half;
+  logic               stage1_valid;
+  logic               stage2_valid;
+  logic               stage3_valid;
+  logic               pipe_empty;
+  logic               acc_ready;
+  logic               resolve;
+  logic signed [23:0] mac_a;
+  logic signed [12:0] mac_b;
+  logic [5:0]         mac_shift;
+  logic               mac_negate;
+  logic               mac_clear;
+  logic signed [30:0] product0;
+  logic signed [30:0] product1;
+  logic [5:0]         stage2_shift;
+  logic               stage2_negate;
+  logic               stage2_clear;
+  logic [51:0]        term0;
+  logic [51:0]        term1;
+  logic               stage3_negate;
+  logic               stage3_clear;
+  logic [51:0]        sum_in;
+  logic [51:0]        carry_in;
+  logic [51:0]        first_sum;
+  logic [51:0]        first_carry;
+  logic [51:0]        next_sum;
+  logic [51:0]        next_carry;
+  logic [51:0]        save_sum;
+  logic [51:0]        save_carry;
+  logic [26:0]        resolve_low;
+  logic signed [51:0] acc;
+
+  localparam logic RESOLVED  = 1'b0;
+  localparam logic HIGH_HALF = 1'b1;
+
+  assign issue_mac  = phase == S_RUN && (ins.op == OP_MAC || ins.op == OP_ADD);
+  assign pipe_empty = !stage1_valid && !stage2_valid && !stage3_valid;
+  assign acc_ready  = pipe_empty && resolve == RESOLVED;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_half    <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      resolve      <= RESOLVED;
+    end else begin
+      high_half    <= issue_mac && ins.op == OP_MAC && !high_half;
+      stage1_valid <= issue_mac;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      if (stage3_valid)
+        resolve <= HIGH_HALF;
+      else if (resolve == HIGH_HALF)
+        resolve <= RESOLVED;
+    end
+  end
+
+  // operands
+  always_ff @(posedge datapath_clk) begin
+    if (issue_mac) begin
+      mac_a      <= operand_a;
+      mac_negate <= ins.f[F_NEGATE];
+      if (ins.op == OP_ADD) begin
+        mac_b     <= 13'sd1;
+        mac_shift <= ins.imm;
+        mac_clear <= ins.f[F_CLEAR];
+      end else if (!high_half) begin
+        mac_b     <= $signed({1'b0, operand_b[11:0]});
+        mac_shift <= ins.imm;
+        mac_clear <= ins.f[F_CLEAR];
+      end else begin
+        mac_b     <= 13'($signed(operand_b[23:12]));
+        mac_shift <= ins.imm + 6'd12;
+        mac_clear <= 1'b0;
+      end
+    end
+  end
+
+  // partial products
+  always_ff @(posedge datapath_clk) begin
+    if (stage1_valid) begin
+      product0      <= 31'(mac_a * $signed({1'b0, mac_b[5:0]}));
+      product1      <= 31'(mac_a * $signed(mac_b[12:6]));
+      stage2_shift  <= mac_shift;
+      stage2_negate <= mac_negate;
+      stage2_clear  <= mac_clear;
+    end
+  end
+
+  // shifted terms, inverted for a subtraction
+  always_ff @(posedge datapath_clk) begin
+    if (stage2_valid) begin
+      term0         <= (52'(product0) << stage2_shift) ^ {52{stage2_negate}};
+      term1         <= (52'(product1) << (stage2_shift + 6'd6)) ^ {52{stage2_negate}};
+      stage3_negate <= stage2_negate;
+      stage3_clear  <= stage2_clear;
+    end
+  end
+
+  // Two carry-save levels. The free low bit of each carry vector takes the
+  // +1 that completes a two's complement negation.
+  function automatic logic [51:0] majority(input logic [50:0] x, input logic [50:0] y,
+                                           input logic [50:0] z, input logic low);
+    return {(x & y) | (x & z) | (y & z), low};
+  endfunction
+
+  assign sum_in      = stage3_clear ? 52'd0 : save_sum;
+  assign carry_in    = stage3_clear ? 52'd0 : save_carry;
+  assign first_sum   = sum_in ^ carry_in ^ term0;
+  assign first_carry = majority(sum_in[50:0], carry_in[50:0], term0[50:0], stage3_negate);
+  assign next_sum    = first_sum ^ first_carry ^ term1;
+  assign next_carry  = majority(first_sum[50:0], first_carry[50:0], term1[50:0], stage3_negate);
+
+  // The low half is resolved in the same cycle, the high half in the next.
+  always_ff @(posedge datapath_clk) begin
+    if (stage3_valid) begin
+      save_sum    <= next_sum;
+      save_carry  <= next_carry;
+      resolve_low <= 27'(next_sum[25:0]) + 27'(next_carry[25:0]);
+    end
+    if (resolve == HIGH_HALF && !stage3_valid)
+      acc <= {save_sum[51:26] + save_carry[51:26] + 26'(resolve_low[26]), resolve_low[25:0]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Block sum register
+  // --------------------------------------------------------------------------
+
+  logic [47:0] block_data;
+
+  always_ff @(posedge datapath_clk)
+    block_data <= blk_sum_data;
+
+  // --------------------------------------------------------------------------
+  // Shifts and saturation
+  // --------------------------------------------------------------------------
+
+  function automatic logic [23:0] saturate24(input logic signed [51:0] value);
+    if (value > 52'sd8388607)
+      return 24'h7FFFFF;
+    if (value < -52'sd8388608)
+      return 24'h800000;
+    return value[23:0];
+  endfunction
+
+  function automatic logic [47:0] saturate48(input logic signed [51:0] value);
+    if (value > 52'sh7FFF_FFFF_FFFF)
+      return 48'h7FFF_FFFF_FFFF;
+    if (value < -52'sh8000_0000_0000)
+      return 48'h8000_0000_0000;
+    return value[47:0];
+  endfunction
+
+  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767)
+      return 16'h7FFF;
+    if (value < -24'sd32768)
+      return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  // Highest bit that differs from the sign, plus one
+  function automatic logic [5:0] bit_length(input logic [51:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int i = 0; i < 51; i++)
+      if (value[i] != value[51])
+        length = 6'(i + 1);
+    return length;
+  endfunction
+
+  // One right shifter serves LD, WR and MRG, and its input feeds NRM. Its
+  // result is registered and saturated in the next cycle.
+  logic [5:0]         sh0;
+  logic [5:0]         sh1;
+  logic signed [47:0] source;
+  logic [3:0]         cfg_shift;
+  logic               from_acc;
+  logic signed [51:0] shift_in;
+  logic [7:0]         shift_sum;
+  logic [7:0]         shift_amount;
+  logic signed [51:0] shifted;
+  logic signed [51:0] shifted_held;
+  logic [5:0]         norm_length;
+  logic [5:0]         norm_shift;
+
+  assign source = ins.f[F_BIN] ? bin_rdata : block_data;
+
+  always_comb begin
+    case (ins.b[1:0])
+      CFG_GAIN:  cfg_shift = {1'b0, gain_shift};
+      CFG_LOAD:  cfg_shift = loading_shift;
+      CFG_FLOOR: cfg_shift = floor_shift;
+      default:   cfg_shift = 4'd0;
+    endcase
+  end
+
+  assign from_acc = ins.op == OP_WR || ins.op == OP_MRG || (ins.op == OP_NRM && ins.f[F_ACC]);
+  assign shift_in = from_acc ? acc : 52'(source);
+
+  assign shift_sum = 8'(ins.imm) + (ins.f[F_SH0] ? 8'(sh0) : 8'd0)
+                   + (ins.f[F_SH1] ? 8'(sh1) : 8'd0)
+                   + ((ins.op == OP_LD) ? 8'(cfg_shift) : 8'd0);
+
+  always_comb begin
+    shift_amount = shift_sum;
+    if (ins.op == OP_MRG && ins.f[F_SH0])
+      shift_amount = (ins.imm > sh0) ? 8'(ins.imm - sh0) : 8'd0;
+  end
+
+  assign shifted = (shift_amount > 8'd51) ? $signed({52{shift_in[51]}}) : shift_in >>> shift_amount;
+
+  always_ff @(posedge datapath_clk)
+    if (!staged)
+      shifted_held <= shifted;
+
+  assign norm_length = bit_length(shift_in);
+  assign norm_shift  = (norm_length > ins.imm) ? norm_length - ins.imm : 6'd0;
+
+  // --------------------------------------------------------------------------
+  // Divider
+  // --------------------------------------------------------------------------
+
+  // Restoring division, two quotient bits a cycle from three trial
+  // subtractions side by side. The operands are registered, the magnitude and
+  // 3 b are formed, the first partial remainder decides on a quotient of 2^24
+  // or more, twelve steps follow and the sign is applied in a cycle of its
+  // own. A quotient of 2^23 or more saturates.
+  localparam logic [2:0] D_IDLE    = 3'd0;
+  localparam logic [2:0] D_PREPARE = 3'd1;
+  localparam logic [2:0] D_CHECK   = 3'd2;
+  localparam logic [2:0] D_STEP    = 3'd3;
+  localparam logic [2:0] D_SIGN    = 3'd4;
+  localparam logic [2:0] D_DONE    = 3'd5;
+
+  logic [2:0]         div_state;
+  logic [3:0]         div_count;
+  logic signed [23:0] div_a;
+  logic [5:0]         div_shift;
+  logic signed [23:0] divisor;
+  logic [25:0]        divisor3;
+  logic [23:0]        dividend_magnitude;
+  logic [47:0]        dividend;
+  logic [23:0]        div_remainder;
+  logic [23:0]        div_low;
+  logic [23:0]        div_quotient;
+  logic               div_negative;
+  logic [23:0]        div_result;
+  logic               div_done;
+  logic [26:0]        trial;
+  // A kept difference is below the divisor, so its bits 25:24 are zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        difference1;
+  logic [26:0]        difference2;
+  logic [26:0]        difference3;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign div_done           = div_state == D_DONE;
+  assign dividend_magnitude = div_a[23] ? 24'(-div_a) : div_a;
+  assign dividend           = 48'(dividend_magnitude) << div_shift;
+
+  assign trial       = {1'b0, div_remainder, div_low[23:22]};
+  assign difference1 = trial - 27'(divisor);
+  assign difference2 = trial - {2'b0, divisor, 1'b0};
+  assign difference3 = trial - 27'(divisor3);
+
+  always_ff @(posedge datapath_clk) begin
+    case (div_state)
+      D_IDLE: begin
+        div_a     <= operand_a;
+        divisor   <= operand_b;
+        div_shift <= ins.imm;
+      end
+      D_PREPARE: begin
+        div_remainder <= dividend[47:24];
+        div_low       <= dividend[23:0];
+        div_negative  <= div_a[23];
+        divisor3      <= 26'(divisor) + {1'b0, divisor, 1'b0};
+        div_quotient  <= 24'd0;
+      end
+      D_STEP: begin
+        div_low <= div_low << 2;
+        if (!difference3[26]) begin
+          div_remainder <= difference3[23:0];
+          div_quotient  <= {div_quotient[21:0], 2'd3};
+        end else if (!difference2[26]) begin
+          div_remainder <= difference2[23:0];
+          div_quotient  <= {div_quotient[21:0], 2'd2};
+        end else if (!difference1[26]) begin
+          div_remainder <= difference1[23:0];
+          div_quotient  <= {div_quotient[21:0], 2'd1};
+        end else begin
+          div_remainder <= trial[23:0];
+          div_quotient  <= {div_quotient[21:0], 2'd0};
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_state  <= D_IDLE;
+      div_count  <= 4'd0;
+      div_result <= 24'd0;
+    end else begin
+      case (div_state)
+        D_IDLE: begin
+          if (phase == S_RUN && ins.op == OP_DIV)
+            div_state <= D_PREPARE;
+        end
+        D_PREPARE: begin
+          div_state <= D_CHECK;
+        end
+        D_CHECK: begin
+          if (divisor[23] || divisor == 24'd0) begin
+            div_result <= 24'd0;
+            div_state  <= D_DONE;
+          end else if (div_remainder >= 24'(divisor)) begin
+            div_result <= div_negative ? 24'h800001 : 24'h7FFFFF;
+            div_state  <= D_DONE;
+          end else begin
+            div_count <= 4'd11;
+            div_state <= D_STEP;
+          end
+        end
+        D_STEP: begin
+          div_count <= div_count - 4'd1;
+          if (div_count == 4'd0)
+            div_state <= D_SIGN;
+        end
+        D_SIGN: begin
+          if (div_quotient[23])
+            div_result <= div_negative ? 24'h800001 : 24'h7FFFFF;
+          else
+            div_result <= div_negative ? -div_quotient : div_quotient;
+          div_state <= D_DONE;
+        end
+        default: begin
+          div_state <= D_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Set write
+  // --------------------------------------------------------------------------
+
+  // Groups of the entry write, each over set words 0 to 4 where it has them.
+  // A word to write is prepared in three cycles: the target pair is read and
+  // saturated, the rounded step toward it is formed, then the word.
+  localparam logic [2:0] W_VERSION = 3'd0;
+  localparam logic [2:0] W_COPY    = 3'd1;
+  localparam logic [2:0] W_SMOOTH  = 3'd2;
+  localparam logic [2:0] W_TARGET  = 3'd3;
+  localparam logic [2:0] W_VALID   = 3'd4;
+
+  logic [2:0]  write_group;
+  logic [2:0]  set_word;
+  logic        word_read;
+  logic [1:0]  prepare;
+  logic [31:0] table_word;
+  logic [31:0] target_word;
+  logic [17:0] step_i;
+  logic [17:0] step_q;
+  logic [31:0] write_word;
+  logic [7:0]  current_version;
+  logic        current_valid;
+  logic        write_last;
+
+  logic signed [17:0] rounding;
+
+  assign rounding = (smoothing_shift == 3'd0) ? 18'sd0 : 18'sd1 <<< (smoothing_shift - 3'd1);
+
+  function automatic logic [17:0] step_toward(input logic signed [15:0] current,
+                                              input logic signed [15:0] target,
+                                              input logic signed [17:0] round);
+    return 18'(target) - 18'(current) + round;
+  endfunction
+
+  function automatic logic [15:0] smoothed(input logic signed [15:0] current,
+                                           input logic signed [17:0] step,
+                                           input logic [2:0] shift);
+    logic signed [17:0] shifted_step;
+    shifted_step = step >>> shift;
+    return saturate16(24'(18'(current) + shifted_step));
+  endfunction
+
+  assign write_last = set_word == 3'd4;
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == S_WRITE && prepare == 2'd0)
+      target_word <= {saturate16(operand_b), saturate16(operand_a)};
+    if (phase == S_WRITE && prepare == 2'd1) begin
+      step_i <= step_toward(table_word[15:0], target_word[15:0], rounding);
+      step_q <= step_toward(table_word[31:16], target_word[31:16], rounding);
+    end
+    if (phase == S_WRITE && prepare == 2'd2) begin
+      case (write_group)
+        W_COPY:   write_word <= table_word;
+        W_SMOOTH: write_word <= {smoothed(table_word[31:16], step_q, smoothing_shift),
+                                 smoothed(table_word[15:0], step_i, smoothing_shift)};
+        W_TARGET: write_word <= target_word;
+        default:  write_word <= {SIGNATURE, 8'd0, current_version + 8'd1};
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table port
+  // --------------------------------------------------------------------------
+
+  logic       table_access;
+  logic       table_write;
+  logic [3:0] table_address;
+
+  always_comb begin
+    table_access  = 1'b0;
+    table_write   = 1'b0;
+    table_address = 4'd15;
+    if (phase == S_RUN && ins.op == OP_VER) begin
+      table_access = 1'b1;
+    end else if (phase == S_RUN && ins.op == OP_TRD && !zero_set) begin
+      table_access  = 1'b1;
+      table_address = 4'(ins.w) + (previous_set ? 4'd5 : 4'd0);
+    end else if (phase == S_WRITE) begin
+      case (write_group)
+        W_VERSION: begin
+          table_access = 1'b1;
+          table_write  = 1'b0;
+        end
+        W_COPY, W_SMOOTH: begin
+          table_access = !word_read || prepare == 2'd3;
+          table_write  = word_read;
+        end
+        default: begin
+          table_access = prepare == 2'd3;
+          table_write  = 1'b1;
+        end
+      endcase
+      case (write_group)
+        W_VERSION: table_address = 4'd15;
+        W_COPY:    table_address = 4'(set_word) + (word_read ? 4'd5 : 4'd0);
+        W_SMOOTH:  table_address = 4'(set_word);
+        W_TARGET:  table_address = 4'd10 + 4'(set_word);
+        default:   table_address = 4'd15;
+      endcase
+    end
+  end
+
+  assign eng_req   = table_access && !table_data;
+  assign eng_we    = table_write;
+  assign eng_addr  = {chain, state, table_address};
+  assign eng_wdata = write_word;
+  assign eng_lock  = (phase == S_RUN && (ins.op == OP_VER || (ins.op == OP_TRD && !zero_set)))
+                  || phase == S_WRITE;
+
+  // --------------------------------------------------------------------------
+  // Bin port
+  // --------------------------------------------------------------------------
+
+  logic       merge_from_block;
+  logic       block_source;
+  logic       bin_source;
+  logic       operand_ready;
+  logic [1:0] blk_version_match;
+
+  // block version against the table: [1] set in force, [0] previous set
+  assign blk_version_match = {block_version == eng_rdata[7:0],
+                              block_version == eng_rdata[7:0] - 8'd1};
+
+  assign merge_from_block = ins.f[F_BLOCK];
+
+  assign bin_sel     = ins.w;
+  assign bin_merge   = ins.op == OP_MRG;
+  assign bin_replace = ins.f[F_REPLACE];
+  assign bin_value   = merge_from_block ? block_data : saturate48(shifted_held);
+  assign blk_sum_sel = ins.w;
+  assign state_index = {chain, state};
+
+  // The block sum of the select is registered here, so it is used in the
+  // second cycle of the instruction. A merge of one waits for it the same way.
+  assign block_source = (ins.op == OP_LD && !ins.f[F_BIN])
+                     || (ins.op == OP_NRM && !ins.f[F_BIN] && !ins.f[F_ACC])
+                     || ins.op == OP_QR0
+                     || (ins.op == OP_MRG && merge_from_block);
+  assign bin_source   = (ins.op == OP_LD || ins.op == OP_NRM) && ins.f[F_BIN] && !ins.f[F_ACC];
+
+  always_comb begin
+    case (ins.op)
+      OP_LD:   operand_ready = ins.f[F_BIN] ? bin_ack : block_ready;
+      OP_MRG:  operand_ready = merge_from_block ? block_ready : acc_ready;
+      default: operand_ready = acc_ready;
+    endcase
+  end
+
+  assign bin_req = phase == S_RUN
+                && ((bin_source && !staged) || (ins.op == OP_MRG && (merge_from_block ? block_ready : staged)));
+
+  // --------------------------------------------------------------------------
+  // Execute
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    advance   = 1'b0;
+    fail      = 1'b0;
+    fail_code = RESULT_WRITTEN;
+    rf_write  = 1'b0;
+    rf_data   = 24'd0;
+    if (phase == S_RUN) begin
+      case (ins.op)
+        OP_MAC: begin
+          advance = high_half;
+        end
+        OP_LD, OP_WR: begin
+          advance  = staged;
+          rf_write = staged;
+          rf_data  = saturate24(shifted_held);
+        end
+        OP_CHK: begin
+          advance   = acc_ready;
+          fail      = acc_ready && acc[51];
+          fail_code = ins.imm[2:0];
+        end
+        OP_NRM: begin
+          if (ins.f[F_ACC])
+            advance = acc_ready;
+          else if (ins.f[F_BIN])
+            advance = bin_ack;
+          else
+            advance = block_ready;
+        end
+        OP_QR0: begin
+          advance   = block_ready;
+          fail      = block_ready && (block_data[47]
+                   || (block_data[46:32] == 15'd0 && block_data[31:0] < r0_minimum));
+          fail_code = RESULT_NO_TX;
+        end
+        OP_DIV: begin
+          advance  = div_done;
+          rf_write = div_done;
+          rf_data  = div_result;
+        end
+        OP_MRG: begin
+          advance = bin_accept;
+        end
+        OP_VER: begin
+          advance   = table_data;
+          fail      = table_data && eng_rdata[31:16] == SIGNATURE && blk_version_match == 2'b00;
+          fail_code = RESULT_VERSION;
+        end
+        OP_TRD: begin
+          advance  = zero_set || table_data;
+          rf_write = advance;
+          if (zero_set)
+            rf_data = 24'd0;
+          else if (ins.f[F_UPPER])
+            rf_data = 24'($signed(eng_rdata[31:16]));
+          else
+            rf_data = 24'($signed(eng_rdata[15:0]));
+        end
+        default: begin
+          advance = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase           <= S_IDLE;
+      pc              <= 10'd0;
+      ins             <= '0;
+      read_index_a    <= 5'd0;
+      read_index_b    <= 5'd0;
+      synced          <= 1'b0;
+      chain           <= 1'b0;
+      state           <= 4'd0;
+      block_version   <= 8'd0;
+      version         <= 8'd0;
+      zero_set        <= 1'b0;
+      previous_set    <= 1'b0;
+      code            <= RESULT_WRITTEN;
+      block_ready     <= 1'b0;
+      table_data      <= 1'b0;
+      staged          <= 1'b0;
+      sh0             <= 6'd0;
+      sh1             <= 6'd0;
+      write_group     <= W_VERSION;
+      set_word        <= 3'd0;
+      word_read       <= 1'b0;
+      prepare         <= 2'd0;
+      table_word      <= 32'd0;
+      current_version <= 8'd0;
+      current_valid   <= 1'b0;
+    end else begin
+      case (phase)
+        S_IDLE: begin
+          if (start) begin
+            phase         <= S_RUN;
+            ins           <= next_ins;
+            read_index_a  <= next_ins.a;
+            read_index_b  <= next_ins.b;
+            pc            <= 10'd1;
+            synced        <= 1'b0;
+            chain         <= blk_chain;
+            state         <= blk_state;
+            block_version <= blk_version;
+            zero_set      <= 1'b0;
+            previous_set  <= 1'b0;
+            block_ready   <= 1'b0;
+            staged        <= 1'b0;
+          end
+        end
+
+        S_RUN: begin
+          // operand waits
+          if (block_source)
+            block_ready <= 1'b1;
+          if (eng_req && eng_gnt)
+            table_data <= 1'b1;
+          if ((ins.op == OP_LD || ins.op == OP_WR || (ins.op == OP_MRG && !merge_from_block))
+              && operand_ready)
+            staged <= 1'b1;
+
+          if (ins.op == OP_VER && table_data) begin
+            version      <= (eng_rdata[31:16] == SIGNATURE) ? eng_rdata[7:0] : 8'd0;
+            zero_set     <= eng_rdata[31:16] != SIGNATURE;
+            previous_set <= !blk_version_match[1];
+          end
+          if (ins.op == OP_NRM && advance) begin
+            if (ins.d[0])
+              sh1 <= norm_shift;
+            else
+              sh0 <= norm_shift;
+          end
+          if (ins.op == OP_SYNC)
+            synced <= 1'b1;
+
+          if (fail) begin
+            phase <= S_REPORT;
+            code  <= fail_code;
+          end else if (ins.op == OP_END) begin
+            phase       <= S_WRITE;
+            write_group <= W_VERSION;
+            read_index_a <= target_register(4'd0);
+            read_index_b <= target_register(4'd1);
+            set_word    <= 3'd0;
+            word_read   <= 1'b0;
+            prepare     <= 2'd0;
+            table_data  <= 1'b0;
+          end else if (advance) begin
+            ins          <= next_ins;
+            read_index_a <= next_ins.a;
+            read_index_b <= next_ins.b;
+            pc          <= pc + 10'd1;
+            block_ready <= 1'b0;
+            table_data  <= 1'b0;
+            staged      <= 1'b0;
+          end
+        end
+
+        // Each word is read (version, copy and smooth groups), prepared and
+        // written. word_read marks that the read of the word is done.
+        S_WRITE: begin
+          if (eng_req && eng_gnt && !table_write)
+            table_data <= 1'b1;
+          if (table_data) begin
+            table_data <= 1'b0;
+            if (write_group == W_VERSION) begin
+              current_version <= (eng_rdata[31:16] == SIGNATURE) ? eng_rdata[7:0] : 8'd0;
+              current_valid   <= eng_rdata[31:16] == SIGNATURE;
+              write_group     <= W_COPY;
+            end else begin
+              table_word <= current_valid ? eng_rdata : 32'd0;
+              word_read  <= 1'b1;
+            end
+          end
+          if ((word_read || write_group == W_TARGET || write_group == W_VALID) && prepare != 2'd3)
+            prepare <= prepare + 2'd1;
+          if (eng_req && eng_gnt && table_write) begin
+            word_read <= 1'b0;
+            prepare   <= 2'd0;
+            set_word  <= write_last ? 3'd0 : set_word + 3'd1;
+            read_index_a <= target_register(write_last ? 4'd0 : {set_word + 3'd1, 1'b0});
+            read_index_b <= target_register(write_last ? 4'd1 : {set_word + 3'd1, 1'b1});
+            if (write_last || write_group == W_VALID)
+              write_group <= write_group + 3'd1;
+            if (write_group == W_VALID) begin
+              phase   <= S_REPORT;
+              code    <= RESULT_WRITTEN;
+              version <= current_version + 8'd1;
+            end
+          end
+        end
+
+        S_REPORT: begin
+          phase <= S_IDLE;
+        end
+
+        default: begin
+          phase <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Handshakes and results
+  // --------------------------------------------------------------------------
+
+  assign taken   = phase == S_RUN && !synced && (ins.op == OP_SYNC || fail);
+  assign merging = phase == S_RUN && !synced;
+  assign busy    = phase != S_IDLE;
+
+  assign res_valid   = phase == S_REPORT;
+  assign res_code    = code;
+  assign res_chain   = chain;
+  assign res_state   = state;
+  assign res_version = version;
+
+endmodule

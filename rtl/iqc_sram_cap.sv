@@ -1,0 +1,82 @@
+// ============================================================================
+// iqc_sram_cap.sv    Capture macro wrapper, two-port 256 x 32
+// ============================================================================
+
+module iqc_sram_cap (
+  input  logic        clk_a,
+  input  logic        a_men,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_din,
+
+  input  logic        clk_b,
+  input  logic        rst_b_n,
+  input  logic        b_men,
+  input  logic [7:0]  b_addr,
+  output logic [31:0] b_dout,
+
+  input  logic        bist_clk,
+  input  logic        bist_en,
+  input  logic        a_bist_men,
+  input  logic        a_bist_wen,
+  input  logic        b_bist_men,
+  input  logic        b_bist_wen,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_din
+);
+
+  // Port A read data is left open because its Liberty arc is timed from
+  // A_CLK only. BIST reads go through port B.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk_a),
+    .A_MEN       (a_men),
+    .A_WEN       (1'b1),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (bist_clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (a_bist_men),
+    .A_BIST_WEN  (a_bist_wen),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk_b),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (1'b1),
+    .B_ADDR      (b_addr),
+    .B_DIN       (32'h0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (bist_clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (b_bist_men),
+    .B_BIST_WEN  (b_bist_wen),
+    .B_BIST_REN  (b_bist_men && !b_bist_wen),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  (bist_din),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+  // --------------------------------------------------------------------------
+  // BIST enable rule
+  // --------------------------------------------------------------------------
+
+  // Port A strobes come from the converter domain. They are checked on the
+  // core clock, where BIST_EN changes, and are at rest while BIST is held.
+  logic any_men;
+
+  assign any_men = a_men || b_men || a_bist_men || b_bist_men;
+
+  assert property (@(posedge clk_b)
+    !(rst_b_n && (bist_en != $past(bist_en)) && (any_men || $past(any_men))));
+
+  assert property (@(posedge clk_b)
+    !(rst_b_n && ($past(bist_en) != $past(bist_en, 2)) && any_men));
+
+endmodule

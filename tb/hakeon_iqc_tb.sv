@@ -1,0 +1,2292 @@
+// ============================================================================
+// hakeon_iqc_tb.sv    Self-checking top-level testbench of hakeon_iqc
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hakeon_iqc_tb;
+
+  // ==========================================================================
+  // Register map and packet codes
+  // ==========================================================================
+  localparam logic [15:0] REG_ID          = 16'h000;
+  localparam logic [15:0] REG_CAP         = 16'h001;
+  localparam logic [15:0] REG_CTRL        = 16'h002;
+  localparam logic [15:0] REG_STATE0      = 16'h003;
+  localparam logic [15:0] REG_STATUS      = 16'h005;
+  localparam logic [15:0] REG_ERRORS      = 16'h006;
+  localparam logic [15:0] REG_EVT_MASK    = 16'h007;
+  localparam logic [15:0] REG_BIST        = 16'h008;
+  localparam logic [15:0] REG_BIST_RESULT = 16'h009;
+  localparam logic [15:0] REG_BLOCKS      = 16'h00A;
+  localparam logic [15:0] REG_EVT_DROPPED = 16'h00B;
+  localparam logic [15:0] REG_LAST_RESULT = 16'h00C;
+  localparam logic [15:0] COEF_BASE       = 16'h1000;
+  localparam logic [15:0] STAT_BASE       = 16'h2000;
+
+  localparam logic [31:0] ID_VALUE        = 32'h4951_4301;
+  localparam logic [15:0] SIGNATURE       = 16'hC0EF;
+
+  localparam logic [3:0]  OP_WRITE        = 4'd1;
+  localparam logic [3:0]  OP_READ         = 4'd2;
+  localparam logic [3:0]  OP_EVENT        = 4'd14;
+  localparam logic [3:0]  OP_REJECT       = 4'd15;
+
+  localparam logic [3:0]  EVT_BLOCK       = 4'd1;
+  localparam logic [3:0]  EVT_BIST        = 4'd2;
+  localparam logic [3:0]  EVT_EARLY       = 4'd3;
+
+  localparam logic [7:0]  ST_DONE         = 8'd0;
+  localparam logic [7:0]  ST_UNMAPPED     = 8'd1;
+  localparam logic [7:0]  ST_LENGTH       = 8'd2;
+  localparam logic [7:0]  ST_OP           = 8'd3;
+
+  localparam logic [3:0]  CTRL_ENGINE     = 4'b0001;
+  localparam logic [3:0]  CTRL_CAPTURE    = 4'b0010;
+  localparam logic [3:0]  CTRL_ALTERNATE  = 4'b0100;
+  localparam logic [3:0]  CTRL_CHAIN1     = 4'b1000;
+
+  localparam int          ACC_NONE        = 0;
+  localparam int          ACC_RO          = 1;
+  localparam int          ACC_RW          = 2;
+  localparam int          ACC_W1C         = 3;
+
+  localparam int          RING            = 1024;
+  localparam int          LOOKAHEAD       = 8;
+  localparam int          CONV_RESET_MIN  = 32;
+  localparam int          LOAD_WAIT_MAX   = 128;
+  localparam int          STALL_LIMIT     = 1500;
+  localparam int          BIST_CYCLES_MAX = 40000;
+  localparam real         DRIVE_SKEW      = 1.0;
+
+  localparam int          GEN_MULTI       = 0;
+  localparam int          GEN_CW          = 1;
+  localparam int          GEN_ZERO        = 2;
+
+  typedef logic [4:0][31:0] coef_set_t;
+
+  typedef struct packed {
+    logic [3:0][31:0] x;
+    logic [27:0]      dac;
+    logic [31:0]      index;
+    logic [63:0]      cycle;
+  } dac_record_t;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        clk_conv;
+  logic        rst_conv_n;
+  logic [15:0] bb0_i;
+  logic [15:0] bb0_q;
+  logic        bb0_valid;
+  logic [15:0] bb1_i;
+  logic [15:0] bb1_q;
+  logic        bb1_valid;
+  logic [13:0] dac0_i;
+  logic [13:0] dac0_q;
+  logic        dac0_valid;
+  logic [13:0] dac1_i;
+  logic [13:0] dac1_q;
+  logic        dac1_valid;
+  logic [11:0] orx_i;
+  logic [11:0] orx_q;
+  logic        orx_valid;
+  logic        orx_sel;
+  logic        cmd_valid;
+  logic [31:0] cmd_data;
+  logic        cmd_last;
+  logic        cmd_ready;
+  logic        rsp_valid;
+  logic [31:0] rsp_data;
+  logic        rsp_last;
+  logic        rsp_ready;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        mbist_start;
+  logic        mbist_done;
+  logic        mbist_fail;
+
+  hakeon_iqc dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_conv    (clk_conv),
+    .rst_conv_n  (rst_conv_n),
+    .bb0_i       (bb0_i),
+    .bb0_q       (bb0_q),
+    .bb0_valid   (bb0_valid),
+    .bb1_i       (bb1_i),
+    .bb1_q       (bb1_q),
+    .bb1_valid   (bb1_valid),
+    .dac0_i      (dac0_i),
+    .dac0_q      (dac0_q),
+    .dac0_valid  (dac0_valid),
+    .dac1_i      (dac1_i),
+    .dac1_q      (dac1_q),
+    .dac1_valid  (dac1_valid),
+    .orx_i       (orx_i),
+    .orx_q       (orx_q),
+    .orx_valid   (orx_valid),
+    .orx_sel     (orx_sel),
+    .cmd_valid   (cmd_valid),
+    .cmd_data    (cmd_data),
+    .cmd_last    (cmd_last),
+    .cmd_ready   (cmd_ready),
+    .rsp_valid   (rsp_valid),
+    .rsp_data    (rsp_data),
+    .rsp_last    (rsp_last),
+    .rsp_ready   (rsp_ready),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  string       test_name;
+  int unsigned seed;
+  int unsigned rng_state;
+  int          error_count;
+  int          note_count;
+
+  function automatic int unsigned random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic real random_real();
+    return real'(random32() % 1000000) / 1000000.0;
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("%t ERROR %s", $realtime, message);
+    if (error_count == 40)
+      $display("%t further errors not printed", $realtime);
+  endtask
+
+  task automatic info(input string message);
+    $display("%t %s", $realtime, message);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real core_period_ns;
+  real conv_period_ns;
+  bit  conv_clock_on;
+
+  initial begin
+    core_period_ns = 7.2727;
+    conv_period_ns = 8.1380;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clk_core = 1'b0;
+    clk_conv = 1'b0;
+    conv_clock_on = 1'b1;
+  end
+
+  initial begin
+    #(core_period_ns / 2.0);
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  // The converter clock starts at an odd offset so the two clocks drift
+  // through every phase relation during a run.
+  initial begin
+    #(1.713);
+    forever begin
+      #(conv_period_ns / 2.0);
+      if (conv_clock_on)
+        clk_conv = ~clk_conv;
+      else
+        clk_conv = 1'b0;
+    end
+  end
+
+  longint core_cycle;
+  longint conv_cycle;
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+  // Each domain enters reset on the second edge after its pin falls and
+  // leaves it on the second edge after the pin rises. Outputs are judged one
+  // edge later still, since the monitors sample prior the edge.
+  logic [2:0] core_pin_history;
+  logic [2:0] conv_pin_history;
+  bit         core_in_reset;
+  bit         conv_in_reset;
+  longint     conv_reset_end_cycle;
+  longint     core_reset_end_cycle;
+  int         conv_reset_count;
+  int         core_reset_count;
+
+  always @(posedge clk_core) begin
+    core_pin_history <= {core_pin_history[1:0], rst_core_n};
+    core_in_reset    <= (core_pin_history[1:0] != 2'b11) || (rst_core_n == 1'b0 && core_pin_history[0] == 1'b0);
+  end
+
+  // ==========================================================================
+  // Transmitter and loopback model
+  // ==========================================================================
+  real tone_freq  [2][8];
+  real tone_phase [2][8];
+  real tone_amp   [2][8];
+  int  tone_count [2];
+  int  gen_mode   [2];
+  real gen_rms    [2];
+
+  real image_i    [4];
+  real image_q    [4];
+  real leak_i;
+  real leak_q;
+  real loop_gain;
+  real loop_phase_deg;
+  int  loop_delay;
+  real loop_fraction;
+  real interp_tap [8];
+  bit  loop_zero;
+
+  logic [31:0] x_gen      [2][RING];
+  int          gen_count  [2];
+  int          gen_ahead  [2];
+  logic [27:0] z_out      [2][RING];
+  int          z_tag      [2][RING];
+
+  coef_set_t   cur_set    [2];
+  coef_set_t   pend_set   [2][$];
+  bit          relaxed    [2];
+
+  function automatic logic signed [15:0] lo16(input logic [31:0] word);
+    return $signed(word[15:0]);
+  endfunction
+
+  function automatic logic signed [15:0] hi16(input logic [31:0] word);
+    return $signed(word[31:16]);
+  endfunction
+
+  function automatic logic [31:0] pack_iq(input int i_value, input int q_value);
+    return {q_value[15:0], i_value[15:0]};
+  endfunction
+
+  // Section 3.1 reference: x[0] is x(n), x[k] is x(n-k)
+  function automatic logic [27:0] precorrect(input logic [3:0][31:0] x, input coef_set_t set);
+    longint acc_i;
+    longint acc_q;
+    longint out_i;
+    longint out_q;
+    acc_i = longint'(lo16(x[0])) * 32768 + longint'(lo16(set[4])) * 32768;
+    acc_q = longint'(hi16(x[0])) * 32768 + longint'(hi16(set[4])) * 32768;
+    for (int k = 0; k < 4; k++) begin
+      acc_i += longint'(lo16(set[k])) * longint'(lo16(x[k])) + longint'(hi16(set[k])) * longint'(hi16(x[k]));
+      acc_q += longint'(hi16(set[k])) * longint'(lo16(x[k])) - longint'(lo16(set[k])) * longint'(hi16(x[k]));
+    end
+    out_i = (acc_i + 65536) >>> 17;
+    out_q = (acc_q + 65536) >>> 17;
+    if (out_i > 8191)  out_i = 8191;
+    if (out_i < -8192) out_i = -8192;
+    if (out_q > 8191)  out_q = 8191;
+    if (out_q < -8192) out_q = -8192;
+    return {out_q[13:0], out_i[13:0]};
+  endfunction
+
+  function automatic real dac_i_real(input logic [27:0] dac);
+    return real'($signed(dac[13:0]));
+  endfunction
+
+  function automatic real dac_q_real(input logic [27:0] dac);
+    return real'($signed(dac[27:14]));
+  endfunction
+
+  task automatic set_generator(input int chain, input int mode, input int tones, input real rms);
+    gen_mode[chain]   = mode;
+    gen_rms[chain]    = rms;
+    tone_count[chain] = (mode == GEN_CW) ? 1 : tones;
+    for (int t = 0; t < 8; t++) begin
+      tone_freq[chain][t]  = (random_real() - 0.5) * 0.36;
+      tone_phase[chain][t] = random_real() * 6.283185307;
+      tone_amp[chain][t]   = rms * (0.6 + 0.8 * random_real()) / $sqrt(real'(tone_count[chain]));
+    end
+    if (mode == GEN_CW)
+      tone_amp[chain][0] = rms;
+  endtask
+
+  function automatic logic [31:0] next_sample(input int chain);
+    real sum_i;
+    real sum_q;
+    int  value_i;
+    int  value_q;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    if (gen_mode[chain] != GEN_ZERO)
+      for (int t = 0; t < tone_count[chain]; t++) begin
+        sum_i += tone_amp[chain][t] * $cos(tone_phase[chain][t]);
+        sum_q += tone_amp[chain][t] * $sin(tone_phase[chain][t]);
+        tone_phase[chain][t] += 6.283185307 * tone_freq[chain][t];
+        if (tone_phase[chain][t] > 6.283185307)
+          tone_phase[chain][t] -= 6.283185307;
+      end
+    value_i = $rtoi(sum_i + (sum_i >= 0.0 ? 0.5 : -0.5));
+    value_q = $rtoi(sum_q + (sum_q >= 0.0 ? 0.5 : -0.5));
+    if (value_i > 32767)  value_i = 32767;
+    if (value_i < -32768) value_i = -32768;
+    if (value_q > 32767)  value_q = 32767;
+    if (value_q < -32768) value_q = -32768;
+    return pack_iq(value_i, value_q);
+  endfunction
+
+  task automatic fill_lookahead(input int chain);
+    while (gen_ahead[chain] < gen_count[chain] + LOOKAHEAD) begin
+      x_gen[chain][gen_ahead[chain] % RING] = next_sample(chain);
+      gen_ahead[chain]++;
+    end
+  endtask
+
+  task automatic set_loopback(input int delay, input real fraction, input real gain, input real phase_deg);
+    real position;
+    real window;
+    real sum;
+    loop_delay     = delay;
+    loop_fraction  = fraction;
+    loop_gain      = gain;
+    loop_phase_deg = phase_deg;
+    sum = 0.0;
+    for (int t = 0; t < 8; t++) begin
+      position = real'(t - 3) - fraction;
+      window   = 0.54 + 0.46 * $cos(3.141592654 * position / 4.5);
+      if (position > -1.0e-9 && position < 1.0e-9)
+        interp_tap[t] = 1.0;
+      else
+        interp_tap[t] = window * $sin(3.141592654 * position) / (3.141592654 * position);
+      sum += interp_tap[t];
+    end
+    for (int t = 0; t < 8; t++)
+      interp_tap[t] = interp_tap[t] / sum;
+  endtask
+
+  task automatic set_impairment(input int strength);
+    real scale;
+    scale = real'(strength);
+    image_i[0] =  0.040 * scale;  image_q[0] =  0.025 * scale;
+    image_i[1] = -0.012 * scale;  image_q[1] =  0.008 * scale;
+    image_i[2] =  0.004 * scale;  image_q[2] = -0.006 * scale;
+    image_i[3] = -0.002 * scale;  image_q[3] =  0.002 * scale;
+    leak_i     =  55.0 * scale;
+    leak_q     = -35.0 * scale;
+  endtask
+
+  // DAC word of sample index of a chain, as driven or as predicted
+  function automatic logic [27:0] dac_word(input int chain, input int index);
+    logic [3:0][31:0] x;
+    if (index < 0)
+      return '0;
+    if (z_tag[chain][index % RING] == index)
+      return z_out[chain][index % RING];
+    for (int k = 0; k < 4; k++)
+      x[k] = (index - k >= 0) ? x_gen[chain][(index - k) % RING] : 32'h0;
+    return precorrect(x, cur_set[chain]);
+  endfunction
+
+  // s = z + sum v_k conj(z(n-k)) + c
+  function automatic void tx_output(input int chain, input int index, output real s_i, output real s_q);
+    logic [27:0] word;
+    real z_i;
+    real z_q;
+    word = dac_word(chain, index);
+    s_i = dac_i_real(word) + leak_i;
+    s_q = dac_q_real(word) + leak_q;
+    for (int k = 0; k < 4; k++) begin
+      word = dac_word(chain, index - k);
+      z_i = dac_i_real(word);
+      z_q = dac_q_real(word);
+      s_i += image_i[k] * z_i + image_q[k] * z_q;
+      s_q += image_q[k] * z_i - image_i[k] * z_q;
+    end
+  endfunction
+
+  function automatic int quantize12(input real value);
+    int result;
+    result = $rtoi(value + (value >= 0.0 ? 0.5 : -0.5));
+    if (result > 2047)  result = 2047;
+    if (result < -2048) result = -2048;
+    return result;
+  endfunction
+
+  function automatic logic [23:0] loopback_word(input int chain, input int index);
+    real acc_i;
+    real acc_q;
+    real s_i;
+    real s_q;
+    real g_i;
+    real g_q;
+    int  y_i;
+    int  y_q;
+    acc_i = 0.0;
+    acc_q = 0.0;
+    for (int t = 0; t < 8; t++) begin
+      tx_output(chain, index - loop_delay - (t - 3), s_i, s_q);
+      acc_i += interp_tap[t] * s_i;
+      acc_q += interp_tap[t] * s_q;
+    end
+    g_i = loop_gain * $cos(loop_phase_deg * 3.141592654 / 180.0);
+    g_q = loop_gain * $sin(loop_phase_deg * 3.141592654 / 180.0);
+    y_i = quantize12(g_i * acc_i - g_q * acc_q);
+    y_q = quantize12(g_i * acc_q + g_q * acc_i);
+    if (loop_zero)
+      return '0;
+    return {y_q[11:0], y_i[11:0]};
+  endfunction
+
+  // ==========================================================================
+  // Baseband and loopback drivers
+  // ==========================================================================
+  bit  bb_enable    [2];
+  bit  early_request[2];
+  bit  orx_enable;
+  int  bb_phase;
+  int  drive_index  [2];
+  bit  early_pending[2];
+  logic [2:0] errors_model;
+  logic [2:0] evt_mask_model;
+
+  task automatic drive_chain(input int chain, input bit valid, input logic [31:0] sample, input int index);
+    if (chain == 0) begin
+      bb0_valid <= valid;
+      bb0_i     <= sample[15:0];
+      bb0_q     <= sample[31:16];
+    end else begin
+      bb1_valid <= valid;
+      bb1_i     <= sample[15:0];
+      bb1_q     <= sample[31:16];
+    end
+    drive_index[chain] <= index;
+  endtask
+
+  always @(posedge clk_conv) begin
+    logic [23:0] loopback;
+    bb_phase <= (bb_phase + 1) % 4;
+    for (int c = 0; c < 2; c++) begin
+      if (bb_enable[c] && bb_phase == 0) begin
+        fill_lookahead(c);
+        drive_chain(c, 1'b1, x_gen[c][gen_count[c] % RING], gen_count[c]);
+        gen_count[c]++;
+      end else if (early_request[c] && bb_phase == 2) begin
+        drive_chain(c, 1'b1, pack_iq(random_range(-9000, 9000), random_range(-9000, 9000)), -1);
+        early_request[c] = 1'b0;
+      end else begin
+        drive_chain(c, 1'b0, 32'h0, -2);
+      end
+    end
+    if (orx_enable && bb_phase == 0) begin
+      loopback = loopback_word(int'(orx_sel), gen_count[int'(orx_sel)]);
+      orx_valid <= 1'b1;
+      orx_i     <= loopback[11:0];
+      orx_q     <= loopback[23:12];
+    end else begin
+      orx_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // DAC monitor and pre-corrector checker
+  // ==========================================================================
+  bit          in_valid_hist [2][16];
+  int          in_index_hist [2][16];
+  logic [31:0] in_data_hist  [2][16];
+  logic [31:0] accepted_x    [2][3];
+  longint      last_accept   [2];
+  longint      expect_from   [2];
+  longint      hold_from     [2];
+  logic [27:0] last_dac      [2];
+  dac_record_t check_queue   [2][$];
+  int          outputs_seen  [2];
+  int          outputs_checked[2];
+  int          adoptions     [2];
+  int          latency_errors;
+
+  real         verified_z_i  [2][4];
+  real         verified_z_q  [2][4];
+  real         sum_e_i       [2];
+  real         sum_e_q       [2];
+  real         sum_e2        [2];
+  real         sum_x2        [2];
+  int          window_count  [2];
+  real         image_db_hist [2][$];
+  real         dc_db_hist    [2][$];
+  bit          window_open   [2];
+  int          count_early_dropped;
+
+  function automatic bit same_set(input coef_set_t a, input coef_set_t b);
+    return a == b;
+  endfunction
+
+  task automatic restart_window(input int chain);
+    sum_e_i[chain] = 0.0;
+    sum_e_q[chain] = 0.0;
+    sum_e2[chain]  = 0.0;
+    sum_x2[chain]  = 0.0;
+    window_count[chain] = 0;
+    window_open[chain]  = 1'b1;
+  endtask
+
+  // Image and DC of the transmitter output against the ideal x/4
+  task automatic measure(input int chain, input dac_record_t record);
+    real s_i;
+    real s_q;
+    real e_i;
+    real e_q;
+    real mean_i;
+    real mean_q;
+    real power;
+    for (int k = 3; k > 0; k--) begin
+      verified_z_i[chain][k] = verified_z_i[chain][k-1];
+      verified_z_q[chain][k] = verified_z_q[chain][k-1];
+    end
+    verified_z_i[chain][0] = dac_i_real(record.dac);
+    verified_z_q[chain][0] = dac_q_real(record.dac);
+    s_i = verified_z_i[chain][0] + leak_i;
+    s_q = verified_z_q[chain][0] + leak_q;
+    for (int k = 0; k < 4; k++) begin
+      s_i += image_i[k] * verified_z_i[chain][k] + image_q[k] * verified_z_q[chain][k];
+      s_q += image_q[k] * verified_z_i[chain][k] - image_i[k] * verified_z_q[chain][k];
+    end
+    e_i = s_i - real'(lo16(record.x[0])) / 4.0;
+    e_q = s_q - real'(hi16(record.x[0])) / 4.0;
+    sum_e_i[chain] += e_i;
+    sum_e_q[chain] += e_q;
+    sum_e2[chain]  += e_i * e_i + e_q * e_q;
+    sum_x2[chain]  += (real'(lo16(record.x[0])) ** 2 + real'(hi16(record.x[0])) ** 2) / 16.0;
+    window_count[chain]++;
+    if (window_count[chain] == 512 && window_open[chain]) begin
+      mean_i = sum_e_i[chain] / 512.0;
+      mean_q = sum_e_q[chain] / 512.0;
+      power  = sum_x2[chain] / 512.0;
+      if (power > 1.0) begin
+        image_db_hist[chain].push_back(10.0 * $log10((sum_e2[chain] / 512.0 - mean_i * mean_i - mean_q * mean_q) / power + 1.0e-12));
+        dc_db_hist[chain].push_back(10.0 * $log10((mean_i * mean_i + mean_q * mean_q) / power + 1.0e-12));
+      end
+      window_open[chain] = 1'b0;
+    end
+  endtask
+
+  task automatic check_outputs(input int chain);
+    dac_record_t record;
+    int          found;
+    while (check_queue[chain].size() > 0) begin
+      record = check_queue[chain][0];
+      if (precorrect(record.x, cur_set[chain]) == record.dac) begin
+        void'(check_queue[chain].pop_front());
+        outputs_checked[chain]++;
+        measure(chain, record);
+        continue;
+      end
+      found = -1;
+      for (int p = 0; p < pend_set[chain].size(); p++)
+        if (found < 0 && precorrect(record.x, pend_set[chain][p]) == record.dac)
+          found = p;
+      if (found >= 0) begin
+        cur_set[chain] = pend_set[chain][found];
+        for (int p = 0; p <= found; p++)
+          void'(pend_set[chain].pop_front());
+        adoptions[chain]++;
+        restart_window(chain);
+        continue;
+      end
+      if (relaxed[chain]) begin
+        void'(check_queue[chain].pop_front());
+        continue;
+      end
+      if (conv_cycle - longint'(record.cycle) > STALL_LIMIT) begin
+        fail($sformatf("chain %0d sample %0d: DAC %h matches neither the active set %h nor %0d pending sets (expected %h)",
+                       chain, record.index, record.dac, cur_set[chain], pend_set[chain].size(),
+                       precorrect(record.x, cur_set[chain])));
+        void'(check_queue[chain].pop_front());
+        continue;
+      end
+      break;
+    end
+  endtask
+
+  always @(posedge clk_conv) begin
+    bit          valid_now;
+    logic [27:0] dac_now;
+    int          slot;
+    int          accept_slot;
+    dac_record_t record;
+    conv_pin_history <= {conv_pin_history[1:0], rst_conv_n};
+    conv_in_reset    <= (conv_pin_history[1:0] != 2'b11) || (rst_conv_n == 1'b0 && conv_pin_history[0] == 1'b0);
+    conv_cycle       <= conv_cycle + 1;
+    if (conv_pin_history[1] == 1'b0 && conv_pin_history[0] == 1'b1)
+      conv_reset_end_cycle <= conv_cycle;
+    for (int c = 0; c < 2; c++) begin
+      valid_now = (c == 0) ? dac0_valid : dac1_valid;
+      dac_now   = (c == 0) ? {dac0_q, dac0_i} : {dac1_q, dac1_i};
+      slot      = int'(conv_cycle % 16);
+      in_valid_hist[c][slot] = (c == 0) ? bb0_valid : bb1_valid;
+      in_index_hist[c][slot] = drive_index[c];
+      in_data_hist[c][slot]  = (c == 0) ? {bb0_q, bb0_i} : {bb1_q, bb1_i};
+
+      if (conv_in_reset) begin
+        accepted_x[c][0] = '0;
+        accepted_x[c][1] = '0;
+        accepted_x[c][2] = '0;
+        last_dac[c]      = '0;
+        last_accept[c]   = -100;
+        if (conv_pin_history == 3'b000 && (valid_now || dac_now != '0))
+          fail($sformatf("chain %0d: DAC not zero and low in converter reset", c));
+      end else if (conv_cycle >= 12) begin
+        accept_slot = int'((conv_cycle - 9) % 16);
+        if (valid_now) begin
+          outputs_seen[c]++;
+          if (!in_valid_hist[c][accept_slot]) begin
+            latency_errors++;
+            for (int latency = 5; latency <= 12; latency++)
+              if (in_valid_hist[c][int'((conv_cycle - 1 - latency) % 16)])
+                fail($sformatf("chain %0d: DAC valid %0d cycles after an accepted sample, not 8", c, latency));
+            if (latency_errors < 3)
+              fail($sformatf("chain %0d: DAC valid with no sample accepted 8 cycles before", c));
+          end else if (in_index_hist[c][accept_slot] == -1) begin
+            fail($sformatf("chain %0d: early valid was accepted", c));
+          end
+          if (latency_errors > 10)
+            fail("DAC latency wrong on more than ten samples");
+          if (in_valid_hist[c][accept_slot]) begin
+            record.x     = {accepted_x[c][2], accepted_x[c][1], accepted_x[c][0], in_data_hist[c][accept_slot]};
+            record.dac   = dac_now;
+            record.index = in_index_hist[c][accept_slot];
+            record.cycle = conv_cycle;
+            check_queue[c].push_back(record);
+            accepted_x[c][2] = accepted_x[c][1];
+            accepted_x[c][1] = accepted_x[c][0];
+            accepted_x[c][0] = in_data_hist[c][accept_slot];
+            last_accept[c]   = conv_cycle - 9;
+            if (in_index_hist[c][accept_slot] >= 0) begin
+              z_out[c][in_index_hist[c][accept_slot] % RING] = dac_now;
+              z_tag[c][in_index_hist[c][accept_slot] % RING] = in_index_hist[c][accept_slot];
+            end
+          end
+          last_dac[c] = dac_now;
+        end else begin
+          if (in_valid_hist[c][accept_slot] && conv_cycle - 9 - last_accept[c] >= 4 &&
+              conv_cycle - 9 >= expect_from[c]) begin
+            if (in_index_hist[c][accept_slot] == -1)
+              count_early_dropped++;
+            else
+              fail($sformatf("chain %0d: sample %0d accepted at cycle %0d gave no DAC output",
+                             c, in_index_hist[c][accept_slot], conv_cycle - 9));
+          end else if (in_valid_hist[c][accept_slot] && in_index_hist[c][accept_slot] == -1) begin
+            count_early_dropped++;
+          end
+          if (conv_cycle >= hold_from[c] && dac_now != last_dac[c])
+            fail($sformatf("chain %0d: DAC output changed without valid (%h to %h)", c, last_dac[c], dac_now));
+        end
+      end
+      check_outputs(c);
+    end
+  end
+
+  // ==========================================================================
+  // Command link driver
+  // ==========================================================================
+  bit          link_lock;
+  logic [3:0]  next_tag;
+  int          cmd_gap_max;
+  logic [31:0] rsp_build   [$];
+  logic [31:0] rsp_packet  [$];
+  int          rsp_count;
+  logic [31:0] evt_words   [$];
+  longint      evt_cycles  [$];
+  int          evt_count;
+  logic [31:0] block_events[$];
+  longint      block_cycles[$];
+  logic [31:0] bist_events [$];
+  bit          in_response;
+  bit          awaiting_response;
+  bit          rsp_hold_off;
+  int          rsp_ready_random;
+  bit          prev_rsp_valid;
+  bit          prev_rsp_ready;
+  logic [31:0] prev_rsp_data;
+  bit          prev_rsp_last;
+  bit          state_valid_model[2];
+  int          state_model  [2];
+  logic [31:0] table_model  [2][16][16];
+  bit          table_known  [2][16];
+  int          unexpected_block_events;
+  bit          allow_block_events;
+  int          early_events [2];
+
+  task automatic lock_link();
+    while (link_lock)
+      @(posedge clk_core);
+    link_lock = 1'b1;
+  endtask
+
+  task automatic unlock_link();
+    link_lock = 1'b0;
+  endtask
+
+  // Words are offered in turn; cmd_last is set on the word at last_at
+  // Inputs change a fixed skew after the clock edge, because a nonblocking
+  // assignment from a task is executed as blocking by the simulator.
+  task automatic send_words(input logic [31:0] words[$], input int last_at);
+    @(posedge clk_core);
+    for (int w = 0; w < words.size(); w++) begin
+      if (cmd_gap_max > 0)
+        repeat (random_range(0, cmd_gap_max)) begin
+          #(DRIVE_SKEW);
+          cmd_valid = 1'b0;
+          @(posedge clk_core);
+        end
+      #(DRIVE_SKEW);
+      cmd_valid = 1'b1;
+      cmd_data  = words[w];
+      cmd_last  = (w == last_at);
+      @(posedge clk_core);
+      while (!cmd_ready)
+        @(posedge clk_core);
+    end
+    #(DRIVE_SKEW);
+    cmd_valid = 1'b0;
+    cmd_last  = 1'b0;
+  endtask
+
+  function automatic logic [31:0] header(input logic [3:0] op, input logic [3:0] tag, input int count,
+                                         input logic [15:0] addr);
+    return {op, tag, count[7:0], addr};
+  endfunction
+
+  task automatic wait_response(input int prior, input int limit, output bit ok);
+    int waited;
+    waited = 0;
+    ok = 1'b1;
+    while (rsp_count == prior) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // One packet and its response; the response header is compared in full
+  task automatic transact(input logic [31:0] words[$], input int last_at, input logic [3:0] exp_op,
+                          input logic [7:0] exp_status, input int exp_data, output logic [31:0] data[$]);
+    int          prior;
+    bit          ok;
+    logic [3:0]  tag;
+    logic [31:0] expected;
+    lock_link();
+    tag = words[0][27:24];
+    prior = rsp_count;
+    send_words(words, last_at);
+    wait_response(prior, 20000, ok);
+    data.delete();
+    if (!ok) begin
+      fail($sformatf("no response to header %h", words[0]));
+      unlock_link();
+      return;
+    end
+    expected = {exp_op, tag, exp_status, words[0][15:0]};
+    if (rsp_packet.size() == 0 || rsp_packet[0] != expected)
+      fail($sformatf("response header %h, expected %h (command %h)",
+                     rsp_packet.size() ? rsp_packet[0] : 32'hx, expected, words[0]));
+    if (rsp_packet.size() != exp_data + 1)
+      fail($sformatf("response to %h has %0d data words, expected %0d", words[0], rsp_packet.size() - 1, exp_data));
+    for (int w = 1; w < rsp_packet.size(); w++)
+      data.push_back(rsp_packet[w]);
+    unlock_link();
+  endtask
+
+  function automatic int reg_access(input logic [15:0] addr);
+    if (addr <= 16'h001)                  return ACC_RO;
+    if (addr >= 16'h002 && addr <= 16'h004) return ACC_RW;
+    if (addr == 16'h005)                  return ACC_RO;
+    if (addr == 16'h006)                  return ACC_W1C;
+    if (addr == 16'h007 || addr == 16'h008) return ACC_RW;
+    if (addr >= 16'h009 && addr <= 16'h00C) return ACC_RO;
+    if (addr >= 16'h010 && addr <= 16'h01B) return ACC_RW;
+    if (addr >= 16'h1000 && addr <= 16'h11FF) return ACC_RW;
+    if (addr >= 16'h2000 && addr <= 16'h27FF) return ACC_RW;
+    return ACC_NONE;
+  endfunction
+
+  task automatic note_write(input logic [15:0] addr, input logic [31:0] value);
+    int chain;
+    int state;
+    int word;
+    if (addr == REG_ERRORS)
+      errors_model = errors_model & ~value[2:0];
+    if (addr == REG_EVT_MASK)
+      evt_mask_model = value[2:0];
+    if (addr >= COEF_BASE && addr <= 16'h11FF) begin
+      chain = int'(addr[8]);
+      state = int'(addr[7:4]);
+      word  = int'(addr[3:0]);
+      table_model[chain][state][word] = value;
+    end
+  endtask
+
+  task automatic cmd_write(input logic [15:0] addr, input logic [31:0] values[$]);
+    logic [31:0] words[$];
+    logic [31:0] data[$];
+    logic [7:0]  status;
+    status = ST_DONE;
+    words.push_back(header(OP_WRITE, next_tag, values.size() - 1, addr));
+    next_tag++;
+    foreach (values[w]) begin
+      words.push_back(values[w]);
+      if (reg_access(addr + 16'(w)) == ACC_NONE || reg_access(addr + 16'(w)) == ACC_RO)
+        status = ST_UNMAPPED;
+    end
+    transact(words, words.size() - 1, OP_WRITE, status, 0, data);
+    foreach (values[w])
+      note_write(addr + 16'(w), values[w]);
+  endtask
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] value);
+    logic [31:0] values[$];
+    values.push_back(value);
+    cmd_write(addr, values);
+  endtask
+
+  task automatic cmd_read(input logic [15:0] addr, input int count, output logic [31:0] data[$]);
+    logic [31:0] words[$];
+    logic [7:0]  status;
+    status = ST_DONE;
+    for (int w = 0; w < count; w++)
+      if (reg_access(addr + 16'(w)) == ACC_NONE)
+        status = ST_UNMAPPED;
+    words.push_back(header(OP_READ, next_tag, count - 1, addr));
+    next_tag++;
+    transact(words, 0, OP_READ, status, count, data);
+    for (int w = 0; w < count && w < data.size(); w++)
+      if (reg_access(addr + 16'(w)) == ACC_NONE && data[w] != 32'h0)
+        fail($sformatf("unmapped address %h reads %h", addr + 16'(w), data[w]));
+  endtask
+
+  task automatic read_reg(input logic [15:0] addr, output logic [31:0] value);
+    logic [31:0] data[$];
+    cmd_read(addr, 1, data);
+    value = (data.size() > 0) ? data[0] : 32'h0;
+  endtask
+
+  task automatic expect_reg(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    read_reg(addr, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Return link monitor
+  // ==========================================================================
+  always @(posedge clk_core) begin
+    if (rsp_hold_off)
+      rsp_ready <= 1'b0;
+    else if (rsp_ready_random > 0)
+      rsp_ready <= (random_range(0, 99) >= rsp_ready_random);
+    else
+      rsp_ready <= 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_in_reset) begin
+      in_response       = 1'b0;
+      awaiting_response = 1'b0;
+      rsp_build.delete();
+      if (core_pin_history == 3'b000 && cmd_ready)
+        fail("cmd_ready high in core reset");
+      if (core_pin_history == 3'b000 && rsp_valid)
+        fail("rsp_valid high in core reset");
+    end else begin
+      if (prev_rsp_valid && !prev_rsp_ready &&
+          (!rsp_valid || rsp_data != prev_rsp_data || rsp_last != prev_rsp_last))
+        fail($sformatf("return word %h changed before it was accepted", prev_rsp_data));
+      if (cmd_valid && cmd_ready && awaiting_response)
+        fail("command word accepted while a response was waiting");
+      if (cmd_valid && cmd_ready && cmd_last)
+        awaiting_response = 1'b1;
+      if (rsp_valid && rsp_ready) begin
+        if (!in_response && rsp_data[31:28] == OP_EVENT) begin
+          if (!rsp_last)
+            fail($sformatf("event word %h without rsp_last", rsp_data));
+          evt_words.push_back(rsp_data);
+          evt_cycles.push_back(core_cycle);
+          evt_count++;
+          if (rsp_data[27:24] == EVT_BLOCK) begin
+            block_events.push_back(rsp_data);
+            block_cycles.push_back(core_cycle);
+            if (!allow_block_events) begin
+              unexpected_block_events++;
+              fail($sformatf("block event %h while no block may be filed", rsp_data));
+            end
+          end else if (rsp_data[27:24] == EVT_BIST) begin
+            bist_events.push_back(rsp_data);
+          end else if (rsp_data[27:24] == EVT_EARLY) begin
+            if (!early_pending[rsp_data[0]])
+              fail($sformatf("early valid event %h not expected", rsp_data));
+            early_pending[rsp_data[0]] = 1'b0;
+            early_events[rsp_data[0]]++;
+          end else begin
+            fail($sformatf("event word %h has an unknown code", rsp_data));
+          end
+        end else begin
+          if (!in_response)
+            rsp_build.delete();
+          rsp_build.push_back(rsp_data);
+          in_response = 1'b1;
+          if (rsp_last) begin
+            rsp_packet = rsp_build;
+            rsp_count++;
+            in_response = 1'b0;
+            if (!awaiting_response)
+              fail($sformatf("response %h without a command", rsp_build[0]));
+            awaiting_response = 1'b0;
+          end
+        end
+      end
+    end
+    prev_rsp_valid <= rsp_valid && !core_in_reset;
+    prev_rsp_ready <= rsp_ready;
+    prev_rsp_data  <= rsp_data;
+    prev_rsp_last  <= rsp_last;
+  end
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+  function automatic coef_set_t zero_set();
+    return '0;
+  endfunction
+
+  function automatic coef_set_t entry_set(input int chain, input int state);
+    coef_set_t set;
+    if (table_model[chain][state][15][31:16] != SIGNATURE)
+      return '0;
+    for (int w = 0; w < 5; w++)
+      set[w] = table_model[chain][state][w];
+    return set;
+  endfunction
+
+  function automatic coef_set_t random_set(input int scale);
+    coef_set_t set;
+    for (int k = 0; k < 4; k++)
+      set[k] = pack_iq(random_range(-scale, scale) >>> k, random_range(-scale, scale) >>> k);
+    set[4] = pack_iq(random_range(-400, 400), random_range(-400, 400));
+    return set;
+  endfunction
+
+  task automatic expect_load(input int chain, input coef_set_t set);
+    if (!same_set(cur_set[chain], set) || pend_set[chain].size() > 0)
+      pend_set[chain].push_back(set);
+  endtask
+
+  task automatic write_entry(input int chain, input int state, input coef_set_t set, input logic [7:0] version);
+    logic [31:0] values[$];
+    for (int w = 0; w < 5; w++)
+      values.push_back(set[w]);
+    cmd_write(COEF_BASE + 16'(256 * chain + 16 * state), values);
+    write_reg(COEF_BASE + 16'(256 * chain + 16 * state + 15), {SIGNATURE, 8'h00, version});
+    table_known[chain][state] = 1'b1;
+    if (state_valid_model[chain] && state_model[chain] == state)
+      expect_load(chain, set);
+  endtask
+
+  task automatic write_state(input int chain, input int state);
+    write_reg(REG_STATE0 + 16'(chain), 32'(state));
+    state_model[chain]       = state;
+    state_valid_model[chain] = 1'b1;
+    expect_load(chain, entry_set(chain, state));
+  endtask
+
+  // Waits until the checker runs the given set with nothing pending
+  task automatic expect_active(input int chain, input coef_set_t set, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((!same_set(cur_set[chain], set) || pend_set[chain].size() > 0 || check_queue[chain].size() > 4)
+           && waited < limit) begin
+      @(posedge clk_conv);
+      waited++;
+    end
+    if (!same_set(cur_set[chain], set))
+      fail($sformatf("%s: chain %0d runs %h, expected %h", what, chain, cur_set[chain], set));
+    if (pend_set[chain].size() > 0)
+      fail($sformatf("%s: chain %0d never ran %0d expected sets", what, chain, pend_set[chain].size()));
+    pend_set[chain].delete();
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_conv(input int cycles);
+    repeat (cycles) @(posedge clk_conv);
+  endtask
+
+  task automatic wait_cmd_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (!(cmd_ready === 1'b1) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("cmd_ready did not rise after reset");
+  endtask
+
+  task automatic clear_models_core_reset();
+    state_valid_model[0] = 1'b0;
+    state_valid_model[1] = 1'b0;
+    errors_model   = 3'b000;
+    evt_mask_model = 3'b111;
+    early_pending[0] = 1'b0;
+    early_pending[1] = 1'b0;
+    link_lock = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_last  = 1'b0;
+  endtask
+
+  task automatic conv_reset_checker(input longint end_cycle);
+    for (int c = 0; c < 2; c++) begin
+      pend_set[c].delete();
+      check_queue[c].delete();
+      if (state_valid_model[c]) begin
+        cur_set[c]     = entry_set(c, state_model[c]);
+        expect_from[c] = end_cycle + LOAD_WAIT_MAX + 8;
+      end else begin
+        cur_set[c]     = zero_set();
+        expect_from[c] = end_cycle;
+      end
+      hold_from[c] = end_cycle + 4;
+      restart_window(c);
+    end
+  endtask
+
+  // Pins are changed just after a clock edge of their own domain
+  task automatic pulse_conv_reset(input int cycles);
+    longint end_cycle;
+    @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b0;
+    expect_from[0] = 64'h7fff_ffff_ffff_ffff;
+    expect_from[1] = 64'h7fff_ffff_ffff_ffff;
+    hold_from[0]   = 64'h7fff_ffff_ffff_ffff;
+    hold_from[1]   = 64'h7fff_ffff_ffff_ffff;
+    repeat (cycles) @(posedge clk_conv);
+    while (bb_phase != 2)
+      @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b1;
+    end_cycle = conv_cycle + 3;
+    conv_reset_count++;
+    conv_reset_checker(end_cycle);
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    rst_core_n = 1'b1;
+    core_reset_count++;
+    clear_models_core_reset();
+  endtask
+
+  task automatic pulse_both_resets();
+    real length_ns;
+    length_ns = real'(CONV_RESET_MIN) * conv_period_ns + 0.1;
+    fork
+      begin
+        rst_core_n = 1'b0;
+        #(length_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        rst_conv_n = 1'b0;
+        expect_from[0] = 64'h7fff_ffff_ffff_ffff;
+        expect_from[1] = 64'h7fff_ffff_ffff_ffff;
+        hold_from[0]   = 64'h7fff_ffff_ffff_ffff;
+        hold_from[1]   = 64'h7fff_ffff_ffff_ffff;
+        #(length_ns);
+        rst_conv_n = 1'b1;
+      end
+    join
+    clear_models_core_reset();
+    @(posedge clk_conv);
+    conv_reset_count++;
+    core_reset_count++;
+    conv_reset_checker(conv_cycle + 3);
+  endtask
+
+  task automatic wait_events(input int target, input int limit, output bit ok);
+    int waited;
+    waited = 0;
+    ok = 1'b1;
+    while (evt_count < target) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_block_events(input int target, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (block_events.size() < target && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (block_events.size() < target)
+      fail($sformatf("%s: %0d block events after %0d cycles, expected %0d", what, block_events.size(), limit, target));
+  endtask
+
+  task automatic run_bist_command(input logic [13:0] expected_fail);
+    int          prior;
+    int          waited;
+    logic [31:0] event_word;
+    prior = bist_events.size();
+    write_reg(REG_BIST, 32'h1);
+    waited = 0;
+    while (bist_events.size() == prior && waited < 3 * BIST_CYCLES_MAX) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (bist_events.size() == prior) begin
+      fail("BIST gave no event");
+      return;
+    end
+    event_word = bist_events[bist_events.size() - 1];
+    check_bist_result(event_word, expected_fail);
+  endtask
+
+  task automatic check_bist_result(input logic [31:0] event_word, input logic [13:0] expected_fail);
+    if (event_word[13:0] != expected_fail || event_word[14] != (expected_fail != 0))
+      fail($sformatf("BIST event %h, expected fail bits %h", event_word, expected_fail));
+    if (mbist_done !== 1'b1)
+      fail("mbist_done low after BIST");
+    if (mbist_fail !== (expected_fail != 0))
+      fail($sformatf("mbist_fail is %b", mbist_fail));
+    expect_reg(REG_BIST_RESULT, 32'h0003_3FFF, {14'h0, (expected_fail != 0), 1'b1, 2'b00, expected_fail},
+               "BIST_RESULT");
+    expect_reg(REG_STATUS, 32'h0000_000E, {28'h0, (expected_fail != 0), 1'b1, 1'b0, 1'b0}, "STATUS after BIST");
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 16; s++) begin
+        for (int w = 0; w < 16; w++)
+          table_model[c][s][w] = 32'h0;
+        table_known[c][s] = 1'b1;
+      end
+  endtask
+
+  // Reads an entry whole and checks that it holds one consistent set
+  task automatic read_entry(input int chain, input int state, output logic [31:0] words[$]);
+    cmd_read(COEF_BASE + 16'(256 * chain + 16 * state), 16, words);
+  endtask
+
+  // ==========================================================================
+  // Set follower
+  // ==========================================================================
+  // Every set the engine writes is read back, checked against the entry as
+  // last known and handed to the DAC checker when it is the chain's state.
+  bit  follow_sets;
+  int  follow_index;
+  int  sets_followed [2];
+  int  results_seen  [6];
+
+  task automatic follow_block_event(input logic [31:0] event_word);
+    int          chain;
+    int          state;
+    int          result;
+    logic [7:0]  version;
+    logic [31:0] words[$];
+    logic [7:0]  old_version;
+    coef_set_t   set;
+    chain   = int'(event_word[23]);
+    state   = int'(event_word[22:19]);
+    result  = int'(event_word[18:16]);
+    version = event_word[15:8];
+    results_seen[result > 5 ? 5 : result]++;
+    if (result > 5)
+      fail($sformatf("block event %h has result %0d", event_word, result));
+    if (!table_known[chain][state])
+      return;
+    old_version = table_model[chain][state][15][7:0];
+    if (result != 0) begin
+      if (result >= 3 && version != old_version)
+        fail($sformatf("block event %h keeps version %0d, entry holds %0d", event_word, version, old_version));
+      return;
+    end
+    if (version != old_version + 8'd1)
+      fail($sformatf("block event %h writes version %0d after %0d", event_word, version, old_version));
+    read_entry(chain, state, words);
+    if (words.size() != 16)
+      return;
+    if (words[15] != {SIGNATURE, 8'h00, version})
+      fail($sformatf("entry %0d/%0d valid word %h after block event %h", chain, state, words[15], event_word));
+    for (int w = 0; w < 5; w++)
+      if (words[5 + w] != table_model[chain][state][w] &&
+          table_model[chain][state][15][31:16] == SIGNATURE)
+        fail($sformatf("entry %0d/%0d word %0d %h does not hold the old set word %h",
+                       chain, state, 5 + w, words[5 + w], table_model[chain][state][w]));
+    for (int w = 0; w < 16; w++)
+      table_model[chain][state][w] = words[w];
+    for (int w = 0; w < 5; w++)
+      set[w] = words[w];
+    sets_followed[chain]++;
+    if (state_valid_model[chain] && state_model[chain] == state)
+      expect_load(chain, set);
+  endtask
+
+  initial begin
+    follow_index = 0;
+    forever begin
+      @(posedge clk_core);
+      while (follow_sets && follow_index < block_events.size()) begin
+        follow_block_event(block_events[follow_index]);
+        follow_index++;
+      end
+      if (!follow_sets)
+        follow_index = block_events.size();
+    end
+  end
+
+  // ==========================================================================
+  // Common start-up
+  // ==========================================================================
+  task automatic start_traffic(input int mode);
+    for (int c = 0; c < 2; c++) begin
+      set_generator(c, mode, 8, 6000.0);
+      bb_enable[c] = 1'b1;
+    end
+    orx_enable = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_core_n  = 1'b0;
+    rst_conv_n  = 1'b0;
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = 8'h00;
+    mbist_start = 1'b0;
+    cmd_valid   = 1'b0;
+    cmd_data    = 32'h0;
+    cmd_last    = 1'b0;
+    rsp_ready   = 1'b1;
+    bb0_valid   = 1'b0;
+    bb1_valid   = 1'b0;
+    orx_valid   = 1'b0;
+    bb0_i = 16'h0; bb0_q = 16'h0; bb1_i = 16'h0; bb1_q = 16'h0;
+    orx_i = 12'h0; orx_q = 12'h0;
+    for (int c = 0; c < 2; c++) begin
+      cur_set[c]     = zero_set();
+      expect_from[c] = 64'h7fff_ffff_ffff_ffff;
+      hold_from[c]   = 64'h7fff_ffff_ffff_ffff;
+      last_accept[c] = -100;
+      for (int i = 0; i < RING; i++)
+        z_tag[c][i] = -1;
+      for (int s = 0; s < 16; s++)
+        table_known[c][s] = 1'b0;
+    end
+    clear_models_core_reset();
+    set_impairment(1);
+    set_loopback(17, 0.3, 0.28, 35.0);
+    repeat (CONV_RESET_MIN + 8) @(posedge clk_conv);
+    fork
+      begin
+        @(posedge clk_core);
+        #(DRIVE_SKEW);
+        rst_core_n = 1'b1;
+      end
+      begin
+        @(posedge clk_conv);
+        #(DRIVE_SKEW);
+        rst_conv_n = 1'b1;
+        conv_reset_checker(conv_cycle + 3);
+      end
+    join
+    wait_cmd_ready(200);
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] value;
+    int          lags;
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    read_reg(REG_CAP, value);
+    lags = int'(value[7:0]);
+    if (lags < 4 || lags > 12 || int'(value[15:8]) != (64 + lags - 1) / lags || value[23:16] != 8'd14)
+      fail($sformatf("CAP reads %h", value));
+    coarse_passes = int'(value[15:8]);
+    expect_reg(REG_CTRL, 32'hF, 32'h0, "CTRL after reset");
+    expect_reg(REG_EVT_MASK, 32'h7, 32'h7, "EVT_MASK after reset");
+    expect_reg(REG_ERRORS, 32'h7, 32'h0, "ERRORS after reset");
+  endtask
+
+  // BIST, then a set and a state for each chain
+  task automatic bring_up(input bit random_sets);
+    coef_set_t set;
+    check_identity();
+    run_bist_command(14'h0);
+    for (int c = 0; c < 2; c++) begin
+      set = random_sets ? random_set(600) : zero_set();
+      write_entry(c, 3 + c, set, 8'd0);
+      write_state(c, 3 + c);
+    end
+  endtask
+
+  int coarse_passes;
+
+  // ==========================================================================
+  // Convergence
+  // ==========================================================================
+  task automatic check_convergence(input int chain, input real required_db, input string what);
+    int  count;
+    real first_image;
+    real first_dc;
+    real last_image;
+    real last_dc;
+    count = image_db_hist[chain].size();
+    if (count < 3) begin
+      fail($sformatf("%s: chain %0d has %0d measured windows", what, chain, count));
+      return;
+    end
+    first_image = image_db_hist[chain][0];
+    first_dc    = dc_db_hist[chain][0];
+    last_image  = image_db_hist[chain][count - 1];
+    last_dc     = dc_db_hist[chain][count - 1];
+    for (int k = 0; k < count; k++)
+      info($sformatf("%s chain %0d window %0d image %6.1f dB DC %6.1f dB", what, chain, k,
+                     image_db_hist[chain][k], dc_db_hist[chain][k]));
+    for (int k = 1; k < count; k++)
+      if (image_db_hist[chain][k] > image_db_hist[chain][k - 1] + 1.5 && image_db_hist[chain][k] > -45.0)
+        fail($sformatf("%s: chain %0d image rose from %.1f to %.1f dB", what, chain,
+                       image_db_hist[chain][k - 1], image_db_hist[chain][k]));
+    if (last_image > first_image - required_db && last_image > -45.0)
+      fail($sformatf("%s: chain %0d image only fell from %.1f to %.1f dB", what, chain, first_image, last_image));
+    if (last_dc > first_dc - required_db && last_dc > -45.0)
+      fail($sformatf("%s: chain %0d DC only fell from %.1f to %.1f dB", what, chain, first_dc, last_dc));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic enable_engine(input logic [3:0] ctrl);
+    write_reg(REG_CTRL, {28'h0, ctrl});
+    allow_block_events = 1'b1;
+  endtask
+
+  function automatic int event_delay(input logic [31:0] event_word);
+    return int'(event_word[5:0]);
+  endfunction
+
+  function automatic int event_result(input logic [31:0] event_word);
+    return int'(event_word[18:16]);
+  endfunction
+
+  task automatic expect_block(input int index, input int chain, input int result, input int delay, input string what);
+    logic [31:0] event_word;
+    if (index >= block_events.size()) begin
+      fail($sformatf("%s: block event %0d never came", what, index));
+      return;
+    end
+    event_word = block_events[index];
+    if (chain >= 0 && int'(event_word[23]) != chain)
+      fail($sformatf("%s: block event %h is for chain %0d, expected %0d", what, event_word, event_word[23], chain));
+    if (result >= 0 && event_result(event_word) != result)
+      fail($sformatf("%s: block event %h has result %0d, expected %0d", what, event_word, event_result(event_word), result));
+    if (delay >= 0 && event_delay(event_word) != delay)
+      fail($sformatf("%s: block event %h found D = %0d, expected %0d", what, event_word, event_delay(event_word), delay));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Peak workload
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int     blocks;
+    longint span;
+    int     intervals;
+    logic [31:0] value;
+    blocks = 10;
+    void'($value$plusargs("blocks=%d", blocks));
+    start_traffic(GEN_MULTI);
+    bring_up(1'b0);
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE);
+    wait_block_events(blocks, blocks * 14000, "workload");
+    for (int b = 0; b < block_events.size(); b++)
+      expect_block(b, -1, 0, loop_delay, "workload");
+    for (int b = 1; b < block_events.size(); b++)
+      if (block_events[b][23] == block_events[b - 1][23])
+        fail($sformatf("workload: blocks %0d and %0d both of chain %0d with alternate set", b - 1, b, block_events[b][23]));
+    if (block_cycles.size() >= 4) begin
+      intervals = block_cycles.size() - 3;
+      span = block_cycles[block_cycles.size() - 1] - block_cycles[2];
+      $display("FIGURE block_cycles %0d", int'(span / intervals));
+    end else begin
+      fail("workload: too few blocks to measure");
+    end
+    $display("FIGURE coarse_passes %0d", coarse_passes);
+    read_reg(REG_BLOCKS, value);
+    if (int'(value[15:0]) < blocks || value[31:16] != 16'h0)
+      fail($sformatf("workload: BLOCKS reads %h after %0d written sets", value, blocks));
+    expect_reg(REG_STATUS, 32'h0000_00B1, 32'h0000_00B1, "STATUS in workload");
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+    follow_sets = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      expect_active(c, entry_set(c, 3 + c), 2000, "workload last set");
+      check_convergence(c, 6.0, "workload");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+  task automatic test_reset_core();
+    logic [31:0] words[$];
+    logic [31:0] data[$];
+    logic [31:0] value;
+    int          prior;
+    coef_set_t   set;
+    start_traffic(GEN_MULTI);
+    bring_up(1'b1);
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE);
+    wait_block_events(2, 30000, "before core reset");
+
+    // Cut a write packet after two words, mid-capture
+    fork
+      begin
+        words.push_back(header(OP_WRITE, 4'h5, 7, COEF_BASE + 16'h0F0));
+        for (int w = 0; w < 8; w++)
+          words.push_back(32'h1234_0000 + w);
+        lock_link();
+        send_words(words[0:2], -1);
+      end
+      begin
+        wait_core(4);
+        allow_block_events = 1'b0;
+        follow_sets = 1'b0;
+        prior = rsp_count;
+        pulse_core_reset(real'(CONV_RESET_MIN) * conv_period_ns + 0.1);
+      end
+    join
+
+    // Header offered prior cmd_ready rises, so it goes in the first cycle
+    words.delete();
+    words.push_back(header(OP_READ, 4'h9, 0, REG_ID));
+    transact(words, 0, OP_READ, ST_DONE, 1, data);
+    if (data.size() != 1 || data[0] != ID_VALUE)
+      fail("first read after core reset did not return ID");
+    if (rsp_count != prior + 1)
+      fail("the packet cut by the core reset was answered");
+    check_identity();
+    expect_reg(REG_STATUS, 32'h30, 32'h0, "state valid after core reset");
+    expect_reg(REG_BLOCKS, 32'hFFFF_FFFF, 32'h0, "BLOCKS after core reset");
+    expect_reg(REG_EVT_DROPPED, 32'hFFFF, 32'h0, "EVT_DROPPED after core reset");
+
+    // Chains keep their sets; nothing is filed without a state
+    for (int c = 0; c < 2; c++)
+      expect_active(c, cur_set[c], 200, "sets across core reset");
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 16; s++)
+        if (table_known[c][s]) begin
+          read_entry(c, s, words);
+          if (words[15][31:16] == SIGNATURE)
+            for (int w = 0; w < 16; w++)
+              table_model[c][s][w] = words[w];
+        end
+    write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE});
+    prior = block_events.size();
+    wait_core(16000);
+    if (block_events.size() != prior)
+      fail("block filed after core reset before any state was written");
+
+    // States again, then blocks are filed and sets load
+    allow_block_events = 1'b1;
+    follow_sets = 1'b1;
+    follow_index = block_events.size();
+    for (int c = 0; c < 2; c++)
+      write_state(c, 3 + c);
+    for (int c = 0; c < 2; c++)
+      expect_active(c, entry_set(c, 3 + c), 400, "load after core reset");
+    prior = block_events.size();
+    wait_block_events(prior + 2, 30000, "after core reset");
+    expect_block(prior + 1, -1, 0, loop_delay, "after core reset");
+
+    // BIST stopped by a core reset, then run again
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+    follow_sets = 1'b0;
+    write_reg(REG_BIST, 32'h1);
+    wait_core(200);
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "BIST running");
+    pulse_core_reset(real'(CONV_RESET_MIN) * conv_period_ns + 0.1);
+    wait_cmd_ready(200);
+    expect_reg(REG_STATUS, 32'h2, 32'h0, "BIST stopped by core reset");
+    run_bist_command(14'h0);
+    set = zero_set();
+    for (int c = 0; c < 2; c++) begin
+      write_state(c, 3 + c);
+      expect_active(c, set, 400, "pass-through after BIST");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Converter reset alone
+  // --------------------------------------------------------------------------
+  task automatic test_reset_conv();
+    coef_set_t   set_a;
+    int          prior;
+    logic [31:0] value;
+    start_traffic(GEN_MULTI);
+    check_identity();
+    run_bist_command(14'h0);
+    set_a = random_set(700);
+    write_entry(0, 6, set_a, 8'd4);
+    write_state(0, 6);
+    expect_active(0, set_a, 400, "chain 0 set");
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_block_events(1, 15000, "before converter reset");
+    wait_conv(random_range(300, 1500));
+
+    // Chain 1 has no valid state and resumes at once in pass-through
+    pulse_conv_reset(CONV_RESET_MIN);
+    expect_reg(REG_STATUS, 32'h40, 32'h0, "converter reset flag after reset");
+    expect_active(0, entry_set(0, 6), LOAD_WAIT_MAX + 64, "chain 0 set after converter reset");
+    expect_active(1, zero_set(), 64, "chain 1 pass-through after converter reset");
+
+    // Blocks keep coming after the lost capture
+    prior = block_events.size();
+    wait_block_events(prior + 2, 30000, "after converter reset");
+    expect_block(prior + 1, 0, 0, loop_delay, "after converter reset");
+
+    // Core idle: STATUS shows the converter reset while it is held
+    @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b0;
+    expect_from[0] = 64'h7fff_ffff_ffff_ffff;
+    expect_from[1] = 64'h7fff_ffff_ffff_ffff;
+    hold_from[0]   = 64'h7fff_ffff_ffff_ffff;
+    hold_from[1]   = 64'h7fff_ffff_ffff_ffff;
+    wait_conv(CONV_RESET_MIN);
+    expect_reg(REG_STATUS, 32'h40, 32'h40, "converter reset flag in reset");
+    while (bb_phase != 2)
+      @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b1;
+    conv_reset_checker(conv_cycle + 3);
+    expect_active(0, entry_set(0, 6), LOAD_WAIT_MAX + 64, "chain 0 set after second converter reset");
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Both resets, swept over the transfers between clocks
+  // --------------------------------------------------------------------------
+  task automatic test_reset_both();
+    int          sweeps;
+    int          kind;
+    int          offset;
+    int          prior;
+    bit          ok;
+    logic [31:0] value;
+    string       kinds[5];
+    kinds = '{"load", "configuration", "status", "handoff", "release"};
+    sweeps = 40;
+    void'($value$plusargs("sweeps=%d", sweeps));
+    start_traffic(GEN_MULTI);
+    bring_up(1'b1);
+    for (int c = 0; c < 2; c++)
+      write_entry(c, 9, random_set(500), 8'd7);
+
+    for (int i = 0; i < sweeps; i++) begin
+      kind   = i % 5;
+      offset = i / 5;
+      follow_sets = 1'b1;
+      enable_engine(CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE);
+      wait_conv(random_range(10, 400));
+      case (kind)
+        0: begin
+          fork
+            write_state(0, 9);
+            begin
+              while (!(cmd_valid && cmd_ready && cmd_last)) @(posedge clk_core);
+              wait_core(offset * 2);
+            end
+          join_any
+        end
+        1: begin
+          fork
+            write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE | CTRL_CHAIN1});
+            begin
+              while (!(cmd_valid && cmd_ready && cmd_last)) @(posedge clk_core);
+              wait_core(offset);
+            end
+          join_any
+        end
+        2: begin
+          pulse_conv_reset(CONV_RESET_MIN);
+          wait_core(offset);
+        end
+        3: begin
+          @(orx_sel);
+          wait_conv(offset);
+        end
+        default: begin
+          prior = block_events.size();
+          wait_block_events(prior + 1, 16000, "release sweep");
+          wait_core(offset * 3);
+        end
+      endcase
+      follow_sets = 1'b0;
+      allow_block_events = 1'b0;
+      disable fork;
+      pulse_both_resets();
+      wait_cmd_ready(200);
+      if (i % 2 == 0)
+        expect_reg(REG_CTRL, 32'hF, 32'h0, $sformatf("CTRL after reset in %s sweep %0d", kinds[kind], offset));
+      for (int c = 0; c < 2; c++) begin
+        expect_active(c, zero_set(), 64, $sformatf("pass-through after reset in %s sweep %0d", kinds[kind], offset));
+        write_state(c, 3 + c + 6 * (i % 2));
+        expect_active(c, entry_set(c, 3 + c + 6 * (i % 2)), 400,
+                      $sformatf("load after reset in %s sweep %0d", kinds[kind], offset));
+      end
+      if (i % 5 == 4) begin
+        prior = block_events.size();
+        allow_block_events = 1'b1;
+        enable_engine(CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE);
+        wait_block_events(prior + 1, 20000, $sformatf("block after reset in %s sweep %0d", kinds[kind], offset));
+      end
+    end
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST
+  // --------------------------------------------------------------------------
+  task automatic check_tables_zero(input string what);
+    logic [31:0] data[$];
+    int          nonzero;
+    nonzero = 0;
+    for (int p = 0; p < 2; p++) begin
+      cmd_read(COEF_BASE + 16'(256 * p), 256, data);
+      foreach (data[w])
+        if (data[w] != 32'h0)
+          nonzero++;
+    end
+    for (int p = 0; p < 8; p++) begin
+      cmd_read(STAT_BASE + 16'(256 * p), 256, data);
+      foreach (data[w])
+        if (data[w] != 32'h0)
+          nonzero++;
+    end
+    if (nonzero != 0)
+      fail($sformatf("%s: %0d table or bin words not zero after BIST", what, nonzero));
+  endtask
+
+  task automatic wait_bist_event(input int prior, input logic [13:0] expected_fail, input string what);
+    int waited;
+    waited = 0;
+    while (bist_events.size() == prior && waited < 3 * BIST_CYCLES_MAX) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (bist_events.size() == prior)
+      fail($sformatf("%s: no BIST event", what));
+    else
+      check_bist_result(bist_events[bist_events.size() - 1], expected_fail);
+  endtask
+
+  task automatic test_bist();
+    int        prior;
+    int        waited;
+    coef_set_t set;
+    start_traffic(GEN_MULTI);
+    check_identity();
+
+    // Power-up tables: no state, so nothing is filed and chains pass through
+    write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE});
+    allow_block_events = 1'b0;
+    wait_core(14000);
+    expect_reg(REG_STATUS, 32'h30, 32'h0, "no state valid before BIST");
+    for (int c = 0; c < 2; c++)
+      expect_active(c, zero_set(), 64, "pass-through before BIST");
+
+    // Command while capture runs
+    expect_reg(REG_STATUS, 32'h80, 32'h80, "capture running");
+    run_bist_command(14'h0);
+    check_tables_zero("BIST from command");
+
+    // Running chains, then BIST right behind a load
+    for (int c = 0; c < 2; c++) begin
+      set = random_set(700);
+      write_entry(c, 2, set, 8'd9);
+      write_state(c, 2);
+      expect_active(c, set, 400, "set before BIST");
+    end
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE | CTRL_ALTERNATE);
+    wait_block_events(1, 16000, "block before BIST");
+    follow_sets = 1'b0;
+    wait_core(50);
+    write_reg(REG_STATE0, 32'd2);
+    for (int c = 0; c < 2; c++) begin
+      relaxed[c] = 1'b1;
+      pend_set[c].delete();
+    end
+    allow_block_events = 1'b1;
+    run_bist_command(14'h0);
+    check_tables_zero("BIST during a load");
+    for (int c = 0; c < 2; c++) begin
+      relaxed[c] = 1'b0;
+      write_state(c, 2);
+      expect_active(c, zero_set(), 400, "pass-through after BIST");
+    end
+
+    // Start pin mid-traffic
+    prior = bist_events.size();
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    mbist_start = 1'b1;
+    wait_core(6);
+    mbist_start = 1'b0;
+    wait_bist_event(prior, 14'h0, "BIST from mbist_start");
+
+    // BIST mode: converter clock stopped with its reset held
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+    @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b0;
+    expect_from[0] = 64'h7fff_ffff_ffff_ffff;
+    expect_from[1] = 64'h7fff_ffff_ffff_ffff;
+    hold_from[0]   = 64'h7fff_ffff_ffff_ffff;
+    hold_from[1]   = 64'h7fff_ffff_ffff_ffff;
+    wait_conv(CONV_RESET_MIN);
+    conv_clock_on = 1'b0;
+    wait_core(20);
+    prior = bist_events.size();
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    mbist_start = 1'b1;
+    wait_core(4);
+    waited = 0;
+    while (mbist_done && waited < 100) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (mbist_done)
+      fail("mbist_done stayed high after a new start");
+    mbist_start = 1'b0;
+    wait_bist_event(prior, 14'h0, "BIST in test mode mbist");
+    conv_clock_on = 1'b1;
+    wait_conv(4);
+    while (bb_phase != 2)
+      @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b1;
+    conv_reset_checker(conv_cycle + 3);
+    for (int c = 0; c < 2; c++)
+      expect_active(c, zero_set(), LOAD_WAIT_MAX + 64, "chains after BIST mode");
+  endtask
+
+  task automatic test_bist_fault();
+    string       name;
+    logic [13:0] expected;
+    string       names[14];
+    names = '{"tx0l", "tx0h", "tx1l", "tx1h", "lb0l", "lb0h", "lb1l", "lb1h",
+              "stat0", "stat1", "stat2", "stat3", "coef0", "coef1"};
+    expected = 14'h0;
+    if (!$value$plusargs("mbist_fault=%s", name))
+      fail("bist_fault run without +mbist_fault");
+    for (int m = 0; m < 14; m++)
+      if (names[m] == name)
+        expected[m] = 1'b1;
+    if (expected == 14'h0)
+      fail($sformatf("unknown macro %s", name));
+    start_traffic(GEN_MULTI);
+    check_identity();
+    run_bist_command(expected);
+    wait_core(100);
+    run_bist_command(expected);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Loopback delay and phase
+  // --------------------------------------------------------------------------
+  task automatic check_last_result(input int chain, input int delay, input real fraction, input string what);
+    logic [31:0] value;
+    real         mu;
+    read_reg(REG_LAST_RESULT, value);
+    mu = real'($signed(value[31:16])) / 32768.0;
+    info($sformatf("%s: LAST_RESULT %h, D %0d, mu %.4f", what, value, value[13:8], mu));
+    if (value[2:0] != 3'd0 || int'(value[3]) != chain || int'(value[13:8]) != delay)
+      fail($sformatf("%s: LAST_RESULT %h, expected result 0, chain %0d, D %0d", what, value, chain, delay));
+    if (mu - fraction > 0.08 || fraction - mu > 0.08)
+      fail($sformatf("%s: mu %.4f for a fraction of %.2f", what, mu, fraction));
+  endtask
+
+  task automatic test_delay();
+    int  delays[4];
+    real fractions[4];
+    int  prior;
+    delays    = '{0, 1, 62, 63};
+    fractions = '{0.25, 0.10, 0.30, 0.20};
+    start_traffic(GEN_MULTI);
+    bring_up(1'b0);
+    follow_sets = 1'b1;
+    set_loopback(delays[0], fractions[0], 0.28, 35.0);
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    for (int d = 0; d < 4; d++) begin
+      prior = block_events.size();
+      set_loopback(delays[d], fractions[d], 0.28, 35.0 + 80.0 * d);
+      wait_block_events(prior + 3, 45000, $sformatf("delay %0d", delays[d]));
+      expect_block(prior + 2, 0, 0, delays[d], $sformatf("delay %0d", delays[d]));
+      check_last_result(0, delays[d], fractions[d], $sformatf("delay %0d", delays[d]));
+    end
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+  endtask
+
+  task automatic test_phase();
+    real phases[4];
+    int  prior;
+    phases = '{0.0, 90.0, 180.0, 270.0};
+    start_traffic(GEN_MULTI);
+    bring_up(1'b0);
+    follow_sets = 1'b1;
+    set_loopback(23, 0.35, 0.25, phases[0]);
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    for (int p = 0; p < 4; p++) begin
+      prior = block_events.size();
+      set_loopback(23, 0.35, 0.25, phases[p]);
+      wait_block_events(prior + 3, 45000, $sformatf("phase %0.0f", phases[p]));
+      expect_block(prior + 2, 0, 0, 23, $sformatf("phase %0.0f", phases[p]));
+      check_last_result(0, 23, 0.35, $sformatf("phase %0.0f", phases[p]));
+    end
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+    follow_sets = 1'b0;
+    check_convergence(0, 6.0, "phase");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Qualification: CW tone, zero TX and zero loopback
+  // --------------------------------------------------------------------------
+  task automatic test_signal();
+    int          prior;
+    logic [31:0] value;
+    start_traffic(GEN_MULTI);
+    bring_up(1'b0);
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_block_events(2, 30000, "signal baseline");
+    expect_block(1, 0, 0, loop_delay, "signal baseline");
+
+    set_generator(0, GEN_CW, 1, 6000.0);
+    prior = block_events.size();
+    wait_block_events(prior + 3, 45000, "CW tone");
+    expect_block(prior + 2, 0, 5, -1, "CW tone");
+
+    set_generator(0, GEN_ZERO, 1, 0.0);
+    prior = block_events.size();
+    wait_block_events(prior + 3, 45000, "zero TX");
+    expect_block(prior + 2, 0, 3, -1, "zero TX");
+
+    set_generator(0, GEN_MULTI, 8, 6000.0);
+    loop_zero = 1'b1;
+    prior = block_events.size();
+    wait_block_events(prior + 3, 45000, "zero loopback");
+    expect_block(prior + 2, 0, 4, -1, "zero loopback");
+    read_reg(REG_LAST_RESULT, value);
+    if (value[2:0] != 3'd4)
+      fail($sformatf("LAST_RESULT %h after zero loopback", value));
+
+    loop_zero = 1'b0;
+    prior = block_events.size();
+    wait_block_events(prior + 3, 45000, "signal restored");
+    expect_block(prior + 2, 0, 0, loop_delay, "signal restored");
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Early valids, packet errors and dropped events
+  // --------------------------------------------------------------------------
+  task automatic inject_early(input int chain);
+    if (!errors_model[chain] && evt_mask_model[2])
+      early_pending[chain] = 1'b1;
+    errors_model[chain] = 1'b1;
+    early_request[chain] = 1'b1;
+    while (early_request[chain])
+      @(posedge clk_conv);
+    wait_conv(16);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] words[$];
+    logic [31:0] data[$];
+    logic [31:0] value;
+    int          prior;
+    int          received;
+    int          sets_before;
+    int          dropped;
+    int          early_count;
+    start_traffic(GEN_MULTI);
+    bring_up(1'b1);
+
+    // Early valids: event once, sticky bit, cleared by W1C
+    for (int c = 0; c < 2; c++) begin
+      inject_early(c);
+      wait_core(100);
+      inject_early(c);
+      wait_core(100);
+      expect_reg(REG_ERRORS, 32'h7, {29'h0, errors_model}, "ERRORS after early valid");
+      write_reg(REG_ERRORS, 32'(1 << c));
+      expect_reg(REG_ERRORS, 32'h7, {29'h0, errors_model}, "ERRORS after clear");
+      inject_early(c);
+      wait_core(100);
+      if (early_events[c] != 2)
+        fail($sformatf("chain %0d: %0d early valid events, expected 2", c, early_events[c]));
+    end
+    write_reg(REG_EVT_MASK, 32'h3);
+    write_reg(REG_ERRORS, 32'h3);
+    inject_early(0);
+    wait_core(100);
+    expect_reg(REG_ERRORS, 32'h7, 32'h1, "ERRORS with early event masked");
+    write_reg(REG_EVT_MASK, 32'h7);
+    write_reg(REG_ERRORS, 32'h7);
+
+    // Rejected op, skipped to cmd_last
+    words = '{header(4'd0, 4'h3, 0, 16'h0002), 32'hDEAD_0001, 32'hDEAD_0002};
+    transact(words, 2, OP_REJECT, ST_OP, 0, data);
+    words = '{header(4'd7, 4'h4, 3, 16'h1234)};
+    transact(words, 0, OP_REJECT, ST_OP, 0, data);
+    expect_reg(REG_CTRL, 32'hF, 32'h0, "CTRL after rejected packet");
+
+    // Short and long writes
+    write_entry(1, 15, '0, 8'd0);
+    words = '{header(OP_WRITE, 4'h6, 3, COEF_BASE + 16'h1F0), 32'hAAAA_0001, 32'hAAAA_0002};
+    transact(words, 2, OP_WRITE, ST_LENGTH, 0, data);
+    words = '{header(OP_WRITE, 4'h7, 1, COEF_BASE + 16'h1F4), 32'hBBBB_0001, 32'hBBBB_0002,
+              32'hBBBB_0003, 32'hBBBB_0004};
+    transact(words, 4, OP_WRITE, ST_LENGTH, 0, data);
+    cmd_read(COEF_BASE + 16'h1F0, 8, data);
+    if (data.size() == 8 && (data[0] != 32'hAAAA_0001 || data[1] != 32'hAAAA_0002 || data[2] != 32'h0 ||
+                             data[4] != 32'hBBBB_0001 || data[5] != 32'hBBBB_0002 || data[6] != 32'h0 ||
+                             data[7] != 32'h0))
+      fail($sformatf("length errors wrote %h %h %h . %h %h %h %h", data[0], data[1], data[2], data[4],
+                     data[5], data[6], data[7]));
+
+    // Unmapped and read-only addresses
+    cmd_read(16'h00A, 6, data);
+    cmd_read(16'h0FFF, 1, data);
+    cmd_read(16'h3000, 2, data);
+    write_reg(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after write");
+    write_reg(16'h0FFF, 32'h5);
+    cmd_read(COEF_BASE, 256, data);
+
+    // Bins: even then odd in one packet moves the whole bin
+    cmd_write(STAT_BASE + 16'h7C4, '{32'h8765_4321, 32'h0000_FFA5});
+    cmd_read(STAT_BASE + 16'h7C4, 2, data);
+    if (data.size() == 2 && (data[0] != 32'h8765_4321 || data[1] != 32'hFFFF_FFA5))
+      fail($sformatf("bin read %h %h after a whole write", data[0], data[1]));
+    write_reg(STAT_BASE + 16'h7C5, 32'h0000_0123);
+    cmd_read(STAT_BASE + 16'h7C4, 2, data);
+    if (data.size() == 2 && (data[0] != 32'h0 || data[1] != 32'h0000_0123))
+      fail($sformatf("bin read %h %h after an odd write alone", data[0], data[1]));
+    cmd_read(STAT_BASE + 16'h7C5, 1, data);
+    if (data.size() == 1 && data[0] != 32'h0000_0123)
+      fail($sformatf("odd bin address alone reads %h", data[0]));
+
+    // Return link held off until events are dropped
+    follow_sets = 1'b0;
+    write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE});
+    allow_block_events = 1'b1;
+    read_reg(REG_BLOCKS, value);
+    sets_before = int'(value[15:0]);
+    for (int c = 0; c < 2; c++)
+      relaxed[c] = 1'b1;
+    prior = evt_count;
+    rsp_hold_off = 1'b1;
+    wait_core(20);
+    inject_early(0);
+    inject_early(1);
+    fork
+      write_reg(REG_ERRORS, 32'h3);
+      begin
+        wait_core(200);
+        early_pending[0] = 1'b0;
+        early_pending[1] = 1'b0;
+        errors_model[1:0] = 2'b00;
+        inject_early(0);
+        inject_early(1);
+        wait_core(7 * 8000);
+        rsp_hold_off = 1'b0;
+      end
+    join
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+    early_pending[0] = 1'b0;
+    early_pending[1] = 1'b0;
+    received = evt_count - prior;
+    read_reg(REG_BLOCKS, value);
+    read_reg(REG_EVT_DROPPED, value);
+    dropped = int'(value[15:0]);
+    read_reg(REG_BLOCKS, value);
+    early_count = 4;
+    info($sformatf("events: %0d early, %0d sets, %0d received, %0d dropped", early_count,
+                   int'(value[15:0]) - sets_before, received, dropped));
+    if (received + dropped != early_count + int'(value[15:0]) - sets_before)
+      fail($sformatf("%0d events received and %0d dropped, but %0d made", received, dropped,
+                     early_count + int'(value[15:0]) - sets_before));
+    if (dropped == 0)
+      fail("no event was dropped with the return link held off");
+    expect_reg(REG_ERRORS, 32'h4, 32'h4, "ERRORS event dropped");
+    write_reg(REG_ERRORS, 32'h4);
+    expect_reg(REG_ERRORS, 32'h4, 32'h0, "ERRORS event dropped cleared");
+
+    // Sets are back under the checker's control
+    for (int c = 0; c < 2; c++) begin
+      read_entry(c, 3 + c, data);
+      for (int w = 0; w < 16 && w < data.size(); w++)
+        table_model[c][3 + c][w] = data[w];
+      relaxed[c] = 1'b0;
+      pend_set[c].delete();
+      check_queue[c].delete();
+      write_state(c, 3 + c);
+      expect_active(c, entry_set(c, 3 + c), 400, "set after dropped events");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // State changes and commands on the engine's entry
+  // --------------------------------------------------------------------------
+  task automatic test_arbitration();
+    coef_set_t   set_a;
+    coef_set_t   set_b;
+    coef_set_t   old_set;
+    logic [31:0] words[$];
+    logic [31:0] first[$];
+    logic [7:0]  version;
+    int          prior;
+    int          discarded;
+    longint      period;
+    longint      target;
+    bit          seen_new;
+    start_traffic(GEN_MULTI);
+    check_identity();
+    run_bist_command(14'h0);
+    set_a = random_set(600);
+    set_b = random_set(600);
+    write_entry(0, 3, set_a, 8'd20);
+    write_entry(0, 5, set_b, 8'd40);
+    write_state(0, 3);
+    expect_active(0, set_a, 400, "state 3");
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_block_events(2, 30000, "arbitration start");
+
+    // State change mid-capture
+    write_state(0, 5);
+    prior = block_events.size();
+    wait_block_events(prior + 3, 45000, "state change mid-capture");
+    discarded = 0;
+    for (int b = prior; b < prior + 3; b++)
+      if (event_result(block_events[b]) == 1)
+        discarded++;
+    if (discarded == 0)
+      fail("state change mid-capture: no block discarded with result 1");
+    expect_block(prior + 2, 0, 0, loop_delay, "state change mid-capture");
+    if (prior + 2 < block_events.size() && int'(block_events[prior + 2][22:19]) != 5)
+      fail($sformatf("block %h not filed in the new state 5", block_events[prior + 2]));
+
+    // Set version change mid-capture
+    words.delete();
+    prior = block_events.size();
+    wait_block_events(prior + 1, 15000, "version change");
+    write_reg(COEF_BASE + 16'h05F, {SIGNATURE, 8'h00, table_model[0][5][15][7:0] + 8'd50});
+    expect_load(0, entry_set(0, 5));
+    prior = block_events.size();
+    wait_block_events(prior + 2, 30000, "version change mid-capture");
+    if (event_result(block_events[prior]) != 1 && event_result(block_events[prior + 1]) != 1)
+      fail("set change mid-capture: no block discarded with result 1");
+
+    // State change mid-load
+    write_state(0, 3);
+    write_state(0, 5);
+    expect_active(0, entry_set(0, 5), 600, "state change mid-load");
+    set_b = random_set(300);
+    for (int w = 0; w < 5; w++)
+      write_reg(COEF_BASE + 16'h050 + 16'(w), set_b[w]);
+    write_state(0, 5);
+    expect_active(0, set_b, 600, "same state written again");
+
+    // Reads while the engine writes the entry see one whole set
+    prior = block_events.size();
+    wait_block_events(prior + 2, 30000, "engine period");
+    period = block_cycles[block_cycles.size() - 1] - block_cycles[block_cycles.size() - 2];
+    target = block_cycles[block_cycles.size() - 1] + period - 400;
+    while (core_cycle < target)
+      @(posedge clk_core);
+    follow_sets = 1'b0;
+    relaxed[0] = 1'b1;
+    for (int w = 0; w < 5; w++)
+      old_set[w] = table_model[0][5][w];
+    version = table_model[0][5][15][7:0];
+    seen_new = 1'b0;
+    prior = block_events.size();
+    while (core_cycle < target + 1200 && !(seen_new && block_events.size() > prior)) begin
+      read_entry(0, 5, words);
+      if (words.size() != 16)
+        break;
+      if (words[15] == {SIGNATURE, 8'h00, version}) begin
+        if (seen_new)
+          fail("entry returned to the old version");
+        for (int w = 0; w < 5; w++)
+          if (words[w] != old_set[w])
+            fail($sformatf("read during the engine's write: word %0d %h with the old version", w, words[w]));
+      end else if (words[15] == {SIGNATURE, 8'h00, version + 8'd1}) begin
+        for (int w = 0; w < 5; w++)
+          if (words[5 + w] != old_set[w])
+            fail($sformatf("read during the engine's write: word %0d %h is not the old set", 5 + w, words[5 + w]));
+        if (seen_new && words[0:4] != first[0:4])
+          fail("new set changed between reads");
+        first = words;
+        seen_new = 1'b1;
+      end else begin
+        fail($sformatf("read during the engine's write: valid word %h", words[15]));
+      end
+      cmd_read(STAT_BASE + 16'(2 * 32 * 5), 8, words);
+    end
+    if (!seen_new)
+      fail("engine's set write was not seen in the read window");
+
+    // A write during the engine's write lands after it
+    prior = block_events.size();
+    wait_block_events(prior + 1, 15000, "next engine write");
+    target = block_cycles[block_cycles.size() - 1] + period - 250;
+    while (core_cycle < target)
+      @(posedge clk_core);
+    version = table_model[0][5][15][7:0];
+    for (int i = 0; i < 12; i++) begin
+      write_reg(COEF_BASE + 16'h050, 32'h0123_0000 + i);
+      wait_core(20);
+    end
+    wait_block_events(prior + 2, 15000, "engine write after commands");
+    read_entry(0, 5, words);
+    if (words.size() == 16 && words[0] != 32'h0123_000B)
+      fail($sformatf("command write landed before the engine's set: word 0 %h", words[0]));
+    for (int w = 0; w < 16 && w < words.size(); w++)
+      table_model[0][5][w] = words[w];
+    write_reg(REG_CTRL, 32'h0);
+    wait_core(9000);
+    pend_set[0].delete();
+    check_queue[0].delete();
+    relaxed[0] = 1'b0;
+    read_entry(0, 5, words);
+    for (int w = 0; w < 16 && w < words.size(); w++)
+      table_model[0][5][w] = words[w];
+    write_state(0, 5);
+    expect_active(0, entry_set(0, 5), 600, "set after arbitration");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Model vectors
+  // --------------------------------------------------------------------------
+  task automatic test_vectors();
+    fail("vector files in tests/cases are not read yet");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  real watchdog_us;
+
+  initial begin
+    watchdog_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("%t ERROR watchdog expired in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0)
+      rng_state = 1;
+    info($sformatf("test %s seed %0d core period %.4f ns", test_name, seed, core_period_ns));
+    power_up();
+    case (test_name)
+      "workload":    test_workload();
+      "reset_core":  test_reset_core();
+      "reset_conv":  test_reset_conv();
+      "reset_both":  test_reset_both();
+      "bist":        test_bist();
+      "bist_fault":  test_bist_fault();
+      "delay":       test_delay();
+      "phase":       test_phase();
+      "signal":      test_signal();
+      "errors":      test_errors();
+      "arbitration": test_arbitration();
+      "vectors":     test_vectors();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_conv(64);
+    for (int c = 0; c < 2; c++) begin
+      if (check_queue[c].size() > 8 && !relaxed[c])
+        fail($sformatf("chain %0d: %0d DAC samples never matched a set", c, check_queue[c].size()));
+      if (early_pending[c])
+        fail($sformatf("chain %0d: early valid event never came", c));
+      info($sformatf("chain %0d: %0d outputs, %0d checked, %0d set changes", c, outputs_seen[c],
+                     outputs_checked[c], adoptions[c]));
+    end
+    info($sformatf("%0d events, %0d block events, %0d errors", evt_count, block_events.size(), error_count));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,136 @@
+// ============================================================================
+// RM_IHPSG13_2P_256x32_c2_bm_bist.v    Behavioural two-port 256x32 SRAM
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM,
+  input         B_CLK,
+  input         B_MEN,
+  input         B_WEN,
+  input         B_REN,
+  input  [7:0]  B_ADDR,
+  input  [31:0] B_DIN,
+  input         B_DLY,
+  output [31:0] B_DOUT,
+  input  [31:0] B_BM,
+  input         B_BIST_CLK,
+  input         B_BIST_EN,
+  input         B_BIST_MEN,
+  input         B_BIST_WEN,
+  input         B_BIST_REN,
+  input  [7:0]  B_BIST_ADDR,
+  input  [31:0] B_BIST_DIN,
+  input  [31:0] B_BIST_BM
+);
+
+  localparam int          WIDTH       = 32;
+  localparam logic [7:0]  FAULT_ADDR  = 8'hA5;
+  localparam int          FAULT_BIT   = 5;
+
+  logic [WIDTH-1:0] memory [0:255];
+  logic [WIDTH-1:0] read_data_a;
+  logic [WIDTH-1:0] read_data_b;
+  logic [WIDTH-1:0] stuck_mask;
+
+  assign A_DOUT = read_data_a;
+  assign B_DOUT = read_data_b;
+
+  // ------------------------------------------------------------------------
+  // Power-up contents and fault selection
+  // ------------------------------------------------------------------------
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string fault_name;
+    stuck_mask = '0;
+    if ($value$plusargs("mbist_fault=%s", fault_name))
+      if (contains($sformatf("%m"), {"u_sram_", fault_name, "."}))
+        stuck_mask[FAULT_BIT] = 1'b1;
+    for (int i = 0; i < 256; i++)
+      memory[i] = WIDTH'($urandom);
+    memory[FAULT_ADDR] = memory[FAULT_ADDR] | stuck_mask;
+    read_data_a = WIDTH'($urandom);
+    read_data_b = WIDTH'($urandom);
+  end
+
+  function automatic logic [WIDTH-1:0] merged(input logic [7:0] addr, input logic [WIDTH-1:0] data,
+                                              input logic [WIDTH-1:0] mask);
+    logic [WIDTH-1:0] value;
+    value = (memory[addr] & ~mask) | (data & mask);
+    if (addr == FAULT_ADDR)
+      value = value | stuck_mask;
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Port A
+  // ------------------------------------------------------------------------
+  task automatic access_a(input logic write, input logic read, input logic [7:0] addr,
+                          input logic [WIDTH-1:0] data, input logic [WIDTH-1:0] mask);
+    logic [WIDTH-1:0] stored;
+    stored = merged(addr, data, mask);
+    if (write) begin
+      memory[addr] = stored;
+      if (read)
+        read_data_a <= stored;
+    end else if (read) begin
+      read_data_a <= memory[addr];
+    end
+  endtask
+
+  always @(posedge A_CLK)
+    if (!A_BIST_EN && A_MEN)
+      access_a(A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+
+  always @(posedge A_BIST_CLK)
+    if (A_BIST_EN && A_BIST_MEN)
+      access_a(A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+
+  // ------------------------------------------------------------------------
+  // Port B
+  // ------------------------------------------------------------------------
+  task automatic access_b(input logic write, input logic read, input logic [7:0] addr,
+                          input logic [WIDTH-1:0] data, input logic [WIDTH-1:0] mask);
+    logic [WIDTH-1:0] stored;
+    stored = merged(addr, data, mask);
+    if (write) begin
+      memory[addr] = stored;
+      if (read)
+        read_data_b <= stored;
+    end else if (read) begin
+      read_data_b <= memory[addr];
+    end
+  endtask
+
+  always @(posedge B_CLK)
+    if (!B_BIST_EN && B_MEN)
+      access_b(B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+
+  always @(posedge B_BIST_CLK)
+    if (B_BIST_EN && B_BIST_MEN)
+      access_b(B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM);
+
+endmodule

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh    Build the top-level testbench and run every test
+# ============================================================================
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+build=build/bench/obj
+mkdir -p "$build"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+if [ -z "$rtl" ]; then
+  rtl="rtl/iqc_align_pkg.sv rtl/iqc_solve_pkg.sv $(ls rtl/*.sv | grep -v _pkg.sv)"
+fi
+
+# The kit's clock gate model uses a UDP that Verilator cannot read, so a
+# latch-based equivalent stands in for this quick run only.
+cat > "$build/sg13g2_slgcp_1.sv" <<'CELL'
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
+  logic enable;
+  always_latch
+    if (!CLK)
+      enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+CELL
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module hakeon_iqc_tb -Mdir "$build" \
+  "$build/sg13g2_slgcp_1.sv" $rtl tb/models/*.v tb/hakeon_iqc_tb.sv > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -m 20 "%Error" "$build/build.log"
+  echo "BUILD FAIL"
+  exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+runs=(
+  "+test=workload"
+  "+test=reset_core"
+  "+test=reset_conv"
+  "+test=reset_both +seed=3"
+  "+test=bist"
+  "+test=bist_fault +mbist_fault=lb1h"
+  "+test=delay"
+  "+test=phase"
+  "+test=signal"
+  "+test=errors"
+  "+test=arbitration"
+  "+test=vectors"
+)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
+  log="$build/${name//[^A-Za-z0-9_=,]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/Vhakeon_iqc_tb" $run +period_ns=7.2727 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS  %-40s %6.1f s\n" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$(grep -m 1 ERROR "$log")"
+  fi
+  grep "^FIGURE" "$log"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
