@@ -50,7 +50,7 @@ $(eval $(call stamp,scan,$(BUILD)/5_pdn.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,gpl,$(BUILD)/6_scan.odb flow/global_place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,dpl,$(BUILD)/7_gpl.odb flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))
-$(eval $(call stamp,check,$(BUILD)/7_gpl.odb scripts/check_floorplan.tcl flow/config.mk))
+$(eval $(call stamp,check,$(BUILD)/8_dpl.odb scripts/check_floorplan.tcl flow/config.mk))
 
 .PHONY: FORCE
 FORCE:
@@ -73,14 +73,18 @@ image:     $(BUILD)/placed.png
 $(BUILD)/synth.v: $(STAMPS)/synth.sha1
 	@test -n "$(VERILOG_FILES)" || { echo "design.json names no RTL files"; exit 1; }
 	$(ORFS) clean_synth
-	$(ORFS) $(abspath $(ORFS_RESULT))/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log
+	@start=$$(date +%s); \
+	 $(ORFS) $(abspath $(ORFS_RESULT))/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log; \
+	 echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 	cp $(ORFS_RESULT)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
 
 # Each stage reads the previous database and writes its own.
 define stage
 $(BUILD)/$(1).odb: $(STAMPS)/$(2).sha1
-	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+	@start=$$$$(date +%s); \
+	 $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log; \
+	 echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 endef
 
 $(eval $(call stage,2_floorplan,floorplan,floorplan))
@@ -105,22 +109,24 @@ $(BUILD)/placed.png: $(STAMPS)/image.sha1
 check-floorplan: $(BUILD)/reports/check_floorplan.rpt
 
 $(BUILD)/reports/check_floorplan.rpt: $(STAMPS)/check.sha1
-	CHECK_DB=$(BUILD_DIR)/7_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@.log
+	CHECK_DB=$(BUILD_DIR)/8_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
 # The check must fail on a database with a macro moved into the keep-out and
 # a capture macro turned so that its pins face the die edge.
-check-floorplan-bad: $(BUILD)/7_gpl.odb
+check-floorplan-bad: $(BUILD)/8_dpl.odb
 	@mkdir -p $(BUILD)/bad
 	$(OPENROAD) scripts/break_floorplan.tcl 2>&1 | tee $(LOGS)/break_floorplan.log
-	@if CHECK_DB=$(BUILD_DIR)/bad/7_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	@if CHECK_DB=$(BUILD_DIR)/bad/8_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	      > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	   echo "check_floorplan passed a broken floorplan"; exit 1; \
 	 fi
 	@grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan rejected the broken floorplan, as it must"
 
-ci: gpl check-floorplan check-floorplan-bad
+# The floorplan is checked on the legal placement, because global placement
+# still lets a few cells overlap the keep-out.
+ci: gpl place check-floorplan check-floorplan-bad
 
 signoff:
 	@echo "make signoff needs the clock tree, routing, fill and final views, which this flow does not build yet"

@@ -26,25 +26,47 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "clk_conv", "period_ns": 8.1380, "target_ns": 8.1380}
+    {
+      "port": "clk_core",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "clk_conv",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_conv_n", "active": "low", "sync": false}
+    {
+      "port": "rst_conv_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hakeon_iqc_tb",
-    "files": ["tb/hakeon_iqc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/hakeon_iqc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
       "+test=reset_conv",
-      "+test=reset_both",
+      "+test=reset_both +seed=3",
       "+test=bist",
-      "+test=bist_fault",
+      "+test=bist_fault +mbist_fault=stat2",
       "+test=delay",
       "+test=phase",
       "+test=signal",
@@ -63,8 +85,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["flow/sdc/hakeon_iqc_flow.sdc"]
+    "sdc": [
+      "flow/sdc/hakeon_iqc_flow.sdc"
+    ]
   },
-  "goal": {"figure": "correlate_solve_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "correlate_solve_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

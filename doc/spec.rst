@@ -108,7 +108,7 @@ reset flags.
    ========================  ======  ==============================================================
    Unit                      Domain  Function
    ========================  ======  ==============================================================
-   iqc_precorrector (x2)     conv    widely linear pre-corrector, active and pending set
+   iqc_precorrector (x2)     conv    widely linear pre-corrector and its active set       
    iqc_capture_writer        conv    capture of TX and loopback into the free bank, bank tags
    iqc_capture_reader        core    block sequencer, read addresses, macro read registers, select
    iqc_coarse_search         core    4-bit complex correlation over LAGS lags a pass, peak search

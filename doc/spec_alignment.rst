@@ -30,16 +30,16 @@ one sample is given below.
    ======  ====================================  ====================================
    3       c1 to c3, 3 c3 and 2 c2, TX rotated,  c1 to c3, mu taken
            mu taken
-   4       partial products of 3 c3 m            partial products of c3 m
+   4       rows of 3 c3 m + 2 c2 reduced         rows of c3 m + c2 reduced
    5       a = 3 c3 t + 2 c2                     a = c3 t + c2
-   6       partial products of a m               partial products of a m
+   6       rows of a m + c1 + c3 / 4 reduced     rows of a m + c1 reduced
    7       b = a t + c1 + c3 / 4                 b = a t + c1
-   8       partial products of b and rotated TX  partial products of b m6
+   8       rows of b r reduced                   rows of b m6 + y(0) reduced
    9       timing error e                        y(t) before saturation
    10      loop terms                            y(mu) to the correlator
-   11      integral and loop step                correlator partial products, DC sums
-   12      mu written                            complex products
-   13      mu restored if out of range           p_k and G accumulated
+   11      integral and loop step                correlator product rows, DC sums
+   12      mu written                            p_k and G accumulated
+   13      mu restored if out of range
    ======  ====================================  ====================================
 
 A settle sample k therefore meets the mu that holds the updates of samples 0
@@ -54,7 +54,7 @@ to k - 10. The stream must meet these rules, which the model assumes:
   one cycle before the first settle sample to the end of pass B.
 
 ``mu`` and ``lock_lost`` are final after edge 13 of the last settle sample.
-The sum words are final after edge 13 of the last sample of pass B and are
+The sum words are final after edge 12 of the last sample of pass B and are
 held until the first settle sample of the next block enters the stream
 registers, when all of them clear.
 
@@ -98,7 +98,17 @@ The on-time interpolant of the statistics passes is
     m6 = floor((5461 m + 2048) / 2^12)
 
 where m6 is t/6 in units of 2^-14, taken from the held mu one cycle after it
-is written. The formats are listed below.
+is written.
+
+Every multiplication is built as radix-4 Booth rows of the multiplier (m,
+m6 or r), each row with its sign bit inverted so that no sign extension is
+needed. The rows, the addend, the rounding constant and the constant left by
+the inverted signs are reduced by full adders to a sum and a carry word,
+which are registered. The next edge adds the two words in one carry-propagate
+adder. A Horner step therefore costs one reduction and one adder, and the
+result is exact, so the format above is unchanged. The flow otherwise builds
+every multiplier row as a prefix adder, which costs about 40% more cells.
+The formats are listed below.
 
 .. table:: Interpolator formats
 
@@ -204,12 +214,19 @@ gain because the delay is constant within a block.
 ~~~~~~~~~~~~~~~~
 
 The correlator holds two complex 12x12 multipliers. Each takes y(mu) and one
-TX sample and forms y x and y conj(x) from the same four real products. The
-TX samples are delayed by 8 cycles to meet the interpolant of the same
-sample. Pass A correlates with x(n) and x(n-1), pass B with x(n-2) and
-x(n-3). The sums over n = 3 to 446 are the words below, read through
-``corr_sum_sel`` and ``corr_sum_data`` (sign-extended to 48 bits, zero for
-other selects).
+TX sample, with y(mu) Booth-coded for both. The TX samples are delayed by 8
+cycles to meet the interpolant of the same sample. Pass A correlates with
+x(n) and x(n-1), pass B with x(n-2) and x(n-3).
+
+The first multiplier forms y x and y conj(x), so it keeps its four real
+products apart as sum and carry words at edge 11. At edge 12 each of its
+accumulators adds two of them, with a product subtracted as the inverted
+words plus 2. The second multiplier forms y x only and reduces the rows of
+both real products of Re and of Im in one tree each, so its accumulators add
+one word pair. The words are kept 34 bits wide because a word pair cannot be
+sign-extended before it is added. The sums over n = 3 to 446 are the words
+below, read through ``corr_sum_sel`` and ``corr_sum_data`` (sign-extended to
+48 bits, zero for other selects).
 
 .. table:: Sum words
 
@@ -233,7 +250,8 @@ samples.
 ~~~~~~~~~~~~~~~
 
 The timing loop is set by ``ALIGN_CFG0`` to ``ALIGN_CFG3``. Their reset
-values are ``ALIGN_CFG_RESET`` in ``rtl/iqc_align_pkg.sv``. Bits not listed
+values are ``ALIGN_CFG_RESET`` in ``rtl/iqc_align_pkg.sv``, a flat 128-bit
+constant that holds ALIGN_CFGi in bits [32 i + 31 : 32 i]. Bits not listed
 have no function. The fields are listed below.
 
 .. table:: ALIGN_CFG fields
@@ -349,3 +367,28 @@ loses lock in one block of 64 (delay 63.7). With a band of 0.3 no block loses
 lock, but the detector gain falls by about four, and the loop has not settled
 within the pass for fractions near 0.5 and 0.7 (worst error 0.59 sample). The
 normalization follows the signal amplitude only, not its bandwidth.
+
+5.2.10 Size
+~~~~~~~~~~~
+
+The cell counts below come from a Yosys run of each unit alone that follows
+the block's synthesis flow (``read_slang``, ``synth -flatten`` with the
+Kogge-Stone adder map, ABC area script on the slow library), including
+buffers and flip-flops. Before is the version with multipliers split into
+6-bit halves and joined by an extra adder.
+
+.. table:: Cell counts
+
+   ==================  ======  ======  ==========
+   Unit                Before  After   Flip-flops
+   ==================  ======  ======  ==========
+   ``iqc_aligner``     16,835  14,086  1,115
+   ``iqc_correlator``  15,168  12,798  1,082
+   ==================  ======  ======  ==========
+
+The multipliers take about two thirds of both units. At the slow corner with
+ideal wires the aligner has 2.1 ns of slack. The correlator path from
+``products_pass_b`` through the accumulator select fails by 1.3 ns before
+buffering, because that register drives 136 select inputs from one cell. After
+global placement of the unit alone and ``repair_design`` the worst slack of
+the correlator is 1.4 ns.

@@ -318,18 +318,37 @@ quadrant.
 5.1.9 TX statistics
 ~~~~~~~~~~~~~~~~~~~
 
-Coarse pass k of 0 to 3 accumulates for n = 3 to 446
+The TX statistics accumulate for n = 3 to 446
 
     R_k = sum x12(n) conj(x12(n-k)),    P_k = sum x12(n) x12(n-k)
 
-on one complex 12x12 multiplier. The four real products are split on the six
-low bits of x12(n-k) and registered as partial products at edge 3, joined at
-edge 4 and accumulated at edge 5 into 33-bit signed sums. The largest magnitude
-is 444 x 2^23, so the sums never overflow. When a pass starts, the finished
-sums of the pass before move down a chain of registers, so after pass 3 the
-sums of lags 0 to 3 stand in fixed registers and need no write multiplexer.
-The imaginary part of R_0 is not kept. The sums hold until pass 0 of the next
-block, which starts after ``blk_taken``.
+for the lags k = 0 to 3 in the first coarse passes. The four real products
+form two pairs, half 0 (ii and qq, giving Re R_k = ii + qq and Re P_k =
+ii - qq) and half 1 (qi and iq, giving Im P_k = qi + iq and Im R_k = qi - iq).
+With eight coarse passes or more (LAGS of 8 or less), one multiplier pair
+takes one half a pass, and pass 2 k + h forms half h of lag k. With fewer
+passes two pairs form both halves of lag k in pass k. The reader drives
+``stat_lag`` and ``stat_half`` to match. The schedule is listed below.
+
+.. table:: TX statistics passes
+
+   ==========  ===========  ===========  ===========================
+   LAGS        Passes used  Multipliers  Pass of lag k, half h
+   ==========  ===========  ===========  ===========================
+   4 to 8      0 to 7       2            2 k + h
+   9 to 12     0 to 3       4            k
+   ==========  ===========  ===========  ===========================
+
+Each product is formed as Booth rows reduced to a sum and a carry word, which
+are registered at edge 3. At edge 4 each sum adds the words of both products
+of its half, the second product subtracted as its inverted words plus 2, into
+33-bit signed sums. The largest magnitude is 444 x 2^23, so the sums never
+overflow. When a pass starts, the finished sums of the pass before move down
+a chain of 16 registers by the number of sums a pass forms, so after the last
+statistics pass word 4 k + 2 h + w of the chain holds lag k, half h, with w = 0
+for the sum and w = 1 for the difference, and no sum needs a write
+multiplexer. Word 3 (Im R_0) is not read. The sums hold until pass 0 of the
+next block, which starts after ``blk_taken``.
 
 Coarse pass 0 also forms
 
@@ -362,33 +381,39 @@ Each word is the 33-bit sum sign-extended to 48 bits.
 5.1.10 Clock gating
 ~~~~~~~~~~~~~~~~~~~
 
-The product and sum registers of the coarse search, and the partial product,
-product and sum registers of the TX statistics, are clocked through
-``iqc_clock_gate``, each enabled by the valid flag of the stage before. The
-chain of finished TX sums has its own gate, enabled by the first sample of a
-pass. These registers run only in the coarse passes, about 70% of a block at
-LAGS = 8, and not at all between blocks.
+The product and sum registers of the coarse search, and the product and sum
+registers of the TX statistics, are clocked through ``iqc_clock_gate``, each
+enabled by the valid flag of the stage before. The chain of finished TX sums
+has its own gate, enabled by the first sample of a pass. These registers run
+only in the coarse passes, and not at all between blocks.
 
 5.1.11 Size
 ~~~~~~~~~~~
 
-The cell counts below come from Yosys ``synth`` and ABC mapping to the slow
-library at LAGS = 8, with the aligner and correlator left out. They are
-estimates before the block's own synthesis flow.
+The cell counts below come from a Yosys run of each unit alone that follows
+the block's synthesis flow (``read_slang``, ``synth -flatten`` with the
+Kogge-Stone adder map, ABC area script on the slow library). They include
+buffers and flip-flops. The reader is counted without the units it holds.
 
-.. table:: Cell estimate at LAGS = 8
+.. table:: Cell counts
 
-   ========================  ======  ==========  =============================
-   Unit                      Cells   Flip-flops  Largest part
-   ========================  ======  ==========  =============================
-   ``iqc_capture_writer``    681     207         port A and tag registers
-   ``iqc_capture_reader``    1,197   561         macro and stream registers
-   ``iqc_coarse_search``     5,688   643         32 level products
-   ``iqc_tx_stats``          6,483   781         four 12x12 products
-   ========================  ======  ==========  =============================
+   ========================  =====  ======  ======  ==========  ==================================
+   Unit                      LAGS   Before  After   Flip-flops  Largest part
+   ========================  =====  ======  ======  ==========  ==================================
+   ``iqc_capture_writer``    any    841     841     207         port A and tag registers
+   ``iqc_capture_reader``    4      1,573   1,553   566         macro and stream registers
+   ``iqc_coarse_search``     4      3,623   3,532   388         16 level products, 8 sums
+   ``iqc_coarse_search``     8      6,562                       32 level products, 16 sums
+   ``iqc_tx_stats``          4, 8   7,574   4,525   656         two 12x12 products, sum chain
+   ``iqc_tx_stats``          12     7,574   6,981   707         four 12x12 products, sum chain
+   ========================  =====  ======  ======  ==========  ==================================
 
-A 12x12 signed multiplier maps to about 900 cells in this flow, about 6 cells
-a partial-product bit, because the library has no full-adder cell.
+A 12x12 signed product reduced from Booth rows maps to about 500 cells and a
+33-bit sum of two products to about 650, against about 1,000 cells for a
+12x12 multiplier left to the flow. The largest saving of the TX statistics
+comes from the two-pass schedule of section 5.1.9. At LAGS = 4 the slowest
+path of the TX statistics has 2.0 ns of slack at the slow corner with ideal
+wires, and that of the coarse search 2.9 ns.
 
 5.1.12 Verification
 ~~~~~~~~~~~~~~~~~~~
@@ -429,7 +454,7 @@ listed below.
                              fill, the stream must stay contiguous and blocks
                              must keep flowing
    ``tb_capture_engine``     reader with the aligner and correlator against      pass at LAGS
-                             both models: mu, lock loss and all 30 sum words     8 and 12
+                             both models: mu, lock loss and all 30 sum words     4, 8 and 12
    ========================  ==================================================  ============
 
 Two conditions are not shown to matter by any bench. The reader's refusal to

@@ -109,7 +109,8 @@ of the table.
    Order   Condition for failure                                Result
    ======  ===================================================  ======
    1       valid table entry whose version is neither the       1
-           block's version nor the block's version plus one
+           block's version nor, with bit 8 of word 15 clear,
+           the block's version plus one
    2       R_0 of the block below ``SOLVE_CFG0``                3
    3       abs(G)^2 below (R_0 2^-GT)^2, both normalized        4
    4       a pivot of the loaded matrix below R_0 2^-PF         5
@@ -117,9 +118,23 @@ of the table.
    ======  ===================================================  ======
 
 A table entry whose word 15 lacks the signature 16'hC0EF holds the zero set,
-whatever the block's version, and the set written gets version 1. A table
-version one above the block's means that the block was captured under the
-previous set, which is then read from words 5 to 9. Loading stops an
+whatever the block's version, and the set written gets version 1. Otherwise
+the set in force during the block's capture is read as listed below.
+
+.. table:: Set in force during capture
+
+   ==========  ==========================  ===============
+   Bit 8       Table version               Words read
+   ==========  ==========================  ===============
+   clear       block's version             0 to 4
+   clear       block's version plus one    5 to 9
+   set         block's version             5 to 9
+   set         block's version plus one    none, result 1
+   ==========  ==========================  ===============
+
+Bit 8 is set while a set is being written, and stays set when the write is
+cut by a core reset. Words 5 to 9 then hold the set in force, and the set
+before it is gone. Loading stops an
 ill-conditioned matrix from blowing up the solution, and the pivot floor
 refuses it, so PF must be smaller than L. A CW tone gives a rank-one matrix
 whose second pivot is about lambda and fails check 4. A zero loopback fails
@@ -138,15 +153,18 @@ ROM rows of ``iqc_solve_pkg``.
    ========================  ==================================================
    Resource                  Function
    ========================  ==================================================
-   register file             32 registers of 24 bits, two read ports with
-                             registered indices, one write port
-   multipliers               24 x 7 bits, two; a MAC issues twice, on the low
+   register file             31 registers of 24 bits, two read ports with
+                             registered indices, one write port, a clock gate
+                             for each register
+   multiplier                24 x 13 bits, radix-4 Booth, result kept as a
+                             carry-save pair; a MAC issues twice, on the low
                              12 bits of b (unsigned) and on the high 12
-                             (signed), and each issue forms the products of
-                             b bits 5:0 and 12:6
+                             (signed)
+   term shifter              left, by 0, 1, 12, 13, 16, 18, 20 or 24
    accumulator               52 bits, carry-save, wraps; resolved in two
                              26-bit halves
-   divider                   restoring, radix 4 from three trial subtractions
+   divider                   restoring, radix 2, dividend shift 12, 18, 20
+                             or 24
    right shifter             52 bits, arithmetic, shared by LD, WR and MRG
    shift registers           SH0 and SH1, 6 bits, set by NRM
    block sum register        blk_sum_data of the selected word, each cycle
@@ -167,11 +185,13 @@ selects (1 gain, 2 loading, 3 floor).
            (f[0]), accumulator (f[1]) or block sum w
    LD      r(d) = sat24(floor(source / 2^s)), source bin w (f[0]) or block
            sum w
-   MAC     acc = (f[0] ? 0 : acc) + (f[1] ? -1 : 1) r(a) r(b) 2^imm
-   ADD     acc = (f[0] ? 0 : acc) + (f[1] ? -1 : 1) r(a) 2^imm
+   MAC     acc = (f[0] ? 0 : acc) + (f[1] ? -1 : 1) r(a) r(b) 2^imm,
+           imm 0, 1 or 12
+   ADD     acc = (f[0] ? 0 : acc) + (f[1] ? -1 : 1) r(a) 2^imm,
+           imm 0, 1, 12, 13, 16, 18, 20 or 24
    WR      r(d) = sat24(floor(acc / 2^s))
    DIV     r(d) = sign(r(a)) min(floor(abs(r(a)) 2^imm / r(b)), 2^23 - 1),
-           zero when r(b) is not positive
+           zero when r(b) is not positive, imm 12, 18, 20 or 24
    CHK     result imm if acc is negative
    MRG     merge into bin w the block sum w (f[0]) or
            sat48(floor(acc / 2^t)), t = max(0, imm - SH0) with f[2], else
@@ -183,16 +203,19 @@ selects (1 gain, 2 loading, 3 floor).
    END     set write
    ======  ================================================================
 
-A MAC or ADD issue is registered, its partial products are formed in the
-next cycle, shifted and inverted for a subtraction in the one after, and then
-added into the carry-save pair together with the low half of the resolved
-sum. The high half follows a cycle later, so the accumulator can be read in
+A MAC or ADD issue is registered, its seven Booth rows are reduced to a sum
+and a carry vector in the next cycle, both are shifted and inverted for a
+subtraction in the one after, and then added into the carry-save pair together
+with the low half of the resolved sum. Each Booth row has its sign bit
+inverted instead of a sign extension, and a constant row of 52'hF_FFEA_AB00_0000
+corrects for it. The shifts of MAC, ADD and DIV are limited to the values of
+the program, and the assembler refuses others. The high half follows a cycle later, so the accumulator can be read in
 the fifth cycle after the last issue. WR, CHK, NRM of the accumulator and MRG
 of the accumulator wait for that. LD, WR and MRG register the shifter output
-and saturate it in the next cycle. A DIV takes 17 cycles: the operands are
-registered, the magnitude of r(a), its shift and 3 r(b) are formed, the first
-partial remainder is checked, twelve steps give two quotient bits each, the
-sign is applied and the result is written.
+and saturate it in the next cycle. A DIV takes 29 cycles: the operands are
+registered, the magnitude of r(a) and its shift are formed, the first partial
+remainder is checked, 24 steps give one quotient bit each, the sign is applied
+and the result is written.
 
 5.3.5 Program and formats
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,18 +256,23 @@ exceed 7.
 
 The set is written under ``eng_lock`` in the order below. The set in force is
 read again here, so a command that changed the entry after the block was
-checked is honoured.
+checked is honoured. The old set is copied to words 5 to 9 and marked as the
+set in force before words 0 to 4 change, so a core reset at any point of the
+write leaves either the old or the new set in force (interface specification,
+section 6.2).
 
 .. table:: Set write
 
    ======  ======================================================================
    Step    Access
    ======  ======================================================================
-   1       read word 15: version V, or V = 0 without the signature
-   2       for w = 0 to 4: read word w, write it to word w + 5
-   3       for w = 0 to 4: read word w, write the smoothed word w
-   4       for w = 0 to 4: write the target to word w + 10
-   5       write word 15 = {16'hC0EF, 8'h00, V + 1}
+   1       read word 15: version V, bit 8 P, or V = 0 without the signature
+   2       for w = 0 to 4: write the target to word w + 10
+   3       for w = 0 to 4: read word w (w + 5 when P is set), write it to
+           word w + 5
+   4       write word 15 = {16'hC0EF, 8'h01, V}
+   5       for w = 0 to 4: read word w + 5, write the smoothed word w
+   6       write word 15 = {16'hC0EF, 8'h00, V + 1}
    ======  ======================================================================
 
 Without the signature the words read are taken as zero. Each word is prepared
@@ -317,7 +345,7 @@ The handshakes follow these rules:
 - ``eng_req``, ``eng_we``, ``eng_addr`` and ``eng_wdata`` hold until
   ``eng_gnt``, and read data is taken in the next cycle. ``eng_lock`` is high
   from the read of word 15 to the last read of the set in force, and from step
-  1 to step 5 of the set write.
+  1 to step 6 of the set write.
 - The four macros take one access a cycle. A merge write-back goes first, then
   the solver, then a command. A command to the state being merged waits until
   the last merge of the block is written. ``cmd_stat_gnt`` is high in the
@@ -329,15 +357,21 @@ The handshakes follow these rules:
 
 A merge reads its bin, forms old - floor(old / 2^F) + value as a carry-save
 pair in the cycle after the read register is loaded, adds the low and the
-high 25 bits in the two cycles after that and writes back. The solver goes on
-after the read is issued, and its next bin access waits for the write-back.
+high 25 bits in the two cycles after that and writes back. A replacing merge
+adds its value to zero. The solver goes on after the read is issued. Its next
+merge can be issued once the old value has been taken, so it overlaps the
+write-back, but a read of a bin waits for the write-back. The four macros
+share one read register, which is loaded in every cycle.
 
 5.3.9 Clock gating
 ~~~~~~~~~~~~~~~~~~
 
-The register file, the MAC pipeline, the divider and the block sum register
-run on an ``iqc_clock_gate`` that is enabled from the start of a block to its
-result. They are idle for about 70% of a block.
+The MAC pipeline, the divider, the shifter, the set write and the block sum
+register run on an ``iqc_clock_gate`` that is enabled from the start of a
+block to its result. They are idle for about 70% of a block. Each register of
+the register file has a gate of its own, enabled by its write, in place of a
+hold multiplexer. The pipeline registers load in every gated cycle and are
+used only behind their valid bits.
 
 5.3.10 Cycle counts
 ~~~~~~~~~~~~~~~~~~~
@@ -352,16 +386,21 @@ next block's coarse passes.
    ==========================================  ========
    Phase                                       Cycles
    ==========================================  ========
-   set in force read, checks and merge         588
-   solve                                       1,364
-   set write (27 accesses)                     86
+   set in force read, checks and merge         562
+   solve and set write                         1,693 to 1,743
+   set write alone (28 accesses)               90
    result                                      1
    ==========================================  ========
 
 With a table port that refuses one request in four the merge phase takes up to
-600 cycles, the set write up to 108 and the solve and write together up to
-1,473. Even if the reader waited for the result, the 2,073 cycles would fit
-the 2,166 that section 5.1.4 leaves.
+575 cycles, the set write up to 109 and the solve and write together up to
+1,762. The merge phase holds 30 merges, 33 loads of block sums, 117 MACs and
+one division. The solve and the set write run while the reader makes the
+coarse passes of the next block, at least 6 (452 + 12) = 2,784 cycles at
+LAGS = 12, so the solver is idle before the next block is presented. Note
+that the 2,337 cycles of the merge, the solve and the write together exceed
+the 2,166 that section 5.1.4 leaves, so the reader must never wait for the
+result.
 
 5.3.11 Convergence
 ~~~~~~~~~~~~~~~~~~
@@ -408,12 +447,14 @@ ROM, target registers and reset settings equal the model's, checks the model's
 convergence and qualification, and runs ``tb_stat_store`` on Verilator and on
 Icarus Verilog with the PDK cell model of the clock gate. The bench writes
 each case's bins through the command port, presents the block, compares the
-result, every bin and every table word with the model, reads one bin of the
-merging state during the merge and keeps up random command traffic to the
-other states. Its table port refuses one request in four at random. After
+result, every bin and every table word with the model, keeps up random
+command traffic to the other states from the start of the block and reads one
+bin of the merging state during the merge. Its table port refuses one request in four at random. After
 the cases, 24 blocks are cut by a core reset at a random cycle and then run
 again, and the control outputs must be known in and after every reset, which
-only the Icarus run can see.
+only the Icarus run can see. Then 17 blocks are cut by a core reset after 1 to
+17 table writes of their set write. The entry must hold the old or the new set
+in force, and the block is run again.
 
 .. table:: Unit bench cases
 
@@ -421,11 +462,12 @@ only the Icarus run can see.
    Source                                      Cases  Result
    ==========================================  =====  ============
    closed-loop blocks of the model             21     pass
-   version and zero-set cases                  6      pass
+   version, bit 8 and zero-set cases           8      pass
    synthetic coloured blocks, random settings  200    pass
-   random words and settings                   200    pass
+   random words and settings, bit 8 in 20%     200    pass
    blocks cut by a core reset, then run again  24     pass
+   set writes cut by a core reset, run again   17     pass
    ==========================================  =====  ============
 
-The 427 cases give result 0 186 times, 1 twice, 3 24 times, 4 27 times and 5
-188 times.
+The 429 cases give result 0 194 times, 1 15 times, 3 33 times, 4 27 times
+and 5 160 times.

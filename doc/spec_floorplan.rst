@@ -33,20 +33,20 @@ The sizing of the current netlist is given below.
    ================================  ===================
    Item                              Value
    ================================  ===================
-   Standard cells at synthesis       96,310
-   Standard-cell area                1,272,254 um2
+   Standard cells at synthesis       73,559
+   Standard-cell area                1,019,822 um2
    Macro area (14 SRAMs)             1,152,510 um2
-   Die                               2,800.22 x 1,750.14 um
-   Core                              2,779.68 x 1,727.46 um
+   Die                               2,655.07 x 1,659.42 um
+   Core                              2,634.72 x 1,636.74 um
    Core origin                       (10.08, 11.34) um
-   Rows                              457
-   Keep-out                          560.06 x 438.48 um
-   Core area less keep-out           4,567,030 um2
-   Starting utilization              53.09 %
+   Rows                              433
+   Keep-out                          531.07 x 415.80 um
+   Core area less keep-out           4,101,709 um2
+   Starting utilization              52.96 %
    ================================  ===================
 
-The cell area is more than twice the 600,000 um2 of the first estimate, so the
-die is larger than the 2,360 x 1,475 um that the estimate gave. The macro
+The cell area is 1.7 times the 600,000 um2 of the first estimate, so the die
+is larger than the 2,360 x 1,475 um that the estimate gave. The macro
 arrangement below does not depend on the die size.
 
 6.2 Keep-out
@@ -89,22 +89,22 @@ outline.
    TX0H    u_sram_tx0h/u_macro               R0         10.080     249.480
    TX1L    u_sram_tx1l/u_macro               MX         10.080     408.240
    TX1H    u_sram_tx1h/u_macro               R0         10.080     646.380
-   LB0L    u_sram_lb0l/u_macro               MX       2016.960      11.340
-   LB0H    u_sram_lb0h/u_macro               R0       2016.960     249.480
-   LB1L    u_sram_lb1l/u_macro               MX       2016.960     408.240
-   LB1H    u_sram_lb1h/u_macro               R0       2016.960     646.380
-   STAT0   u_stat_store/g_macro[0].u_sram    R0         10.080    1617.840
-   STAT1   u_stat_store/g_macro[1].u_sram    R0        646.560    1617.840
-   COEF0   u_sram_coef0/u_macro              R0       1283.040    1617.840
-   STAT2   u_stat_store/g_macro[2].u_sram    MX         10.080    1398.600
-   STAT3   u_stat_store/g_macro[3].u_sram    MX        646.560    1398.600
-   COEF1   u_sram_coef1/u_macro              MX       1283.040    1398.600
+   LB0L    u_sram_lb0l/u_macro               MX       1872.000      11.340
+   LB0H    u_sram_lb0h/u_macro               R0       1872.000     249.480
+   LB1L    u_sram_lb1l/u_macro               MX       1872.000     408.240
+   LB1H    u_sram_lb1h/u_macro               R0       1872.000     646.380
+   STAT0   u_stat_store/g_macro[0].u_sram    R0         10.080    1527.120
+   STAT1   u_stat_store/g_macro[1].u_sram    R0        646.560    1527.120
+   COEF0   u_sram_coef0/u_macro              R0       1283.040    1527.120
+   STAT2   u_stat_store/g_macro[2].u_sram    MX         10.080    1307.880
+   STAT3   u_stat_store/g_macro[3].u_sram    MX        646.560    1307.880
+   COEF1   u_sram_coef1/u_macro              MX       1283.040    1307.880
    ======  ================================  ======  ==========  ==========
 
 The capture columns end at 783.35 um and the inner north row starts at
-1,398.60 um, so the middle band for the pre-correctors, the command block and
-the MBIST controller is 615 um high. The centre of the south half, between the
-two columns, is 1,294 um wide.
+1,307.88 um, so the middle band for the pre-correctors, the command block and
+the MBIST controller is 525 um high. The centre of the south half, between the
+two columns, is 1,159 um wide.
 
 6.4 Pins
 --------
@@ -118,13 +118,13 @@ group of ports is held to an interval of its edge, as listed below.
    ======  ======================  ==============================================  =====
    Edge    Interval (um)           Ports                                           Count
    ======  ======================  ==============================================  =====
-   West    793.35 to 1,388.60      ``bb0_*``, ``bb1_*``, ``cmd_*``, ``rsp_*``,     138
+   West    793.35 to 1,297.88      ``bb0_*``, ``bb1_*``, ``cmd_*``, ``rsp_*``,     138
                                    ``clk_core``, ``rst_core_n``
    East    21.34 to 783.35         ``orx_i``, ``orx_q``, ``orx_valid``             25
-   East    793.35 to 1,281.66      ``dac0_*``, ``dac1_*``, ``orx_sel``,            60
+   East    793.35 to 1,213.62      ``dac0_*``, ``dac1_*``, ``orx_sel``,            60
                                    ``rst_conv_n``
-   East    1,296.54                ``clk_conv``                                    1
-   South   722.91 to 2,006.96      ``scan_*``, ``test_mode``, ``mbist_*``          21
+   East    1,228.50                ``clk_conv``                                    1
+   South   722.91 to 1,862.00      ``scan_*``, ``test_mode``, ``mbist_*``          21
    ======  ======================  ==============================================  =====
 
 The west interval is the middle band between the transmit column and the
@@ -148,14 +148,14 @@ net, and the straps of the other net lie halfway between them.
 
 .. table:: Power straps
 
-   ==========  ===========  ==========  =========  ===========  ========
-   Layer       Direction    Width (um)  Pitch (um) Offset (um)  Extent
-   ==========  ===========  ==========  =========  ===========  ========
-   Metal1      horizontal   0.44        3.78       rows         core
-   Metal5      horizontal   2.0         20.0       4.0          SRAMs
-   TopMetal1   vertical     4.0         75.6       20.0         die
-   TopMetal2   horizontal   6.0         75.6       20.0         core
-   ==========  ===========  ==========  =========  ===========  ========
+   ==========  ===========  ==========  ==========  ===========  ========
+   Layer       Direction    Width (um)  Pitch (um)  Offset (um)  Extent
+   ==========  ===========  ==========  ==========  ===========  ========
+   Metal1      horizontal   0.44        3.78        rows         core
+   Metal5      horizontal   2.0         20.0        4.0          SRAMs
+   TopMetal1   vertical     4.0         75.6        20.0         die
+   TopMetal2   horizontal   6.0         75.6        20.0         core
+   ==========  ===========  ==========  ==========  ===========  ========
 
 Each rail is fed from the chip's TopMetal2 ring at five taps, three on the
 south edge and two on the north edge west of the keep-out. A tap is a
@@ -171,10 +171,10 @@ keep-out.
    ======  =====  ====================================
    Net     Edge   Tap centres, x (um)
    ======  =====  ====================================
-   VDD     south  445.88, 1,428.68, 2,335.88
-   VDD     north  597.08, 1,655.48
-   VSS     south  483.68, 1,390.88, 2,298.08
-   VSS     north  559.28, 1,693.28
+   VDD     south  445.88, 1,353.08, 2,184.68
+   VDD     north  521.48, 1,579.88
+   VSS     south  408.08, 1,315.28, 2,222.48
+   VSS     north  559.28, 1,617.68
    ======  =====  ====================================
 
 6.6 Scan chains
@@ -196,22 +196,24 @@ The chains of the current netlist are listed below.
    =====  ========  =====
    Chain  Clock     Flops
    =====  ========  =====
-   0      clk_conv  1,073
-   1      clk_conv  1,074
-   2      clk_core  1,215
-   3      clk_core  1,216
-   4      clk_core  1,216
-   5      clk_core  1,215
-   6      clk_core  1,216
-   7      clk_core  1,216
+   0      clk_conv    876
+   1      clk_conv    877
+   2      clk_core  1,124
+   3      clk_core  1,124
+   4      clk_core  1,124
+   5      clk_core  1,124
+   6      clk_core  1,124
+   7      clk_core  1,124
    =====  ========  =====
 
 6.7 Placement
 -------------
 
-Global placement runs at a target density of 0.55 with routability driven
-placement. It is not timing driven, because timing-driven placement fails
-on this kit once scan is inserted. Global routing reduces the capacity of
-Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. Routing tracks on
-Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y, which matches
-the cell pin grid.
+Global placement is timing driven and routability driven, at a target density
+of 0.55. Its timing-driven passes keep the gate sizing and buffering that they
+find, and the electrical repair after placement then buffers every net beyond
+a fanout of 8. Global routing will reduce the capacity of Metal2 by 65%,
+Metal3 by 50%, and Metal4 and Metal5 by 15%. These reductions are kept out of
+placement, where they make the placer inflate cells until the core is packed.
+Routing tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in
+y, which matches the cell pin grid.

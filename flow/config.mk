@@ -98,7 +98,7 @@ export SCAN_CHAINS_CONV = 2
 # ============================================================================
 
 export PLACE_DENSITY          = 0.55
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ============================================================================

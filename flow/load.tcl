@@ -40,14 +40,12 @@ proc report_stage_timing {name} {
 
   set summary [open $reports/${name}_timing.rpt w]
   foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
-    set worst 0.0
+    set worst [get_property [find_timing_paths -path_delay max -path_group $clock -scenes slow] slack]
     set total 0.0
     set count 0
     foreach end [find_timing_paths -path_delay max -path_group $clock -scenes slow \
                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-      set slack [get_property $end slack]
-      set worst [expr {min($worst, $slack)}]
-      set total [expr {$total + $slack}]
+      set total [expr {$total + [get_property $end slack]}]
       incr count
     }
     puts $summary [format "%-10s WNS %8.3f ns  TNS %10.3f ns  %6d failing endpoints" $clock $worst $total $count]

@@ -2,7 +2,7 @@
 # iqc_estimate.py    Statistics store and solver, bit-exact
 # ----------------------------------------------------------------------------
 
-REGISTERS = 32
+REGISTERS = 31
 SIGNATURE = 0xC0EF
 
 # SOLVE_CFG0 to SOLVE_CFG7 after reset
@@ -81,6 +81,13 @@ F_BLOCK = 1         # MRG: merge the block sum itself
 F_REPLACE = 2       # MRG: overwrite the bin, no forgetting
 F_UPPER = 1         # TRD: upper half (Q)
 
+# Shifts of a MAC or ADD term that the solver's accumulator input offers. The
+# high half of a MAC is shifted 12 more than its imm.
+TERM_SHIFTS = (0, 1, 12, 13, 16, 18, 20, 24)
+
+# Shifts of a DIV dividend that the divider offers
+DIVIDE_SHIFTS = (12, 18, 20, 24)
+
 # LD configuration shift selects, in field b
 CFG_NONE, CFG_GAIN, CFG_LOAD, CFG_FLOOR = range(4)
 CFG_OF_SELECT = {CFG_GAIN: 1, CFG_LOAD: 2, CFG_FLOOR: 3}
@@ -136,10 +143,12 @@ class Assembler:
         self.emit(OP_LD, d=self.reg(name), w=w, imm=imm, f=f, b=cfg)
 
     def mac(self, a, b, imm=0, clear=False, negate=False):
+        assert imm in TERM_SHIFTS and imm + 12 in TERM_SHIFTS
         f = (F_CLEAR if clear else 0) | (F_NEGATE if negate else 0)
         self.emit(OP_MAC, a=self.reg(a), b=self.reg(b), imm=imm, f=f)
 
     def add(self, a, imm=0, clear=False, negate=False):
+        assert imm in TERM_SHIFTS
         f = (F_CLEAR if clear else 0) | (F_NEGATE if negate else 0)
         self.emit(OP_ADD, a=self.reg(a), imm=imm, f=f)
 
@@ -147,6 +156,7 @@ class Assembler:
         self.emit(OP_WR, d=self.reg(name), imm=imm, f=f)
 
     def div(self, name, a, b, imm):
+        assert imm in DIVIDE_SHIFTS
         self.emit(OP_DIV, d=self.reg(name), a=self.reg(a), b=self.reg(b), imm=imm)
 
     def chk(self, code):
@@ -488,6 +498,19 @@ def table_version(valid_word):
     return True, valid_word & 0xFF
 
 
+def previous_in_force(valid_word):
+    """Bit 8 of a valid word: words 5 to 9 hold the set in force."""
+    return table_version(valid_word)[0] and bool(valid_word & 0x100)
+
+
+def set_in_force(entry):
+    """The five words in force, zero without the signature."""
+    if not table_version(entry[15])[0]:
+        return [0] * 5
+    base = 5 if previous_in_force(entry[15]) else 0
+    return entry[base:base + 5]
+
+
 def smooth(current, target, shift):
     step = target - current
     if shift:
@@ -527,11 +550,12 @@ def run_block(block, bins, entry, blk_version, cfg=None, trace=None):
             trace.append((pc - 1, acc, list(rf), list(sh)))
         if op == OP_VER:
             valid, version = table_version(entry[15])
+            previous = previous_in_force(entry[15])
             if not valid:
                 zero_set = True
             elif blk_version == version:
-                base = 0
-            elif blk_version == (version - 1) & 0xFF:
+                base = 5 if previous else 0
+            elif blk_version == (version - 1) & 0xFF and not previous:
                 base = 5
             else:
                 result["code"] = RESULT_VERSION
@@ -587,21 +611,22 @@ def run_block(block, bins, entry, blk_version, cfg=None, trace=None):
     if result["code"] != RESULT_WRITTEN:
         return result
 
-    # set write: previous set, new set, target, valid word
+    # set write: target, old set, valid word marking it, new set, valid word
     target = [saturate(rf[i], 16) for i in TARGET_REGISTERS]
     result["target"] = target
     valid, version = table_version(entry[15])
-    current = [entry[w] if valid else 0 for w in range(5)]
+    current = set_in_force(entry)
     smoothing = cfg_field(cfg, 5)
     writes = []
     for w in range(5):
+        writes.append((10 + w, pack(target[2 * w], target[2 * w + 1])))
+    for w in range(5):
         writes.append((5 + w, current[w]))
+    writes.append((15, (SIGNATURE << 16) | 0x100 | version))
     for w in range(5):
         new_i = smooth(half(current[w], 0), target[2 * w], smoothing)
         new_q = smooth(half(current[w], 1), target[2 * w + 1], smoothing)
         writes.append((w, pack(new_i, new_q)))
-    for w in range(5):
-        writes.append((10 + w, pack(target[2 * w], target[2 * w + 1])))
     version = (version + 1) & 0xFF
     writes.append((15, (SIGNATURE << 16) | version))
     for w, value in writes:
@@ -612,9 +637,10 @@ def run_block(block, bins, entry, blk_version, cfg=None, trace=None):
 
 
 def set_of_entry(entry):
-    """Taps (complex, units of 1) and DC (complex, x16 LSB) of words 0 to 4."""
-    taps = [complex(half(entry[w], 0), half(entry[w], 1)) / 32768.0 for w in range(4)]
-    dc = complex(half(entry[4], 0), half(entry[4], 1))
+    """Taps (complex, units of 1) and DC (complex, x16 LSB) of the set in force."""
+    words = set_in_force(entry)
+    taps = [complex(half(words[w], 0), half(words[w], 1)) / 32768.0 for w in range(4)]
+    dc = complex(half(words[4], 0), half(words[4], 1))
     return taps, dc
 
 

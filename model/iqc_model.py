@@ -123,12 +123,10 @@ def engine_sums(tx16, lb12, lags=iqc_capture.LAGS_DEFAULT, true_delay=None):
 def capture(record, entry, transmitter, start, rng):
     """Pre-correct a stretch of the record with the set of the entry and
     return the block's (tx16, lb12)."""
-    taps = [(iqc_estimate.half(entry[w], 0), iqc_estimate.half(entry[w], 1))
+    words = iqc_estimate.set_in_force(entry)
+    taps = [(iqc_estimate.half(words[w], 0), iqc_estimate.half(words[w], 1))
             for w in range(4)]
-    valid, _ = iqc_estimate.table_version(entry[15])
-    if not valid:
-        taps = [(0, 0)] * 4
-    dc = (iqc_estimate.half(entry[4], 0), iqc_estimate.half(entry[4], 1)) if valid else (0, 0)
+    dc = (iqc_estimate.half(words[4], 0), iqc_estimate.half(words[4], 1))
     x = record[start:] + record[:start]
     dac = iqc_capture.precorrect(x, taps, dc)
     dac = np.array([complex(i, q) for i, q in dac])

@@ -124,10 +124,12 @@ module hakeon_iqc #(
   logic [7:0]       load_version;
   logic [3:0]       load_state;
   logic [1:0]       load_expected;
+  logic [1:0]       load_taken;
 
   iqc_precorrector u_precorrector0 (
     .clk            (clk_conv),
     .rst_n          (conv_rst_n),
+    .scan_en        (scan_en),
     .bb_i           (bb0_i),
     .bb_q           (bb0_q),
     .bb_valid       (bb0_valid),
@@ -143,12 +145,14 @@ module hakeon_iqc #(
     .load_set       (load_set),
     .load_version   (load_version),
     .load_state     (load_state),
-    .load_expected  (load_expected[0])
+    .load_expected  (load_expected[0]),
+    .load_taken     (load_taken[0])
   );
 
   iqc_precorrector u_precorrector1 (
     .clk            (clk_conv),
     .rst_n          (conv_rst_n),
+    .scan_en        (scan_en),
     .bb_i           (bb1_i),
     .bb_q           (bb1_q),
     .bb_valid       (bb1_valid),
@@ -164,7 +168,8 @@ module hakeon_iqc #(
     .load_set       (load_set),
     .load_version   (load_version),
     .load_state     (load_state),
-    .load_expected  (load_expected[1])
+    .load_expected  (load_expected[1]),
+    .load_taken     (load_taken[1])
   );
 
   // --------------------------------------------------------------------------
@@ -240,6 +245,7 @@ module hakeon_iqc #(
   ) u_command (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_data         (cmd_data),
     .cmd_last         (cmd_last),
@@ -345,7 +351,8 @@ module hakeon_iqc #(
     .load_set           (load_set),
     .load_version       (load_version),
     .load_state         (load_state),
-    .load_expected      (load_expected)
+    .load_expected      (load_expected),
+    .load_taken         (load_taken)
   );
 
   // --------------------------------------------------------------------------

@@ -193,24 +193,30 @@ module iqc_aligner
         mult_e5 <= mult_e4;
     end
 
-    // Each multiply by mu is split on its six low bits and finished in the
-    // next stage, so no full multiply sits in one cycle.
-    logic signed [5:0] mult_e3_high;
-    logic signed [6:0] mult_e3_low;
-    logic signed [5:0] mult_e5_high;
-    logic signed [6:0] mult_e5_low;
-
-    assign mult_e3_high = mult_e3[11:6];
-    assign mult_e3_low  = {1'b0, mult_e3[5:0]};
-    assign mult_e5_high = mult_e5[11:6];
-    assign mult_e5_low  = {1'b0, mult_e5[5:0]};
-
     // ------------------------------------------------------------------------
     // Farrow datapath, one lane per component
     // ------------------------------------------------------------------------
 
-    logic signed [30:0] product_sum [2];
-    logic signed [14:0] interp_sum [2];
+    // Horner rows v m + u, with m Booth-coded
+    function automatic logic [2*ROW_BITS-1:0] horner_rows(input row_t operand,
+                                                         input int   operand_bits,
+                                                         input row_t m,
+                                                         input int   m_bits,
+                                                         input row_t addend);
+        row_set_t rows;
+        int       count;
+        count = m_bits / 2;
+        rows  = '0;
+        for (int j = 0; j < count; j++) begin
+            rows[j] = booth_row(operand, operand_bits, m, j, 1'b0, 0);
+        end
+        rows[count]     = booth_offset(operand_bits, m_bits, 0) | booth_last(m, m_bits, 1'b0, 0);
+        rows[count + 1] = addend;
+        return compress_rows(rows, count + 2);
+    endfunction
+
+    logic [30:0] sum_c [2];
+    logic [30:0] carry_c [2];
 
     for (genvar c = 0; c < 2; c++) begin : g_lane
 
@@ -254,91 +260,82 @@ module iqc_aligner
             carry_e3     <= stream_settle ? (c == 0 ? rotated_i : rotated_q) : 14'(y0);
         end
 
-        // Edge 4: first partial products, c3 term
-        logic signed [22:0] partial_a_high;
-        logic signed [23:0] partial_a_low;
-        logic signed [16:0] addend_a_e4;
-        logic signed [15:0] addend_b_e4;
-        logic signed [13:0] carry_e4;
+        // Edge 4: rows of the first Horner step
+        logic [2*ROW_BITS-1:0] rows_a;
+        logic [28:0]           sum_a;
+        logic [28:0]           carry_a;
+        logic signed [15:0]    addend_b_e4;
+        logic signed [13:0]    carry_e4;
+
+        assign rows_a = horner_rows(ROW_BITS'(operand_a_e3), 17, ROW_BITS'(mult_e3), 12,
+                                    (ROW_BITS'(addend_a_e3) << 11) | ROW_BITS'(1024));
 
         always_ff @(posedge datapath_clk) begin
-            partial_a_high <= 23'(operand_a_e3) * 23'(mult_e3_high);
-            partial_a_low  <= 24'(operand_a_e3) * 24'(mult_e3_low);
-            addend_a_e4    <= addend_a_e3;
-            addend_b_e4    <= settle_pipe[3] ? c1_e3 + ((c3_e3 + 16'sd2) >>> 2) : c1_e3;
-            carry_e4       <= carry_e3;
+            sum_a       <= rows_a[28:0];
+            carry_a     <= rows_a[ROW_BITS +: 29];
+            addend_b_e4 <= settle_pipe[3] ? c1_e3 + ((c3_e3 + 16'sd2) >>> 2) : c1_e3;
+            carry_e4    <= carry_e3;
         end
 
         // Edge 5: first Horner step
-        logic signed [30:0] sum_a;
+        logic [28:0]        total_a;
         logic signed [17:0] horner_a;
         logic signed [15:0] addend_b_e5;
         logic signed [13:0] carry_e5;
 
-        assign sum_a = (31'(partial_a_high) <<< 6) + 31'(partial_a_low) + 31'sd1024
-                     + (31'(addend_a_e4) <<< 11);
+        assign total_a = sum_a + carry_a;
 
         always_ff @(posedge datapath_clk) begin
-            horner_a    <= 18'(sum_a >>> 11);
+            horner_a    <= total_a[28:11];
             addend_b_e5 <= addend_b_e4;
             carry_e5    <= carry_e4;
         end
 
-        // Edge 6: second partial products
-        logic signed [23:0] partial_b_high;
-        logic signed [24:0] partial_b_low;
-        logic signed [15:0] addend_b_e6;
-        logic signed [13:0] carry_e6;
+        // Edge 6: rows of the second Horner step
+        logic [2*ROW_BITS-1:0] rows_b;
+        logic [28:0]           sum_b;
+        logic [28:0]           carry_b;
+        logic signed [13:0]    carry_e6;
+
+        assign rows_b = horner_rows(ROW_BITS'(horner_a), 18, ROW_BITS'(mult_e5), 12,
+                                    (ROW_BITS'(addend_b_e5) << 11) | ROW_BITS'(1024));
 
         always_ff @(posedge datapath_clk) begin
-            partial_b_high <= 24'(horner_a) * 24'(mult_e5_high);
-            partial_b_low  <= 25'(horner_a) * 25'(mult_e5_low);
-            addend_b_e6    <= addend_b_e5;
-            carry_e6       <= carry_e5;
+            sum_b    <= rows_b[28:0];
+            carry_b  <= rows_b[ROW_BITS +: 29];
+            carry_e6 <= carry_e5;
         end
 
         // Edge 7: second Horner step, the early-late difference in settle.
         // The third multiplier operand is selected here to keep the select
-        // off the multiplier stage.
-        logic signed [31:0] sum_b;
+        // off the row stage.
+        logic [28:0]        total_b;
         logic signed [17:0] horner_b;
         logic signed [13:0] carry_e7;
         logic signed [13:0] operand_c;
+        logic               settle_e7;
 
-        assign sum_b = (32'(partial_b_high) <<< 6) + 32'(partial_b_low) + 32'sd1024
-                     + (32'(addend_b_e6) <<< 11);
-
-        always_ff @(posedge datapath_clk) begin
-            horner_b   <= 18'(sum_b >>> 11);
-            carry_e7   <= carry_e6;
-            operand_c  <= settle_pipe[6] ? carry_e6 : mu_sixth;
-        end
-
-        // Edge 8: rotated TX in settle, t / 6 in the statistics passes
-        logic signed [6:0]  operand_c_high;
-        logic signed [7:0]  operand_c_low;
-        logic signed [24:0] partial_c_high;
-        logic signed [25:0] partial_c_low;
-        logic signed [13:0] carry_e8;
-
-        assign operand_c_high = operand_c[13:7];
-        assign operand_c_low  = {1'b0, operand_c[6:0]};
+        assign total_b = sum_b + carry_b;
 
         always_ff @(posedge datapath_clk) begin
-            partial_c_high <= 25'(horner_b) * 25'(operand_c_high);
-            partial_c_low  <= 26'(horner_b) * 26'(operand_c_low);
-            carry_e8       <= carry_e7;
+            horner_b  <= total_b[28:11];
+            carry_e7  <= carry_e6;
+            operand_c <= settle_pipe[6] ? carry_e6 : mu_sixth;
+            settle_e7 <= settle_pipe[6];
         end
 
-        // Edge 9 inputs: full product, and the third Horner step
-        logic signed [32:0] sum_c;
-        logic signed [32:0] sum_y;
+        // Edge 8: rows of b r in settle, of b m6 + y(0) in the statistics passes
+        logic [2*ROW_BITS-1:0] rows_c;
 
-        assign sum_c = (33'(partial_c_high) <<< 7) + 33'(partial_c_low);
-        assign sum_y = sum_c + 33'sd8192 + (33'(carry_e8) <<< 14);
+        logic [ROW_BITS-1:0]   addend_c;
 
-        assign product_sum[c] = 31'(sum_c);
-        assign interp_sum[c]  = 15'(sum_y >>> 14);
+        assign addend_c = settle_e7 ? '0 : (ROW_BITS'(carry_e7) << 14) | ROW_BITS'(8192);
+        assign rows_c   = horner_rows(ROW_BITS'(horner_b), 18, ROW_BITS'(operand_c), 14, addend_c);
+
+        always_ff @(posedge datapath_clk) begin
+            sum_c[c]   <= rows_c[30:0];
+            carry_c[c] <= rows_c[ROW_BITS +: 31];
+        end
 
     end
 
@@ -346,14 +343,30 @@ module iqc_aligner
     // Edge 9: timing error and on-time interpolant
     // ------------------------------------------------------------------------
 
-    logic signed [30:0] timing_error;
-    logic signed [14:0] interp_i_e9;
-    logic signed [14:0] interp_q_e9;
+    logic [2*ROW_BITS-1:0] error_rows;
+    logic [30:0]           interp_total [2];
+    logic signed [30:0]    timing_error;
+    logic signed [14:0]    interp_i_e9;
+    logic signed [14:0]    interp_q_e9;
+
+    always_comb begin
+        row_set_t rows;
+        rows = '0;
+        for (int c = 0; c < 2; c++) begin
+            rows[2 * c]     = ROW_BITS'(sum_c[c]);
+            rows[2 * c + 1] = ROW_BITS'(carry_c[c]);
+        end
+        error_rows = compress_rows(rows, 4);
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_total
+        assign interp_total[c] = sum_c[c] + carry_c[c];
+    end
 
     always_ff @(posedge datapath_clk) begin
-        timing_error <= product_sum[0] + product_sum[1];
-        interp_i_e9  <= interp_sum[0];
-        interp_q_e9  <= interp_sum[1];
+        timing_error <= 31'(error_rows[30:0] + error_rows[ROW_BITS +: 31]);
+        interp_i_e9  <= interp_total[0][28:14];
+        interp_q_e9  <= interp_total[1][28:14];
     end
 
     // ------------------------------------------------------------------------

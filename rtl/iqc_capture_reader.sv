@@ -48,6 +48,7 @@ module iqc_capture_reader #(
 );
 
     localparam int PASSES       = (64 + LAGS - 1) / LAGS;
+    localparam int STAT_PASSES  = PASSES >= 8 ? 8 : 4;
     localparam int COARSE_READS = 448 + LAGS - 1;
     localparam int COARSE_GAP   = 5;
     localparam int STREAM_READS = 447;
@@ -294,6 +295,7 @@ module iqc_capture_reader #(
         logic       stat_step;
         logic       stat_first;
         logic [1:0] stat_lag;
+        logic       stat_half;
         logic       abs_tx;
         logic       abs_lb;
         logic       strm_valid;
@@ -314,10 +316,11 @@ module iqc_capture_reader #(
         flags_now.coarse_lb    = coarse && rd_lb;
         flags_now.coarse_first = (tx_index == 9'd0);
         flags_now.coarse_last  = (tx_index == 9'd447);
-        flags_now.stat_step    = coarse && rd_tx && (pass < 4'd4)
+        flags_now.stat_step    = coarse && rd_tx && (pass < 4'(STAT_PASSES))
                                  && (tx_index >= 9'd3) && (tx_index <= 9'd446);
         flags_now.stat_first   = (tx_index == 9'd3);
-        flags_now.stat_lag     = pass[1:0];
+        flags_now.stat_lag     = STAT_PASSES == 8 ? pass[2:1] : pass[1:0];
+        flags_now.stat_half    = STAT_PASSES == 8 && pass[0];
         flags_now.abs_tx       = coarse && rd_tx && (pass == 4'd0);
         flags_now.abs_lb       = coarse && rd_lb && (pass == 4'd0) && (count <= 10'd447);
         flags_now.strm_valid   = streaming && rd_tx && (count >= 10'd3);
@@ -406,6 +409,7 @@ module iqc_capture_reader #(
         logic       stat_step;
         logic       stat_first;
         logic [1:0] stat_lag;
+        logic       stat_half;
         logic       abs_tx;
         logic       abs_lb;
         logic       strm_valid;
@@ -427,6 +431,7 @@ module iqc_capture_reader #(
             flags_out.stat_step    <= flags_held.stat_step;
             flags_out.stat_first   <= flags_held.stat_first;
             flags_out.stat_lag     <= flags_held.stat_lag;
+            flags_out.stat_half    <= flags_held.stat_half;
             flags_out.abs_tx       <= flags_held.abs_tx;
             flags_out.abs_lb       <= flags_held.abs_lb;
             flags_out.strm_valid   <= flags_held.strm_valid;
@@ -462,7 +467,7 @@ module iqc_capture_reader #(
         .quadrant    (quadrant)
     );
 
-    iqc_tx_stats u_tx_stats (
+    iqc_tx_stats #(.LAGS(LAGS)) u_tx_stats (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
@@ -470,6 +475,7 @@ module iqc_capture_reader #(
         .stat_step   (flags_out.stat_step),
         .stat_first  (flags_out.stat_first),
         .stat_lag    (flags_out.stat_lag),
+        .stat_half   (flags_out.stat_half),
         .abs_tx_step (flags_out.abs_tx),
         .abs_lb_step (flags_out.abs_lb),
         .x_now       (strm_x),

@@ -69,8 +69,14 @@ module iqc_coarse_search #(
     // Products
     // ------------------------------------------------------------------------
 
+    // (2m + 1)(2k + 1) = 4 m k + 2 (m + k) + 1, which maps smaller than the
+    // 4x4 multiply with its constant low bits
     function automatic logic [7:0] level_product(logic [2:0] m, logic [2:0] k);
-        return {4'b0000, m, 1'b1} * {4'b0000, k, 1'b1};
+        logic [5:0] product;
+        logic [3:0] sum;
+        product = {3'b000, m} * {3'b000, k};
+        sum     = {1'b0, m} + {1'b0, k};
+        return {product, 2'b00} + {3'b000, sum, 1'b1};
     endfunction
 
     // sum of two signed products, each given as magnitude and sign

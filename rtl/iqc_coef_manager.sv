@@ -45,7 +45,8 @@ module iqc_coef_manager (
   output logic [159:0]     load_set,
   output logic [7:0]       load_version,
   output logic [3:0]       load_state,
-  output logic [1:0]       load_expected
+  output logic [1:0]       load_expected,
+  input  logic [1:0]       load_taken
 );
 
   localparam logic [15:0] SIGNATURE = 16'hC0EF;
@@ -89,7 +90,14 @@ module iqc_coef_manager (
   logic       access;
   logic       access_write;
 
-  assign read_word      = (read_step == 3'd0) ? 4'd15 : 4'(read_step - 3'd1);
+  // The valid word is read in steps 0 and 1, and the five set words from
+  // step 2 on. Its previous bit comes from the macro late in the cycle, so
+  // step 1 only waits for it and repeats the read of word 15.
+  logic       previous;
+  logic [3:0] set_base;
+
+  assign set_base       = previous ? 4'd5 : 4'd0;
+  assign read_word      = (read_step < 3'd2) ? 4'd15 : set_base + 4'(read_step - 3'd2);
   assign loader_access  = (loader == READ);
   assign command_locked = eng_lock && (cmd_coef_addr[8:4] == eng_addr[8:4]);
 
@@ -216,7 +224,7 @@ module iqc_coef_manager (
         READ: begin
           read_step <= read_step + 3'd1;
           fill_step <= read_step;
-          if (read_step == 3'd5)
+          if (read_step == 3'd6)
             loader <= FILL;
         end
 
@@ -242,16 +250,18 @@ module iqc_coef_manager (
   // --------------------------------------------------------------------------
 
   // The source register has no reset and changes only while no transfer is
-  // open, so a reset on either side never hands a chain a partial set.
+  // open, so a reset on either side never hands a chain a partial set. The
+  // chain copies it straight into its active set before it acknowledges.
   logic       filling;
   logic [2:0] fill_word;
 
-  assign filling   = ((loader == READ) || (loader == FILL)) && (fill_step != 3'd0);
-  assign fill_word = fill_step - 3'd1;
+  assign filling   = ((loader == READ) || (loader == FILL)) && (fill_step >= 3'd2);
+  assign fill_word = fill_step - 3'd2;
 
   always_ff @(posedge clk_core) begin
     if (loader == READ && read_step == 3'd1) begin
       signature_ok <= (read_data[31:16] == SIGNATURE);
+      previous     <= read_data[8];
       load_version <= (read_data[31:16] == SIGNATURE) ? read_data[7:0] : 8'h00;
       load_state   <= load_entry;
     end
@@ -273,13 +283,14 @@ module iqc_coef_manager (
     .q     (request_conv)
   );
 
+  // load offers the set until the chain takes it.
   assign load = request_conv & ~acknowledge & {2{!core_in_reset_conv}};
 
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
     if (!rst_conv_n)
       acknowledge <= '0;
     else
-      acknowledge <= (acknowledge | load) & request_conv;
+      acknowledge <= (acknowledge | (load & load_taken)) & request_conv;
   end
 
   iqc_sync #(.WIDTH(2)) u_acknowledge_sync (

@@ -7,6 +7,7 @@ module iqc_command #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              cmd_valid,
   input  logic [31:0]       cmd_data,
@@ -131,7 +132,6 @@ module iqc_command #(
 
   logic        write_pending;
   logic [31:0] write_data;
-  logic [16:0] write_addr;
   logic        write_done;
 
   logic        keep_valid;
@@ -189,8 +189,40 @@ module iqc_command #(
   logic [4:0]  register_index;
   logic [31:0] register_data;
 
-  assign register_write = (phase == WRITE_DATA) && write_pending && is_writable(write_addr);
-  assign register_index = write_addr[4:0];
+  assign register_write = (phase == WRITE_DATA) && write_pending && is_writable(word_addr);
+  assign register_index = word_addr[4:0];
+
+  // Settings hold only their defined fields, and the other bits read as zero.
+  localparam logic [127:0] ALIGN_RESET = iqc_align_pkg::ALIGN_CFG_RESET;
+  localparam logic [255:0] SOLVE_RESET = iqc_solve_pkg::SOLVE_CFG_RESET;
+
+  logic [5:0]  kp_acquire;
+  logic [5:0]  kp_track;
+  logic [5:0]  ki_acquire;
+  logic [5:0]  ki_track;
+  logic [8:0]  acquire_samples;
+  logic [15:0] manual_mu;
+  logic        manual;
+  logic [31:0] r0_minimum;
+  logic [2:0]  gain_shift;
+  logic [3:0]  loading_shift;
+  logic [3:0]  floor_shift;
+  logic [3:0]  forget_shift;
+  logic [2:0]  smoothing_shift;
+
+  assign align_cfg[0] = {10'd0, kp_track, 10'd0, kp_acquire};
+  assign align_cfg[1] = {10'd0, ki_track, 10'd0, ki_acquire};
+  assign align_cfg[2] = {23'd0, acquire_samples};
+  assign align_cfg[3] = {manual, 15'd0, manual_mu};
+
+  assign solve_cfg[0] = r0_minimum;
+  assign solve_cfg[1] = {29'd0, gain_shift};
+  assign solve_cfg[2] = {28'd0, loading_shift};
+  assign solve_cfg[3] = {28'd0, floor_shift};
+  assign solve_cfg[4] = {28'd0, forget_shift};
+  assign solve_cfg[5] = {29'd0, smoothing_shift};
+  assign solve_cfg[6] = '0;
+  assign solve_cfg[7] = '0;
 
   always_comb begin
     case (word_addr[4:0])
@@ -208,23 +240,40 @@ module iqc_command #(
       5'h0A:   register_data = {blocks_discarded, sets_written};
       5'h0B:   register_data = {16'd0, events_dropped};
       5'h0C:   register_data = {last_result[29:14], 2'd0, last_result[13:0]};
-      5'h10,
-      5'h11,
-      5'h12,
-      5'h13:   register_data = align_cfg[word_addr[1:0]];
-      default: register_data = solve_cfg[3'(word_addr[4:0] - 5'h14)];
+      5'h10:   register_data = align_cfg[0];
+      5'h11:   register_data = align_cfg[1];
+      5'h12:   register_data = align_cfg[2];
+      5'h13:   register_data = align_cfg[3];
+      5'h14:   register_data = solve_cfg[0];
+      5'h15:   register_data = solve_cfg[1];
+      5'h16:   register_data = solve_cfg[2];
+      5'h17:   register_data = solve_cfg[3];
+      5'h18:   register_data = solve_cfg[4];
+      5'h19:   register_data = solve_cfg[5];
+      default: register_data = '0;
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_engine    <= 1'b0;
-      cfg_capture   <= 1'b0;
-      cfg_alternate <= 1'b0;
-      cfg_chain     <= 1'b0;
-      event_mask    <= 3'b111;
-      align_cfg     <= iqc_align_pkg::ALIGN_CFG_RESET;
-      solve_cfg     <= iqc_solve_pkg::SOLVE_CFG_RESET;
+      cfg_engine      <= 1'b0;
+      cfg_capture     <= 1'b0;
+      cfg_alternate   <= 1'b0;
+      cfg_chain       <= 1'b0;
+      event_mask      <= 3'b111;
+      kp_acquire      <= ALIGN_RESET[5:0];
+      kp_track        <= ALIGN_RESET[21:16];
+      ki_acquire      <= ALIGN_RESET[37:32];
+      ki_track        <= ALIGN_RESET[53:48];
+      acquire_samples <= ALIGN_RESET[72:64];
+      manual_mu       <= ALIGN_RESET[111:96];
+      manual          <= ALIGN_RESET[127];
+      r0_minimum      <= SOLVE_RESET[31:0];
+      gain_shift      <= SOLVE_RESET[34:32];
+      loading_shift   <= SOLVE_RESET[67:64];
+      floor_shift     <= SOLVE_RESET[99:96];
+      forget_shift    <= SOLVE_RESET[131:128];
+      smoothing_shift <= SOLVE_RESET[162:160];
     end else if (register_write) begin
       case (register_index)
         5'h02: begin
@@ -234,18 +283,25 @@ module iqc_command #(
           cfg_chain     <= write_data[3];
         end
         5'h07:   event_mask <= write_data[2:0];
-        5'h10,
-        5'h11,
-        5'h12,
-        5'h13:   align_cfg[register_index[1:0]] <= write_data;
-        5'h14,
-        5'h15,
-        5'h16,
-        5'h17,
-        5'h18,
-        5'h19,
-        5'h1A,
-        5'h1B:   solve_cfg[3'(register_index - 5'h14)] <= write_data;
+        5'h10: begin
+          kp_acquire <= write_data[5:0];
+          kp_track   <= write_data[21:16];
+        end
+        5'h11: begin
+          ki_acquire <= write_data[5:0];
+          ki_track   <= write_data[21:16];
+        end
+        5'h12:   acquire_samples <= write_data[8:0];
+        5'h13: begin
+          manual_mu <= write_data[15:0];
+          manual    <= write_data[31];
+        end
+        5'h14:   r0_minimum      <= write_data;
+        5'h15:   gain_shift      <= write_data[2:0];
+        5'h16:   loading_shift   <= write_data[3:0];
+        5'h17:   floor_shift     <= write_data[3:0];
+        5'h18:   forget_shift    <= write_data[3:0];
+        5'h19:   smoothing_shift <= write_data[2:0];
         default: ;
       endcase
     end
@@ -260,15 +316,11 @@ module iqc_command #(
   // Table access
   // --------------------------------------------------------------------------
 
-  logic [10:0] access_addr;
   logic        access_write;
-  logic        access_odd;
   logic        read_coef;
   logic        read_stat;
 
   assign access_write = (phase == WRITE_DATA);
-  assign access_addr  = access_write ? write_addr[10:0] : word_addr[10:0];
-  assign access_odd   = access_addr[0];
 
   // An odd bin address that follows its even half in the packet takes the
   // kept half and makes no access of its own. Table reads wait for an empty
@@ -280,24 +332,24 @@ module iqc_command #(
   assign read_stat  = (phase == READ_WORD) && table_word && !is_coef(word_addr) && !rsp_valid;
 
   assign cmd_coef_req   = !access_hold &&
-                          ((access_write && write_pending && is_coef(write_addr)) || read_coef);
+                          ((access_write && write_pending && is_coef(word_addr)) || read_coef);
   assign cmd_coef_we    = access_write;
-  assign cmd_coef_addr  = access_addr[8:0];
+  assign cmd_coef_addr  = word_addr[8:0];
   assign cmd_coef_wdata = write_data;
 
   assign cmd_stat_req   = !access_hold &&
-                          ((access_write && write_pending && is_stat(write_addr) && access_odd)
+                          ((access_write && write_pending && is_stat(word_addr) && word_addr[0])
                            || read_stat);
   assign cmd_stat_we    = access_write;
-  assign cmd_stat_addr  = access_addr[10:1];
+  assign cmd_stat_addr  = word_addr[10:1];
   assign cmd_stat_wdata = {write_data[15:0], keep_valid ? keep_word : 32'h0};
 
   always_comb begin
     write_done = 1'b0;
     if (write_pending) begin
-      if (is_coef(write_addr))
+      if (is_coef(word_addr))
         write_done = cmd_coef_gnt;
-      else if (is_stat(write_addr) && write_addr[0])
+      else if (is_stat(word_addr) && word_addr[0])
         write_done = cmd_stat_gnt;
       else
         write_done = 1'b1;
@@ -326,10 +378,7 @@ module iqc_command #(
       bad_length    <= 1'b0;
       last_seen     <= 1'b0;
       write_pending <= 1'b0;
-      write_data    <= '0;
-      write_addr    <= '0;
       keep_valid    <= 1'b0;
-      keep_word     <= '0;
       table_coef    <= 1'b0;
     end else begin
       case (phase)
@@ -370,9 +419,6 @@ module iqc_command #(
           if (data_accept) begin
             if (index <= 9'(count)) begin
               write_pending <= 1'b1;
-              write_data    <= cmd_data;
-              write_addr    <= word_addr;
-              word_addr     <= word_addr + 17'd1;
               index         <= index + 9'd1;
             end
             if (cmd_last) begin
@@ -383,24 +429,24 @@ module iqc_command #(
           end
           if (write_pending && write_done) begin
             write_pending <= 1'b0;
-            if (!is_register(write_addr) && !is_coef(write_addr) && !is_stat(write_addr))
+            word_addr     <= word_addr + 17'd1;
+            if (!is_register(word_addr) && !is_coef(word_addr) && !is_stat(word_addr))
               bad_address <= 1'b1;
-            else if (is_register(write_addr) && !is_writable(write_addr))
+            else if (is_register(word_addr) && !is_writable(word_addr))
               bad_address <= 1'b1;
-            if (is_stat(write_addr) && !write_addr[0]) begin
-              keep_valid <= 1'b1;
-              keep_word  <= write_data;
-            end else begin
-              keep_valid <= 1'b0;
-            end
+            keep_valid <= is_stat(word_addr) && !word_addr[0];
           end
           if (last_seen && !write_pending)
             phase <= RESPOND;
         end
 
         SKIP: begin
-          if (skip_accept && cmd_last)
-            phase <= (rsp_op == OP_READ) ? READ_HEADER : RESPOND;
+          if (skip_accept && cmd_last) begin
+            if (rsp_op == OP_READ)
+              phase <= READ_HEADER;
+            else
+              phase <= RESPOND;
+          end
         end
 
         READ_HEADER: begin
@@ -427,12 +473,7 @@ module iqc_command #(
         end
 
         READ_TABLE: begin
-          if (!table_coef && !word_addr[0]) begin
-            keep_valid <= 1'b1;
-            keep_word  <= {{16{cmd_stat_rdata[47]}}, cmd_stat_rdata[47:32]};
-          end else begin
-            keep_valid <= 1'b0;
-          end
+          keep_valid <= !table_coef && !word_addr[0];
           if (word_last) begin
             phase <= FINISH;
           end else begin
@@ -455,6 +496,50 @@ module iqc_command #(
         default: phase <= HEADER;
       endcase
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write data and kept bin half
+  // --------------------------------------------------------------------------
+
+  logic write_load;
+  logic keep_load;
+  logic write_clk;
+  logic keep_clk;
+
+  assign write_load = data_accept && (index <= 9'(count));
+  assign keep_load  = ((phase == WRITE_DATA) && write_pending && write_done && is_stat(word_addr)
+                       && !word_addr[0])
+                   || ((phase == READ_TABLE) && !table_coef && !word_addr[0]);
+
+  iqc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  iqc_clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (keep_load),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n)
+      write_data <= '0;
+    else
+      write_data <= cmd_data;
+  end
+
+  always_ff @(posedge keep_clk or negedge rst_n) begin
+    if (!rst_n)
+      keep_word <= '0;
+    else if (phase == READ_TABLE)
+      keep_word <= {{16{cmd_stat_rdata[47]}}, cmd_stat_rdata[47:32]};
+    else
+      keep_word <= write_data;
   end
 
   // --------------------------------------------------------------------------
@@ -508,64 +593,90 @@ module iqc_command #(
   // Block results
   // --------------------------------------------------------------------------
 
+  // A discard is filed in its own cycle. A result waits for a cycle without
+  // a discard, and block_event stays set while commits follow each other.
   logic [21:0] taken;
   logic        result_pending;
   logic [15:0] result_hold;
-  logic        discard_pending;
-  logic [37:0] discard_hold;
+  logic        result_commit;
   logic        block_event;
-  logic        block_commit;
-  logic        commit_discard;
   logic [3:0]  event_push;
 
-  assign block_commit   = (result_pending || discard_pending) && !block_event;
-  assign commit_discard = discard_pending;
+  logic        taken_clk;
+  logic        hold_clk;
+  logic        last_clk;
+
+  assign result_commit = result_pending && !blk_discard;
+
+  iqc_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (blk_taken),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  iqc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  iqc_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (blk_discard || result_commit),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge taken_clk or negedge rst_n) begin
+    if (!rst_n)
+      taken <= '0;
+    else
+      taken <= {blk_mu, blk_delay};
+  end
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n)
+      result_hold <= '0;
+    else
+      result_hold <= {res_version, res_state, res_chain, res_code};
+  end
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_result  <= '0;
+      last_version <= '0;
+    end else if (blk_discard) begin
+      last_result  <= {blk_mu, blk_delay, blk_state, blk_chain, blk_discard_code};
+      last_version <= blk_version;
+    end else begin
+      last_result  <= {taken, result_hold[7:0]};
+      last_version <= result_hold[15:8];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken            <= '0;
       result_pending   <= 1'b0;
-      result_hold      <= '0;
-      discard_pending  <= 1'b0;
-      discard_hold     <= '0;
-      last_result      <= '0;
-      last_version     <= '0;
       sets_written     <= '0;
       blocks_discarded <= '0;
       block_event      <= 1'b0;
     end else begin
-      if (blk_taken)
-        taken <= {blk_mu, blk_delay};
-
-      if (block_commit && !commit_discard)
+      if (result_commit)
         result_pending <= 1'b0;
-      if (res_valid) begin
+      if (res_valid)
         result_pending <= 1'b1;
-        result_hold    <= {res_version, res_state, res_chain, res_code};
-      end
 
-      if (block_commit && commit_discard)
-        discard_pending <= 1'b0;
-      if (blk_discard) begin
-        discard_pending <= 1'b1;
-        discard_hold    <= {blk_mu, blk_delay, blk_version, blk_state, blk_chain, blk_discard_code};
-      end
+      if (blk_discard)
+        blocks_discarded <= blocks_discarded + 16'd1;
+      else if (result_commit && result_hold[2:0] == 3'd0)
+        sets_written <= sets_written + 16'd1;
 
-      if (block_commit) begin
+      if (blk_discard || result_commit)
         block_event <= event_mask[0];
-        if (commit_discard) begin
-          last_result      <= {discard_hold[37:16], discard_hold[7:0]};
-          last_version     <= discard_hold[15:8];
-          blocks_discarded <= blocks_discarded + 16'd1;
-        end else begin
-          last_result  <= {taken, result_hold[7:0]};
-          last_version <= result_hold[15:8];
-          if (result_hold[2:0] == 3'd0)
-            sets_written <= sets_written + 16'd1;
-        end
-      end else if (event_push[0]) begin
+      else if (event_push[0])
         block_event <= 1'b0;
-      end
     end
   end
 
@@ -600,16 +711,18 @@ module iqc_command #(
   // Event queue
   // --------------------------------------------------------------------------
 
-  logic [1:0]  early_event;
-  logic        bist_event;
-  logic [25:0] push_entry;
-  logic [25:0] queue [8];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [3:0]  queue_count;
-  logic        queue_pop;
-  logic        queue_room;
-  logic        event_allowed;
+  logic [1:0]       early_event;
+  logic             bist_event;
+  logic [23:0]      push_entry;
+  logic [7:0][23:0] queue;
+  logic [23:0]      pop_entry;
+  logic [23:0]      pop_info;
+  logic [2:0]       queue_write;
+  logic [2:0]       queue_read;
+  logic [3:0]       queue_count;
+  logic             queue_pop;
+  logic             queue_room;
+  logic             event_allowed;
 
   always_comb begin
     event_push = '0;
@@ -626,20 +739,36 @@ module iqc_command #(
   always_comb begin
     case (1'b1)
       event_push[0]: push_entry = {2'd1, last_result[3], last_result[7:4], last_result[2:0],
-                                   last_version, 2'd0, last_result[13:8]};
-      event_push[1]: push_entry = {2'd2, 9'd0, bist_fail, bist_result};
-      event_push[2]: push_entry = {2'd3, 24'd0};
-      default:       push_entry = {2'd3, 24'd1};
+                                   last_version, last_result[13:8]};
+      event_push[1]: push_entry = {2'd2, 7'd0, bist_fail, bist_result};
+      event_push[2]: push_entry = {2'd3, 22'd0};
+      default:       push_entry = {2'd3, 22'd1};
     endcase
   end
+
+  // A block event is queued without the two zero bits above D.
+  assign pop_entry = queue[queue_read];
+  assign pop_info  = (pop_entry[23:22] == 2'd1) ? {pop_entry[21:6], 2'd0, pop_entry[5:0]}
+                                                : {2'd0, pop_entry[21:0]};
 
   assign event_allowed = (phase == HEADER) || (phase == WRITE_DATA) || (phase == SKIP);
   assign queue_pop     = event_allowed && out_free && (queue_count != 4'd0);
   assign queue_room    = (queue_count != 4'd8) || queue_pop;
 
-  always_ff @(posedge clk) begin
-    if (|event_push && queue_room)
-      queue[queue_write] <= push_entry;
+  // One clock gate for each entry
+  for (genvar i = 0; i < 8; i++) begin : g_queue_entry
+    logic entry_clk;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|event_push && queue_room && (queue_write == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[i] <= push_entry;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -688,22 +817,37 @@ module iqc_command #(
   // Return link
   // --------------------------------------------------------------------------
 
+  logic rsp_clk;
+
+  iqc_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (word_load || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      rsp_data  <= '0;
       rsp_last  <= 1'b0;
     end else if (word_load) begin
       rsp_valid <= 1'b1;
-      rsp_data  <= word_out;
       rsp_last  <= (phase == RESPOND) || ((phase != READ_HEADER) && word_last);
     end else if (queue_pop) begin
       rsp_valid <= 1'b1;
-      rsp_data  <= {OP_EVENT, 2'd0, queue[queue_read]};
       rsp_last  <= 1'b1;
     end else if (rsp_ready) begin
       rsp_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge rsp_clk or negedge rst_n) begin
+    if (!rst_n)
+      rsp_data <= '0;
+    else if (word_load)
+      rsp_data <= word_out;
+    else
+      rsp_data <= {OP_EVENT, 2'd0, pop_entry[23:22], pop_info};
   end
 
 endmodule

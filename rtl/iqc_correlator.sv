@@ -35,13 +35,10 @@ module iqc_correlator
 
     logic products_valid;
     logic products_pass_b;
-    logic sums_valid;
-    logic sums_pass_b;
     logic datapath_enable;
     logic datapath_clk;
 
-    assign datapath_enable = strm_valid || pipe_busy || interp_valid || products_valid
-                           || sums_valid;
+    assign datapath_enable = strm_valid || pipe_busy || interp_valid || products_valid;
 
     iqc_clock_gate u_datapath_gate (
         .clk         (clk),
@@ -69,52 +66,90 @@ module iqc_correlator
     end
 
     // ------------------------------------------------------------------------
-    // Edge 11: partial products of both complex multipliers
+    // Edge 11: product rows reduced to sum and carry words
     // ------------------------------------------------------------------------
 
     logic signed [11:0] y_i;
     logic signed [11:0] y_q;
     logic signed [11:0] x_i;
     logic signed [11:0] x_q;
+    row_t               y_i_row;
+    row_t               y_q_row;
 
-    assign y_i = interp_y[11:0];
-    assign y_q = interp_y[23:12];
-    assign x_i = x_line[LINE_DEPTH - 1][11:0];
-    assign x_q = x_line[LINE_DEPTH - 1][23:12];
+    assign y_i     = interp_y[11:0];
+    assign y_q     = interp_y[23:12];
+    assign x_i     = x_line[LINE_DEPTH - 1][11:0];
+    assign x_q     = x_line[LINE_DEPTH - 1][23:12];
+    assign y_i_row = ROW_BITS'(y_i);
+    assign y_q_row = ROW_BITS'(y_q);
 
-    // Index: multiplier, then product ii, qq, iq, qi
-    logic signed [17:0] partial_high [2][4];
-    logic signed [18:0] partial_low  [2][4];
-
-    for (genvar m = 0; m < 2; m++) begin : g_multiplier
-
-        logic [23:0]        x;
-        logic signed [5:0]  x_i_high;
-        logic signed [6:0]  x_i_low;
-        logic signed [5:0]  x_q_high;
-        logic signed [6:0]  x_q_low;
-
-        assign x        = x_line[LINE_DEPTH - 1][24 * m +: 24];
-        assign x_i_high = x[11:6];
-        assign x_i_low  = {1'b0, x[5:0]};
-        assign x_q_high = x[23:18];
-        assign x_q_low  = {1'b0, x[17:12]};
-
-        // Each 12x12 product is split on the six low bits of x and finished
-        // in the next stage.
-        always_ff @(posedge datapath_clk) begin
-            if (interp_valid) begin
-                partial_high[m][0] <= 18'(y_i) * 18'(x_i_high);
-                partial_low[m][0]  <= 19'(y_i) * 19'(x_i_low);
-                partial_high[m][1] <= 18'(y_q) * 18'(x_q_high);
-                partial_low[m][1]  <= 19'(y_q) * 19'(x_q_low);
-                partial_high[m][2] <= 18'(y_i) * 18'(x_q_high);
-                partial_low[m][2]  <= 19'(y_i) * 19'(x_q_low);
-                partial_high[m][3] <= 18'(y_q) * 18'(x_i_high);
-                partial_low[m][3]  <= 19'(y_q) * 19'(x_i_low);
-            end
+    // Rows of a y_b + sign b y_d, with y Booth-coded
+    function automatic logic [2*ROW_BITS-1:0] complex_part(input row_t a, input row_t y_b,
+                                                           input row_t c, input row_t y_d,
+                                                           input logic negate);
+        row_set_t rows;
+        rows = '0;
+        for (int j = 0; j < 6; j++) begin
+            rows[j]     = booth_row(a, 12, y_b, j, 1'b0, 0);
+            rows[6 + j] = booth_row(c, 12, y_d, j, negate, 0);
         end
+        rows[12] = (booth_offset(12, 12, 0) + booth_offset(12, 12, 0))
+                 | booth_last(y_b, 12, 1'b0, 0);
+        rows[13] = booth_last(y_d, 12, negate, 0);
+        return compress_rows(rows, 14);
+    endfunction
 
+    // Rows of a y_b alone
+    function automatic logic [2*ROW_BITS-1:0] real_part(input row_t a, input row_t y_b);
+        row_set_t rows;
+        rows = '0;
+        for (int j = 0; j < 6; j++) begin
+            rows[j] = booth_row(a, 12, y_b, j, 1'b0, 0);
+        end
+        rows[6] = booth_offset(12, 12, 0) | booth_last(y_b, 12, 1'b0, 0);
+        return compress_rows(rows, 7);
+    endfunction
+
+    // The first multiplier keeps its four real products apart, since both
+    // y x and y conj(x) are formed from them. The second forms only y x and
+    // reduces each part in one tree.
+    logic [ACC_BITS-1:0]   product_sum [4];
+    logic [ACC_BITS-1:0]   product_carry [4];
+    logic [ACC_BITS-1:0]   image_sum_word [2];
+    logic [ACC_BITS-1:0]   image_carry_word [2];
+    logic [2*ROW_BITS-1:0] ii_rows;
+    logic [2*ROW_BITS-1:0] qq_rows;
+    logic [2*ROW_BITS-1:0] iq_rows;
+    logic [2*ROW_BITS-1:0] qi_rows;
+    logic [2*ROW_BITS-1:0] image_re_rows;
+    logic [2*ROW_BITS-1:0] image_im_rows;
+    row_t                  x1_i_row;
+    row_t                  x1_q_row;
+
+    assign x1_i_row      = ROW_BITS'($signed(x_line[LINE_DEPTH - 1][35:24]));
+    assign x1_q_row      = ROW_BITS'($signed(x_line[LINE_DEPTH - 1][47:36]));
+    assign ii_rows       = real_part(ROW_BITS'(x_i), y_i_row);
+    assign qq_rows       = real_part(ROW_BITS'(x_q), y_q_row);
+    assign iq_rows       = real_part(ROW_BITS'(x_q), y_i_row);
+    assign qi_rows       = real_part(ROW_BITS'(x_i), y_q_row);
+    assign image_re_rows = complex_part(x1_i_row, y_i_row, x1_q_row, y_q_row, 1'b1);
+    assign image_im_rows = complex_part(x1_q_row, y_i_row, x1_i_row, y_q_row, 1'b0);
+
+    always_ff @(posedge datapath_clk) begin
+        if (interp_valid) begin
+            product_sum[0]      <= ii_rows[ACC_BITS-1:0];
+            product_carry[0]    <= ii_rows[ROW_BITS +: ACC_BITS];
+            product_sum[1]      <= qq_rows[ACC_BITS-1:0];
+            product_carry[1]    <= qq_rows[ROW_BITS +: ACC_BITS];
+            product_sum[2]      <= iq_rows[ACC_BITS-1:0];
+            product_carry[2]    <= iq_rows[ROW_BITS +: ACC_BITS];
+            product_sum[3]      <= qi_rows[ACC_BITS-1:0];
+            product_carry[3]    <= qi_rows[ROW_BITS +: ACC_BITS];
+            image_sum_word[0]   <= image_re_rows[ACC_BITS-1:0];
+            image_carry_word[0] <= image_re_rows[ROW_BITS +: ACC_BITS];
+            image_sum_word[1]   <= image_im_rows[ACC_BITS-1:0];
+            image_carry_word[1] <= image_im_rows[ROW_BITS +: ACC_BITS];
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -128,55 +163,7 @@ module iqc_correlator
     end
 
     // ------------------------------------------------------------------------
-    // Edge 12: complex products
-    // ------------------------------------------------------------------------
-
-    function automatic logic signed [24:0] product(input logic signed [17:0] high,
-                                                   input logic signed [18:0] low);
-        product = (25'(high) <<< 6) + 25'(low);
-    endfunction
-
-    logic signed [24:0] ii [2];
-    logic signed [24:0] qq [2];
-    logic signed [24:0] iq [2];
-    logic signed [24:0] qi [2];
-
-    for (genvar m = 0; m < 2; m++) begin : g_product
-        assign ii[m] = product(partial_high[m][0], partial_low[m][0]);
-        assign qq[m] = product(partial_high[m][1], partial_low[m][1]);
-        assign iq[m] = product(partial_high[m][2], partial_low[m][2]);
-        assign qi[m] = product(partial_high[m][3], partial_low[m][3]);
-    end
-
-    // y x for both multipliers, y conj(x) for the first
-    logic signed [25:0] image_re [2];
-    logic signed [25:0] image_im [2];
-    logic signed [25:0] gain_re;
-    logic signed [25:0] gain_im;
-
-    always_ff @(posedge datapath_clk) begin
-        if (products_valid) begin
-            for (int m = 0; m < 2; m++) begin
-                image_re[m] <= 26'(ii[m]) - 26'(qq[m]);
-                image_im[m] <= 26'(iq[m]) + 26'(qi[m]);
-            end
-            gain_re <= 26'(ii[0]) + 26'(qq[0]);
-            gain_im <= 26'(qi[0]) - 26'(iq[0]);
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sums_valid  <= 1'b0;
-            sums_pass_b <= 1'b0;
-        end else begin
-            sums_valid  <= products_valid;
-            sums_pass_b <= products_pass_b;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Edge 13: accumulators
+    // Edge 12: accumulators
     // ------------------------------------------------------------------------
 
     logic block_start;
@@ -190,15 +177,62 @@ module iqc_correlator
     logic signed [DC_BITS-1:0]    dc_y [2];
     logic [COUNT_BITS-1:0]        count;
 
+    // acc + (s1 + c1) + sign (s2 + c2), with -(s + c) = ~s + ~c + 2
+    function automatic logic [ACC_BITS-1:0] accumulate_pair(input logic [ACC_BITS-1:0] acc,
+                                                            input logic [ACC_BITS-1:0] sum_1,
+                                                            input logic [ACC_BITS-1:0] carry_1,
+                                                            input logic [ACC_BITS-1:0] sum_2,
+                                                            input logic [ACC_BITS-1:0] carry_2,
+                                                            input logic negate);
+        row_set_t              rows;
+        logic [2*ROW_BITS-1:0] reduced;
+        logic [ACC_BITS-1:0]   sum_2_signed;
+        logic [ACC_BITS-1:0]   carry_2_signed;
+        sum_2_signed   = negate ? ~sum_2 : sum_2;
+        carry_2_signed = negate ? ~carry_2 : carry_2;
+        rows    = '0;
+        rows[0] = ROW_BITS'(acc);
+        rows[1] = ROW_BITS'(sum_1);
+        rows[2] = ROW_BITS'(carry_1);
+        rows[3] = ROW_BITS'(sum_2_signed);
+        rows[4] = ROW_BITS'(carry_2_signed);
+        rows[5] = ROW_BITS'({negate, 1'b0});
+        reduced = compress_rows(rows, negate ? 6 : 5);
+        return ACC_BITS'(reduced[ROW_BITS-1:0] + reduced[2*ROW_BITS-1:ROW_BITS]);
+    endfunction
+
+    function automatic logic [ACC_BITS-1:0] accumulate(input logic [ACC_BITS-1:0] acc,
+                                                       input logic [ACC_BITS-1:0] sum,
+                                                       input logic [ACC_BITS-1:0] carry);
+        row_set_t              rows;
+        logic [2*ROW_BITS-1:0] reduced;
+        rows    = '0;
+        rows[0] = ROW_BITS'(acc);
+        rows[1] = ROW_BITS'(sum);
+        rows[2] = ROW_BITS'(carry);
+        reduced = compress_rows(rows, 3);
+        return ACC_BITS'(reduced[ROW_BITS-1:0] + reduced[2*ROW_BITS-1:ROW_BITS]);
+    endfunction
+
     // Lags 0 and 2 share one adder pair, lags 1 and 3 the other
     logic signed [ACC_BITS-1:0] even_next [2];
     logic signed [ACC_BITS-1:0] odd_next [2];
+    logic signed [ACC_BITS-1:0] gain_next [2];
+
+    assign even_next[0] = accumulate_pair(products_pass_b ? image_sum[2][0] : image_sum[0][0],
+                                          product_sum[0], product_carry[0],
+                                          product_sum[1], product_carry[1], 1'b1);
+    assign even_next[1] = accumulate_pair(products_pass_b ? image_sum[2][1] : image_sum[0][1],
+                                          product_sum[2], product_carry[2],
+                                          product_sum[3], product_carry[3], 1'b0);
+    assign gain_next[0] = accumulate_pair(gain_sum[0], product_sum[0], product_carry[0],
+                                          product_sum[1], product_carry[1], 1'b0);
+    assign gain_next[1] = accumulate_pair(gain_sum[1], product_sum[3], product_carry[3],
+                                          product_sum[2], product_carry[2], 1'b1);
 
     for (genvar r = 0; r < 2; r++) begin : g_part
-        assign even_next[r] = (sums_pass_b ? image_sum[2][r] : image_sum[0][r])
-                            + ACC_BITS'(r == 0 ? image_re[0] : image_im[0]);
-        assign odd_next[r]  = (sums_pass_b ? image_sum[3][r] : image_sum[1][r])
-                            + ACC_BITS'(r == 0 ? image_re[1] : image_im[1]);
+        assign odd_next[r] = accumulate(products_pass_b ? image_sum[3][r] : image_sum[1][r],
+                                        image_sum_word[r], image_carry_word[r]);
     end
 
     logic interp_pass_a;
@@ -224,13 +258,12 @@ module iqc_correlator
                 dc_y[1] <= dc_y[1] + DC_BITS'(y_q);
                 count   <= count + COUNT_BITS'(1);
             end
-            if (sums_valid && !sums_pass_b) begin
+            if (products_valid && !products_pass_b) begin
                 image_sum[0] <= even_next;
                 image_sum[1] <= odd_next;
-                gain_sum[0]  <= gain_sum[0] + ACC_BITS'(gain_re);
-                gain_sum[1]  <= gain_sum[1] + ACC_BITS'(gain_im);
+                gain_sum     <= gain_next;
             end
-            if (sums_valid && sums_pass_b) begin
+            if (products_valid && products_pass_b) begin
                 image_sum[2] <= even_next;
                 image_sum[3] <= odd_next;
             end

@@ -90,13 +90,16 @@ module iqc_mbist (
       element     <= '0;
       address     <= '0;
       second      <= 1'b0;
-      gate_enable <= 1'b0;
-      bist_en     <= 1'b0;
+      gate_enable  <= 1'b0;
+      bist_en      <= 1'b0;
+      capture_hold <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (start)
-            state <= HOLD;
+          if (start) begin
+            capture_hold <= 1'b1;
+            state        <= HOLD;
+          end
         end
 
         HOLD: begin
@@ -158,12 +161,16 @@ module iqc_mbist (
         CLOSE: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd2) begin
-            gate_enable <= 1'b0;
-            state       <= IDLE;
+            gate_enable  <= 1'b0;
+            capture_hold <= 1'b0;
+            state        <= IDLE;
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          capture_hold <= 1'b0;
+          state        <= IDLE;
+        end
       endcase
     end
   end
@@ -236,10 +243,11 @@ module iqc_mbist (
   assign running       = (state != IDLE) && (state != HOLD);
   assign any_fail      = |result;
 
-  assign engine_hold  = (state != IDLE);
-  assign capture_hold = (state != IDLE);
-  assign loader_hold  = (state != IDLE);
-  assign access_hold  = (state != IDLE);
+  // capture_hold crosses to the converter, so it has its own flip-flop that
+  // follows state != IDLE. The other holds stay in the core and are decoded.
+  assign engine_hold = (state != IDLE);
+  assign loader_hold = (state != IDLE);
+  assign access_hold = (state != IDLE);
 
   iqc_clock_gate u_bist_gate (
     .clk         (clk),

@@ -5,6 +5,7 @@
 module iqc_precorrector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [15:0]  bb_i,
   input  logic [15:0]  bb_q,
@@ -24,7 +25,8 @@ module iqc_precorrector (
   input  logic [159:0] load_set,
   input  logic [7:0]   load_version,
   input  logic [3:0]   load_state,
-  input  logic         load_expected
+  input  logic         load_expected,
+  output logic         load_taken
 );
 
   localparam logic [6:0] WAIT_LIMIT = 7'd127;
@@ -66,76 +68,85 @@ module iqc_precorrector (
   end
 
   // --------------------------------------------------------------------------
-  // Input and transport
+  // Input register
   // --------------------------------------------------------------------------
 
+  // The sample waits in in_sample for three cycles and is fetched for its
+  // main tap at the fourth edge, the last one before the next sample can
+  // arrive. The wait leaves room to recompute the older taps after a set is
+  // taken while the chain is idle.
   logic [31:0] in_sample;
   logic        in_valid;
-  logic [31:0] xt_sample;
-  logic        xt_valid;
+  logic [2:0]  delay;
+  logic        fetch;
+  logic        in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      xt_valid <= 1'b0;
+      delay    <= '0;
     end else begin
       in_valid <= accept;
-      xt_valid <= in_valid;
+      delay    <= {delay[1:0], in_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept)
-      in_sample <= {bb_q, bb_i};
-    if (in_valid)
-      xt_sample <= in_sample;
+  logic sample_clk;
+
+  iqc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    in_sample <= {bb_q, bb_i};
   end
 
+  assign fetch     = delay[2];
+  assign in_flight = in_valid || (|delay);
   assign tx_sample = in_sample;
   assign tx_valid  = in_valid;
 
   // --------------------------------------------------------------------------
-  // Pending and active sets
+  // Active set
   // --------------------------------------------------------------------------
 
-  // The set switches at the edge that fetches w0 for a sample. That sample
-  // finishes on the old set, whose older taps were already summed, and the
-  // next sample's older taps are fetched from the new set.
-  logic         pend_valid;
-  logic [159:0] pend_set;
-  logic [7:0]   pend_version;
-  logic [3:0]   pend_state;
+  // The offered set is held by the coefficient manager until load_taken, so
+  // it is copied straight into the active set. With a sample at its main
+  // fetch, that sample finishes on the old set and the older taps of the next
+  // one are fetched from the new set. An idle chain takes the set at once
+  // and recomputes the older taps.
   logic [159:0] active_set;
   logic         switch_run;
   logic         switch_idle;
   logic         busy;
   logic [6:0]   wait_count;
 
-  assign switch_run  = xt_valid && pend_valid;
-  assign switch_idle = (mode == WAIT) && pend_valid && !busy && (wait_count <= LOAD_LAST);
+  assign switch_run  = load && fetch;
+  assign switch_idle = load && !in_flight && !busy && (mode != START)
+                    && ((mode == RUN) || (wait_count <= LOAD_LAST));
+  assign load_taken  = switch_run || switch_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic set_clk;
+
+  iqc_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (load_taken),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pend_valid     <= 1'b0;
-      pend_set       <= '0;
-      pend_version   <= '0;
-      pend_state     <= '0;
       active_set     <= '0;
       active_version <= '0;
       active_state   <= '0;
     end else begin
-      if (switch_run || switch_idle) begin
-        active_set     <= pend_set;
-        active_version <= pend_version;
-        active_state   <= pend_state;
-        pend_valid     <= 1'b0;
-      end
-      if (load) begin
-        pend_set     <= load_set;
-        pend_version <= load_version;
-        pend_state   <= load_state;
-        pend_valid   <= 1'b1;
-      end
+      active_set     <= load_set;
+      active_version <= load_version;
+      active_state   <= load_state;
     end
   end
 
@@ -184,31 +195,73 @@ module iqc_precorrector (
   logic [31:0] hist2;
   logic [31:0] hist3;
 
+  logic history_clk;
+
+  iqc_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      older <= '0;
+    else
+      older <= {older[1:0], fetch || switch_idle};
+  end
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
-      older          <= '0;
-      hist1          <= '0;
-      hist2          <= '0;
-      hist3          <= '0;
+      hist1 <= '0;
+      hist2 <= '0;
+      hist3 <= '0;
     end else begin
-      older <= {older[1:0], xt_valid || switch_idle};
-      if (xt_valid) begin
-        hist1 <= xt_sample;
-        hist2 <= hist1;
-        hist3 <= hist2;
-      end
+      hist1 <= in_sample;
+      hist2 <= hist1;
+      hist3 <= hist2;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Multiplier operands
+  // Operands and pre-adders
   // --------------------------------------------------------------------------
 
-  logic [31:0] op_w;
-  logic [31:0] op_x;
-  logic        op_main;
-  logic        op_older;
-  logic        op_first;
+  // w conj(x) = (a + jb)(c - je) takes three products:
+  //   k1 = c (a + b),  k2 = a (c + e),  k3 = b (c - e)
+  //   re = k1 - k3,    im = k1 - k2
+  logic signed [15:0] tap_a;
+  logic signed [15:0] tap_b;
+  logic signed [15:0] tap_c;
+  logic signed [15:0] tap_e;
+
+  always_comb begin
+    case (1'b1)
+      older[0]: {tap_b, tap_a, tap_e, tap_c} = {active_set[63:32], hist1};
+      older[1]: {tap_b, tap_a, tap_e, tap_c} = {active_set[95:64], hist2};
+      older[2]: {tap_b, tap_a, tap_e, tap_c} = {active_set[127:96], hist3};
+      default:  {tap_b, tap_a, tap_e, tap_c} = {active_set[31:0], in_sample};
+    endcase
+  end
+
+  logic signed [15:0] op_a;
+  logic signed [15:0] op_b;
+  logic signed [15:0] op_c;
+  logic signed [16:0] op_a_plus_b;
+  logic signed [16:0] op_c_plus_e;
+  logic signed [16:0] op_c_minus_e;
+  logic               op_main;
+  logic               op_older;
+  logic               op_first;
+
+  always_ff @(posedge clk) begin
+    op_a         <= tap_a;
+    op_b         <= tap_b;
+    op_c         <= tap_c;
+    op_a_plus_b  <= 17'(tap_a) + 17'(tap_b);
+    op_c_plus_e  <= 17'(tap_c) + 17'(tap_e);
+    op_c_minus_e <= 17'(tap_c) - 17'(tap_e);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,87 +269,63 @@ module iqc_precorrector (
       op_older <= 1'b0;
       op_first <= 1'b0;
     end else begin
-      op_main  <= xt_valid;
+      op_main  <= fetch;
       op_older <= |older;
       op_first <= older[0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    case (1'b1)
-      xt_valid: begin
-        op_w <= active_set[31:0];
-        op_x <= xt_sample;
-      end
-      older[0]: begin
-        op_w <= active_set[63:32];
-        op_x <= hist1;
-      end
-      older[1]: begin
-        op_w <= active_set[95:64];
-        op_x <= hist2;
-      end
-      older[2]: begin
-        op_w <= active_set[127:96];
-        op_x <= hist3;
-      end
-      default: begin
-        op_w <= op_w;
-        op_x <= op_x;
-      end
-    endcase
   end
 
   // --------------------------------------------------------------------------
   // Complex product, two stages
   // --------------------------------------------------------------------------
 
-  // w conj(x) = (wr xr + wi xi) + j (wi xr - wr xi). The sample is split on
-  // its byte boundary, so the first stage sums two 16 x 9 products for each
-  // half and the second stage joins the halves.
-  logic signed [15:0] w_re;
-  logic signed [15:0] w_im;
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
-  logic signed [8:0]  x_re_lo;
-  logic signed [8:0]  x_im_lo;
-  logic signed [7:0]  x_re_hi;
-  logic signed [7:0]  x_im_hi;
+  // The x-side operands are split on their byte boundary to keep the first
+  // stage short. The first stage forms the six half products, the second
+  // joins them into re and im.
+  logic signed [8:0] c_lo;
+  logic signed [7:0] c_hi;
+  logic signed [8:0] c_plus_e_lo;
+  logic signed [8:0] c_plus_e_hi;
+  logic signed [8:0] c_minus_e_lo;
+  logic signed [8:0] c_minus_e_hi;
 
-  assign w_re    = op_w[15:0];
-  assign w_im    = op_w[31:16];
-  assign x_re    = op_x[15:0];
-  assign x_im    = op_x[31:16];
-  assign x_re_lo = {1'b0, x_re[7:0]};
-  assign x_im_lo = {1'b0, x_im[7:0]};
-  assign x_re_hi = x_re[15:8];
-  assign x_im_hi = x_im[15:8];
+  assign c_lo         = {1'b0, op_c[7:0]};
+  assign c_hi         = op_c[15:8];
+  assign c_plus_e_lo  = {1'b0, op_c_plus_e[7:0]};
+  assign c_plus_e_hi  = op_c_plus_e[16:8];
+  assign c_minus_e_lo = {1'b0, op_c_minus_e[7:0]};
+  assign c_minus_e_hi = op_c_minus_e[16:8];
 
-  logic signed [25:0] re_lo;
-  logic signed [24:0] re_hi;
-  logic signed [25:0] im_lo;
-  logic signed [24:0] im_hi;
-  logic               s1_main;
-  logic               s1_older;
-  logic               s1_first;
+  logic signed [24:0] k1_lo;
+  logic signed [24:0] k1_hi;
+  logic signed [24:0] k2_lo;
+  logic signed [24:0] k2_hi;
+  logic signed [24:0] k3_lo;
+  logic signed [24:0] k3_hi;
 
   always_ff @(posedge clk) begin
-    re_lo <= w_re * x_re_lo + w_im * x_im_lo;
-    re_hi <= w_re * x_re_hi + w_im * x_im_hi;
-    im_lo <= w_im * x_re_lo - w_re * x_im_lo;
-    im_hi <= w_im * x_re_hi - w_re * x_im_hi;
+    k1_lo <= 25'(op_a_plus_b * c_lo);
+    k1_hi <= 25'(op_a_plus_b * c_hi);
+    k2_lo <= 25'(op_a * c_plus_e_lo);
+    k2_hi <= 25'(op_a * c_plus_e_hi);
+    k3_lo <= 25'(op_b * c_minus_e_lo);
+    k3_hi <= 25'(op_b * c_minus_e_hi);
   end
 
-  logic signed [33:0] prod_re;
-  logic signed [33:0] prod_im;
-  logic               s2_main;
-  logic               s2_older;
-  logic               s2_first;
+  logic signed [32:0] prod_re;
+  logic signed [32:0] prod_im;
 
   always_ff @(posedge clk) begin
-    prod_re <= (34'(re_hi) <<< 8) + 34'(re_lo);
-    prod_im <= (34'(im_hi) <<< 8) + 34'(im_lo);
+    prod_re <= (33'(k1_hi) <<< 8) + 33'(k1_lo) - (33'(k3_hi) <<< 8) - 33'(k3_lo);
+    prod_im <= (33'(k1_hi) <<< 8) + 33'(k1_lo) - (33'(k2_hi) <<< 8) - 33'(k2_lo);
   end
+
+  logic s1_main;
+  logic s1_older;
+  logic s1_first;
+  logic s2_main;
+  logic s2_older;
+  logic s2_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,117 +348,137 @@ module iqc_precorrector (
   assign busy = |older || op_older || s1_older || s2_older;
 
   // --------------------------------------------------------------------------
-  // Partial sum of the older taps and DC
+  // Partial sum, final sum and rounding
   // --------------------------------------------------------------------------
 
-  logic signed [35:0] partial_re;
-  logic signed [35:0] partial_im;
-  logic signed [15:0] d_re;
-  logic signed [15:0] d_im;
+  // One adder serves every product. For the first older tap it starts the
+  // partial sum at 2^15 d, for the others it adds to the partial sum, and for
+  // the main tap it adds 2^15 x(n) and the rounding constant 2^16 to give the
+  // rounded total. The total is below 10 x 2^30 in magnitude.
+  logic signed [33:0] partial_re;
+  logic signed [33:0] partial_im;
+  logic signed [34:0] start_re;
+  logic signed [34:0] start_im;
+  logic signed [34:0] main_re;
+  logic signed [34:0] main_im;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] sum_re;
+  logic signed [34:0] sum_im;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign d_re = active_set[143:128];
-  assign d_im = active_set[159:144];
+  always_comb begin
+    if (s2_first) begin
+      start_re = 35'(signed'(active_set[143:128])) <<< 15;
+      start_im = 35'(signed'(active_set[159:144])) <<< 15;
+    end else begin
+      start_re = 35'(partial_re);
+      start_im = 35'(partial_im);
+    end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+    if (s2_main) begin
+      main_re = 35'(signed'(hist1[15:0])) <<< 15;
+      main_im = 35'(signed'(hist1[31:16])) <<< 15;
+    end else begin
+      main_re = '0;
+      main_im = '0;
+    end
+  end
+
+  assign sum_re = start_re + 35'(prod_re) + main_re + (35'(s2_main) <<< 16);
+  assign sum_im = start_im + 35'(prod_im) + main_im + (35'(s2_main) <<< 16);
+
+  logic partial_clk;
+
+  iqc_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (s2_older),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_re <= '0;
       partial_im <= '0;
-    end else if (s2_older) begin
-      if (s2_first) begin
-        partial_re <= (36'(d_re) <<< 15) + 36'(prod_re);
-        partial_im <= (36'(d_im) <<< 15) + 36'(prod_im);
-      end else begin
-        partial_re <= partial_re + 36'(prod_re);
-        partial_im <= partial_im + 36'(prod_im);
-      end
+    end else begin
+      partial_re <= sum_re[33:0];
+      partial_im <= sum_im[33:0];
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Sum, round and saturate
-  // --------------------------------------------------------------------------
-
-  logic signed [15:0] h_re;
-  logic signed [15:0] h_im;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] sum_re;
-  logic signed [35:0] sum_im;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [19:0] acc_re;
-  logic signed [19:0] acc_im;
-  logic               acc_valid;
-
-  assign h_re   = hist1[15:0];
-  assign h_im   = hist1[31:16];
-  assign sum_re = (36'(h_re) <<< 15) + 36'(prod_re) + partial_re;
-  assign sum_im = (36'(h_im) <<< 15) + 36'(prod_im) + partial_im;
-
-  // Bits below 2^16 only feed the carry into the kept bits.
-  always_ff @(posedge clk) begin
-    if (s2_main) begin
-      acc_re <= sum_re[35:16];
-      acc_im <= sum_im[35:16];
-    end
-  end
-
-  // floor((acc + 2^16) / 2^17) is the upper bits plus the bit below them.
-  logic signed [18:0] scaled_re;
-  logic signed [18:0] scaled_im;
+  logic signed [17:0] scaled_re;
+  logic signed [17:0] scaled_im;
   logic        [13:0] sat_re;
   logic        [13:0] sat_im;
 
-  assign scaled_re = acc_re[19:1] + 19'(acc_re[0]);
-  assign scaled_im = acc_im[19:1] + 19'(acc_im[0]);
+  assign scaled_re = sum_re[34:17];
+  assign scaled_im = sum_im[34:17];
 
   always_comb begin
-    if (scaled_re > 19'sd8191)
+    if (scaled_re > 18'sd8191)
       sat_re = 14'h1FFF;
-    else if (scaled_re < -19'sd8192)
+    else if (scaled_re < -18'sd8192)
       sat_re = 14'h2000;
     else
       sat_re = scaled_re[13:0];
 
-    if (scaled_im > 19'sd8191)
+    if (scaled_im > 18'sd8191)
       sat_im = 14'h1FFF;
-    else if (scaled_im < -19'sd8192)
+    else if (scaled_im < -18'sd8192)
       sat_im = 14'h2000;
     else
       sat_im = scaled_im[13:0];
   end
 
-  logic [27:0] rounded;
-  logic        rounded_valid;
-  logic [27:0] out_t;
-  logic        out_t_valid;
+  // --------------------------------------------------------------------------
+  // Output registers
+  // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (acc_valid)
-      rounded <= {sat_im, sat_re};
-    if (rounded_valid)
-      out_t <= rounded;
+  // The result waits one cycle in result_re and result_im, so the output
+  // comes exactly eight edges after the accepting edge.
+  logic [13:0] result_re;
+  logic [13:0] result_im;
+  logic        result_valid;
+
+  logic result_clk;
+  logic output_clk;
+
+  iqc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (s2_main),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  iqc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_re <= sat_re;
+    result_im <= sat_im;
   end
-
-  // --------------------------------------------------------------------------
-  // Output register
-  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid     <= 1'b0;
-      rounded_valid <= 1'b0;
-      out_t_valid   <= 1'b0;
-      dac_valid     <= 1'b0;
-      dac_i         <= '0;
-      dac_q         <= '0;
+      result_valid <= 1'b0;
+      dac_valid    <= 1'b0;
     end else begin
-      acc_valid     <= s2_main;
-      rounded_valid <= acc_valid;
-      out_t_valid   <= rounded_valid;
-      dac_valid     <= out_t_valid;
-      if (out_t_valid) begin
-        dac_i <= out_t[13:0];
-        dac_q <= out_t[27:14];
-      end
+      result_valid <= s2_main;
+      dac_valid    <= result_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dac_i <= '0;
+      dac_q <= '0;
+    end else begin
+      dac_i <= result_re;
+      dac_q <= result_im;
     end
   end
 

@@ -24,6 +24,9 @@ package iqc_solve_pkg;
 
   localparam int FORGET_MAX = 12;
 
+  // solver registers used by the program
+  localparam int REGISTERS = 31;
+
   // --------------------------------------------------------------------------
   // Block results
   // --------------------------------------------------------------------------

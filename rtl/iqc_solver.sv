@@ -97,14 +97,14 @@ module iqc_solver
   // Register file
   // --------------------------------------------------------------------------
 
-  logic [31:0][23:0] rf;
-  logic              rf_write;
-  logic [23:0]       rf_data;
-  logic [4:0]        read_index_a;
-  logic [4:0]        read_index_b;
-  logic [23:0]       operand_a;
-  logic [23:0]       operand_b;
-  instruction_t      next_ins;
+  logic [REGISTERS-1:0][23:0] rf;
+  logic                       rf_write;
+  logic [23:0]                rf_data;
+  logic [4:0]                 read_index_a;
+  logic [4:0]                 read_index_b;
+  logic [23:0]                operand_a;
+  logic [23:0]                operand_b;
+  instruction_t               next_ins;
 
   // The read indices are registers of their own, loaded with the
   // instruction or with the target pair of the set write, so the read
@@ -119,9 +119,23 @@ module iqc_solver
   assert property (@(posedge clk)
     !(rst_n && phase == S_RUN) || pc <= 10'(PROGRAM_LENGTH));
 
-  always_ff @(posedge datapath_clk)
-    if (rf_write)
-      rf[ins.d] <= rf_data;
+  // Each register has a clock gate of its own in place of a hold multiplexer.
+  for (genvar r = 0; r < REGISTERS; r++) begin : g_register
+    logic        register_clk;
+    logic [23:0] value;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rf_write && ins.d == 5'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk)
+      value <= rf_data;
+
+    assign rf[r] = value;
+  end
 
   // --------------------------------------------------------------------------
   // Multiply-accumulate pipeline
@@ -129,10 +143,10 @@ module iqc_solver
 
   // A MAC issues twice: the low 12 bits of b unsigned, then the high 12 bits
   // signed with 12 more shift. ADD issues once with b = 1, so the accumulator
-  // sees every term in program order. Each issue adds two partial products
-  // (b bits 5:0 unsigned, 12:6 signed) into a carry-save accumulator, because
-  // a 52-bit carry-propagate add does not fit a cycle with this library. The
-  // sum is resolved in two 26-bit halves.
+  // sees every term in program order. The product of an issue stays a
+  // carry-save pair and goes into a carry-save accumulator, because a 52-bit
+  // carry-propagate add does not fit a cycle with this library. The sum is
+  // resolved in two 26-bit halves.
   logic               issue_mac;
   logic               high_half;
   logic               stage1_valid;
@@ -146,9 +160,14 @@ module iqc_solver
   logic [5:0]         mac_shift;
   logic               mac_negate;
   logic               mac_clear;
-  logic signed [30:0] product0;
-  logic signed [30:0] product1;
-  logic [5:0]         stage2_shift;
+  logic [6:0]         booth_negate;
+  logic [7:0][51:0]   booth_row;
+  logic [51:0]        tree_sum;
+  logic [51:0]        tree_carry;
+  logic [51:0]        product_sum;
+  logic [51:0]        product_carry;
+  logic               stage2_fine;
+  logic [2:0]         stage2_coarse;
   logic               stage2_negate;
   logic               stage2_clear;
   logic [51:0]        term0;
@@ -192,46 +211,137 @@ module iqc_solver
     end
   end
 
+  // The pipeline registers load in every cycle and are used only behind
+  // their valid bits, so they need no hold multiplexers.
+
   // operands
   always_ff @(posedge datapath_clk) begin
-    if (issue_mac) begin
-      mac_a      <= operand_a;
-      mac_negate <= ins.f[F_NEGATE];
-      if (ins.op == OP_ADD) begin
-        mac_b     <= 13'sd1;
-        mac_shift <= ins.imm;
-        mac_clear <= ins.f[F_CLEAR];
-      end else if (!high_half) begin
-        mac_b     <= $signed({1'b0, operand_b[11:0]});
-        mac_shift <= ins.imm;
-        mac_clear <= ins.f[F_CLEAR];
-      end else begin
-        mac_b     <= 13'($signed(operand_b[23:12]));
-        mac_shift <= ins.imm + 6'd12;
-        mac_clear <= 1'b0;
-      end
+    mac_a      <= operand_a;
+    mac_negate <= ins.f[F_NEGATE];
+    if (ins.op == OP_ADD) begin
+      mac_b     <= 13'sd1;
+      mac_shift <= ins.imm;
+      mac_clear <= ins.f[F_CLEAR];
+    end else if (!high_half) begin
+      mac_b     <= $signed({1'b0, operand_b[11:0]});
+      mac_shift <= ins.imm;
+      mac_clear <= ins.f[F_CLEAR];
+    end else begin
+      mac_b     <= 13'($signed(operand_b[23:12]));
+      mac_shift <= ins.imm + 6'd12;
+      mac_clear <= 1'b0;
     end
   end
 
-  // partial products
-  always_ff @(posedge datapath_clk) begin
-    if (stage1_valid) begin
-      product0      <= 31'(mac_a * $signed({1'b0, mac_b[5:0]}));
-      product1      <= 31'(mac_a * $signed(mac_b[12:6]));
-      stage2_shift  <= mac_shift;
-      stage2_negate <= mac_negate;
-      stage2_clear  <= mac_clear;
+  // minus the sum of 2^(24 + 2 i) over the seven rows
+  localparam logic [51:0] BOOTH_CORRECTION = 52'hF_FFEA_AB00_0000;
+
+  // Radix-4 Booth rows. Each row has its sign bit inverted in place of a
+  // sign extension, and the last row holds the constant that corrects for it.
+  // The +1 of a negative row goes into a free bit of the next row.
+  always_comb begin
+    logic [14:0] digits;
+    logic [24:0] magnitude;
+    logic        one;
+    logic        two;
+    logic [51:0] previous_negate;
+
+    digits          = {mac_b[12], mac_b, 1'b0};
+    previous_negate = 52'd0;
+    for (int i = 0; i < 7; i++) begin
+      one  = digits[2 * i + 1] ^ digits[2 * i];
+      two  = (digits[2 * i + 2] && !digits[2 * i + 1] && !digits[2 * i])
+          || (!digits[2 * i + 2] && digits[2 * i + 1] && digits[2 * i]);
+      booth_negate[i] = digits[2 * i + 2];
+      if (one)
+        magnitude = 25'(mac_a);
+      else if (two)
+        magnitude = {mac_a, 1'b0};
+      else
+        magnitude = 25'd0;
+      booth_row[i]    = (52'(magnitude ^ {!booth_negate[i], {24{booth_negate[i]}}}) << (2 * i))
+                      | previous_negate;
+      previous_negate = 52'(booth_negate[i]) << (2 * i);
     end
+    booth_row[7] = BOOTH_CORRECTION | 52'(booth_negate[6]) << 12;
   end
+
+  function automatic logic [103:0] compress(input logic [51:0] x, input logic [51:0] y,
+                                            input logic [51:0] z);
+    return {x ^ y ^ z, (x[50:0] & y[50:0]) | (x[50:0] & z[50:0]) | (y[50:0] & z[50:0]), 1'b0};
+  endfunction
+
+  // four carry-save levels, eight rows to two
+  always_comb begin
+    logic [51:0] sum1;
+    logic [51:0] carry1;
+    logic [51:0] sum2;
+    logic [51:0] carry2;
+    logic [51:0] sum3;
+    logic [51:0] carry3;
+    logic [51:0] sum4;
+    logic [51:0] carry4;
+    logic [51:0] sum5;
+    logic [51:0] carry5;
+
+    {sum1, carry1}         = compress(booth_row[0], booth_row[1], booth_row[2]);
+    {sum2, carry2}         = compress(booth_row[3], booth_row[4], booth_row[5]);
+    {sum3, carry3}         = compress(sum1, carry1, sum2);
+    {sum4, carry4}         = compress(carry2, booth_row[6], booth_row[7]);
+    {sum5, carry5}         = compress(sum3, carry3, sum4);
+    {tree_sum, tree_carry} = compress(sum5, carry5, carry4);
+  end
+
+  // partial product sum and carry
+  always_ff @(posedge datapath_clk) begin
+    product_sum   <= tree_sum;
+    product_carry <= tree_carry;
+    stage2_fine   <= mac_shift[0];
+    stage2_coarse <= coarse_code(mac_shift[5:1]);
+    stage2_negate <= mac_negate;
+    stage2_clear  <= mac_clear;
+  end
+
+  // The program shifts a term by 0, 1, 12, 16, 18 or 20, and the high half
+  // of a MAC adds 12. The shift is coded as a bit of 1 and a choice of six
+  // coarse steps, because a barrel shifter for each of the two vectors costs
+  // about twice as much.
+  function automatic logic [2:0] coarse_code(input logic [4:0] half_shift);
+    case (half_shift)
+      5'd6:    return 3'd1;
+      5'd8:    return 3'd2;
+      5'd9:    return 3'd3;
+      5'd10:   return 3'd4;
+      5'd12:   return 3'd5;
+      default: return 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [51:0] term_shift(input logic [51:0] value, input logic fine,
+                                             input logic [2:0] coarse);
+    logic [51:0] shifted_fine;
+    shifted_fine = fine ? value << 1 : value;
+    case (coarse)
+      3'd1:    return shifted_fine << 12;
+      3'd2:    return shifted_fine << 16;
+      3'd3:    return shifted_fine << 18;
+      3'd4:    return shifted_fine << 20;
+      3'd5:    return shifted_fine << 24;
+      default: return shifted_fine;
+    endcase
+  endfunction
+
+  assert property (@(posedge clk)
+    !(rst_n && stage1_valid) || mac_shift == 6'd0 || mac_shift == 6'd1
+    || {mac_shift[5:1], 1'b0} == 6'd12 || mac_shift == 6'd16 || mac_shift == 6'd18
+    || mac_shift == 6'd20 || mac_shift == 6'd24);
 
   // shifted terms, inverted for a subtraction
   always_ff @(posedge datapath_clk) begin
-    if (stage2_valid) begin
-      term0         <= (52'(product0) << stage2_shift) ^ {52{stage2_negate}};
-      term1         <= (52'(product1) << (stage2_shift + 6'd6)) ^ {52{stage2_negate}};
-      stage3_negate <= stage2_negate;
-      stage3_clear  <= stage2_clear;
-    end
+    term0         <= term_shift(product_sum, stage2_fine, stage2_coarse) ^ {52{stage2_negate}};
+    term1         <= term_shift(product_carry, stage2_fine, stage2_coarse) ^ {52{stage2_negate}};
+    stage3_negate <= stage2_negate;
+    stage3_clear  <= stage2_clear;
   end
 
   // Two carry-save levels. The free low bit of each carry vector takes the
@@ -347,9 +457,11 @@ module iqc_solver
 
   assign shifted = (shift_amount > 8'd51) ? $signed({52{shift_in[51]}}) : shift_in >>> shift_amount;
 
+  // The shifter inputs hold while an instruction waits, except a bin read,
+  // which is used in the cycle after it arrives. So the result register
+  // loads in every cycle.
   always_ff @(posedge datapath_clk)
-    if (!staged)
-      shifted_held <= shifted;
+    shifted_held <= shifted;
 
   assign norm_length = bit_length(shift_in);
   assign norm_shift  = (norm_length > ins.imm) ? norm_length - ins.imm : 6'd0;
@@ -358,11 +470,10 @@ module iqc_solver
   // Divider
   // --------------------------------------------------------------------------
 
-  // Restoring division, two quotient bits a cycle from three trial
-  // subtractions side by side. The operands are registered, the magnitude and
-  // 3 b are formed, the first partial remainder decides on a quotient of 2^24
-  // or more, twelve steps follow and the sign is applied in a cycle of its
-  // own. A quotient of 2^23 or more saturates.
+  // Restoring division, one quotient bit a cycle. The first partial
+  // remainder decides on a quotient of 2^24 or more, and a quotient of 2^23
+  // or more saturates. The quotient bits enter the low dividend register as
+  // its bits leave it.
   localparam logic [2:0] D_IDLE    = 3'd0;
   localparam logic [2:0] D_PREPARE = 3'd1;
   localparam logic [2:0] D_CHECK   = 3'd2;
@@ -371,35 +482,42 @@ module iqc_solver
   localparam logic [2:0] D_DONE    = 3'd5;
 
   logic [2:0]         div_state;
-  logic [3:0]         div_count;
+  logic [4:0]         div_count;
   logic signed [23:0] div_a;
   logic [5:0]         div_shift;
   logic signed [23:0] divisor;
-  logic [25:0]        divisor3;
   logic [23:0]        dividend_magnitude;
   logic [47:0]        dividend;
   logic [23:0]        div_remainder;
   logic [23:0]        div_low;
-  logic [23:0]        div_quotient;
   logic               div_negative;
   logic [23:0]        div_result;
   logic               div_done;
-  logic [26:0]        trial;
-  // A kept difference is below the divisor, so its bits 25:24 are zero.
+  logic [24:0]        trial;
+  // A kept difference is below the divisor, so its bit 24 is zero.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [26:0]        difference1;
-  logic [26:0]        difference2;
-  logic [26:0]        difference3;
+  logic [25:0]        difference;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign div_done           = div_state == D_DONE;
   assign dividend_magnitude = div_a[23] ? 24'(-div_a) : div_a;
-  assign dividend           = 48'(dividend_magnitude) << div_shift;
 
-  assign trial       = {1'b0, div_remainder, div_low[23:22]};
-  assign difference1 = trial - 27'(divisor);
-  assign difference2 = trial - {2'b0, divisor, 1'b0};
-  assign difference3 = trial - 27'(divisor3);
+  // The program divides with a shift of 12, 18, 20 or 24 only.
+  always_comb begin
+    case (div_shift)
+      6'd12:   dividend = 48'(dividend_magnitude) << 12;
+      6'd18:   dividend = 48'(dividend_magnitude) << 18;
+      6'd20:   dividend = 48'(dividend_magnitude) << 20;
+      default: dividend = 48'(dividend_magnitude) << 24;
+    endcase
+  end
+
+  assert property (@(posedge clk)
+    !(rst_n && div_state == D_PREPARE) || div_shift == 6'd12 || div_shift == 6'd18
+    || div_shift == 6'd20 || div_shift == 6'd24);
+
+  assign trial      = {div_remainder, div_low[23]};
+  assign difference = 26'(trial) - 26'(divisor);
 
   always_ff @(posedge datapath_clk) begin
     case (div_state)
@@ -412,24 +530,10 @@ module iqc_solver
         div_remainder <= dividend[47:24];
         div_low       <= dividend[23:0];
         div_negative  <= div_a[23];
-        divisor3      <= 26'(divisor) + {1'b0, divisor, 1'b0};
-        div_quotient  <= 24'd0;
       end
       D_STEP: begin
-        div_low <= div_low << 2;
-        if (!difference3[26]) begin
-          div_remainder <= difference3[23:0];
-          div_quotient  <= {div_quotient[21:0], 2'd3};
-        end else if (!difference2[26]) begin
-          div_remainder <= difference2[23:0];
-          div_quotient  <= {div_quotient[21:0], 2'd2};
-        end else if (!difference1[26]) begin
-          div_remainder <= difference1[23:0];
-          div_quotient  <= {div_quotient[21:0], 2'd1};
-        end else begin
-          div_remainder <= trial[23:0];
-          div_quotient  <= {div_quotient[21:0], 2'd0};
-        end
+        div_low       <= {div_low[22:0], !difference[25]};
+        div_remainder <= difference[25] ? trial[23:0] : difference[23:0];
       end
       default: begin
       end
@@ -439,7 +543,7 @@ module iqc_solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       div_state  <= D_IDLE;
-      div_count  <= 4'd0;
+      div_count  <= 5'd0;
       div_result <= 24'd0;
     end else begin
       case (div_state)
@@ -458,20 +562,20 @@ module iqc_solver
             div_result <= div_negative ? 24'h800001 : 24'h7FFFFF;
             div_state  <= D_DONE;
           end else begin
-            div_count <= 4'd11;
+            div_count <= 5'd23;
             div_state <= D_STEP;
           end
         end
         D_STEP: begin
-          div_count <= div_count - 4'd1;
-          if (div_count == 4'd0)
+          div_count <= div_count - 5'd1;
+          if (div_count == 5'd0)
             div_state <= D_SIGN;
         end
         D_SIGN: begin
-          if (div_quotient[23])
+          if (div_low[23])
             div_result <= div_negative ? 24'h800001 : 24'h7FFFFF;
           else
-            div_result <= div_negative ? -div_quotient : div_quotient;
+            div_result <= div_negative ? -div_low : div_low;
           div_state <= D_DONE;
         end
         default: begin
@@ -487,12 +591,15 @@ module iqc_solver
 
   // Groups of the entry write, each over set words 0 to 4 where it has them.
   // A word to write is prepared in three cycles: the target pair is read and
-  // saturated, the rounded step toward it is formed, then the word.
+  // saturated, the rounded step toward it is formed, then the word. The old
+  // set is copied to words 5 to 9 and marked in force before words 0 to 4
+  // change, so a reset at any point leaves one whole set in force.
   localparam logic [2:0] W_VERSION = 3'd0;
-  localparam logic [2:0] W_COPY    = 3'd1;
-  localparam logic [2:0] W_SMOOTH  = 3'd2;
-  localparam logic [2:0] W_TARGET  = 3'd3;
-  localparam logic [2:0] W_VALID   = 3'd4;
+  localparam logic [2:0] W_TARGET  = 3'd1;
+  localparam logic [2:0] W_COPY    = 3'd2;
+  localparam logic [2:0] W_MARK    = 3'd3;
+  localparam logic [2:0] W_SMOOTH  = 3'd4;
+  localparam logic [2:0] W_VALID   = 3'd5;
 
   logic [2:0]  write_group;
   logic [2:0]  set_word;
@@ -505,7 +612,9 @@ module iqc_solver
   logic [31:0] write_word;
   logic [7:0]  current_version;
   logic        current_valid;
+  logic        current_marked;
   logic        write_last;
+  logic        single_word;
 
   logic signed [17:0] rounding;
 
@@ -525,24 +634,23 @@ module iqc_solver
     return saturate16(24'(18'(current) + shifted_step));
   endfunction
 
-  assign write_last = set_word == 3'd4;
+  assign write_last  = set_word == 3'd4;
+  assign single_word = write_group == W_MARK || write_group == W_VALID;
 
+  // The three stages load in every cycle. Their inputs hold from the read
+  // of a word to its write, so each settles before it is used.
   always_ff @(posedge datapath_clk) begin
-    if (phase == S_WRITE && prepare == 2'd0)
-      target_word <= {saturate16(operand_b), saturate16(operand_a)};
-    if (phase == S_WRITE && prepare == 2'd1) begin
-      step_i <= step_toward(table_word[15:0], target_word[15:0], rounding);
-      step_q <= step_toward(table_word[31:16], target_word[31:16], rounding);
-    end
-    if (phase == S_WRITE && prepare == 2'd2) begin
-      case (write_group)
-        W_COPY:   write_word <= table_word;
-        W_SMOOTH: write_word <= {smoothed(table_word[31:16], step_q, smoothing_shift),
-                                 smoothed(table_word[15:0], step_i, smoothing_shift)};
-        W_TARGET: write_word <= target_word;
-        default:  write_word <= {SIGNATURE, 8'd0, current_version + 8'd1};
-      endcase
-    end
+    target_word <= {saturate16(operand_b), saturate16(operand_a)};
+    step_i      <= step_toward(table_word[15:0], target_word[15:0], rounding);
+    step_q      <= step_toward(table_word[31:16], target_word[31:16], rounding);
+    case (write_group)
+      W_COPY:   write_word <= table_word;
+      W_SMOOTH: write_word <= {smoothed(table_word[31:16], step_q, smoothing_shift),
+                               smoothed(table_word[15:0], step_i, smoothing_shift)};
+      W_TARGET: write_word <= target_word;
+      W_MARK:   write_word <= {SIGNATURE, 8'd1, current_version};
+      default:  write_word <= {SIGNATURE, 8'd0, current_version + 8'd1};
+    endcase
   end
 
   // --------------------------------------------------------------------------
@@ -578,11 +686,10 @@ module iqc_solver
         end
       endcase
       case (write_group)
-        W_VERSION: table_address = 4'd15;
-        W_COPY:    table_address = 4'(set_word) + (word_read ? 4'd5 : 4'd0);
-        W_SMOOTH:  table_address = 4'(set_word);
-        W_TARGET:  table_address = 4'd10 + 4'(set_word);
-        default:   table_address = 4'd15;
+        W_TARGET: table_address = 4'd10 + 4'(set_word);
+        W_COPY:   table_address = 4'(set_word) + ((word_read || current_marked) ? 4'd5 : 4'd0);
+        W_SMOOTH: table_address = 4'(set_word) + (word_read ? 4'd0 : 4'd5);
+        default:  table_address = 4'd15;
       endcase
     end
   end
@@ -603,10 +710,13 @@ module iqc_solver
   logic       bin_source;
   logic       operand_ready;
   logic [1:0] blk_version_match;
+  logic       table_marked;
 
-  // block version against the table: [1] set in force, [0] previous set
+  // Block version against the table: [1] set in force, [0] previous set.
+  // With bit 8 of word 15 set, the set before the one in force is gone.
+  assign table_marked      = eng_rdata[8];
   assign blk_version_match = {block_version == eng_rdata[7:0],
-                              block_version == eng_rdata[7:0] - 8'd1};
+                              block_version == eng_rdata[7:0] - 8'd1 && !table_marked};
 
   assign merge_from_block = ins.f[F_BLOCK];
 
@@ -736,6 +846,7 @@ module iqc_solver
       table_word      <= 32'd0;
       current_version <= 8'd0;
       current_valid   <= 1'b0;
+      current_marked  <= 1'b0;
     end else begin
       case (phase)
         S_IDLE: begin
@@ -752,6 +863,7 @@ module iqc_solver
             zero_set      <= 1'b0;
             previous_set  <= 1'b0;
             block_ready   <= 1'b0;
+            table_data    <= 1'b0;
             staged        <= 1'b0;
           end
         end
@@ -769,7 +881,7 @@ module iqc_solver
           if (ins.op == OP_VER && table_data) begin
             version      <= (eng_rdata[31:16] == SIGNATURE) ? eng_rdata[7:0] : 8'd0;
             zero_set     <= eng_rdata[31:16] != SIGNATURE;
-            previous_set <= !blk_version_match[1];
+            previous_set <= table_marked || !blk_version_match[1];
           end
           if (ins.op == OP_NRM && advance) begin
             if (ins.d[0])
@@ -813,21 +925,22 @@ module iqc_solver
             if (write_group == W_VERSION) begin
               current_version <= (eng_rdata[31:16] == SIGNATURE) ? eng_rdata[7:0] : 8'd0;
               current_valid   <= eng_rdata[31:16] == SIGNATURE;
-              write_group     <= W_COPY;
+              current_marked  <= eng_rdata[31:16] == SIGNATURE && eng_rdata[8];
+              write_group     <= W_TARGET;
             end else begin
               table_word <= current_valid ? eng_rdata : 32'd0;
               word_read  <= 1'b1;
             end
           end
-          if ((word_read || write_group == W_TARGET || write_group == W_VALID) && prepare != 2'd3)
+          if ((word_read || write_group == W_TARGET || single_word) && prepare != 2'd3)
             prepare <= prepare + 2'd1;
           if (eng_req && eng_gnt && table_write) begin
             word_read <= 1'b0;
             prepare   <= 2'd0;
-            set_word  <= write_last ? 3'd0 : set_word + 3'd1;
-            read_index_a <= target_register(write_last ? 4'd0 : {set_word + 3'd1, 1'b0});
-            read_index_b <= target_register(write_last ? 4'd1 : {set_word + 3'd1, 1'b1});
-            if (write_last || write_group == W_VALID)
+            set_word  <= (write_last || single_word) ? 3'd0 : set_word + 3'd1;
+            read_index_a <= target_register((write_last || single_word) ? 4'd0 : {set_word + 3'd1, 1'b0});
+            read_index_b <= target_register((write_last || single_word) ? 4'd1 : {set_word + 3'd1, 1'b1});
+            if (write_last || single_word)
               write_group <= write_group + 3'd1;
             if (write_group == W_VALID) begin
               phase   <= S_REPORT;

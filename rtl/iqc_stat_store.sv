@@ -179,9 +179,12 @@ module iqc_stat_store
   logic [7:0]  stage4_addr;
   logic [7:0]  stage5_addr;
 
-  // The lock covers the last merge still in flight after the solver moves on.
-  assign command_blocked = (merging || engine_issued) && cmd_stat_addr[9:5] == lock_index;
-  assign issue_engine    = !write_back && bin_req && !engine_issued;
+  // A merge frees the engine slot once its old value is taken, so the next
+  // merge of the block overlaps its write-back. A read waits for the
+  // write-back, and so does a command to the merging state.
+  assign command_blocked = (merging || engine_issued || stage4_valid)
+                        && cmd_stat_addr[9:5] == lock_index;
+  assign issue_engine    = !write_back && bin_req && !engine_issued && (bin_merge || !stage4_valid);
   assign issue_command   = !write_back && !issue_engine && cmd_stat_req && !command_issued
                         && !command_blocked;
 
@@ -223,7 +226,7 @@ module iqc_stat_store
 
       if (issue_engine)
         engine_issued <= 1'b1;
-      else if (bin_ack || write_back)
+      else if (stage3_valid && stage3_kind != A_COMMAND_READ && stage3_kind != A_COMMAND_WRITE)
         engine_issued <= 1'b0;
 
       if (issue_command)
@@ -233,15 +236,11 @@ module iqc_stat_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_back)
-      mem_din <= merged;
-    else if (issue_command)
-      mem_din <= cmd_stat_wdata;
-  end
+  always_ff @(posedge clk)
+    mem_din <= write_back ? merged : cmd_stat_wdata;
 
   // A merge is accepted at issue, so the solver goes on while the bin is
-  // read back; its value is held here until the write.
+  // read back. Its value is held here until the old value arrives.
   logic [47:0] merge_value;
   logic        merge_replace;
 
@@ -297,8 +296,7 @@ module iqc_stat_store
   // Macros and read registers
   // --------------------------------------------------------------------------
 
-  logic [3:0][47:0] read_data;
-  logic [3:0]       read_capture;
+  logic [47:0] read_data;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     iqc_sram_stat u_sram (
@@ -317,13 +315,12 @@ module iqc_stat_store
       .bist_din  (bist_din[m])
     );
 
-    assign read_capture[m] = stage2_valid && stage2_macro == 2'(m)
-                          && stage2_kind != A_COMMAND_WRITE;
-
-    always_ff @(posedge clk)
-      if (read_capture[m])
-        read_data[m] <= stat_dout[m];
   end
+
+  // One read register behind the macro select. Its data is used only in the
+  // cycle after the read, so it loads in every cycle.
+  always_ff @(posedge clk)
+    read_data <= stat_dout[stage2_macro];
 
   // --------------------------------------------------------------------------
   // Merge and returns
@@ -343,28 +340,28 @@ module iqc_stat_store
   logic signed [49:0] merge_total;
 
   assign forget_shift  = (solve_cfg[4][3:0] > 4'(FORGET_MAX)) ? 4'(FORGET_MAX) : solve_cfg[4][3:0];
-  assign old_bin       = read_data[stage3_macro];
-  assign addend_old    = 50'(old_bin);
-  assign addend_forget = ~50'(old_bin >>> forget_shift);
+  assign old_bin       = read_data;
+  // A replacing merge adds its value to zero.
+  assign addend_old    = merge_replace ? 50'd0 : 50'(old_bin);
+  assign addend_forget = ~(merge_replace ? 50'd0 : 50'(old_bin >>> forget_shift));
   assign addend_value  = 50'($signed(merge_value));
 
+  // The carry-save pair must hold into the write-back cycle, because a command
+  // read behind the merge changes the read register in the meantime.
   always_ff @(posedge clk) begin
     if (stage3_valid && stage3_kind == A_ENGINE_MERGE) begin
       merge_save_sum   <= addend_old ^ addend_forget ^ addend_value;
       merge_save_carry <= {(addend_old[48:0] & addend_forget[48:0]) | (addend_old[48:0] & addend_value[48:0])
                            | (addend_forget[48:0] & addend_value[48:0]), 1'b1};
     end
-    if (stage4_valid)
-      merge_low <= 26'(merge_save_sum[24:0]) + 26'(merge_save_carry[24:0]);
+    merge_low <= 26'(merge_save_sum[24:0]) + 26'(merge_save_carry[24:0]);
   end
 
   assign merge_total = {merge_save_sum[49:25] + merge_save_carry[49:25] + 25'(merge_low[25]),
                         merge_low[24:0]};
 
   always_comb begin
-    if (merge_replace)
-      merged = merge_value;
-    else if (merge_total > 50'sh7FFF_FFFF_FFFF)
+    if (merge_total > 50'sh7FFF_FFFF_FFFF)
       merged = 48'h7FFF_FFFF_FFFF;
     else if (merge_total < -50'sh8000_0000_0000)
       merged = 48'h8000_0000_0000;
@@ -377,7 +374,7 @@ module iqc_stat_store
   assign bin_rdata  = old_bin;
 
   assign cmd_stat_gnt   = stage2_valid && (stage2_kind == A_COMMAND_READ || stage2_kind == A_COMMAND_WRITE);
-  assign cmd_stat_rdata = read_data[stage3_macro];
+  assign cmd_stat_rdata = read_data;
 
   assign solve_idle = !solver_busy && !stage1_valid && !stage2_valid && !stage3_valid
                    && !stage4_valid && !stage5_valid && mem_men == 4'd0;

@@ -2,7 +2,11 @@
 // iqc_tx_stats.sv    TX lag sums and absolute sums of a block
 // ============================================================================
 
-module iqc_tx_stats (
+module iqc_tx_stats
+    import iqc_align_pkg::*;
+#(
+    parameter int LAGS = 8
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -11,6 +15,7 @@ module iqc_tx_stats (
     input  logic        stat_step,
     input  logic        stat_first,
     input  logic [1:0]  stat_lag,
+    input  logic        stat_half,
     input  logic        abs_tx_step,
     input  logic        abs_lb_step,
     input  logic [23:0] x_now,
@@ -25,6 +30,14 @@ module iqc_tx_stats (
 
     localparam int ACC_BITS = 33;
     localparam int ABS_BITS = 21;
+
+    // With eight coarse passes or more, each lag takes two passes and one
+    // multiplier pair (half 0 the ii and qq terms, half 1 the qi and iq
+    // terms). With fewer passes both pairs run in one pass.
+    localparam int PASSES   = (64 + LAGS - 1) / LAGS;
+    localparam int UNITS    = PASSES >= 8 ? 1 : 2;
+    localparam int WORDS    = 2 * UNITS;
+    localparam int CHAIN    = 16;
 
     // ------------------------------------------------------------------------
     // Operands
@@ -52,32 +65,34 @@ module iqc_tx_stats (
     assign b_q = lagged[23:12];
 
     // ------------------------------------------------------------------------
-    // Partial products
+    // Product rows, edge 3
     // ------------------------------------------------------------------------
 
-    // Each 12x12 product is split on the six low bits of its second operand
-    // and finished in the next stage, so no stage holds a whole multiply.
-    logic signed [6:0]  b_i_low;
-    logic signed [6:0]  b_q_low;
-    logic signed [5:0]  b_i_high;
-    logic signed [5:0]  b_q_high;
+    // Sum and carry words of a b, ACC_BITS each
+    function automatic logic [2*ACC_BITS-1:0] product_words(input logic signed [11:0] a,
+                                                           input logic signed [11:0] b);
+        row_set_t rows;
+        // verilator lint_off UNUSEDSIGNAL
+        row_t     sum;
+        row_t     carry;
+        // verilator lint_on UNUSEDSIGNAL
+        rows = '0;
+        for (int j = 0; j < 6; j++) begin
+            rows[j] = booth_row(ROW_BITS'(a), 12, ROW_BITS'(b), j, 1'b0, 0);
+        end
+        rows[6]        = booth_offset(12, 12, 0) | booth_last(ROW_BITS'(b), 12, 1'b0, 0);
+        {carry, sum}   = compress_rows(rows, 7);
+        return {carry[ACC_BITS-1:0], sum[ACC_BITS-1:0]};
+    endfunction
 
-    assign b_i_low  = {1'b0, b_i[5:0]};
-    assign b_q_low  = {1'b0, b_q[5:0]};
-    assign b_i_high = b_i[11:6];
-    assign b_q_high = b_q[11:6];
-
-    logic signed [17:0] ii_low;
-    logic signed [17:0] ii_high;
-    logic signed [17:0] qq_low;
-    logic signed [17:0] qq_high;
-    logic signed [17:0] iq_low;
-    logic signed [17:0] iq_high;
-    logic signed [17:0] qi_low;
-    logic signed [17:0] qi_high;
-    logic               step_3;
-    logic               first_3;
-    logic               part_clk;
+    // Unit u forms the terms of half u, or of stat_half when it is alone
+    logic [UNITS-1:0][ACC_BITS-1:0] first_sum;
+    logic [UNITS-1:0][ACC_BITS-1:0] first_carry;
+    logic [UNITS-1:0][ACC_BITS-1:0] second_sum;
+    logic [UNITS-1:0][ACC_BITS-1:0] second_carry;
+    logic                step_3;
+    logic                first_3;
+    logic                part_clk;
 
     iqc_clock_gate u_part_gate (
         .clk         (clk),
@@ -86,134 +101,114 @@ module iqc_tx_stats (
         .gated_clk   (part_clk)
     );
 
-    always_ff @(posedge part_clk) begin
-        ii_low  <= a_i * b_i_low;
-        ii_high <= a_i * b_i_high;
-        qq_low  <= a_q * b_q_low;
-        qq_high <= a_q * b_q_high;
-        iq_low  <= a_i * b_q_low;
-        iq_high <= a_i * b_q_high;
-        qi_low  <= a_q * b_i_low;
-        qi_high <= a_q * b_i_high;
-        first_3 <= stat_first;
+    for (genvar u = 0; u < UNITS; u++) begin : g_product
+        logic               half;
+        logic signed [11:0] first_a;
+        logic signed [11:0] second_a;
+
+        assign half     = UNITS == 1 ? stat_half : u == 1;
+        assign first_a  = half ? a_q : a_i;
+        assign second_a = half ? a_i : a_q;
+
+        // half 0: ii and qq, half 1: qi and iq
+        always_ff @(posedge part_clk) begin
+            {first_carry[u], first_sum[u]}   <= product_words(first_a, b_i);
+            {second_carry[u], second_sum[u]} <= product_words(second_a, b_q);
+        end
     end
 
-    // ------------------------------------------------------------------------
-    // Products
-    // ------------------------------------------------------------------------
-
-    function automatic logic [23:0] join_product(logic [17:0] high, logic [17:0] low);
-        return {high, 6'b0} + {{6{low[17]}}, low};
-    endfunction
-
-    logic [23:0] ii;
-    logic [23:0] qq;
-    logic [23:0] iq;
-    logic [23:0] qi;
-    logic        step_4;
-    logic        first_4;
-    logic        product_clk;
-
-    iqc_clock_gate u_product_gate (
-        .clk         (clk),
-        .enable      (step_3),
-        .test_enable (scan_en),
-        .gated_clk   (product_clk)
-    );
-
-    always_ff @(posedge product_clk) begin
-        ii      <= join_product(ii_high, ii_low);
-        qq      <= join_product(qq_high, qq_low);
-        iq      <= join_product(iq_high, iq_low);
-        qi      <= join_product(qi_high, qi_low);
-        first_4 <= first_3;
+    always_ff @(posedge part_clk) begin
+        first_3 <= stat_first;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_3 <= 1'b0;
-            step_4 <= 1'b0;
         end else begin
             step_3 <= stat_step;
-            step_4 <= step_3;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Lag sums
+    // Lag sums, edge 4
     // ------------------------------------------------------------------------
 
-    function automatic logic [24:0] add(logic [23:0] a, logic [23:0] b);
-        return {a[23], a} + {b[23], b};
+    // base + (s1 + c1) + sign (s2 + c2), with -(s + c) = ~s + ~c + 2
+    function automatic logic [ACC_BITS-1:0] accumulate(input logic [ACC_BITS-1:0] base,
+                                                       input logic [ACC_BITS-1:0] sum_1,
+                                                       input logic [ACC_BITS-1:0] carry_1,
+                                                       input logic [ACC_BITS-1:0] sum_2,
+                                                       input logic [ACC_BITS-1:0] carry_2,
+                                                       input logic negate);
+        row_set_t            rows;
+        logic [ACC_BITS-1:0] sum_2_signed;
+        logic [ACC_BITS-1:0] carry_2_signed;
+        // verilator lint_off UNUSEDSIGNAL
+        row_t                sum;
+        row_t                carry;
+        // verilator lint_on UNUSEDSIGNAL
+        sum_2_signed   = negate ? ~sum_2 : sum_2;
+        carry_2_signed = negate ? ~carry_2 : carry_2;
+        rows         = '0;
+        rows[0]      = ROW_BITS'(base);
+        rows[1]      = ROW_BITS'(sum_1);
+        rows[2]      = ROW_BITS'(carry_1);
+        rows[3]      = ROW_BITS'(sum_2_signed);
+        rows[4]      = ROW_BITS'(carry_2_signed);
+        rows[5]      = ROW_BITS'({negate, 1'b0});
+        {carry, sum} = compress_rows(rows, negate ? 6 : 5);
+        return sum[ACC_BITS-1:0] + carry[ACC_BITS-1:0];
     endfunction
 
-    function automatic logic [24:0] subtract(logic [23:0] a, logic [23:0] b);
-        return {a[23], a} - {b[23], b};
-    endfunction
-
-    function automatic logic [ACC_BITS-1:0] widen(logic [24:0] value);
-        return {{(ACC_BITS-25){value[24]}}, value};
-    endfunction
-
-    // R_k = sum x(n) conj(x(n-k)), P_k = sum x(n) x(n-k)
-    typedef struct packed {
-        logic [ACC_BITS-1:0] r_re;
-        logic [ACC_BITS-1:0] r_im;
-        logic [ACC_BITS-1:0] p_re;
-        logic [ACC_BITS-1:0] p_im;
-    } lag_sums_t;
-
-    lag_sums_t terms;
-    lag_sums_t working;
-
-    assign terms.r_re = widen(add(ii, qq));
-    assign terms.r_im = widen(subtract(qi, iq));
-    assign terms.p_re = widen(subtract(ii, qq));
-    assign terms.p_im = widen(add(iq, qi));
-
-    logic sum_clk;
+    // Word 4 k + 2 h + w of the chain is lag k, half h, with w = 0 for
+    // first + second (Re R_k, Im P_k) and w = 1 for first - second (Re P_k,
+    // Im R_k). The top WORDS places accumulate the current pass, and every
+    // pass start moves the chain down by WORDS, so after the last TX
+    // statistics pass each word stands in its own place without a write
+    // mux. Im R_0 ends in word 3, which is not read.
+    logic [WORDS-1:0][ACC_BITS-1:0]         working;
+    logic [CHAIN-WORDS-1:0][ACC_BITS-1:0]   stored;
+    logic [CHAIN-1:0][ACC_BITS-1:0]         chain;
+    logic                sum_clk;
+    logic                shift_clk;
 
     iqc_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (step_4),
+        .enable      (step_3),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
 
-    always_ff @(posedge sum_clk) begin
-        if (first_4) begin
-            working <= terms;
-        end else begin
-            working.r_re <= working.r_re + terms.r_re;
-            working.r_im <= working.r_im + terms.r_im;
-            working.p_re <= working.p_re + terms.p_re;
-            working.p_im <= working.p_im + terms.p_im;
-        end
-    end
-
-    // The finished sums of a pass move down one place when the next pass
-    // starts, so after pass 3 they stand in lag order without a write mux.
-    // R_0 is real, and its imaginary part falls off the end.
-    lag_sums_t                lag_2;
-    lag_sums_t                lag_1;
-    logic [ACC_BITS-1:0]      lag_0_r_re;
-    logic [ACC_BITS-1:0]      lag_0_p_re;
-    logic [ACC_BITS-1:0]      lag_0_p_im;
-    logic                     shift_clk;
-
     iqc_clock_gate u_shift_gate (
         .clk         (clk),
-        .enable      (step_4 & first_4),
+        .enable      (step_3 & first_3),
         .test_enable (scan_en),
         .gated_clk   (shift_clk)
     );
 
+    assign chain = {working, stored};
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_sum
+        localparam int PLUS  = 2 * u;
+        localparam int MINUS = PLUS + 1;
+
+        logic [ACC_BITS-1:0] plus_base;
+        logic [ACC_BITS-1:0] minus_base;
+
+        // The first sample of a pass loads instead of adding
+        assign plus_base  = first_3 ? '0 : working[PLUS];
+        assign minus_base = first_3 ? '0 : working[MINUS];
+
+        always_ff @(posedge sum_clk) begin
+            working[PLUS]  <= accumulate(plus_base, first_sum[u], first_carry[u],
+                                         second_sum[u], second_carry[u], 1'b0);
+            working[MINUS] <= accumulate(minus_base, first_sum[u], first_carry[u],
+                                         second_sum[u], second_carry[u], 1'b1);
+        end
+    end
+
     always_ff @(posedge shift_clk) begin
-        lag_2      <= working;
-        lag_1      <= lag_2;
-        lag_0_r_re <= lag_1.r_re;
-        lag_0_p_re <= lag_1.p_re;
-        lag_0_p_im <= lag_1.p_im;
+        stored <= chain[CHAIN-1:WORDS];
     end
 
     // ------------------------------------------------------------------------
@@ -262,21 +257,21 @@ module iqc_tx_stats (
 
     always_comb begin
         case (sum_sel)
-            5'd0:    sum_data = word(lag_0_r_re);
-            5'd1:    sum_data = word(lag_1.r_re);
-            5'd2:    sum_data = word(lag_1.r_im);
-            5'd3:    sum_data = word(lag_2.r_re);
-            5'd4:    sum_data = word(lag_2.r_im);
-            5'd5:    sum_data = word(working.r_re);
-            5'd6:    sum_data = word(working.r_im);
-            5'd7:    sum_data = word(lag_0_p_re);
-            5'd8:    sum_data = word(lag_0_p_im);
-            5'd9:    sum_data = word(lag_1.p_re);
-            5'd10:   sum_data = word(lag_1.p_im);
-            5'd11:   sum_data = word(lag_2.p_re);
-            5'd12:   sum_data = word(lag_2.p_im);
-            5'd13:   sum_data = word(working.p_re);
-            5'd14:   sum_data = word(working.p_im);
+            5'd0:    sum_data = word(chain[0]);
+            5'd1:    sum_data = word(chain[4]);
+            5'd2:    sum_data = word(chain[7]);
+            5'd3:    sum_data = word(chain[8]);
+            5'd4:    sum_data = word(chain[11]);
+            5'd5:    sum_data = word(chain[12]);
+            5'd6:    sum_data = word(chain[15]);
+            5'd7:    sum_data = word(chain[1]);
+            5'd8:    sum_data = word(chain[2]);
+            5'd9:    sum_data = word(chain[5]);
+            5'd10:   sum_data = word(chain[6]);
+            5'd11:   sum_data = word(chain[9]);
+            5'd12:   sum_data = word(chain[10]);
+            5'd13:   sum_data = word(chain[13]);
+            5'd14:   sum_data = word(chain[14]);
             default: sum_data = '0;
         endcase
     end

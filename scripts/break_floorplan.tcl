@@ -2,7 +2,7 @@
 # break_floorplan.tcl    Deliberately wrong floorplan for check_floorplan
 # ============================================================================
 
-read_db $::env(BUILD_DIR)/7_gpl.odb
+read_db $::env(BUILD_DIR)/8_dpl.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -19,4 +19,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_db $::env(BUILD_DIR)/bad/7_gpl.odb
+write_db $::env(BUILD_DIR)/bad/8_dpl.odb

@@ -83,23 +83,9 @@ foreach layer [$tech getLayers] {
 verdict [expr {[llength $missing] == 0}] keepout_layers \
   [expr {[llength $missing] ? "no routing blockage on $missing" : "routing blockage on all [llength $covered] layers"}]
 
-# Before legalization a cell may overlap the edge of the keep-out, so a
-# standard cell counts when its centre lies inside. A macro counts when it
-# overlaps at all.
 set intruders {}
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set inside [overlaps $box {*}$keep]
-  } else {
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set inside [expr {$x >= $keep_x0 && $x < $keep_x1 && $y >= $keep_y0 && $y < $keep_y1}]
-  }
-  if {$inside} {
+  if {[$inst isPlaced] && [overlaps [$inst getBBox] {*}$keep]} {
     lappend intruders [$inst getName]
   }
 }
@@ -505,14 +491,26 @@ for {set index 0} {$index < 8} {incr index} {
     lappend problems "[llength $wrong_enable] flops with SCE off scan_en, first [lindex $wrong_enable 0]"
   }
 
-  # The last flop must not take its D from a port or another domain.
+  # The last flop must not take its D, through buffers, from a port or from
+  # a flop of the other domain.
   if {[llength $flops]} {
     set last [lindex $flops 0]
-    set source [driver_of [[$last findITerm D] getNet]]
     set dnet [[$last findITerm D] getNet]
-    if {[llength [$dnet getBTerms]] ||
+    set source {}
+    for {set depth 0} {$depth < 16 && $dnet ne "NULL"} {incr depth} {
+      set source [driver_of $dnet]
+      if {[llength [$dnet getBTerms]] || $source eq {}} {
+        break
+      }
+      set inst [$source getInst]
+      if {[$inst findITerm A] eq "NULL" || [llength [$inst getITerms]] > 4} {
+        break
+      }
+      set dnet [[$inst findITerm A] getNet]
+    }
+    if {$dnet ne "NULL" && ([llength [$dnet getBTerms]] ||
         ($source ne {} && [[$source getInst] findITerm CLK] ne "NULL" &&
-         [domain_of [$source getInst]] ne $want)} {
+         [domain_of [$source getInst]] ne $want))} {
       lappend problems "ends on the synchronizer stage [$last getName]"
     }
   }

@@ -48,7 +48,9 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     string fault_name;
     stuck_mask = '0;
     if ($value$plusargs("mbist_fault=%s", fault_name))
-      if (contains($sformatf("%m"), {"u_sram_", fault_name, "."}))
+      if (contains($sformatf("%m"), {"u_sram_", fault_name, "."}) ||
+          (fault_name.len() == 5 && fault_name.substr(0, 3) == "stat" &&
+           contains($sformatf("%m"), {"g_macro[", fault_name.substr(4, 4), "]"})))
         stuck_mask[FAULT_BIT] = 1'b1;
     for (int i = 0; i < 256; i++)
       memory[i] = WIDTH'({$urandom, $urandom});

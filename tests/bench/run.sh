@@ -30,7 +30,7 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
 endmodule
 CELL
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 1000 --x-initial unique --x-assign unique \
   --top-module hakeon_iqc_tb -Mdir "$build" \
   "$build/sg13g2_slgcp_1.sv" $rtl tb/models/*.v tb/hakeon_iqc_tb.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -67,7 +67,7 @@ for run in "${runs[@]}"; do
   log="$build/${name//[^A-Za-z0-9_=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build/Vhakeon_iqc_tb" $run +period_ns=7.2727 > "$log" 2>&1
+  timeout 300 "$build/Vhakeon_iqc_tb" +verilator+rand+reset+2 +verilator+seed+7 $run +period_ns=7.2727 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)

@@ -60,7 +60,8 @@ for lags in 4 5 8 12; do
     vectors="$build/vectors_$lags"
     python3 "$here/gen_vectors.py" "$vectors" "$lags" --engine
     iverilog -g2012 -o "$build/reader_$lags.vvp" -P tb_capture_reader.LAGS="$lags" \
-        "$here/tb_capture_reader.sv" "$here/stub_aligner.sv" "$here/stub_correlator.sv" \
+        "$root/rtl/iqc_align_pkg.sv" "$here/tb_capture_reader.sv" \
+        "$here/stub_aligner.sv" "$here/stub_correlator.sv" \
         "${reader_rtl[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
         > "$build/reader_$lags.build.log" 2>&1 \
         || { cat "$build/reader_$lags.build.log"; fail "build tb_capture_reader LAGS=$lags"; continue; }
@@ -88,7 +89,8 @@ fi
 obj="$build/crossing"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$obj" --top-module tb_capture_crossing \
-    "$here/tb_capture_crossing.sv" "$here/stub_aligner.sv" "$here/stub_correlator.sv" \
+    "$root/rtl/iqc_align_pkg.sv" "$here/tb_capture_crossing.sv" \
+    "$here/stub_aligner.sv" "$here/stub_correlator.sv" \
     "$root/rtl/iqc_capture_writer.sv" "$root/rtl/iqc_reset_sync.sv" \
     "${reader_rtl[@]}" "$here/sg13g2_slgcp_1.sv" \
     > "$build/crossing.build.log" 2>&1 \
@@ -104,11 +106,11 @@ fi
 
 # Icarus has no concurrent assertions, so this bench runs on Verilator with a
 # behavioural model of the clock gate cell.
-for lags in 8 12; do
+for lags in 4 8 12; do
     obj="$build/engine_$lags"
     verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
         --Mdir "$obj" --top-module tb_capture_engine -GLAGS="$lags" \
-        "$here/tb_capture_engine.sv" "$root/rtl/iqc_align_pkg.sv" \
+        "$root/rtl/iqc_align_pkg.sv" "$here/tb_capture_engine.sv" \
         "$root/rtl/iqc_aligner.sv" "$root/rtl/iqc_correlator.sv" \
         "${reader_rtl[@]}" "$here/sg13g2_slgcp_1.sv" \
         > "$build/engine_$lags.build.log" 2>&1 \

@@ -51,13 +51,13 @@ run() {
 
 run tb_sync "$rtl/iqc_reset_sync.sv" "$rtl/iqc_sync.sv" "$rtl/iqc_clock_gate.sv" $models
 
-run tb_precorrector "$rtl/iqc_precorrector.sv"
+run tb_precorrector "$rtl/iqc_precorrector.sv" "$rtl/iqc_clock_gate.sv" $models
 
 run tb_coef_manager "$rtl/iqc_coef_manager.sv" "$rtl/iqc_sync.sv" "$rtl/iqc_sram_coef.sv" \
     $models
 
 run tb_command "$rtl/iqc_align_pkg.sv" "$rtl/iqc_solve_pkg.sv" "$rtl/iqc_command.sv" \
-    "$rtl/iqc_sync.sv"
+    "$rtl/iqc_sync.sv" "$rtl/iqc_clock_gate.sv" $models
 
 run tb_mbist "$rtl/iqc_mbist.sv" "$rtl/iqc_mbist_collar.sv" "$rtl/iqc_clock_gate.sv" \
     "$rtl/iqc_sram_cap.sv" "$rtl/iqc_sram_stat.sv" "$rtl/iqc_sram_coef.sv" $models

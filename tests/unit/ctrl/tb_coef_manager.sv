@@ -43,6 +43,7 @@ module tb_coef_manager;
   logic [7:0]       load_version;
   logic [3:0]       load_state;
   logic [1:0]       load_expected;
+  logic [1:0]       load_taken = '0;
 
   iqc_coef_manager dut (.*);
 
@@ -91,17 +92,43 @@ module tb_coef_manager;
   endtask
 
   // --------------------------------------------------------------------------
-  // Converter-side pending registers
+  // Converter-side chains
   // --------------------------------------------------------------------------
 
+  // Each chain takes an offered set after a random wait, as at a sample
+  // boundary, and the set must not change while it is offered.
   logic [171:0] taken [2];
+  logic [171:0] offered [2];
   int           loads [2];
+  int           delay [2];
 
   always @(posedge clk_conv) begin
     for (int c = 0; c < 2; c++) begin
-      if (load[c]) begin
+      if (load[c] && load_taken[c]) begin
         taken[c] <= {load_state, load_version, load_set};
         loads[c] <= loads[c] + 1;
+      end
+    end
+  end
+
+  bit           seen [2];
+
+  always @(negedge clk_conv) begin
+    for (int c = 0; c < 2; c++) begin
+      load_taken[c] = 1'b0;
+      if (!load[c]) begin
+        seen[c]  = 1'b0;
+        delay[c] = $urandom_range(0, 12);
+      end else begin
+        if (!seen[c])
+          offered[c] = {load_state, load_version, load_set};
+        else if (offered[c] != {load_state, load_version, load_set})
+          check(1'b0, $sformatf("chain %0d: set changed while offered", c));
+        seen[c] = 1'b1;
+        if (delay[c] == 0)
+          load_taken[c] = 1'b1;
+        else
+          delay[c]--;
       end
     end
   end
@@ -117,8 +144,11 @@ module tb_coef_manager;
     cmd_coef_we    = write;
     cmd_coef_addr  = address;
     cmd_coef_wdata = data;
-    while (!cmd_coef_gnt)
+    #0.1;
+    while (!cmd_coef_gnt) begin
       @(negedge clk_core);
+      #0.1;
+    end
     @(negedge clk_core);
     cmd_coef_req = 1'b0;
     read_data    = cmd_coef_rdata;
@@ -172,6 +202,8 @@ module tb_coef_manager;
   initial begin
     logic [159:0] set_a;
     logic [159:0] set_b;
+    logic [159:0] set_c;
+    logic [159:0] set_d;
     logic [31:0]  value;
     int           count_before;
     int           other_before;
@@ -212,6 +244,22 @@ module tb_coef_manager;
     wait_load(1'b1, count_before, "valid word write");
     check(taken[1] == {4'd7, 8'h11, set_b}, "reloaded after valid word");
 
+    // The previous bit selects words 5 to 9
+    set_c = random_set();
+    for (int w = 0; w < 5; w++)
+      command_write({1'b1, 4'd7, 4'(w + 5)}, set_c[32*w +: 32]);
+    count_before = loads[1];
+    command_write({1'b1, 4'd7, 4'd15}, 32'hC0EF_0110);
+    wait_load(1'b1, count_before, "previous set");
+    check(taken[1] == {4'd7, 8'h10, set_c}, "previous set and its version");
+    set_d = random_set();
+    for (int w = 0; w < 5; w++)
+      command_write({1'b1, 4'd7, 4'(w)}, set_d[32*w +: 32]);
+    count_before = loads[1];
+    command_write({1'b1, 4'd7, 4'd15}, 32'hC0EF_0011);
+    wait_load(1'b1, count_before, "current set");
+    check(taken[1] == {4'd7, 8'h11, set_d}, "current set after previous");
+
     // A valid word of another entry loads nothing
     count_before = loads[1];
     command_write({1'b1, 4'd6, 4'd15}, 32'hC0EF_0001);
@@ -237,7 +285,7 @@ module tb_coef_manager;
     check(cmd_coef_rdata == set_a[63:32], "command read data");
     cmd_coef_req = 1'b0;
 
-    // Loader before engine: six reads in a row
+    // Loader before engine: seven reads in a row
     count_before = loads[0];
     write_state(1'b0, 4'd3);
     @(negedge clk_core);
@@ -254,7 +302,7 @@ module tb_coef_manager;
       @(negedge clk_core);
     end
     eng_req = 1'b0;
-    check(loader_cycles == 6, $sformatf("loader made %0d reads", loader_cycles));
+    check(loader_cycles == 7, $sformatf("loader made %0d reads", loader_cycles));
     wait_load(1'b0, count_before, "loader over engine");
 
     // Entry lock holds commands to that entry only

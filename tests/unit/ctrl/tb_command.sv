@@ -64,6 +64,8 @@ module tb_command;
   logic [47:0]       cmd_stat_rdata;
   logic              cmd_stat_gnt;
 
+  logic              scan_en = 1'b0;
+
   iqc_command #(.LAGS(8)) dut (.*);
 
   always #3.6 clk = !clk;
@@ -267,10 +269,27 @@ module tb_command;
     write_packet(16'h003, '{32'h5, 32'hA}, 2, 8'd0);
     read_packet(16'h003, 2, 8'd0, data);
     check(data[0] == 32'h105 && data[1] == 32'h10A, $sformatf("STATE %h %h", data[0], data[1]));
-    write_packet(16'h011, '{32'h1111_2222, 32'h3333_4444}, 2, 8'd0);
-    check(align_cfg[1] == 32'h1111_2222 && align_cfg[2] == 32'h3333_4444, "ALIGN_CFG write");
-    write_packet(16'h01B, '{32'h5555_6666}, 1, 8'd0);
-    check(solve_cfg[7] == 32'h5555_6666, "SOLVE_CFG7 write");
+    // Settings keep their defined fields only
+    for (int k = 0; k < 4; k++)
+      check(align_cfg[k] == align_reset[32*k +: 32], $sformatf("ALIGN_CFG%0d reset", k));
+    for (int k = 0; k < 8; k++)
+      check(solve_cfg[k] == solve_reset[32*k +: 32], $sformatf("SOLVE_CFG%0d reset", k));
+    write_packet(16'h010, '{32'hFFFF_FFFF, 32'h1111_2222, 32'h3333_4444, 32'hFFFF_FFFF}, 4, 8'd0);
+    check(align_cfg[0] == 32'h003F_003F && align_cfg[1] == 32'h0011_0022 &&
+          align_cfg[2] == 32'h0000_0044 && align_cfg[3] == 32'h8000_FFFF, "ALIGN_CFG write");
+    read_packet(16'h010, 4, 8'd0, data);
+    check(data[0] == 32'h003F_003F && data[1] == 32'h0011_0022 && data[2] == 32'h0000_0044 &&
+          data[3] == 32'h8000_FFFF, $sformatf("ALIGN_CFG read %h %h %h %h", data[0], data[1],
+                                              data[2], data[3]));
+    write_packet(16'h014, '{32'h89AB_CDEF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                            32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h5555_6666}, 8, 8'd0);
+    check(solve_cfg[0] == 32'h89AB_CDEF && solve_cfg[1] == 32'h7 && solve_cfg[2] == 32'hF &&
+          solve_cfg[3] == 32'hF && solve_cfg[4] == 32'hF && solve_cfg[5] == 32'h7 &&
+          solve_cfg[6] == 32'h0 && solve_cfg[7] == 32'h0, "SOLVE_CFG write");
+    read_packet(16'h014, 8, 8'd0, data);
+    check(data[0] == 32'h89AB_CDEF && data[1] == 32'h7 && data[5] == 32'h7 && data[6] == 32'h0 &&
+          data[7] == 32'h0, $sformatf("SOLVE_CFG read %h %h %h %h", data[0], data[1], data[6],
+                                      data[7]));
 
     // Coefficient table block
     words = {};

@@ -244,6 +244,14 @@ module tb_mbist;
       g_cap[6].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[8'hA5][2] = 1'b0;
   end
 
+  // capture_hold against the state
+  int hold_mismatches = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && capture_hold !== (dut.state != dut.IDLE))
+      hold_mismatches++;
+  end
+
   initial begin
     int cycles;
 
@@ -303,6 +311,9 @@ module tb_mbist;
     rst_n = 1'b1;
     repeat (20) @(negedge clk);
     expect_true(!running, "BIST resumed after reset");
+
+    expect_true(hold_mismatches == 0,
+                $sformatf("capture_hold differs from the state in %0d cycles", hold_mismatches));
 
     $display("mbist: %0d errors", errors);
     if (errors == 0)

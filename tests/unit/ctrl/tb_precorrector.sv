@@ -24,6 +24,8 @@ module tb_precorrector;
   logic [7:0]   load_version = '0;
   logic [3:0]   load_state = '0;
   logic         load_expected = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         load_taken;
 
   iqc_precorrector dut (.*);
 
@@ -148,8 +150,16 @@ module tb_precorrector;
     end
   end
 
+  // load_taken is sampled before the edge at which the set is taken.
+  bit take_due = 1'b0;
+
+  always @(negedge clk) begin
+    #2;
+    take_due = load && load_taken;
+  end
+
   always @(posedge clk) begin
-    if (load) begin
+    if (take_due) begin
       since_load     = 0;
       newest_version = load_version;
     end
@@ -161,6 +171,22 @@ module tb_precorrector;
         errors++;
       end
     end
+  end
+
+  // Sets taken by an idle running chain, and samples right behind them
+  int  idle_takes = 0;
+  int  close_takes = 0;
+  int  since_idle_take = 100;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.switch_idle && dut.mode == dut.RUN) begin
+      idle_takes++;
+      since_idle_take = 0;
+    end else if (since_idle_take < 100) begin
+      since_idle_take++;
+    end
+    if (rst_n && dut.accept && since_idle_take <= 1)
+      close_takes++;
   end
 
   // --------------------------------------------------------------------------
@@ -185,6 +211,9 @@ module tb_precorrector;
     return set;
   endfunction
 
+  // The set is offered and held until the chain takes it.
+  int take_wait;
+
   task automatic send_set(input logic [159:0] set);
     sets[next_version] = set;
     @(negedge clk);
@@ -192,8 +221,17 @@ module tb_precorrector;
     load_set     = set;
     load_version = next_version;
     load_state   = next_version[3:0];
+    take_wait    = 0;
+    #3;
+    while (!take_due) begin
+      @(negedge clk);
+      #3;
+      take_wait++;
+    end
     @(negedge clk);
     load         = 1'b0;
+    load_set     = ~set;
+    load_version = 8'hEE;
     next_version = next_version + 8'd1;
   endtask
 
@@ -211,6 +249,18 @@ module tb_precorrector;
       else
         gap = $urandom_range(2, 6);
       repeat (gap) @(negedge clk);
+    end
+  endtask
+
+  task automatic send_sparse(input int count, input int longest);
+    for (int n = 0; n < count; n++) begin
+      @(negedge clk);
+      bb_valid = 1'b1;
+      bb_i     = random_value(3);
+      bb_q     = random_value(3);
+      @(negedge clk);
+      bb_valid = 1'b0;
+      repeat ($urandom_range(2, longest)) @(negedge clk);
     end
   endtask
 
@@ -240,6 +290,7 @@ module tb_precorrector;
     int  first_accept;
     int  sent_early;
     bit  active;
+    bit  taken_last;
 
     cycle        = 0;
     errors       = 0;
@@ -264,6 +315,24 @@ module tb_precorrector;
         end
       join
     end
+
+    // Sets taken while the chain is idle or between sparse samples
+    for (int round = 0; round < 60; round++) begin
+      fork
+        send_sparse(6, 24);
+        begin
+          repeat ($urandom_range(1, 80)) @(negedge clk);
+          send_set(random_set(3));
+        end
+      join
+    end
+    repeat (30) @(negedge clk);
+    send_set(random_set(3));
+    if (take_wait > 2) begin
+      $display("ERROR idle chain took its set after %0d cycles", take_wait);
+      errors++;
+    end
+    send_samples(20, 3, 0);
 
     // Extremes for saturation
     send_set(random_set(0));
@@ -304,6 +373,7 @@ module tb_precorrector;
     // Converter reset with a load expected: wait, then load
     converter_reset(1'b1);
     first_accept = -1;
+    taken_last   = 1'b0;
     for (int t = 0; t < 200; t++) begin
       @(negedge clk);
       bb_valid = (t % 4 == 0);
@@ -315,9 +385,11 @@ module tb_precorrector;
         load_set     = sets[next_version];
         load_version = next_version;
         next_version = next_version + 8'd1;
-      end else begin
+      end else if (taken_last) begin
         load = 1'b0;
       end
+      #3;
+      taken_last = take_due;
       @(posedge clk);
       #1;
       if (dut.in_valid && first_accept < 0)
@@ -365,8 +437,13 @@ module tb_precorrector;
       errors++;
     end
 
-    $display("precorrector: %0d samples, %0d outputs, %0d early, %0d errors", accepted, outputs,
-             early_count, errors);
+    if (idle_takes == 0 || close_takes == 0) begin
+      $display("ERROR idle takes %0d, samples right after one %0d", idle_takes, close_takes);
+      errors++;
+    end
+
+    $display("precorrector: %0d samples, %0d outputs, %0d early, %0d idle takes, %0d errors",
+             accepted, outputs, early_count, idle_takes, errors);
     if (errors == 0)
       $display("PASS tb_precorrector");
     else

@@ -35,6 +35,8 @@ check("program rom", rows == est.program_words(),
       f"{len(rows)} rows against {len(est.PROGRAM)} instructions")
 length = re.search(r"PROGRAM_LENGTH = (\d+);", package)
 check("program length", length and int(length.group(1)) == len(est.PROGRAM))
+count = re.search(r"REGISTERS = (\d+);", package)
+check("register count", count and int(count.group(1)) == est.REGISTERS)
 listed = [int(v) for v in re.findall(r"4'd\d+:\s+return 5'd(\d+);", package)]
 check("target registers", listed == est.TARGET_REGISTERS, f"{listed}")
 reset = re.search(r"SOLVE_CFG_RESET = \{([^}]*)\}", package)

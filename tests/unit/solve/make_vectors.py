@@ -69,7 +69,7 @@ def random_set(rng, scale):
 
 def version_cases(rng, cases, block):
     bins = [0] * 32
-    for version, table in ((7, 7), (6, 7), (3, 7), (0, 255), (255, 0)):
+    for version, table in ((7, 7), (6, 7), (3, 7), (0, 255), (255, 0), (7, 0x107), (6, 0x107)):
         entry = random_set(rng, 600) + random_set(rng, 600) + [0] * 5 + [(0xC0EF << 16) | table]
         cases.append(record(1, 9, version, est.SOLVE_CFG_RESET, block, list(bins), entry))
     # invalid entry: zero set, version 1 written
@@ -109,6 +109,8 @@ def random_cases(rng, cases, count):
                int(rng.integers(0, 11)), int(rng.integers(0, 16)), int(rng.integers(0, 8)), 0, 0]
         version = int(rng.integers(0, 256))
         table = version if rng.random() < 0.6 else (version + 1) & 0xFF
+        if rng.random() < 0.2:
+            table |= 0x100
         entry = random_set(rng, 32768) + random_set(rng, 32768) + random_set(rng, 32768)[:5]
         entry.append((0xC0EF << 16) | table if rng.random() < 0.9 else int(rng.integers(0, 1 << 31)))
         chain = int(rng.integers(0, 2))

@@ -77,7 +77,7 @@ result "tb_stat_store on Verilator" $status
 status=0
 iverilog -g2012 -gsupported-assertions -o "$build/tb_stat_store.vvp" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${rtl[@]}" "$here/tb_stat_store.sv" \
-    > "$build/icarus.log" 2>&1 || { grep -v "sorry" "$build/icarus.log"; status=1; }
+    > "$build/icarus.log" 2>&1 || { grep -v "sorry" "$build/icarus.log" || true; status=1; }
 if [ $status -eq 0 ]; then
     vvp -n "$build/tb_stat_store.vvp" +cases="$build/solve_cases" > "$build/sim_icarus.log" 2>&1 || status=1
     grep -v "^ERROR" "$build/sim_icarus.log" | grep "FIGURE\|passed" || true

@@ -11,6 +11,9 @@ module tb_stat_store;
   localparam int RECORD    = 139;
   localparam int MAX_CASES = 1024;
 
+  // table writes of a set: target, old set, mark, new set, valid word
+  localparam int WRITES_IN_SET = 17;
+
   // record layout, in 48-bit words
   localparam int H_CHAIN     = 0;
   localparam int H_STATE     = 1;
@@ -142,9 +145,12 @@ module tb_stat_store;
   assign eng_gnt   = eng_req && !table_busy;
   assign eng_rdata = table_mem[read_addr];
 
+  int table_writes;
+
   // every write of an entry happens with the lock held since the first one
   always_ff @(posedge clk) begin
     if (eng_req && eng_gnt && eng_we) begin
+      table_writes <= table_writes + 1;
       writes_in_entry <= writes_in_entry + 1;
       if (!eng_lock)
         lock_broken <= 1'b1;
@@ -177,11 +183,14 @@ module tb_stat_store;
 
   logic stop;
 
-  task automatic background(input logic [4:0] busy_index);
+  task automatic background(input logic [4:0] busy_index, input int limit);
     logic [9:0]  addr;
     logic [47:0] data;
     logic [47:0] unused;
-    while (!stop) begin
+    int          count;
+    count = 0;
+    while (!stop && (limit < 0 || count < limit)) begin
+      count++;
       addr = 10'($urandom_range(0, 1023));
       if (addr[9:5] == busy_index)
         addr[9] = !addr[9];
@@ -278,10 +287,13 @@ module tb_stat_store;
         end
         stop = 1'b1;
       end
+      // traffic to the other states during the merge, then a read of this
+      // state, which waits for the last merge
       begin
         repeat (2) @(posedge clk);
+        background(index5, $urandom_range(0, 60));
         stat_access(1'b0, {index5, 5'(early_bin)}, 48'd0, early_read);
-        background(index5);
+        background(index5, -1);
       end
     join
 
@@ -397,10 +409,75 @@ module tb_stat_store;
     run_case(index);
   endtask
 
+  // Set in force of an entry: words 5 to 9 with bit 8 of word 15 set, none
+  // without the signature.
+  function automatic logic [4:0][31:0] set_in_force(input logic [15:0][31:0] entry);
+    logic [4:0][31:0] words;
+    for (int w = 0; w < 5; w++)
+      words[w] = entry[15][31:16] != SIGNATURE ? 32'd0 : entry[15][8] ? entry[w + 5] : entry[w];
+    return words;
+  endfunction
+
+  // The set write is cut by a reset after the given number of table writes.
+  // The entry must then hold the old or the new set in force, and the block
+  // run again gives the model's result.
+  task automatic write_cut_case(input int index, input int writes);
+    logic [4:0]        index5;
+    logic [47:0]       data;
+    logic [15:0][31:0] old_entry;
+    logic [15:0][31:0] new_entry;
+    logic [15:0][31:0] cut_entry;
+
+    base   = index * RECORD;
+    index5 = {1'(field(H_CHAIN)), 4'(field(H_STATE))};
+    for (int i = 0; i < 8; i++)
+      solve_cfg[i] = 32'(field(O_CFG + i));
+    for (int w = 0; w < 30; w++)
+      block_words[w] = field(O_BLOCK + w);
+    for (int w = 0; w < 16; w++) begin
+      old_entry[w] = 32'(field(O_ENTRY + w));
+      new_entry[w]  = 32'(field(O_ENTRY_OUT + w));
+      table_mem[{index5, 4'(w)}] = old_entry[w];
+    end
+    for (int b = 0; b < 32; b++)
+      stat_access(1'b1, {index5, 5'(b)}, field(O_BINS + b), data);
+
+    table_writes = 0;
+    blk_chain   <= 1'(field(H_CHAIN));
+    blk_state   <= 4'(field(H_STATE));
+    blk_version <= 8'(field(H_VERSION));
+    blk_valid   <= 1'b1;
+    while (table_writes < writes && !res_valid) begin
+      @(posedge clk);
+      if (blk_taken)
+        blk_valid <= 1'b0;
+      #1;
+    end
+    rst_n     = 1'b0;
+    blk_valid = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(posedge clk);
+
+    for (int w = 0; w < 16; w++)
+      cut_entry[w] = table_mem[{index5, 4'(w)}];
+    if (set_in_force(cut_entry) !== set_in_force(old_entry)
+        && set_in_force(cut_entry) !== set_in_force(new_entry)) begin
+      $display("ERROR write cut after %0d writes: set in force %h, old %h, new %h", writes,
+               set_in_force(cut_entry), set_in_force(old_entry), set_in_force(new_entry));
+      failed++;
+    end else begin
+      passed++;
+    end
+    run_case(index);
+  endtask
+
   initial begin
     string path;
     string count_text;
     int    handle;
+    int    cut_count;
 
     trace = $test$plusargs("trace");
     if (!$value$plusargs("table_busy=%d", busy_percent))
@@ -446,6 +523,14 @@ module tb_stat_store;
       run_case(c);
     for (int c = 0; c < 24 && c < case_count; c++)
       reset_case(c, $urandom_range(1, 1700));
+    cut_count = 1;
+    for (int c = 0; c < case_count && cut_count <= WRITES_IN_SET; c++) begin
+      base = c * RECORD;
+      if (field(H_CODE) == 48'(RESULT_WRITTEN)) begin
+        write_cut_case(c, cut_count);
+        cut_count++;
+      end
+    end
 
     if (errors != 0 || lock_broken) begin
       $display("ERROR background errors %0d, lock broken %0d", errors, lock_broken);
