@@ -59,7 +59,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan macros pins pdn scan gpl place image
+.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 macros:    $(BUILD)/3_macros.odb
@@ -97,6 +97,11 @@ $(eval $(call stage,8_dpl,dpl,detail_place))
 
 $(BUILD)/8_dpl.def: $(BUILD)/8_dpl.odb
 
+timing-func: $(BUILD)/reports/8_dpl_func_timing.rpt
+
+$(BUILD)/reports/8_dpl_func_timing.rpt: $(BUILD)/8_dpl.odb flow/report_func.tcl $(SDC_FILES)
+	$(OPENROAD) flow/report_func.tcl 2>&1 | tee $(LOGS)/8_dpl_func.log
+
 $(BUILD)/placed.png: $(STAMPS)/image.sha1
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/8_dpl.def -rd png_file=$@ -rd width=1600
 
@@ -126,7 +131,7 @@ check-floorplan-bad: $(BUILD)/8_dpl.odb
 
 # The floorplan is checked on the legal placement, because global placement
 # still lets a few cells overlap the keep-out.
-ci: gpl place check-floorplan check-floorplan-bad
+ci: gpl place timing-func check-floorplan check-floorplan-bad
 
 signoff:
 	@echo "make signoff needs the clock tree, routing, fill and final views, which this flow does not build yet"
