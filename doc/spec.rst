@@ -207,7 +207,7 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
    res_version                 8     version written, or kept
    eng_req, eng_we             1     table request, write
    eng_addr                    9     {chain, state, word}
-   eng_wdata, eng_rdata        32    write data; read data in the cycle after grant
+   eng_wdata, eng_rdata        32    write data; read data two cycles after grant
    eng_gnt                     1     access made in this cycle
    eng_lock                    1     hold the entry of eng_addr against commands
    solve_idle                  1     stat store and solver at rest, no macro access
@@ -220,7 +220,7 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
    ==========================  ====  ===============================================
    cmd_coef_req, _we           1     table access from the command unit
    cmd_coef_addr               9     {chain, state, word}
-   cmd_coef_wdata, _rdata      32    rdata in the cycle after grant
+   cmd_coef_wdata, _rdata      32    rdata two cycles after grant
    cmd_coef_gnt                1     access made in this cycle
    cmd_stat_req, _we           1     bin access from the command unit
    cmd_stat_addr               10    {state index, bin}

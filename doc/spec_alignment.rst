@@ -224,7 +224,15 @@ accumulators adds two of them, with a product subtracted as the inverted
 words plus 2. The second multiplier forms y x only and reduces the rows of
 both real products of Re and of Im in one tree each, so its accumulators add
 one word pair. The words are kept 34 bits wide because a word pair cannot be
-sign-extended before it is added. The sums over n = 3 to 446 are the words
+sign-extended before it is added.
+
+Pass A and pass B share the adders, p_0 with p_2 and p_1 with p_3. The adders
+always add into the pass sums. When the first interpolant of pass B arrives,
+the pass sums (with the last product of pass A added) are copied to held
+sums and cleared. The held sums give words 15 to 18 and the pass sums give
+words 19 to 22. No pass select lies between a sum register and its adder,
+because the select signal fans out to 136 inputs and does not fit the cycle
+together with the 34-bit add. The sums over n = 3 to 446 are the words
 below, read through ``corr_sum_sel`` and ``corr_sum_data`` (sign-extended to
 48 bits, zero for other selects).
 
@@ -368,6 +376,34 @@ lock, but the detector gain falls by about four, and the loop has not settled
 within the pass for fractions near 0.5 and 0.7 (worst error 0.59 sample). The
 normalization follows the signal amplitude only, not its bandwidth.
 
+A TX whose spectrum is not symmetric about zero frequency gives a larger
+error. The early-late product then has a quadrature part, and the quadrant
+rotation, which leaves up to 45 degrees between r and the loopback, turns a
+share of it into timing error. The zero of the detector moves most when the
+loopback phase lies on a quadrant boundary (0, 90, 180 or 270 degrees) and
+when mu is far from zero. The loop was run in the model on 60 blocks of eight
+tones at random frequencies within 0.18 of the sample rate on either side of
+zero, as in the top-level testbench, with random delays and phases and a
+loopback gain of 0.25. One block found its coarse peak 11 lags away and is
+not counted. The errors are listed below for the quadrant rotation and for a
+rotation by the true loopback phase.
+
+.. table:: Error with eight random tones
+
+   ========================  ======  =====  =====
+   Rotation                  Mean    RMS    Worst
+   ========================  ======  =====  =====
+   quadrant of C(D)          -0.003  0.317  0.848
+   true loopback phase       -0.006  0.090  0.225
+   ========================  ======  =====  =====
+
+The rotation error, not the interpolator, sets the error for such signals.
+A finer rotation taken from C(D) removes only part of it, because the phase
+of C(D) also carries the fraction times the mean frequency of the TX. In the
+top-level testbench at a delay of 23.35 samples and phases of 0 to 270
+degrees the loop settles near mu = -0.16 at D = 23, which is 0.51 sample
+early.
+
 5.2.10 Size
 ~~~~~~~~~~~
 
@@ -383,12 +419,10 @@ buffers and flip-flops. Before is the version with multipliers split into
    Unit                Before  After   Flip-flops
    ==================  ======  ======  ==========
    ``iqc_aligner``     16,835  14,086  1,115
-   ``iqc_correlator``  15,168  12,798  1,082
+   ``iqc_correlator``  15,168  12,462  1,083
    ==================  ======  ======  ==========
 
 The multipliers take about two thirds of both units. At the slow corner with
-ideal wires the aligner has 2.1 ns of slack. The correlator path from
-``products_pass_b`` through the accumulator select fails by 1.3 ns before
-buffering, because that register drives 136 select inputs from one cell. After
-global placement of the unit alone and ``repair_design`` the worst slack of
-the correlator is 1.4 ns.
+ideal wires the aligner has 2.1 ns of slack. With the clock uncertainty of
+the specification and ``repair_design`` on estimated wires, the worst slack of
+the correlator alone is 2.2 ns.

@@ -161,7 +161,8 @@ passes below. The outcome of the check is given in the first table.
 
 After the statistics passes, a set ``lock_lost`` gives ``blk_discard`` with
 result 2 and the bank is released. Otherwise ``blk_valid`` rises and stays
-high until ``blk_taken``, and the bank is released after it. ``blk_chain``,
+high until ``blk_taken``. The reader then returns to idle, but it keeps that
+bank busy for 2,048 more cycles (``SET_HOLD``) before it releases it. ``blk_chain``,
 ``blk_state`` and ``blk_version`` are taken from the first-sample fields of
 the tag. They, ``blk_delay`` and ``blk_mu`` hold from the check until the next
 take, so they are valid with ``blk_discard`` as well. ``blk_delay`` and
@@ -197,6 +198,20 @@ of 512 cycles a pass is 981 cycles at LAGS = 8. The next bank, when already
 full, is taken 3 cycles after the cycle of ``blk_taken``. This leaves 2,166
 cycles of the specification's 3,150 for the stat store and solver if they run
 strictly after the reader.
+
+The hold after ``blk_taken`` covers the solve, the set write and the load of
+the block's chain, which take at most 1,766 cycles (section 5.3.10) and about
+60 more. Without it the writer would capture the same chain into the released
+bank at once, the load would change the chain's version during that capture,
+and the block would be discarded with result 1. In steady operation this cost
+every other block. The writer fills the bank again within about 4,350 cycles
+of ``blk_taken``. The next ``blk_taken`` comes at least 4,750 cycles later at
+any LAGS (4,178 cycles from take to ``blk_valid`` at LAGS = 11, and at least
+578 for the merge), so the reader does not wait for the bank, and only one
+bank is held at a time. The top-level testbench measures 9,269 cycles between
+processed blocks at LAGS = 4, which is 1,077 beyond the coarse allowance of
+16 passes. A command that changes the chain's state or set during a capture
+still gives result 1.
 
 ``engine_busy`` is high from the take until the reader returns to idle, and
 ``engine_idle`` is its inverse. With ``engine_hold`` high no bank is taken,
@@ -291,7 +306,15 @@ without overflow, and the first sample of a pass loads instead of adding.
 After a pass the lags are scanned one a cycle in rising order. The metric is
 abs(Re) + abs(Im), 19 bits unsigned. A lag replaces the peak when it is the
 first lag of the block or its metric is strictly greater, so the lowest lag wins
-a tie. Lags above 63 are skipped. D is the lag of the peak. The quadrant of
+a tie. Lags above 63 are skipped. D is the lag of the peak.
+
+The peak can fall on either integer next to the true delay, because the
+coarse levels are crude and the correlation is flat near its peak for a
+narrow-band TX. D + mu, not D alone, is the estimate of the delay. A delay of
+23.35 samples can therefore give D = 23 with mu near 0.35 or D = 24 with mu
+near -0.65, and both are correct. A periodic TX (a CW tone) has no single
+peak, so its D has no meaning. Such a block is refused by the solver's rank
+check (section 5.3.3). The quadrant of
 C(D) is given in the table below.
 
 .. table:: Quadrant of the coarse peak
@@ -437,9 +460,9 @@ listed below.
                              full-scale rounding) against the model: every lag   4, 5, 8 and
                              sum, D, quadrant, sum words 0 to 14, absolute       12
                              sums, every stream sample of the three passes, the
-                             sums mux, result 1, silent releases, lock loss,
-                             hold, the converter reset flag and a core reset in
-                             mid-block
+                             sums mux, result 1, silent releases, the bank hold
+                             after blk_taken, lock loss, hold, the converter
+                             reset flag and a core reset in mid-block
    ``tb_capture_writer``     bank contents and alignment of loopback to TX,      pass
                              64-sample settling, tags with a state change and a
                              chain without a valid state, alternate mode,

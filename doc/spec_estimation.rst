@@ -97,11 +97,11 @@ The merged bins are about 2^F times a block, so F must not exceed 12.
 5.3.3 Qualification
 ~~~~~~~~~~~~~~~~~~~
 
-A block is checked in the order below. The first three checks come before any
+A block is checked in the order below. The first four checks come before any
 merge, and a block that fails one of them leaves the bins as they were. A
-failed pivot is found after the merge, so that block stays merged. Every
-failure keeps the set in force, writes no table word and reports the version
-of the table.
+failed pivot of the merged matrix is found after the merge, so that block stays
+merged. Every failure keeps the set in force, writes no table word and reports
+the version of the table.
 
 .. table:: Block checks
 
@@ -113,7 +113,9 @@ of the table.
            the block's version plus one
    2       R_0 of the block below ``SOLVE_CFG0``                3
    3       abs(G)^2 below (R_0 2^-GT)^2, both normalized        4
-   4       a pivot of the loaded matrix below R_0 2^-PF         5
+   4       R_0^2 - abs(R_1)^2 below R_0 floor(R_0 2^-PF), the   5
+           block's own second pivot (block sums, normalized)
+   5       a pivot of the loaded matrix below R_0 2^-PF         5
            (merged R_0, both normalized)
    ======  ===================================================  ======
 
@@ -136,14 +138,16 @@ Bit 8 is set while a set is being written, and stays set when the write is
 cut by a core reset. Words 5 to 9 then hold the set in force, and the set
 before it is gone. Loading stops an
 ill-conditioned matrix from blowing up the solution, and the pivot floor
-refuses it, so PF must be smaller than L. A CW tone gives a rank-one matrix
-whose second pivot is about lambda and fails check 4. A zero loopback fails
-check 3 and a zero TX check 2.
+refuses it, so PF must be smaller than L. A CW tone gives a rank-one block
+whose own second pivot is close to zero, so it fails check 4 and is not
+merged. Check 5 alone cannot refuse it once earlier blocks with a richer
+signal fill the bins, because their share keeps every merged pivot above the
+floor for many blocks. A zero loopback fails check 3 and a zero TX check 2.
 
 5.3.4 Solver datapath
 ~~~~~~~~~~~~~~~~~~~~~
 
-The solver is a sequencer that runs one program from a ROM of 551
+The solver is a sequencer that runs one program from a ROM of 557
 instructions over the datapath listed below. The program is written with the
 assembler of the reference model (``build_program``), which also prints the
 ROM rows of ``iqc_solve_pkg``.
@@ -165,7 +169,8 @@ ROM rows of ``iqc_solve_pkg``.
                              26-bit halves
    divider                   restoring, radix 2, dividend shift 12, 18, 20
                              or 24
-   right shifter             52 bits, arithmetic, shared by LD, WR and MRG
+   right shifter             52 bits, arithmetic, shared by NRM, LD, WR and
+                             MRG, with a registered shift amount
    shift registers           SH0 and SH1, 6 bits, set by NRM
    block sum register        blk_sum_data of the selected word, each cycle
    ========================  ==================================================
@@ -211,8 +216,12 @@ inverted instead of a sign extension, and a constant row of 52'hF_FFEA_AB00_0000
 corrects for it. The shifts of MAC, ADD and DIV are limited to the values of
 the program, and the assembler refuses others. The high half follows a cycle later, so the accumulator can be read in
 the fifth cycle after the last issue. WR, CHK, NRM of the accumulator and MRG
-of the accumulator wait for that. LD, WR and MRG register the shifter output
-and saturate it in the next cycle. A DIV takes 29 cycles: the operands are
+of the accumulator wait for that. The shift amount is formed from the
+instruction and registered in its first cycle, so NRM, LD, WR and MRG take
+their shifted operand in the second cycle at the earliest. LD, WR and MRG
+register the shifter output and saturate it in the next cycle. NRM passes its
+source through the shifter unshifted and measures the bit length of the
+registered copy in the next cycle. A DIV takes 29 cycles: the operands are
 registered, the magnitude of r(a) and its shift are formed, the first partial
 remainder is checked, 24 steps give one quotient bit each, the sign is applied
 and the result is written.
@@ -221,8 +230,8 @@ and the result is written.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The program first reads the set in force into registers 0 to 9 and checks the
-block. It then normalizes the block by SH0 = max(0, bitlen(R_0) - 21), forms h
-with one division, merges the TX words as they are, forms b_0 to b_3 and b_dc
+block. It then normalizes the block by SH0 = max(0, bitlen(R_0) - 21), checks
+the gain and the block's own second pivot, forms h with one division, merges the TX words as they are, forms b_0 to b_3 and b_dc
 and merges them, and merges G, DCx and N. After SYNC it normalizes the merged
 bins by their own SH0 and by SH1 = max(0, bitlen(N) - 12), eliminates DC,
 loads the matrix, runs a right-looking LDL decomposition in place with the
@@ -277,7 +286,7 @@ section 6.2).
 
 Without the signature the words read are taken as zero. Each word is prepared
 in three cycles before its write: the target pair is read and saturated, the
-rounded step toward it is formed, and the word is formed. Each 16-bit half of
+rounded step toward it is formed and shifted by S, and the word is formed. Each 16-bit half of
 a new word is
 
     new = sat16(old + floor((target - old + 2^(S-1)) / 2^S))
@@ -337,13 +346,15 @@ The handshakes follow these rules:
   the end of the same cycle, so the reader's combinational read has a whole
   cycle.
 - ``blk_taken`` is a one-cycle pulse at SYNC, or at a failure of checks 1 to
-  3. The block sums are not read after it, so the reader may start the next
+  4. The block sums are not read after it, so the reader may start the next
   block while the solver works.
 - ``res_valid`` is a one-cycle pulse with ``res_code``, ``res_chain``,
   ``res_state`` and ``res_version`` (the version written or kept). The result
   can be 0, 1, 3, 4 or 5.
 - ``eng_req``, ``eng_we``, ``eng_addr`` and ``eng_wdata`` hold until
-  ``eng_gnt``, and read data is taken in the next cycle. ``eng_lock`` is high
+  ``eng_gnt``. Read data is taken in the second cycle after the grant,
+  because the coefficient manager registers it beside each macro, and
+  ``eng_req`` stays low until then. ``eng_lock`` is high
   from the read of word 15 to the last read of the set in force, and from step
   1 to step 6 of the set write.
 - The four macros take one access a cycle. A merge write-back goes first, then
@@ -360,8 +371,10 @@ pair in the cycle after the read register is loaded, adds the low and the
 high 25 bits in the two cycles after that and writes back. A replacing merge
 adds its value to zero. The solver goes on after the read is issued. Its next
 merge can be issued once the old value has been taken, so it overlaps the
-write-back, but a read of a bin waits for the write-back. The four macros
-share one read register, which is loaded in every cycle.
+write-back, but a read of a bin waits for the write-back. Each macro has a
+read register of its own, loaded in every cycle, and the select of the four
+follows these registers because the macro output arrives too late for a
+select ahead of a register.
 
 5.3.9 Clock gating
 ~~~~~~~~~~~~~~~~~~
@@ -386,19 +399,19 @@ next block's coarse passes.
    ==========================================  ========
    Phase                                       Cycles
    ==========================================  ========
-   set in force read, checks and merge         562
-   solve and set write                         1,693 to 1,743
-   set write alone (28 accesses)               90
+   set in force read, checks and merge         592
+   solve and set write                         1,709 to 1,759
+   set write alone (28 accesses)               101
    result                                      1
    ==========================================  ========
 
 With a table port that refuses one request in four the merge phase takes up to
-575 cycles, the set write up to 109 and the solve and write together up to
-1,762. The merge phase holds 30 merges, 33 loads of block sums, 117 MACs and
+603 cycles, the set write up to 125 and the solve and write together up to
+1,783. The merge phase holds 30 merges, 34 loads of block sums, 121 MACs and
 one division. The solve and the set write run while the reader makes the
 coarse passes of the next block, at least 6 (452 + 12) = 2,784 cycles at
 LAGS = 12, so the solver is idle before the next block is presented. Note
-that the 2,337 cycles of the merge, the solve and the write together exceed
+that the 2,386 cycles of the merge, the solve and the write together exceed
 the 2,166 that section 5.1.4 leaves, so the reader must never wait for the
 result.
 
@@ -431,7 +444,8 @@ listed below.
 With the smoothing shift at 0 the first block reaches -40.3 dB. Turning the
 loopback phase by 90 degrees from block 6 on leaves the figures unchanged
 within 0.4 dB, because every block is normalized by its own G. A CW tone gives
-result 5, a zero loopback result 4 and a zero TX result 3.
+result 5, also when it follows four blocks of noise in the same bins, a zero
+loopback result 4 and a zero TX result 3.
 
 The image floor near -50 dB comes from the fractional timing. With the true
 fraction in place of the timing loop (``python3 model/iqc_model.py
@@ -449,7 +463,9 @@ Icarus Verilog with the PDK cell model of the clock gate. The bench writes
 each case's bins through the command port, presents the block, compares the
 result, every bin and every table word with the model, keeps up random
 command traffic to the other states from the start of the block and reads one
-bin of the merging state during the merge. Its table port refuses one request in four at random. After
+bin of the merging state during the merge. Its table port refuses one request
+in four at random and returns read data only in the second cycle after the
+grant, with other data in every other cycle. After
 the cases, 24 blocks are cut by a core reset at a random cycle and then run
 again, and the control outputs must be known in and after every reset, which
 only the Icarus run can see. Then 17 blocks are cut by a core reset after 1 to
@@ -469,5 +485,5 @@ in force, and the block is run again.
    set writes cut by a core reset, run again   17     pass
    ==========================================  =====  ============
 
-The 429 cases give result 0 194 times, 1 15 times, 3 33 times, 4 27 times
-and 5 160 times.
+The 429 cases give result 0 193 times, 1 15 times, 3 33 times, 4 27 times
+and 5 161 times.

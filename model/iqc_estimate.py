@@ -195,6 +195,18 @@ def build_program():
     asm.mac("gi", "gi")
     asm.mac("t", "t", negate=True)
     asm.chk(RESULT_NO_LOOPBACK)
+
+    # Second pivot of the block's own TX matrix, R_0 - abs(R_1)^2 / R_0. The
+    # merged pivots cannot refuse a CW block once richer blocks fill the
+    # bins, so a rank-one block is refused here, before it is merged.
+    asm.ld("r1r", 1, f=F_SH0)
+    asm.ld("r1i", 2, f=F_SH0)
+    asm.ld("t", 0, f=F_SH0, cfg=CFG_FLOOR)
+    asm.mac("r0", "r0", clear=True)
+    asm.mac("r0", "t", negate=True)
+    asm.mac("r1r", "r1r", negate=True)
+    asm.mac("r1i", "r1i", negate=True)
+    asm.chk(RESULT_PIVOT)
     asm.release("t")
 
     # inverse loopback gain h = R_0 conj(G) / abs(G)^2
@@ -215,7 +227,7 @@ def build_program():
 
     # normalized lags and the DC sum of x
     names = ["r0", "r1r", "r1i", "r2r", "r2i", "r3r", "r3i"]
-    for w, name in enumerate(names[1:], start=1):
+    for w, name in enumerate(names[3:], start=3):
         asm.ld(name, w, f=F_SH0)
     asm.ld("xr", 25, f=F_SH0)
     asm.ld("xi", 26, f=F_SH0)

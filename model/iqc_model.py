@@ -140,10 +140,11 @@ def capture(record, entry, transmitter, start, rng):
 
 def closed_loop(blocks=12, seed=3, rms=4000.0, band=0.6, image=None, leakage=None,
                 gain=None, delay=17.35, cfg=None, tone=None, lag=1, turn=None,
-                ideal_timing=False, log=print):
+                ideal_timing=False, tone_from=0, log=print):
     """Blocks of one chain and state, each captured with the set that was in
     force while the previous block was still being processed. turn = (block,
-    angle) turns the loopback phase from that block on."""
+    angle) turns the loopback phase from that block on, and the tone replaces
+    the noise from block tone_from on."""
     rng = np.random.default_rng(seed)
     if image is None:
         image = [0.04 + 0.03j, -0.012 + 0.006j, 0.004 - 0.003j, -0.001 + 0.002j]
@@ -161,7 +162,7 @@ def closed_loop(blocks=12, seed=3, rms=4000.0, band=0.6, image=None, leakage=Non
             transmitter.gain *= np.exp(1j * np.deg2rad(turn[1]))
         in_force = history[max(0, len(history) - 1 - lag)]
         valid, version = iqc_estimate.table_version(in_force[15])
-        record = baseband(rng, rms, band, tone)
+        record = baseband(rng, rms, band, tone if block >= tone_from else None)
         tx16, lb12 = capture(record, in_force, transmitter, 0, rng)
         delay_found, mu, lost, words = engine_sums(
             tx16, lb12, true_delay=delay if ideal_timing else None)
@@ -189,11 +190,14 @@ def closed_loop(blocks=12, seed=3, rms=4000.0, band=0.6, image=None, leakage=Non
 
 
 def qualification(log=print):
-    """Result of the first block for the signals that must be refused."""
+    """Result of the first block for the signals that must be refused, and of
+    a CW block that follows four noise blocks into the same bins."""
     cases = []
     base = dict(blocks=1, log=None)
     cases.append(("rich signal", closed_loop(**base)[0][0][1]))
     cases.append(("CW tone", closed_loop(tone=0.11, **base)[0][0][1]))
+    rows = closed_loop(blocks=6, tone=0.11, tone_from=4, log=None)[0]
+    cases.append(("CW after noise", rows[4][1]))
     cases.append(("zero loopback", closed_loop(gain=0.0, **base)[0][0][1]))
     cases.append(("zero TX", closed_loop(rms=0.0, **base)[0][0][1]))
     if log:

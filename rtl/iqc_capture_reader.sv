@@ -54,6 +54,7 @@ module iqc_capture_reader #(
     localparam int STREAM_READS = 447;
     localparam int STREAM_GAP   = 13;
     localparam int DRAIN        = 16;
+    localparam int SET_HOLD     = 2048;
 
     // ------------------------------------------------------------------------
     // Converter-domain inputs
@@ -107,6 +108,9 @@ module iqc_capture_reader #(
     logic        changed;
     logic        coarse_end;
     logic        stream_end;
+    logic        linger;
+    logic        linger_bank;
+    logic [10:0] linger_count;
 
     // The reader takes a bank only from a converter domain out of reset.
     assign take_ok   = full_sync & ~bank_busy;
@@ -134,9 +138,26 @@ module iqc_capture_reader #(
             blk_discard      <= 1'b0;
             blk_discard_code <= '0;
             blk_mu           <= '0;
+            linger           <= 1'b0;
+            linger_bank      <= 1'b0;
+            linger_count     <= '0;
         end else begin
             block_start <= 1'b0;
             blk_discard <= 1'b0;
+
+            // Lingering bank
+            // A bank whose block went to the stat store stays busy for
+            // SET_HOLD cycles after blk_taken. The writer would otherwise
+            // capture the same chain again while its new set is written and
+            // loaded, and that block would be discarded. Successive blk_taken
+            // pulses are more than 4,700 cycles apart, so one lingering bank
+            // is enough.
+            if (linger && linger_count != '0) begin
+                linger_count <= linger_count - 1'b1;
+            end else if (linger && !full_sync[linger_bank]) begin
+                bank_busy[linger_bank] <= 1'b0;
+                linger                 <= 1'b0;
+            end
 
             case (state)
                 IDLE: begin
@@ -213,14 +234,19 @@ module iqc_capture_reader #(
 
                 PRESENT: begin
                     if (blk_taken) begin
-                        blk_valid <= 1'b0;
-                        state     <= RELEASE;
+                        blk_valid    <= 1'b0;
+                        linger       <= 1'b1;
+                        linger_bank  <= bank;
+                        linger_count <= 11'(SET_HOLD - 1);
+                        state        <= RELEASE;
                     end
                 end
 
                 RELEASE: begin
                     // busy falls only after the writer has dropped full
-                    if (!full_sync[bank]) begin
+                    if (linger && linger_bank == bank) begin
+                        state <= IDLE;
+                    end else if (!full_sync[bank]) begin
                         bank_busy[bank] <= 1'b0;
                         state           <= IDLE;
                     end

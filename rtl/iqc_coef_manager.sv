@@ -252,11 +252,9 @@ module iqc_coef_manager (
   // The source register has no reset and changes only while no transfer is
   // open, so a reset on either side never hands a chain a partial set. The
   // chain copies it straight into its active set before it acknowledges.
-  logic       filling;
-  logic [2:0] fill_word;
+  logic filling;
 
-  assign filling   = ((loader == READ) || (loader == FILL)) && (fill_step >= 3'd2);
-  assign fill_word = fill_step - 3'd2;
+  assign filling = ((loader == READ) || (loader == FILL)) && (fill_step >= 3'd2);
 
   always_ff @(posedge clk_core) begin
     if (loader == READ && read_step == 3'd1) begin
@@ -265,8 +263,12 @@ module iqc_coef_manager (
       load_version <= (read_data[31:16] == SIGNATURE) ? read_data[7:0] : 8'h00;
       load_state   <= load_entry;
     end
+
+    // Words are shifted in from the top, so word 0 ends at the bottom. An
+    // indexed part-select on a computed base was read by Yosys as a write to
+    // word 0 only.
     if (filling)
-      load_set[32*fill_word +: 32] <= signature_ok ? read_data : 32'h0;
+      load_set <= {(signature_ok ? read_data : 32'h0), load_set[159:32]};
   end
 
   // --------------------------------------------------------------------------

@@ -170,8 +170,12 @@ module iqc_correlator
 
     assign block_start = strm_valid && strm_first && strm_phase == PHASE_SETTLE;
 
-    // Index: lag k = 0 to 3, then re and im
-    logic signed [ACC_BITS-1:0]   image_sum [4][2];
+    // Index re and im. The pass sums accumulate the current pass, and the
+    // held sums keep pass A (lags 0 and 1) once pass B has started.
+    logic signed [ACC_BITS-1:0]   even_sum [2];
+    logic signed [ACC_BITS-1:0]   odd_sum [2];
+    logic signed [ACC_BITS-1:0]   even_held [2];
+    logic signed [ACC_BITS-1:0]   odd_held [2];
     logic signed [ACC_BITS-1:0]   gain_sum [2];
     logic signed [DC_BITS-1:0]    dc_x [2];
     logic signed [DC_BITS-1:0]    dc_y [2];
@@ -214,16 +218,17 @@ module iqc_correlator
         return ACC_BITS'(reduced[ROW_BITS-1:0] + reduced[2*ROW_BITS-1:ROW_BITS]);
     endfunction
 
-    // Lags 0 and 2 share one adder pair, lags 1 and 3 the other
+    // Lags 0 and 2 share one adder pair, lags 1 and 3 the other. The adders
+    // always add into the pass sums, and pass A moves to the held sums when
+    // pass B starts, because a pass select ahead of the adders does not fit
+    // the cycle.
     logic signed [ACC_BITS-1:0] even_next [2];
     logic signed [ACC_BITS-1:0] odd_next [2];
     logic signed [ACC_BITS-1:0] gain_next [2];
 
-    assign even_next[0] = accumulate_pair(products_pass_b ? image_sum[2][0] : image_sum[0][0],
-                                          product_sum[0], product_carry[0],
+    assign even_next[0] = accumulate_pair(even_sum[0], product_sum[0], product_carry[0],
                                           product_sum[1], product_carry[1], 1'b1);
-    assign even_next[1] = accumulate_pair(products_pass_b ? image_sum[2][1] : image_sum[0][1],
-                                          product_sum[2], product_carry[2],
+    assign even_next[1] = accumulate_pair(even_sum[1], product_sum[2], product_carry[2],
                                           product_sum[3], product_carry[3], 1'b0);
     assign gain_next[0] = accumulate_pair(gain_sum[0], product_sum[0], product_carry[0],
                                           product_sum[1], product_carry[1], 1'b0);
@@ -231,21 +236,36 @@ module iqc_correlator
                                           product_sum[2], product_carry[2], 1'b1);
 
     for (genvar r = 0; r < 2; r++) begin : g_part
-        assign odd_next[r] = accumulate(products_pass_b ? image_sum[3][r] : image_sum[1][r],
-                                        image_sum_word[r], image_carry_word[r]);
+        assign odd_next[r] = accumulate(odd_sum[r], image_sum_word[r], image_carry_word[r]);
     end
 
     logic interp_pass_a;
+    logic pass_switch;
+    logic pass_b_started;
 
     assign interp_pass_a = interp_valid && !interp_pass_b;
+
+    // The first pass B interpolant meets at most the last pass A product in
+    // the adders, so the held sums take that result and the pass sums clear.
+    assign pass_switch = interp_valid && interp_pass_b && !pass_b_started;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pass_b_started <= 1'b0;
+        else if (block_start)
+            pass_b_started <= 1'b0;
+        else if (pass_switch)
+            pass_b_started <= 1'b1;
+    end
 
     always_ff @(posedge datapath_clk) begin
         if (block_start) begin
             for (int r = 0; r < 2; r++) begin
-                for (int k = 0; k < 4; k++) begin
-                    image_sum[k][r] <= '0;
-                end
-                gain_sum[r] <= '0;
+                even_sum[r]  <= '0;
+                odd_sum[r]   <= '0;
+                even_held[r] <= '0;
+                odd_held[r]  <= '0;
+                gain_sum[r]  <= '0;
                 dc_x[r]     <= '0;
                 dc_y[r]     <= '0;
             end
@@ -258,14 +278,19 @@ module iqc_correlator
                 dc_y[1] <= dc_y[1] + DC_BITS'(y_q);
                 count   <= count + COUNT_BITS'(1);
             end
-            if (products_valid && !products_pass_b) begin
-                image_sum[0] <= even_next;
-                image_sum[1] <= odd_next;
-                gain_sum     <= gain_next;
+            if (products_valid) begin
+                even_sum <= even_next;
+                odd_sum  <= odd_next;
             end
-            if (products_valid && products_pass_b) begin
-                image_sum[2] <= even_next;
-                image_sum[3] <= odd_next;
+            if (products_valid && !products_pass_b)
+                gain_sum <= gain_next;
+            if (pass_switch) begin
+                for (int r = 0; r < 2; r++) begin
+                    even_held[r] <= products_valid ? even_next[r] : even_sum[r];
+                    odd_held[r]  <= products_valid ? odd_next[r] : odd_sum[r];
+                    even_sum[r]  <= '0;
+                    odd_sum[r]   <= '0;
+                end
             end
         end
     end
@@ -276,14 +301,14 @@ module iqc_correlator
 
     always_comb begin
         case (corr_sum_sel)
-            5'd15:   corr_sum_data = 48'(image_sum[0][0]);
-            5'd16:   corr_sum_data = 48'(image_sum[0][1]);
-            5'd17:   corr_sum_data = 48'(image_sum[1][0]);
-            5'd18:   corr_sum_data = 48'(image_sum[1][1]);
-            5'd19:   corr_sum_data = 48'(image_sum[2][0]);
-            5'd20:   corr_sum_data = 48'(image_sum[2][1]);
-            5'd21:   corr_sum_data = 48'(image_sum[3][0]);
-            5'd22:   corr_sum_data = 48'(image_sum[3][1]);
+            5'd15:   corr_sum_data = 48'(even_held[0]);
+            5'd16:   corr_sum_data = 48'(even_held[1]);
+            5'd17:   corr_sum_data = 48'(odd_held[0]);
+            5'd18:   corr_sum_data = 48'(odd_held[1]);
+            5'd19:   corr_sum_data = 48'(even_sum[0]);
+            5'd20:   corr_sum_data = 48'(even_sum[1]);
+            5'd21:   corr_sum_data = 48'(odd_sum[0]);
+            5'd22:   corr_sum_data = 48'(odd_sum[1]);
             5'd23:   corr_sum_data = 48'(gain_sum[0]);
             5'd24:   corr_sum_data = 48'(gain_sum[1]);
             5'd25:   corr_sum_data = 48'(dc_x[0]);

@@ -77,8 +77,11 @@ module iqc_solver
   logic         previous_set;
   logic [2:0]   code;
   logic         block_ready;
+  logic         table_wait;
   logic         table_data;
   logic         staged;
+  logic         measured;
+  logic         settled;
 
   // --------------------------------------------------------------------------
   // Datapath clock
@@ -113,11 +116,28 @@ module iqc_solver
   assign operand_a = rf[read_index_a];
   assign operand_b = rf[read_index_b];
 
-  assert property (@(posedge clk)
-    !(rst_n && phase == S_RUN) || (read_index_a == ins.a && read_index_b == ins.b));
+  // Assertion gate
+  // A random or all-ones start leaves the sequencer in any state for the
+  // two edges before the reset synchronizer asserts, so the assertions wait
+  // for the pattern that only reset loads. Synthesis removes the register.
+  localparam logic [15:0] RESET_MARK = 16'hA5C3;
 
-  assert property (@(posedge clk)
-    !(rst_n && phase == S_RUN) || pc <= 10'(PROGRAM_LENGTH));
+  logic [15:0] reset_mark;
+  logic        checks_off;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_mark <= RESET_MARK;
+    else
+      reset_mark <= reset_mark;
+
+  assign checks_off = !rst_n || reset_mark != RESET_MARK;
+
+  assert property (@(posedge clk) disable iff (checks_off)
+    phase != S_RUN || (read_index_a == ins.a && read_index_b == ins.b));
+
+  assert property (@(posedge clk) disable iff (checks_off)
+    phase != S_RUN || pc <= 10'(PROGRAM_LENGTH));
 
   // Each register has a clock gate of its own in place of a hold multiplexer.
   for (genvar r = 0; r < REGISTERS; r++) begin : g_register
@@ -183,6 +203,10 @@ module iqc_solver
   logic [51:0]        save_sum;
   logic [51:0]        save_carry;
   logic [26:0]        resolve_low;
+  // Bit 0 of the high half only passes the carry in.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        resolve_high;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [51:0] acc;
 
   localparam logic RESOLVED  = 1'b0;
@@ -331,8 +355,8 @@ module iqc_solver
     endcase
   endfunction
 
-  assert property (@(posedge clk)
-    !(rst_n && stage1_valid) || mac_shift == 6'd0 || mac_shift == 6'd1
+  assert property (@(posedge clk) disable iff (checks_off)
+    !stage1_valid || mac_shift == 6'd0 || mac_shift == 6'd1
     || {mac_shift[5:1], 1'b0} == 6'd12 || mac_shift == 6'd16 || mac_shift == 6'd18
     || mac_shift == 6'd20 || mac_shift == 6'd24);
 
@@ -358,6 +382,10 @@ module iqc_solver
   assign next_sum    = first_sum ^ first_carry ^ term1;
   assign next_carry  = majority(first_sum[50:0], first_carry[50:0], term1[50:0], stage3_negate);
 
+  // The carry of the low half enters bit 0 of a one-wider add, so the high
+  // half is one adder and not two.
+  assign resolve_high = {save_sum[51:26], 1'b1} + {save_carry[51:26], resolve_low[26]};
+
   // The low half is resolved in the same cycle, the high half in the next.
   always_ff @(posedge datapath_clk) begin
     if (stage3_valid) begin
@@ -366,7 +394,7 @@ module iqc_solver
       resolve_low <= 27'(next_sum[25:0]) + 27'(next_carry[25:0]);
     end
     if (resolve == HIGH_HALF && !stage3_valid)
-      acc <= {save_sum[51:26] + save_carry[51:26] + 26'(resolve_low[26]), resolve_low[25:0]};
+      acc <= {resolve_high[26:1], resolve_low[25:0]};
   end
 
   // --------------------------------------------------------------------------
@@ -426,6 +454,8 @@ module iqc_solver
   logic signed [51:0] shift_in;
   logic [7:0]         shift_sum;
   logic [7:0]         shift_amount;
+  logic [5:0]         amount_held;
+  logic               saturate_held;
   logic signed [51:0] shifted;
   logic signed [51:0] shifted_held;
   logic [5:0]         norm_length;
@@ -453,9 +483,19 @@ module iqc_solver
     shift_amount = shift_sum;
     if (ins.op == OP_MRG && ins.f[F_SH0])
       shift_amount = (ins.imm > sh0) ? 8'(ins.imm - sh0) : 8'd0;
+    if (ins.op == OP_NRM)
+      shift_amount = 8'd0;
   end
 
-  assign shifted = (shift_amount > 8'd51) ? $signed({52{shift_in[51]}}) : shift_in >>> shift_amount;
+  // The amount is registered, because the configuration shifts, the adder
+  // and the 52-bit shifter do not fit one cycle. An instruction therefore
+  // takes its shifted operand no earlier than its second cycle (settled).
+  always_ff @(posedge datapath_clk) begin
+    amount_held   <= shift_amount[5:0];
+    saturate_held <= shift_amount > 8'd51;
+  end
+
+  assign shifted = saturate_held ? $signed({52{shift_in[51]}}) : shift_in >>> amount_held;
 
   // The shifter inputs hold while an instruction waits, except a bin read,
   // which is used in the cycle after it arrives. So the result register
@@ -463,8 +503,13 @@ module iqc_solver
   always_ff @(posedge datapath_clk)
     shifted_held <= shifted;
 
-  assign norm_length = bit_length(shift_in);
-  assign norm_shift  = (norm_length > ins.imm) ? norm_length - ins.imm : 6'd0;
+  // NRM passes its source through the shifter unshifted and measures the
+  // registered copy. The bit length is a 51-stage priority chain, so it is
+  // registered too and NRM ends two cycles after its operand.
+  always_ff @(posedge datapath_clk)
+    norm_length <= bit_length(shifted_held);
+
+  assign norm_shift = (norm_length > ins.imm) ? norm_length - ins.imm : 6'd0;
 
   // --------------------------------------------------------------------------
   // Divider
@@ -512,8 +557,8 @@ module iqc_solver
     endcase
   end
 
-  assert property (@(posedge clk)
-    !(rst_n && div_state == D_PREPARE) || div_shift == 6'd12 || div_shift == 6'd18
+  assert property (@(posedge clk) disable iff (checks_off)
+    div_state != D_PREPARE || div_shift == 6'd12 || div_shift == 6'd18
     || div_shift == 6'd20 || div_shift == 6'd24);
 
   assign trial      = {div_remainder, div_low[23]};
@@ -620,18 +665,20 @@ module iqc_solver
 
   assign rounding = (smoothing_shift == 3'd0) ? 18'sd0 : 18'sd1 <<< (smoothing_shift - 3'd1);
 
+  // The step is shifted in its own stage, so the word stage holds only the
+  // add and the saturation.
   function automatic logic [17:0] step_toward(input logic signed [15:0] current,
                                               input logic signed [15:0] target,
-                                              input logic signed [17:0] round);
-    return 18'(target) - 18'(current) + round;
+                                              input logic signed [17:0] round,
+                                              input logic [2:0] shift);
+    logic signed [17:0] step;
+    step = 18'(target) - 18'(current) + round;
+    return step >>> shift;
   endfunction
 
   function automatic logic [15:0] smoothed(input logic signed [15:0] current,
-                                           input logic signed [17:0] step,
-                                           input logic [2:0] shift);
-    logic signed [17:0] shifted_step;
-    shifted_step = step >>> shift;
-    return saturate16(24'(18'(current) + shifted_step));
+                                           input logic signed [17:0] step);
+    return saturate16(24'(18'(current) + step));
   endfunction
 
   assign write_last  = set_word == 3'd4;
@@ -641,12 +688,12 @@ module iqc_solver
   // of a word to its write, so each settles before it is used.
   always_ff @(posedge datapath_clk) begin
     target_word <= {saturate16(operand_b), saturate16(operand_a)};
-    step_i      <= step_toward(table_word[15:0], target_word[15:0], rounding);
-    step_q      <= step_toward(table_word[31:16], target_word[31:16], rounding);
+    step_i      <= step_toward(table_word[15:0], target_word[15:0], rounding, smoothing_shift);
+    step_q      <= step_toward(table_word[31:16], target_word[31:16], rounding, smoothing_shift);
     case (write_group)
       W_COPY:   write_word <= table_word;
-      W_SMOOTH: write_word <= {smoothed(table_word[31:16], step_q, smoothing_shift),
-                               smoothed(table_word[15:0], step_i, smoothing_shift)};
+      W_SMOOTH: write_word <= {smoothed(table_word[31:16], step_q),
+                               smoothed(table_word[15:0], step_i)};
       W_TARGET: write_word <= target_word;
       W_MARK:   write_word <= {SIGNATURE, 8'd1, current_version};
       default:  write_word <= {SIGNATURE, 8'd0, current_version + 8'd1};
@@ -694,7 +741,7 @@ module iqc_solver
     end
   end
 
-  assign eng_req   = table_access && !table_data;
+  assign eng_req   = table_access && !table_wait && !table_data;
   assign eng_we    = table_write;
   assign eng_addr  = {chain, state, table_address};
   assign eng_wdata = write_word;
@@ -738,6 +785,7 @@ module iqc_solver
   always_comb begin
     case (ins.op)
       OP_LD:   operand_ready = ins.f[F_BIN] ? bin_ack : block_ready;
+      OP_NRM:  operand_ready = ins.f[F_ACC] ? acc_ready : (ins.f[F_BIN] ? bin_ack : block_ready);
       OP_MRG:  operand_ready = merge_from_block ? block_ready : acc_ready;
       default: operand_ready = acc_ready;
     endcase
@@ -772,12 +820,7 @@ module iqc_solver
           fail_code = ins.imm[2:0];
         end
         OP_NRM: begin
-          if (ins.f[F_ACC])
-            advance = acc_ready;
-          else if (ins.f[F_BIN])
-            advance = bin_ack;
-          else
-            advance = block_ready;
+          advance = measured;
         end
         OP_QR0: begin
           advance   = block_ready;
@@ -835,8 +878,11 @@ module iqc_solver
       previous_set    <= 1'b0;
       code            <= RESULT_WRITTEN;
       block_ready     <= 1'b0;
+      table_wait      <= 1'b0;
       table_data      <= 1'b0;
       staged          <= 1'b0;
+      measured        <= 1'b0;
+      settled         <= 1'b0;
       sh0             <= 6'd0;
       sh1             <= 6'd0;
       write_group     <= W_VERSION;
@@ -863,20 +909,31 @@ module iqc_solver
             zero_set      <= 1'b0;
             previous_set  <= 1'b0;
             block_ready   <= 1'b0;
+            table_wait    <= 1'b0;
             table_data    <= 1'b0;
             staged        <= 1'b0;
+            measured      <= 1'b0;
+            settled       <= 1'b0;
           end
         end
 
         S_RUN: begin
           // operand waits
+          settled <= 1'b1;
           if (block_source)
             block_ready <= 1'b1;
           if (eng_req && eng_gnt)
+            table_wait <= 1'b1;
+          if (table_wait) begin
+            table_wait <= 1'b0;
             table_data <= 1'b1;
-          if ((ins.op == OP_LD || ins.op == OP_WR || (ins.op == OP_MRG && !merge_from_block))
-              && operand_ready)
+          end
+          if ((ins.op == OP_LD || ins.op == OP_WR || ins.op == OP_NRM
+               || (ins.op == OP_MRG && !merge_from_block))
+              && operand_ready && settled)
             staged <= 1'b1;
+          if (ins.op == OP_NRM && staged)
+            measured <= 1'b1;
 
           if (ins.op == OP_VER && table_data) begin
             version      <= (eng_rdata[31:16] == SIGNATURE) ? eng_rdata[7:0] : 8'd0;
@@ -910,8 +967,11 @@ module iqc_solver
             read_index_b <= next_ins.b;
             pc          <= pc + 10'd1;
             block_ready <= 1'b0;
+            table_wait  <= 1'b0;
             table_data  <= 1'b0;
             staged      <= 1'b0;
+            measured    <= 1'b0;
+            settled     <= 1'b0;
           end
         end
 
@@ -919,7 +979,11 @@ module iqc_solver
         // written. word_read marks that the read of the word is done.
         S_WRITE: begin
           if (eng_req && eng_gnt && !table_write)
+            table_wait <= 1'b1;
+          if (table_wait) begin
+            table_wait <= 1'b0;
             table_data <= 1'b1;
+          end
           if (table_data) begin
             table_data <= 1'b0;
             if (write_group == W_VERSION) begin

@@ -48,10 +48,27 @@ module iqc_sram_stat (
 
   assign any_men = men || bist_men;
 
-  assert property (@(posedge clk)
-    !(rst_n && (bist_en != $past(bist_en)) && (any_men || $past(any_men))));
+  // Assertion gate
+  // From a random or all-ones start the enables hold any value for the two
+  // edges before the reset synchronizer asserts, so the checks wait for the
+  // pattern that only reset loads. The register has no other load.
+  localparam logic [15:0] RESET_MARK = 16'hA5C3;
 
-  assert property (@(posedge clk)
-    !(rst_n && ($past(bist_en) != $past(bist_en, 2)) && any_men));
+  logic [15:0] reset_mark;
+  logic        checks_off;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_mark <= RESET_MARK;
+    else
+      reset_mark <= reset_mark;
+
+  assign checks_off = !rst_n || reset_mark != RESET_MARK;
+
+  assert property (@(posedge clk) disable iff (checks_off)
+    !((bist_en != $past(bist_en)) && (any_men || $past(any_men))));
+
+  assert property (@(posedge clk) disable iff (checks_off)
+    !(($past(bist_en) != $past(bist_en, 2)) && any_men));
 
 endmodule

@@ -296,7 +296,8 @@ module iqc_stat_store
   // Macros and read registers
   // --------------------------------------------------------------------------
 
-  logic [47:0] read_data;
+  logic [3:0][47:0] macro_data;
+  logic [47:0]      read_data;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     iqc_sram_stat u_sram (
@@ -315,12 +316,15 @@ module iqc_stat_store
       .bist_din  (bist_din[m])
     );
 
+    // The macro output arrives late in the cycle, so each macro has a read
+    // register of its own ahead of the select. Its data is used only in the
+    // cycle after the read, so it loads in every cycle.
+    always_ff @(posedge clk)
+      macro_data[m] <= stat_dout[m];
+
   end
 
-  // One read register behind the macro select. Its data is used only in the
-  // cycle after the read, so it loads in every cycle.
-  always_ff @(posedge clk)
-    read_data <= stat_dout[stage2_macro];
+  assign read_data = macro_data[stage3_macro];
 
   // --------------------------------------------------------------------------
   // Merge and returns

@@ -42,7 +42,9 @@ fi
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-runs=(
+# The sign-off runs come from design.json, and this list stands in without it.
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+[ ${#runs[@]} -gt 0 ] || runs=(
   "+test=workload"
   "+test=reset_core"
   "+test=reset_conv"
@@ -60,14 +62,18 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# Random start, e.g. BENCH_START=+verilator+rand+reset+1 for all ones
+start_args=${BENCH_START:-+verilator+rand+reset+2 +verilator+seed+7}
+
 passed=0
 failed=0
+total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
   log="$build/${name//[^A-Za-z0-9_=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build/Vhakeon_iqc_tb" +verilator+rand+reset+2 +verilator+seed+7 $run +period_ns=7.2727 > "$log" 2>&1
+  timeout 300 "$build/Vhakeon_iqc_tb" $start_args $run +period_ns=7.2727 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)
@@ -81,5 +87,5 @@ for run in "${runs[@]}"; do
   grep "^FIGURE" "$log"
 done
 
-echo "$passed passed, $failed failed"
+printf "%d passed, %d failed, %.1f s in all\n" "$passed" "$failed" "$(echo "$(date +%s.%N) - $total_start" | bc)"
 [ $failed -eq 0 ]

@@ -136,8 +136,9 @@ module tb_capture_engine;
             @(negedge clk);
             blk_taken = 1'b0;
         end
+        // a block taken by the stat store keeps its bank for 2,048 cycles
         guard = 0;
-        while (bank_busy[bank] && guard < 100) begin
+        while (bank_busy[bank] && guard < 2100) begin
             @(posedge clk);
             guard++;
         end

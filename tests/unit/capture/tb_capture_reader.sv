@@ -196,6 +196,23 @@ module tb_capture_reader;
     check(engine_idle, "engine not idle after release");
   endtask
 
+  // A bank whose block went to the stat store stays busy for SET_HOLD cycles
+  task automatic wait_linger(input int bank);
+    int guard = 0;
+    while (!engine_idle && guard < 10) begin
+      @(posedge clk);
+      guard++;
+    end
+    check(engine_idle, "engine not idle after blk_taken");
+    check(bank_busy[bank], "bank released before its hold");
+    while (bank_busy[bank] && guard < 2100) begin
+      @(posedge clk);
+      guard++;
+    end
+    check(!bank_busy[bank], "bank not released after its hold");
+    check(guard >= 2046, $sformatf("bank released %0d cycles after blk_taken", guard));
+  endtask
+
   task automatic run_block(input int index, input int bank);
     int guard = 0;
     logic [47:0] want;
@@ -241,7 +258,7 @@ module tb_capture_reader;
     @(negedge clk);
     blk_taken = 1'b0;
     check(!blk_valid, "blk_valid after blk_taken");
-    wait_release(bank);
+    wait_linger(bank);
     $display("case %0d bank %0d: D %0d quadrant %0d, %0d cycles from take to blk_valid",
              index, bank, blk_delay, dut.quadrant, cycles);
   endtask

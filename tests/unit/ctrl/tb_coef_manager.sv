@@ -151,6 +151,7 @@ module tb_coef_manager;
     end
     @(negedge clk_core);
     cmd_coef_req = 1'b0;
+    @(negedge clk_core);
     read_data    = cmd_coef_rdata;
   endtask
 
@@ -277,15 +278,16 @@ module tb_coef_manager;
     #0.1;
     check(eng_gnt && !cmd_coef_gnt, "engine first");
     @(negedge clk_core);
-    check(eng_rdata == set_a[31:0], "engine read data");
     eng_req = 1'b0;
     #0.1;
     check(cmd_coef_gnt, "command after engine");
     @(negedge clk_core);
-    check(cmd_coef_rdata == set_a[63:32], "command read data");
+    check(eng_rdata == set_a[31:0], "engine read data");
     cmd_coef_req = 1'b0;
+    @(negedge clk_core);
+    check(cmd_coef_rdata == set_a[63:32], "command read data");
 
-    // Loader before engine: seven reads in a row
+    // Loader before engine: eight reads in a row
     count_before = loads[0];
     write_state(1'b0, 4'd3);
     @(negedge clk_core);
@@ -302,7 +304,7 @@ module tb_coef_manager;
       @(negedge clk_core);
     end
     eng_req = 1'b0;
-    check(loader_cycles == 7, $sformatf("loader made %0d reads", loader_cycles));
+    check(loader_cycles == 8, $sformatf("loader made %0d reads", loader_cycles));
     wait_load(1'b0, count_before, "loader over engine");
 
     // Entry lock holds commands to that entry only

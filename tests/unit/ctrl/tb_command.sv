@@ -99,14 +99,19 @@ module tb_command;
   assign cmd_coef_gnt = cmd_coef_req && !coef_busy;
   assign cmd_stat_gnt = cmd_stat_req && !stat_busy;
 
+  // Table read data arrives two cycles after the grant, as from the read
+  // registers beside the macros.
+  logic [31:0] coef_read;
+
   always @(posedge clk) begin
+    cmd_coef_rdata <= coef_read;
     if (cmd_coef_gnt) begin
       if (cmd_coef_we)
         coef[cmd_coef_addr] <= cmd_coef_wdata;
       else
-        cmd_coef_rdata <= coef[cmd_coef_addr];
+        coef_read <= coef[cmd_coef_addr];
     end else begin
-      cmd_coef_rdata <= 32'hDEAD_BEEF;
+      coef_read <= 32'hDEAD_BEEF;
     end
     if (cmd_stat_gnt) begin
       if (cmd_stat_we)

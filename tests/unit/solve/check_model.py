@@ -49,7 +49,8 @@ check("closed loop written", all(r[1] == 0 for r in rows))
 check("closed loop image", rows[-1][5] < -45.0, f"{rows[-1][5]:.1f} dB")
 check("closed loop leakage", rows[-1][6] < -55.0, f"{rows[-1][6]:.1f} dBc")
 for name, code in iqc_model.qualification(log=None):
-    expected = {"rich signal": 0, "CW tone": 5, "zero loopback": 4, "zero TX": 3}[name]
+    expected = {"rich signal": 0, "CW tone": 5, "CW after noise": 5, "zero loopback": 4,
+                "zero TX": 3}[name]
     check(f"qualification {name}", code == expected, f"result {code}")
 
 print(f"model: {passed} passed, {failed} failed")

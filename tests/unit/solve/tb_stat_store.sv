@@ -142,8 +142,20 @@ module tb_stat_store;
     end
   end
 
+  // Read data is registered beside the macro, so it is valid exactly in the
+  // second cycle after the grant and is scrambled in every other cycle.
+  logic        read_granted;
+  logic        read_valid;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_granted <= eng_req && eng_gnt && !eng_we;
+    read_valid   <= read_granted;
+    read_word    <= table_mem[read_addr];
+  end
+
   assign eng_gnt   = eng_req && !table_busy;
-  assign eng_rdata = table_mem[read_addr];
+  assign eng_rdata = read_valid ? read_word : 32'hA5A5_5A5A;
 
   int table_writes;
 

@@ -1,0 +1,26 @@
+..  ==========================================================================
+..  runs.rst    Table of flow runs
+..  ==========================================================================
+
+==========
+Flow runs
+==========
+
+Each row is one run of the flow from synthesis, on the commit named. Timing is
+read in the func mode at the slow corner with 5% derates and the
+specification's uncertainty, with placement parasitics and ideal clocks.
+Hold, overflow, DRC and routed figures are absent until the clock tree and
+routing stages exist.
+
+.. table:: Runs
+
+   =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
+   Run    Commit    Stage        WNS core / conv (ns)  TNS core / conv (ns)  Hold    Overflow    DRC    Cells, area (um2)
+   =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
+   R01    1aac3b4   placement    -14.36 / -5.75        -25869 / -571         n/a     0.099 (gp)  n/a    about 99,000, 1,318,321
+   R02    1b59a4b   placement    -6.50 / +0.31         -2427 / 0             n/a     n/a         n/a    73,784, 1,022,384
+   =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
+
+R01's figures come from the flow's own SDC, in which ``test_mode`` and
+``scan_en`` are free, and so include test-only paths. From R02 on, the func
+mode is read.
