@@ -201,7 +201,8 @@ selects (1 gain, 2 loading, 3 floor).
    MRG     merge into bin w the block sum w (f[0]) or
            sat48(floor(acc / 2^t)), t = max(0, imm - SH0) with f[2], else
            imm; f[1] replaces the bin
-   VER     read table word 15, choose the set in force, check 1
+   VER     read table word 15, choose the set in force, check 1 in the
+           next cycle
    TRD     r(d) = half f[0] (0 I, 1 Q) of set word w, zero for the zero set
    QR0     check 2 on block sum 0
    SYNC    end of the block sums, ``blk_taken``
@@ -220,8 +221,8 @@ of the accumulator wait for that. The shift amount is formed from the
 instruction and registered in its first cycle, so NRM, LD, WR and MRG take
 their shifted operand in the second cycle at the earliest. LD, WR and MRG
 register the shifter output and saturate it in the next cycle. NRM passes its
-source through the shifter unshifted and measures the bit length of the
-registered copy in the next cycle. A DIV takes 29 cycles: the operands are
+source through the shifter unshifted, registers the bit length of the
+registered copy in the next cycle and sets SH0 or SH1 in the cycle after. A DIV takes 29 cycles: the operands are
 registered, the magnitude of r(a) and its shift are formed, the first partial
 remainder is checked, 24 steps give one quotient bit each, the sign is applied
 and the result is written.
@@ -399,19 +400,19 @@ next block's coarse passes.
    ==========================================  ========
    Phase                                       Cycles
    ==========================================  ========
-   set in force read, checks and merge         592
-   solve and set write                         1,709 to 1,759
+   set in force read, checks and merge         595
+   solve and set write                         1,711 to 1,761
    set write alone (28 accesses)               101
    result                                      1
    ==========================================  ========
 
 With a table port that refuses one request in four the merge phase takes up to
-603 cycles, the set write up to 125 and the solve and write together up to
-1,783. The merge phase holds 30 merges, 34 loads of block sums, 121 MACs and
+607 cycles, the set write up to 122 and the solve and write together up to
+1,782. The merge phase holds 30 merges, 34 loads of block sums, 121 MACs and
 one division. The solve and the set write run while the reader makes the
 coarse passes of the next block, at least 6 (452 + 12) = 2,784 cycles at
 LAGS = 12, so the solver is idle before the next block is presented. Note
-that the 2,386 cycles of the merge, the solve and the write together exceed
+that the 2,389 cycles of the merge, the solve and the write together exceed
 the 2,166 that section 5.1.4 leaves, so the reader must never wait for the
 result.
 

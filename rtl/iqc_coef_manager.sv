@@ -82,7 +82,7 @@ module iqc_coef_manager (
   loader_t    loader;
   logic       load_chain;
   logic [3:0] load_entry;
-  logic [2:0] read_step;
+  logic [3:0] read_step;
   logic [3:0] read_word;
   logic       loader_access;
   logic       command_locked;
@@ -90,14 +90,14 @@ module iqc_coef_manager (
   logic       access;
   logic       access_write;
 
-  // The valid word is read in steps 0 and 1, and the five set words from
-  // step 2 on. Its previous bit comes from the macro late in the cycle, so
-  // step 1 only waits for it and repeats the read of word 15.
+  // The valid word is read in steps 0 to 2, and the five set words in steps
+  // 3 to 7. Read data arrives two cycles after its access, so steps 1 and 2
+  // only wait for the previous bit and repeat the read of word 15.
   logic       previous;
   logic [3:0] set_base;
 
   assign set_base       = previous ? 4'd5 : 4'd0;
-  assign read_word      = (read_step < 3'd2) ? 4'd15 : set_base + 4'(read_step - 3'd2);
+  assign read_word      = (read_step < 4'd3) ? 4'd15 : set_base + (read_step - 4'd3);
   assign loader_access  = (loader == READ);
   assign command_locked = eng_lock && (cmd_coef_addr[8:4] == eng_addr[8:4]);
 
@@ -122,17 +122,32 @@ module iqc_coef_manager (
   assign coef_addr   = access_addr[7:0];
   assign coef_din    = eng_gnt ? eng_wdata : cmd_coef_wdata;
 
+  // The macro output arrives late in the cycle, so each macro has a read
+  // register of its own and the select follows it. Read data is therefore
+  // valid two cycles after the access.
   logic        read_macro;
+  logic        read_select;
+  logic [31:0] macro_data0;
+  logic [31:0] macro_data1;
   logic [31:0] read_data;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      read_macro <= 1'b0;
-    else if (access)
-      read_macro <= access_addr[8];
+    if (!rst_core_n) begin
+      read_macro  <= 1'b0;
+      read_select <= 1'b0;
+    end else begin
+      if (access)
+        read_macro <= access_addr[8];
+      read_select <= read_macro;
+    end
   end
 
-  assign read_data      = read_macro ? coef_dout1 : coef_dout0;
+  always_ff @(posedge clk_core) begin
+    macro_data0 <= coef_dout0;
+    macro_data1 <= coef_dout1;
+  end
+
+  assign read_data      = read_select ? macro_data1 : macro_data0;
   assign eng_rdata      = read_data;
   assign cmd_coef_rdata = read_data;
 
@@ -198,7 +213,6 @@ module iqc_coef_manager (
   assign load_start[1] = (loader == IDLE) && !loader_hold && !conv_in_reset && crossing_idle
                       && ready[1] && !ready[0];
 
-  logic [2:0] fill_step;
   logic       signature_ok;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -207,13 +221,11 @@ module iqc_coef_manager (
       load_chain <= 1'b0;
       load_entry <= '0;
       read_step  <= '0;
-      fill_step  <= '0;
       request    <= '0;
     end else begin
       case (loader)
         IDLE: begin
           read_step <= '0;
-          fill_step <= '0;
           if (|load_start) begin
             load_chain <= load_start[1];
             load_entry <= chain_state[load_start[1]];
@@ -222,15 +234,18 @@ module iqc_coef_manager (
         end
 
         READ: begin
-          read_step <= read_step + 3'd1;
-          fill_step <= read_step;
-          if (read_step == 3'd6)
+          read_step <= read_step + 4'd1;
+          if (read_step == 4'd7)
             loader <= FILL;
         end
 
+        // two cycles for the data of the last two reads
         FILL: begin
-          request[load_chain] <= 1'b1;
-          loader              <= IDLE;
+          read_step <= read_step + 4'd1;
+          if (read_step == 4'd9) begin
+            request[load_chain] <= 1'b1;
+            loader              <= IDLE;
+          end
         end
 
         default: loader <= IDLE;
@@ -254,10 +269,10 @@ module iqc_coef_manager (
   // chain copies it straight into its active set before it acknowledges.
   logic filling;
 
-  assign filling = ((loader == READ) || (loader == FILL)) && (fill_step >= 3'd2);
+  assign filling = ((loader == READ) || (loader == FILL)) && (read_step >= 4'd5);
 
   always_ff @(posedge clk_core) begin
-    if (loader == READ && read_step == 3'd1) begin
+    if (loader == READ && read_step == 4'd2) begin
       signature_ok <= (read_data[31:16] == SIGNATURE);
       previous     <= read_data[8];
       load_version <= (read_data[31:16] == SIGNATURE) ? read_data[7:0] : 8'h00;

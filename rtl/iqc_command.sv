@@ -82,12 +82,13 @@ module iqc_command #(
   localparam logic [3:0]  OP_EVENT  = 4'd14;
   localparam logic [3:0]  OP_REJECT = 4'd15;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     HEADER,
     WRITE_DATA,
     SKIP,
     READ_HEADER,
     READ_WORD,
+    READ_WAIT,
     READ_TABLE,
     RESPOND,
     FINISH
@@ -457,7 +458,7 @@ module iqc_command #(
         READ_WORD: begin
           if (read_coef && cmd_coef_gnt && !access_hold) begin
             table_coef <= 1'b1;
-            phase      <= READ_TABLE;
+            phase      <= READ_WAIT;
           end else if (read_stat && cmd_stat_gnt && !access_hold) begin
             table_coef <= 1'b0;
             phase      <= READ_TABLE;
@@ -470,6 +471,12 @@ module iqc_command #(
               word_addr <= word_addr + 17'd1;
             end
           end
+        end
+
+        // A table word is registered beside its macro, so it arrives a cycle
+        // later than a bin.
+        READ_WAIT: begin
+          phase <= READ_TABLE;
         end
 
         READ_TABLE: begin

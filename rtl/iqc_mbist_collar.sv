@@ -27,7 +27,7 @@ module iqc_mbist_collar #(
   output logic             fail
 );
 
-  localparam int GROUPS = WIDTH / 8;
+  localparam int NIBBLES = WIDTH / 4;
 
   // --------------------------------------------------------------------------
   // Port drive
@@ -53,31 +53,42 @@ module iqc_mbist_collar #(
   // Compare
   // --------------------------------------------------------------------------
 
-  // The read data leaves the macro late in the cycle, so each byte is
-  // reduced and registered first and the sticky flag is set a cycle later.
-  logic [GROUPS-1:0] mismatch;
+  // The read data leaves the macro too late for a compare in the same cycle.
+  // Each nibble is reduced by one gate to all-ones and all-zeros flags, which
+  // are registered with the compare controls, and the sticky flag is set from
+  // them a cycle later. Half the flip-flops of a full read register suffice.
+  logic [NIBBLES-1:0] all_ones;
+  logic [NIBBLES-1:0] all_zeros;
+  logic               check_held;
+  logic               expect_held;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < NIBBLES; n++) begin
+      all_ones[n]  <= &dout[4*n +: 4];
+      all_zeros[n] <= ~|dout[4*n +: 4];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mismatch <= '0;
+      check_held  <= 1'b0;
+      expect_held <= 1'b0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (!check)
-          mismatch[g] <= 1'b0;
-        else if (expect_one)
-          mismatch[g] <= !(&dout[8*g +: 8]);
-        else
-          mismatch[g] <= |dout[8*g +: 8];
-      end
+      check_held  <= check;
+      expect_held <= expect_one;
     end
   end
+
+  logic mismatch;
+
+  assign mismatch = check_held && (expect_held ? !(&all_ones) : !(&all_zeros));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       fail <= 1'b0;
     else if (clear)
       fail <= 1'b0;
-    else if (|mismatch)
+    else if (mismatch)
       fail <= 1'b1;
   end
 

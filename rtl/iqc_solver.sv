@@ -81,6 +81,8 @@ module iqc_solver
   logic         table_data;
   logic         staged;
   logic         measured;
+  logic         checked;
+  logic         version_fail;
   logic         settled;
 
   // --------------------------------------------------------------------------
@@ -837,8 +839,8 @@ module iqc_solver
           advance = bin_accept;
         end
         OP_VER: begin
-          advance   = table_data;
-          fail      = table_data && eng_rdata[31:16] == SIGNATURE && blk_version_match == 2'b00;
+          advance   = checked;
+          fail      = checked && version_fail;
           fail_code = RESULT_VERSION;
         end
         OP_TRD: begin
@@ -882,6 +884,8 @@ module iqc_solver
       table_data      <= 1'b0;
       staged          <= 1'b0;
       measured        <= 1'b0;
+      checked         <= 1'b0;
+      version_fail    <= 1'b0;
       settled         <= 1'b0;
       sh0             <= 6'd0;
       sh1             <= 6'd0;
@@ -913,6 +917,7 @@ module iqc_solver
             table_data    <= 1'b0;
             staged        <= 1'b0;
             measured      <= 1'b0;
+            checked       <= 1'b0;
             settled       <= 1'b0;
           end
         end
@@ -935,10 +940,14 @@ module iqc_solver
           if (ins.op == OP_NRM && staged)
             measured <= 1'b1;
 
-          if (ins.op == OP_VER && table_data) begin
+          // The version check is registered and acted on in the next cycle,
+          // because taken leaves the unit and steers the reader at once.
+          if (ins.op == OP_VER && table_data && !checked) begin
             version      <= (eng_rdata[31:16] == SIGNATURE) ? eng_rdata[7:0] : 8'd0;
             zero_set     <= eng_rdata[31:16] != SIGNATURE;
             previous_set <= table_marked || !blk_version_match[1];
+            version_fail <= eng_rdata[31:16] == SIGNATURE && blk_version_match == 2'b00;
+            checked      <= 1'b1;
           end
           if (ins.op == OP_NRM && advance) begin
             if (ins.d[0])
@@ -971,6 +980,7 @@ module iqc_solver
             table_data  <= 1'b0;
             staged      <= 1'b0;
             measured    <= 1'b0;
+            checked     <= 1'b0;
             settled     <= 1'b0;
           end
         end

@@ -21,6 +21,8 @@ module hakeon_iqc_tb;
   localparam logic [15:0] REG_BLOCKS      = 16'h00A;
   localparam logic [15:0] REG_EVT_DROPPED = 16'h00B;
   localparam logic [15:0] REG_LAST_RESULT = 16'h00C;
+  localparam logic [15:0] REG_ALIGN_CFG0  = 16'h010;
+  localparam logic [15:0] REG_SOLVE_CFG4  = 16'h018;
   localparam logic [15:0] COEF_BASE       = 16'h1000;
   localparam logic [15:0] STAT_BASE       = 16'h2000;
 
@@ -277,6 +279,7 @@ module hakeon_iqc_tb;
   real interp_tap [8];
   bit  loop_zero;
   bit  loop_vector;
+  bit  loop_turn;
 
   logic [31:0] vector_tx [1024];
   logic [31:0] vector_lb [512];
@@ -473,6 +476,14 @@ module hakeon_iqc_tb;
     y_q = quantize12(g_i * acc_q + g_q * acc_i);
     if (loop_zero)
       return '0;
+    if (loop_vector && loop_turn) begin
+      if (index < vector_base || index >= vector_base + 512)
+        return '0;
+      y_i = -int'($signed(vector_lb[index - vector_base][27:16]));
+      if (y_i > 2047)
+        y_i = 2047;
+      return {vector_lb[index - vector_base][11:0], y_i[11:0]};
+    end
     if (loop_vector)
       return (index >= vector_base && index < vector_base + 512) ? {vector_lb[index - vector_base][27:16],
                                                                    vector_lb[index - vector_base][11:0]} : '0;
@@ -1349,6 +1360,7 @@ module hakeon_iqc_tb;
     orx_enable         = 1'b0;
     loop_zero          = 1'b0;
     loop_vector        = 1'b0;
+    loop_turn          = 1'b0;
     vector_base        = 0;
     vector_length      = 0;
     latency_errors     = 0;
@@ -2043,6 +2055,19 @@ module hakeon_iqc_tb;
       expect_active(c, zero_set(), LOAD_WAIT_MAX + 64, "chains after BIST mode");
   endtask
 
+  // The fault plusarg may name several macros, separated by commas
+  function automatic bit contains_word(input string list, input string word);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (list.substr(start, i - 1) == word)
+          return 1'b1;
+        start = i + 1;
+      end
+    return 1'b0;
+  endfunction
+
   task automatic test_bist_fault();
     string       name;
     logic [13:0] expected;
@@ -2053,7 +2078,7 @@ module hakeon_iqc_tb;
     if (!$value$plusargs("mbist_fault=%s", name))
       fail("bist_fault run without +mbist_fault");
     for (int m = 0; m < 14; m++)
-      if (names[m] == name)
+      if (contains_word(name, names[m]))
         expected[m] = 1'b1;
     if (expected == 14'h0)
       fail($sformatf("unknown macro %s", name));
@@ -2163,6 +2188,54 @@ module hakeon_iqc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Timing loop and solver settings
+  // --------------------------------------------------------------------------
+  task automatic expect_settings(input logic [31:0] expected[12], input string what);
+    logic [31:0] mask[12];
+    logic [31:0] data[$];
+    mask = '{32'h003F_003F, 32'h003F_003F, 32'h0000_01FF, 32'h8000_FFFF, 32'hFFFF_FFFF, 32'h0000_0007,
+             32'h0000_000F, 32'h0000_000F, 32'h0000_000F, 32'h0000_0007, 32'h0, 32'h0};
+    cmd_read(REG_ALIGN_CFG0, 12, data);
+    for (int r = 0; r < 12 && r < data.size(); r++)
+      if ((data[r] & mask[r]) != (expected[r] & mask[r]))
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, REG_ALIGN_CFG0 + 16'(r),
+                       data[r], expected[r], mask[r]));
+  endtask
+
+  // Reads whose address ends like ALIGN_CFG3 carry a header on cmd_data
+  // that a wrongly enabled register would take as its value.
+  task automatic check_settings();
+    logic [31:0] reset_values[12];
+    logic [31:0] written[12];
+    logic [31:0] values[$];
+    logic [31:0] data[$];
+    reset_values = '{32'h0022_0024, 32'h0010_0016, 32'h0000_0096, 32'h0000_0000, 32'h0002_0000, 32'h0000_0005,
+                     32'h0000_000A, 32'h0000_0006, 32'h0000_0003, 32'h0000_0001, 32'h0, 32'h0};
+    written      = '{32'h0015_002A, 32'h0009_0031, 32'h0000_0155, 32'h0000_5A3C, 32'h0003_1234, 32'h0000_0003,
+                     32'h0000_000C, 32'h0000_0009, 32'h0000_0007, 32'h0000_0002, 32'h0, 32'h0};
+    expect_settings(reset_values, "settings after reset");
+
+    foreach (written[r])
+      values.push_back(written[r]);
+    cmd_write(REG_ALIGN_CFG0, values);
+    expect_settings(written, "settings written");
+
+    // Other traffic
+    cmd_read(REG_ALIGN_CFG0 + 16'h3, 1, data);
+    cmd_read(COEF_BASE + 16'h013, 4, data);
+    cmd_read(STAT_BASE + 16'h013, 2, data);
+    write_reg(REG_EVT_MASK, 32'h7);
+    cmd_read(REG_ID, 20, data);
+    expect_settings(written, "settings after other traffic");
+
+    values.delete();
+    foreach (reset_values[r])
+      values.push_back(reset_values[r]);
+    cmd_write(REG_ALIGN_CFG0, values);
+    expect_settings(reset_values, "settings restored");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Early valids, packet errors and dropped events
   // --------------------------------------------------------------------------
   task automatic inject_early(input int chain);
@@ -2209,6 +2282,7 @@ module hakeon_iqc_tb;
     int          blocks_needed;
     start_traffic(GEN_MULTI);
     bring_up(1'b1);
+    check_settings();
 
     // Early valids: event once, sticky bit, cleared by W1C
     for (int c = 0; c < 2; c++) begin
@@ -2567,6 +2641,70 @@ module hakeon_iqc_tb;
       table_model[0][0][w] = words[w];
     relaxed[0] = 1'b1;
     wait_core(9000);
+    second_block();
+  endtask
+
+  // Same case with the loopback turned by 90 degrees, which moves C(D) to
+  // quadrant 1. The entry is left as a cut write would leave it (bit 8 set,
+  // the set in force in words 5 to 9, other words in 0 to 4), the N bin is
+  // made large and SOLVE_CFG4 is above its limit of 12. The expected words
+  // come from run_block of the reference model for exactly this start.
+  task automatic second_block();
+    logic [31:0] expected[16];
+    logic [31:0] words[$];
+    logic [31:0] values[$];
+    logic [31:0] value;
+    expected = '{32'hFCF9_FA6F, 32'hFEBA_01E1, 32'hFFED_FFF3, 32'h0027_FEF9, 32'h0007_FFF2,
+                 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                 32'hFBAA_F80B, 32'hFE2C_02AE, 32'hFFE3_FFEC, 32'h0035_FE86, 32'h0000_0000,
+                 {SIGNATURE, 8'h00, 8'h02}};
+    for (int w = 0; w < 5; w++)
+      expected[5 + w] = table_model[0][0][w];
+
+    // Marked entry, bins and forgetting shift
+    values = '{32'h1111_2222, 32'h0333_0444, 32'h0055_0066, 32'h0007_0008, 32'h0100_0200};
+    for (int w = 0; w < 5; w++)
+      values.push_back(table_model[0][0][w]);
+    cmd_write(COEF_BASE, values);
+    write_reg(COEF_BASE + 16'd15, {SIGNATURE, 8'h01, 8'h01});
+    cmd_write(STAT_BASE + 16'(2 * 29), '{32'h0, 32'h100});
+    write_reg(REG_SOLVE_CFG4, 32'hF);
+    wait_conv(300);
+
+    // Capture, as for the first block
+    vector_base = gen_count[0] + 64;
+    gen_stop[0] = vector_base;
+    loop_turn   = 1'b1;
+    while (gen_count[0] < gen_stop[0])
+      @(posedge clk_conv);
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_conv(64);
+    gen_stop[0] = vector_base + 512;
+    while (gen_count[0] < gen_stop[0])
+      @(posedge clk_conv);
+    wait_conv(16);
+    write_reg(REG_CTRL, {28'h0, CTRL_ENGINE});
+    wait_block_events(2, 60000, "turned block");
+    if (block_events.size() < 2)
+      return;
+
+    // Event, mu, entry and N bin
+    value = block_events[1];
+    if (int'(value[5:0]) != 23 || int'(value[18:16]) != 0 || value[15:8] != 8'd2)
+      fail($sformatf("turned block event %h, expected D 23, result 0, version 2", value));
+    read_reg(REG_LAST_RESULT, value);
+    if (value[31:16] != 16'h2DFF)
+      fail($sformatf("turned block mu %h, model 2dff", value[31:16]));
+    read_entry(0, 0, words);
+    for (int w = 0; w < 16 && words.size() == 16; w++)
+      if (words[w] != expected[w])
+        fail($sformatf("turned block entry word %0d %h, model %h", w, words[w], expected[w]));
+    cmd_read(STAT_BASE + 16'(2 * 29), 2, words);
+    if (words.size() == 2 && {words[1][15:0], words[0]} != 48'hFF_F000_01BC)
+      fail($sformatf("N bin %h_%h after a merge with SOLVE_CFG4 15, expected 00ff_f00001bc", words[1], words[0]));
+    for (int w = 0; w < 16; w++)
+      table_model[0][0][w] = expected[w];
+    write_reg(REG_SOLVE_CFG4, 32'h3);
   endtask
 
   // ==========================================================================

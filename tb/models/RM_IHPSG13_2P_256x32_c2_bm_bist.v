@@ -64,11 +64,19 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   endfunction
 
   initial begin
+    string fault_list;
     string fault_name;
+    int    start;
     stuck_mask = '0;
-    if ($value$plusargs("mbist_fault=%s", fault_name))
-      if (contains($sformatf("%m"), {"u_sram_", fault_name, "."}))
-        stuck_mask[FAULT_BIT] = 1'b1;
+    start      = 0;
+    if ($value$plusargs("mbist_fault=%s", fault_list))
+      for (int i = 0; i <= fault_list.len(); i++)
+        if (i == fault_list.len() || fault_list[i] == ",") begin
+          fault_name = fault_list.substr(start, i - 1);
+          if (contains($sformatf("%m"), {"u_sram_", fault_name, "."}))
+            stuck_mask[FAULT_BIT] = 1'b1;
+          start = i + 1;
+        end
     for (int i = 0; i < 256; i++)
       memory[i] = WIDTH'($urandom);
     memory[FAULT_ADDR] = memory[FAULT_ADDR] | stuck_mask;
