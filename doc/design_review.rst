@@ -35,32 +35,32 @@ The first review found the faults below.
      - The early-late error Re{conj(x)(late - early)} takes the sign of the loopback gain's real part, so the loop runs away at 180 degrees and stalls at 90. Truncated 4-bit coarse samples add a bias of 256 to every lag and can hide the peak.
      - high
      - The error is rotated by the quadrant of the complex coarse peak, which keeps its sign for any phase and its gain within 3 dB. Coarse samples use odd levels from -15 to 15.
-     - bench test=delays (phases 0, 90, 180, 270)
+     - bench test=phase (phases 0, 90, 180, 270), test=delay. The loop locks at every phase, but D + mu settles up to about half a sample early where the quadrant rotation leaves 45 degrees (section 5.2.9 of the specification), which is open.
    * - R2
      - Block k+1 is captured before block k's set is loaded, so it measures a residual that is already corrected, and a full-step solve cycles without settling. A state change mid-capture files samples of another set into one state.
      - high
      - Each block carries the version of the active set at its first and last sample and is discarded if it changed. The known effect of the set in force is removed from the block sums before merging.
-     - bench test=workload (convergence), test=state_change
+     - bench test=workload (convergence), test=arbitration (state change mid-capture)
    * - R3
      - mu is written at edge 10 while edges 4 to 6 read it, so an integer slip corrupts about nine interpolations.
      - medium
      - No integer slip: the read offset D is fixed for the block, mu stays in [-1/2, 1/2] and a loop that leaves [-1, 1) is discarded. mu is held in the statistics passes.
-     - RTL assertion on the loop latency; bench test=delays
+     - RTL assertion on the loop latency (mu written at edge 12); bench test=delay
    * - R4
      - One sample a cycle needs 54 real products, about 64,000 cells in all and 64% utilization.
      - high
      - TX-only sums move into the coarse passes on one complex multiplier, the early-late difference comes from the Farrow coefficients, and two statistics passes run on two complex multipliers.
-     - first synthesis count (runs/)
+     - runs R01 and R02. Open: the design still synthesizes to about 79,600 cells, 2.5 times the plan.
    * - R5
      - p_k contains g sum x(n)x(n-k), about -24 dBc of the image estimate over 512 samples.
      - medium
      - P_k is accumulated and removed with the known set before merging.
-     - model convergence run
+     - model convergence run (python3 model/iqc_model.py)
    * - R6
      - A CW tone gives a rank-1 matrix, a zero loopback G = 0 and an idle transmitter R_0 = 0, so the solver divides by zero.
      - high
      - Each block is qualified on R_0, abs(G) and every pivot, with diagonal loading. A failing block keeps the previous set, skips the load and reports its result.
-     - bench test=signals
+     - bench test=signal (CW tone gives result 5, zero TX 3, zero loopback 4)
    * - R7
      - A BIST command during capture raises BIST_EN with MEN high, the engine correlates March backgrounds and the loader pushes them into a chain. A stop handshake hangs in mbist mode.
      - high
@@ -75,12 +75,12 @@ The first review found the faults below.
      - At D = 63 the cubic taps read past sample 511 and at D = 0 before sample 0, so wrapped samples enter the sums.
      - medium
      - Coarse passes run over TX 0 to 447 and statistics over 3 to 446, so no read leaves the bank for D from 0 to 63.
-     - bench test=delays (D = 0, 1, 62, 63)
+     - bench test=delay (D = 0, 1, 62, 63)
    * - R10
      - After a converter reset nothing reloads the chains. After a core reset blocks are filed into state 0. A state change during a load is overwritten by the stale load.
      - high
      - Loads name a chain and read its state when they start. Loads come on a state write, a write of the current entry's valid word and the end of a converter reset. A state-valid bit, cleared by core reset, stops filing and loading.
-     - bench test=reset_conv, test=state_change
+     - bench test=reset_conv, test=arbitration
    * - R11
      - The SRAMs need up to 0.85 ns of input hold, so balanced clocks would need delay cells on about 1,800 inputs.
      - medium
@@ -106,12 +106,12 @@ specification before the RTL was written.
      - A core reset asserted near an SRAM clock edge clears the enable and address registers inside the macro's hold window and can damage another state's entry. A reset flag asserted while a set is taken loads part of it.
      - high
      - Both resets and both reset flags assert and release on a clock edge of their own domain, through two flip-flops.
-     - bench test=reset_core (reset in mid-write); STA of the reset nets
+     - bench test=reset_core. Zero-delay simulation cannot show the fault itself, and recovery timing of the reset nets after routing is not run yet.
    * - S2
      - After power-up the tables hold random data that can pass as valid sets and swamp the bins.
      - high
      - BIST is required after power-up before the first state write (an integration rule), and an entry counts only with the signature 16'hC0EF in its valid word.
-     - bench test=powerup
+     - bench test=bist (pass-through before BIST from random macro contents)
    * - S3
      - A reset of one domain loses bank ownership, so capture stops or overwrites a bank in use.
      - high
@@ -121,14 +121,14 @@ specification before the RTL was written.
      - Blocks with different loopback phases are summed raw, which gives 55% error in the image taps.
      - high
      - Each block is qualified and its image and DC sums are normalized by its own G/R_0 before merging.
-     - model convergence run with phase changes
+     - model closed loop with a 90 degree phase turn (under 0.4 dB change); bench test=phase
    * - S5
      - The early-late gain scales with the product of TX and loopback amplitudes, so one setting is unstable at high level or too slow at low level.
      - medium
      - The loop gain is scaled by the inverse of the measured amplitudes with power-of-two shifts.
-     - model loop run at two levels 12 dB apart
+     - model loop run at two levels 12 dB apart (python3 model/iqc_align.py 0.6)
    * - S6
      - A chain without a valid state waits forever for a load after a converter reset.
      - medium
      - A chain with no valid state, or whose core is in reset, resumes at once in pass-through; one with a valid state waits at most 128 converter cycles.
-     - bench test=reset_conv
+     - bench test=reset_conv (chain 1 without a valid state resumes in pass-through)

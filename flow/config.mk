@@ -101,6 +101,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Setup repair after legal placement aims past zero, because the clock tree
+# and routing still take slack.
+export SETUP_SLACK_MARGIN     = 0.1
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -19,8 +19,11 @@ routing stages exist.
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
    R01    1aac3b4   placement    -14.36 / -5.75        -25869 / -571         n/a     0.099 (gp)  n/a    about 99,000, 1,318,321
    R02    1b59a4b   placement    -6.50 / +0.31         -2427 / 0             n/a     n/a         n/a    73,784, 1,022,384
+   R03    1d1684b   placement    -0.587 / -0.023       -12.80 / -0.02        n/a     0.194 (gp)  n/a    73,460, 1,038,225
+   R04    1d1684b   placement    -0.104 / +0.155       -0.10 / 0             n/a     0.194 (gp)  n/a    73,460, 1,038,225
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
 ``scan_en`` are free, and so include test-only paths. From R02 on, the func
-mode is read.
+mode is read. R04 adds setup repair after legal placement; its flow change
+lands with this table, so its commit column names the netlist's commit.

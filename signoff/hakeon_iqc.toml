@@ -179,20 +179,20 @@ workload = "test=workload"
 # edge and two on the north edge west of the keep-out. Each tap sits on the
 # end of the rail's TopMetal1 strap nearest 1/6, 1/2 and 5/6 of the die width
 # (south) or 1/4 and 3/4 of the width west of the keep-out (north), 3 um in
-# from the die edge. The points follow the die of 2800.22 x 1750.14 um and
+# from the die edge. The points follow the die of 2667.17 x 1666.98 um and
 # must be moved with it.
 [power.sources]
 VDD = [
-    ["TopMetal2",  445.88,    3.00],
-    ["TopMetal2", 1428.68,    3.00],
-    ["TopMetal2", 2335.88,    3.00],
-    ["TopMetal2",  597.08, 1747.14],
-    ["TopMetal2", 1655.48, 1747.14],
+    ["TopMetal2",   445.88,     3.00],
+    ["TopMetal2",  1353.08,     3.00],
+    ["TopMetal2",  2184.68,     3.00],
+    ["TopMetal2",   521.48,  1663.98],
+    ["TopMetal2",  1579.88,  1663.98],
 ]
 VSS = [
-    ["TopMetal2",  483.68,    3.00],
-    ["TopMetal2", 1390.88,    3.00],
-    ["TopMetal2", 2298.08,    3.00],
-    ["TopMetal2",  559.28, 1747.14],
-    ["TopMetal2", 1693.28, 1747.14],
+    ["TopMetal2",   408.08,     3.00],
+    ["TopMetal2",  1315.28,     3.00],
+    ["TopMetal2",  2222.48,     3.00],
+    ["TopMetal2",   559.28,  1663.98],
+    ["TopMetal2",  1617.68,  1663.98],
 ]

@@ -14,23 +14,24 @@ is flat, in IHP SG13G2, with 14 SRAMs.
 
 ## Status
 
-The figures below come from commit @FIGCOMMIT@ (run R03 in `runs/`). The design
-is **not signed off**: it is placed, but has no clock tree, routing or GDS yet,
-and the placed timing misses the core-clock bar.
+The figures below come from commit 1d1684b (runs R03 and R04 in `runs/`; the
+bench, coverage and mutant figures from commit 2a343ce). The design is **not
+signed off**: it is placed and meets the placement timing bar, but has no
+clock tree, routing or GDS yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 32,000; ceiling 64,000 | @CELLS@ at synthesis | R03 |
-| Starting utilization | 53% | @UTIL@ | R03, `make check-floorplan` |
-| Outline | 1.6:1, wide side horizontal | @DIE@ | R03 |
-| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | @KEEPOUT@, checked | `make check-floorplan` |
-| Core clock | 137.5 MHz at slow corner | WNS @WNSCORE@ ns (placement, func) | R03 |
-| Converter clock | 122.88 MHz at slow corner | WNS @WNSCONV@ ns (placement, func) | R03 |
-| Placement bar (this stage) | WNS no worse than -0.36 / -0.41 ns | @BAR@ | R03 |
+| Standard cells | about 32,000; ceiling 64,000 | 79,628 (73,460 after ABC's buffers are removed) at synthesis | R03 |
+| Starting utilization | 53% | 52.94% | R03, `make check-floorplan` |
+| Outline | 1.6:1, wide side horizontal | 2,667.17 x 1,666.98 um (1.6000:1) | R03 |
+| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | 533.57 x 419.58 um, checked | `make check-floorplan` |
+| Core clock | 137.5 MHz at slow corner | WNS -0.104 ns (placement, func) | R04 |
+| Converter clock | 122.88 MHz at slow corner | WNS +0.155 ns (placement, func) | R04 |
+| Placement bar (this stage) | WNS no worse than -0.36 / -0.41 ns | met on both clocks | R04 |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
-| Correlation and solve | at most 3,150 core cycles a block | @CORR@ (block_cycles @BLOCK@ - 512 x 16) | `test=workload` |
-| Bench, coverage, mutants | pass | pass: coverage @COV@, mutants @MUT@ | `signoff --only` |
+| Correlation and solve | at most 3,150 core cycles a block | 1,094 (block_cycles 9,286 - 512 x 16) | `test=workload` |
+| Bench, coverage, mutants | pass | pass: coverage 97.6% lines, 95.3% branches, mutants 26 of 30 and 16 of 20 caught | `signoff --only` |
 | Memory BIST | passes on the final netlist | passes in RTL simulation only | `test=bist` |
 | Setup and hold after routing, IR drop, antennas, DRC, LVS, fill, decap, spares | specification's | not built | open |
 
@@ -69,4 +70,35 @@ are in `runs/`.
 
 ## Open items
 
-@OPEN@
+- **Size.** The design synthesizes to 79,628 cells, 2.5 times the planned
+  32,000 and over the specification's ceiling of 64,000, though under the
+  sign-off size bar of 96,000 (runs R01 and R02). `LAGS` is 4, the smallest
+  allowed.
+- **Timing loop accuracy.** D + mu settles up to about half a sample early
+  where the quadrant rotation of the early-late detector leaves up to 45
+  degrees of phase (design specification, section 5.2.9). The loop locks and
+  the image still falls from about -27 dB to about -50 dB, but the error
+  limits the image rejection and rises after a loopback phase change. The
+  bench logs the error and does not bound it, because the specification
+  states no bound.
+- **Bench.** `test=arbitration` failed at commit 1d1684b on a command write
+  to an entry while the engine processes it; the rule is now settled in the
+  interface specification, section 5.4. See the pending list for the state
+  at this commit.
+- **Surviving mutants.** Eight survived the last mutant run (26 of 30 and 16
+  of 20 caught, above the bars). Tests were added for five; two are argued
+  unreachable (a carry bit of a wrapping 33-bit sum, and a two-cycle earlier
+  release of the capture hold that no port rule bounds), and one needs a
+  second BIST fault macro in the run list. The figures were not taken again.
+- **Not built:** clock tree (with the SRAMs' useful skew), spare groups,
+  decap, routing, antenna repair, fill, GDS, hand-off views, IR drop, DRC,
+  LVS, gate-level simulation, equivalence, crossings on the final netlist,
+  and `make signoff`. RTL freeze is not declared.
+- **Own checks not written yet:** scan shift simulation through every chain,
+  the four-state Icarus reset simulation, and the checks of decap, spares and
+  taps. The floorplan check exists and is shown failing on a broken
+  database.
+- **Power sources** in `signoff/hakeon_iqc.toml` are the TopMetal2 taps of
+  the current die and must move with it.
+- Two SRAM pins sit on their Liberty limits after placement (slew of
+  `A_DIN[0]` of TX1L and TX1H, load of `B_DOUT[9]` of LB1L).
