@@ -479,10 +479,10 @@ module hakeon_iqc_tb;
     if (loop_vector && loop_turn) begin
       if (index < vector_base || index >= vector_base + 512)
         return '0;
-      y_i = -int'($signed(vector_lb[index - vector_base][27:16]));
-      if (y_i > 2047)
-        y_i = 2047;
-      return {vector_lb[index - vector_base][11:0], y_i[11:0]};
+      y_q = -int'($signed(vector_lb[index - vector_base][11:0]));
+      if (y_q > 2047)
+        y_q = 2047;
+      return {y_q[11:0], vector_lb[index - vector_base][27:16]};
     end
     if (loop_vector)
       return (index >= vector_base && index < vector_base + 512) ? {vector_lb[index - vector_base][27:16],
@@ -1232,7 +1232,7 @@ module hakeon_iqc_tb;
   endtask
 
   task automatic check_bist_result(input logic [31:0] event_word, input logic [13:0] expected_fail);
-    if (event_word[13:0] != expected_fail || event_word[14] != (expected_fail != 0))
+    if (event_word[23:0] != {9'h0, (expected_fail != 0), expected_fail})
       fail($sformatf("BIST event %h, expected fail bits %h", event_word, expected_fail));
     if (mbist_done !== 1'b1)
       fail("mbist_done low after BIST");
@@ -2469,11 +2469,17 @@ module hakeon_iqc_tb;
     write_state(0, 3);
     write_state(0, 5);
     expect_active(0, entry_set(0, 5), 600, "state change mid-load");
+
+    // Same state written again
+    // Stop the engine before the write. A block merged earlier would copy the
+    // older set to words 5 to 9, where the set follower expects set_b.
+    stop_engine("same state written again");
     set_b = random_set(300);
     for (int w = 0; w < 5; w++)
       write_reg(COEF_BASE + 16'h050 + 16'(w), set_b[w]);
     write_state(0, 5);
     expect_active(0, set_b, 600, "same state written again");
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
 
     // Reads while the engine writes the entry see one whole set
     prior = block_events.size();
@@ -2644,10 +2650,10 @@ module hakeon_iqc_tb;
     second_block();
   endtask
 
-  // Same case with the loopback turned by 90 degrees, which moves C(D) to
-  // quadrant 1. The entry is left as a cut write would leave it (bit 8 set,
+  // Same case with the loopback turned by -90 degrees, which moves C(D) to
+  // quadrant 3. The entry is left as a cut write would leave it (bit 8 set,
   // the set in force in words 5 to 9, other words in 0 to 4), the N bin is
-  // made large and SOLVE_CFG4 is above its limit of 12. The expected words
+  // made large and SOLVE_CFG4 is set to 14, above its limit of 12. The expected words
   // come from run_block of the reference model for exactly this start.
   task automatic second_block();
     logic [31:0] expected[16];
@@ -2668,7 +2674,7 @@ module hakeon_iqc_tb;
     cmd_write(COEF_BASE, values);
     write_reg(COEF_BASE + 16'd15, {SIGNATURE, 8'h01, 8'h01});
     cmd_write(STAT_BASE + 16'(2 * 29), '{32'h0, 32'h100});
-    write_reg(REG_SOLVE_CFG4, 32'hF);
+    write_reg(REG_SOLVE_CFG4, 32'hE);
     wait_conv(300);
 
     // Capture, as for the first block
@@ -2701,7 +2707,7 @@ module hakeon_iqc_tb;
         fail($sformatf("turned block entry word %0d %h, model %h", w, words[w], expected[w]));
     cmd_read(STAT_BASE + 16'(2 * 29), 2, words);
     if (words.size() == 2 && {words[1][15:0], words[0]} != 48'hFF_F000_01BC)
-      fail($sformatf("N bin %h_%h after a merge with SOLVE_CFG4 15, expected 00ff_f00001bc", words[1], words[0]));
+      fail($sformatf("N bin %h_%h after a merge with SOLVE_CFG4 14, expected 00ff_f00001bc", words[1], words[0]));
     for (int w = 0; w < 16; w++)
       table_model[0][0][w] = expected[w];
     write_reg(REG_SOLVE_CFG4, 32'h3);
