@@ -264,15 +264,17 @@ between them is fixed:
   last) a command read or write of the same entry waits until the valid word is
   written, so a command sees the whole old set or the whole new set and its
   writes land after the engine's. Other entries are served between the engine's
-  words. The engine reads the set in force (words 0 to 4, or 5 to 9 with the
-  previous bit set, and word 15) when it merges a block, and its later write
-  copies that set to words 5 to 9. A command that writes words 0 to 4 of the
-  entry between that read and the engine's write therefore finds its words
-  replaced by the engine's new set, and the copy in words 5 to 9 is the set
-  that the engine read. To keep a set of its own, the sequencer writes an
-  entry only while the engine is not processing a block of that chain and
-  state (``CTRL.engine`` clear and ``STATUS`` bit 0 low, or after that
-  block's event).
+  words. In the same way, a command packet holds an entry from its first granted
+  word of that entry until the packet ends or moves to the next entry, and
+  engine accesses to that entry wait until the packet releases it. The engine
+  reads the set in force (words 0 to 4, or 5 to 9 with the previous bit set, and
+  word 15) when it merges a block, and its later write copies that set to words
+  5 to 9. A command that writes words 0 to 4 of the entry between that read and
+  the engine's write therefore finds its words replaced by the engine's new set,
+  and the copy in words 5 to 9 is the set that the engine read. To keep a set of
+  its own, the sequencer writes an entry only while the engine is not processing
+  a block of that chain and state (``CTRL.engine`` clear and ``STATUS`` bit 0
+  low, or after that block's event).
 - Statistics bins: the engine first, then commands. While the engine merges a
   block into a state's bins, a command access to that state waits until the
   merge ends. Other states are served between the engine's words.

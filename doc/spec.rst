@@ -222,6 +222,8 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
    cmd_coef_addr               9     {chain, state, word}
    cmd_coef_wdata, _rdata      32    rdata two cycles after grant
    cmd_coef_gnt                1     access made in this cycle
+   cmd_coef_open               1     registered, packet open. The engine waits
+                                     on the entry of its last granted word
    cmd_stat_req, _we           1     bin access from the command unit
    cmd_stat_addr               10    {state index, bin}
    cmd_stat_wdata, _rdata      48    rdata in the cycle after grant

@@ -233,6 +233,7 @@ module hakeon_iqc #(
   logic [31:0]      cmd_coef_wdata;
   logic [31:0]      cmd_coef_rdata;
   logic             cmd_coef_gnt;
+  logic             cmd_coef_open;
   logic             cmd_stat_req;
   logic             cmd_stat_we;
   logic [9:0]       cmd_stat_addr;
@@ -295,6 +296,7 @@ module hakeon_iqc #(
     .cmd_coef_wdata   (cmd_coef_wdata),
     .cmd_coef_rdata   (cmd_coef_rdata),
     .cmd_coef_gnt     (cmd_coef_gnt),
+    .cmd_coef_open    (cmd_coef_open),
     .cmd_stat_req     (cmd_stat_req),
     .cmd_stat_we      (cmd_stat_we),
     .cmd_stat_addr    (cmd_stat_addr),
@@ -335,6 +337,7 @@ module hakeon_iqc #(
     .cmd_coef_wdata     (cmd_coef_wdata),
     .cmd_coef_rdata     (cmd_coef_rdata),
     .cmd_coef_gnt       (cmd_coef_gnt),
+    .cmd_coef_open      (cmd_coef_open),
     .loader_hold        (loader_hold),
     .loader_idle        (loader_idle),
     .bist_finished      (bist_finished),

@@ -26,6 +26,7 @@ module iqc_coef_manager (
   input  logic [31:0]      cmd_coef_wdata,
   output logic [31:0]      cmd_coef_rdata,
   output logic             cmd_coef_gnt,
+  input  logic             cmd_coef_open,
 
   input  logic             loader_hold,
   output logic             loader_idle,
@@ -86,6 +87,9 @@ module iqc_coef_manager (
   logic [3:0] read_word;
   logic       loader_access;
   logic       command_locked;
+  logic       command_owner;
+  logic [4:0] command_entry;
+  logic       engine_blocked;
   logic [8:0] access_addr;
   logic       access;
   logic       access_write;
@@ -99,15 +103,32 @@ module iqc_coef_manager (
   assign set_base       = previous ? 4'd5 : 4'd0;
   assign read_word      = (read_step < 4'd3) ? 4'd15 : set_base + (read_step - 4'd3);
   assign loader_access  = (loader == READ);
-  assign command_locked = eng_lock && (cmd_coef_addr[8:4] == eng_addr[8:4]);
+  assign engine_blocked = command_owner && (eng_addr[8:4] == command_entry);
+  assign command_locked = eng_lock && (cmd_coef_addr[8:4] == eng_addr[8:4]) && !engine_blocked;
 
-  assign eng_gnt      = eng_req && !loader_access;
-  assign cmd_coef_gnt = cmd_coef_req && !loader_access && !eng_req && !command_locked;
+  assign eng_gnt      = eng_req && !loader_access && !engine_blocked;
+  assign cmd_coef_gnt = cmd_coef_req && !loader_access && !eng_gnt && !command_locked;
+
+  // Command entry ownership
+  // A packet keeps the entry of its last granted word until it closes or
+  // moves on. The owner register is one cycle late after a move, so the
+  // engine waits that cycle on the old entry as well.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      command_owner <= 1'b0;
+      command_entry <= '0;
+    end else if (cmd_coef_gnt) begin
+      command_owner <= 1'b1;
+      command_entry <= cmd_coef_addr[8:4];
+    end else if (!cmd_coef_open || (cmd_coef_addr[8:4] != command_entry)) begin
+      command_owner <= 1'b0;
+    end
+  end
 
   always_comb begin
     if (loader_access)
       access_addr = {load_chain, load_entry, read_word};
-    else if (eng_req)
+    else if (eng_gnt)
       access_addr = eng_addr;
     else
       access_addr = cmd_coef_addr;

@@ -65,6 +65,7 @@ module iqc_command #(
   output logic [31:0]       cmd_coef_wdata,
   input  logic [31:0]       cmd_coef_rdata,
   input  logic              cmd_coef_gnt,
+  output logic              cmd_coef_open,
   output logic              cmd_stat_req,
   output logic              cmd_stat_we,
   output logic [9:0]        cmd_stat_addr,
@@ -344,6 +345,17 @@ module iqc_command #(
   assign cmd_stat_we    = access_write;
   assign cmd_stat_addr  = word_addr[10:1];
   assign cmd_stat_wdata = {write_data[15:0], keep_valid ? keep_word : 32'h0};
+
+  // The table keeps the entry of a granted word for the command while a
+  // packet is open, so the engine cannot write a set between its words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cmd_coef_open <= 1'b0;
+    else if (header_accept)
+      cmd_coef_open <= 1'b1;
+    else if ((phase == RESPOND) || (phase == FINISH))
+      cmd_coef_open <= 1'b0;
+  end
 
   always_comb begin
     write_done = 1'b0;

@@ -26,6 +26,7 @@ module tb_coef_manager;
   logic [31:0]      cmd_coef_wdata = '0;
   logic [31:0]      cmd_coef_rdata;
   logic             cmd_coef_gnt;
+  logic             cmd_coef_open = 1'b0;
   logic             loader_hold = 1'b0;
   logic             loader_idle;
   logic             bist_finished = 1'b0;
@@ -356,6 +357,53 @@ module tb_coef_manager;
     cmd_coef_req = 1'b0;
     wait_load(1'b0, count_before, "after lock");
     check(taken[0] == {4'd3, 8'd6, set_b}, "whole new set after lock");
+
+    // An open packet keeps its entry from the engine
+    @(negedge clk_core);
+    cmd_coef_open = 1'b1;
+    cmd_coef_req  = 1'b1;
+    cmd_coef_we   = 1'b0;
+    cmd_coef_addr = {1'b0, 4'd5, 4'd0};
+    #0.1;
+    check(cmd_coef_gnt, "first word of the packet");
+    @(negedge clk_core);
+    cmd_coef_req = 1'b0;
+    eng_req      = 1'b1;
+    eng_lock     = 1'b1;
+    eng_we       = 1'b0;
+    eng_addr     = {1'b0, 4'd5, 4'd15};
+    repeat (4) begin
+      #0.1;
+      check(!eng_gnt, "engine took an entry that a packet holds");
+      @(negedge clk_core);
+    end
+    cmd_coef_req  = 1'b1;
+    cmd_coef_addr = {1'b0, 4'd5, 4'd15};
+    #0.1;
+    check(cmd_coef_gnt && !eng_gnt, "packet word under the engine lock");
+    @(negedge clk_core);
+    cmd_coef_req = 1'b0;
+    eng_addr     = {1'b0, 4'd6, 4'd15};
+    #0.1;
+    check(eng_gnt, "engine held on another entry");
+    @(negedge clk_core);
+    eng_addr = {1'b0, 4'd5, 4'd15};
+    #0.1;
+    check(!eng_gnt, "engine took an entry that a packet holds");
+
+    // The packet moves on and the engine takes the entry
+    cmd_coef_req  = 1'b1;
+    cmd_coef_addr = {1'b0, 4'd6, 4'd0};
+    #0.1;
+    check(cmd_coef_gnt && !eng_gnt, "next entry of the packet");
+    @(negedge clk_core);
+    cmd_coef_req = 1'b0;
+    #0.1;
+    check(eng_gnt, "engine after the packet moved on");
+    @(negedge clk_core);
+    cmd_coef_open = 1'b0;
+    eng_req       = 1'b0;
+    eng_lock      = 1'b0;
 
     // Converter reset: wait request and reload at its end
     @(negedge clk_conv);

@@ -57,6 +57,7 @@ module tb_command;
   logic [31:0]       cmd_coef_wdata;
   logic [31:0]       cmd_coef_rdata;
   logic              cmd_coef_gnt;
+  logic              cmd_coef_open;
   logic              cmd_stat_req;
   logic              cmd_stat_we;
   logic [9:0]        cmd_stat_addr;
