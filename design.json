@@ -66,7 +66,7 @@
       "+test=reset_conv",
       "+test=reset_both +seed=3",
       "+test=bist",
-      "+test=bist_fault +mbist_fault=stat2",
+      "+test=bist_fault +mbist_fault=stat2,stat3",
       "+test=delay",
       "+test=phase",
       "+test=signal",

@@ -26,23 +26,24 @@ height, the condition is a quadratic in the die height. The script solves it,
 rounds to whole rows of 3.78 um and takes the number of rows that comes
 nearest 53%. The die width then follows from the height to 0.01 um.
 
-The sizing of the current netlist is given below.
+The sizing of the netlist of run R05 (after ABC's buffers are removed) is
+given below.
 
 .. table:: Die sizing
 
    ================================  ===================
    Item                              Value
    ================================  ===================
-   Standard cells at synthesis       73,559
-   Standard-cell area                1,019,822 um2
+   Standard cells at synthesis       73,648
+   Standard-cell area                1,040,295 um2
    Macro area (14 SRAMs)             1,152,510 um2
-   Die                               2,655.07 x 1,659.42 um
-   Core                              2,634.72 x 1,636.74 um
+   Die                               2,667.17 x 1,666.98 um
+   Core                              2,646.72 x 1,644.30 um
    Core origin                       (10.08, 11.34) um
-   Rows                              433
-   Keep-out                          531.07 x 415.80 um
-   Core area less keep-out           4,101,709 um2
-   Starting utilization              52.96 %
+   Rows                              435
+   Keep-out                          533.57 x 419.58 um
+   Core area less keep-out           4,138,411 um2
+   Starting utilization              52.99 %
    ================================  ===================
 
 The cell area is 1.7 times the 600,000 um2 of the first estimate, so the die
@@ -89,22 +90,22 @@ outline.
    TX0H    u_sram_tx0h/u_macro               R0         10.080     249.480
    TX1L    u_sram_tx1l/u_macro               MX         10.080     408.240
    TX1H    u_sram_tx1h/u_macro               R0         10.080     646.380
-   LB0L    u_sram_lb0l/u_macro               MX       1872.000      11.340
-   LB0H    u_sram_lb0h/u_macro               R0       1872.000     249.480
-   LB1L    u_sram_lb1l/u_macro               MX       1872.000     408.240
-   LB1H    u_sram_lb1h/u_macro               R0       1872.000     646.380
-   STAT0   u_stat_store/g_macro[0].u_sram    R0         10.080    1527.120
-   STAT1   u_stat_store/g_macro[1].u_sram    R0        646.560    1527.120
-   COEF0   u_sram_coef0/u_macro              R0       1283.040    1527.120
-   STAT2   u_stat_store/g_macro[2].u_sram    MX         10.080    1307.880
-   STAT3   u_stat_store/g_macro[3].u_sram    MX        646.560    1307.880
-   COEF1   u_sram_coef1/u_macro              MX       1283.040    1307.880
+   LB0L    u_sram_lb0l/u_macro               MX       1884.000      11.340
+   LB0H    u_sram_lb0h/u_macro               R0       1884.000     249.480
+   LB1L    u_sram_lb1l/u_macro               MX       1884.000     408.240
+   LB1H    u_sram_lb1h/u_macro               R0       1884.000     646.380
+   STAT0   u_stat_store/g_macro[0].u_sram    R0         10.080    1534.680
+   STAT1   u_stat_store/g_macro[1].u_sram    R0        646.560    1534.680
+   COEF0   u_sram_coef0/u_macro              R0       1283.040    1534.680
+   STAT2   u_stat_store/g_macro[2].u_sram    MX         10.080    1315.440
+   STAT3   u_stat_store/g_macro[3].u_sram    MX        646.560    1315.440
+   COEF1   u_sram_coef1/u_macro              MX       1283.040    1315.440
    ======  ================================  ======  ==========  ==========
 
 The capture columns end at 783.35 um and the inner north row starts at
-1,307.88 um, so the middle band for the pre-correctors, the command block and
-the MBIST controller is 525 um high. The centre of the south half, between the
-two columns, is 1,159 um wide.
+1,315.44 um, so the middle band for the pre-correctors, the command block and
+the MBIST controller is 532 um high. The centre of the south half, between the
+two columns, is 1,171 um wide.
 
 6.4 Pins
 --------
@@ -118,13 +119,13 @@ group of ports is held to an interval of its edge, as listed below.
    ======  ======================  ==============================================  =====
    Edge    Interval (um)           Ports                                           Count
    ======  ======================  ==============================================  =====
-   West    793.35 to 1,297.88      ``bb0_*``, ``bb1_*``, ``cmd_*``, ``rsp_*``,     138
+   West    793.35 to 1,305.44      ``bb0_*``, ``bb1_*``, ``cmd_*``, ``rsp_*``,     138
                                    ``clk_core``, ``rst_core_n``
    East    21.34 to 783.35         ``orx_i``, ``orx_q``, ``orx_valid``             25
-   East    793.35 to 1,213.62      ``dac0_*``, ``dac1_*``, ``orx_sel``,            60
+   East    793.35 to 1,217.40      ``dac0_*``, ``dac1_*``, ``orx_sel``,            60
                                    ``rst_conv_n``
-   East    1,228.50                ``clk_conv``                                    1
-   South   722.91 to 1,862.00      ``scan_*``, ``test_mode``, ``mbist_*``          21
+   East    1,232.28                ``clk_conv``                                    1
+   South   722.91 to 1,874.00      ``scan_*``, ``test_mode``, ``mbist_*``          21
    ======  ======================  ==============================================  =====
 
 The west interval is the middle band between the transmit column and the
@@ -189,7 +190,7 @@ No chain mixes domains. A chain that would end on the first stage of a
 synchronizer ends on the nearest earlier flop instead. The tie cell on each
 ``scan_out`` bit is replaced by a buffer from the last flop of its chain.
 
-The chains of the current netlist are listed below.
+The chains of run R05 are listed below.
 
 .. table:: Scan chains
 
@@ -198,12 +199,12 @@ The chains of the current netlist are listed below.
    =====  ========  =====
    0      clk_conv    876
    1      clk_conv    877
-   2      clk_core  1,124
-   3      clk_core  1,124
-   4      clk_core  1,124
-   5      clk_core  1,124
-   6      clk_core  1,124
-   7      clk_core  1,124
+   2      clk_core  1,201
+   3      clk_core  1,202
+   4      clk_core  1,201
+   5      clk_core  1,202
+   6      clk_core  1,201
+   7      clk_core  1,202
    =====  ========  =====
 
 6.7 Placement
@@ -212,7 +213,8 @@ The chains of the current netlist are listed below.
 Global placement is timing driven and routability driven, at a target density
 of 0.55. Its timing-driven passes keep the gate sizing and buffering that they
 find, and the electrical repair after placement then buffers every net beyond
-a fanout of 8. Global routing will reduce the capacity of Metal2 by 65%,
+a fanout of 8. After legalization, setup is repaired in the func mode with a
+margin of 0.1 ns, and the cells are legalized again. Global routing will reduce the capacity of Metal2 by 65%,
 Metal3 by 50%, and Metal4 and Metal5 by 15%. These reductions are kept out of
 placement, where they make the placer inflate cells until the core is packed.
 Routing tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in

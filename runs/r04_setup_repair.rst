@@ -50,6 +50,18 @@ of clk_core still fails, by 0.104 ns. Cell area after placement is
 of 42 items (``r04/check_floorplan.rpt``), and all 8,955 flops are in the 8
 scan chains (``r04/6_scan.rpt``).
 
+Run R05 repeated this flow on commit f7c8906, whose only RTL change is the
+table-entry ownership between command packets and the engine's set write.
+It met both clocks with positive slack (``r05/8_dpl_func_timing.rpt``):
+
+.. code-block:: text
+
+   clk_core   WNS    0.136 ns  TNS      0.000 ns       0 failing endpoints
+   clk_conv   WNS    0.224 ns  TNS      0.000 ns       0 failing endpoints
+
+A clean clone of commit ef2a3ed through ``.ci/run`` gave the same R04
+figures as the working build, so the flow repeats at a fixed thread count.
+
 3 Not checked
 =============
 

@@ -21,9 +21,12 @@ routing stages exist.
    R02    1b59a4b   placement    -6.50 / +0.31         -2427 / 0             n/a     n/a         n/a    73,784, 1,022,384
    R03    1d1684b   placement    -0.587 / -0.023       -12.80 / -0.02        n/a     0.194 (gp)  n/a    73,460, 1,038,225
    R04    1d1684b   placement    -0.104 / +0.155       -0.10 / 0             n/a     0.194 (gp)  n/a    73,460, 1,038,225
+   R05    f7c8906   placement    +0.136 / +0.224       0 / 0                 n/a     0.194 (gp)  n/a    73,648, 1,040,295
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
 ``scan_en`` are free, and so include test-only paths. From R02 on, the func
 mode is read. R04 adds setup repair after legal placement; its flow change
 lands with this table, so its commit column names the netlist's commit.
+R05 is the flow of R04 on the netlist with the table-entry ownership fix
+(reports in ``r05/``).

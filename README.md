@@ -14,24 +14,24 @@ is flat, in IHP SG13G2, with 14 SRAMs.
 
 ## Status
 
-The figures below come from commit 1d1684b (runs R03 and R04 in `runs/`; the
-bench, coverage and mutant figures from commit 2a343ce). The design is **not
+The figures below come from commit f7c8906 (run R05 in `runs/`, with the
+bench, coverage and mutant figures of the same commit). The design is **not
 signed off**: it is placed and meets the placement timing bar, but has no
 clock tree, routing or GDS yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 32,000; ceiling 64,000 | 79,628 (73,460 after ABC's buffers are removed) at synthesis | R03 |
-| Starting utilization | 53% | 52.94% | R03, `make check-floorplan` |
-| Outline | 1.6:1, wide side horizontal | 2,667.17 x 1,666.98 um (1.6000:1) | R03 |
+| Standard cells | about 32,000; ceiling 64,000 | 79,849 (73,648 after ABC's buffers are removed) at synthesis | R05 |
+| Starting utilization | 53% | 52.99% | R05, `make check-floorplan` |
+| Outline | 1.6:1, wide side horizontal | 2,667.17 x 1,666.98 um (1.6000:1) | R05 |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | 533.57 x 419.58 um, checked | `make check-floorplan` |
-| Core clock | 137.5 MHz at slow corner | WNS -0.104 ns (placement, func) | R04 |
-| Converter clock | 122.88 MHz at slow corner | WNS +0.155 ns (placement, func) | R04 |
-| Placement bar (this stage) | WNS no worse than -0.36 / -0.41 ns | met on both clocks | R04 |
+| Core clock | 137.5 MHz at slow corner | WNS +0.136 ns (placement, func) | R05 |
+| Converter clock | 122.88 MHz at slow corner | WNS +0.224 ns (placement, func) | R05 |
+| Placement bar (this stage) | WNS no worse than -0.36 / -0.41 ns | met on both clocks | R05 |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Correlation and solve | at most 3,150 core cycles a block | 1,094 (block_cycles 9,286 - 512 x 16) | `test=workload` |
-| Bench, coverage, mutants | pass | pass: coverage 97.6% lines, 95.3% branches, mutants 26 of 30 and 16 of 20 caught | `signoff --only` |
+| Bench, coverage, mutants | pass | pass: coverage 98.4% lines, 96.7% branches; mutants 28 of 30 and 19 of 20 caught (bars 85% and 70%) | `signoff --only` |
 | Memory BIST | passes on the final netlist | passes in RTL simulation only | `test=bist` |
 | Setup and hold after routing, IR drop, antennas, DRC, LVS, fill, decap, spares | specification's | not built | open |
 
@@ -70,7 +70,7 @@ are in `runs/`.
 
 ## Open items
 
-- **Size.** The design synthesizes to 79,628 cells, 2.5 times the planned
+- **Size.** The design synthesizes to 79,849 cells, 2.5 times the planned
   32,000 and over the specification's ceiling of 64,000, though under the
   sign-off size bar of 96,000 (runs R01 and R02). `LAGS` is 4, the smallest
   allowed.
@@ -81,15 +81,17 @@ are in `runs/`.
   limits the image rejection and rises after a loopback phase change. The
   bench logs the error and does not bound it, because the specification
   states no bound.
-- **Bench.** `test=arbitration` failed at commit 1d1684b on a command write
-  to an entry while the engine processes it; the rule is now settled in the
-  interface specification, section 5.4. See the pending list for the state
-  at this commit.
-- **Surviving mutants.** Eight survived the last mutant run (26 of 30 and 16
-  of 20 caught, above the bars). Tests were added for five; two are argued
-  unreachable (a carry bit of a wrapping 33-bit sum, and a two-cycle earlier
-  release of the capture hold that no port rule bounds), and one needs a
-  second BIST fault macro in the run list. The figures were not taken again.
+- **Surviving mutants.** Three survive (28 of 30 and 19 of 20 caught, above
+  the bars): a carry bit of a wrapping 33-bit TX statistics sum, which no
+  input can reveal because 444 flipped products add a multiple of 2^33; the
+  BIST controller releasing the capture hold two cycles early, which no port
+  rule of the interface specification bounds; and a constant bit of the
+  BIST event's queue entry, which a second fault macro (stat3) in the fault
+  run did not catch. No test reaches these three yet.
+- **Table writes by command.** A command write of an entry's set while the
+  engine processes a block of that chain and state is replaced by the
+  engine's write (interface specification, section 5.4). This is a rule for
+  the sequencer, not a fault, but a user may not expect it.
 - **Not built:** clock tree (with the SRAMs' useful skew), spare groups,
   decap, routing, antenna repair, fill, GDS, hand-off views, IR drop, DRC,
   LVS, gate-level simulation, equivalence, crossings on the final netlist,
