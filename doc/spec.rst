@@ -66,9 +66,11 @@ synchronizer is bypassed and the pin drives the domain's reset directly.
 
 Each domain sees the other's reset through a flag. ``iqc_reset_sync`` of the
 sending domain gives the flag, and a two-stage ``iqc_sync`` in the receiving
-domain brings it over. The flag therefore reaches the receiver two or three
-receiver edges after the sender enters reset, and leaves it two or three edges
-after the sender leaves reset. What each reset does is stated in the interface
+domain brings it over. The flag is raised as soon as the sender's pin falls,
+so it also works in the mbist mode where the converter clock may never have
+run, and it is dropped when the sender leaves reset. The receiver sees it two
+or three of its own edges later in each direction, so it is raised at the
+receiver no later than the sender enters reset plus three receiver edges. What each reset does is stated in the interface
 specification (section 7).
 
 3.2 Crossings
