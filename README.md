@@ -52,7 +52,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make timing-func` | placed timing in the func mode |
 | `make check-floorplan` | holds the placed design to the floorplan targets; `make check-floorplan-bad` shows it failing on a broken database |
 | `make ci` | the flow through placement and the checks, as CI runs it |
-| `bash .ci/run` | CI: the test command, `make ci`, `signoff --early` on the placed database, the floorplan check |
+| `bash .ci/run` | CI: the test command, `make ci`, `signoff --early` on the placed database, the floorplan check (about 15 minutes from a clean clone) |
 | `bash tests/bench/run.sh` | the twelve bench runs with Verilator, for quick use |
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
