@@ -49,6 +49,12 @@ $(eval $(call stamp,pdn,$(BUILD)/4_pins.odb flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,scan,$(BUILD)/5_pdn.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,gpl,$(BUILD)/6_scan.odb flow/global_place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,dpl,$(BUILD)/7_gpl.odb flow/detail_place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,$(BUILD)/8_dpl.odb flow/cts.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,grt,$(BUILD)/9_cts.odb flow/global_route.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))
 $(eval $(call stamp,check,$(BUILD)/8_dpl.odb scripts/check_floorplan.tcl flow/config.mk))
 
@@ -59,7 +65,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func
+.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts grt route eco final gds
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 macros:    $(BUILD)/3_macros.odb
@@ -69,6 +75,12 @@ scan:      $(BUILD)/6_scan.odb
 gpl:       $(BUILD)/7_gpl.odb
 place:     $(BUILD)/8_dpl.odb $(BUILD)/placed.png
 image:     $(BUILD)/placed.png
+cts:       $(BUILD)/9_cts.odb
+grt:       $(BUILD)/10_grt.odb
+route:     $(BUILD)/11_drt.odb
+eco:       $(BUILD)/12_eco.odb
+final:     $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sha1
 	@test -n "$(VERILOG_FILES)" || { echo "design.json names no RTL files"; exit 1; }
@@ -94,6 +106,45 @@ $(eval $(call stage,5_pdn,pdn,pdn))
 $(eval $(call stage,6_scan,scan,scan))
 $(eval $(call stage,7_gpl,gpl,global_place))
 $(eval $(call stage,8_dpl,dpl,detail_place))
+$(eval $(call stage,9_cts,cts,cts))
+$(eval $(call stage,10_grt,grt,global_route))
+$(eval $(call stage,11_drt,drt,detail_route))
+$(eval $(call stage,12_eco,eco,eco))
+$(eval $(call stage,final,finish,finish))
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+KLAYOUT_LYT  = $(BUILD)/klayout.lyt
+STDCELL_GDS  = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS     = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# The layer file names the LEFs relative to the DEF's folder, so it is
+# written next to final.def.
+$(KLAYOUT_LYT): $(STAMPS)/gds.sha1
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $@ \
+	  --lef-files $(BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --reference-dir $(BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD)/final.gds: $(KLAYOUT_LYT)
+	@start=$$(date +%s); \
+	 klayout -zz -rd design_name=$(DESIGN_NAME) \
+	   -rd in_def=$(BUILD_DIR)/final.def \
+	   -rd in_files="$(STDCELL_GDS) $(SRAM_GDS)" \
+	   -rd seal_file="" \
+	   -rd out_file=$(BUILD_DIR)/final.gds \
+	   -rd tech_file=$(abspath $(KLAYOUT_LYT)) \
+	   -rd layer_map="" \
+	   -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/12_gds.log; \
+	 echo "12_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
+	@! grep "^\[ERROR\]" $(LOGS)/12_gds.log
 
 $(BUILD)/8_dpl.def: $(BUILD)/8_dpl.odb
 
@@ -133,9 +184,60 @@ check-floorplan-bad: $(BUILD)/8_dpl.odb
 # still lets a few cells overlap the keep-out.
 ci: gpl place timing-func check-floorplan check-floorplan-bad
 
-signoff:
-	@echo "make signoff needs the clock tree, routing, fill and final views, which this flow does not build yet"
-	@exit 1
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The sign-off command judges the finished block in every mode and corner.
+# Its verdict is SIGNOFF OPEN (exit 0) while every miss stands in
+# signoff/pending. The project's own checks follow on the same views.
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.v
+	$(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
+	@tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
+	$(MAKE) own-checks
+
+# ============================================================================
+# Own checks on the finished block
+# ============================================================================
+
+.PHONY: own-checks check-targets check-targets-bad check-keepout check-keepout-bad
+
+own-checks: check-targets check-targets-bad check-keepout check-keepout-bad
+
+check-targets: $(BUILD)/final.odb
+	CHECK_FINAL=1 CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD)/reports/check_targets.rpt
+
+# The same check must fail on a copy with the decap and a column of spare
+# groups taken out.
+check-targets-bad: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/bad
+	BREAK_FINAL=1 $(OPENROAD) scripts/break_floorplan.tcl 2>&1 | tee $(LOGS)/break_targets.log
+	@if CHECK_FINAL=1 CHECK_DB=$(BUILD_DIR)/bad/final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(LOGS)/check_targets_bad.log 2>&1; then \
+	   echo "check_floorplan passed a layout without decap and spares"; exit 1; \
+	 fi
+	@grep "^FAIL" $(LOGS)/check_targets_bad.log
+	@echo "check_floorplan rejected the broken layout, as it must"
+
+check-keepout: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_keepout_gds.py $(BUILD)/final.gds \
+	  $(KEEPOUT_WIDTH_FRACTION) $(KEEPOUT_HEIGHT_FRACTION) | tee $(BUILD)/reports/check_keepout.rpt
+
+# A 1 um square of Metal3 in the keep-out must fail it.
+check-keepout-bad: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/bad
+	$(PYTHON_EXE) -c "import klayout.db as db; l = db.Layout(); l.read('$(BUILD)/final.gds'); \
+	  t = l.top_cell(); b = t.dbbox(); \
+	  t.shapes(l.layer(30, 0)).insert(db.DBox(b.right - 20, b.top - 20, b.right - 19, b.top - 19)); \
+	  l.write('$(BUILD)/bad/final.gds')"
+	@if $(PYTHON_EXE) scripts/check_keepout_gds.py $(BUILD)/bad/final.gds \
+	      $(KEEPOUT_WIDTH_FRACTION) $(KEEPOUT_HEIGHT_FRACTION); then \
+	   echo "check_keepout_gds passed a GDS with metal in the keep-out"; exit 1; \
+	 fi
+	@echo "check_keepout_gds rejected the broken GDS, as it must"
 
 .PHONY: clean
 clean:

@@ -40,6 +40,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
+# The platform's own list: clock gates are instantiated by hand, and
+# sg13g2_dfrbp_2 and sg13g2_sighold stay out of repairs.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
 # Synthesis maps against the slow corner, where every target holds.
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
@@ -106,9 +110,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.1
 
 # ============================================================================
-# Routing
+# Clock trees, routing and finishing
 # ============================================================================
 
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl
+include $(PROJECT_ROOT)/flow/backend.mk

@@ -26,6 +26,7 @@ proc read_constraints {} {
 proc load_stage {name} {
   read_db $::build/$name.odb
   read_libraries
+  set_dont_use $::env(DONT_USE_CELLS)
   read_constraints
 }
 

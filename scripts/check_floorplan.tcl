@@ -97,6 +97,8 @@ foreach row [$block getRows] {
 verdict [expr {[llength $intruders] == 0}] keepout_cells \
   [expr {[llength $intruders] ? "[llength $intruders] in the keep-out, first [lindex $intruders 0]" : "no cell, macro or row inside"}]
 
+# Signal wires are judged on the GDS by check_keepout_gds.py, since a net's
+# wire here gives only its bounding box.
 set metal {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -106,12 +108,12 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set bbox [$wire getBBox]
-    if {$bbox ne "NULL" && [overlaps $bbox {*}$keep]} {
-      lappend metal [$net getName]
-    }
+}
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  if {[$rect xMin] < [lindex $keep 2] && [$rect xMax] > [lindex $keep 0] &&
+      [$rect yMin] < [lindex $keep 3] && [$rect yMax] > [lindex $keep 1]} {
+    lappend metal "fill on [[$fill getTechLayer] getName]"
   }
 }
 foreach bterm [$block getBTerms] {
@@ -531,6 +533,95 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[dict size $in_chain] > 0 && [llength $loose] == 0}] scan/coverage \
   [expr {[llength $loose] ? "[llength $loose] flops outside the chains, first [lindex $loose 0]" : "[dict size $in_chain] flops, all in chains"}]
+
+# ============================================================================
+# Decap and spares
+# ============================================================================
+
+# Judged on the finished layout only, where both are placed.
+if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
+  set logic_area 0.0
+  set decap_area 0.0
+  set spare_area 0.0
+  set groups [dict create]
+  set logic_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set name [$master getName]
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {[string match sg13g2_decap* $name]} {
+      set decap_area [expr {$decap_area + $area}]
+    } elseif {[string match sg13g2_fill* $name]} {
+      continue
+    } elseif {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      set spare_area [expr {$spare_area + $area}]
+      dict lappend groups $group [list $x $y]
+    } else {
+      set logic_area [expr {$logic_area + $area}]
+      lappend logic_cells [list $x $y [$inst getName]]
+    }
+  }
+
+  set decap_pct [expr {100.0 * $decap_area / $logic_area}]
+  verdict [expr {$decap_pct >= 4.0}] decap \
+    [format "%.0f um2 of decap, %.2f %% of %.0f um2 of cells (at least 4 %%)" $decap_area $decap_pct $logic_area]
+
+  set spare_pct [expr {100.0 * $spare_area / $logic_area}]
+  verdict [expr {$spare_pct >= 1.5 && $spare_pct <= 2.5}] spare_share \
+    [format "%d groups, %.0f um2, %.2f %% of the cell area (about 2 %%)" [dict size $groups] $spare_area $spare_pct]
+
+  # Group centres in buckets of 150 um, so that a cell looks only at the
+  # buckets around its own.
+  set reach [expr {150.0 * $dbu}]
+  set buckets [dict create]
+  dict for {group places} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach place $places {
+      set sx [expr {$sx + [lindex $place 0]}]
+      set sy [expr {$sy + [lindex $place 1]}]
+    }
+    set cx [expr {$sx / [llength $places]}]
+    set cy [expr {$sy / [llength $places]}]
+    dict lappend buckets "[expr {int($cx / $reach)}],[expr {int($cy / $reach)}]" [list $cx $cy]
+  }
+  set far {}
+  set worst 0.0
+  foreach cell $logic_cells {
+    lassign $cell x y name
+    set bx [expr {int($x / $reach)}]
+    set by [expr {int($y / $reach)}]
+    set nearest {}
+    for {set dx -1} {$dx <= 1} {incr dx} {
+      for {set dy -1} {$dy <= 1} {incr dy} {
+        set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach centre [dict get $buckets $key] {
+          set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    if {$nearest eq {} || $nearest > $reach} {
+      lappend far $name
+      set worst 1e30
+    } else {
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  verdict [expr {[llength $logic_cells] > 0 && [llength $far] == 0}] spare_reach \
+    [expr {[llength $far] ? "[llength $far] cells farther than 150 um from a spare group, first [lindex $far 0]" : [format "every cell within %.1f um of a spare group" [um $worst]]}]
+}
 
 # ============================================================================
 # Verdict

@@ -32,6 +32,12 @@ source $sdc_dir/ports_bist.tcl
 source $sdc_dir/ports_scan_conv.tcl
 source $sdc_dir/ports_scan_core.tcl
 
+# scan_en and test_mode are static in operation and switch at the 40 ns
+# shift period in test, so here they are timed from the clock edge alone.
+# At the at-speed share they would make false paths out of the reset bypass
+# and the clock gates' test enables.
+set_input_delay {*}$core -max 0.0 $test_control
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

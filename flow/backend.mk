@@ -1,0 +1,55 @@
+# ============================================================================
+# backend.mk    Flow settings from clock trees to the GDS
+# ============================================================================
+
+# ============================================================================
+# Spares and clock trees
+# ============================================================================
+
+# A grid of spare groups 190 um apart leaves every cell within 150 um of one.
+export SPARE_PITCH          = 190
+
+# Liberty's fanout limit of 8 holds on the clock nets too.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 200
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF         = sg13g2_buf_16
+
+# The SRAMs take their clock this far ahead of the registers around them.
+export SRAM_CLOCK_AHEAD     = 0.7
+export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
+
+export HOLD_SLACK_MARGIN    = 0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl
+
+# The router's final check sees setup about 0.6 ns worse at global route
+# than after extraction, so repair there aims at zero only.
+export GRT_SETUP_MARGIN  = 0.0
+export ANTENNA_MARGIN    = 15
+
+# ============================================================================
+# Decap and finishing
+# ============================================================================
+
+# Share of decap in the logic cell area
+export DECAP_SHARE = 0.05
+export FINISH_FROM = 12_eco
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The routed block is extracted, and repaired only where a path misses these.
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN  = 0.02
+
+# The kit's SRAM views leave these bit-cell frames empty in the GDS.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

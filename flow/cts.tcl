@@ -1,0 +1,397 @@
+# ============================================================================
+# cts.tcl    Spares, clock trees, SRAM clock skew and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+load_stage 8_dpl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# ============================================================================
+# Spare groups
+# ============================================================================
+
+# One group of gates and a flop at each point of a grid over the die. The
+# grid pitch keeps every cell within reach of a group once the groups are
+# legalized, and the group's contents set the spare share of the cell area.
+set spare_cells {
+  sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1
+  sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_o21ai_1 sg13g2_dfrbp_1
+  sg13g2_dfrbp_1
+}
+set spare_pitch $::env(SPARE_PITCH)
+
+set die [$block getDieArea]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend obstacles [$blockage getBBox]
+}
+
+# A point inside a macro or the keep-out moves to the nearest edge outside it.
+proc free_point {x y} {
+  set margin [expr {round(12 * $::dbu)}]
+  foreach box $::obstacles {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set moves [list \
+        [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+      set best {}
+      foreach move [lsort -integer -index 0 $moves] {
+        lassign $move cost nx ny
+        if {$nx > [$::die xMin] + $margin && $nx < [$::die xMax] - $margin &&
+            $ny > [$::die yMin] + $margin && $ny < [$::die yMax] - $margin} {
+          set best [list $nx $ny]
+          break
+        }
+      }
+      return [free_point {*}$best]
+    }
+  }
+  return [list $x $y]
+}
+
+set columns [expr {int(ceil([$die dx] / ($spare_pitch * $dbu)))}]
+set rows    [expr {int(ceil([$die dy] / ($spare_pitch * $dbu)))}]
+set step_x  [expr {[$die dx] / $columns}]
+set step_y  [expr {[$die dy] / $rows}]
+set tie_master [$db findMaster sg13g2_tielo]
+set group 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lassign [free_point [expr {round([$die xMin] + ($column + 0.5) * $step_x)}] \
+                        [expr {round([$die yMin] + ($row + 0.5) * $step_y)}]] x y
+    set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm L_LO] connect $tie_net
+    set index 0
+    foreach name $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group}_$index]
+      $inst setLocation [expr {$x + ($index % 4) * round(8 * $dbu)}] [expr {$y + ($index / 4) * round(3.78 * $dbu)}]
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      incr index
+    }
+    incr group
+  }
+}
+puts "spares: $group groups of [llength $spare_cells] cells on a $columns x $rows grid"
+global_connect
+detailed_placement
+
+# Gates stay untouched by repair. The tree builder stops on a dont_touch
+# flop, so the spare flops stay free.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] &&
+      ![string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The SRAMs' clock pins leave the tree builder's sinks and are hung on the
+# built tree afterwards, ahead of the registers, because the SRAM inputs
+# need up to 0.85 ns of hold. The BIST clock gate takes its BIST pins along.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name in {A_CLK B_CLK}} {
+      lappend sram_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size        $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers    $::env(CTS_BUF_DISTANCE) \
+  -buf_list                    $::env(CTS_BUF_LIST) \
+  -root_buf                    $::env(CTS_ROOT_BUF) \
+  -apply_ndr                   none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock skew
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+proc late_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set worst {}
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    if {[lindex $key 1] eq "slow"} {
+      set worst [expr {$worst eq {} ? $time : max($worst, $time)}]
+    }
+  }
+  return $worst
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Registers of the pin's clock within reach give the local latency, and the
+# tree's buffers of that clock are the places to hang the pin.
+proc tree_points {root_net} {
+  set points {}
+  set sinks {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        set output [$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]]
+        if {[string match sg13g2_buf* $master]} {
+          lappend points $output
+        }
+        lappend queue [$output getNet]
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        lappend sinks $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $points $sinks]
+}
+
+set skew_ahead  [expr {$::env(SRAM_CLOCK_AHEAD) * 1e-9}]
+set reach       [expr {round(250 * $dbu)}]
+set sram_buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+
+proc pin_of {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Mean late arrival at the registers of a tree within reach of a point, or
+# at the nearest 32 where none is within reach
+proc local_latency {sinks px py} {
+  set near {}
+  foreach sink $sinks {
+    if {[string match sg13g2_*lgcp* [[[$sink getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [centre $sink] sx sy
+    lappend near [list [expr {abs($sx - $px) + abs($sy - $py)}] $sink]
+  }
+  set near [lsort -integer -index 0 $near]
+  set latencies {}
+  foreach entry $near {
+    lassign $entry distance sink
+    if {$distance > $::reach && [llength $latencies] >= 32} {
+      break
+    }
+    lappend latencies [late_arrival [pin_of $sink]]
+  }
+  if {[llength $latencies] == 0} {
+    error "the tree has no registers"
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Tree point whose arrival, with the wire and a buffer to the pin, lands
+# nearest the target. The estimate counts about 0.15 ns for the buffer and
+# 0.3 ns a millimetre of wire at the slow corner.
+proc nearest_point {arrivals px py target extra} {
+  set best {}
+  dict for {point arrival} $arrivals {
+    lassign [centre $point] bx by
+    set distance [expr {double(abs($bx - $px) + abs($by - $py)) / $::dbu}]
+    set estimate [expr {$arrival + $extra + 0.3e-12 * $distance}]
+    set cost [expr {abs($estimate - $target) + 0.05e-12 * $distance}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $point]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set trees {}
+foreach entry $sram_pins {
+  set root_net [lindex $entry 1]
+  if {![dict exists $trees [$root_net getName]]} {
+    lassign [tree_points $root_net] points sinks
+    set arrivals {}
+    foreach point $points {
+      dict set arrivals $point [late_arrival [pin_of $point]]
+    }
+    dict set trees [$root_net getName] [list $arrivals $sinks]
+  }
+}
+
+set count 0
+set hung {}
+foreach entry $sram_pins {
+  lassign $entry iterm root_net
+  lassign [dict get $trees [$root_net getName]] arrivals sinks
+  lassign [centre $iterm] px py
+  set local  [local_latency $sinks $px $py]
+  set target [expr {$local - $skew_ahead}]
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$count]
+  $buffer setLocation [expr {$px - round(2 * $dbu)}] [expr {$py - round(6 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block sram_clock_${count}_net]
+  $out_net setSigType CLOCK
+  [$buffer findITerm X] connect $out_net
+  $iterm connect $out_net
+  set point [nearest_point $arrivals $px $py $target 0.15e-9]
+  [$buffer findITerm A] connect [$point getNet]
+  lappend hung [list $iterm $buffer $arrivals $local $target 0.15e-9]
+  incr count
+}
+
+# The wire estimate is rough, so each pin's miss is added to its buffer's
+# delay and the tree point chosen again, up to four times.
+for {set round 0} {$round < 5} {incr round} {
+  global_connect
+  estimate_parasitics -placement
+  set next {}
+  foreach entry $hung {
+    lassign $entry iterm buffer arrivals local target extra
+    set reached [late_arrival [pin_of $iterm]]
+    puts [format "sram clock %-50s local %.3f target %.3f reached %.3f ns" \
+            [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+            [expr {$local * 1e9}] [expr {$target * 1e9}] [expr {$reached * 1e9}]]
+    if {$round < 4 && abs($reached - $target) > 0.1e-9} {
+      set extra [expr {$extra + $reached - $target}]
+      lassign [centre $iterm] px py
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [[nearest_point $arrivals $px $py $target $extra] getNet]
+    }
+    lappend next [list $iterm $buffer $arrivals $local $target $extra]
+  }
+  set hung $next
+}
+
+# The clock gate above a pin, through the buffers of its own tree
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf* $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# The BIST clock gate drives every SRAM's BIST clock pins. Its own clock
+# pin moves up the tree by the time its pins stand behind the target.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_BIST_CLK B_BIST_CLK} && [$iterm getNet] ne "NULL"} {
+      set gate [gate_above $iterm]
+      if {$gate ne {}} {
+        dict lappend gates [$gate getName] $iterm
+      }
+    }
+  }
+}
+dict for {gate_name bist_pins} $gates {
+  set gate_clock [[$block findInst $gate_name] findITerm CLK]
+  set root_net   [$block findNet clk_core]
+  lassign [dict get $trees clk_core] arrivals sinks
+  set behind 0.0
+  foreach pin $bist_pins {
+    lassign [centre $pin] px py
+    set behind [expr {$behind + [late_arrival [pin_of $pin]] - ([local_latency $sinks $px $py] - $skew_ahead)}]
+  }
+  set behind [expr {$behind / [llength $bist_pins]}]
+  set now    [late_arrival [pin_of $gate_clock]]
+  lassign [centre $gate_clock] gx gy
+  set point [nearest_point $arrivals $gx $gy [expr {$now - $behind}] 0.0]
+  $gate_clock disconnect
+  $gate_clock connect [$point getNet]
+  estimate_parasitics -placement
+  puts [format "bist clock %s moved by %.3f ns to %.3f ns at its clock pin" $gate_name \
+          [expr {-$behind * 1e9}] [expr {[late_arrival [pin_of $gate_clock]] * 1e9}]]
+  foreach pin $bist_pins {
+    lassign [centre $pin] px py
+    puts [format "sram clock %-50s local %.3f reached %.3f ns" \
+            [[$pin getInst] getName]/[[$pin getMTerm] getName] \
+            [expr {[local_latency $sinks $px $py] * 1e9}] [expr {[late_arrival [pin_of $pin]] * 1e9}]]
+  }
+}
+detailed_placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The SDC is read again with the tree built, so that port budgets count from
+# the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+repair_timing -setup -hold \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin  $::env(HOLD_SLACK_MARGIN) \
+  -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_stage_timing 9_cts
+write_stage 9_cts

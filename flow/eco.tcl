@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.tcl    Timing repair on the routed block
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_stage 11_drt
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+
+proc slack_summary {name} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" $name [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+  return [list $setup $hold]
+}
+
+extract 12_eco_before
+lassign [slack_summary "routed"] setup hold
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  > $build/reports/12_eco_before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+  > $build/reports/12_eco_before_hold.rpt
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Placed cells are locked, so that only new and resized cells move, and the
+# wires of every net on a cell that changed are routed again.
+if {$setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -hold \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin  $::env(ECO_HOLD_MARGIN) \
+    -sequence "sizeup,swap,buffer"
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $build/reports/12_eco_congestion.rpt
+
+  set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_options
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $build/reports/12_eco_antennas.rpt
+  global_connect
+
+  extract 12_eco_after
+  slack_summary "after repair"
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  > $build/reports/12_eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+  > $build/reports/12_eco_hold.rpt
+write_stage 12_eco
