@@ -207,6 +207,8 @@ status 3.
    3 early   0           chain
    ========  ==========  ====================================================
 
+Bits of the information field that the table does not list read zero.
+
 Events wait in a queue of 8. When the return link is held off and the queue is
 full, a further event is dropped, ``EVT_DROPPED`` counts it (saturating at
 65535) and ``ERRORS`` bit 2 is set. A response is sent before queued events

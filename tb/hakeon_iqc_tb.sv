@@ -66,6 +66,9 @@ module hakeon_iqc_tb;
   localparam int          SET_HOLD        = 2048;
   localparam int          LOAD_ALLOWANCE  = 200;
   localparam real         DRIVE_SKEW      = 1.0;
+  localparam int          TRIAL_DELAY     = 20;
+  localparam int          TRIAL_LEVEL     = 30000;
+  localparam int          TRIALS_MAX      = 3;
 
   localparam int          GEN_MULTI       = 0;
   localparam int          GEN_CW          = 1;
@@ -502,6 +505,37 @@ module hakeon_iqc_tb;
   logic [2:0] errors_model;
   logic [2:0] evt_mask_model;
 
+  // BIST end trial. Chain 0 drives a constant up to the first converter edge
+  // at which mbist_done is seen high and zero after it, and the loopback
+  // holds a single spike TRIAL_DELAY samples after the last constant sample.
+  // Only a block whose first sample is that last constant sample can then
+  // show D = TRIAL_DELAY. The hold crosses through two converter flip-flops
+  // and the writer takes a sample in the cycle after it is accepted, so a
+  // block that starts after BIST ends begins at the second edge or later.
+  // The BIST length is measured at the pins in the first trial. Later
+  // trials place one constant sample at the first converter edge after the
+  // predicted end, with no sample in the three edges before it. The chain
+  // returns to the common cadence before the trial ends.
+  bit      trial_on;
+  bit      trial_stop;
+  bit      trial_armed;
+  bit      trial_valid;
+  int      trial_gap;
+  int      trial_ahead;
+  int      trial_edges;
+  int      trial_last;
+  longint  trial_last_cycle;
+  longint  trial_done_cycle;
+  realtime bist_start_time;
+  realtime bist_length;
+
+  always @(negedge mbist_done)
+    bist_start_time = $realtime;
+
+  always @(posedge mbist_done)
+    if (trial_on && trial_armed)
+      bist_length = $realtime - bist_start_time;
+
   task automatic drive_chain(input int chain, input bit valid, input logic [31:0] sample, input int index);
     if (chain == 0) begin
       bb0_valid <= valid;
@@ -517,9 +551,42 @@ module hakeon_iqc_tb;
 
   always @(posedge clk_conv) begin
     logic [23:0] loopback;
+    logic [31:0] sample;
     bb_phase <= (bb_phase + 1) % 4;
+    trial_valid = 1'b0;
+    if (trial_on) begin
+      if (!mbist_done) begin
+        trial_armed = 1'b1;
+      end else if (trial_armed) begin
+        if (trial_edges == 0)
+          trial_done_cycle = conv_cycle;
+        trial_edges++;
+      end
+      trial_gap++;
+      trial_ahead = 0;
+      if (trial_armed && trial_edges == 0 && bist_length > 0.0)
+        trial_ahead = int'($floor((bist_start_time + bist_length - $realtime) / conv_period_ns)) + 1;
+      if ((trial_ahead == 1 || (trial_gap >= 4 && (trial_ahead < 1 || trial_ahead > 4))) &&
+          (!trial_stop || bb_phase == 0)) begin
+        trial_valid = 1'b1;
+        trial_gap   = 0;
+      end
+    end
     for (int c = 0; c < 2; c++) begin
-      if (bb_enable[c] && bb_phase == 0 && gen_count[c] < gen_stop[c]) begin
+      if (c == 0 && trial_on) begin
+        if (trial_valid) begin
+          sample = (trial_edges == 0) ? pack_iq(TRIAL_LEVEL, TRIAL_LEVEL) : 32'h0;
+          if (trial_edges == 0) begin
+            trial_last       = gen_count[0];
+            trial_last_cycle = conv_cycle + 1;
+          end
+          x_gen[0][gen_count[0] % RING] = sample;
+          drive_chain(0, 1'b1, sample, gen_count[0]);
+          gen_count[0]++;
+        end else begin
+          drive_chain(0, 1'b0, 32'h0, -2);
+        end
+      end else if (bb_enable[c] && bb_phase == 0 && gen_count[c] < gen_stop[c]) begin
         fill_lookahead(c);
         drive_chain(c, 1'b1, x_gen[c][gen_count[c] % RING], gen_count[c]);
         gen_count[c]++;
@@ -530,7 +597,16 @@ module hakeon_iqc_tb;
         drive_chain(c, 1'b0, 32'h0, -2);
       end
     end
-    if (orx_enable && bb_phase == 0) begin
+    if (trial_on) begin
+      loopback = (trial_edges > 0 && gen_count[0] - 1 == trial_last + TRIAL_DELAY) ? {12'h7FF, 12'h7FF} : '0;
+      orx_valid <= trial_valid;
+      orx_i     <= loopback[11:0];
+      orx_q     <= loopback[23:12];
+      if (trial_valid && trial_stop) begin
+        trial_on   = 1'b0;
+        trial_stop = 1'b0;
+      end
+    end else if (orx_enable && bb_phase == 0) begin
       loopback = loopback_word(int'(orx_sel), gen_count[int'(orx_sel)] - int'(bb_enable[int'(orx_sel)]));
       orx_valid <= 1'b1;
       orx_i     <= loopback[11:0];
@@ -1005,14 +1081,21 @@ module hakeon_iqc_tb;
           if (rsp_data[27:24] == EVT_BLOCK) begin
             info($sformatf("block event %h: chain %0d state %0d result %0d version %0d D %0d", rsp_data,
                            rsp_data[23], rsp_data[22:19], rsp_data[18:16], rsp_data[15:8], rsp_data[5:0]));
+            if (rsp_data[7:6] != 2'b00)
+              fail($sformatf("block event %h has bits 7:6 set", rsp_data));
             block_events.push_back(rsp_data);
             block_cycles.push_back(core_cycle);
             if (!allow_block_events) begin
               fail($sformatf("block event %h while no block may be filed", rsp_data));
             end
           end else if (rsp_data[27:24] == EVT_BIST) begin
+            if (rsp_data[23:15] != 9'h0 || rsp_data[14] != |rsp_data[13:0])
+              fail($sformatf("BIST event %h: bits 23:15 not zero or bit 14 not the OR of the fail bits",
+                             rsp_data));
             bist_events.push_back(rsp_data);
           end else if (rsp_data[27:24] == EVT_EARLY) begin
+            if (rsp_data[23:1] != 23'h0)
+              fail($sformatf("early valid event %h has bits above the chain set", rsp_data));
             if (!early_pending[rsp_data[0]] && !early_unchecked)
               fail($sformatf("early valid event %h not expected", rsp_data));
             early_pending[rsp_data[0]] = 1'b0;
@@ -1210,17 +1293,37 @@ module hakeon_iqc_tb;
       fail($sformatf("%s: %0d block events after %0d cycles, expected %0d", what, block_events.size(), limit, target));
   endtask
 
+  // Polls STATUS until the BIST event. Once capture is seen stopped while
+  // BIST runs, it must stay stopped until BIST ends, and it must be seen
+  // stopped at some point of every BIST.
+  task automatic watch_bist(input int prior, input string what, output int waited);
+    logic [31:0] status;
+    bit          held;
+    longint      start;
+    held  = 1'b0;
+    start = core_cycle;
+    while (bist_events.size() == prior && core_cycle - start < 3 * BIST_CYCLES_MAX) begin
+      read_reg(REG_STATUS, status);
+      if (bist_events.size() != prior)
+        break;
+      if (status[1] && !status[7])
+        held = 1'b1;
+      if (status[1] && status[7] && held)
+        fail($sformatf("%s: capture running again before BIST ended, STATUS %h", what, status));
+      wait_core(8);
+    end
+    waited = int'(core_cycle - start);
+    if (bist_events.size() != prior && !held)
+      fail($sformatf("%s: STATUS never showed capture stopped while BIST ran", what));
+  endtask
+
   task automatic run_bist_command(input logic [13:0] expected_fail);
     int          prior;
     int          waited;
     logic [31:0] event_word;
     prior = bist_events.size();
     write_reg(REG_BIST, 32'h1);
-    waited = 0;
-    while (bist_events.size() == prior && waited < 3 * BIST_CYCLES_MAX) begin
-      @(posedge clk_core);
-      waited++;
-    end
+    watch_bist(prior, "BIST from command", waited);
     if (bist_events.size() == prior) begin
       fail("BIST gave no event");
       return;
@@ -1366,6 +1469,18 @@ module hakeon_iqc_tb;
     latency_errors     = 0;
     orx_toggles        = 0;
     cut_armed          = 1'b0;
+    trial_on           = 1'b0;
+    trial_stop         = 1'b0;
+    trial_armed        = 1'b0;
+    trial_valid        = 1'b0;
+    trial_gap          = 0;
+    trial_ahead        = 0;
+    bist_start_time    = 0.0;
+    bist_length        = 0.0;
+    trial_edges        = 0;
+    trial_last         = -1;
+    trial_last_cycle   = 0;
+    trial_done_cycle   = 0;
     cut_offset         = 0;
     hold_agent_go      = 1'b0;
     hold_release_cycle = 0;
@@ -1952,15 +2067,54 @@ module hakeon_iqc_tb;
 
   task automatic wait_bist_event(input int prior, input logic [13:0] expected_fail, input string what);
     int waited;
-    waited = 0;
-    while (bist_events.size() == prior && waited < 3 * BIST_CYCLES_MAX) begin
-      @(posedge clk_core);
-      waited++;
-    end
+    watch_bist(prior, what, waited);
     if (bist_events.size() == prior)
       fail($sformatf("%s: no BIST event", what));
     else
       check_bist_result(bist_events[bist_events.size() - 1], expected_fail);
+  endtask
+
+  // BIST started while chain 0 is captured. No block may start at a sample
+  // accepted before BIST ends, which the spike in the loopback would show as
+  // D = TRIAL_DELAY. A trial covers the case once its last constant sample
+  // is accepted at the first converter edge that sees mbist_done high.
+  task automatic check_capture_after_bist();
+    int          first;
+    int          prior;
+    int          covered;
+    int          trials;
+    longint      offset;
+    write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE});
+    allow_block_events = 1'b1;
+    first     = block_events.size();
+    covered   = 0;
+    trials    = 0;
+    trial_gap = 0;
+    trial_on  = 1'b1;
+    while (trials < TRIALS_MAX && covered == 0) begin
+      trial_armed = 1'b0;
+      trial_edges = 0;
+      wait_core(capture_cycles_max() / 2 + 97 * trials);
+      expect_reg(REG_STATUS, 32'h80, 32'h80, "capture running before BIST");
+      run_bist_command(14'h0);
+      prior = block_events.size();
+      wait_block_events(prior + 1, capture_cycles_max() + 2 * block_period_max(), "block after BIST");
+      offset = trial_last_cycle - trial_done_cycle;
+      info($sformatf("BIST end trial %0d: last constant sample %0d accepted %0d converter edges after mbist_done",
+                     trials, trial_last, offset));
+      if (offset == 0)
+        covered++;
+      trials++;
+    end
+    trial_stop = 1'b1;
+    while (trial_on)
+      @(posedge clk_conv);
+    for (int e = first; e < block_events.size(); e++)
+      if (event_delay(block_events[e]) == TRIAL_DELAY)
+        fail($sformatf("block event %h: a block began at a sample accepted before BIST ended", block_events[e]));
+    if (covered == 0)
+      fail($sformatf("BIST end: none of %0d trials placed the last constant sample at the edge of mbist_done",
+                     trials));
   endtask
 
   task automatic test_bist();
@@ -2017,6 +2171,8 @@ module hakeon_iqc_tb;
     wait_core(6);
     mbist_start = 1'b0;
     wait_bist_event(prior, 14'h0, "BIST from mbist_start");
+
+    check_capture_after_bist();
 
     // BIST mode: converter clock stopped with its reset held
     stop_engine("BIST");
