@@ -202,9 +202,29 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v
 # Own checks on the finished block
 # ============================================================================
 
-.PHONY: own-checks check-targets check-targets-bad check-keepout check-keepout-bad
+.PHONY: own-checks check-targets check-targets-bad check-keepout check-keepout-bad gate-checks gate-checks-bad
 
-own-checks: check-targets check-targets-bad check-keepout check-keepout-bad
+own-checks: check-targets check-targets-bad check-keepout check-keepout-bad gate-checks gate-checks-bad
+
+# Scan shift through every chain and a four-state reset simulation, on the
+# netlist of the finished layout
+gate-checks: $(BUILD)/final.v
+	bash scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift.log
+	bash scripts/reset_xsim.sh $(BUILD)/final.v 2>&1 | tee $(LOGS)/reset_xsim.log
+
+# Each must fail on a copy with two scan inputs of chain 3 swapped, or with
+# the flop behind mbist_done left without its reset.
+gate-checks-bad: $(BUILD)/final.v
+	@mkdir -p $(BUILD)/bad
+	python3 scripts/break_netlist.py scan $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/bad/final_scan.v
+	python3 scripts/break_netlist.py reset $(BUILD)/final.v $(BUILD)/bad/final_reset.v
+	@if bash scripts/scan_shift.sh $(BUILD)/bad/final_scan.v $(BUILD)/scan_chains.txt > $(LOGS)/scan_shift_bad.log 2>&1; then \
+	   echo "scan_shift passed a broken netlist"; exit 1; fi
+	@grep "^FAIL chain 3" $(LOGS)/scan_shift_bad.log
+	@if bash scripts/reset_xsim.sh $(BUILD)/bad/final_reset.v > $(LOGS)/reset_xsim_bad.log 2>&1; then \
+	   echo "reset_xsim passed a broken netlist"; exit 1; fi
+	@grep "^FAIL mbist_done" $(LOGS)/reset_xsim_bad.log
+	@echo "scan_shift and reset_xsim rejected the broken netlists, as they must"
 
 check-targets: $(BUILD)/final.odb
 	CHECK_FINAL=1 CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
