@@ -191,12 +191,12 @@ ci: gpl place timing-func check-floorplan check-floorplan-bad
 # The sign-off command judges the finished block in every mode and corner.
 # Its verdict is SIGNOFF OPEN (exit 0) while every miss stands in
 # signoff/pending. The project's own checks follow on the same views.
-SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
-	$(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
-	@tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
-	$(MAKE) own-checks
+	$(SIGNOFF) -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || true
+	$(MAKE) -k own-checks
+	@tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || \
+	  { echo "the sign-off run has misses that signoff/pending does not list"; exit 1; }
 
 # ============================================================================
 # Own checks on the finished block

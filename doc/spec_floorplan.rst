@@ -219,3 +219,79 @@ Metal3 by 50%, and Metal4 and Metal5 by 15%. These reductions are kept out of
 placement, where they make the placer inflate cells until the core is packed.
 Routing tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in
 y, which matches the cell pin grid.
+
+6.8 Spare groups
+----------------
+
+Spare cells stand in groups on a grid of 14 columns and 8 rows over the die,
+190.5 um by 208.4 um apart, so that every cell lies within 150 um of a
+group. A grid point inside a macro or the keep-out moves to the nearest
+point 12 um outside it. Each group holds the cells listed below, with every
+input tied low by the group's own ``sg13g2_tielo`` and every output open. The
+gates are marked dont_touch. The flops are not, because the tree builder
+stops on a dont_touch flop, and they stay outside the scan chains.
+
+.. table:: Spare group
+
+   ==================  =====  ===========
+   Cell                Count  Area (um2)
+   ==================  =====  ===========
+   ``sg13g2_nand2_2``  1      10.89
+   ``sg13g2_nor2_2``   1      10.89
+   ``sg13g2_inv_4``    1      10.89
+   ``sg13g2_buf_4``    1      14.52
+   ``sg13g2_mux2_1``   1      18.14
+   ``sg13g2_a21oi_2``  1      14.52
+   ``sg13g2_xor2_1``   1      14.52
+   ``sg13g2_and2_2``   1      10.89
+   ``sg13g2_o21ai_1``  1      9.07
+   ``sg13g2_dfrbp_1``  2      105.24
+   ``sg13g2_tielo``    1      7.26
+   Group                      226.83
+   ==================  =====  ===========
+
+The 112 groups take 25,405 um2, about 2% of the standard-cell area.
+
+6.9 Clock trees
+---------------
+
+Each clock gets its own tree under the library's fanout limit of 8: leaf
+clusters of at most 8 sinks within 60 um, buffers every 200 um along the
+trunk, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and ``sg13g2_buf_16`` at the
+root. The clock gates' own trees are built below them.
+
+Every SRAM clock pin is clocked about 0.7 ns ahead of its neighbouring
+registers, because the SRAM inputs need up to 0.85 ns of hold against their
+clock. The SRAMs' ``A_CLK`` and ``B_CLK`` pins are taken off their nets
+before the tree is built. Each is then driven by its own ``sg13g2_buf_8``
+beside the macro, which is fed from the tree buffer whose arrival comes
+nearest the mean late arrival of the 32 or more registers within 250 um of
+the pin, less 0.7 ns. The choice is repeated up to four times with the
+measured miss. The BIST clock pins hang on the trees of the BIST clock gates,
+whose own clock pins are moved up the core tree by the time that their pins
+stand behind the same target.
+
+After the tree the SDC is read again with the tree built, so that the port
+budgets count from the registers' mean clock arrival, and setup and hold
+are repaired at the slow and fast corners together.
+
+6.10 Routing, decap and fill
+----------------------------
+
+Signals route on Metal2 to Metal5. Global routing reduces the capacity of
+Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. After global
+routing the design is repaired again against the routed wires, and antenna
+violations are repaired with diodes at a ratio margin of 15%.
+
+Decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``) is placed before detailed
+routing. The gaps of every row are filled with decap, and cells are then
+removed evenly in row order until 5% of the standard-cell area is left. The
+detailed router then runs up to 64 passes, followed by up to three rounds of
+antenna repair and rerouting.
+
+An ECO stage extracts the routed block with the platform's rules. Where a
+path misses, the placed cells are locked, setup and hold are repaired with
+only new and resized cells moving, and the nets on every changed cell are
+routed again. Filler cells then close the rows, and metal fill is added by
+the platform's rules before the GDS is streamed with the kit's cell and SRAM
+layouts.

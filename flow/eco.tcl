@@ -50,7 +50,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) 
     }
   }
 
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
@@ -78,7 +78,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) 
     odb::dbWire_destroy [$net getWire]
   }
   puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $build/reports/12_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_congestion.rpt
 
   set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_options
