@@ -212,6 +212,14 @@ gate-checks: $(BUILD)/final.v
 	bash scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift.log
 	bash scripts/reset_xsim.sh $(BUILD)/final.v 2>&1 | tee $(LOGS)/reset_xsim.log
 
+# The same checks on the placed netlist, for CI
+.PHONY: gate-checks-placed
+gate-checks-placed: $(BUILD)/8_dpl.odb
+	echo 'read_db $(BUILD_DIR)/8_dpl.odb; write_verilog $(BUILD_DIR)/placed.v' > $(BUILD)/write_placed.tcl
+	$(OPENROAD) $(BUILD)/write_placed.tcl > $(LOGS)/write_placed.log 2>&1
+	bash scripts/scan_shift.sh $(BUILD)/placed.v $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift_placed.log
+	bash scripts/reset_xsim.sh $(BUILD)/placed.v 2>&1 | tee $(LOGS)/reset_xsim_placed.log
+
 # Each must fail on a copy with two scan inputs of chain 3 swapped, or with
 # the flop behind mbist_done left without its reset.
 gate-checks-bad: $(BUILD)/final.v

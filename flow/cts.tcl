@@ -139,6 +139,62 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder drives up to 32 clusters from the root buffer of a small
+# gated tree. Such loads are split by position into groups of 8 at most,
+# each behind a buffer of the driver's own size.
+proc split_fanout {net limit} {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set box [$iterm getBBox]
+      lappend loads [list [$box xMin] [$box yMin] $iterm]
+    }
+  }
+  if {$driver eq {} || [llength $loads] <= $limit || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+  set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set master [[$driver getInst] getMaster]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sx 0
+    set sy 0
+    foreach member $members {
+      incr sx [lindex $member 0]
+      incr sy [lindex $member 1]
+    }
+    set name   [$net getName]_split$group
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $::block ${name}_net]
+    $out_net setSigType CLOCK
+    [$buffer findITerm X] connect $out_net
+    [$buffer findITerm A] connect $net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+  }
+  return $groups
+}
+
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]]} {
+    set groups [split_fanout $net 8]
+    if {$groups > 0} {
+      puts "clock fanout: [$net getName] split into $groups groups"
+    }
+  }
+}
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -372,6 +428,8 @@ dict for {gate_name bist_pins} $gates {
             [expr {[local_latency $sinks $px $py] * 1e9}] [expr {[late_arrival [pin_of $pin]] * 1e9}]]
   }
 }
+# The moved BIST gates leave long wires in their trees.
+repair_clock_nets
 detailed_placement
 
 # ============================================================================

@@ -7,6 +7,51 @@ set ::clock_tree_built 1
 load_stage 9_cts
 set_propagated_clock [all_clocks]
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# SRAM BIST clock buffers
+# ============================================================================
+
+# The BIST clock trees reach several SRAMs far apart on one net, which
+# leaves up to 0.8 ns of slew at pins that allow 0.38 ns. Each SRAM's BIST
+# clock pins get a buffer of their own beside the macro.
+set bist_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_BIST_CLK B_BIST_CLK} && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set net [[lindex $pins 0] getNet]
+  set box [[lindex $pins 0] getBBox]
+  set buffer [odb::dbInst_create $block $bist_master sram_bist_clock_$count]
+  $buffer setLocation [expr {[$box xMin] - round(2 * $dbu)}] [expr {[$box yMin] - round(6 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block sram_bist_clock_${count}_net]
+  $out_net setSigType CLOCK
+  [$buffer findITerm X] connect $out_net
+  [$buffer findITerm A] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  incr count
+}
+puts "sram bist clock: $count buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # ============================================================================
 # Global routing
 # ============================================================================
