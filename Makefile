@@ -6,6 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 include flow/config.mk
+include flow/eco.mk
 
 BUILD  := build/$(DESIGN_NAME)
 STAMPS := $(BUILD)/stamps
@@ -52,7 +53,7 @@ $(eval $(call stamp,dpl,$(BUILD)/7_gpl.odb flow/detail_place.tcl $(FLOW_COMMON))
 $(eval $(call stamp,cts,$(BUILD)/8_dpl.odb flow/cts.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,grt,$(BUILD)/9_cts.odb flow/global_route.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/backend.mk $(FLOW_COMMON)))
-$(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))

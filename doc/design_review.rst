@@ -85,7 +85,7 @@ The first review found the faults below.
      - The SRAMs need up to 0.85 ns of input hold, so balanced clocks would need delay cells on about 1,800 inputs.
      - medium
      - Every SRAM clock pin is clocked about 0.7 ns ahead of its neighbouring registers (useful skew).
-     - open: clock tree stage not built
+     - clock tree stage, run R06 (``sram clock`` lines of the stage log)
 
 3 Second review
 ===============

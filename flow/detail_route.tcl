@@ -28,11 +28,16 @@ proc cell_area {pattern} {
   return $area
 }
 
+# The filler placer must close every gap, so the one- and two-site fillers
+# go in with the decap and come out again at once.
 set logic_area [cell_area *]
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set decaps {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill* $master]} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match sg13g2_decap* $master]} {
     lassign [$inst getLocation] x y
     lappend decaps [list $y $x $inst]
   }

@@ -41,7 +41,8 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format full_cloc
 
 # Placed cells are locked, so that only new and resized cells move, and the
 # wires of every net on a cell that changed are routed again.
-if {$setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9} {
+if {$::env(ECO_REPAIR) &&
+    ($setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

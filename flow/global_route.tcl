@@ -10,6 +10,28 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Setup repair strings rebuffer chains on side paths that a single stage
+# serves. Every rebuffer driven by another rebuffer goes before routing, and
+# repair runs again after it. remove_buffers with no names strips every
+# buffer, so the list is checked first. Inside an incremental routing
+# window it crashes.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "rebuffer chains: [llength $chained] buffers removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+
 # ============================================================================
 # SRAM BIST clock buffers
 # ============================================================================
@@ -72,40 +94,23 @@ global_route \
 # ============================================================================
 
 estimate_parasitics -global_routing
-report_worst_slack -max -scene slow
-report_worst_slack -min -scene fast
 
-# Setup repair strings rebuffer chains on side paths that a single stage
-# serves. Every rebuffer driven by another rebuffer goes, and repair runs
-# again. remove_buffers with no names strips every buffer, so the list is
-# checked first.
 global_route -start_incremental -allow_congestion
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
-      lappend chained [$inst getName]
-    }
-  }
-}
-puts "rebuffer chains: [llength $chained] buffers removed"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
 repair_design
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_grt_congestion_design.rpt
 
+# Hold repair against routed parasitics stalled for over 15 minutes on its
+# first pass, so hold is repaired against placement parasitics, which give
+# less wire delay and so more hold to repair.
+# Netlist changes made outside an incremental window crash its end.
 estimate_parasitics -global_routing
-repair_timing -setup -hold \
-  -setup_margin $::env(GRT_SETUP_MARGIN) \
-  -hold_margin  $::env(HOLD_SLACK_MARGIN) \
-  -sequence "unbuffer,sizeup,swap,buffer"
 global_route -start_incremental -allow_congestion
+repair_timing -setup \
+  -setup_margin $::env(GRT_SETUP_MARGIN) \
+  -sequence "unbuffer,sizeup,swap,buffer"
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_grt_congestion_timing.rpt
 
@@ -119,5 +124,8 @@ check_antennas -report_file $build/reports/10_grt_antennas.rpt
 global_connect
 
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 report_stage_timing 10_grt
 write_stage 10_grt
