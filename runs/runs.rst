@@ -6,11 +6,12 @@
 Flow runs
 ==========
 
-Each row is one run of the flow from synthesis, on the commit named. Timing is
-read in the func mode at the slow corner with 5% derates and the
-specification's uncertainty, with placement parasitics and ideal clocks.
-Hold, overflow, DRC and routed figures are absent until the clock tree and
-routing stages exist.
+Each row is one run of the flow from synthesis, on the commit named. Up to
+R05, timing is read in the func mode at the slow corner with 5% derates and
+the specification's uncertainty, with placement parasitics and ideal clocks.
+From R06 the figures are the sign-off command's on the extracted layout, and
+hold is the worst over the corners. The R06 WNS is that of the func mode at
+the slow corner, over both clocks.
 
 .. table:: Runs
 
@@ -22,6 +23,7 @@ routing stages exist.
    R03    1d1684b   placement    -0.587 / -0.023       -12.80 / -0.02        n/a     0.194 (gp)  n/a    73,460, 1,038,225
    R04    1d1684b   placement    -0.104 / +0.155       -0.10 / 0             n/a     0.194 (gp)  n/a    73,460, 1,038,225
    R05    f7c8906   placement    +0.136 / +0.224       0 / 0                 n/a     0.194 (gp)  n/a    73,648, 1,040,295
+   R06    c7f7e48   GDS          -2.289 (both)         -855.3 (both)         -0.536  0 (grt)     95108  73,586, 1,456,892
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -29,4 +31,9 @@ R01's figures come from the flow's own SDC, in which ``test_mode`` and
 mode is read. R04 adds setup repair after legal placement; its flow change
 lands with this table, so its commit column names the netlist's commit.
 R05 is the flow of R04 on the netlist with the table-entry ownership fix
-(reports in ``r05/``).
+(reports in ``r05/``). R06 is the first pass to a filled GDS and a full
+sign-off run (``r06_full_pass.rst``, reports in ``r06/``).
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option,
+which ``make signoff`` passes, and holds the main figures of run R06. The
+command's record check compares later runs with it.
