@@ -227,7 +227,10 @@ Spare cells stand in groups on a grid of 14 columns and 8 rows over the die,
 190.5 um by 208.4 um apart, so that every cell lies within 150 um of a
 group. A grid point inside a macro or the keep-out moves to the nearest
 point 12 um outside it. Each group holds the cells listed below, with every
-input tied low by the group's own ``sg13g2_tielo`` and every output open. The
+input tied low and every output open. A group has four ``sg13g2_tielo``
+cells, because a tie cell drives at most 8 inputs. After legalization, a cell
+farther than 140 um from every group, in a channel or at the die edge, gets a
+group of its own beside it, until none is left. The
 gates are marked dont_touch. The flops are not, because the tree builder
 stops on a dont_touch flop, and they stay outside the scan chains.
 
@@ -246,11 +249,12 @@ stops on a dont_touch flop, and they stay outside the scan chains.
    ``sg13g2_and2_2``   1      10.89
    ``sg13g2_o21ai_1``  1      9.07
    ``sg13g2_dfrbp_1``  2      105.24
-   ``sg13g2_tielo``    1      7.26
-   Group                      226.83
+   ``sg13g2_tielo``    4      29.03
+   Group                      248.60
    ==================  =====  ===========
 
-The 112 groups take 25,405 um2, about 2% of the standard-cell area.
+The 112 groups of the grid take 27,843 um2, about 2% of the standard-cell
+area.
 
 6.9 Clock trees
 ---------------
@@ -259,6 +263,11 @@ Each clock gets its own tree under the library's fanout limit of 8: leaf
 clusters of at most 8 sinks within 60 um, buffers every 200 um along the
 trunk, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and ``sg13g2_buf_16`` at the
 root. The clock gates' own trees are built below them.
+
+The tree builder balances the trees with Metal4's wire resistance and
+capacitance, and global routing keeps clock nets on Metal3 to Metal5. With
+the platform's own clock wire figures, which are Metal2's, the gated trees
+came out 0.4 ns faster than the free tree after routing.
 
 Every SRAM clock pin is clocked about 0.7 ns ahead of its neighbouring
 registers, because the SRAM inputs need up to 0.85 ns of hold against their
@@ -289,9 +298,12 @@ removed evenly in row order until 5% of the standard-cell area is left. The
 detailed router then runs up to 64 passes, followed by up to three rounds of
 antenna repair and rerouting.
 
-An ECO stage extracts the routed block with the platform's rules. Where a
-path misses, the placed cells are locked, setup and hold are repaired with
-only new and resized cells moving, and the nets on every changed cell are
-routed again. Filler cells then close the rows, and metal fill is added by
-the platform's rules before the GDS is streamed with the kit's cell and SRAM
-layouts.
+An ECO stage extracts the routed block with the platform's rules, in an
+OpenROAD session of its own because extraction drops the router's patches
+from the database it reads. Where a path misses, the placed cells are locked,
+the design rules and then setup and hold are repaired with only new and
+resized cells moving, and the nets on every changed cell are routed again.
+Changed nets are estimated from placement, and every other net keeps its
+extracted parasitics. Filler cells then close the rows, and metal fill is
+added by the platform's rules and taken out of the keep-out again before the
+GDS is streamed with the kit's cell and SRAM layouts.

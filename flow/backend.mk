@@ -7,7 +7,9 @@
 # ============================================================================
 
 # A grid of spare groups 190 um apart leaves every cell within 150 um of one.
+# A cell that legalization leaves farther than SPARE_REACH gets its own.
 export SPARE_PITCH          = 190
+export SPARE_REACH          = 140
 
 # Liberty's fanout limit of 8 holds on the clock nets too.
 export CTS_CLUSTER_SIZE     = 8

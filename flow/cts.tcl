@@ -5,6 +5,11 @@
 source $::env(FLOW_DIR)/load.tcl
 load_stage 8_dpl
 
+# The platform's clock wire estimate has Metal2's resistance. Routed on
+# Metal3 to Metal5, the gated trees came out 0.43 ns faster than the free
+# tree, so the trees are balanced with Metal4's figures.
+set_wire_rc -clock -layer Metal4
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
@@ -64,34 +69,100 @@ set rows    [expr {int(ceil([$die dy] / ($spare_pitch * $dbu)))}]
 set step_x  [expr {[$die dx] / $columns}]
 set step_y  [expr {[$die dy] / $rows}]
 set tie_master [$db findMaster sg13g2_tielo]
+
+proc spare_group {group x y} {
+  set index 0
+  set ties 0
+  set tied 8
+  foreach name $::spare_cells {
+    set inst [odb::dbInst_create $::block [$::db findMaster $name] spare_${group}_$index]
+    $inst setLocation [expr {$x + ($index % 4) * round(8 * $::dbu)}] [expr {$y + ($index / 4) * round(3.78 * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      # Each tie cell drives at most 8 inputs, the library's fanout limit.
+      if {$tied == 8} {
+        set tie [odb::dbInst_create $::block $::tie_master spare_${group}_tie$ties]
+        $tie setLocation [expr {$x - round(6 * $::dbu)}] [expr {$y + $ties * round(3.78 * $::dbu)}]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $::block spare_${group}_low$ties]
+        [$tie findITerm L_LO] connect $tie_net
+        incr ties
+        set tied 0
+      }
+      $iterm connect $tie_net
+      incr tied
+    }
+    incr index
+  }
+}
+
 set group 0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     lassign [free_point [expr {round([$die xMin] + ($column + 0.5) * $step_x)}] \
                         [expr {round([$die yMin] + ($row + 0.5) * $step_y)}]] x y
-    set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block spare_${group}_low]
-    [$tie findITerm L_LO] connect $tie_net
-    set index 0
-    foreach name $spare_cells {
-      set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group}_$index]
-      $inst setLocation [expr {$x + ($index % 4) * round(8 * $dbu)}] [expr {$y + ($index / 4) * round(3.78 * $dbu)}]
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $tie_net
-        }
-      }
-      incr index
-    }
+    spare_group $group $x $y
     incr group
   }
 }
-puts "spares: $group groups of [llength $spare_cells] cells on a $columns x $rows grid"
 global_connect
 detailed_placement
+
+# A cell that legalization leaves beyond reach of every group, in a channel
+# or at the die edge, gets a group of its own beside it.
+proc spare_centres {} {
+  set sums [dict create]
+  foreach inst [$::block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      lassign [$inst getLocation] x y
+      dict lappend sums $group [list $x $y]
+    }
+  }
+  set centres {}
+  dict for {group places} $sums {
+    set sx 0.0
+    set sy 0.0
+    foreach place $places {
+      set sx [expr {$sx + [lindex $place 0]}]
+      set sy [expr {$sy + [lindex $place 1]}]
+    }
+    lappend centres [list [expr {$sx / [llength $places]}] [expr {$sy / [llength $places]}]]
+  }
+  return $centres
+}
+
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+for {set round 0} {$round < 20} {incr round} {
+  set centres [spare_centres]
+  set far {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest 1e30
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    if {$nearest > $reach} {
+      set far [list $x $y [$inst getName]]
+      break
+    }
+  }
+  if {$far eq {}} {
+    break
+  }
+  puts "spares: group $group added beside [lindex $far 2]"
+  spare_group $group [lindex $far 0] [lindex $far 1]
+  incr group
+  global_connect
+  detailed_placement
+}
+puts "spares: $group groups of [llength $spare_cells] cells, $columns x $rows on the grid"
 
 # Gates stay untouched by repair. The tree builder stops on a dont_touch
 # flop, so the spare flops stay free.

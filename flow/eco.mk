@@ -2,7 +2,7 @@
 # eco.mk    ECO stage settings
 # ============================================================================
 
-# Repair on the routed block stays off until its incremental routing works.
-# The first try stopped in repair_timing (RSZ-0074) on a net whose antenna
-# diode the global routes did not hold.
+# Repair on the routed block stays off. With every placed cell locked, the
+# legalizer left 38 resized cells overlapping their neighbours, which the
+# filler stage then refused (DPL-0033).
 export ECO_REPAIR = 0

@@ -14,11 +14,14 @@ set block [ord::get_db_block]
 # Extraction
 # ============================================================================
 
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $::build/$name.spef
-  read_spef $::build/$name.spef
+# Extraction runs in a session of its own, since it drops the router's
+# patches. Nets that repair changes are estimated from placement, and every
+# other net keeps its extracted parasitics.
+proc extract {stage} {
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  read_spef $::build/$stage.spef
 }
 
 proc slack_summary {name} {
@@ -28,7 +31,7 @@ proc slack_summary {name} {
   return [list $setup $hold]
 }
 
-extract 12_eco_before
+extract 11_drt
 lassign [slack_summary "routed"] setup hold
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   > $build/reports/12_eco_before_setup.rpt
@@ -52,6 +55,9 @@ if {$::env(ECO_REPAIR) &&
   }
 
   global_route -start_incremental -allow_congestion
+  estimate_parasitics -placement
+  read_spef $build/11_drt.spef
+  repair_design
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
@@ -89,13 +95,15 @@ if {$::env(ECO_REPAIR) &&
   }
   check_antennas -report_file $build/reports/12_eco_antennas.rpt
   global_connect
+  write_stage 12_eco
 
-  extract 12_eco_after
+  extract 12_eco
   slack_summary "after repair"
+} else {
+  write_stage 12_eco
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   > $build/reports/12_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
   > $build/reports/12_eco_hold.rpt
-write_stage 12_eco

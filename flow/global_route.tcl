@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 load_stage 9_cts
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer Metal4
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -24,6 +24,7 @@ the slow corner, over both clocks.
    R04    1d1684b   placement    -0.104 / +0.155       -0.10 / 0             n/a     0.194 (gp)  n/a    73,460, 1,038,225
    R05    f7c8906   placement    +0.136 / +0.224       0 / 0                 n/a     0.194 (gp)  n/a    73,648, 1,040,295
    R06    c7f7e48   GDS          -2.289 (both)         -855.3 (both)         -0.536  0 (grt)     95108  73,586, 1,456,892
+   R07    trial     ECO          -1.949 (own ext.)     n/a                   -0.479  0 (grt)     n/a    n/a
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -32,7 +33,9 @@ mode is read. R04 adds setup repair after legal placement; its flow change
 lands with this table, so its commit column names the netlist's commit.
 R05 is the flow of R04 on the netlist with the table-entry ownership fix
 (reports in ``r05/``). R06 is the first pass to a filled GDS and a full
-sign-off run (``r06_full_pass.rst``, reports in ``r06/``).
+sign-off run (``r06_full_pass.rst``, reports in ``r06/``). R07 is a trial of
+the clock wire figures and the ECO repair in a second checkout, with its
+own extraction and no sign-off run (``r07_clock_trial.rst``).
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R06. The

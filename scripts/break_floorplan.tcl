@@ -15,6 +15,7 @@ if {$block_file eq "final"} {
     set name [$inst getName]
     if {[string match sg13g2_decap* [[$inst getMaster] getName]] ||
         ([string match spare_* $name] && [lindex [$inst getLocation] 0] < $spare_x)} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }

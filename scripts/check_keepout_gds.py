@@ -20,8 +20,15 @@ layout.read(gds_file)
 top = layout.top_cell()
 die = top.dbbox()
 
-# The placement-and-routing boundary marks the die and is no metal.
-boundary_layers = {(189, 0), (189, 4)}
+# Cells show as Activ and GatPoly, wires and fill as metal and vias of any
+# datatype. Wells of the cells along the keep-out edge reach past it and are
+# no part of the target.
+target_layers = {
+    1: "Activ", 5: "GatPoly", 6: "Cont",
+    8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3",
+    49: "Via3", 50: "Metal4", 66: "Via4", 67: "Metal5", 125: "TopVia1",
+    126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2",
+}
 
 width = die.width() * float(width_fraction)
 height = die.height() * float(height_fraction)
@@ -31,15 +38,15 @@ keep_box = keep.to_itype(layout.dbu)
 found = []
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if (info.layer, info.datatype) in boundary_layers:
+    if info.layer not in target_layers:
         continue
     shapes = db.Region(top.begin_shapes_rec_touching(index, keep_box.enlarged(1, 1)))
     inside = shapes & db.Region(keep_box)
     if not inside.is_empty():
-        found.append(f"{info.layer}/{info.datatype} ({inside.count()} shapes)")
+        found.append(f"{target_layers[info.layer]} {info.layer}/{info.datatype} ({inside.count()} shapes)")
 
 detail = f"{keep.width():.2f} x {keep.height():.2f} um at {keep.left:.2f} {keep.bottom:.2f}"
 if found:
     print(f"FAIL keepout_gds: {detail} holds layers {', '.join(found)}")
     sys.exit(1)
-print(f"PASS keepout_gds: {detail} holds no shape on any layer")
+print(f"PASS keepout_gds: {detail} holds no cell, wire, via or fill shape")

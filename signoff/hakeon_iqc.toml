@@ -123,12 +123,6 @@ modes  = ["mbist"]
 reason = "the core reset pin is sampled by iqc_reset_sync as in operation, and rst_conv_n is held low with the converter clock stopped"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_conv_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so each pin drives its domain's resets directly and the tester keeps it high while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["mbist_start"]
 reason = "the BIST start pin is asynchronous and enters a two-stage iqc_sync, behind which its rising edge is detected"

@@ -19,6 +19,10 @@ source $sdc_dir/clocks_shift.tcl
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive while it shifts. Past the bypass
+# they would otherwise reach cmd_ready and the flops' reset pins as data.
+set_case_analysis 1 [get_ports {rst_core_n rst_conv_n}]
+
 # ----------------------------------------------------------------------------
 # Environment
 # ----------------------------------------------------------------------------

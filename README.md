@@ -87,6 +87,31 @@ the ports, packets and registers are in `doc/interface.rst`, and the design
 review's findings and their covers are in `doc/design_review.rst`. Run records
 are in `runs/`.
 
+## Changed since run R06
+
+The flow of this commit differs from that of R06 in the points below. None
+of them has been through a sign-off run yet, so the figures above and the
+rows of `signoff/pending` still describe R06.
+
+- The ECO stage extracts in an OpenROAD session of its own, so that the
+  router's patches stay in the database (the cause of R06's minimum-area
+  markers). Its repair is switched off in `flow/eco.mk`, because with every
+  placed cell locked it left 38 overlapping cells (run R07).
+- Metal fill is taken out of the keep-out again after it is added.
+- Each spare tie cell drives at most 8 inputs, and a cell left farther than
+  140 um from every spare group gets a group beside it.
+- The clock trees are balanced with Metal4's wire figures, and clocks route
+  on Metal3 to Metal5. In run R07 this brought the SRAM clock pins to 0.6 to
+  0.8 ns ahead of their registers but left the gap between gated and free
+  trees.
+- The shift SDC holds both reset pins high, as the tester does, and the
+  sign-off configuration no longer lists a shift-mode reset crossing. A
+  timing and crossings run on the R06 layout with this SDC removed the
+  shift-mode miss on `cmd_ready` and passed crossings.
+- The GDS keep-out check looks at cell, metal, via and fill layers only, and
+  the script that breaks the finished layout clears dont_touch before it
+  removes spares.
+
 ## Open items
 
 Every sign-off miss of run R06 stands in `signoff/pending` with its figure.
@@ -98,30 +123,35 @@ next step:
   (-0.54 ns) and port-skew (1.07 ns) misses. At the tree stage, with
   placement parasitics, the two were balanced within 0.03 ns. Balancing the
   trees with Metal4's wire figures and routing clocks on Metal3 to Metal5 did
-  not close it in the trial build of run R07. The SRAM clock pins landed 0.0 to 1.0 ns
-  ahead of their registers rather than 0.7 ns in R06.
+  not close it in the trial build of run R07 (routed setup -1.95 ns). The
+  SRAM clock pins landed 0.0 to 1.0 ns ahead of their registers in R06.
 - **Repair after routing.** The ECO stage extracts and reports only, so the
-  171 slew and 41 load violations that routing left stay. Its repair stopped
-  (RSZ-0074) on a net whose antenna diode the global routes did not hold.
+  171 slew and 41 load violations that routing left stay. In run R07 its
+  repair took the routed setup from -1.95 to -1.00 ns and hold from -0.48 to
+  -0.08 ns, but left overlapping cells, because every placed cell was locked.
 - **Router patches and density.** The ECO stage extracted parasitics in the
   session that wrote the database, which drops the router's patches
   (95,000 minimum-area markers). The platform's metal fill leaves Metal1 to
-  Metal5 under the kit's density of 35% (25% in 800 um windows), Activ has
-  no fill, and the fill also lands in the keep-out.
+  Metal5 under the kit's density of 35% (25% in 800 um windows), and Activ
+  has no fill. A fill of its own, in tiles, is still to be written. The
+  patches and the fill in the keep-out are handled in the flow since R06.
 - **Spares.** Each group's single tie cell drives 25 inputs, and two of
   those nets are only partly extracted. Sixteen cells lie more than 150 um
   from a group. The script that breaks the finished layout for
-  `check-targets-bad` stops (ODB-0362), so the decap and spare items are not
-  yet shown failing.
+  `check-targets-bad` stopped (ODB-0362), so the decap and spare items are
+  not yet shown failing. All three are handled in the flow since R06 and
+  wait for the next run.
 - **Shift-mode constraint.** The 7 ns bound on the asynchronous reset pins
-  meets the 20 ns output budget on the test bypass to `cmd_ready`. The tester
-  holds the resets high while it shifts, so the shift SDC needs to say so.
+  meets the 20 ns output budget on the test bypass to `cmd_ready`. The shift
+  SDC now holds the resets high, as the tester does.
 - **RTL check.** 801 registers' next states differ from the RTL, mostly sum
   and carry words of carry-save adders, though the final netlist is proved
   equal to the synthesized one and every gate-level bench run passes. The
   cause is not found.
-- **Keep-out GDS check.** It searches every layer, and reports the N-wells
-  of the cells along the keep-out edge as well as the fill.
+- **Keep-out GDS check.** In R06 it searched every layer and so reported the
+  N-wells of the cells along the keep-out edge as well as the fill. It now
+  looks at cell, metal, via and fill layers, and has not yet been seen
+  failing on a broken GDS in that form.
 - **Size.** The design synthesizes to 79,835 cells, 2.5 times the planned
   32,000 and over the specification's ceiling of 64,000, though under the
   sign-off size bar of 96,000 (runs R01 and R02). `LAGS` is 4, the smallest
