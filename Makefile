@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 
 include flow/config.mk
 include flow/eco.mk
+include flow/views.mk
 
 BUILD  := build/$(DESIGN_NAME)
 STAMPS := $(BUILD)/stamps

@@ -195,6 +195,191 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# SRAM channels
+# ============================================================================
+
+# Metal4 is blocked over an SRAM and Metal5 runs across it, so a clock wire
+# that crosses a row of SRAMs goes round through a gap. The tree builder's
+# estimate misses that detour, and in routing the registers between two rows
+# came out 1 ns late. Each channel between two rows is therefore entered
+# once per clock net, through a buffer at a gap or an open end, and the
+# builder makes a tree inside the channel below that buffer.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+
+# Macro pairs stacked at most 150 um apart give the channel pieces, and
+# pieces at one height whose ends lie within 60 um join into one channel.
+set pieces {}
+foreach lower $macros {
+  foreach upper $macros {
+    set x0 [expr {max([$lower xMin], [$upper xMin])}]
+    set x1 [expr {min([$lower xMax], [$upper xMax])}]
+    if {[$upper yMin] < [$lower yMax] || [$upper yMin] - [$lower yMax] > 150 * $dbu || $x1 <= $x0} {
+      continue
+    }
+    set between 0
+    foreach other $macros {
+      if {[$other yMin] >= [$lower yMax] && [$other yMax] <= [$upper yMin] &&
+          [$other xMax] > $x0 && [$other xMin] < $x1} {
+        set between 1
+      }
+    }
+    if {!$between} {
+      lappend pieces [list [$lower yMax] [$upper yMin] $x0 $x1]
+    }
+  }
+}
+set channels {}
+foreach piece [lsort -integer -index 0 [lsort -integer -index 2 $pieces]] {
+  lassign $piece y0 y1 x0 x1
+  set last [lindex $channels end]
+  if {$last ne {} && [lindex $last 0] == $y0 && [lindex $last 1] == $y1 &&
+      $x0 - [lindex $last 3] <= 60 * $dbu} {
+    lset channels end [list $y0 $y1 [lindex $last 2] $x1 [concat [lindex $last 4] [list [list [lindex $last 3] $x0]]]]
+  } else {
+    lappend channels [list $y0 $y1 $x0 $x1 {}]
+  }
+}
+
+# Entries: the gaps of the row nearer the die centre, and each end of the
+# channel that faces free core.
+set inset  [expr {round(4 * $dbu)}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set entries {}
+set index 0
+foreach channel $channels {
+  lassign $channel y0 y1 x0 x1 gaps
+  set points {}
+  set gap_y [expr {$y0 > $centre_y ? $y0 + $inset : $y1 - $inset}]
+  foreach gap $gaps {
+    lappend points [list [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}] $gap_y]
+  }
+  set middle [expr {($y0 + $y1) / 2}]
+  foreach {end step} [list $x0 -1 $x1 1] {
+    set open 1
+    foreach distance {30 60 100} {
+      set outside [expr {$end + $step * $distance * $dbu}]
+      if {$outside <= [$die xMin] || $outside >= [$die xMax] ||
+          [lindex [free_point $outside $middle] 0] != $outside} {
+        set open 0
+      }
+    }
+    if {!$open} {
+      continue
+    }
+    lappend points [list [expr {$end - $step * $inset}] $middle]
+  }
+  puts [format "channel %d: x %.1f to %.1f, y %.1f to %.1f, %d entries" $index \
+          [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+          [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $points]]
+  lappend entries $points
+  incr index
+}
+
+proc channel_of {x y} {
+  set index 0
+  foreach channel $::channels {
+    lassign $channel y0 y1 x0 x1
+    if {$y > $y0 && $y < $y1 && $x > $x0 && $x < $x1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+proc nearest_entry {channel x} {
+  set best {}
+  foreach point [lindex $::entries $channel] {
+    set distance [expr {abs([lindex $point 0] - $x)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $point]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc iterm_channel {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [channel_of $x $y]
+}
+
+# Clock nets from the ports down through buffers and clock gates
+set clock_nets {}
+set queue {}
+foreach port {clk_core clk_conv} {
+  lappend queue [$block findNet $port]
+}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_*lgcp* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+set entry_master [$db findMaster $::env(CTS_ROOT_BUF)]
+set count 0
+foreach net $clock_nets {
+  set driver_channel -2
+  set groups {}
+  set inside 1
+  foreach iterm [$net getITerms] {
+    set channel [iterm_channel $iterm]
+    if {[$iterm isOutputSignal]} {
+      set driver_channel $channel
+      continue
+    }
+    if {$channel < 0} {
+      set inside 0
+      continue
+    }
+    set entry [nearest_entry $channel [lindex [[$iterm getInst] getLocation] 0]]
+    if {$entry ne {}} {
+      dict lappend groups [list $channel {*}$entry] $iterm
+    }
+  }
+  if {[dict size $groups] == 1 && $inside && $driver_channel == [lindex [dict keys $groups] 0 0]} {
+    continue
+  }
+  dict for {key members} $groups {
+    lassign $key channel x y
+    set name channel_clock_$count
+    set buffer [odb::dbInst_create $block $entry_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block ${name}_net]
+    $out_net setSigType CLOCK
+    [$buffer findITerm X] connect $out_net
+    [$buffer findITerm A] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    puts "channel clock: $name in channel $channel takes [llength $members] pins of [$net getName]"
+    incr count
+  }
+}
+global_connect
+detailed_placement
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
@@ -360,10 +545,20 @@ proc local_latency {sinks px py} {
 # Tree point whose arrival, with the wire and a buffer to the pin, lands
 # nearest the target. The estimate counts about 0.15 ns for the buffer and
 # 0.3 ns a millimetre of wire at the slow corner.
+# A point inside a channel serves only that channel, and a net already at the
+# fanout limit takes no more loads.
 proc nearest_point {arrivals px py target extra} {
+  set region [channel_of $px $py]
   set best {}
   dict for {point arrival} $arrivals {
     lassign [centre $point] bx by
+    set point_region [channel_of $bx $by]
+    if {$point_region >= 0 && $point_region != $region} {
+      continue
+    }
+    if {[llength [[$point getNet] getITerms]] > 8} {
+      continue
+    }
     set distance [expr {double(abs($bx - $px) + abs($by - $py)) / $::dbu}]
     set estimate [expr {$arrival + $extra + 0.3e-12 * $distance}]
     set cost [expr {abs($estimate - $target) + 0.05e-12 * $distance}]
@@ -372,6 +567,103 @@ proc nearest_point {arrivals px py target extra} {
     }
   }
   return [lindex $best 1]
+}
+
+# ============================================================================
+# Gated tree balance
+# ============================================================================
+
+# The builder leaves gated trees up to 0.5 ns ahead of the free tree. Each
+# gate's clock pin moves to the tree point that brings its registers' mean
+# arrival to that of the free registers, in three rounds.
+proc registers_below {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf* $master]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*lgcp* $master]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+# Mean over at most 64 pins spread through the list
+proc mean_arrival {iterms} {
+  set step  [expr {max(1, [llength $iterms] / 64)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+    set total [expr {$total + [late_arrival [pin_of [lindex $iterms $index]]]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  foreach root {clk_core clk_conv} {
+    lassign [tree_points [$block findNet $root]] points sinks
+    set free {}
+    set gates {}
+    foreach sink $sinks {
+      if {[string match sg13g2_*lgcp* [[[$sink getInst] getMaster] getName]]} {
+        lappend gates $sink
+      } else {
+        lappend free $sink
+      }
+    }
+    set free_mean [mean_arrival $free]
+    set arrivals {}
+    foreach point $points {
+      dict set arrivals $point [late_arrival [pin_of $point]]
+    }
+    foreach gate_clock $gates {
+      set registers [registers_below [[[$gate_clock getInst] findITerm GCLK] getNet]]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set behind [expr {[mean_arrival $registers] - $free_mean}]
+      set now    [late_arrival [pin_of $gate_clock]]
+      puts [format "gated tree %-50s %4d registers %+.3f ns from the free mean %.3f ns" \
+              [[$gate_clock getInst] getName] [llength $registers] [expr {$behind * 1e9}] [expr {$free_mean * 1e9}]]
+      if {abs($behind) < 0.08e-9} {
+        continue
+      }
+      lassign [centre $gate_clock] gx gy
+      set point [nearest_point $arrivals $gx $gy [expr {$now - $behind}] 0.0]
+      if {$point ne {} && [$point getNet] ne [$gate_clock getNet]} {
+        $gate_clock disconnect
+        $gate_clock connect [$point getNet]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock hang
+# ============================================================================
+
+# A pin in a channel gets its buffer at the channel's nearest entry.
+proc pin_channel {iterm} {
+  lassign [centre $iterm] px py
+  foreach dy {0 2 -2} {
+    set channel [channel_of $px [expr {$py + $dy * $::dbu}]]
+    if {$channel >= 0} {
+      return $channel
+    }
+  }
+  return -1
 }
 
 set trees {}
@@ -396,14 +688,21 @@ foreach entry $sram_pins {
   set local  [local_latency $sinks $px $py]
   set target [expr {$local - $skew_ahead}]
 
+  set channel [pin_channel $iterm]
+  if {$channel >= 0} {
+    lassign [nearest_entry $channel $px] bx by
+  } else {
+    set bx [expr {$px - round(2 * $dbu)}]
+    set by [expr {$py - round(6 * $dbu)}]
+  }
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$count]
-  $buffer setLocation [expr {$px - round(2 * $dbu)}] [expr {$py - round(6 * $dbu)}]
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   set out_net [odb::dbNet_create $block sram_clock_${count}_net]
   $out_net setSigType CLOCK
   [$buffer findITerm X] connect $out_net
   $iterm connect $out_net
-  set point [nearest_point $arrivals $px $py $target 0.15e-9]
+  set point [nearest_point $arrivals $bx $by $target 0.15e-9]
   [$buffer findITerm A] connect [$point getNet]
   lappend hung [list $iterm $buffer $arrivals $local $target 0.15e-9]
   incr count
@@ -423,10 +722,10 @@ for {set round 0} {$round < 5} {incr round} {
             [expr {$local * 1e9}] [expr {$target * 1e9}] [expr {$reached * 1e9}]]
     if {$round < 4 && abs($reached - $target) > 0.1e-9} {
       set extra [expr {$extra + $reached - $target}]
-      lassign [centre $iterm] px py
+      lassign [$buffer getLocation] bx by
       set input [$buffer findITerm A]
       $input disconnect
-      $input connect [[nearest_point $arrivals $px $py $target $extra] getNet]
+      $input connect [[nearest_point $arrivals $bx $by $target $extra] getNet]
     }
     lappend next [list $iterm $buffer $arrivals $local $target $extra]
   }

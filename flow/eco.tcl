@@ -21,7 +21,9 @@ proc extract {stage} {
   set ::env(EXTRACT_STAGE) $stage
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   estimate_parasitics -placement
-  read_spef $::build/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/${stage}_$corner.spef
+  }
 }
 
 proc slack_summary {name} {
@@ -42,38 +44,39 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format full_cloc
 # Repair
 # ============================================================================
 
-# Placed cells are locked, so that only new and resized cells move, and the
-# wires of every net on a cell that changed are routed again.
+# Legalization may move neighbours of new and resized cells. The wires of
+# every net on a cell that changed or moved are routed again. Locking the
+# unchanged cells left resized cells overlapping (DPL-0033 at the filler
+# stage), because decap fills most of the free sites.
 if {$::env(ECO_REPAIR) &&
     ($setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
   }
 
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
-  read_spef $build/11_drt.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/11_drt_$corner.spef
+  }
   repair_design
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -sequence "sizeup,swap,buffer"
   detailed_placement
+  check_placement -verbose
 
   set touched [dict create]
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
+    incr moved
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -84,7 +87,7 @@ if {$::env(ECO_REPAIR) &&
   dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco: $moved cells new, resized or moved, [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_congestion.rpt
 
   set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]

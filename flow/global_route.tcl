@@ -124,7 +124,17 @@ check_placement -verbose
 check_antennas -report_file $build/reports/10_grt_antennas.rpt
 global_connect
 
-estimate_parasitics -global_routing
+# Antenna repair on a design that still has overflow can end without global
+# routes (EST-0005 on the next estimate), so the design is routed again then.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "global routes lost after antenna repair ($message), routing again"
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build/reports/10_grt_congestion_final.rpt \
+    -allow_congestion
+  check_antennas -report_file $build/reports/10_grt_antennas.rpt
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

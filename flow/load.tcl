@@ -22,6 +22,28 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# The flow's RC settings leave smaller via resistances in the database than
+# the technology LEF states, so the cut layers get the LEF values back before
+# extraction.
+proc restore_cut_resistance {} {
+  set tech  [ord::get_db_tech]
+  set layer NULL
+  set file  [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+  foreach line [split [read $file] "\n"] {
+    regsub {#.*} $line {} line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set layer NULL
+    } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" &&
+              [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+      puts "extraction: [$layer getName] $ohms ohm a cut"
+    }
+  }
+  close $file
+}
+
 # Stage database with its timing views
 proc load_stage {name} {
   read_db $::build/$name.odb
