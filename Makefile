@@ -56,7 +56,7 @@ $(eval $(call stamp,grt,$(BUILD)/9_cts.odb flow/global_route.tcl flow/fastroute.
 $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
-$(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk))
+$(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))
 $(eval $(call stamp,check,$(BUILD)/8_dpl.odb scripts/check_floorplan.tcl flow/config.mk))
 
@@ -141,12 +141,16 @@ $(BUILD)/final.gds: $(KLAYOUT_LYT)
 	   -rd in_def=$(BUILD_DIR)/final.def \
 	   -rd in_files="$(STDCELL_GDS) $(SRAM_GDS)" \
 	   -rd seal_file="" \
-	   -rd out_file=$(BUILD_DIR)/final.gds \
+	   -rd out_file=$(BUILD_DIR)/final_unfilled.gds \
 	   -rd tech_file=$(abspath $(KLAYOUT_LYT)) \
 	   -rd layer_map="" \
 	   -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/12_gds.log; \
 	 echo "12_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 	@! grep "^\[ERROR\]" $(LOGS)/12_gds.log
+	@start=$$(date +%s); \
+	 FILL_WORKERS=4 $(PYTHON_EXE) scripts/fill_gds.py $(BUILD)/final_unfilled.gds $(BUILD)/final.gds \
+	   $(KEEPOUT_WIDTH_FRACTION) $(KEEPOUT_HEIGHT_FRACTION) 2>&1 | tee $(LOGS)/12_fill.log; \
+	 echo "12_fill $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 
 $(BUILD)/8_dpl.def: $(BUILD)/8_dpl.odb
 

@@ -265,20 +265,37 @@ trunk, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and ``sg13g2_buf_16`` at the
 root. The clock gates' own trees are built below them.
 
 The tree builder balances the trees with Metal4's wire resistance and
-capacitance, and global routing keeps clock nets on Metal3 to Metal5. With
-the platform's own clock wire figures, which are Metal2's, the gated trees
-came out 0.4 ns faster than the free tree after routing.
+capacitance, and global routing keeps clock nets on Metal3 to Metal5.
+
+Metal4 is blocked over an SRAM and Metal5 runs east to west, so a clock wire
+cannot cross a row of SRAMs. It detours through a gap between macros, which
+the tree builder's estimate does not see. In run R06 the 433 registers of the
+north channel, between the statistics and coefficient rows, were clocked
+1 ns after the rest. Before the tree is built, every channel between two
+stacked rows (at most 150 um apart) is therefore given entries: the middle
+of each gap in the row nearer the die centre, and each end of the channel
+that opens onto free core. For every clock net, the sinks inside a channel
+are moved behind an ``sg13g2_buf_16`` at the nearest entry, and the tree
+builder makes a tree inside the channel below it. Tree points inside a
+channel are only used for sinks in the same channel.
+
+The tree builder balances gated trees against the free tree only coarsely.
+After the tree, each clock gate's clock pin is moved to the tree buffer whose
+arrival brings the mean arrival of the gate's registers to that of the free
+registers, in three rounds. Gates within 0.08 ns are left in place, and a
+buffer that already drives 8 pins takes no more.
 
 Every SRAM clock pin is clocked about 0.7 ns ahead of its neighbouring
 registers, because the SRAM inputs need up to 0.85 ns of hold against their
 clock. The SRAMs' ``A_CLK`` and ``B_CLK`` pins are taken off their nets
-before the tree is built. Each is then driven by its own ``sg13g2_buf_8``
-beside the macro, which is fed from the tree buffer whose arrival comes
-nearest the mean late arrival of the 32 or more registers within 250 um of
-the pin, less 0.7 ns. The choice is repeated up to four times with the
-measured miss. The BIST clock pins hang on the trees of the BIST clock gates,
-whose own clock pins are moved up the core tree by the time that their pins
-stand behind the same target.
+before the tree is built. Each is then driven by its own ``sg13g2_buf_8``,
+beside the macro or at the channel's nearest entry where the pin faces a
+channel. The buffer is fed from the tree buffer whose arrival comes nearest
+the mean late arrival of the 32 or more registers within 250 um of the pin,
+less 0.7 ns. The choice is repeated up to four times with the measured miss.
+The BIST clock pins hang on the trees of the BIST clock gates, whose own
+clock pins are moved up the core tree by the time that their pins stand
+behind the same target.
 
 After the tree the SDC is read again with the tree built, so that the port
 budgets count from the registers' mean clock arrival, and setup and hold
@@ -300,10 +317,116 @@ antenna repair and rerouting.
 
 An ECO stage extracts the routed block with the platform's rules, in an
 OpenROAD session of its own because extraction drops the router's patches
-from the database it reads. Where a path misses, the placed cells are locked,
-the design rules and then setup and hold are repaired with only new and
-resized cells moving, and the nets on every changed cell are routed again.
-Changed nets are estimated from placement, and every other net keeps its
-extracted parasitics. Filler cells then close the rows, and metal fill is
-added by the platform's rules and taken out of the keep-out again before the
-GDS is streamed with the kit's cell and SRAM layouts.
+from the database it reads. The cut layers get the technology LEF's via
+resistances back before extraction, since the platform's RC settings leave a
+tenth of them in the database. The rules are nominal, so the capacitance is
+scaled by 1.12 for the slow corner and by 0.88 for the fast corner, and each
+corner reads its own SPEF. Where a path misses, the design rules and then
+setup and hold are repaired, the legalizer places new and resized cells and
+may move their neighbours, and the nets on every changed or moved cell are
+routed again. Changed nets are estimated from placement, and every other net
+keeps its extracted parasitics. Filler cells then close the rows, and metal
+fill is added by the platform's rules and taken out of the keep-out again
+before the GDS is streamed with the kit's cell and SRAM layouts.
+
+6.11 Fill
+---------
+
+Activ and Metal1 to Metal5 fill is added to the streamed GDS by
+``scripts/fill_gds.py`` after the router's own fill. It uses the filler datatype of each
+layer and is built from rectangular tiles. Each pass places one tile size,
+and every polygon of the free area chooses its own tile origin. Tiles of two
+neighbouring polygons can then come closer than the fill spacing, so both
+tiles of such a pair are dropped. The next pass fills what is left, with the
+kept tiles grown by the fill spacing removed from it. Passes run from
+5 x 5 um tiles down to 1 x 1 um. The narrow side of a tile steps with the
+free strips between routing tracks, which are 4 to 11 tracks wide (1.35 um
+and up by 0.48 um between vertical wires, 1.05 um and up by 0.42 um between
+horizontal ones), and the long side is 5, 3.5, 2.5 or 1.5 um.
+
+The spacings used are listed below. Each spacing to a drawn layer carries a
+margin over the kit's rule, so that no tile lands exactly on the limit.
+
+.. table:: Fill spacings
+
+   ==================================  ==========  ===========
+   Rule                                Kit (um)    Used (um)
+   ==================================  ==========  ===========
+   Fill to fill, every layer           0.42        0.42
+   Metal fill to same metal            0.42        0.425
+   Metal fill to TRANS                 1.0         1.01
+   Activ fill to Activ                 0.42        0.43
+   Activ fill to GatPoly and Cont      1.1         1.11
+   Activ fill to NWell and nBuLay      1.0         1.01
+   Activ fill to PWell:block           1.5         1.51
+   Metal fill width                    1 to 5      1 to 5
+   Activ fill width                    1 to 5      1 to 4.9
+   ==================================  ==========  ===========
+
+Fill is kept out of the areas below.
+
+.. table:: Fill exclusions
+
+   =====================  ==========================================
+   Area                   Layers
+   =====================  ==========================================
+   Keep-out plus 1 um     every layer, router's fill there removed
+   SRAMs plus 2 um        Activ, Metal1 to Metal4
+   Die edge, 1 um         every layer
+   Cell outlines          Activ
+   =====================  ==========================================
+
+The keep-out is taken as the floorplan places it (533.57 x 419.58 um, see
+section 6.2). The box given by the keep-out fractions is moved out to the
+site and row grid of the cells, and the run stops if any cell lies inside.
+The SRAM layouts hold no Metal5, and the SRAM abstracts block Metal1 to Metal4
+only, so Metal5 fill covers the SRAMs between the Metal5 straps.
+
+The layers are filled in four processes, and the script prints the global
+density and the worst 800 um window per layer from an area count on the grid
+that the window edges make. It runs in 4.7 minutes.
+
+The densities of the filled GDS of run R06, as given by the kit's density
+deck, are listed below. The worst window is from the fill script's count,
+which agrees with the deck's global figures to 0.05%.
+
+.. table:: Fill density, run R06
+
+   ========  ==========  ============  ==============
+   Layer     Global (%)  Worst window  Worst window
+                         (%)           origin (um)
+   ========  ==========  ============  ==============
+   Activ     36.75       23.49         1867.17, 866.98
+   Metal1    44.37       32.6          1867.17, 866.98
+   Metal2    39.35       27.1          1867.17, 866.98
+   Metal3    38.60       25.3          1867.17, 866.98
+   Metal4    46.16       34.0          1867.17, 866.98
+   Metal5    51.15       33.9          1867.17, 866.98
+   ========  ==========  ============  ==============
+
+The specification's limits are 35% global and 25% in every window. Activ
+misses the window limit in the northeast window, which holds the whole
+keep-out. That window is 640,000 um2, of which the keep-out takes 223,875 um2
+(35.0%) and cell outlines 407,181 um2. The cells hold 145,169 um2 of Activ,
+and the 8,944 um2 outside both take 5,056 um2 of fill, which gives
+150,343 um2 (23.49%) against the 160,000 um2 required. Even with the whole
+free area covered, Activ would reach only 24.1%, so the miss is a property of
+the floorplan and not of the fill.
+
+The fill was checked with the kit's decks, with the results below.
+
+.. table:: Fill checks, run R06
+
+   ==============================================  ==========  ========
+   Check                                           Markers     Result
+   ==============================================  ==========  ========
+   Fill tables (activfiller, metalnfiller)         0           pass
+   Maximal deck with filler rules, filler layers   0           pass
+   Density deck                                    1 (AFil.g2) fail
+   Keep-out search, fraction box                   0           pass
+   Keep-out search, floorplan box                  0           pass
+   ==============================================  ==========  ========
+
+The maximal deck runs on a copy that holds only the filler layers with TRANS
+and PWell:block, so its spacing rules to drawn shapes are covered by the fill
+tables instead.
