@@ -43,7 +43,7 @@ $(STAMPS)/$(1).sha1: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,design.json $(VERILOG_FILES) $(SDC_FILES) flow/config.mk))
+$(eval $(call stamp,synth,design.json $(VERILOG_FILES) $(SDC_FILES) flow/config.mk flow/synth_canonicalize.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/make_tracks.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,macros,$(BUILD)/2_floorplan.odb flow/macros.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,pins,$(BUILD)/3_macros.odb flow/pins.tcl $(FLOW_COMMON)))
@@ -200,6 +200,7 @@ ci: gpl place timing-func check-floorplan check-floorplan-bad
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	$(SIGNOFF) -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || true
+	$(MAKE) views
 	$(MAKE) -k own-checks
 	@tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || \
 	  { echo "the sign-off run has misses that signoff/pending does not list"; exit 1; }

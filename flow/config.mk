@@ -53,6 +53,7 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export ABC_AREA               = 1
 
 # The solver's program ROM is read as a 1024 x 33 memory and built from

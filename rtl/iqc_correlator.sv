@@ -29,6 +29,12 @@ module iqc_correlator
     localparam int DC_BITS    = 21;
     localparam int COUNT_BITS = 10;
 
+    // Above these bits the sum word of a product tree is all ones for every
+    // operand, because only the offset row reaches them. They are not
+    // registered.
+    localparam int SUM_KEPT   = 23;
+    localparam int IMAGE_KEPT = 25;
+
     // ------------------------------------------------------------------------
     // Clock gate
     // ------------------------------------------------------------------------
@@ -117,6 +123,8 @@ module iqc_correlator
     logic [ACC_BITS-1:0]   product_carry [4];
     logic [ACC_BITS-1:0]   image_sum_word [2];
     logic [ACC_BITS-1:0]   image_carry_word [2];
+    logic [SUM_KEPT-1:0]   product_sum_low [4];
+    logic [IMAGE_KEPT-1:0] image_sum_low [2];
     logic [2*ROW_BITS-1:0] ii_rows;
     logic [2*ROW_BITS-1:0] qq_rows;
     logic [2*ROW_BITS-1:0] iq_rows;
@@ -137,19 +145,27 @@ module iqc_correlator
 
     always_ff @(posedge datapath_clk) begin
         if (interp_valid) begin
-            product_sum[0]      <= ii_rows[ACC_BITS-1:0];
+            product_sum_low[0]  <= ii_rows[SUM_KEPT-1:0];
             product_carry[0]    <= ii_rows[ROW_BITS +: ACC_BITS];
-            product_sum[1]      <= qq_rows[ACC_BITS-1:0];
+            product_sum_low[1]  <= qq_rows[SUM_KEPT-1:0];
             product_carry[1]    <= qq_rows[ROW_BITS +: ACC_BITS];
-            product_sum[2]      <= iq_rows[ACC_BITS-1:0];
+            product_sum_low[2]  <= iq_rows[SUM_KEPT-1:0];
             product_carry[2]    <= iq_rows[ROW_BITS +: ACC_BITS];
-            product_sum[3]      <= qi_rows[ACC_BITS-1:0];
+            product_sum_low[3]  <= qi_rows[SUM_KEPT-1:0];
             product_carry[3]    <= qi_rows[ROW_BITS +: ACC_BITS];
-            image_sum_word[0]   <= image_re_rows[ACC_BITS-1:0];
+            image_sum_low[0]    <= image_re_rows[IMAGE_KEPT-1:0];
             image_carry_word[0] <= image_re_rows[ROW_BITS +: ACC_BITS];
-            image_sum_word[1]   <= image_im_rows[ACC_BITS-1:0];
+            image_sum_low[1]    <= image_im_rows[IMAGE_KEPT-1:0];
             image_carry_word[1] <= image_im_rows[ROW_BITS +: ACC_BITS];
         end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_product_sum
+        assign product_sum[k] = {{(ACC_BITS - SUM_KEPT){1'b1}}, product_sum_low[k]};
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_image_sum
+        assign image_sum_word[r] = {{(ACC_BITS - IMAGE_KEPT){1'b1}}, image_sum_low[r]};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

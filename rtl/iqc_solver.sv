@@ -184,8 +184,13 @@ module iqc_solver
   logic               mac_clear;
   logic [6:0]         booth_negate;
   logic [7:0][51:0]   booth_row;
+  // Bits 51 to 36 of the sum word are ones for every operand, left by the
+  // correction row, so they are not registered.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [51:0]        tree_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [51:0]        tree_carry;
+  logic [35:0]        product_sum_low;
   logic [51:0]        product_sum;
   logic [51:0]        product_carry;
   logic               stage2_fine;
@@ -320,13 +325,15 @@ module iqc_solver
 
   // partial product sum and carry
   always_ff @(posedge datapath_clk) begin
-    product_sum   <= tree_sum;
-    product_carry <= tree_carry;
-    stage2_fine   <= mac_shift[0];
-    stage2_coarse <= coarse_code(mac_shift[5:1]);
-    stage2_negate <= mac_negate;
-    stage2_clear  <= mac_clear;
+    product_sum_low <= tree_sum[35:0];
+    product_carry   <= tree_carry;
+    stage2_fine     <= mac_shift[0];
+    stage2_coarse   <= coarse_code(mac_shift[5:1]);
+    stage2_negate   <= mac_negate;
+    stage2_clear    <= mac_clear;
   end
+
+  assign product_sum = {16'hFFFF, product_sum_low};
 
   // The program shifts a term by 0, 1, 12, 16, 18 or 20, and the high half
   // of a MAC adds 12. The shift is coded as a bit of 1 and a choice of six

@@ -339,7 +339,7 @@ module iqc_stat_store
   logic [49:0]        addend_forget;
   logic [49:0]        addend_value;
   logic [49:0]        merge_save_sum;
-  logic [49:0]        merge_save_carry;
+  logic [49:1]        merge_save_carry;
   logic [25:0]        merge_low;
   logic signed [49:0] merge_total;
 
@@ -351,14 +351,16 @@ module iqc_stat_store
   assign addend_value  = 50'($signed(merge_value));
 
   // The carry-save pair must hold into the write-back cycle, because a command
-  // read behind the merge changes the read register in the meantime.
+  // read behind the merge changes the read register in the meantime. Bit 0 of
+  // the carry word is the +1 that completes the negated forget term. It is a
+  // constant, so it is added in place and not stored.
   always_ff @(posedge clk) begin
     if (stage3_valid && stage3_kind == A_ENGINE_MERGE) begin
       merge_save_sum   <= addend_old ^ addend_forget ^ addend_value;
-      merge_save_carry <= {(addend_old[48:0] & addend_forget[48:0]) | (addend_old[48:0] & addend_value[48:0])
-                           | (addend_forget[48:0] & addend_value[48:0]), 1'b1};
+      merge_save_carry <= (addend_old[48:0] & addend_forget[48:0]) | (addend_old[48:0] & addend_value[48:0])
+                          | (addend_forget[48:0] & addend_value[48:0]);
     end
-    merge_low <= 26'(merge_save_sum[24:0]) + 26'(merge_save_carry[24:0]);
+    merge_low <= 26'(merge_save_sum[24:0]) + 26'({merge_save_carry[24:1], 1'b1});
   end
 
   assign merge_total = {merge_save_sum[49:25] + merge_save_carry[49:25] + 25'(merge_low[25]),

@@ -31,6 +31,10 @@ module iqc_tx_stats
     localparam int ACC_BITS = 33;
     localparam int ABS_BITS = 21;
 
+    // Above this bit the sum word of a product is all ones for every operand,
+    // because only the offset row reaches it. It is not registered.
+    localparam int SUM_KEPT = 23;
+
     // With eight coarse passes or more, each lag takes two passes and one
     // multiplier pair (half 0 the ii and qq terms, half 1 the qi and iq
     // terms). With fewer passes both pairs run in one pass.
@@ -86,9 +90,9 @@ module iqc_tx_stats
     endfunction
 
     // Unit u forms the terms of half u, or of stat_half when it is alone
-    logic [UNITS-1:0][ACC_BITS-1:0] first_sum;
+    logic [UNITS-1:0][SUM_KEPT-1:0] first_sum_low;
     logic [UNITS-1:0][ACC_BITS-1:0] first_carry;
-    logic [UNITS-1:0][ACC_BITS-1:0] second_sum;
+    logic [UNITS-1:0][SUM_KEPT-1:0] second_sum_low;
     logic [UNITS-1:0][ACC_BITS-1:0] second_carry;
     logic                step_3;
     logic                first_3;
@@ -102,18 +106,26 @@ module iqc_tx_stats
     );
 
     for (genvar u = 0; u < UNITS; u++) begin : g_product
-        logic               half;
-        logic signed [11:0] first_a;
-        logic signed [11:0] second_a;
+        logic                  half;
+        logic signed [11:0]    first_a;
+        logic signed [11:0]    second_a;
+        // verilator lint_off UNUSEDSIGNAL
+        logic [2*ACC_BITS-1:0] first_words;
+        logic [2*ACC_BITS-1:0] second_words;
+        // verilator lint_on UNUSEDSIGNAL
 
-        assign half     = UNITS == 1 ? stat_half : u == 1;
-        assign first_a  = half ? a_q : a_i;
-        assign second_a = half ? a_i : a_q;
+        assign half         = UNITS == 1 ? stat_half : u == 1;
+        assign first_a      = half ? a_q : a_i;
+        assign second_a     = half ? a_i : a_q;
+        assign first_words  = product_words(first_a, b_i);
+        assign second_words = product_words(second_a, b_q);
 
         // half 0: ii and qq, half 1: qi and iq
         always_ff @(posedge part_clk) begin
-            {first_carry[u], first_sum[u]}   <= product_words(first_a, b_i);
-            {second_carry[u], second_sum[u]} <= product_words(second_a, b_q);
+            first_carry[u]    <= first_words[ACC_BITS +: ACC_BITS];
+            first_sum_low[u]  <= first_words[SUM_KEPT-1:0];
+            second_carry[u]   <= second_words[ACC_BITS +: ACC_BITS];
+            second_sum_low[u] <= second_words[SUM_KEPT-1:0];
         end
     end
 
@@ -194,16 +206,21 @@ module iqc_tx_stats
 
         logic [ACC_BITS-1:0] plus_base;
         logic [ACC_BITS-1:0] minus_base;
+        logic [ACC_BITS-1:0] first_sum;
+        logic [ACC_BITS-1:0] second_sum;
+
+        assign first_sum  = {{(ACC_BITS - SUM_KEPT){1'b1}}, first_sum_low[u]};
+        assign second_sum = {{(ACC_BITS - SUM_KEPT){1'b1}}, second_sum_low[u]};
 
         // The first sample of a pass loads instead of adding
         assign plus_base  = first_3 ? '0 : working[PLUS];
         assign minus_base = first_3 ? '0 : working[MINUS];
 
         always_ff @(posedge sum_clk) begin
-            working[PLUS]  <= accumulate(plus_base, first_sum[u], first_carry[u],
-                                         second_sum[u], second_carry[u], 1'b0);
-            working[MINUS] <= accumulate(minus_base, first_sum[u], first_carry[u],
-                                         second_sum[u], second_carry[u], 1'b1);
+            working[PLUS]  <= accumulate(plus_base, first_sum, first_carry[u],
+                                         second_sum, second_carry[u], 1'b0);
+            working[MINUS] <= accumulate(minus_base, first_sum, first_carry[u],
+                                         second_sum, second_carry[u], 1'b1);
         end
     end
 
