@@ -25,6 +25,7 @@ the slow corner, over both clocks.
    R05    f7c8906   placement    +0.136 / +0.224       0 / 0                 n/a     0.194 (gp)  n/a    73,648, 1,040,295
    R06    c7f7e48   GDS          -2.289 (both)         -855.3 (both)         -0.536  0 (grt)     95108  73,586, 1,456,892
    R07    trial     ECO          -1.949 (own ext.)     n/a                   -0.479  0 (grt)     n/a    n/a
+   R08    034acbb   GDS          -1.708 / +0.001       -190.5 (both)         -0.510  0 (grt)     1      73,586, 1,475,791
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -35,8 +36,11 @@ R05 is the flow of R04 on the netlist with the table-entry ownership fix
 (reports in ``r05/``). R06 is the first pass to a filled GDS and a full
 sign-off run (``r06_full_pass.rst``, reports in ``r06/``). R07 is a trial of
 the clock wire figures and the ECO repair in a second checkout, with its
-own extraction and no sign-off run (``r07_clock_trial.rst``).
+own extraction and no sign-off run (``r07_clock_trial.rst``). R08 is the
+second full pass, with clock entries into the SRAM channels, ECO repair and
+the tiled fill (``r08_channels.rst``, reports in ``r08/``); its flow is that
+of commit 615cd51 up to the routed layout.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes, and holds the main figures of run R06. The
+which ``make signoff`` passes, and holds the main figures of run R08. The
 command's record check compares later runs with it.
