@@ -116,3 +116,24 @@ carry no parasitics: the outputs of the spare cells and the unused SRAM read
 ports, which have no wires. 18 more are annotated in part, which was not
 traced further. The views were not read by a tool outside the
 OpenROAD suite.
+
+1.4 Read-back on run R08
+------------------------
+
+The views were built again from the final layout of run R08 and read back in
+the same way. The netlist's worst slacks in the func mode are given in the
+table below, against the sign-off figures of the same run.
+
+.. table:: Read-back of the R08 views
+
+   ======  ===========  ===========  =====================  ====================
+   Corner  Setup (ns)   Hold (ns)    Sign-off setup (ns)    Sign-off hold (ns)
+   ======  ===========  ===========  =====================  ====================
+   slow    -1.707       -0.510       -1.7075                -0.51018
+   typ     1.135        -0.211       1.130                  -0.21073
+   fast    1.905        -0.142       1.908                  -0.14205
+   ======  ===========  ===========  =====================  ====================
+
+The cloned BIST clock gate ``clone_1_u_mbist/u_bist_gate/u_cell`` has an
+output net of the same name, which OpenSTA does not find when it reads the
+SPEF, so that net carries no parasitics in the read-back.
