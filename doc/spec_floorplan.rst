@@ -16,18 +16,28 @@ netlist.
 6.1 Die size
 ------------
 
-The die is sized so that the starting utilization, the synthesized
-standard-cell area plus the macro area over the core area less the keep-out,
-is 53%. The cell area is counted after the buffers that ABC inserts are
-removed and before scan flops and tie cells are added. The core starts on
-the first site and row boundary 10 um in from the die edge, and the same
-margin is kept at the top and east. With the width fixed at 1.6 times the
-height, the condition is a quadratic in the die height. The script solves it,
-rounds to whole rows of 3.78 um and takes the number of rows that comes
-nearest 53%. The die width then follows from the height to 0.01 um.
+The block was planned at about 80,000 standard cells, the count of the first
+synthesis at four parallel lags. The library has no full-adder cell, so each
+partial-product bit of the correlator, aligner and solver multipliers maps to
+about three cells, which is 2.5 times the first estimate of 32,000. The size
+limit of 160,000 cells is twice the planned count, because synthesis settings
+alone move the count by half.
 
-The sizing of the netlist of run R05 (after ABC's buffers are removed) is
-given below.
+The die was sized once, so that the starting utilization, the synthesized
+standard-cell area plus the macro area over the core area less the keep-out,
+was 53%, and the outline was then frozen with the RTL. The cell area is
+counted after the buffers that ABC inserts are removed and before scan flops
+and tie cells are added. The core starts on the first site and row boundary
+10 um in from the die edge, and the same margin is kept at the top and east.
+With the width fixed at 1.6 times the height, the condition is a quadratic in
+the die height, which gave 435 rows of 3.78 um. The floorplan script now
+builds the frozen outline of 2,667.17 x 1,666.98 um from the flow settings,
+checks it against the site and row grid, and only reports the starting
+utilization of each new netlist, so that the supply taps of the sign-off
+configuration stay on the die's TopMetal2 straps.
+
+The sizing that froze the outline, from the netlist of run R05 after ABC's
+buffers are removed, is given below.
 
 .. table:: Die sizing
 

@@ -68,6 +68,11 @@ export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c "import json; d = json.load(
 
 export REMOVE_ABC_BUFFERS      = 1
 export DIE_ASPECT_RATIO        = 1.6
+
+# Outline frozen with the RTL at 53% starting utilization: 435 rows of
+# 3.78 um between margins of 11.34 um, and the width at 1.6 times that.
+export DIE_WIDTH               = 2667.17
+export DIE_HEIGHT              = 1666.98
 export START_UTILIZATION       = 0.53
 export CORE_MARGIN             = 10
 export KEEPOUT_WIDTH_FRACTION  = 0.20

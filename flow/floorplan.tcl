@@ -42,7 +42,6 @@ foreach inst [$block getInsts] {
 }
 
 set aspect     $::env(DIE_ASPECT_RATIO)
-set target     $::env(START_UTILIZATION)
 set margin     $::env(CORE_MARGIN)
 set keep_w     $::env(KEEPOUT_WIDTH_FRACTION)
 set keep_h     $::env(KEEPOUT_HEIGHT_FRACTION)
@@ -59,10 +58,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_x0 [expr {$site_width * ceil($margin / $site_width - 1e-9)}]
 set core_y0 [expr {$row_height * ceil($margin / $row_height - 1e-9)}]
 
-# The usable area is the core less the part of the keep-out inside it. With
-# W = aspect * H that is a quadratic in the die height H, solved here for the
-# margin of the rows. Whole rows are then tried around that height, and the
-# die width takes the rounding of the aspect.
+# The outline was frozen with the RTL, so the power sources of the sign-off
+# configuration stay on the die's taps. The height holds whole rows between
+# the margins, and the width follows the aspect ratio.
 proc usable_area {rows} {
   global core_x0 core_y0 aspect keep_w keep_h site_width row_height
   set x0 $core_x0
@@ -78,23 +76,11 @@ proc usable_area {rows} {
   return [list $usable $width $height $x1 $y1 $keep_x0 $keep_y0]
 }
 
-set needed [expr {($cell_area + $macro_area) / $target}]
-set a [expr {$aspect * (1.0 - $keep_w * $keep_h)}]
-set b [expr {-$core_y0 * (2.0 * ($aspect + 1.0) - $keep_w * $aspect - $keep_h)}]
-set c [expr {3.0 * $core_y0 * $core_y0 - $needed}]
-set ideal_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set guess [expr {round(($ideal_height - 2.0 * $core_y0) / $row_height)}]
-set best {}
-foreach rows [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
-  set usable [lindex [usable_area $rows] 0]
-  set error [expr {abs(($cell_area + $macro_area) / $usable - $target)}]
-  if {$best eq {} || $error < [lindex $best 0]} {
-    set best [list $error $rows]
-  }
-}
-set rows [lindex $best 1]
+set rows [expr {round(($::env(DIE_HEIGHT) - 2.0 * $core_y0) / $row_height)}]
 lassign [usable_area $rows] usable die_width die_height core_x1 core_y1 keep_x0 keep_y0
+if {abs($die_height - $::env(DIE_HEIGHT)) > 0.005 || abs($die_width - $::env(DIE_WIDTH)) > 0.005} {
+  error "floorplan: die $die_width x $die_height um is not the frozen $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um"
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -83,3 +83,81 @@ proc report_stage_timing {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
   report_design_area
 }
+
+# ============================================================================
+# Clock network during repair
+# ============================================================================
+
+# Only the tree stage builds and balances clocks. Every later repair must
+# leave clock gates and clock nets alone: R08's repair at global routing
+# cloned the BIST clock gate and left the clone driving 263 fF unbuffered.
+proc protect_clock_network {} {
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr gates
+    }
+  }
+  set nets [sta::find_all_clk_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "clock network held: $gates clock gates, [llength $nets] clock nets"
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# A net that the SPEF leaves unannotated is timed as a bare pin by OpenSTA,
+# with no warning at report time. Every loaded net must carry parasitics,
+# so the stage stops on the first one that does not. Drivers of nets with
+# no load (open SRAM ports, spare outputs) are listed by OpenSTA too and
+# are skipped.
+proc check_annotation {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set missing {}
+  set drivers 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) } $line -> count]} {
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> pin_name]} {
+      continue
+    }
+    incr drivers
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      lappend missing "$pin_name (not found)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend missing $pin_name
+    }
+  }
+  if {$drivers == 0 && ![regexp {Found 0 unannotated} $text]} {
+    error "parasitics: annotation report not understood"
+  }
+  foreach name $missing {
+    puts "parasitics: unannotated loaded net at $name"
+  }
+  if {[llength $missing] > 0} {
+    error "parasitics: [llength $missing] loaded nets without parasitics"
+  }
+  puts "parasitics: every loaded net annotated ($drivers unloaded drivers skipped)"
+}
+
+proc read_parasitics {base} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${base}_$corner.spef
+    check_annotation
+  }
+}

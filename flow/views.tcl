@@ -55,6 +55,7 @@ proc write_parasitics {corner} {
 proc write_model {corner} {
   read_libraries
   read_spef $::views/${::design}_$corner.spef
+  check_annotation
   read_sdc $::work/model.sdc
   write_timing_model -library_name ${::design}_$corner -cell_name $::design \
     $::views/${::design}_$corner.lib
@@ -70,6 +71,7 @@ proc write_constraints {mode} {
   read_libraries
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::views/${::design}_$corner.spef
+    check_annotation
   }
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_DIR)/sdc/${::design}_$mode.sdc
@@ -108,7 +110,7 @@ proc check_netlist {corner} {
   read_verilog $::views/$::design.v
   link_design $::design
   read_spef $::views/${::design}_$corner.spef
-  report_parasitic_annotation
+  check_annotation
 
   read_sdc $::views/${::design}_func.sdc
   puts [format "netlist: %s func worst setup %.3f ns, worst hold %.3f ns" $corner \

@@ -5,8 +5,10 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells. This is a ceiling at twice that.
-cells = 64000
+# Planned size, corrected after the first synthesis at LAGS = 4, is about
+# 80,000 cells, because the library has no full-adder cell. The setting is a
+# ceiling at twice that, since synthesis settings alone move the count by half.
+cells = 160000
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -87,3 +89,10 @@ max    = 3150
 
 [[goal]]
 figure = "bench_block_cycles"
+
+# Outline frozen with the RTL: 2,667.17 x 1,666.98 um at 1.6:1, from 53%
+# starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min    = 4440000
+max    = 4452000

@@ -5,7 +5,7 @@
 include = "signoff/hakeon_iqc.limits.toml"
 design  = "design.json"
 
-# About 32,000 cells and 14 SRAMs. Drop, DRC and the gate-level runs take
+# About 80,000 cells and 14 SRAMs. Drop, DRC and the gate-level runs take
 # several times the default time-outs at this size.
 patience = 4
 
