@@ -10,6 +10,7 @@
     "rtl/iqc_sram_stat.sv",
     "rtl/iqc_sram_coef.sv",
     "rtl/iqc_mbist_collar.sv",
+    "rtl/iqc_mbist_stage.sv",
     "rtl/iqc_mbist.sv",
     "rtl/iqc_precorrector.sv",
     "rtl/iqc_capture_writer.sv",
@@ -66,7 +67,7 @@
       "+test=reset_conv",
       "+test=reset_both +seed=3",
       "+test=bist",
-      "+test=bist_fault +mbist_fault=stat2,stat3",
+      "+test=bist_fault +mbist_fault=tx0l,tx0h,tx1l,tx1h,lb0l,lb0h,lb1l,lb1h,stat0,stat1,stat2,stat3,coef0,coef1",
       "+test=delay",
       "+test=phase",
       "+test=signal",

@@ -34,8 +34,8 @@ The first review found the faults below.
    * - R1
      - The early-late error Re{conj(x)(late - early)} takes the sign of the loopback gain's real part, so the loop runs away at 180 degrees and stalls at 90. Truncated 4-bit coarse samples add a bias of 256 to every lag and can hide the peak.
      - high
-     - The error is rotated by the quadrant of the complex coarse peak, which keeps its sign for any phase and its gain within 3 dB. Coarse samples use odd levels from -15 to 15.
-     - bench test=phase (phases 0, 90, 180, 270), test=delay. The loop locks at every phase, but D + mu settles up to about half a sample early where the quadrant rotation leaves 45 degrees (section 5.2.9 of the specification), which is open.
+     - The TX sample is turned by the angle of a phase reference measured in the settle pass, the sum of y(0) conj(sgn x) seeded by the quadrant of the coarse peak, through a five-stage CORDIC. The angle is within 3.6 degrees at every loopback phase and the detector gain is constant. Coarse samples use odd levels from -15 to 15.
+     - ``python3 model/iqc_align.py bound``: settled error at most 0.15 sample and image at most -38 dB at phases 0 to 315 degrees in steps of 45 and delays 0 to 63.4 (section 5.2.10 of the specification). Unit bench ``tests/unit/align/run.sh`` (RTL against the model, bit-exact). Bench test=phase (phases 0, 90, 180, 270), test=delay.
    * - R2
      - Block k+1 is captured before block k's set is loaded, so it measures a residual that is already corrected, and a full-step solve cycles without settling. A state change mid-capture files samples of another set into one state.
      - high

@@ -112,7 +112,7 @@ reset flags.
    ========================  ======  ==============================================================
    iqc_precorrector (x2)     conv    widely linear pre-corrector and its active set       
    iqc_capture_writer        conv    capture of TX and loopback into the free bank, bank tags
-   iqc_capture_reader        core    block sequencer, read addresses, macro read registers, select
+   iqc_capture_reader        core    block sequencer, read addresses, select
    iqc_coarse_search         core    4-bit complex correlation over LAGS lags a pass, peak search
    iqc_tx_stats              core    R_k and P_k during the coarse passes
    iqc_aligner               core    Farrow interpolator, early-late detector, PI loop filter
@@ -122,10 +122,11 @@ reset flags.
    iqc_coef_manager          both    coefficient tables, arbitration, loader and set crossing
    iqc_command               core    packet decoder, registers, response and event arbiter
    iqc_mbist                 core    March C- controller, BIST clock gate
+   iqc_mbist_stage           core    BIST broadcast register of one macro pair
    iqc_mbist_collar          core    BIST port drive and compare at each macro
-   iqc_sram_cap              both    wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist
-   iqc_sram_stat             core    wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
-   iqc_sram_coef             core    wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+   iqc_sram_cap              both    wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist, read register
+   iqc_sram_stat             core    wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist, read register
+   iqc_sram_coef             core    wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist, read register
    iqc_sync                  any     two-stage synchronizer
    iqc_reset_sync            any     reset synchronizer with test bypass
    iqc_clock_gate            any     sg13g2_slgcp_1 clock gate
@@ -159,7 +160,8 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
    tx_a_din, lb_a_din          32    port A data (conv); loopback [27:16] Q, [11:0] I
    tx_b_men, lb_b_men          4     port B read strobes (core), per macro
    tx_b_addr, lb_b_addr        8     port B address (core)
-   tx_b_dout, lb_b_dout        128   port B read data of the four macros (core)
+   tx_read_data, lb_read_data  128   port B read data of the four macros, registered
+                                     in each wrapper (core)
    ==========================  ====  ===============================================
 
 .. table:: Engine control (core domain)
@@ -231,6 +233,57 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
    cmd_stat_wdata, _rdata      48    rdata in the cycle after grant
    cmd_stat_gnt                1     access made in this cycle
    ==========================  ====  ===============================================
+
+4.2 Memory BIST
+---------------
+
+``iqc_mbist`` runs the March C- test of the interface specification (section
+5.5) on the BIST ports of all 14 macros at once. Its address, data and strobes
+reach the macros through one ``iqc_mbist_stage`` register in the channel of
+each facing pair, so that no broadcast net runs round an SRAM stack within a
+cycle. ``BIST_EN`` passes through the same stage, so a macro sees the quiet
+cycles around each ``BIST_EN`` edge exactly as the controller issues them. The
+stages are listed below.
+
+.. table:: BIST broadcast stages
+
+   ==========================  =========================
+   Instance                    Macros
+   ==========================  =========================
+   ``u_bist_stage_tx0``        TX0L, TX0H
+   ``u_bist_stage_tx1``        TX1L, TX1H
+   ``u_bist_stage_lb0``        LB0L, LB0H
+   ``u_bist_stage_lb1``        LB1L, LB1H
+   ``u_bist_stage_stat02``     STAT0, STAT2
+   ``u_bist_stage_stat13``     STAT1, STAT3
+   ``u_bist_stage_coef``       COEF0, COEF1
+   ==========================  =========================
+
+Each macro's output drives only the read register in its wrapper
+(``read_data``), which holds the whole word and loads in every cycle. The
+functional read path and the macro's ``iqc_mbist_collar`` both take this
+register, so the read access of the macro is followed by one short net. The
+collar drives the macro's BIST strobes from the staged controls and reduces
+the registered word to a mismatch against all zeros or all ones, which sets
+its sticky fail flag. The timing of one BIST read is given below, counted in
+core cycles from the controller's read strobe.
+
+.. table:: BIST read timing
+
+   ======  ===================================================================
+   Edge    Register
+   ======  ===================================================================
+   0       ``read`` in ``iqc_mbist``
+   1       ``stage_read`` in the macro pair's stage, ``check`` in ``iqc_mbist``
+   2       macro read, ``stage_check``
+   3       ``read_data`` in the wrapper, ``check_held`` in the collar
+   4       fail flag in the collar
+   ======  ===================================================================
+
+The last compare sets its fail flag three cycles before the controller takes
+the 14 flags into ``BIST_RESULT``. The top-level testbench measures 2,833 core
+cycles from a start command or pin edge to ``mbist_done`` when the engine,
+loader and writer are at rest.
 
 5 Datapath
 ==========

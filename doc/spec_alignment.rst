@@ -28,11 +28,16 @@ one sample is given below.
    ======  ====================================  ====================================
    Edge    Settle pass                           Statistics passes
    ======  ====================================  ====================================
-   3       c1 to c3, 3 c3 and 2 c2, TX rotated,  c1 to c3, mu taken
-           mu taken
-   4       rows of 3 c3 m + 2 c2 reduced         rows of c3 m + c2 reduced
-   5       a = 3 c3 t + 2 c2                     a = c3 t + c2
-   6       rows of a m + c1 + c3 / 4 reduced     rows of a m + c1 reduced
+   3       c1 to c3, 3 c3 and 2 c2, mu taken,    c1 to c3, mu taken
+           reference stepped, reference of the
+           earlier samples vectored (stages 0
+           and 1)
+   4       rows of 3 c3 m + 2 c2 reduced,        rows of c3 m + c2 reduced
+           vectoring stages 2 to 4
+   5       a = 3 c3 t + 2 c2, TX turned          a = c3 t + c2
+           (quarter turn, stages 0 and 1)
+   6       rows of a m + c1 + c3 / 4 reduced,    rows of a m + c1 reduced
+           TX turned (stages 2 to 4)
    7       b = a t + c1 + c3 / 4                 b = a t + c1
    8       rows of b r reduced                   rows of b m6 + y(0) reduced
    9       timing error e                        y(t) before saturation
@@ -134,27 +139,58 @@ difference directly from the coefficients:
 
     b = h(a, m, c1 + floor((c3 + 2) / 4))
 
-The coarse peak C(D) = sum xq conj(yq) carries the conjugate of the loopback
-phase, so the TX sample is turned by the direction of conj(C(D)) before the
-product. With sI and sQ the signs of the quadrant of C(D) (section 5.1), the
-rotated sample is r = (sI - j sQ) x, 14 bits a component, and
+The loopback carries the loopback gain g, so the TX sample must be turned
+by the phase of g before the product. That phase is measured in the settle
+pass itself, from the on-time sample y(0) and the signs of the TX sample:
+
+    A_k = A_(k-1) + y(0) conj(sgn x)
+
+where sgn is +1 or -1 in each component, +1 at zero. The sign data keep the
+phase of the correlation for a Gaussian TX and need no multiplier. A_(-1) is
+a seed of 256 in the direction (sI - j sQ) of conj(C(D)), with sI and sQ the
+signs of the quadrant of C(D) (section 5.1), so the first samples are turned
+by the quadrant until the measured reference takes over. The components of A are 22-bit signed
+numbers, which cannot overflow in a pass of 444 samples.
+
+Settle sample k is turned by the angle of A_(k-1). A CORDIC in vectoring
+mode finds that angle as a quarter turn and five directions d_0 to d_4:
+
+- If Re A < 0, A is turned by -90 degrees when Im A >= 0 (turn +90) and by
+  +90 degrees otherwise (turn -90).
+- For i = 0 to 4, d_i = +1 if Im A >= 0, else -1, and A is replaced by
+  A (1 - j d_i 2^-i), each shift floored.
+
+The vectoring works on 24-bit components. The TX sample takes the same turn
+and the rotations x (1 + j d_i 2^-i) in the same order, with floored shifts,
+in 14-bit components. This gives r, and
 
     e = r_I b_I + r_Q b_Q
 
-is the 31-bit timing error. Its sign is right for any loopback phase and its
-gain lies within 3 dB of the phase-aligned case. The rotation for each
-quadrant is listed below.
+is the 31-bit timing error. The angle of r is within atan(2^-4), 3.6
+degrees, of the angle of A for every loopback phase, and the CORDIC gain is
+1.6468 whatever the angle. The detector gain is therefore the same at every
+loopback phase, and the loop gains of section 5.2.4 apply unchanged. The
+stages and their edges are listed below.
 
-.. table:: TX rotation
+.. table:: Phase reference and rotation
 
-   ========  ======================  =============================
-   Quadrant  C(D)                    r = (sI - j sQ) x
-   ========  ======================  =============================
-   0         Re >= 0, Im >= 0        (1 - j) x
-   1         Re < 0, Im >= 0         (-1 - j) x
-   2         Re < 0, Im < 0          (-1 + j) x
-   3         Re >= 0, Im < 0         (1 + j) x
-   ========  ======================  =============================
+   ======  ===================================================
+   Edge    Step
+   ======  ===================================================
+   3       A stepped with sample k, A_(k-1) (the seed for the
+           first sample) turned by 0 or 90 degrees and vectored
+           through stages 0 and 1
+   4       vectoring stages 2 and 3, d_4
+   5       x turned by 0 or 90 degrees and by stages 0 and 1
+   6       x turned by stages 2 to 4, r into the multiplier
+           operand of edge 7
+   ======  ===================================================
+
+A_(k-1) does not depend on the fractional delay, so the reference has the
+phase of g plus the phase of the TX autocorrelation at the fraction. For a
+TX whose spectrum is symmetric about zero frequency the second term is zero.
+For an asymmetric spectrum it is about 2 pi times the mean frequency times
+the fraction, and it does not depend on the loopback phase.
 
 5.2.4 Loop filter
 ~~~~~~~~~~~~~~~~~
@@ -299,7 +335,7 @@ flight. The ports of the aligner are listed below.
    strm_first            1     in   first sample of a pass
    strm_x                24    in   {Q, I} x12(n)
    strm_y                96    in   {y(n+D+2), y(n+D+1), y(n+D), y(n+D-1)}
-   quadrant              2     in   quadrant of C(D)
+   quadrant              2     in   quadrant of C(D), seeds the phase reference
    tx_absum, lb_absum    32    in   absolute sums of the first coarse pass
    align_cfg             128   in   ALIGN_CFG3 to ALIGN_CFG0, ALIGN_CFG0 in [31:0]
    mu                    16    out  fractional delay, units of 2^-15 sample
@@ -328,83 +364,157 @@ not parse these properties, so it must be run with
 5.2.9 Convergence
 ~~~~~~~~~~~~~~~~~
 
-The loop was run in the model on band-limited Gaussian TX that fills 0.6 of
-the sample rate, with loopback gain 0.9, an image of -34 dB, a DC offset and
-loopback noise of 1 LSB rms. Each delay was run at loopback phases of 0, 90,
-180 and 270 degrees and at two TX levels 12 dB apart (6000 and 1500 LSB rms
-a component, 15 and 27 dB below full scale). The command is
+The timing loop was run in the model on band-limited Gaussian TX that fills
+0.6 of the sample rate, with loopback gain 0.9, an image of -34 dB, a DC
+offset and loopback noise of 1 LSB rms. Each delay was run at loopback
+phases of 0 to 315 degrees in steps of 45 and at two TX levels 12 dB apart
+(6000 and 1500 LSB rms a component, 15 and 27 dB below full scale). The
+command is
 
     python3 model/iqc_align.py 0.6
 
 and the results with the reset settings are listed below (mu range and worst
-error over the four phases, in samples).
+error over the eight phases, in samples).
 
 .. table:: Convergence at 0.6 band
 
    ========  =====  ==  ======  ======  ======  =====  ====
    Level     Delay  D   Target  mu min  mu max  Worst  Lost
    ========  =====  ==  ======  ======  ======  =====  ====
-   0 dB      0.0    0   0.000   -0.095  -0.068  0.095  0
-   0 dB      0.3    0   0.300   0.098   0.291   0.202  0
-   0 dB      1.0    1   0.000   -0.197  -0.001  0.197  0
-   0 dB      1.6    2   -0.400  -0.462  -0.410  0.062  0
-   0 dB      62.0   62  0.000   -0.163  -0.046  0.163  0
-   0 dB      62.4   62  0.400   0.236   0.388   0.164  0
-   0 dB      63.0   63  0.000   -0.183  -0.103  0.183  0
-   0 dB      63.7   63  0.700   0.626   0.759   0.074  0
-   -12 dB    0.0    0   0.000   -0.221  -0.038  0.221  0
-   -12 dB    0.3    0   0.300   0.113   0.297   0.187  0
-   -12 dB    1.0    1   0.000   -0.114  -0.074  0.114  0
-   -12 dB    1.6    2   -0.400  -0.516  -0.361  0.116  0
-   -12 dB    62.0   62  0.000   -0.127  -0.055  0.127  0
-   -12 dB    62.4   62  0.400   0.192   0.363   0.208  0
-   -12 dB    63.0   63  0.000   -0.140  -0.042  0.140  0
-   -12 dB    63.7   63  0.700   0.498   0.740   0.202  0
+   0 dB      0.0    0   0.000   -0.110  -0.093  0.110  0   
+   0 dB      0.3    0   0.300   0.218   0.241   0.082  0   
+   0 dB      1.0    1   0.000   -0.104  -0.095  0.104  0   
+   0 dB      1.6    2   -0.400  -0.427  -0.422  0.027  0   
+   0 dB      62.0   62  0.000   -0.104  -0.094  0.104  0   
+   0 dB      62.4   62  0.400   0.341   0.365   0.059  0   
+   0 dB      63.0   63  0.000   -0.107  -0.097  0.107  0   
+   0 dB      63.7   63  0.700   0.727   0.791   0.091  0   
+   -12 dB    0.0    0   0.000   -0.112  -0.092  0.112  0   
+   -12 dB    0.3    0   0.300   0.205   0.246   0.095  0   
+   -12 dB    1.0    1   0.000   -0.104  -0.088  0.104  0   
+   -12 dB    1.6    2   -0.400  -0.424  -0.417  0.024  0   
+   -12 dB    62.0   62  0.000   -0.107  -0.089  0.107  0   
+   -12 dB    62.4   62  0.400   0.339   0.363   0.061  0   
+   -12 dB    63.0   63  0.000   -0.109  -0.090  0.109  0   
+   -12 dB    63.7   63  0.700   0.745   0.802   0.102  0   
    ========  =====  ==  ======  ======  ======  =====  ====
 
-All 64 blocks lock with the same gains at both levels, and the error stays
-below 0.23 sample. The mean error is -0.086 sample. The error comes from the
-detector, whose zero over one block does not fall on the true delay. The
-early point lies in the outer segment of the window and the late point in
-its centre, so their interpolation errors differ. Over 444 samples the
-detector sum at zero error also keeps a remainder that depends on the block.
-The floating-point detector has the same zero as the fixed-point one.
+All 128 blocks lock with the same gains at both levels. The worst error is
+0.112 sample and the mean error is -0.060 sample. The spread over the eight
+phases of one delay is at most 0.06 sample, so the error follows the signal
+and the fraction, not the loopback phase. Most of it comes from the
+interpolator. The early point lies in the outer segment of the window and
+the late point in its centre, so their interpolation errors differ and the
+zero of the detector falls about 0.1 sample early at integer delays. Over
+444 samples the detector sum at zero error also keeps a remainder that
+depends on the block.
 
-The same command with a band of 0.8 gives a mean error of -0.103 sample and
-loses lock in one block of 64 (delay 63.7). With a band of 0.3 no block loses
-lock, but the detector gain falls by about four, and the loop has not settled
-within the pass for fractions near 0.5 and 0.7 (worst error 0.59 sample). The
-normalization follows the signal amplitude only, not its bandwidth.
+The same command with a band of 0.8 gives a worst error of 0.164 sample and
+a mean error of -0.083 sample, and with a band of 0.3 a worst error of 0.300
+sample and a mean error of -0.046 sample, with no block losing lock. At 0.3
+the detector gain falls by about four, and the loop has not fully settled
+within the pass for fractions near 0.7. The normalization follows the signal
+amplitude only, not its bandwidth.
 
-A TX whose spectrum is not symmetric about zero frequency gives a larger
-error. The early-late product then has a quadrature part, and the quadrant
-rotation, which leaves up to 45 degrees between r and the loopback, turns a
-share of it into timing error. The zero of the detector moves most when the
-loopback phase lies on a quadrant boundary (0, 90, 180 or 270 degrees) and
-when mu is far from zero. The loop was run in the model on 60 blocks of eight
-tones at random frequencies within 0.18 of the sample rate on either side of
-zero, as in the top-level testbench, with random delays and phases and a
-loopback gain of 0.25. One block found its coarse peak 11 lags away and is
-not counted. The errors are listed below for the quadrant rotation and for a
-rotation by the true loopback phase.
+A TX whose spectrum is not symmetric about zero frequency moves the zero of
+the detector by the phase that the reference takes from the fraction (section
+5.2.3). In the top-level testbench, whose TX is eight tones at random
+frequencies within 0.18 of the sample rate on either side of zero, run
+``test=phase`` at a delay of 23.35 samples settles at D = 23 with D + mu from
+0.075 to 0.116 sample early at loopback phases of 0, 90, 180 and 270 degrees.
 
-.. table:: Error with eight random tones
+5.2.10 Settled error and image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   ========================  ======  =====  =====
-   Rotation                  Mean    RMS    Worst
-   ========================  ======  =====  =====
-   quadrant of C(D)          -0.003  0.317  0.848
-   true loopback phase       -0.006  0.090  0.225
-   ========================  ======  =====  =====
+The settled error is the magnitude of D + mu - delay at the end of the
+settle pass of a block. The loop restarts in every block and settles within
+its pass of 444 samples. The image level is the residual image over the band after the
+pre-corrector, averaged in power over the last four of twelve blocks of the
+closed calibration loop of the reference model. Under the conditions below
+the two bounds hold at every loopback phase and at every delay from 0 to 63
+samples.
 
-The rotation error, not the interpolator, sets the error for such signals.
-A finer rotation taken from C(D) removes only part of it, because the phase
-of C(D) also carries the fraction times the mean frequency of the TX. In the
-top-level testbench at a delay of 23.35 samples and phases of 0 to 270
-degrees the loop settles near mu = -0.16 at D = 23, which is 0.51 sample
-early.
+.. table:: Bounds
 
-5.2.10 Size
+   =====================  ===========  ==========================================
+   Quantity               Bound        Name in ``model/iqc_align.py``
+   =====================  ===========  ==========================================
+   settled error          0.15 sample  ``BOUND_ERROR``, in every block
+   image level            -38 dB       ``BOUND_IMAGE_DB``, blocks 9 to 12 of 12
+   =====================  ===========  ==========================================
+
+The conditions are those of the closed loop of ``model/iqc_model.py`` and are
+listed below.
+
+.. table:: Conditions of the bounds
+
+   ==========================  ================================================
+   Condition                   Value
+   ==========================  ================================================
+   TX                          band-limited Gaussian, 0.6 of the sample rate,
+                               4000 LSB rms a component (16-bit input)
+   Loopback gain               0.22 from DAC LSB to loopback LSB, phase 0 to
+                               315 degrees in steps of 45
+   Loopback SNR                about 53 dB (noise 0.5 LSB rms a component)
+   Image before correction     -26.4 dB (four image taps of the model)
+   LO leakage                  14 - 9j DAC LSB
+   Settings                    reset values of ALIGN_CFG and SOLVE_CFG
+   Blocks                      12, the image taken over blocks 9 to 12
+   ==========================  ================================================
+
+The table below is printed by
+
+    python3 model/iqc_align.py bound
+
+which runs each case with its own TX record and ends with BOUND PASS, or with
+BOUND FAIL and exit status 1 when a bound is missed or a block loses lock.
+The first table gives the worst settled error over the twelve blocks in
+samples, with the loopback phase in degrees across.
+
+.. table:: Settled error against the bound of 0.15 sample
+
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Delay        0      45      90     135     180     225     270     315
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+   0.0      0.105   0.106   0.106   0.108   0.112   0.105   0.104   0.107
+   0.3      0.100   0.095   0.093   0.091   0.093   0.102   0.097   0.090
+   1.0      0.108   0.103   0.109   0.107   0.110   0.106   0.108   0.107
+   1.5      0.027   0.042   0.037   0.030   0.029   0.031   0.034   0.051
+   62.0     0.105   0.103   0.105   0.107   0.110   0.106   0.111   0.104
+   62.5     0.043   0.033   0.035   0.045   0.044   0.041   0.035   0.031
+   63.0     0.107   0.103   0.109   0.110   0.105   0.116   0.109   0.105
+   63.4     0.079   0.075   0.076   0.067   0.069   0.067   0.070   0.065
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The second table gives the image level in dB against the bound of -38 dB.
+
+.. table:: Image level against the bound of -38 dB
+
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Delay        0      45      90     135     180     225     270     315
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+   0.0      -47.0   -43.6   -47.1   -46.8   -46.2   -46.6   -47.7   -43.9
+   0.3      -48.6   -46.6   -44.7   -44.7   -47.9   -48.0   -48.3   -46.1
+   1.0      -49.4   -49.3   -50.7   -49.1   -53.4   -50.2   -47.4   -51.7
+   1.5      -44.3   -50.5   -45.7   -50.8   -42.5   -48.6   -45.4   -46.2
+   62.0     -54.1   -44.5   -44.5   -47.3   -48.5   -44.2   -48.9   -49.3
+   62.5     -44.0   -45.4   -44.5   -50.0   -45.6   -41.3   -43.3   -51.6
+   63.0     -51.3   -55.1   -44.1   -43.6   -45.5   -53.9   -48.8   -48.5
+   63.4     -40.9   -46.8   -43.6   -45.2   -54.1   -51.5   -50.1   -50.0
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The worst settled error is 0.116 sample, a margin of 0.034 sample, and the
+worst image level is -40.9 dB, a margin of 2.9 dB. No block loses lock. The
+image level varies by block because the estimate of each block carries
+noise. At fractions near one half the settled error is below 0.06 sample,
+but the image is no lower than at integer delays, because the cubic
+interpolator is least exact midway between samples. The timing error still
+costs image rejection. At a delay of 17.35 samples the mean image of blocks
+9 to 12 is -51.7 dB with the loop (``python3 model/iqc_model.py``) and
+-57.1 dB with the loop bypassed and the true fraction used
+(``python3 model/iqc_model.py --ideal-timing``).
+
+5.2.11 Size
 ~~~~~~~~~~~
 
 The cell counts below come from a Yosys run of each unit alone that follows
@@ -426,3 +536,10 @@ The multipliers take about two thirds of both units. At the slow corner with
 ideal wires the aligner has 2.1 ns of slack. With the clock uncertainty of
 the specification and ``repair_design`` on estimated wires, the worst slack of
 the correlator alone is 2.2 ns.
+
+The aligner counts above predate the phase reference and the CORDIC
+stages, and the flow's script has not been run on them since. A plain Yosys
+run of the aligner alone (``synth -flatten``, ``dfflibmap`` and ``abc`` on the
+slow library, without the adder map) gives 11,495 cells without them and
+13,660 with them, of which 167 are added flip-flops. The slack of the aligner
+has not been measured again.

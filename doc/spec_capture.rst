@@ -231,15 +231,17 @@ macro samples ``B_MEN`` and ``B_ADDR``.
    -1      ``tx_b_men``, ``tx_b_addr``, ``lb_b_men``, ``lb_b_addr`` and the
            flags of the read
    0       macro read
-   1       output of the macro read, registered beside it (26 TX bits, 24
-           loopback bits a macro)
+   1       output of the macro read, registered in its wrapper (all 32 bits)
    2       bank and half selected, TX rounded to 12 bits, stream registers
            and coarse samples
    ======  ===================================================================
 
-The TX registers beside a macro keep bits [31:19] and [15:3], the only bits
-that the rounding and the coarse samples use. They load in every cycle without
-an enable, which relies on a macro output holding its last read.
+The read register in each wrapper holds the whole word, because the macro's
+BIST collar compares every bit of it (design specification, section 4.2). The
+engine uses bits [31:19] and [15:3] of a TX word, the only bits that the
+rounding and the coarse samples need, and bits [27:16] and [11:0] of a
+loopback word. The register loads in every cycle without an enable, which
+relies on a macro output holding its last read.
 
 5.1.6 Stream
 ~~~~~~~~~~~~

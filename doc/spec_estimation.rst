@@ -330,12 +330,12 @@ and, for BIST, the ports below. It instantiates ``iqc_solver`` and the four
    Port             Bits    Dir   Function
    ===============  ======  ====  ==============================================
    bist_clk         1       in    BIST clock of the four macros
-   bist_en          1       in    BIST enable of the four macros
+   bist_en          4       in    BIST enable, one a macro
    bist_men         4       in    BIST strobe, one a macro
    bist_wen         4       in    BIST write, one a macro
-   bist_addr        8       in    BIST address
+   bist_addr        4 x 8   in    BIST address, one a macro
    bist_din         4 x 48  in    BIST write data, one word a macro
-   stat_dout        4 x 48  out   macro read data, to the BIST collars
+   stat_read_data   4 x 48  out   registered read data, to the BIST collars
    ===============  ======  ====  ==============================================
 
 The handshakes follow these rules:
@@ -354,7 +354,7 @@ The handshakes follow these rules:
   can be 0, 1, 3, 4 or 5.
 - ``eng_req``, ``eng_we``, ``eng_addr`` and ``eng_wdata`` hold until
   ``eng_gnt``. Read data is taken in the second cycle after the grant,
-  because the coefficient manager registers it beside each macro, and
+  because each coefficient wrapper registers it beside its macro, and
   ``eng_req`` stays low until then. ``eng_lock`` is high
   from the read of word 15 to the last read of the set in force, and from step
   1 to step 6 of the set write.
@@ -373,9 +373,10 @@ high 25 bits in the two cycles after that and writes back. A replacing merge
 adds its value to zero. The solver goes on after the read is issued. Its next
 merge can be issued once the old value has been taken, so it overlaps the
 write-back, but a read of a bin waits for the write-back. Each macro has a
-read register of its own, loaded in every cycle, and the select of the four
-follows these registers because the macro output arrives too late for a
-select ahead of a register.
+read register of its own in its wrapper, loaded in every cycle, and the select
+of the four follows these registers because the macro output arrives too late
+for a select ahead of a register. The macro's BIST collar takes the same
+register.
 
 5.3.9 Clock gating
 ~~~~~~~~~~~~~~~~~~

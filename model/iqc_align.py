@@ -143,20 +143,71 @@ def interpolate(window, m):
 # Early-late detector
 # ----------------------------------------------------------------------------
 
-def rotate(x, quadrant):
-    """TX sample turned by the direction of conj(C(D)).
+# Phase reference
+REF_SEED = 1 << 8
+REF_BITS = 22
+CORDIC_STAGES = 5
 
-    The coarse peak C(D) = sum xq conj(yq) carries the conjugate of the
-    loopback phase, so (sI - j sQ) x lines x up with the loopback.
-    """
+
+def sign(value):
+    return -1 if value < 0 else 1
+
+
+def reference_step(x, window):
+    """y(0) conj(sgn x) for the phase reference, sgn taken as +1 at zero."""
+    yi, yq = window[1]
+    si, sq = sign(x[0]), sign(x[1])
+    return si * yi + sq * yq, si * yq - sq * yi
+
+
+def reference_seed(quadrant):
+    """Start of the reference in the direction (sI - j sQ) of conj(C(D))."""
     sign_i = -1 if quadrant in (1, 2) else 1
     sign_q = -1 if quadrant in (2, 3) else 1
+    return sign_i * REF_SEED, -sign_q * REF_SEED
+
+
+def vector(ref):
+    """CORDIC directions that turn the reference onto the positive real axis.
+
+    Returns (turn, directions): turn is 0, 1 (+90 degrees) or -1 (-90
+    degrees), and the angle of the reference is turn * 90 degrees plus the
+    sum of d_i atan(2^-i), d_i = +1 or -1, to within atan(2^-4).
+    """
+    re, im = ref
+    turn = 0
+    if re < 0:
+        if im >= 0:
+            re, im = im, -re
+            turn = 1
+        else:
+            re, im = -im, re
+            turn = -1
+    directions = []
+    for i in range(CORDIC_STAGES):
+        d = 1 if im >= 0 else -1
+        directions.append(d)
+        re, im = re + d * (im >> i), im - d * (re >> i)
+    return turn, directions
+
+
+def rotate(x, turn, directions):
+    """TX sample turned by the reference angle, gain 1.6468.
+
+    Every micro-rotation multiplies by (1 + j d 2^-i) with floored shifts.
+    """
     xi, xq = x
-    return sign_i * xi + sign_q * xq, sign_i * xq - sign_q * xi
+    if turn == 1:
+        xi, xq = -xq, xi
+    elif turn == -1:
+        xi, xq = xq, -xi
+    for i, d in enumerate(directions):
+        xi, xq = xi - d * (xq >> i), xq + d * (xi >> i)
+    return xi, xq
 
 
-def detector(x, window, quadrant, m):
-    ri, rq = rotate(x, quadrant)
+def detector(x, window, turn, directions, m):
+    ri, rq = rotate(x, turn, directions)
     wi, wq = components(window)
     return ri * early_late(wi, m) + rq * early_late(wq, m)
 
@@ -208,12 +259,17 @@ def settle(samples, quadrant, tx_absum, lb_absum, cfg=ALIGN_CFG_RESET):
             else:
                 lost_at = j
 
+    # Sample k is turned by the reference of samples 0 to k - 1
+    ref = reference_seed(quadrant)
     for k, (_, x, _, window) in enumerate(samples):
         if not manual and k >= LOOP_DELAY:
             update(k - LOOP_DELAY)
         m = acc >> MULT_SHIFT
         used.append(m)
-        errors.append(detector(x, window, quadrant, m))
+        turn, directions = vector(ref)
+        errors.append(detector(x, window, turn, directions, m))
+        step = reference_step(x, window)
+        ref = tuple(signed(ref[c] + step[c], REF_BITS) for c in range(2))
 
     if not manual:
         for j in range(max(len(samples) - LOOP_DELAY, 0), len(samples)):
@@ -338,7 +394,7 @@ def convergence(seed=5, cfg=ALIGN_CFG_RESET, band=0.6):
     rows = []
     for level_db, tx_rms in ((0, 6000.0), (-12, 1500.0)):
         for delay in (0.0, 0.3, 1.0, 1.6, 62.0, 62.4, 63.0, 63.7):
-            for phase in (0, 90, 180, 270):
+            for phase in BOUND_PHASES:
                 tx16, lb12 = delayed_block(rng, delay, phase, tx_rms, band=band)
                 capture = iqc_capture.capture_block(tx16, lb12)
                 result = align_capture(tx16, lb12, capture, cfg)
@@ -349,7 +405,73 @@ def convergence(seed=5, cfg=ALIGN_CFG_RESET, band=0.6):
     return rows
 
 
+# ----------------------------------------------------------------------------
+# Bound over loopback phase and delay
+# ----------------------------------------------------------------------------
+
+BOUND_PHASES = (0, 45, 90, 135, 180, 225, 270, 315)
+BOUND_DELAYS = (0.0, 0.3, 1.0, 1.5, 62.0, 62.5, 63.0, 63.4)
+BOUND_BLOCKS = 12
+BOUND_SETTLED = 4
+BOUND_ERROR = 0.15
+BOUND_IMAGE_DB = -38.0
+
+
+def bound_table(blocks=BOUND_BLOCKS, seed=7):
+    """Closed calibration loop at every phase and delay of the bound, each
+    run with its own seed.
+
+    Returns rows (delay, phase, worst |D + mu - delay| over the blocks,
+    mean image power of the last BOUND_SETTLED blocks in dB, blocks that
+    lost lock).
+    """
+    # iqc_model imports this module, so it is imported at run time
+    import iqc_model
+    rows = []
+    for delay in BOUND_DELAYS:
+        for phase in BOUND_PHASES:
+            gain = 0.22 * np.exp(1j * np.deg2rad(phase))
+            result, _, _ = iqc_model.closed_loop(blocks, seed + len(rows), gain=gain,
+                                                 delay=delay, log=None)
+            errors = [abs(found + mu / 2.0 ** 15 - delay)
+                      for _, code, _, found, mu, _, _ in result if code != 2]
+            lost = sum(1 for row in result if row[1] == 2)
+            settled = [row[5] for row in result[-BOUND_SETTLED:]]
+            image = None
+            if None not in settled:
+                image = 10.0 * np.log10(np.mean(10.0 ** (np.array(settled) / 10.0)))
+            rows.append((delay, phase, max(errors), image, lost))
+    return rows
+
+
+def bound_main():
+    rows = bound_table()
+    for title, column, unit in (("Worst |D + mu - delay|", 2, "sample"),
+                                (f"Image over the last {BOUND_SETTLED} blocks", 3, "dB")):
+        print(f"{title} ({unit}), phase in degrees across")
+        print(f"{'delay':>6} " + " ".join(f"{p:>6d}" for p in BOUND_PHASES))
+        for delay in BOUND_DELAYS:
+            values = [row[column] for row in rows if row[0] == delay]
+            text = " ".join(f"{v:6.3f}" if column == 2 else
+                            (f"{v:6.1f}" if v is not None else f"{'-':>6}") for v in values)
+            print(f"{delay:6.1f} {text}")
+        print()
+    worst_error = max(row[2] for row in rows)
+    images = [row[3] for row in rows]
+    lost = sum(row[4] for row in rows)
+    failed = (worst_error > BOUND_ERROR or lost > 0 or None in images
+              or max(images) > BOUND_IMAGE_DB)
+    worst_image = max((i for i in images if i is not None), default=float("nan"))
+    print(f"{len(rows)} runs of {BOUND_BLOCKS} blocks: worst error {worst_error:.3f} sample "
+          f"(bound {BOUND_ERROR}), worst image {worst_image:.1f} dB "
+          f"(bound {BOUND_IMAGE_DB}), lock lost {lost}")
+    print("BOUND FAIL" if failed else "BOUND PASS")
+    return 1 if failed else 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "bound":
+        sys.exit(bound_main())
     band = float(sys.argv[1]) if len(sys.argv) > 1 else 0.6
     print(f"TX band {band} of the sample rate")
     rows = convergence(band=band)
@@ -371,7 +493,7 @@ def main():
             worst = max(worst, max(errors))
             lost += group_lost
     bias = sum(row[5] - row[4] for row in rows) / len(rows)
-    print(f"{len(rows)} blocks, phases 0/90/180/270, worst error {worst:.3f} sample, "
+    print(f"{len(rows)} blocks, phases 0 to 315 in steps of 45, worst error {worst:.3f} sample, "
           f"mean error {bias:.3f} sample, lock lost {lost}")
 
 

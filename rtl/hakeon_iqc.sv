@@ -313,8 +313,8 @@ module hakeon_iqc #(
   logic        coef_wen;
   logic [7:0]  coef_addr;
   logic [31:0] coef_din;
-  logic [31:0] coef_dout0;
-  logic [31:0] coef_dout1;
+  logic [31:0] coef_read_data0;
+  logic [31:0] coef_read_data1;
 
   iqc_coef_manager u_coef_manager (
     .clk_core           (clk_core),
@@ -345,8 +345,8 @@ module hakeon_iqc #(
     .coef_wen           (coef_wen),
     .coef_addr          (coef_addr),
     .coef_din           (coef_din),
-    .coef_dout0         (coef_dout0),
-    .coef_dout1         (coef_dout1),
+    .coef_read_data0    (coef_read_data0),
+    .coef_read_data1    (coef_read_data1),
     .clk_conv           (clk_conv),
     .rst_conv_n         (conv_rst_n),
     .core_in_reset_conv (core_in_reset_conv),
@@ -374,10 +374,10 @@ module hakeon_iqc #(
   logic [31:0]      lb_a_din;
   logic [3:0]       tx_b_men;
   logic [7:0]       tx_b_addr;
-  logic [127:0]     tx_b_dout;
+  logic [127:0]     tx_read_data;
   logic [3:0]       lb_b_men;
   logic [7:0]       lb_b_addr;
-  logic [127:0]     lb_b_dout;
+  logic [127:0]     lb_read_data;
 
   iqc_capture_writer u_capture_writer (
     .clk                (clk_conv),
@@ -430,8 +430,8 @@ module hakeon_iqc #(
     .tx_b_addr        (tx_b_addr),
     .lb_b_men         (lb_b_men),
     .lb_b_addr        (lb_b_addr),
-    .tx_b_dout        (tx_b_dout),
-    .lb_b_dout        (lb_b_dout),
+    .tx_read_data     (tx_read_data),
+    .lb_read_data     (lb_read_data),
     .blk_valid        (blk_valid),
     .blk_chain        (blk_chain),
     .blk_state        (blk_state),
@@ -495,6 +495,191 @@ module hakeon_iqc #(
   );
 
   // --------------------------------------------------------------------------
+  // BIST broadcast stages
+  // --------------------------------------------------------------------------
+
+  // Each facing pair of macros has a register stage in its channel, so no
+  // broadcast net runs round an SRAM stack within one cycle.
+  localparam int TX0    = 0;
+  localparam int TX1    = 1;
+  localparam int LB0    = 2;
+  localparam int LB1    = 3;
+  localparam int STAT02 = 4;
+  localparam int STAT13 = 5;
+  localparam int COEF   = 6;
+
+  logic [6:0]      group_bist_en;
+  logic [6:0]      group_clear;
+  logic [6:0]      group_write_a;
+  logic [6:0]      group_write_b;
+  logic [6:0]      group_read;
+  logic [6:0][7:0] group_addr;
+  logic [6:0]      group_data;
+  logic [6:0]      group_check;
+  logic [6:0]      group_expect_one;
+
+  iqc_mbist_stage u_bist_stage_tx0 (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[TX0]),
+    .stage_clear      (group_clear[TX0]),
+    .stage_write_a    (group_write_a[TX0]),
+    .stage_write_b    (group_write_b[TX0]),
+    .stage_read       (group_read[TX0]),
+    .stage_addr       (group_addr[TX0]),
+    .stage_data       (group_data[TX0]),
+    .stage_check      (group_check[TX0]),
+    .stage_expect_one (group_expect_one[TX0])
+  );
+
+  iqc_mbist_stage u_bist_stage_tx1 (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[TX1]),
+    .stage_clear      (group_clear[TX1]),
+    .stage_write_a    (group_write_a[TX1]),
+    .stage_write_b    (group_write_b[TX1]),
+    .stage_read       (group_read[TX1]),
+    .stage_addr       (group_addr[TX1]),
+    .stage_data       (group_data[TX1]),
+    .stage_check      (group_check[TX1]),
+    .stage_expect_one (group_expect_one[TX1])
+  );
+
+  iqc_mbist_stage u_bist_stage_lb0 (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[LB0]),
+    .stage_clear      (group_clear[LB0]),
+    .stage_write_a    (group_write_a[LB0]),
+    .stage_write_b    (group_write_b[LB0]),
+    .stage_read       (group_read[LB0]),
+    .stage_addr       (group_addr[LB0]),
+    .stage_data       (group_data[LB0]),
+    .stage_check      (group_check[LB0]),
+    .stage_expect_one (group_expect_one[LB0])
+  );
+
+  iqc_mbist_stage u_bist_stage_lb1 (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[LB1]),
+    .stage_clear      (group_clear[LB1]),
+    .stage_write_a    (group_write_a[LB1]),
+    .stage_write_b    (group_write_b[LB1]),
+    .stage_read       (group_read[LB1]),
+    .stage_addr       (group_addr[LB1]),
+    .stage_data       (group_data[LB1]),
+    .stage_check      (group_check[LB1]),
+    .stage_expect_one (group_expect_one[LB1])
+  );
+
+  iqc_mbist_stage u_bist_stage_stat02 (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[STAT02]),
+    .stage_clear      (group_clear[STAT02]),
+    .stage_write_a    (group_write_a[STAT02]),
+    .stage_write_b    (group_write_b[STAT02]),
+    .stage_read       (group_read[STAT02]),
+    .stage_addr       (group_addr[STAT02]),
+    .stage_data       (group_data[STAT02]),
+    .stage_check      (group_check[STAT02]),
+    .stage_expect_one (group_expect_one[STAT02])
+  );
+
+  iqc_mbist_stage u_bist_stage_stat13 (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[STAT13]),
+    .stage_clear      (group_clear[STAT13]),
+    .stage_write_a    (group_write_a[STAT13]),
+    .stage_write_b    (group_write_b[STAT13]),
+    .stage_read       (group_read[STAT13]),
+    .stage_addr       (group_addr[STAT13]),
+    .stage_data       (group_data[STAT13]),
+    .stage_check      (group_check[STAT13]),
+    .stage_expect_one (group_expect_one[STAT13])
+  );
+
+  iqc_mbist_stage u_bist_stage_coef (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .bist_en          (bist_en),
+    .clear            (bist_clear),
+    .write_a          (bist_write_a),
+    .write_b          (bist_write_b),
+    .read             (bist_read),
+    .addr             (bist_addr),
+    .data             (bist_data),
+    .check            (bist_check),
+    .expect_one       (bist_expect_one),
+    .stage_bist_en    (group_bist_en[COEF]),
+    .stage_clear      (group_clear[COEF]),
+    .stage_write_a    (group_write_a[COEF]),
+    .stage_write_b    (group_write_b[COEF]),
+    .stage_read       (group_read[COEF]),
+    .stage_addr       (group_addr[COEF]),
+    .stage_data       (group_data[COEF]),
+    .stage_check      (group_check[COEF]),
+    .stage_expect_one (group_expect_one[COEF])
+  );
+
+  // --------------------------------------------------------------------------
   // Capture macros
   // --------------------------------------------------------------------------
 
@@ -510,19 +695,19 @@ module hakeon_iqc #(
   ) u_collar_tx0l (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[TX0]),
+    .write_a    (group_write_a[TX0]),
+    .write_b    (group_write_b[TX0]),
+    .read       (group_read[TX0]),
+    .data       (group_data[TX0]),
+    .check      (group_check[TX0]),
+    .expect_one (group_expect_one[TX0]),
     .a_bist_men (tx0l_a_bist_men),
     .a_bist_wen (tx0l_a_bist_wen),
     .b_bist_men (tx0l_b_bist_men),
     .b_bist_wen (tx0l_b_bist_wen),
     .bist_din   (tx0l_bist_din),
-    .dout       (tx_b_dout[31:0]),
+    .read_data  (tx_read_data[31:0]),
     .fail       (bist_fail[0])
   );
 
@@ -535,14 +720,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (tx_b_men[0]),
     .b_addr     (tx_b_addr),
-    .b_dout     (tx_b_dout[31:0]),
+    .read_data  (tx_read_data[31:0]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[TX0]),
     .a_bist_men (tx0l_a_bist_men),
     .a_bist_wen (tx0l_a_bist_wen),
     .b_bist_men (tx0l_b_bist_men),
     .b_bist_wen (tx0l_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[TX0]),
     .bist_din   (tx0l_bist_din)
   );
 
@@ -558,19 +743,19 @@ module hakeon_iqc #(
   ) u_collar_tx0h (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[TX0]),
+    .write_a    (group_write_a[TX0]),
+    .write_b    (group_write_b[TX0]),
+    .read       (group_read[TX0]),
+    .data       (group_data[TX0]),
+    .check      (group_check[TX0]),
+    .expect_one (group_expect_one[TX0]),
     .a_bist_men (tx0h_a_bist_men),
     .a_bist_wen (tx0h_a_bist_wen),
     .b_bist_men (tx0h_b_bist_men),
     .b_bist_wen (tx0h_b_bist_wen),
     .bist_din   (tx0h_bist_din),
-    .dout       (tx_b_dout[63:32]),
+    .read_data  (tx_read_data[63:32]),
     .fail       (bist_fail[1])
   );
 
@@ -583,14 +768,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (tx_b_men[1]),
     .b_addr     (tx_b_addr),
-    .b_dout     (tx_b_dout[63:32]),
+    .read_data  (tx_read_data[63:32]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[TX0]),
     .a_bist_men (tx0h_a_bist_men),
     .a_bist_wen (tx0h_a_bist_wen),
     .b_bist_men (tx0h_b_bist_men),
     .b_bist_wen (tx0h_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[TX0]),
     .bist_din   (tx0h_bist_din)
   );
 
@@ -606,19 +791,19 @@ module hakeon_iqc #(
   ) u_collar_tx1l (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[TX1]),
+    .write_a    (group_write_a[TX1]),
+    .write_b    (group_write_b[TX1]),
+    .read       (group_read[TX1]),
+    .data       (group_data[TX1]),
+    .check      (group_check[TX1]),
+    .expect_one (group_expect_one[TX1]),
     .a_bist_men (tx1l_a_bist_men),
     .a_bist_wen (tx1l_a_bist_wen),
     .b_bist_men (tx1l_b_bist_men),
     .b_bist_wen (tx1l_b_bist_wen),
     .bist_din   (tx1l_bist_din),
-    .dout       (tx_b_dout[95:64]),
+    .read_data  (tx_read_data[95:64]),
     .fail       (bist_fail[2])
   );
 
@@ -631,14 +816,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (tx_b_men[2]),
     .b_addr     (tx_b_addr),
-    .b_dout     (tx_b_dout[95:64]),
+    .read_data  (tx_read_data[95:64]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[TX1]),
     .a_bist_men (tx1l_a_bist_men),
     .a_bist_wen (tx1l_a_bist_wen),
     .b_bist_men (tx1l_b_bist_men),
     .b_bist_wen (tx1l_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[TX1]),
     .bist_din   (tx1l_bist_din)
   );
 
@@ -654,19 +839,19 @@ module hakeon_iqc #(
   ) u_collar_tx1h (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[TX1]),
+    .write_a    (group_write_a[TX1]),
+    .write_b    (group_write_b[TX1]),
+    .read       (group_read[TX1]),
+    .data       (group_data[TX1]),
+    .check      (group_check[TX1]),
+    .expect_one (group_expect_one[TX1]),
     .a_bist_men (tx1h_a_bist_men),
     .a_bist_wen (tx1h_a_bist_wen),
     .b_bist_men (tx1h_b_bist_men),
     .b_bist_wen (tx1h_b_bist_wen),
     .bist_din   (tx1h_bist_din),
-    .dout       (tx_b_dout[127:96]),
+    .read_data  (tx_read_data[127:96]),
     .fail       (bist_fail[3])
   );
 
@@ -679,14 +864,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (tx_b_men[3]),
     .b_addr     (tx_b_addr),
-    .b_dout     (tx_b_dout[127:96]),
+    .read_data  (tx_read_data[127:96]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[TX1]),
     .a_bist_men (tx1h_a_bist_men),
     .a_bist_wen (tx1h_a_bist_wen),
     .b_bist_men (tx1h_b_bist_men),
     .b_bist_wen (tx1h_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[TX1]),
     .bist_din   (tx1h_bist_din)
   );
 
@@ -702,19 +887,19 @@ module hakeon_iqc #(
   ) u_collar_lb0l (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[LB0]),
+    .write_a    (group_write_a[LB0]),
+    .write_b    (group_write_b[LB0]),
+    .read       (group_read[LB0]),
+    .data       (group_data[LB0]),
+    .check      (group_check[LB0]),
+    .expect_one (group_expect_one[LB0]),
     .a_bist_men (lb0l_a_bist_men),
     .a_bist_wen (lb0l_a_bist_wen),
     .b_bist_men (lb0l_b_bist_men),
     .b_bist_wen (lb0l_b_bist_wen),
     .bist_din   (lb0l_bist_din),
-    .dout       (lb_b_dout[31:0]),
+    .read_data  (lb_read_data[31:0]),
     .fail       (bist_fail[4])
   );
 
@@ -727,14 +912,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (lb_b_men[0]),
     .b_addr     (lb_b_addr),
-    .b_dout     (lb_b_dout[31:0]),
+    .read_data  (lb_read_data[31:0]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[LB0]),
     .a_bist_men (lb0l_a_bist_men),
     .a_bist_wen (lb0l_a_bist_wen),
     .b_bist_men (lb0l_b_bist_men),
     .b_bist_wen (lb0l_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[LB0]),
     .bist_din   (lb0l_bist_din)
   );
 
@@ -750,19 +935,19 @@ module hakeon_iqc #(
   ) u_collar_lb0h (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[LB0]),
+    .write_a    (group_write_a[LB0]),
+    .write_b    (group_write_b[LB0]),
+    .read       (group_read[LB0]),
+    .data       (group_data[LB0]),
+    .check      (group_check[LB0]),
+    .expect_one (group_expect_one[LB0]),
     .a_bist_men (lb0h_a_bist_men),
     .a_bist_wen (lb0h_a_bist_wen),
     .b_bist_men (lb0h_b_bist_men),
     .b_bist_wen (lb0h_b_bist_wen),
     .bist_din   (lb0h_bist_din),
-    .dout       (lb_b_dout[63:32]),
+    .read_data  (lb_read_data[63:32]),
     .fail       (bist_fail[5])
   );
 
@@ -775,14 +960,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (lb_b_men[1]),
     .b_addr     (lb_b_addr),
-    .b_dout     (lb_b_dout[63:32]),
+    .read_data  (lb_read_data[63:32]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[LB0]),
     .a_bist_men (lb0h_a_bist_men),
     .a_bist_wen (lb0h_a_bist_wen),
     .b_bist_men (lb0h_b_bist_men),
     .b_bist_wen (lb0h_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[LB0]),
     .bist_din   (lb0h_bist_din)
   );
 
@@ -798,19 +983,19 @@ module hakeon_iqc #(
   ) u_collar_lb1l (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[LB1]),
+    .write_a    (group_write_a[LB1]),
+    .write_b    (group_write_b[LB1]),
+    .read       (group_read[LB1]),
+    .data       (group_data[LB1]),
+    .check      (group_check[LB1]),
+    .expect_one (group_expect_one[LB1]),
     .a_bist_men (lb1l_a_bist_men),
     .a_bist_wen (lb1l_a_bist_wen),
     .b_bist_men (lb1l_b_bist_men),
     .b_bist_wen (lb1l_b_bist_wen),
     .bist_din   (lb1l_bist_din),
-    .dout       (lb_b_dout[95:64]),
+    .read_data  (lb_read_data[95:64]),
     .fail       (bist_fail[6])
   );
 
@@ -823,14 +1008,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (lb_b_men[2]),
     .b_addr     (lb_b_addr),
-    .b_dout     (lb_b_dout[95:64]),
+    .read_data  (lb_read_data[95:64]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[LB1]),
     .a_bist_men (lb1l_a_bist_men),
     .a_bist_wen (lb1l_a_bist_wen),
     .b_bist_men (lb1l_b_bist_men),
     .b_bist_wen (lb1l_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[LB1]),
     .bist_din   (lb1l_bist_din)
   );
 
@@ -846,19 +1031,19 @@ module hakeon_iqc #(
   ) u_collar_lb1h (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[LB1]),
+    .write_a    (group_write_a[LB1]),
+    .write_b    (group_write_b[LB1]),
+    .read       (group_read[LB1]),
+    .data       (group_data[LB1]),
+    .check      (group_check[LB1]),
+    .expect_one (group_expect_one[LB1]),
     .a_bist_men (lb1h_a_bist_men),
     .a_bist_wen (lb1h_a_bist_wen),
     .b_bist_men (lb1h_b_bist_men),
     .b_bist_wen (lb1h_b_bist_wen),
     .bist_din   (lb1h_bist_din),
-    .dout       (lb_b_dout[127:96]),
+    .read_data  (lb_read_data[127:96]),
     .fail       (bist_fail[7])
   );
 
@@ -871,14 +1056,14 @@ module hakeon_iqc #(
     .rst_b_n    (core_rst_n),
     .b_men      (lb_b_men[3]),
     .b_addr     (lb_b_addr),
-    .b_dout     (lb_b_dout[127:96]),
+    .read_data  (lb_read_data[127:96]),
     .bist_clk   (bist_clk),
-    .bist_en    (bist_en),
+    .bist_en    (group_bist_en[LB1]),
     .a_bist_men (lb1h_a_bist_men),
     .a_bist_wen (lb1h_a_bist_wen),
     .b_bist_men (lb1h_b_bist_men),
     .b_bist_wen (lb1h_b_bist_wen),
-    .bist_addr  (bist_addr),
+    .bist_addr  (group_addr[LB1]),
     .bist_din   (lb1h_bist_din)
   );
 
@@ -886,10 +1071,16 @@ module hakeon_iqc #(
   // Statistics store and its macros
   // --------------------------------------------------------------------------
 
+  logic [3:0]       stat_bist_en;
   logic [3:0]       stat_bist_men;
   logic [3:0]       stat_bist_wen;
+  logic [3:0][7:0]  stat_bist_addr;
   logic [3:0][47:0] stat_bist_din;
-  logic [3:0][47:0] stat_dout;
+  logic [3:0][47:0] stat_read_data;
+
+  // STAT0 and STAT2 face each other, as do STAT1 and STAT3.
+  assign stat_bist_en   = {group_bist_en[STAT13], group_bist_en[STAT02], group_bist_en[STAT13], group_bist_en[STAT02]};
+  assign stat_bist_addr = {group_addr[STAT13], group_addr[STAT02], group_addr[STAT13], group_addr[STAT02]};
 
   iqc_stat_store u_stat_store (
     .clk            (clk_core),
@@ -923,12 +1114,12 @@ module hakeon_iqc #(
     .cmd_stat_gnt   (cmd_stat_gnt),
     .solve_idle     (solve_idle),
     .bist_clk       (bist_clk),
-    .bist_en        (bist_en),
+    .bist_en        (stat_bist_en),
     .bist_men       (stat_bist_men),
     .bist_wen       (stat_bist_wen),
-    .bist_addr      (bist_addr),
+    .bist_addr      (stat_bist_addr),
     .bist_din       (stat_bist_din),
-    .stat_dout      (stat_dout)
+    .stat_read_data (stat_read_data)
   );
 
   iqc_mbist_collar #(
@@ -937,19 +1128,19 @@ module hakeon_iqc #(
   ) u_collar_stat0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[STAT02]),
+    .write_a    (group_write_a[STAT02]),
+    .write_b    (group_write_b[STAT02]),
+    .read       (group_read[STAT02]),
+    .data       (group_data[STAT02]),
+    .check      (group_check[STAT02]),
+    .expect_one (group_expect_one[STAT02]),
     .a_bist_men (stat_bist_men[0]),
     .a_bist_wen (stat_bist_wen[0]),
     .b_bist_men (),
     .b_bist_wen (),
     .bist_din   (stat_bist_din[0]),
-    .dout       (stat_dout[0]),
+    .read_data  (stat_read_data[0]),
     .fail       (bist_fail[8])
   );
 
@@ -959,19 +1150,19 @@ module hakeon_iqc #(
   ) u_collar_stat1 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[STAT13]),
+    .write_a    (group_write_a[STAT13]),
+    .write_b    (group_write_b[STAT13]),
+    .read       (group_read[STAT13]),
+    .data       (group_data[STAT13]),
+    .check      (group_check[STAT13]),
+    .expect_one (group_expect_one[STAT13]),
     .a_bist_men (stat_bist_men[1]),
     .a_bist_wen (stat_bist_wen[1]),
     .b_bist_men (),
     .b_bist_wen (),
     .bist_din   (stat_bist_din[1]),
-    .dout       (stat_dout[1]),
+    .read_data  (stat_read_data[1]),
     .fail       (bist_fail[9])
   );
 
@@ -981,19 +1172,19 @@ module hakeon_iqc #(
   ) u_collar_stat2 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[STAT02]),
+    .write_a    (group_write_a[STAT02]),
+    .write_b    (group_write_b[STAT02]),
+    .read       (group_read[STAT02]),
+    .data       (group_data[STAT02]),
+    .check      (group_check[STAT02]),
+    .expect_one (group_expect_one[STAT02]),
     .a_bist_men (stat_bist_men[2]),
     .a_bist_wen (stat_bist_wen[2]),
     .b_bist_men (),
     .b_bist_wen (),
     .bist_din   (stat_bist_din[2]),
-    .dout       (stat_dout[2]),
+    .read_data  (stat_read_data[2]),
     .fail       (bist_fail[10])
   );
 
@@ -1003,19 +1194,19 @@ module hakeon_iqc #(
   ) u_collar_stat3 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[STAT13]),
+    .write_a    (group_write_a[STAT13]),
+    .write_b    (group_write_b[STAT13]),
+    .read       (group_read[STAT13]),
+    .data       (group_data[STAT13]),
+    .check      (group_check[STAT13]),
+    .expect_one (group_expect_one[STAT13]),
     .a_bist_men (stat_bist_men[3]),
     .a_bist_wen (stat_bist_wen[3]),
     .b_bist_men (),
     .b_bist_wen (),
     .bist_din   (stat_bist_din[3]),
-    .dout       (stat_dout[3]),
+    .read_data  (stat_read_data[3]),
     .fail       (bist_fail[11])
   );
 
@@ -1033,19 +1224,19 @@ module hakeon_iqc #(
   ) u_collar_coef0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[COEF]),
+    .write_a    (group_write_a[COEF]),
+    .write_b    (group_write_b[COEF]),
+    .read       (group_read[COEF]),
+    .data       (group_data[COEF]),
+    .check      (group_check[COEF]),
+    .expect_one (group_expect_one[COEF]),
     .a_bist_men (coef0_bist_men),
     .a_bist_wen (coef0_bist_wen),
     .b_bist_men (),
     .b_bist_wen (),
     .bist_din   (coef0_bist_din),
-    .dout       (coef_dout0),
+    .read_data  (coef_read_data0),
     .fail       (bist_fail[12])
   );
 
@@ -1056,12 +1247,12 @@ module hakeon_iqc #(
     .wen       (coef_wen),
     .addr      (coef_addr),
     .din       (coef_din),
-    .dout      (coef_dout0),
+    .read_data (coef_read_data0),
     .bist_clk  (bist_clk),
-    .bist_en   (bist_en),
+    .bist_en   (group_bist_en[COEF]),
     .bist_men  (coef0_bist_men),
     .bist_wen  (coef0_bist_wen),
-    .bist_addr (bist_addr),
+    .bist_addr (group_addr[COEF]),
     .bist_din  (coef0_bist_din)
   );
 
@@ -1075,19 +1266,19 @@ module hakeon_iqc #(
   ) u_collar_coef1 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .clear      (bist_clear),
-    .write_a    (bist_write_a),
-    .write_b    (bist_write_b),
-    .read       (bist_read),
-    .data       (bist_data),
-    .check      (bist_check),
-    .expect_one (bist_expect_one),
+    .clear      (group_clear[COEF]),
+    .write_a    (group_write_a[COEF]),
+    .write_b    (group_write_b[COEF]),
+    .read       (group_read[COEF]),
+    .data       (group_data[COEF]),
+    .check      (group_check[COEF]),
+    .expect_one (group_expect_one[COEF]),
     .a_bist_men (coef1_bist_men),
     .a_bist_wen (coef1_bist_wen),
     .b_bist_men (),
     .b_bist_wen (),
     .bist_din   (coef1_bist_din),
-    .dout       (coef_dout1),
+    .read_data  (coef_read_data1),
     .fail       (bist_fail[13])
   );
 
@@ -1098,12 +1289,12 @@ module hakeon_iqc #(
     .wen       (coef_wen),
     .addr      (coef_addr),
     .din       (coef_din),
-    .dout      (coef_dout1),
+    .read_data (coef_read_data1),
     .bist_clk  (bist_clk),
-    .bist_en   (bist_en),
+    .bist_en   (group_bist_en[COEF]),
     .bist_men  (coef1_bist_men),
     .bist_wen  (coef1_bist_wen),
-    .bist_addr (bist_addr),
+    .bist_addr (group_addr[COEF]),
     .bist_din  (coef1_bist_din)
   );
 

@@ -34,6 +34,19 @@ package iqc_align_pkg;
     localparam int INTERP_EDGE      = 10;
 
     // ------------------------------------------------------------------------
+    // Phase reference and CORDIC
+    // ------------------------------------------------------------------------
+
+    localparam int REF_BITS    = 22;
+    localparam int VECTOR_BITS = 24;
+
+    localparam logic signed [REF_BITS-1:0] REF_SEED = 22'sd256;
+
+    localparam logic [1:0] TURN_NONE  = 2'd0;
+    localparam logic [1:0] TURN_LEFT  = 2'd1;
+    localparam logic [1:0] TURN_RIGHT = 2'd2;
+
+    // ------------------------------------------------------------------------
     // Fixed-point widths
     // ------------------------------------------------------------------------
 

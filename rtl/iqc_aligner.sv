@@ -153,31 +153,190 @@ module iqc_aligner
     end
 
     // ------------------------------------------------------------------------
-    // Rotated TX sample, edge 3
+    // Phase reference
     // ------------------------------------------------------------------------
 
-    logic signed [11:0] x_i;
-    logic signed [11:0] x_q;
-    logic signed [13:0] x_i_signed;
-    logic signed [13:0] x_q_signed;
-    logic               negate_i;
-    logic               negate_q;
-    logic signed [13:0] rotated_i;
-    logic signed [13:0] rotated_q;
+    logic signed [11:0]          x_i;
+    logic signed [11:0]          x_q;
+    logic signed [11:0]          ref_y_i;
+    logic signed [11:0]          ref_y_q;
+    logic signed [13:0]          ref_step_i;
+    logic signed [13:0]          ref_step_q;
+    logic signed [REF_BITS-1:0]  seed_i;
+    logic signed [REF_BITS-1:0]  seed_q;
+    logic signed [REF_BITS-1:0]  ref_i;
+    logic signed [REF_BITS-1:0]  ref_q;
 
-    assign x_i        = strm_x[11:0];
-    assign x_q        = strm_x[23:12];
-    assign x_i_signed = 14'(x_i);
-    assign x_q_signed = 14'(x_q);
-    assign negate_i   = quadrant == 2'd1 || quadrant == 2'd2;
-    assign negate_q   = quadrant == 2'd2 || quadrant == 2'd3;
+    assign x_i     = strm_x[11:0];
+    assign x_q     = strm_x[23:12];
+    assign ref_y_i = strm_y[35:24];
+    assign ref_y_q = strm_y[47:36];
 
-    // (sI - j sQ) x
+    // y(0) conj(sgn x), each negation an inversion and a carry-in
     always_comb begin
-        rotated_i = negate_i ? -x_i_signed : x_i_signed;
-        rotated_i = rotated_i + (negate_q ? -x_q_signed : x_q_signed);
-        rotated_q = negate_i ? -x_q_signed : x_q_signed;
-        rotated_q = rotated_q - (negate_q ? -x_i_signed : x_i_signed);
+        ref_step_i = (14'(ref_y_i) ^ {14{x_i[11]}}) + (14'(ref_y_q) ^ {14{x_q[11]}})
+                   + 14'(x_i[11]) + 14'(x_q[11]);
+        ref_step_q = (14'(ref_y_q) ^ {14{x_i[11]}}) + (14'(ref_y_i) ^ {14{!x_q[11]}})
+                   + 14'(x_i[11]) + 14'(!x_q[11]);
+    end
+
+    // Seed in the direction (sI - j sQ) of the coarse peak
+    assign seed_i = quadrant == 2'd1 || quadrant == 2'd2 ? -REF_SEED : REF_SEED;
+    assign seed_q = quadrant == 2'd2 || quadrant == 2'd3 ? REF_SEED : -REF_SEED;
+
+    always_ff @(posedge datapath_clk) begin
+        if (block_start) begin
+            ref_i <= seed_i + REF_BITS'(ref_step_i);
+            ref_q <= seed_q + REF_BITS'(ref_step_q);
+        end else if (strm_valid && stream_settle) begin
+            ref_i <= ref_i + REF_BITS'(ref_step_i);
+            ref_q <= ref_q + REF_BITS'(ref_step_q);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reference angle, CORDIC vectoring
+    // ------------------------------------------------------------------------
+
+    // One adder for a + b or a - b
+    function automatic logic signed [VECTOR_BITS-1:0] add_sub(input logic signed [VECTOR_BITS-1:0] a,
+                                                              input logic signed [VECTOR_BITS-1:0] b,
+                                                              input logic subtract);
+        return a + (b ^ {VECTOR_BITS{subtract}}) + VECTOR_BITS'(subtract);
+    endfunction
+
+    // Edge 3: quarter turn and stages 0 and 1. The reference of the first
+    // sample is the seed, since ref_i and ref_q are loaded on this edge.
+    logic signed [VECTOR_BITS-1:0] vector_re [3];
+    logic signed [VECTOR_BITS-1:0] vector_im [3];
+    logic [1:0]                    vector_turn;
+    logic [1:0]                    vector_direction;
+    logic signed [VECTOR_BITS-1:0] vector_re_a;
+    logic signed [VECTOR_BITS-1:0] vector_im_a;
+    logic [1:0]                    turn_a;
+    logic [1:0]                    direction_a;
+
+    always_comb begin
+        logic signed [VECTOR_BITS-1:0] re;
+        logic signed [VECTOR_BITS-1:0] im;
+        re          = VECTOR_BITS'(block_start ? seed_i : ref_i);
+        im          = VECTOR_BITS'(block_start ? seed_q : ref_q);
+        vector_turn = TURN_NONE;
+        vector_re[0] = re;
+        vector_im[0] = im;
+        if (re < 0) begin
+            if (im >= 0) begin
+                vector_re[0] = im;
+                vector_im[0] = -re;
+                vector_turn  = TURN_LEFT;
+            end else begin
+                vector_re[0] = -im;
+                vector_im[0] = re;
+                vector_turn  = TURN_RIGHT;
+            end
+        end
+        for (int i = 0; i < 2; i++) begin
+            vector_direction[i] = vector_im[i] < 0;
+            vector_re[i + 1]    = add_sub(vector_re[i], vector_im[i] >>> i, vector_direction[i]);
+            vector_im[i + 1]    = add_sub(vector_im[i], vector_re[i] >>> i, !vector_direction[i]);
+        end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        vector_re_a <= vector_re[2];
+        vector_im_a <= vector_im[2];
+        turn_a      <= vector_turn;
+        direction_a <= vector_direction;
+    end
+
+    // Edge 4: stages 2 and 3 and the last direction
+    logic signed [VECTOR_BITS-1:0] vector_re_b [3];
+    logic signed [VECTOR_BITS-1:0] vector_im_b [3];
+    logic [4:2]                    vector_direction_b;
+    logic [1:0]                    turn_b;
+    logic [4:0]                    direction_b;
+
+    always_comb begin
+        vector_re_b[0] = vector_re_a;
+        vector_im_b[0] = vector_im_a;
+        for (int i = 0; i < 2; i++) begin
+            vector_direction_b[i + 2] = vector_im_b[i] < 0;
+            vector_re_b[i + 1]        = add_sub(vector_re_b[i], vector_im_b[i] >>> (i + 2),
+                                                vector_direction_b[i + 2]);
+            vector_im_b[i + 1]        = add_sub(vector_im_b[i], vector_re_b[i] >>> (i + 2),
+                                                !vector_direction_b[i + 2]);
+        end
+        vector_direction_b[4] = vector_im_b[2] < 0;
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        turn_b      <= turn_a;
+        direction_b <= {vector_direction_b, direction_a};
+    end
+
+    // ------------------------------------------------------------------------
+    // Rotated TX sample, edges 3 to 6
+    // ------------------------------------------------------------------------
+
+    logic signed [11:0] x_i_e3;
+    logic signed [11:0] x_q_e3;
+    logic signed [11:0] x_i_e4;
+    logic signed [11:0] x_q_e4;
+
+    always_ff @(posedge datapath_clk) begin
+        x_i_e3 <= x_i;
+        x_q_e3 <= x_q;
+        x_i_e4 <= x_i_e3;
+        x_q_e4 <= x_q_e3;
+    end
+
+    // Edge 5: quarter turn and stages 0 and 1. A set direction bit turns by
+    // -atan(2^-i) and a clear one by +atan(2^-i).
+    logic signed [13:0] rotate_i [3];
+    logic signed [13:0] rotate_q [3];
+    logic signed [13:0] rotated_i_e5;
+    logic signed [13:0] rotated_q_e5;
+    logic [4:2]         direction_e5;
+
+    always_comb begin
+        rotate_i[0] = 14'(x_i_e4);
+        rotate_q[0] = 14'(x_q_e4);
+        if (turn_b == TURN_LEFT) begin
+            rotate_i[0] = -14'(x_q_e4);
+            rotate_q[0] = 14'(x_i_e4);
+        end else if (turn_b == TURN_RIGHT) begin
+            rotate_i[0] = 14'(x_q_e4);
+            rotate_q[0] = -14'(x_i_e4);
+        end
+        for (int i = 0; i < 2; i++) begin
+            rotate_i[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_i[i]), VECTOR_BITS'(rotate_q[i] >>> i),
+                                          !direction_b[i]));
+            rotate_q[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_q[i]), VECTOR_BITS'(rotate_i[i] >>> i),
+                                          direction_b[i]));
+        end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        rotated_i_e5 <= rotate_i[2];
+        rotated_q_e5 <= rotate_q[2];
+        direction_e5 <= direction_b[4:2];
+    end
+
+    // Edge 6: stages 2 to 4
+    logic signed [13:0] rotate_i_b [4];
+    logic signed [13:0] rotate_q_b [4];
+
+    always_comb begin
+        rotate_i_b[0] = rotated_i_e5;
+        rotate_q_b[0] = rotated_q_e5;
+        for (int i = 0; i < 3; i++) begin
+            rotate_i_b[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_i_b[i]),
+                                            VECTOR_BITS'(rotate_q_b[i] >>> (i + 2)),
+                                            !direction_e5[i + 2]));
+            rotate_q_b[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_q_b[i]),
+                                            VECTOR_BITS'(rotate_i_b[i] >>> (i + 2)),
+                                            direction_e5[i + 2]));
+        end
     end
 
     logic signed [11:0] mu_start;
@@ -244,8 +403,8 @@ module iqc_aligner
         assign c3 = -ym1 + (y0 <<< 1) + y0 - (y1 <<< 1) - y1 + y2;
 
         // Edge 3: settle uses 3 c3 and 2 c2 for the early-late difference.
-        // The carry chain holds the rotated TX sample in settle and y(0) in
-        // the statistics passes, since each pass needs only one of them.
+        // The carry chain holds y(0) for the statistics passes and takes the
+        // rotated TX sample at edge 6 in settle.
         logic signed [16:0] operand_a_e3;
         logic signed [16:0] addend_a_e3;
         logic signed [15:0] c1_e3;
@@ -257,7 +416,7 @@ module iqc_aligner
             addend_a_e3  <= 17'(stream_settle ? c2 <<< 1 : c2);
             c1_e3        <= c1;
             c3_e3        <= 16'(c3);
-            carry_e3     <= stream_settle ? (c == 0 ? rotated_i : rotated_q) : 14'(y0);
+            carry_e3     <= 14'(y0);
         end
 
         // Edge 4: rows of the first Horner step
@@ -303,7 +462,7 @@ module iqc_aligner
         always_ff @(posedge datapath_clk) begin
             sum_b    <= rows_b[28:0];
             carry_b  <= rows_b[ROW_BITS +: 29];
-            carry_e6 <= carry_e5;
+            carry_e6 <= settle_pipe[5] ? (c == 0 ? rotate_i_b[3] : rotate_q_b[3]) : carry_e5;
         end
 
         // Edge 7: second Horner step, the early-late difference in settle.

@@ -28,10 +28,10 @@ module iqc_capture_reader #(
     output logic [3:0]       lb_b_men,
     output logic [7:0]       lb_b_addr,
     // The engine never uses the three low bits of a TX sample, nor the unused
-    // bits of a loopback word, so those macro outputs are left unregistered.
+    // bits of a loopback word. Only the BIST collars read them.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [127:0]     tx_b_dout,
-    input  logic [127:0]     lb_b_dout,
+    input  logic [127:0]     tx_read_data,
+    input  logic [127:0]     lb_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
 
     output logic             blk_valid,
@@ -381,19 +381,17 @@ module iqc_capture_reader #(
     end
 
     // ------------------------------------------------------------------------
-    // Macro output registers
+    // Macro read registers
     // ------------------------------------------------------------------------
 
+    // Each wrapper registers its macro's output at edge 1. The engine takes
+    // 26 TX and 24 loopback bits of each word.
     logic [3:0][25:0] tx_hold;
     logic [3:0][23:0] lb_hold;
 
-    // A macro output holds its last read, so these registers load every
-    // cycle and need no enable.
     for (genvar k = 0; k < 4; k++) begin : g_hold
-        always_ff @(posedge clk) begin
-            tx_hold[k] <= {tx_b_dout[32*k+19 +: 13], tx_b_dout[32*k+3 +: 13]};
-            lb_hold[k] <= {lb_b_dout[32*k+16 +: 12], lb_b_dout[32*k +: 12]};
-        end
+        assign tx_hold[k] = {tx_read_data[32*k+19 +: 13], tx_read_data[32*k+3 +: 13]};
+        assign lb_hold[k] = {lb_read_data[32*k+16 +: 12], lb_read_data[32*k +: 12]};
     end
 
     // ------------------------------------------------------------------------

@@ -36,8 +36,8 @@ module iqc_coef_manager (
   output logic             coef_wen,
   output logic [7:0]       coef_addr,
   output logic [31:0]      coef_din,
-  input  logic [31:0]      coef_dout0,
-  input  logic [31:0]      coef_dout1,
+  input  logic [31:0]      coef_read_data0,
+  input  logic [31:0]      coef_read_data1,
 
   input  logic             clk_conv,
   input  logic             rst_conv_n,
@@ -143,13 +143,10 @@ module iqc_coef_manager (
   assign coef_addr   = access_addr[7:0];
   assign coef_din    = eng_gnt ? eng_wdata : cmd_coef_wdata;
 
-  // The macro output arrives late in the cycle, so each macro has a read
-  // register of its own and the select follows it. Read data is therefore
-  // valid two cycles after the access.
+  // Each wrapper registers its macro's output beside it and the select
+  // follows, so read data is valid two cycles after the access.
   logic        read_macro;
   logic        read_select;
-  logic [31:0] macro_data0;
-  logic [31:0] macro_data1;
   logic [31:0] read_data;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -163,12 +160,7 @@ module iqc_coef_manager (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    macro_data0 <= coef_dout0;
-    macro_data1 <= coef_dout1;
-  end
-
-  assign read_data      = read_select ? macro_data1 : macro_data0;
+  assign read_data      = read_select ? coef_read_data1 : coef_read_data0;
   assign eng_rdata      = read_data;
   assign cmd_coef_rdata = read_data;
 

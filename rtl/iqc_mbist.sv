@@ -72,8 +72,10 @@ module iqc_mbist (
   // --------------------------------------------------------------------------
 
   // Every enable of every macro stays low for three cycles on each side of a
-  // BIST_EN edge. The datasheet asks for one; the rest covers the users'
-  // registered request paths and the read compare pipeline.
+  // BIST_EN edge. The datasheet asks for one. The rest covers the users'
+  // registered request paths, the read compare pipeline and the broadcast
+  // stage, which delays BIST_EN and the BIST strobes by a cycle but leaves the
+  // users' holds as they are.
   logic [1:0] wait_count;
   logic [2:0] element;
   logic [7:0] address;
@@ -230,6 +232,8 @@ module iqc_mbist (
         done   <= 1'b0;
         result <= '0;
       end
+      // The last compare sets its fail flag in the first CLOSE cycle, behind
+      // the broadcast stage and the read register at the macro.
       if (state == CLOSE && wait_count == 2'd2) begin
         done     <= 1'b1;
         result   <= fail;

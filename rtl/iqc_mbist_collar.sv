@@ -22,12 +22,10 @@ module iqc_mbist_collar #(
   output logic             b_bist_men,
   output logic             b_bist_wen,
   output logic [WIDTH-1:0] bist_din,
-  input  logic [WIDTH-1:0] dout,
+  input  logic [WIDTH-1:0] read_data,
 
   output logic             fail
 );
-
-  localparam int NIBBLES = WIDTH / 4;
 
   // --------------------------------------------------------------------------
   // Port drive
@@ -53,21 +51,12 @@ module iqc_mbist_collar #(
   // Compare
   // --------------------------------------------------------------------------
 
-  // The read data leaves the macro too late for a compare in the same cycle.
-  // Each nibble is reduced by one gate to all-ones and all-zeros flags, which
-  // are registered with the compare controls, and the sticky flag is set from
-  // them a cycle later. Half the flip-flops of a full read register suffice.
-  logic [NIBBLES-1:0] all_ones;
-  logic [NIBBLES-1:0] all_zeros;
-  logic               check_held;
-  logic               expect_held;
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < NIBBLES; n++) begin
-      all_ones[n]  <= &dout[4*n +: 4];
-      all_zeros[n] <= ~|dout[4*n +: 4];
-    end
-  end
+  // check follows the read by a cycle and is held here for one more, so
+  // check_held is high in the cycle in which the read register beside the
+  // macro shows the word read.
+  logic check_held;
+  logic expect_held;
+  logic mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,9 +68,7 @@ module iqc_mbist_collar #(
     end
   end
 
-  logic mismatch;
-
-  assign mismatch = check_held && (expect_held ? !(&all_ones) : !(&all_zeros));
+  assign mismatch = check_held && (expect_held ? !(&read_data) : |read_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -12,7 +12,7 @@ module iqc_sram_cap (
   input  logic        rst_b_n,
   input  logic        b_men,
   input  logic [7:0]  b_addr,
-  output logic [31:0] b_dout,
+  output logic [31:0] read_data,
 
   input  logic        bist_clk,
   input  logic        bist_en,
@@ -23,6 +23,8 @@ module iqc_sram_cap (
   input  logic [7:0]  bist_addr,
   input  logic [31:0] bist_din
 );
+
+  logic [31:0] b_dout;
 
   // Port A read data is left open because its Liberty arc is timed from
   // A_CLK only. BIST reads go through port B.
@@ -62,6 +64,17 @@ module iqc_sram_cap (
     .B_BIST_DIN  (bist_din),
     .B_BIST_BM   ({32{1'b1}})
   );
+
+  // --------------------------------------------------------------------------
+  // Read register
+  // --------------------------------------------------------------------------
+
+  // B_DOUT drives this register alone, because the read access leaves no room
+  // for a wire or a gate after it. The capture reader and the BIST collar both
+  // take the register. A macro output holds its last read, so the register
+  // loads in every cycle.
+  always_ff @(posedge clk_b)
+    read_data <= b_dout;
 
   // --------------------------------------------------------------------------
   // BIST enable rule

@@ -10,7 +10,7 @@ module iqc_sram_stat (
   input  logic        wen,
   input  logic [7:0]  addr,
   input  logic [47:0] din,
-  output logic [47:0] dout,
+  output logic [47:0] read_data,
 
   input  logic        bist_clk,
   input  logic        bist_en,
@@ -19,6 +19,8 @@ module iqc_sram_stat (
   input  logic [7:0]  bist_addr,
   input  logic [47:0] bist_din
 );
+
+  logic [47:0] dout;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -39,6 +41,16 @@ module iqc_sram_stat (
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({48{1'b1}})
   );
+
+  // --------------------------------------------------------------------------
+  // Read register
+  // --------------------------------------------------------------------------
+
+  // A_DOUT drives this register alone, because the read access leaves no room
+  // for a wire or a gate after it. Read data is used only in the cycle after
+  // the read, so the register loads in every cycle.
+  always_ff @(posedge clk)
+    read_data <= dout;
 
   // --------------------------------------------------------------------------
   // BIST enable rule

@@ -48,12 +48,12 @@ module iqc_stat_store
 
   // BIST side of STAT0 to STAT3
   input  logic              bist_clk,
-  input  logic              bist_en,
+  input  logic [3:0]        bist_en,
   input  logic [3:0]        bist_men,
   input  logic [3:0]        bist_wen,
-  input  logic [7:0]        bist_addr,
+  input  logic [3:0][7:0]   bist_addr,
   input  logic [3:0][47:0]  bist_din,
-  output logic [3:0][47:0]  stat_dout
+  output logic [3:0][47:0]  stat_read_data
 );
 
   // --------------------------------------------------------------------------
@@ -296,8 +296,9 @@ module iqc_stat_store
   // Macros and read registers
   // --------------------------------------------------------------------------
 
-  logic [3:0][47:0] macro_data;
-  logic [47:0]      read_data;
+  // Each wrapper registers its macro's output beside it, and the select of the
+  // four follows these registers.
+  logic [47:0] read_data;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     iqc_sram_stat u_sram (
@@ -307,24 +308,17 @@ module iqc_stat_store
       .wen       (mem_wen),
       .addr      (mem_addr),
       .din       (mem_din),
-      .dout      (stat_dout[m]),
+      .read_data (stat_read_data[m]),
       .bist_clk  (bist_clk),
-      .bist_en   (bist_en),
+      .bist_en   (bist_en[m]),
       .bist_men  (bist_men[m]),
       .bist_wen  (bist_wen[m]),
-      .bist_addr (bist_addr),
+      .bist_addr (bist_addr[m]),
       .bist_din  (bist_din[m])
     );
-
-    // The macro output arrives late in the cycle, so each macro has a read
-    // register of its own ahead of the select. Its data is used only in the
-    // cycle after the read, so it loads in every cycle.
-    always_ff @(posedge clk)
-      macro_data[m] <= stat_dout[m];
-
   end
 
-  assign read_data = macro_data[stage3_macro];
+  assign read_data = stat_read_data[stage3_macro];
 
   // --------------------------------------------------------------------------
   // Merge and returns

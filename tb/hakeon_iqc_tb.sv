@@ -1293,6 +1293,62 @@ module hakeon_iqc_tb;
       fail($sformatf("%s: %0d block events after %0d cycles, expected %0d", what, block_events.size(), limit, target));
   endtask
 
+  // A start is the edge that accepts a data word writing 1 to BIST bit 0, or
+  // the first edge that sees mbist_start high. Its length runs to the first
+  // edge that sees mbist_done rise after it.
+  bit          start_pin_seen;
+  bit          done_seen;
+  bit          cmd_in_packet;
+  logic [31:0] cmd_header;
+  int          cmd_word;
+  bit          bist_timing;
+  longint      bist_start_cycle;
+  string       bist_source;
+  int          bist_lengths[$];
+  string       bist_sources[$];
+  int          bist_reported;
+
+  task automatic note_bist_start(input string source);
+    if (bist_timing)
+      return;
+    bist_timing      = 1'b1;
+    bist_start_cycle = core_cycle;
+    bist_source      = source;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!monitor_on || core_in_reset) begin
+      if (bist_timing)
+        info($sformatf("BIST started by %s at core cycle %0d stopped by core reset", bist_source, bist_start_cycle));
+      bist_timing   = 1'b0;
+      cmd_in_packet = 1'b0;
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        if (!cmd_in_packet) begin
+          cmd_header = cmd_data;
+          cmd_word   = 0;
+        end else begin
+          if (cmd_header[31:28] == OP_WRITE && cmd_header[15:0] + 16'(cmd_word) == REG_BIST && cmd_data[0])
+            note_bist_start("command");
+          cmd_word++;
+        end
+        cmd_in_packet = !cmd_last;
+      end
+      if (mbist_start === 1'b1 && !start_pin_seen)
+        note_bist_start("mbist_start");
+      if (mbist_done === 1'b1 && !done_seen && bist_timing) begin
+        bist_lengths.push_back(int'(core_cycle - bist_start_cycle));
+        bist_sources.push_back(bist_source);
+        bist_timing = 1'b0;
+        if (core_cycle - bist_start_cycle >= BIST_CYCLES_MAX)
+          fail($sformatf("BIST started by %s took %0d core cycles, limit %0d", bist_source,
+                         core_cycle - bist_start_cycle, BIST_CYCLES_MAX));
+      end
+    end
+    start_pin_seen = (mbist_start === 1'b1);
+    done_seen      = (mbist_done === 1'b1);
+  end
+
   // Polls STATUS until the BIST event. Once capture is seen stopped while
   // BIST runs, it must stay stopped until BIST ends, and it must be seen
   // stopped at some point of every BIST.
@@ -1317,32 +1373,64 @@ module hakeon_iqc_tb;
       fail($sformatf("%s: STATUS never showed capture stopped while BIST ran", what));
   endtask
 
-  task automatic run_bist_command(input logic [13:0] expected_fail);
+  task automatic run_bist_command(input logic [13:0] expected_fail, input string what = "BIST from command");
     int          prior;
     int          waited;
     logic [31:0] event_word;
     prior = bist_events.size();
     write_reg(REG_BIST, 32'h1);
-    watch_bist(prior, "BIST from command", waited);
+    watch_bist(prior, what, waited);
     if (bist_events.size() == prior) begin
-      fail("BIST gave no event");
+      fail($sformatf("%s: no BIST event", what));
       return;
     end
-    if (waited >= BIST_CYCLES_MAX)
-      fail($sformatf("BIST took %0d core cycles", waited));
     event_word = bist_events[bist_events.size() - 1];
-    check_bist_result(event_word, expected_fail);
+    report_bist_length(what);
+    check_bist_result(event_word, expected_fail, what);
   endtask
 
-  task automatic check_bist_result(input logic [31:0] event_word, input logic [13:0] expected_fail);
+  // Each BIST event needs a start timed to mbist_done since the last report
+  task automatic report_bist_length(input string what);
+    int waited;
+    waited = 0;
+    while (bist_timing && waited < 64) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (bist_lengths.size() <= bist_reported) begin
+      fail($sformatf("%s: BIST event without a start timed to mbist_done", what));
+      return;
+    end
+    bist_reported = bist_lengths.size();
+    info($sformatf("%s: start by %s, mbist_done %0d core cycles later", what, bist_sources[bist_reported - 1],
+                   bist_lengths[bist_reported - 1]));
+  endtask
+
+  function automatic string macro_list(input logic [13:0] bits);
+    string names[14];
+    string text;
+    names = '{"TX0L", "TX0H", "TX1L", "TX1H", "LB0L", "LB0H", "LB1L", "LB1H",
+              "STAT0", "STAT1", "STAT2", "STAT3", "COEF0", "COEF1"};
+    text = "";
+    for (int m = 0; m < 14; m++)
+      if (bits[m])
+        text = (text == "") ? names[m] : {text, " ", names[m]};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  task automatic check_bist_result(input logic [31:0] event_word, input logic [13:0] expected_fail,
+                                   input string what = "BIST");
+    logic [31:0] value;
     if (event_word[23:0] != {9'h0, (expected_fail != 0), expected_fail})
-      fail($sformatf("BIST event %h, expected fail bits %h", event_word, expected_fail));
+      fail($sformatf("%s: BIST event %h, expected fail bits %h", what, event_word, expected_fail));
     if (mbist_done !== 1'b1)
-      fail("mbist_done low after BIST");
+      fail($sformatf("%s: mbist_done low after BIST", what));
     if (mbist_fail !== (expected_fail != 0))
-      fail($sformatf("mbist_fail is %b", mbist_fail));
-    expect_reg(REG_BIST_RESULT, 32'h0003_3FFF, {14'h0, (expected_fail != 0), 1'b1, 2'b00, expected_fail},
-               "BIST_RESULT");
+      fail($sformatf("%s: mbist_fail is %b", what, mbist_fail));
+    read_reg(REG_BIST_RESULT, value);
+    info($sformatf("%s: BIST_RESULT %h, failed macros %s", what, value, macro_list(value[13:0])));
+    if ((value & 32'h0003_3FFF) != {14'h0, (expected_fail != 0), 1'b1, 2'b00, expected_fail})
+      fail($sformatf("%s: BIST_RESULT %h, expected failed macros %s", what, value, macro_list(expected_fail)));
     expect_reg(REG_STATUS, 32'h0000_000E, {28'h0, (expected_fail != 0), 1'b1, 1'b0, 1'b0}, "STATUS after BIST");
     for (int c = 0; c < 2; c++)
       for (int s = 0; s < 16; s++) begin
@@ -1476,6 +1564,15 @@ module hakeon_iqc_tb;
     trial_gap          = 0;
     trial_ahead        = 0;
     bist_start_time    = 0.0;
+    start_pin_seen     = 1'b0;
+    done_seen          = 1'b0;
+    cmd_in_packet      = 1'b0;
+    cmd_header         = 32'h0;
+    cmd_word           = 0;
+    bist_timing        = 1'b0;
+    bist_start_cycle   = 0;
+    bist_source        = "";
+    bist_reported      = 0;
     bist_length        = 0.0;
     trial_edges        = 0;
     trial_last         = -1;
@@ -2045,33 +2142,69 @@ module hakeon_iqc_tb;
   // --------------------------------------------------------------------------
   // Memory BIST
   // --------------------------------------------------------------------------
-  task automatic check_tables_zero(input string what);
+  // A faulty macro model holds bit FAULT_BIT of its word FAULT_WORD at one,
+  // so that word alone reads back nonzero. Bin b of state index i lies in
+  // STAT(b mod 4) at word 8 i + b / 4.
+  localparam int FAULT_WORD = 8'hA5;
+  localparam int FAULT_BIT  = 5;
+
+  function automatic logic [31:0] word_after_bist(input logic [15:0] addr, input logic [13:0] faulty);
+    int chain;
+    int bin;
+    if (addr >= COEF_BASE && addr < COEF_BASE + 16'h200) begin
+      chain = int'(addr[8]);
+      if (faulty[12 + chain] && int'(addr[7:0]) == FAULT_WORD)
+        return 32'h1 << FAULT_BIT;
+    end else if (!addr[0]) begin
+      bin = int'((addr - STAT_BASE) >> 1);
+      if (faulty[8 + bin % 4] && (bin / 32) * 8 + (bin % 32) / 4 == FAULT_WORD)
+        return 32'h1 << FAULT_BIT;
+    end
+    return 32'h0;
+  endfunction
+
+  // Entries and bins of the state indexes set in skip may already hold the
+  // engine's writes of a block filed after BIST.
+  task automatic check_tables_zero(input string what, input logic [13:0] faulty = 14'h0,
+                                   input logic [31:0] skip = 32'h0);
     logic [31:0] data[$];
-    int          nonzero;
-    nonzero = 0;
-    for (int p = 0; p < 2; p++) begin
-      cmd_read(COEF_BASE + 16'(256 * p), 256, data);
-      foreach (data[w])
-        if (data[w] != 32'h0)
-          nonzero++;
+    logic [15:0] addr;
+    int          wrong;
+    int          words;
+    wrong = 0;
+    words = 0;
+    for (int p = 0; p < 10; p++) begin
+      addr = (p < 2) ? COEF_BASE + 16'(256 * p) : STAT_BASE + 16'(256 * (p - 2));
+      cmd_read(addr, 256, data);
+      foreach (data[w]) begin
+        if (p < 2 && skip[16 * p + w / 16])
+          continue;
+        if (p >= 2 && skip[(256 * (p - 2) + w) / 64])
+          continue;
+        words++;
+        if (data[w] != word_after_bist(addr + 16'(w), faulty)) begin
+          if (wrong < 4)
+            fail($sformatf("%s: word %h reads %h after BIST, expected %h", what, addr + 16'(w), data[w],
+                           word_after_bist(addr + 16'(w), faulty)));
+          wrong++;
+        end
+      end
     end
-    for (int p = 0; p < 8; p++) begin
-      cmd_read(STAT_BASE + 16'(256 * p), 256, data);
-      foreach (data[w])
-        if (data[w] != 32'h0)
-          nonzero++;
-    end
-    if (nonzero != 0)
-      fail($sformatf("%s: %0d table or bin words not zero after BIST", what, nonzero));
+    if (wrong != 0 || words < 2048)
+      fail($sformatf("%s: %0d of %0d table and bin words wrong after BIST", what, wrong, words));
+    else
+      info($sformatf("%s: %0d table and bin words as BIST left them", what, words));
   endtask
 
   task automatic wait_bist_event(input int prior, input logic [13:0] expected_fail, input string what);
     int waited;
     watch_bist(prior, what, waited);
-    if (bist_events.size() == prior)
+    if (bist_events.size() == prior) begin
       fail($sformatf("%s: no BIST event", what));
-    else
-      check_bist_result(bist_events[bist_events.size() - 1], expected_fail);
+    end else begin
+      report_bist_length(what);
+      check_bist_result(bist_events[bist_events.size() - 1], expected_fail, what);
+    end
   endtask
 
   // BIST started while chain 0 is captured. No block may start at a sample
@@ -2096,7 +2229,7 @@ module hakeon_iqc_tb;
       trial_edges = 0;
       wait_core(capture_cycles_max() / 2 + 97 * trials);
       expect_reg(REG_STATUS, 32'h80, 32'h80, "capture running before BIST");
-      run_bist_command(14'h0);
+      run_bist_command(14'h0, $sformatf("BIST end trial %0d", trials));
       prior = block_events.size();
       wait_block_events(prior + 1, capture_cycles_max() + 2 * block_period_max(), "block after BIST");
       offset = trial_last_cycle - trial_done_cycle;
@@ -2134,8 +2267,8 @@ module hakeon_iqc_tb;
 
     // Command while capture runs
     expect_reg(REG_STATUS, 32'h80, 32'h80, "capture running");
-    run_bist_command(14'h0);
-    check_tables_zero("BIST from command");
+    run_bist_command(14'h0, "BIST mid-capture");
+    check_tables_zero("BIST mid-capture");
 
     // Running chains, then BIST right behind a load
     for (int c = 0; c < 2; c++) begin
@@ -2155,8 +2288,8 @@ module hakeon_iqc_tb;
       pend_set[c].delete();
     end
     allow_block_events = 1'b1;
-    run_bist_command(14'h0);
-    check_tables_zero("BIST during a load");
+    run_bist_command(14'h0, "BIST mid-load");
+    check_tables_zero("BIST mid-load");
     for (int c = 0; c < 2; c++) begin
       relaxed[c] = 1'b0;
       write_state(c, 2);
@@ -2171,6 +2304,7 @@ module hakeon_iqc_tb;
     wait_core(6);
     mbist_start = 1'b0;
     wait_bist_event(prior, 14'h0, "BIST from mbist_start");
+    check_tables_zero("BIST from mbist_start", 14'h0, (32'h1 << 2) | (32'h1 << 18));
 
     check_capture_after_bist();
 
@@ -2200,6 +2334,7 @@ module hakeon_iqc_tb;
       fail("mbist_done stayed high after a new start");
     mbist_start = 1'b0;
     wait_bist_event(prior, 14'h0, "BIST in test mode mbist");
+    check_tables_zero("BIST in test mode mbist");
     conv_clock_on = 1'b1;
     wait_conv(4);
     while (bb_phase != 2)
@@ -2240,28 +2375,59 @@ module hakeon_iqc_tb;
       fail($sformatf("unknown macro %s", name));
     start_traffic(GEN_MULTI);
     check_identity();
-    run_bist_command(expected);
+    info($sformatf("faults injected in %s", macro_list(expected)));
+    run_bist_command(expected, "BIST with faults");
+    check_tables_zero("BIST with faults", expected);
     wait_core(100);
-    run_bist_command(expected);
+    run_bist_command(expected, "BIST with faults again");
+    check_tables_zero("BIST with faults again", expected);
   endtask
 
   // --------------------------------------------------------------------------
   // Loopback delay and phase
   // --------------------------------------------------------------------------
-  // D + mu is the delay estimate. Its error is logged and not bounded, since
-  // the quadrant rotation leaves up to about 0.85 sample with eight tones.
+  // Bounds of the datapath specification, section 5.2.10. They are stated
+  // for a Gaussian TX and are held here for the bench's eight tones too.
+  localparam real ALIGN_ERROR_MAX = 0.15;
+  localparam real IMAGE_AFTER_DB  = -38.0;
+  localparam int  IMAGE_SETTLED   = 4;
+
+  // D + mu is the delay estimate of the last block
   task automatic check_last_result(input int chain, input int delay, input real fraction, input string what);
     logic [31:0] value;
     real         mu;
     real         estimate;
+    real         error;
     read_reg(REG_LAST_RESULT, value);
     mu       = real'($signed(value[31:16])) / 32768.0;
     estimate = real'(value[13:8]) + mu;
+    error    = estimate - (real'(delay) + fraction);
     info($sformatf("%s: LAST_RESULT %h, D %0d, mu %.4f, D + mu %.4f, error %.4f", what, value, value[13:8], mu,
-                   estimate, estimate - (real'(delay) + fraction)));
+                   estimate, error));
     if (value[2:0] != 3'd0 || int'(value[3]) != chain || (int'(value[13:8]) != delay && int'(value[13:8]) != delay + 1))
       fail($sformatf("%s: LAST_RESULT %h, expected result 0, chain %0d, D %0d or %0d", what, value, chain, delay,
                      delay + 1));
+    if (error > ALIGN_ERROR_MAX || error < -ALIGN_ERROR_MAX)
+      fail($sformatf("%s: settled timing error %.4f sample, limit %.4f", what, error, ALIGN_ERROR_MAX));
+  endtask
+
+  // Mean power of the last windows
+  task automatic check_image_after(input int chain, input string what);
+    int  count;
+    real power;
+    real level;
+    count = image_db_hist[chain].size();
+    if (count < IMAGE_SETTLED) begin
+      fail($sformatf("%s: %0d image windows measured", what, count));
+      return;
+    end
+    power = 0.0;
+    for (int k = count - IMAGE_SETTLED; k < count; k++)
+      power += 10.0 ** (image_db_hist[chain][k] / 10.0);
+    level = 10.0 * $log10(power / real'(IMAGE_SETTLED));
+    info($sformatf("%s: image %.1f dB after convergence, limit %.1f dB", what, level, IMAGE_AFTER_DB));
+    if (level > IMAGE_AFTER_DB)
+      fail($sformatf("%s: image %.1f dB after convergence, limit %.1f dB", what, level, IMAGE_AFTER_DB));
   endtask
 
   task automatic test_delay();
@@ -2285,6 +2451,7 @@ module hakeon_iqc_tb;
     stop_engine("delay");
     follow_sets = 1'b0;
     check_convergence(0, 6.0, 1'b0, "delay");
+    check_image_after(0, "delay");
   endtask
 
   task automatic test_phase();
@@ -2306,6 +2473,7 @@ module hakeon_iqc_tb;
     stop_engine("phase");
     follow_sets = 1'b0;
     check_convergence(0, 6.0, 1'b0, "phase");
+    check_image_after(0, "phase");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2809,19 +2977,22 @@ module hakeon_iqc_tb;
   // Same case with the loopback turned by -90 degrees, which moves C(D) to
   // quadrant 3. The entry is left as a cut write would leave it (bit 8 set,
   // the set in force in words 5 to 9, other words in 0 to 4), the N bin is
-  // made large and SOLVE_CFG4 is set to 14, above its limit of 12. The expected words
-  // come from run_block of the reference model for exactly this start.
+  // made large and SOLVE_CFG4 is set to 14, above its limit of 12. The case
+  // file holds the reference model's results for exactly this start.
   task automatic second_block();
+    logic [47:0] turned_expect[21];
     logic [31:0] expected[16];
     logic [31:0] words[$];
     logic [31:0] values[$];
     logic [31:0] value;
-    expected = '{32'hFCF9_FA6F, 32'hFEBA_01E1, 32'hFFED_FFF3, 32'h0027_FEF9, 32'h0007_FFF2,
-                 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-                 32'hFBAA_F80B, 32'hFE2C_02AE, 32'hFFE3_FFEC, 32'h0035_FE86, 32'h0000_0000,
-                 {SIGNATURE, 8'h00, 8'h02}};
-    for (int w = 0; w < 5; w++)
-      expected[5 + w] = table_model[0][0][w];
+    turned_expect[0] = 48'hffff_ffff_ffff;
+    $readmemh("tests/cases/turned_block_expect.hex", turned_expect);
+    if (turned_expect[0] === 48'hffff_ffff_ffff) begin
+      fail("turned block case not read");
+      return;
+    end
+    for (int w = 0; w < 16; w++)
+      expected[w] = turned_expect[4 + w][31:0];
 
     // Marked entry, bins and forgetting shift
     values = '{32'h1111_2222, 32'h0333_0444, 32'h0055_0066, 32'h0007_0008, 32'h0100_0200};
@@ -2852,18 +3023,20 @@ module hakeon_iqc_tb;
 
     // Event, mu, entry and N bin
     value = block_events[1];
-    if (int'(value[5:0]) != 23 || int'(value[18:16]) != 0 || value[15:8] != 8'd2)
-      fail($sformatf("turned block event %h, expected D 23, result 0, version 2", value));
+    if (int'(value[5:0]) != int'(turned_expect[0]) || int'(value[18:16]) != int'(turned_expect[2]) ||
+        value[15:8] != turned_expect[3][7:0])
+      fail($sformatf("turned block event %h, case D %0d, result %0d, version %0d", value, turned_expect[0],
+                     turned_expect[2], turned_expect[3]));
     read_reg(REG_LAST_RESULT, value);
-    if (value[31:16] != 16'h2DFF)
-      fail($sformatf("turned block mu %h, model 2dff", value[31:16]));
+    if (value[31:16] != turned_expect[1][15:0])
+      fail($sformatf("turned block mu %h, case %h", value[31:16], turned_expect[1][15:0]));
     read_entry(0, 0, words);
     for (int w = 0; w < 16 && words.size() == 16; w++)
       if (words[w] != expected[w])
-        fail($sformatf("turned block entry word %0d %h, model %h", w, words[w], expected[w]));
+        fail($sformatf("turned block entry word %0d %h, case %h", w, words[w], expected[w]));
     cmd_read(STAT_BASE + 16'(2 * 29), 2, words);
-    if (words.size() == 2 && {words[1][15:0], words[0]} != 48'hFF_F000_01BC)
-      fail($sformatf("N bin %h_%h after a merge with SOLVE_CFG4 14, expected 00ff_f00001bc", words[1], words[0]));
+    if (words.size() == 2 && {words[1][15:0], words[0]} != turned_expect[20])
+      fail($sformatf("N bin %h_%h after a merge with SOLVE_CFG4 14, case %h", words[1], words[0], turned_expect[20]));
     for (int w = 0; w < 16; w++)
       table_model[0][0][w] = expected[w];
     write_reg(REG_SOLVE_CFG4, 32'h3);
@@ -3016,6 +3189,7 @@ module hakeon_iqc_tb;
 
 
   task automatic finish_run();
+    int longest;
     wait_conv(64);
     for (int c = 0; c < 2; c++) begin
       if (check_queue[c].size() > 8 && !relaxed[c])
@@ -3026,6 +3200,12 @@ module hakeon_iqc_tb;
                      outputs_checked[c], adoptions[c]));
     end
     info($sformatf("%0d events, %0d block events, %0d errors", evt_count, block_events.size(), error_count));
+    longest = 0;
+    foreach (bist_lengths[k])
+      if (bist_lengths[k] > longest)
+        longest = bist_lengths[k];
+    if (longest > 0)
+      $display("FIGURE bist_cycles %0d", longest);
     if (error_count == 0)
       $display("BENCH PASS");
     else

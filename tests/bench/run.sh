@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/bench/obj
+build=${BENCH_BUILD:-build/bench/obj}
 mkdir -p "$build"
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/align"
-build="$root/build/align"
+build="${ALIGN_BUILD:-$root/build/align}"
 mkdir -p "$build"
 
 rtl=("$root/rtl/iqc_align_pkg.sv" "$root/rtl/iqc_aligner.sv" "$root/rtl/iqc_correlator.sv")
@@ -39,3 +39,6 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-DECLFILENAME \
 
 "$build/obj_dir/Vtb_align" | tee "$build/sim.log"
 grep -q "^PASS tb_align" "$build/sim.log" || { echo "FAIL tb_align"; exit 1; }
+
+# Timing-loop sweep
+bash "$here/sweep.sh"
