@@ -119,6 +119,8 @@ module tb_capture_crossing;
     logic [3:0]       lb_b_men;
     logic [7:0]       lb_b_addr;
     logic [127:0]     lb_b_dout;
+    logic [127:0]     tx_read_data;
+    logic [127:0]     lb_read_data;
     logic             capture_held;
     logic             engine_idle;
     logic             engine_busy;
@@ -188,8 +190,8 @@ module tb_capture_crossing;
         .tx_b_addr        (tx_b_addr),
         .lb_b_men         (lb_b_men),
         .lb_b_addr        (lb_b_addr),
-        .tx_b_dout        (tx_b_dout),
-        .lb_b_dout        (lb_b_dout),
+        .tx_read_data     (tx_read_data),
+        .lb_read_data     (lb_read_data),
         .blk_valid        (blk_valid),
         .blk_chain        (blk_chain),
         .blk_state        (blk_state),
@@ -235,6 +237,12 @@ module tb_capture_crossing;
             if (tx_b_men[k]) tx_b_dout[32*k +: 32] <= tx_mem[k][tx_b_addr];
             if (lb_b_men[k]) lb_b_dout[32*k +: 32] <= lb_mem[k][lb_b_addr];
         end
+    end
+
+    // wrapper read registers
+    always @(posedge clk_core) begin
+        tx_read_data <= tx_b_dout;
+        lb_read_data <= lb_b_dout;
     end
 
     // ========================================================================

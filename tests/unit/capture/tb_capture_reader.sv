@@ -33,10 +33,10 @@ module tb_capture_reader;
   logic [1:0]       bank_busy;
   logic [3:0]       tx_b_men;
   logic [7:0]       tx_b_addr;
-  logic [127:0]     tx_b_dout;
+  logic [127:0]     tx_read_data;
   logic [3:0]       lb_b_men;
   logic [7:0]       lb_b_addr;
-  logic [127:0]     lb_b_dout;
+  logic [127:0]     lb_read_data;
   logic             blk_valid;
   logic             blk_chain;
   logic [3:0]       blk_state;
@@ -55,14 +55,22 @@ module tb_capture_reader;
   // Capture macros, port B
   // ==========================================================================
 
-  logic [31:0] tx_mem [4][256];
-  logic [31:0] lb_mem [4][256];
+  logic [31:0]  tx_mem [4][256];
+  logic [31:0]  lb_mem [4][256];
+  logic [127:0] tx_b_dout;
+  logic [127:0] lb_b_dout;
 
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (tx_b_men[k]) tx_b_dout[32*k +: 32] <= tx_mem[k][tx_b_addr];
       if (lb_b_men[k]) lb_b_dout[32*k +: 32] <= lb_mem[k][lb_b_addr];
     end
+  end
+
+  // wrapper read registers
+  always @(posedge clk) begin
+    tx_read_data <= tx_b_dout;
+    lb_read_data <= lb_b_dout;
   end
 
   // writer side of the four-phase handshake, three cycles late

@@ -59,8 +59,8 @@ run tb_coef_manager "$rtl/iqc_coef_manager.sv" "$rtl/iqc_sync.sv" "$rtl/iqc_sram
 run tb_command "$rtl/iqc_align_pkg.sv" "$rtl/iqc_solve_pkg.sv" "$rtl/iqc_command.sv" \
     "$rtl/iqc_sync.sv" "$rtl/iqc_clock_gate.sv" $models
 
-run tb_mbist "$rtl/iqc_mbist.sv" "$rtl/iqc_mbist_collar.sv" "$rtl/iqc_clock_gate.sv" \
-    "$rtl/iqc_sram_cap.sv" "$rtl/iqc_sram_stat.sv" "$rtl/iqc_sram_coef.sv" $models
+run tb_mbist "$rtl/iqc_mbist.sv" "$rtl/iqc_mbist_stage.sv" "$rtl/iqc_mbist_collar.sv" \
+    "$rtl/iqc_clock_gate.sv" "$rtl/iqc_sram_cap.sv" "$rtl/iqc_sram_stat.sv" "$rtl/iqc_sram_coef.sv" $models
 
 if [ "$failed" -ne 0 ]; then
   echo "ctrl unit tests: FAIL"

@@ -34,8 +34,8 @@ module tb_coef_manager;
   logic             coef_wen;
   logic [7:0]       coef_addr;
   logic [31:0]      coef_din;
-  logic [31:0]      coef_dout0;
-  logic [31:0]      coef_dout1;
+  logic [31:0]      coef_read_data0;
+  logic [31:0]      coef_read_data1;
   logic             clk_conv = 1'b0;
   logic             rst_conv_n = 1'b0;
   logic             core_in_reset_conv = 1'b0;
@@ -55,7 +55,7 @@ module tb_coef_manager;
     .wen       (coef_wen),
     .addr      (coef_addr),
     .din       (coef_din),
-    .dout      (coef_dout0),
+    .read_data (coef_read_data0),
     .bist_clk  (1'b0),
     .bist_en   (1'b0),
     .bist_men  (1'b0),
@@ -71,7 +71,7 @@ module tb_coef_manager;
     .wen       (coef_wen),
     .addr      (coef_addr),
     .din       (coef_din),
-    .dout      (coef_dout1),
+    .read_data (coef_read_data1),
     .bist_clk  (1'b0),
     .bist_en   (1'b0),
     .bist_men  (1'b0),

@@ -46,6 +46,47 @@ module tb_mbist;
   always #4.069 clk_conv = !clk_conv;
 
   // --------------------------------------------------------------------------
+  // Broadcast stages
+  // --------------------------------------------------------------------------
+
+  // One stage a facing pair as at the top level: TX0, TX1, LB0, LB1, STAT0
+  // with STAT2, STAT1 with STAT3, and COEF.
+  logic [6:0]      stage_bist_en;
+  logic [6:0]      stage_clear;
+  logic [6:0]      stage_write_a;
+  logic [6:0]      stage_write_b;
+  logic [6:0]      stage_read;
+  logic [6:0][7:0] stage_addr;
+  logic [6:0]      stage_data;
+  logic [6:0]      stage_check;
+  logic [6:0]      stage_expect_one;
+
+  for (genvar g = 0; g < 7; g++) begin : g_stage
+    iqc_mbist_stage u_stage (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .bist_en          (bist_en),
+      .clear            (clear),
+      .write_a          (write_a),
+      .write_b          (write_b),
+      .read             (read),
+      .addr             (addr),
+      .data             (data),
+      .check            (check),
+      .expect_one       (expect_one),
+      .stage_bist_en    (stage_bist_en[g]),
+      .stage_clear      (stage_clear[g]),
+      .stage_write_a    (stage_write_a[g]),
+      .stage_write_b    (stage_write_b[g]),
+      .stage_read       (stage_read[g]),
+      .stage_addr       (stage_addr[g]),
+      .stage_data       (stage_data[g]),
+      .stage_check      (stage_check[g]),
+      .stage_expect_one (stage_expect_one[g])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Macros and collars
   // --------------------------------------------------------------------------
 
@@ -55,24 +96,24 @@ module tb_mbist;
     logic        b_bist_men;
     logic        b_bist_wen;
     logic [31:0] bist_din;
-    logic [31:0] dout;
+    logic [31:0] read_data;
 
     iqc_mbist_collar #(.WIDTH(32), .TWO_PORT(1'b1)) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
-      .clear      (clear),
-      .write_a    (write_a),
-      .write_b    (write_b),
-      .read       (read),
-      .data       (data),
-      .check      (check),
-      .expect_one (expect_one),
+      .clear      (stage_clear[k / 2]),
+      .write_a    (stage_write_a[k / 2]),
+      .write_b    (stage_write_b[k / 2]),
+      .read       (stage_read[k / 2]),
+      .data       (stage_data[k / 2]),
+      .check      (stage_check[k / 2]),
+      .expect_one (stage_expect_one[k / 2]),
       .a_bist_men (a_bist_men),
       .a_bist_wen (a_bist_wen),
       .b_bist_men (b_bist_men),
       .b_bist_wen (b_bist_wen),
       .bist_din   (bist_din),
-      .dout       (dout),
+      .read_data  (read_data),
       .fail       (fail[k])
     );
 
@@ -85,14 +126,14 @@ module tb_mbist;
       .rst_b_n    (rst_n),
       .b_men      (1'b0),
       .b_addr     (8'h00),
-      .b_dout     (dout),
+      .read_data  (read_data),
       .bist_clk   (bist_clk),
-      .bist_en    (bist_en),
+      .bist_en    (stage_bist_en[k / 2]),
       .a_bist_men (a_bist_men),
       .a_bist_wen (a_bist_wen),
       .b_bist_men (b_bist_men),
       .b_bist_wen (b_bist_wen),
-      .bist_addr  (addr),
+      .bist_addr  (stage_addr[k / 2]),
       .bist_din   (bist_din)
     );
   end
@@ -101,24 +142,24 @@ module tb_mbist;
     logic        bist_men;
     logic        bist_wen;
     logic [47:0] bist_din;
-    logic [47:0] dout;
+    logic [47:0] read_data;
 
     iqc_mbist_collar #(.WIDTH(48), .TWO_PORT(1'b0)) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
-      .clear      (clear),
-      .write_a    (write_a),
-      .write_b    (write_b),
-      .read       (read),
-      .data       (data),
-      .check      (check),
-      .expect_one (expect_one),
+      .clear      (stage_clear[4 + k % 2]),
+      .write_a    (stage_write_a[4 + k % 2]),
+      .write_b    (stage_write_b[4 + k % 2]),
+      .read       (stage_read[4 + k % 2]),
+      .data       (stage_data[4 + k % 2]),
+      .check      (stage_check[4 + k % 2]),
+      .expect_one (stage_expect_one[4 + k % 2]),
       .a_bist_men (bist_men),
       .a_bist_wen (bist_wen),
       .b_bist_men (),
       .b_bist_wen (),
       .bist_din   (bist_din),
-      .dout       (dout),
+      .read_data  (read_data),
       .fail       (fail[8 + k])
     );
 
@@ -129,12 +170,12 @@ module tb_mbist;
       .wen       (1'b0),
       .addr      (8'h00),
       .din       (48'h0),
-      .dout      (dout),
+      .read_data (read_data),
       .bist_clk  (bist_clk),
-      .bist_en   (bist_en),
+      .bist_en   (stage_bist_en[4 + k % 2]),
       .bist_men  (bist_men),
       .bist_wen  (bist_wen),
-      .bist_addr (addr),
+      .bist_addr (stage_addr[4 + k % 2]),
       .bist_din  (bist_din)
     );
   end
@@ -143,24 +184,24 @@ module tb_mbist;
     logic        bist_men;
     logic        bist_wen;
     logic [31:0] bist_din;
-    logic [31:0] dout;
+    logic [31:0] read_data;
 
     iqc_mbist_collar #(.WIDTH(32), .TWO_PORT(1'b0)) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
-      .clear      (clear),
-      .write_a    (write_a),
-      .write_b    (write_b),
-      .read       (read),
-      .data       (data),
-      .check      (check),
-      .expect_one (expect_one),
+      .clear      (stage_clear[6]),
+      .write_a    (stage_write_a[6]),
+      .write_b    (stage_write_b[6]),
+      .read       (stage_read[6]),
+      .data       (stage_data[6]),
+      .check      (stage_check[6]),
+      .expect_one (stage_expect_one[6]),
       .a_bist_men (bist_men),
       .a_bist_wen (bist_wen),
       .b_bist_men (),
       .b_bist_wen (),
       .bist_din   (bist_din),
-      .dout       (dout),
+      .read_data  (read_data),
       .fail       (fail[12 + k])
     );
 
@@ -171,12 +212,12 @@ module tb_mbist;
       .wen       (1'b0),
       .addr      (8'h00),
       .din       (32'h0),
-      .dout      (dout),
+      .read_data (read_data),
       .bist_clk  (bist_clk),
-      .bist_en   (bist_en),
+      .bist_en   (stage_bist_en[6]),
       .bist_men  (bist_men),
       .bist_wen  (bist_wen),
-      .bist_addr (addr),
+      .bist_addr (stage_addr[6]),
       .bist_din  (bist_din)
     );
   end

@@ -63,7 +63,7 @@ module tb_stat_store;
   logic [47:0]      cmd_stat_rdata;
   logic             cmd_stat_gnt;
   logic             solve_idle;
-  logic [3:0][47:0] stat_dout;
+  logic [3:0][47:0] stat_read_data;
 
   iqc_stat_store dut (
     .clk            (clk),
@@ -97,12 +97,12 @@ module tb_stat_store;
     .cmd_stat_gnt   (cmd_stat_gnt),
     .solve_idle     (solve_idle),
     .bist_clk       (clk),
-    .bist_en        (1'b0),
+    .bist_en        (4'd0),
     .bist_men       (4'd0),
     .bist_wen       (4'd0),
-    .bist_addr      (8'd0),
+    .bist_addr      ('0),
     .bist_din       ('0),
-    .stat_dout      (stat_dout)
+    .stat_read_data (stat_read_data)
   );
 
   // --------------------------------------------------------------------------
