@@ -52,8 +52,9 @@ $(eval $(call stamp,scan,$(BUILD)/5_pdn.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,gpl,$(BUILD)/6_scan.odb flow/global_place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,dpl,$(BUILD)/7_gpl.odb flow/detail_place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,cts,$(BUILD)/8_dpl.odb flow/cts.tcl flow/backend.mk $(FLOW_COMMON)))
-$(eval $(call stamp,grt,$(BUILD)/9_cts.odb flow/global_route.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
-$(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,detour,$(BUILD)/9_cts.odb flow/detour.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,grt,$(BUILD)/10_detour.odb flow/global_route.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl scripts/cell_activ.py flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
@@ -67,7 +68,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts grt route eco final gds
+.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco final gds
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 macros:    $(BUILD)/3_macros.odb
@@ -78,6 +79,7 @@ gpl:       $(BUILD)/7_gpl.odb
 place:     $(BUILD)/8_dpl.odb $(BUILD)/placed.png
 image:     $(BUILD)/placed.png
 cts:       $(BUILD)/9_cts.odb
+detour:    $(BUILD)/10_detour.odb
 grt:       $(BUILD)/10_grt.odb
 route:     $(BUILD)/11_drt.odb
 eco:       $(BUILD)/12_eco.odb
@@ -109,6 +111,7 @@ $(eval $(call stage,6_scan,scan,scan))
 $(eval $(call stage,7_gpl,gpl,global_place))
 $(eval $(call stage,8_dpl,dpl,detail_place))
 $(eval $(call stage,9_cts,cts,cts))
+$(eval $(call stage,10_detour,detour,detour))
 $(eval $(call stage,10_grt,grt,global_route))
 $(eval $(call stage,11_drt,drt,detail_route))
 $(eval $(call stage,12_eco,eco,eco))
@@ -210,8 +213,10 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v
 # ============================================================================
 
 .PHONY: own-checks check-targets check-targets-bad check-keepout check-keepout-bad gate-checks gate-checks-bad
+.PHONY: check-density check-density-bad
 
-own-checks: check-targets check-targets-bad check-keepout check-keepout-bad gate-checks gate-checks-bad
+own-checks: check-targets check-targets-bad check-keepout check-keepout-bad check-density check-density-bad \
+            check-clocks gate-checks gate-checks-bad
 
 # Scan shift through every chain and a four-state reset simulation, on the
 # netlist of the finished layout
@@ -273,6 +278,27 @@ check-keepout-bad: $(BUILD)/final.gds
 	   echo "check_keepout_gds passed a GDS with metal in the keep-out"; exit 1; \
 	 fi
 	@echo "check_keepout_gds rejected the broken GDS, as it must"
+
+# Clock budget of the floorplan specification on the ECO stage's extracted
+# parasitics, at the slow and fast corners
+.PHONY: check-clocks
+check-clocks: $(BUILD)/12_eco.odb
+	CLOCK_REPORT_STAGE=12_eco $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/check_clocks.rpt
+
+check-density: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/density_report.py $(BUILD)/final.gds $(BUILD)/reports/check_density.rpt
+
+# The same listing must fail on a copy with the fill of the north-east
+# window taken out.
+check-density-bad: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/bad
+	$(PYTHON_EXE) scripts/break_fill.py $(BUILD)/final.gds $(BUILD)/bad/final_nofill.gds
+	@if $(PYTHON_EXE) scripts/density_report.py $(BUILD)/bad/final_nofill.gds $(BUILD)/bad/check_density.rpt \
+	      > $(LOGS)/check_density_bad.log 2>&1; then \
+	   echo "density_report passed a GDS without fill in one window"; exit 1; \
+	 fi
+	@grep "^FAIL density:" $(LOGS)/check_density_bad.log
+	@echo "density_report rejected the GDS without fill, as it must"
 
 .PHONY: clean
 clean:

@@ -224,11 +224,46 @@ Global placement is timing driven and routability driven, at a target density
 of 0.55. Its timing-driven passes keep the gate sizing and buffering that they
 find, and the electrical repair after placement then buffers every net beyond
 a fanout of 8. After legalization, setup is repaired in the func mode with a
-margin of 0.1 ns, and the cells are legalized again. Global routing will reduce the capacity of Metal2 by 65%,
-Metal3 by 50%, and Metal4 and Metal5 by 15%. These reductions are kept out of
-placement, where they make the placer inflate cells until the core is packed.
-Routing tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in
-y, which matches the cell pin grid.
+margin of 0.1 ns, and the cells are legalized again. Global routing will
+reduce the capacity of Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by
+15%. These reductions are kept out of placement, where they make the placer
+inflate cells until the core is packed. Routing tracks on Metal1 to Metal5
+have a pitch of 0.48 um in x and 0.42 um in y, which matches the cell pin
+grid.
+
+The logic that serves one SRAM channel is held in that channel by an
+exclusive fence. A channel is the gap between a macro whose pins face up and
+the nearest macro above it whose pins face down, within twice the channel
+width. The members of a channel are found from the netlist, as listed below.
+
+.. table:: Channel members
+
+   ===================  ===============================================================
+   Member               Found as
+   ===================  ===============================================================
+   SRAM wrapper         every cell under the macro's parent instance, read register included
+   BIST collar          the ``u_collar_*`` instance that reads the macro's data or its read register
+   BIST stage           a ``u_bist_stage*`` instance whose loads all stand at one channel
+   SRAM input buffer    the buffer beside each macro on a net into several macros
+   ===================  ===============================================================
+
+The fence of a channel is two bands of whole rows, one along each pin edge,
+over the width that both macros share. A band holds half the members' cell
+area at a density of 0.4, and at least 2 rows. At least 2 rows must stay free
+between the bands, so that the middle of the channel remains open to other
+logic and to repair buffers, which belong to no fence. The fences are made
+after global placement, because the placer does not converge with bands this
+thin. Each member is then moved into the nearest band of its channel, and
+legalization keeps every other cell out of the bands. A collar or stage that
+cannot be matched to one channel is reported and left free.
+
+A net that drives inputs of several SRAMs gets an ``sg13g2_buf_4`` beside
+each macro for every 8 of its pins there, the library's fanout limit, just
+outside the halo on the pin edge, and those pins move to it. The net from the first driver then carries only buffer
+inputs and is repaired as a normal net, while each SRAM pin, which allows
+0.6 ns of slew, hangs on a net of a few microns. Clock pins and nets driven
+by tie cells are left out. These buffers are marked dont_touch, so that no
+later repair removes them on a straight-line estimate of the shared net.
 
 6.8 Spare groups
 ----------------
@@ -272,10 +307,9 @@ area.
 Each clock gets its own tree under the library's fanout limit of 8: leaf
 clusters of at most 8 sinks within 60 um, buffers every 200 um along the
 trunk, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and ``sg13g2_buf_16`` at the
-root. The clock gates' own trees are built below them.
-
-The tree builder balances the trees with Metal4's wire resistance and
-capacitance, and global routing keeps clock nets on Metal3 to Metal5.
+root. The clock gates' own trees are built below them. The tree builder
+estimates clock wires with Metal4's resistance and capacitance, and global
+routing keeps clock nets on Metal3 to Metal5.
 
 Metal4 is blocked over an SRAM and Metal5 runs east to west, so a clock wire
 cannot cross a row of SRAMs. It detours through a gap between macros, which
@@ -289,11 +323,11 @@ are moved behind an ``sg13g2_buf_16`` at the nearest entry, and the tree
 builder makes a tree inside the channel below it. Tree points inside a
 channel are only used for sinks in the same channel.
 
-The tree builder balances gated trees against the free tree only coarsely.
-After the tree, each clock gate's clock pin is moved to the tree buffer whose
-arrival brings the mean arrival of the gate's registers to that of the free
-registers, in three rounds. Gates within 0.08 ns are left in place, and a
-buffer that already drives 8 pins takes no more.
+The tree builder balances gated trees against the free tree with chains of
+delay buffers. After the tree, each clock gate's clock pin is moved to the
+tree buffer whose arrival brings the mean arrival of the gate's registers to
+that of the free registers, in three rounds. Gates within 0.08 ns are left
+in place, and a buffer that already drives 8 pins takes no more.
 
 Every SRAM clock pin is clocked about 0.7 ns ahead of its neighbouring
 registers, because the SRAM inputs need up to 0.85 ns of hold against their
@@ -307,22 +341,91 @@ The BIST clock pins hang on the trees of the BIST clock gates, whose own
 clock pins are moved up the core tree by the time that their pins stand
 behind the same target.
 
+The clock budget below is the target of the tree. It is measured on the
+routed layout with extracted parasitics at the slow and fast corners by
+``scripts/clock_report.tcl``, which fails where a limit is broken. The tree
+of this section does not meet it yet (section 6.9.1). The
+insertion delay limit follows from the 5% early and late derates, which
+cost 10% of the latency that launch and capture do not share, so a 2 ns
+tree costs at most 0.2 ns of the core period. Port budgets count from the
+mean arrival at the registers, and sign-off holds the registers on port
+paths to 0.5 ns from that mean. Every register is held to 0.4 ns, which
+leaves 0.1 ns for routing and repair. At the fast corner the insertion and
+skew limits are the same, and the SRAM window is scaled by 0.45, the ratio
+of the tree's fast and slow delays in run R08 (1.70 ns against 3.85 ns).
+
+.. table:: Clock budget
+
+   ===============================================  ======================
+   Figure                                           Limit
+   ===============================================  ======================
+   Mean insertion delay, each clock                 at most 2.0 ns
+   Register arrival from its clock's mean           at most 0.4 ns
+   SRAM clock pin ahead of its registers, slow      0.5 to 0.9 ns
+   SRAM clock pin ahead of its registers, fast      0.225 to 0.405 ns
+   Slew at every pin of a clock tree                at most 0.15 ns
+   ===============================================  ======================
+
+The budget gives the port registers and the converter clock their margin.
+In run R08 the worst ``clk_conv`` path, at +0.001 ns, was launched from a
+channel tree 0.30 ns after its capture register, and the two clock paths
+parted at the root, so the derates applied to both whole latencies.
+The tree must therefore bring the channel trees to the free registers'
+arrival, and a shallower tree lowers the cost of the derates.
+
 After the tree the SDC is read again with the tree built, so that the port
-budgets count from the registers' mean clock arrival, and setup and hold
-are repaired at the slow and fast corners together.
+budgets count from the registers' mean clock arrival. Every clock gate and
+clock net is then marked dont_touch, and setup and hold are repaired at the
+slow and fast corners together.
+
+6.9.1 Insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R08's mean ``clk_core`` insertion delay of 3.85 ns came from 141 delay
+buffers (``sg13g2_buf_16``, about 0.11 ns each) that the tree builder put in
+chains to balance the macro and gated nets against the free register net.
+The clock wires themselves were found sound: their extracted resistance is
+0.44 ohm/um of routed length plus 20 ohm a via, as the technology LEF gives,
+and a few hundred ohms a net. With the builder's balancing turned off
+(``-no_insertion_delay``) the free registers' mean fell to 1.89 ns, but the
+gated datapath trees of the correlator, aligner and solver (718 to 1,080
+registers each) then arrived 0.3 to 1.2 ns after them, and hanging each
+gate on buffers of its own near the root left the largest 0.4 ns late. That
+method was tried on the tree stage of run R08's placement only and is not
+in the flow.
 
 6.10 Routing, decap and fill
 ----------------------------
 
 Signals route on Metal2 to Metal5. Global routing reduces the capacity of
-Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. After global
-routing the design is repaired again against the routed wires, and antenna
-violations are repaired with diodes at a ratio margin of 15%.
+Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. From global
+routing on, every clock gate and clock net is marked dont_touch, so that
+only the clock-tree stage changes the clock network.
+
+A net that must leave a channel often detours round the end of a macro row,
+while placement and repair see it as a straight tree across the macro. After
+the first global route, each net is traced along the router's guides from its
+driver. Where the routed path to a load is at least 300 um and at least 1.5
+times the straight distance, the net is buffered along that path: one
+``sg13g2_buf_4`` for every 400 um of routed length, at even steps and at
+least one, each on the nearest guide point that is not over a macro, its
+halo or the keep-out. Every load moves to the last buffer on its own path.
+The design is then repaired against the routed wires. Setup repair at this
+stage may size, swap and buffer, but not remove buffers, because it would
+judge a removal on a straight estimate. Antenna violations are repaired with
+diodes at a ratio margin of 15%.
 
 Decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``) is placed before detailed
-routing. The gaps of every row are filled with decap, and cells are then
-removed evenly in row order until 5% of the standard-cell area is left. The
-detailed router then runs up to 64 passes, followed by up to three rounds of
+routing, which keeps it clean of the Metal1 rules. The gaps of every row are
+first filled with decap. The Activ of every density window is then estimated
+from the database (section 6.11), with each decap cell counted as the fillers
+that would otherwise close its gap. Where a window comes out below 26%, the
+kit's 25% with a margin of one point, every decap cell in it is kept, which
+also fills the broken rows round the keep-out. Elsewhere cells are removed
+evenly in row order until the decap left there makes up 5% of the
+standard-cell area, so the block holds at least that share in all. The stage
+prints the estimate of every window without and with the kept decap, and a
+warning for any window that stays below 25%. The detailed router then runs up to 64 passes, followed by up to three rounds of
 antenna repair and rerouting.
 
 An ECO stage extracts the routed block with the platform's rules, in an
@@ -331,28 +434,96 @@ from the database it reads. The cut layers get the technology LEF's via
 resistances back before extraction, since the platform's RC settings leave a
 tenth of them in the database. The rules are nominal, so the capacitance is
 scaled by 1.12 for the slow corner and by 0.88 for the fast corner, and each
-corner reads its own SPEF. Where a path misses, the design rules and then
-setup and hold are repaired, the legalizer places new and resized cells and
-may move their neighbours, and the nets on every changed or moved cell are
-routed again. Changed nets are estimated from placement, and every other net
-keeps its extracted parasitics. Filler cells then close the rows, and metal
+corner reads its own SPEF. Each SPEF must annotate every loaded net, or the
+stage stops. Where a path misses or a slew or load limit is broken, the
+design rules and then setup and hold are repaired on the extracted
+parasitics, the legalizer places new and resized cells and may move their
+neighbours, and the nets on every changed or moved cell are routed again.
+Changed nets are estimated from placement, and every other net keeps its
+extracted parasitics. A buffered net is seen as a straight tree until it is
+routed, so the block is extracted again after each round, and a second round
+runs while a miss or violation remains. Filler cells then close the rows, and metal
 fill is added by the platform's rules and taken out of the keep-out again
 before the GDS is streamed with the kit's cell and SRAM layouts.
 
-6.11 Fill
----------
+6.11 Density and fill
+---------------------
+
+The kit's density rules apply to the filled GDS. Activ and Metal1 to Metal5
+are judged over the whole die and in every window of 800 x 800 um, and
+TopMetal1 and TopMetal2 over the whole die only. The windows step by 400 um
+from the southwest die corner, and one more row and column lie flush with
+the north and east edges, which gives 24 windows. The keep-out counts as
+empty area. The limits are listed below. The specification's limits, 35%
+global and 25% in a window, are the kit's minimums.
+
+.. table:: Density limits
+
+   ====================  ============  ============
+   Layer                 Global (%)    Window (%)
+   ====================  ============  ============
+   Activ                 35 to 55      25 to 65
+   Metal1 to Metal5      35 to 60      25 to 75
+   TopMetal1, TopMetal2  25 to 70      not ruled
+   ====================  ============  ============
+
+Activ comes from the cells and from fill. The Activ of a few of the kit's
+cell layouts, clipped to the cell outline and given as a share of it, is
+listed below.
+
+.. table:: Activ of cell layouts
+
+   =====================================  =========
+   Cell                                   Activ (%)
+   =====================================  =========
+   ``sg13g2_decap_8``                     42.1
+   ``sg13g2_decap_4``                     40.8
+   ``sg13g2_nand2_1``                     41.8
+   ``sg13g2_sdfrbp_1``                    42.0
+   ``sg13g2_dfrbp_1``                     38.0
+   ``sg13g2_inv_1``                       35.6
+   ``sg13g2_fill_8``                      28.8
+   ``sg13g2_fill_4``                      26.4
+   ``sg13g2_fill_2``                      21.5
+   ``sg13g2_fill_1``                      15.7
+   ``RM_IHPSG13_2P_256x32_c2_bm_bist``    41.2
+   ``RM_IHPSG13_1P_256x48_c2_bm_bist``    36.8
+   ``RM_IHPSG13_1P_256x32_c2_bm_bist``    37.1
+   =====================================  =========
+
+The keep-out lies wholly in the northeast window and takes 223,875 um2 of
+its 640,000 um2 (35.0%), so the rest of that window must hold 38.5% Activ.
+Logic, decap and the SRAMs come near that, but fillers do not. In run R08
+the window held 192,176 um2 of fillers beside 203,878 um2 of logic and
+11,127 um2 of decap. The cells gave 22.7% and the fill 0.8%, and the window
+failed at 23.5%. Decap in place of the fillers (section 6.10) closes the
+gap.
+
+The estimate before routing reads the Activ of every cell layout from the
+kit's GDS into a table in the stage's reports, written by
+``scripts/cell_activ.py`` with the window size and limit from the kit's rule
+values. Each cell is counted in the window grid at its centre, each SRAM over
+the area it covers, and the area outside rows, SRAMs and the keep-out at half
+cover by fill (the fill covered 56% of it in the northeast window of run
+R08). On the layout of run R08 with the decap placed again by this stage,
+the estimate came out 0.1 to 2.7 points below the GDS figure in every window,
+and 0.15 points below in the northeast window.
+
+6.11.1 Fill
+~~~~~~~~~~~
 
 Activ and Metal1 to Metal5 fill is added to the streamed GDS by
-``scripts/fill_gds.py`` after the router's own fill. It uses the filler datatype of each
-layer and is built from rectangular tiles. Each pass places one tile size,
-and every polygon of the free area chooses its own tile origin. Tiles of two
-neighbouring polygons can then come closer than the fill spacing, so both
-tiles of such a pair are dropped. The next pass fills what is left, with the
-kept tiles grown by the fill spacing removed from it. Passes run from
-5 x 5 um tiles down to 1 x 1 um. The narrow side of a tile steps with the
-free strips between routing tracks, which are 4 to 11 tracks wide (1.35 um
-and up by 0.48 um between vertical wires, 1.05 um and up by 0.42 um between
-horizontal ones), and the long side is 5, 3.5, 2.5 or 1.5 um.
+``scripts/fill_gds.py`` after the router's own fill. It uses the filler
+datatype of each layer and is built from rectangular tiles. Each pass places
+one tile size, and every polygon of the free area chooses its own tile
+origin. Tiles of two neighbouring polygons can then come closer than the
+fill spacing, so both tiles of such a pair are dropped. The next pass fills
+what is left, with the kept tiles grown by the fill spacing removed from it.
+Passes run from 5 x 5 um tiles down to 1 x 1 um. The narrow side of a tile
+steps with the free strips between routing tracks, which are 4 to 11 tracks
+wide (1.35 um and up by 0.48 um between vertical wires, 1.05 um and up by
+0.42 um between horizontal ones), and the long side is 5, 3.5, 2.5 or
+1.5 um.
 
 The spacings used are listed below. Each spacing to a drawn layer carries a
 margin over the kit's rule, so that no tile lands exactly on the limit.
@@ -377,66 +548,86 @@ Fill is kept out of the areas below.
 
 .. table:: Fill exclusions
 
-   =====================  ==========================================
-   Area                   Layers
-   =====================  ==========================================
-   Keep-out plus 1 um     every layer, router's fill there removed
-   SRAMs plus 2 um        Activ, Metal1 to Metal4
-   Die edge, 1 um         every layer
-   Cell outlines          Activ
-   =====================  ==========================================
+   ======================  ==========================================
+   Area                    Layers
+   ======================  ==========================================
+   Keep-out plus 1 um      Metal1 to Metal5, router's fill there removed
+   Keep-out plus 0.43 um   Activ
+   SRAMs plus 2 um         Metal1 to Metal4
+   SRAM outlines           Activ
+   Die edge, 1 um          every layer
+   Cell outlines           Activ
+   ======================  ==========================================
+
+Activ fill reads the SRAMs' own Activ, GatPoly, Cont, well and TRANS shapes
+near their edges and keeps the spacings above to them, so it reaches the
+narrow gaps between the SRAMs and the rows. It is held off the keep-out by
+its spacing to Activ, so that Activ which the PLL draws on its own edge stays
+legal.
 
 The keep-out is taken as the floorplan places it (533.57 x 419.58 um, see
 section 6.2). The box given by the keep-out fractions is moved out to the
 site and row grid of the cells, and the run stops if any cell lies inside.
 The SRAM layouts hold no Metal5, and the SRAM abstracts block Metal1 to Metal4
-only, so Metal5 fill covers the SRAMs between the Metal5 straps.
+only, so Metal5 fill covers the SRAMs between the Metal5 straps. The layers
+are filled in four processes, and the script prints the global density and
+the worst window per layer.
 
-The layers are filled in four processes, and the script prints the global
-density and the worst 800 um window per layer from an area count on the grid
-that the window edges make. It runs in 4.7 minutes.
+6.11.2 Density listing
+~~~~~~~~~~~~~~~~~~~~~~
 
-The densities of the filled GDS of run R06, as given by the kit's density
-deck, are listed below. The worst window is from the fill script's count,
-which agrees with the deck's global figures to 0.05%.
+``make check-density`` lists the density of every layer in the table of
+limits, over the die and in each of the 24 windows, from the final GDS into
+``reports/check_density.rpt``, and fails when any figure lies outside the
+kit's limits. ``make check-density-bad`` removes every fill shape from the
+northeast window of a copy and must see the listing fail. The sign-off
+command's DRC, which runs the kit's density deck, remains the judge.
 
-.. table:: Fill density, run R06
+6.11.3 Results
+~~~~~~~~~~~~~~
 
-   ========  ==========  ============  ==============
-   Layer     Global (%)  Worst window  Worst window
-                         (%)           origin (um)
-   ========  ==========  ============  ==============
-   Activ     36.75       23.49         1867.17, 866.98
-   Metal1    44.37       32.6          1867.17, 866.98
-   Metal2    39.35       27.1          1867.17, 866.98
-   Metal3    38.60       25.3          1867.17, 866.98
-   Metal4    46.16       34.0          1867.17, 866.98
-   Metal5    51.15       33.9          1867.17, 866.98
-   ========  ==========  ============  ==============
+The northeast window, the worst on every layer before and after the decap
+change, is listed below. The first column is the filled GDS of run R08. The second is the layout of run
+R08 with its fillers and decap removed, the decap step of section 6.10 run
+on it, fillers placed again and the GDS streamed and filled by the fill
+script of this section. It was not routed again, so the metal figures hold
+R08's wires. The figures are those of the density listing. The kit's density
+deck found no marker on the second GDS, against the one AFil.g2 marker of
+run R08 (23.52%), and its global figures agree with the listing to
+0.02 points.
 
-The specification's limits are 35% global and 25% in every window. Activ
-misses the window limit in the northeast window, which holds the whole
-keep-out. That window is 640,000 um2, of which the keep-out takes 223,875 um2
-(35.0%) and cell outlines 407,181 um2. The cells hold 145,169 um2 of Activ,
-and the 8,944 um2 outside both take 5,056 um2 of fill, which gives
-150,343 um2 (23.49%) against the 160,000 um2 required. Even with the whole
-free area covered, Activ would reach only 24.1%, so the miss is a property of
-the floorplan and not of the fill.
+.. table:: Northeast window density, run R08 and R08 with decap placed again
 
-The fill was checked with the kit's decks, with the results below.
+   ========================  ==========  ==================
+   Layer                     R08 (%)     R08, new decap (%)
+   ========================  ==========  ==================
+   Activ                     23.52       27.27
+   Metal1                    32.57       27.36
+   Metal2                    27.04       27.04
+   Metal3                    25.38       25.38
+   Metal4                    33.84       33.84
+   Metal5                    34.09       34.09
+   Activ, global             36.83       37.80
+   ========================  ==========  ==================
 
-.. table:: Fill checks, run R06
+On the database of run R08 before detailed routing, the decap step keeps
+24,043 cells, 19.0% of the standard-cell area, in place of 6,305 cells and
+5.0%. Metal1 in the northeast window falls by 5.2 points, because the
+decap's own Metal1 leaves less room for Metal1 fill than the fillers did. The Activ fill grew from 167,346 um2 to 182,525 um2, most of it
+round the SRAMs, and by 251 um2 in the northeast window.
 
-   ==============================================  ==========  ========
-   Check                                           Markers     Result
-   ==============================================  ==========  ========
-   Fill tables (activfiller, metalnfiller)         0           pass
-   Maximal deck with filler rules, filler layers   0           pass
-   Density deck                                    1 (AFil.g2) fail
-   Keep-out search, fraction box                   0           pass
-   Keep-out search, floorplan box                  0           pass
-   ==============================================  ==========  ========
+The same GDS was checked as listed below. The listing must fail on the copy
+with the northeast window's fill removed. The metal fill table, the maximal
+deck and the rest of the kit's rules were not run on it.
 
-The maximal deck runs on a copy that holds only the filler layers with TRANS
-and PWell:block, so its spacing rules to drawn shapes are covered by the fill
-tables instead.
+.. table:: Fill checks, run R08 with decap placed again
+
+   =====================================  ========  ======
+   Check                                  Markers   Result
+   =====================================  ========  ======
+   Density deck                           0         pass
+   Activ fill table (AFil.c to AFil.j)    0         pass
+   Keep-out search, fraction box          0         pass
+   Density listing                        0         pass
+   Density listing, one window unfilled   32        fail
+   =====================================  ========  ======

@@ -22,6 +22,16 @@ export CTS_ROOT_BUF         = sg13g2_buf_16
 export SRAM_CLOCK_AHEAD     = 0.7
 export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
 
+# Clock budget at the slow corner, in ns. The fast corner keeps the same
+# insertion and skew limits, and its SRAM window is scaled by the tree's
+# fast-to-slow delay ratio.
+export CLOCK_LATENCY_MAX    = 2.0
+export CLOCK_SPREAD_MAX     = 0.4
+export CLOCK_SLEW_MAX       = 0.15
+export SRAM_CLOCK_WINDOW    = 0.2
+export SRAM_CLOCK_REACH     = 250
+export CLOCK_FAST_RATIO     = 0.45
+
 export HOLD_SLACK_MARGIN    = 0.05
 
 # ============================================================================
@@ -36,6 +46,13 @@ export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl
 # than after extraction, so repair there aims at zero only.
 export GRT_SETUP_MARGIN  = 0.0
 export ANTENNA_MARGIN    = 15
+
+# A net whose routed path to a load is this long and this many times the
+# straight distance is buffered along its route, a buffer each step.
+export DETOUR_MIN_LENGTH  = 300
+export DETOUR_RATIO       = 1.5
+export DETOUR_BUFFER_STEP = 400
+export DETOUR_BUFFER      = sg13g2_buf_4
 
 # ============================================================================
 # Decap and finishing

@@ -111,6 +111,11 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Channel fences hold each SRAM's wrapper, collar and BIST stage at this
+# density, below the placer's target, so that later sizing still fits.
+export CHANNEL_FENCE_DENSITY  = 0.40
+export SRAM_INPUT_BUFFER      = sg13g2_buf_4
+
 # Setup repair after legal placement aims past zero, because the clock tree
 # and routing still take slack.
 export SETUP_SLACK_MARGIN     = 0.1

@@ -813,6 +813,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
+
+# From here on no repair may clone or resize a clock gate or buffer a clock
+# net, since only this stage balances the clocks.
+protect_clock_network
 repair_timing -setup -hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin  $::env(HOLD_SLACK_MARGIN) \

@@ -5,3 +5,7 @@
 # Repair on the routed block. Legalization may move the neighbours of new
 # and resized cells, and their nets are routed again.
 export ECO_REPAIR = 1
+
+# Rounds of repair, routing and extraction while slack or the design rules
+# still miss
+export ECO_ROUNDS = 2

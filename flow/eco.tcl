@@ -21,9 +21,14 @@ proc extract {stage} {
   set ::env(EXTRACT_STAGE) $stage
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/${stage}_$corner.spef
-  }
+  read_parasitics $::build/$stage
+}
+
+proc electrical_summary {name} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "$name: $slews slew and $loads load violations"
+  return [expr {$slews + $loads}]
 }
 
 proc slack_summary {name} {
@@ -35,10 +40,12 @@ proc slack_summary {name} {
 
 extract 11_drt
 lassign [slack_summary "routed"] setup hold
+set violations [electrical_summary "routed"]
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   > $build/reports/12_eco_before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
   > $build/reports/12_eco_before_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/12_eco_before_drv.rpt
 
 # ============================================================================
 # Repair
@@ -48,8 +55,16 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format full_cloc
 # every net on a cell that changed or moved are routed again. Locking the
 # unchanged cells left resized cells overlapping (DPL-0033 at the filler
 # stage), because decap fills most of the free sites.
-if {$::env(ECO_REPAIR) &&
-    ($setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
+# Repair sees a buffered net as a straight tree until it is routed, so the
+# slews that one round fixes can come back on the extracted wires (R08: 81
+# fixed, 147 at sign-off). Each round therefore starts from the latest
+# extraction, and rounds go on while a miss or violation remains.
+protect_clock_network
+set extracted 11_drt
+set rounds 0
+while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
+       ($violations > 0 ||
+        $setup < $::env(ECO_SETUP_MARGIN) * 1e-9 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -57,9 +72,7 @@ if {$::env(ECO_REPAIR) &&
 
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/11_drt_$corner.spef
-  }
+  read_parasitics $build/$extracted
   repair_design
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
@@ -87,7 +100,7 @@ if {$::env(ECO_REPAIR) &&
   dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: $moved cells new, resized or moved, [dict size $touched] nets routed again"
+  puts "eco round $rounds: $moved cells new, resized or moved, [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_congestion.rpt
 
   set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -101,8 +114,12 @@ if {$::env(ECO_REPAIR) &&
   write_stage 12_eco
 
   extract 12_eco
-  slack_summary "after repair"
-} else {
+  set extracted 12_eco
+  lassign [slack_summary "after round $rounds"] setup hold
+  set violations [electrical_summary "after round $rounds"]
+  incr rounds
+}
+if {$rounds == 0} {
   write_stage 12_eco
 }
 
@@ -110,3 +127,4 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format full_cloc
   > $build/reports/12_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
   > $build/reports/12_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/12_eco_drv.rpt

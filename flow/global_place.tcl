@@ -1,9 +1,208 @@
 # ============================================================================
-# global_place.tcl    Global placement and electrical repair
+# global_place.tcl    Global placement, channel fences and electrical repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
 load_stage 6_scan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# SRAM channels
+# ============================================================================
+
+# Pin edge of each macro, from the mean height of its signal pins
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set sum 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set sum [expr {$sum + [[$iterm getBBox] yCenter]}]
+      incr pins
+    }
+  }
+  set side [expr {$pins > 0 && $sum / $pins > ([$box yMin] + [$box yMax]) / 2 ? "north" : "south"}]
+  dict set macros [$inst getName] [list $inst $side [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A channel is the gap between a macro with its pins on top and the nearest
+# macro above it with its pins at the bottom. A macro with no such partner
+# gets a channel of its own beside its pin edge.
+set channel_limit [expr {round(2 * $::env(MACRO_CHANNEL) * $dbu)}]
+set channels {}
+set paired {}
+dict for {name macro} $macros {
+  lassign $macro inst side x0 y0 x1 y1
+  if {$side ne "north"} {
+    continue
+  }
+  set partner ""
+  dict for {other entry} $macros {
+    lassign $entry - other_side ox0 oy0 ox1 oy1
+    if {$other_side ne "south" || $oy0 < $y1 || $oy0 - $y1 > $channel_limit ||
+        min($x1, $ox1) - max($x0, $ox0) < ($x1 - $x0) / 2} {
+      continue
+    }
+    if {$partner eq "" || $oy0 < [lindex [dict get $macros $partner] 3]} {
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    continue
+  }
+  lassign [dict get $macros $partner] - - ox0 oy0 ox1 oy1
+  dict set channels $name [list [list $name $partner] [expr {max($x0, $ox0)}] $y1 [expr {min($x1, $ox1)}] $oy0]
+  lappend paired $name $partner
+}
+dict for {name macro} $macros {
+  if {$name in $paired} {
+    continue
+  }
+  lassign $macro inst side x0 y0 x1 y1
+  set depth [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+  if {$side eq "north"} {
+    dict set channels $name [list [list $name] $x0 $y1 $x1 [expr {$y1 + $depth}]]
+  } else {
+    dict set channels $name [list [list $name] $x0 [expr {$y0 - $depth}] $x1 $y0]
+  }
+}
+
+# Channel of each macro
+set macro_channel {}
+dict for {key channel} $channels {
+  foreach name [lindex $channel 0] {
+    dict set macro_channel $name $key
+  }
+}
+
+# ============================================================================
+# Channel members
+# ============================================================================
+
+# The SRAM wrapper is the macro's parent in the hierarchy, and every cell
+# inside it serves that macro alone.
+set wrapper_macro {}
+dict for {name macro} $macros {
+  set slash [string last / $name]
+  if {$slash > 0} {
+    dict set wrapper_macro [string range $name 0 $slash] $name
+  }
+}
+
+proc top_scope {name} {
+  return [lindex [split $name /] 0]
+}
+
+# Macro served by a cell, or "" when it serves none alone
+proc served_macro {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst getName]
+  }
+  set name [$inst getName]
+  dict for {prefix macro} $::wrapper_macro {
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      return $macro
+    }
+  }
+  return ""
+}
+
+set scopes {}
+set members {}
+set collar_macro {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set macro [served_macro $inst]
+  if {$macro ne ""} {
+    dict lappend members [dict get $macro_channel $macro] $inst
+    continue
+  }
+  set scope [top_scope [$inst getName]]
+  if {[string match u_collar_* $scope] || [string match u_bist_stage* $scope]} {
+    dict lappend scopes $scope $inst
+  }
+}
+
+# A collar belongs to the macro whose read data it takes in, directly or
+# through the wrapper's read register.
+dict for {scope insts} $scopes {
+  if {![string match u_collar_* $scope]} {
+    continue
+  }
+  set votes {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set macro [served_macro [$driver getInst]]
+          if {$macro ne ""} {
+            dict incr votes $macro
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $votes] == 0} {
+    puts "channels: $scope reads no SRAM, left free"
+    dict unset scopes $scope
+    continue
+  }
+  set macro [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  dict set collar_macro $scope $macro
+  dict lappend members [dict get $macro_channel $macro] {*}$insts
+  puts "channels: $scope serves $macro"
+}
+
+# A BIST stage joins a channel only if every SRAM that it drives, directly
+# or through a wrapper or collar, stands at that channel.
+dict for {scope insts} $scopes {
+  if {![string match u_bist_stage* $scope]} {
+    continue
+  }
+  set served {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set macro [served_macro [$load getInst]]
+        set load_scope [top_scope [[$load getInst] getName]]
+        if {$macro eq "" && [dict exists $collar_macro $load_scope]} {
+          set macro [dict get $collar_macro $load_scope]
+        }
+        if {$macro ne ""} {
+          lappend served [dict get $macro_channel $macro]
+        }
+      }
+    }
+  }
+  set served [lsort -unique $served]
+  if {[llength $served] == 1} {
+    dict lappend members [lindex $served 0] {*}$insts
+    puts "channels: $scope serves the channel of [lindex $served 0]"
+  } else {
+    puts "channels: $scope serves [llength $served] channels, left free"
+  }
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
 
 # The capacity reductions of global routing are left out here. The placer
 # reads them too, and with them it inflates cells until the core is packed.
@@ -17,6 +216,173 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
 global_placement {*}$options
+
+# ============================================================================
+# Channel fences
+# ============================================================================
+
+# Each channel gets one exclusive region of two bands of rows, one along
+# each pin edge. The bands are sized for the members at a low density, so
+# that sizing and the per-macro input buffers still fit, and the middle of
+# the channel stays open to other logic and to repair buffers, which join
+# no group. The fences are made after global placement, because the placer
+# does not converge with them (GPL-0307, the bands' utilization read as
+# negative). Members are moved into the nearest band of their channel, and
+# legalization then holds every cell to its side of each fence.
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [$row getBBox]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set fence_group {}
+
+set regions 0
+set fenced 0
+dict for {key channel} $channels {
+  if {![dict exists $members $key]} {
+    continue
+  }
+  lassign $channel names x0 y0 x1 y1
+  set x1 [expr {$x0 + ($x1 - $x0) / [$site getWidth] * [$site getWidth]}]
+  set channel_rows {}
+  foreach box $rows {
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      lappend channel_rows [$box yMin]
+    }
+  }
+  set channel_rows [lsort -integer -unique $channel_rows]
+  set area 0.0
+  foreach inst [dict get $members $key] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set bands [llength $names]
+  set per_band [expr {int(ceil($area / $::env(CHANNEL_FENCE_DENSITY) / $bands / ($x1 - $x0) / $row_height))}]
+  set per_band [expr {max(2, $per_band)}]
+  if {$bands * $per_band + 2 > [llength $channel_rows]} {
+    puts "channels: [llength $channel_rows] rows at $key too few for $bands bands of $per_band, left free"
+    continue
+  }
+  set region [odb::dbRegion_create $block channel_$regions]
+  $region setRegionType EXCLUSIVE
+  foreach name $names {
+    if {[lindex [dict get $macros $name] 1] eq "north"} {
+      set bottom [lindex $channel_rows 0]
+    } else {
+      set bottom [lindex $channel_rows end-[expr {$per_band - 1}]]
+    }
+    odb::dbBox_create $region $x0 $bottom $x1 [expr {$bottom + $per_band * $row_height}]
+  }
+  set group [odb::dbGroup_create $region channel_$regions]
+  foreach inst [dict get $members $key] {
+    $group addInst $inst
+  }
+  dict set fence_group $key $group
+
+  set bands [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  foreach inst [dict get $members $key] {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set best ""
+    foreach band $bands {
+      lassign $band bx0 by0 bx1 by1
+      set to_x [expr {min(max($x, $bx0), $bx1 - [$master getWidth])}]
+      set to_y [expr {min(max($y, $by0), $by1 - [$master getHeight])}]
+      set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $to_x $to_y]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+  }
+  incr fenced [llength [dict get $members $key]]
+  puts [format "channels: region channel_%d for %s, %d cells, %d rows a band" \
+          $regions [join $names " "] [llength [dict get $members $key]] $per_band]
+  incr regions
+}
+puts "channels: $regions regions, $fenced cells fenced"
+
+# ============================================================================
+# SRAM input buffers
+# ============================================================================
+
+# A net into several SRAMs gets a buffer beside each macro for every 8 of
+# its pins there, the library's fanout limit, so that the SRAM pins, which
+# allow 0.6 ns of slew, hang on a short net. The buffer joins the channel
+# fence of its macro, and is kept out of later repair, which would take it
+# away on a straight-line estimate of the net.
+set input_master [[ord::get_db] findMaster $::env(SRAM_INPUT_BUFFER)]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set input_buffers {}
+set fanout_limit 8
+set shared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driven_by_tie 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *tie* [[$inst getMaster] getName]]} {
+      set driven_by_tie 1
+    }
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal] &&
+        ![string match *CLK* [[$iterm getMTerm] getName]]} {
+      dict lappend loads [$inst getName] $iterm
+    }
+  }
+  if {$driven_by_tie || [dict size $loads] < 2} {
+    continue
+  }
+  incr shared
+  dict for {name macro_pins} $loads {
+    set macro_pins [lsort -command [list apply {{a b} {
+      expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}
+    }}] $macro_pins]
+    for {set first 0} {$first < [llength $macro_pins]} {incr first $fanout_limit} {
+      set pins [lrange $macro_pins $first [expr {$first + $fanout_limit - 1}]]
+      set x 0
+      foreach iterm $pins {
+        set x [expr {$x + [[$iterm getBBox] xCenter]}]
+      }
+      set x [expr {$x / [llength $pins]}]
+      lassign [dict get $macros $name] - side - y0 - y1
+      if {$side eq "north"} {
+        set y [expr {$y1 + $halo}]
+      } else {
+        set y [expr {$y0 - $halo - [$input_master getHeight]}]
+      }
+      set buffer [odb::dbInst_create $block $input_master sram_input_[llength $input_buffers]]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set out_net [odb::dbNet_create $block sram_input_[llength $input_buffers]_net]
+      [$buffer findITerm X] connect $out_net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $out_net
+      }
+      [$buffer findITerm A] connect $net
+      lappend input_buffers $buffer
+      set key [dict get $macro_channel $name]
+      if {[dict exists $fence_group $key]} {
+        [dict get $fence_group $key] addInst $buffer
+      }
+    }
+  }
+}
+puts "sram inputs: $shared shared nets, [llength $input_buffers] buffers"
+
+# Global connection skips cells marked dont_touch, so the mark comes last.
+global_connect
+foreach buffer $input_buffers {
+  $buffer setDoNotTouch 1
+}
+
+# ============================================================================
+# Electrical repair
+# ============================================================================
 
 estimate_parasitics -placement
 buffer_ports

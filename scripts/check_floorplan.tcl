@@ -38,8 +38,10 @@ proc overlaps {box x0 y0 x1 y1} {
 set width  [um [$die dx]]
 set height [um [$die dy]]
 set aspect [expr {$width / $height}]
-verdict [expr {abs($aspect - $::env(DIE_ASPECT_RATIO)) < 0.001 && $width > $height}] outline \
-  [format "%.2f x %.2f um, %.4f:1, wide side horizontal" $width $height $aspect]
+verdict [expr {abs($aspect - $::env(DIE_ASPECT_RATIO)) < 0.001 && $width > $height &&
+              abs($width - $::env(DIE_WIDTH)) < 0.005 && abs($height - $::env(DIE_HEIGHT)) < 0.005}] outline \
+  [format "%.2f x %.2f um, %.4f:1, wide side horizontal, frozen %s x %s um" \
+     $width $height $aspect $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
 
 # ============================================================================
 # Keep-out
@@ -155,7 +157,9 @@ if {$property eq "NULL"} {
 } else {
   set synth_area [$property getValue]
   set start [expr {100.0 * ($synth_area + $macro_area) / $usable}]
-  verdict [expr {abs($start - 100.0 * $::env(START_UTILIZATION)) <= 0.5}] start_utilization \
+  # The outline was frozen at 53%, so later RTL changes move this figure.
+  # More than a point away calls for the floorplan to be sized again.
+  verdict [expr {abs($start - 100.0 * $::env(START_UTILIZATION)) <= 1.0}] start_utilization \
     [format "%.2f %% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core less keep-out)" $start $synth_area $macro_area $usable]
 }
 puts [format "INFO utilization now %.2f %% with %.0f um2 of cells" \

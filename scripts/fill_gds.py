@@ -18,6 +18,7 @@ MACRO_PATTERN = re.compile(r"^RM_IHPSG13_")
 DIE_MARGIN = 1.0
 MACRO_MARGIN = 2.0
 KEEPOUT_MARGIN = 1.0
+ACTIV_KEEPOUT_MARGIN = 0.43
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 WINDOW = 800.0
@@ -129,13 +130,16 @@ print(f"fill_gds: read {in_gds} ({top.name}, {die.to_dtype(layout.dbu)}) in {tim
 
 macro_cells = set()
 macro_region = db.Region()
+macro_outlines = db.Region()
 for instance in top.each_inst():
     if MACRO_PATTERN.match(instance.cell.name):
         macro_cells.add(instance.cell_index)
         macro_region.insert(instance.bbox().enlarged(micron(MACRO_MARGIN), micron(MACRO_MARGIN)))
+        macro_outlines.insert(instance.bbox())
 if not macro_cells:
     fail("no SRAM macro found in the top cell")
 macro_region.merge()
+macro_outlines.merge()
 
 # The fractions give the box that check_keepout_gds.py searches. The
 # floorplan moves its west and south edges out to the next site and row
@@ -166,12 +170,19 @@ inside = [box for box in cell_outlines(floorplan_keepout) if box.overlaps(floorp
 if inside:
     fail(f"{len(inside)} cells inside the keep-out {floorplan_keepout.to_dtype(layout.dbu)}")
 keepout_region = db.Region(floorplan_keepout.enlarged(micron(KEEPOUT_MARGIN), micron(KEEPOUT_MARGIN)))
-print(f"fill_gds: keep-out {floorplan_keepout.to_dtype(layout.dbu)}, fill held {KEEPOUT_MARGIN:g} um off it")
+print(f"fill_gds: keep-out {floorplan_keepout.to_dtype(layout.dbu)}, metal fill held {KEEPOUT_MARGIN:g} um "
+      f"and Activ fill {ACTIV_KEEPOUT_MARGIN:g} um off it")
 
 # The SRAM layouts hold no Metal5, so Metal5 fill may cover them.
 die_area = db.Region(die.enlarged(-micron(DIE_MARGIN), -micron(DIE_MARGIN)))
 over_macros = die_area - keepout_region
 fill_area = over_macros - macro_region
+
+# Activ fill reads the SRAMs' own shapes and so goes up to their outlines.
+# It is held off the keep-out by its spacing to Activ, so that Activ which
+# the PLL draws on its own edge stays legal.
+activ_keepout = db.Region(floorplan_keepout.enlarged(micron(ACTIV_KEEPOUT_MARGIN), micron(ACTIV_KEEPOUT_MARGIN)))
+activ_area = die_area - activ_keepout - macro_outlines
 
 
 def collect(name, min_depth=0, within=None, skip_macros=True):
@@ -327,11 +338,11 @@ def metal_fill(level):
 def activ_fill():
     require("Activ.drawing")
     require("prBoundary.boundary")
-    candidate = fill_area - collect("prBoundary.boundary", min_depth=1)
+    candidate = activ_area - collect("prBoundary.boundary", min_depth=1)
     near = candidate.sized(micron(2.0))
     blocked = db.Region()
     for name, space in ACTIV_RULES:
-        region = collect(name, within=near)
+        region = collect(name, within=near, skip_macros=False)
         blocked += region.sized(micron(space), micron(space), 5) if space else region
     blocked += collect("Activ.filler", within=near).sized(micron(FILL_SPACE), micron(FILL_SPACE), 5)
     return place(candidate - blocked, ACTIV_PASSES)
