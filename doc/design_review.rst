@@ -132,3 +132,50 @@ specification before the RTL was written.
      - medium
      - A chain with no valid state, or whose core is in reset, resumes at once in pass-through; one with a valid state waits at most 128 converter cycles.
      - bench test=reset_conv (chain 1 without a valid state resumes in pass-through)
+
+4 Closure review
+================
+
+The layout of run R08 was read path by path, and the cases below changed
+the design or the flow. They were worked through against the same
+requirements and plan as the first review.
+
+.. list-table:: Closure review
+   :header-rows: 1
+   :widths: 5 30 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - SRAM read data (5.48 ns access at the slow corner) ran through a collar NOR4 and 1.3 mm of wire in the same cycle, -1.71 ns.
+     - high
+     - Each SRAM wrapper holds one whole-word read register fed only by DOUT, shared by the functional reader and the collar, which compares the registered word.
+     - bench test=bist and test=bist_fault with all 14 macros faulted; timing in run R09
+   * - C2
+     - One BIST controller drove address, data and strobes of 14 macros over nets that detour round the SRAM stacks, setup -1.41 ns and hold -0.51 ns.
+     - high
+     - A register stage at each facing macro pair (seven), with BIST_EN staged beside the strobes so the quiet cycles round its edges hold at the macro.
+     - wrapper assertions on the BIST_EN rule in every bench run; unit bench tests/unit/ctrl (tb_mbist); timing in run R09
+   * - C3
+     - Repair at global routing cloned the BIST clock gate, and the clone drove the loopback SRAMs' BIST clocks over an unbuffered 263 fF net that the flow's SPEF left unannotated, so the flow did not see it.
+     - high
+     - Clock gates and clock nets are dont_touch in every repair after the tree, and every stage that reads parasitics stops on a loaded net without them.
+     - the annotation check stops on R08's ECO parasitics (4 nets); run R09
+   * - C4
+     - The tree builder balanced gated and channel trees with chains of up to 20 delay buffers, so the mean insertion delay reached 3.85 ns and the 5% derates cost about 0.4 ns of the period.
+     - medium
+     - A clock budget is stated (floorplan specification, section 6.9). A tree without the builder's balancing was tried and left the gated datapath trees 0.4 ns late, so it is not in the flow.
+     - open: scripts/clock_report.tcl fails on R08
+   * - C5
+     - The 800 um Activ window at the north-east corner holds the keep-out and reached 23.49% against 25%.
+     - medium
+     - Decap is kept in the empty rows of every window estimated under 26% before fillers, and Activ fill reaches the SRAM outlines.
+     - check-density; kit density deck on R08's layout with the new decap step (27.27%); run R09
+   * - C6
+     - Registers of the coefficient manager in the north channel launch 0.85 ns late through the channel clock, and their read-data mux drives 410 fF to the solver, -1.06 ns on 437 endpoints.
+     - high
+     - Nets that the router takes round macros are buffered along their route, and logic that serves one channel is fenced into it. The channel clock's lateness stays with C4.
+     - run R09
