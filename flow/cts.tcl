@@ -173,6 +173,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The SRAM input buffers were held through placement so that no repair
+# took them away. Hold repair cannot put a delay cell in front of a held
+# load (RSZ-3009 on the BIST address of COEF0), so they are freed here and
+# the repairs from here on do not remove buffers.
+foreach inst [$block getInsts] {
+  if {[string match sram_input_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
@@ -820,7 +830,7 @@ protect_clock_network
 repair_timing -setup -hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin  $::env(HOLD_SLACK_MARGIN) \
-  -sequence "unbuffer,sizeup,swap,buffer"
+  -sequence "sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose
 global_connect
