@@ -20,24 +20,27 @@ correlator accumulates sum words 15 to 29 from it. Both units sit inside
 Edges are counted from the edge that launches the loopback read on port B
 (edge 0). The stream registers are valid after edge 2. The aligner takes a
 settle sample into its coefficient registers at edge 3 and writes mu updated
-from it at edge 12, within the specification's limit of 14. The schedule of
-one sample is given below.
+from it at edge 12, within the specification's limit of 14. The phase
+reference of the sample is vectored from edge 2 on, one CORDIC stage an edge
+(section 5.2.3). The schedule of one sample is given below.
 
 .. table:: Pipeline of one sample
 
    ======  ====================================  ====================================
    Edge    Settle pass                           Statistics passes
    ======  ====================================  ====================================
+   2       A_(k-2) half-turned and vectored      stream registers loaded
+           (stage 0), stream registers loaded
    3       c1 to c3, 3 c3 and 2 c2, mu taken,    c1 to c3, mu taken
-           reference stepped, reference of the
-           earlier samples vectored (stages 0
-           and 1)
+           reference stepped, vectoring stage
+           1, TX half-turned and turned by
+           stage 0
    4       rows of 3 c3 m + 2 c2 reduced,        rows of c3 m + c2 reduced
-           vectoring stages 2 to 4
-   5       a = 3 c3 t + 2 c2, TX turned          a = c3 t + c2
-           (quarter turn, stages 0 and 1)
+           vectoring stage 2, TX stage 1
+   5       a = 3 c3 t + 2 c2, vectoring stage    a = c3 t + c2
+           3 (d_4), TX stage 2
    6       rows of a m + c1 + c3 / 4 reduced,    rows of a m + c1 reduced
-           TX turned (stages 2 to 4)
+           TX stages 3 and 4
    7       b = a t + c1 + c3 / 4                 b = a t + c1
    8       rows of b r reduced                   rows of b m6 + y(0) reduced
    9       timing error e                        y(t) before saturation
@@ -51,7 +54,8 @@ A settle sample k therefore meets the mu that holds the updates of samples 0
 to k - 10. The stream must meet these rules, which the model assumes:
 
 - ``strm_valid`` is high only in the three passes, and for every cycle from
-  ``strm_first`` to ``strm_last`` of a pass.
+  ``strm_first`` to ``strm_last`` of a pass. The vectoring of the phase
+  reference starts one cycle ahead of its sample and depends on this.
 - At least 10 idle cycles separate the last settle sample from the first
   sample of pass A, so pass A starts with the final mu. Passes A and B may follow each
   other directly.
@@ -152,17 +156,25 @@ signs of the quadrant of C(D) (section 5.1), so the first samples are turned
 by the quadrant until the measured reference takes over. The components of A are 22-bit signed
 numbers, which cannot overflow in a pass of 444 samples.
 
-Settle sample k is turned by the angle of A_(k-1). A CORDIC in vectoring
-mode finds that angle as a quarter turn and five directions d_0 to d_4:
+Settle sample k is turned by the angle of A_(k-2), where A_(-2) = A_(-1)
+is the seed. Taking the reference one sample earlier lets its vectoring start at
+edge 2, before sample k - 1 has been added, so that no edge carries more than
+one 24-bit micro-rotation. The angle of a sum over hundreds of samples moves
+little in one sample, and the bounds of section 5.2.10 keep their margins. A
+CORDIC in vectoring mode finds the angle as a half turn h and five
+directions d_0 to d_4:
 
-- If Re A < 0, A is turned by -90 degrees when Im A >= 0 (turn +90) and by
-  +90 degrees otherwise (turn -90).
+- If Re A < 0, h = 1 and both components of A are replaced by their ones'
+  complement (-Re A - 1 and -Im A - 1), else h = 0.
 - For i = 0 to 4, d_i = +1 if Im A >= 0, else -1, and A is replaced by
   A (1 - j d_i 2^-i), each shift floored.
 
-The vectoring works on 24-bit components. The TX sample takes the same turn
-and the rotations x (1 + j d_i 2^-i) in the same order, with floored shifts,
-in 14-bit components. This gives r, and
+The ones' complement turns A by 180 degrees to within one LSB and needs no
+adder. After it, A lies within 90 degrees of the real axis, which the five
+stages cover. The vectoring works on 24-bit components. The TX sample takes
+the same half turn, also as a ones' complement, and the rotations
+x (1 + j d_i 2^-i) in the same order, with floored shifts, in 14-bit
+components. This gives r, and
 
     e = r_I b_I + r_Q b_Q
 
@@ -177,18 +189,23 @@ stages and their edges are listed below.
    ======  ===================================================
    Edge    Step
    ======  ===================================================
-   3       A stepped with sample k, A_(k-1) (the seed for the
-           first sample) turned by 0 or 90 degrees and vectored
-           through stages 0 and 1
-   4       vectoring stages 2 and 3, d_4
-   5       x turned by 0 or 90 degrees and by stages 0 and 1
-   6       x turned by stages 2 to 4, r into the multiplier
+   2       A_(k-2) half-turned and vectored through stage 0
+   3       A stepped with sample k, vectoring stage 1, x
+           half-turned and turned by stage 0
+   4       vectoring stage 2, x turned by stage 1
+   5       vectoring stage 3 for the sign of d_4, x turned by
+           stage 2
+   6       x turned by stages 3 and 4, r into the multiplier
            operand of edge 7
    ======  ===================================================
 
-A_(k-1) does not depend on the fractional delay, so the reference has the
-phase of g plus the phase of the TX autocorrelation at the fraction. For a
-TX whose spectrum is symmetric about zero frequency the second term is zero.
+The vectoring of the seed is a constant of the quadrant. Samples 0 and 1
+take it in place of the vectoring of the reference register, which still
+holds the previous block at their edge 2.
+
+A does not depend on the fractional delay, so the reference has the phase
+of g plus the phase of the TX autocorrelation at the fraction. For a TX
+whose spectrum is symmetric about zero frequency the second term is zero.
 For an asymmetric spectrum it is about 2 pi times the mean frequency times
 the fraction, and it does not depend on the loopback phase.
 
@@ -381,26 +398,26 @@ error over the eight phases, in samples).
    ========  =====  ==  ======  ======  ======  =====  ====
    Level     Delay  D   Target  mu min  mu max  Worst  Lost
    ========  =====  ==  ======  ======  ======  =====  ====
-   0 dB      0.0    0   0.000   -0.110  -0.093  0.110  0   
-   0 dB      0.3    0   0.300   0.218   0.241   0.082  0   
-   0 dB      1.0    1   0.000   -0.104  -0.095  0.104  0   
-   0 dB      1.6    2   -0.400  -0.427  -0.422  0.027  0   
-   0 dB      62.0   62  0.000   -0.104  -0.094  0.104  0   
-   0 dB      62.4   62  0.400   0.341   0.365   0.059  0   
-   0 dB      63.0   63  0.000   -0.107  -0.097  0.107  0   
-   0 dB      63.7   63  0.700   0.727   0.791   0.091  0   
-   -12 dB    0.0    0   0.000   -0.112  -0.092  0.112  0   
-   -12 dB    0.3    0   0.300   0.205   0.246   0.095  0   
-   -12 dB    1.0    1   0.000   -0.104  -0.088  0.104  0   
-   -12 dB    1.6    2   -0.400  -0.424  -0.417  0.024  0   
-   -12 dB    62.0   62  0.000   -0.107  -0.089  0.107  0   
-   -12 dB    62.4   62  0.400   0.339   0.363   0.061  0   
-   -12 dB    63.0   63  0.000   -0.109  -0.090  0.109  0   
-   -12 dB    63.7   63  0.700   0.745   0.802   0.102  0   
+   0 dB      0.0    0   0.000   -0.110  -0.093  0.110  0
+   0 dB      0.3    0   0.300   0.217   0.242   0.083  0
+   0 dB      1.0    1   0.000   -0.104  -0.095  0.104  0
+   0 dB      1.6    2   -0.400  -0.428  -0.422  0.028  0
+   0 dB      62.0   62  0.000   -0.104  -0.094  0.104  0
+   0 dB      62.4   62  0.400   0.342   0.367   0.058  0
+   0 dB      63.0   63  0.000   -0.107  -0.097  0.107  0
+   0 dB      63.7   63  0.700   0.733   0.792   0.092  0
+   -12 dB    0.0    0   0.000   -0.113  -0.092  0.113  0
+   -12 dB    0.3    0   0.300   0.206   0.246   0.094  0
+   -12 dB    1.0    1   0.000   -0.104  -0.087  0.104  0
+   -12 dB    1.6    2   -0.400  -0.424  -0.417  0.024  0
+   -12 dB    62.0   62  0.000   -0.106  -0.089  0.106  0
+   -12 dB    62.4   62  0.400   0.339   0.363   0.061  0
+   -12 dB    63.0   63  0.000   -0.109  -0.090  0.109  0
+   -12 dB    63.7   63  0.700   0.746   0.801   0.101  0
    ========  =====  ==  ======  ======  ======  =====  ====
 
 All 128 blocks lock with the same gains at both levels. The worst error is
-0.112 sample and the mean error is -0.060 sample. The spread over the eight
+0.113 sample and the mean error is -0.060 sample. The spread over the eight
 phases of one delay is at most 0.06 sample, so the error follows the signal
 and the fraction, not the loopback phase. Most of it comes from the
 interpolator. The early point lies in the outer segment of the window and
@@ -410,8 +427,8 @@ zero of the detector falls about 0.1 sample early at integer delays. Over
 depends on the block.
 
 The same command with a band of 0.8 gives a worst error of 0.164 sample and
-a mean error of -0.083 sample, and with a band of 0.3 a worst error of 0.300
-sample and a mean error of -0.046 sample, with no block losing lock. At 0.3
+a mean error of -0.083 sample, and with a band of 0.3 a worst error of 0.297
+sample and a mean error of -0.045 sample, with no block losing lock. At 0.3
 the detector gain falls by about four, and the loop has not fully settled
 within the pass for fractions near 0.7. The normalization follows the signal
 amplitude only, not its bandwidth.
@@ -421,7 +438,7 @@ the detector by the phase that the reference takes from the fraction (section
 5.2.3). In the top-level testbench, whose TX is eight tones at random
 frequencies within 0.18 of the sample rate on either side of zero, run
 ``test=phase`` at a delay of 23.35 samples settles at D = 23 with D + mu from
-0.075 to 0.116 sample early at loopback phases of 0, 90, 180 and 270 degrees.
+0.074 to 0.115 sample early at loopback phases of 0, 90, 180 and 270 degrees.
 
 5.2.10 Settled error and image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,14 +493,14 @@ samples, with the loopback phase in degrees across.
    ======  ======  ======  ======  ======  ======  ======  ======  ======
    Delay        0      45      90     135     180     225     270     315
    ======  ======  ======  ======  ======  ======  ======  ======  ======
-   0.0      0.105   0.106   0.106   0.108   0.112   0.105   0.104   0.107
-   0.3      0.100   0.095   0.093   0.091   0.093   0.102   0.097   0.090
-   1.0      0.108   0.103   0.109   0.107   0.110   0.106   0.108   0.107
-   1.5      0.027   0.042   0.037   0.030   0.029   0.031   0.034   0.051
-   62.0     0.105   0.103   0.105   0.107   0.110   0.106   0.111   0.104
-   62.5     0.043   0.033   0.035   0.045   0.044   0.041   0.035   0.031
+   0.0      0.105   0.106   0.105   0.108   0.112   0.105   0.104   0.108
+   0.3      0.099   0.094   0.090   0.090   0.091   0.102   0.097   0.090
+   1.0      0.108   0.104   0.109   0.107   0.111   0.106   0.107   0.107
+   1.5      0.024   0.042   0.035   0.028   0.028   0.029   0.033   0.050
+   62.0     0.105   0.103   0.105   0.107   0.111   0.106   0.111   0.104
+   62.5     0.041   0.032   0.031   0.043   0.042   0.040   0.032   0.030
    63.0     0.107   0.103   0.109   0.110   0.105   0.116   0.109   0.105
-   63.4     0.079   0.075   0.076   0.067   0.069   0.067   0.070   0.065
+   63.4     0.078   0.075   0.076   0.064   0.068   0.067   0.066   0.065
    ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 The second table gives the image level in dB against the bound of -38 dB.
@@ -493,24 +510,24 @@ The second table gives the image level in dB against the bound of -38 dB.
    ======  ======  ======  ======  ======  ======  ======  ======  ======
    Delay        0      45      90     135     180     225     270     315
    ======  ======  ======  ======  ======  ======  ======  ======  ======
-   0.0      -47.0   -43.6   -47.1   -46.8   -46.2   -46.6   -47.7   -43.9
-   0.3      -48.6   -46.6   -44.7   -44.7   -47.9   -48.0   -48.3   -46.1
-   1.0      -49.4   -49.3   -50.7   -49.1   -53.4   -50.2   -47.4   -51.7
-   1.5      -44.3   -50.5   -45.7   -50.8   -42.5   -48.6   -45.4   -46.2
-   62.0     -54.1   -44.5   -44.5   -47.3   -48.5   -44.2   -48.9   -49.3
-   62.5     -44.0   -45.4   -44.5   -50.0   -45.6   -41.3   -43.3   -51.6
-   63.0     -51.3   -55.1   -44.1   -43.6   -45.5   -53.9   -48.8   -48.5
-   63.4     -40.9   -46.8   -43.6   -45.2   -54.1   -51.5   -50.1   -50.0
+   0.0      -47.0   -43.6   -47.1   -46.7   -46.2   -46.6   -47.7   -43.9
+   0.3      -48.6   -46.8   -44.9   -44.7   -47.8   -48.1   -48.3   -46.2
+   1.0      -49.4   -49.3   -50.7   -49.2   -53.4   -50.2   -47.4   -51.7
+   1.5      -44.3   -50.6   -45.7   -50.8   -42.6   -48.6   -45.3   -46.1
+   62.0     -54.1   -44.5   -44.5   -47.4   -48.5   -44.2   -49.0   -49.3
+   62.5     -44.0   -45.5   -44.5   -50.0   -45.5   -41.3   -43.3   -51.8
+   63.0     -51.2   -55.0   -44.1   -43.6   -45.5   -53.8   -48.8   -48.4
+   63.4     -41.0   -46.9   -43.7   -45.4   -54.3   -51.6   -50.1   -50.1
    ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 The worst settled error is 0.116 sample, a margin of 0.034 sample, and the
-worst image level is -40.9 dB, a margin of 2.9 dB. No block loses lock. The
+worst image level is -41.0 dB, a margin of 3.0 dB. No block loses lock. The
 image level varies by block because the estimate of each block carries
 noise. At fractions near one half the settled error is below 0.06 sample,
 but the image is no lower than at integer delays, because the cubic
 interpolator is least exact midway between samples. The timing error still
 costs image rejection. At a delay of 17.35 samples the mean image of blocks
-9 to 12 is -51.7 dB with the loop (``python3 model/iqc_model.py``) and
+9 to 12 is -51.8 dB with the loop (``python3 model/iqc_model.py``) and
 -57.1 dB with the loop bypassed and the true fraction used
 (``python3 model/iqc_model.py --ideal-timing``).
 
@@ -538,8 +555,12 @@ the specification and ``repair_design`` on estimated wires, the worst slack of
 the correlator alone is 2.2 ns.
 
 The aligner counts above predate the phase reference and the CORDIC
-stages, and the flow's script has not been run on them since. A plain Yosys
-run of the aligner alone (``synth -flatten``, ``dfflibmap`` and ``abc`` on the
-slow library, without the adder map) gives 11,495 cells without them and
-13,660 with them, of which 167 are added flip-flops. The slack of the aligner
-has not been measured again.
+stages, and the flow's script has not been run on them since. A Yosys run of
+the aligner alone with the same steps and the assertions removed gives 17,715
+cells, of which 1,369 are flip-flops. A plain run (``synth -flatten``,
+``dfflibmap`` and ``abc`` on the slow library, without the adder map) gives
+13,891 cells. OpenSTA on the first netlist, at the slow corner with ideal
+clocks and no wires, finds the longest register-to-register path at 4.24 ns,
+from the reference register through vectoring stage 0. Stream inputs taken
+at zero delay reach the aligner registers within 4.36 ns, the longest being
+the Farrow coefficients of edge 3.

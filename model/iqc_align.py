@@ -170,44 +170,39 @@ def reference_seed(quadrant):
 def vector(ref):
     """CORDIC directions that turn the reference onto the positive real axis.
 
-    Returns (turn, directions): turn is 0, 1 (+90 degrees) or -1 (-90
-    degrees), and the angle of the reference is turn * 90 degrees plus the
-    sum of d_i atan(2^-i), d_i = +1 or -1, to within atan(2^-4).
+    Returns (half, directions). half is 1 when the reference was first turned
+    by 180 degrees, which is done as a ones' complement of both components.
+    The angle of the reference is then half * 180 degrees plus the sum of
+    d_i atan(2^-i), d_i = +1 or -1, to within atan(2^-4).
     """
     re, im = ref
-    turn = 0
-    if re < 0:
-        if im >= 0:
-            re, im = im, -re
-            turn = 1
-        else:
-            re, im = -im, re
-            turn = -1
+    half = 1 if re < 0 else 0
+    if half:
+        re, im = ~re, ~im
     directions = []
     for i in range(CORDIC_STAGES):
         d = 1 if im >= 0 else -1
         directions.append(d)
         re, im = re + d * (im >> i), im - d * (re >> i)
-    return turn, directions
+    return half, directions
 
 
-def rotate(x, turn, directions):
+def rotate(x, half, directions):
     """TX sample turned by the reference angle, gain 1.6468.
 
-    Every micro-rotation multiplies by (1 + j d 2^-i) with floored shifts.
+    The half turn is a ones' complement, as in the vectoring. Every
+    micro-rotation multiplies by (1 + j d 2^-i) with floored shifts.
     """
     xi, xq = x
-    if turn == 1:
-        xi, xq = -xq, xi
-    elif turn == -1:
-        xi, xq = xq, -xi
+    if half:
+        xi, xq = ~xi, ~xq
     for i, d in enumerate(directions):
         xi, xq = xi - d * (xq >> i), xq + d * (xi >> i)
     return xi, xq
 
 
-def detector(x, window, turn, directions, m):
-    ri, rq = rotate(x, turn, directions)
+def detector(x, window, half, directions, m):
+    ri, rq = rotate(x, half, directions)
     wi, wq = components(window)
     return ri * early_late(wi, m) + rq * early_late(wq, m)
 
@@ -259,16 +254,19 @@ def settle(samples, quadrant, tx_absum, lb_absum, cfg=ALIGN_CFG_RESET):
             else:
                 lost_at = j
 
-    # Sample k is turned by the reference of samples 0 to k - 1
+    # Sample k is turned by the reference of samples 0 to k - 2, so that the
+    # vectoring can start before sample k - 1 has been added.
     ref = reference_seed(quadrant)
+    last = ref
     for k, (_, x, _, window) in enumerate(samples):
         if not manual and k >= LOOP_DELAY:
             update(k - LOOP_DELAY)
         m = acc >> MULT_SHIFT
         used.append(m)
-        turn, directions = vector(ref)
-        errors.append(detector(x, window, turn, directions, m))
+        half, directions = vector(last)
+        errors.append(detector(x, window, half, directions, m))
         step = reference_step(x, window)
+        last = ref
         ref = tuple(signed(ref[c] + step[c], REF_BITS) for c in range(2))
 
     if not manual:

@@ -39,12 +39,19 @@ package iqc_align_pkg;
 
     localparam int REF_BITS    = 22;
     localparam int VECTOR_BITS = 24;
+    localparam int ROTATE_BITS = 14;
 
     localparam logic signed [REF_BITS-1:0] REF_SEED = 22'sd256;
 
-    localparam logic [1:0] TURN_NONE  = 2'd0;
-    localparam logic [1:0] TURN_LEFT  = 2'd1;
-    localparam logic [1:0] TURN_RIGHT = 2'd2;
+    typedef struct packed {
+        logic signed [VECTOR_BITS-1:0] re;
+        logic signed [VECTOR_BITS-1:0] im;
+    } vector_t;
+
+    typedef struct packed {
+        logic signed [ROTATE_BITS-1:0] i;
+        logic signed [ROTATE_BITS-1:0] q;
+    } turned_t;
 
     // ------------------------------------------------------------------------
     // Fixed-point widths

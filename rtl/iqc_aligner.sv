@@ -195,7 +195,7 @@ module iqc_aligner
     end
 
     // ------------------------------------------------------------------------
-    // Reference angle, CORDIC vectoring
+    // Reference angle, CORDIC vectoring at edges 2 to 5
     // ------------------------------------------------------------------------
 
     // One adder for a + b or a - b
@@ -205,139 +205,147 @@ module iqc_aligner
         return a + (b ^ {VECTOR_BITS{subtract}}) + VECTOR_BITS'(subtract);
     endfunction
 
-    // Edge 3: quarter turn and stages 0 and 1. The reference of the first
-    // sample is the seed, since ref_i and ref_q are loaded on this edge.
-    logic signed [VECTOR_BITS-1:0] vector_re [3];
-    logic signed [VECTOR_BITS-1:0] vector_im [3];
-    logic [1:0]                    vector_turn;
-    logic [1:0]                    vector_direction;
-    logic signed [VECTOR_BITS-1:0] vector_re_a;
-    logic signed [VECTOR_BITS-1:0] vector_im_a;
-    logic [1:0]                    turn_a;
-    logic [1:0]                    direction_a;
+    // Ones' complement of both components when Re < 0
+    function automatic vector_t half_turn(input vector_t v);
+        return v.re < 0 ? ~v : v;
+    endfunction
 
-    always_comb begin
-        logic signed [VECTOR_BITS-1:0] re;
-        logic signed [VECTOR_BITS-1:0] im;
-        re          = VECTOR_BITS'(block_start ? seed_i : ref_i);
-        im          = VECTOR_BITS'(block_start ? seed_q : ref_q);
-        vector_turn = TURN_NONE;
-        vector_re[0] = re;
-        vector_im[0] = im;
-        if (re < 0) begin
-            if (im >= 0) begin
-                vector_re[0] = im;
-                vector_im[0] = -re;
-                vector_turn  = TURN_LEFT;
-            end else begin
-                vector_re[0] = -im;
-                vector_im[0] = re;
-                vector_turn  = TURN_RIGHT;
-            end
-        end
-        for (int i = 0; i < 2; i++) begin
-            vector_direction[i] = vector_im[i] < 0;
-            vector_re[i + 1]    = add_sub(vector_re[i], vector_im[i] >>> i, vector_direction[i]);
-            vector_im[i + 1]    = add_sub(vector_im[i], vector_re[i] >>> i, !vector_direction[i]);
+    // Stage i, towards the positive real axis
+    function automatic vector_t vector_stage(input vector_t v, input int i);
+        logic    negative;
+        vector_t next;
+        negative = v.im < 0;
+        next.re  = add_sub(v.re, v.im >>> i, negative);
+        next.im  = add_sub(v.im, v.re >>> i, !negative);
+        return next;
+    endfunction
+
+    // Seed vectoring, a constant of the quadrant
+    vector_t seed_vector;
+    vector_t seed_stage_0;
+    vector_t seed_stage_1;
+    logic    seed_half;
+
+    assign seed_vector  = half_turn({VECTOR_BITS'(seed_i), VECTOR_BITS'(seed_q)});
+    assign seed_half    = seed_i < 0;
+    assign seed_stage_0 = vector_stage(seed_vector, 0);
+    assign seed_stage_1 = vector_stage(seed_stage_0, 1);
+
+    // Sample k is turned by A_(k-2), which sits in ref_i and ref_q in the
+    // cycle before edge 2 of sample k as long as settle samples come on every
+    // cycle. Samples 0 and 1 take the seed instead. Both load it at the edge
+    // that ends the block_start cycle, sample 1 into the stage 0 registers
+    // and sample 0 into those of stage 1.
+    vector_t ref_vector;
+    vector_t vector_e2;
+    logic    half_e2;
+    logic    direction0_e2;
+
+    assign ref_vector = half_turn({VECTOR_BITS'(ref_i), VECTOR_BITS'(ref_q)});
+
+    // Edge 2: half turn and stage 0
+    always_ff @(posedge datapath_clk) begin
+        if (block_start) begin
+            vector_e2     <= seed_stage_0;
+            half_e2       <= seed_half;
+            direction0_e2 <= seed_vector.im < 0;
+        end else begin
+            vector_e2     <= vector_stage(ref_vector, 0);
+            half_e2       <= ref_i < 0;
+            direction0_e2 <= ref_vector.im < 0;
         end
     end
+
+    // Edge 3: stage 1
+    vector_t vector_e3;
+    logic    direction1_e3;
 
     always_ff @(posedge datapath_clk) begin
-        vector_re_a <= vector_re[2];
-        vector_im_a <= vector_im[2];
-        turn_a      <= vector_turn;
-        direction_a <= vector_direction;
-    end
-
-    // Edge 4: stages 2 and 3 and the last direction
-    logic signed [VECTOR_BITS-1:0] vector_re_b [3];
-    logic signed [VECTOR_BITS-1:0] vector_im_b [3];
-    logic [4:2]                    vector_direction_b;
-    logic [1:0]                    turn_b;
-    logic [4:0]                    direction_b;
-
-    always_comb begin
-        vector_re_b[0] = vector_re_a;
-        vector_im_b[0] = vector_im_a;
-        for (int i = 0; i < 2; i++) begin
-            vector_direction_b[i + 2] = vector_im_b[i] < 0;
-            vector_re_b[i + 1]        = add_sub(vector_re_b[i], vector_im_b[i] >>> (i + 2),
-                                                vector_direction_b[i + 2]);
-            vector_im_b[i + 1]        = add_sub(vector_im_b[i], vector_re_b[i] >>> (i + 2),
-                                                !vector_direction_b[i + 2]);
+        if (block_start) begin
+            vector_e3     <= seed_stage_1;
+            direction1_e3 <= seed_stage_0.im < 0;
+        end else begin
+            vector_e3     <= vector_stage(vector_e2, 1);
+            direction1_e3 <= vector_e2.im < 0;
         end
-        vector_direction_b[4] = vector_im_b[2] < 0;
     end
+
+    // Edge 4: stage 2
+    vector_t vector_e4;
+    logic    direction2_e4;
 
     always_ff @(posedge datapath_clk) begin
-        turn_b      <= turn_a;
-        direction_b <= {vector_direction_b, direction_a};
+        vector_e4     <= vector_stage(vector_e3, 2);
+        direction2_e4 <= vector_e3.im < 0;
+    end
+
+    // Edge 5: stage 3, for the sign of d_4 only
+    logic signed [VECTOR_BITS-1:0] last_im;
+    logic [4:3]                    direction_e5;
+
+    assign last_im = add_sub(vector_e4.im, vector_e4.re >>> 3, !(vector_e4.im < 0));
+
+    always_ff @(posedge datapath_clk) begin
+        direction_e5 <= {last_im < 0, vector_e4.im < 0};
     end
 
     // ------------------------------------------------------------------------
     // Rotated TX sample, edges 3 to 6
     // ------------------------------------------------------------------------
 
-    logic signed [11:0] x_i_e3;
-    logic signed [11:0] x_q_e3;
-    logic signed [11:0] x_i_e4;
-    logic signed [11:0] x_q_e4;
+    function automatic logic signed [ROTATE_BITS-1:0] rotate_add(input logic signed [ROTATE_BITS-1:0] a,
+                                                                 input logic signed [ROTATE_BITS-1:0] b,
+                                                                 input logic subtract);
+        return a + (b ^ {ROTATE_BITS{subtract}}) + ROTATE_BITS'(subtract);
+    endfunction
+
+    // Stage i. A clear direction bit turns by +atan(2^-i) and a set one by
+    // -atan(2^-i), the reverse of the vectoring.
+    function automatic turned_t rotate_stage(input turned_t x, input int i, input logic negative);
+        turned_t next;
+        next.i = rotate_add(x.i, x.q >>> i, !negative);
+        next.q = rotate_add(x.q, x.i >>> i, negative);
+        return next;
+    endfunction
+
+    // Half turn as a ones' complement
+    function automatic turned_t turn_over(input logic signed [11:0] i, input logic signed [11:0] q,
+                                          input logic half);
+        turned_t start;
+        start.i = ROTATE_BITS'(i ^ $signed({12{half}}));
+        start.q = ROTATE_BITS'(q ^ $signed({12{half}}));
+        return start;
+    endfunction
+
+    // Edge 3: half turn and stage 0. Sample 0 takes the seed's turn from a
+    // second stage, selected after the adders to keep the block_start decode
+    // off the adder path.
+    turned_t turned_ref;
+    turned_t turned_seed;
+    turned_t turned_e3;
+
+    assign turned_ref  = rotate_stage(turn_over(x_i, x_q, half_e2), 0, direction0_e2);
+    assign turned_seed = rotate_stage(turn_over(x_i, x_q, seed_half), 0, seed_vector.im < 0);
 
     always_ff @(posedge datapath_clk) begin
-        x_i_e3 <= x_i;
-        x_q_e3 <= x_q;
-        x_i_e4 <= x_i_e3;
-        x_q_e4 <= x_q_e3;
+        turned_e3 <= block_start ? turned_seed : turned_ref;
     end
 
-    // Edge 5: quarter turn and stages 0 and 1. A set direction bit turns by
-    // -atan(2^-i) and a clear one by +atan(2^-i).
-    logic signed [13:0] rotate_i [3];
-    logic signed [13:0] rotate_q [3];
-    logic signed [13:0] rotated_i_e5;
-    logic signed [13:0] rotated_q_e5;
-    logic [4:2]         direction_e5;
-
-    always_comb begin
-        rotate_i[0] = 14'(x_i_e4);
-        rotate_q[0] = 14'(x_q_e4);
-        if (turn_b == TURN_LEFT) begin
-            rotate_i[0] = -14'(x_q_e4);
-            rotate_q[0] = 14'(x_i_e4);
-        end else if (turn_b == TURN_RIGHT) begin
-            rotate_i[0] = 14'(x_q_e4);
-            rotate_q[0] = -14'(x_i_e4);
-        end
-        for (int i = 0; i < 2; i++) begin
-            rotate_i[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_i[i]), VECTOR_BITS'(rotate_q[i] >>> i),
-                                          !direction_b[i]));
-            rotate_q[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_q[i]), VECTOR_BITS'(rotate_i[i] >>> i),
-                                          direction_b[i]));
-        end
-    end
+    // Edges 4 and 5: stages 1 and 2
+    turned_t turned_e4;
+    turned_t turned_e5;
 
     always_ff @(posedge datapath_clk) begin
-        rotated_i_e5 <= rotate_i[2];
-        rotated_q_e5 <= rotate_q[2];
-        direction_e5 <= direction_b[4:2];
+        turned_e4 <= rotate_stage(turned_e3, 1, direction1_e3);
+        turned_e5 <= rotate_stage(turned_e4, 2, direction2_e4);
     end
 
-    // Edge 6: stages 2 to 4
-    logic signed [13:0] rotate_i_b [4];
-    logic signed [13:0] rotate_q_b [4];
+    // Edge 6: stages 3 and 4
+    turned_t turned_stage_3;
+    turned_t turned;
 
-    always_comb begin
-        rotate_i_b[0] = rotated_i_e5;
-        rotate_q_b[0] = rotated_q_e5;
-        for (int i = 0; i < 3; i++) begin
-            rotate_i_b[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_i_b[i]),
-                                            VECTOR_BITS'(rotate_q_b[i] >>> (i + 2)),
-                                            !direction_e5[i + 2]));
-            rotate_q_b[i + 1] = 14'(add_sub(VECTOR_BITS'(rotate_q_b[i]),
-                                            VECTOR_BITS'(rotate_i_b[i] >>> (i + 2)),
-                                            direction_e5[i + 2]));
-        end
-    end
+    assign turned_stage_3 = rotate_stage(turned_e5, 3, direction_e5[3]);
+    assign turned         = rotate_stage(turned_stage_3, 4, direction_e5[4]);
 
     logic signed [11:0] mu_start;
     logic signed [11:0] mult_e3;
@@ -462,7 +470,7 @@ module iqc_aligner
         always_ff @(posedge datapath_clk) begin
             sum_b    <= rows_b[28:0];
             carry_b  <= rows_b[ROW_BITS +: 29];
-            carry_e6 <= settle_pipe[5] ? (c == 0 ? rotate_i_b[3] : rotate_q_b[3]) : carry_e5;
+            carry_e6 <= settle_pipe[5] ? (c == 0 ? turned.i : turned.q) : carry_e5;
         end
 
         // Edge 7: second Horner step, the early-late difference in settle.
