@@ -1,23 +1,305 @@
+..  ==========================================================================
+..  integration.rst    Hakeon-IQC placement, supplies, test and views
+..  ==========================================================================
+
 =================================
 hakeon_iqc Integration Notes
 =================================
 
-The block is delivered flat, as one hardened macro with its SRAMs inside,
-for a top level that places it, joins its supply taps on TopMetal2 and
-times it from the views below.
+``hakeon_iqc`` is delivered flat, as one hardened macro of 2,667.17 x
+1,666.98 um in IHP SG13G2 with its 14 SRAMs inside. The top level places it,
+joins its supply taps to the chip's TopMetal2 ring, puts the converter-clock
+PLL into the keep-out at its northeast corner and times it from the views of
+section 6. The ports, packets and registers are given in the interface
+specification, and the floorplan in the floorplan sections of the design
+specification.
 
-1 Hand-off views
+The block is not signed off. Figures marked R08 come from the routed and
+filled layout of run R08, which ran the RTL of run R06. The RTL of today
+differs from it in the memory BIST broadcast stages and in the changes
+recorded with the sign-off RTL check, and has not yet been through a full
+flow run.
+
+1 Placement
+===========
+
+1.1 Outline and pins
+--------------------
+
+The block is a rectangle of 1.6:1 with its wide side horizontal. The abstract
+has its origin at the southwest die corner and is placed in R0. The core
+starts 10.08 um in from the west edge and 11.34 um in from the south edge.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge. The north edge carries the supply taps only, and no pin stands
+beside the keep-out.
+
+Each group of ports is held to an interval of its edge, as listed below. The
+intervals are measured from the south die edge on the west and east edges and
+from the west die edge on the south edge.
+
+.. table:: Pin edges
+
+   ======  ======================  ==============================================  =====
+   Edge    Interval (um)           Ports                                           Count
+   ======  ======================  ==============================================  =====
+   West    793.35 to 1,305.44      ``bb0_*``, ``bb1_*``, ``cmd_*``, ``rsp_*``,     138
+                                   ``clk_core``, ``rst_core_n``
+   East    21.34 to 783.35         ``orx_i``, ``orx_q``, ``orx_valid``             25
+   East    793.35 to 1,217.40      ``dac0_*``, ``dac1_*``, ``orx_sel``,            60
+                                   ``rst_conv_n``
+   East    1,232.28                ``clk_conv``                                    1
+   South   722.91 to 1,874.00      ``scan_*``, ``test_mode``, ``mbist_*``          21
+   ======  ======================  ==============================================  =====
+
+The baseband source and the sequencer should therefore sit west of the block,
+and the DACs and the observation receiver east of it. ``clk_conv`` enters
+15 um below the keep-out, next to the PLL.
+
+1.2 Keep-out
+------------
+
+The keep-out is 533.57 x 419.58 um at the northeast corner, from x =
+2,133.60 um and y = 1,247.40 um to the die corner. It holds a hard placement
+blockage and a routing blockage on every routing and cut layer of the block.
+Rows and power straps stop at its edges, and the block's fill stays 1 um
+(metal) and 0.43 um (Activ) away from it. It contains no cell and no metal
+(R08, keep-out search on the GDS).
+
+The keep-out is reserved for the converter-clock PLL and its own wiring. The
+PLL may use every layer there. Activ that the PLL draws on its own edge stays
+legal against the block's Activ fill. Note that the abstract of section 6
+obstructs the whole outline, keep-out included (section 8), so the
+obstruction must be cut back to the keep-out before the PLL is placed.
+
+The keep-out takes 35.0% of the northeast 800 um density window of the block.
+With only the block's own layout the window's Activ was 23.49% in R08,
+against the kit's 25%. The PLL's own Activ counts in the chip-level check of
+that window.
+
+2 Power
+=======
+
+The block has two supplies, ``VDD`` and ``VSS``. Each is fed from the chip's
+TopMetal2 ring at five taps, three on the south edge and two on the north
+edge west of the keep-out. A tap is a TopMetal2 pin of 6 x 6 um on the die
+edge, over the end of a TopMetal1 strap of its net. The taps are the only
+supply pins of the abstract, and every tap must be joined to the ring.
+
+The tap centres are listed below.
+
+.. table:: Supply taps
+
+   ======  =====  ====================================
+   Net     Edge   Tap centres, x (um)
+   ======  =====  ====================================
+   VDD     south  445.88, 1,353.08, 2,184.68
+   VDD     north  521.48, 1,579.88
+   VSS     south  408.08, 1,315.28, 2,222.48
+   VSS     north  559.28, 1,617.68
+   ======  =====  ====================================
+
+Inside the block, vertical TopMetal1 straps of 4.0 um at a pitch of 75.6 um
+run over the whole die and horizontal TopMetal2 straps of 6.0 um at the same
+pitch run over the core. A chip-level grid on TopMetal2 over the block must
+therefore follow these straps or stay off the block.
+
+The supply figures of R08 are given below. They hold only for the taps at
+the positions above, because the IR analysis uses them as its only sources.
+
+.. table:: Supply figures, R08
+
+   ================================  =======================  =====================
+   Figure                            Specification            R08
+   ================================  =======================  =====================
+   Static IR drop, workload          at most 1.6%             1.31% (14.1 mV)
+   Power, workload, slow corner      reported                 70.87 mW
+   Decap                             at least 4% of cells     5%
+   ================================  =======================  =====================
+
+3 Clocks
+========
+
+The two clocks are asynchronous to each other. Clock names equal the port
+names in every mode. The clocks are listed below.
+
+.. table:: Clocks
+
+   ============  ============  ==========  =============  ============
+   Clock         Frequency     Period      Setup margin   Hold margin
+   ============  ============  ==========  =============  ============
+   ``clk_core``  137.5 MHz     7.2727 ns   0.2182 ns      0.05 ns
+   ``clk_conv``  122.88 MHz    8.1380 ns   0.2441 ns      0.05 ns
+   both, shift   25 MHz        40.0 ns     1.2 ns         0.05 ns
+   ============  ============  ==========  =============  ============
+
+Three modes are timed. In func both clocks run at speed with ``test_mode``
+and ``scan_en`` at 0. In shift both clock ports run at 25 MHz with
+``test_mode`` and ``scan_en`` at 1. In mbist ``clk_core`` runs at speed and
+``clk_conv`` and ``rst_conv_n`` are held at 0.
+
+3.1 Port budgets
+----------------
+
+Every signal port is specified with an ``sg13g2_buf_4`` driver and a 20 fF
+load. The budgets outside the block are given below as a share of the port's
+clock period, and the minimum delay outside is 0 in every case. They count
+from the mean clock arrival at the block's registers, so the top level must
+bring each clock port in phase with the chip clock at that mean, which is the
+block's insertion delay.
+
+.. table:: Port budgets outside the block
+
+   ===========================================  ==========  =============  ==========
+   Ports                                        Clock       Share          Budget (ns)
+   ===========================================  ==========  =============  ==========
+   ``bb0_*``, ``bb1_*`` inputs                  clk_conv    0.45 period    3.662
+   ``orx_i``, ``orx_q``, ``orx_valid`` inputs   clk_conv    0.40 period    3.255
+   ``dac0_*``, ``dac1_*``, ``orx_sel`` outputs  clk_conv    0.50 period    4.069
+   ``scan_in[1:0]``, ``scan_out[1:0]``          clk_conv    0.50 period    4.069
+   ``cmd_*``, ``rsp_ready`` inputs              clk_core    0.50 period    3.636
+   ``cmd_ready``, ``rsp_*`` outputs             clk_core    0.50 period    3.636
+   ``mbist_done``, ``mbist_fail`` outputs       clk_core    0.50 period    3.636
+   ``scan_in[7:2]``, ``scan_out[7:2]``          clk_core    0.50 period    3.636
+   ``scan_en``, ``test_mode`` inputs            clk_core    0.50 period    3.636
+   ===========================================  ==========  =============  ==========
+
+``rst_core_n``, ``rst_conv_n`` and ``mbist_start`` are asynchronous. They
+are held to 7.0 ns from pin to first flop without hold checks, and may change
+at any time.
+
+3.2 Clock tree
+--------------
+
+The clock tree figures of R08 are given below. The insertion delay is well
+above the tree's target, and the chip clock must be skewed to it.
+
+.. table:: Clock tree, R08
+
+   ==============================================  ===============  ========
+   Figure                                          Target           R08
+   ==============================================  ===============  ========
+   Mean insertion delay, ``clk_core``, slow        at most 2.0 ns   3.85 ns
+   Mean insertion delay, ``clk_core``, fast        at most 2.0 ns   1.70 ns
+   Port skew, ``clk_core``, slow                   at most 0.5 ns   0.46 ns
+   ==============================================  ===============  ========
+
+4 Resets and power-up
+=====================
+
+Each domain has its own active-low reset pin, which is synchronized into the
+domain on both edges. A domain enters reset on the second edge of its clock
+after the pin falls and leaves it on the second edge after the pin rises.
+Each clock must run while its reset is low. Both resets have the same
+minimum length, given below.
+
+.. table:: Resets
+
+   ===============  ==========  ================================================
+   Reset            Clock       Minimum length
+   ===============  ==========  ================================================
+   ``rst_core_n``   clk_core    32 cycles of ``clk_conv`` (261 ns)
+   ``rst_conv_n``   clk_conv    32 cycles of ``clk_conv`` (261 ns)
+   ===============  ==========  ================================================
+
+The length covers 32 cycles of ``clk_core`` and the handshakes between the
+domains. In ``test_mode`` the synchronizers are bypassed and the pins drive
+the resets directly.
+
+After power-up the coefficient tables and statistics bins hold random data,
+and the sequencer must run memory BIST before it writes the first state.
+The sequence is:
+
+1. Start both clocks and hold both resets low for at least 261 ns.
+2. Release both resets.
+3. Run BIST (section 5) and wait for ``mbist_done`` or the BIST event.
+4. Write each chain's table entries, then ``STATE0`` and ``STATE1``.
+5. Set ``CTRL.engine`` and ``CTRL.capture``.
+
+BIST leaves every table entry and bin zero, so the chains run pass-through
+until a set is loaded. A later core reset keeps the tables and bins and needs
+no BIST.
+
+5 Memory BIST
+=============
+
+5.1 Operation
+-------------
+
+BIST runs a March C- test on all 14 macros at once through their BIST ports
+and then writes zero to every word. It can be started in two ways:
+
+- from the test pins, by a rising edge on ``mbist_start``, which is
+  synchronized to ``clk_core`` and needs no timing relation to it.
+- by command, by writing 1 to bit 0 of the ``BIST`` register (16'h008).
+
+A start is accepted only at a block boundary, once the engine and the loader
+have finished and capture has stopped, so the time to ``mbist_done`` depends
+on the traffic. When BIST ends, ``mbist_done`` rises and stays high until the
+next start, ``mbist_fail`` shows whether any macro failed, ``BIST_RESULT``
+(16'h009) holds one fail bit for each macro and a BIST event is sent.
+``mbist_done`` falls at the next start. BIST takes fewer than 40,000
+core cycles.
+
+For a test from the pins alone, the block is put in the mbist mode
+(``test_mode`` and ``scan_en`` at 0, ``clk_conv`` stopped and ``rst_conv_n``
+held low), ``clk_core`` runs, ``rst_core_n`` is released, and an edge on
+``mbist_start`` starts the test. ``mbist_done`` and ``mbist_fail`` are read
+once ``mbist_done`` is high.
+
+The fail bits follow the macro order below.
+
+.. table:: BIST fail bits
+
+   ====  ======  ====  ======  ====  ======  ====  ======
+   Bit   Macro   Bit   Macro   Bit   Macro   Bit   Macro
+   ====  ======  ====  ======  ====  ======  ====  ======
+   0     TX0L    4     LB0L    8     STAT0   12    COEF0
+   1     TX0H    5     LB0H    9     STAT1   13    COEF1
+   2     TX1L    6     LB1L    10    STAT2
+   3     TX1H    7     LB1H    11    STAT3
+   ====  ======  ====  ======  ====  ======  ====  ======
+
+5.2 Results on the RTL testbench
+--------------------------------
+
+The figures below are from the top-level testbench on the RTL, with the
+broadcast stages of the design specification (section 4.2). They are
+counted in core cycles from the start command or pin edge to ``mbist_done``.
+In every case the March C- pattern was applied to each of the 14 macros.
+After each run the bench read the tables and bins back and found them zero,
+except in a faulty macro or in an entry that the bench had written again.
+
+.. table:: BIST on the RTL testbench
+
+   ===================================================  ===========  =================
+   Start                                                Source       Cycles to done
+   ===================================================  ===========  =================
+   During capture                                       command      2,835
+   Right behind a load, engine running                  command      12,027
+   While traffic runs                                   mbist_start  10,416
+   End trial, capture of chain 0 running                command      6,664
+   Test mode mbist, ``clk_conv`` stopped                mbist_start  2,830
+   After power-up, with faults                          command      2,833
+   ===================================================  ===========  =================
+
+In the fault run every one of the 14 macros was given a fault, and BIST
+reported each of them as failed, in ``BIST_RESULT``, on ``mbist_fail`` and in
+the event. A second start in the same run gave the same result.
+
+These are RTL figures. The RTL of run R08 passed its BIST in the gate-level
+bench on both netlists of that run, but the staged BIST of today's RTL has not
+run on a final netlist. That run belongs to the next full sign-off run.
+
+6 Hand-off views
 ================
 
-The views for integration are built from the finished layout by
-``make views`` (rules in ``flow/views.mk``, commands in ``flow/views.tcl``)
-and are written to ``build/hakeon_iqc/views/``. ``VIEWS_FROM`` names the
-folder that holds ``final.odb`` and ``final.gds`` and defaults to
-``build/hakeon_iqc``. Every OpenROAD and OpenSTA session runs at 4 threads.
-The target fails when a view is missing or empty, or when a read-back below
-fails.
+The views are built from the finished layout by ``make views`` and are
+written to ``build/hakeon_iqc/views/``. ``VIEWS_FROM`` names the folder that
+holds ``final.odb`` and ``final.gds`` and defaults to ``build/hakeon_iqc``.
+The target fails when a view is missing or empty, when a read-back below
+fails or when the spare list fails.
 
-The views are listed in the table below.
+The views are listed below.
 
 .. table:: Hand-off views
 
@@ -38,15 +320,15 @@ The views are listed in the table below.
    ``hakeon_iqc_func.sdc``     Functional mode
    ``hakeon_iqc_shift.sdc``    Scan shift mode
    ``hakeon_iqc_mbist.sdc``    Memory BIST mode
+   ``hakeon_iqc_spares.txt``   Spare cells for metal ECOs (section 7)
    ==========================  ==================================================
 
-1.1 Corners
+6.1 Corners
 -----------
 
 Each corner is built in OpenROAD sessions of its own, with only that corner's
-Liberty files loaded. A session with several corners would give the fast
-model the slow corner's clock-to-output delays. The corners are given in the
-table below.
+Liberty files loaded, because a session with several corners gives the fast
+model the slow corner's clock-to-output delays. The corners are given below.
 
 .. table:: Corners of the timing models and parasitics
 
@@ -58,82 +340,153 @@ table below.
    fast    ``fast_1p32V_m40C``     ``fast_1p32V_m55C``         x 0.88
    ======  ======================  ==========================  ===============
 
-The parasitics are extracted with the platform's rules
-(``IHP_rcx_patterns.rules``), which are nominal only. The coupling and ground
-capacitance of the slow and fast corners are scaled by ``adjust_rc``, as in
-the sign-off timing, and the resistance stays nominal. The via resistances
-are set from the technology LEF before extraction, because the RC settings of
-the flow leave smaller values in the database. The layout is flat and many
-names contain a slash, so the SPEF divider is a bar (``*DIVIDER |``).
+The parasitics are extracted with the platform's nominal rules
+(``IHP_rcx_patterns.rules``). The coupling and ground capacitance of the slow
+and fast corners are scaled as in the sign-off timing, and the resistance
+stays nominal. The via resistances are set from the technology LEF before
+extraction, because the flow's RC settings leave smaller values in the
+database. Many names of the flat netlist contain a slash, so the SPEF divider
+is a bar (``*DIVIDER |``).
 
-1.2 Netlist, constraints and models
+6.2 Netlist, constraints and models
 -----------------------------------
 
 The netlist leaves out the cells that carry no logic: fillers
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``), decap (``sg13g2_decap_4``,
 ``sg13g2_decap_8``) and antenna diodes (``sg13g2_antennanp``). The kit has no
 tap cells. The parasitics still name the diodes' pins, so a reader of the
-SPEF with this netlist reports them as not found (928 warnings for the 159
-diodes of R06), and their pin capacitance is not counted.
+SPEF with this netlist reports them as not found, and their pin capacitance
+is not counted.
 
-Each mode's SDC is read with the three corners' parasitics and written back by
-``write_sdc``. The sourced files, variables and port budgets are then resolved
-to plain SDC, with the reference pin that the budget procedures chose for each
-clock. The timing models are written from the func SDC with its
-``set_driving_cell`` commands taken out, because ``write_timing_model`` would
-add the clock port's driving cell to every arc. The derates of the SDC stay in
-the models. ``test_mode`` and ``scan_en`` are held at 0 in the func mode, so
-the models carry no arcs for them.
+Each mode's SDC is read with the three corners' parasitics and written back
+by ``write_sdc``, with its sourced files, variables and port budgets resolved
+to plain SDC. The timing models are written from the func SDC without its
+``set_driving_cell`` commands, because ``write_timing_model`` would add the
+clock port's driving cell to every arc. The derates stay in the models.
+``test_mode`` and ``scan_en`` are held at 0 in the func mode, so the models
+carry no arcs for them.
 
-1.3 Read-back on run R06
-------------------------
+6.3 Read-back
+-------------
 
-The views were built from the final layout of run R06. The abstract is read
-back by ``read_lef`` in OpenROAD. At each corner the netlist is linked in
-OpenSTA with the corner's Liberty files and parasitics, timed with the func
-SDC, and then given the shift and mbist SDCs. The timing model of each corner
-is read by ``read_liberty`` in OpenSTA under a one-cell top, where the arc
-from ``clk_core`` to ``rsp_valid`` is reported with a 20 fF load.
+The abstract is read back by ``read_lef`` in OpenROAD. At each corner the
+netlist is linked in OpenSTA with the corner's Liberty files and parasitics,
+timed with the func SDC and then given the shift and mbist SDCs. The timing
+model of each corner is read under a one-cell top, where the arc from
+``clk_core`` to ``rsp_valid`` is reported with a 20 fF load.
 
-The results are given in the table below. The worst slacks agree with the
-sign-off figures of R06 to 1 ps.
+The read-back of the R08 views is given below, against the sign-off figures
+of the same run. The same read-back of the R06 views agreed with R06's
+sign-off to 1 ps.
 
-.. table:: Read-back of the R06 views
+.. table:: Read-back of the R08 views, func mode
 
-   ======  ===========  ===========  =====================  ====================
-   Corner  Setup (ns)   Hold (ns)    clk_core to rsp_valid  clk_core to rsp_valid
-                                     rise (ns)              fall (ns)
-   ======  ===========  ===========  =====================  ====================
-   slow    -2.289       -0.536       4.29                   4.12
-   typ     1.025        -0.471       2.67                   2.56
-   fast    1.673        -0.423       1.78                   1.72
-   ======  ===========  ===========  =====================  ====================
+   ======  ==========  ==========  ==========  ==========  ===================
+   Corner  Setup (ns)  Hold (ns)   Sign-off    Sign-off    clk_core to
+                                   setup (ns)  hold (ns)   rsp_valid, rise and
+                                                           fall (ns)
+   ======  ==========  ==========  ==========  ==========  ===================
+   slow    -1.707      -0.510      -1.7075     -0.51018    5.23, 5.09
+   typ     1.135       -0.211      1.130       -0.21073    3.27, 3.16
+   fast    1.905       -0.142      1.908       -0.14205    2.19, 2.15
+   ======  ==========  ==========  ==========  ==========  ===================
 
-The abstract measures 2667.17 um x 1666.98 um, with 247 pins and
-obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2. Each model holds
-104 clock-to-output arcs, 139 setup and 134 hold arcs. Of the drivers, 1712
-carry no parasitics: the outputs of the spare cells and the unused SRAM read
-ports, which have no wires. 18 more are annotated in part, which was not
-traced further. The views were not read by a tool outside the
-OpenROAD suite.
+The R08 abstract measures 2,667.17 x 1,666.98 um with 247 pins. In the
+read-back, 1,769 drivers carry no parasitics and 15 are annotated in part.
+For the R06 views the unannotated drivers were traced to the open outputs of
+the spare cells and the unused SRAM read ports. The R08 SPEF names the pins
+of 193 antenna diodes that the netlist leaves out, which gives 1,077 warnings
+at each corner.
 
-1.4 Read-back on run R08
-------------------------
+The views target of the flow now also fails on a driver that has loads but no
+parasitics. Built again from R08's layout, it stops at the func SDC on four
+such nets: the output of the cloned BIST clock gate
+(``clone_1_u_mbist/u_bist_gate/u_cell``), whose net OpenSTA does not find in
+the SPEF, and the outputs of ``delaybuf_23_clk_core``, ``load_slew41567`` and
+``load_slew41884``. The R08 views above were built before this check, so
+they carry these four nets without parasitics. The views were not read by a
+tool outside the OpenROAD suite.
 
-The views were built again from the final layout of run R08 and read back in
-the same way. The netlist's worst slacks in the func mode are given in the
-table below, against the sign-off figures of the same run.
+7 Spare cells
+=============
 
-.. table:: Read-back of the R08 views
+Spare groups stand on a grid of 14 columns and 8 rows over the die, so that
+every cell lies within 150 um of a group. A cell that placement leaves
+farther than 140 um from every group gets a group of its own beside it. Every
+spare input is tied low through the group's ``sg13g2_tielo`` cells, and every
+output is open. The spare flops are outside the scan chains and the clock
+trees.
 
-   ======  ===========  ===========  =====================  ====================
-   Corner  Setup (ns)   Hold (ns)    Sign-off setup (ns)    Sign-off hold (ns)
-   ======  ===========  ===========  =====================  ====================
-   slow    -1.707       -0.510       -1.7075                -0.51018
-   typ     1.135        -0.211       1.130                  -0.21073
-   fast    1.905        -0.142       1.908                  -0.14205
-   ======  ===========  ===========  =====================  ====================
+``make views`` writes ``hakeon_iqc_spares.txt`` with ``scripts/spare_list.tcl``
+from ``final.odb``. It lists every instance named
+``spare_<group>_<index>`` and every tie cell of a group
+(``spare_<group>_tie<n>``), with its master, the lower-left corner of its
+outline, orientation, placement status and its tied inputs, then the count
+by master and the box of each group. The list fails, and is not copied to the
+views, when no spare is found or when any spare input is not driven by a tie
+cell or a supply net.
 
-The cloned BIST clock gate ``clone_1_u_mbist/u_bist_gate/u_cell`` has an
-output net of the same name, which OpenSTA does not find when it reads the
-SPEF, so that net carries no parasitics in the read-back.
+The list from R08's final layout is summarized below. Every input of the
+1,740 cells was tied, and no spare output had a load.
+
+.. table:: Spare cells, R08
+
+   ==================  =====
+   Master              Count
+   ==================  =====
+   ``sg13g2_nand2_2``  116
+   ``sg13g2_nor2_2``   116
+   ``sg13g2_inv_4``    116
+   ``sg13g2_buf_4``    116
+   ``sg13g2_mux2_1``   116
+   ``sg13g2_a21oi_2``  116
+   ``sg13g2_xor2_1``   116
+   ``sg13g2_and2_2``   116
+   ``sg13g2_o21ai_1``  116
+   ``sg13g2_dfrbp_1``  232
+   ``sg13g2_tielo``    464
+   Total               1,740
+   ==================  =====
+
+R08 holds 116 groups of 15 cells: the 112 groups of the grid and 4 added
+beside cells out of reach (groups 112 to 115). On a copy of the R08 database
+with the select input of ``spare_57_4`` (``sg13g2_mux2_1``) disconnected, the
+list reported that pin as not tied and the target failed. On the placed
+database before the spares are made, it found no spare and failed.
+
+A spare used by a metal ECO loses its tie, so the list must be written
+before the ECO, or it will fail on the used cell.
+
+8 Known limitations
+===================
+
+The block is not signed off. The sign-off command's verdict on R08 was
+SIGNOFF FAIL with 22 checks passed, and slack, electrical, DRC and the RTL
+check stay open. The open items that concern integration are listed below.
+
+.. table:: Known limitations
+
+   ==============================  ==============================  ====================================================
+   Item                            Figure                          Note
+   ==============================  ==============================  ====================================================
+   Setup, ``clk_core``, slow       -1.71 ns, 636 endpoints (R08)   nets that detour round the SRAM stacks, func and
+                                                                   mbist modes
+   Setup, ``clk_conv``, slow       +0.001 ns (R08)                 no margin
+   Hold                            -0.51 ns slow, -0.21 ns typ,    BIST data and address pins of the loopback SRAMs,
+                                   -0.14 ns fast (R08)             behind the cloned BIST clock gate
+   Electrical                      147 slew, 17 load (R08, slow)   the same detoured nets, SRAM data and BIST inputs
+   Clock insertion delay           3.85 ns mean (R08, slow)        target 2.0 ns, port skew 0.46 ns against 0.5 ns
+   Activ density, NE window        23.49% against 25% (R08)        the window holds the keep-out
+   RTL check                       800 of 8,999 registers (R08)    R06 RTL, passes on today's synthesized netlist,
+                                                                   not yet on a final netlist
+   Size                            79,835 cells at synthesis       specification ceiling 64,000
+   Staged BIST                     RTL bench only                  not yet run on a final netlist (section 5.2)
+   Abstract                        whole outline obstructed        keep-out included, must be cut for the PLL
+   Views                           4 loaded nets unannotated       R08 views, section 6.3
+   Netlist                         193 diodes left out (R08)       SPEF still names their pins
+   Supply taps                     five a rail                     IR figures hold only for these positions
+   ==============================  ==============================  ====================================================
+
+Not yet measured: the chip-level density of the northeast window with the
+PLL in place, the block's timing and IR drop with the chip's ring and grid,
+and the views read by tools outside the OpenROAD suite.

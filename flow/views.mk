@@ -14,7 +14,8 @@ VIEWS_FILES = $(VIEWS)/$(DESIGN_NAME).lef \
               $(VIEWS)/$(DESIGN_NAME).v \
               $(VIEWS)/$(DESIGN_NAME).gds \
               $(foreach c,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(c).lib $(VIEWS)/$(DESIGN_NAME)_$(c).spef) \
-              $(foreach m,$(VIEWS_MODES),$(VIEWS)/$(DESIGN_NAME)_$(m).sdc)
+              $(foreach m,$(VIEWS_MODES),$(VIEWS)/$(DESIGN_NAME)_$(m).sdc) \
+              $(VIEWS)/$(DESIGN_NAME)_spares.txt
 
 VIEWS_OPENROAD = NUM_CORES=$(VIEWS_THREADS) openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_STA      = -no_init -no_splash -threads $(VIEWS_THREADS) -exit
@@ -63,6 +64,14 @@ views: $(VIEWS_FILES)
 
 $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(VIEWS_FROM)/final.odb flow/views.tcl
 	$(call views_step,VIEW_STEP=abstract $(VIEWS_OPENROAD) flow/views.tcl,abstract)
+
+# The list is copied to the views only when every spare input is tied, and
+# a failing list stays in the work folder to be read.
+$(VIEWS)/$(DESIGN_NAME)_spares.txt: $(VIEWS_FROM)/final.odb scripts/spare_list.tcl
+	$(call views_step,SPARE_DB=$(abspath $<) SPARE_LIST=$(abspath $(VIEWS_WORK))/spares.txt \
+	  $(VIEWS_OPENROAD) scripts/spare_list.tcl,spares)
+	@grep -q "^spares: PASS" $(VIEWS_WORK)/spares.log
+	cp $(VIEWS_WORK)/spares.txt $@
 
 $(VIEWS)/$(DESIGN_NAME).gds: $(VIEWS_FROM)/final.gds
 	@mkdir -p $(VIEWS)
