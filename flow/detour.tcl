@@ -59,6 +59,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[lindex $pins 0] getNet]
+
+  # The tree stage held every clock net. These buffers still belong to the
+  # tree, so the BIST clock net is opened for them and held again below.
+  $net setDoNotTouch 0
   set box [[lindex $pins 0] getBBox]
   set outline [$inst getBBox]
   set x [expr {[$box xMin] - round(2 * $dbu)}]
