@@ -406,6 +406,19 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# The tree builder clones the BIST clock gate, which drives 22 SRAM clock
+# pins, under a name that keeps the original's hierarchy
+# (clone_1_u_mbist/u_bist_gate/u_cell). The SPEF reader takes its slashes
+# for hierarchy and leaves the clone's nets without parasitics, so the
+# clone is given a flat name.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clone_* $name] && [string first / $name] >= 0} {
+    $inst rename [string map {/ _} $name]
+    puts "tree: clock gate clone $name renamed"
+  }
+}
+
 # The builder drives up to 32 clusters from the root buffer of a small
 # gated tree. Such loads are split by position into groups of 8 at most,
 # each behind a buffer of the driver's own size.
