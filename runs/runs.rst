@@ -26,6 +26,7 @@ the slow corner, over both clocks.
    R06    c7f7e48   GDS          -2.289 (both)         -855.3 (both)         -0.536  0 (grt)     95108  73,586, 1,456,892
    R07    trial     ECO          -1.949 (own ext.)     n/a                   -0.479  0 (grt)     n/a    n/a
    R08    034acbb   GDS          -1.708 / +0.001       -190.5 (both)         -0.510  0 (grt)     1      73,586, 1,475,791
+   R09    1ab8752   global rt.   -3.334 / +0.134 (b)   -128.1 / 0 (b)        n/a     see text    n/a    76,982, 1,077,471 (c)
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -40,6 +41,12 @@ own extraction and no sign-off run (``r07_clock_trial.rst``). R08 is the
 second full pass, with clock entries into the SRAM channels, ECO repair and
 the tiled fill (``r08_channels.rst``, reports in ``r08/``); its flow is that
 of commit 615cd51 up to the routed layout.
+
+R09 is the first build after the R08 review (``r09_closure.rst``, placed
+picture ``r09_placed.png``): (b) the flow's own figures after the tree
+stage with placement parasitics, (c) at synthesis without ABC's buffers.
+Its detour stage's global route was still in its congestion iterations
+when the session's work was recorded.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R08. The

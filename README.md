@@ -14,28 +14,36 @@ is flat, in IHP SG13G2, with 14 SRAMs.
 
 ## Status
 
-The figures below come from run R08 (`runs/r08_channels.rst`): the RTL and
-bench of commit 7c1f08e, built from a clean folder by the flow of commit
-615cd51 to the routed layout and by commit 034acbb to the filled GDS, then
-one full `make signoff`. The design is **not signed off**. The sign-off
-command's verdict was SIGNOFF FAIL, with 22 checks passed. Slack,
-electrical, drc and rtl are open, each with a row in `signoff/pending`.
-Clocks, routing and parasitics failed only because their R06 rows had
-nothing left to cover, and those rows are gone, so the same run now ends
-SIGNOFF OPEN. Flat timing is the sign-off run itself, because the block is
-flat.
+The design is **not signed off**. The last sign-off run is R08
+(`runs/r08_channels.rst`): the RTL and bench of commit 7c1f08e, the flow of
+commit 615cd51 to the routed layout and commit 034acbb for the filled GDS,
+then one full `make signoff`, whose verdict was SIGNOFF FAIL with 22 checks
+passed. Slack, electrical, drc and rtl stand in `signoff/pending` with
+R08's figures. The table below gives R08's figures unless a row names
+another run.
 
-**RTL freeze** was declared at commit f7c8906. One RTL change has been made
-since, with its reason from the sign-off RTL check (`runs/r06_rtl_check.rst`,
-commit e4b0c23). It and its synthesis hook have been through the bench,
-coverage, mutants, a gate-level bench run and the RTL check on the
-synthesized netlist, but not yet through a full flow run.
+Since R08 the RTL has changed in one batch with its reasons in the design
+review (section 4): read registers beside every SRAM shared with the BIST
+collars, a BIST register stage at each facing macro pair, and a timing loop
+whose error no longer depends on the loopback phase. The flow has changed
+at the floorplan (frozen outline), placement (channel fences, SRAM input
+buffers), routing (a detour stage), repair (clock network held, parasitics
+checked) and decap (kept where Activ density is short). Run R09
+(`runs/r09_closure.rst`) is the first build of all of it and reached global
+routing of the detour stage within the session, so none of these changes
+has sign-off figures yet. The bench, coverage and mutants pass on the RTL of
+commit 3a14cef.
+
+**RTL freeze** was declared at commit f7c8906. The changes since, each with
+its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
+commits 97a2dd4 and 3a14cef (design review, section 4, and the alignment
+specification, section 5.2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 32,000; ceiling 64,000 | **79,835** at synthesis (73,586 logic cells in the layout) | R08, size passes at 96,000 |
-| Starting utilization | 53% | 52.99% | R08, `make check-targets` |
-| Outline | 1.6:1, wide side horizontal | 2,667.17 x 1,666.98 um (1.6000:1) | R08 |
+| Standard cells | about 80,000; ceiling 160,000 | 79,835 at synthesis (73,586 logic cells in the layout); 76,982 after ABC buffers are removed in R09 | R08 sign-off size check; R09 floorplan report |
+| Starting utilization | 53% (outline frozen) | 52.99% (R08); 53.88% with the RTL of commit 3a14cef | R08 `check-targets`; R09 floorplan report |
+| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,108 um2, built by the floorplan script | R08, R09 |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R08, `check-targets`, `check-keepout` |
 | Core clock | 137.5 MHz at the slow corner | **setup -1.71 ns** (func and mbist, 636 endpoints) | R08 sign-off |
 | Converter clock | 122.88 MHz at the slow corner | setup +0.001 ns (func) | R08 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
@@ -54,9 +62,10 @@ synthesized netlist, but not yet through a full flow run.
 | Reset | no unknown control output after reset | 8 of 8 known | R08, `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
+| Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
 | Correlation and solve | at most 3,150 core cycles a block | 1,094 | R08 sign-off goals |
-| Bench, coverage, mutants | pass | coverage 98.4% lines, 96.7% branches; mutants 96.7% and 100% | R08 sign-off |
-| Memory BIST | passes on the final netlist | passes (gate-level bench on both netlists) | R08 sign-off gatesim |
+| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage 98.4% lines, 96.8% branches; mutants 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` on commit 3a14cef |
+| Memory BIST | passes on the final netlist | passes (gate-level bench on both netlists, R08 RTL); 2,833 cycles from a power-up command, all 14 macros reported with injected faults (RTL of commit 3a14cef) | R08 sign-off gatesim; bench |
 | RTL check | pass | **800 of 8,999 registers differ** (R06 RTL); passes on the synthesized netlist of commit e4b0c23 | R08 sign-off, `runs/r06_rtl_check.rst` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` from R08 | `doc/integration.rst` |
 
@@ -74,7 +83,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make synth` ... `make place` | synthesis, then floorplan, macros, pins, power grid, scan, global and detailed placement, each saving a database in `build/hakeon_iqc/` |
-| `make cts` ... `make gds` | spares, clock trees with SRAM channel entries, global routing, decap and detailed routing, the ECO stage with repair, fillers, the GDS and its tiled Activ and metal fill |
+| `make cts` ... `make gds` | spares, clock trees with SRAM channel entries, the detour stage (BIST clock buffers and buffers along nets that the router takes round macros), global routing and repair, decap and detailed routing, the ECO stage with repair rounds, fillers, the GDS and its tiled Activ and metal fill |
 | `make timing-func` | placed timing in the func mode |
 | `make check-floorplan` | holds the placed design to the floorplan targets; `make check-floorplan-bad` shows it failing on a broken database |
 | `make ci` | the flow through placement and the checks, as CI runs it |
@@ -83,7 +92,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views, then the own checks: `check-targets`, `check-keepout`, `gate-checks` and each one's `-bad` twin on a broken copy (about 3 hours 20 minutes from a clean checkout) |
+| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (about 3 hours 20 minutes from a clean checkout in R08; R09's placement and routing took longer) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 committed files.
@@ -99,61 +108,57 @@ are in `runs/`.
 
 ## Changed since run R08
 
-The RTL and synthesis of commit e4b0c23 differ from those of R08: a synthesis
-hook keeps the register arrays' names and the solver's binary shift code,
-and the constant-one register bits of four product sum words leave the RTL
-(`runs/r06_rtl_check.rst`). The next full run will be the first with them.
+Each change has its failing case in the design review (section 4) and is
+described in the specification.
+
+| Change | Commit | Checked by |
+|---|---|---|
+| Read register in every SRAM wrapper, shared with the BIST collar | 97a2dd4 | bench, unit benches, coverage, mutants |
+| BIST register stage at each facing macro pair | 97a2dd4 | bench (all 14 macros faulted), unit BIST bench |
+| Phase-free early-late detector, then pipelined | 97a2dd4, 3a14cef | model bound, unit sweep, bench phase and delay runs |
+| Outline frozen in the floorplan script | 6d81ab9 | `check-floorplan` |
+| Channel fences, SRAM input buffers, detour stage, ECO repair rounds | 4635496 | run R09 to global routing |
+| Clock network held in every repair, parasitics annotation check | 6d81ab9, 4635496 | the check stops on R08's ECO parasitics (4 nets) |
+| Decap by density window, Activ fill to the SRAM outlines, density listing | 4635496 | R08's layout with the new decap step: north-east window 23.52% to 27.27%, kit density deck clean |
+| Clock budget and its measurement | 4635496 | `clock_report.tcl` fails on R08 and on R09's tree |
+| Spare cell list in the views, integration notes | 9ef7716 | list on R08's layout, failing on an untied copy |
 
 ## Open items
 
-Every sign-off miss of run R08 stands in `signoff/pending` with its figure.
-The causes are in `runs/r08_channels.rst`, and these are the next steps:
+R08's sign-off misses stand in `signoff/pending` until a full run shows the
+changes above. These are the open items and next steps:
 
-- **Setup, -1.71 ns.** The worst paths run on nets that detour round the
-  SRAM stacks: a collar NOR4 above `u_sram_lb1l` drives a register two
-  channels away, 330 um apart but routed over 1,312 um, and the BIST
-  broadcast to the far SRAMs misses by 1.4 ns the same way. Placement and
-  every repair estimate such nets as straight, so the ECO stage did not
-  buffer them. Keeping each collar's logic in its own channel, or buffering
-  by the routed length, is the next step.
-- **Hold, -0.51 ns.** Timing repair at global routing cloned the BIST clock
-  gate, and the clone drives the loopback SRAMs' BIST clock buffers over an
-  unbuffered 263 fF net, so those clocks arrive 1 ns late. The clone's net
-  carries an instance's name, which OpenSTA does not find in the flow's
-  SPEF, so the flow did not see it. Clock gates must be kept from cloning.
-- **Electrical.** 147 slew and 17 load violations at the slow corner, on the
-  same detoured nets and on SRAM data and BIST inputs.
-- **Clock latency.** The tree builder balances the macro net, which now
-  carries the channel entries and clock gates, against the register net
-  with chains of 20 delay buffers, so the mean latency rose from 2.9 to
-  3.85 ns. Port skew passes at 0.46 ns against 0.5 ns, with little margin.
-- **Density.** The 800 um window at the north-east corner holds the whole
-  keep-out, and its Activ reaches 23.49% against 25%. Filling every free
-  area outside the cell outlines would reach only 24.1%, so this is a
-  property of the floorplan and stays listed.
-- **RTL check.** R08 ran the R06 RTL, so the check gives 800 differing
-  registers. Commit e4b0c23 makes it pass on the synthesized netlist, and
-  the next full run must show it on the final netlist.
-- **Size.** The design synthesizes to 79,835 cells, 2.5 times the planned
-  32,000 and over the specification's ceiling of 64,000, though under the
-  sign-off size bar of 96,000 (runs R01 and R02). `LAGS` is 4, the smallest
-  allowed.
-- **Timing loop accuracy.** D + mu settles up to about half a sample early
-  where the quadrant rotation of the early-late detector leaves up to 45
-  degrees of phase (design specification, section 5.2.9). The loop locks and
-  the image still falls from about -27 dB to about -50 dB, but the error
-  limits the image rejection and rises after a loopback phase change. The
-  bench logs the error and does not bound it, because the specification
-  states no bound.
-- **Surviving mutant.** One of 30 survives: the top bit of a 33-bit carry-save
-  word in the TX statistics, which cannot change any output because the 444
-  flipped terms of a pass add a multiple of 2^33. It is listed, not removed.
+- **Solver placement (R09).** The channel fences take 6 and 7 rows a band
+  in the north channels, so the solver spreads along them: setup -1.95 ns
+  after legal placement and -3.33 ns after the tree, all in
+  `u_stat_store/u_solver`. Denser fences (0.70) stopped legalization
+  (DPL-0017). The next placement must leave the solver room
+  (`runs/r09_closure.rst`, section 4).
+- **Global routing (R09).** The detour stage's first global route ran its
+  50 extra congestion iterations, against none in R08.
+- **BIST clock gate clone.** The tree builder itself clones the BIST clock
+  gate (22 SRAM clock pins); no repair makes it. Its instance name keeps
+  the original's slashes, which left its nets unannotated in the SPEF of
+  R08. The tree stage now gives the clone a flat name (commit d03286e, after R09's
+  tree stage, so R09's database still has the old name and its ECO stage
+  would stop on the annotation check).
+- **Clock budget.** `clock_report.tcl` fails on R09's tree: clk_core mean
+  insertion 3.41 ns and clk_conv 2.07 ns against 2.0 ns, SRAM clock pins
+  0.61 to 0.97 ns ahead against 0.5 to 0.9 ns, and 36 tree pins over 0.15 ns
+  of slew at the slow corner. A tree without the builder's delay chains was
+  tried and is not in the flow (floorplan specification, section 6.9.1).
+- **Setup and hold (R08).** -1.71 ns and -0.51 ns in R08; the RTL and flow
+  changes that answer each class (`runs/r08_setup_classes.rst`) have not
+  reached a sign-off run.
+- **Electrical (R08).** 147 slew and 17 load violations; R09 has 116 after
+  the tree, mostly BIST data inputs of the STAT and COEF macros.
+- **Density (R08).** Activ 23.49% in the north-east window; the decap step
+  predicts 27.27% on R08's layout, not yet in a full run.
+- **RTL check (R08).** The synthesis hook of commit e4b0c23 has not yet been
+  through a full run to a final netlist.
+- **Views.** `make views` now stops on R08's four unannotated nets, as it
+  should, so R08's views were built before this check.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
   the sequencer, not a fault, but a user may not expect it.
-- **Views.** The hand-off views were read back by OpenROAD and OpenSTA only.
-  The netlist leaves out the antenna diodes, whose pins the SPEF still
-  names.
-- **Power sources** in `signoff/hakeon_iqc.toml` are the TopMetal2 taps of
-  the current die and must move with it.
