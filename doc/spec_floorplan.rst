@@ -249,9 +249,14 @@ width. The members of a channel are found from the netlist, as listed below.
 
 The fence of a channel is two bands of whole rows, one along each pin edge,
 over the width that both macros share. A band holds half the members' cell
-area at a density of 0.4, and at least 2 rows. At least 2 rows must stay free
+area at a density of 0.55, and at least 2 rows. At least 2 rows must stay free
 between the bands, so that the middle of the channel remains open to other
-logic and to repair buffers, which belong to no fence. The fences are made
+logic and to repair buffers, which belong to no fence. The north channels
+also hold the solver. At a density of 0.4 their bands took 6 and 7 rows of
+the 21, and the solver spread along the channel (setup -1.95 ns after legal
+placement in run R09). At 0.55 they take 4 and 5 rows and the same
+placement misses by 0.11 ns on 3 endpoints. At 0.7 legalization could not
+place every collar cell. The fences are made
 after global placement, because the placer does not converge with bands this
 thin. Each member is then moved into the nearest band of its channel, and
 legalization keeps every other cell out of the bands. A collar or stage that

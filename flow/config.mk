@@ -112,8 +112,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Channel fences hold each SRAM's wrapper, collar and BIST stage at this
-# density, below the placer's target, so that later sizing still fits.
-export CHANNEL_FENCE_DENSITY  = 0.40
+# density. At 0.40 the north channels' bands left the solver too few rows,
+# and at 0.70 legalization could not place every collar cell.
+export CHANNEL_FENCE_DENSITY  = 0.55
 export SRAM_INPUT_BUFFER      = sg13g2_buf_4
 
 # Setup repair after legal placement aims past zero, because the clock tree

@@ -102,20 +102,40 @@ A trial placement of R09's scan database with the fences at 0.70 density
 
    [ERROR DPL-0017] cannot place instance u_collar_coef0/_138_.
 
-The next placement must therefore leave the solver room, either by
-fencing only the registers that face the macro pins, with the collars'
-compare logic outside, or by a region of its own for the solver below the
-north rows.
+A second trial at 0.55 (3 to 5 rows a band) legalized and met clk_conv
+with +0.362 ns, and missed clk_core by 0.110 ns on 3 endpoints
+(``u_stat_store/u_solver/ins``), against -1.954 ns on 34 at 0.40. The flow
+now uses 0.55 (commit after this record); R09 itself ran at 0.40.
+
+.. table:: Fence density at legal placement, R09's scan database
+
+   =======  ==============  ===========================  =================
+   Density  Rows a band     clk_core WNS, endpoints      clk_conv WNS
+   =======  ==============  ===========================  =================
+   0.40     5 to 7          -1.954 ns, 34                +0.362 ns
+   0.55     3 to 5          -0.110 ns, 3                 +0.362 ns
+   0.70     3 to 4          DPL-0017, not legal          n/a
+   =======  ==============  ===========================  =================
 
 5 Global routing
 ================
 
-The detour stage's first global route ran its 50 extra congestion
-iterations and had not finished after about 35 minutes, against 4 minutes
-in R08. Its Metal2 resources are reduced by 66.5% and Metal3 by 47.9% as
-in R08, so the congestion is in the placement, most likely the north
-channels and the fence bands. The congestion report and the routed figures
-had not been written when the session's work was recorded.
+The detour stage's first global route ran all 50 extra congestion
+iterations and ended with congestion after 55 minutes, against 4 minutes
+and no overflow in R08:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO GRT-0303] Global routing runtime = 00:54:42
+   detours: 1477 nets, 2993 buffers, worst routed to straight ratio 23.5
+
+Its Metal2 resources are reduced by 66.5% and Metal3 by 47.9% as in R08,
+so the congestion comes from the placement, most likely the solver spread
+along the north channels, and the detours are measured on routes that
+overflow. 1,477 nets and 2,993 buffers are far more than the 601 nets and
+950 buffers of the same step on R08's tree. The detour step must not run on
+a route with overflow, and the next run starts from the 0.55 fences.
 
 6 Not run
 =========
