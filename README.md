@@ -128,14 +128,16 @@ described in the specification.
 R08's sign-off misses stand in `signoff/pending` until a full run shows the
 changes above. These are the open items and next steps:
 
-- **Solver placement (R09).** The channel fences take 6 and 7 rows a band
-  in the north channels, so the solver spreads along them: setup -1.95 ns
+- **Solver placement (R09).** The channel fences took 6 and 7 rows a band
+  in the north channels, so the solver spread along them: setup -1.95 ns
   after legal placement and -3.33 ns after the tree, all in
-  `u_stat_store/u_solver`. Denser fences (0.70) stopped legalization
-  (DPL-0017). The next placement must leave the solver room
-  (`runs/r09_closure.rst`, section 4).
-- **Global routing (R09).** The detour stage's first global route ran its
-  50 extra congestion iterations, against none in R08.
+  `u_stat_store/u_solver`. At a fence density of 0.55 the same placement
+  misses by 0.11 ns on 3 endpoints (commit ec391b9); no run has gone past
+  placement with it.
+- **Global routing (R09).** The detour stage's first global route ended
+  with congestion after 55 minutes and buffered 1,477 nets, against no
+  overflow and 601 nets on R08's tree. The detour step must not run on an
+  overflowing route.
 - **BIST clock gate clone.** The tree builder itself clones the BIST clock
   gate (22 SRAM clock pins); no repair makes it. Its instance name keeps
   the original's slashes, which left its nets unannotated in the SPEF of
