@@ -407,6 +407,13 @@ Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. From global
 routing on, every clock gate and clock net is marked dont_touch, so that
 only the clock-tree stage changes the clock network.
 
+The detour stage and the global-routing stage count the gcells that their
+last global route leaves over, from the router's congestion report, and stop
+above 100, writing their database under another name for study: the detours
+are measured on the router's guides, which mean nothing on an overflowing
+route, and detailed routing starts only from a route without overflow in
+practice. Run R09's congested route left 9,241 gcells over.
+
 A net that must leave a channel often detours round the end of a macro row,
 while placement and repair see it as a straight tree across the macro. After
 the first global route, each net is traced along the router's guides from its

@@ -109,11 +109,15 @@ pin_access
 # A few overflows left at the mouths of the SRAM pin channels are handed to
 # the detailed router, which has the tracks the reductions hold back. The
 # congestion report lists them.
+# The detours are measured on the router's guides, which mean nothing where
+# the route overflows, so the stage stops on a congested placement.
+file delete -force $build/reports/10_detour_congestion.rpt
 global_route \
   -congestion_iterations 50 \
-  -congestion_report_file $build/reports/10_grt_congestion.rpt \
+  -congestion_report_file $build/reports/10_detour_congestion.rpt \
   -allow_congestion \
   -verbose
+check_route_overflow $build/reports/10_detour_congestion.rpt 10_detour
 
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion

@@ -18,6 +18,9 @@ protect_clock_network
 # the design is routed again in a session of its own.
 source $::env(FASTROUTE_TCL)
 pin_access
+foreach report [glob -nocomplain $build/reports/10_grt_congestion*.rpt] {
+  file delete -force $report
+}
 global_route \
   -congestion_iterations 50 \
   -congestion_report_file $build/reports/10_grt_congestion.rpt \
@@ -75,4 +78,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_stage_timing 10_grt
+set last_report $build/reports/10_grt_congestion_timing.rpt
+if {[file exists $build/reports/10_grt_congestion_final.rpt]} {
+  set last_report $build/reports/10_grt_congestion_final.rpt
+}
+check_route_overflow $last_report 10_grt
 write_stage 10_grt
