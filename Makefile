@@ -300,6 +300,35 @@ check-density-bad: $(BUILD)/final.gds
 	@grep "^FAIL density:" $(LOGS)/check_density_bad.log
 	@echo "density_report rejected the GDS without fill, as it must"
 
+# ============================================================================
+# Results tables
+# ============================================================================
+
+.PHONY: results results-bad
+
+# The sign-off command writes to build/signoff/NAME, NAME being the
+# configuration file's name.
+SIGNOFF_OUT = $(BUILD)/../signoff/$(DESIGN_NAME)
+
+# Tables of the sign-off run and the clock and density reports, as in
+# make results RUN=R10
+results:
+	@test -n "$(RUN)" || { echo "name the run, as in make results RUN=R10"; exit 1; }
+	python3 scripts/results_tables.py --signoff $(SIGNOFF_OUT) --reports $(BUILD)/reports \
+	  --run $(RUN) --out $(BUILD)/reports/results.rst
+
+# The tables must not be written from a report without the slack check.
+results-bad:
+	@mkdir -p $(BUILD)/bad $(LOGS)
+	python3 -c "import json; report = json.load(open('$(SIGNOFF_OUT)/report.json')); \
+	  del report['checks']['slack']; json.dump(report, open('$(BUILD)/bad/report.json', 'w'))"
+	@if python3 scripts/results_tables.py --signoff $(BUILD)/bad --reports $(BUILD)/reports \
+	      --run bad --out $(BUILD)/bad/results.rst > $(LOGS)/results_bad.log 2>&1; then \
+	   echo "results_tables wrote tables without the slack check"; exit 1; \
+	 fi
+	@grep "^FAIL results_tables: check 'slack'" $(LOGS)/results_bad.log
+	@echo "results_tables rejected the report without the slack check, as it must"
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
