@@ -248,19 +248,27 @@ width. The members of a channel are found from the netlist, as listed below.
    ===================  ===============================================================
 
 The fence of a channel is two bands of whole rows, one along each pin edge,
-over the width that both macros share. A band holds half the members' cell
-area at a density of 0.55, and at least 2 rows. At least 2 rows must stay free
-between the bands, so that the middle of the channel remains open to other
-logic and to repair buffers, which belong to no fence. The north channels
-also hold the solver. At a density of 0.4 their bands took 6 and 7 rows of
-the 21, and the solver spread along the channel (setup -1.95 ns after legal
-placement in run R09). At 0.55 they take 4 and 5 rows and the same
-placement misses by 0.11 ns on 3 endpoints. At 0.7 legalization could not
-place every collar cell. The fences are made
-after global placement, because the placer does not converge with bands this
-thin. Each member is then moved into the nearest band of its channel, and
-legalization keeps every other cell out of the bands. A collar or stage that
-cannot be matched to one channel is reported and left free.
+over the width that both macros share. A band holds the cell area of its own
+macro's members and half that of the members that serve the whole channel,
+at a density of 0.4, and at least 2 rows. At least 2 rows must stay free
+between the bands, so that the middle of the channel remains open to repair
+and clock buffers, which belong to no fence. The fences are made after
+global placement, because the placer does not converge with bands this
+thin.
+
+The north channels open onto the core only through the two 40 um gaps
+between the macros of a row and at their east end. In runs R09 and R10 the
+global placer put part of the solver into their middle, and global routing
+overflowed there (7,065 gcells in R10). Each north channel is therefore
+covered by a soft placement blockage during global placement, which is
+removed before legalization. A member that the blockage kept outside its
+channel is then moved into the band of the macro that it serves, and every
+other member into the nearest band. The south channels stay open to the
+placer, because they reach free core only at one end, where closed channels
+left their members beyond the legalizer's reach. At a density of 0.55 the
+bands of the LB0 channel could not be legalized, and at 0.7 those of the
+COEF channel. A collar or stage that cannot be matched to one channel is
+reported and left free.
 
 A net that drives inputs of several SRAMs gets an ``sg13g2_buf_4`` beside
 each macro for every 8 of its pins there, the library's fanout limit, just

@@ -112,9 +112,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Channel fences hold each SRAM's wrapper, collar and BIST stage at this
-# density. At 0.40 the north channels' bands left the solver too few rows,
-# and at 0.70 legalization could not place every collar cell.
-export CHANNEL_FENCE_DENSITY  = 0.55
+# density. At 0.55 legalization could not place the read registers of LB0H
+# once the north channels were closed to the global placer, and at 0.70 it
+# could not place every collar cell.
+export CHANNEL_FENCE_DENSITY  = 0.40
 export SRAM_INPUT_BUFFER      = sg13g2_buf_4
 
 # Setup repair after legal placement aims past zero, because the clock tree

@@ -115,6 +115,7 @@ proc served_macro {inst} {
 
 set scopes {}
 set members {}
+set member_macro {}
 set collar_macro {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -123,6 +124,7 @@ foreach inst [$block getInsts] {
   set macro [served_macro $inst]
   if {$macro ne ""} {
     dict lappend members [dict get $macro_channel $macro] $inst
+    dict set member_macro [$inst getName] $macro
     continue
   }
   set scope [top_scope [$inst getName]]
@@ -161,6 +163,9 @@ dict for {scope insts} $scopes {
   set macro [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   dict set collar_macro $scope $macro
   dict lappend members [dict get $macro_channel $macro] {*}$insts
+  foreach inst $insts {
+    dict set member_macro [$inst getName] $macro
+  }
   puts "channels: $scope serves $macro"
 }
 
@@ -215,7 +220,27 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
+# The placer put the solver into the middle of the north channels, and the
+# channel mouths then overflowed in global routing. Each fenced channel in
+# the north half is closed to the placer by a soft blockage, which
+# legalization ignores, and the blockages go again once the members are in
+# their bands. The south channels stay open: they reach free core only at
+# one end, where the members would pile up beyond the legalizer's reach
+# (DPL-0017 on a tie cell of LB1L with every channel closed).
+set channel_blockages {}
+set die_centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+dict for {key channel} $channels {
+  lassign $channel names x0 y0 x1 y1
+  if {[dict exists $members $key] && $y0 > $die_centre_y} {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    lappend channel_blockages $blockage
+  }
+}
 global_placement {*}$options
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ============================================================================
 # Channel fences
@@ -252,27 +277,48 @@ dict for {key channel} $channels {
     }
   }
   set channel_rows [lsort -integer -unique $channel_rows]
-  set area 0.0
+  # Each band holds the cells of its own macro and an even share of those
+  # that serve the whole channel.
+  set bands [llength $names]
+  set shared_area 0.0
+  set band_area {}
+  foreach name $names {
+    dict set band_area $name 0.0
+  }
   foreach inst [dict get $members $key] {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set macro [expr {[dict exists $member_macro [$inst getName]] ? [dict get $member_macro [$inst getName]] : ""}]
+    if {$macro in $names} {
+      dict set band_area $macro [expr {[dict get $band_area $macro] + $area}]
+    } else {
+      set shared_area [expr {$shared_area + $area}]
+    }
   }
-  set bands [llength $names]
-  set per_band [expr {int(ceil($area / $::env(CHANNEL_FENCE_DENSITY) / $bands / ($x1 - $x0) / $row_height))}]
-  set per_band [expr {max(2, $per_band)}]
-  if {$bands * $per_band + 2 > [llength $channel_rows]} {
-    puts "channels: [llength $channel_rows] rows at $key too few for $bands bands of $per_band, left free"
+  set band_rows {}
+  set total_rows 0
+  foreach name $names {
+    set area [expr {[dict get $band_area $name] + $shared_area / $bands}]
+    set rows_needed [expr {int(ceil($area / $::env(CHANNEL_FENCE_DENSITY) / ($x1 - $x0) / $row_height))}]
+    dict set band_rows $name [expr {max(2, $rows_needed)}]
+    incr total_rows [dict get $band_rows $name]
+  }
+  if {$total_rows + 2 > [llength $channel_rows]} {
+    puts "channels: [llength $channel_rows] rows at $key too few for bands of [dict values $band_rows] rows, left free"
     continue
   }
   set region [odb::dbRegion_create $block channel_$regions]
   $region setRegionType EXCLUSIVE
+  set macro_band {}
   foreach name $names {
+    set per_band [dict get $band_rows $name]
     if {[lindex [dict get $macros $name] 1] eq "north"} {
       set bottom [lindex $channel_rows 0]
     } else {
       set bottom [lindex $channel_rows end-[expr {$per_band - 1}]]
     }
     odb::dbBox_create $region $x0 $bottom $x1 [expr {$bottom + $per_band * $row_height}]
+    dict set macro_band $name [list $x0 $bottom $x1 [expr {$bottom + $per_band * $row_height}]]
   }
   set group [odb::dbGroup_create $region channel_$regions]
   foreach inst [dict get $members $key] {
@@ -280,10 +326,17 @@ dict for {key channel} $channels {
   }
   dict set fence_group $key $group
 
-  set bands [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  # A cell inside the channel goes to the nearest band. One that the
+  # blockage kept outside, mostly on one side of the channel, goes to the
+  # band of the macro that it serves.
+  set all_bands [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
   foreach inst [dict get $members $key] {
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
+    set bands $all_bands
+    if {($y < $y0 || $y > $y1) && [dict exists $member_macro [$inst getName]]} {
+      set bands [list [dict get $macro_band [dict get $member_macro [$inst getName]]]]
+    }
     set best ""
     foreach band $bands {
       lassign $band bx0 by0 bx1 by1
@@ -297,8 +350,8 @@ dict for {key channel} $channels {
     $inst setLocation [lindex $best 1] [lindex $best 2]
   }
   incr fenced [llength [dict get $members $key]]
-  puts [format "channels: region channel_%d for %s, %d cells, %d rows a band" \
-          $regions [join $names " "] [llength [dict get $members $key]] $per_band]
+  puts [format "channels: region channel_%d for %s, %d cells, bands of %s rows" \
+          $regions [join $names " "] [llength [dict get $members $key]] [join [dict values $band_rows] " and "]]
   incr regions
 }
 puts "channels: $regions regions, $fenced cells fenced"

@@ -1,0 +1,101 @@
+..  ==========================================================================
+..  r10_congestion.rst    Run R10, stopped on global-route congestion
+..  ==========================================================================
+
+==================================================
+Run R10: channel fences at 0.55, congested routing
+==================================================
+
+Run R10 is the flow of commit 5a6d9e2 (channel fences at a density of 0.55)
+on the netlist of run R09, started with ``make signoff`` at 8 threads in a
+clone of the checkout. From the detour stage on it ran the flow of commit
+9778848, which stops global routing above 100 overflowing gcells. It
+stopped there, and the cause was traced to the placement.
+
+1 Results
+=========
+
+The figures below are the flow's own, at the slow corner with placement
+parasitics.
+
+.. table:: Run R10 by stage
+
+   ==========================================  ===================  ===================
+   Figure                                      R09                  R10
+   ==========================================  ===================  ===================
+   clk_core WNS, legal placement               -1.954 ns, 34        -0.110 ns, 3
+   clk_conv WNS, legal placement               +0.362 ns            +0.362 ns
+   Builder's delay buffers, tree stage         not recorded         105 (clk_core), 15 (clk_conv)
+   clk_core WNS after the tree stage's repair  -3.334 ns, 144       -0.239 ns, 8 (a)
+   Hold buffers at the tree stage              815                  866
+   Tree stage run time                         about 23 min         20.6 min
+   Detour stage global route                   50 iterations, 55    50 iterations, 33
+                                               min, 9,241 gcells    min, 7,065 gcells over
+                                               over
+   ==========================================  ===================  ===================
+
+(a) The stage's report gives -1.184 ns on 20 endpoints, all of them reset
+recovery paths through ``test_mode``, which the flow's SDC leaves free
+and sign-off holds by case analysis. The repair log ends on
+``u_stat_store/u_solver/ins[26]`` at -0.239 ns.
+
+The detour stage stopped as it now must:
+
+.. code-block:: text
+
+   Total          2234068       1028829           46.05%            92 / 117 / 35398
+   [WARNING GRT-0115] Global routing finished with congestion.
+   global route: 7065 gcells overflow (limit 100)
+   Error: detour.tcl, 120 global route overflows in 7065 gcells, over the limit of 100
+
+2 Cause
+=======
+
+Both R09 and R10 overflow in the band between y = 1,200 and 1,600 um,
+which holds the north macro rows (STAT and COEF) and the channel between
+them. That channel opens onto the core only through two gaps of 40 um
+between the macros and at its east end, since Metal4 is blocked over the
+SRAMs and Metal5 runs across them. The global placer saw none of this and
+put part of the solver into the middle of the channel, between the fence
+bands that the flow makes after global placement. A count of the signal
+nets with pins both inside and outside the north channel, and of the cells
+inside it, on the tree stage's databases:
+
+.. table:: North channel contents after the tree stage
+
+   ======================================  ==========  ==========
+   Figure                                  R08         R10
+   ======================================  ==========  ==========
+   Nets crossing the channel boundary      1,337       2,037
+   of them solver nets                     0           534
+   Cells in the channel                    2,974       5,245
+   Cell area in the channel                53,817 um2  69,495 um2
+   ======================================  ==========  ==========
+
+A global route with 10 congestion iterations on R10's legal placement,
+before the tree, already left 4,613 gcells over.
+
+3 Fix
+=====
+
+Global placement now runs with a soft blockage over each fenced channel in
+the north half of the die, and the blockages are removed once the members
+are moved into their bands, so that legalization, the tree and repair can
+still use the channel's middle. Members that the blockage kept outside the
+channel go to the band of the macro that they serve. A first trial with
+every channel closed stopped legalization:
+
+.. code-block:: text
+
+   [ERROR DPL-0017] cannot place instance u_sram_lb1l/u_macro_5884.
+
+The south channels reach free core only at one end, so their members
+piled up there. With the north channels closed, R10's scan database placed
+1,966 cells in the north channel at global placement, and only 2 solver
+nets crossed its boundary.
+
+4 Not run
+=========
+
+Global routing, detailed routing, the ECO stage, the GDS, the sign-off
+command, the views and the own checks did not run in R10.
