@@ -86,7 +86,9 @@ export MAKE_TRACKS             = $(PROJECT_ROOT)/flow/make_tracks.tcl
 export MACRO_HALO        = 10
 export MACRO_CHANNEL     = 100
 export MACRO_BACK_GAP    = 20
-export MACRO_ROW_GAP     = 40
+# Gaps within the north rows carry every vertical route out of the north
+# channels: at 40 um the channels overflowed in global routing.
+export MACRO_ROW_GAP     = 120
 export MACRO_EAST_MARGIN = 80
 
 # ============================================================================

@@ -78,21 +78,51 @@ before the tree, already left 4,613 gcells over.
 3 Fix
 =====
 
-Global placement now runs with a soft blockage over each fenced channel in
-the north half of the die, and the blockages are removed once the members
-are moved into their bands, so that legalization, the tree and repair can
-still use the channel's middle. Members that the blockage kept outside the
-channel go to the band of the macro that they serve. A first trial with
-every channel closed stopped legalization:
+Two changes answer the two parts of the cause. Global placement runs with a
+soft blockage over each fenced channel in the north half of the die, and
+the blockages are removed once the members are in their bands, so that
+legalization, the tree and repair can still use the channels' middle.
+Members that the blockage kept outside their channel go to the band of the
+macro that they serve. The gaps within the north rows are widened from 40
+to 120 um, which triples the vertical tracks out of the channels.
+
+The trials below each ran global placement, legalization and a global route
+with 10 congestion iterations on R10's scan database (or its macro stage
+rerun with the wider gaps), at 4 to 8 threads.
+
+.. table:: Placement trials for the north channels
+
+   ===============================================  ============  ========  ==============
+   Trial                                            clk_core WNS  North     Gcells over,
+                                                    at legal      channel   10 iterations
+                                                    placement     cells
+   ===============================================  ============  ========  ==============
+   R10 as run (fences at 0.55, 40 um gaps)          -0.110 ns     5,245     4,613
+   Every channel closed, fences at 0.55             DPL-0017      n/a       n/a
+   North channels closed, fences at 0.55            DPL-0017      n/a       n/a
+   North channels closed, fences at 0.40            -0.124 ns     2,007     2,947
+   Solver cells moved out of the channels           -0.591 ns     2,573     3,979
+   North channels closed, fences at 0.40, 120 um    -0.026 ns     n/a       707
+   gaps
+   ===============================================  ============  ========  ==============
+
+With every channel closed, legalization stopped on a tie cell of LB1L:
 
 .. code-block:: text
 
    [ERROR DPL-0017] cannot place instance u_sram_lb1l/u_macro_5884.
 
-The south channels reach free core only at one end, so their members
-piled up there. With the north channels closed, R10's scan database placed
-1,966 cells in the north channel at global placement, and only 2 solver
-nets crossed its boundary.
+The south channels reach free core only at one end, so their members piled
+up there, and they stay open. With the north channels closed and the
+fences at 0.55, legalization stopped on the read registers of LB0H, so the
+fences return to 0.40, which R09 legalized. Moving the solver's cells out
+of the channels after global placement, with the channels left open,
+packed them into a strip under the north rows, which overflowed in turn.
+Closing the north channels also pushed the statistics store's own logic
+out of them, so the read data of every STAT macro leaves its channel (553
+nets cross the north channel boundary, against 400 in R08). The remaining
+overflow with 120 um gaps lies mostly over STAT2, from the west channel,
+whose only exit is the gap to its east.
 
 4 Not run
 =========
