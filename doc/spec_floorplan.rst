@@ -86,7 +86,8 @@ The capture columns are stacked from the south edge of the core. The
 transmit column is flush with the west edge of the core, and the loopback
 column stands 80 um in from the east die edge, where the loopback input
 registers are placed. The statistics and coefficient macros form two rows
-under the north edge, west of the keep-out, 120 um apart within a row.
+under the north edge, west of the keep-out, 120 um apart within a row and
+120 um in from the west edge of the core.
 
 The placement of each macro is listed below with the lower-left corner of its
 outline.
@@ -104,12 +105,12 @@ outline.
    LB0H    u_sram_lb0h/u_macro               R0       1884.000     249.480
    LB1L    u_sram_lb1l/u_macro               MX       1884.000     408.240
    LB1H    u_sram_lb1h/u_macro               R0       1884.000     646.380
-   STAT0   u_stat_store/g_macro[0].u_sram    R0         10.080    1534.680
-   STAT1   u_stat_store/g_macro[1].u_sram    R0        726.240    1534.680
-   COEF0   u_sram_coef0/u_macro              R0       1442.880    1534.680
-   STAT2   u_stat_store/g_macro[2].u_sram    MX         10.080    1315.440
-   STAT3   u_stat_store/g_macro[3].u_sram    MX        726.240    1315.440
-   COEF1   u_sram_coef1/u_macro              MX       1442.880    1315.440
+   STAT0   u_stat_store/g_macro[0].u_sram    R0        130.080    1534.680
+   STAT1   u_stat_store/g_macro[1].u_sram    R0        846.240    1534.680
+   COEF0   u_sram_coef0/u_macro              R0       1562.880    1534.680
+   STAT2   u_stat_store/g_macro[2].u_sram    MX        130.080    1315.440
+   STAT3   u_stat_store/g_macro[3].u_sram    MX        846.240    1315.440
+   COEF1   u_sram_coef1/u_macro              MX       1562.880    1315.440
    ======  ================================  ======  ==========  ==========
 
 The capture columns end at 783.35 um and the inner north row starts at
@@ -260,7 +261,8 @@ The north channels open onto the core only through the gaps between the
 macros of a row and at their east end, since Metal4 is blocked over the
 SRAMs and Metal5 runs across them. With gaps of 40 um, runs R09 and R10
 overflowed there in global routing (7,065 gcells in R10), so the gaps are
-120 um, which triples their vertical tracks. In runs R09 and R10 the
+120 um, which triples their vertical tracks, and the rows start 120 um in
+from the west core edge, which gives the west channel a second exit. In runs R09 and R10 the
 global placer had also put part of the solver into the channels' middle. Each north channel is therefore
 covered by a soft placement blockage during global placement, which is
 removed before legalization. A member that the blockage kept outside its

@@ -89,6 +89,7 @@ export MACRO_BACK_GAP    = 20
 # Gaps within the north rows carry every vertical route out of the north
 # channels: at 40 um the channels overflowed in global routing.
 export MACRO_ROW_GAP     = 120
+export MACRO_NORTH_OFFSET = 120
 export MACRO_EAST_MARGIN = 80
 
 # ============================================================================

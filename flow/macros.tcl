@@ -100,8 +100,10 @@ proc macro_size {master} {
 }
 
 set column_top [dict create west $core_y0 east $core_y0]
-set north_x    $core_x0
-set inner_x    $core_x0
+# The north rows start clear of the west core edge, so that the west channel
+# has an exit on both sides.
+set north_x    [expr {$core_x0 + $::env(MACRO_NORTH_OFFSET)}]
+set inner_x    [expr {$core_x0 + $::env(MACRO_NORTH_OFFSET)}]
 
 foreach {wrapper master_name region slot orient} $plan {
   set inst [find_macro $wrapper $master_name]

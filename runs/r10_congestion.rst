@@ -84,7 +84,8 @@ the blockages are removed once the members are in their bands, so that
 legalization, the tree and repair can still use the channels' middle.
 Members that the blockage kept outside their channel go to the band of the
 macro that they serve. The gaps within the north rows are widened from 40
-to 120 um, which triples the vertical tracks out of the channels.
+to 120 um, which triples the vertical tracks out of the channels, and the
+rows start 120 um in from the west core edge.
 
 The trials below each ran global placement, legalization and a global route
 with 10 congestion iterations on R10's scan database (or its macro stage
@@ -104,6 +105,8 @@ rerun with the wider gaps), at 4 to 8 threads.
    Solver cells moved out of the channels           -0.591 ns     2,573     3,979
    North channels closed, fences at 0.40, 120 um    -0.026 ns     n/a       707
    gaps
+   The same, rows 120 um in from the west core      +0.045 ns     n/a       113
+   edge
    ===============================================  ============  ========  ==============
 
 With every channel closed, legalization stopped on a tie cell of LB1L:
@@ -120,9 +123,10 @@ of the channels after global placement, with the channels left open,
 packed them into a strip under the north rows, which overflowed in turn.
 Closing the north channels also pushed the statistics store's own logic
 out of them, so the read data of every STAT macro leaves its channel (553
-nets cross the north channel boundary, against 400 in R08). The remaining
-overflow with 120 um gaps lies mostly over STAT2, from the west channel,
-whose only exit is the gap to its east.
+nets cross the north channel boundary, against 400 in R08). With 120 um gaps the
+overflow lay mostly over STAT2, from the west channel, whose only exit was
+the gap to its east, so the north rows now start 120 um in from the west
+core edge. The 113 gcells left then lie mostly in the LB1 channel.
 
 4 Not run
 =========
