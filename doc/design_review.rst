@@ -168,7 +168,7 @@ requirements and plan as the first review.
      - The tree builder balanced gated and channel trees with chains of up to 20 delay buffers, so the mean insertion delay reached 3.85 ns and the 5% derates cost about 0.4 ns of the period.
      - medium
      - A clock budget is stated (floorplan specification, section 6.9). A tree without the builder's balancing was tried and left the gated datapath trees 0.4 ns late, so it is not in the flow.
-     - open: scripts/clock_report.tcl fails on R08
+     - open: scripts/clock_report.tcl fails on R08 and R09; three tree trials on R10's placement (runs/r10_clock_trials.rst)
    * - C5
      - The 800 um Activ window at the north-east corner holds the keep-out and reached 23.49% against 25%.
      - medium
@@ -179,3 +179,8 @@ requirements and plan as the first review.
      - high
      - Nets that the router takes round macros are buffered along their route, and logic that serves one channel is fenced into it. The channel clock's lateness stays with C4.
      - run R09
+   * - C7
+     - The global placer put part of the solver into the north channels, whose only exits were two 40 um gaps and the east end, and global routing overflowed in 7,065 gcells (R10) and 9,241 (R09).
+     - high
+     - The north channels are closed to the global placer by soft blockages, and the north rows have 120 um gaps and start 120 um in from the west core edge. Global routing stops above 100 overflowing gcells.
+     - trial placements of runs/r10_congestion.rst (113 gcells over after 10 iterations); run R11
