@@ -362,9 +362,10 @@ Each mode's SDC is read with the three corners' parasitics and written back
 by ``write_sdc``, with its sourced files, variables and port budgets resolved
 to plain SDC. The timing models are written from the func SDC without its
 ``set_driving_cell`` commands, because ``write_timing_model`` would add the
-clock port's driving cell to every arc. The derates stay in the models.
-``test_mode`` and ``scan_en`` are held at 0 in the func mode, so the models
-carry no arcs for them.
+clock port's driving cell to every arc. ``write_timing_model`` sets the
+derates aside, so the models are not derated and the top level must apply
+its derates to them. ``test_mode`` and ``scan_en`` are held at 0 in the func
+mode, so the models carry no arcs for them.
 
 6.3 Read-back
 -------------
@@ -372,8 +373,13 @@ carry no arcs for them.
 The abstract is read back by ``read_lef`` in OpenROAD. At each corner the
 netlist is linked in OpenSTA with the corner's Liberty files and parasitics,
 timed with the func SDC and then given the shift and mbist SDCs. The timing
-model of each corner is read under a one-cell top, where the arc from
-``clk_core`` to ``rsp_valid`` is reported with a 20 fF load.
+model of each corner is read under a one-cell top that takes the
+``clk_core`` clock, its driving cell and the derates from the func SDC. The
+latest and earliest arrivals at ``rsp_valid`` from ``clk_core``, with a 20 fF
+load, must agree between the model and the netlist within 0.10 ns
+(``VIEWS_MODEL_TOLERANCE``). The clock pin of a model is a bare capacitance
+that ignores the slew of its driver, so the models of the R06 views were up
+to 0.085 ns early at the slow corner.
 
 The read-back of the R08 views is given below, against the sign-off figures
 of the same run. The same read-back of the R06 views agreed with R06's

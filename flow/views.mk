@@ -18,7 +18,7 @@ VIEWS_FILES = $(VIEWS)/$(DESIGN_NAME).lef \
               $(VIEWS)/$(DESIGN_NAME)_spares.txt
 
 VIEWS_OPENROAD = NUM_CORES=$(VIEWS_THREADS) openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
-VIEWS_STA      = -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_STA      = NUM_CORES=$(VIEWS_THREADS) sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 export VIEWS_THREADS   = 4
 export VIEWS_DIR       = $(abspath $(VIEWS))
@@ -41,14 +41,35 @@ define views_step
 	@! grep -q "^\[ERROR\|^Error" $(VIEWS_WORK)/$(2).log
 endef
 
-# Read the corner's netlist and timing model back in sta. The model must hold
-# an arc from clk_core to VIEWS_ARC_PIN.
+# Read the corner's netlist and timing model back in sta, and compare their
+# arrivals at VIEWS_ARC_PIN from clk_core.
 define views_check
-	$(call views_step,VIEW_STEP=netlist VIEW_CORNER=$(1) sta $(VIEWS_STA) flow/views.tcl,check_netlist_$(1))
+	$(call views_step,VIEW_STEP=netlist VIEW_CORNER=$(1) $(VIEWS_STA) flow/views.tcl,check_netlist_$(1))
 	@grep -q "^netlist: $(1) func worst setup" $(VIEWS_WORK)/check_netlist_$(1).log
-	$(call views_step,VIEW_STEP=liberty VIEW_CORNER=$(1) sta $(VIEWS_STA) flow/views.tcl,check_liberty_$(1))
-	@grep -q "^clk_core -> $(VIEWS_ARC_PIN)" $(VIEWS_WORK)/check_liberty_$(1).log
+	$(call views_step,VIEW_STEP=liberty VIEW_CORNER=$(1) $(VIEWS_STA) flow/views.tcl,check_liberty_$(1))
+	$(call views_compare,$(1))
 
+endef
+
+# A model's clock pin is a bare capacitance, which left R06's models up to 0.085 ns early.
+VIEWS_MODEL_TOLERANCE = 0.10
+
+define views_compare
+	@awk -v corner=$(1) -v pin=$(VIEWS_ARC_PIN) -v tolerance=$(VIEWS_MODEL_TOLERANCE) ' \
+	  $$2 == corner && $$3 == "arc" && $$6 == pin { late[$$1] = $$8; early[$$1] = $$11 } \
+	  END { \
+	    if (!("netlist:" in late) || !("model:" in late)) { \
+	      printf "views: %s arrival at %s missing from the netlist or model read-back\n", corner, pin; \
+	      exit 1 \
+	    } \
+	    late_error = late["model:"] - late["netlist:"]; \
+	    early_error = early["model:"] - early["netlist:"]; \
+	    printf "views: %s model - netlist at %s, max %+.3f ns, min %+.3f ns\n", corner, pin, late_error, early_error; \
+	    if (late_error > tolerance || -late_error > tolerance || early_error > tolerance || -early_error > tolerance) { \
+	      printf "views: %s model differs from the netlist by more than %s ns\n", corner, tolerance; \
+	      exit 1 \
+	    } \
+	  }' $(VIEWS_WORK)/check_netlist_$(1).log $(VIEWS_WORK)/check_liberty_$(1).log
 endef
 
 # ============================================================================

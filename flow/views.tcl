@@ -7,9 +7,13 @@ set design $::env(DESIGN_NAME)
 set views  $::env(VIEWS_DIR)
 set work   $::env(VIEWS_WORK_DIR)
 
-# The read-back steps run without the database, the last two in sta.
+# The read-back steps run without the database, the last two in sta. sta
+# keeps set_thread_count in its own namespace, and load.tcl calls it.
+if {$step in {netlist liberty}} {
+  interp alias {} set_thread_count {} sta::set_thread_count
+}
+source $::env(FLOW_DIR)/load.tcl
 if {$step ni {lef netlist liberty}} {
-  source $::env(FLOW_DIR)/load.tcl
   read_db $::env(VIEWS_FROM)/final.odb
 }
 
@@ -100,6 +104,27 @@ proc check_abstract {} {
   puts "lef: obstructions by layer $layers"
 }
 
+# Latest and earliest arrival at VIEWS_ARC_PIN from clk_core
+proc report_arc {label corner} {
+  set pin $::env(VIEWS_ARC_PIN)
+  set arrivals {}
+  foreach delay {max min} {
+    set times {}
+    foreach edge {rise fall} {
+      set path [find_timing_paths -from [get_clocks clk_core] -${edge}_to [get_ports $pin] \
+                  -path_delay $delay -unconstrained]
+      if {$path ne ""} {
+        lappend times [get_property [lindex [get_property $path points] end] arrival]
+      }
+    }
+    if {$times eq ""} {
+      error "$label: no path from clk_core to $pin"
+    }
+    lappend arrivals [tcl::mathfunc::$delay {*}$times]
+  }
+  puts [format "%s: %s arc clk_core -> %s max %.3f ns min %.3f ns" $label $corner $pin {*}$arrivals]
+}
+
 # The netlist is linked with the corner's Liberty and parasitics, timed in
 # the func mode, and then given the other modes' SDCs, so that a name that
 # matches nothing shows.
@@ -115,6 +140,9 @@ proc check_netlist {corner} {
   read_sdc $::views/${::design}_func.sdc
   puts [format "netlist: %s func worst setup %.3f ns, worst hold %.3f ns" $corner \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set_load 0.020 [get_ports $::env(VIEWS_ARC_PIN)]
+  report_arc netlist $corner
+
   foreach mode $::env(VIEWS_MODES) {
     if {$mode ne "func"} {
       read_sdc $::views/${::design}_$mode.sdc
@@ -123,9 +151,9 @@ proc check_netlist {corner} {
   }
 }
 
-# The model is linked under a one-cell top, and the arc from clk_core to
-# VIEWS_ARC_PIN is reported with the top's load on the pin.
-proc check_liberty {} {
+# The model is linked under a one-cell top and timed from clk_core to
+# VIEWS_ARC_PIN with the load of the netlist check.
+proc check_liberty {corner} {
   set pin $::env(VIEWS_ARC_PIN)
   set top [open $::work/arc_top.v w]
   puts $top "module arc_top (clk_core, $pin);"
@@ -135,11 +163,29 @@ proc check_liberty {} {
   puts $top "endmodule"
   close $top
 
-  read_liberty $::views/${::design}_$::env(VIEW_CORNER).lib
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_liberty $::views/${::design}_$corner.lib
   read_verilog $::work/arc_top.v
   link_design arc_top
   set_load 0.020 [get_ports $pin]
-  report_edges -from u_block/clk_core -to u_block/$pin
+
+  # The models carry no derates, and with an ideal clock OpenSTA takes the
+  # model's clock tree latency off the arc. The top therefore takes from the
+  # func SDC the clk_core clock with its latency, propagation and driving
+  # cell, and the derates.
+  set clock_commands {create_clock set_clock_latency set_propagated_clock set_driving_cell}
+  set sdc [open $::views/${::design}_func.sdc]
+  foreach line [split [read $sdc] "\n"] {
+    set command [lindex [split $line] 0]
+    if {$command eq "set_timing_derate" ||
+        ($command in $clock_commands && [string match "*\{clk_core\}*" $line])} {
+      eval $line
+    }
+  }
+  close $sdc
+  report_arc model $corner
 }
 
 switch $step {
@@ -149,6 +195,6 @@ switch $step {
   sdc       { write_constraints $::env(VIEW_MODE) }
   lef       { check_abstract }
   netlist   { check_netlist $::env(VIEW_CORNER) }
-  liberty   { check_liberty }
+  liberty   { check_liberty $::env(VIEW_CORNER) }
   default   { error "views.tcl: unknown step $step" }
 }
