@@ -262,17 +262,22 @@ macros of a row and at their east end, since Metal4 is blocked over the
 SRAMs and Metal5 runs across them. With gaps of 40 um, runs R09 and R10
 overflowed there in global routing (7,065 gcells in R10), so the gaps are
 120 um, which triples their vertical tracks, and the rows start 120 um in
-from the west core edge, which gives the west channel a second exit. In runs R09 and R10 the
-global placer had also put part of the solver into the channels' middle. Each north channel is therefore
-covered by a soft placement blockage during global placement, which is
-removed before legalization. A member that the blockage kept outside its
-channel is then moved into the band of the macro that it serves, and every
-other member into the nearest band. The south channels stay open to the
-placer, because they reach free core only at one end, where closed channels
-left their members beyond the legalizer's reach. At a density of 0.55 the
-bands of the LB0 channel could not be legalized, and at 0.7 those of the
-COEF channel. A collar or stage that cannot be matched to one channel is
-reported and left free.
+from the west core edge, which gives the west channel a second exit.
+
+The global placer also put foreign logic into the channels: the solver into
+the north channels (R09, R10) and, once those were closed, the aligner and
+the coarse search into the south channels (run R11, 8,831 gcells over).
+Every channel is therefore covered by a soft placement blockage during
+global placement, which is removed before legalization. The members are
+then outside their channel, mostly at its open end, so each is given a
+place along its band from what it connects to: the mean x of the channel's
+macro pins on its nets, or else of its members that already have a place,
+in four passes, with nets of more than 64 pins left out. Each member goes
+into the band of the macro that it serves, and a stage that serves the
+whole channel into the nearest band. At a density of 0.55 the bands could
+not be legalized (LB0 and LB1), and at 0.7 those of the COEF channel. A
+collar or stage that cannot be matched to one channel is reported and left
+free.
 
 A net that drives inputs of several SRAMs gets an ``sg13g2_buf_4`` beside
 each macro for every 8 of its pins there, the library's fanout limit, just

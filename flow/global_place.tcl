@@ -220,18 +220,15 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
-# The placer put the solver into the middle of the north channels, and the
-# channel mouths then overflowed in global routing. Each fenced channel in
-# the north half is closed to the placer by a soft blockage, which
-# legalization ignores, and the blockages go again once the members are in
-# their bands. The south channels stay open: they reach free core only at
-# one end, where the members would pile up beyond the legalizer's reach
-# (DPL-0017 on a tie cell of LB1L with every channel closed).
+# The placer put the solver into the north channels and the aligner into
+# the loopback channels, and global routing then overflowed at their
+# mouths. Every fenced channel is closed to the placer by a soft blockage,
+# which legalization ignores, and the blockages go again once the members
+# are in their bands.
 set channel_blockages {}
-set die_centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 dict for {key channel} $channels {
   lassign $channel names x0 y0 x1 y1
-  if {[dict exists $members $key] && $y0 > $die_centre_y} {
+  if {[dict exists $members $key]} {
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     $blockage setSoft
     lappend channel_blockages $blockage
@@ -326,15 +323,57 @@ dict for {key channel} $channels {
   }
   dict set fence_group $key $group
 
-  # A cell inside the channel goes to the nearest band. One that the
-  # blockage kept outside, mostly on one side of the channel, goes to the
-  # band of the macro that it serves.
+  # The blockage keeps the members out of their channel, mostly at its open
+  # end, so each is given a place along the channel from what it connects
+  # to: the mean x of its macro pins there, or else of its neighbours that
+  # already have one. Nets of more than 64 pins (resets, enables) are left
+  # out of the mean.
+  set along {}
+  set members_here [dict get $members $key]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $members_here {
+      set name [$inst getName]
+      if {[dict exists $along $name]} {
+        continue
+      }
+      set sum 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          if {$pass == 0 && [[$other_inst getMaster] isBlock] && [$other_inst getName] in $names} {
+            set sum [expr {$sum + [[$other getBBox] xCenter]}]
+            incr count
+          } elseif {$pass > 0 && [dict exists $along [$other_inst getName]]} {
+            set sum [expr {$sum + [dict get $along [$other_inst getName]]}]
+            incr count
+          }
+        }
+      }
+      if {$count > 0} {
+        dict set along $name [expr {round($sum / $count)}]
+      }
+    }
+  }
+
+  # Each member then goes to the band of the macro that it serves, or to
+  # the nearest band.
   set all_bands [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
   foreach inst [dict get $members $key] {
     lassign [$inst getLocation] x y
+    if {[dict exists $along [$inst getName]]} {
+      set x [dict get $along [$inst getName]]
+    }
     set master [$inst getMaster]
     set bands $all_bands
-    if {($y < $y0 || $y > $y1) && [dict exists $member_macro [$inst getName]]} {
+    if {[dict exists $member_macro [$inst getName]]} {
       set bands [list [dict get $macro_band [dict get $member_macro [$inst getName]]]]
     }
     set best ""
