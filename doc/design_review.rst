@@ -182,5 +182,5 @@ requirements and plan as the first review.
    * - C7
      - The global placer put part of the solver into the north channels, whose only exits were two 40 um gaps and the east end, and global routing overflowed in 7,065 gcells (R10) and 9,241 (R09).
      - high
-     - The north channels are closed to the global placer by soft blockages, and the north rows have 120 um gaps and start 120 um in from the west core edge. Global routing stops above 100 overflowing gcells.
-     - trial placements of runs/r10_congestion.rst (113 gcells over after 10 iterations); run R11
+     - Every SRAM channel is closed to the global placer by a soft blockage, and its members are placed along their bands from their macro pins. The north rows have 120 um gaps and start 120 um in from the west core edge. Global routing stops above 100 overflowing gcells.
+     - run R11 routed the north rows but overflowed in the south channels (8,831 gcells), where the aligner had moved; trial placements of runs/r10_congestion.rst and runs/r11_south_channels.rst; open until a run passes global routing

@@ -27,6 +27,8 @@ the slow corner, over both clocks.
    R07    trial     ECO          -1.949 (own ext.)     n/a                   -0.479  0 (grt)     n/a    n/a
    R08    034acbb   GDS          -1.708 / +0.001       -190.5 (both)         -0.510  0 (grt)     1      73,586, 1,475,791
    R09    1ab8752   global rt.   -3.334 / +0.134 (b)   -128.1 / 0 (b)        n/a     see text    n/a    76,982, 1,077,471 (c)
+   R10    5a6d9e2   detour grt   -0.239 / +0.167 (b)   n/a                   n/a     7,065 gc.   n/a    76,982, 1,077,471 (c)
+   R11    54353aa   detour grt   -0.391 / +0.063 (b)   n/a                   n/a     8,831 gc.   n/a    76,982, 1,077,471 (c)
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -47,6 +49,12 @@ picture ``r09_placed.png``): (b) the flow's own figures after the tree
 stage with placement parasitics, (c) at synthesis without ABC's buffers.
 Its detour stage's global route was still in its congestion iterations
 when the session's work was recorded.
+
+R10 (``r10_congestion.rst``) and R11 (``r11_south_channels.rst``) stopped
+at the detour stage, whose global route left more gcells over than the
+flow's limit of 100 (gc.). Their WNS is the last line of the tree stage's
+setup repair, which excludes reset recovery through ``test_mode``. The
+clock tree trials on R10's placement are in ``r10_clock_trials.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R08. The

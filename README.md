@@ -26,13 +26,17 @@ Since R08 the RTL has changed in one batch with its reasons in the design
 review (section 4): read registers beside every SRAM shared with the BIST
 collars, a BIST register stage at each facing macro pair, and a timing loop
 whose error no longer depends on the loopback phase. The flow has changed
-at the floorplan (frozen outline), placement (channel fences, SRAM input
-buffers), routing (a detour stage), repair (clock network held, parasitics
-checked) and decap (kept where Activ density is short). Run R09
-(`runs/r09_closure.rst`) is the first build of all of it and reached global
-routing of the detour stage within the session, so none of these changes
-has sign-off figures yet. The bench, coverage and mutants pass on the RTL of
-commit 3a14cef.
+at the floorplan (frozen outline, north rows with 120 um gaps), placement
+(channel fences, every SRAM channel closed to the global placer, SRAM input
+buffers), routing (a detour stage, a stop above 100 overflowing gcells),
+repair (clock network held, parasitics checked) and decap (kept where Activ
+density is short). Runs R09, R10 and R11 (`runs/r09_closure.rst`,
+`runs/r10_congestion.rst`, `runs/r11_south_channels.rst`) each stopped at
+global routing on congestion that the placement caused, and each cause was
+fixed in the placement. None of these changes has sign-off figures yet. Run
+R12, on commit 7cacbda with every channel closed to the placer, was started
+at the end of this work and is not recorded. The bench, coverage and
+mutants pass on the RTL of commit 3a14cef, which has not changed since.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -45,7 +49,7 @@ specification, section 5.2).
 | Starting utilization | 53% (outline frozen) | 52.99% (R08); 53.88% with the RTL of commit 3a14cef | R08 `check-targets`; R09 floorplan report |
 | Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,108 um2, built by the floorplan script | R08, R09 |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R08, `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **setup -1.71 ns** (func and mbist, 636 endpoints) | R08 sign-off |
+| Core clock | 137.5 MHz at the slow corner | **setup -1.71 ns** (func and mbist, 636 endpoints); after legal placement +0.083 ns with every channel closed (trial on R11's scan database) | R08 sign-off; `runs/r11_south_channels.rst` |
 | Converter clock | 122.88 MHz at the slow corner | setup +0.001 ns (func) | R08 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
 | Hold | every corner | **-0.51 ns** (slow), **-0.21 ns** (typical), **-0.14 ns** (fast) | R08 sign-off |
 | Clock port skew | 0.5 ns with macros | 0.46 ns | R08 sign-off |
@@ -67,7 +71,8 @@ specification, section 5.2).
 | Bench, coverage, mutants | pass | 16 of 16 bench items; coverage 98.4% lines, 96.8% branches; mutants 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` on commit 3a14cef |
 | Memory BIST | passes on the final netlist | passes (gate-level bench on both netlists, R08 RTL); 2,833 cycles from a power-up command, all 14 macros reported with injected faults (RTL of commit 3a14cef) | R08 sign-off gatesim; bench |
 | RTL check | pass | **800 of 8,999 registers differ** (R06 RTL); passes on the synthesized netlist of commit e4b0c23 | R08 sign-off, `runs/r06_rtl_check.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` from R08 | `doc/integration.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` from R08; each corner's model now compared with the netlist at `rsp_valid` within 0.10 ns (R06's views: 0.012 to 0.085 ns) | `doc/integration.rst` |
+| Results tables | timing, IR, power, physical, BIST | `make results RUN=...` writes them from a sign-off run; run on R08's sign-off folder only | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -122,44 +127,53 @@ described in the specification.
 | Decap by density window, Activ fill to the SRAM outlines, density listing | 4635496 | R08's layout with the new decap step: north-east window 23.52% to 27.27%, kit density deck clean |
 | Clock budget and its measurement | 4635496 | `clock_report.tcl` fails on R08 and on R09's tree |
 | Spare cell list in the views, integration notes | 9ef7716 | list on R08's layout, failing on an untied copy |
+| Global routing stops above 100 overflowing gcells | 9778848 | stopped R10 (7,065) and R11 (8,831); fails on R09's report (9,241) |
+| North rows with 120 um gaps, 120 um in from the west core edge | b0fd8ad, 54353aa | trial placements in `runs/r10_congestion.rst`; run R11 routed the north rows |
+| Every SRAM channel closed to the global placer, members placed along their bands | 7cacbda | trials in `runs/r11_south_channels.rst` (no foreign cells, clk_core +0.083 ns after legalization) |
+| Results tables, Liberty model compared with the netlist | 9637a2e, 39933b8 | R08's sign-off folder, R06's views, each with a failing input |
 
 ## Open items
 
 R08's sign-off misses stand in `signoff/pending` until a full run shows the
 changes above. These are the open items and next steps:
 
-- **Solver placement (R09).** The channel fences took 6 and 7 rows a band
-  in the north channels, so the solver spread along them: setup -1.95 ns
-  after legal placement and -3.33 ns after the tree, all in
-  `u_stat_store/u_solver`. At a fence density of 0.55 the same placement
-  misses by 0.11 ns on 3 endpoints (commit ec391b9); no run has gone past
-  placement with it.
-- **Global routing (R09).** The detour stage's first global route ended
-  with congestion after 55 minutes and buffered 1,477 nets, against no
-  overflow and 601 nets on R08's tree. The detour step must not run on an
-  overflowing route.
-- **BIST clock gate clone.** The tree builder itself clones the BIST clock
-  gate (22 SRAM clock pins); no repair makes it. Its instance name keeps
-  the original's slashes, which left its nets unannotated in the SPEF of
-  R08. The tree stage now gives the clone a flat name (commit d03286e, after R09's
-  tree stage, so R09's database still has the old name and its ECO stage
-  would stop on the annotation check).
+- **Routing (R09 to R11).** No run since R08 has got past global routing.
+  R09 and R10 overflowed in the north channels (solver placed there, two
+  40 um exits), R11 in the south columns (aligner and coarse search placed
+  in the loopback and transmit channels). Every channel is now closed to the
+  global placer (commit 7cacbda); a trial of that placement legalized with
+  clk_core at +0.083 ns and no foreign cells in the channels, but it has not
+  yet been through the tree stage and a full global route. A 10-iteration
+  route at legal placement left 113 gcells for R11, whose detour route then
+  left 8,831, so that test only ranks placements.
+- **Hold buffers.** The tree stage's hold repair inserted 866 buffers in R10
+  and 1,143 in R11 (17 in R08), many on scan inputs (`SCD`), and in R11 the
+  aligner's setup fell from -0.39 ns to -4.78 ns over the stage. The cause
+  was not separated from the aligner's placement along the LB0 channel.
 - **Clock budget.** `clock_report.tcl` fails on R09's tree: clk_core mean
-  insertion 3.41 ns and clk_conv 2.07 ns against 2.0 ns, SRAM clock pins
-  0.61 to 0.97 ns ahead against 0.5 to 0.9 ns, and 36 tree pins over 0.15 ns
-  of slew at the slow corner. A tree without the builder's delay chains was
-  tried and is not in the flow (floorplan specification, section 6.9.1).
+  insertion 3.41 ns and clk_conv 2.07 ns against 2.0 ns. Three tree trials
+  on R10's placement (`runs/r10_clock_trials.rst`) did not meet it: gate
+  copies with the builder's balancing gave 3.12 ns, and without the
+  builder's delay chains the free registers came out at 2.11 ns with the
+  gated and channel branches 0.4 to 0.7 ns behind. The next trial is a trunk
+  of its own for the gates and channel entries.
+- **BIST clock gate clone.** The tree builder itself cloned the BIST clock
+  gate in R08 to R10 (not in R11). The tree stage gives a clone a flat name
+  (commit d03286e), so that its nets are annotated.
 - **Setup and hold (R08).** -1.71 ns and -0.51 ns in R08; the RTL and flow
   changes that answer each class (`runs/r08_setup_classes.rst`) have not
   reached a sign-off run.
-- **Electrical (R08).** 147 slew and 17 load violations; R09 has 116 after
-  the tree, mostly BIST data inputs of the STAT and COEF macros.
+- **Electrical (R08).** 147 slew and 17 load violations; the ECO stage's
+  repair rounds on extracted parasitics have not run since.
 - **Density (R08).** Activ 23.49% in the north-east window; the decap step
   predicts 27.27% on R08's layout, not yet in a full run.
 - **RTL check (R08).** The synthesis hook of commit e4b0c23 has not yet been
   through a full run to a final netlist.
-- **Views.** `make views` now stops on R08's four unannotated nets, as it
-  should, so R08's views were built before this check.
+- **Views.** `make views` stops on R08's unannotated nets, as it should, so
+  R08's views were built before that check. Under `sta`, the annotation
+  check listed 18 nets on R06's views, among them partly annotated drivers,
+  which it does not yet tell apart.
+- **Release 1.0** is not declared: the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
