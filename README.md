@@ -147,9 +147,15 @@ changes above. These are the open items and next steps:
   route at legal placement left 113 gcells for R11, whose detour route then
   left 8,831, so that test only ranks placements.
 - **Hold buffers.** The tree stage's hold repair inserted 866 buffers in R10
-  and 1,143 in R11 (17 in R08), many on scan inputs (`SCD`), and in R11 the
-  aligner's setup fell from -0.39 ns to -4.78 ns over the stage. The cause
-  was not separated from the aligner's placement along the LB0 channel.
+  and 1,143 in R11 (17 in R08). Of the 1,090 hold buffers left in R11's
+  tree-stage database, 881 drive scan inputs (`SCD`), 308 of their loads
+  in the aligner and 286 in the solver. The scan chains are ordered on a
+  quick placement before global placement and never stitched again, so a
+  shift hop can join registers on different branches of a 3.4 ns tree,
+  whose 5% derates then cost about 0.3 ns of hold. Stitching again after
+  legal placement, within each clock branch first, is the next step. In R11
+  the aligner's setup also fell from -0.39 ns to -4.78 ns over the stage,
+  which was not separated from its placement along the LB0 channel.
 - **Clock budget.** `clock_report.tcl` fails on R09's tree: clk_core mean
   insertion 3.41 ns and clk_conv 2.07 ns against 2.0 ns. Three tree trials
   on R10's placement (`runs/r10_clock_trials.rst`) did not meet it: gate
