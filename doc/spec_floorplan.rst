@@ -201,6 +201,16 @@ No chain mixes domains. A chain that would end on the first stage of a
 synchronizer ends on the nearest earlier flop instead. The tie cell on each
 ``scan_out`` bit is replaced by a buffer from the last flop of its chain.
 
+That first placement spreads no cells, so after legalization each chain is
+stitched again with the same flops and the same last flop. The flops behind
+one clock gate, or on the free tree, follow each other, walked in the same
+bands, and the branches follow in order of their mean x. A shift hop
+between two branches of the tree pays the 5% derates on both clock paths
+from the root in hold, and R11's tree stage put 881 of its hold buffers on
+scan inputs. On R11's scan database with every channel closed, the hops
+between branches fell from 3,218 to 115, and every chain still shifted on
+the netlist.
+
 The chains of run R05 are listed below.
 
 .. table:: Scan chains

@@ -16,6 +16,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 
+source $::env(FLOW_DIR)/restitch.tcl
+
 optimize_mirroring
 check_placement -verbose
 foreach net_name {VDD VSS} {
