@@ -234,6 +234,28 @@ dict for {key channel} $channels {
     lappend channel_blockages $blockage
   }
 }
+
+# The solver's register file then filled the strip west of the north rows
+# and the gaps between them, and its nets crossed STAT2 (run R12, 1,264
+# gcells over). The whole band of the north rows, gaps and strips included,
+# is closed to the placer as well.
+set core [$block getCoreArea]
+set north_x1 [$core xMin]
+set north_y0 [$core yMax]
+dict for {name macro} $macros {
+  lassign $macro inst side x0 y0 x1 y1
+  if {$y0 > ([$core yMin] + [$core yMax]) / 2} {
+    set north_x1 [expr {max($north_x1, $x1)}]
+    set north_y0 [expr {min($north_y0, $y0)}]
+  }
+}
+if {$north_x1 > [$core xMin]} {
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [expr {$north_y0 - $halo}] \
+                  [expr {$north_x1 + $halo}] [$core yMax]]
+  $blockage setSoft
+  lappend channel_blockages $blockage
+}
 global_placement {*}$options
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage

@@ -1,0 +1,86 @@
+..  ==========================================================================
+..  r12_channels_closed.rst    Run R12, every channel closed to the placer
+..  ==========================================================================
+
+============================================
+Run R12: every channel closed to the placer
+============================================
+
+Run R12 is the flow of commit 7cacbda: every SRAM channel closed to the
+global placer, members placed along their bands from their macro pins, and
+the north rows of R11. It was started with ``make signoff`` at 8 threads in
+a clone of the checkout, from R11's scan database (the same netlist), and
+stopped at the detour stage's global route on the overflow limit.
+
+1 Results
+=========
+
+The figures below are the flow's own, at the slow corner with placement
+parasitics. The restitch column is a trial of the tree stage on R12's
+placement with the scan chains stitched again after legalization (commit
+1ca2940), run by hand at 6 threads.
+
+.. table:: Run R12 against R11
+
+   ==========================================  ===============  ===============  ===============
+   Figure                                      R11              R12              R12, restitch
+   ==========================================  ===============  ===============  ===============
+   clk_core WNS, legal placement               +0.045 ns        +0.083 ns        +0.083 ns
+   clk_conv WNS, legal placement               +0.134 ns        +0.187 ns        +0.187 ns
+   Foreign cells in the south channels         3,746            0                0
+   Builder's delay buffers, tree stage         136              91               91
+   Setup repair at the tree stage, last line   -0.391 ns, 61    -0.085 ns, 37    -0.047 ns, 22
+   Hold endpoints repaired, buffers            1,258, 1,143     679, 619         274, 211
+   clk_core WNS after the tree stage           -4.551 ns, 94    -0.116 ns, 12    not run
+   clk_conv WNS after the tree stage           +0.063 ns        +0.098 ns        not run
+   Tree stage run time                         31.6 min         21.7 min         n/a
+   Detour stage global route, gcells over      8,831            1,264            not run
+   Detour stage global route, total overflow   17,787           1,594            not run
+   ==========================================  ===============  ===============  ===============
+
+.. code-block:: text
+
+   Total          2235950        969383           43.35%             8 / 14 / 1594
+   global route: 1264 gcells overflow (limit 100)
+
+2 Cause
+=======
+
+Of the 1,264 gcells, 1,130 have no capacity in the direction used, and most
+lie over STAT2 (x = 130 to 726 um, y = 1,315 to 1,434 um). The nets are
+the solver's register file (``g_register[*].value``), the clock trees of
+its register gates and the STAT read data. With the channels closed, the
+placer put 820 solver cells into the 120 um strip west of the north rows
+and 75 into the gap between STAT0 and STAT1, so the register file's nets
+run across the lower north row to the rest of the solver.
+
+3 Fix
+=====
+
+The whole band of the north rows, with its gaps and the west strip, is
+closed to the global placer as well (commit after this record). A trial on
+R12's scan database at 7 threads, with the scan chains stitched again:
+
+.. table:: North band closed, trial at legal placement
+
+   ==========================================  ===============  ===============
+   Figure                                      R12              North band
+                                                                closed
+   ==========================================  ===============  ===============
+   clk_core WNS, legal placement               +0.083 ns        -0.399 ns, 22
+   clk_conv WNS, legal placement               +0.187 ns        +0.161 ns
+   Gcells over, 10-iteration route             270              0
+   ==========================================  ===============  ===============
+
+The worst paths after legalization run from the solver's ``block_data[0]``
+to the capture reader's state, which the tree stage's repair is expected
+to take. The trial has not been through the tree stage. A run R13 with the
+restitch on R12's placement was stopped in its tree stage in favour of
+this one.
+
+4 Not run
+=========
+
+Global routing, detailed routing, the ECO stage, the GDS, the sign-off
+command, the views and the own checks did not run in R12. The placed
+picture is ``r12_placed.png``.
