@@ -278,7 +278,10 @@ The global placer also put foreign logic into the channels: the solver into
 the north channels (R09, R10) and, once those were closed, the aligner and
 the coarse search into the south channels (run R11, 8,831 gcells over).
 Every channel is therefore covered by a soft placement blockage during
-global placement, which is removed before legalization. The members are
+global placement, which is removed before legalization. So is the whole
+band of the north rows, with its gaps and the strip west of it, into which
+the solver's register file moved once the channels were closed (run R12,
+1,264 gcells over). The members are
 then outside their channel, mostly at its open end, so each is given a
 place along its band from what it connects to: the mean x of the channel's
 macro pins on its nets, or else of its members that already have a place,
