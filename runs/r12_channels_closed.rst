@@ -16,14 +16,15 @@ stopped at the detour stage's global route on the overflow limit.
 =========
 
 The figures below are the flow's own, at the slow corner with placement
-parasitics. The restitch column is a trial of the tree stage on R12's
-placement with the scan chains stitched again after legalization (commit
-1ca2940), run by hand at 6 threads.
+parasitics. The R13 column is run R13, the flow of commit 1ca2940 (scan
+chains stitched again after legalization) on R12's global placement, with
+``make signoff`` at 6 threads. It was stopped at the start of its detour
+stage in favour of the fix of section 3.
 
 .. table:: Run R12 against R11
 
    ==========================================  ===============  ===============  ===============
-   Figure                                      R11              R12              R12, restitch
+   Figure                                      R11              R12              R13 (restitch)
    ==========================================  ===============  ===============  ===============
    clk_core WNS, legal placement               +0.045 ns        +0.083 ns        +0.083 ns
    clk_conv WNS, legal placement               +0.134 ns        +0.187 ns        +0.187 ns
@@ -31,9 +32,9 @@ placement with the scan chains stitched again after legalization (commit
    Builder's delay buffers, tree stage         136              91               91
    Setup repair at the tree stage, last line   -0.391 ns, 61    -0.085 ns, 37    -0.047 ns, 22
    Hold endpoints repaired, buffers            1,258, 1,143     679, 619         274, 211
-   clk_core WNS after the tree stage           -4.551 ns, 94    -0.116 ns, 12    not run
-   clk_conv WNS after the tree stage           +0.063 ns        +0.098 ns        not run
-   Tree stage run time                         31.6 min         21.7 min         n/a
+   clk_core WNS after the tree stage           -4.551 ns, 94    -0.116 ns, 12    -0.056 ns, 4
+   clk_conv WNS after the tree stage           +0.063 ns        +0.098 ns        +0.118 ns
+   Tree stage run time                         31.6 min         21.7 min         18.6 min
    Detour stage global route, gcells over      8,831            1,264            not run
    Detour stage global route, total overflow   17,787           1,594            not run
    ==========================================  ===============  ===============  ===============
@@ -74,9 +75,7 @@ R12's scan database at 7 threads, with the scan chains stitched again:
 
 The worst paths after legalization run from the solver's ``block_data[0]``
 to the capture reader's state, which the tree stage's repair is expected
-to take. The trial has not been through the tree stage. A run R13 with the
-restitch on R12's placement was stopped in its tree stage in favour of
-this one.
+to take. The trial has not been through the tree stage.
 
 4 Not run
 =========
