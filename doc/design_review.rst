@@ -183,4 +183,9 @@ requirements and plan as the first review.
      - The global placer put part of the solver into the north channels, whose only exits were two 40 um gaps and the east end, and global routing overflowed in 7,065 gcells (R10) and 9,241 (R09).
      - high
      - Every SRAM channel is closed to the global placer by a soft blockage, and its members are placed along their bands from their macro pins. The north rows have 120 um gaps and start 120 um in from the west core edge. Global routing stops above 100 overflowing gcells.
-     - run R11 routed the north rows but overflowed in the south channels (8,831 gcells), where the aligner had moved; trial placements of runs/r10_congestion.rst and runs/r11_south_channels.rst; open until a run passes global routing
+     - run R11 overflowed in the south channels (8,831 gcells), where the aligner had moved, and R12 over STAT2 (1,264), where the solver's register file had moved west of the north rows, now closed too; trial placements of runs/r10_congestion.rst to runs/r12_channels_closed.rst; open until a run passes global routing
+   * - C8
+     - The scan chains were ordered on a quick placement before global placement, so 3,218 shift hops joined registers on different branches of the clock tree, and the tree stage of R11 put 881 of its 1,143 hold buffers on scan inputs.
+     - medium
+     - The chains are stitched again after legalization, keeping each chain's flops and last flop, branch by branch.
+     - scripts/scan_shift.sh and the floorplan check on the restitched netlist; R13's tree stage (115 hops, 211 hold buffers)

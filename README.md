@@ -27,16 +27,19 @@ review (section 4): read registers beside every SRAM shared with the BIST
 collars, a BIST register stage at each facing macro pair, and a timing loop
 whose error no longer depends on the loopback phase. The flow has changed
 at the floorplan (frozen outline, north rows with 120 um gaps), placement
-(channel fences, every SRAM channel closed to the global placer, SRAM input
-buffers), routing (a detour stage, a stop above 100 overflowing gcells),
-repair (clock network held, parasitics checked) and decap (kept where Activ
-density is short). Runs R09, R10 and R11 (`runs/r09_closure.rst`,
-`runs/r10_congestion.rst`, `runs/r11_south_channels.rst`) each stopped at
-global routing on congestion that the placement caused, and each cause was
-fixed in the placement. None of these changes has sign-off figures yet. Run
-R12, on commit 7cacbda with every channel closed to the placer, was started
-at the end of this work and is not recorded. The bench, coverage and
-mutants pass on the RTL of commit 3a14cef, which has not changed since.
+(channel fences, every SRAM channel and the north row band closed to the
+global placer, SRAM input buffers, scan chains stitched again after
+legalization), routing (a detour stage, a stop above 100 overflowing
+gcells), repair (clock network held, parasitics checked) and decap (kept
+where Activ density is short). Runs R09 to R12 (`runs/r09_closure.rst`,
+`runs/r10_congestion.rst`, `runs/r11_south_channels.rst`,
+`runs/r12_channels_closed.rst`) each stopped at global routing on
+congestion that the placement caused, and each cause was fixed in the
+placement: the overflow fell from 9,241 gcells (R09) to 1,264 (R12). None
+of these changes has sign-off figures yet. Run R14, on commit db2b18c with
+the north row band closed as well, was started at the end of this work and
+is not recorded. The bench, coverage and mutants pass on the RTL of commit
+3a14cef, which has not changed since.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -49,7 +52,7 @@ specification, section 5.2).
 | Starting utilization | 53% (outline frozen) | 52.99% (R08); 53.88% with the RTL of commit 3a14cef | R08 `check-targets`; R09 floorplan report |
 | Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,108 um2, built by the floorplan script | R08, R09 |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R08, `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **setup -1.71 ns** (func and mbist, 636 endpoints); after legal placement +0.083 ns with every channel closed (trial on R11's scan database) | R08 sign-off; `runs/r11_south_channels.rst` |
+| Core clock | 137.5 MHz at the slow corner | **setup -1.71 ns** (func and mbist, 636 endpoints); -0.056 ns after the tree stage of R13 (flow's own, placement parasitics) | R08 sign-off; `runs/r12_channels_closed.rst` |
 | Converter clock | 122.88 MHz at the slow corner | setup +0.001 ns (func) | R08 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
 | Hold | every corner | **-0.51 ns** (slow), **-0.21 ns** (typical), **-0.14 ns** (fast) | R08 sign-off |
 | Clock port skew | 0.5 ns with macros | 0.46 ns | R08 sign-off |
@@ -129,33 +132,33 @@ described in the specification.
 | Spare cell list in the views, integration notes | 9ef7716 | list on R08's layout, failing on an untied copy |
 | Global routing stops above 100 overflowing gcells | 9778848 | stopped R10 (7,065) and R11 (8,831); fails on R09's report (9,241) |
 | North rows with 120 um gaps, 120 um in from the west core edge | b0fd8ad, 54353aa | trial placements in `runs/r10_congestion.rst`; run R11 routed the north rows |
-| Every SRAM channel closed to the global placer, members placed along their bands | 7cacbda | trials in `runs/r11_south_channels.rst` (no foreign cells, clk_core +0.083 ns after legalization) |
+| Every SRAM channel closed to the global placer, members placed along their bands | 7cacbda | trials in `runs/r11_south_channels.rst`; run R12 (no foreign cells, clk_core -0.116 ns after the tree, 1,264 gcells over) |
 | Results tables, Liberty model compared with the netlist | 9637a2e, 39933b8 | R08's sign-off folder, R06's views, each with a failing input |
+| Scan chains stitched again after legalization, branch by branch | 1ca2940 | scan shift of all 8 chains and the floorplan check on the restitched netlist; R13's tree stage (211 hold buffers) |
+| North row band closed to the global placer | db2b18c | trial placement on R12's scan database (no gcell over in a 10-iteration route) |
 
 ## Open items
 
 R08's sign-off misses stand in `signoff/pending` until a full run shows the
 changes above. These are the open items and next steps:
 
-- **Routing (R09 to R11).** No run since R08 has got past global routing.
+- **Routing (R09 to R12).** No run since R08 has got past global routing.
   R09 and R10 overflowed in the north channels (solver placed there, two
   40 um exits), R11 in the south columns (aligner and coarse search placed
-  in the loopback and transmit channels). Every channel is now closed to the
-  global placer (commit 7cacbda); a trial of that placement legalized with
-  clk_core at +0.083 ns and no foreign cells in the channels, but it has not
-  yet been through the tree stage and a full global route. A 10-iteration
-  route at legal placement left 113 gcells for R11, whose detour route then
-  left 8,831, so that test only ranks placements.
-- **Hold buffers.** The tree stage's hold repair inserted 866 buffers in R10
-  and 1,143 in R11 (17 in R08). Of the 1,090 hold buffers left in R11's
-  tree-stage database, 881 drive scan inputs (`SCD`), 308 of their loads
-  in the aligner and 286 in the solver. The scan chains are ordered on a
-  quick placement before global placement and never stitched again, so a
-  shift hop can join registers on different branches of a 3.4 ns tree,
-  whose 5% derates then cost about 0.3 ns of hold. Stitching again after
-  legal placement, within each clock branch first, is the next step. In R11
-  the aligner's setup also fell from -0.39 ns to -4.78 ns over the stage,
-  which was not separated from its placement along the LB0 channel.
+  in the loopback and transmit channels), R12 over STAT2 (the solver's
+  register file placed west of the north rows). The north row band is now
+  closed to the global placer too; a trial of that placement left no gcell
+  over in a 10-iteration route, at -0.399 ns on one solver path after
+  legalization, but it has not been through the tree stage. A 10-iteration
+  route at legal placement only ranks placements: R12's left 270 gcells and
+  its detour route 1,264.
+- **Hold buffers.** The tree stage's hold repair inserted 1,143 buffers in
+  R11 (17 in R08), 881 of them on scan inputs (`SCD`). The scan chains were
+  ordered on a quick placement before global placement, so shift hops joined
+  registers on different branches of a 3.4 ns tree, whose 5% derates cost
+  about 0.3 ns of hold. They are now stitched again after legalization,
+  branch by branch: on R12's placement the hops between branches fell from
+  3,218 to 115 and the hold buffers from 619 (R12) to 211 (R13).
 - **Clock budget.** `clock_report.tcl` fails on R09's tree: clk_core mean
   insertion 3.41 ns and clk_conv 2.07 ns against 2.0 ns. Three tree trials
   on R10's placement (`runs/r10_clock_trials.rst`) did not meet it: gate
