@@ -74,8 +74,25 @@ R12's scan database at 7 threads, with the scan chains stitched again:
    ==========================================  ===============  ===============
 
 The worst paths after legalization run from the solver's ``block_data[0]``
-to the capture reader's state, which the tree stage's repair is expected
-to take. The trial has not been through the tree stage.
+to the capture reader's state. Run R14, the flow of commit db2b18c with
+``make signoff`` at 8 threads from a clean build folder, then gave the same
+legal placement, and its tree stage took the solver paths:
+
+.. table:: Run R14's tree stage against R13's
+
+   ==========================================  ===============  ===============
+   Figure                                      R13              R14
+   ==========================================  ===============  ===============
+   Builder's delay buffers                     91               67
+   Setup repair, last line                     -0.047 ns, 22    -0.026 ns, 11
+   Hold endpoints repaired, buffers            274, 211         232, 154
+   clk_core WNS after the tree stage           -0.056 ns, 4     -0.379 ns, 10
+   clk_conv WNS after the tree stage           +0.118 ns        +0.102 ns
+   ==========================================  ===============  ===============
+
+R14's worst paths after the tree lie in the correlator
+(``product_sum_low[2][2]`` to ``even_held[1][7]``, -0.38 ns). R14 was in
+its detour stage when this record was written.
 
 4 Not run
 =========
