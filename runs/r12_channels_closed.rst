@@ -91,8 +91,17 @@ legal placement, and its tree stage took the solver paths:
    ==========================================  ===============  ===============
 
 R14's worst paths after the tree lie in the correlator
-(``product_sum_low[2][2]`` to ``even_held[1][7]``, -0.38 ns). R14 was in
-its detour stage when this record was written.
+(``product_sum_low[2][2]`` to ``even_held[1][7]``, -0.38 ns). Its detour
+stage's global route was the first since R08 to end without overflow:
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:02:30
+   global route: 0 gcells overflow (limit 100)
+   detours: 514 nets, 630 buffers, worst routed to straight ratio 6.7
+
+R14 was going on to the global-route stage's repair when this record was
+written, and none of its later stages is recorded.
 
 4 Not run
 =========

@@ -39,8 +39,10 @@ placement: the overflow fell from 9,241 gcells (R09) to 1,264 (R12). None
 of these changes has sign-off figures yet. Run R14, on commit db2b18c with
 the north row band closed as well, passed its tree stage (clk_core
 -0.379 ns on 10 correlator endpoints, 154 hold buffers, flow's own figures)
-and was in its detour stage's global route when these figures were
-recorded (`runs/r12_channels_closed.rst`, section 3). The bench, coverage and mutants pass on the RTL of commit
+and its detour stage's global route ended without overflow in 2.5 minutes,
+the first since R08 (514 nets buffered along their detours). Its later
+stages were still running when these figures were recorded
+(`runs/r12_channels_closed.rst`, section 3). The bench, coverage and mutants pass on the RTL of commit
 3a14cef, which has not changed since.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
@@ -144,14 +146,14 @@ described in the specification.
 R08's sign-off misses stand in `signoff/pending` until a full run shows the
 changes above. These are the open items and next steps:
 
-- **Routing (R09 to R12).** No run since R08 has got past global routing.
+- **Routing (R09 to R12).** Until R14 no run since R08 got past global
+  routing, and R14's detailed routing has not been recorded.
   R09 and R10 overflowed in the north channels (solver placed there, two
   40 um exits), R11 in the south columns (aligner and coarse search placed
   in the loopback and transmit channels), R12 over STAT2 (the solver's
   register file placed west of the north rows). The north row band is now
-  closed to the global placer too; a trial of that placement left no gcell
-  over in a 10-iteration route, at -0.399 ns on one solver path after
-  legalization, but it has not been through the tree stage. A 10-iteration
+  closed to the global placer too, and R14's detour-stage route with it
+  left no gcell over. A 10-iteration
   route at legal placement only ranks placements: R12's left 270 gcells and
   its detour route 1,264.
 - **Hold buffers.** The tree stage's hold repair inserted 1,143 buffers in
