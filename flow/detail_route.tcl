@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 load_stage 10_grt
 set_propagated_clock [all_clocks]
@@ -257,7 +258,7 @@ set route_options [list \
 detailed_route {*}$route_options
 
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas_held -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build/reports/11_drt_antennas.rpt

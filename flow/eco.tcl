@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 load_stage 11_drt
 set_propagated_clock [all_clocks]
@@ -106,7 +107,7 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_options
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+    repair_antennas_held -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route {*}$route_options
   }
   check_antennas -report_file $build/reports/12_eco_antennas.rpt

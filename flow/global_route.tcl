@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 set ::clock_tree_built 1
 load_stage 10_detour
 set_propagated_clock [all_clocks]
@@ -58,7 +59,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Antennas
 # ============================================================================
 
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas_held -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $build/reports/10_grt_antennas.rpt
 global_connect
