@@ -201,12 +201,16 @@ ci: gpl place timing-func check-floorplan check-floorplan-bad
 # Its verdict is SIGNOFF OPEN (exit 0) while every miss stands in
 # signoff/pending. The project's own checks follow on the same views.
 
+# The views and the own checks run even where one of them fails, and the
+# target fails at the end on any of them.
 signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	$(SIGNOFF) -j $(NUM_CORES) --record 2>&1 | tee $(LOGS)/signoff.log || true
-	$(MAKE) views
-	$(MAKE) -k own-checks
-	@tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || \
-	  { echo "the sign-off run has misses that signoff/pending does not list"; exit 1; }
+	@failed=""; \
+	 $(MAKE) views || failed="$$failed views"; \
+	 $(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	 tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || \
+	   failed="$$failed sign-off (misses that signoff/pending does not list)"; \
+	 if [ -n "$$failed" ]; then echo "signoff target failed:$$failed"; exit 1; fi
 
 # ============================================================================
 # Own checks on the finished block

@@ -455,7 +455,10 @@ halo or the keep-out. Every load moves to the last buffer on its own path.
 The design is then repaired against the routed wires. Setup repair at this
 stage may size, swap and buffer, but not remove buffers, because it would
 judge a removal on a straight estimate. Antenna violations are repaired with
-diodes at a ratio margin of 15%.
+diodes at a ratio margin of 15%. Diodes may sit on clock nets: for the
+antenna repair alone the clock nets are released from dont_touch and held
+again after it (the clock gates stay held), since a diode changes no
+buffering and run R14's global routing stopped on a held clock net.
 
 Decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``) is placed before detailed
 routing, which keeps it clean of the Metal1 rules. The gaps of every row are
