@@ -79,6 +79,48 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -sequence "sizeup,swap,buffer"
+
+  # Decap fills every row of the windows that are short of Activ, so a new
+  # or resized cell there has no room to legalize (R14: DPL-0036 on five
+  # decap cells beside the keep-out). Decap in the rows of each changed
+  # cell, within its own width and 5 um on either side, is removed first.
+  set decap_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set cleared [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_decap* [[$inst getMaster] getName]] ||
+        ([dict exists $before $name] &&
+         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
+      continue
+    }
+    set box [$inst getBBox]
+    set reach [expr {[$box xMax] - [$box xMin] + $margin}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    dict for {row_y cells} $decap_rows {
+      if {$row_y >= [$box yMax] || $row_y + [[$inst getMaster] getHeight] <= [$box yMin]} {
+        continue
+      }
+      foreach cell $cells {
+        lassign $cell cell_x0 cell_x1 decap
+        if {$cell_x1 > $x0 && $cell_x0 < $x1} {
+          dict set cleared [$decap getName] $decap
+        }
+      }
+    }
+  }
+  dict for {name decap} $cleared {
+    odb::dbInst_destroy $decap
+  }
+  puts "eco round $rounds: [dict size $cleared] decap cells cleared beside changed cells"
+
   detailed_placement
   check_placement -verbose
 
