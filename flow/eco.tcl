@@ -88,7 +88,7 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   foreach inst [$block getInsts] {
     if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
-      dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      dict lappend decap_rows [$box yMin] [list [$box xMin] [$box xMax] $inst [$inst getName]]
     }
   }
   set margin [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -109,9 +109,9 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
         continue
       }
       foreach cell $cells {
-        lassign $cell cell_x0 cell_x1 decap
+        lassign $cell cell_x0 cell_x1 decap decap_name
         if {$cell_x1 > $x0 && $cell_x0 < $x1} {
-          dict set cleared [$decap getName] $decap
+          dict set cleared $decap_name $decap
         }
       }
     }
@@ -121,7 +121,24 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   }
   puts "eco round $rounds: [dict size $cleared] decap cells cleared beside changed cells"
 
+  # The legalizer rejects some decap cells that the filler placer put at
+  # the row ends beside the keep-out, even on the unchanged routed database
+  # (R14: DPL-0036 on seven decap cells, none with the decap held), so every
+  # remaining decap cell is held in place while it runs.
+  set held_decap {}
+  dict for {row_y cells} $decap_rows {
+    foreach cell $cells {
+      lassign $cell cell_x0 cell_x1 decap decap_name
+      if {![dict exists $cleared $decap_name]} {
+        $decap setPlacementStatus FIRM
+        lappend held_decap $decap
+      }
+    }
+  }
   detailed_placement
+  foreach decap $held_decap {
+    $decap setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set touched [dict create]
