@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antennas.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
 set ::clock_tree_built 1
 load_stage 11_drt
 set_propagated_clock [all_clocks]
@@ -74,6 +75,7 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
   read_parasitics $build/$extracted
+  set chain_drivers [remove_buffer_chains $::env(BUFFER_CHAIN_MIN)]
   repair_design
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
@@ -155,6 +157,17 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach driver $chain_drivers {
+    lassign $driver inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $mterm_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
     }
   }
   dict for {name net} $touched {
