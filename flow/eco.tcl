@@ -72,10 +72,23 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  global_route -start_incremental -allow_congestion
+  # remove_buffers crashes inside an incremental routing window, so chains
+  # go before it opens, and each joined net's loads are connected again
+  # inside it, so that the router sees the net as changed.
   estimate_parasitics -placement
   read_parasitics $build/$extracted
   set chain_drivers [remove_buffer_chains $::env(BUFFER_CHAIN_MIN)]
+  global_route -start_incremental -allow_congestion
+  foreach driver $chain_drivers {
+    lassign $driver inst_name mterm_name
+    set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
   repair_design
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
