@@ -89,11 +89,16 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
       }
     }
   }
+  # Setup repair only sizes and swaps here. Its buffer move rebuilt the
+  # correlator's chains within one round (R14: 27 rebuffer cells again from
+  # the driver whose chain of 23 had just been removed, WNS -0.504 to
+  # -0.665 ns), and those paths have over 1.8 ns of hold slack at every
+  # corner, so the chains serve neither check.
   repair_design
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
-    -sequence "sizeup,swap,buffer"
+    -sequence "sizeup,swap"
 
   # Decap fills every row of the windows that are short of Activ, so a new
   # or resized cell there has no room to legalize (R14: DPL-0036 on five
