@@ -480,10 +480,16 @@ resistances back before extraction, since the platform's RC settings leave a
 tenth of them in the database. The rules are nominal, so the capacitance is
 scaled by 1.12 for the slow corner and by 0.88 for the fast corner, and each
 corner reads its own SPEF. Each SPEF must annotate every loaded net, or the
-stage stops. Where a path misses or a slew or load limit is broken, the
-design rules and then setup and hold are repaired on the extracted
-parasitics, the legalizer places new and resized cells and may move their
-neighbours, and the nets on every changed or moved cell are routed again.
+stage stops. Where a path misses or a slew or load limit is broken, chains of
+four or more single-fanout buffers left by earlier setup repair are removed
+first, because their paths need none of that delay for hold and each costs about
+0.11 ns. The design rules and then setup and hold are repaired on
+the extracted parasitics, where setup repair only sizes cells and swaps
+pins, since its buffer move built such chains again. Decap within a cell's
+width and 5 um of every new or resized cell is removed, the rest of the
+decap is held in place, the legalizer places new and resized cells and may
+move their neighbours, and the nets on every changed or moved cell are
+routed again.
 Changed nets are estimated from placement, and every other net keeps its
 extracted parasitics. A buffered net is seen as a straight tree until it is
 routed, so the block is extracted again after each round, and a second round
