@@ -136,7 +136,16 @@ proc loads_of {net} {
 set old_nets {}
 set listing [open $build/scan_chains.txt w]
 dict for {index order} $orders {
+  # Each chain starts behind the port's input buffer where there is one.
+  # R14 joined four chains to their ports directly, and the buffer then
+  # counted as unloaded and was removed (sign-off port_buffers check).
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach term [$previous getITerms] {
+    if {[$term isInputSignal] && [string match sg13g2_buf* [[[$term getInst] getMaster] getName]]} {
+      set previous [[[$term getInst] findITerm X] getNet]
+      break
+    }
+  }
   foreach inst $order {
     set scan_input [$inst findITerm SCD]
     if {[$scan_input getNet] ne "NULL"} {
