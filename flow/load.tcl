@@ -128,14 +128,20 @@ proc check_annotation {} {
     }
     incr drivers
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $pin_name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $pin_name] ne ""} {
+      # OpenSTA alone takes no port in get_nets -of_objects; a port's net
+      # carries its name.
+      set net [get_nets -quiet $pin_name]
+      if {$net eq ""} {
+        lappend missing "$pin_name (port net not found)"
+        continue
+      }
+    } else {
       lappend missing "$pin_name (not found)"
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || $net eq "NULL"} {
       continue
     }

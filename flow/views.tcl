@@ -21,13 +21,16 @@ if {$step ni {lef netlist liberty}} {
 # Abstract and netlist
 # ============================================================================
 
+# Antenna diodes stay in the netlist, because the SPEF holds their pins and
+# drops the rest of a net's loads where one is missing (R14's views: 30
+# partly annotated nets).
 proc write_abstract {} {
   write_abstract_lef -bloat_occupied_layers $::views/$::design.lef
 
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} {
         lappend physical [$master getName]
       }
     }
