@@ -168,12 +168,12 @@ requirements and plan as the first review.
      - The tree builder balanced gated and channel trees with chains of up to 20 delay buffers, so the mean insertion delay reached 3.85 ns and the 5% derates cost about 0.4 ns of the period.
      - medium
      - A clock budget is stated (floorplan specification, section 6.9). A tree without the builder's balancing was tried and left the gated datapath trees 0.4 ns late, so it is not in the flow.
-     - open: scripts/clock_report.tcl fails on R08 and R09; three tree trials on R10's placement (runs/r10_clock_trials.rst)
+     - open: scripts/clock_report.tcl fails on R08, R09 and R14 (clk_core 2.89 ns); three tree trials on R10's placement (runs/r10_clock_trials.rst) and five trunk trials on R14's (runs/r14_clock_trunk.rst, best 2.26 ns)
    * - C5
      - The 800 um Activ window at the north-east corner holds the keep-out and reached 23.49% against 25%.
      - medium
      - Decap is kept in the empty rows of every window estimated under 26% before fillers, and Activ fill reaches the SRAM outlines.
-     - check-density; kit density deck on R08's layout with the new decap step (27.27%); run R09
+     - check-density; kit density deck on R08's layout with the new decap step (27.27%); run R14 passes AFil.g2 (27.3%) but misses M2Fil.h and M3Fil.h in the same window (24.9% and 24.3%), open
    * - C6
      - Registers of the coefficient manager in the north channel launch 0.85 ns late through the channel clock, and their read-data mux drives 410 fF to the solver, -1.06 ns on 437 endpoints.
      - high
@@ -183,9 +183,24 @@ requirements and plan as the first review.
      - The global placer put part of the solver into the north channels, whose only exits were two 40 um gaps and the east end, and global routing overflowed in 7,065 gcells (R10) and 9,241 (R09).
      - high
      - Every SRAM channel is closed to the global placer by a soft blockage, and its members are placed along their bands from their macro pins. The north rows have 120 um gaps and start 120 um in from the west core edge. Global routing stops above 100 overflowing gcells.
-     - run R11 overflowed in the south channels (8,831 gcells), where the aligner had moved, and R12 over STAT2 (1,264), where the solver's register file had moved west of the north rows, now closed too; trial placements of runs/r10_congestion.rst to runs/r12_channels_closed.rst; open until a run passes global routing
+     - run R11 overflowed in the south channels (8,831 gcells), where the aligner had moved, and R12 over STAT2 (1,264), where the solver's register file had moved west of the north rows, now closed too; trial placements of runs/r10_congestion.rst to runs/r12_channels_closed.rst; run R14 routed without overflow and without a detailed-routing violation
    * - C8
      - The scan chains were ordered on a quick placement before global placement, so 3,218 shift hops joined registers on different branches of the clock tree, and the tree stage of R11 put 881 of its 1,143 hold buffers on scan inputs.
      - medium
      - The chains are stitched again after legalization, keeping each chain's flops and last flop, branch by branch.
      - scripts/scan_shift.sh and the floorplan check on the restitched netlist; R13's tree stage (115 hops, 211 hold buffers)
+   * - C9
+     - Setup repair in the tree, global-route and ECO stages strung up to 27 single-fanout rebuffer cells in series on paths that needed no delay for hold, 23 of them in front of the correlator's even_held registers in R14's routed layout.
+     - high
+     - The ECO stage removes chains of four or more before its rounds, and its setup repair only sizes and swaps.
+     - R14's ECO variants (runs/r14_routed.rst, section 3.2), -0.609 ns to -0.315 ns; the global-route stage still builds them
+   * - C10
+     - The restitch after legalization joined four scan chains to their ports past the input buffers, which it then removed as unloaded, and sign-off found the scan inputs without a buffer.
+     - medium
+     - Each chain starts behind its port's input buffer.
+     - trial on R14's global placement (every scan_in drives its buffer); not yet in a full run
+   * - C11
+     - The correlator's even-sum path keeps 44 cells of logic in one cycle, most of them a carry chain, and misses setup by 0.315 ns on 64 endpoints after every repair.
+     - high
+     - Not yet fixed. A parallel-prefix adder map in synthesis or a carry-save accumulator in the RTL is the next step.
+     - open: R14 sign-off

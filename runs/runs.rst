@@ -31,7 +31,7 @@ the slow corner, over both clocks.
    R11    54353aa   detour grt   -0.391 / +0.063 (b)   n/a                   n/a     8,831 gc.   n/a    76,982, 1,077,471 (c)
    R12    7cacbda   detour grt   -0.085 / +0.098 (b)   n/a                   n/a     1,264 gc.   n/a    76,982, 1,077,471 (c)
    R13    1ca2940   tree stage   -0.047 / +0.118 (b)   n/a                   n/a     n/a         n/a    76,982, 1,077,471 (c)
-   R14    db2b18c   detour grt   -0.026 / +0.102 (b)   n/a                   n/a     0 gc.       n/a    76,982, 1,077,471 (c)
+   R14    b348959   GDS          -0.315 / +0.029       -6.34 / 0             +0.039  0 (grt)     2      76,926, 1,512,700
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -57,12 +57,19 @@ R10 (``r10_congestion.rst``), R11 (``r11_south_channels.rst``) and R12
 (``r12_channels_closed.rst``, placed picture ``r12_placed.png``) stopped
 at the detour stage, whose global route left more gcells over than the
 flow's limit of 100 (gc.). R13, with the scan chains stitched again, was
-stopped after its tree stage and is recorded with R12, as is R14, the
-first run since R08 whose global route ended without overflow; its later
-stages were still running when the table was written. Their WNS is the last line of the tree stage's
-setup repair, which excludes reset recovery through ``test_mode``. The
-clock tree trials on R10's placement are in ``r10_clock_trials.rst``.
+stopped after its tree stage and is recorded with R12. Their WNS is the
+last line of the tree stage's setup repair, which excludes reset recovery
+through ``test_mode``. The clock tree trials on R10's placement are in
+``r10_clock_trials.rst``.
+
+R14 is the third full pass and the first since R08 to reach sign-off
+(``r14_routed.rst``, routed picture ``r14_routed.png``, reports in
+``r14/``). Its placement, tree and detour stages are the flow of commit
+db2b18c and are recorded with R12; from global routing on it ran the flow
+of commit b348959. Its row gives the sign-off figures at the slow corner
+for setup and at the worst corner for hold. The clock trunk trials on its
+placement are in ``r14_clock_trunk.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes, and holds the main figures of run R08. The
+which ``make signoff`` passes, and holds the main figures of run R14. The
 command's record check compares later runs with it.

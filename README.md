@@ -10,40 +10,28 @@ Farrow timing loop, correlation, a merge into per-state statistics and a
 sequenced solver that writes smoothed coefficients back to the chain. The block
 is flat, in IHP SG13G2, with 14 SRAMs.
 
-![Routed layout of run R08](runs/routed.png)
+![Routed layout of run R14](runs/r14_routed.png)
 
 ## Status
 
-The design is **not signed off**. The last sign-off run is R08
-(`runs/r08_channels.rst`): the RTL and bench of commit 7c1f08e, the flow of
-commit 615cd51 to the routed layout and commit 034acbb for the filled GDS,
-then one full `make signoff`, whose verdict was SIGNOFF FAIL with 22 checks
-passed. Slack, electrical, drc and rtl stand in `signoff/pending` with
-R08's figures. The table below gives R08's figures unless a row names
-another run.
+The design is **not signed off**. The last sign-off run is R14
+(`runs/r14_routed.rst`): the RTL and bench of commit 3a14cef, the flow of
+commit db2b18c to the detour stage and of commit b348959 from global
+routing to the filled GDS, then one full `make signoff` whose verdict was
+SIGNOFF FAIL with 25 checks passed. Slack, electrical and drc stand open in
+`signoff/pending` with R14's figures. The RTL check passed on R14's final
+netlist, and its check failed only because its pending row still stood;
+the row is now removed. The table below gives R14's figures unless a row
+names another run.
 
-Since R08 the RTL has changed in one batch with its reasons in the design
-review (section 4): read registers beside every SRAM shared with the BIST
-collars, a BIST register stage at each facing macro pair, and a timing loop
-whose error no longer depends on the loopback phase. The flow has changed
-at the floorplan (frozen outline, north rows with 120 um gaps), placement
-(channel fences, every SRAM channel and the north row band closed to the
-global placer, SRAM input buffers, scan chains stitched again after
-legalization), routing (a detour stage, a stop above 100 overflowing
-gcells), repair (clock network held, parasitics checked) and decap (kept
-where Activ density is short). Runs R09 to R12 (`runs/r09_closure.rst`,
-`runs/r10_congestion.rst`, `runs/r11_south_channels.rst`,
-`runs/r12_channels_closed.rst`) each stopped at global routing on
-congestion that the placement caused, and each cause was fixed in the
-placement: the overflow fell from 9,241 gcells (R09) to 1,264 (R12). None
-of these changes has sign-off figures yet. Run R14, on commit db2b18c with
-the north row band closed as well, passed its tree stage (clk_core
--0.379 ns on 10 correlator endpoints, 154 hold buffers, flow's own figures)
-and its detour stage's global route ended without overflow in 2.5 minutes,
-the first since R08 (514 nets buffered along their detours). Its later
-stages were still running when these figures were recorded
-(`runs/r12_channels_closed.rst`, section 3). The bench, coverage and mutants pass on the RTL of commit
-3a14cef, which has not changed since.
+Against R08, the last run before it to reach sign-off, setup at the slow
+corner went from -1.71 ns (636 endpoints) to -0.315 ns (64 endpoints, all
+inside the correlator), hold from -0.51 ns to +0.039 ns at the worst
+corner, slew and load violations from 147 and 17 to 3 and 6, and the
+Activ miss of the north-east window is gone. The open items are the
+correlator's even-sum path, a few slew and load pins, four scan inputs
+left without a buffer, Metal2 and Metal3 density in the north-east
+window, and the project's clock budget.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -52,34 +40,35 @@ specification, section 5.2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 80,000; ceiling 160,000 | 79,835 at synthesis (73,586 logic cells in the layout); 76,982 after ABC buffers are removed in R09 | R08 sign-off size check; R09 floorplan report |
-| Starting utilization | 53% (outline frozen) | 52.99% (R08); 53.88% with the RTL of commit 3a14cef | R08 `check-targets`; R09 floorplan report |
-| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,108 um2, built by the floorplan script | R08, R09 |
-| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R08, `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **setup -1.71 ns** (func and mbist, 636 endpoints); -0.056 ns after the tree stage of R13 (flow's own, placement parasitics) | R08 sign-off; `runs/r12_channels_closed.rst` |
-| Converter clock | 122.88 MHz at the slow corner | setup +0.001 ns (func) | R08 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
-| Hold | every corner | **-0.51 ns** (slow), **-0.21 ns** (typical), **-0.14 ns** (fast) | R08 sign-off |
-| Clock port skew | 0.5 ns with macros | 0.46 ns | R08 sign-off |
-| SRAM clock skew | about 0.7 ns ahead of neighbouring registers | SRAM pins at 2.89 to 3.61 ns against a register mean of 3.91 ns (clk_core, slow) | R08, flow measurement on the extracted layout |
-| Static IR drop | 1.6% at the workload's power | 1.31% (14.1 mV) | R08 sign-off |
-| Power | reported | 70.87 mW (workload, slow corner) | R08 sign-off |
-| DRC | clean | **1 marker** (Activ density of the window that holds the keep-out, 23.49% against 25%) | R08 sign-off |
-| Density | 35% global, 25% a window | Activ 36.8%, Metal1 to Metal5 38.4% to 51.2% global; worst window 23.5% (Activ) | R08, `runs/r08/fill_density.txt` |
-| LVS, antennas | clean | clean | R08 sign-off |
-| Decap | at least 4% of the cell area | 5% (`check-targets` pass) | R08, `check-targets` |
-| Spares | within 150 um of every cell, about 2% | every cell within reach (`check-targets` pass) | R08, `check-targets` |
-| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R08, `check-targets` |
-| Scan | 8 chains, every flop but the spares | 8,962 flops shift through all 8 chains | R08, `scan_shift.sh` |
-| Reset | no unknown control output after reset | 8 of 8 known | R08, `reset_xsim.sh` |
+| Standard cells | about 80,000; ceiling 160,000 | 76,926 logic cells at sign-off | R14 sign-off size check |
+| Starting utilization | 53% (outline frozen) | 53.88% | R14 `check-targets` |
+| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,100 um2, built by the floorplan script | R14 sign-off goals, `check-targets` |
+| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R14 `check-targets`, `check-keepout` |
+| Core clock | 137.5 MHz at the slow corner | **setup -0.315 ns** (func and mbist, 64 endpoints, correlator) | R14 sign-off, `runs/r14/results.rst` |
+| Converter clock | 122.88 MHz at the slow corner | setup +0.029 ns (func, clk_conv) | R14 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
+| Hold | every corner | +0.159 ns (slow), +0.106 ns (typical), +0.039 ns (fast) | R14 sign-off |
+| Clock port skew | 0.5 ns with macros | 0.335 ns (clk_core, slow) | R14 sign-off |
+| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 2.89 ns**, within 0.39 ns; clk_conv 1.98 ns; **SRAM pins 0.07 to 0.89 ns ahead; 89 tree pins over 0.15 ns** (slow) | R14 `check-clocks` (`runs/r14/check_clocks.txt`) |
+| Static IR drop | 1.6% at the workload's power | 1.30% (VDD), 1.26% (VSS) | R14 sign-off |
+| Power | reported | 70.10 mW (workload, slow corner) | R14 sign-off |
+| Electrical | no slew, load or port buffer miss | **3 slew and 6 load pins** (slow), **4 scan inputs without a buffer** | R14 sign-off |
+| DRC | clean | **2 markers**: Metal2 24.9% and Metal3 24.3% in the north-east window against 25% | R14 sign-off |
+| Density | 35% global, 25% a window | Activ 37.8%, Metal1 to Metal5 38.3% to 51.3% global; north-east window Activ 27.3%, **Metal2 24.9%, Metal3 24.3%** | R14 `check-density` (`runs/r14/check_density.txt`) |
+| LVS, antennas | clean | clean | R14 sign-off |
+| Decap | at least 4% of the cell area | 15.3% (`check-targets` pass) | R14 `check-targets` |
+| Spares | within 150 um of every cell, about 2% | 117 groups, 1.96%, every cell within 140.1 um | R14 `check-targets` |
+| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R14 `check-targets` |
+| Scan | 8 chains, every flop but the spares | 9,126 flops shift through all 8 chains | R14 `scan_shift.sh` |
+| Reset | no unknown control output after reset | 8 of 8 known | R14 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
-| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R08 sign-off goals |
-| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage 98.4% lines, 96.8% branches; mutants 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` on commit 3a14cef |
-| Memory BIST | passes on the final netlist | passes (gate-level bench on both netlists, R08 RTL); 2,833 cycles from a power-up command, all 14 macros reported with injected faults (RTL of commit 3a14cef) | R08 sign-off gatesim; bench |
-| RTL check | pass | **800 of 8,999 registers differ** (R06 RTL); passes on the synthesized netlist of commit e4b0c23 | R08 sign-off, `runs/r06_rtl_check.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` from R08; each corner's model now compared with the netlist at `rsp_valid` within 0.10 ns (R06's views: 0.012 to 0.085 ns) | `doc/integration.rst` |
-| Results tables | timing, IR, power, physical, BIST | `make results RUN=...` writes them from a sign-off run; run on R08's sign-off folder only | `scripts/results_tables.py` |
+| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R14 sign-off goals |
+| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R14 sign-off |
+| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R14 sign-off gatesim, goals |
+| RTL check | pass | passes on the final netlist (15 of 31,433 compare points rest on random cycles, as the command notes) | R14 sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | R14's views stopped at the netlist read-back (30 nets partly annotated, antenna diodes left out of the netlist); fixed at the commit of this table, see below | `doc/integration.rst` |
+| Results tables | timing, IR, power, physical, BIST | `runs/r14/results.rst`, written by `make results RUN=R14` | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -140,52 +129,56 @@ described in the specification.
 | Results tables, Liberty model compared with the netlist | 9637a2e, 39933b8 | R08's sign-off folder, R06's views, each with a failing input |
 | Scan chains stitched again after legalization, branch by branch | 1ca2940 | scan shift of all 8 chains and the floorplan check on the restitched netlist; R13's tree stage (211 hold buffers) |
 | North row band closed to the global placer | db2b18c | trial placement on R12's scan database (no gcell over in a 10-iteration route) |
+| Antenna repair may put diodes on clock nets | f2054f4 | run R14's global routing (ODB-0373 before) |
+| ECO rounds clear decap beside changed cells and hold the rest in place | ca5b51e, 4e0d28e | R14's ECO stage (DPL-0036 before, also on the unchanged routed database) |
+| ECO removes rebuffer chains and repairs setup by sizing and swapping only | 8ed207f, b5a22be, b348959 | R14's ECO variants (`runs/r14_routed.rst`, section 3.2): -0.609 ns before, -0.315 ns after |
+| Scan chains restitched behind the scan_in input buffers | df0d2c6 | trial on R14's global placement only; not yet in a full run |
+| Views keep the antenna diodes in the netlist; annotation check takes ports under `sta` | c2e05ee | R14's views (30 nets partly annotated before) |
 
 ## Open items
 
-R08's sign-off misses stand in `signoff/pending` until a full run shows the
-changes above. These are the open items and next steps:
+R14's sign-off misses stand in `signoff/pending`. These are the open items
+and next steps:
 
-- **Routing (R09 to R12).** Until R14 no run since R08 got past global
-  routing, and R14's detailed routing has not been recorded.
-  R09 and R10 overflowed in the north channels (solver placed there, two
-  40 um exits), R11 in the south columns (aligner and coarse search placed
-  in the loopback and transmit channels), R12 over STAT2 (the solver's
-  register file placed west of the north rows). The north row band is now
-  closed to the global placer too, and R14's detour-stage route with it
-  left no gcell over. A 10-iteration
-  route at legal placement only ranks placements: R12's left 270 gcells and
-  its detour route 1,264.
-- **Hold buffers.** The tree stage's hold repair inserted 1,143 buffers in
-  R11 (17 in R08), 881 of them on scan inputs (`SCD`). The scan chains were
-  ordered on a quick placement before global placement, so shift hops joined
-  registers on different branches of a 3.4 ns tree, whose 5% derates cost
-  about 0.3 ns of hold. They are now stitched again after legalization,
-  branch by branch: on R12's placement the hops between branches fell from
-  3,218 to 115 and the hold buffers from 619 (R12) to 211 (R13).
-- **Clock budget.** `clock_report.tcl` fails on R09's tree: clk_core mean
-  insertion 3.41 ns and clk_conv 2.07 ns against 2.0 ns. Three tree trials
-  on R10's placement (`runs/r10_clock_trials.rst`) did not meet it: gate
-  copies with the builder's balancing gave 3.12 ns, and without the
-  builder's delay chains the free registers came out at 2.11 ns with the
-  gated and channel branches 0.4 to 0.7 ns behind. The next trial is a trunk
-  of its own for the gates and channel entries.
-- **BIST clock gate clone.** The tree builder itself cloned the BIST clock
-  gate in R08 to R10 (not in R11). The tree stage gives a clone a flat name
-  (commit d03286e), so that its nets are annotated.
-- **Setup and hold (R08).** -1.71 ns and -0.51 ns in R08; the RTL and flow
-  changes that answer each class (`runs/r08_setup_classes.rst`) have not
-  reached a sign-off run.
-- **Electrical (R08).** 147 slew and 17 load violations; the ECO stage's
-  repair rounds on extracted parasitics have not run since.
-- **Density (R08).** Activ 23.49% in the north-east window; the decap step
-  predicts 27.27% on R08's layout, not yet in a full run.
-- **RTL check (R08).** The synthesis hook of commit e4b0c23 has not yet been
-  through a full run to a final netlist.
-- **Views.** `make views` stops on R08's unannotated nets, as it should, so
-  R08's views were built before that check. Under `sta`, the annotation
-  check listed 18 nets on R06's views, among them partly annotated drivers,
-  which it does not yet tell apart.
+- **Setup, clk_core (R14).** -0.315 ns on 64 endpoints, every one inside
+  the correlator's gated tree, from the product registers to `even_held`
+  and `even_sum`. The path is 44 cells of logic, most of them a carry chain
+  of the even-sum adder, and the ECO stage's sizing has reached its end on
+  it. The next step is the adder's mapping in synthesis or a carry-save
+  accumulator in the RTL.
+- **Electrical (R14).** 3 slew and 6 load pins at the slow corner on nets
+  that the ECO stage's repair sees as straight until they are routed again,
+  and 4 scan inputs without a buffer, which the restitch of commit df0d2c6
+  answers (not yet in a full run).
+- **Density (R14).** Metal2 24.9% and Metal3 24.3% in the north-east
+  800 um window against 25%. The keep-out takes 35% of the window and holds
+  no metal, and fill between the routes of the standard-cell area reaches
+  only 30 to 41% of the rest. The next step is fewer Metal2 and Metal3
+  routes beside the keep-out (a global-routing capacity adjustment there).
+  Activ there now passes (27.3%).
+- **Clock budget (R14).** `check-clocks` fails: clk_core mean insertion
+  2.89 ns against 2.0 ns, SRAM BIST clock pins 0.07 ns ahead of their
+  registers at worst against 0.5 ns, and 89 tree pins over 0.15 ns of slew
+  at the slow corner (worst 0.68 ns at a BIST clock buffer). The sign-off
+  command's own clock checks pass (port skew 0.335 ns, clock slew 136 ps at
+  the typical corner). Tree trials on R10's placement
+  (`runs/r10_clock_trials.rst`) and trunk trials on R14's placement
+  (`runs/r14_clock_trunk.rst`, best 2.26 ns with placement parasitics)
+  did not meet it. The BIST gate's tree across the die sets a floor near
+  2.1 ns for the registers round the SRAMs.
+- **Converter clock margin.** clk_conv meets with +0.029 ns at the slow
+  corner, which is little margin.
+- **Decap share.** Decap is 15.3% of the cell area in R14, three times the
+  5% aim, because every window that the estimate puts below 26% Activ keeps
+  all its decap. Leakage and area were not judged against that.
+- **Buffer chains before the ECO stage.** Setup repair in the tree and
+  global-route stages still builds rebuffer chains (R14's tree stage held
+  chains of 27, 22, 21, 20 and 14). The detour stage and the ECO stage
+  remove them, and the global-route stage does not.
+- **Views.** R14's views stopped at the netlist read-back, since the views'
+  netlist left out the antenna diodes that the SPEF names. The views now
+  keep them, and the read-back of R14's views with that change is recorded
+  below.
 - **Release 1.0** is not declared: the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
