@@ -14,11 +14,10 @@ section 6. The ports, packets and registers are given in the interface
 specification, and the floorplan in the floorplan sections of the design
 specification.
 
-The block is not signed off. Figures marked R08 come from the routed and
-filled layout of run R08, which ran the RTL of run R06. The RTL of today
-differs from it in the memory BIST broadcast stages and in the changes
-recorded with the sign-off RTL check, and has not yet been through a full
-flow run.
+The block is not signed off. Figures marked R14 come from the routed and
+filled layout of run R14, which ran today's RTL (commit 3a14cef). Figures
+marked R08 come from the earlier run R08 on the RTL of run R06, and are
+kept where R14 has no figure of its own yet.
 
 1 Placement
 ===========
@@ -63,7 +62,7 @@ The keep-out is 533.57 x 419.58 um at the northeast corner, from x =
 blockage and a routing blockage on every routing and cut layer of the block.
 Rows and power straps stop at its edges, and the block's fill stays 1 um
 (metal) and 0.43 um (Activ) away from it. It contains no cell and no metal
-(R08, keep-out search on the GDS).
+(R14, keep-out search on the GDS).
 
 The keep-out is reserved for the converter-clock PLL and its own wiring. The
 PLL may use every layer there. Activ that the PLL draws on its own edge stays
@@ -72,9 +71,9 @@ obstructs the whole outline, keep-out included (section 8), so the
 obstruction must be cut back to the keep-out before the PLL is placed.
 
 The keep-out takes 35.0% of the northeast 800 um density window of the block.
-With only the block's own layout the window's Activ was 23.49% in R08,
-against the kit's 25%. The PLL's own Activ counts in the chip-level check of
-that window.
+With only the block's own layout the window's Activ is 27.3% in R14,
+against the kit's 25%, but Metal2 and Metal3 are 24.9% and 24.3%. The PLL's
+own metal and Activ count in the chip-level check of that window.
 
 2 Power
 =======
@@ -103,18 +102,19 @@ run over the whole die and horizontal TopMetal2 straps of 6.0 um at the same
 pitch run over the core. A chip-level grid on TopMetal2 over the block must
 therefore follow these straps or stay off the block.
 
-The supply figures of R08 are given below. They hold only for the taps at
+The supply figures of R14 are given below. They hold only for the taps at
 the positions above, because the IR analysis uses them as its only sources.
 
-.. table:: Supply figures, R08
+.. table:: Supply figures, R14
 
-   ================================  =======================  =====================
-   Figure                            Specification            R08
-   ================================  =======================  =====================
-   Static IR drop, workload          at most 1.6%             1.31% (14.1 mV)
-   Power, workload, slow corner      reported                 70.87 mW
-   Decap                             at least 4% of cells     5%
-   ================================  =======================  =====================
+   ================================  =======================  =========================
+   Figure                            Specification            R14
+   ================================  =======================  =========================
+   Static IR drop, workload, VDD     at most 1.6%             1.30% (14 mV)
+   Static IR drop, workload, VSS     at most 1.6%             1.26% (13.6 mV)
+   Power, workload, slow corner      reported                 70.10 mW
+   Decap                             at least 4% of cells     15.3%
+   ================================  =======================  =========================
 
 3 Clocks
 ========
@@ -170,17 +170,22 @@ at any time.
 3.2 Clock tree
 --------------
 
-The clock tree figures of R08 are given below. The insertion delay is well
-above the tree's target, and the chip clock must be skewed to it.
+The clock tree figures of R14 are given below, measured by
+``scripts/clock_report.tcl`` on the extracted layout and, for port skew, by
+the sign-off command. The ``clk_core`` insertion delay is above the tree's
+target, and the chip clock must be skewed to it.
 
-.. table:: Clock tree, R08
+.. table:: Clock tree, R14
 
    ==============================================  ===============  ========
-   Figure                                          Target           R08
+   Figure                                          Target           R14
    ==============================================  ===============  ========
-   Mean insertion delay, ``clk_core``, slow        at most 2.0 ns   3.85 ns
-   Mean insertion delay, ``clk_core``, fast        at most 2.0 ns   1.70 ns
-   Port skew, ``clk_core``, slow                   at most 0.5 ns   0.46 ns
+   Mean insertion delay, ``clk_core``, slow        at most 2.0 ns   2.89 ns
+   Mean insertion delay, ``clk_core``, fast        at most 2.0 ns   1.23 ns
+   Mean insertion delay, ``clk_conv``, slow        at most 2.0 ns   1.98 ns
+   Mean insertion delay, ``clk_conv``, fast        at most 2.0 ns   0.85 ns
+   Port skew, ``clk_core``, slow                   at most 0.5 ns   0.335 ns
+   Port skew, ``clk_conv``, slow                   at most 0.5 ns   0.176 ns
    ==============================================  ===============  ========
 
 4 Resets and power-up
@@ -286,9 +291,9 @@ In the fault run every one of the 14 macros was given a fault, and BIST
 reported each of them as failed, in ``BIST_RESULT``, on ``mbist_fail`` and in
 the event. A second start in the same run gave the same result.
 
-These are RTL figures. The RTL of run R08 passed its BIST in the gate-level
-bench on both netlists of that run, but the staged BIST of today's RTL has not
-run on a final netlist. That run belongs to the next full sign-off run.
+These are RTL figures. The staged BIST of today's RTL also passed in the
+sign-off command's gate-level bench on the final netlist of run R14 (24 of
+24 items). The cycle counts above are those of the RTL bench.
 
 6 Hand-off views
 ================
@@ -466,32 +471,26 @@ before the ECO, or it will fail on the used cell.
 8 Known limitations
 ===================
 
-The block is not signed off. The sign-off command's verdict on R08 was
-SIGNOFF FAIL with 22 checks passed, and slack, electrical, DRC and the RTL
-check stay open. The open items that concern integration are listed below.
+The block is not signed off. The sign-off command's verdict on R14 was
+SIGNOFF FAIL with 25 checks passed. Slack, electrical and DRC stay open,
+and the RTL check passed. The open items that concern integration are
+listed below.
 
 .. table:: Known limitations
 
-   ==============================  ==============================  ====================================================
-   Item                            Figure                          Note
-   ==============================  ==============================  ====================================================
-   Setup, ``clk_core``, slow       -1.71 ns, 636 endpoints (R08)   nets that detour round the SRAM stacks, func and
-                                                                   mbist modes
-   Setup, ``clk_conv``, slow       +0.001 ns (R08)                 no margin
-   Hold                            -0.51 ns slow, -0.21 ns typ,    BIST data and address pins of the loopback SRAMs,
-                                   -0.14 ns fast (R08)             behind the cloned BIST clock gate
-   Electrical                      147 slew, 17 load (R08, slow)   the same detoured nets, SRAM data and BIST inputs
-   Clock insertion delay           3.85 ns mean (R08, slow)        target 2.0 ns, port skew 0.46 ns against 0.5 ns
-   Activ density, NE window        23.49% against 25% (R08)        the window holds the keep-out
-   RTL check                       800 of 8,999 registers (R08)    R06 RTL, passes on today's synthesized netlist,
-                                                                   not yet on a final netlist
-   Size                            79,835 cells at synthesis       specification ceiling 64,000
-   Staged BIST                     RTL bench only                  not yet run on a final netlist (section 5.2)
-   Abstract                        whole outline obstructed        keep-out included, must be cut for the PLL
-   Views                           4 loaded nets unannotated       R08 views, section 6.3
-   Netlist                         193 diodes left out (R08)       SPEF still names their pins
-   Supply taps                     five a rail                     IR figures hold only for these positions
-   ==============================  ==============================  ====================================================
+   ==============================  ===============================  ====================================================
+   Item                            Figure                           Note
+   ==============================  ===============================  ====================================================
+   Setup, ``clk_core``, slow       -0.315 ns, 64 endpoints (R14)    inside the correlator, func and mbist modes; no
+                                                                    port path is among them
+   Setup, ``clk_conv``, slow       +0.029 ns (R14)                  little margin
+   Electrical                      3 slew, 6 load (R14, slow)       and 4 scan inputs without a buffer
+   Clock insertion delay           2.89 ns mean (R14, slow)         target 2.0 ns; port skew 0.335 ns against 0.5 ns
+   Metal2 and Metal3, NE window    24.9% and 24.3% against 25%      the window holds the keep-out; metal that the PLL
+                                   (R14)                            draws there counts towards it at the chip level
+   Abstract                        whole outline obstructed         keep-out included, must be cut for the PLL
+   Supply taps                     five a rail                      IR figures hold only for these positions
+   ==============================  ===============================  ====================================================
 
 Not yet measured: the chip-level density of the northeast window with the
 PLL in place, the block's timing and IR drop with the chip's ring and grid,
