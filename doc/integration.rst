@@ -386,37 +386,31 @@ load, must agree between the model and the netlist within 0.10 ns
 that ignores the slew of its driver, so the models of the R06 views were up
 to 0.085 ns early at the slow corner.
 
-The read-back of the R08 views is given below, against the sign-off figures
-of the same run. The same read-back of the R06 views agreed with R06's
-sign-off to 1 ps.
+The read-back of the R14 views is given below, against the sign-off figures
+of the same run. The views were built by ``make views`` from R14's final
+database at commit c2e05ee, which keeps the antenna diodes in the netlist.
 
-.. table:: Read-back of the R08 views, func mode
+.. table:: Read-back of the R14 views, func mode
 
-   ======  ==========  ==========  ==========  ==========  ===================
-   Corner  Setup (ns)  Hold (ns)   Sign-off    Sign-off    clk_core to
-                                   setup (ns)  hold (ns)   rsp_valid, rise and
-                                                           fall (ns)
-   ======  ==========  ==========  ==========  ==========  ===================
-   slow    -1.707      -0.510      -1.7075     -0.51018    5.23, 5.09
-   typ     1.135       -0.211      1.130       -0.21073    3.27, 3.16
-   fast    1.905       -0.142      1.908       -0.14205    2.19, 2.15
-   ======  ==========  ==========  ==========  ==========  ===================
+   ======  ==========  ==========  ==========  ==========  ===========================
+   Corner  Setup (ns)  Hold (ns)   Sign-off    Sign-off    clk_core to rsp_valid,
+                                   setup (ns)  hold (ns)   netlist and model, late (ns)
+   ======  ==========  ==========  ==========  ==========  ===========================
+   slow    -0.315      +0.159      -0.315      +0.159      5.057, 4.975
+   typ     +1.198      +0.103      +1.196      +0.106      3.153, 3.124
+   fast    +1.997      +0.037      +1.997      +0.039      2.091, 2.085
+   ======  ==========  ==========  ==========  ==========  ===========================
 
-The R08 abstract measures 2,667.17 x 1,666.98 um with 247 pins. In the
-read-back, 1,769 drivers carry no parasitics and 15 are annotated in part.
-For the R06 views the unannotated drivers were traced to the open outputs of
-the spare cells and the unused SRAM read ports. The R08 SPEF names the pins
-of 193 antenna diodes that the netlist leaves out, which gives 1,077 warnings
-at each corner.
+The models are 0.082 ns (slow), 0.029 ns (typical) and 0.006 ns (fast)
+early against the netlist at ``rsp_valid``, within the tolerance. The R14
+abstract measures 2,667.17 x 1,666.98 um with 247 pins. In the read-back
+every loaded net is annotated, and 1,787 drivers without loads (open outputs
+of the spare cells and unused SRAM read ports) carry no parasitics.
 
-The views target of the flow now also fails on a driver that has loads but no
-parasitics. Built again from R08's layout, it stops at the func SDC on four
-such nets: the output of the cloned BIST clock gate
-(``clone_1_u_mbist/u_bist_gate/u_cell``), whose net OpenSTA does not find in
-the SPEF, and the outputs of ``delaybuf_23_clk_core``, ``load_slew41567`` and
-``load_slew41884``. The R08 views above were built before this check, so
-they carry these four nets without parasitics. The views were not read by a
-tool outside the OpenROAD suite.
+R14's views were first built with the antenna diodes left out of the
+netlist, as in R08. The SPEF names their pins, and the read-back then found
+30 nets annotated only in part and stopped, as it must. The views were not
+read by a tool outside the OpenROAD suite.
 
 7 Spare cells
 =============
@@ -437,30 +431,30 @@ by master and the box of each group. The list fails, and is not copied to the
 views, when no spare is found or when any spare input is not driven by a tie
 cell or a supply net.
 
-The list from R08's final layout is summarized below. Every input of the
-1,740 cells was tied, and no spare output had a load.
+The list from R14's final layout is summarized below. Every input of the
+1,755 cells was tied.
 
-.. table:: Spare cells, R08
+.. table:: Spare cells, R14
 
    ==================  =====
    Master              Count
    ==================  =====
-   ``sg13g2_nand2_2``  116
-   ``sg13g2_nor2_2``   116
-   ``sg13g2_inv_4``    116
-   ``sg13g2_buf_4``    116
-   ``sg13g2_mux2_1``   116
-   ``sg13g2_a21oi_2``  116
-   ``sg13g2_xor2_1``   116
-   ``sg13g2_and2_2``   116
-   ``sg13g2_o21ai_1``  116
-   ``sg13g2_dfrbp_1``  232
-   ``sg13g2_tielo``    464
-   Total               1,740
+   ``sg13g2_nand2_2``  117
+   ``sg13g2_nor2_2``   117
+   ``sg13g2_inv_4``    117
+   ``sg13g2_buf_4``    117
+   ``sg13g2_mux2_1``   117
+   ``sg13g2_a21oi_2``  117
+   ``sg13g2_xor2_1``   117
+   ``sg13g2_and2_2``   117
+   ``sg13g2_o21ai_1``  117
+   ``sg13g2_dfrbp_1``  234
+   ``sg13g2_tielo``    468
+   Total               1,755
    ==================  =====
 
-R08 holds 116 groups of 15 cells: the 112 groups of the grid and 4 added
-beside cells out of reach (groups 112 to 115). On a copy of the R08 database
+R14 holds 117 groups of 15 cells, the 112 groups of the grid and 5 added
+beside cells out of reach. R08 held 116 groups. On a copy of the R08 database
 with the select input of ``spare_57_4`` (``sg13g2_mux2_1``) disconnected, the
 list reported that pin as not tied and the target failed. On the placed
 database before the spares are made, it found no spare and failed.

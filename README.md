@@ -67,7 +67,7 @@ specification, section 5.2).
 | Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R14 sign-off |
 | Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R14 sign-off gatesim, goals |
 | RTL check | pass | passes on the final netlist (15 of 31,433 compare points rest on random cycles, as the command notes) | R14 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | R14's views stopped at the netlist read-back (30 nets partly annotated, antenna diodes left out of the netlist); fixed at the commit of this table, see below | `doc/integration.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built by `make views` from R14's final database at commit c2e05ee and read back; each corner's model within 0.082 ns (slow), 0.029 ns (typical) and 0.006 ns (fast) of the netlist at `rsp_valid`, against 0.10 ns | `doc/integration.rst`, section 6 |
 | Results tables | timing, IR, power, physical, BIST | `runs/r14/results.rst`, written by `make results RUN=R14` | `scripts/results_tables.py` |
 
 ## Build and test
@@ -144,8 +144,12 @@ and next steps:
   the correlator's gated tree, from the product registers to `even_held`
   and `even_sum`. The path is 44 cells of logic, most of them a carry chain
   of the even-sum adder, and the ECO stage's sizing has reached its end on
-  it. The next step is the adder's mapping in synthesis or a carry-save
-  accumulator in the RTL.
+  it. A synthesis study (`runs/r14_correlator_adder.rst`) traced the carry
+  chain to the generic ABC pass at the end of Yosys's fine stage, which
+  folds the Kogge-Stone map back into a chain; with `SYNTH_ARGS = -noabc`
+  the path's depth falls from 39 to 27 cells and its unplaced arrival from
+  4.16 to 3.15 ns, for 3.6% more block area. That setting is the next run's
+  first change; it has not been placed or routed.
 - **Electrical (R14).** 3 slew and 6 load pins at the slow corner on nets
   that the ECO stage's repair sees as straight until they are routed again,
   and 4 scan inputs without a buffer, which the restitch of commit df0d2c6
@@ -175,10 +179,11 @@ and next steps:
   global-route stages still builds rebuffer chains (R14's tree stage held
   chains of 27, 22, 21, 20 and 14). The detour stage and the ECO stage
   remove them, and the global-route stage does not.
-- **Views.** R14's views stopped at the netlist read-back, since the views'
-  netlist left out the antenna diodes that the SPEF names. The views now
-  keep them, and the read-back of R14's views with that change is recorded
-  below.
+- **Views.** R14's `make signoff` stopped at the views' netlist read-back,
+  since the views' netlist left out the antenna diodes that the SPEF names
+  (30 nets partly annotated). The views now keep them (commit c2e05ee), and
+  `make views` from R14's final database then built and read back all 13
+  views. That build ran apart from R14's `make signoff`.
 - **Release 1.0** is not declared: the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
