@@ -93,7 +93,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (about 3 hours 20 minutes from a clean checkout in R08; R09's placement and routing took longer) |
+| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (in R14 at 8 threads, about 2 hours 25 minutes of stages to the filled GDS, 44 minutes for the sign-off command and about an hour for the views and own checks; R14 ran its stages over several invocations as its fixes landed) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 committed files.
@@ -184,6 +184,15 @@ and next steps:
   (30 nets partly annotated). The views now keep them (commit c2e05ee), and
   `make views` from R14's final database then built and read back all 13
   views. That build ran apart from R14's `make signoff`.
+- **Trial R15.** A run with `SYNTH_ARGS = -noabc` added to the flow's
+  settings was started on a branch off commit d06e68b, in a clone of its
+  own, and is not part of the main line. At legal placement it gave
+  clk_core -0.430 ns and clk_conv -0.627 ns (flow's own figures), against
+  R14's -0.399 and +0.161 ns: without the generic ABC pass the
+  pre-corrector's select register `s2_first` drives 0.29 pF at 1.83 ns of
+  slew through a tree of `sg13g2_buf_1`. Its starting utilization is
+  55.60%, outside the floorplan check's point of 53%. Its later stages
+  were still running when this was written.
 - **Release 1.0** is not declared: the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
