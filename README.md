@@ -93,7 +93,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (in R14 at 8 threads, about 2 hours 25 minutes of stages to the filled GDS, 44 minutes for the sign-off command and about an hour for the views and own checks; R14 ran its stages over several invocations as its fixes landed) |
+| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (in R14 at 8 threads, about 2 hours of stages to the filled GDS, 44 minutes for the sign-off command and about an hour for the views and own checks; R14 ran its stages over several invocations as its fixes landed) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 committed files.
