@@ -178,7 +178,11 @@ and next steps:
 - **Buffer chains before the ECO stage.** Setup repair in the tree and
   global-route stages still builds rebuffer chains (R14's tree stage held
   chains of 27, 22, 21, 20 and 14). The detour stage and the ECO stage
-  remove them, and the global-route stage does not.
+  remove them, and the global-route stage does not. A trial of the same
+  removal at the end of the global-route stage, followed by setup repair
+  by sizing and swapping, ran on R14's detour database: it removed the
+  chain of 23, and the stage's worst setup on global-route parasitics came
+  out at -0.50 ns against R14's -0.36 ns, so it was not taken into the flow.
 - **Views.** R14's `make signoff` stopped at the views' netlist read-back,
   since the views' netlist left out the antenna diodes that the SPEF names
   (30 nets partly annotated). The views now keep them (commit c2e05ee), and
