@@ -31,7 +31,11 @@ corner, slew and load violations from 147 and 17 to 3 and 6, and the
 Activ miss of the north-east window is gone. The open items are the
 correlator's even-sum path, a few slew and load pins, four scan inputs
 left without a buffer, Metal2 and Metal3 density in the north-east
-window, and the project's clock budget.
+window, and the project's clock budget. Closed in R14 are hold at every
+corner, the RTL check on the final netlist, Activ density, routing (no
+overflow and no violation from the router), LVS, antennas, IR drop, the
+sign-off command's clock checks with port skew, and the staged BIST on the
+final netlist.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
