@@ -409,8 +409,16 @@ of the spare cells and unused SRAM read ports) carry no parasitics.
 
 R14's views were first built with the antenna diodes left out of the
 netlist, as in R08. The SPEF names their pins, and the read-back then found
-30 nets annotated only in part and stopped, as it must. The views were not
-read by a tool outside the OpenROAD suite.
+30 nets annotated only in part and stopped, as it must. The annotation
+check of commit c2e05ee, run under ``sta`` on a netlist written again
+without the diodes, stops on the same 30 nets:
+
+.. code-block:: text
+
+   parasitics: unannotated loaded net at u_sram_tx1h\/read_data\[0\]$_DFF_P_/Q
+   Error: c.tcl, 7 parasitics: 30 loaded nets without parasitics
+
+The views were not read by a tool outside the OpenROAD suite.
 
 7 Spare cells
 =============
