@@ -198,9 +198,19 @@ and next steps:
   clk_core -0.430 ns and clk_conv -0.627 ns (flow's own figures), against
   R14's -0.399 and +0.161 ns: without the generic ABC pass the
   pre-corrector's select register `s2_first` drives 0.29 pF at 1.83 ns of
-  slew through a tree of `sg13g2_buf_1`. Its starting utilization is
-  55.60%, outside the floorplan check's point of 53%. Its later stages
-  were still running when this was written.
+  slew through a tree of `sg13g2_buf_1`. After its tree stage the flow's
+  own figures were clk_core +0.052 ns and clk_conv +0.409 ns with 146 hold
+  buffers, against R14's -0.379 and +0.102 ns with 154. Its starting
+  utilization is 55.60%, outside the floorplan check's point of 53%, so the
+  setting needs that target restated before it can enter the main line.
+  Its later stages were still running when this was written.
+- **Trial R16.** R14's flow (commit b348959) with Metal2 and Metal3 global
+  routing capacity reduced further in the north-east 800 um window (0.80
+  and 0.65), on a branch, resumed from R14's tree-stage database in a
+  build folder of its own. Its detour stage's global route left 18 gcells
+  over (R14: 0), within the limit of 100, with 548 nets buffered along
+  detours (R14: 514). Its later stages, which give the window's metal
+  density, were still running when this was written.
 - **Release 1.0** is not declared: the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
