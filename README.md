@@ -203,7 +203,9 @@ and next steps:
   buffers, against R14's -0.379 and +0.102 ns with 154. Its starting
   utilization is 55.60%, outside the floorplan check's point of 53%, so the
   setting needs that target restated before it can enter the main line.
-  Its later stages were still running when this was written.
+  Its detour stage's global route left no gcell over, with 859 nets
+  buffered along detours (R14: 514). Its later stages were still running
+  when this was written.
 - **Trial R16.** R14's flow (commit b348959) with Metal2 and Metal3 global
   routing capacity reduced further in the north-east 800 um window (0.80
   and 0.65), on a branch, resumed from R14's tree-stage database in a
