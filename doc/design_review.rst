@@ -202,5 +202,20 @@ requirements and plan as the first review.
    * - C11
      - The correlator's even-sum path keeps 44 cells of logic in one cycle, most of them a carry chain, and misses setup by 0.315 ns on 64 endpoints after every repair.
      - high
-     - Not yet fixed. A parallel-prefix adder map in synthesis or a carry-save accumulator in the RTL is the next step.
-     - open: R14 sign-off
+     - Not yet fixed. Synthesis without the generic ABC pass keeps the parallel-prefix map (trial R15, runs/r15_noabc.rst) but routes 1.9 ns worse elsewhere and is not taken. A carry-save accumulator in the RTL (runs/r14_correlator_adder.rst, section 4) is the next step.
+     - open: R14 sign-off; trial R15
+   * - C12
+     - Placement repair buffered nets that leave an SRAM channel with trees whose branch back into the channel starts outside it, so fenced loads hang behind unfenced buffers round the SRAM (R15: SRAM read data to its collar past 8 buffers, -1.20 ns at global routing; 108 such loads, R14 13).
+     - high
+     - The ECO stage joins each fenced load behind two or more unfenced buffers to the driver in its own fence, and routes the joined nets, before any parasitics are read (flow/fence_loads.tcl).
+     - trial R15 (collar path gone after the join); run R17
+   * - C13
+     - Design repair judges each net by its own straight estimate, not by the extracted wires: in R14 it reported the same seven load and three slew pins repaired in every ECO round and changed none.
+     - medium
+     - After repair in each ECO round, the driver of every net still over its limit on extracted parasitics gets the next drive strength of its cell family, or a buffer beside it where there is none (flow/size_drivers.tcl); rounds after the first repair with 15% margins. Input ports that reach logic other than one buffer get a buffer (C10 on databases placed before its fix).
+     - R14's ECO database (7 of 7 load pins cleared before rerouting); run R17
+   * - C14
+     - The north-east density window holds the keep-out (34.7%), and Metal2 and Metal3 reached 24.86% and 24.27% against 25%: routes a few tracks apart leave gaps narrower than a fill tile and its spacing.
+     - medium
+     - Metal3 obstructions in bands across the window and Metal2 obstructions in the SRAM halos and the trimmed row below the keep-out keep routes out of areas that fill then covers; metal fill comes closer to the keep-out, the SRAMs and the die edge (floorplan specification, sections 6.11.1 and 6.11.4). A global routing region adjustment raised the router's resource instead of lowering it and is not used.
+     - run R17, check-density and sign-off drc
