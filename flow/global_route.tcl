@@ -18,6 +18,8 @@ protect_clock_network
 # started, which left its state inconsistent (EST-0104 in repair_design), so
 # the design is routed again in a session of its own.
 source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/fill_corridors.tcl
+fill_corridors Metal3 3.0 30.0
 pin_access
 foreach report [glob -nocomplain $build/reports/10_grt_congestion*.rpt] {
   file delete -force $report
