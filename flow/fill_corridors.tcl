@@ -99,3 +99,18 @@ proc fill_corridors {layer_name height pitch} {
           $count $layer_name $height $pitch [expr {$covered / $um / $um}] \
           [expr {100.0 * $covered / (800.0 * $dbu) / (800.0 * $dbu)}]]
 }
+
+# Metal2 carries the cell pins' escapes, so it takes no obstruction. In R14
+# fill between its routes reached 17.0% and the routes 7.9%, 24.9% in all:
+# fewer global routes are let into the window on Metal2, so that more of its
+# gaps are wide enough for a tile.
+proc fill_window_adjustment {layer_name adjustment} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set x1 [expr {[$die xMax] / $dbu}]
+  set y1 [expr {[$die yMax] / $dbu}]
+  set_global_routing_region_adjustment [list [expr {$x1 - 800.0}] [expr {$y1 - 800.0}] $x1 $y1] \
+    -layer $layer_name -adjustment $adjustment
+  puts "fill window: $layer_name global routing adjustment $adjustment in the north-east window"
+}

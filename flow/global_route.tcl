@@ -20,6 +20,7 @@ protect_clock_network
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/fill_corridors.tcl
 fill_corridors Metal3 3.0 30.0
+fill_window_adjustment Metal2 0.80
 pin_access
 foreach report [glob -nocomplain $build/reports/10_grt_congestion*.rpt] {
   file delete -force $report
