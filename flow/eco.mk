@@ -8,8 +8,13 @@ export ECO_REPAIR = 1
 
 # Rounds of repair, routing and extraction while slack or the design rules
 # still miss
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 3
 
 # Single-fanout rebuffer chains of this length or more are removed before
 # the first round
 export BUFFER_CHAIN_MIN = 4
+
+# Slew and load margins (percent of the limits) for design repair in the
+# rounds after the first
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15

@@ -94,7 +94,15 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   # the driver whose chain of 23 had just been removed, WNS -0.504 to
   # -0.665 ns), and those paths have over 1.8 ns of hold slack at every
   # corner, so the chains serve neither check.
-  repair_design
+  # Repair judges the nets that it buffers by placement estimates, and the
+  # routed wires come out longer: in R14, 7 load and 3 slew pins stayed over
+  # after two rounds although each round reported them fixed. Repair in
+  # rounds after the first keeps a margin below the limits.
+  if {$rounds == 0} {
+    repair_design
+  } else {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  }
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
