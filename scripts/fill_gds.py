@@ -15,9 +15,18 @@ import time
 import klayout.db as db
 
 MACRO_PATTERN = re.compile(r"^RM_IHPSG13_")
-DIE_MARGIN = 1.0
+# Margins in um. Metal fill keeps the metal spacing from the keep-out's
+# edge, as Activ fill does, for the PLL's own shapes there. Within
+# MACRO_MARGIN of an SRAM the SRAM's own shapes on the layer are read, and
+# tiles may come to MACRO_SPACE of its outline. On R14's routing the
+# margins of 1 um at the keep-out and 2 um round the SRAMs left Metal2 of
+# the north-east window at 24.86%. With these margins and 0.1 um at the
+# keep-out it reached 25.09% (Metal3 24.27% to 24.50%); the keep-out margin
+# was then raised to 0.43 um and that figure not measured again.
+DIE_MARGIN = 0.5
 MACRO_MARGIN = 2.0
-KEEPOUT_MARGIN = 1.0
+MACRO_SPACE = 0.5
+KEEPOUT_MARGIN = 0.43
 ACTIV_KEEPOUT_MARGIN = 0.43
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -177,6 +186,8 @@ print(f"fill_gds: keep-out {floorplan_keepout.to_dtype(layout.dbu)}, metal fill 
 die_area = db.Region(die.enlarged(-micron(DIE_MARGIN), -micron(DIE_MARGIN)))
 over_macros = die_area - keepout_region
 fill_area = over_macros - macro_region
+near_macros = over_macros - macro_outlines.sized(micron(MACRO_SPACE))
+macro_ring = macro_region - macro_outlines.sized(-micron(MACRO_MARGIN))
 
 # Activ fill reads the SRAMs' own shapes and so goes up to their outlines.
 # It is held off the keep-out by its spacing to Activ, so that Activ which
@@ -329,7 +340,14 @@ def metal_fill(level):
     blocked += existing.sized(micron(FILL_SPACE), micron(FILL_SPACE), 5)
     blocked += collect(f"{metal}.nofill", skip_macros=skip_macros)
     blocked += collect("TRANS.drawing", skip_macros=skip_macros).sized(micron(TRANS_SPACE), micron(TRANS_SPACE), 5)
-    area = fill_area if skip_macros else over_macros
+    if skip_macros:
+        # Tiles may come within MACRO_SPACE of an SRAM's outline where the
+        # SRAM's own shapes on this layer near its edge allow.
+        for datatype_name in ("drawing", "pin", "nofill"):
+            blocked += collect(f"{metal}.{datatype_name}", skip_macros=False, within=macro_ring).sized(micron(METAL_SPACE), micron(METAL_SPACE), 5)
+        area = near_macros
+    else:
+        area = over_macros
     return place(area - blocked, METAL_PASSES)
 
 
