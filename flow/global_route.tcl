@@ -20,7 +20,8 @@ protect_clock_network
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/fill_corridors.tcl
 fill_corridors Metal3 3.0 30.0
-fill_window_adjustment Metal2 0.80
+fill_halos Metal2 $::env(MACRO_HALO)
+fill_under_keepout Metal2
 pin_access
 foreach report [glob -nocomplain $build/reports/10_grt_congestion*.rpt] {
   file delete -force $report
