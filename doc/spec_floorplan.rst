@@ -602,19 +602,25 @@ Fill is kept out of the areas below.
    ======================  ==========================================
    Area                    Layers
    ======================  ==========================================
-   Keep-out plus 1 um      Metal1 to Metal5, router's fill there removed
-   Keep-out plus 0.43 um   Activ
-   SRAMs plus 2 um         Metal1 to Metal4
+   Keep-out plus 0.43 um   every layer, router's fill there removed
+   SRAMs plus 0.5 um       Metal1 to Metal4, and the SRAM's own shapes
+                           within 2 um of its edge plus 0.425 um
    SRAM outlines           Activ
-   Die edge, 1 um          every layer
+   Die edge, 0.5 um        every layer
    Cell outlines           Activ
    ======================  ==========================================
 
 Activ fill reads the SRAMs' own Activ, GatPoly, Cont, well and TRANS shapes
 near their edges and keeps the spacings above to them, so it reaches the
-narrow gaps between the SRAMs and the rows. It is held off the keep-out by
-its spacing to Activ, so that Activ which the PLL draws on its own edge stays
-legal.
+narrow gaps between the SRAMs and the rows. Metal fill reads the SRAMs' own
+drawn and pin shapes on its layer within 2 um of their edges in the same
+way. Both are held off the keep-out by their spacing, so that shapes which
+the PLL draws on its own edge stay legal. Run R14 held metal fill 1 um off
+the keep-out and 2 um off the SRAMs; on its routing the margins above raise
+Metal2 in the northeast window from 24.86% to 25.09% (with 0.1 um at the
+keep-out, before it was set to 0.43 um) and Metal3 from 24.27% to 24.50%.
+The kit's deck, run on five clips of that GDS at SRAM, keep-out and die
+edges, found no marker away from the clip edges.
 
 The keep-out is taken as the floorplan places it (533.57 x 419.58 um, see
 section 6.2). The box given by the keep-out fractions is moved out to the
@@ -682,3 +688,35 @@ deck and the rest of the kit's rules were not run on it.
    Density listing                        0         pass
    Density listing, one window unfilled   32        fail
    =====================================  ========  ======
+
+6.11.4 Metal2 and Metal3 in the northeast window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out takes 34.7% of the northeast window and may hold no metal, so
+the rest of the window needs about 38.3% of each metal. In run R14 Metal2
+reached 24.86% (7.88% routes, 16.98% fill) and Metal3 24.27% (12.19%
+routes, 12.08% fill), against the kit's 25% (M2Fil.h, M3Fil.h). Fill cannot
+close that alone: a tile is at least 1 um wide and keeps 0.42 um from every
+wire, so a gap between two routes on the same layer takes a tile only when
+they are five tracks or more apart, and of the window's free area only
+0.4% lay in gaps that wide.
+
+From the global-route stage on, ``flow/fill_corridors.tcl`` therefore
+keeps routes out of some areas of the window, which the fill stage then
+covers:
+
+* Metal3, which is horizontal and carries no cell pin access, gets
+  horizontal obstructions 3 um high every 30 um across the window. They
+  stay 10 um clear of the keep-out, 20 um clear of every SRAM and 30 um
+  clear of the die edge, and a piece shorter than 20 um is left out. On
+  run R15 this gave 25 obstructions over 5.2% of the window.
+* Metal2 carries the cells' pin access, so it is obstructed only where no
+  row lies: in the halo of each SRAM on its sides without pins, 1.5 um
+  clear of the SRAM and of the rows and cut 2 um round any cell that an
+  earlier stage placed there, and in the row below the keep-out, which the
+  floorplan trims to the keep-out's west edge. The stage stops if a cell
+  lies under such an obstruction.
+
+A global routing region adjustment was tried first for Metal2 (0.80 in the
+window). It raised the router's Metal2 resource from 259,989 to 6,198,178
+instead of lowering it (trials R15 and R16), so it is not used.
