@@ -61,7 +61,7 @@ $(eval $(call stamp,cts,$(BUILD)/8_dpl.odb flow/cts.tcl flow/backend.mk $(FLOW_C
 $(eval $(call stamp,detour,$(BUILD)/9_cts.odb flow/detour.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,grt,$(BUILD)/10_detour.odb flow/global_route.tcl flow/fill_corridors.tcl flow/antennas.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/antennas.tcl flow/fastroute.tcl scripts/cell_activ.py flow/backend.mk $(FLOW_COMMON)))
-$(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/antennas.tcl flow/buffer_chains.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/antennas.tcl flow/buffer_chains.tcl flow/fence_loads.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))

@@ -18,3 +18,10 @@ export BUFFER_CHAIN_MIN = 4
 # rounds after the first
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 15
+
+# Loads inside a channel fence that hang behind this many unfenced buffers
+# or more are connected straight to the driver in their fence
+export FENCE_LOAD_MIN_BUFFERS = 2
+
+# Buffer put behind a held driver whose extracted net is over its limit
+export ECO_DRIVE_BUFFER = sg13g2_buf_4

@@ -5,6 +5,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antennas.tcl
 source $::env(FLOW_DIR)/buffer_chains.tcl
+source $::env(FLOW_DIR)/fence_loads.tcl
+source $::env(FLOW_DIR)/size_drivers.tcl
 set ::clock_tree_built 1
 load_stage 11_drt
 set_propagated_clock [all_clocks]
@@ -79,6 +81,10 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   read_parasitics $build/$extracted
   set chain_drivers [remove_buffer_chains $::env(BUFFER_CHAIN_MIN)]
   global_route -start_incremental -allow_congestion
+  set joined_nets {}
+  if {$rounds == 0} {
+    set joined_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]
+  }
   foreach driver $chain_drivers {
     lassign $driver inst_name mterm_name
     set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
@@ -107,6 +113,7 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -sequence "sizeup,swap"
+  size_up_electrical
 
   # Decap fills every row of the windows that are short of Activ, so a new
   # or resized cell there has no room to legalize (R14: DPL-0036 on five
@@ -194,6 +201,12 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
     set net [[$inst findITerm $mterm_name] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       dict set touched [$net getName] $net
+    }
+  }
+  foreach name $joined_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
