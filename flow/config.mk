@@ -55,7 +55,6 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export ABC_AREA               = 1
-export SYNTH_ARGS             = -noabc
 
 # The solver's program ROM is read as a 1024 x 33 memory and built from
 # logic, so the memory guard is set above it.
