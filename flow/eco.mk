@@ -25,3 +25,6 @@ export FENCE_LOAD_MIN_BUFFERS = 2
 
 # Buffer put behind a held driver whose extracted net is over its limit
 export ECO_DRIVE_BUFFER = sg13g2_buf_4
+
+# Buffer put behind an input port that reaches logic directly
+export ECO_PORT_BUFFER = sg13g2_buf_2

@@ -84,6 +84,7 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   set joined_nets {}
   if {$rounds == 0} {
     set joined_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]
+    buffer_bare_ports
   }
   foreach driver $chain_drivers {
     lassign $driver inst_name mterm_name

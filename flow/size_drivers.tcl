@@ -99,3 +99,52 @@ proc size_up_electrical {} {
   return $sized
 }
 set ::size_drivers_count 0
+
+# An input port whose net reaches logic other than one buffer gets a buffer
+# beside the port that takes over its loads. R14's placement joined four
+# scan_in ports straight to their first flops (sign-off port_buffers), and
+# the restitch that caused it was fixed only from R15's placement on.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # Antenna diodes are no logic, and stay on the port's net.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 &&
+        [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name eco_port_[incr ::size_drivers_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out_net
+    puts "port buffers: $name ($::env(ECO_PORT_BUFFER)) after port [$bterm getName] for [llength $loads] loads ([lsort -unique [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]])"
+    incr count
+  }
+  puts "port buffers: $count ports buffered"
+  return $count
+}
