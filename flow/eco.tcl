@@ -42,7 +42,103 @@ proc slack_summary {name} {
   return [list $setup $hold]
 }
 
-extract 11_drt
+# ============================================================================
+# Fenced loads and bare ports
+# ============================================================================
+
+# Loads in a channel fence that hang behind unfenced buffers are joined to
+# their fenced driver (fence_loads.tcl), and input ports that reach logic
+# get a buffer (size_drivers.tcl), before any parasitics are read: with
+# extracted parasitics loaded, the estimator stops on such an edit
+# (EST-0104 in R15's first ECO attempt). The joined nets are routed again
+# here, and the result is extracted as the ECO's starting point.
+set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set first_stage 11_drt
+if {$::env(ECO_REPAIR)} {
+  set before_fence [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_fence [$inst getName] 1
+  }
+  global_route -start_incremental -allow_congestion
+  set fence_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]
+  buffer_bare_ports
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_fence [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend fence_nets [$net getName]
+        }
+      }
+    }
+  }
+  set fence_nets [lsort -unique $fence_nets]
+  if {[llength $fence_nets] > 0} {
+    # New cells need room among the decap (see the rounds below): decap
+    # within 8 um of each is removed, and the rest is held while the
+    # legalizer runs.
+    set core [$block getCoreArea]
+    set reach [expr {8 * [$block getDbUnitsPerMicron]}]
+    set new_boxes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before_fence [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+        $inst setLocation $x $y
+        lappend new_boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
+    set held_decap {}
+    set cleared 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_decap* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set near 0
+      foreach area $new_boxes {
+        lassign $area ax0 ay0 ax1 ay1
+        if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        odb::dbInst_destroy $inst
+        incr cleared
+      } else {
+        $inst setPlacementStatus FIRM
+        lappend held_decap $inst
+      }
+    }
+    puts "eco fence: $cleared decap cells cleared beside [llength $new_boxes] new cells"
+    detailed_placement
+    foreach decap $held_decap {
+      $decap setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach name $fence_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco fence: [llength $fence_nets] nets routed again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_fence_congestion.rpt
+    detailed_route {*}$route_options
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+      repair_antennas_held -ratio_margin $::env(ANTENNA_MARGIN)
+      detailed_route {*}$route_options
+    }
+    global_connect
+    write_stage 12_eco_fenced
+    set first_stage 12_eco_fenced
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+}
+extract $first_stage
 lassign [slack_summary "routed"] setup hold
 set violations [electrical_summary "routed"]
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
@@ -64,7 +160,7 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/12_eco
 # fixed, 147 at sign-off). Each round therefore starts from the latest
 # extraction, and rounds go on while a miss or violation remains.
 protect_clock_network
-set extracted 11_drt
+set extracted $first_stage
 set rounds 0
 while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
        ($violations > 0 ||
@@ -81,11 +177,6 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   read_parasitics $build/$extracted
   set chain_drivers [remove_buffer_chains $::env(BUFFER_CHAIN_MIN)]
   global_route -start_incremental -allow_congestion
-  set joined_nets {}
-  if {$rounds == 0} {
-    set joined_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]
-    buffer_bare_ports
-  }
   foreach driver $chain_drivers {
     lassign $driver inst_name mterm_name
     set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
@@ -204,19 +295,12 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
       dict set touched [$net getName] $net
     }
   }
-  foreach name $joined_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set touched $name $net
-    }
-  }
   dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
   puts "eco round $rounds: $moved cells new, resized or moved, [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_congestion.rpt
 
-  set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_options
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas_held -ratio_margin $::env(ANTENNA_MARGIN)
