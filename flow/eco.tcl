@@ -28,6 +28,30 @@ proc extract {stage} {
   read_parasitics $::build/$stage
 }
 
+# Design repair stops with RSZ-3006 on a net whose loads include a held
+# pin, such as the scan enable of a clock gate (R15's second ECO attempt,
+# net37142 with u_correlator's datapath gate). Such a net is held for the
+# stage, and repair runs again; size_up_electrical still sees it.
+proc repair_design_holding {args} {
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    if {![catch {repair_design {*}$args} message]} {
+      return
+    }
+    if {![regexp {RSZ-3006.* for net (\S+)} $message -> name]} {
+      error $message
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "$message (net not found)"
+    }
+    $net setDoNotTouch 1
+    lappend ::held_repair_nets $net
+    puts "eco: design repair stopped on $name, which is now held; repair runs again"
+  }
+  error "eco: design repair stopped 20 times"
+}
+set ::held_repair_nets {}
+
 proc electrical_summary {name} {
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
@@ -197,9 +221,9 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   # after two rounds although each round reported them fixed. Repair in
   # rounds after the first keeps a margin below the limits.
   if {$rounds == 0} {
-    repair_design
+    repair_design_holding
   } else {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_design_holding -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
@@ -315,6 +339,9 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   lassign [slack_summary "after round $rounds"] setup hold
   set violations [electrical_summary "after round $rounds"]
   incr rounds
+}
+foreach net $::held_repair_nets {
+  $net setDoNotTouch 0
 }
 if {$rounds == 0} {
   write_stage 12_eco
