@@ -28,27 +28,38 @@ proc extract {stage} {
   read_parasitics $::build/$stage
 }
 
-# Design repair stops with RSZ-3006 on a net whose loads include a held
-# pin, such as the scan enable of a clock gate (R15's second ECO attempt,
-# net37142 with u_correlator's datapath gate). Such a net is held for the
-# stage, and repair runs again; size_up_electrical still sees it.
-proc repair_design_holding {args} {
-  for {set attempt 0} {$attempt < 20} {incr attempt} {
-    if {![catch {repair_design {*}$args} message]} {
-      return
+# Design repair stops with RSZ-3006 when it tries to buffer a net in front
+# of a held load pin, such as the scan enable of a clock gate (R15's second
+# ECO attempt: net37142 with the scan enable of u_correlator's datapath
+# gate). The error names the net only in the log, so nets into the held
+# clock gates are held for the stage before repair, and if repair still
+# stops, every net with a held load is held and repair runs once more.
+# size_up_electrical still sees the held nets.
+proc hold_nets_into {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || ![string match $pattern [[$inst getMaster] getName]]} {
+      continue
     }
-    if {![regexp {RSZ-3006.* for net (\S+)} $message -> name]} {
-      error $message
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend ::held_repair_nets $net
+      incr count
     }
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      error "$message (net not found)"
-    }
-    $net setDoNotTouch 1
-    lappend ::held_repair_nets $net
-    puts "eco: design repair stopped on $name, which is now held; repair runs again"
   }
-  error "eco: design repair stopped 20 times"
+  return $count
+}
+
+proc repair_design_holding {args} {
+  if {[catch {repair_design {*}$args} message]} {
+    set count [hold_nets_into *]
+    puts "eco: design repair stopped ($message); $count more nets with held loads held, repair runs again"
+    repair_design {*}$args
+  }
 }
 set ::held_repair_nets {}
 
@@ -184,6 +195,7 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/12_eco
 # fixed, 147 at sign-off). Each round therefore starts from the latest
 # extraction, and rounds go on while a miss or violation remains.
 protect_clock_network
+puts "eco: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
 set extracted $first_stage
 set rounds 0
 while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
