@@ -9,12 +9,6 @@ include flow/config.mk
 include flow/eco.mk
 include flow/views.mk
 
-# Ceiling of the starting utilization that the floorplan check accepts in
-# the frozen outline. Synthesis without the generic ABC pass (run R15)
-# raised the figure from 53.88% to 55.60%, and that netlist placed and
-# routed globally without overflow.
-export START_UTILIZATION_MAX = 0.56
-
 BUILD  := build/$(DESIGN_NAME)
 STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs

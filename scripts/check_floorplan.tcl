@@ -157,15 +157,10 @@ if {$property eq "NULL"} {
 } else {
   set synth_area [$property getValue]
   set start [expr {100.0 * ($synth_area + $macro_area) / $usable}]
-  # The outline was frozen at 53%, so later RTL and synthesis changes move
-  # this figure. It may lie a point below that and up to the ceiling at
-  # which the block was shown to place and route; outside that range the
-  # floorplan calls for study, since the outline may not change.
-  set floor [expr {100.0 * $::env(START_UTILIZATION) - 1.0}]
-  set ceiling [expr {100.0 * $::env(START_UTILIZATION_MAX)}]
-  verdict [expr {$start >= $floor && $start <= $ceiling}] start_utilization \
-    [format "%.2f %% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core less keep-out; from %.0f to %.0f %%)" \
-       $start $synth_area $macro_area $usable $floor $ceiling]
+  # The outline was frozen at 53%, so later RTL changes move this figure.
+  # More than a point away calls for the floorplan to be sized again.
+  verdict [expr {abs($start - 100.0 * $::env(START_UTILIZATION)) <= 1.0}] start_utilization \
+    [format "%.2f %% (%.0f um2 cells, %.0f um2 macros, %.0f um2 core less keep-out)" $start $synth_area $macro_area $usable]
 }
 puts [format "INFO utilization now %.2f %% with %.0f um2 of cells" \
   [expr {100.0 * ($cell_area + $macro_area) / $usable}] $cell_area]
