@@ -8,7 +8,7 @@ export ECO_REPAIR = 1
 
 # Rounds of repair, routing and extraction while slack or the design rules
 # still miss
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 2
 
 # Single-fanout rebuffer chains of this length or more are removed before
 # the first round
