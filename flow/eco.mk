@@ -13,3 +13,18 @@ export ECO_ROUNDS = 2
 # Single-fanout rebuffer chains of this length or more are removed before
 # the first round
 export BUFFER_CHAIN_MIN = 4
+
+# Slew and load margins (percent of the limits) for design repair in the
+# rounds after the first
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
+
+# Loads inside a channel fence that hang behind this many unfenced buffers
+# or more are connected straight to the driver in their fence
+export FENCE_LOAD_MIN_BUFFERS = 2
+
+# Buffer put behind a held driver whose extracted net is over its limit
+export ECO_DRIVE_BUFFER = sg13g2_buf_4
+
+# Buffer put behind an input port that reaches logic directly
+export ECO_PORT_BUFFER = sg13g2_buf_2

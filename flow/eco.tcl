@@ -5,6 +5,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antennas.tcl
 source $::env(FLOW_DIR)/buffer_chains.tcl
+source $::env(FLOW_DIR)/fence_loads.tcl
+source $::env(FLOW_DIR)/size_drivers.tcl
 set ::clock_tree_built 1
 load_stage 11_drt
 set_propagated_clock [all_clocks]
@@ -26,6 +28,41 @@ proc extract {stage} {
   read_parasitics $::build/$stage
 }
 
+# Design repair stops with RSZ-3006 when it tries to buffer a net in front
+# of a held load pin, such as the scan enable of a clock gate (R15's second
+# ECO attempt: net37142 with the scan enable of u_correlator's datapath
+# gate). The error names the net only in the log, so nets into the held
+# clock gates are held for the stage before repair, and if repair still
+# stops, every net with a held load is held and repair runs once more.
+# size_up_electrical still sees the held nets.
+proc hold_nets_into {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || ![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend ::held_repair_nets $net
+      incr count
+    }
+  }
+  return $count
+}
+
+proc repair_design_holding {args} {
+  if {[catch {repair_design {*}$args} message]} {
+    set count [hold_nets_into *]
+    puts "eco: design repair stopped ($message); $count more nets with held loads held, repair runs again"
+    repair_design {*}$args
+  }
+}
+set ::held_repair_nets {}
+
 proc electrical_summary {name} {
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
@@ -40,7 +77,103 @@ proc slack_summary {name} {
   return [list $setup $hold]
 }
 
-extract 11_drt
+# ============================================================================
+# Fenced loads and bare ports
+# ============================================================================
+
+# Loads in a channel fence that hang behind unfenced buffers are joined to
+# their fenced driver (fence_loads.tcl), and input ports that reach logic
+# get a buffer (size_drivers.tcl), before any parasitics are read: with
+# extracted parasitics loaded, the estimator stops on such an edit
+# (EST-0104 in R15's first ECO attempt). The joined nets are routed again
+# here, and the result is extracted as the ECO's starting point.
+set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set first_stage 11_drt
+if {$::env(ECO_REPAIR)} {
+  set before_fence [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_fence [$inst getName] 1
+  }
+  global_route -start_incremental -allow_congestion
+  set fence_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]
+  buffer_bare_ports
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_fence [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend fence_nets [$net getName]
+        }
+      }
+    }
+  }
+  set fence_nets [lsort -unique $fence_nets]
+  if {[llength $fence_nets] > 0} {
+    # New cells need room among the decap (see the rounds below): decap
+    # within 8 um of each is removed, and the rest is held while the
+    # legalizer runs.
+    set core [$block getCoreArea]
+    set reach [expr {8 * [$block getDbUnitsPerMicron]}]
+    set new_boxes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before_fence [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+        $inst setLocation $x $y
+        lappend new_boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
+    set held_decap {}
+    set cleared 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_decap* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set near 0
+      foreach area $new_boxes {
+        lassign $area ax0 ay0 ax1 ay1
+        if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        odb::dbInst_destroy $inst
+        incr cleared
+      } else {
+        $inst setPlacementStatus FIRM
+        lappend held_decap $inst
+      }
+    }
+    puts "eco fence: $cleared decap cells cleared beside [llength $new_boxes] new cells"
+    detailed_placement
+    foreach decap $held_decap {
+      $decap setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach name $fence_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco fence: [llength $fence_nets] nets routed again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_fence_congestion.rpt
+    detailed_route {*}$route_options
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+      repair_antennas_held -ratio_margin $::env(ANTENNA_MARGIN)
+      detailed_route {*}$route_options
+    }
+    global_connect
+    write_stage 12_eco_fenced
+    set first_stage 12_eco_fenced
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+}
+extract $first_stage
 lassign [slack_summary "routed"] setup hold
 set violations [electrical_summary "routed"]
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
@@ -62,7 +195,8 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/12_eco
 # fixed, 147 at sign-off). Each round therefore starts from the latest
 # extraction, and rounds go on while a miss or violation remains.
 protect_clock_network
-set extracted 11_drt
+puts "eco: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
+set extracted $first_stage
 set rounds 0
 while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
        ($violations > 0 ||
@@ -94,11 +228,20 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   # the driver whose chain of 23 had just been removed, WNS -0.504 to
   # -0.665 ns), and those paths have over 1.8 ns of hold slack at every
   # corner, so the chains serve neither check.
-  repair_design
+  # Repair judges the nets that it buffers by placement estimates, and the
+  # routed wires come out longer: in R14, 7 load and 3 slew pins stayed over
+  # after two rounds although each round reported them fixed. Repair in
+  # rounds after the first keeps a margin below the limits.
+  if {$rounds == 0} {
+    repair_design_holding
+  } else {
+    repair_design_holding -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  }
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -sequence "sizeup,swap"
+  size_up_electrical
 
   # Decap fills every row of the windows that are short of Activ, so a new
   # or resized cell there has no room to legalize (R14: DPL-0036 on five
@@ -194,7 +337,6 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   puts "eco round $rounds: $moved cells new, resized or moved, [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/12_eco_congestion.rpt
 
-  set route_options [list -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_options
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas_held -ratio_margin $::env(ANTENNA_MARGIN)
@@ -209,6 +351,9 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   lassign [slack_summary "after round $rounds"] setup hold
   set violations [electrical_summary "after round $rounds"]
   incr rounds
+}
+foreach net $::held_repair_nets {
+  $net setDoNotTouch 0
 }
 if {$rounds == 0} {
   write_stage 12_eco
