@@ -480,12 +480,24 @@ resistances back before extraction, since the platform's RC settings leave a
 tenth of them in the database. The rules are nominal, so the capacitance is
 scaled by 1.12 for the slow corner and by 0.88 for the fast corner, and each
 corner reads its own SPEF. Each SPEF must annotate every loaded net, or the
-stage stops. Where a path misses or a slew or load limit is broken, chains of
+stage stops. Before any parasitics are read, every load inside a channel
+fence that hangs behind two or more unfenced buffers from a driver in its
+own fence is joined to that driver, and every input port whose net reaches
+logic other than one buffer or delay cell gets a buffer; decap within 8 um
+of the new cells is removed, the rest is held in place while the legalizer
+runs, and the changed nets are routed again. (The estimator refuses such
+edits once extracted parasitics are loaded, EST-0104.) Where a path misses or a slew or load limit is broken, chains of
 four or more single-fanout buffers left by earlier setup repair are removed
 first, because their paths need none of that delay for hold and each costs about
 0.11 ns. The design rules and then setup and hold are repaired on
 the extracted parasitics, where setup repair only sizes cells and swaps
-pins, since its buffer move built such chains again. Decap within a cell's
+pins, since its buffer move built such chains again. Design repair holds
+the nets into the clock gates (it stops with RSZ-3006 when it tries to
+buffer in front of a held pin), and rounds after the first keep 15% slew
+and load margins. Design repair judges a net by its own straight estimate,
+so the driver of every net that is still over its slew or load limit on the
+extracted parasitics then gets the next drive strength of its cell family,
+or a buffer beside it where there is none. Decap within a cell's
 width and 5 um of every new or resized cell is removed, the rest of the
 decap is held in place, the legalizer places new and resized cells and may
 move their neighbours, and the nets on every changed or moved cell are
