@@ -1,0 +1,75 @@
+..  ==========================================================================
+..  r17_routed.rst    Run R17, R14's placement through the new later stages
+..  ==========================================================================
+
+==========================================================
+Run R17: R14's placement through the new later stages
+==========================================================
+
+R17 takes R14's netlist and its database after the detour stage (flow of
+commit db2b18c, ``r14_routed.rst``) and runs the global-route, detailed
+route, ECO and fill stages of this commit's flow on it, so that the fixes
+of the north-east density window (design review, C14), the fenced loads
+(C12), the drivers over their limits and the bare scan inputs (C13, C10)
+are judged on the layout whose misses they answer. The stages ran by
+``make -o build/hakeon_iqc/10_detour.odb -o build/hakeon_iqc/synth.v``
+in a clone (branch commits up to 5ab18b7, merged into the main line),
+with R14's ``10_detour.odb`` and ``synth.v`` copied into its build folder.
+Global and detailed routing ran at 6 threads; the ECO stage that the
+figures of section 3 come from ran at 8.
+
+1 Global routing
+================
+
+``flow/fill_corridors.tcl`` put 25 Metal3 obstructions (3 um every 30 um,
+5.22% of the north-east window), 4 Metal2 obstructions in the SRAM halos
+(0.37%) and one in the trimmed row below the keep-out (522.70 x 3.18 um).
+The route had no overflow, and the stage took 655 s:
+
+.. code-block:: text
+
+   global route: 0 gcells overflow (limit 100)
+   clk_conv   WNS    0.319 ns  TNS      0.000 ns       0 failing endpoints
+   clk_core   WNS   -0.194 ns  TNS     -0.290 ns       2 failing endpoints
+
+R14's stage gave clk_core +0.004 ns and clk_conv +0.319 ns.
+
+2 Detailed routing
+==================
+
+Detailed routing and its antenna rounds ended without a violation in
+3,115 s (R14: 2,172 s at 8 threads).
+
+3 ECO stage
+===========
+
+The first ECO attempt (6 threads) joined 13 fenced loads to their fenced
+drivers and buffered six scan inputs (``scan_in`` 0, 1, 3, 4, 5 and 7,
+each reaching its first flop directly), routed 30 nets again and then
+read:
+
+.. code-block:: text
+
+   routed: worst setup -1.155 ns, worst hold -0.142 ns
+   routed: 22 slew and 21 load violations
+   after round 0: worst setup -0.773 ns, worst hold 0.008 ns
+   after round 0: 0 slew and 4 load violations
+   after round 1: worst setup -0.635 ns, worst hold 0.028 ns
+   after round 1: 0 slew and 0 load violations
+
+Driver sizing cleared every slew and load violation: R14's stage ended
+with 3 slew and 7 load pins. The worst path after round 0 was not the
+correlator's but the solver's, from ``read_index_a[2]`` to
+``target_word[5]``, where a single-strength gate drives a long wire:
+
+.. code-block:: text
+
+   1.80    7.07 v u_stat_store/u_solver/_13167_/Y (sg13g2_nand3_1)   160 fF, 2.16 ns slew
+   -0.77   slack (VIOLATED)
+
+The kit has no stronger ``nand3``, its slew stays under the limit of
+2.51 ns, and setup repair in the ECO stage only sizes and swaps, so
+nothing in the stage buffers it. That attempt was stopped at the start of
+a third round, and make deleted its ``12_eco.odb`` on the stop. The ECO
+stage was run again with two rounds, the flow's setting from this commit
+on, at 8 threads.

@@ -138,6 +138,11 @@ described in the specification.
 | ECO removes rebuffer chains and repairs setup by sizing and swapping only | 8ed207f, b5a22be, b348959 | R14's ECO variants (`runs/r14_routed.rst`, section 3.2): -0.609 ns before, -0.315 ns after |
 | Scan chains restitched behind the scan_in input buffers | df0d2c6 | trial on R14's global placement only; not yet in a full run |
 | Views keep the antenna diodes in the netlist; annotation check takes ports under `sta` | c2e05ee | R14's views (30 nets partly annotated before) |
+| Metal2 and Metal3 obstructions in the north-east density window, from global routing on | dbc5bbb, 5f3ec39 | R15's and R17's global routes (no overflow) |
+| Metal fill closer to the keep-out, the SRAMs and the die edge | a725e1c | R14's GDS filled again (north-east Metal2 24.86% to 25.09%); kit deck on five clips |
+| ECO stage joins fenced loads past unfenced buffers to their fenced driver, buffers bare input ports | b34e269, 1b3401c, c10383b | R15 (108 loads, collar path gone), R17 (13 loads, 6 scan inputs) |
+| ECO stage sizes drivers of nets over their limits on extracted parasitics; holds nets into clock gates during design repair; two rounds, margins after the first | b34e269, bd76f15, e1be9ab, 5ab18b7 | R14's ECO database (7 of 7 load pins); R17's first ECO attempt (0 slew and 0 load violations after two rounds) |
+| Synthesis without the generic ABC pass: tried, not taken | 8b8a763 (branch) | trial R15 (`runs/r15_noabc.rst`): -1.9 ns after the first ECO round |
 
 ## Open items
 
