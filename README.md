@@ -28,14 +28,26 @@ Against R08, the last run before it to reach sign-off, setup at the slow
 corner went from -1.71 ns (636 endpoints) to -0.315 ns (64 endpoints, all
 inside the correlator), hold from -0.51 ns to +0.039 ns at the worst
 corner, slew and load violations from 147 and 17 to 3 and 6, and the
-Activ miss of the north-east window is gone. The open items are the
-correlator's even-sum path, a few slew and load pins, four scan inputs
-left without a buffer, Metal2 and Metal3 density in the north-east
-window, and the project's clock budget. Closed in R14 are hold at every
-corner, the RTL check on the final netlist, Activ density, routing (no
-overflow and no violation from the router), LVS, antennas, IR drop, the
-sign-off command's clock checks with port skew, and the staged BIST on the
-final netlist.
+Activ miss of the north-east window is gone. Closed in R14 are hold at
+every corner, the RTL check on the final netlist, Activ density, routing
+(no overflow and no violation from the router), LVS, antennas, IR drop,
+the sign-off command's clock checks with port skew, and the staged BIST on
+the final netlist.
+
+Since R14 (this session's work, records in `runs/`):
+
+- **Trial R15** (`runs/r15_noabc.rst`) synthesized without the generic ABC
+  pass. The correlator's path left the worst paths, but the netlist is 11%
+  larger and setup after the first ECO round read -1.9 ns on the solver's
+  read mux. Not taken.
+- **Run R17** (`runs/r17_routed.rst`) takes R14's placement through the
+  new global-route (Metal2 and Metal3 kept out of bands of the north-east
+  window for fill), detailed-route, ECO (fenced loads joined to their
+  fenced drivers, bare scan inputs buffered, drivers over their limits
+  sized on extracted parasitics) and fill stages. Its first ECO attempt
+  ended with 0 slew and 0 load violations and setup at -0.635 ns
+  (solver read mux and correlator). Its ECO stage was run again with two
+  rounds, and its sign-off was running when this was written.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
