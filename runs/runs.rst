@@ -32,6 +32,8 @@ the slow corner, over both clocks.
    R12    7cacbda   detour grt   -0.085 / +0.098 (b)   n/a                   n/a     1,264 gc.   n/a    76,982, 1,077,471 (c)
    R13    1ca2940   tree stage   -0.047 / +0.118 (b)   n/a                   n/a     n/a         n/a    76,982, 1,077,471 (c)
    R14    b348959   GDS          -0.315 / +0.029       -6.34 / 0             +0.039  0 (grt)     2      76,926, 1,512,700
+   R15    trial     ECO, rd. 0   -1.899 / -0.34 (e)    -50.48 (both, e)      +0.022  0 (grt)     n/a    92,531, 2,367,906 (f)
+   R16    trial     detour grt   n/a                   n/a                   n/a     18 gc. (g)  n/a    as R14
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -69,6 +71,14 @@ db2b18c and are recorded with R12; from global routing on it ran the flow
 of commit b348959. Its row gives the sign-off figures at the slow corner
 for setup and at the worst corner for hold. The clock trunk trials on its
 placement are in ``r14_clock_trunk.rst``.
+
+R15 (``r15_noabc.rst``) is a trial on a branch with synthesis without the
+generic ABC pass, through the first round of its ECO stage: (e) the ECO
+stage's own extraction after round 0, (f) at synthesis with ABC's buffers.
+R16 was a trial on R14's tree-stage database with global routing region
+adjustments in the north-east window; (g) its gcell count means nothing,
+because the adjustment raised the router's resource (``r15_noabc.rst``,
+section 2). Its later stages were not run.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R14. The
