@@ -73,3 +73,29 @@ nothing in the stage buffers it. That attempt was stopped at the start of
 a third round, and make deleted its ``12_eco.odb`` on the stop. The ECO
 stage was run again with two rounds, the flow's setting from this commit
 on, at 8 threads.
+
+The second attempt (two rounds, 8 threads, 3,913 s) gave the same figures
+line for line: 13 fenced loads, 6 port buffers, 30 nets routed again,
+-1.155 ns and 22 slew and 21 load violations as routed, -0.773 ns and
+0 and 4 after round 0, and -0.635 ns, hold +0.028 ns, 0 slew and 0 load
+violations after round 1.
+
+4 Fill and own checks
+=====================
+
+The fill stage (357 s) printed the north-east window as the worst on
+every layer:
+
+.. code-block:: text
+
+   fill_gds: Activ         37.9%   27.3% at (1867.17,866.98;2667.17,1666.98)
+   fill_gds: Metal2        39.2%   25.0% at (1867.17,866.98;2667.17,1666.98)
+   fill_gds: Metal3        38.9%   26.1% at (1867.17,866.98;2667.17,1666.98)
+
+``make check-density`` passes on the final GDS (Metal2 25.00%, Metal3
+26.07% in that window, against R14's 24.86% and 24.27%). A separate count
+of that window gives Metal2 25.0047% (7.93% routes, 17.07% fill) and
+Metal3 26.07% (11.33% routes, 14.73% fill): Metal3 gained from the
+obstructions, Metal2 meets the limit with less than 0.01 point to spare.
+``make check-targets`` passes every item (45), with decap at 15.23% of
+the cell area, 117 spare groups and the starting utilization of R14.
