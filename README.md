@@ -44,10 +44,13 @@ Since R14 (this session's work, records in `runs/`):
   new global-route (Metal2 and Metal3 kept out of bands of the north-east
   window for fill), detailed-route, ECO (fenced loads joined to their
   fenced drivers, bare scan inputs buffered, drivers over their limits
-  sized on extracted parasitics) and fill stages. Its first ECO attempt
-  ended with 0 slew and 0 load violations and setup at -0.635 ns
-  (solver read mux and correlator). Its ECO stage was run again with two
-  rounds, and its sign-off was running when this was written.
+  sized on extracted parasitics) and fill stages. Its ECO stage ended with
+  0 slew and 0 load violations, hold +0.028 ns and setup -0.635 ns on the
+  flow's own extraction (solver read mux and correlator). The north-east
+  window now holds Metal2 at 25.00% and Metal3 at 26.07%, and
+  `check-density` and `check-targets` pass on its final layout. Its
+  sign-off run, views and remaining own checks were running when this was
+  written; `signoff/pending` holds only the slack row for it.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
