@@ -161,29 +161,27 @@ described in the specification.
 
 ## Open items
 
-R14's sign-off misses stand in `signoff/pending`. These are the open items
+`signoff/pending` holds the setup row of run R17. These are the open items
 and next steps:
 
-- **Setup, clk_core (R14).** -0.315 ns on 64 endpoints, every one inside
-  the correlator's gated tree, from the product registers to `even_held`
-  and `even_sum`. The path is 44 cells of logic, most of them a carry chain
-  of the even-sum adder, and the ECO stage's sizing has reached its end on
-  it. A synthesis study (`runs/r14_correlator_adder.rst`) traced the carry
-  chain to the generic ABC pass at the end of Yosys's fine stage, which
-  folds the Kogge-Stone map back into a chain; with `SYNTH_ARGS = -noabc`
-  the path's depth falls from 39 to 27 cells and its unplaced arrival from
-  4.16 to 3.15 ns, for 3.6% more block area. That setting is the next run's
-  first change; it has not been placed or routed.
-- **Electrical (R14).** 3 slew and 6 load pins at the slow corner on nets
-  that the ECO stage's repair sees as straight until they are routed again,
-  and 4 scan inputs without a buffer, which the restitch of commit df0d2c6
-  answers (not yet in a full run).
-- **Density (R14).** Metal2 24.9% and Metal3 24.3% in the north-east
-  800 um window against 25%. The keep-out takes 35% of the window and holds
-  no metal, and fill between the routes of the standard-cell area reaches
-  only 30 to 41% of the rest. The next step is fewer Metal2 and Metal3
-  routes beside the keep-out (a global-routing capacity adjustment there).
-  Activ there now passes (27.3%).
+- **Setup, clk_core (R17).** The ECO stage ends at -0.635 ns on its own
+  extraction. The worst paths run in the solver from `read_index` to
+  `target_word`, where single-strength gates that have no stronger twin in
+  the kit (`sg13g2_nand3_1`, `sg13g2_a22oi_1`) drive long wires (160 fF,
+  2.16 ns of slew, under the 2.51 ns limit), and in the correlator from the
+  product registers to `even_held` through the even-sum adder's carry
+  chain (R14: -0.315 ns on 64 endpoints). The ECO stage's setup repair only
+  sizes and swaps, since its buffer move rebuilt rebuffer chains (R14), so
+  neither is buffered there. Next steps: buffer the long nets of weak
+  drivers on failing paths by their extracted load in the ECO stage, and a
+  carry-save accumulator in the correlator (`runs/r14_correlator_adder.rst`,
+  section 4). Synthesis without the generic ABC pass (trial R15) was tried
+  and is not taken.
+- **Electrical and density (R17).** The flow's extraction shows no slew or
+  load violation after R17's ECO stage, every scan input has a buffer, and
+  the north-east window's Metal2 meets 25% with less than 0.01 point to
+  spare. The sign-off command's verdict on R17 was not in when this was
+  written.
 - **Clock budget (R14).** `check-clocks` fails: clk_core mean insertion
   2.89 ns against 2.0 ns, SRAM BIST clock pins 0.07 ns ahead of their
   registers at worst against 0.5 ns, and 89 tree pins over 0.15 ns of slew
@@ -212,27 +210,10 @@ and next steps:
   (30 nets partly annotated). The views now keep them (commit c2e05ee), and
   `make views` from R14's final database then built and read back all 13
   views. That build ran apart from R14's `make signoff`.
-- **Trial R15.** A run with `SYNTH_ARGS = -noabc` added to the flow's
-  settings was started on a branch off commit d06e68b, in a clone of its
-  own, and is not part of the main line. At legal placement it gave
-  clk_core -0.430 ns and clk_conv -0.627 ns (flow's own figures), against
-  R14's -0.399 and +0.161 ns: without the generic ABC pass the
-  pre-corrector's select register `s2_first` drives 0.29 pF at 1.83 ns of
-  slew through a tree of `sg13g2_buf_1`. After its tree stage the flow's
-  own figures were clk_core +0.052 ns and clk_conv +0.409 ns with 146 hold
-  buffers, against R14's -0.379 and +0.102 ns with 154. Its starting
-  utilization is 55.60%, outside the floorplan check's point of 53%, so the
-  setting needs that target restated before it can enter the main line.
-  Its detour stage's global route left no gcell over, with 859 nets
-  buffered along detours (R14: 514). Its later stages were still running
-  when this was written.
-- **Trial R16.** R14's flow (commit b348959) with Metal2 and Metal3 global
-  routing capacity reduced further in the north-east 800 um window (0.80
-  and 0.65), on a branch, resumed from R14's tree-stage database in a
-  build folder of its own. Its detour stage's global route left 18 gcells
-  over (R14: 0), within the limit of 100, with 548 nets buffered along
-  detours (R14: 514). Its later stages, which give the window's metal
-  density, were still running when this was written.
+- **One run from a clean checkout.** R17 started from R14's database after
+  the detour stage (flow of commit db2b18c to that stage) and ran its later
+  stages by make with those files held, so no single `make signoff` from a
+  clean checkout of this commit has produced the layout yet.
 - **Release 1.0** is not declared: the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
