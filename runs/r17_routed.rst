@@ -11,7 +11,9 @@ commit db2b18c, ``r14_routed.rst``) and runs the global-route, detailed
 route, ECO and fill stages of this commit's flow on it, so that the fixes
 of the north-east density window (design review, C14), the fenced loads
 (C12), the drivers over their limits and the bare scan inputs (C13, C10)
-are judged on the layout whose misses they answer. The stages ran by
+are judged on the layout whose misses they answer. The routed picture is
+``r17_routed.png`` (from the final DEF by ``flow/layout_image.py``). The
+stages ran by
 ``make -o build/hakeon_iqc/10_detour.odb -o build/hakeon_iqc/synth.v``
 in a clone (branch commits up to 5ab18b7, merged into the main line),
 with R14's ``10_detour.odb`` and ``synth.v`` copied into its build folder.

@@ -10,7 +10,7 @@ Farrow timing loop, correlation, a merge into per-state statistics and a
 sequenced solver that writes smoothed coefficients back to the chain. The block
 is flat, in IHP SG13G2, with 14 SRAMs.
 
-![Routed layout of run R14](runs/r14_routed.png)
+![Routed layout of run R17](runs/r17_routed.png)
 
 ## Status
 
