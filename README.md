@@ -49,8 +49,14 @@ Since R14 (this session's work, records in `runs/`):
   flow's own extraction (solver read mux and correlator). The north-east
   window now holds Metal2 at 25.00% and Metal3 at 26.07%, and
   `check-density` and `check-targets` pass on its final layout. Its
-  sign-off run, views and remaining own checks were running when this was
-  written; `signoff/pending` holds only the slack row for it.
+  sign-off run (commit 5ab18b7's flow and checks) had, when this was
+  written, passed electrical (28 of 28: no slew, load or port-buffer
+  miss), clocks, LVS, IR, power, routing, antenna, gate-level BIST,
+  bench, coverage and mutants, and left slack open at -0.635 ns (func and
+  mbist, 60 endpoints, 15.35 ns in all, solver read mux); drc and the RTL
+  check were still running. Scan shift (8 chains, 9,126 flops), the reset
+  simulation, `check-keepout` and the 13 views passed on it;
+  `check-clocks` fails as in R14 (clk_core mean 2.87 ns).
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
