@@ -101,3 +101,53 @@ Metal3 26.07% (11.33% routes, 14.73% fill): Metal3 gained from the
 obstructions, Metal2 meets the limit with less than 0.01 point to spare.
 ``make check-targets`` passes every item (45), with decap at 15.23% of
 the cell area, 117 spare groups and the starting utilization of R14.
+
+5 Sign-off
+==========
+
+The sign-off command ran in full with ``--record`` on the filled GDS
+(``r17/signoff_summary.txt``, tables in ``r17/results.rst`` written by
+``make results RUN=R17``):
+
+.. code-block:: text
+
+   OPEN  slack        55 of 57 items passed, 267 s
+   PASS  electrical   28 of 28 items passed, 265 s
+   PASS  lvs          12 of 12 items passed, 1036 s
+   FAIL  drc          3 of 4 items passed, 3102 s
+           fail pending/*: nothing fails under the pending row hakeon_iqc:drc: remove the row
+   SIGNOFF FAIL hakeon_iqc (not signed off): 27 passed; failed: drc; open: slack
+
+The kit's deck found no marker: drc failed only because its pending row,
+which the command read when the run started, still stood. The row was
+removed during the run, so the verdict with the current pending file would
+be open on slack alone; that was not run again.
+
+* Setup, slow corner, func and mbist: -0.635 ns, 60 of 20,004 endpoints,
+  15.35 ns in all, worst from the solver's ``read_index_a[2]`` to
+  ``target_word[5]``. clk_conv misses by 0.0005 ns. Typical +1.211 ns,
+  fast +2.003 ns.
+* Hold: +0.228 ns (slow), +0.104 ns (typical), +0.046 ns (fast).
+* Electrical: no slew, load, fanout or port-buffer miss at any corner
+  (R14: 3 slew pins, 6 load pins, 4 bare scan inputs).
+* DRC: no marker (R14: M2Fil.h and M3Fil.h in the north-east window).
+* Static drop 1.30% (VDD) and 1.26% (VSS); power 70.14 mW.
+* RTL check, gate-level BIST (24 of 24), LVS, antenna, routing, clocks,
+  IR and power pass.
+
+The own checks on the same layout: scan shift through 8 chains (9,126
+flops), the reset simulation, ``check-keepout``, ``check-targets`` and
+``check-density`` pass, each ``-bad`` twin rejects its broken copy, and
+``check-clocks`` fails (clk_core mean insertion 2.87 ns against 2.0 ns,
+SRAM BIST clock pins 0.16 to 0.49 ns ahead against 0.5 to 0.9 ns, clock
+pins over 0.15 ns of slew; ``r17/check_clocks.txt``). ``make views``
+built and read back 13 views from the final database.
+
+6 Not done
+==========
+
+* The sign-off command was not run again with the drc row removed.
+* The long nets of weak drivers in the solver were not buffered; that is
+  the next ECO step (README, open items).
+* No run from a clean checkout of this flow: R17 starts from R14's
+  detour-stage database.

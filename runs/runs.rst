@@ -34,6 +34,7 @@ the slow corner, over both clocks.
    R14    b348959   GDS          -0.315 / +0.029       -6.34 / 0             +0.039  0 (grt)     2      76,926, 1,512,700
    R15    trial     ECO, rd. 0   -1.899 / -0.34 (e)    -50.48 (both, e)      +0.022  0 (grt)     n/a    92,531, 2,367,906 (f)
    R16    trial     detour grt   n/a                   n/a                   n/a     18 gc. (g)  n/a    as R14
+   R17    5ab18b7   GDS          -0.635 / -0.0005      -15.35 (both)         +0.046  0 (grt)     0      76,926, 1,513,670
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -80,6 +81,12 @@ adjustments in the north-east window; (g) its gcell count means nothing,
 because the adjustment raised the router's resource (``r15_noabc.rst``,
 section 2). Its later stages were not run.
 
+R17 (``r17_routed.rst``, routed picture ``r17_routed.png``, reports in
+``r17/``) takes R14's netlist and detour-stage database through the global
+route, detailed route, ECO and fill stages of commit 5ab18b7, then the full
+sign-off command. Its DRC column counts the deck's markers; the drc check
+failed only on its stale pending row.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes, and holds the main figures of run R14. The
+which ``make signoff`` passes, and holds the main figures of run R17. The
 command's record check compares later runs with it.

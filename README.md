@@ -14,15 +14,18 @@ is flat, in IHP SG13G2, with 14 SRAMs.
 
 ## Status
 
-The design is **not signed off**. The last sign-off run is R14
-(`runs/r14_routed.rst`): the RTL and bench of commit 3a14cef, the flow of
-commit db2b18c to the detour stage and of commit b348959 from global
-routing to the filled GDS, then one full `make signoff` whose verdict was
-SIGNOFF FAIL with 25 checks passed. Slack, electrical and drc stand open in
-`signoff/pending` with R14's figures. The RTL check passed on R14's final
-netlist, and its check failed only because its pending row still stood;
-the row is now removed. The table below gives R14's figures unless a row
-names another run.
+The design is **not signed off**. The last sign-off run is R17
+(`runs/r17_routed.rst`): R14's netlist and database after the detour stage
+(RTL and bench of commit 3a14cef, flow of commit db2b18c to that stage),
+then the global-route, detailed-route, ECO and fill stages of commit
+5ab18b7, then the full sign-off command with `--record`. Its verdict was
+SIGNOFF FAIL with 27 checks passed: slack is open (setup -0.635 ns), and
+drc failed only because its pending row, read when the run started, still
+stood; the kit's deck found no marker, and the row is now removed.
+`signoff/pending` holds the slack row alone, so at this commit the
+sign-off verdict on R17's layout would be open on slack; that was not run
+again. The table below gives R17's figures unless a row names another
+run; they come from the layout that commit 5ab18b7's later stages made.
 
 Against R08, the last run before it to reach sign-off, setup at the slow
 corner went from -1.71 ns (636 endpoints) to -0.315 ns (64 endpoints, all
@@ -44,19 +47,13 @@ Since R14 (this session's work, records in `runs/`):
   new global-route (Metal2 and Metal3 kept out of bands of the north-east
   window for fill), detailed-route, ECO (fenced loads joined to their
   fenced drivers, bare scan inputs buffered, drivers over their limits
-  sized on extracted parasitics) and fill stages. Its ECO stage ended with
-  0 slew and 0 load violations, hold +0.028 ns and setup -0.635 ns on the
-  flow's own extraction (solver read mux and correlator). The north-east
-  window now holds Metal2 at 25.00% and Metal3 at 26.07%, and
-  `check-density` and `check-targets` pass on its final layout. Its
-  sign-off run (commit 5ab18b7's flow and checks) had, when this was
-  written, passed electrical (28 of 28: no slew, load or port-buffer
-  miss), clocks, LVS, IR, power, routing, antenna, gate-level BIST,
-  bench, coverage and mutants, and left slack open at -0.635 ns (func and
-  mbist, 60 endpoints, 15.35 ns in all, solver read mux); drc and the RTL
-  check were still running. Scan shift (8 chains, 9,126 flops), the reset
-  simulation, `check-keepout` and the 13 views passed on it;
-  `check-clocks` fails as in R14 (clk_core mean 2.87 ns).
+  sized on extracted parasitics) and fill stages. Against R14 it closes
+  electrical (3 slew, 6 load and 4 port-buffer misses to none) and drc
+  (north-east Metal2 24.86% to 25.00%, Metal3 24.27% to 26.07%), keeps
+  hold, LVS, IR, clocks, RTL check and gate-level BIST passing, and moves
+  setup from -0.315 ns (64 endpoints, correlator) to -0.635 ns (60
+  endpoints), now led by the solver's read mux, where single-strength
+  gates drive long wires that the ECO stage does not buffer.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -65,35 +62,35 @@ specification, section 5.2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 80,000; ceiling 160,000 | 76,926 logic cells at sign-off | R14 sign-off size check |
-| Starting utilization | 53% (outline frozen) | 53.88% | R14 `check-targets` |
+| Standard cells | about 80,000; ceiling 160,000 | 76,926 logic cells at sign-off | R17 sign-off size check |
+| Starting utilization | 53% (outline frozen) | 53.88% | R17 `check-targets` |
 | Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,100 um2, built by the floorplan script | R14 sign-off goals, `check-targets` |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R14 `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **setup -0.315 ns** (func and mbist, 64 endpoints, correlator) | R14 sign-off, `runs/r14/results.rst` |
-| Converter clock | 122.88 MHz at the slow corner | setup +0.029 ns (func, clk_conv) | R14 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
-| Hold | every corner | +0.159 ns (slow), +0.106 ns (typical), +0.039 ns (fast) | R14 sign-off |
-| Clock port skew | 0.5 ns with macros | 0.335 ns (clk_core, slow) | R14 sign-off |
-| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 2.89 ns**, within 0.39 ns; clk_conv 1.98 ns; **SRAM pins 0.07 to 0.89 ns ahead; 89 tree pins over 0.15 ns** (slow) | R14 `check-clocks` (`runs/r14/check_clocks.txt`) |
-| Static IR drop | 1.6% at the workload's power | 1.30% (VDD), 1.26% (VSS) | R14 sign-off |
-| Power | reported | 70.10 mW (workload, slow corner) | R14 sign-off |
-| Electrical | no slew, load or port buffer miss | **3 slew and 6 load pins** (slow), **4 scan inputs without a buffer** | R14 sign-off |
-| DRC | clean | **2 markers**: Metal2 24.9% and Metal3 24.3% in the north-east window against 25% | R14 sign-off |
-| Density | 35% global, 25% a window | Activ 37.8%, Metal1 to Metal5 38.3% to 51.3% global; north-east window Activ 27.3%, **Metal2 24.9%, Metal3 24.3%** | R14 `check-density` (`runs/r14/check_density.txt`) |
-| LVS, antennas | clean | clean | R14 sign-off |
-| Decap | at least 4% of the cell area | 15.3% (`check-targets` pass) | R14 `check-targets` |
-| Spares | within 150 um of every cell, about 2% | 117 groups, 1.96%, every cell within 140.1 um | R14 `check-targets` |
-| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R14 `check-targets` |
-| Scan | 8 chains, every flop but the spares | 9,126 flops shift through all 8 chains | R14 `scan_shift.sh` |
-| Reset | no unknown control output after reset | 8 of 8 known | R14 `reset_xsim.sh` |
+| Core clock | 137.5 MHz at the slow corner | **setup -0.635 ns** (func and mbist, 60 endpoints, 15.35 ns; solver read mux, correlator) | R17 sign-off, `runs/r17/results.rst` |
+| Converter clock | 122.88 MHz at the slow corner | **setup -0.0005 ns** (func, clk_conv) | R17 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
+| Hold | every corner | +0.228 ns (slow), +0.104 ns (typical), +0.046 ns (fast) | R17 sign-off |
+| Clock port skew | 0.5 ns with macros | 0.339 ns (clk_core, slow) | R17 sign-off |
+| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 2.87 ns**, within 0.39 ns; clk_conv 1.98 ns; **SRAM BIST pins 0.16 to 0.49 ns ahead at worst; 98 tree pins over 0.15 ns** (slow) | R17 `check-clocks` (`runs/r17/check_clocks.txt`) |
+| Static IR drop | 1.6% at the workload's power | 1.30% (VDD), 1.26% (VSS) | R17 sign-off |
+| Power | reported | 70.14 mW (workload, slow corner) | R17 sign-off |
+| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R17 sign-off |
+| DRC | clean | no marker from the kit's deck (the check failed on its stale pending row) | R17 sign-off |
+| Density | 35% global, 25% a window | every layer and window within the limits; north-east window Activ 27.3%, Metal2 25.00%, Metal3 26.07% | R17 `check-density` (`runs/r17/check_density.txt`) |
+| LVS, antennas | clean | clean | R17 sign-off |
+| Decap | at least 4% of the cell area | 15.23% (`check-targets` pass) | R17 `check-targets` |
+| Spares | within 150 um of every cell, about 2% | 117 groups, 1.96%, every cell within 140.1 um | R17 `check-targets` |
+| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R17 `check-targets` |
+| Scan | 8 chains, every flop but the spares | 9,126 flops shift through all 8 chains | R17 `scan_shift.sh` |
+| Reset | no unknown control output after reset | 8 of 8 known | R17 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
-| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R14 sign-off goals |
+| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R17 sign-off goals |
 | Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R14 sign-off |
-| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R14 sign-off gatesim, goals |
-| RTL check | pass | passes on the final netlist (15 of 31,433 compare points rest on random cycles, as the command notes) | R14 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built by `make views` from R14's final database at commit c2e05ee and read back; each corner's model within 0.082 ns (slow), 0.029 ns (typical) and 0.006 ns (fast) of the netlist at `rsp_valid`, against 0.10 ns | `doc/integration.rst`, section 6 |
-| Results tables | timing, IR, power, physical, BIST | `runs/r14/results.rst`, written by `make results RUN=R14` | `scripts/results_tables.py` |
+| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R17 sign-off gatesim, record |
+| RTL check | pass | passes on the final netlist (7 of 7) | R17 sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built by `make views` from R17's final database and read back; not copied into the repository | `make views`; R14's comparison of models with the netlist in `doc/integration.rst`, section 6 |
+| Results tables | timing, IR, power, physical, BIST | `runs/r17/results.rst`, written by `make results RUN=R17` | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -183,24 +180,22 @@ and next steps:
   carry-save accumulator in the correlator (`runs/r14_correlator_adder.rst`,
   section 4). Synthesis without the generic ABC pass (trial R15) was tried
   and is not taken.
-- **Electrical and density (R17).** The flow's extraction shows no slew or
-  load violation after R17's ECO stage, every scan input has a buffer, and
-  the north-east window's Metal2 meets 25% with less than 0.01 point to
-  spare. The sign-off command's verdict on R17 was not in when this was
-  written.
-- **Clock budget (R14).** `check-clocks` fails: clk_core mean insertion
-  2.89 ns against 2.0 ns, SRAM BIST clock pins 0.07 ns ahead of their
-  registers at worst against 0.5 ns, and 89 tree pins over 0.15 ns of slew
-  at the slow corner (worst 0.68 ns at a BIST clock buffer). The sign-off
+- **Electrical and density** are closed in R17 (sign-off electrical 28 of
+  28, no DRC marker). The north-east window's Metal2 meets 25% with less
+  than 0.01 point to spare, so a later route there can miss again.
+- **Converter clock.** clk_conv misses by 0.0005 ns in R17 (+0.029 ns in
+  R14), on the pre-corrector's paths.
+- **Clock budget (R17, as in R14).** `check-clocks` fails: clk_core mean
+  insertion 2.87 ns against 2.0 ns (R14 2.89 ns), SRAM BIST clock pins
+  0.16 ns ahead of their registers at worst against 0.5 ns, and 98 tree
+  pins over 0.15 ns of slew at the slow corner. The sign-off
   command's own clock checks pass (port skew 0.335 ns, clock slew 136 ps at
   the typical corner). Tree trials on R10's placement
   (`runs/r10_clock_trials.rst`) and trunk trials on R14's placement
   (`runs/r14_clock_trunk.rst`, best 2.26 ns with placement parasitics)
   did not meet it. The BIST gate's tree across the die sets a floor near
   2.1 ns for the registers round the SRAMs.
-- **Converter clock margin.** clk_conv meets with +0.029 ns at the slow
-  corner, which is little margin.
-- **Decap share.** Decap is 15.3% of the cell area in R14, three times the
+- **Decap share.** Decap is 15.2% of the cell area in R17 (15.3% in R14), three times the
   5% aim, because every window that the estimate puts below 26% Activ keeps
   all its decap. Leakage and area were not judged against that.
 - **Buffer chains before the ECO stage.** Setup repair in the tree and
