@@ -173,7 +173,7 @@ requirements and plan as the first review.
      - The 800 um Activ window at the north-east corner holds the keep-out and reached 23.49% against 25%.
      - medium
      - Decap is kept in the empty rows of every window estimated under 26% before fillers, and Activ fill reaches the SRAM outlines.
-     - check-density; kit density deck on R08's layout with the new decap step (27.27%); run R14 passes AFil.g2 (27.3%) but misses M2Fil.h and M3Fil.h in the same window (24.9% and 24.3%), open
+     - check-density; kit density deck on R08's layout with the new decap step (27.27%); run R14 passes AFil.g2 (27.3%) but misses M2Fil.h and M3Fil.h in the same window (24.9% and 24.3%); run R17 has no DRC marker (C14)
    * - C6
      - Registers of the coefficient manager in the north channel launch 0.85 ns late through the channel clock, and their read-data mux drives 410 fF to the solver, -1.06 ns on 437 endpoints.
      - high
@@ -198,7 +198,7 @@ requirements and plan as the first review.
      - The restitch after legalization joined four scan chains to their ports past the input buffers, which it then removed as unloaded, and sign-off found the scan inputs without a buffer.
      - medium
      - Each chain starts behind its port's input buffer.
-     - trial on R14's global placement (every scan_in drives its buffer); not yet in a full run
+     - trial on R14's global placement (every scan_in drives its buffer); on databases placed before the fix the ECO stage buffers bare ports (C13): run R17 has no port-buffer miss
    * - C11
      - The correlator's even-sum path keeps 44 cells of logic in one cycle, most of them a carry chain, and misses setup by 0.315 ns on 64 endpoints after every repair.
      - high
@@ -208,14 +208,14 @@ requirements and plan as the first review.
      - Placement repair buffered nets that leave an SRAM channel with trees whose branch back into the channel starts outside it, so fenced loads hang behind unfenced buffers round the SRAM (R15: SRAM read data to its collar past 8 buffers, -1.20 ns at global routing; 108 such loads, R14 13).
      - high
      - The ECO stage joins each fenced load behind two or more unfenced buffers to the driver in its own fence, and routes the joined nets, before any parasitics are read (flow/fence_loads.tcl).
-     - trial R15 (collar path gone after the join); run R17
+     - trial R15 (collar path gone after the join); run R17 (13 loads)
    * - C13
      - Design repair judges each net by its own straight estimate, not by the extracted wires: in R14 it reported the same seven load and three slew pins repaired in every ECO round and changed none.
      - medium
      - After repair in each ECO round, the driver of every net still over its limit on extracted parasitics gets the next drive strength of its cell family, or a buffer beside it where there is none (flow/size_drivers.tcl); rounds after the first repair with 15% margins. Input ports that reach logic other than one buffer get a buffer (C10 on databases placed before its fix).
-     - R14's ECO database (7 of 7 load pins cleared before rerouting); run R17
+     - R14's ECO database (7 of 7 load pins cleared before rerouting); run R17 sign-off electrical 28 of 28
    * - C14
      - The north-east density window holds the keep-out (34.7%), and Metal2 and Metal3 reached 24.86% and 24.27% against 25%: routes a few tracks apart leave gaps narrower than a fill tile and its spacing.
      - medium
      - Metal3 obstructions in bands across the window and Metal2 obstructions in the SRAM halos and the trimmed row below the keep-out keep routes out of areas that fill then covers; metal fill comes closer to the keep-out, the SRAMs and the die edge (floorplan specification, sections 6.11.1 and 6.11.4). A global routing region adjustment raised the router's resource instead of lowering it and is not used.
-     - run R17, check-density and sign-off drc
+     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker
