@@ -835,6 +835,92 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# The builder can leave a branch net that reaches far from its driver. In
+# R20 clknet_6_42__leaf_clk_core_regs ran 830 um to three leaf buffers and a
+# register, at 236 ps of slew in the typical corner. Loads over the budget
+# move behind a buffer halfway between the driver and their centre, for up
+# to three rounds.
+set split_slew   [expr {$::env(CLOCK_SPLIT_SLEW) * 1e-9}]
+set split_master [$db findMaster $::env(CTS_ROOT_BUF)]
+set split_count  0
+
+proc slow_slew {iterm} {
+  set worst 0.0
+  foreach vertex [[pin_of $iterm] vertices] {
+    foreach edge {rise fall} {
+      set text [$vertex slew_scenes_string $edge [list [sta::find_scene slow]] max false 6]
+      if {![string is double -strict $text]} {
+        error "clock slew: no slew at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set worst [expr {max($worst, $text * 1e-9)}]
+    }
+  }
+  return $worst
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set splits {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver {}
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[slow_slew $iterm] > $split_slew} {
+        lappend over $iterm
+      }
+    }
+    if {$driver ne {} && [llength $over] > 0} {
+      lappend splits [list $net $driver $over]
+    }
+  }
+  puts "clock slew: round $round, [llength $splits] nets with loads over [expr {$split_slew * 1e9}] ns"
+  if {[llength $splits] == 0} {
+    break
+  }
+  foreach split $splits {
+    lassign $split net driver over
+    set sx 0
+    set sy 0
+    foreach iterm $over {
+      lassign [centre $iterm] x y
+      incr sx $x
+      incr sy $y
+    }
+    lassign [centre $driver] dx dy
+    set mx [expr {($dx + $sx / [llength $over]) / 2}]
+    set my [expr {($dy + $sy / [llength $over]) / 2}]
+    lassign [free_point $mx $my] mx my
+    set name   clock_split_$split_count
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation $mx $my
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block ${name}_net]
+    $out_net setSigType CLOCK
+    [$buffer findITerm X] connect $out_net
+    [$buffer findITerm A] connect $net
+    foreach iterm $over {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    puts [format "clock slew: %s takes %d loads of %s at (%.0f, %.0f) um" $name [llength $over] \
+            [$net getName] [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]]
+    incr split_count
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$round == 3} {
+  puts "clock slew: loads still over the budget after three rounds"
+}
+
 report_clock_skew -setup
 
 # From here on no repair may clone or resize a clock gate or buffer a clock

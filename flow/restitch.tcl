@@ -66,33 +66,92 @@ foreach line [split [read $listing] "\n"] {
 close $listing
 
 # New order of each chain
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# One branch in bands of 40 um, from the band and the end nearest the point
+# where the chain arrives
+proc walk_branch {entries from} {
+  set rows {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    dict lappend rows [expr {$y / $::band}] $entry
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  set low  [lsort -integer -index 1 [dict get $rows [lindex $keys 0]]]
+  set high [lsort -integer -index 1 [dict get $rows [lindex $keys end]]]
+  set ends [list [lrange [lindex $low 0] 1 2] [lrange [lindex $low end] 1 2] \
+                 [lrange [lindex $high 0] 1 2] [lrange [lindex $high end] 1 2]]
+  set nearest 0
+  for {set i 1} {$i < 4} {incr i} {
+    if {[distance [lindex $ends $i] $from] < [distance [lindex $ends $nearest] $from]} {
+      set nearest $i
+    }
+  }
+  if {$nearest >= 2} {
+    set keys [lreverse $keys]
+  }
+  set west_first [expr {$nearest % 2 == 0}]
+  set order {}
+  foreach key $keys {
+    set band_entries [lsort -integer -index 1 [dict get $rows $key]]
+    if {!$west_first} {
+      set band_entries [lreverse $band_entries]
+    }
+    foreach entry $band_entries {
+      lappend order [lindex $entry 0]
+    }
+    set west_first [expr {!$west_first}]
+  }
+  return $order
+}
+
+# Falling-edge flops lead. Then the branch nearest the chain's present end
+# follows each time, starting from the scan input port: R20's chains 3 and 4
+# began 1.7 mm from their ports, and the port paths missed setup in func mode.
 set hops_before 0
 set hops_after  0
 set orders [dict create]
 dict for {index members} $chains {
-  set branch_x [dict create]
-  set keyed {}
+  set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set here [list [$port_box xMin] [$port_box yMin]]
+  set groups [dict create]
   foreach inst $members {
-    set branch [branch_of $inst]
     lassign [$inst getLocation] x y
-    dict lappend branch_x $branch $x
-    lappend keyed [list $inst $branch $x $y]
-  }
-  foreach {branch xs} $branch_x {
-    dict set branch_x $branch [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  }
-  set sortable {}
-  foreach entry $keyed {
-    lassign $entry inst branch x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend sortable [list [expr {[falling $inst] ? 0 : 1}] [dict get $branch_x $branch] $branch $row $along $inst]
+    dict lappend groups [list [expr {[falling $inst] ? 0 : 1}] [branch_of $inst]] [list $inst $x $y]
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 \
-                  [lsort -integer -index 3 [lsort -integer -index 4 $sortable]]]]] {
-    lappend order [lindex $item 5]
+  foreach edge {0 1} {
+    set pending {}
+    dict for {key entries} $groups {
+      if {[lindex $key 0] == $edge} {
+        lappend pending $key
+      }
+    }
+    while {[llength $pending] > 0} {
+      set best {}
+      set best_distance {}
+      foreach key $pending {
+        foreach entry [dict get $groups $key] {
+          set d [distance [lrange $entry 1 2] $here]
+          if {$best_distance eq {} || $d < $best_distance} {
+            set best $key
+            set best_distance $d
+          }
+        }
+      }
+      set walked [walk_branch [dict get $groups $best] $here]
+      lappend order {*}$walked
+      set here [[lindex $walked end] getLocation]
+      set position [lsearch -exact $pending $best]
+      set pending [lreplace $pending $position $position]
+    }
   }
+  if {[llength $order] != [llength $members]} {
+    error "restitch: chain $index lost flops in ordering"
+  }
+
   set previous {}
   foreach inst $members {
     set branch [branch_of $inst]

@@ -443,14 +443,27 @@ module iqc_solver
     return value[15:0];
   endfunction
 
-  // Highest bit that differs from the sign, plus one
+  // Highest bit that differs from the sign, plus one. The search halves the
+  // field at each step, since a priority loop over 51 bits synthesizes to a
+  // 51-stage chain that missed the cycle (run R20).
   function automatic logic [5:0] bit_length(input logic [51:0] value);
-    logic [5:0] length;
-    length = 6'd0;
-    for (int i = 0; i < 51; i++)
-      if (value[i] != value[51])
-        length = 6'(i + 1);
-    return length;
+    logic [63:0] differs;
+    logic [5:0]  top;
+    differs = {13'd0, value[50:0] ^ {51{value[51]}}};
+
+    top[5] = |differs[63:32];
+    if (top[5]) differs[31:0] = differs[63:32];
+    top[4] = |differs[31:16];
+    if (top[4]) differs[15:0] = differs[31:16];
+    top[3] = |differs[15:8];
+    if (top[3]) differs[7:0] = differs[15:8];
+    top[2] = |differs[7:4];
+    if (top[2]) differs[3:0] = differs[7:4];
+    top[1] = |differs[3:2];
+    if (top[1]) differs[1:0] = differs[3:2];
+    top[0] = differs[1];
+
+    return (|differs[1:0]) ? top + 6'd1 : 6'd0;
   endfunction
 
   // One right shifter serves LD, WR and MRG, and its input feeds NRM. Its
