@@ -7,8 +7,9 @@
 export ECO_REPAIR = 1
 
 # Rounds of repair, routing and extraction while slack or the design rules
-# still miss
-export ECO_ROUNDS = 2
+# still miss. R20's second round still gained 0.87 ns (-0.952 to -0.081 ns),
+# so a third is allowed.
+export ECO_ROUNDS = 3
 
 # Single-fanout rebuffer chains of this length or more are removed before
 # the first round
