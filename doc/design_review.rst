@@ -224,3 +224,18 @@ requirements and plan as the first review.
      - high
      - Before setup repair in each ECO round, every stage on a failing path that is slower than 0.35 ns at over 0.3 ns of slew on the extracted parasitics is sized up, or gets a buffer between its driver and its net (flow/size_drivers.tcl).
      - trial R18 (runs/r18_slow_stages.rst): -0.635 to -0.314 ns after one round, no solver endpoint left; run R19
+   * - C16
+     - The solver's bit length for NRM was written as a priority loop over 51 bits, which synthesizes to a chain of 48 NAND stages (6.3 ns at the slow corner) and missed setup by 0.081 ns after every repair in run R20.
+     - medium
+     - The bit length is found by halving the field six times. The change keeps the function: a SAT proof in Yosys (``sat -prove``) of the new function against the loop passed, and failed on a copy with one wrong select.
+     - bench, coverage and mutants on the new RTL; runs R21 and R22
+   * - C17
+     - The scan restitch ordered the branches of a chain by their mean x, so chains could begin far from their ports: in run R20 chains 3 and 4 began 1.7 mm from ``scan_in``, and their port paths missed setup by 0.088 ns in the func mode.
+     - medium
+     - Each chain starts at its port and goes on to the branch with the flop nearest its present end, and each branch is walked from the band and end nearest that point (floorplan specification, section 6.6).
+     - R20's legal placement: first hops from 1,117 to 2,318 um down to 159 to 725 um (chain 7 1,139 um), shift hops 122 to 114; runs R21 and R22
+   * - C18
+     - A branch net of the tree builder ran 830 um to three leaf buffers and a register, and sign-off found 236 ps of clock slew at the typical corner against 150 ps in run R20.
+     - medium
+     - In the tree stage, the loads of each clock net with more than 0.2 ns of slew at the slow corner move behind a buffer halfway to their centre, for up to three rounds (floorplan specification, section 6.9).
+     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); runs R21 and R22

@@ -204,7 +204,14 @@ synchronizer ends on the nearest earlier flop instead. The tie cell on each
 That first placement spreads no cells, so after legalization each chain is
 stitched again with the same flops and the same last flop. The flops behind
 one clock gate, or on the free tree, follow each other, walked in the same
-bands, and the branches follow in order of their mean x. A shift hop
+bands from the band and end nearest the chain's present end. Each chain
+starts at its ``scan_in`` port and goes on to the branch with the flop
+nearest its last flop. Before run R21 the branches followed in order of
+their mean x, and in run R20 chains 3 and 4 began 1.7 mm from their ports,
+so their port paths missed setup by 0.088 ns in the func mode. On R20's
+legal placement the new order brings every chain's first flop within
+725 um of its port, except chain 7 (1,139 um, which has no flop nearer),
+and shortens chains 1 to 7 by 0.2% to 14% (chain 0 grows by 1.3%). A shift hop
 between two branches of the tree pays the 5% derates on both clock paths
 from the root in hold, and R11's tree stage put 881 of its hold buffers on
 scan inputs. On R11's scan database with every channel closed, the hops
@@ -411,6 +418,16 @@ channel tree 0.30 ns after its capture register, and the two clock paths
 parted at the root, so the derates applied to both whole latencies.
 The tree must therefore bring the channel trees to the free registers'
 arrival, and a shallower tree lowers the cost of the derates.
+
+A branch net of the tree builder can reach far from its driver. In run R20
+``clknet_6_42__leaf_clk_core_regs`` ran 830 um from its ``sg13g2_buf_16``
+to three leaf buffers and a register, at 236 ps of slew in the typical
+corner. After the SRAM clock pins are hung, the loads of every clock net
+whose slew at the slow corner passes 0.2 ns on the placement estimate are
+moved behind an ``sg13g2_buf_16`` halfway between the driver and their
+centre, for up to three rounds. On R20's placement the first round split 24
+nets, the next two 6 and 3, and a few loads were still over 0.2 ns after
+the third.
 
 After the tree the SDC is read again with the tree built, so that the port
 budgets count from the registers' mean clock arrival. Every clock gate and
