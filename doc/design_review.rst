@@ -233,7 +233,7 @@ requirements and plan as the first review.
      - The scan restitch ordered the branches of a chain by their mean x, so chains could begin far from their ports: in run R20 chains 3 and 4 began 1.7 mm from ``scan_in``, and their port paths missed setup by 0.088 ns in the func mode.
      - medium
      - Each chain starts at its port and goes on to the branch with the flop nearest its present end, and each branch is walked from the band and end nearest that point (floorplan specification, section 6.6).
-     - R20's legal placement: first hops from 1,117 to 2,318 um down to 159 to 725 um (chain 7 1,139 um), shift hops 122 to 114; runs R21 and R22
+     - R20's legal placement: the first hops of six chains (1,117 to 2,318 um) fell to 159 to 724 um, chain 7's to 1,139 um, and the shift hops between branches from 122 to 114; runs R21 and R22
    * - C18
      - A branch net of the tree builder ran 830 um to three leaf buffers and a register, and sign-off found 236 ps of clock slew at the typical corner against 150 ps in run R20.
      - medium
