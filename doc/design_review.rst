@@ -225,10 +225,10 @@ requirements and plan as the first review.
      - Before setup repair in each ECO round, every stage on a failing path that is slower than 0.35 ns at over 0.3 ns of slew on the extracted parasitics is sized up, or gets a buffer between its driver and its net (flow/size_drivers.tcl).
      - trial R18 (runs/r18_slow_stages.rst): -0.635 to -0.314 ns after one round, no solver endpoint left; run R19
    * - C16
-     - The solver's bit length for NRM was written as a priority loop over 51 bits, which synthesizes to a chain of 48 NAND stages (6.3 ns at the slow corner) and missed setup by 0.081 ns after every repair in run R20.
+     - The solver's bit length for NRM was written as a priority loop over 51 bits, which synthesizes to a chain of 48 NAND stages (6.3 ns at the slow corner) and missed setup by 0.081 ns after every repair in run R20. The aligner's ``msb_index`` of the two magnitude sums is the same kind of loop over 31 bits, and with an adder and the gain comparison after it, it missed setup by 1.03 ns after the tree stage of run R21.
      - medium
-     - The bit length is found by halving the field six times. The change keeps the function: a SAT proof in Yosys (``sat -prove``) of the new function against the loop passed, and failed on a copy with one wrong select.
-     - bench, coverage and mutants on the new RTL; runs R21 and R22
+     - Both are found by halving the field at each step. Neither change alters the function: a SAT proof in Yosys (``sat -prove``) of each new function against its loop passed, and failed on a copy with one wrong select.
+     - bench, coverage and mutants, and the aligner's unit sweep (64 loops), on the new RTL; runs R21 (bit length only) and R22
    * - C17
      - The scan restitch ordered the branches of a chain by their mean x, so chains could begin far from their ports: in run R20 chains 3 and 4 began 1.7 mm from ``scan_in``, and their port paths missed setup by 0.088 ns in the func mode.
      - medium

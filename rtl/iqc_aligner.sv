@@ -51,13 +51,21 @@ module iqc_aligner
     // Loop gain normalization
     // ------------------------------------------------------------------------
 
+    // Halving search, since a priority loop over 31 bits synthesizes to a
+    // chain that missed the cycle after the tree stage (run R21)
     function automatic logic [4:0] msb_index(input logic [31:0] value);
-        msb_index = 5'd0;
-        for (int i = 1; i < 32; i++) begin
-            if (value[i]) begin
-                msb_index = 5'(i);
-            end
-        end
+        logic [31:0] part;
+        part = value;
+
+        msb_index[4] = |part[31:16];
+        if (msb_index[4]) part[15:0] = part[31:16];
+        msb_index[3] = |part[15:8];
+        if (msb_index[3]) part[7:0] = part[15:8];
+        msb_index[2] = |part[7:4];
+        if (msb_index[2]) part[3:0] = part[7:4];
+        msb_index[1] = |part[3:2];
+        if (msb_index[1]) part[1:0] = part[3:2];
+        msb_index[0] = part[1];
     endfunction
 
     function automatic logic signed [4:0] gain_shift(input logic [5:0] level,
