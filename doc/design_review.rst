@@ -239,3 +239,8 @@ requirements and plan as the first review.
      - medium
      - In the tree stage, the loads of each clock net with more than 0.2 ns of slew at the slow corner move behind a buffer halfway to their centre, for up to three rounds (floorplan specification, section 6.9).
      - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); runs R21 and R22
+   * - C19
+     - The host-interface inputs enter at the west edge between the TX SRAM stack and the STAT row, and their registers in ``u_command`` lie about 930 um east, past the solver's crowded cells. In run R22 global routing took ``rsp_ready`` about 4 mm round the STAT row, and its 99 endpoints missed setup by up to 1.155 ns (R20: 0.025 ns on the same port).
+     - high
+     - Open. Timing-driven global routing (``-critical_nets_percentage 10``) gave the same route on R22's tree database. Registering ``rsp_ready`` at the port behind a two-entry skid buffer, or holding the registers that take it near the port, are the candidates.
+     - none yet

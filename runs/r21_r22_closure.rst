@@ -1,0 +1,168 @@
+..  ==========================================================================
+..  r21_r22_closure.rst    Runs R21 and R22, R20's misses at their causes
+..  ==========================================================================
+
+======================================================
+Runs R21 and R22: R20's setup and clock misses
+======================================================
+
+Run R20 (``r20_carry_save.rst``) left setup at -0.088 ns on 10 endpoints
+and one clock net over the slew limit. Each miss was traced to its cause
+on R20's reports and databases, and the fixes below went into runs R21
+(commit 159942a) and R22 (commit cf92c27). Both were started by
+``make signoff`` at 8 threads in clean clones with an empty build folder
+and a fresh HOME.
+
+1 Causes and fixes
+==================
+
+1.1 Bit length in the solver
+----------------------------
+
+The path from ``shifted_held`` to ``norm_length`` (-0.081 ns after R20's
+ECO stage) is 48 ``sg13g2_nand2`` stages in a row, about 6.3 ns at the
+slow corner. The RTL wrote the bit length of NRM's operand as a priority
+loop over 51 bits, which Yosys keeps as a chain. The bit length is now
+found by halving the field six times, each step a wide OR and a select.
+
+Run R21's tree stage then showed the same kind of loop in the aligner:
+``msb_index`` of the transmit and loopback magnitude sums, followed by an
+adder and the gain comparison, from ``u_tx_stats/tx_abs`` to
+``shift_ki_track`` (-1.03 ns on placement parasitics, 35 stages). It was
+rewritten in the same way for R22.
+
+Neither change alters the function. For each, a miter of the old loop and
+the new function was proved equal by Yosys (``sat -prove same 1 -verify``
+after ``read_slang``, ``proc``, ``flatten`` and ``opt``), and the proof was
+seen to fail on a copy with one wrong select. The test command passed on
+both RTL versions (bench 16 of 16, coverage 3 of 3, mutants 2 of 2), and
+the aligner's unit sweep passed its 64 loops.
+
+1.2 Scan chain start
+--------------------
+
+R20's failing port paths ran from ``scan_in[3]`` and ``scan_in[4]`` through
+ten detour buffers (about 3 ns) into the first flops of their chains in the
+solver's register file (``g_register[19].value[14]``, -0.088 ns). The
+restitch after legalization ordered each chain's clock branches by mean x,
+so a chain began at its westmost branch, whatever the distance to its port.
+The chain now starts at its ``scan_in`` port and goes on to the branch with
+the flop nearest its present end, and each branch is walked in 40 um bands
+from the band and end nearest that point. On R20's legal placement the
+restitch gave:
+
+.. table:: Scan chains on R20's legal placement
+
+   =====  ==========================  ==========================
+   Chain  First hop, before / after   Chain length, before / after
+   =====  ==========================  ==========================
+   0      1,568 / 541 um              28,003 / 28,379 um
+   1      1,386 / 724 um              30,619 / 27,525 um
+   2      34 / 34 um                  45,739 / 43,763 um
+   3      1,740 / 166 um              103,625 / 91,022 um
+   4      1,776 / 159 um              93,223 / 80,561 um
+   5      1,117 / 385 um              60,308 / 55,642 um
+   6      173 / 173 um                42,089 / 40,022 um
+   7      2,318 / 1,139 um            36,221 / 36,153 um
+   =====  ==========================  ==========================
+
+Shift hops between clock branches fell from 122 to 114, and the falling-edge
+flops still lead. Chain 7 has no flop nearer its port than 1,139 um.
+
+1.3 Clock slew
+--------------
+
+Sign-off's clocks check failed R20 on five pins at 235.69 ps (typical
+corner) against 150 ps, all on ``clknet_6_42__leaf_clk_core_regs``. In
+R20's tree database this net is a branch of the builder's tree: its
+``sg13g2_buf_16`` at (1,851, 382) um drives four leaf buffers and one
+register, three of them near x = 2,610 um, 760 um away. The builder's own
+long-wire repair (``repair_clock_nets``) uses a limit of 1,471 um that it
+takes from the library, so it left the net alone. The tree stage now
+measures the slew at every clock pin at the slow corner on the placement
+estimate and moves the loads over 0.2 ns behind an ``sg13g2_buf_16``
+halfway between the driver and their centre, for up to three rounds. The
+stage was run on R20's placement before it went into the flow:
+
+.. table:: Tree stage on R20's placement
+
+   ==============================  ===============  ===============
+   Figure                          R20              With the split
+   ==============================  ===============  ===============
+   Nets split, rounds 1 to 3       n/a              24, 6, 3
+   Worst setup after the stage     -0.112 ns        -0.092 ns
+   Failing endpoints               4                3
+   Hold buffers                    235              258
+   ==============================  ===============  ===============
+
+Some loads were still over 0.2 ns on the estimate after the third round;
+the stage prints this and goes on.
+
+1.4 ECO rounds
+--------------
+
+R20's second ECO round still gained 0.87 ns (-0.952 to -0.081 ns). The
+ECO stage may now run a third round while slack or a design rule misses.
+
+2 Run R21
+=========
+
+R21 (commit 159942a, the first three fixes without the aligner's) was
+stopped in detailed routing, once its tree stage had shown the aligner's
+path, to free its cores for R22.
+
+.. table:: Run R21 before it was stopped
+
+   ================  ======================  ===========================
+   Stage             clk_core WNS, endpoints  Note
+   ================  ======================  ===========================
+   Placement         -0.907 ns, 34           ideal clocks
+   Tree              -1.026 ns, 20           aligner ``shift_ki_track``
+   Global route      -1.052 ns, 39           no overflowing gcell
+   Detailed route    n/a                     stopped in its third pass
+   ================  ======================  ===========================
+
+3 Run R22
+=========
+
+R22 (commit cf92c27) carries all four fixes. ``make signoff`` started at
+00:39 UTC; the stages to the filled GDS took 3 hours (R21 ran beside it
+for its first hour), 86 minutes of which were the ECO stage's three rounds.
+
+.. table:: Run R22 by stage, flow's own timing at the slow corner
+
+   ================  =========================  ==========================
+   Stage             clk_core WNS, endpoints     Note
+   ================  =========================  ==========================
+   Placement         -0.274 ns, 20               ideal clocks; restitch 3,206 to 112 branch hops
+   Tree              -0.199 ns, 22               17, 6 and 2 nets split; 320 hold buffers
+   Global route      -1.481 ns, 373              no overflowing gcell; 1,786 detour buffers
+   Detailed route    n/a                         no violation
+   ECO, routed       -2.190 ns                   20 slew and 9 load violations
+   ECO, round 0      -1.173 ns                   hold -0.159 ns
+   ECO, round 1      -1.168 ns                   hold +0.027 ns
+   ECO, round 2      -1.155 ns                   hold +0.025 ns, no slew or load violation
+   ================  =========================  ==========================
+
+The solver's ``norm_length``, the aligner's gain shifts and the scan inputs
+have left the failing paths. A timing run of the ECO database with its
+extracted parasitics in the func mode (slow corner) lists 115 failing
+endpoints, 99 of them behind the input ``rsp_ready``:
+
+.. code-block:: text
+
+   -1.155 rsp_ready   u_command/events_dropped[5]$_DFFE_PN0P_/D
+   -0.992 rsp_ready   u_command/index[8]$_DFFE_PN0P_/D
+   -0.095 u_stat_store/g_macro[3].u_sram/read_data[25]$_DFF_P_/Q  u_stat_store/u_solver/shifted_held[18]$_DFF_P_/D
+   -0.030 u_precorrector0/s2_first$_DFF_PN0_/Q  u_precorrector0/result_re[8]$_SDFF_PN1_/D
+
+``rsp_ready`` enters at the west edge (0, 1,073) um, between the TX SRAM
+stack (up to y = 783 um) and the STAT row (from y = 1,315 um), and its
+registers in ``u_command`` sit about 930 um east. The straight way runs
+through the solver's cells, the most crowded area of the die (R20's first
+attempt overflowed there). The detour stage's global route took the net
+north over the STAT row to x = 1,504 um and back, and put nine buffers
+along it (detour_169 to detour_177), about 4 mm of route. Against R20 the
+detour stage placed 1,786 buffers on 677 nets (R20: 943 on 555), most of
+them in the north half, and global routing's total wire length rose from
+8.70 to 9.18 m. In R20 the same port missed by only 0.025 ns.
