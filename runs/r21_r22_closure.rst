@@ -166,3 +166,63 @@ along it (detour_169 to detour_177), about 4 mm of route. Against R20 the
 detour stage placed 1,786 buffers on 677 nets (R20: 943 on 555), most of
 them in the north half, and global routing's total wire length rose from
 8.70 to 9.18 m. In R20 the same port missed by only 0.025 ns.
+
+3.1 Sign-off
+------------
+
+The sign-off command ran in 47 minutes (DRC 2,833 s) and gave:
+
+.. code-block:: text
+
+   OPEN  slack        53 of 57 items passed, 285 s
+           fail setup/func/slow_1p08V_125C: -1.1204 ns (at least 0), rsp_ready to u_command/events_dropped[5]$_DFFE_PN0P_/D; 115 of 20649 endpoints miss, by 64.71 ns in all
+           fail output_setup/func/slow_1p08V_125C: -0.004531 ns (at least 0), u_command/rsp_data[22]$_DFF_PN0_/Q to rsp_data[22]
+   OPEN  clocks       19 of 21 items passed, 566 s
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.58533 ns (at most 0.5), u_stat_store/g_macro[1].u_sram/read_data[38]$_DFF_P_/CLK at 3.474, mean 2.889; 3 of 191 port registers over
+   FAIL  drc          3 of 4 items passed, 2833 s
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2267.17, 1266.98) in hakeon_iqc
+   SIGNOFF FAIL hakeon_iqc (not signed off): 26 passed; failed: drc; open: slack, clocks
+
+The full summary is in ``r22/signoff_summary.txt``. Slack and clocks were
+open on the rows that R20 had left in ``signoff/pending``, whose reasons
+no longer matched; the rows now carry R22's figures, and the M2Fil.h
+window is listed as well.
+
+.. table:: Runs R20 and R22 at sign-off
+
+   ==============================  ====================  ====================
+   Figure                          R20                   R22
+   ==============================  ====================  ====================
+   Setup, slow (func, mbist)       -0.088 ns, 10 endp.   -1.120 ns, 115 endp.
+   Setup, clk_conv                 +0.033 ns             -0.030 ns (ECO's own)
+   Hold, fast                      +0.028 ns             +0.027 ns
+   Clock slew, typical             235.69 ps             102.56 ps
+   Port skew, clk_core, slow       0.296 ns              0.585 ns
+   DRC markers                     0                     1 (M2Fil.h)
+   Metal2, north-east window       25.04%                24.69%
+   IR drop, worst rail             1.35%                 1.30%
+   Power, workload                 71.06 mW              71.97 mW
+   Logic cells                     79,562                79,830
+   ==============================  ====================  ====================
+
+The clock slew split did what it was for. The port-skew miss is new: the
+three registers over the limit are STAT1 read registers, clocked on their
+channel tree 0.585 ns after the clock's mean, and they count as port
+registers because the scan stage chose them as the last flops of chains 5
+to 7, which drive ``scan_out``. In R20 other flops ended those chains.
+The north-east Metal2 window came out at 24.69%
+(``r22/check_density.txt``, from ``scripts/density_report.py`` on the
+final GDS), after 25.04% in R20 and 24.91% in R19.
+
+4 Next steps
+============
+
+- ``rsp_ready``: register it at the port behind a two-entry skid buffer,
+  or hold the registers that take it near the port; judge at global route.
+  Timing-driven global routing (``-critical_nets_percentage 10`` in the
+  detour stage) was tried on R22's tree database and gave the same route,
+  the same 1,786 detour buffers and the same wire length.
+- Scan chain ends: choose each chain's last flop on the free tree near the
+  clock's mean arrival, so that no channel-tree register drives a port.
+- North-east Metal2: the window needs more margin than the route leaves;
+  the fill and the obstructions of C14 are the place to look.

@@ -38,6 +38,8 @@ the slow corner, over both clocks.
    R18    trial     ECO, rd. 0   -0.314 (both, h)      -3.85 (both, h)       +0.026  n/a         n/a    as R17
    R19    12140a5   GDS          -0.311 / +0.153       -2.08 / 0             +0.036  0 (grt)     1      76,926, 1,517,584
    R20    a1e5eda   GDS          -0.088 / +0.033       -0.32 / 0             +0.028  0 (grt)     0      79,562, 1,568,938
+   R21    159942a   det. route   -1.052 / +0.171 (i)   -20.38 / 0 (i)        n/a     0 (grt)     n/a    n/a
+   R22    cf92c27   GDS          -1.120 / -0.030 (j)   -64.71 (both)         +0.027  0 (grt)     1      79,830, 1,599,718
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -105,6 +107,14 @@ estimate. Its first attempt stopped in the detour stage on 142 overflowing
 gcells; the row is the second attempt, through sign-off (reports in
 ``r20/``, routed picture ``r20_routed.png``).
 
+R21 and R22 (``r21_r22_closure.rst``) take out the causes of R20's misses.
+R21 was stopped in detailed routing; its row gives (i) the global-route
+stage's own estimate. R22 is one ``make signoff`` from a clean clone at 8
+threads, routed picture ``r22_routed.png``, reports in ``r22/``: (j) its
+clk_conv figure is the ECO database's, timed in the func mode with the
+stage's own extraction, since sign-off reports the worst over both clocks.
+Its DRC column counts the deck's markers (M2Fil.h).
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes, and holds the main figures of run R20. The
+which ``make signoff`` passes, and holds the main figures of run R22. The
 command's record check compares later runs with it.

@@ -10,33 +10,35 @@ Farrow timing loop, correlation, a merge into per-state statistics and a
 sequenced solver that writes smoothed coefficients back to the chain. The block
 is flat, in IHP SG13G2, with 14 SRAMs.
 
-![Routed layout of run R20](runs/r20_routed.png)
+![Routed layout of run R22](runs/r22_routed.png)
 
 ## Status
 
-The design is **not signed off**. The last sign-off run is R20
-(`runs/r20_carry_save.rst`), on the RTL, bench and flow of this line at
-commit 1abf3f0 (branch commit a1e5eda with the pending rows set from its
-own ECO and fill logs): synthesis to the detour stage by `make detour` at 4
-threads, then `make signoff` at 8 threads in the same clone. Its verdict
-was SIGNOFF FAIL with 27 checks passed: slack is open on its pending row
-(setup -0.088 ns, 10 endpoints, 0.32 ns in all), and clocks failed on 5
-clock pins over 150 ps of slew at the typical corner, all on one leaf net,
-which `signoff/pending` now lists. At this commit the verdict on R20's
-layout would be open on slack and clocks; that was not run again. DRC,
-hold, electrical, LVS, IR drop, antennas, routing, the RTL check,
-equivalence, gate-level BIST, bench, coverage and mutants pass. The table
-below gives R20's figures unless a row names another run.
+The design is **not signed off**. The last sign-off run is R22
+(`runs/r21_r22_closure.rst`): one `make signoff` at 8 threads from a clean
+clone of commit cf92c27 with an empty build folder and a fresh HOME. Its
+verdict was SIGNOFF FAIL with 26 checks passed: DRC failed on M2Fil.h
+(Metal2 coverage under 25% in the north-east density window), and slack
+and clocks were open on the rows of `signoff/pending` that run R20 had
+left. Setup misses by 1.120 ns at the slow corner, 99 of its 115 failing
+endpoints behind the input `rsp_ready`, which global routing took about
+4 mm round the STAT row. The clocks check now fails only on clk_core port
+skew (0.585 ns against 0.5 ns, at the STAT1 read registers that end three
+scan chains); clock slew meets at 102.6 ps. Hold, electrical, LVS, IR
+drop, antennas, routing, the RTL check, equivalence, gate-level BIST,
+bench, coverage and mutants pass. `signoff/pending` now lists slack,
+clocks and the M2Fil.h window with R22's figures. The table below gives
+R22's figures unless a row names another run.
 
-R20 takes the correlator's accumulators to carry-save form, which removes
-the carry-propagate adder from the accumulation loop, so no correlator path
-fails any longer (R19: -0.311 ns on 19 correlator endpoints). The larger
-netlist needed a stronger routability inflation in global placement to
-route, and its starting utilization is 54.75%, outside the floorplan
-check's 53% within a point, listed as open. Run R19 (`runs/r19_release.rst`)
-is the last run that built every stage by make from a clean clone at 8
-threads, on the previous correlator; its figures are kept in the runs
-table.
+R22 takes out the causes of R20's misses: the solver's bit length and the
+aligner's `msb_index` are halving searches instead of priority chains,
+each scan chain starts at its `scan_in` port, and the tree stage splits
+clock nets whose slew passes 0.2 ns at the slow corner. Those paths and
+the clock slew now pass. The new netlist placed a little differently,
+and its global route needed 1,786 detour buffers (R20: 943), which is
+where `rsp_ready` went wrong. Run R20 (`runs/r20_carry_save.rst`, setup
+-0.088 ns, no DRC marker) remains the run with the best setup figure; it
+was built in two make invocations.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -45,21 +47,21 @@ specification, section 5.2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 80,000; ceiling 160,000 | 79,562 logic cells at sign-off | R20 sign-off size check |
+| Standard cells | about 80,000; ceiling 160,000 | 79,830 logic cells at sign-off | R22 sign-off size check |
 | Starting utilization | 53% (outline frozen) | **54.75%**, open (carry-save correlator after the freeze; R19 53.88%) | R20 `check-targets` |
 | Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,100 um2, built by the floorplan script | R14 sign-off goals, `check-targets` |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R14 `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **setup -0.088 ns** (func and mbist, 10 endpoints, 0.32 ns; scan inputs into the solver, solver, `rsp_ready`) | R20 sign-off, `runs/r20/results.rst` |
-| Converter clock | 122.88 MHz at the slow corner | +0.033 ns (func, clk_conv) | R20 sign-off, `timing/func/slow_1p08V_125C/setup.rpt` |
-| Hold | every corner | +0.159 ns (slow), +0.074 ns (typical), +0.028 ns (fast) | R20 sign-off |
-| Clock port skew | 0.5 ns with macros | 0.296 ns (clk_core, slow) | R20 sign-off |
+| Core clock | 137.5 MHz at the slow corner | **setup -1.120 ns** (func and mbist, 115 endpoints, 64.71 ns; 99 behind `rsp_ready`; R20 -0.088 ns) | R22 sign-off, `runs/r22/signoff_summary.txt` |
+| Converter clock | 122.88 MHz at the slow corner | **-0.030 ns** (func, 9 endpoints in the pre-correctors, `s2_first` to `result_re`; R20 +0.033 ns) | R22 ECO database timed in the func mode with its extraction, `runs/r21_r22_closure.rst` |
+| Hold | every corner | +0.165 ns (slow), +0.081 ns (typical), +0.027 ns (fast) | R22 sign-off |
+| Clock port skew | 0.5 ns with macros | **0.585 ns** (clk_core, slow, 3 STAT1 read registers that end scan chains); clk_conv 0.242 ns | R22 sign-off |
 | Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.07 ns, within 0.43 ns; clk_conv 2.09 ns; SRAM BIST pins short of 0.5 ns ahead; clock pins over 0.15 ns** (58 failing items); sign-off clocks fails on 5 pins at 235.69 ps (typical) | R20 `check-clocks` (`runs/r20/check_clocks.txt`), R20 sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.35% (VDD), 1.21% (VSS) | R20 sign-off |
-| Power | reported | 71.06 mW (workload, slow corner) | R20 sign-off |
-| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R20 sign-off |
-| DRC | clean | no marker (R19: 1 marker, M2Fil.h) | R20 sign-off |
-| Density | 35% global, 25% a window | every layer and window within the limits; north-east window Activ 27.28%, Metal2 25.04%, Metal3 25.96% (R19: Metal2 24.91%) | R20 `check-density` (`runs/r20/check_density.txt`) |
-| LVS, antennas | clean | clean | R20 sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.30% (worst rail, 14.1 mV) | R22 sign-off |
+| Power | reported | 71.97 mW (workload, slow corner) | R22 sign-off |
+| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R22 sign-off |
+| DRC | clean | **1 marker, M2Fil.h** in the north-east window (R20: no marker) | R22 sign-off |
+| Density | 35% global, 25% a window | **north-east window Metal2 24.69%** against 25%; every other layer and window within the limits (R20: Metal2 25.04%) | R22 `density_report.py` on the final GDS (`runs/r22/check_density.txt`) |
+| LVS, antennas | clean | clean | R22 sign-off |
 | Decap | at least 4% of the cell area | 14.33% (`check-targets` pass) | R20 `check-targets` |
 | Spares | within 150 um of every cell, about 2% | 114 groups, 1.84%, every cell within 140.7 um | R20 `check-targets` |
 | Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R20 `check-targets` |
@@ -69,9 +71,9 @@ specification, section 5.2).
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
 | Correlation and solve | at most 3,150 core cycles a block | 1,094 | R20 sign-off goals |
-| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass (30 of 30 mutants caught) | R20 sign-off |
-| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R20 sign-off gatesim, record |
-| RTL check | pass | passes on the final netlist (7 of 7) | R20 sign-off |
+| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R22 sign-off |
+| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R22 sign-off gatesim, record |
+| RTL check | pass | passes on the final netlist (7 of 7) | R22 sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R20's final database by its `signoff` target and read back; models 0.073 ns (slow), 0.027 ns (typical) and 0.004 ns (fast) early at `rsp_valid`, within 0.10 ns; not copied into the repository | R20 `make signoff`; R19's read-back in `doc/integration.rst`, section 6 |
 | Results tables | timing, IR, power, physical, BIST | `runs/r20/results.rst` (from R20's sign-off folder and the own checks run apart on its layout); `runs/r19/results.rst` for R19 | `scripts/results_tables.py` |
 
@@ -146,34 +148,43 @@ described in the specification.
 | Synthesis without the generic ABC pass: tried, not taken | 8b8a763 (branch) | trial R15 (`runs/r15_noabc.rst`): -1.9 ns after the first ECO round |
 | ECO stage sizes or buffers the slow stages of failing setup paths on the extracted parasitics before setup repair | 12140a5 | trial R18 (-0.635 to -0.314 ns); run R19 (-0.311 ns, no solver path left) |
 | Carry-save correlator accumulators with a two-cycle resolve; low-level block in `test=vectors`; floorplan check reports pending items as open; stronger routability inflation in global placement | b17ab00, 54f7b29, dd38a12, f4b84d9, 731b701, a1e5eda | bench, coverage, mutants (30 of 30); run R20 (-0.088 ns, no correlator path, no DRC marker) |
+| Bit length of NRM and the aligner's `msb_index` as halving searches | 159942a, cf92c27 | SAT proof of each against its loop; bench, coverage, mutants, aligner sweep; run R22 (neither path fails) |
+| Scan chains restitched from their `scan_in` ports, nearest branch next | 159942a | R20's legal placement (first hops 1,117 to 2,318 um down to 159 to 724 um); run R22 (no scan-input path fails) |
+| Clock loads over 0.2 ns of slow slew split behind a buffer in the tree stage | 159942a | tree stage on R20's placement (33 buffers, -0.092 ns); run R22 (clock slew 102.6 ps, R20 235.69 ps) |
+| ECO stage may run a third round | 027ec2f | run R22 (-1.173, -1.168, -1.155 ns after the three rounds) |
 
 ## Open items
 
-`signoff/pending` holds the slack and clocks rows of run R20 and the
-starting utilization of the floorplan check. These are the open items and
-next steps:
+`signoff/pending` holds the slack, clocks and M2Fil.h rows of run R22 and
+the starting utilization of the floorplan check. These are the open items
+and next steps:
 
-- **Setup, clk_core (R20).** -0.088 ns on 10 endpoints, 0.32 ns in all:
-  the scan inputs `scan_in[3]` and `scan_in[4]` into the first flops of
-  their chains in the solver's register file (-0.088 and -0.041 ns),
-  `shifted_held` to `norm_length` inside the solver (-0.081 ns) and
-  `rsp_ready` into `u_command/index` (-0.025 ns). No correlator path fails
-  since the carry-save accumulators. The stronger routability inflation
-  spread the solver, so its reads from STAT0 and its scan inputs grew
-  longer (R20's first ECO round read -0.952 ns); the solver's placement is
-  the next step.
-- **Clock slew (R20).** The sign-off clocks check fails on 5 clock pins at
-  235.69 ps against 150 ps at the typical corner, all on the leaf net
-  `clknet_6_42__leaf_clk_core_regs`, whose 7 pins spread over 830 x 290 um.
-  Why the leaf's sinks lie so far apart was not traced. R19 had no such pin.
+- **Setup, clk_core (R22).** -1.120 ns on 115 endpoints, 64.71 ns in all.
+  99 of them are behind `rsp_ready`, which enters at the west edge between
+  the TX SRAM stack and the STAT row; global routing took it about 4 mm
+  round the STAT row to `u_command`, past nine detour buffers. In R20 the
+  same port missed by only 0.025 ns. Timing-driven global routing
+  (`-critical_nets_percentage 10`) gave the same route on R22's tree
+  database. Next: register `rsp_ready` at the port behind a two-entry skid
+  buffer, or hold the registers that take it near the port, and judge
+  either at global route. The remaining paths are small: STAT reads into
+  the solver's `shifted_held` (-0.095 ns) and `rsp_data[22]` to its port
+  (-0.0045 ns).
+- **Converter clock (R22).** -0.030 ns on 9 pre-corrector endpoints
+  (`s2_first` to `result_re`), within the ECO's reach in R20 (+0.033 ns).
+- **Clock port skew (R22).** 0.585 ns against 0.5 ns at three STAT1 read
+  registers on their channel tree (3.474 ns against the mean of 2.889 ns).
+  They are port registers because they end scan chains 5 to 7 and drive
+  `scan_out`. Next: end each chain on a register of the free tree near the
+  clock's mean arrival.
+- **Density (R22).** Metal2 at 24.69% against 25% in the north-east window (kit rule
+  M2Fil.h), listed in `signoff/pending`. R20 met it at 25.04% and R19
+  missed at 24.91%. The window is 35% keep-out and every 50 um tile outside
+  it holds 31 to 46% Metal2 already, so the margin depends on the route.
 - **Starting utilization (R20).** 54.75% against 53% within a point,
   because the carry-save accumulators add 35,894 um2 of cells after the
   outline was frozen by the die-area goal. Listed as open in
   `signoff/pending`.
-- **Density.** R20 meets every window, with the north-east Metal2 at 25.04%.
-  R19 missed there (24.91%, M2Fil.h). The window is 35% keep-out and every
-  50 um tile outside it holds 31 to 46% Metal2 already, so the margin
-  depends on the route.
 - **Clock budget (R20, as in R14, R17 and R19).** `check-clocks` fails on 58
   items: clk_core mean insertion 3.07 ns against 2.0 ns (R19 3.08 ns),
   clk_conv 2.09 ns, SRAM BIST clock pins short of 0.5 ns ahead of their
@@ -182,11 +193,9 @@ next steps:
   on R14's placement (`runs/r14_clock_trunk.rst`, best 2.26 ns with
   placement parasitics) did not meet it. The BIST gate's tree across the
   die sets a floor near 2.1 ns for the registers round the SRAMs.
-- **One `make signoff` from a clean checkout.** R19 was one, apart from the
-  commit change before its ECO stage. R20 ran to the detour stage at 4
-  threads and from global routing at 8, in two make invocations; its
-  `signoff` target then built the views and ran the own checks, of which
-  only `check-clocks` failed.
+- **One `make signoff` from a clean checkout.** R22 was one, at 8
+  threads, in 4 hours 43 minutes to its verdict and the views and own
+  checks after it (R21 ran beside it for its first hour).
 - **Decap share.** Decap is 14.3% of the cell area in R20 (15.0% in R19), three times the
   5% aim, because every window that the estimate puts below 26% Activ keeps
   all its decap. Leakage and area were not judged against that.
