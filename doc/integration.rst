@@ -18,10 +18,13 @@ The block is not signed off. Figures marked R19 come from the routed and
 filled layout of run R19, which built every stage from a clean checkout
 with the flow of commit 12140a5 and the RTL of commit 3a14cef. Figures
 marked R14 or R08 come from earlier runs and are kept where R19 has no
-figure of its own. Run R20 (carry-save correlator, the RTL of this line)
-gave hold +0.028 ns, IR drop 1.35% and 1.21%, 71.06 mW and clk_core port
-skew 0.296 ns; its views were not yet read back when these notes were
-written.
+figure of its own. Run R20 (carry-save correlator) gave hold +0.028 ns,
+IR drop 1.35% and 1.21%, 71.06 mW and clk_core port skew 0.296 ns. Run
+R22, the RTL and flow of this line in one ``make signoff`` from a clean
+checkout, gave hold +0.027 ns, IR drop 1.30% on the worse rail, 71.97 mW,
+clock slew 102.6 ps at the typical corner, and clk_core port skew
+0.585 ns, over the 0.5 ns limit at three STAT1 read registers that end
+scan chains (section 8).
 
 1 Placement
 ===========
@@ -479,19 +482,22 @@ before the ECO, or it will fail on the used cell.
 8 Known limitations
 ===================
 
-The block is not signed off. The sign-off command's verdict on R19 was
-SIGNOFF FAIL with 27 checks passed. Slack and DRC stay open. The open
-items that concern integration are listed below.
+The block is not signed off. The sign-off command's verdict on R22 was
+SIGNOFF FAIL with 26 checks passed: DRC failed on the north-east Metal2
+window, and slack and clocks stay open. The open items that concern
+integration are listed below.
 
 .. table:: Known limitations
 
    ==============================  ===============================  ====================================================
    Item                            Figure                           Note
    ==============================  ===============================  ====================================================
-   Setup, ``clk_core``, slow       -0.311 ns, 19 endpoints (R19)    inside the correlator, func and mbist modes; no
-                                                                    port path is among them
-   Clock insertion delay           3.08 ns mean (R19, slow)         target 2.0 ns; port skew 0.341 ns against 0.5 ns
-   Metal2, NE window               24.91% against 25% (R19)         the window holds the keep-out; metal that the PLL
+   Setup, ``clk_core``, slow       -1.120 ns, 115 endpoints (R22)   99 behind the input ``rsp_ready``, routed round the
+                                                                    STAT row; R20 -0.088 ns on 10 endpoints
+   Port skew, ``clk_core``, slow   0.585 ns against 0.5 ns (R22)    STAT1 read registers that end scan chains 5 to 7;
+                                                                    ``scan_out`` is a test output
+   Clock insertion delay           3.08 ns mean (R19, slow)         target 2.0 ns
+   Metal2, NE window               24.69% against 25% (R22)         the window holds the keep-out; metal that the PLL
                                                                     draws there counts towards it at the chip level
    Abstract                        whole outline obstructed         keep-out included, must be cut for the PLL
    Supply taps                     five a rail                      IR figures hold only for these positions
