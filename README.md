@@ -100,7 +100,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (in R19 at 8 threads, 2 hours 12 minutes of stages to the filled GDS and 46 minutes for the sign-off command, then the own checks, with the views built alongside) |
+| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (in R22 at 8 threads from a clean clone, 3 hours 5 minutes of stages to the filled GDS, with R21 running beside it for the first hour, and 47 minutes for the sign-off command, then the views and the own checks) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 committed files.
@@ -194,8 +194,9 @@ and next steps:
   placement parasitics) did not meet it. The BIST gate's tree across the
   die sets a floor near 2.1 ns for the registers round the SRAMs.
 - **One `make signoff` from a clean checkout.** R22 was one, at 8
-  threads, in 4 hours 43 minutes to its verdict and the views and own
-  checks after it (R21 ran beside it for its first hour).
+  threads: 3 hours 5 minutes of stages to the filled GDS (R21 ran beside
+  it for the first hour) and 47 minutes for the sign-off command, then the
+  views and the own checks.
 - **Decap share.** Decap is 14.3% of the cell area in R20 (15.0% in R19), three times the
   5% aim, because every window that the estimate puts below 26% Activ keeps
   all its decap. Leakage and area were not judged against that.
