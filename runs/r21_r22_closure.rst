@@ -205,11 +205,22 @@ window is listed as well.
    Logic cells                     79,562                79,830
    ==============================  ====================  ====================
 
-The clock slew split did what it was for. The port-skew miss is new: the
-three registers over the limit are STAT1 read registers, clocked on their
-channel tree 0.585 ns after the clock's mean, and they count as port
-registers because the scan stage chose them as the last flops of chains 5
-to 7, which drive ``scan_out``. In R20 other flops ended those chains.
+The clock slew split met the slew limit, and it caused the port-skew
+miss. The three registers over the limit are STAT1 read registers, which
+count as port registers because they end chains 5 to 7 and drive
+``scan_out`` (as in R20, where they were within 0.296 ns). Their clock now
+runs through three split buffers within 35 um of each other:
+
+.. code-block:: text
+
+   clock slew: clock_split_15 takes 2 loads of delaynet_13_clk_core at (1000, 1156) um
+   clock slew: clock_split_21 takes 2 loads of clock_split_15_net at (991, 1186) um
+   clock slew: clock_split_24 takes 2 loads of clock_split_21_net at (986, 1197) um
+
+One of the two loads lay near the driver and one far away, so each round
+put the new buffer near the driver, the far wire stayed as long, and the
+slew stayed over 0.2 ns. The split runs after the gated trees and SRAM
+pins are balanced, so nothing took the added delay back out.
 The north-east Metal2 window came out at 24.69%
 (``r22/check_density.txt``, from ``scripts/density_report.py`` on the
 final GDS), after 25.04% in R20 and 24.91% in R19.
@@ -222,7 +233,11 @@ final GDS), after 25.04% in R20 and 24.91% in R19.
   Timing-driven global routing (``-critical_nets_percentage 10`` in the
   detour stage) was tried on R22's tree database and gave the same route,
   the same 1,786 detour buffers and the same wire length.
-- Scan chain ends: choose each chain's last flop on the free tree near the
-  clock's mean arrival, so that no channel-tree register drives a port.
+- Clock slew split: move only the loads beyond the driver's reach, put the
+  buffer where their wire leaves, stop when a round does not lower the
+  slew, and split before the gated trees and SRAM pins are balanced.
+- Scan chain ends: a chain could end on a register of the free tree near
+  the clock's mean arrival instead of an SRAM read register, which would
+  keep channel trees off the port-skew check.
 - North-east Metal2: the window needs more margin than the route leaves;
   the fill and the obstructions of C14 are the place to look.

@@ -24,7 +24,8 @@ left. Setup misses by 1.120 ns at the slow corner, 99 of its 115 failing
 endpoints behind the input `rsp_ready`, which global routing took about
 4 mm round the STAT row. The clocks check now fails only on clk_core port
 skew (0.585 ns against 0.5 ns, at the STAT1 read registers that end three
-scan chains); clock slew meets at 102.6 ps. Hold, electrical, LVS, IR
+scan chains), which the new clock slew split caused by cascading three
+buffers on the way to their channel tree; clock slew meets at 102.6 ps. Hold, electrical, LVS, IR
 drop, antennas, routing, the RTL check, equivalence, gate-level BIST,
 bench, coverage and mutants pass. `signoff/pending` now lists slack,
 clocks and the M2Fil.h window with R22's figures. The table below gives
@@ -34,7 +35,7 @@ R22 takes out the causes of R20's misses: the solver's bit length and the
 aligner's `msb_index` are halving searches instead of priority chains,
 each scan chain starts at its `scan_in` port, and the tree stage splits
 clock nets whose slew passes 0.2 ns at the slow corner. Those paths and
-the clock slew now pass. The new netlist placed a little differently,
+the clock slew now pass, but the split costs the port skew above. The new netlist placed a little differently,
 and its global route needed 1,786 detour buffers (R20: 943), which is
 where `rsp_ready` went wrong. Run R20 (`runs/r20_carry_save.rst`, setup
 -0.088 ns, no DRC marker) remains the run with the best setup figure; it
@@ -54,7 +55,7 @@ specification, section 5.2).
 | Core clock | 137.5 MHz at the slow corner | **setup -1.120 ns** (func and mbist, 115 endpoints, 64.71 ns; 99 behind `rsp_ready`; R20 -0.088 ns) | R22 sign-off, `runs/r22/signoff_summary.txt` |
 | Converter clock | 122.88 MHz at the slow corner | **-0.030 ns** (func, 9 endpoints in the pre-correctors, `s2_first` to `result_re`; R20 +0.033 ns) | R22 ECO database timed in the func mode with its extraction, `runs/r21_r22_closure.rst` |
 | Hold | every corner | +0.165 ns (slow), +0.081 ns (typical), +0.027 ns (fast) | R22 sign-off |
-| Clock port skew | 0.5 ns with macros | **0.585 ns** (clk_core, slow, 3 STAT1 read registers that end scan chains); clk_conv 0.242 ns | R22 sign-off |
+| Clock port skew | 0.5 ns with macros | **0.585 ns** (clk_core, slow, 3 STAT1 read registers that end scan chains, behind three cascaded clock-split buffers); clk_conv 0.242 ns | R22 sign-off |
 | Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.07 ns, within 0.43 ns; clk_conv 2.09 ns; SRAM BIST pins short of 0.5 ns ahead; clock pins over 0.15 ns** (58 failing items); sign-off clocks fails on 5 pins at 235.69 ps (typical) | R20 `check-clocks` (`runs/r20/check_clocks.txt`), R20 sign-off |
 | Static IR drop | 1.6% at the workload's power | 1.30% (worst rail, 14.1 mV) | R22 sign-off |
 | Power | reported | 71.97 mW (workload, slow corner) | R22 sign-off |
@@ -173,10 +174,15 @@ and next steps:
 - **Converter clock (R22).** -0.030 ns on 9 pre-corrector endpoints
   (`s2_first` to `result_re`), within the ECO's reach in R20 (+0.033 ns).
 - **Clock port skew (R22).** 0.585 ns against 0.5 ns at three STAT1 read
-  registers on their channel tree (3.474 ns against the mean of 2.889 ns).
-  They are port registers because they end scan chains 5 to 7 and drive
-  `scan_out`. Next: end each chain on a register of the free tree near the
-  clock's mean arrival.
+  registers (3.474 ns against the mean of 2.889 ns), which end scan chains
+  5 to 7 and so drive `scan_out` (they did in R20 as well, at 0.296 ns).
+  Their channel tree now hangs behind three clock-split buffers within
+  35 um of each other: the tree stage's slew split cascaded on one net in
+  three rounds, because it moved near and far loads together, and it runs
+  after the trees are balanced. Next: split only the loads beyond the
+  driver's reach, at the point where their wire leaves, stop when a round
+  does not lower the slew, and split before the gated trees and SRAM pins
+  are balanced.
 - **Density (R22).** Metal2 at 24.69% against 25% in the north-east window (kit rule
   M2Fil.h), listed in `signoff/pending`. R20 met it at 25.04% and R19
   missed at 24.91%. The window is 35% keep-out and every 50 um tile outside
