@@ -49,24 +49,24 @@ specification, section 5.2).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Standard cells | about 80,000; ceiling 160,000 | 79,830 logic cells at sign-off | R22 sign-off size check |
-| Starting utilization | 53% (outline frozen) | **54.75%**, open (carry-save correlator after the freeze; R19 53.88%) | R20 `check-targets` |
+| Starting utilization | 53% (outline frozen) | **54.79%**, open (carry-save correlator after the freeze; R19 53.88%) | R22 `check-targets` |
 | Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,100 um2, built by the floorplan script | R14 sign-off goals, `check-targets` |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R14 `check-targets`, `check-keepout` |
 | Core clock | 137.5 MHz at the slow corner | **setup -1.120 ns** (func and mbist, 115 endpoints, 64.71 ns; 99 behind `rsp_ready`; R20 -0.088 ns) | R22 sign-off, `runs/r22/signoff_summary.txt` |
 | Converter clock | 122.88 MHz at the slow corner | **-0.030 ns** (func, 9 endpoints in the pre-correctors, `s2_first` to `result_re`; R20 +0.033 ns) | R22 ECO database timed in the func mode with its extraction, `runs/r21_r22_closure.rst` |
 | Hold | every corner | +0.165 ns (slow), +0.081 ns (typical), +0.027 ns (fast) | R22 sign-off |
 | Clock port skew | 0.5 ns with macros | **0.585 ns** (clk_core, slow, 3 STAT1 read registers that end scan chains, behind three cascaded clock-split buffers); clk_conv 0.242 ns | R22 sign-off |
-| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.07 ns, within 0.43 ns; clk_conv 2.09 ns; SRAM BIST pins short of 0.5 ns ahead; clock pins over 0.15 ns** (58 failing items); sign-off clocks fails on 5 pins at 235.69 ps (typical) | R20 `check-clocks` (`runs/r20/check_clocks.txt`), R20 sign-off |
+| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.03 ns, within 0.62 ns; clk_conv 2.11 ns; SRAM pins 0.15 to 1.08 ns ahead; 18 tree pins over 0.15 ns** (59 failing items, slow corner); sign-off clock slew 102.56 ps (typical) passes | R22 `check-clocks` (`runs/r22/check_clocks.txt`), R22 sign-off |
 | Static IR drop | 1.6% at the workload's power | 1.30% (worst rail, 14.1 mV) | R22 sign-off |
 | Power | reported | 71.97 mW (workload, slow corner) | R22 sign-off |
 | Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R22 sign-off |
 | DRC | clean | **1 marker, M2Fil.h** in the north-east window (R20: no marker) | R22 sign-off |
 | Density | 35% global, 25% a window | **north-east window Metal2 24.69%** against 25%; every other layer and window within the limits (R20: Metal2 25.04%) | R22 `density_report.py` on the final GDS (`runs/r22/check_density.txt`) |
 | LVS, antennas | clean | clean | R22 sign-off |
-| Decap | at least 4% of the cell area | 14.33% (`check-targets` pass) | R20 `check-targets` |
-| Spares | within 150 um of every cell, about 2% | 114 groups, 1.84%, every cell within 140.7 um | R20 `check-targets` |
+| Decap | at least 4% of the cell area | 13.76% (`check-targets` pass) | R22 `check-targets` |
+| Spares | within 150 um of every cell, about 2% | 117 groups, 1.85%, every cell within 140.2 um | R22 `check-targets` |
 | Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R20 `check-targets` |
-| Scan | 8 chains, every flop but the spares | 9,448 flops shift through all 8 chains | R20 `scan_shift.sh` |
+| Scan | 8 chains, every flop but the spares | 9,448 flops shift through all 8 chains | R22 `scan_shift.sh` |
 | Reset | no unknown control output after reset | 8 of 8 known | R20 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
@@ -75,8 +75,8 @@ specification, section 5.2).
 | Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R22 sign-off |
 | Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R22 sign-off gatesim, record |
 | RTL check | pass | passes on the final netlist (7 of 7) | R22 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R20's final database by its `signoff` target and read back; models 0.073 ns (slow), 0.027 ns (typical) and 0.004 ns (fast) early at `rsp_valid`, within 0.10 ns; not copied into the repository | R20 `make signoff`; R19's read-back in `doc/integration.rst`, section 6 |
-| Results tables | timing, IR, power, physical, BIST | `runs/r20/results.rst` (from R20's sign-off folder and the own checks run apart on its layout); `runs/r19/results.rst` for R19 | `scripts/results_tables.py` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R22's final database by its `signoff` target and read back; models 0.069 ns (slow), 0.023 ns (typical) and 0.002 ns (fast) early at `rsp_valid`, within 0.10 ns; not copied into the repository | R22 `make signoff`; R19's read-back in `doc/integration.rst`, section 6 |
+| Results tables | timing, IR, power, physical, BIST | `runs/r22/results.rst`, written by `scripts/results_tables.py` from R22's sign-off folder and reports; `runs/r20/results.rst` and `runs/r19/results.rst` for the earlier runs | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -187,14 +187,15 @@ and next steps:
   M2Fil.h), listed in `signoff/pending`. R20 met it at 25.04% and R19
   missed at 24.91%. The window is 35% keep-out and every 50 um tile outside
   it holds 31 to 46% Metal2 already, so the margin depends on the route.
-- **Starting utilization (R20).** 54.75% against 53% within a point,
+- **Starting utilization (R22).** 54.79% against 53% within a point (R20 54.75%),
   because the carry-save accumulators add 35,894 um2 of cells after the
   outline was frozen by the die-area goal. Listed as open in
   `signoff/pending`.
-- **Clock budget (R20, as in R14, R17 and R19).** `check-clocks` fails on 58
-  items: clk_core mean insertion 3.07 ns against 2.0 ns (R19 3.08 ns),
-  clk_conv 2.09 ns, SRAM BIST clock pins short of 0.5 ns ahead of their
-  registers, and clock pins over 0.15 ns of slew at the slow corner. Tree
+- **Clock budget (R22, as in R14, R17, R19 and R20).** `check-clocks`
+  fails on 59 items: clk_core mean insertion 3.03 ns against 2.0 ns (R20
+  3.07 ns), registers up to 0.62 ns from the mean, clk_conv 2.11 ns, SRAM
+  clock pins 0.15 to 1.08 ns ahead of their registers against 0.5 to
+  0.9 ns, and 18 tree pins over 0.15 ns of slew at the slow corner. Tree
   trials on R10's placement (`runs/r10_clock_trials.rst`) and trunk trials
   on R14's placement (`runs/r14_clock_trunk.rst`, best 2.26 ns with
   placement parasitics) did not meet it. The BIST gate's tree across the
@@ -203,7 +204,7 @@ and next steps:
   threads: 3 hours 5 minutes of stages to the filled GDS (R21 ran beside
   it for the first hour) and 47 minutes for the sign-off command, then the
   views and the own checks.
-- **Decap share.** Decap is 14.3% of the cell area in R20 (15.0% in R19), three times the
+- **Decap share.** Decap is 13.8% of the cell area in R22 (14.3% in R20), three times the
   5% aim, because every window that the estimate puts below 26% Activ keeps
   all its decap. Leakage and area were not judged against that.
 - **Buffer chains before the ECO stage.** Setup repair in the tree and
