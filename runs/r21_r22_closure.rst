@@ -241,3 +241,22 @@ final GDS), after 25.04% in R20 and 24.91% in R19.
   keep channel trees off the port-skew check.
 - North-east Metal2: the window needs more margin than the route leaves;
   the fill and the obstructions of C14 are the place to look.
+
+3.2 Views and own checks
+------------------------
+
+The ``signoff`` target then built the 13 views and read them back (Liberty
+models 0.069 ns, 0.023 ns and 0.002 ns early at ``rsp_valid`` against the
+netlist at the slow, typical and fast corners, within 0.10 ns) and ran the
+own checks. ``check-clocks`` failed on 59 items (``r22/check_clocks.txt``)
+and ``check-density`` on the north-east Metal2 window; ``check-targets``
+passed 44 of 45 items with the starting utilization open (54.79%),
+``check-keepout``, the scan shift of all 8 chains (9,448 flops), the reset
+simulation (8 of 8 control outputs known) and every ``-bad`` twin passed.
+The whole ``make signoff`` took 4 hours 9 minutes and ended with:
+
+.. code-block:: text
+
+   signoff target failed: own-checks sign-off (misses that signoff/pending does not list)
+
+The results tables are in ``r22/results.rst``.

@@ -67,7 +67,7 @@ specification, section 5.2).
 | Spares | within 150 um of every cell, about 2% | 117 groups, 1.85%, every cell within 140.2 um | R22 `check-targets` |
 | Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R20 `check-targets` |
 | Scan | 8 chains, every flop but the spares | 9,448 flops shift through all 8 chains | R22 `scan_shift.sh` |
-| Reset | no unknown control output after reset | 8 of 8 known | R20 `reset_xsim.sh` |
+| Reset | no unknown control output after reset | 8 of 8 known | R22 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
@@ -202,8 +202,11 @@ and next steps:
   die sets a floor near 2.1 ns for the registers round the SRAMs.
 - **One `make signoff` from a clean checkout.** R22 was one, at 8
   threads: 3 hours 5 minutes of stages to the filled GDS (R21 ran beside
-  it for the first hour) and 47 minutes for the sign-off command, then the
-  views and the own checks.
+  it for the first hour), 47 minutes for the sign-off command, and 17
+  minutes for the views and the own checks, 4 hours 9 minutes in all. Its
+  `signoff` target failed on the sign-off verdict and on `check-clocks`
+  and `check-density`; `check-targets` (one open item), `check-keepout`,
+  the scan shift and reset simulations and every `-bad` twin passed.
 - **Decap share.** Decap is 13.8% of the cell area in R22 (14.3% in R20), three times the
   5% aim, because every window that the estimate puts below 26% Activ keeps
   all its decap. Leakage and area were not judged against that.
