@@ -29,6 +29,7 @@ export CLOCK_LATENCY_MAX    = 2.0
 export CLOCK_SPREAD_MAX     = 0.4
 export CLOCK_SLEW_MAX       = 0.15
 export CLOCK_SPLIT_SLEW     = 0.2
+export CLOCK_SPLIT_REACH    = 300
 export SRAM_CLOCK_WINDOW    = 0.2
 export SRAM_CLOCK_REACH     = 250
 export CLOCK_FAST_RATIO     = 0.45

@@ -842,9 +842,12 @@ estimate_parasitics -placement
 
 # The builder can leave a branch net that reaches far from its driver. In
 # R20 clknet_6_42__leaf_clk_core_regs ran 830 um to three leaf buffers and a
-# register, at 236 ps of slew in the typical corner. Loads over the budget
-# move behind a buffer halfway between the driver and their centre, for up
-# to three rounds.
+# register, at 236 ps of slew in the typical corner. The far loads of a net
+# over the budget move behind a buffer halfway between the driver and their
+# centre, in one pass. Near loads stay: in R22, which moved near and far
+# loads together for three rounds, three buffers stacked within 35 um on the
+# way to the STAT1 channel and its registers came 0.585 ns after the clock's
+# mean.
 set split_slew   [expr {$::env(CLOCK_SPLIT_SLEW) * 1e-9}]
 set split_master [$db findMaster $::env(CTS_ROOT_BUF)]
 set split_count  0
@@ -863,63 +866,86 @@ proc slow_slew {iterm} {
   return $worst
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  sta::worst_slack_cmd max
-  set splits {}
-  foreach net [sta::find_all_clk_nets] {
-    set driver {}
-    set over {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[slow_slew $iterm] > $split_slew} {
-        lappend over $iterm
-      }
-    }
-    if {$driver ne {} && [llength $over] > 0} {
-      lappend splits [list $net $driver $over]
+set split_reach [expr {round($::env(CLOCK_SPLIT_REACH) * $dbu)}]
+sta::worst_slack_cmd max
+set splits {}
+foreach net [sta::find_all_clk_nets] {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
     }
   }
-  puts "clock slew: round $round, [llength $splits] nets with loads over [expr {$split_slew * 1e9}] ns"
-  if {[llength $splits] == 0} {
-    break
+  if {$driver eq {}} {
+    continue
   }
-  foreach split $splits {
-    lassign $split net driver over
-    set sx 0
-    set sy 0
-    foreach iterm $over {
-      lassign [centre $iterm] x y
-      incr sx $x
-      incr sy $y
+  lassign [centre $driver] dx dy
+  set far_distance 0
+  set late 0
+  foreach iterm $loads {
+    lassign [centre $iterm] x y
+    set far_distance [expr {max($far_distance, abs($x - $dx) + abs($y - $dy))}]
+    if {[slow_slew $iterm] > $split_slew} {
+      set late 1
     }
-    lassign [centre $driver] dx dy
-    set mx [expr {($dx + $sx / [llength $over]) / 2}]
-    set my [expr {($dy + $sy / [llength $over]) / 2}]
-    lassign [free_point $mx $my] mx my
-    set name   clock_split_$split_count
-    set buffer [odb::dbInst_create $block $split_master $name]
-    $buffer setLocation $mx $my
-    $buffer setPlacementStatus PLACED
-    set out_net [odb::dbNet_create $block ${name}_net]
-    $out_net setSigType CLOCK
-    [$buffer findITerm X] connect $out_net
-    [$buffer findITerm A] connect $net
-    foreach iterm $over {
-      $iterm disconnect
-      $iterm connect $out_net
-    }
-    puts [format "clock slew: %s takes %d loads of %s at (%.0f, %.0f) um" $name [llength $over] \
-            [$net getName] [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]]
-    incr split_count
   }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  if {!$late || $far_distance < $split_reach} {
+    continue
+  }
+  set over {}
+  foreach iterm $loads {
+    lassign [centre $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) >= max($split_reach, $far_distance / 2)} {
+      lappend over $iterm
+    }
+  }
+  lappend splits [list $net $driver $over]
 }
-if {$round == 3} {
-  puts "clock slew: loads still over the budget after three rounds"
+puts "clock slew: [llength $splits] nets with far loads over [expr {$split_slew * 1e9}] ns"
+foreach split $splits {
+  lassign $split net driver over
+  set sx 0
+  set sy 0
+  foreach iterm $over {
+    lassign [centre $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  lassign [centre $driver] dx dy
+  set mx [expr {($dx + $sx / [llength $over]) / 2}]
+  set my [expr {($dy + $sy / [llength $over]) / 2}]
+  lassign [free_point $mx $my] mx my
+  set name   clock_split_$split_count
+  set buffer [odb::dbInst_create $block $split_master $name]
+  $buffer setLocation $mx $my
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block ${name}_net]
+  $out_net setSigType CLOCK
+  [$buffer findITerm X] connect $out_net
+  [$buffer findITerm A] connect $net
+  foreach iterm $over {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  puts [format "clock slew: %s takes %d loads of %s at (%.0f, %.0f) um" $name [llength $over] \
+          [$net getName] [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]]
+  incr split_count
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set still 0
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [slow_slew $iterm] > $split_slew} {
+      incr still
+    }
+  }
+}
+puts "clock slew: $still clock pins still over [expr {$split_slew * 1e9}] ns after the split"
 
 report_clock_skew -setup
 
