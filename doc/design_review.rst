@@ -237,8 +237,8 @@ requirements and plan as the first review.
    * - C18
      - A branch net of the tree builder ran 830 um to three leaf buffers and a register, and sign-off found 236 ps of clock slew at the typical corner against 150 ps in run R20.
      - medium
-     - In the tree stage, the loads of each clock net with more than 0.2 ns of slew at the slow corner move behind a buffer halfway to their centre, for up to three rounds (floorplan specification, section 6.9).
-     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); run R22: clock slew 102.6 ps, but three split buffers cascaded on one net delayed the STAT1 channel tree, and clk_core port skew failed at 0.585 ns (open)
+     - In the tree stage, the far loads of each clock net with more than 0.2 ns of slew at the slow corner move behind a buffer halfway to their centre, in one pass (floorplan specification, section 6.9). R22 moved near and far loads for three rounds and stacked buffers.
+     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); run R22: clock slew 102.6 ps, but three split buffers cascaded on one net delayed the STAT1 channel tree, and clk_core port skew failed at 0.585 ns; the one-pass split on R22's placement, tree stage only: registers within 0.300 ns of the clk_core mean (three rounds: 0.490 ns), 14 tree pins over 0.15 ns at the slow corner (15), not yet in a full run
    * - C19
      - The host-interface inputs enter at the west edge between the TX SRAM stack and the STAT row, and their registers in ``u_command`` lie about 930 um east, past the solver's crowded cells. In run R22 global routing took ``rsp_ready`` about 4 mm round the STAT row, and its 99 endpoints missed setup by up to 1.155 ns (R20: 0.025 ns on the same port).
      - high

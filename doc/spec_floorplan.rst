@@ -422,12 +422,14 @@ arrival, and a shallower tree lowers the cost of the derates.
 A branch net of the tree builder can reach far from its driver. In run R20
 ``clknet_6_42__leaf_clk_core_regs`` ran 830 um from its ``sg13g2_buf_16``
 to three leaf buffers and a register, at 236 ps of slew in the typical
-corner. After the SRAM clock pins are hung, the loads of every clock net
-whose slew at the slow corner passes 0.2 ns on the placement estimate are
-moved behind an ``sg13g2_buf_16`` halfway between the driver and their
-centre, for up to three rounds. On R20's placement the first round split 24
-nets, the next two 6 and 3, and a few loads were still over 0.2 ns after
-the third.
+corner. After the SRAM clock pins are hung, every clock net with a load
+over 0.2 ns of slew at the slow corner on the placement estimate, and a
+load at least 300 um from its driver, is split once: its loads at least
+300 um away and at least half as far as its farthest load move behind an
+``sg13g2_buf_16`` halfway between the driver and their centre. Run R22
+split near and far loads together for up to three rounds; three buffers
+then stacked within 35 um on the way to the STAT1 channel, and its
+registers came 0.585 ns after the clock's mean at sign-off.
 
 After the tree the SDC is read again with the tree built, so that the port
 budgets count from the registers' mean clock arrival. Every clock gate and

@@ -233,9 +233,8 @@ final GDS), after 25.04% in R20 and 24.91% in R19.
   Timing-driven global routing (``-critical_nets_percentage 10`` in the
   detour stage) was tried on R22's tree database and gave the same route,
   the same 1,786 detour buffers and the same wire length.
-- Clock slew split: move only the loads beyond the driver's reach, put the
-  buffer where their wire leaves, stop when a round does not lower the
-  slew, and split before the gated trees and SRAM pins are balanced.
+- Clock slew split: taken in one pass on far loads only (section 5); the
+  next full run shows whether sign-off's slew and port skew both hold.
 - Scan chain ends: a chain could end on a register of the free tree near
   the clock's mean arrival instead of an SRAM read register, which would
   keep channel trees off the port-skew check.
@@ -260,3 +259,31 @@ The whole ``make signoff`` took 4 hours 9 minutes and ended with:
    signoff target failed: own-checks sign-off (misses that signoff/pending does not list)
 
 The results tables are in ``r22/results.rst``.
+
+5 Trial: one-pass split of far loads
+====================================
+
+The split was changed after R22 to move only the far loads of a net (at
+least 300 um from the driver and at least half as far as its farthest
+load), in one pass. Its tree stage was run on R22's legal placement at 6
+threads, and ``scripts/clock_report.tcl`` read both tree databases with
+placement parasitics:
+
+.. table:: Tree stage on R22's placement
+
+   =====================================  ===================  ===================
+   Figure                                 R22 (three rounds)   One pass, far loads
+   =====================================  ===================  ===================
+   Split buffers                          25                   17
+   clk_core registers from the mean, slow 0.490 ns             0.300 ns
+   clk_core register skew, slow           0.761 ns             0.563 ns
+   clk_conv registers from the mean, slow 0.267 ns             0.211 ns
+   Tree pins over 0.15 ns, slow           15                   14
+   Setup after the stage                  -0.199 ns, 22 endp.  -0.202 ns, 5 endp.
+   Hold buffers                           320                  263
+   =====================================  ===================  ===================
+
+The stage reported 48 clock pins still over 0.2 ns on the placement
+estimate after the pass; R22's rounds were not counted that way, and
+sign-off's typical-corner slew limit was not judged by this trial. The
+change is in the flow from commit 2a87fcd; no full run has used it yet.

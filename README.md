@@ -153,6 +153,7 @@ described in the specification.
 | Scan chains restitched from their `scan_in` ports, nearest branch next | 159942a | R20's legal placement (first hops 1,117 to 2,318 um down to 159 to 724 um); run R22 (no scan-input path fails) |
 | Clock loads over 0.2 ns of slow slew split behind a buffer in the tree stage | 159942a | tree stage on R20's placement (33 buffers, -0.092 ns); run R22 (clock slew 102.6 ps, R20 235.69 ps) |
 | ECO stage may run a third round | 027ec2f | run R22 (-1.173, -1.168, -1.155 ns after the three rounds) |
+| Clock slew split on far loads only, in one pass | 2a87fcd | tree stage on R22's placement (registers within 0.300 ns of the clk_core mean, three-round split 0.490 ns); not yet in a full run |
 
 ## Open items
 
@@ -178,11 +179,11 @@ and next steps:
   5 to 7 and so drive `scan_out` (they did in R20 as well, at 0.296 ns).
   Their channel tree now hangs behind three clock-split buffers within
   35 um of each other: the tree stage's slew split cascaded on one net in
-  three rounds, because it moved near and far loads together, and it runs
-  after the trees are balanced. Next: split only the loads beyond the
-  driver's reach, at the point where their wire leaves, stop when a round
-  does not lower the slew, and split before the gated trees and SRAM pins
-  are balanced.
+  three rounds, because it moved near and far loads together. The split
+  now moves only far loads, in one pass (commit 2a87fcd); on R22's
+  placement its tree stage kept clk_core registers within 0.300 ns of the
+  mean against 0.490 ns (`runs/r21_r22_closure.rst`, section 5). No full
+  run has used it yet.
 - **Density (R22).** Metal2 at 24.69% against 25% in the north-east window (kit rule
   M2Fil.h), listed in `signoff/pending`. R20 met it at 25.04% and R19
   missed at 24.91%. The window is 35% keep-out and every 50 um tile outside
