@@ -25,8 +25,8 @@ endpoints behind the input `rsp_ready`, which global routing took about
 4 mm round the STAT row. The clocks check now fails only on clk_core port
 skew (0.585 ns against 0.5 ns, at the STAT1 read registers that end three
 scan chains), which the new clock slew split caused by cascading three
-buffers on the way to their channel tree; clock slew meets at 102.6 ps. Hold, electrical, LVS, IR
-drop, antennas, routing, the RTL check, equivalence, gate-level BIST,
+buffers on the way to their channel tree; clock slew meets at 102.6 ps.
+Hold, electrical, LVS, IR drop, antennas, routing, the RTL check, equivalence, gate-level BIST,
 bench, coverage and mutants pass. `signoff/pending` now lists slack,
 clocks and the M2Fil.h window with R22's figures. The table below gives
 R22's figures unless a row names another run.
@@ -35,11 +35,13 @@ R22 takes out the causes of R20's misses: the solver's bit length and the
 aligner's `msb_index` are halving searches instead of priority chains,
 each scan chain starts at its `scan_in` port, and the tree stage splits
 clock nets whose slew passes 0.2 ns at the slow corner. Those paths and
-the clock slew now pass, but the split costs the port skew above. The new netlist placed a little differently,
-and its global route needed 1,786 detour buffers (R20: 943), which is
+the clock slew now pass, but the split costs the port skew above. The
+new netlist placed a little differently, and its global route needed 1,786 detour buffers (R20: 943), which is
 where `rsp_ready` went wrong. Run R20 (`runs/r20_carry_save.rst`, setup
 -0.088 ns, no DRC marker) remains the run with the best setup figure; it
-was built in two make invocations.
+was built in two make invocations. Since R22 the clock slew split moves
+only far loads in one pass (commit 2a87fcd, tree-stage trial only), and
+the other figures of this README still come from R22 at cf92c27.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
