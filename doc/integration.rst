@@ -20,7 +20,7 @@ with the flow of commit 12140a5 and the RTL of commit 3a14cef. Figures
 marked R14 or R08 come from earlier runs and are kept where R19 has no
 figure of its own. Run R20 (carry-save correlator) gave hold +0.028 ns,
 IR drop 1.35% and 1.21%, 71.06 mW and clk_core port skew 0.296 ns. Run
-R22, the RTL and flow of this line in one ``make signoff`` from a clean
+R22, the RTL of this line with the flow of commit cf92c27, in one ``make signoff`` from a clean
 checkout, gave hold +0.027 ns, IR drop 1.30% on the worse rail, 71.97 mW,
 clock slew 102.6 ps at the typical corner, and clk_core port skew
 0.585 ns, over the 0.5 ns limit at three STAT1 read registers that end
