@@ -209,12 +209,17 @@ status 3.
 
 Bits of the information field that the table does not list read zero.
 
-Events wait in a queue of 8. When the return link is held off and the queue is
-full, a further event is dropped, ``EVT_DROPPED`` counts it (saturating at
+Events wait in a queue of 8. The return link has an output register and a skid
+register: words leave in the order they were made, the decoder and the queue
+hand over a word while the skid register is empty, and ``rsp_ready`` reaches
+only these two registers. A held-off link therefore keeps two words besides the
+queue. When the return link is held off and the queue is full, a further event
+is dropped, ``EVT_DROPPED`` counts it (saturating at
 65535) and ``ERRORS`` bit 2 is set. A response is sent before queued events
 once it is ready, and never splits another packet. The command link takes no
 new packet while its response is waiting, so ``cmd_ready`` stays low until the
-response's last word is accepted.
+response's last word is accepted: it rises one clock cycle after the edge
+that accepts that word.
 
 5 Operation
 ===========

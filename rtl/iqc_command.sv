@@ -140,6 +140,7 @@ module iqc_command #(
   logic [31:0] keep_word;
 
   logic        out_free;
+  logic        skid_valid;
   logic        header_accept;
   logic        data_accept;
   logic        skip_accept;
@@ -149,7 +150,10 @@ module iqc_command #(
   logic        range_mapped;
   logic [7:0]  status;
 
-  assign out_free      = !rsp_valid || rsp_ready;
+  // The return link has an output register and a skid register (see the
+  // return link below). The decoder and the event queue push a word while
+  // the skid register is empty, so rsp_ready reaches only those registers.
+  assign out_free      = !skid_valid;
   assign header_accept = cmd_valid && cmd_ready && (phase == HEADER);
   assign data_accept   = cmd_valid && cmd_ready && (phase == WRITE_DATA);
   assign skip_accept   = cmd_valid && cmd_ready && (phase == SKIP);
@@ -326,12 +330,13 @@ module iqc_command #(
 
   // An odd bin address that follows its even half in the packet takes the
   // kept half and makes no access of its own. Table reads wait for an empty
-  // return register, so no table request depends on rsp_ready.
+  // skid register, which stays empty until the table word is pushed, so no
+  // table request depends on rsp_ready.
   logic table_word;
 
   assign table_word = is_coef(word_addr) || (is_stat(word_addr) && !(word_addr[0] && keep_valid));
-  assign read_coef  = (phase == READ_WORD) && is_coef(word_addr) && !rsp_valid;
-  assign read_stat  = (phase == READ_WORD) && table_word && !is_coef(word_addr) && !rsp_valid;
+  assign read_coef  = (phase == READ_WORD) && is_coef(word_addr) && out_free;
+  assign read_stat  = (phase == READ_WORD) && table_word && !is_coef(word_addr) && out_free;
 
   assign cmd_coef_req   = !access_hold &&
                           ((access_write && write_pending && is_coef(word_addr)) || read_coef);
@@ -507,8 +512,10 @@ module iqc_command #(
             phase <= FINISH;
         end
 
+        // The next packet waits until the response's last word has been
+        // accepted and both return registers are empty.
         FINISH: begin
-          if (out_free)
+          if (!skid_valid && !rsp_valid)
             phase <= HEADER;
         end
 
@@ -836,37 +843,78 @@ module iqc_command #(
   // Return link
   // --------------------------------------------------------------------------
 
-  logic rsp_clk;
+  // Words enter the output register (rsp_valid, rsp_data, rsp_last) when it
+  // is empty or its word is accepted, and the skid register otherwise. The
+  // skid register empties into the output register first, so words leave in
+  // the order they were pushed. Pushes stop while the skid register is full
+  // (out_free), and word_load and queue_pop never come in one cycle.
+  logic        rsp_clk;
+  logic        skid_clk;
+  logic        push;
+  logic [31:0] push_data;
+  logic        push_last;
+  logic        out_take;
+  logic [31:0] skid_data;
+  logic        skid_last;
+
+  assign push      = word_load || queue_pop;
+  assign push_data = word_load ? word_out : {OP_EVENT, 2'd0, pop_entry[23:22], pop_info};
+  assign push_last = word_load ? ((phase == RESPOND) || ((phase != READ_HEADER) && word_last))
+                               : 1'b1;
+  assign out_take  = !rsp_valid || rsp_ready;
 
   iqc_clock_gate u_rsp_gate (
     .clk         (clk),
-    .enable      (word_load || queue_pop),
+    .enable      (out_take && (skid_valid || push)),
     .test_enable (scan_en),
     .gated_clk   (rsp_clk)
   );
 
+  iqc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push && !out_take && !skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_last  <= 1'b0;
-    end else if (word_load) begin
-      rsp_valid <= 1'b1;
-      rsp_last  <= (phase == RESPOND) || ((phase != READ_HEADER) && word_last);
-    end else if (queue_pop) begin
-      rsp_valid <= 1'b1;
-      rsp_last  <= 1'b1;
-    end else if (rsp_ready) begin
-      rsp_valid <= 1'b0;
+      rsp_valid  <= 1'b0;
+      rsp_last   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_take) begin
+      if (skid_valid) begin
+        rsp_valid  <= 1'b1;
+        rsp_last   <= skid_last;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        rsp_valid  <= 1'b1;
+        rsp_last   <= push_last;
+      end else begin
+        rsp_valid  <= 1'b0;
+      end
+    end else if (push && !skid_valid) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge rsp_clk or negedge rst_n) begin
     if (!rst_n)
       rsp_data <= '0;
-    else if (word_load)
-      rsp_data <= word_out;
+    else if (skid_valid)
+      rsp_data <= skid_data;
     else
-      rsp_data <= {OP_EVENT, 2'd0, pop_entry[23:22], pop_info};
+      rsp_data <= push_data;
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else begin
+      skid_data <= push_data;
+      skid_last <= push_last;
+    end
   end
 
 endmodule

@@ -2679,11 +2679,12 @@ module hakeon_iqc_tb;
     write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE});
     allow_block_events = 1'b1;
 
-    // A drop needs a full queue, a word waiting on the link and one event
-    // more. Besides the four early valids the rest must come from blocks, so
-    // the link is held until that many blocks must have been filed at the
-    // slowest block period, with 10% margin.
-    blocks_needed      = EVENT_QUEUE + 2 - early_count;
+    // A drop needs a full queue, two words waiting on the link (the output
+    // and skid registers of the return link) and one event more. Besides
+    // the four early valids the rest must come from blocks, so the link is
+    // held until that many blocks must have been filed at the slowest block
+    // period, with 10% margin.
+    blocks_needed      = EVENT_QUEUE + 3 - early_count;
     hold_release_cycle = core_cycle + longint'(1.1 * real'(capture_cycles_max() + blocks_needed * block_period_max() +
                                                             SOLVE_MAX));
     info($sformatf("return link held for %0d blocks until cycle %0d", blocks_needed, hold_release_cycle));

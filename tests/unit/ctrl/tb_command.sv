@@ -438,9 +438,12 @@ module tb_command;
     repeat (4) @(posedge clk);
     random_ready = 1'b1;
     repeat (40) @(posedge clk);
-    check(events.size() == 14, $sformatf("queued events %0d", events.size()));
+    // Interface specification, section 4 (events): the queue holds 8 and
+    // the return link's output and skid registers two more, so 10 of the
+    // 11 events are kept and one is dropped.
+    check(events.size() == 15, $sformatf("queued events %0d", events.size()));
     read_one(16'h00B, value);
-    check(value == 32'd2, $sformatf("EVT_DROPPED %0d", value));
+    check(value == 32'd1, $sformatf("EVT_DROPPED %0d", value));
     read_one(16'h006, value);
     check(value[2], "ERRORS event dropped");
 
