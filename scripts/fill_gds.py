@@ -83,6 +83,23 @@ ACTIV_PASSES = tile_passes([4.9, 3.5, 2.45, 1.5], [4.0, 3.0, 2.0, 1.5, 1.0], [4.
 
 DENSITY_LIMITS = {"global": 0.35, "window": 0.25}
 
+# Top-up of thin windows. Where a window's metal (drawn and tiled fill)
+# stays below TOPUP_BELOW, the tiles that lie wholly inside it are replaced
+# by fill shaped to the free area: every part of that area at least the
+# minimum fill width wide (an opening by square sizing), cut by slots of the
+# fill spacing into pieces of at most TOPUP_PIECE um, so that no fill plate
+# grows larger than that. A piece that the kit's fill width or space rule
+# (Euclidean, as the deck measures) marks is dropped whole, and the tile
+# passes then fill what the dropped pieces leave. The window takes the new
+# shapes only if they are rectangles, pass both rules and cover more than
+# the tiles did. On run R22's routed block the north-east window's free
+# Metal2 area was 28.8% of the window, its tiles covered 16.5% and the drawn
+# metal 8.2% (24.7% in all); shaped fill there, tried on R22's unfilled GDS,
+# covered 20.9% (29.2% in all).
+TOPUP_BELOW = 0.27
+TOPUP_PIECE = 10.0
+FILL_WIDTH = 1.0
+
 
 def fail(message):
     print(f"FAIL fill_gds: {message}")
@@ -348,7 +365,59 @@ def metal_fill(level):
         area = near_macros
     else:
         area = over_macros
-    return place(area - blocked, METAL_PASSES)
+    allowed = area - blocked
+    kept, report = place(allowed, METAL_PASSES)
+    kept, topups = top_up(metal, allowed, kept)
+    return kept, report, topups
+
+
+def fill_rule_markers(region):
+    markers = region.width_check(micron(FILL_WIDTH), False, db.Metrics.Euclidian).polygons(1)
+    markers += region.space_check(micron(FILL_SPACE), False, db.Metrics.Euclidian).polygons(1)
+    return markers
+
+
+def opened(region, allowed):
+    half = micron(FILL_WIDTH / 2)
+    return region.sized(-half, -half, 2).sized(half, half, 2) & allowed
+
+
+def top_up(metal, allowed, kept):
+    drawn = collect(f"{metal}.drawing", skip_macros=False)
+    kept.merged_semantics = False
+    topups = []
+    for window in windows:
+        frame = db.Region(window)
+        before = ((drawn & frame) + (kept & frame)).merged().area() / window.area()
+        if before >= TOPUP_BELOW:
+            continue
+        inside = kept.inside(frame)
+        others = kept.not_inside(frame)
+        free = (allowed & frame) - others.sized(micron(FILL_SPACE), micron(FILL_SPACE), 5)
+        free.merge()
+        shaped = opened(free, free)
+        slots = db.Region()
+        pitch = micron(TOPUP_PIECE + FILL_SPACE)
+        for x in range(window.left + pitch - micron(FILL_SPACE), window.right, pitch):
+            slots.insert(db.Box(x, window.bottom, x + micron(FILL_SPACE), window.top))
+        for y in range(window.bottom + pitch - micron(FILL_SPACE), window.top, pitch):
+            slots.insert(db.Box(window.left, y, window.right, y + micron(FILL_SPACE)))
+        shaped = opened(shaped - slots, free)
+        dropped = shaped.interacting(fill_rule_markers(shaped))
+        shaped = shaped.not_interacting(dropped)
+        tiles, _ = place(free - shaped.sized(micron(FILL_SPACE), micron(FILL_SPACE), 2), METAL_PASSES)
+        pieces = shaped.decompose_trapezoids_to_region()
+        pieces.merged_semantics = False
+        rectangles = all(piece.is_box() for piece in pieces.each())
+        legal = rectangles and fill_rule_markers(shaped + tiles).is_empty()
+        if legal and (shaped + tiles).area() > inside.area():
+            # Raw rectangles are kept, so that the next window sees tiles
+            # and pieces and never their merged outlines.
+            kept = others + pieces + tiles
+            kept.merged_semantics = False
+        after = ((drawn & frame) + (kept & frame)).merged().area() / window.area()
+        topups.append((window, before, after, dropped.count(), legal))
+    return kept, topups
 
 
 # Activ stays out of every cell outline. Only the drawn shapes near what is
@@ -370,25 +439,35 @@ def activ_fill():
 # the grid areas of its layer with them.
 def fill_job(name):
     job_start = time.time()
+    topups = []
     if name == "Activ":
         kept, report = activ_fill()
         datatypes = ["drawing", "filler", "mask"]
     else:
-        kept, report = metal_fill(int(name[-1]))
+        kept, report, topups = metal_fill(int(name[-1]))
         datatypes = ["drawing", "filler"]
     top.shapes(layout.layer(*layer_of(f"{name}.filler"))).insert(kept)
     areas = grid_areas(name, datatypes)
+    kept.merged_semantics = False
+    if not all(polygon.is_box() for polygon in kept.each()):
+        fail(f"{name} fill holds a shape that is not a rectangle")
     boxes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in kept.each())]
-    return name, boxes, report, areas, time.time() - job_start
+    topups = [((window.left, window.bottom), before, after, dropped, legal)
+              for window, before, after, dropped, legal in topups]
+    return name, boxes, report, areas, topups, time.time() - job_start
 
 
 jobs = ["Metal1", "Activ", "Metal2", "Metal3", "Metal4", "Metal5"]
 results = {}
 with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
-    for name, boxes, report, areas, job_seconds in pool.imap_unordered(fill_job, jobs):
+    for name, boxes, report, areas, topups, job_seconds in pool.imap_unordered(fill_job, jobs):
         results[name] = areas
         for width, height, count, clashes, seconds in report:
             print(f"fill_gds: {name} {width:g} x {height:g} um pass, {count} tiles, {clashes} dropped for spacing, {seconds:.1f} s")
+        for (x, y), before, after, dropped, legal in topups:
+            verdict = "shaped fill taken" if legal and after > before else "tiles kept"
+            print(f"fill_gds: {name} top-up of the window at ({x * layout.dbu:.2f}, {y * layout.dbu:.2f}): "
+                  f"{100 * before:.2f}% to {100 * after:.2f}%, {dropped} marked pieces dropped, {verdict}")
         print(f"fill_gds: {name} done in {job_seconds:.0f} s")
         cell = layout.create_cell(f"{top.name}_FILL_{name}")
         shapes = cell.shapes(layout.layer(*layer_of(f"{name}.filler")))
