@@ -87,17 +87,17 @@ DENSITY_LIMITS = {"global": 0.35, "window": 0.25}
 # stays below TOPUP_BELOW, the tiles that lie wholly inside it are replaced
 # by fill shaped to the free area: every part of that area at least the
 # minimum fill width wide (an opening by square sizing), cut by slots of the
-# fill spacing into pieces of at most TOPUP_PIECE um, so that no fill plate
-# grows larger than that. A piece that the kit's fill width or space rule
+# fill spacing into pieces of at most TOPUP_PIECE um, the kit's largest fill
+# (MFil.a2 takes the bounding box of each merged fill polygon). A piece that the kit's fill width or space rule
 # (Euclidean, as the deck measures) marks is dropped whole, and the tile
 # passes then fill what the dropped pieces leave. The window takes the new
 # shapes only if they are rectangles, pass both rules and cover more than
 # the tiles did. On run R22's routed block the north-east window's free
 # Metal2 area was 28.8% of the window, its tiles covered 16.5% and the drawn
-# metal 8.2% (24.7% in all); shaped fill there, tried on R22's unfilled GDS,
-# covered 20.9% (29.2% in all).
+# metal 8.2% (24.7% in all); shaped fill in pieces of 10 um, tried there on
+# R22's unfilled GDS, covered 20.9% (29.2% in all) before the 5 um limit.
 TOPUP_BELOW = 0.27
-TOPUP_PIECE = 10.0
+TOPUP_PIECE = 5.0
 FILL_WIDTH = 1.0
 
 
@@ -451,6 +451,9 @@ def fill_job(name):
     kept.merged_semantics = False
     if not all(polygon.is_box() for polygon in kept.each()):
         fail(f"{name} fill holds a shape that is not a rectangle")
+    largest = micron(TOPUP_PIECE)
+    if any(polygon.bbox().width() > largest or polygon.bbox().height() > largest for polygon in kept.each_merged()):
+        fail(f"{name} fill holds a merged shape over {TOPUP_PIECE:g} um")
     boxes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in kept.each())]
     topups = [((window.left, window.bottom), before, after, dropped, legal)
               for window, before, after, dropped, legal in topups]
