@@ -242,5 +242,5 @@ requirements and plan as the first review.
    * - C19
      - The host-interface inputs enter at the west edge between the TX SRAM stack and the STAT row, and their registers in ``u_command`` lie about 930 um east, past the solver's crowded cells. In run R22 global routing took ``rsp_ready`` about 4 mm round the STAT row, and its 99 endpoints missed setup by up to 1.155 ns (R20: 0.025 ns on the same port).
      - high
-     - Open. Timing-driven global routing (``-critical_nets_percentage 10``) gave the same route on R22's tree database. Registering ``rsp_ready`` at the port behind a two-entry skid buffer, or holding the registers that take it near the port, are the candidates.
-     - none yet
+     - The return link gets an output register and a skid register (interface specification, section 4.2): the decoder and the event queue push a word while the skid register is empty, so ``rsp_ready`` reaches only the two registers, their valid bits and clock gates, and none of the decoder's state. A held-off link keeps two words besides the queue of 8, and ``cmd_ready`` rises one cycle after the response's last word is accepted. (Timing-driven global routing, ``-critical_nets_percentage 10``, had given the same route on R22's tree database.)
+     - unit and top bench, coverage and mutants pass with the event counts of the new specification (one drop of 11 events in the unit bench, two before); run R23

@@ -611,6 +611,23 @@ wide (1.35 um and up by 0.48 um between vertical wires, 1.05 um and up by
 0.42 um between horizontal ones), and the long side is 5, 3.5, 2.5 or
 1.5 um.
 
+Where a metal layer's window still holds less than 27% after the tile passes
+(drawn metal, the router's fill and the tiles, counted as the kit's deck
+counts them), the tiles that lie wholly inside that window are replaced by
+fill shaped to the free area. Windows are taken from the thinnest up. The
+shaped fill is every part of the free area at least 1 um wide (an opening by
+square sizing), cut by slots 0.42 um wide into pieces of at most 5 x 5 um,
+the kit's largest fill (MFil.a2 reads the bounding box of each merged fill
+polygon). A piece that the fill width or space rule marks, measured
+Euclidean as the deck measures, is dropped whole, and the tile passes then
+fill what the dropped pieces leave. The window takes the new fill only if it
+is made of rectangles, passes both rules, and leaves no window that overlaps
+it with less metal than before; otherwise its tiles stay. A tile keeps
+0.42 um to the next tile along a free strip, which the shaped pieces do only
+every 5 um, and a strip between routes too short for the next tile length
+takes a shaped piece of any length from 1 um. The script stops if a merged
+fill shape comes out over 5 um or not rectangular.
+
 The spacings used are listed below. Each spacing to a drawn layer carries a
 margin over the kit's rule, so that no tile lands exactly on the limit.
 

@@ -90,9 +90,10 @@ DENSITY_LIMITS = {"global": 0.35, "window": 0.25}
 # fill spacing into pieces of at most TOPUP_PIECE um, the kit's largest fill
 # (MFil.a2 takes the bounding box of each merged fill polygon). A piece that the kit's fill width or space rule
 # (Euclidean, as the deck measures) marks is dropped whole, and the tile
-# passes then fill what the dropped pieces leave. The window takes the new
-# shapes only if they are rectangles, pass both rules and cover more than
-# the tiles did. On run R22's routed block the north-east window's free
+# passes then fill what the dropped pieces leave. Windows are taken from the
+# thinnest up, counting the router's own fill, and a window takes the new
+# shapes only if they are rectangles, pass both rules and leave no window
+# that overlaps it with less metal than before. On run R22's routed block the north-east window's free
 # Metal2 area was 28.8% of the window, its tiles covered 16.5% and the drawn
 # metal 8.2% (24.7% in all); shaped fill in pieces of 10 um, tried there on
 # R22's unfilled GDS, covered 20.9% (29.2% in all) before the 5 um limit.
@@ -383,14 +384,28 @@ def opened(region, allowed):
 
 
 def top_up(metal, allowed, kept):
-    drawn = collect(f"{metal}.drawing", skip_macros=False)
+    # The router's own fill counts towards a window as the kit's deck counts it.
+    drawn = collect(f"{metal}.drawing", skip_macros=False) + collect(f"{metal}.filler", skip_macros=False)
+    drawn.merge()
     kept.merged_semantics = False
-    topups = []
-    for window in windows:
+
+    drawn_in = {}
+
+    def density(window, fill):
         frame = db.Region(window)
-        before = ((drawn & frame) + (kept & frame)).merged().area() / window.area()
+        key = (window.left, window.bottom)
+        if key not in drawn_in:
+            drawn_in[key] = drawn & frame
+        return (drawn_in[key] + (fill & frame)).merged().area() / window.area()
+
+    topups = []
+    thin = sorted((density(window, kept), index) for index, window in enumerate(windows))
+    for _, index in thin:
+        window = windows[index]
+        before = density(window, kept)
         if before >= TOPUP_BELOW:
             continue
+        frame = db.Region(window)
         inside = kept.inside(frame)
         others = kept.not_inside(frame)
         free = (allowed & frame) - others.sized(micron(FILL_SPACE), micron(FILL_SPACE), 5)
@@ -410,13 +425,22 @@ def top_up(metal, allowed, kept):
         pieces.merged_semantics = False
         rectangles = all(piece.is_box() for piece in pieces.each())
         legal = rectangles and fill_rule_markers(shaped + tiles).is_empty()
-        if legal and (shaped + tiles).area() > inside.area():
+        verdict = "illegal shapes, tiles kept"
+        if legal:
             # Raw rectangles are kept, so that the next window sees tiles
-            # and pieces and never their merged outlines.
-            kept = others + pieces + tiles
-            kept.merged_semantics = False
-        after = ((drawn & frame) + (kept & frame)).merged().area() / window.area()
-        topups.append((window, before, after, dropped.count(), legal))
+            # and pieces and never their merged outlines. The new fill is
+            # taken only if no window that overlaps this one loses density.
+            trial = others + pieces + tiles
+            trial.merged_semantics = False
+            overlapping = [other for other in windows if other.overlaps(window)]
+            losses = [other for other in overlapping if density(other, trial) < density(other, kept)]
+            if losses:
+                verdict = f"tiles kept, {len(losses)} overlapping windows would lose density"
+            else:
+                kept = trial
+                verdict = "shaped fill taken"
+        after = density(window, kept)
+        topups.append((window, before, after, dropped.count(), verdict))
     return kept, topups
 
 
@@ -455,8 +479,8 @@ def fill_job(name):
     if any(polygon.bbox().width() > largest or polygon.bbox().height() > largest for polygon in kept.each_merged()):
         fail(f"{name} fill holds a merged shape over {TOPUP_PIECE:g} um")
     boxes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in kept.each())]
-    topups = [((window.left, window.bottom), before, after, dropped, legal)
-              for window, before, after, dropped, legal in topups]
+    topups = [((window.left, window.bottom), before, after, dropped, verdict)
+              for window, before, after, dropped, verdict in topups]
     return name, boxes, report, areas, topups, time.time() - job_start
 
 
@@ -467,8 +491,7 @@ with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
         results[name] = areas
         for width, height, count, clashes, seconds in report:
             print(f"fill_gds: {name} {width:g} x {height:g} um pass, {count} tiles, {clashes} dropped for spacing, {seconds:.1f} s")
-        for (x, y), before, after, dropped, legal in topups:
-            verdict = "shaped fill taken" if legal and after > before else "tiles kept"
+        for (x, y), before, after, dropped, verdict in topups:
             print(f"fill_gds: {name} top-up of the window at ({x * layout.dbu:.2f}, {y * layout.dbu:.2f}): "
                   f"{100 * before:.2f}% to {100 * after:.2f}%, {dropped} marked pieces dropped, {verdict}")
         print(f"fill_gds: {name} done in {job_seconds:.0f} s")
