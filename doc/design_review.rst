@@ -217,8 +217,8 @@ requirements and plan as the first review.
    * - C14
      - The north-east density window holds the keep-out (34.7%), and Metal2 and Metal3 reached 24.86% and 24.27% against 25%: routes a few tracks apart leave gaps narrower than a fill tile and its spacing.
      - medium
-     - Metal3 obstructions in bands across the window and Metal2 obstructions in the SRAM halos and the trimmed row below the keep-out keep routes out of areas that fill then covers; metal fill comes closer to the keep-out, the SRAMs and the die edge (floorplan specification, sections 6.11.1 and 6.11.4). A global routing region adjustment raised the router's resource instead of lowering it and is not used.
-     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker
+     - Metal3 obstructions in bands across the window and Metal2 obstructions in the SRAM halos and the trimmed row below the keep-out keep routes out of areas that fill then covers; metal fill comes closer to the keep-out, the SRAMs and the die edge (floorplan specification, sections 6.11.1 and 6.11.4). A global routing region adjustment raised the router's resource instead of lowering it and is not used. Since run R22 missed again, a metal window still below 27% after tiling gets fill shaped to its free area in pieces of up to 5 um (floorplan specification, section 6.11.1).
+     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker; run R22 misses M2Fil.h at 24.69%; the shaped fill on R22's unfilled GDS: Metal2 26.30%, Metal3 26.22% in that window, with no fill width, space, spacing-to-metal or 5 um marker by a KLayout probe of those rules; run R23
    * - C15
      - Setup repair in the ECO stage judged what it touched by straight estimates, so single-strength gates in the congested solver area, which drive nets that global routing takes hundreds of microns round (u_solver/_13167_, sg13g2_nand3_1, 137 fF and 1.78 ns), were reported repaired in every round and missed by 0.635 ns in run R17.
      - high
