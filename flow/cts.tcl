@@ -895,10 +895,18 @@ foreach net [sta::find_all_clk_nets] {
   if {!$late || $far_distance < $split_reach} {
     continue
   }
-  set over {}
+  # The pins of one cell move together: an SRAM's A and B BIST clock pins
+  # stand a few microns apart, and the detour stage buffers them as one.
+  set far_insts {}
   foreach iterm $loads {
     lassign [centre $iterm] x y
     if {abs($x - $dx) + abs($y - $dy) >= max($split_reach, $far_distance / 2)} {
+      dict set far_insts [[$iterm getInst] getName] 1
+    }
+  }
+  set over {}
+  foreach iterm $loads {
+    if {[dict exists $far_insts [[$iterm getInst] getName]]} {
       lappend over $iterm
     }
   }

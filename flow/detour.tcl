@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[lindex $pins 0] getNet]
+  foreach iterm $pins {
+    if {[$iterm getNet] ne $net} {
+      error "sram bist clock: [$inst getName] has its BIST clock pins on [[$iterm getNet] getName] and [$net getName]"
+    }
+  }
 
   # The tree stage held every clock net. These buffers still belong to the
   # tree, so the BIST clock net is opened for them and held again below.
