@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antennas.tcl
+source $::env(FLOW_DIR)/hold_nets.tcl
 set ::clock_tree_built 1
 load_stage 10_detour
 set_propagated_clock [all_clocks]
@@ -39,7 +40,12 @@ global_route -start_incremental -allow_congestion
 # Repair against routed wires
 # ============================================================================
 
-repair_design
+# Design repair stopped with RSZ-3006 in run R23 on a net into the scan
+# enable of a held clock gate (u_solver's register gates), so the nets into
+# the clock gates are held for this stage's repairs, as in the ECO stage,
+# and released before the stage is written.
+puts "global route: [hold_nets_into *lgcp*] nets into clock gates held for repair"
+repair_design_holding
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_grt_congestion_design.rpt
 
@@ -88,4 +94,8 @@ if {[file exists $build/reports/10_grt_congestion_final.rpt]} {
   set last_report $build/reports/10_grt_congestion_final.rpt
 }
 check_route_overflow $last_report 10_grt
+foreach net $::held_repair_nets {
+  $net setDoNotTouch 0
+}
+set ::held_repair_nets {}
 write_stage 10_grt

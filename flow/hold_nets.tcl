@@ -1,0 +1,38 @@
+# ============================================================================
+# hold_nets.tcl    Nets into held clock gates, held for design repair
+# ============================================================================
+
+# Design repair stops with RSZ-3006 when it tries to buffer a net in front
+# of a held load pin, such as the scan enable of a clock gate (R15's second
+# ECO attempt: net37142 with the scan enable of u_correlator's datapath
+# gate). The error names the net only in the log, so nets into the held
+# clock gates are held for the stage before repair, and if repair still
+# stops, every net with a held load is held and repair runs once more.
+# size_up_electrical still sees the held nets.
+proc hold_nets_into {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || ![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend ::held_repair_nets $net
+      incr count
+    }
+  }
+  return $count
+}
+
+proc repair_design_holding {args} {
+  if {[catch {repair_design {*}$args} message]} {
+    set count [hold_nets_into *]
+    puts "design repair stopped ($message); $count more nets with held loads held, repair runs again"
+    repair_design {*}$args
+  }
+}
+set ::held_repair_nets {}
