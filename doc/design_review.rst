@@ -218,7 +218,7 @@ requirements and plan as the first review.
      - The north-east density window holds the keep-out (34.7%), and Metal2 and Metal3 reached 24.86% and 24.27% against 25%: routes a few tracks apart leave gaps narrower than a fill tile and its spacing.
      - medium
      - Metal3 obstructions in bands across the window and Metal2 obstructions in the SRAM halos and the trimmed row below the keep-out keep routes out of areas that fill then covers; metal fill comes closer to the keep-out, the SRAMs and the die edge (floorplan specification, sections 6.11.1 and 6.11.4). A global routing region adjustment raised the router's resource instead of lowering it and is not used. Since run R22 missed again, a metal window still below 27% after tiling gets fill shaped to its free area in pieces of up to 5 um (floorplan specification, section 6.11.1).
-     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker; run R22 misses M2Fil.h at 24.69%; the shaped fill on R22's unfilled GDS: Metal2 26.30%, Metal3 26.22% in that window, with no fill width, space, spacing-to-metal or 5 um marker by a KLayout probe of those rules; run R23
+     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker; run R22 misses M2Fil.h at 24.69%; the shaped fill on R22's unfilled GDS: Metal2 26.30%, Metal3 26.22% in that window, with no fill width, space, spacing-to-metal or 5 um marker by a KLayout probe of those rules; not yet in a finished run (R23 stopped in the ECO stage)
    * - C15
      - Setup repair in the ECO stage judged what it touched by straight estimates, so single-strength gates in the congested solver area, which drive nets that global routing takes hundreds of microns round (u_solver/_13167_, sg13g2_nand3_1, 137 fF and 1.78 ns), were reported repaired in every round and missed by 0.635 ns in run R17.
      - high
@@ -238,9 +238,9 @@ requirements and plan as the first review.
      - A branch net of the tree builder ran 830 um to three leaf buffers and a register, and sign-off found 236 ps of clock slew at the typical corner against 150 ps in run R20.
      - medium
      - In the tree stage, the far loads of each clock net with more than 0.2 ns of slew at the slow corner move behind a buffer halfway to their centre, in one pass (floorplan specification, section 6.9). R22 moved near and far loads for three rounds and stacked buffers.
-     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); run R22: clock slew 102.6 ps, but three split buffers cascaded on one net delayed the STAT1 channel tree, and clk_core port skew failed at 0.585 ns; the one-pass split on R22's placement, tree stage only: registers within 0.300 ns of the clk_core mean (three rounds: 0.490 ns), 14 tree pins over 0.15 ns at the slow corner (15), not yet in a full run
+     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); run R22: clock slew 102.6 ps, but three split buffers cascaded on one net delayed the STAT1 channel tree, and clk_core port skew failed at 0.585 ns; the one-pass split on R22's placement, tree stage only: registers within 0.300 ns of the clk_core mean (three rounds: 0.490 ns), 14 tree pins over 0.15 ns at the slow corner (15); run R23's tree stage split 24 nets, after the split was made to move all pins of a cell together (its first version put an SRAM's two BIST clock pins on two nets and stopped the detour stage); no sign-off figure yet, since R23 stopped in the ECO stage
    * - C19
      - The host-interface inputs enter at the west edge between the TX SRAM stack and the STAT row, and their registers in ``u_command`` lie about 930 um east, past the solver's crowded cells. In run R22 global routing took ``rsp_ready`` about 4 mm round the STAT row, and its 99 endpoints missed setup by up to 1.155 ns (R20: 0.025 ns on the same port).
      - high
      - The return link gets an output register and a skid register (interface specification, section 4.2): the decoder and the event queue push a word while the skid register is empty, so ``rsp_ready`` reaches only the two registers, their valid bits and clock gates, and none of the decoder's state. A held-off link keeps two words besides the queue of 8, and ``cmd_ready`` rises one cycle after the response's last word is accepted. (Timing-driven global routing, ``-critical_nets_percentage 10``, had given the same route on R22's tree database.)
-     - unit and top bench, coverage and mutants pass with the event counts of the new specification (one drop of 11 events in the unit bench, two before); run R23
+     - unit and top bench, coverage and mutants pass with the event counts of the new specification (one drop of 11 events in the unit bench, two before); run R23's global-route database (placement parasitics): 5 endpoints behind ``rsp_ready`` (R22 99), worst -0.384 ns at the skid register's clock gate, the net still through ten buffers (1.93 ns) because the return registers sit with ``u_command``; still open, next a region for the return registers beside the ``rsp_*`` pins

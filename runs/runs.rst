@@ -40,6 +40,7 @@ the slow corner, over both clocks.
    R20    a1e5eda   GDS          -0.088 / +0.033       -0.32 / 0             +0.028  0 (grt)     0      79,562, 1,568,938
    R21    159942a   det. route   -1.052 / +0.171 (i)   -20.38 / 0 (i)        n/a     0 (grt)     n/a    n/a
    R22    cf92c27   GDS          -1.120 / -0.030 (j)   -64.71 (both)         +0.027  0 (grt)     1      79,830, 1,599,718
+   R23    0be7fd8   ECO, rd. 0   -1.943 (both, k)      n/a                   -0.051  0 (grt)     n/a    n/a
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -114,6 +115,14 @@ threads, routed picture ``r22_routed.png``, reports in ``r22/``: (j) its
 clk_conv figure is the ECO database's, timed in the func mode with the
 stage's own extraction, since sign-off reports the worst over both clocks.
 Its DRC column counts the deck's markers (M2Fil.h).
+
+R23 (``r23_return_link.rst``) adds the return link's skid register, the
+shaped fill of thin windows and two flow fixes; it started from an empty
+build folder at 8ecbc72, stopped in global routing (RSZ-3006), went on from
+the global-route stage at 0be7fd8 in the same build folder, and crashed in
+the detailed router during the ECO stage's first round: (k) the extracted
+routed database before repair, worst over both clocks, with the flow's own
+extraction; its hold is the same database's.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R22. The

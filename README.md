@@ -27,9 +27,10 @@ skew (0.585 ns against 0.5 ns, at the STAT1 read registers that end three
 scan chains), which the new clock slew split caused by cascading three
 buffers on the way to their channel tree; clock slew meets at 102.6 ps.
 Hold, electrical, LVS, IR drop, antennas, routing, the RTL check, equivalence, gate-level BIST,
-bench, coverage and mutants pass. `signoff/pending` now lists slack,
-clocks and the M2Fil.h window with R22's figures. The table below gives
-R22's figures unless a row names another run.
+bench, coverage and mutants pass. `signoff/pending` lists slack and
+clocks with R22's figures; the M2Fil.h row was taken out with the shaped
+fill below. The table below gives R22's figures unless a row names another
+run.
 
 R22 takes out the causes of R20's misses: the solver's bit length and the
 aligner's `msb_index` are halving searches instead of priority chains,
@@ -39,14 +40,26 @@ the clock slew now pass, but the split costs the port skew above. The
 new netlist placed a little differently, and its global route needed 1,786 detour buffers (R20: 943), which is
 where `rsp_ready` went wrong. Run R20 (`runs/r20_carry_save.rst`, setup
 -0.088 ns, no DRC marker) remains the run with the best setup figure; it
-was built in two make invocations. Since R22 the clock slew split moves
-only far loads in one pass (commit 2a87fcd, tree-stage trial only), and
-the other figures of this README still come from R22 at cf92c27.
+was built in two make invocations.
+
+Since R22 (`runs/r23_return_link.rst`): the return link has an output and
+a skid register, so `rsp_ready` reaches 5 endpoints instead of 99 (interface
+specification, section 4.2; bench, coverage and mutants pass); a metal
+window still below 27% after tiling gets fill shaped to its free area,
+which took R22's north-east Metal2 window from 24.69% to 26.30% on R22's
+unfilled GDS; the clock slew split moves far loads only, in one pass, and
+all pins of a cell together; and the global-route stage holds the nets
+into clock gates for its repairs. Run R23, with all of these, reached the
+routed and extracted layout (setup -1.943 ns before repair, hold
+-0.051 ns) and crashed in the detailed router during the ECO stage's first
+round, so it has no sign-off figures. The figures below are still R22's
+(commit cf92c27) unless a row names another run.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
 commits 97a2dd4 and 3a14cef (design review, section 4, and the alignment
-specification, section 5.2).
+specification, section 5.2), and of commit 6cb1968 (the return link's skid
+register, design review C19).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -155,12 +168,17 @@ described in the specification.
 | Scan chains restitched from their `scan_in` ports, nearest branch next | 159942a | R20's legal placement (first hops 1,117 to 2,318 um down to 159 to 724 um); run R22 (no scan-input path fails) |
 | Clock loads over 0.2 ns of slow slew split behind a buffer in the tree stage | 159942a | tree stage on R20's placement (33 buffers, -0.092 ns); run R22 (clock slew 102.6 ps, R20 235.69 ps) |
 | ECO stage may run a third round | 027ec2f | run R22 (-1.173, -1.168, -1.155 ns after the three rounds) |
-| Clock slew split on far loads only, in one pass | 2a87fcd | tree stage on R22's placement (registers within 0.300 ns of the clk_core mean, three-round split 0.490 ns); not yet in a full run |
+| Clock slew split on far loads only, in one pass; all pins of a cell move together | 2a87fcd, 8ecbc72 | tree stage on R22's placement (registers within 0.300 ns of the clk_core mean, three-round split 0.490 ns); run R23's tree and detour stages (the first version stopped the detour stage with ODB-0372) |
+| Return link with an output and a skid register | 6cb1968 | unit and top bench with the new event counts, coverage, mutants; run R23's global-route database: 5 endpoints behind `rsp_ready` (R22 99), worst -0.384 ns on placement parasitics |
+| Metal windows below 27% after tiling get fill shaped to their free area, pieces of at most 5 um | 138c0a7, 6ede5bb, ff4a591 | R22's unfilled GDS: north-east Metal2 24.69% to 26.30%, Metal3 25.61% to 26.22%; a KLayout probe of the fill rules finds no marker; not yet in a finished run |
+| Global-route stage holds the nets into clock gates for its repairs | 0be7fd8 | run R23's global-route stage (RSZ-3006 before) |
 
 ## Open items
 
-`signoff/pending` holds the slack, clocks and M2Fil.h rows of run R22 and
-the starting utilization of the floorplan check. These are the open items
+`signoff/pending` holds the slack and clocks rows of run R22 and the
+starting utilization of the floorplan check. Its M2Fil.h row was taken out
+with the shaped fill (commit 138c0a7), which only the next sign-off run
+can confirm. These are the open items
 and next steps:
 
 - **Setup, clk_core (R22).** -1.120 ns on 115 endpoints, 64.71 ns in all.
@@ -169,11 +187,16 @@ and next steps:
   round the STAT row to `u_command`, past nine detour buffers. In R20 the
   same port missed by only 0.025 ns. Timing-driven global routing
   (`-critical_nets_percentage 10`) gave the same route on R22's tree
-  database. Next: register `rsp_ready` at the port behind a two-entry skid
-  buffer, or hold the registers that take it near the port, and judge
-  either at global route. The remaining paths are small: STAT reads into
-  the solver's `shifted_held` (-0.095 ns) and `rsp_data[22]` to its port
-  (-0.0045 ns).
+  database. The return link now has a skid register (commit 6cb1968): on
+  R23's global-route database `rsp_ready` reaches 5 endpoints (R22 99),
+  worst -0.384 ns at the skid register's clock gate on placement
+  parasitics, but the net still passes ten buffers (1.93 ns) because the
+  return registers sit with the rest of `u_command`. Next: a region for
+  the return registers beside the `rsp_*` pins, and plain enable registers
+  in place of their clock gates. R23's extracted routed database, before
+  repair, missed by 1.943 ns elsewhere (STAT1 reads through six detour
+  buffers into the merge adder, the solver into `u_capture_reader/state`,
+  and `orx_sel` to `tx_a_din` in clk_conv); R22's stood at -2.190 ns there.
 - **Converter clock (R22).** -0.030 ns on 9 pre-corrector endpoints
   (`s2_first` to `result_re`), within the ECO's reach in R20 (+0.033 ns).
 - **Clock port skew (R22).** 0.585 ns against 0.5 ns at three STAT1 read
@@ -185,11 +208,17 @@ and next steps:
   now moves only far loads, in one pass (commit 2a87fcd); on R22's
   placement its tree stage kept clk_core registers within 0.300 ns of the
   mean against 0.490 ns (`runs/r21_r22_closure.rst`, section 5). No full
-  run has used it yet.
+  run has used it yet: R23's tree and detour stages ran with it (all pins
+  of a cell now move together), but R23 did not reach sign-off.
 - **Density (R22).** Metal2 at 24.69% against 25% in the north-east window (kit rule
   M2Fil.h), listed in `signoff/pending`. R20 met it at 25.04% and R19
   missed at 24.91%. The window is 35% keep-out and every 50 um tile outside
   it holds 31 to 46% Metal2 already, so the margin depends on the route.
+  Since then a metal window below 27% after tiling gets fill shaped to its
+  free area (commits 138c0a7 to ff4a591): on R22's unfilled GDS the window
+  came to 26.30% Metal2 and 26.22% Metal3, with no fill-rule marker by a
+  KLayout probe; no finished run has used it yet, so the pending row stays
+  with R22's figure.
 - **Starting utilization (R22).** 54.79% against 53% within a point (R20 54.75%),
   because the carry-save accumulators add 35,894 um2 of cells after the
   outline was frozen by the die-area goal. Listed as open in
@@ -203,6 +232,12 @@ and next steps:
   on R14's placement (`runs/r14_clock_trunk.rst`, best 2.26 ns with
   placement parasitics) did not meet it. The BIST gate's tree across the
   die sets a floor near 2.1 ns for the registers round the SRAMs.
+- **ECO router crash (R23).** R23's ECO stage crashed in the detailed
+  router's pin access (signal 11) on the first round's routing, twice at
+  8 threads on the same database. A trial of the rounds in a fresh session
+  from `12_eco_fenced` stopped earlier, on six nets without parasitics
+  after the rebuffer chain removal. Neither cause is found
+  (`runs/r23_return_link.rst`, section 3).
 - **One `make signoff` from a clean checkout.** R22 was one, at 8
   threads: 3 hours 5 minutes of stages to the filled GDS (R21 ran beside
   it for the first hour), 47 minutes for the sign-off command, and 17
