@@ -26,6 +26,12 @@ clock slew 102.6 ps at the typical corner, and clk_core port skew
 0.585 ns, over the 0.5 ns limit at three STAT1 read registers that end
 scan chains (section 8).
 
+The RTL has changed since R22 in the return link only: it now has an output
+and a skid register, so a held-off link keeps two words besides the event
+queue and ``cmd_ready`` rises one cycle after the edge that accepts a
+response's last word (interface specification, section 4.2). No layout or
+view of this RTL has been signed off yet; run R23 stopped in its ECO stage.
+
 1 Placement
 ===========
 
