@@ -169,7 +169,10 @@ and then crashed in the detailed router's pin access:
 
 ``make signoff`` was started once more on the same build folder at 09:44
 UTC, at 8 threads: it crashed at the same point with the same stack, so
-the crash repeats on this database.
+the crash repeats on this database. The ECO stage run by hand on the same
+build folder at 6 threads (10:28 UTC) crashed at the same point too
+(``eco round 0: 3152 cells new, resized or moved, 6168 nets routed again``,
+then signal 11), so it does not hang on the thread count.
 
 The ECO stage routes the fence step and then each round in one OpenROAD
 session, with instances destroyed and created in between (decap cleared

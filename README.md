@@ -234,7 +234,7 @@ and next steps:
   die sets a floor near 2.1 ns for the registers round the SRAMs.
 - **ECO router crash (R23).** R23's ECO stage crashed in the detailed
   router's pin access (signal 11) on the first round's routing, twice at
-  8 threads on the same database. A trial of the rounds in a fresh session
+  8 threads and once at 6 threads on the same database. A trial of the rounds in a fresh session
   from `12_eco_fenced` stopped earlier, on six nets without parasitics
   after the rebuffer chain removal. Neither cause is found
   (`runs/r23_return_link.rst`, section 3).
