@@ -122,6 +122,14 @@ export GPL_ROUTABILITY_OPTIONS = -routability_inflation_ratio_coef 5 -routabilit
 export CHANNEL_FENCE_DENSITY  = 0.40
 export SRAM_INPUT_BUFFER      = sg13g2_buf_4
 
+# Port fences (flow/global_place.tcl) hold the logic of these input ports,
+# up to and including the first registers and clock gates, beside their
+# pins. R23's global route: rsp_ready -0.384 ns at u_command's skid gate,
+# bb0_valid -0.81 and bb1_valid -0.69 ns at the pre-correctors' sample
+# gates, each through ten detour buffers (1.9 to 2.8 ns of wire).
+export PORT_FENCE_PORTS       = rsp_ready bb0_valid bb1_valid
+export PORT_FENCE_WIDTH       = 24
+
 # Setup repair after legal placement aims past zero, because the clock tree
 # and routing still take slack.
 export SETUP_SLACK_MARGIN     = 0.1

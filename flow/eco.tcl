@@ -61,8 +61,31 @@ if {$::env(ECO_REPAIR)} {
   foreach inst [$block getInsts] {
     dict set before_fence [$inst getName] 1
   }
+  # Setup repair chains (buffer_chains.tcl) go here, before the session
+  # routes anything. Removed in the first repair round after the fence
+  # step had been routed, they crashed the router in its pin access on the
+  # round's routing (R23: signal 11 in drt::FlexGCWorker initDesign from
+  # FlexPA, three starts at 6 and 8 threads, after 79 buffers in 6 chains
+  # were removed; R22, with no chain to remove, routed four times in one
+  # session). remove_buffers crashes inside an incremental routing window,
+  # so the chains go before it opens, and each joined net's loads are
+  # connected again inside it, so that the router sees the net as changed.
+  estimate_parasitics -placement
+  set chain_drivers [remove_buffer_chains $::env(BUFFER_CHAIN_MIN)]
   global_route -start_incremental -allow_congestion
-  set fence_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]
+  set chain_nets {}
+  foreach driver $chain_drivers {
+    lassign $driver inst_name mterm_name
+    set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lappend chain_nets [$net getName]
+  }
+  set fence_nets [concat $chain_nets [reconnect_fenced_loads $::env(FENCE_LOAD_MIN_BUFFERS)]]
   buffer_bare_ports
   foreach inst [$block getInsts] {
     if {![dict exists $before_fence [$inst getName]]} {
@@ -173,23 +196,9 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # remove_buffers crashes inside an incremental routing window, so chains
-  # go before it opens, and each joined net's loads are connected again
-  # inside it, so that the router sees the net as changed.
   estimate_parasitics -placement
   read_parasitics $build/$extracted
-  set chain_drivers [remove_buffer_chains $::env(BUFFER_CHAIN_MIN)]
   global_route -start_incremental -allow_congestion
-  foreach driver $chain_drivers {
-    lassign $driver inst_name mterm_name
-    set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-  }
   # Slow stages on the failing paths are sized or buffered on the
   # extracted parasitics first (size_drivers.tcl), since setup repair
   # judges what it touches by a straight estimate.
@@ -290,17 +299,6 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set touched [$net getName] $net
       }
-    }
-  }
-  foreach driver $chain_drivers {
-    lassign $driver inst_name mterm_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm $mterm_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
     }
   }
   dict for {name net} $touched {

@@ -418,6 +418,110 @@ dict for {key channel} $channels {
 puts "channels: $regions regions, $fenced cells fenced"
 
 # ============================================================================
+# Port fences
+# ============================================================================
+
+# The logic behind a few input ports sits in the middle of the block, and
+# their budgets leave no time for the millimetre of buffered wire to it
+# (R23's global route: rsp_ready -0.384 ns at u_command/u_skid_gate, and
+# bb0_valid and bb1_valid -0.81 and -0.69 ns at the pre-correctors' sample
+# gates, each through ten detour buffers). The cone of each port in
+# PORT_FENCE_PORTS, through nets of up to 8 loads and up to and including
+# the first registers and clock gates, gets an exclusive region against
+# the die edge beside its pin, PORT_FENCE_WIDTH wide and as high as the
+# cone needs at the channel fence density. Cones whose boxes overlap share
+# one region. The registers' other inputs and outputs then cross the block
+# within a full cycle instead.
+proc is_storage {master} {
+  set name [$master getName]
+  expr {[string match sg13g2_*df* $name] || [string match {sg13g2_dl[hl]*} $name] ||
+        [string match *lgcp* $name]}
+}
+set port_boxes {}
+set core [$block getCoreArea]
+foreach port_name $::env(PORT_FENCE_PORTS) {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "port fences: no port $port_name"
+  }
+  set cone [dict create]
+  set frontier [list [$bterm getNet]]
+  for {set level 0} {$level < 8 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[llength [$net getITerms]] > 8} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] ||
+            [dict exists $cone [$inst getName]] || [$inst getGroup] ne "NULL"} {
+          continue
+        }
+        dict set cone [$inst getName] $inst
+        if {[is_storage [$inst getMaster]]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[dict size $cone] == 0 || [dict size $cone] > 64} {
+    error "port fences: cone of $port_name has [dict size $cone] cells (1 to 64 expected)"
+  }
+  set area 0.0
+  dict for {name inst} $cone {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set pin_box [$pin getBBox]
+  if {[$pin_box xMin] > [$core xMin]} {
+    error "port fences: $port_name is not on the west edge"
+  }
+  set width [expr {round($::env(PORT_FENCE_WIDTH) * $dbu) / [$site getWidth] * [$site getWidth]}]
+  set row_count [expr {max(4, int(ceil($area / $::env(CHANNEL_FENCE_DENSITY) / $width / $row_height)))}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set y0 [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height - $row_count / 2) * $row_height}]
+  lappend port_boxes [list $y0 [expr {$y0 + $row_count * $row_height}] [list $port_name] [dict values $cone]]
+}
+# Overlapping boxes are merged.
+set merged {}
+foreach box [lsort -integer -index 0 $port_boxes] {
+  lassign $box y0 y1 ports cells
+  if {[llength $merged] > 0 && $y0 <= [lindex $merged end 1]} {
+    lassign [lindex $merged end] my0 my1 mports mcells
+    lset merged end [list $my0 [expr {max($my1, $y1)}] [concat $mports $ports] [concat $mcells $cells]]
+  } else {
+    lappend merged $box
+  }
+}
+foreach box $merged {
+  lassign $box y0 y1 ports cells
+  set x0 [$core xMin]
+  set x1 [expr {$x0 + $width}]
+  set name port_[lindex $ports 0]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {min(max($x, $x0), $x1 - [$master getWidth])}] \
+      [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+  }
+  puts [format "port fences: region %s for %s, %d cells, %.1f to %.1f um" $name [join $ports " "] \
+          [llength $cells] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# ============================================================================
 # SRAM input buffers
 # ============================================================================
 
