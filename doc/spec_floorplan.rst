@@ -269,6 +269,18 @@ width. The members of a channel are found from the netlist, as listed below.
    SRAM input buffer    the buffer beside each macro on a net into several macros
    ===================  ===============================================================
 
+Three input ports drive clock gates and registers in logic that global
+placement puts in the middle of the block, about a millimetre from their
+west pins, and their input budgets leave no time for that wire (run R23's
+global route: ``rsp_ready`` -0.384 ns at the command block's skid gate,
+``bb0_valid`` and ``bb1_valid`` -0.81 and -0.69 ns at the pre-correctors'
+sample gates, each through ten detour buffers). The cone of each of these
+ports, through nets of up to 8 loads and up to and including the first
+registers and clock gates (11 to 15 cells), gets an exclusive fence 24 um
+wide against the west edge beside its pin, as high as the cells need at a
+density of 0.4 and at least 4 rows. The registers' other inputs and their
+outputs then cross the block within a full clock cycle instead.
+
 The fence of a channel is two bands of whole rows, one along each pin edge,
 over the width that both macros share. A band holds the cell area of its own
 macro's members and half that of the members that serve the whole channel,
@@ -505,14 +517,17 @@ scaled by 1.12 for the slow corner and by 0.88 for the fast corner, and each
 corner reads its own SPEF. Each SPEF must annotate every loaded net, or the
 stage stops. Before any parasitics are read, every load inside a channel
 fence that hangs behind two or more unfenced buffers from a driver in its
-own fence is joined to that driver, and every input port whose net reaches
-logic other than one buffer or delay cell gets a buffer; decap within 8 um
+own fence is joined to that driver, every input port whose net reaches
+logic other than one buffer or delay cell gets a buffer, and chains of
+four or more single-fanout buffers left by earlier setup repair are removed,
+because their paths need none of that delay for hold and each costs about
+0.11 ns; decap within 8 um
 of the new cells is removed, the rest is held in place while the legalizer
 runs, and the changed nets are routed again. (The estimator refuses such
-edits once extracted parasitics are loaded, EST-0104.) Where a path misses or a slew or load limit is broken, chains of
-four or more single-fanout buffers left by earlier setup repair are removed
-first, because their paths need none of that delay for hold and each costs about
-0.11 ns. The design rules and then setup and hold are repaired on
+edits once extracted parasitics are loaded, EST-0104.) The chains go at
+this step, before the session routes anything: removed in the first repair
+round, after the step had been routed in the same session, they crashed the
+router in its pin access (run R23, three starts). The design rules and then setup and hold are repaired on
 the extracted parasitics, where setup repair only sizes cells and swaps
 pins, since its buffer move built such chains again. Design repair holds
 the nets into the clock gates (it stops with RSZ-3006 when it tries to
