@@ -127,7 +127,9 @@ export SRAM_INPUT_BUFFER      = sg13g2_buf_4
 # pins. R23's global route: rsp_ready -0.384 ns at u_command's skid gate,
 # bb0_valid -0.81 and bb1_valid -0.69 ns at the pre-correctors' sample
 # gates, each through ten detour buffers (1.9 to 2.8 ns of wire).
-export PORT_FENCE_PORTS       = rsp_ready bb0_valid bb1_valid
+# Left empty in this variant (R26): R24's global route with the fences had
+# 10 gcells of overflow in the solver area (R23 without them: none).
+export PORT_FENCE_PORTS       =
 export PORT_FENCE_WIDTH       = 24
 
 # Setup repair after legal placement aims past zero, because the clock tree
