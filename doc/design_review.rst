@@ -243,4 +243,9 @@ requirements and plan as the first review.
      - The host-interface inputs enter at the west edge between the TX SRAM stack and the STAT row, and their registers in ``u_command`` lie about 930 um east, past the solver's crowded cells. In run R22 global routing took ``rsp_ready`` about 4 mm round the STAT row, and its 99 endpoints missed setup by up to 1.155 ns (R20: 0.025 ns on the same port).
      - high
      - The return link gets an output register and a skid register (interface specification, section 4.2): the decoder and the event queue push a word while the skid register is empty, so ``rsp_ready`` reaches only the two registers, their valid bits and clock gates, and none of the decoder's state. A held-off link keeps two words besides the queue of 8, and ``cmd_ready`` rises one cycle after the response's last word is accepted. (Timing-driven global routing, ``-critical_nets_percentage 10``, had given the same route on R22's tree database.)
-     - unit and top bench, coverage and mutants pass with the event counts of the new specification (one drop of 11 events in the unit bench, two before); run R23's global-route database (placement parasitics): 5 endpoints behind ``rsp_ready`` (R22 99), worst -0.384 ns at the skid register's clock gate, the net still through ten buffers (1.93 ns) because the return registers sit with ``u_command``; still open, next a region for the return registers beside the ``rsp_*`` pins
+     - unit and top bench, coverage and mutants pass with the event counts of the new specification (one drop of 11 events in the unit bench, two before); run R23's global-route database (placement parasitics): 5 endpoints behind ``rsp_ready`` (R22 99), worst -0.384 ns at the skid register's clock gate, the net still through ten buffers (1.93 ns) because the return registers sit with ``u_command``; port fences (floorplan specification) hold the cones of ``rsp_ready``, ``bb0_valid`` and ``bb1_valid`` beside their pins: on run R25's detour database (placement parasitics) the three ports have +1.728, +2.303 and +2.380 ns, against -1.714, -1.298 and -1.238 ns without fences (R26); but R24 and R25 then overflowed 10 gcells in the solver area at global route and stopped in antenna repair (GRT-0232), so the release run R26 is built without them (runs/r24_eco_port_fences.rst); still open
+   * - C20
+     - The ECO stage's first repair round removed setup-repair buffer chains (run R23: six chains, 79 buffers) after the fence step had already run the detailed router in the same OpenROAD session, and the router then crashed in pin access (signal 11) on the round's routing, on every try.
+     - high
+     - The chains are removed in the fence step, before ``global_route -start_incremental`` and before any detailed route in the session; each chain's driver is joined to its loads inside the window and routed with the fence nets; the repair rounds remove no chain.
+     - the ECO stage of the fix on R23's routed database: round 0 routed without a crash (setup -1.943 to -0.642 ns, hold -0.051 to -0.005 ns); run R26's ECO stage

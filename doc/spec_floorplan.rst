@@ -280,6 +280,12 @@ registers and clock gates (11 to 15 cells), gets an exclusive fence 24 um
 wide against the west edge beside its pin, as high as the cells need at a
 density of 0.4 and at least 4 rows. The registers' other inputs and their
 outputs then cross the block within a full clock cycle instead.
+The flow names these ports in its fence list (``PORT_FENCE_PORTS``), and
+release 1.0 leaves that list empty: with the fences, runs R24 and R25
+overflowed ten gcells in the solver's area at global routing and their
+global-route stage stopped in antenna repair (GRT-0232), so the release
+is built without port fences and its three port paths are timed as
+placed (run records R24 to R26).
 
 The fence of a channel is two bands of whole rows, one along each pin edge,
 over the width that both macros share. A band holds the cell area of its own

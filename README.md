@@ -172,6 +172,8 @@ described in the specification.
 | Return link with an output and a skid register | 6cb1968 | unit and top bench with the new event counts, coverage, mutants; run R23's global-route database: 5 endpoints behind `rsp_ready` (R22 99), worst -0.384 ns on placement parasitics |
 | Metal windows below 27% after tiling get fill shaped to their free area, pieces of at most 5 um | 138c0a7, 6ede5bb, ff4a591 | R22's unfilled GDS: north-east Metal2 24.69% to 26.30%, Metal3 25.61% to 26.22%; a KLayout probe of the fill rules finds no marker; not yet in a finished run |
 | Global-route stage holds the nets into clock gates for its repairs | 0be7fd8 | run R23's global-route stage (RSZ-3006 before) |
+| ECO stage removes setup-repair buffer chains in its fence step, before any routing in the session | f00f33b | the ECO stage on R23's routed database (round 0 routed, -1.943 to -0.642 ns; R23 crashed there); run R26 |
+| Port fences for `rsp_ready`, `bb0_valid` and `bb1_valid`: tried, not taken | f00f33b; left empty in 1094c15 | runs R24 and R25 (`runs/r24_eco_port_fences.rst`): the three port paths +1.7 to +2.4 ns on the detour database (R26 without fences -1.2 to -1.7 ns), but 10 overflowing gcells in the solver area and GRT-0232 in the global-route stage's antenna repair |
 
 ## Open items
 
@@ -232,12 +234,14 @@ and next steps:
   on R14's placement (`runs/r14_clock_trunk.rst`, best 2.26 ns with
   placement parasitics) did not meet it. The BIST gate's tree across the
   die sets a floor near 2.1 ns for the registers round the SRAMs.
-- **ECO router crash (R23).** R23's ECO stage crashed in the detailed
-  router's pin access (signal 11) on the first round's routing, twice at
-  8 threads and once at 6 threads on the same database. A trial of the rounds in a fresh session
-  from `12_eco_fenced` stopped earlier, on six nets without parasitics
-  after the rebuffer chain removal. Neither cause is found
-  (`runs/r23_return_link.rst`, section 3).
+- **Port fences.** Fencing the cones of `rsp_ready`, `bb0_valid` and
+  `bb1_valid` beside their pins took their paths from -1.2 to -1.7 ns to
+  +1.7 to +2.4 ns on the detour database (placement parasitics), but
+  runs R24 and R25 then left 10 overflowing gcells in the solver area, and
+  the global-route stage stopped in antenna repair (GRT-0232) after 89
+  minutes (`runs/r24_eco_port_fences.rst`). The release flow leaves the
+  fence list empty; the solver area's routing demand must come down
+  before the fences can go back.
 - **One `make signoff` from a clean checkout.** R22 was one, at 8
   threads: 3 hours 5 minutes of stages to the filled GDS (R21 ran beside
   it for the first hour), 47 minutes for the sign-off command, and 17
