@@ -218,7 +218,7 @@ requirements and plan as the first review.
      - The north-east density window holds the keep-out (34.7%), and Metal2 and Metal3 reached 24.86% and 24.27% against 25%: routes a few tracks apart leave gaps narrower than a fill tile and its spacing.
      - medium
      - Metal3 obstructions in bands across the window and Metal2 obstructions in the SRAM halos and the trimmed row below the keep-out keep routes out of areas that fill then covers; metal fill comes closer to the keep-out, the SRAMs and the die edge (floorplan specification, sections 6.11.1 and 6.11.4). A global routing region adjustment raised the router's resource instead of lowering it and is not used. Since run R22 missed again, a metal window still below 27% after tiling gets fill shaped to its free area in pieces of up to 5 um (floorplan specification, section 6.11.1).
-     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker; run R22 misses M2Fil.h at 24.69%; the shaped fill on R22's unfilled GDS: Metal2 26.30%, Metal3 26.22% in that window, with no fill width, space, spacing-to-metal or 5 um marker by a KLayout probe of those rules; not yet in a finished run (R23 stopped in the ECO stage)
+     - run R17: check-density passes (Metal2 25.00%, Metal3 26.07%) and the kit's deck finds no marker; run R22 misses M2Fil.h at 24.69%; the shaped fill on R22's unfilled GDS: Metal2 26.30%, Metal3 26.22% in that window, with no fill width, space, spacing-to-metal or 5 um marker by a KLayout probe of those rules; run R26: no DRC marker, north-east window Metal2 25.84%
    * - C15
      - Setup repair in the ECO stage judged what it touched by straight estimates, so single-strength gates in the congested solver area, which drive nets that global routing takes hundreds of microns round (u_solver/_13167_, sg13g2_nand3_1, 137 fF and 1.78 ns), were reported repaired in every round and missed by 0.635 ns in run R17.
      - high
@@ -238,7 +238,7 @@ requirements and plan as the first review.
      - A branch net of the tree builder ran 830 um to three leaf buffers and a register, and sign-off found 236 ps of clock slew at the typical corner against 150 ps in run R20.
      - medium
      - In the tree stage, the far loads of each clock net with more than 0.2 ns of slew at the slow corner move behind a buffer halfway to their centre, in one pass (floorplan specification, section 6.9). R22 moved near and far loads for three rounds and stacked buffers.
-     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); run R22: clock slew 102.6 ps, but three split buffers cascaded on one net delayed the STAT1 channel tree, and clk_core port skew failed at 0.585 ns; the one-pass split on R22's placement, tree stage only: registers within 0.300 ns of the clk_core mean (three rounds: 0.490 ns), 14 tree pins over 0.15 ns at the slow corner (15); run R23's tree stage split 24 nets, after the split was made to move all pins of a cell together (its first version put an SRAM's two BIST clock pins on two nets and stopped the detour stage); no sign-off figure yet, since R23 stopped in the ECO stage
+     - tree stage on R20's placement: 33 buffers in three rounds, setup -0.092 ns and 258 hold buffers (R20 -0.112 ns, 235); run R22: clock slew 102.6 ps, but three split buffers cascaded on one net delayed the STAT1 channel tree, and clk_core port skew failed at 0.585 ns; the one-pass split on R22's placement, tree stage only: registers within 0.300 ns of the clk_core mean (three rounds: 0.490 ns), 14 tree pins over 0.15 ns at the slow corner (15); run R23's tree stage split 24 nets, after the split was made to move all pins of a cell together (its first version put an SRAM's two BIST clock pins on two nets and stopped the detour stage); run R26: clk_core port skew 0.247 ns and clock slew 129.0 ps at sign-off, both within their limits
    * - C19
      - The host-interface inputs enter at the west edge between the TX SRAM stack and the STAT row, and their registers in ``u_command`` lie about 930 um east, past the solver's crowded cells. In run R22 global routing took ``rsp_ready`` about 4 mm round the STAT row, and its 99 endpoints missed setup by up to 1.155 ns (R20: 0.025 ns on the same port).
      - high
@@ -248,4 +248,4 @@ requirements and plan as the first review.
      - The ECO stage's first repair round removed setup-repair buffer chains (run R23: six chains, 79 buffers) after the fence step had already run the detailed router in the same OpenROAD session, and the router then crashed in pin access (signal 11) on the round's routing, on every try.
      - high
      - The chains are removed in the fence step, before ``global_route -start_incremental`` and before any detailed route in the session; each chain's driver is joined to its loads inside the window and routed with the fence nets; the repair rounds remove no chain.
-     - the ECO stage of the fix on R23's routed database: round 0 routed without a crash (setup -1.943 to -0.642 ns, hold -0.051 to -0.005 ns); run R26's ECO stage
+     - the ECO stage of the fix on R23's routed database: round 0 routed without a crash (setup -1.943 to -0.642 ns, hold -0.051 to -0.005 ns); run R26's ECO stage ran three rounds without a crash, to -0.213 ns and +0.023 ns

@@ -14,23 +14,22 @@ section 6. The ports, packets and registers are given in the interface
 specification, and the floorplan in the floorplan sections of the design
 specification.
 
-The block is not signed off. Figures marked R19 come from the routed and
-filled layout of run R19, which built every stage from a clean checkout
-with the flow of commit 12140a5 and the RTL of commit 3a14cef. Figures
-marked R14 or R08 come from earlier runs and are kept where R19 has no
-figure of its own. Run R20 (carry-save correlator) gave hold +0.028 ns,
-IR drop 1.35% and 1.21%, 71.06 mW and clk_core port skew 0.296 ns. Run
-R22, the RTL of this line with the flow of commit cf92c27, in one ``make signoff`` from a clean
-checkout, gave hold +0.027 ns, IR drop 1.30% on the worse rail, 71.97 mW,
-clock slew 102.6 ps at the typical corner, and clk_core port skew
-0.585 ns, over the 0.5 ns limit at three STAT1 read registers that end
-scan chains (section 8).
+The block is not signed off. Release 1.0 is commit 1094c15 and its run
+R26, one ``make signoff`` from a clean checkout; its results tables
+(timing per mode and corner, IR drop and power, physical figures and BIST)
+are in the run record's results file for R26, written by
+``scripts/results_tables.py``. R26 gave setup -0.213 ns at the slow corner
+(14 endpoints), hold +0.029 ns at the fast corner, IR drop 1.30% on the
+worse rail, 70.90 mW, clock slew 129.0 ps at the typical corner, clk_core
+port skew 0.247 ns, no DRC marker, and 13 views read back with the Liberty
+model within 0.045 ns of the netlist. Figures marked R19, R14 or R08 in
+the sections below come from earlier runs and are kept where no later run
+was read for them; they were not measured again on R26.
 
-The RTL has changed since R22 in the return link only: it now has an output
-and a skid register, so a held-off link keeps two words besides the event
-queue and ``cmd_ready`` rises one cycle after the edge that accepts a
-response's last word (interface specification, section 4.2). No layout or
-view of this RTL has been signed off yet; run R23 stopped in its ECO stage.
+The return link has an output and a skid register since R22, so a
+held-off link keeps two words besides the event queue and ``cmd_ready``
+rises one cycle after the edge that accepts a response's last word
+(interface specification, section 4.2). R26 is built from that RTL.
 
 1 Placement
 ===========
@@ -488,23 +487,21 @@ before the ECO, or it will fail on the used cell.
 8 Known limitations
 ===================
 
-The block is not signed off. The sign-off command's verdict on R22 was
-SIGNOFF FAIL with 26 checks passed: DRC failed on the north-east Metal2
-window, and slack and clocks stay open. The open items that concern
-integration are listed below.
+The block is not signed off. The sign-off command's verdict on R26 was
+SIGNOFF FAIL with 27 checks passed: setup is open (listed as pending), and
+the clocks check failed only on a pending row left from R22, with every
+clock item passing. The open items that concern integration are listed
+below.
 
 .. table:: Known limitations
 
    ==============================  ===============================  ====================================================
    Item                            Figure                           Note
    ==============================  ===============================  ====================================================
-   Setup, ``clk_core``, slow       -1.120 ns, 115 endpoints (R22)   99 behind the input ``rsp_ready``, routed round the
-                                                                    STAT row; R20 -0.088 ns on 10 endpoints
-   Port skew, ``clk_core``, slow   0.585 ns against 0.5 ns (R22)    STAT1 read registers that end scan chains 5 to 7;
-                                                                    ``scan_out`` is a test output
-   Clock insertion delay           3.08 ns mean (R19, slow)         target 2.0 ns
-   Metal2, NE window               24.69% against 25% (R22)         the window holds the keep-out; metal that the PLL
-                                                                    draws there counts towards it at the chip level
+   Setup, ``clk_core``, slow       -0.213 ns, 14 endpoints (R26)    STAT3 read data through eight detour buffers into
+                                                                    the solver; R20 -0.088 ns on 10 endpoints
+   Setup, ``clk_conv``, slow       -0.012 ns, 1 endpoint (R26)      pre-corrector 0, ``s2_first`` to ``result_im[0]``
+   Clock insertion delay           3.18 ns mean (R26, slow)         target 2.0 ns; clk_conv 2.22 ns
    Abstract                        whole outline obstructed         keep-out included, must be cut for the PLL
    Supply taps                     five a rail                      IR figures hold only for these positions
    ==============================  ===============================  ====================================================

@@ -89,7 +89,7 @@ placement 248 s, detailed placement 121 s, tree 1,235 s, detour 1,150 s.
    Placement         -0.736 ns (29 endpoints)    same as R23: the fences are made after global placement; clk_conv -0.546 ns (8)
    Tree              -1.314 ns                   a 40-buffer rebuffer chain ``block_data[1]`` to ``shifted_held``; clk_conv -0.039 ns
    Detour            n/a                         99 chained rebuffers removed; 783 nets, 2,120 detour buffers (R23 715, 1,808)
-   Global route      -0.152 ns after repair      placement parasitics; 10 overflowing gcells (R23 none); 8 hold buffers
+   Global route      -0.152 ns after repair      setup repair's final figure, global-routing parasitics (R26: -0.089 ns); 10 overflowing gcells (R23 none); 8 hold buffers
    ================  ==========================  ====================================================
 
 The overflow lay in the solver's area (x 288 to 374 um, y 785 to 1,300 um),
@@ -165,3 +165,89 @@ whole-design figures on this estimate are rough (the detour buffers are
 timed as placed, before repair), but they do not show the fences costing
 the rest of the design slack; the cost is in the solver area's routing
 (section 3).
+
+5 Run R26
+=========
+
+R26 is one ``make signoff`` in a clean clone of commit 1094c15 at 8
+threads, from an empty build folder with a fresh HOME, started at 13:19 UTC
+beside R25 (which stopped at 15:40). Its stages to the filled GDS took
+16,431 s (4 hours 34 minutes): synthesis 86 s, global placement 279 s,
+detailed placement 134 s, tree 963 s, detour 825 s, global route 1,321 s,
+detailed route 4,041 s, ECO 8,111 s, finish 53 s, GDS 13 s, fill 588 s.
+The detailed route took 1.7 times R23's (2,353 s), with R25's global-route
+stage on one thread beside it for its first hour.
+
+.. table:: Run R26 by stage, flow's own timing at the slow corner
+
+   ======================  ==============  ============  ==========================================
+   Point                   Setup WNS       Hold WNS      Note
+   ======================  ==============  ============  ==========================================
+   Tree                    -1.036 ns       n/a           as R23; clk_conv -0.050 ns
+   Detour                  n/a             n/a           0 gcells over; 715 nets, 1,808 buffers
+   Global route            -1.066 ns       n/a           207 endpoints; clk_conv -0.809 ns (36)
+   ECO, extracted          -1.943 ns       -0.051 ns     fence step: 6 chains, 79 buffers removed
+   ECO after round 0       -0.642 ns       -0.005 ns     3,153 cells, 6,174 nets; 1 slew, 4 load
+   ECO after round 1       -0.366 ns       +0.025 ns     745 cells, 1,568 nets; no slew or load
+   ECO after round 2       -0.213 ns       +0.023 ns     152 cells, 317 nets; no slew or load
+   ======================  ==============  ============  ==========================================
+
+The ECO stage ran all three rounds without a crash. Sign-off's figures are
+in section 6.
+
+6 Sign-off of R26
+=================
+
+The sign-off command ran from 17:53 to 18:58 UTC (DRC the last, 3,746 s),
+and the views and the own checks until 19:14 UTC. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hakeon_iqc (not signed off): 27 passed; failed: clocks; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  clocks       21 of 22 items passed, 789 s
+           fail pending/*: nothing fails under the pending row hakeon_iqc:clocks: remove the row
+   OPEN  slack        55 of 57 items passed, 359 s
+           fail setup/func/slow_1p08V_125C: -0.21347 ns (at least 0), u_stat_store/g_macro[3].u_sram/read_data[15]$_DFF_P_/Q to u_stat_store/u_solver/shifted_held[1]$_DFF_P_/D; 14 of 20718 endpoints miss, by 0.9978 ns in all
+   PASS  drc          3 of 3 items passed, 3746 s
+
+.. table:: R26 against R22, sign-off figures
+
+   ===========================  =======================  =======================
+   Figure                       R22 (cf92c27)            R26 (1094c15)
+   ===========================  =======================  =======================
+   Setup, slow, func            -1.120 ns, 115 endp.     -0.213 ns, 14 endp.
+   TNS, func                    -64.71 ns                -0.998 ns
+   Hold, fast                   +0.027 ns                +0.029 ns
+   clk_core port skew           0.585 ns                 0.247 ns
+   Clock slew (typical)         102.6 ps                 129.0 ps
+   DRC                          1 marker (M2Fil.h)       none
+   NE window Metal2             24.69%                   25.84%
+   IR drop, worst rail          1.30%                    1.30%
+   Power, workload              71.97 mW                 70.90 mW
+   Logic cells                  79,830                   79,831
+   ===========================  =======================  =======================
+
+The clocks check passed every clock item and failed only because the
+pending row written for R22's port skew had nothing left under it; the row
+is taken out after this run. The worst setup path (``signoff_summary.txt``
+and the sign-off setup report, func mode, slow corner): the STAT3 read
+register's output (0.66 ns at 127 fF) passes eight detour buffers
+(``detour_327`` to ``detour_334``, 1.97 ns) round the STAT row, then the
+STAT store's read select, and in the solver an ``o21ai_1`` that drives
+69 fF at 1.07 ns of slew (0.47 ns, and 0.53 ns in the ``mux2_2`` after
+it), into ``shifted_held[1]`` at -0.213 ns. Next come the solver's
+``read_index_b[3]`` to ``target_word[20]``, ``[25]``, ``[27]`` and ``[18]``
+(-0.211 to -0.077 ns), and in clk_conv pre-corrector 0's ``s2_first`` to
+``result_im[0]`` (-0.012 ns).
+
+The own checks: ``check-targets`` passes with start utilization open
+(54.82%), ``check-keepout`` and ``check-density`` pass (north-east
+window: Metal2 25.84%, Activ 27.25%), the scan shift (9,482 flops, 8
+chains) and reset simulations pass, every ``-bad`` twin is rejected as it
+must be, and ``check-clocks`` fails on 62 items (``r26/check_clocks.txt``:
+clk_core mean insertion 3.180 ns, clk_conv 2.221 ns, SRAM clock pins 0.123
+to 0.973 ns ahead, 44 tree pins over 0.15 ns at the slow corner). The 13
+views were built and read back: the Liberty model's ``clk_core`` to
+``rsp_valid`` arc is 0.045 ns (slow) and 0.002 ns (typical) early and
+0.011 ns (fast) late against the netlist, within 0.10 ns. Results tables:
+``r26/results.rst``; routed picture: ``r26_routed.png``.

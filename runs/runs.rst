@@ -41,6 +41,9 @@ the slow corner, over both clocks.
    R21    159942a   det. route   -1.052 / +0.171 (i)   -20.38 / 0 (i)        n/a     0 (grt)     n/a    n/a
    R22    cf92c27   GDS          -1.120 / -0.030 (j)   -64.71 (both)         +0.027  0 (grt)     1      79,830, 1,599,718
    R23    0be7fd8   ECO, rd. 0   -1.943 (both, k)      n/a                   -0.051  0 (grt)     n/a    n/a
+   R24    f00f33b   global rt.   -0.152 (l)            n/a                   n/a     10 gc.      n/a    n/a
+   R25    ae1a7b9   global rt.   -0.152 (l)            n/a                   n/a     10 gc.      n/a    n/a
+   R26    1094c15   GDS          -0.213 / -0.012       -1.00 (both)          +0.029  0 (grt)     0      79,831, 1,601,449
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -123,6 +126,16 @@ the global-route stage at 0be7fd8 in the same build folder, and crashed in
 the detailed router during the ECO stage's first round: (k) the extracted
 routed database before repair, worst over both clocks, with the flow's own
 extraction; its hold is the same database's.
+
+R24 to R26 (``r24_eco_port_fences.rst``) try the port fences and the ECO
+stage's chain removal: (l) the final figure of the global-route stage's
+setup repair, on global-routing parasitics (R26's stage: -0.089 ns at the
+same point, -1.066 ns in the stage's report after hold and antenna repair). R24 (clean clone, 8 threads) was cut off
+in global routing when its machine was shut down; R25, the same flow from
+a clean clone, stopped there with GRT-0232 in antenna repair. R26 is one
+``make signoff`` from a clean clone of 1094c15 (no port fences) at 8
+threads with an empty build folder and a fresh HOME, R25 running beside it
+up to its stop; reports in ``r26/``, routed picture ``r26_routed.png``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R22. The

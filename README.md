@@ -10,50 +10,49 @@ Farrow timing loop, correlation, a merge into per-state statistics and a
 sequenced solver that writes smoothed coefficients back to the chain. The block
 is flat, in IHP SG13G2, with 14 SRAMs.
 
-![Routed layout of run R22](runs/r22_routed.png)
+![Routed layout of run R26](runs/r26_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit **1094c15**, built by run R26
+(`runs/r24_eco_port_fences.rst`, section 5): one `make signoff` in a clean
+clone of 1094c15 at 8 threads, from an empty build folder with a fresh
+HOME, started 2026-12-26 13:19 UTC; 4 hours 34 minutes of stages to the
+filled GDS, then the sign-off command (65 minutes, DRC the last), the views
+and the own checks (16 minutes); it ended at 19:14 UTC. **The block is not signed off.** The sign-off
+verdict was `SIGNOFF FAIL hakeon_iqc (not signed off): 27 passed; failed:
+clocks; open: slack`:
+
+- **clocks** failed only on its pending row: every clock item passed (21
+  of 21; clk_core port skew 0.247 ns against 0.5 ns, clock slew 129.0 ps),
+  and sign-off fails a pending row under which nothing fails. The row was
+  written for R22's port skew (0.585 ns) and is taken out after R26.
+- **slack** is open: setup -0.213 ns at the slow corner in func and mbist,
+  14 endpoints, 0.998 ns in all (STAT3 read data through eight detour
+  buffers into the solver's `shifted_held`, and the solver's
+  `read_index_b` to `target_word`; clk_conv -0.012 ns at one pre-corrector
+  endpoint). Hold meets at every corner (+0.029 ns fast).
+- DRC is clean (the shaped fill took out R22's M2Fil.h marker); LVS,
+  antennas, routing, electrical, IR drop (1.30%), the RTL check,
+  equivalence, gate-level BIST, bench, coverage and mutants pass.
+
+The views (GDS, abstract LEF, netlist, SPEF and Liberty per corner, SDC per
+mode, spare cell list) were built from R26's final database by its
+`make signoff` and read back (`doc/integration.rst`, section 6). The own
+checks' results and every miss with its cause are in the targets table and
+the open items below; the results tables are `runs/r26/results.rst`.
 
 ## Status
 
-The design is **not signed off**. The last sign-off run is R22
-(`runs/r21_r22_closure.rst`): one `make signoff` at 8 threads from a clean
-clone of commit cf92c27 with an empty build folder and a fresh HOME. Its
-verdict was SIGNOFF FAIL with 26 checks passed: DRC failed on M2Fil.h
-(Metal2 coverage under 25% in the north-east density window), and slack
-and clocks were open on the rows of `signoff/pending` that run R20 had
-left. Setup misses by 1.120 ns at the slow corner, 99 of its 115 failing
-endpoints behind the input `rsp_ready`, which global routing took about
-4 mm round the STAT row. The clocks check now fails only on clk_core port
-skew (0.585 ns against 0.5 ns, at the STAT1 read registers that end three
-scan chains), which the new clock slew split caused by cascading three
-buffers on the way to their channel tree; clock slew meets at 102.6 ps.
-Hold, electrical, LVS, IR drop, antennas, routing, the RTL check, equivalence, gate-level BIST,
-bench, coverage and mutants pass. `signoff/pending` lists slack and
-clocks with R22's figures; the M2Fil.h row was taken out with the shaped
-fill below. The table below gives R22's figures unless a row names another
+The design is **not signed off**. Since R22, the return link's skid
+register, the shaped fill of thin metal windows, the one-pass clock slew
+split and the ECO stage's chain removal (which ended R23's router crash)
+took setup from -1.120 to -0.213 ns, clk_core port skew from 0.585 to
+0.247 ns and DRC from one marker to none. Port fences for `rsp_ready`,
+`bb0_valid` and `bb1_valid` cleared their paths but overflowed global
+routing in the solver area (runs R24 and R25) and are not in the release.
+The figures below are R26's (commit 1094c15) unless a row names another
 run.
-
-R22 takes out the causes of R20's misses: the solver's bit length and the
-aligner's `msb_index` are halving searches instead of priority chains,
-each scan chain starts at its `scan_in` port, and the tree stage splits
-clock nets whose slew passes 0.2 ns at the slow corner. Those paths and
-the clock slew now pass, but the split costs the port skew above. The
-new netlist placed a little differently, and its global route needed 1,786 detour buffers (R20: 943), which is
-where `rsp_ready` went wrong. Run R20 (`runs/r20_carry_save.rst`, setup
--0.088 ns, no DRC marker) remains the run with the best setup figure; it
-was built in two make invocations.
-
-Since R22 (`runs/r23_return_link.rst`): the return link has an output and
-a skid register, so `rsp_ready` reaches 5 endpoints instead of 99 (interface
-specification, section 4.2; bench, coverage and mutants pass); a metal
-window still below 27% after tiling gets fill shaped to its free area,
-which took R22's north-east Metal2 window from 24.69% to 26.30% on R22's
-unfilled GDS; the clock slew split moves far loads only, in one pass, and
-all pins of a cell together; and the global-route stage holds the nets
-into clock gates for its repairs. Run R23, with all of these, reached the
-routed and extracted layout (setup -1.943 ns before repair, hold
--0.051 ns) and crashed in the detailed router during the ECO stage's first
-round, so it has no sign-off figures. The figures below are still R22's
-(commit cf92c27) unless a row names another run.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -63,35 +62,35 @@ register, design review C19).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 80,000; ceiling 160,000 | 79,830 logic cells at sign-off | R22 sign-off size check |
-| Starting utilization | 53% (outline frozen) | **54.79%**, open (carry-save correlator after the freeze; R19 53.88%) | R22 `check-targets` |
+| Standard cells | about 80,000; ceiling 160,000 | 79,831 logic cells at sign-off | R26 sign-off size check |
+| Starting utilization | 53% (outline frozen) | **54.82%**, open (carry-save correlator after the freeze; R19 53.88%) | R26 `check-targets` |
 | Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,100 um2, built by the floorplan script | R14 sign-off goals, `check-targets` |
 | Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R14 `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **setup -1.120 ns** (func and mbist, 115 endpoints, 64.71 ns; 99 behind `rsp_ready`; R20 -0.088 ns) | R22 sign-off, `runs/r22/signoff_summary.txt` |
-| Converter clock | 122.88 MHz at the slow corner | **-0.030 ns** (func, 9 endpoints in the pre-correctors, `s2_first` to `result_re`; R20 +0.033 ns) | R22 ECO database timed in the func mode with its extraction, `runs/r21_r22_closure.rst` |
-| Hold | every corner | +0.165 ns (slow), +0.081 ns (typical), +0.027 ns (fast) | R22 sign-off |
-| Clock port skew | 0.5 ns with macros | **0.585 ns** (clk_core, slow, 3 STAT1 read registers that end scan chains, behind three cascaded clock-split buffers); clk_conv 0.242 ns | R22 sign-off |
-| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.03 ns, within 0.62 ns; clk_conv 2.11 ns; SRAM pins 0.15 to 1.08 ns ahead; 18 tree pins over 0.15 ns** (59 failing items, slow corner); sign-off clock slew 102.56 ps (typical) passes | R22 `check-clocks` (`runs/r22/check_clocks.txt`), R22 sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.30% (worst rail, 14.1 mV) | R22 sign-off |
-| Power | reported | 71.97 mW (workload, slow corner) | R22 sign-off |
-| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R22 sign-off |
-| DRC | clean | **1 marker, M2Fil.h** in the north-east window (R20: no marker) | R22 sign-off |
-| Density | 35% global, 25% a window | **north-east window Metal2 24.69%** against 25%; every other layer and window within the limits (R20: Metal2 25.04%) | R22 `density_report.py` on the final GDS (`runs/r22/check_density.txt`) |
-| LVS, antennas | clean | clean | R22 sign-off |
-| Decap | at least 4% of the cell area | 13.76% (`check-targets` pass) | R22 `check-targets` |
-| Spares | within 150 um of every cell, about 2% | 117 groups, 1.85%, every cell within 140.2 um | R22 `check-targets` |
-| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R20 `check-targets` |
-| Scan | 8 chains, every flop but the spares | 9,448 flops shift through all 8 chains | R22 `scan_shift.sh` |
-| Reset | no unknown control output after reset | 8 of 8 known | R22 `reset_xsim.sh` |
+| Core clock | 137.5 MHz at the slow corner | **setup -0.213 ns** (func and mbist, 14 endpoints, 0.998 ns; STAT3 read data through eight detour buffers into the solver, and the solver's `read_index_b` to `target_word`; R22 -1.120 ns) | R26 sign-off, `runs/r26/signoff_summary.txt` |
+| Converter clock | 122.88 MHz at the slow corner | **-0.012 ns** (one endpoint, `s2_first` to `result_im[0]` in pre-corrector 0) | R26 sign-off setup report, func mode |
+| Hold | every corner | +0.095 ns (slow), +0.097 ns (typical), +0.029 ns (fast) | R26 sign-off |
+| Clock port skew | 0.5 ns with macros | 0.247 ns (clk_core, slow) | R26 sign-off |
+| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.18 ns, within 0.26 ns; clk_conv 2.22 ns, within 0.40 ns; SRAM pins 0.12 to 0.97 ns ahead; 44 tree pins over 0.15 ns** (62 failing items, slow corner); sign-off clock slew 129.0 ps passes | R26 `check-clocks` (`runs/r26/check_clocks.txt`), R26 sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.30% (worst rail, 14.1 mV) | R26 sign-off |
+| Power | reported | 70.90 mW (workload, slow corner) | R26 sign-off |
+| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R26 sign-off |
+| DRC | clean | clean (R22: 1 marker, M2Fil.h) | R26 sign-off |
+| Density | 35% global, 25% a window | every layer and window within the limits; north-east window Metal2 25.84% (R22 24.69%) | R26 `density_report.py` on the final GDS (`runs/r26/check_density.txt`) |
+| LVS, antennas | clean | clean | R26 sign-off |
+| Decap | at least 4% of the cell area | 13.52% (`check-targets` pass) | R26 `check-targets` |
+| Spares | within 150 um of every cell, about 2% | 115 groups, 1.82%, every cell within 140.4 um | R26 `check-targets` |
+| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R26 `check-targets` |
+| Scan | 8 chains, every flop but the spares | 9,482 flops shift through all 8 chains | R26 `scan_shift.sh` |
+| Reset | no unknown control output after reset | 8 of 8 known | R26 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
 | Correlation and solve | at most 3,150 core cycles a block | 1,094 | R20 sign-off goals |
-| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R22 sign-off |
-| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R22 sign-off gatesim, record |
-| RTL check | pass | passes on the final netlist (7 of 7) | R22 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R22's final database by its `signoff` target and read back; models 0.069 ns (slow), 0.023 ns (typical) and 0.002 ns (fast) early at `rsp_valid`, within 0.10 ns; not copied into the repository | R22 `make signoff`; R19's read-back in `doc/integration.rst`, section 6 |
-| Results tables | timing, IR, power, physical, BIST | `runs/r22/results.rst`, written by `scripts/results_tables.py` from R22's sign-off folder and reports; `runs/r20/results.rst` and `runs/r19/results.rst` for the earlier runs | `scripts/results_tables.py` |
+| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R26 sign-off |
+| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R26 sign-off gatesim, record |
+| RTL check | pass | passes on the final netlist (7 of 7) | R26 sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R26's final database by its `signoff` target and read back; models 0.045 ns (slow) and 0.002 ns (typical) early and 0.011 ns (fast) late at `rsp_valid`, within 0.10 ns; not copied into the repository | R26 `make signoff` |
+| Results tables | timing, IR, power, physical, BIST | `runs/r26/results.rst`, written by `scripts/results_tables.py` from R26's sign-off folder and reports; `runs/r22/results.rst` and earlier for the earlier runs | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -177,63 +176,36 @@ described in the specification.
 
 ## Open items
 
-`signoff/pending` holds the slack and clocks rows of run R22 and the
-starting utilization of the floorplan check. Its M2Fil.h row was taken out
-with the shaped fill (commit 138c0a7), which only the next sign-off run
-can confirm. These are the open items
-and next steps:
+`signoff/pending` holds the slack row of run R26 and the starting
+utilization of the floorplan check; the clocks row of R22 was taken out,
+since R26's clocks check passed every item and failed only on that row.
+These are the open items and next steps:
 
-- **Setup, clk_core (R22).** -1.120 ns on 115 endpoints, 64.71 ns in all.
-  99 of them are behind `rsp_ready`, which enters at the west edge between
-  the TX SRAM stack and the STAT row; global routing took it about 4 mm
-  round the STAT row to `u_command`, past nine detour buffers. In R20 the
-  same port missed by only 0.025 ns. Timing-driven global routing
-  (`-critical_nets_percentage 10`) gave the same route on R22's tree
-  database. The return link now has a skid register (commit 6cb1968): on
-  R23's global-route database `rsp_ready` reaches 5 endpoints (R22 99),
-  worst -0.384 ns at the skid register's clock gate on placement
-  parasitics, but the net still passes ten buffers (1.93 ns) because the
-  return registers sit with the rest of `u_command`. Next: a region for
-  the return registers beside the `rsp_*` pins, and plain enable registers
-  in place of their clock gates. R23's extracted routed database, before
-  repair, missed by 1.943 ns elsewhere (STAT1 reads through six detour
-  buffers into the merge adder, the solver into `u_capture_reader/state`,
-  and `orx_sel` to `tx_a_din` in clk_conv); R22's stood at -2.190 ns there.
-- **Converter clock (R22).** -0.030 ns on 9 pre-corrector endpoints
-  (`s2_first` to `result_re`), within the ECO's reach in R20 (+0.033 ns).
-- **Clock port skew (R22).** 0.585 ns against 0.5 ns at three STAT1 read
-  registers (3.474 ns against the mean of 2.889 ns), which end scan chains
-  5 to 7 and so drive `scan_out` (they did in R20 as well, at 0.296 ns).
-  Their channel tree now hangs behind three clock-split buffers within
-  35 um of each other: the tree stage's slew split cascaded on one net in
-  three rounds, because it moved near and far loads together. The split
-  now moves only far loads, in one pass (commit 2a87fcd); on R22's
-  placement its tree stage kept clk_core registers within 0.300 ns of the
-  mean against 0.490 ns (`runs/r21_r22_closure.rst`, section 5). No full
-  run has used it yet: R23's tree and detour stages ran with it (all pins
-  of a cell now move together), but R23 did not reach sign-off.
-- **Density (R22).** Metal2 at 24.69% against 25% in the north-east window (kit rule
-  M2Fil.h), listed in `signoff/pending`. R20 met it at 25.04% and R19
-  missed at 24.91%. The window is 35% keep-out and every 50 um tile outside
-  it holds 31 to 46% Metal2 already, so the margin depends on the route.
-  Since then a metal window below 27% after tiling gets fill shaped to its
-  free area (commits 138c0a7 to ff4a591): on R22's unfilled GDS the window
-  came to 26.30% Metal2 and 26.22% Metal3, with no fill-rule marker by a
-  KLayout probe; no finished run has used it yet, so the pending row stays
-  with R22's figure.
-- **Starting utilization (R22).** 54.79% against 53% within a point (R20 54.75%),
-  because the carry-save accumulators add 35,894 um2 of cells after the
-  outline was frozen by the die-area goal. Listed as open in
-  `signoff/pending`.
-- **Clock budget (R22, as in R14, R17, R19 and R20).** `check-clocks`
-  fails on 59 items: clk_core mean insertion 3.03 ns against 2.0 ns (R20
-  3.07 ns), registers up to 0.62 ns from the mean, clk_conv 2.11 ns, SRAM
-  clock pins 0.15 to 1.08 ns ahead of their registers against 0.5 to
-  0.9 ns, and 18 tree pins over 0.15 ns of slew at the slow corner. Tree
-  trials on R10's placement (`runs/r10_clock_trials.rst`) and trunk trials
-  on R14's placement (`runs/r14_clock_trunk.rst`, best 2.26 ns with
-  placement parasitics) did not meet it. The BIST gate's tree across the
-  die sets a floor near 2.1 ns for the registers round the SRAMs.
+- **Setup, clk_core (R26).** -0.213 ns on 14 endpoints, 0.998 ns in all,
+  in func and mbist. The worst path runs from the STAT3 read register
+  `u_stat_store/g_macro[3].u_sram/read_data[15]` through eight detour
+  buffers (1.97 ns of wire round the STAT row) and an `o21ai_1` at
+  1.07 ns of slew into the solver's `shifted_held[1]`; the next is the
+  solver's `read_index_b[3]` to `target_word[20]` (-0.211 ns). R23's
+  extracted database had the same STAT read path at the top. The ECO
+  stage's three rounds took -1.943 ns to -0.213 ns and were still gaining.
+- **Converter clock (R26).** -0.012 ns at one pre-corrector endpoint
+  (`s2_first` to `result_im[0]`), as in R22 (-0.030 ns).
+- **Starting utilization (R26).** 54.82% against 53% within a point
+  (R22 54.79%), because the carry-save accumulators add 35,894 um2 of
+  cells after the outline was frozen by the die-area goal. Listed as open
+  in `signoff/pending`.
+- **Clock budget (R26, as in every run since R14).** `check-clocks` fails
+  on 62 items: clk_core mean insertion 3.18 ns against 2.0 ns, clk_conv
+  2.22 ns, SRAM clock pins 0.12 to 0.97 ns ahead of their registers
+  against 0.5 to 0.9 ns (the BIST clock pins 0.12 to 0.48 ns), and 44 tree
+  pins over 0.15 ns of slew at the slow corner (worst 0.431 ns at the
+  root's input buffer `wire38768`). Registers are within 0.26 ns of the
+  clk_core mean and 0.40 ns of the clk_conv mean. Tree trials on R10's
+  placement (`runs/r10_clock_trials.rst`) and trunk trials on R14's
+  placement (`runs/r14_clock_trunk.rst`, best 2.26 ns with placement
+  parasitics) did not meet it. The BIST gate's tree across the die sets a
+  floor near 2.1 ns for the registers round the SRAMs.
 - **Port fences.** Fencing the cones of `rsp_ready`, `bb0_valid` and
   `bb1_valid` beside their pins took their paths from -1.2 to -1.7 ns to
   +1.7 to +2.4 ns on the detour database (placement parasitics), but
@@ -242,14 +214,15 @@ and next steps:
   minutes (`runs/r24_eco_port_fences.rst`). The release flow leaves the
   fence list empty; the solver area's routing demand must come down
   before the fences can go back.
-- **One `make signoff` from a clean checkout.** R22 was one, at 8
-  threads: 3 hours 5 minutes of stages to the filled GDS (R21 ran beside
-  it for the first hour), 47 minutes for the sign-off command, and 17
-  minutes for the views and the own checks, 4 hours 9 minutes in all. Its
-  `signoff` target failed on the sign-off verdict and on `check-clocks`
-  and `check-density`; `check-targets` (one open item), `check-keepout`,
-  the scan shift and reset simulations and every `-bad` twin passed.
-- **Decap share.** Decap is 13.8% of the cell area in R22 (14.3% in R20), three times the
+- **One `make signoff` from a clean checkout.** R26 was one, at 8
+  threads: 4 hours 34 minutes of stages to the filled GDS (the detailed
+  route took 67 minutes, with R25's global-route stage beside it, and the
+  ECO stage 2 hours 15 minutes), 65 minutes for the sign-off command
+  and 16 for the views and the own checks (13:19 to 19:14 UTC). Its `signoff` target
+  failed on the sign-off verdict and on `check-clocks`; `check-targets`
+  (one open item), `check-keepout`, `check-density`, the scan shift and
+  reset simulations and every `-bad` twin passed.
+- **Decap share.** Decap is 13.5% of the cell area in R26 (13.8% in R22), three times the
   5% aim, because every window that the estimate puts below 26% Activ keeps
   all its decap. Leakage and area were not judged against that.
 - **Buffer chains before the ECO stage.** Setup repair in the tree and
@@ -265,7 +238,7 @@ and next steps:
   (30 nets partly annotated). The views now keep them (commit c2e05ee), and
   `make views` from R14's final database then built and read back all 13
   views. That build ran apart from R14's `make signoff`.
-- **Release 1.0** is not declared: the block is not signed off.
+- **Release 1.0** is declared at commit 1094c15 on run R26 with the misses above; the block is not signed off.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
