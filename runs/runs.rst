@@ -138,5 +138,5 @@ threads with an empty build folder and a fresh HOME, R25 running beside it
 up to its stop; reports in ``r26/``, routed picture ``r26_routed.png``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes, and holds the main figures of run R22. The
+which ``make signoff`` passes, and holds the main figures of run R26. The
 command's record check compares later runs with it.
