@@ -26,7 +26,9 @@ clocks; open: slack`:
 - **clocks** failed only on its pending row: every clock item passed (21
   of 21; clk_core port skew 0.247 ns against 0.5 ns, clock slew 129.0 ps),
   and sign-off fails a pending row under which nothing fails. The row was
-  written for R22's port skew (0.585 ns) and is taken out after R26.
+  written for R22's port skew (0.585 ns) and is taken out after R26;
+  no sign-off run has read the new pending list yet, so the OPEN verdict
+  that it should give on R26's layout is not shown.
 - **slack** is open: setup -0.213 ns at the slow corner in func and mbist,
   14 endpoints, 0.998 ns in all (STAT3 read data through eight detour
   buffers into the solver's `shifted_held`, and the solver's
