@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 
 include flow/config.mk
 include flow/eco.mk
+include flow/eco_more.mk
 include flow/views.mk
 
 BUILD  := build/$(DESIGN_NAME)
@@ -56,6 +57,7 @@ $(eval $(call stamp,detour,$(BUILD)/9_cts.odb flow/detour.tcl flow/fastroute.tcl
 $(eval $(call stamp,grt,$(BUILD)/10_detour.odb flow/global_route.tcl flow/hold_nets.tcl flow/fill_corridors.tcl flow/antennas.tcl flow/fastroute.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/antennas.tcl flow/fastroute.tcl scripts/cell_activ.py flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/hold_nets.tcl flow/antennas.tcl flow/buffer_chains.tcl flow/fence_loads.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco_more,$(BUILD)/$(ECO_MORE_FROM).odb flow/eco_more.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))
@@ -68,7 +70,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco final gds
+.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco eco-more final gds
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 macros:    $(BUILD)/3_macros.odb
@@ -83,6 +85,7 @@ detour:    $(BUILD)/10_detour.odb
 grt:       $(BUILD)/10_grt.odb
 route:     $(BUILD)/11_drt.odb
 eco:       $(BUILD)/12_eco.odb
+eco-more:  $(BUILD)/$(ECO_MORE_STAGE).odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 
@@ -115,6 +118,7 @@ $(eval $(call stage,10_detour,detour,detour))
 $(eval $(call stage,10_grt,grt,global_route))
 $(eval $(call stage,11_drt,drt,detail_route))
 $(eval $(call stage,12_eco,eco,eco))
+$(eval $(call stage,$(ECO_MORE_STAGE),eco_more,eco_more))
 $(eval $(call stage,final,finish,finish))
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -283,11 +287,11 @@ check-keepout-bad: $(BUILD)/final.gds
 	 fi
 	@echo "check_keepout_gds rejected the broken GDS, as it must"
 
-# Clock budget of the floorplan specification on the ECO stage's extracted
-# parasitics, at the slow and fast corners
+# Clock budget of the floorplan specification on the last ECO stage's
+# extracted parasitics, at the slow and fast corners
 .PHONY: check-clocks
-check-clocks: $(BUILD)/12_eco.odb
-	CLOCK_REPORT_STAGE=12_eco $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/check_clocks.rpt
+check-clocks: $(BUILD)/$(FINISH_FROM).odb
+	CLOCK_REPORT_STAGE=$(FINISH_FROM) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/check_clocks.rpt
 
 check-density: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/density_report.py $(BUILD)/final.gds $(BUILD)/reports/check_density.rpt
