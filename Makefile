@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 include flow/config.mk
 include flow/eco.mk
 include flow/eco_more.mk
+include flow/eco_straight.mk
 include flow/views.mk
 
 BUILD  := build/$(DESIGN_NAME)
@@ -58,6 +59,7 @@ $(eval $(call stamp,grt,$(BUILD)/10_detour.odb flow/global_route.tcl flow/hold_n
 $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/antennas.tcl flow/fastroute.tcl scripts/cell_activ.py flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/hold_nets.tcl flow/antennas.tcl flow/buffer_chains.tcl flow/fence_loads.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco_more,$(BUILD)/$(ECO_MORE_FROM).odb flow/eco_more.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco_straight,$(BUILD)/$(ECO_STRAIGHT_FROM).odb flow/eco_straight.tcl flow/straighten.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/eco_straight.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))
@@ -70,7 +72,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco eco-more final gds
+.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco eco-more eco-straight final gds
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 macros:    $(BUILD)/3_macros.odb
@@ -86,6 +88,7 @@ grt:       $(BUILD)/10_grt.odb
 route:     $(BUILD)/11_drt.odb
 eco:       $(BUILD)/12_eco.odb
 eco-more:  $(BUILD)/$(ECO_MORE_STAGE).odb
+eco-straight: $(BUILD)/$(ECO_STRAIGHT_STAGE).odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 
@@ -119,6 +122,7 @@ $(eval $(call stage,10_grt,grt,global_route))
 $(eval $(call stage,11_drt,drt,detail_route))
 $(eval $(call stage,12_eco,eco,eco))
 $(eval $(call stage,$(ECO_MORE_STAGE),eco_more,eco_more))
+$(eval $(call stage,$(ECO_STRAIGHT_STAGE),eco_straight,eco_straight))
 $(eval $(call stage,final,finish,finish))
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
