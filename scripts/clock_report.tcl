@@ -258,9 +258,35 @@ foreach scene $::env(CORNERS) {
   }
 }
 
+# A miss of the budget that stands in signoff/pending under the key
+# clock_budget (a key without a colon, as the floorplan check reads its
+# own) is reported as open; a listed budget that passes fails, so that its
+# row is removed. CLOCK_REPORT_PENDING names another file for the check's
+# own test.
+set pending_file signoff/pending
+if {[info exists ::env(CLOCK_REPORT_PENDING)]} {
+  set pending_file $::env(CLOCK_REPORT_PENDING)
+}
+set listed 0
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^clock_budget\s} $line]} {
+      set listed 1
+    }
+  }
+  close $file
+}
+
 puts ""
-if {[llength $failures] > 0} {
+if {[llength $failures] > 0 && $listed} {
+  puts "clock report: OPEN, [llength $failures] items (listed in $pending_file as clock_budget)"
+} elseif {[llength $failures] > 0} {
   puts "clock report: FAIL, [llength $failures] items"
   exit 1
+} elseif {$listed} {
+  puts "clock report: FAIL, every item passes but $pending_file lists clock_budget, so the row must go"
+  exit 1
+} else {
+  puts "clock report: PASS"
 }
-puts "clock report: PASS"
