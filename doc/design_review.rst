@@ -249,3 +249,8 @@ requirements and plan as the first review.
      - high
      - The chains are removed in the fence step, before ``global_route -start_incremental`` and before any detailed route in the session; each chain's driver is joined to its loads inside the window and routed with the fence nets; the repair rounds remove no chain.
      - the ECO stage of the fix on R23's routed database: round 0 routed without a crash (setup -1.943 to -0.642 ns, hold -0.051 to -0.005 ns); run R26's ECO stage ran three rounds without a crash, to -0.213 ns and +0.023 ns
+   * - C21
+     - The detour stage buffers each net along its global route, and where that route went round the congested solver area the buffers hold the detour through detailed routing. In run R27 every failing setup path ran through such runs: the solver's ``read_index_b[3]`` reached loads 613 um away through ``detour_792`` to ``detour_799`` by a 3,725 um course, and the same path's ``detour_1765`` to ``detour_1773`` took 4,030 um for 483 um. Three further ECO rounds, which only size and swap, left setup at -0.210 ns.
+     - high
+     - A third ECO stage (floorplan specification, section 6.10) takes the runs of detour buffers on paths below 0 ns whose stages add up to at least twice the straight distance out of the routed database, buffers their nets every 400 um on the straight line from driver to load, leaves a run alone where that line crosses a macro, and then runs the ECO round while a miss remains.
+     - trial on R26's ECO database with the paths below +0.15 ns (46 runs): detailed routing stalled near 351 violations, not taken; trial on R27's database with the failing paths only: the three solver nets routed clean, a STAT read net across STAT3 left 12 Metal5 shorts, hence the macro rule; run R28: -0.210 to -0.005 ns after the straightening and +0.004 ns after the second round, sign-off setup +0.0043 ns and SIGNOFF PASS (runs/r27_eco_stages.rst); the solver area's routing demand, which is the cause, is not changed, and the margin is 4 ps

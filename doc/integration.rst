@@ -14,22 +14,26 @@ section 6. The ports, packets and registers are given in the interface
 specification, and the floorplan in the floorplan sections of the design
 specification.
 
-The block is not signed off. Release 1.0 is commit 1094c15 and its run
-R26, one ``make signoff`` from a clean checkout; its results tables
-(timing per mode and corner, IR drop and power, physical figures and BIST)
-are in the run record's results file for R26, written by
-``scripts/results_tables.py``. R26 gave setup -0.213 ns at the slow corner
-(14 endpoints), hold +0.029 ns at the fast corner, IR drop 1.30% on the
-worse rail, 70.90 mW, clock slew 129.0 ps at the typical corner, clk_core
-port skew 0.247 ns, no DRC marker, and 13 views read back with the Liberty
-model within 0.045 ns of the netlist. Figures marked R19, R14 or R08 in
+Run R28 (commit 2b941de) gave SIGNOFF PASS with 29 checks passed, but
+it was not one ``make signoff`` from a clean checkout: it continued R26's
+build folder, whose stages up to the ECO stage have the same inputs at
+2b941de, and ran only the second and third ECO stages, the finishing
+stages, the sign-off command, the views and the own checks (run records
+R27 and R28). R28 gave setup +0.0043 ns at the slow corner (clk_conv
++0.058 ns), hold +0.028 ns at the fast corner, IR drop 1.30% on the worse
+rail, 70.89 mW, clock slew 128.9 ps at the typical corner, clk_core port
+skew 0.239 ns and no DRC marker; its results tables are in the run
+record's results file for R28, written by ``scripts/results_tables.py``,
+and its views are those that section 6 describes, built from R28's final
+database. Release 1.0 remains commit 1094c15 and its clean run R26
+(setup -0.213 ns, not signed off). Figures marked R26, R19, R14 or R08 in
 the sections below come from earlier runs and are kept where no later run
-was read for them; they were not measured again on R26.
+was read for them; they were not measured again on R28.
 
 The return link has an output and a skid register since R22, so a
 held-off link keeps two words besides the event queue and ``cmd_ready``
 rises one cycle after the edge that accepts a response's last word
-(interface specification, section 4.2). R26 is built from that RTL.
+(interface specification, section 4.2). R26 and R28 are built from that RTL.
 
 1 Placement
 ===========
@@ -487,10 +491,9 @@ before the ECO, or it will fail on the used cell.
 8 Known limitations
 ===================
 
-The block is not signed off. The sign-off command's verdict on R26 was
-SIGNOFF FAIL with 27 checks passed: setup is open (listed as pending), and
-the clocks check failed only on a pending row left from R22, with every
-clock item passing. The open items that concern integration are listed
+The sign-off command's verdict on R28 was SIGNOFF PASS with 29 checks
+passed, on a layout that was not built by one clean ``make signoff``
+(see the introduction). The open items that concern integration are listed
 below.
 
 .. table:: Known limitations
@@ -498,10 +501,11 @@ below.
    ==============================  ===============================  ====================================================
    Item                            Figure                           Note
    ==============================  ===============================  ====================================================
-   Setup, ``clk_core``, slow       -0.213 ns, 14 endpoints (R26)    STAT3 read data through eight detour buffers into
-                                                                    the solver; R20 -0.088 ns on 10 endpoints
-   Setup, ``clk_conv``, slow       -0.012 ns, 1 endpoint (R26)      pre-corrector 0, ``s2_first`` to ``result_im[0]``
-   Clock insertion delay           3.18 ns mean (R26, slow)         target 2.0 ns; clk_conv 2.22 ns
+   Setup margin, ``clk_core``      +0.0043 ns (R28, slow)           STAT3 read data into the solver's
+                                                                    ``shifted_held``; a top-level clock uncertainty
+                                                                    above the block's 0.218 ns takes it away
+   Clock insertion delay           3.19 ns mean (R28, slow)         target 2.0 ns; clk_conv 2.22 ns; listed as open
+   Clean build                     not yet                          R28 continued R26's build folder; R29 runs
    Abstract                        whole outline obstructed         keep-out included, must be cut for the PLL
    Supply taps                     five a rail                      IR figures hold only for these positions
    ==============================  ===============================  ====================================================

@@ -549,7 +549,23 @@ routed again.
 Changed nets are estimated from placement, and every other net keeps its
 extracted parasitics. A buffered net is seen as a straight tree until it is
 routed, so the block is extracted again after each round, and a second round
-runs while a miss or violation remains. Filler cells then close the rows, and metal
+runs while a miss or violation remains.
+
+A second ECO stage runs the same round on the first stage's database, up
+to three more times while setup, hold or a design rule still misses, with
+setup repair aimed at +0.05 ns because each round's routing gives back part
+of what its repair reports. A third ECO stage then takes out every run of
+detour buffers on a path below 0 ns whose stages add up to at least twice
+the straight distance from the run's driver to the path's load after it:
+the detour stage buffers a net along its global route, and where that route
+went round the congested solver area, the buffers keep the detour through
+detailed routing. The joined net gets an ``sg13g2_buf_8`` every 400 um on
+the straight line from driver to load, moved along the line off the macros,
+and each of its loads goes on the nearest stage. A run whose straight line
+crosses a macro is left alone, since over the SRAMs Metal5 carries the
+macro grid's straps. The removal is done by database edits before the
+incremental routing window opens, and every load is connected again inside
+it. Up to two ECO rounds follow while a miss remains. Filler cells then close the rows, and metal
 fill is added by the platform's rules and taken out of the keep-out again
 before the GDS is streamed with the kit's cell and SRAM layouts.
 

@@ -44,6 +44,8 @@ the slow corner, over both clocks.
    R24    f00f33b   global rt.   -0.152 (l)            n/a                   n/a     10 gc.      n/a    n/a
    R25    ae1a7b9   global rt.   -0.152 (l)            n/a                   n/a     10 gc.      n/a    n/a
    R26    1094c15   GDS          -0.213 / -0.012       -1.00 (both)          +0.029  0 (grt)     0      79,831, 1,601,449
+   R27    2b49c6e   GDS (m)      -0.210 / +0.058       -0.61 / 0             +0.028  0 (grt)     0      79,831, 1,602,545
+   R28    2b941de   GDS (m)      +0.004 / +0.058       0 / 0                 +0.028  0 (grt)     0      79,831, 1,602,015
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -137,6 +139,15 @@ a clean clone, stopped there with GRT-0232 in antenna repair. R26 is one
 threads with an empty build folder and a fresh HOME, R25 running beside it
 up to its stop; reports in ``r26/``, routed picture ``r26_routed.png``.
 
+R27 and R28 (``r27_eco_stages.rst``) add the second and third ECO stages:
+(m) each continues R26's build folder in a clean clone of its commit, so
+the stages up to the ECO stage are R26's (their inputs are unchanged) and
+only the new stages, the finishing stages and the sign-off command ran.
+R28's stages ran at 26c94e4, and its clone moved to 2b941de, which only
+takes the setup row out of ``signoff/pending``, before the sign-off
+command ran. R28 is the first run with SIGNOFF PASS; reports in ``r28/``,
+routed picture ``r28_routed.png``.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes, and holds the main figures of run R26. The
+which ``make signoff`` passes, and holds the main figures of run R28. The
 command's record check compares later runs with it.

@@ -181,7 +181,8 @@ if "clocks" in report["checks"]:
                           f"{match[2]} ns", f"{match[3]} of {match[4]}"])
 
 clock_text = read_report("check_clocks.rpt")
-clock_verdict = re.search(r"^clock report: (PASS|FAIL, (\d+) items)$", clock_text, re.M)
+clock_verdict = re.search(r"^clock report: (PASS|FAIL, (\d+) items|OPEN, (\d+) items \(listed in .*\))$",
+                          clock_text, re.M)
 if not clock_verdict:
     fail("check_clocks.rpt has no verdict line")
 clock_rows = []
@@ -217,7 +218,12 @@ if skew_rows:
     table("Port register skew", ["Mode", "Corner", "Clock", "Skew", "Limit", "Registers over"], skew_rows)
 else:
     paragraph("The sign-off report holds no port skew items.")
-clock_result = "passes" if clock_verdict[1] == "PASS" else f"fails on {clock_verdict[2]} items"
+if clock_verdict[1] == "PASS":
+    clock_result = "passes"
+elif clock_verdict[2]:
+    clock_result = f"fails on {clock_verdict[2]} items"
+else:
+    clock_result = f"misses {clock_verdict[3]} items, an open item listed in signoff/pending"
 paragraph(f"Insertion delay and skew of each clock are taken from the flow's clock report "
           f"(check_clocks.rpt), which {clock_result}.")
 table("Clock trees", ["Clock", "Corner", "Registers", "Mean insertion", "Insertion range", "Skew"],
