@@ -51,7 +51,9 @@ worst path did not move in rounds 1 and 2: it is the solver's
 ``read_index_b[3]`` to ``target_word[20]``, whose stages all take 0.1 to
 0.26 ns. The stage took 3,821 s.
 
-Sign-off of R27 (``make signoff``, 8 threads, 20:35 to 22:27 UTC):
+Sign-off of R27 (its ``make signoff`` at 8 threads: the stage ended at 20:36 UTC, the
+filled GDS at 20:50, the sign-off command at 22:03 and the views and own
+checks at 22:24):
 ``SIGNOFF OPEN hakeon_iqc (not signed off): 28 passed; open: slack``. It is
 the first sign-off run to read the pending list without R22's clocks row,
 and the clocks check passed all 21 items. Setup -0.210 ns in func and
@@ -104,7 +106,7 @@ solver's result logic to output ports.
 incremental routing window opens, puts new ``sg13g2_buf_8`` buffers every
 400 um on the straight line from the driver to the path's load (moved
 along the line off the macros), puts each load on the nearest stage, and
-routes, extracts and reports as an ECO round does. Both trials ran by hand
+routes, extracts and reports as an ECO round does. Both trials ran as probe scripts outside the flow
 at 6 threads.
 
 - **Trial 1, R26's ECO database, paths below +0.15 ns:** 46 runs, 397
