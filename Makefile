@@ -28,7 +28,7 @@ OPENROAD    = openroad -no_init -no_splash -exit
 SIGNOFF     = signoff run signoff/$(DESIGN_NAME).toml
 
 SDC_FILES   = $(wildcard flow/sdc/*)
-FLOW_COMMON = flow/config.mk flow/load.tcl $(SDC_FILES)
+FLOW_COMMON = flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC_FILES)
 
 # ============================================================================
 # Content stamps
@@ -167,8 +167,20 @@ $(BUILD)/8_dpl.def: $(BUILD)/8_dpl.odb
 
 timing-func: $(BUILD)/reports/8_dpl_func_timing.rpt
 
-$(BUILD)/reports/8_dpl_func_timing.rpt: $(BUILD)/8_dpl.odb flow/report_func.tcl $(SDC_FILES)
+$(BUILD)/reports/8_dpl_func_timing.rpt: $(BUILD)/8_dpl.odb flow/report_func.tcl flow/wire_rc.tcl $(SDC_FILES)
 	$(OPENROAD) flow/report_func.tcl 2>&1 | tee $(LOGS)/8_dpl_func.log
+
+# Wire RC of the flow's estimates (flow/wire_rc.tcl), fitted to the routed
+# database of a finished run: make wire-rc WIRE_RC_FROM=<its build folder>
+# WIRE_RC_RUN=<its name>. The file is committed; the flow never rewrites it.
+.PHONY: wire-rc
+wire-rc:
+	@test -n "$(WIRE_RC_FROM)" -a -n "$(WIRE_RC_RUN)" || { echo "wire-rc: set WIRE_RC_FROM and WIRE_RC_RUN"; exit 1; }
+	test -s $(WIRE_RC_FROM)/11_drt_slow.spef || \
+	  BUILD_DIR=$(abspath $(WIRE_RC_FROM)) EXTRACT_STAGE=11_drt $(OPENROAD) flow/extract.tcl
+	WIRE_RC_ODB=$(WIRE_RC_FROM)/11_drt.odb WIRE_RC_SPEF=$(WIRE_RC_FROM)/11_drt_slow.spef \
+	  WIRE_RC_RUN=$(WIRE_RC_RUN) WIRE_RC_OUT=flow/wire_rc.tcl \
+	  openroad -python -no_splash -exit scripts/wire_rc_fit.py
 
 $(BUILD)/placed.png: $(STAMPS)/image.sha1
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/8_dpl.def -rd png_file=$@ -rd width=1600

@@ -20,6 +20,11 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's RC comes from a correlation on small designs, where
+  # Metal5 is sparse: it gives Metal5 0.086 fF/um, and R26's routed block
+  # extracted 0.218 fF/um there, so that the global-route estimate was 1.8 ns
+  # short of the routed block's slack. The flow's own fit replaces it.
+  source $::env(FLOW_DIR)/wire_rc.tcl
 }
 
 # The flow's RC settings leave smaller via resistances in the database than

@@ -10,6 +10,7 @@ read_db $::build/8_dpl.odb
 read_libraries
 read_sdc $::env(FLOW_DIR)/sdc/hakeon_iqc_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement
 
 set reports $::build/reports
