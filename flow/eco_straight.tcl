@@ -43,7 +43,6 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format full_cloc
   > $build/reports/${stage}_before_setup.rpt
 
 protect_clock_network
-puts "eco straight: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
 set extracted $from
 set runs [straighten_find $::env(STRAIGHTEN_SLACK) $::env(STRAIGHTEN_RATIO)]
 if {[llength $runs] > 0} {
@@ -59,6 +58,10 @@ if {[llength $runs] > 0} {
     > $build/reports/${stage}_straight_setup.rpt
 }
 
+# Nets into clock gates, and the buffer chains that drive them, are held
+# for the rounds' design repair only: the straightening takes buffers out
+# by odb edits, which a held net refuses (ODB-0372).
+puts "eco straight: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
 set rounds 0
 while {$rounds < $::env(ECO_STRAIGHT_ROUNDS) &&
        ($violations > 0 || $setup < 0.0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {

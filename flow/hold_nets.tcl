@@ -23,7 +23,43 @@ proc hold_nets_into {pattern} {
       $net setDoNotTouch 1
       lappend ::held_repair_nets $net
       incr count
+      incr count [hold_buffer_tree $net]
     }
+  }
+  return $count
+}
+
+# Setup repair's rebuffering restructures the whole buffer tree below the
+# driver it starts from and checks only that driver's net, so it stopped
+# run R30's global-route stage with ODB-0372 when it took
+# u_capture_reader/_1108_/A off net30711, a held net behind the buffer
+# place30713 (its other load is the GATE pin of u_command's taken gate).
+# The nets up the buffer and inverter chain that drives a held net are
+# held too, up to the first other driver, so that no rebuffering reaches it.
+proc hold_buffer_tree {net} {
+  set count 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL" || [$input isDoNotTouch] || [$input getSigType] ne "SIGNAL"} {
+      break
+    }
+    $input setDoNotTouch 1
+    lappend ::held_repair_nets $input
+    incr count
+    set net $input
   }
   return $count
 }
