@@ -254,3 +254,13 @@ requirements and plan as the first review.
      - high
      - A third ECO stage (floorplan specification, section 6.10) takes the runs of detour buffers on paths below 0 ns whose stages add up to at least twice the straight distance out of the routed database, buffers their nets every 400 um on the straight line from driver to load, leaves a run alone where that line crosses a macro, and then runs the ECO round while a miss remains.
      - trial on R26's ECO database with the paths below +0.15 ns (46 runs): detailed routing stalled near 351 violations, not taken; trial on R27's database with the failing paths only: the three solver nets routed clean, a STAT read net across STAT3 left 12 Metal5 shorts, hence the macro rule; run R28: -0.210 to -0.005 ns after the straightening and +0.004 ns after the second round, sign-off setup +0.0043 ns and SIGNOFF PASS (runs/r27_eco_stages.rst); the solver area's routing demand, which is the cause, is not changed, and the margin is 4 ps
+   * - C22
+     - The flow estimated wires with the platform's RC figures, a correlation on small designs that gives Metal5 0.086 fF/um. Run R26's routed block extracted 0.218 fF/um on Metal5 at the slow corner, where global routing puts the long nets: its global-route stage ended at -0.16 ns, the extracted routed block read -1.94 ns (an ``sg13g2_nand4_1`` in the solver took 2.0 ns into 476 um of Metal5 and 136 fF), and the three ECO stages spent 4.5 hours on what the earlier repairs had not seen, so that one clean run took about 8.5 hours, longer than a working session.
+     - high
+     - The flow's estimates take RC figures fitted to the routed block (floorplan specification, section 6.10): ``scripts/wire_rc_fit.py`` writes ``flow/wire_rc.tcl`` from R26's routed database and extraction, and every stage sources it after the platform's file.
+     - on R26's global-route database (run record R30, section 2): clk_core -1.07 ns with the platform's figures and -1.61 ns with the fitted ones on placement parasitics, -0.78 and -2.29 ns on global-route parasitics, against -1.94 ns extracted after detailed routing; run R30 (run record R30, section 3)
+   * - C23
+     - The global-route stage and the ECO stages hold the nets into the clock gates during repair. Setup repair's rebuffering starts from a driver whose net is free and restructures the buffer tree below it, and odb refuses to move a pin off a held net: run R30's global-route stage stopped with ODB-0372 on its first repair iteration (``u_capture_reader/_1108_/A`` on ``net30711``, driven by the buffer ``place30713`` from the solver's ``blk_taken``; its other load is the GATE pin of ``u_command/u_taken_gate``). R26 had not met such a path.
+     - high
+     - The nets up the buffer and inverter chain that drives a held net are held too, up to the first other driver, so that every rebuffering that could reach a held net starts from a held net and is skipped; the third ECO stage holds them after its straightening (floorplan specification, section 6.10).
+     - on R30's detour database: 179 nets held, ``blk_taken`` among them; runs R31 and R32 (run record R30, section 3)

@@ -473,6 +473,21 @@ in the flow.
 6.10 Routing, decap and fill
 ----------------------------
 
+Every stage before extraction judges timing on estimated wires. Their
+resistance and capacitance are the flow's own (``flow/wire_rc.tcl``), fitted
+by ``scripts/wire_rc_fit.py`` (``make wire-rc``) to a routed database and its
+slow-corner extraction: each signal net's routed length on each layer and
+its via count against its extracted capacitance and resistance, by least
+squares. Fitted to run R26's routed block (33,512 nets, 4.39 m of wire),
+Metal2 to Metal5 take 0.44 ohm/um and 0.138, 0.184, 0.182 and 0.218 fF/um
+at the slow corner's scale, each via 20.1 ohm, and the placement estimate
+1.08 ohm/um and 0.206 fF/um (nets over 300 um, vias included). The
+platform's figures, a correlation on small designs, give Metal5 0.086 fF/um
+and the placement estimate 2.07 ohm/um and 0.173 fF/um; with them R26's
+global-route stage ended at -0.16 ns and its extracted routed block read
+-1.94 ns, and the ECO stages spent 4.5 hours on the difference. The fit is
+taken again when the floorplan or the routing layers change.
+
 Signals route on Metal2 to Metal5. Global routing reduces the capacity of
 Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%. From global
 routing on, every clock gate and clock net is marked dont_touch, so that
@@ -537,7 +552,12 @@ router in its pin access (run R23, three starts). The design rules and then setu
 the extracted parasitics, where setup repair only sizes cells and swaps
 pins, since its buffer move built such chains again. Design repair holds
 the nets into the clock gates (it stops with RSZ-3006 when it tries to
-buffer in front of a held pin), and rounds after the first keep 15% slew
+buffer in front of a held pin), together with the nets up the buffer and
+inverter chain that drives each of them, since setup repair's rebuffering
+restructures the whole buffer tree below the driver it starts from and
+checks only that driver's net (ODB-0372 in run R30's global-route stage,
+which holds the same nets); the third ECO stage holds them only after its
+straightening, which takes buffers out by database edits. Rounds after the first keep 15% slew
 and load margins. Design repair judges a net by its own straight estimate,
 so the driver of every net that is still over its slew or load limit on the
 extracted parasitics then gets the next drive strength of its cell family,

@@ -1,0 +1,141 @@
+..  ==========================================================================
+..  r30_wire_rc.rst    Run R30: wire RC of the flow's estimates
+..  ==========================================================================
+
+=============================================
+Run R30: wire RC of the flow's estimates
+=============================================
+
+Run R26's clean ``make signoff`` took 4 hours 34 minutes to the filled GDS,
+and R27 and R28 added two ECO stages of 64 and 75 minutes; with 70 minutes
+of sign-off and about 20 of views and own checks, one clean run of the
+flow that signed off in R28 takes about 8.5 hours. A working session is
+eight hours, so no clean run of that flow can finish in one (run R29, the
+clean run of 2b941de, was stopped by the end of the session that started
+it, in detailed routing). Three quarters of the ECO time went on setup that
+the stages before routing had not seen: R26's global-route stage ended its
+repair at -0.16 ns on global-route parasitics, and the ECO stage's first
+extraction of the routed block read -1.943 ns. This record gives the cause,
+the change (commit fcb06d3) and run R30, the clean run with it.
+
+1 Cause: the platform's wire RC
+===============================
+
+Probe ``runs/r30/probe_paths.tcl`` read R26's routed database
+(``11_drt``) with the flow's extraction at the slow corner and listed the
+worst paths stage by stage, with each net's routed length by layer read
+from the database's wires and its capacitance from the SPEF. The worst,
+-1.966 ns into ``u_stat_store/merge_save_sum[28]``, runs from a STAT1 read
+register through six detour buffers (0.31 to 0.51 ns each). The second,
+-1.840 ns into ``u_capture_reader/state[0]``, has one stage of 2.016 ns:
+``u_stat_store/u_solver/_18676_`` (``sg13g2_nand4_1``) drives net
+``_11432_``, 476 um of routed wire of which 453 um on Metal5, 12 vias,
+136 fF and 451 ohm extracted. The platform's RC file gives Metal5
+0.086 fF/um, so the global-route estimate saw about 40 fF of Metal5 wire
+there.
+
+The platform's figures come from a correlation on small designs (its file
+names aes, gcd, ibex, riscv32i and spi), where Metal5 carries few wires.
+In this block global routing puts the long nets on Metal5, which carries a
+third of the signal wire. ``scripts/wire_rc_fit.py`` fits the resistance and
+capacitance per um of each layer and per via to R26's routed block: every
+signal net with 20 um or more of routed wire (33,512 nets, 4.39 m), its
+length on each layer and its via count from the database against its
+extracted capacitance and summed resistance, by least squares. Capacitance
+stays at the slow corner's scale (the nominal rules times 1.12), where
+setup is judged.
+
+.. table:: Wire RC, platform file and fit to R26's routed block (slow corner)
+
+   =========  ======  ==========================  ==========================
+   Layer      Share   Platform (ohm/um, fF/um)    Fit (ohm/um, fF/um)
+   =========  ======  ==========================  ==========================
+   Metal2     14.6%   2.535, 0.169                0.437, 0.138
+   Metal3     32.2%   1.543, 0.183                0.440, 0.184
+   Metal4     21.0%   0.631, 0.166                0.435, 0.182
+   Metal5     32.2%   0.684, 0.086                0.440, 0.218
+   Via1-4     n/a     2.0 ohm                     20.09 ohm (LEF 20)
+   Placement  n/a     2.073, 0.173                1.076, 0.206
+   =========  ======  ==========================  ==========================
+
+The placement row of the fit is the mean over the 4,203 nets of more than
+300 um, vias included. The fit gives every metal layer the resistance that
+the technology LEF's 0.103 ohm a square gives a 0.21 um wire (0.49 ohm/um)
+within 11%, and every via the LEF's 20 ohm. The platform's figures put
+five times that resistance on Metal2 and a tenth of it on each via, and
+less than half the capacitance on Metal5.
+
+2 The fitted figures on R26's global-route database
+===================================================
+
+Probe ``runs/r30/probe_estimates.tcl`` read R26's global-route database
+(``10_grt``) and timed it, func and test paths together as the flow does,
+at the slow corner, with each set of figures: on placement parasitics, and
+on global-route parasitics after routing it again globally (the probe's
+route, not the stage's, so the platform figure differs from the stage's
+-0.16 ns). Lines in ``runs/r30/probe_estimates.txt``.
+
+.. table:: clk_core setup on R26's global-route database (slow corner)
+
+   ==========================  ==================  ==================
+   Parasitics                  Platform RC         Fitted RC
+   ==========================  ==================  ==================
+   Placement estimate          -1.066 ns, 207      -1.611 ns, 431
+   Global-route estimate       -0.778 ns, 101      -2.285 ns, 502
+   Extracted, routed (11_drt)  -1.943 ns           n/a
+   ==========================  ==================  ==================
+
+The routed figure is the ECO stage's first extraction of R26's routed
+block, which no estimate enters. With the platform's figures both estimates were 0.9 to 1.2 ns optimistic;
+with the fitted ones placement is 0.33 ns optimistic and global route
+0.34 ns pessimistic. Each stage's repair now works on a figure near the
+routed block's.
+
+3 Runs R30, R31 and R32
+=======================
+
+Run R30 is one ``make signoff`` in a clean clone of fcb06d3 at 8 threads,
+from an empty build folder with an empty HOME, started 01:41 UTC on
+2026-12-27, while run R29's second invocation ran at a lower priority
+(``nice`` 10) beside it. Its stages with the fitted figures, against R26's
+with the platform's (each stage's own report, slow corner; the two sets
+of figures read different parasitics, so only the routed figures compare):
+
+.. table:: R30 against R26 by stage, flow's own timing
+
+   ==================  ===================================  ===================================
+   Stage               R26 (platform RC)                    R30 (fitted RC)
+   ==================  ===================================  ===================================
+   Placement           clk_core -0.736 ns (29), 2,570,322   clk_core -0.875 ns (106), 2,583,502
+                       um2                                  um2
+   Tree                clk_core -1.036 ns (24)              clk_core -1.522 ns (41), clk_conv
+                                                            +0.085 ns
+   Detour              715 nets, 1,808 buffers, worst       627 nets, 1,352 buffers, worst
+                       ratio 21.6, no gcell over            ratio 12.9, 3 gcells over
+   ==================  ===================================  ===================================
+
+R30's global-route stage then stopped in its first setup repair iteration:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 426 out of 426 (100.00%) violating endpoints...
+          0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -2.918 | -145.3 | -195.5 | 426 | u_stat_store/u_solver/read_index_b\[2\]$_DFFE_PN0P_/D
+   [ERROR ODB-0372] Attempt to disconnect iterm u_capture_reader/_1108_/A of dont_touch net net30711
+   Error: global_route.tcl, 62 ODB-0372
+
+``net30711`` is held because its other load is the GATE pin of
+``u_command/u_taken_gate``; it is driven by the buffer ``place30713`` from
+the solver's ``blk_taken``, which is free. Rebuffering from
+``blk_taken``'s driver restructured the tree below it and reached the held
+net. Commit c036558 holds the chain up to the first other driver as well
+(design review C23).
+
+Run R31 is one ``make signoff`` in a clean clone of c036558 at 8 threads,
+from an empty build folder with an empty HOME, started 03:17 UTC. Run R32
+runs the same commit on a copy of R30's build folder (synthesis to the
+detour stage, whose inputs c036558 leaves unchanged; the stamps were
+checked by a ``make detour`` that ran nothing), so that the global-route,
+routing and ECO figures of the change come about an hour before R31's.
+R32 is not a clean run.
+
+(Figures follow as the runs reach each stage.)
