@@ -549,8 +549,10 @@ edits once extracted parasitics are loaded, EST-0104.) The chains go at
 this step, before the session routes anything: removed in the first repair
 round, after the step had been routed in the same session, they crashed the
 router in its pin access (run R23, three starts). The design rules and then setup and hold are repaired on
-the extracted parasitics, where setup repair only sizes cells and swaps
-pins, since its buffer move built such chains again. Design repair holds
+the extracted parasitics, where setup repair only sizes cells, since its
+buffer move built such chains again, and a pin swap on a load of a held net
+takes the pin off that net, which odb refuses (ODB-0372, runs R30 and R32
+in the global-route stage, whose setup repair sizes and buffers only). Design repair holds
 the nets into the clock gates (it stops with RSZ-3006 when it tries to
 buffer in front of a held pin), together with the nets up the buffer and
 inverter chain that drives each of them, since setup repair's rebuffering

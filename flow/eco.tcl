@@ -202,7 +202,9 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   # Slow stages on the failing paths are sized or buffered on the
   # extracted parasitics first (size_drivers.tcl), since setup repair
   # judges what it touches by a straight estimate.
-  # Setup repair only sizes and swaps here. Its buffer move rebuilt the
+  # Setup repair only sizes here. Pin swaps take a load's pin off its net,
+  # which odb refuses on the held nets into the clock gates (ODB-0372 in
+  # run R30's global-route stage). Its buffer move rebuilt the
   # correlator's chains within one round (R14: 27 rebuffer cells again from
   # the driver whose chain of 23 had just been removed, WNS -0.504 to
   # -0.665 ns), and those paths have over 1.8 ns of hold slack at every
@@ -221,7 +223,7 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
-    -sequence "sizeup,swap"
+    -sequence "sizeup"
   size_up_electrical
 
   # Decap fills every row of the windows that are short of Activ, so a new

@@ -5,7 +5,7 @@
 
 # The round is the ECO stage's round (eco.tcl, "Repair"), written as a
 # procedure so that the second ECO stage can run it on the first stage's
-# database: sizing and swapping for setup and hold, design repair with the
+# database: sizing for setup and hold, design repair with the
 # margins of the later rounds, slow stages sized or buffered on the
 # extracted parasitics, decap cleared beside each changed cell, legalizing,
 # and the nets of every new, resized or moved cell routed again. eco.tcl
@@ -61,7 +61,7 @@ proc eco_repair_round {label stage extracted setup_margin hold_margin} {
   repair_timing -setup -hold \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
-    -sequence "sizeup,swap"
+    -sequence "sizeup"
   size_up_electrical
 
   # Decap in the rows of each changed cell, within its own width and 5 um

@@ -54,12 +54,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # less wire delay and so more hold to repair.
 # Netlist changes made outside an incremental window crash its end.
 # Setup repair may not unbuffer here, because it judges a removal on a
-# straight estimate and would undo the detour buffers.
+# straight estimate and would undo the detour buffers. Nor may it swap
+# pins: the nets into the clock gates stay held, and swapping the inputs of
+# a load on a held net takes its pin off that net, which odb refuses
+# (ODB-0372, run R30, u_capture_reader/_1108_/A on net30711; R32 again with
+# the chains above the held nets held too). Buffering checks the net it
+# starts from and so leaves the held nets alone.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_timing -setup \
   -setup_margin $::env(GRT_SETUP_MARGIN) \
-  -sequence "sizeup,swap,buffer"
+  -sequence "sizeup,buffer"
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -10,7 +10,7 @@
 # through detour_792 to detour_799 by way of x = 1,548 um and back to
 # x = 101 um (about 3.3 mm, 1.3 ns), and the same path's detour_1765 to
 # detour_1773 take a 490 um span round by (1,454, 1,561) um (1.55 ns). The
-# ECO rounds only size and swap, and cannot shorten a route.
+# ECO rounds only size, and cannot shorten a route.
 #
 # On every path below the slack limit, each run of detour buffers whose
 # stages add up to at least STRAIGHTEN_RATIO times the straight distance
