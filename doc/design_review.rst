@@ -260,7 +260,7 @@ requirements and plan as the first review.
      - The flow's estimates take RC figures fitted to the routed block (floorplan specification, section 6.10): ``scripts/wire_rc_fit.py`` writes ``flow/wire_rc.tcl`` from R26's routed database and extraction, and every stage sources it after the platform's file.
      - on R26's global-route database (run record R30, section 2): clk_core -1.07 ns with the platform's figures and -1.61 ns with the fitted ones on placement parasitics, -0.78 and -2.29 ns on global-route parasitics, against -1.94 ns extracted after detailed routing; run R30 (run record R30, section 3)
    * - C23
-     - The global-route stage and the ECO stages hold the nets into the clock gates during repair. Setup repair's rebuffering starts from a driver whose net is free and restructures the buffer tree below it, and odb refuses to move a pin off a held net: run R30's global-route stage stopped with ODB-0372 on its first repair iteration (``u_capture_reader/_1108_/A`` on ``net30711``, driven by the buffer ``place30713`` from the solver's ``blk_taken``; its other load is the GATE pin of ``u_command/u_taken_gate``). R26 had not met such a path.
+     - The global-route stage and the ECO stages hold the nets into the clock gates during repair, and odb refuses to move a pin off a held net. Run R30's global-route stage stopped with ODB-0372 in its first setup repair iteration: ``u_capture_reader/_1108_/A`` was taken off ``net30711``, driven by the buffer ``place30713`` from the solver's ``blk_taken``, whose other load is the GATE pin of ``u_command/u_taken_gate``. ``_1108_/A`` was on the failing path, and swapping the inputs of a load moves its pins between nets. R26 had not met such a path.
      - high
-     - The nets up the buffer and inverter chain that drives a held net are held too, up to the first other driver, so that every rebuffering that could reach a held net starts from a held net and is skipped; the third ECO stage holds them after its straightening (floorplan specification, section 6.10).
-     - on R30's detour database: 179 nets held, ``blk_taken`` among them; runs R31 and R32 (run record R30, section 3)
+     - Setup repair in the global-route stage sizes and buffers only, and in the ECO stages sizes only: no pin swap where nets are held (floorplan specification, section 6.10). Buffering checks the net it starts from. A first fix, taken on the guess that rebuffering had reached the held net from a free driver, holds the nets up the buffer and inverter chain that drives each held net too (commit c036558); run R32 stopped at the same pin with it, so it did not address the cause, and it stays as a guard.
+     - R30's detour database: 179 nets held with the chains, ``blk_taken`` among them; R32 stopped as R30 did (run record R30, section 3); runs R33 and R34 on the fix

@@ -555,11 +555,10 @@ takes the pin off that net, which odb refuses (ODB-0372, runs R30 and R32
 in the global-route stage, whose setup repair sizes and buffers only). Design repair holds
 the nets into the clock gates (it stops with RSZ-3006 when it tries to
 buffer in front of a held pin), together with the nets up the buffer and
-inverter chain that drives each of them, since setup repair's rebuffering
-restructures the whole buffer tree below the driver it starts from and
-checks only that driver's net (ODB-0372 in run R30's global-route stage,
-which holds the same nets); the third ECO stage holds them only after its
-straightening, which takes buffers out by database edits. Rounds after the first keep 15% slew
+inverter chain that drives each of them, as a guard against rebuffering
+that starts from a free driver above a held net; the third ECO stage holds
+them only after its straightening, which takes buffers out by database
+edits. Rounds after the first keep 15% slew
 and load margins. Design repair judges a net by its own straight estimate,
 so the driver of every net that is still over its slew or load limit on the
 extracted parasitics then gets the next drive strength of its cell family,

@@ -29,13 +29,11 @@ proc hold_nets_into {pattern} {
   return $count
 }
 
-# Setup repair's rebuffering restructures the whole buffer tree below the
-# driver it starts from and checks only that driver's net, so it stopped
-# run R30's global-route stage with ODB-0372 when it took
-# u_capture_reader/_1108_/A off net30711, a held net behind the buffer
-# place30713 (its other load is the GATE pin of u_command's taken gate).
-# The nets up the buffer and inverter chain that drives a held net are
-# held too, up to the first other driver, so that no rebuffering reaches it.
+# Rebuffering checks only the net of the driver it starts from, and may
+# restructure buffers below it. As a guard, the nets up the buffer and
+# inverter chain that drives a held net are held too, up to the first other
+# driver. (Added for run R30's ODB-0372 in the global-route stage, which
+# came from a pin swap instead: see global_route.tcl.)
 proc hold_buffer_tree {net} {
   set count 0
   while {1} {
