@@ -125,17 +125,30 @@ R30's global-route stage then stopped in its first setup repair iteration:
 
 ``net30711`` is held because its other load is the GATE pin of
 ``u_command/u_taken_gate``; it is driven by the buffer ``place30713`` from
-the solver's ``blk_taken``, which is free. Rebuffering from
-``blk_taken``'s driver restructured the tree below it and reached the held
-net. Commit c036558 holds the chain up to the first other driver as well
-(design review C23).
+the solver's ``blk_taken``, which is free. Taking it for rebuffering from
+``blk_taken``'s driver, commit c036558 held the chain up to the first
+other driver as well.
 
-Run R31 is one ``make signoff`` in a clean clone of c036558 at 8 threads,
-from an empty build folder with an empty HOME, started 03:17 UTC. Run R32
-runs the same commit on a copy of R30's build folder (synthesis to the
-detour stage, whose inputs c036558 leaves unchanged; the stamps were
-checked by a ``make detour`` that ran nothing), so that the global-route,
-routing and ECO figures of the change come about an hour before R31's.
-R32 is not a clean run.
+Run R31 was one ``make signoff`` in a clean clone of c036558, started
+03:17 UTC. Run R32 ran the same commit on a copy of R30's build folder
+(synthesis to the detour stage, whose inputs c036558 leaves unchanged; a
+``make detour`` on the copy ran nothing), so that the global-route figures
+would come an hour before R31's. R32's global-route stage stopped on the
+same line and pin as R30's, with ``blk_taken`` held. The move was a pin
+swap: ``_1108_/A`` is on the failing path, and swapping a load's inputs
+takes its pins off their nets. Commit 5d7f2b7 lets setup repair size and
+buffer only in the global-route stage and size only in the ECO stages,
+where nets are held (design review C23). R31 was stopped in its tree stage
+at 03:47, since it would have stopped as R32 did.
+
+While stopping R31, a ``pkill`` on ``make signoff`` also ended the make of
+run R29's second invocation (its ECO stage's OpenROAD session went on,
+without the make that would have run the later stages). R29 is not
+continued.
+
+Run R33 is one ``make signoff`` in a clean clone of 5d7f2b7 at 8 threads,
+from an empty build folder with an empty HOME, started 03:47 UTC. Run R34
+runs 5d7f2b7 on a copy of R30's build folder, as R32 did, for the earlier
+figures; it is not a clean run.
 
 (Figures follow as the runs reach each stage.)
