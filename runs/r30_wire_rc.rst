@@ -151,4 +151,42 @@ from an empty build folder with an empty HOME, started 03:47 UTC. Run R34
 runs 5d7f2b7 on a copy of R30's build folder, as R32 did, for the earlier
 figures; it is not a clean run.
 
-(Figures follow as the runs reach each stage.)
+R33's stages reproduced R34's: the detour database of R33 is the same
+file as R30's, byte for byte (``cmp``), and R33's global-route stage gave
+the same figures as R34's. R33 was stopped at 05:44 UTC in detailed
+routing, after its global-route stage, so that R34 had the machine: at the
+stage times of these runs a clean run of the new flow could not have
+finished within the session, while R34, an hour ahead, could show the
+routed and ECO figures.
+
+.. table:: R33 and R34 against R26 after routing (slow corner)
+
+   ==============================  ===============================  ===============================
+   Point                           R26 (platform RC)                R33 and R34 (fitted RC)
+   ==============================  ===============================  ===============================
+   Global-route repair, end        -0.089 ns (7 endpoints)          -0.870 ns (38 endpoints)
+   Global-route stage, end         -0.16 ns (global-route est.)     -1.24 ns (global-route est.)
+   Stage report (placement est.)   -1.066 ns (207), clk_conv        -0.679 ns (66), clk_conv
+                                   -0.809 ns (36)                   -0.247 ns (2)
+   Gcells over after global route  0                                29 (limit 100)
+   Detailed route                  no violation                     no violation, 154 antenna nets
+                                                                    before repair, 0 after
+   Extracted, routed (probe)       -1.966 ns                        -1.328 ns (R34)
+   ==============================  ===============================  ===============================
+
+The routed figures are probe ``runs/r30/probe_paths.tcl`` on each routed
+database, with the flow's own SDC (func and test paths together) at the
+slow corner (listings ``runs/r30/probe_paths_r26_routed.txt`` and
+``probe_paths_r34_routed.txt``; their "routed -1" column is a failed read
+of the wire length in Tcl, and is not a figure). With the fitted RC the
+routed block is 0.64 ns better before any ECO repair, and the estimate of
+the global-route stage's end (-1.24 ns) now lies on the pessimistic side
+of the routed -1.33 ns. The worst routed path is the same chain as R26's
+second: the solver's ``block_data[40]`` through ``_18676_``
+(``sg13g2_nand4_1``, which has no stronger twin, 1.456 ns into 343 um)
+and ``blk_taken`` (``place30713``) into ``u_capture_reader/state``. The
+repairs before routing neither buffered that net nor restructured the
+path, which crosses from the solver to the capture reader in about
+7 ns of logic.
+
+(Figures follow as R34 reaches each stage.)

@@ -46,6 +46,12 @@ the slow corner, over both clocks.
    R26    1094c15   GDS          -0.213 / -0.012       -1.00 (both)          +0.029  0 (grt)     0      79,831, 1,601,449
    R27    2b49c6e   GDS (m)      -0.210 / +0.058       -0.61 / 0             +0.028  0 (grt)     0      79,831, 1,602,545
    R28    2b941de   GDS (m)      +0.004 / +0.058       0 / 0                 +0.028  0 (grt)     0      79,831, 1,602,015
+   R29    2b941de   stopped      n/a                   n/a                   n/a     n/a         n/a    n/a
+   R30    fcb06d3   tree stage   -1.522 / +0.085 (n)   -27.97 / 0 (n)        n/a     3 (det.)    n/a    2,583,502 (dpl)
+   R31    c036558   stopped      n/a                   n/a                   n/a     n/a         n/a    n/a
+   R32    c036558   detour       as R30                as R30                n/a     3 (det.)    n/a    as R30
+   R33    5d7f2b7   global rt.   -0.679 / -0.247 (n)   -22.52 / -0.37 (n)    n/a     29 gc.      n/a    n/a
+   R34    5d7f2b7   det. route   -1.328 (both, o)      n/a                   n/a     29 gc.      n/a    n/a
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -151,3 +157,19 @@ routed picture ``r28_routed.png``.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes, and holds the main figures of run R28. The
 command's record check compares later runs with it.
+
+R29 to R34 (``r30_wire_rc.rst``). R29, one ``make signoff`` of 2b941de
+from an empty build folder, was stopped by the end of its session in
+detailed routing; its second invocation on the same folder was ended by
+mistake in its ECO stage. R30 to R34 run the flow with the wire RC fitted
+to R26's routed block: (n) the stage's own report on placement parasitics
+with the fitted RC, which reads more pessimistic than the platform's
+figures of the rows above. R30 and R32 stopped in the global-route stage
+with ODB-0372 (a pin swap on a load of a held net); R31, a clean run of
+c036558, was stopped in its tree stage since it would have stopped as
+R32 did; R32 and R34 ran on copies of R30's build folder up to the detour
+stage (not clean runs). R33 is a clean run of 5d7f2b7, stopped in
+detailed routing after its stages had matched R34's. (o) R34's routed
+database before any ECO repair, with the flow's extraction and SDC at the
+slow corner (R26's routed database gave -1.966 ns the same way).
+
