@@ -30,14 +30,34 @@ R26's clean run. Only the second and third ECO stages, the finishing
 stages, the sign-off command, the views and the own checks ran. R28's
 stages ran at commit 26c94e4, and its clone was moved to 2b941de, which
 only takes the setup row out of `signoff/pending`, before the sign-off
-command read it. Run R29, one `make signoff` of 2b941de from an empty
-build folder, was started at 23:02 UTC on 2026-12-26; at R26's to R28's
-stage times it needs about 8.5 hours (4 hours 34 minutes of R26's stages
-to the filled GDS, 2 hours 19 minutes for the two new ECO stages, 70
-minutes of sign-off and about 20 for the views and own checks), and it had
-not finished when this README was written. Until a clean run
-gives the same verdict, the closure target (one clean `make signoff` with
-SIGNOFF PASS and the own checks passing) stays open.
+command read it. A clean run of that flow takes about 8.5 hours at 8
+threads (R26's stages to the filled GDS 4 hours 34 minutes, the two later
+ECO stages 2 hours 19 minutes, sign-off 70 minutes, views and own checks
+about 20), longer than the eight hours of a working session. Run R29, the
+clean run of 2b941de, was stopped by the end of the session that started
+it (in detailed routing); its second invocation was ended by mistake in
+its ECO stage and is not continued. The closure target (one clean `make
+signoff` with SIGNOFF PASS and the own checks passing) stays open.
+
+**The flow at the head of main is not R28's.** Three quarters of the ECO
+time went on setup that the stages before routing had not seen: with the
+platform's wire RC (Metal5 0.086 fF/um, where R26's routed block extracts
+0.218), R26's global-route stage ended at -0.16 ns and its routed block
+read -1.94 ns. Commit fcb06d3 gives the flow's estimates RC figures fitted
+to R26's routed block (`flow/wire_rc.tcl`, written by
+`scripts/wire_rc_fit.py`; design review C22; `runs/r30_wire_rc.rst`), and
+commit 5d7f2b7 lets setup repair swap no pins where nets into the clock
+gates are held (C23: runs R30 and R32 stopped in global routing with
+ODB-0372). No run of that flow has reached sign-off yet:
+run R33, the clean run of 5d7f2b7 started at 03:47 UTC on 2026-12-27,
+matched run R34 (the same commit on a copy of R30's build folder up to the
+detour stage; R33's detour database is the same file as R30's) through
+global routing and was then stopped in detailed routing, so that R34 had the
+machine. R34's routed block read -1.328 ns before any ECO repair (R26's
+-1.966 ns by the same probe); its ECO stage was running when this README
+was written (`runs/r30_wire_rc.rst`, section 3). At R34's stage times a
+clean run of the new flow still takes longer than a session unless its
+ECO stages are short.
 
 R28's `make signoff` then built the 13 views and read them back, and ran
 the own checks; its `signoff` target ended without a failure (00:38 UTC
@@ -130,6 +150,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make synth` ... `make place` | synthesis, then floorplan, macros, pins, power grid, scan, global and detailed placement, each saving a database in `build/hakeon_iqc/` |
 | `make cts` ... `make gds` | spares, clock trees with SRAM channel entries, the detour stage (BIST clock buffers and buffers along nets that the router takes round macros), global routing and repair, decap and detailed routing, the ECO stage with repair rounds, a second ECO stage with more rounds (`make eco-more`), a third that buffers detoured nets on failing paths again on the straight line and repairs (`make eco-straight`), fillers, the GDS and its tiled Activ and metal fill |
 | `make timing-func` | placed timing in the func mode |
+| `make wire-rc WIRE_RC_FROM=<build folder> WIRE_RC_RUN=<run>` | fits the wire RC of the flow's estimates to a finished run's routed database and its extraction, and writes `flow/wire_rc.tcl` (committed; the flow never rewrites it) |
 | `make check-floorplan` | holds the placed design to the floorplan targets; `make check-floorplan-bad` shows it failing on a broken database |
 | `make ci` | the flow through placement and the checks, as CI runs it |
 | `bash .ci/run` | CI: the test command, `make ci`, `signoff --early` on the placed database, the floorplan check, and the scan shift and reset simulations on the placed netlist |
@@ -198,6 +219,8 @@ described in the specification.
 | Second ECO stage: up to three more repair rounds on the ECO stage's database, setup repair aimed at +0.05 ns | 2b49c6e | run R27 (`runs/r27_eco_stages.rst`): -0.213 to -0.210 ns, 15 to 7 failing endpoints, clk_conv met |
 | Third ECO stage: runs of detour buffers on failing setup paths taken out and their nets buffered on the straight line (not across a macro), then repair rounds | 77f7abd | two trials on R26's and R27's ECO databases (section 3 of the record); run R28: -0.210 to +0.004 ns on the flow's extraction |
 | Clock budget in `signoff/pending` after three recorded attempts; `check-clocks` reports a listed miss as open | 26c94e4 | clock report on R26's ECO database: OPEN when listed, FAIL when not listed, FAIL when listed and passing |
+| Wire RC of the flow's estimates fitted to the routed block (design review C22) | fcb06d3 | probes on R26's routed and global-route databases (`runs/r30_wire_rc.rst`, sections 1 and 2); runs R30 to R34 |
+| Nets up the buffer chain into a held net held too; setup repair swaps no pins where nets are held (C23) | c036558, 5d7f2b7 | R30 and R32 stopped with ODB-0372 before; R34's global-route stage repaired past that point |
 
 ## Open items
 
@@ -208,12 +231,30 @@ starting utilization of the floorplan check and the clock budget of
 passed with it gone. These are the open items and next steps:
 
 - **One `make signoff` from a clean checkout with SIGNOFF PASS.** R28
-  passed on a copy of R26's build folder (section Sign-off). Run R29, the
-  clean run of 2b941de, was started at 23:02 UTC; a clean run takes about
-  8.5 hours at 8 threads, longer than a working session, so it must start a
-  session or go on in a kept build folder, and the flow should get faster
-  (the three ECO stages took 4 hours 34 minutes in R26 to R28: the
-  straightening could come before the first ECO stage's rounds).
+  passed on a copy of R26's build folder (section Sign-off). R28's flow
+  takes about 8.5 hours from a clean checkout, longer than a working
+  session; R29, its clean run, did not finish. The flow at the head of
+  main fits the estimates' wire RC to the routed block (C22), which took
+  the routed block from -1.97 to -1.33 ns before ECO repair (R34); run
+  R33, its clean run, was stopped after global routing in favour of R34
+  (section Sign-off). Until a clean run of one commit gives SIGNOFF PASS,
+  this target stays open, and R28's layout stays the signed-off one. The
+  next clean run must start a session, and the flow must reach sign-off
+  within about six hours: the worst routed path of R34, as of R26, runs
+  through the solver's `_18676_` (`sg13g2_nand4_1`, no stronger twin)
+  into 343 um of wire (1.46 ns), a net with one load, which sizing cannot
+  mend and which setup repair's buffer move skips (by the OpenROAD source
+  read for this, `BufferMove.cc`, a stored version); the ECO stage's slow-stage
+  step buffers such stages, and run before routing (on global-route
+  parasitics) it would take them off before the router sees them. That
+  was not tried.
+- **Flow at the head of main not yet through sign-off.** The fitted RC
+  makes the global-route estimate about 0.34 ns pessimistic on R26's
+  database (it was 1.2 ns optimistic), which costs repair area and may
+  raise congestion (R34's global route left 29 gcells over, R26's none);
+  the fit was taken from one routed block and is taken again when the
+  floorplan or the routing layers change. Setup repair swaps no pins in the
+  global-route and ECO stages, which R26 to R28 did.
 - **Setup margin (R28).** +0.0043 ns at the slow corner, on the STAT3 read
   path into the solver's `shifted_held[1]`. The runs of detour buffers
   that the third ECO stage leaves alone, where the straight line crosses a
