@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antennas.tcl
 source $::env(FLOW_DIR)/hold_nets.tcl
+source $::env(FLOW_DIR)/size_drivers.tcl
 set ::clock_tree_built 1
 load_stage 10_detour
 set_propagated_clock [all_clocks]
@@ -65,6 +66,16 @@ global_route -start_incremental -allow_congestion
 repair_timing -setup \
   -setup_margin $::env(GRT_SETUP_MARGIN) \
   -sequence "sizeup,buffer"
+# A driver with no stronger twin before a long net with one load is left
+# alone by both moves (the buffer move skips a net with one load): R34's
+# worst routed path (-1.33 ns) ran through the solver's sg13g2_nand4_1
+# _18676_ into 343 um (1.46 ns). The ECO stage's slow-stage step sizes such
+# drivers or buffers them here too, on global-route parasitics; on R34's
+# global-route database it took clk_core from -1.24 to -0.42 ns there
+# (117 stages, 79 sized, 50 buffered).
+set ::size_drivers_prefix grt
+fix_slow_stages [expr {$::env(GRT_SETUP_MARGIN) + $::env(ECO_SLOW_STAGE_SLACK)}] \
+  $::env(ECO_SLOW_STAGE_DELAY) $::env(ECO_SLOW_STAGE_SLEW) $::env(ECO_SLOW_STAGE_PATHS)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -85,6 +85,11 @@ proc size_up_electrical {} {
   return $sized
 }
 set ::size_drivers_count 0
+# Buffers take this prefix: eco in the ECO stages, grt in the global-route
+# stage, whose names the ECO stages' count does not see.
+if {![info exists ::size_drivers_prefix]} {
+  set ::size_drivers_prefix eco
+}
 
 # A buffer of ECO_DRIVE_BUFFER beside a driver takes over the loads of the
 # net on its output pin. Nets with a port are left alone (empty result).
@@ -94,7 +99,7 @@ proc insert_drive_buffer {db_inst mterm_name} {
   if {[llength [$net getBTerms]] > 0} {
     return ""
   }
-  set name eco_drive_[incr ::size_drivers_count]
+  set name ${::size_drivers_prefix}_drive_[incr ::size_drivers_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)] $name]
   $buffer setLocation {*}[$db_inst getLocation]
   $buffer setPlacementStatus PLACED
@@ -124,7 +129,7 @@ proc insert_stage_buffer {db_inst mterm_name} {
   if {[llength [$net getBTerms]] > 0} {
     return ""
   }
-  set name eco_stage_[incr ::size_drivers_count]
+  set name ${::size_drivers_prefix}_stage_[incr ::size_drivers_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_DRIVE_BUFFER)] $name]
   $buffer setLocation {*}[$db_inst getLocation]
   $buffer setPlacementStatus PLACED
@@ -299,7 +304,7 @@ proc buffer_bare_ports {} {
         [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
-    set name eco_port_[incr ::size_drivers_count]
+    set name ${::size_drivers_prefix}_port_[incr ::size_drivers_count]
     set buffer [odb::dbInst_create $block $master $name]
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
