@@ -264,3 +264,8 @@ requirements and plan as the first review.
      - high
      - Setup repair in the global-route stage sizes and buffers only, and in the ECO stages sizes only: no pin swap where nets are held (floorplan specification, section 6.10). Buffering checks the net it starts from. A first fix, taken on the guess that rebuffering had reached the held net from a free driver, holds the nets up the buffer and inverter chain that drives each held net too (commit c036558); run R32 stopped at the same pin with it, so it did not address the cause, and it stays as a guard.
      - R30's detour database: 179 nets held with the chains, ``blk_taken`` among them; R32 stopped as R30 did (run record R30, section 3); runs R33 and R34 on the fix
+   * - C24
+     - With the fitted wire RC, R34's routed block still read -1.33 ns before ECO repair, on the path of R26's second worst: the solver's ``_18676_`` (``sg13g2_nand4_1``, which has no stronger twin) drives 343 um of wire to one buffer (1.46 ns). Sizing cannot mend that stage, and setup repair's buffer move leaves a net with one load alone, so only the ECO stage's slow-stage step, after routing, had mended such stages.
+     - medium
+     - The global-route stage runs the slow-stage step after its setup repair, on global-route parasitics (floorplan specification, section 6.10).
+     - probe on R34's global-route database (run record R30, section 4): clk_core -1.241 to -0.417 ns on global-route parasitics (150 to 19 endpoints; 117 stages, 79 drivers sized, 50 buffered); the global-route stage of the change on a copy of R34's detour database (run R35)

@@ -509,8 +509,13 @@ times the straight distance, the net is buffered along that path: one
 least one, each on the nearest guide point that is not over a macro, its
 halo or the keep-out. Every load moves to the last buffer on its own path.
 The design is then repaired against the routed wires. Setup repair at this
-stage may size, swap and buffer, but not remove buffers, because it would
-judge a removal on a straight estimate. Antenna violations are repaired with
+stage may size and buffer, but not swap pins (see the ECO stage below) or
+remove buffers, because it would judge a removal on a straight estimate.
+The ECO stage's slow-stage step then runs on global-route parasitics: a
+driver on a path below 0.1 ns whose stage takes over 0.35 ns at over
+0.3 ns of slew takes the next drive strength of its family, or a buffer
+beside it (``grt_stage_N``) where none is stronger, since setup repair's
+buffer move leaves a net with one load alone. Antenna violations are repaired with
 diodes at a ratio margin of 15%. Diodes may sit on clock nets: for the
 antenna repair alone the clock nets are released from dont_touch and held
 again after it (the clock gates stay held), since a diode changes no

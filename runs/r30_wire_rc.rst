@@ -189,4 +189,33 @@ repairs before routing neither buffered that net nor restructured the
 path, which crosses from the solver to the capture reader in about
 7 ns of logic.
 
-(Figures follow as R34 reaches each stage.)
+R34's ECO stage read the same -1.328 ns and -0.150 ns of hold in its own
+first extraction, with 27 slew and 14 load violations; its round 0
+changed 933 cells and routed 1,732 nets again (R26's round 0: 3,153 cells,
+6,174 nets).
+
+4 Slow stages before routing
+============================
+
+Probe ``runs/r30/probe_slow_stages.tcl`` ran the ECO stage's slow-stage
+step (``fix_slow_stages`` of ``flow/size_drivers.tcl``, with the ECO
+stage's limits) on R34's global-route database, routed globally again in
+the probe, on global-route parasitics (lines in
+``runs/r30/probe_slow_stages.txt``):
+
+.. table:: Slow-stage step on R34's global-route database (slow corner)
+
+   ===================  =====================  =====================
+   Point                clk_core               clk_conv
+   ===================  =====================  =====================
+   Global route         -1.241 ns, 150         -0.047 ns, 3
+   After the step       -0.417 ns, 19          -0.047 ns, 3
+   ===================  =====================  =====================
+
+It found 117 stages on paths below +0.1 ns, sized 79 drivers and
+buffered 50. Commit 7f58cbc runs the step in the global-route stage after
+its setup repair (design review C24); its buffers are named
+``grt_stage_N``. Run R35 runs that stage on a copy of R34's build folder
+up to the detour stage.
+
+(R35's figures follow.)

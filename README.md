@@ -221,6 +221,7 @@ described in the specification.
 | Clock budget in `signoff/pending` after three recorded attempts; `check-clocks` reports a listed miss as open | 26c94e4 | clock report on R26's ECO database: OPEN when listed, FAIL when not listed, FAIL when listed and passing |
 | Wire RC of the flow's estimates fitted to the routed block (design review C22) | fcb06d3 | probes on R26's routed and global-route databases (`runs/r30_wire_rc.rst`, sections 1 and 2); runs R30 to R34 |
 | Nets up the buffer chain into a held net held too; setup repair swaps no pins where nets are held (C23) | c036558, 5d7f2b7 | R30 and R32 stopped with ODB-0372 before; R34's global-route stage repaired past that point |
+| Global-route stage runs the ECO stage's slow-stage step after setup repair (C24) | 7f58cbc | probe on R34's global-route database (-1.241 to -0.417 ns on global-route parasitics); run R35, the stage alone on a copy of R34's detour database |
 
 ## Open items
 
@@ -245,9 +246,10 @@ passed with it gone. These are the open items and next steps:
   into 343 um of wire (1.46 ns), a net with one load, which sizing cannot
   mend and which setup repair's buffer move skips (by the OpenROAD source
   read for this, `BufferMove.cc`, a stored version); the ECO stage's slow-stage
-  step buffers such stages, and run before routing (on global-route
-  parasitics) it would take them off before the router sees them. That
-  was not tried.
+  step buffers such stages, and commit 7f58cbc runs it in the
+  global-route stage too (C24): on R34's global-route database it took
+  clk_core from -1.24 to -0.42 ns on global-route parasitics. No run of
+  7f58cbc has gone past global routing.
 - **Flow at the head of main not yet through sign-off.** The fitted RC
   makes the global-route estimate about 0.34 ns pessimistic on R26's
   database (it was 1.2 ns optimistic), which costs repair area and may
