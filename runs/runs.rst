@@ -52,6 +52,7 @@ the slow corner, over both clocks.
    R32    c036558   detour       as R30                as R30                n/a     3 (det.)    n/a    as R30
    R33    5d7f2b7   global rt.   -0.679 / -0.247 (n)   -22.52 / -0.37 (n)    n/a     29 gc.      n/a    n/a
    R34    5d7f2b7   det. route   -1.328 (both, o)      n/a                   n/a     29 gc.      n/a    n/a
+   R34    5d7f2b7   ECO, rd. 0   -0.057 (both, p)      n/a                   +0.025  29 gc.      n/a    n/a
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -171,5 +172,7 @@ R32 did; R32 and R34 ran on copies of R30's build folder up to the detour
 stage (not clean runs). R33 is a clean run of 5d7f2b7, stopped in
 detailed routing after its stages had matched R34's. (o) R34's routed
 database before any ECO repair, with the flow's extraction and SDC at the
-slow corner (R26's routed database gave -1.966 ns the same way).
+slow corner (R26's routed database gave -1.966 ns the same way). (p) The
+ECO stage's own extraction after its round 0, worst over both clocks
+(R26: -0.642 ns); the run went on.
 

@@ -54,10 +54,12 @@ matched run R34 (the same commit on a copy of R30's build folder up to the
 detour stage; R33's detour database is the same file as R30's) through
 global routing and was then stopped in detailed routing, so that R34 had the
 machine. R34's routed block read -1.328 ns before any ECO repair (R26's
--1.966 ns by the same probe); its ECO stage was running when this README
-was written (`runs/r30_wire_rc.rst`, section 3). At R34's stage times a
-clean run of the new flow still takes longer than a session unless its
-ECO stages are short.
+-1.966 ns by the same probe), and its ECO stage's first round ended at
+-0.057 ns of setup and +0.025 ns of hold (R26: -0.642 ns); its second
+round was routing when this README was written (`runs/r30_wire_rc.rst`,
+section 3). Commit 7f58cbc then runs the ECO stage's slow-stage step in
+the global-route stage as well (design review C24); only that stage of it
+has run (R35).
 
 R28's `make signoff` then built the 13 views and read them back, and ran
 the own checks; its `signoff` target ended without a failure (00:38 UTC
@@ -221,7 +223,7 @@ described in the specification.
 | Clock budget in `signoff/pending` after three recorded attempts; `check-clocks` reports a listed miss as open | 26c94e4 | clock report on R26's ECO database: OPEN when listed, FAIL when not listed, FAIL when listed and passing |
 | Wire RC of the flow's estimates fitted to the routed block (design review C22) | fcb06d3 | probes on R26's routed and global-route databases (`runs/r30_wire_rc.rst`, sections 1 and 2); runs R30 to R34 |
 | Nets up the buffer chain into a held net held too; setup repair swaps no pins where nets are held (C23) | c036558, 5d7f2b7 | R30 and R32 stopped with ODB-0372 before; R34's global-route stage repaired past that point |
-| Global-route stage runs the ECO stage's slow-stage step after setup repair (C24) | 7f58cbc | probe on R34's global-route database (-1.241 to -0.417 ns on global-route parasitics); run R35, the stage alone on a copy of R34's detour database |
+| Global-route stage runs the ECO stage's slow-stage step after setup repair (C24) | 7f58cbc | probe on R34's global-route database (-1.241 to -0.417 ns on global-route parasitics); run R35, the global-route stage alone on a copy of R34's detour database, ran the step without a stop (94 sized, 47 buffered); not yet routed |
 
 ## Open items
 
@@ -236,7 +238,8 @@ passed with it gone. These are the open items and next steps:
   takes about 8.5 hours from a clean checkout, longer than a working
   session; R29, its clean run, did not finish. The flow at the head of
   main fits the estimates' wire RC to the routed block (C22), which took
-  the routed block from -1.97 to -1.33 ns before ECO repair (R34); run
+  the routed block from -1.97 to -1.33 ns before ECO repair and to
+  -0.057 ns after one ECO round (R34; R26 -0.642 ns); run
   R33, its clean run, was stopped after global routing in favour of R34
   (section Sign-off). Until a clean run of one commit gives SIGNOFF PASS,
   this target stays open, and R28's layout stays the signed-off one. The
