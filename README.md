@@ -61,7 +61,7 @@ section 3). Commit 7f58cbc then runs the ECO stage's slow-stage step in
 the global-route stage as well (design review C24); only that stage of it
 has run (R35).
 
-R28's `make signoff` then built the 13 views and read them back, and ran
+R28's `make signoff` also built the 13 views and read them back, and ran
 the own checks; its `signoff` target ended without a failure (00:38 UTC
 on 2026-12-27). `check-targets`, `check-keepout`, `check-density`, the
 scan shift of all 8 chains and the reset simulation passed, and every
