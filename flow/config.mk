@@ -20,7 +20,11 @@ export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(call design_field,d['file
 export FLOW_SDC      := $(addprefix $(PROJECT_ROOT)/,$(call design_field,d['flow']['sdc']))
 export SDC_FILE      := $(firstword $(FLOW_SDC))
 
-export NUM_CORES     = 8
+# Threads of every flow stage and of the sign-off command. The build machine
+# has 15 cores; a clean run has it alone, and detailed routing, the ECO
+# stages' routing and the sign-off checks scale with threads. Results repeat
+# exactly only at the same count.
+export NUM_CORES     = 14
 
 # ============================================================================
 # Libraries
