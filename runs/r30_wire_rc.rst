@@ -194,8 +194,9 @@ first extraction, with 27 slew and 14 load violations; its round 0
 changed 933 cells and routed 1,732 nets again (R26's round 0: 3,153 cells,
 6,174 nets), and ended at **-0.057 ns** of setup and +0.025 ns of hold,
 with 1 slew and 1 load violation (R26's round 0: -0.642 ns). Round 1
-(237 cells, 470 nets) was routing at 07:04 UTC, when this record was
-written; the run goes on in its build folder.
+(237 cells, 470 nets) was routing at 07:04 UTC; the end of that session
+stopped the run there, and it is not continued (the last lines of its log
+are detailed routing's pin access of round 1).
 
 4 Slow stages before routing
 ============================
@@ -225,6 +226,7 @@ R35's global-route stage (7f58cbc, on a copy of R34's build folder up to
 the detour stage, started 06:25 UTC) repeated R34's setup repair to
 -0.870 ns (38 endpoints) on global-route parasitics, then ran the step
 without a stop (136 stages on paths below +0.1 ns, 94 drivers sized, 47
-buffered) and repaired hold to +0.053 ns; it was in antenna repair at
-07:04 UTC, when this record was written, and its end-of-stage figures
-are not in this record. No run of 7f58cbc has been routed.
+buffered) and repaired hold to +0.053 ns; it was in antenna repair
+(255 diodes inserted, the last line of its log) when the end of that
+session stopped it, and it has no end-of-stage figures. It is not
+continued. No run of 7f58cbc has been routed.

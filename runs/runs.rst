@@ -174,5 +174,8 @@ detailed routing after its stages had matched R34's. (o) R34's routed
 database before any ECO repair, with the flow's extraction and SDC at the
 slow corner (R26's routed database gave -1.966 ns the same way). (p) The
 ECO stage's own extraction after its round 0, worst over both clocks
-(R26: -0.642 ns); the run went on.
+(R26: -0.642 ns); the end of its session stopped R34 in the routing of
+round 1. R35 ran 7f58cbc's global-route stage on a copy of R34's build
+folder up to the detour stage and was stopped by the same session end in
+the stage's antenna repair; it has no end figures and no row.
 
