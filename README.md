@@ -55,11 +55,17 @@ detour stage; R33's detour database is the same file as R30's) through
 global routing and was then stopped in detailed routing, so that R34 had the
 machine. R34's routed block read -1.328 ns before any ECO repair (R26's
 -1.966 ns by the same probe), and its ECO stage's first round ended at
--0.057 ns of setup and +0.025 ns of hold (R26: -0.642 ns); its second
-round was routing when this README was written (`runs/r30_wire_rc.rst`,
-section 3). Commit 7f58cbc then runs the ECO stage's slow-stage step in
-the global-route stage as well (design review C24); only that stage of it
-has run (R35).
+-0.057 ns of setup and +0.025 ns of hold (R26: -0.642 ns); the end of
+its session stopped it in the routing of its second round
+(`runs/r30_wire_rc.rst`, section 3). Commit 7f58cbc then runs the ECO
+stage's slow-stage step in the global-route stage as well (design review
+C24); only that stage of it has run (R35, stopped by the same session end
+in its antenna repair). Commit 1c32fb5 runs the flow at 14 threads instead
+of 8, so that a clean run, which has the 15-core machine alone, ends within
+a session. Run R36, one `make signoff` in a clean clone of 1c32fb5 from an
+empty build folder with an empty HOME, started at 07:23 UTC on 2026-12-27;
+it is the clean run of the flow at the head of main, and its result is not
+in this README yet.
 
 R28's `make signoff` also built the 13 views and read them back, and ran
 the own checks; its `signoff` target ended without a failure (00:38 UTC
