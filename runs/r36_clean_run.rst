@@ -36,8 +36,9 @@ after it up to the one that records this run change documents only.
    Detailed     2,164 s   no violation; no antenna violation after repair;
    route                  7,097,910 um of wire
    ECO          4,347 s   -1.748 to +0.011 ns in three rounds (section 4)
-   Second ECO   173 s     no round: +0.011 ns, hold +0.021 ns, no violation
-   Third ECO    142 s     no round: no failing path to straighten
+   Second ECO   173 s     started at +0.011 ns, hold +0.021 ns, no violation;
+                          no round
+   Third ECO    142 s     started with no failing endpoint; no round
    Finishing    62 s      fillers, GDS; then the fill of the GDS
    ===========  ========  =========================================================
 
@@ -98,4 +99,82 @@ ended at -0.213 ns, R28 at +0.0043 ns after them.
 5 Sign-off
 ==========
 
-The sign-off command was running when this section was written.
+The sign-off command (``signoff run signoff/hakeon_iqc.toml -j 14
+--record``, started by ``make signoff`` after the fill of the GDS) ended
+at 11:51 UTC with
+
+.. code-block:: text
+
+   SIGNOFF PASS hakeon_iqc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(its check lines in ``runs/r36/signoff_summary.txt``; DRC took 3,630 s of
+the command's time). ``make signoff`` then built the 13 views and read them
+back, and ran the own checks and their ``-bad`` twins; it ended at
+12:13 UTC, 4 hours 49 minutes after its start, without a failed target.
+
+.. table:: R36's sign-off figures (sign-off command, unless named)
+
+   ===============================  ============================================
+   Figure                           R36
+   ===============================  ============================================
+   Setup, slow, func and mbist      +0.0115 ns, clk_core: STAT1 read register
+                                    ``read_data[43]`` into the solver's
+                                    ``shifted_held[4]``
+                                    (``runs/r36/worst_setup_clk_core.txt``);
+                                    clk_conv +0.0141 ns (``bb1_valid`` into
+                                    ``u_precorrector1/u_sample_gate``)
+   Setup, typical and fast          +1.356 ns, +2.091 ns (all path groups)
+   Hold, slow, typical, fast        +0.133, +0.070, +0.023 ns
+   Port skew, slow                  clk_core 0.171 ns, clk_conv 0.360 ns (at
+                                    most 0.5 ns)
+   Clock slew, typical              143.98 ps (at most 150 ps)
+   Electrical                       28 of 28 items, no pin over at any corner
+   Static IR drop, workload         VDD 1.31% (14.1 mV), VSS 1.21% (13.0 mV),
+                                    at most 1.6%
+   Power, workload, slow            71.71 mW (clock 27.57 mW, macros 6.45 mW)
+   DRC, LVS, antennas               clean
+   Cells                            79,831 logic cells, 107,607 placed
+   Wire                             7,095,318 um, 749,521 vias
+   Views read back                  netlist setup +0.011, +1.358, +2.091 ns;
+                                    model against netlist at ``rsp_valid``
+                                    -0.016, +0.021, +0.023 ns (late), within
+                                    0.10 ns
+   ``check-targets``                44 of 45 pass; starting utilization
+                                    54.82% OPEN (listed)
+   ``check-clocks``                 OPEN, 66 items (listed): clk_core mean
+                                    3.390 ns, clk_conv 2.202 ns (slow)
+   ``check-density``                24 windows and the chip within the limits
+                                    on every layer
+   Scan shift, reset                8 chains, 9,482 flops; 8 of 8 outputs known
+   ===============================  ============================================
+
+The results tables of the hand-off are ``runs/r36/results.rst``, written
+by ``scripts/results_tables.py`` from R36's sign-off folder and reports;
+the own checks' reports are ``runs/r36/check_targets.txt``,
+``check_clocks.txt`` and ``check_density.txt``, and the routed picture is
+``runs/r36_routed.png``. ``runs/signoff.csv`` now holds R36's figures,
+written by the command's ``--record`` option.
+
+R36 is the first run in which one ``make signoff`` from a clean checkout
+gave SIGNOFF PASS with the own checks passing, apart from the two own
+items listed as open (the starting utilization and the clock budget).
+
+6 What R36 leaves open
+======================
+
+- **Setup margin.** 11.5 ps at the slow corner on the STAT read path into
+  the solver's shifter, and 14.1 ps on ``bb1_valid`` into the converter
+  clock's sample gate. A top-level clock uncertainty above the block's
+  0.218 ns takes them away.
+- **Clock slew** of 143.98 ps at the typical corner against 150 ps, and
+  52 tree pins over 0.15 ns at the slow corner in the own clock report
+  (worst 0.638 ns at the root's input buffer ``wire41735``).
+- **Routed against estimated.** The global-route stage's last estimate
+  read -1.62 ns and the routed block -1.748 ns; the ECO stage's rounds, not
+  the stages before routing, closed setup. The slow-stage step in the
+  global-route stage changed which paths are worst after routing (section
+  3) but not the routed figure.
+- **Stray files.** The ECO stage's incremental global routing left three
+  congestion reports in the clone's top folder under names of unprintable
+  bytes (written at 10:01 and 10:22 UTC, the ECO rounds); their cause in
+  the flow or the tool was not traced, and nothing reads them.

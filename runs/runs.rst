@@ -53,6 +53,7 @@ the slow corner, over both clocks.
    R33    5d7f2b7   global rt.   -0.679 / -0.247 (n)   -22.52 / -0.37 (n)    n/a     29 gc.      n/a    n/a
    R34    5d7f2b7   det. route   -1.328 (both, o)      n/a                   n/a     29 gc.      n/a    n/a
    R34    5d7f2b7   ECO, rd. 0   -0.057 (both, p)      n/a                   +0.025  29 gc.      n/a    n/a
+   R36    1c32fb5   GDS (q)      +0.011 / +0.014       0 / 0                 +0.023  35 gc.      0      79,831, 1,603,884
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -178,4 +179,11 @@ ECO stage's own extraction after its round 0, worst over both clocks
 round 1. R35 ran 7f58cbc's global-route stage on a copy of R34's build
 folder up to the detour stage and was stopped by the same session end in
 the stage's antenna repair; it has no end figures and no row.
+
+R36 (``r36_clean_run.rst``): (q) one ``make signoff`` from a clean clone
+of 1c32fb5 (the flow of R30 to R35 at 14 threads) with an empty build
+folder and an empty HOME, 4 hours 49 minutes in all; SIGNOFF PASS, the
+first from a clean checkout. Its global route left 35 gcells over before
+detailed routing, which routed them with no violation. Reports in
+``r36/``, routed picture ``r36_routed.png``.
 
