@@ -14,26 +14,23 @@ section 6. The ports, packets and registers are given in the interface
 specification, and the floorplan in the floorplan sections of the design
 specification.
 
-Run R28 (commit 2b941de) gave SIGNOFF PASS with 29 checks passed, but
-it was not one ``make signoff`` from a clean checkout: it continued R26's
-build folder, whose stages up to the ECO stage have the same inputs at
-2b941de, and ran only the second and third ECO stages, the finishing
-stages, the sign-off command, the views and the own checks (run records
-R27 and R28). R28 gave setup +0.0043 ns at the slow corner (clk_conv
-+0.058 ns), hold +0.028 ns at the fast corner, IR drop 1.30% on the worse
-rail, 70.89 mW, clock slew 128.9 ps at the typical corner, clk_core port
-skew 0.239 ns and no DRC marker; its results tables are in the run
-record's results file for R28, written by ``scripts/results_tables.py``,
-and its views are those that section 6 describes, built from R28's final
-database. Release 1.0 remains commit 1094c15 and its clean run R26
-(setup -0.213 ns, not signed off). Figures marked R26, R19, R14 or R08 in
-the sections below come from earlier runs and are kept where no later run
-was read for them; they were not measured again on R28.
+Run R36 gave SIGNOFF PASS with 29 checks passed, from one ``make
+signoff`` in a clean clone of commit 1c32fb5 (Release 1.0) with an empty
+build folder. R36 gave setup +0.0115 ns at the slow corner (clk_conv
++0.0141 ns), hold +0.023 ns at the fast corner, IR drop 1.31% on the worse
+rail, 71.71 mW, clock slew 143.98 ps at the typical corner, port skew
+0.360 ns (clk_conv; clk_core 0.171 ns) and no DRC marker; its results
+tables are in the run record's results file for R36, written by
+``scripts/results_tables.py``, and its views are those that section 6
+describes, built from R36's final database by the same ``make signoff``.
+The figures below are R36's. Figures marked R19, R14, R08 or R06 in the
+sections below come from earlier runs and are kept where no later run was
+read for them; they were not measured again on R36.
 
 The return link has an output and a skid register since R22, so a
 held-off link keeps two words besides the event queue and ``cmd_ready``
 rises one cycle after the edge that accepts a response's last word
-(interface specification, section 4.2). R26 and R28 are built from that RTL.
+(interface specification, section 4.2). R36 is built from that RTL.
 
 1 Placement
 ===========
@@ -119,18 +116,18 @@ run over the whole die and horizontal TopMetal2 straps of 6.0 um at the same
 pitch run over the core. A chip-level grid on TopMetal2 over the block must
 therefore follow these straps or stay off the block.
 
-The supply figures of R19 are given below. They hold only for the taps at
+The supply figures of R36 are given below. They hold only for the taps at
 the positions above, because the IR analysis uses them as its only sources.
 
-.. table:: Supply figures, R19
+.. table:: Supply figures, R36
 
    ================================  =======================  =========================
-   Figure                            Specification            R19
+   Figure                            Specification            R36
    ================================  =======================  =========================
-   Static IR drop, workload, VDD     at most 1.6%             1.30% (14 mV)
-   Static IR drop, workload, VSS     at most 1.6%             1.26% (13.6 mV)
-   Power, workload, slow corner      reported                 70.10 mW
-   Decap                             at least 4% of cells     15.0%
+   Static IR drop, workload, VDD     at most 1.6%             1.31% (14.1 mV)
+   Static IR drop, workload, VSS     at most 1.6%             1.21% (13.0 mV)
+   Power, workload, slow corner      reported                 71.71 mW
+   Decap                             at least 4% of cells     13.91%
    ================================  =======================  =========================
 
 3 Clocks
@@ -187,23 +184,27 @@ at any time.
 3.2 Clock tree
 --------------
 
-The clock tree figures of R19 are given below, measured by
+The clock tree figures of R36 are given below, measured by
 ``scripts/clock_report.tcl`` on the extracted layout and, for port skew, by
 the sign-off command. The ``clk_core`` insertion delay is above the tree's
 target, and the chip clock must be skewed to it.
 
-.. table:: Clock tree, R19
+.. table:: Clock tree, R36
 
    ==============================================  ===============  ========
-   Figure                                          Target           R19
+   Figure                                          Target           R36
    ==============================================  ===============  ========
-   Mean insertion delay, ``clk_core``, slow        at most 2.0 ns   3.08 ns
-   Mean insertion delay, ``clk_core``, fast        at most 2.0 ns   1.34 ns
-   Mean insertion delay, ``clk_conv``, slow        at most 2.0 ns   1.99 ns
-   Mean insertion delay, ``clk_conv``, fast        at most 2.0 ns   0.86 ns
-   Port skew, ``clk_core``, slow                   at most 0.5 ns   0.341 ns
-   Port skew, ``clk_conv``, slow                   at most 0.5 ns   0.192 ns
+   Mean insertion delay, ``clk_core``, slow        at most 2.0 ns   3.39 ns
+   Mean insertion delay, ``clk_core``, fast        at most 2.0 ns   1.46 ns
+   Mean insertion delay, ``clk_conv``, slow        at most 2.0 ns   2.20 ns
+   Mean insertion delay, ``clk_conv``, fast        at most 2.0 ns   0.94 ns
+   Port skew, ``clk_core``, slow                   at most 0.5 ns   0.171 ns
+   Port skew, ``clk_conv``, slow                   at most 0.5 ns   0.360 ns
    ==============================================  ===============  ========
+
+The clock report of R36 lists 66 items outside the clock budget at the two
+corners (``check-clocks``, OPEN, listed in the pending list as
+``clock_budget``); the insertion delays above are among them.
 
 4 Resets and power-up
 =====================
@@ -309,8 +310,8 @@ reported each of them as failed, in ``BIST_RESULT``, on ``mbist_fail`` and in
 the event. A second start in the same run gave the same result.
 
 These are RTL figures. The staged BIST of today's RTL also passed in the
-sign-off command's gate-level bench on the final netlists of runs R14 and
-R19 (24 of 24 items each). The cycle counts above are those of the RTL bench.
+sign-off command's gate-level bench on the final netlists of runs R14,
+R19 and R36 (24 of 24 items each). The cycle counts above are those of the RTL bench.
 
 6 Hand-off views
 ================
@@ -403,27 +404,28 @@ load, must agree between the model and the netlist within 0.10 ns
 that ignores the slew of its driver, so the models of the R06 views were up
 to 0.085 ns early at the slow corner.
 
-The read-back of the R19 views is given below, against the sign-off figures
-of the same run. The views were built by the ``make signoff`` of run R19
+The read-back of the R36 views is given below, against the sign-off figures
+of the same run. The views were built by the ``make signoff`` of run R36
 from its final database.
 
-.. table:: Read-back of the R19 views, func mode
+.. table:: Read-back of the R36 views, func mode
 
    ======  ==========  ==========  ==========  ==========  ===========================
    Corner  Setup (ns)  Hold (ns)   Sign-off    Sign-off    clk_core to rsp_valid,
                                    setup (ns)  hold (ns)   netlist and model, late (ns)
    ======  ==========  ==========  ==========  ==========  ===========================
-   slow    -0.311      +0.199      -0.311      +0.199      5.213, 5.184
-   typ     +1.294      +0.096      +1.293      +0.099      3.285, 3.291
-   fast    +2.037      +0.035      +2.036      +0.036      2.201, 2.217
+   slow    +0.011      +0.133      +0.011      +0.133      5.343, 5.327
+   typ     +1.358      +0.070      +1.356      +0.070      3.354, 3.375
+   fast    +2.091      +0.023      +2.091      +0.023      2.246, 2.269
    ======  ==========  ==========  ==========  ==========  ===========================
 
-The models are 0.029 ns early (slow), and 0.006 ns (typical) and 0.016 ns
+The models are 0.016 ns early (slow), and 0.021 ns (typical) and 0.023 ns
 (fast) late against the netlist at ``rsp_valid``, within the tolerance. The
-R19 abstract measures 2,667.17 x 1,666.98 um with 247 pins. In the
-read-back every loaded net is annotated, and 1,793 drivers without loads
+R36 abstract measures 2,667.17 x 1,666.98 um with 247 pins. In the
+read-back every loaded net is annotated, and 1,798 drivers without loads
 (open outputs of the spare cells and unused SRAM read ports) carry no
-parasitics. R14's views gave 0.082, 0.029 and 0.006 ns early.
+parasitics. R19's views gave 0.029 ns early and 0.006 and 0.016 ns late,
+R14's 0.082, 0.029 and 0.006 ns early.
 
 R14's views were first built with the antenna diodes left out of the
 netlist, as in R08. The SPEF names their pins, and the read-back then found
@@ -457,10 +459,10 @@ by master and the box of each group. The list fails, and is not copied to the
 views, when no spare is found or when any spare input is not driven by a tie
 cell or a supply net.
 
-The list from R19's final layout is summarized below. Every input of the
+The list from R36's final layout is summarized below. Every input of the
 1,755 cells was tied.
 
-.. table:: Spare cells, R19
+.. table:: Spare cells, R36
 
    ==================  =====
    Master              Count
@@ -479,8 +481,8 @@ The list from R19's final layout is summarized below. Every input of the
    Total               1,755
    ==================  =====
 
-R19 holds 117 groups of 15 cells, the 112 groups of the grid and 5 added
-beside cells out of reach, as R14 did. R08 held 116 groups. On a copy of the R08 database
+R36 holds 117 groups of 15 cells (``check-targets``: 1.85% of the cell
+area, every cell within 140.7 um of a group), as R19 and R14 did. R08 held 116 groups. On a copy of the R08 database
 with the select input of ``spare_57_4`` (``sg13g2_mux2_1``) disconnected, the
 list reported that pin as not tied and the target failed. On the placed
 database before the spares are made, it found no spare and failed.
@@ -491,21 +493,22 @@ before the ECO, or it will fail on the used cell.
 8 Known limitations
 ===================
 
-The sign-off command's verdict on R28 was SIGNOFF PASS with 29 checks
-passed, on a layout that was not built by one clean ``make signoff``
-(see the introduction). The open items that concern integration are listed
-below.
+The sign-off command's verdict on R36 was SIGNOFF PASS with 29 checks
+passed, from one clean ``make signoff`` (see the introduction). The open
+items that concern integration are listed below.
 
 .. table:: Known limitations
 
    ==============================  ===============================  ====================================================
    Item                            Figure                           Note
    ==============================  ===============================  ====================================================
-   Setup margin, ``clk_core``      +0.0043 ns (R28, slow)           STAT3 read data into the solver's
+   Setup margin, ``clk_core``      +0.0115 ns (R36, slow)           STAT1 read data into the solver's
                                                                     ``shifted_held``; a top-level clock uncertainty
                                                                     above the block's 0.218 ns takes it away
-   Clock insertion delay           3.19 ns mean (R28, slow)         target 2.0 ns; clk_conv 2.22 ns; listed as open
-   Clean build                     not yet                          R28 continued R26's build folder; R29 runs
+   Setup margin, ``clk_conv``      +0.0141 ns (R36, slow)           ``bb1_valid`` into the chain 1 sample gate, with
+                                                                    the port's 0.45 period budget outside the block
+   Clock insertion delay           3.39 ns mean (R36, slow)         target 2.0 ns; clk_conv 2.20 ns; listed as open
+   Clock slew                      143.98 ps (R36, typical)         limit 150 ps
    Abstract                        whole outline obstructed         keep-out included, must be cut for the PLL
    Supply taps                     five a rail                      IR figures hold only for these positions
    ==============================  ===============================  ====================================================

@@ -10,99 +10,67 @@ Farrow timing loop, correlation, a merge into per-state statistics and a
 sequenced solver that writes smoothed coefficients back to the chain. The block
 is flat, in IHP SG13G2, with 14 SRAMs.
 
-![Routed layout of run R28](runs/r28_routed.png)
+![Routed layout of run R36](runs/r36_routed.png)
 
 ## Sign-off
 
-Run R28 gave **`SIGNOFF PASS hakeon_iqc: 29 passed`** (not applicable:
-frozen, rebuilt, levels, faults, record) on commit **2b941de**
-(`runs/r27_eco_stages.rst`, section 4; summary `runs/r28/signoff_summary.txt`).
-Setup meets by 4 ps at the slow corner (+0.0043 ns, clk_core; clk_conv
-+0.058 ns), hold by +0.028 ns at the fast corner, and DRC, LVS, antennas,
-electrical, IR drop, gate-level BIST, the RTL check, equivalence, bench,
-coverage and mutants pass.
+Run R36 gave **`SIGNOFF PASS hakeon_iqc: 29 passed`** (not applicable:
+frozen, rebuilt, levels, faults, record) from **one `make signoff` in a
+clean clone of commit 1c32fb5**, with an empty build folder and an empty
+HOME, at 14 threads (`runs/r36_clean_run.rst`; summary
+`runs/r36/signoff_summary.txt`). It started at 07:23 UTC on 2026-12-27 and
+ended at 12:13 UTC: 3 hours 27 minutes of stages to the filled GDS, the
+sign-off command (61 minutes, DRC the last) and 22 minutes of views and own
+checks. The commits after 1c32fb5 change documents only.
 
-R28 was **not one `make signoff` from a clean checkout**. It ran `make
-signoff` in a clean clone, but on a copy of R26's build folder: the stages
-up to the ECO stage were not run again, because their inputs are the same
-at 2b941de as at R26's commit 1094c15, and their databases are those of
-R26's clean run. Only the second and third ECO stages, the finishing
-stages, the sign-off command, the views and the own checks ran. R28's
-stages ran at commit 26c94e4, and its clone was moved to 2b941de, which
-only takes the setup row out of `signoff/pending`, before the sign-off
-command read it. A clean run of that flow takes about 8.5 hours at 8
-threads (R26's stages to the filled GDS 4 hours 34 minutes, the two later
-ECO stages 2 hours 19 minutes, sign-off 70 minutes, views and own checks
-about 20), longer than the eight hours of a working session. Run R29, the
-clean run of 2b941de, was stopped by the end of the session that started
-it (in detailed routing); its second invocation was ended by mistake in
-its ECO stage and is not continued. The closure target (one clean `make
-signoff` with SIGNOFF PASS and the own checks passing) stays open.
+Setup meets by 11.5 ps at the slow corner (+0.0115 ns, clk_core, STAT1
+read data into the solver's `shifted_held[4]`; clk_conv +0.0141 ns), hold
+by +0.023 ns at the fast corner, and DRC, LVS, antennas, electrical, IR
+drop, gate-level BIST, the RTL check, equivalence, bench, coverage and
+mutants pass. The same `make signoff` built the 13 views and read them
+back, and ran the own checks: `check-targets`, `check-keepout`,
+`check-density`, the scan shift of all 8 chains and the reset simulation
+passed, and every `-bad` twin was rejected. Two own items stay open, each
+listed in `signoff/pending` as the project's own row, which the sign-off
+command does not judge: the **clock budget** (`check-clocks` OPEN on 66
+items: clk_core mean insertion 3.39 ns against 2.0 ns) and the
+**starting utilization** (54.82% against 53%).
 
-**The flow at the head of main is not R28's.** Three quarters of the ECO
-time went on setup that the stages before routing had not seen: with the
-platform's wire RC (Metal5 0.086 fF/um, where R26's routed block extracts
-0.218), R26's global-route stage ended at -0.16 ns and its routed block
-read -1.94 ns. Commit fcb06d3 gives the flow's estimates RC figures fitted
-to R26's routed block (`flow/wire_rc.tcl`, written by
-`scripts/wire_rc_fit.py`; design review C22; `runs/r30_wire_rc.rst`), and
-commit 5d7f2b7 lets setup repair swap no pins where nets into the clock
-gates are held (C23: runs R30 and R32 stopped in global routing with
-ODB-0372). No run of that flow has reached sign-off yet:
-run R33, the clean run of 5d7f2b7 started at 03:47 UTC on 2026-12-27,
-matched run R34 (the same commit on a copy of R30's build folder up to the
-detour stage; R33's detour database is the same file as R30's) through
-global routing and was then stopped in detailed routing, so that R34 had the
-machine. R34's routed block read -1.328 ns before any ECO repair (R26's
--1.966 ns by the same probe), and its ECO stage's first round ended at
--0.057 ns of setup and +0.025 ns of hold (R26: -0.642 ns); the end of
-its session stopped it in the routing of its second round
-(`runs/r30_wire_rc.rst`, section 3). Commit 7f58cbc then runs the ECO
-stage's slow-stage step in the global-route stage as well (design review
-C24); only that stage of it has run (R35, stopped by the same session end
-in its antenna repair). Commit 1c32fb5 runs the flow at 14 threads instead
-of 8, so that a clean run, which has the 15-core machine alone, ends within
-a session. Run R36, one `make signoff` in a clean clone of 1c32fb5 from an
-empty build folder with an empty HOME, started at 07:23 UTC on 2026-12-27;
-it is the clean run of the flow at the head of main, and its result is not
-in this README yet.
-
-R28's `make signoff` also built the 13 views and read them back, and ran
-the own checks; its `signoff` target ended without a failure (00:38 UTC
-on 2026-12-27). `check-targets`, `check-keepout`, `check-density`, the
-scan shift of all 8 chains and the reset simulation passed, and every
-`-bad` twin was rejected. Two own items stay open, each listed in
-`signoff/pending` as the project's own row: the **clock budget**
-(`check-clocks` OPEN on 61 items: clk_core mean insertion 3.19 ns against
-2.0 ns) and the **starting utilization** (54.82% against 53%). The setup
-margin is 4 ps.
+The flow of R36 is that of runs R30 to R35: the flow's estimates use wire
+RC fitted to a routed block (commit fcb06d3, design review C22), setup
+repair swaps no pins where nets into the clock gates are held (c036558,
+5d7f2b7, C23), the global-route stage runs the ECO stage's slow-stage step
+(7f58cbc, C24), and commit 1c32fb5 runs it at 14 threads instead of 8. Its
+ECO stage took the routed block from -1.748 ns to +0.011 ns in three
+rounds, and the second and third ECO stages found nothing to repair. R28
+(commit 2b941de, +0.0043 ns) was the first SIGNOFF PASS, on a copy of
+R26's build folder rather than from a clean checkout; R29 to R35 did not
+reach sign-off (`runs/r30_wire_rc.rst`).
 
 ## Release 1.0
 
-Release 1.0 is commit **1094c15**, built by run R26
-(`runs/r24_eco_port_fences.rst`, section 5): one `make signoff` in a clean
-clone of 1094c15 at 8 threads, from an empty build folder with a fresh
-HOME, started 2026-12-26 13:19 UTC; 4 hours 34 minutes of stages to the
-filled GDS, then the sign-off command (65 minutes, DRC the last), the views
-and the own checks (16 minutes); it ended at 19:14 UTC. **Release 1.0 is
-not signed off.** Its sign-off verdict was `SIGNOFF FAIL hakeon_iqc (not
-signed off): 27 passed; failed: clocks; open: slack`: clocks failed only on
-a pending row left from R22 (every clock item passed; R27, the first run to
-read the list without that row, passed the check), and setup was open at
--0.213 ns (14 endpoints; clk_conv -0.012 ns). Its views were built and read
-back, and its results tables are `runs/r26/results.rst`. No release has
-been declared on R28, since R28 is not a clean run.
+Release 1.0 is commit **1c32fb5**, built by run R36: one `make signoff` in
+a clean clone of 1c32fb5 from an empty build folder with an empty HOME,
+verdict **SIGNOFF PASS** (29 passed), 4 hours 49 minutes
+(`runs/r36_clean_run.rst`). Its views were built and read back: the filled
+GDS, the abstract LEF, the netlist, Liberty and SPEF for each corner, the
+SDC of each mode and the spare cell list (`doc/integration.rst`, section
+6); they are build products and are not copied into the repository. Its
+results tables are `runs/r36/results.rst`. Release 1.0 was first declared
+at commit 1094c15 on run R26, which was not signed off (setup -0.213 ns);
+that declaration is replaced by this one.
+
+`signoff run signoff/hakeon_iqc.toml --release` was not run, since two
+items are open: the clock budget and the starting utilization, listed in
+`signoff/pending` with their figures and causes (section Open items). The
+setup margin is 11.5 ps.
 
 ## Status
 
-The figures below are R28's (commit 2b941de, its stages at 26c94e4, its
-stages up to the ECO stage R26's) unless a row names another run. Since
-R26, the second ECO stage (R27, -0.213 to -0.210 ns, clk_conv met) and the
-third, which buffers the detoured nets of the failing paths again on the
-straight line (R28, -0.210 to +0.004 ns), closed setup. The clock budget
-(after three recorded attempts) and the starting utilization (the outline
-is frozen by the die-area goal) stay open, listed in `signoff/pending` as
-the project's own rows.
+The figures below are R36's (commit 1c32fb5) unless a row names another
+run. The clock budget (after three recorded attempts) and the starting
+utilization (the outline is frozen by the die-area goal) stay open, listed
+in `signoff/pending` as the project's own rows.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
@@ -112,35 +80,35 @@ register, design review C19).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 80,000; ceiling 160,000 | 79,831 logic cells at sign-off | R28 sign-off size check |
-| Starting utilization | 53% (outline frozen) | **54.82%**, open, in `signoff/pending` (carry-save correlator after the freeze; R19 53.88%) | R28 `check-targets` |
-| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,100 um2, built by the floorplan script | R14 sign-off goals, `check-targets` |
-| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R14 `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **+0.0043 ns** (func and mbist; STAT3 read data into the solver's `shifted_held[1]`; R26 -0.213 ns, R27 -0.210 ns) | R28 sign-off, `runs/r28/worst_setup_clk_core.txt` |
-| Converter clock | 122.88 MHz at the slow corner | +0.058 ns (R26 -0.012 ns) | R28 sign-off setup report, func mode |
-| Hold | every corner | +0.095 ns (slow), +0.099 ns (typical), +0.028 ns (fast) | R28 sign-off |
-| Clock port skew | 0.5 ns with macros | 0.239 ns (clk_core, slow); clock slew 128.9 ps (typical) | R28 sign-off |
-| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.19 ns, within 0.26 ns; clk_conv 2.22 ns, within 0.40 ns; SRAM pins 0.11 to 0.97 ns ahead; 41 tree pins over 0.15 ns** (61 items, slow corner), open and listed in `signoff/pending`; sign-off clock slew 128.9 ps passes | R28 `check-clocks` (`runs/r28/check_clocks.txt`), R28 sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.30% (VDD, 14.1 mV; VSS 1.23%) | R28 sign-off |
-| Power | reported | 70.89 mW (workload, slow corner) | R28 sign-off |
-| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R28 sign-off |
-| DRC | clean | clean (862 KLayout rules and density) | R28 sign-off |
-| Density | 35% global, 25% a window | every layer and window within the limits; north-east window Metal2 25.80% (R26 25.84%) | R28 `density_report.py` on the final GDS (`runs/r28/check_density.txt`) |
-| LVS, antennas | clean | clean | R28 sign-off |
-| Decap | at least 4% of the cell area | 13.48% (`check-targets` pass) | R28 `check-targets` |
-| Spares | within 150 um of every cell, about 2% | 115 groups, 1.82%, every cell within 140.4 um | R28 `check-targets` |
-| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R28 `check-targets` |
-| Scan | 8 chains, every flop but the spares | 9,482 flops shift through all 8 chains | R28 `scan_shift.sh` |
-| Reset | no unknown control output after reset | 8 of 8 known | R28 `reset_xsim.sh` |
+| Standard cells | about 80,000; ceiling 160,000 | 79,831 logic cells at sign-off | R36 sign-off size check |
+| Starting utilization | 53% (outline frozen) | **54.82%**, open, in `signoff/pending` (carry-save correlator after the freeze; R19 53.88%) | R36 `check-targets` |
+| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,119 um2, built by the floorplan script | R36 sign-off goals, `check-targets` |
+| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R36 `check-targets`, `check-keepout` |
+| Core clock | 137.5 MHz at the slow corner | **+0.0115 ns** (func and mbist; STAT1 read data into the solver's `shifted_held[4]`; R28 +0.0043 ns) | R36 sign-off, `runs/r36/worst_setup_clk_core.txt` |
+| Converter clock | 122.88 MHz at the slow corner | +0.0141 ns (`bb1_valid` into `u_precorrector1/u_sample_gate`; R28 +0.058 ns) | R36 sign-off setup report, func mode |
+| Hold | every corner | +0.133 ns (slow), +0.070 ns (typical), +0.023 ns (fast) | R36 sign-off |
+| Clock port skew | 0.5 ns with macros | 0.360 ns (clk_conv, slow; clk_core 0.171 ns); clock slew 143.98 ps (typical, limit 150 ps) | R36 sign-off |
+| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.39 ns, within 0.28 ns; clk_conv 2.20 ns, within 0.38 ns; SRAM pins 0.11 to 0.99 ns ahead; 52 tree pins over 0.15 ns** (66 items, slow corner), open and listed in `signoff/pending`; sign-off clock slew 143.98 ps passes | R36 `check-clocks` (`runs/r36/check_clocks.txt`), R36 sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.31% (VDD, 14.1 mV; VSS 1.21%) | R36 sign-off |
+| Power | reported | 71.71 mW (workload, slow corner) | R36 sign-off |
+| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R36 sign-off |
+| DRC | clean | clean (KLayout rules and density) | R36 sign-off |
+| Density | 35% global, 25% a window | every layer and window within the limits | R36 `density_report.py` on the final GDS (`runs/r36/check_density.txt`) |
+| LVS, antennas | clean | clean | R36 sign-off |
+| Decap | at least 4% of the cell area | 13.91% (`check-targets` pass) | R36 `check-targets` |
+| Spares | within 150 um of every cell, about 2% | 117 groups, 1.85%, every cell within 140.7 um | R36 `check-targets` |
+| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R36 `check-targets` |
+| Scan | 8 chains, every flop but the spares | 9,482 flops shift through all 8 chains | R36 `scan_shift.sh` |
+| Reset | no unknown control output after reset | 8 of 8 known | R36 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
-| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R20 sign-off goals |
-| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R28 sign-off |
-| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R28 sign-off gatesim, record |
-| RTL check | pass | passes on the final netlist (7 of 7) | R28 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R28's final database by its `signoff` target and read back; models 0.046 ns (slow) and 0.002 ns (typical) early and 0.011 ns (fast) late at `rsp_valid`, within 0.10 ns; not copied into the repository | R28 `make signoff` |
-| Results tables | timing, IR, power, physical, BIST | `runs/r28/results.rst`, written by `scripts/results_tables.py` from R28's sign-off folder and reports; `runs/r26/results.rst` and earlier for the earlier runs | `scripts/results_tables.py` |
+| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R36 sign-off goals |
+| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R36 sign-off |
+| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R36 sign-off gatesim, record |
+| RTL check | pass | passes on the final netlist (7 of 7) | R36 sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R36's final database by its `signoff` target and read back; models 0.016 ns (slow) early and 0.021 ns (typical) and 0.023 ns (fast) late at `rsp_valid`, within 0.10 ns; not copied into the repository | R36 `make signoff` |
+| Results tables | timing, IR, power, physical, BIST | `runs/r36/results.rst`, written by `scripts/results_tables.py` from R36's sign-off folder and reports; `runs/r28/results.rst` and earlier for the earlier runs | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -166,7 +134,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (R26, from a clean clone at 8 threads: 4 hours 34 minutes of stages to the filled GDS, 65 minutes for the sign-off command, 16 for the views and own checks; the second and third ECO stages added 64 and 75 minutes in R27 and R28) |
+| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (R36, from a clean clone at 14 threads: 3 hours 27 minutes of stages to the filled GDS, 61 minutes for the sign-off command, 22 for the views and own checks) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 committed files.
@@ -229,67 +197,56 @@ described in the specification.
 | Clock budget in `signoff/pending` after three recorded attempts; `check-clocks` reports a listed miss as open | 26c94e4 | clock report on R26's ECO database: OPEN when listed, FAIL when not listed, FAIL when listed and passing |
 | Wire RC of the flow's estimates fitted to the routed block (design review C22) | fcb06d3 | probes on R26's routed and global-route databases (`runs/r30_wire_rc.rst`, sections 1 and 2); runs R30 to R34 |
 | Nets up the buffer chain into a held net held too; setup repair swaps no pins where nets are held (C23) | c036558, 5d7f2b7 | R30 and R32 stopped with ODB-0372 before; R34's global-route stage repaired past that point |
-| Global-route stage runs the ECO stage's slow-stage step after setup repair (C24) | 7f58cbc | probe on R34's global-route database (-1.241 to -0.417 ns on global-route parasitics); run R35, the global-route stage alone on a copy of R34's detour database, ran the step without a stop (94 sized, 47 buffered); not yet routed |
+| Global-route stage runs the ECO stage's slow-stage step after setup repair (C24) | 7f58cbc | probe on R34's global-route database (-1.241 to -0.417 ns on global-route parasitics); run R36 (136 stages, 94 sized, 47 buffered; routed -1.748 ns, R34 -1.328 ns, with other worst paths) |
+| Flow at 14 threads | 1c32fb5 | run R36: the same databases as at 8 threads up to the detour stage; clean `make signoff` in 4 hours 49 minutes, SIGNOFF PASS |
 
 ## Open items
 
 `signoff/pending` holds two rows under the project's own keys, which the
 sign-off command does not judge and the own checks report as OPEN: the
 starting utilization of the floorplan check and the clock budget of
-`check-clocks`. The setup row was taken out for R28, and R28's sign-off
-passed with it gone. These are the open items and next steps:
+`check-clocks`. R36's sign-off passed with them listed. These are the open
+items and weaknesses:
 
-- **One `make signoff` from a clean checkout with SIGNOFF PASS.** R28
-  passed on a copy of R26's build folder (section Sign-off). R28's flow
-  takes about 8.5 hours from a clean checkout, longer than a working
-  session; R29, its clean run, did not finish. The flow at the head of
-  main fits the estimates' wire RC to the routed block (C22), which took
-  the routed block from -1.97 to -1.33 ns before ECO repair and to
-  -0.057 ns after one ECO round (R34; R26 -0.642 ns); run
-  R33, its clean run, was stopped after global routing in favour of R34
-  (section Sign-off). Until a clean run of one commit gives SIGNOFF PASS,
-  this target stays open, and R28's layout stays the signed-off one. The
-  next clean run must start a session, and the flow must reach sign-off
-  within about six hours: the worst routed path of R34, as of R26, runs
-  through the solver's `_18676_` (`sg13g2_nand4_1`, no stronger twin)
-  into 343 um of wire (1.46 ns), a net with one load, which sizing cannot
-  mend and which setup repair's buffer move skips (by the OpenROAD source
-  read for this, `BufferMove.cc`, a stored version); the ECO stage's slow-stage
-  step buffers such stages, and commit 7f58cbc runs it in the
-  global-route stage too (C24): on R34's global-route database it took
-  clk_core from -1.24 to -0.42 ns on global-route parasitics. No run of
-  7f58cbc has gone past global routing.
-- **Flow at the head of main not yet through sign-off.** The fitted RC
-  makes the global-route estimate about 0.34 ns pessimistic on R26's
-  database (it was 1.2 ns optimistic), which costs repair area and may
-  raise congestion (R34's global route left 29 gcells over, R26's none);
-  the fit was taken from one routed block and is taken again when the
-  floorplan or the routing layers change. Setup repair swaps no pins in the
-  global-route and ECO stages, which R26 to R28 did.
-- **Setup margin (R28).** +0.0043 ns at the slow corner, on the STAT3 read
-  path into the solver's `shifted_held[1]`. The runs of detour buffers
-  that the third ECO stage leaves alone, where the straight line crosses a
-  macro (STAT read data to logic below the STAT row), still hold detours
-  of 2 to 3.7 mm; the cause is the solver area's routing demand (design
-  review C21), which no change has lowered yet.
-- **Starting utilization (R28).** 54.82% against 53% within a point
+- **Setup margin (R36).** +0.0115 ns at the slow corner, on the STAT1 read
+  path into the solver's `shifted_held[4]`, and +0.0141 ns on `bb1_valid`
+  into the converter clock's sample gate. A top-level clock uncertainty
+  above the block's 0.218 ns takes them away. The clk_core path is of the
+  family of R28's last path (STAT read data through the STAT read
+  multiplexer into the shifter), which in R28 held detour buffers of 2 to
+  3.7 mm where the straight line crosses a macro; the cause is the solver
+  area's routing demand (design review C21), which no change has lowered
+  yet. R36's detours on that path were not measured.
+- **Estimates before routing.** The global-route stage's last estimate of
+  R36 read -1.62 ns and its routed block -1.748 ns; the ECO stage's three
+  rounds closed setup. The fitted RC (C22) was taken from R26's routed
+  block and is taken again when the floorplan or the routing layers change.
+  The slow-stage step in the global-route stage (C24) changed which paths
+  are worst after routing but did not improve the routed figure (R34
+  without it: -1.328 ns). R36's global route left 35 gcells over (limit
+  100), which detailed routing cleared.
+- **Starting utilization (R36).** 54.82% against 53% within a point
   (R22 54.79%), because the carry-save accumulators add 35,894 um2 of
   cells after the outline was frozen by the die-area goal. Listed as open
   in `signoff/pending`.
-- **Clock budget (R28, as in every run since R14).** `check-clocks`
-  reports 61 items as OPEN: clk_core mean insertion 3.19 ns against 2.0 ns,
-  clk_conv 2.22 ns, SRAM clock pins 0.11 to 0.97 ns ahead of their
-  registers against 0.5 to 0.9 ns (the BIST clock pins 0.11 to 0.48 ns),
-  and 41 tree pins over 0.15 ns of slew at the slow corner (worst
-  0.439 ns at the root's input buffer `wire38768`). Registers are within
-  0.26 ns of the clk_core mean and 0.40 ns of the clk_conv mean. Three
+- **Clock budget (R36, as in every run since R14).** `check-clocks`
+  reports 66 items as OPEN: clk_core mean insertion 3.39 ns against 2.0 ns,
+  clk_conv 2.20 ns, SRAM clock pins 0.11 to 0.99 ns ahead of their
+  registers against 0.5 to 0.9 ns (the BIST clock pins 0.11 to 0.40 ns),
+  and 52 tree pins over 0.15 ns of slew at the slow corner (worst
+  0.638 ns at the root's input buffer `wire41735`). Registers are within
+  0.28 ns of the clk_core mean and 0.38 ns of the clk_conv mean. Three
   attempts are recorded: clock wire figures and layers (R07,
   `runs/r07_clock_trial.rst`), tree trials on R10's placement
   (`runs/r10_clock_trials.rst`) and trunk trials on R14's placement
   (`runs/r14_clock_trunk.rst`, best 2.09 ns with placement parasitics,
   with 21 SRAM pins then outside their window). The BIST gate's tree
   across the die sets a floor near 2.1 ns for the registers round the
-  SRAMs. Listed in `signoff/pending` as `clock_budget`.
+  SRAMs. Listed in `signoff/pending` as `clock_budget`. The sign-off
+  clock slew, 143.98 ps at the typical corner, is 6 ps inside its limit.
+- **Stray files of the ECO stage.** R36's ECO rounds left three global
+  router congestion reports in the clone's top folder under names of
+  unprintable bytes; nothing reads them, and their cause was not traced.
 - **Three copies of the ECO round.** `flow/eco.tcl`, `flow/eco_round.tcl`
   and `flow/straighten.tcl` each hold the second half of an ECO round, so
   that each stage's database stood while the next was added; they should
@@ -302,9 +259,10 @@ passed with it gone. These are the open items and next steps:
   minutes (`runs/r24_eco_port_fences.rst`). The release flow leaves the
   fence list empty; the solver area's routing demand must come down
   before the fences can go back.
-- **Decap share.** Decap is 13.5% of the cell area in R28 and R26 (13.8% in R22), nearly three times the
-  5% aim, because every window that the estimate puts below 26% Activ keeps
-  all its decap. Leakage and area were not judged against that.
+- **Decap share.** Decap is 13.9% of the cell area in R36 (13.5% in R28
+  and R26), nearly three times the 5% aim, because every window that the
+  estimate puts below 26% Activ keeps all its decap. Leakage and area were
+  not judged against that.
 - **Buffer chains before the ECO stage.** Setup repair in the tree and
   global-route stages still builds rebuffer chains (R14's tree stage held
   chains of 27, 22, 21, 20 and 14). The detour stage and the ECO stage
@@ -313,12 +271,8 @@ passed with it gone. These are the open items and next steps:
   by sizing and swapping, ran on R14's detour database: it removed the
   chain of 23, and the stage's worst setup on global-route parasitics came
   out at -0.50 ns against R14's -0.36 ns, so it was not taken into the flow.
-- **Views.** R14's `make signoff` stopped at the views' netlist read-back,
-  since the views' netlist left out the antenna diodes that the SPEF names
-  (30 nets partly annotated). The views now keep them (commit c2e05ee), and
-  `make views` from R14's final database then built and read back all 13
-  views. That build ran apart from R14's `make signoff`.
-- **Release 1.0** is declared at commit 1094c15 on run R26, which is not signed off (setup -0.213 ns). R28's layout is signed off by the command but was not built by one clean run, so no release is declared on it.
+- **Release sign-off bars.** `signoff run signoff/hakeon_iqc.toml
+  --release` was not run, because the two items above are open.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
