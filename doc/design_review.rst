@@ -258,14 +258,14 @@ requirements and plan as the first review.
      - The flow estimated wires with the platform's RC figures, a correlation on small designs that gives Metal5 0.086 fF/um. Run R26's routed block extracted 0.218 fF/um on Metal5 at the slow corner, where global routing puts the long nets: its global-route stage ended at -0.16 ns, the extracted routed block read -1.94 ns (an ``sg13g2_nand4_1`` in the solver took 2.0 ns into 476 um of Metal5 and 136 fF), and the three ECO stages spent 4.5 hours on what the earlier repairs had not seen, so that one clean run took about 8.5 hours, longer than a working session.
      - high
      - The flow's estimates take RC figures fitted to the routed block (floorplan specification, section 6.10): ``scripts/wire_rc_fit.py`` writes ``flow/wire_rc.tcl`` from R26's routed database and extraction, and every stage sources it after the platform's file.
-     - on R26's global-route database (run record R30, section 2): clk_core -1.07 ns with the platform's figures and -1.61 ns with the fitted ones on placement parasitics, -0.78 and -2.29 ns on global-route parasitics, against -1.94 ns extracted after detailed routing; run R30 (run record R30, section 3)
+     - on R26's global-route database (run record R30, section 2): clk_core -1.07 ns with the platform's figures and -1.61 ns with the fitted ones on placement parasitics, -0.78 and -2.29 ns on global-route parasitics, against -1.94 ns extracted after detailed routing; run R30 (run record R30, section 3); run R36, the clean run of the flow with it: ECO stage -1.748 to +0.011 ns in three rounds with no further ECO stage needed, sign-off setup +0.0115 ns and SIGNOFF PASS in 4 hours 49 minutes (run record R36)
    * - C23
      - The global-route stage and the ECO stages hold the nets into the clock gates during repair, and odb refuses to move a pin off a held net. Run R30's global-route stage stopped with ODB-0372 in its first setup repair iteration: ``u_capture_reader/_1108_/A`` was taken off ``net30711``, driven by the buffer ``place30713`` from the solver's ``blk_taken``, whose other load is the GATE pin of ``u_command/u_taken_gate``. ``_1108_/A`` was on the failing path, and swapping the inputs of a load moves its pins between nets. R26 had not met such a path.
      - high
      - Setup repair in the global-route stage sizes and buffers only, and in the ECO stages sizes only: no pin swap where nets are held (floorplan specification, section 6.10). Buffering checks the net it starts from. A first fix, taken on the guess that rebuffering had reached the held net from a free driver, holds the nets up the buffer and inverter chain that drives each held net too (commit c036558); run R32 stopped at the same pin with it, so it did not address the cause, and it stays as a guard.
-     - R30's detour database: 179 nets held with the chains, ``blk_taken`` among them; R32 stopped as R30 did (run record R30, section 3); runs R33 and R34 on the fix
+     - R30's detour database: 179 nets held with the chains, ``blk_taken`` among them; R32 stopped as R30 did (run record R30, section 3); runs R33 and R34 on the fix repaired past that point, and R36 ran through the ECO stages to sign-off without ODB-0372
    * - C24
      - With the fitted wire RC, R34's routed block still read -1.33 ns before ECO repair, on the path of R26's second worst: the solver's ``_18676_`` (``sg13g2_nand4_1``, which has no stronger twin) drives 343 um of wire to one buffer (1.46 ns). Sizing cannot mend that stage, and setup repair's buffer move leaves a net with one load alone, so only the ECO stage's slow-stage step, after routing, had mended such stages.
      - medium
      - The global-route stage runs the slow-stage step after its setup repair, on global-route parasitics (floorplan specification, section 6.10).
-     - probe on R34's global-route database (run record R30, section 4): clk_core -1.241 to -0.417 ns on global-route parasitics (150 to 19 endpoints; 117 stages, 79 drivers sized, 50 buffered); the global-route stage of the change on a copy of R34's detour database (run R35)
+     - probe on R34's global-route database (run record R30, section 4): clk_core -1.241 to -0.417 ns on global-route parasitics (150 to 19 endpoints; 117 stages, 79 drivers sized, 50 buffered); the global-route stage of the change on a copy of R34's detour database (run R35); run R36 (run record R36, sections 2 and 3): 136 stages, 94 sized, 47 buffered, but the routed block read -1.748 ns against R34's -1.328 ns without the step, with other worst paths (the solver's ``shifted_held`` from the STAT reads; R34's ``blk_taken`` path is not among the ten worst), so the step moved the worst paths and did not improve the routed figure; it stays in the flow that signed off
