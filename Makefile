@@ -356,3 +356,19 @@ results-bad:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# Static IR drop map of both rails from the sign-off command's voltage lists
+# (run after `make signoff`); the IR check runs at the slow corner, 1.08 V.
+# `ir-map-bad` shows the script failing on a list with an unparsed line.
+IR_DIR ?= build/signoff/hakeon_iqc/ir
+.PHONY: ir-map ir-map-bad
+ir-map:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/ir_map.py --ir $(IR_DIR) --supply 1.08 --out $(BUILD)/reports/ir_map.png
+ir-map-bad:
+	@mkdir -p $(BUILD)/bad/ir
+	cp $(IR_DIR)/VDD.voltage.csv $(BUILD)/bad/ir/
+	head -1000 $(IR_DIR)/VSS.voltage.csv > $(BUILD)/bad/ir/VSS.voltage.csv
+	echo "FILLER_bad,VSS,Metal1,12.0,1.5," >> $(BUILD)/bad/ir/VSS.voltage.csv
+	! python3 scripts/ir_map.py --ir $(BUILD)/bad/ir --supply 1.08 --out $(BUILD)/bad/ir_map.png
+	@echo "ir_map rejected the broken list, as it must"

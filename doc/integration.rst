@@ -130,6 +130,17 @@ the positions above, because the IR analysis uses them as its only sources.
    Decap                             at least 4% of cells     13.91%
    ================================  =======================  =========================
 
+At 1.25 times the workload's power the drop scales to 1.63% (VDD) and
+1.51% (VSS) against the requirement of 2% (results tables of run R36). The
+drop map of R36, ``runs/r36_ir_map.png`` in the repository, is written by
+``scripts/ir_map.py`` (``make ir-map``) from the sign-off command's voltage
+lists: the worst drop of each 10 um bin, VDD on the left and VSS on the
+right, dark blue at 7.7 mV and red at 14.1 mV, white where no cell supply
+pin lies (macros, keep-out). The drop peaks in the middle of the core
+between the SRAM columns, about 1,240 um from the west edge and 760 to
+800 um from the south edge, farthest from the taps, and is least at the
+south tap at 1,353 um.
+
 3 Clocks
 ========
 

@@ -152,7 +152,10 @@ The results tables of the hand-off are ``runs/r36/results.rst``, written
 by ``scripts/results_tables.py`` from R36's sign-off folder and reports;
 the own checks' reports are ``runs/r36/check_targets.txt``,
 ``check_clocks.txt`` and ``check_density.txt``, and the routed picture is
-``runs/r36_routed.png``. ``runs/signoff.csv`` now holds R36's figures,
+``runs/r36_routed.png``. The IR drop map ``runs/r36_ir_map.png`` was
+written afterwards by ``scripts/ir_map.py`` (``make ir-map``) from R36's
+sign-off folder; it gave the same worst drops as the sign-off command
+(VDD 14.1 mV at 1239.6, 763.1 um; VSS 13.0 mV). ``runs/signoff.csv`` now holds R36's figures,
 written by the command's ``--record`` option.
 
 R36 is the first run in which one ``make signoff`` from a clean checkout

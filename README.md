@@ -90,7 +90,7 @@ register, design review C19).
 | Hold | every corner | +0.133 ns (slow), +0.070 ns (typical), +0.023 ns (fast) | R36 sign-off |
 | Clock port skew | 0.5 ns with macros | 0.360 ns (clk_conv, slow; clk_core 0.171 ns); clock slew 143.98 ps (typical, limit 150 ps) | R36 sign-off |
 | Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.39 ns, within 0.28 ns; clk_conv 2.20 ns, within 0.38 ns; SRAM pins 0.11 to 0.99 ns ahead; 52 tree pins over 0.15 ns** (66 items, slow corner), open and listed in `signoff/pending`; sign-off clock slew 143.98 ps passes | R36 `check-clocks` (`runs/r36/check_clocks.txt`), R36 sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.31% (VDD, 14.1 mV; VSS 1.21%) | R36 sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.31% (VDD, 14.1 mV; VSS 1.21%); at 1.25 times the power 1.63% against 2%; drop map `runs/r36_ir_map.png` | R36 sign-off, `runs/r36/results.rst`, `make ir-map` |
 | Power | reported | 71.71 mW (workload, slow corner) | R36 sign-off |
 | Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R36 sign-off |
 | DRC | clean | clean (KLayout rules and density) | R36 sign-off |
@@ -134,6 +134,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash tests/bench/run.sh` | the twelve bench runs with Verilator, for quick use |
 | `bash tests/unit/<unit>/run.sh` | unit benches against the reference model |
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
+| `make ir-map` | after `make signoff`: the static IR drop map of both rails from the sign-off command's voltage lists (`scripts/ir_map.py`; `make ir-map-bad` shows it failing on a broken list); R36's map is `runs/r36_ir_map.png`, written by it |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
 | `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (R36, from a clean clone at 14 threads: 3 hours 27 minutes of stages to the filled GDS, 61 minutes for the sign-off command, 22 for the views and own checks) |
 
