@@ -75,7 +75,7 @@ The keep-out is 533.57 x 419.58 um at the northeast corner, from x =
 blockage and a routing blockage on every routing and cut layer of the block.
 Rows and power straps stop at its edges, and the block's fill stays 1 um
 (metal) and 0.43 um (Activ) away from it. It contains no cell and no metal
-(R19, keep-out search on the GDS).
+(R36, ``check-keepout``: no cell, wire, via or fill shape in the GDS).
 
 The keep-out is reserved for the converter-clock PLL and its own wiring. The
 PLL may use every layer there. Activ that the PLL draws on its own edge stays
@@ -84,10 +84,38 @@ obstructs the whole outline, keep-out included (section 8), so the
 obstruction must be cut back to the keep-out before the PLL is placed.
 
 The keep-out takes 35.0% of the northeast 800 um density window of the block.
-With only the block's own layout the window's Activ is 27.25%, Metal3
-25.92% and Metal2 24.91% in R19, against the kit's 25%, so Metal2 misses
+With only the block's own layout the window's Activ is 27.31%, Metal2
+26.18% and Metal3 26.80% in R36 (``check-density`` on the final GDS),
+against the kit's 25%; in R19, before the shaped metal fill, Metal2 missed
 there by 0.09 point. The PLL's own metal and Activ count in the chip-level
 check of that window.
+
+1.3 Physical figures of run R36
+-------------------------------
+
+.. table:: Physical figures, R36 (sign-off and own checks)
+
+   ==============================  ==============================================
+   Figure                          R36
+   ==============================  ==============================================
+   Cells                           79,831 logic cells; 107,607 placed with
+                                   decap, fillers, diodes and spares
+   Standard cell area              1,603,884 um2; macros 1,152,509 um2
+   Utilization                     63.34% of the core (sign-off); 54.82% at
+                                   the start of placement (open, target 53%)
+   Wire                            7,095,318 um on Metal2 to Metal5, 749,521 vias
+   DRC, antennas, LVS              no marker, no antenna violation, clean
+   Density                         24 windows of 800 um and the whole die
+                                   within the kit's limits on every layer;
+                                   the lowest window of each layer is the
+                                   northeast one (Activ 27.31%, Metal2 26.18%)
+   Spares                          117 groups, 1,755 cells, 1.85% of the
+                                   cell area
+   Decap                           13.91% of the cell area
+   ==============================  ==============================================
+
+The density of every window and layer is listed in ``check_density.txt``
+of run R36 in the repository's run records.
 
 2 Power
 =======
@@ -216,6 +244,28 @@ target, and the chip clock must be skewed to it.
 The clock report of R36 lists 66 items outside the clock budget at the two
 corners (``check-clocks``, OPEN, listed in the pending list as
 ``clock_budget``); the insertion delays above are among them.
+
+3.3 Timing of run R36
+---------------------
+
+The sign-off timing of R36 on the extracted layout, register and input
+paths, is given below; no endpoint fails in any mode or corner, so every
+TNS is 0. Paths to the output ports meet their budgets with at least
++0.043 ns (func and mbist, slow). The port register skew, the output
+paths by mode and the clock trees by corner are tabled in the results
+file of run R36.
+
+.. table:: Setup and hold WNS of R36 (ns; failing endpoints 0 everywhere)
+
+   ======  =========  ========  =========  ========  =========  ========
+   Mode    Slow                 Typical              Fast
+   ------  -------------------  -------------------  -------------------
+   \       Setup      Hold      Setup      Hold      Setup      Hold
+   ======  =========  ========  =========  ========  =========  ========
+   func    +0.011     +0.133    +1.453     +0.070    +2.125     +0.023
+   shift   +4.723     +0.133    +5.664     +0.070    +6.191     +0.023
+   mbist   +0.011     +0.133    +1.453     +0.070    +2.125     +0.023
+   ======  =========  ========  =========  ========  =========  ========
 
 4 Resets and power-up
 =====================
