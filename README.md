@@ -22,7 +22,10 @@ HOME, at 14 threads (`runs/r36_clean_run.rst`; summary
 ended at 12:13 UTC: 3 hours 27 minutes of stages to the filled GDS, the
 sign-off command (61 minutes, DRC the last) and 22 minutes of views and own
 checks. The commits after 1c32fb5 change documents, run records and the
-wording of the two reasons in `signoff/pending` only.
+wording of the two reasons in `signoff/pending`, and add the IR drop map
+(`scripts/ir_map.py`, `make ir-map`, run on R36's sign-off folder after its
+`make signoff`); no flow stage, sign-off input or check that R36 ran is
+changed.
 
 Setup meets by 11.5 ps at the slow corner (+0.0115 ns, clk_core, STAT1
 read data into the solver's `shifted_held[4]`; clk_conv +0.0141 ns), hold
