@@ -24,7 +24,7 @@ sign-off command (61 minutes, DRC the last) and 22 minutes of views and own
 checks. The commits after 1c32fb5 change documents, run records and the
 wording of the two reasons in `signoff/pending`, and add the IR drop map
 (`scripts/ir_map.py`, `make ir-map`, run on R36's sign-off folder after its
-`make signoff`); no flow stage, sign-off input or check that R36 ran is
+`make signoff`); no flow stage or check that R36 ran is
 changed.
 
 Setup meets by 11.5 ps at the slow corner (+0.0115 ns, clk_core, STAT1
