@@ -101,11 +101,13 @@ module hakeon_iqc #(
   assign conv_in_reset      = !conv_running_core;
   assign core_in_reset_conv = !core_running_conv;
 
+  // The start pin's synchronizer runs through a core reset, so a pin held high
+  // over the reset does not read as a rising edge after it.
   logic start_pin;
 
   iqc_sync u_mbist_start_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (mbist_start),
     .q     (start_pin)
   );
@@ -363,7 +365,7 @@ module hakeon_iqc #(
   // --------------------------------------------------------------------------
 
   logic [1:0]       bank_full;
-  logic [1:0][25:0] bank_tag;
+  logic [1:0][14:0] bank_tag;
   logic             writer_held;
   logic [1:0]       bank_busy;
   logic [3:0]       tx_a_men;
@@ -713,6 +715,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_tx0l (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (tx_a_men[0]),
     .a_addr     (tx_a_addr),
     .a_din      (tx_a_din),
@@ -761,6 +764,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_tx0h (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (tx_a_men[1]),
     .a_addr     (tx_a_addr),
     .a_din      (tx_a_din),
@@ -809,6 +813,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_tx1l (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (tx_a_men[2]),
     .a_addr     (tx_a_addr),
     .a_din      (tx_a_din),
@@ -857,6 +862,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_tx1h (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (tx_a_men[3]),
     .a_addr     (tx_a_addr),
     .a_din      (tx_a_din),
@@ -905,6 +911,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_lb0l (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (lb_a_men[0]),
     .a_addr     (lb_a_addr),
     .a_din      (lb_a_din),
@@ -953,6 +960,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_lb0h (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (lb_a_men[1]),
     .a_addr     (lb_a_addr),
     .a_din      (lb_a_din),
@@ -1001,6 +1009,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_lb1l (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (lb_a_men[2]),
     .a_addr     (lb_a_addr),
     .a_din      (lb_a_din),
@@ -1049,6 +1058,7 @@ module hakeon_iqc #(
 
   iqc_sram_cap u_sram_lb1h (
     .clk_a      (clk_conv),
+    .rst_a_n    (conv_rst_n),
     .a_men      (lb_a_men[3]),
     .a_addr     (lb_a_addr),
     .a_din      (lb_a_din),

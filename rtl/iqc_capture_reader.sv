@@ -19,7 +19,7 @@ module iqc_capture_reader #(
     input  logic             conv_in_reset,
 
     input  logic [1:0]       bank_full,
-    input  logic [1:0][25:0] bank_tag,
+    input  logic [1:0][14:0] bank_tag,
     input  logic             writer_held,
     output logic [1:0]       bank_busy,
 
@@ -90,7 +90,7 @@ module iqc_capture_reader #(
     seq_state_t  state;
     logic        bank;
     logic        prefer;
-    logic [25:0] tag;
+    logic [14:0] tag;
     logic [3:0]  pass;
     logic [6:0]  lag_base;
     logic [9:0]  count;
@@ -117,8 +117,8 @@ module iqc_capture_reader #(
     assign take      = (state == IDLE) && !engine_hold && !conv_in_reset && (take_ok != 2'b00);
     assign take_bank = take_ok[prefer] ? prefer : ~prefer;
 
-    assign ignore  = !cfg_engine || !state_valid[tag[25]] || !tag[0];
-    assign changed = (tag[24:21] != tag[12:9]) || (tag[20:13] != tag[8:1]);
+    assign ignore  = !cfg_engine || !state_valid[tag[14]] || !tag[0];
+    assign changed = tag[1];
 
     assign coarse_end = (count == 10'(COARSE_READS + COARSE_GAP - 1));
     assign stream_end = (pass == 4'd2) ? (count == 10'(STREAM_READS - 1))
@@ -270,9 +270,9 @@ module iqc_capture_reader #(
     assign engine_idle = (state == IDLE);
     assign engine_busy = (state != IDLE);
 
-    assign blk_chain   = tag[25];
-    assign blk_state   = tag[24:21];
-    assign blk_version = tag[20:13];
+    assign blk_chain   = tag[14];
+    assign blk_state   = tag[13:10];
+    assign blk_version = tag[9:2];
     assign blk_delay   = delay;
 
     // ------------------------------------------------------------------------

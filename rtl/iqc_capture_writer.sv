@@ -24,7 +24,7 @@ module iqc_capture_writer (
     input  logic             core_in_reset_conv,
 
     output logic [1:0]       bank_full,
-    output logic [1:0][25:0] bank_tag,
+    output logic [1:0][14:0] bank_tag,
     output logic             writer_held,
     input  logic [1:0]       bank_busy,
 
@@ -67,11 +67,30 @@ module iqc_capture_writer (
     logic [1:0] chain_valid;
     logic [1:0] engine_owns;
 
+    // CTRL word
+    // Capture, alternate and chain cross on separate flops, so a clk_conv edge
+    // can see some of a write's bits and not the others. A new word is taken
+    // only once two successive synchronized copies agree.
+    logic [2:0] ctrl_last;
+    logic [2:0] ctrl_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctrl_last <= 3'b000;
+            ctrl_word <= 3'b000;
+        end else begin
+            ctrl_last <= control_sync[2:0];
+            if (control_sync[2:0] == ctrl_last) begin
+                ctrl_word <= ctrl_last;
+            end
+        end
+    end
+
     assign core_up     = ~core_in_reset_conv;
     assign hold_on     = core_up & control_sync[3];
-    assign capture_on  = core_up & control_sync[0] & ~control_sync[3];
-    assign alternate   = core_up & control_sync[1];
-    assign chain_cfg   = core_up & control_sync[2];
+    assign capture_on  = core_up & ctrl_word[0] & ~control_sync[3];
+    assign alternate   = core_up & ctrl_word[1];
+    assign chain_cfg   = core_up & ctrl_word[2];
     assign chain_valid = core_up ? control_sync[5:4] : 2'b00;
     assign engine_owns = core_up ? busy_sync : 2'b00;
 
@@ -163,16 +182,18 @@ module iqc_capture_writer (
     logic [9:0] lb_count;
     logic       tx_write;
     logic       lb_write;
-    logic       tx_final;
+    logic [3:0] lb_wait;
 
     assign bank_free  = ~bank_full & ~engine_owns;
     assign start_bank = bank_free[next_bank] ? next_bank : ~next_bank;
     assign start      = !capturing && capture_on && settled && !sel_change
                         && obs_valid && (bank_free != 2'b00);
 
+    // Loopback sample 0 is the first orx_valid in the cycle of TX sample 0's
+    // DAC output or later, 8 cycles after the edge that accepted it, so the
+    // lags count from the DAC output. lb_valid is one cycle behind the port.
     assign tx_write = start || (capturing && capture_on && obs_valid && !tx_count[9]);
-    assign lb_write = (start || (capturing && capture_on && !lb_count[9])) && lb_valid;
-    assign tx_final = capturing && tx_write && (tx_count == 10'd511);
+    assign lb_write = capturing && capture_on && (lb_wait == 4'd0) && !lb_count[9] && lb_valid;
     assign finish   = capturing && capture_on && tx_count[9] && lb_count[9];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -182,16 +203,21 @@ module iqc_capture_writer (
             next_bank <= 1'b0;
             tx_count  <= '0;
             lb_count  <= '0;
+            lb_wait   <= '0;
             bank_full <= 2'b00;
         end else begin
             if (start) begin
                 capturing <= 1'b1;
                 bank      <= start_bank;
                 tx_count  <= 10'd1;
-                lb_count  <= {9'd0, lb_valid};
+                lb_count  <= '0;
+                lb_wait   <= 4'd8;
             end else if (finish || !capture_on) begin
                 capturing <= 1'b0;
             end else begin
+                if (lb_wait != 4'd0) begin
+                    lb_wait <= lb_wait - 1'b1;
+                end
                 if (tx_write) begin
                     tx_count <= tx_count + 1'b1;
                 end
@@ -220,22 +246,22 @@ module iqc_capture_writer (
     // Bank tags
     // ------------------------------------------------------------------------
 
-    // Tag: [25] chain, [24:21] first state, [20:13] first version, [12:9] last
-    // state, [8:1] last version, [0] state valid at the first and last sample.
-    // The tag has no reset, so a converter reset never moves it under the
-    // reader. It changes only while its bank is being filled.
+    // Tag: [14] chain, [13:10] state, [9:2] version at TX sample 0, [1] state
+    // or version differed from those at a later TX sample, [0] state valid at
+    // every TX sample. The tag has no reset, so a converter reset never moves
+    // it under the reader. It changes only while its bank is being filled.
     for (genvar b = 0; b < 2; b++) begin : g_tag
         always_ff @(posedge clk) begin
             if (start && start_bank == 1'(b)) begin
-                bank_tag[b][25]    <= orx_sel;
-                bank_tag[b][24:21] <= obs_state;
-                bank_tag[b][20:13] <= obs_version;
+                bank_tag[b][14]    <= orx_sel;
+                bank_tag[b][13:10] <= obs_state;
+                bank_tag[b][9:2]   <= obs_version;
+                bank_tag[b][1]     <= 1'b0;
                 bank_tag[b][0]     <= obs_state_valid;
-            end
-            if (tx_final && bank == 1'(b)) begin
-                bank_tag[b][12:9] <= obs_state;
-                bank_tag[b][8:1]  <= obs_version;
-                bank_tag[b][0]    <= bank_tag[b][0] & obs_state_valid;
+            end else if (capturing && tx_write && bank == 1'(b)) begin
+                bank_tag[b][1] <= bank_tag[b][1] | (obs_state != bank_tag[b][13:10])
+                                                 | (obs_version != bank_tag[b][9:2]);
+                bank_tag[b][0] <= bank_tag[b][0] & obs_state_valid;
             end
         end
     end
@@ -250,7 +276,7 @@ module iqc_capture_writer (
 
     assign write_bank = start ? start_bank : bank;
     assign tx_index   = start ? 9'd0 : tx_count[8:0];
-    assign lb_index   = start ? 9'd0 : lb_count[8:0];
+    assign lb_index   = lb_count[8:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

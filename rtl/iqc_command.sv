@@ -238,7 +238,7 @@ module iqc_command #(
       5'h03:   register_data = {23'd0, state_valid[0], 4'd0, chain_state[0]};
       5'h04:   register_data = {23'd0, state_valid[1], 4'd0, chain_state[1]};
       5'h05:   register_data = {24'd0, capture_running, conv_in_reset, state_valid,
-                                bist_fail, bist_done, bist_running, engine_busy};
+                                bist_fail, bist_done, bist_running, block_open};
       5'h06:   register_data = {29'd0, errors};
       5'h07:   register_data = {29'd0, event_mask};
       5'h08:   register_data = {31'd0, bist_pending};
@@ -627,12 +627,20 @@ module iqc_command #(
   logic        result_commit;
   logic        block_event;
   logic [3:0]  event_push;
+  logic        solve_open;
+  logic        block_open;
 
   logic        taken_clk;
   logic        hold_clk;
   logic        last_clk;
 
   assign result_commit = result_pending && !blk_discard;
+
+  // Engine busy
+  // The reader returns to idle when the stat store takes its block, while the
+  // merge, solve and set write of that block go on. STATUS[0] stays high until
+  // the block's result is filed.
+  assign block_open = engine_busy || solve_open || result_pending;
 
   iqc_clock_gate u_taken_gate (
     .clk         (clk),
@@ -685,6 +693,7 @@ module iqc_command #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_pending   <= 1'b0;
+      solve_open       <= 1'b0;
       sets_written     <= '0;
       blocks_discarded <= '0;
       block_event      <= 1'b0;
@@ -694,7 +703,14 @@ module iqc_command #(
       if (res_valid)
         result_pending <= 1'b1;
 
-      if (blk_discard)
+      if (blk_taken)
+        solve_open <= 1'b1;
+      else if (res_valid)
+        solve_open <= 1'b0;
+
+      // Results 1 and 2 come from the reader's discards and from the stat
+      // store's version check alike.
+      if (blk_discard || (result_commit && result_hold[2:0] inside {3'd1, 3'd2}))
         blocks_discarded <= blocks_discarded + 16'd1;
       else if (result_commit && result_hold[2:0] == 3'd0)
         sets_written <= sets_written + 16'd1;
@@ -732,6 +748,12 @@ module iqc_command #(
   end
 
   assign early_hit = (early_delay ^ early_last) & {2{!conv_in_reset}};
+
+  logic       errors_clear;
+  logic [1:0] errors_left;
+
+  assign errors_clear = register_write && (register_index == 5'h06);
+  assign errors_left  = errors_clear ? errors[1:0] & ~write_data[1:0] : errors[1:0];
 
   // --------------------------------------------------------------------------
   // Event queue
@@ -818,15 +840,16 @@ module iqc_command #(
       if (bist_finished && event_mask[1])
         bist_event <= 1'b1;
 
-      if (register_write && register_index == 5'h06)
+      if (errors_clear)
         errors <= errors & ~write_data[2:0];
 
+      // A clear in the cycle of an early valid is taken first.
       for (int c = 0; c < 2; c++) begin
         if (event_push[2 + c])
           early_event[c] <= 1'b0;
         if (early_hit[c]) begin
           errors[c] <= 1'b1;
-          if (!errors[c] && event_mask[2])
+          if (!errors_left[c] && event_mask[2])
             early_event[c] <= 1'b1;
         end
       end

@@ -57,12 +57,10 @@ module iqc_mbist (
   state_t state;
   logic   boundary;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      pin_last <= 1'b0;
-    else
-      pin_last <= start_pin;
-  end
+  // pin_last follows the pin through a core reset, so only a rise while the
+  // domain is out of reset starts BIST.
+  always_ff @(posedge clk)
+    pin_last <= start_pin;
 
   assign start    = start_write || (start_pin && !pin_last);
   assign boundary = engine_idle && capture_held && loader_idle && solve_idle;

@@ -4,6 +4,7 @@
 
 module iqc_sram_cap (
   input  logic        clk_a,
+  input  logic        rst_a_n,
   input  logic        a_men,
   input  logic [7:0]  a_addr,
   input  logic [31:0] a_din,
@@ -82,16 +83,28 @@ module iqc_sram_cap (
 
   // Port A strobes come from the converter domain. They are checked on the
   // core clock, where BIST_EN changes, and are at rest while BIST is held.
-  logic any_men;
+  // They count only once the converter domain has been reset. In the mbist
+  // mode its clock never runs, so it keeps its power-up state, and a strobe
+  // left high there writes nothing.
+  localparam logic [15:0] RESET_MARK = 16'hA5C3;
 
-  assign any_men = a_men || b_men || a_bist_men || b_bist_men;
+  logic [15:0] a_reset_mark;
+  logic        a_counted;
+  logic        any_men;
+
+  always_ff @(posedge clk_a or negedge rst_a_n)
+    if (!rst_a_n)
+      a_reset_mark <= RESET_MARK;
+    else
+      a_reset_mark <= a_reset_mark;
+
+  assign a_counted = a_men && (a_reset_mark == RESET_MARK);
+  assign any_men   = a_counted || b_men || a_bist_men || b_bist_men;
 
   // Assertion gate
   // From a random or all-ones start the enables hold any value for the two
   // edges before the reset synchronizer asserts, so the checks wait for the
-  // pattern that only reset loads. The register has no other load.
-  localparam logic [15:0] RESET_MARK = 16'hA5C3;
-
+  // pattern that only reset loads. The marks have no other load.
   logic [15:0] reset_mark;
   logic        checks_off;
 

@@ -140,7 +140,7 @@ reason = "a level load request for each chain goes to the converter and its ackn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_command.cfg_capture", "u_command.cfg_alternate", "u_command.cfg_chain", "u_coef_manager.state_valid"]
-reason = "quasi-static control bits of CTRL and the state-valid bit of each chain, registered in the core and taken through a two-stage iqc_sync"
+reason = "quasi-static control bits of CTRL and the state-valid bit of each chain, registered in the core and taken through a two-stage iqc_sync; the writer takes capture, alternate and chain as one word, only when two successive synchronized copies agree"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -14,10 +14,11 @@ source $sdc_dir/clocks_shift.tcl
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every flop takes its scan input and every clock gate is open. The reset
-# pins drive the domain resets directly, past their synchronizers.
+# The reset pins drive the domain resets directly, past their synchronizers.
+# scan_en is left free and timed from its port, because it switches between
+# shift and capture and reaches every scan flop and clock gate. The capture
+# paths are then timed on the shift clock as well.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets inactive while it shifts. Past the bypass
 # they would otherwise reach cmd_ready and the flops' reset pins as data.
