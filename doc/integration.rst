@@ -187,7 +187,8 @@ names in every mode. The clocks are listed below.
 
 Three modes are timed. In func both clocks run at speed with ``test_mode``
 and ``scan_en`` at 0. In shift both clock ports run at 25 MHz with
-``test_mode`` and ``scan_en`` at 1. In mbist ``clk_core`` runs at speed and
+``test_mode`` at 1, and ``scan_en`` is timed from its port, because it
+switches between shift and capture. In mbist ``clk_core`` runs at speed and
 ``clk_conv`` and ``rst_conv_n`` are held at 0.
 
 3.1 Port budgets
@@ -213,8 +214,11 @@ block's insertion delay.
    ``cmd_ready``, ``rsp_*`` outputs             clk_core    0.50 period    3.636
    ``mbist_done``, ``mbist_fail`` outputs       clk_core    0.50 period    3.636
    ``scan_in[7:2]``, ``scan_out[7:2]``          clk_core    0.50 period    3.636
-   ``scan_en``, ``test_mode`` inputs            clk_core    0.50 period    3.636
+   ``scan_en`` input, shift mode                clk_core    0.50 period    20.0
    ===========================================  ==========  =============  ==========
+
+``test_mode`` is static in every mode, and ``scan_en`` is held at 0 in func and
+mbist, so neither has a budget there.
 
 ``rst_core_n``, ``rst_conv_n`` and ``mbist_start`` are asynchronous. They
 are held to 7.0 ns from pin to first flop without hold checks, and may change
@@ -313,7 +317,9 @@ BIST runs a March C- test on all 14 macros at once through their BIST ports
 and then writes zero to every word. It can be started in two ways:
 
 - from the test pins, by a rising edge on ``mbist_start``, which is
-  synchronized to ``clk_core`` and needs no timing relation to it.
+  synchronized to ``clk_core`` and needs no timing relation to it. Only a rise
+  while the core domain is out of reset counts, so a pin left high over a core
+  reset starts nothing.
 - by command, by writing 1 to bit 0 of the ``BIST`` register (16'h008).
 
 A start is accepted only at a block boundary, once the engine and the loader
@@ -326,8 +332,8 @@ core cycles.
 
 For a test from the pins alone, the block is put in the mbist mode
 (``test_mode`` and ``scan_en`` at 0, ``clk_conv`` stopped and ``rst_conv_n``
-held low), ``clk_core`` runs, ``rst_core_n`` is released, and an edge on
-``mbist_start`` starts the test. ``mbist_done`` and ``mbist_fail`` are read
+held low), ``clk_core`` runs, ``rst_core_n`` is released, and then a rising
+edge on ``mbist_start`` starts the test. ``mbist_done`` and ``mbist_fail`` are read
 once ``mbist_done`` is high.
 
 The fail bits follow the macro order below.

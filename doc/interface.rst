@@ -110,26 +110,31 @@ chain is stopped (section 7).
 A ``bb<c>_valid`` that comes fewer than four cycles after the last accepted one
 (an early valid) is not accepted: its sample is dropped, no output is made for
 it, the chain's sticky bit in ``ERRORS`` is set and an ``EARLY`` event is sent
-if it is the first since the bit was last cleared. The next valid at least four
-cycles after the last accepted one is accepted again.
+if it is the first since the bit was last cleared. A clear of the bit in the
+same core cycle is taken first. The next valid at least four cycles after the
+last accepted one is accepted again.
 
 3.2 Loopback
 ------------
 
 ``orx_sel`` selects the chain whose output the observation receiver returns
 (0 or 1). The loopback receiver returns one sample at each edge with
-``orx_valid`` high, at the baseband rate. Loopback sample m of a block is the
-m-th ``orx_valid`` after the block's first TX sample (its own edge included);
-its delay from the DAC output is constant, 0 to 63 samples plus a fraction,
-with any phase.
+``orx_valid`` high, at the baseband rate. Loopback sample 0 of a block is the
+first ``orx_valid`` that is high in the cycle in which ``dac<c>_valid`` is high
+for the block's first TX sample, or later, and loopback sample m is the m-th
+``orx_valid`` from there. The loopback's delay from the DAC output is
+constant, 0 to 63 samples plus a fraction, with any phase, and the coarse
+search finds its integer part. ``orx_valid`` must not pause from a block's
+first TX sample to its 512th loopback sample, and the sequencer clears
+``CTRL.capture`` while the receiver pauses.
 
 A block is 512 TX samples of the observed chain, its input x, and 512 loopback
 samples, captured together. Capture of a block starts at the first accepted
 sample of the observed chain after a free bank is found and, when ``orx_sel``
 has just changed, after 64 samples of that chain have passed, so the receiver
 path has settled. A block is discarded when the chain's state or the version of
-its active set differs between its first and its last sample, when the loop
-leaves its lock range or when it fails qualification (section 5).
+its active set at any of its TX samples differs from those at its first, when
+the loop leaves its lock range or when it fails qualification (section 5).
 
 4 Packets
 =========
@@ -152,7 +157,8 @@ high on the packet's last word, which is the header itself for a read.
    ========  ==========  ==============================================
 
 A write carries count+1 data words, written to address, address+1 and so on.
-A read returns count+1 words from address on. Registers and table words are
+A read returns count+1 words from address on. Addresses do not wrap: words
+beyond 16'hFFFF are not mapped. Registers and table words are
 32 bits. Each statistics bin is 48 bits and is reached through two addresses
 (section 6.3).
 
@@ -178,9 +184,11 @@ read's response is the header followed by count+1 data words; a word whose
 address is not mapped reads as zero and gives status 1. A write to an address
 that is not mapped or read-only is ignored and gives status 1. A write packet
 whose ``cmd_last`` comes before or after count+1 data words gives status 2; the
-words up to the last are written, and words after count+1 are dropped. A packet
-with another op is skipped to its ``cmd_last`` and answered with op 15 and
-status 3.
+words up to the last are written, and words after count+1 are dropped. A read
+whose ``cmd_last`` is not on its header is skipped to its ``cmd_last`` and
+answered with its data and status 2. A packet with another op is skipped to its
+``cmd_last`` and answered with op 15 and status 3. A packet with several faults
+gives the highest of statuses 3, 2 and 1.
 
 .. table:: Event word
 
@@ -200,7 +208,9 @@ status 3.
    1 block   23          chain
    1 block   22:19       state
    1 block   18:16       result (6.1, ``LAST_RESULT``)
-   1 block   15:8        version of the set written, or of the set kept
+   1 block   15:8        version of the set written, or of the set kept; for
+                         result 2 and for a result 1 with D 0, the version
+                         of the chain's set at the block's first TX sample
    1 block   5:0         integer delay D found by the coarse search
    2 BIST    14          any macro failed
    2 BIST    13:0        fail bit for each macro, in the order of section 6.4
@@ -257,7 +267,10 @@ The chain's set is loaded from its table entry for its current state when the
 state is written, when the valid word of the current state's entry is written
 (by command or by the engine) and when a converter reset ends. A load reads the
 state at its start, so the last load always matches the state. Nothing is
-loaded while the chain's state is not valid.
+loaded while the chain's state is not valid. The chain uses the new set at most
+16 cycles of ``clk_conv`` after the response of a ``STATE`` write or of a write
+of the current state's valid word, and later only while the engine writes that
+entry, another load is in flight or BIST runs.
 
 5.4 Arbitration
 ---------------
@@ -275,13 +288,14 @@ between them is fixed:
   word of that entry until the packet ends or moves to the next entry, and
   engine accesses to that entry wait until the packet releases it. The engine
   reads the set in force (words 0 to 4, or 5 to 9 with the previous bit set, and
-  word 15) when it merges a block, and its later write copies that set to words
-  5 to 9. A command that writes words 0 to 4 of the entry between that read and
-  the engine's write therefore finds its words replaced by the engine's new set,
-  and the copy in words 5 to 9 is the set that the engine read. To keep a set of
+  word 15) when it merges a block, and reads it again just before its set write,
+  which copies it to words 5 to 9. A command that writes words 0 to 4 of the
+  entry between the merge and the engine's write therefore finds its set copied
+  to words 5 to 9 and replaced by a new set smoothed from it. To keep a set of
   its own, the sequencer writes an entry only while the engine is not processing
   a block of that chain and state (``CTRL.engine`` clear and ``STATUS`` bit 0
-  low, or after that block's event).
+  low, or after that block's event). ``STATUS`` bit 0 is high from the engine
+  taking a block until that block's result is filed, its set write included.
 - Statistics bins: the engine first, then commands. While the engine merges a
   block into a state's bins, a command access to that state waits until the
   merge ends. Other states are served between the engine's words.
@@ -291,11 +305,15 @@ between them is fixed:
 
 BIST runs a March C- test on all 14 macros through their BIST ports and then
 writes zero to every word. It is started by writing 1 to ``BIST`` bit 0 or by a
-rising edge on ``mbist_start`` (synchronized to ``clk_core``). A start from
-either source is accepted only at a block boundary: the engine finishes its
-block, the loader finishes its load, capture is stopped by handshake (or the
-converter domain is in reset), and then the test runs. During BIST no block is
-captured or filed and no set is loaded. When it ends, ``mbist_done`` rises and
+rising edge on ``mbist_start`` (synchronized to ``clk_core``) while the core
+domain is out of reset. A pin that is high when a core reset ends starts
+nothing. A start from either source is accepted only at a block boundary: the
+engine finishes its block, the loader finishes its load, capture is stopped by
+handshake (or the converter domain is in reset), and then the test runs. A
+start while a start is pending or BIST runs is ignored. From a start until BIST
+ends, a command access to a table or bin waits (and the return link with it),
+and a load asked for meanwhile is made after BIST from the cleared entry.
+During BIST no block is captured or filed and no set is loaded. When it ends, ``mbist_done`` rises and
 stays high until the next start, ``mbist_fail`` shows whether any macro
 failed, ``BIST_RESULT`` holds a fail bit for each macro and a ``BIST`` event is
 sent. The chains then run pass-through until new sets are loaded, because every
@@ -310,8 +328,10 @@ held low, and BIST runs from ``mbist_start``.
 6.1 Register map
 ----------------
 
-Register addresses are word addresses. Unlisted addresses below 16'h1000 are
-not mapped.
+Register addresses are word addresses. Every address that sections 6.1, 6.2
+and 6.3 do not list is not mapped (16'h1200 to 16'h1FFF and 16'h2800 on
+included). Registers without a stated reset value reset to zero. Bits without a
+listed field read zero, and writes to them are ignored.
 
 .. table:: Registers
 
@@ -323,7 +343,7 @@ not mapped.
    16'h002   ``CTRL``         RW    [0] engine, [1] capture, [2] alternate, [3] chain; reset 0
    16'h003   ``STATE0``       RW    [3:0] state of chain 0; read [8] state valid
    16'h004   ``STATE1``       RW    [3:0] state of chain 1; read [8] state valid
-   16'h005   ``STATUS``       RO    [0] engine busy, [1] BIST running, [2] BIST done,
+   16'h005   ``STATUS``       RO    [0] block in process, [1] BIST running, [2] BIST done,
                                     [3] BIST fail, [5:4] state valid of chains 1 and 0,
                                     [6] converter domain in reset, [7] capture running
    16'h006   ``ERRORS``       W1C   [0] early valid chain 0, [1] early valid chain 1,
@@ -331,7 +351,8 @@ not mapped.
    16'h007   ``EVT_MASK``     RW    [0] block, [1] BIST, [2] early valid; 1 sends; reset 3'b111
    16'h008   ``BIST``         RW    write [0] = 1 starts BIST; read [0] start pending
    16'h009   ``BIST_RESULT``  RO    [13:0] fail bit for each macro, [16] done, [17] any fail
-   16'h00A   ``BLOCKS``       RO    [15:0] sets written, [31:16] blocks discarded (both wrap)
+   16'h00A   ``BLOCKS``       RO    [15:0] sets written (result 0), [31:16] blocks
+                                    discarded (results 1 and 2), both wrap
    16'h00B   ``EVT_DROPPED``  RO    [15:0] events dropped
    16'h00C   ``LAST_RESULT``  RO    [2:0] result, [3] chain, [7:4] state, [13:8] D,
                                     [31:16] mu of the last block
@@ -396,7 +417,7 @@ keeps bits [47:32] for a read of the odd address that follows in the same
 packet. A write of the even address keeps its data, and a write of the odd
 address that follows in the same packet writes the whole bin. An odd address
 alone reads the bin again, and a write of it alone writes the bin with the low
-half zero.
+half zero. Bits [31:16] of an odd word written are ignored.
 
 6.4 Macro order
 ---------------
@@ -411,7 +432,9 @@ BIST fail bits count the macros in this order: 0 TX0L, 1 TX0H, 2 TX1L, 3 TX1H,
 Both resets are asserted and released through two-stage synchronizers in their
 own domain, so a domain enters reset on the second edge of its clock after its
 pin falls and leaves it on the second edge after the pin rises. Each clock must
-run while its reset is low. The minimum length of each reset is 32 cycles of
+run while its reset is low. The one exception is the ``mbist`` mode of section
+5.5, in which ``clk_conv`` is stopped, so the converter domain is never reset
+and its outputs (``dac<c>_*``, ``orx_sel``) keep their power-up values. The minimum length of each reset is 32 cycles of
 ``clk_conv`` (261 ns), which also covers 32 cycles of ``clk_core`` and the
 handshakes between the domains.
 
@@ -438,6 +461,9 @@ handshakes between the domains.
                                     lost without a response, and the first word accepted
                                     after the reset is a header. Registers return to
                                     their reset values. A BIST in progress is stopped.
+                                    ``mbist_done``, ``mbist_fail`` and ``BIST_RESULT``
+                                    clear. A block cut during its merge leaves that
+                                    state's bins merged in part.
    both                             As both rows above; after power-up the tables need BIST
                                     (section 5.1).
    ===============================  ====================================================

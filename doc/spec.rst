@@ -45,7 +45,7 @@ Three modes are signed off.
    Mode      Case analysis                                   Clocks
    ========  ==============================================  ===================================
    func      test_mode = 0, scan_en = 0                      core and converter at speed
-   shift     test_mode = 1, scan_en = 1                      both clock ports at 25 MHz
+   shift     test_mode = 1, scan_en timed from its port      both clock ports at 25 MHz
    mbist     test_mode = 0, scan_en = 0, clk_conv and        core at speed, converter stopped
              rst_conv_n held at 0
    ========  ==============================================  ===================================
@@ -88,12 +88,14 @@ taken it.
    bank full and tag        conv, core  level request with the tag held, per bank
    bank release             core, conv  level acknowledge, per bank
    set load                 core, conv  160-bit set, version and state held; request, acknowledge
-   configuration            core, conv  quasi-static control bits (capture, alternate, chain)
+   configuration            core, conv  quasi-static control bits (capture, alternate, chain),
+                                        taken as one word when two copies agree
    capture hold             core, conv  level request and acknowledge for BIST
    state valid              core, conv  quasi-static, one bit a chain
    early valid event        conv, core  toggle
    reset flags              both        level, two stages
-   mbist_start              pin, core   two stages, edge detected in the core domain
+   mbist_start              pin, core   two stages, edge detected in the core domain; both
+                                        run through a core reset
    =======================  ==========  ==========================================================
 
 A receiver whose sender is in reset takes no transfer from it.
@@ -178,7 +180,7 @@ synchronized reset ``rst_n`` and ``scan_en`` for its clock gates.
    engine_idle                 1     no block in progress, capture path at rest
    capture_hold                1     from BIST: stop the capture writer
    capture_held                1     the writer has stopped, or the conv domain is in reset
-   engine_busy                 1     a block is being processed (STATUS)
+   engine_busy                 1     the reader holds a block
    conv_in_reset               1     converter reset flag, synchronized to the core
    core_in_reset_conv          1     core reset flag, synchronized to the converter
    ==========================  ====  ===============================================
@@ -243,7 +245,10 @@ reach the macros through one ``iqc_mbist_stage`` register in the channel of
 each facing pair, so that no broadcast net runs round an SRAM stack within a
 cycle. ``BIST_EN`` passes through the same stage, so a macro sees the quiet
 cycles around each ``BIST_EN`` edge exactly as the controller issues them. The
-stages are listed below.
+macro wrappers assert that no strobe is active around a ``BIST_EN`` edge. The
+capture wrappers count port A's strobes only once the converter domain has been
+reset, because in the mbist mode that domain keeps its power-up state and port
+A's clock never runs. The stages are listed below.
 
 .. table:: BIST broadcast stages
 

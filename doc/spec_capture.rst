@@ -29,15 +29,20 @@ cycle of the new selection counts as the first of the 64.
 
 A block starts at the first accepted sample of the observed chain for which
 capture is enabled (``CTRL.capture`` set, no capture hold), the chain has
-settled and a bank is free. That sample is TX sample 0. ``orx_i``, ``orx_q``
-and ``orx_valid`` are registered at the input, so a loopback sample taken at
-the edge that accepted TX sample 0 is seen in the same cycle as ``tx_valid``
-and becomes loopback sample 0. The block is complete when 512 TX and 512
-loopback samples are written, and further samples are not written.
+settled and a bank is free. That sample is TX sample 0. Its DAC output comes 8
+cycles after the edge that accepted it, and loopback sample 0 is the first
+``orx_valid`` in that cycle or later, so the lags of the coarse search count
+from the DAC output. ``orx_i``, ``orx_q`` and ``orx_valid`` are registered at
+the input, so the writer waits 9 cycles from the cycle of TX sample 0 before it
+writes a loopback sample. The block is complete when 512 TX and 512 loopback
+samples are written, and further samples are not written.
 ``bank_full`` rises at the edge that writes the last sample. A block waits for
 its 512 loopback samples, so without ``orx_valid`` it never completes.
 Clearing ``CTRL.capture`` or asserting the capture hold aborts a block in
-progress, and its bank stays free.
+progress, and its bank stays free. ``CTRL.capture``, ``CTRL.alternate`` and
+``CTRL.chain`` cross to the converter on separate synchronizer flops, so the
+writer takes a new value of the three only when two successive synchronized
+copies agree. A write of ``CTRL`` therefore acts as one word.
 
 Sample n of a bank is written to address n[7:0] of the macro n[8] of the bank
 (L for samples 0 to 255, H for 256 to 511). TX words hold x16 as [31:16] Q and
@@ -50,20 +55,20 @@ bank when that one is not free. The reader prefers the bank after the one it
 took last. A full bank is taken when the reader is idle, so in steady operation
 the blocks are processed in capture order.
 
-The tag of a bank is written at TX sample 0 and at TX sample 511. Its fields
-are given in the table below.
+The tag of a bank is written at TX sample 0 and updated at every later TX
+sample. Its fields are given in the table below.
 
 .. table:: Bank tag
 
    =======  ==========================================================
    Bits     Contents
    =======  ==========================================================
-   25       chain (``orx_sel`` at TX sample 0)
-   24:21    ``active_state`` of the chain at TX sample 0
-   20:13    ``active_version`` of the chain at TX sample 0
-   12:9     ``active_state`` at TX sample 511
-   8:1      ``active_version`` at TX sample 511
-   0        chain state valid at both TX sample 0 and TX sample 511
+   14       chain (``orx_sel`` at TX sample 0)
+   13:10    ``active_state`` of the chain at TX sample 0
+   9:2      ``active_version`` of the chain at TX sample 0
+   1        ``active_state`` or ``active_version`` at a later TX
+            sample differed from those at TX sample 0
+   0        chain state valid at every TX sample
    =======  ==========================================================
 
 The state-valid bit of the tag uses the writer's synchronized copy of
@@ -155,7 +160,7 @@ passes below. The outcome of the check is given in the first table.
    ============================================  ==========================================
    ``cfg_engine`` clear, ``state_valid`` of the  bank released, no ``blk_discard``, no
    tag's chain clear, or tag bit 0 clear         ``blk_valid``
-   first and last state or version differ        ``blk_discard`` with result 1, released
+   tag bit 1 set (state or version changed)      ``blk_discard`` with result 1, released
    otherwise                                     coarse, settle and statistics passes
    ============================================  ==========================================
 
@@ -163,7 +168,7 @@ After the statistics passes, a set ``lock_lost`` gives ``blk_discard`` with
 result 2 and the bank is released. Otherwise ``blk_valid`` rises and stays
 high until ``blk_taken``. The reader then returns to idle, but it keeps that
 bank busy for 2,048 more cycles (``SET_HOLD``) before it releases it. ``blk_chain``,
-``blk_state`` and ``blk_version`` are taken from the first-sample fields of
+``blk_state`` and ``blk_version`` are taken from the TX sample 0 fields of
 the tag. They, ``blk_delay`` and ``blk_mu`` hold from the check until the next
 take, so they are valid with ``blk_discard`` as well. ``blk_delay`` and
 ``blk_mu`` are zero for a result 1. ``blk_discard`` is a one-cycle pulse with
@@ -208,13 +213,14 @@ every other block. The writer fills the bank again within about 4,350 cycles
 of ``blk_taken``. The next ``blk_taken`` comes at least 4,750 cycles later at
 any LAGS (4,178 cycles from take to ``blk_valid`` at LAGS = 11, and at least
 578 for the merge), so the reader does not wait for the bank, and only one
-bank is held at a time. The top-level testbench measures 9,269 cycles between
-processed blocks at LAGS = 4, which is 1,077 beyond the coarse allowance of
+bank is held at a time. The top-level testbench measures 9,286 cycles between
+processed blocks at LAGS = 4, which is 1,094 beyond the coarse allowance of
 16 passes. A command that changes the chain's state or set during a capture
 still gives result 1.
 
 ``engine_busy`` is high from the take until the reader returns to idle, and
-``engine_idle`` is its inverse. With ``engine_hold`` high no bank is taken,
+``engine_idle`` is its inverse. ``STATUS`` bit 0 also stays high while the
+stat store and solver hold the block, until its result is filed. With ``engine_hold`` high no bank is taken,
 and a block in progress runs to its end.
 
 5.1.5 Read path
@@ -425,7 +431,7 @@ buffers and flip-flops. The reader is counted without the units it holds.
    ========================  =====  ======  ======  ==========  ==================================
    Unit                      LAGS   Before  After   Flip-flops  Largest part
    ========================  =====  ======  ======  ==========  ==================================
-   ``iqc_capture_writer``    any    841     841     207         port A and tag registers
+   ``iqc_capture_writer``    any    832     832     195         port A and tag registers
    ``iqc_capture_reader``    4      1,573   1,553   566         macro and stream registers
    ``iqc_coarse_search``     4      3,623   3,532   388         16 level products, 8 sums
    ``iqc_coarse_search``     8      6,562                       32 level products, 16 sums
