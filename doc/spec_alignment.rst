@@ -474,8 +474,9 @@ A TX whose spectrum is not symmetric about zero frequency moves the zero of
 the detector by the phase that the reference takes from the fraction (section
 5.2.3). In the top-level testbench, whose TX is eight tones at random
 frequencies within 0.18 of the sample rate on either side of zero, run
-``test=phase`` at a delay of 23.35 samples settles at D = 23 with D + mu from
-0.074 to 0.115 sample early at loopback phases of 0, 90, 180 and 270 degrees.
+``test=phase`` at a delay of 23.35 samples from the DAC output settles at
+D = 23 with D + mu from 0.072 to 0.107 sample early at loopback phases of 0,
+90, 180 and 270 degrees.
 
 5.2.10 Settled error and image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -567,6 +568,12 @@ costs image rejection. At a delay of 17.35 samples the mean image of blocks
 9 to 12 is -51.8 dB with the loop (``python3 model/iqc_model.py``) and
 -57.1 dB with the loop bypassed and the true fraction used
 (``python3 model/iqc_model.py --ideal-timing``).
+
+The top-level testbench run ``test=delay_edge`` closes the same loop on the
+RTL with the loopback delayed from the DAC output by 63.0 samples for 12
+blocks and by 62.5, 63.4 and 61.5 samples for 4 blocks each, at 270 degrees.
+Every block gives result 0 with a settled error within 0.109 sample, and the
+image is -47.7 to -50.8 dB over the last blocks.
 
 5.2.11 Size
 ~~~~~~~~~~~

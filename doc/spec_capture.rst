@@ -42,7 +42,8 @@ Clearing ``CTRL.capture`` or asserting the capture hold aborts a block in
 progress, and its bank stays free. ``CTRL.capture``, ``CTRL.alternate`` and
 ``CTRL.chain`` cross to the converter on separate synchronizer flops, so the
 writer takes a new value of the three only when two successive synchronized
-copies agree. A write of ``CTRL`` therefore acts as one word.
+copies agree, two cycles after the copy arrives. A write of ``CTRL`` therefore
+acts as one word.
 
 Sample n of a bank is written to address n[7:0] of the macro n[8] of the bank
 (L for samples 0 to 255, H for 256 to 511). TX words hold x16 as [31:16] Q and
@@ -471,11 +472,14 @@ listed below.
                              sums mux, result 1, silent releases, the bank hold
                              after blk_taken, lock loss, hold, the converter
                              reset flag and a core reset in mid-block
-   ``tb_capture_writer``     bank contents and alignment of loopback to TX,      pass
-                             64-sample settling, tags with a state change and a
-                             chain without a valid state, alternate mode,
-                             capture hold, a converter reset and a core reset
-                             while the engine holds a bank
+   ``tb_capture_writer``     bank contents, loopback sample 0 at the DAC output  pass
+                             of TX sample 0 at every orx_valid phase, 64-sample
+                             settling, tags with a state or version change at
+                             one TX sample and a chain without a valid state,
+                             CTRL latency and a CTRL write whose capture bit
+                             arrives a cycle before its chain bit, alternate
+                             mode, capture hold, a converter reset and a core
+                             reset while the engine holds a bank
    ``tb_capture_crossing``   writer and reader on their own clocks with the      pass
                              top's reset synchronizers and flags. A converter,
                              core or combined reset of 32 converter cycles is

@@ -104,7 +104,7 @@ module tb_capture_crossing;
 
     logic             orx_sel;
     logic [1:0]       bank_full;
-    logic [1:0][25:0] bank_tag;
+    logic [1:0][14:0] bank_tag;
     logic             writer_held;
     logic [1:0]       bank_busy;
     logic [3:0]       tx_a_men;

@@ -28,7 +28,7 @@ module tb_capture_engine;
     logic             capture_held;
     logic             conv_in_reset = 1'b0;
     logic [1:0]       bank_full = 2'b00;
-    logic [1:0][25:0] bank_tag = '0;
+    logic [1:0][14:0] bank_tag = '0;
     logic             writer_held = 1'b0;
     logic [1:0]       bank_busy;
     logic [3:0]       tx_b_men;
@@ -116,7 +116,7 @@ module tb_capture_engine;
         lost = eng_file[5][0];
 
         @(negedge clk);
-        bank_tag[bank]  = {1'b0, 4'd1, 8'd2, 4'd1, 8'd2, 1'b1};
+        bank_tag[bank]  = {1'b0, 4'd1, 8'd2, 1'b0, 1'b1};
         bank_full[bank] = 1'b1;
         while (!blk_valid && !blk_discard && guard < 10000) begin
             @(posedge clk);

@@ -28,7 +28,7 @@ module tb_capture_reader;
   logic             capture_held;
   logic             conv_in_reset = 1'b0;
   logic [1:0]       bank_full = 2'b00;
-  logic [1:0][25:0] bank_tag;
+  logic [1:0][14:0] bank_tag;
   logic             writer_held = 1'b0;
   logic [1:0]       bank_busy;
   logic [3:0]       tx_b_men;
@@ -173,12 +173,10 @@ module tb_capture_reader;
   // Block runs
   // ==========================================================================
 
-  function automatic logic [25:0] make_tag(input logic chain, input logic [3:0] state,
+  function automatic logic [14:0] make_tag(input logic chain, input logic [3:0] state,
                                            input logic [7:0] version, input bit moved,
                                            input bit valid);
-    logic [3:0] last_state;
-    last_state = moved ? state + 4'd1 : state;
-    return {chain, state, version, last_state, version, valid};
+    return {chain, state, version, moved, valid};
   endfunction
 
   int  take_time;
@@ -271,7 +269,7 @@ module tb_capture_reader;
              index, bank, blk_delay, dut.quadrant, cycles);
   endtask
 
-  task automatic run_short(input int bank, input logic [25:0] tag_value, input int code,
+  task automatic run_short(input int bank, input logic [14:0] tag_value, input int code,
                            input bit lost);
     int guard = 0;
     bit seen = 0;

@@ -241,6 +241,46 @@ module tb_command;
   endtask
 
   // --------------------------------------------------------------------------
+  // Block results and early valids
+  // --------------------------------------------------------------------------
+
+  task automatic file_result(input logic [2:0] code);
+    @(negedge clk);
+    blk_taken = 1'b1;
+    @(negedge clk);
+    blk_taken = 1'b0;
+    res_valid = 1'b1;
+    res_code  = code;
+    @(negedge clk);
+    res_valid = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic file_discard(input logic [2:0] code);
+    @(negedge clk);
+    blk_discard      = 1'b1;
+    blk_discard_code = code;
+    @(negedge clk);
+    blk_discard = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  function automatic int early_events(input int chain);
+    int count = 0;
+    foreach (events[k])
+      if (events[k] == (32'hE300_0000 | 32'(chain)))
+        count++;
+    return count;
+  endfunction
+
+  int clear_hits = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.register_write && dut.register_index == 5'h06 && dut.early_hit[0])
+      clear_hits++;
+  end
+
+  // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
 
@@ -484,6 +524,52 @@ module tb_command;
     @(negedge clk);
     read_one(16'h000, value);
     check(value == 32'h4951_4301, "first packet after reset");
+
+    // Results 1 and 2 count as discarded whichever unit files them
+    events.delete();
+    read_one(16'h00A, value);
+    check(value == 32'h0, $sformatf("BLOCKS after reset %h", value));
+    file_result(3'd1);
+    file_result(3'd3);
+    file_result(3'd0);
+    file_discard(3'd1);
+    file_discard(3'd2);
+    repeat (10) @(posedge clk);
+    read_one(16'h00A, value);
+    check(value == 32'h0003_0001, $sformatf("BLOCKS %h after results 1, 3, 0 and discards 1, 2",
+                                            value));
+    check(events.size() == 5, $sformatf("%0d block events for 5 results", events.size()));
+    if (events.size() == 5) begin
+      check(events[0][18:16] == 3'd1 && events[1][18:16] == 3'd3 && events[2][18:16] == 3'd0
+            && events[3][18:16] == 3'd1 && events[4][18:16] == 3'd2, "block event results");
+    end
+
+    // An ERRORS clear and an early valid at every offset around each other.
+    // The clear is taken first in a shared cycle, so the bit is set exactly
+    // when an EARLY event was sent after the clear.
+    for (int offset = 0; offset < 12; offset++) begin
+      int sent;
+      read_one(16'h006, value);
+      if (!value[0]) begin
+        early_toggle[0] = !early_toggle[0];
+        repeat (20) @(posedge clk);
+      end
+      sent = early_events(0);
+      fork
+        write_packet(16'h006, '{32'h1}, 1, 8'd0);
+        begin
+          repeat (offset) @(negedge clk);
+          early_toggle[0] = !early_toggle[0];
+        end
+      join
+      repeat (20) @(posedge clk);
+      read_one(16'h006, value);
+      check(early_events(0) - sent <= 1 && value[0] == (early_events(0) - sent == 1),
+            $sformatf("offset %0d: ERRORS[0] %0d with %0d EARLY events after the clear",
+                      offset, value[0], early_events(0) - sent));
+    end
+    check(clear_hits > 0, "no early valid in the cycle of an ERRORS clear");
+    $display("command: early valid in the cycle of an ERRORS clear %0d times", clear_hits);
 
     repeat (10) @(posedge clk);
     $display("command: %0d errors", errors);

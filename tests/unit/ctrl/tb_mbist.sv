@@ -119,6 +119,7 @@ module tb_mbist;
 
     iqc_sram_cap u_sram (
       .clk_a      (clk_conv),
+      .rst_a_n    (rst_n),
       .a_men      (1'b0),
       .a_addr     (8'h00),
       .a_din      (32'h0),
@@ -288,6 +289,15 @@ module tb_mbist;
   // capture_hold against the state
   int hold_mismatches = 0;
 
+  // Starts after a core reset
+  int  reset_starts = 0;
+  bit  watch_starts = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_starts && (start_pending || running))
+      reset_starts++;
+  end
+
   always @(posedge clk) begin
     if (rst_n && capture_hold !== (dut.state != dut.IDLE))
       hold_mismatches++;
@@ -352,6 +362,44 @@ module tb_mbist;
     rst_n = 1'b1;
     repeat (20) @(negedge clk);
     expect_true(!running, "BIST resumed after reset");
+
+    // The pin edge register runs through a core reset, so a pin held high
+    // over a reset, or raised during one, starts nothing.
+    @(negedge clk);
+    start_pin = 1'b1;
+    run_to_done(cycles);
+    expect_true(done && !any_fail, "pin start before the reset test");
+    repeat (10) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    reset_starts = 0;
+    watch_starts = 1'b1;
+    repeat (200) @(negedge clk);
+    watch_starts = 1'b0;
+    expect_true(reset_starts == 0, $sformatf("pin held over a core reset started BIST (%0d cycles)",
+                                             reset_starts));
+    start_pin = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    start_pin = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    reset_starts = 0;
+    watch_starts = 1'b1;
+    repeat (200) @(negedge clk);
+    watch_starts = 1'b0;
+    expect_true(reset_starts == 0, $sformatf("pin raised in a core reset started BIST (%0d cycles)",
+                                             reset_starts));
+    start_pin = 1'b0;
+    repeat (4) @(negedge clk);
+    start_pin = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_true(start_pending || running, "pin rise after the reset did not start BIST");
+    run_to_done(cycles);
+    expect_true(done && !any_fail, "pin start after the reset test");
+    start_pin = 1'b0;
 
     expect_true(hold_mismatches == 0,
                 $sformatf("capture_hold differs from the state in %0d cycles", hold_mismatches));
