@@ -111,7 +111,7 @@ $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS_FROM)/final.odb flow/views.tcl
 # Each mode's SDC is read with every corner's parasitics and written back
 # resolved.
 $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(foreach c,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(c).spef) \
-                               $(wildcard flow/sdc/*) flow/views.tcl
+                               $(wildcard flow/sdc/*) $(wildcard flow/sdc_mode/*) flow/views.tcl
 	$(call views_step,VIEW_STEP=sdc VIEW_MODE=$* CORNERS="$(VIEWS_CORNERS)" \
 	  $(VIEWS_OPENROAD) flow/views.tcl,sdc_$*)
 

@@ -82,6 +82,9 @@ proc write_constraints {mode} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_DIR)/sdc/${::design}_$mode.sdc
+  foreach extra [lsort [glob -nocomplain $::env(FLOW_DIR)/sdc_mode/${::design}_${mode}_*.sdc]] {
+    read_sdc $extra
+  }
   write_sdc -no_timestamp $::views/${::design}_$mode.sdc
 }
 

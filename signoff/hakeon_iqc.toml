@@ -28,7 +28,7 @@ sdc  = ["flow/sdc/hakeon_iqc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/sdc/hakeon_iqc_shift.sdc"]
+sdc  = ["flow/sdc/hakeon_iqc_shift.sdc", "flow/sdc_mode/hakeon_iqc_shift_scan_en.sdc"]
 
 [[mode]]
 name = "mbist"

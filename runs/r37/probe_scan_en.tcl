@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 read_db $::build/$::env(PROBE_STAGE).odb
 read_libraries
 read_sdc $::env(PROJECT_ROOT)/flow/sdc/hakeon_iqc_shift.sdc
+if {![info exists ::env(PROBE_CASE_ONLY)]} {
+  read_sdc $::env(PROJECT_ROOT)/flow/sdc_mode/hakeon_iqc_shift_scan_en.sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/wire_rc.tcl
 set_propagated_clock [all_clocks]
