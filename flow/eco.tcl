@@ -220,10 +220,14 @@ while {$::env(ECO_REPAIR) && $rounds < $::env(ECO_ROUNDS) &&
   }
   fix_slow_stages [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_SLOW_STAGE_SLACK)}] \
     $::env(ECO_SLOW_STAGE_DELAY) $::env(ECO_SLOW_STAGE_SLEW) $::env(ECO_SLOW_STAGE_PATHS)
+  # No pin swap or gate cloning: either takes a load pin off a held net
+  # (ODB-0372, see global_route.tcl).
   repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
-    -sequence "sizeup"
+    -sequence "sizeup" \
+    -skip_pin_swap \
+    -skip_gate_cloning
   size_up_electrical
 
   # Decap fills every row of the windows that are short of Activ, so a new

@@ -58,10 +58,14 @@ proc eco_repair_round {label stage extracted setup_margin hold_margin} {
   repair_design_holding -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   fix_slow_stages [expr {$setup_margin + $::env(ECO_SLOW_STAGE_SLACK)}] \
     $::env(ECO_SLOW_STAGE_DELAY) $::env(ECO_SLOW_STAGE_SLEW) $::env(ECO_SLOW_STAGE_PATHS)
+  # No pin swap or gate cloning: either takes a load pin off a held net
+  # (ODB-0372, see global_route.tcl).
   repair_timing -setup -hold \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
-    -sequence "sizeup"
+    -sequence "sizeup" \
+    -skip_pin_swap \
+    -skip_gate_cloning
   size_up_electrical
 
   # Decap in the rows of each changed cell, within its own width and 5 um

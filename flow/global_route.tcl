@@ -60,12 +60,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # a load on a held net takes its pin off that net, which odb refuses
 # (ODB-0372, run R30, u_capture_reader/_1108_/A on net30711; R32 again with
 # the chains above the held nets held too). Buffering checks the net it
-# starts from and so leaves the held nets alone.
+# starts from and so leaves the held nets alone. The repair's last gasp
+# swaps pins and clones gates whatever the sequence, so both are switched
+# off (R37: ODB-0372 on u_command/_4286_/C of the held net
+# u_command/write_load after the last pass).
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_timing -setup \
   -setup_margin $::env(GRT_SETUP_MARGIN) \
-  -sequence "sizeup,buffer"
+  -sequence "sizeup,buffer" \
+  -skip_pin_swap \
+  -skip_gate_cloning
 # A driver with no stronger twin before a long net with one load is left
 # alone by both moves (the buffer move skips a net with one load): R34's
 # worst routed path (-1.33 ns) ran through the solver's sg13g2_nand4_1
