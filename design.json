@@ -63,17 +63,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core,status_busy",
       "+test=reset_conv",
       "+test=reset_both +seed=3",
-      "+test=bist",
+      "+test=bist,bist_pin_reset",
       "+test=bist_fault +mbist_fault=tx0l,tx0h,tx1l,tx1h,lb0l,lb0h,lb1l,lb1h,stat0,stat1,stat2,stat3,coef0,coef1",
-      "+test=delay",
-      "+test=phase",
-      "+test=signal",
-      "+test=errors",
+      "+test=delay,delay_edge",
+      "+test=phase,state_blip",
+      "+test=signal,blocks_count",
+      "+test=errors,errors_race",
       "+test=arbitration",
-      "+test=vectors"
+      "+test=mbist_mode,vectors +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

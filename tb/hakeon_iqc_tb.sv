@@ -69,11 +69,13 @@ module hakeon_iqc_tb;
   localparam int          TRIAL_DELAY     = 20;
   localparam int          TRIAL_LEVEL     = 30000;
   localparam int          TRIALS_MAX      = 3;
+  localparam int          DAC_LATENCY     = 8;
 
   localparam int          GEN_MULTI       = 0;
   localparam int          GEN_CW          = 1;
   localparam int          GEN_ZERO        = 2;
   localparam int          GEN_VECTOR      = 3;
+  localparam int          GEN_GAUSS       = 4;
 
   typedef logic [4:0][31:0] coef_set_t;
 
@@ -168,6 +170,7 @@ module hakeon_iqc_tb;
   int unsigned seed;
   int unsigned rng_state;
   int          error_count;
+  int          test_error_count;
 
   function automatic int unsigned random32();
     rng_state = rng_state ^ (rng_state << 13);
@@ -186,10 +189,11 @@ module hakeon_iqc_tb;
 
   task automatic fail(input string message);
     error_count++;
-    if (error_count <= 40)
-      $display("%t ERROR %s", $realtime, message);
-    if (error_count == 40)
-      $display("%t further errors not printed", $realtime);
+    test_error_count++;
+    if (test_error_count <= 40)
+      $display("%t ERROR [%s] %s", $realtime, test_name, message);
+    if (test_error_count == 40)
+      $display("%t further errors of test %s not printed", $realtime, test_name);
   endtask
 
   task automatic info(input string message);
@@ -199,9 +203,11 @@ module hakeon_iqc_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real core_period_ns;
-  real conv_period_ns;
-  bit  conv_clock_on;
+  real     core_period_ns;
+  real     conv_period_ns;
+  bit      conv_clock_on;
+  int      clock_serial = 0;
+  realtime clock_epoch  = 0.0;
 
   initial begin
     core_period_ns = 7.2727;
@@ -212,23 +218,46 @@ module hakeon_iqc_tb;
     conv_clock_on = 1'b1;
   end
 
+  // A new clock_serial stops both clocks low at their next half period, and
+  // at clock_epoch they start again with the phases they have at time zero.
+  // The next test of a run then sees the clocks of a fresh run.
   initial begin
-    #(core_period_ns / 2.0);
+    int serial;
     forever begin
-      #(core_period_ns / 2.0) clk_core = ~clk_core;
+      serial   = clock_serial;
+      clk_core = 1'b0;
+      #(core_period_ns / 2.0);
+      while (serial == clock_serial) begin
+        #(core_period_ns / 2.0);
+        if (serial != clock_serial)
+          break;
+        clk_core = ~clk_core;
+      end
+      clk_core = 1'b0;
+      if (clock_epoch > $realtime)
+        #(clock_epoch - $realtime);
     end
   end
 
   // The converter clock starts at an odd offset so the two clocks drift
   // through every phase relation during a run.
   initial begin
-    #(1.713);
+    int serial;
     forever begin
-      #(conv_period_ns / 2.0);
-      if (conv_clock_on)
-        clk_conv = ~clk_conv;
-      else
-        clk_conv = 1'b0;
+      serial = clock_serial;
+      #(1.713);
+      while (serial == clock_serial) begin
+        #(conv_period_ns / 2.0);
+        if (serial != clock_serial)
+          break;
+        if (conv_clock_on)
+          clk_conv = ~clk_conv;
+        else
+          clk_conv = 1'b0;
+      end
+      clk_conv = 1'b0;
+      if (clock_epoch > $realtime)
+        #(clock_epoch - $realtime);
     end
   end
 
@@ -283,6 +312,11 @@ module hakeon_iqc_tb;
   bit  loop_zero;
   bit  loop_vector;
   bit  loop_turn;
+  real loop_noise;
+
+  // Converter edge at which each sample sent is accepted
+  longint      accept_edge [2][RING];
+  int          sent_last   [2];
 
   logic [31:0] vector_tx [1024];
   logic [31:0] vector_lb [512];
@@ -354,6 +388,73 @@ module hakeon_iqc_tb;
       tone_amp[chain][0] = rms;
   endtask
 
+  // Band-limited Gaussian TX as in the reference model's baseband record,
+  // one new periodic record for every GAUSS_LENGTH samples
+  localparam int  GAUSS_LENGTH = 2048;
+  localparam real GAUSS_BAND   = 0.6;
+
+  real         gauss_cos    [GAUSS_LENGTH];
+  real         gauss_sin    [GAUSS_LENGTH];
+  real         gauss_line_i [GAUSS_LENGTH];
+  real         gauss_line_q [GAUSS_LENGTH];
+  real         gauss_i      [GAUSS_LENGTH];
+  real         gauss_q      [GAUSS_LENGTH];
+  logic [31:0] gauss_record [2][GAUSS_LENGTH];
+  int          gauss_number [2];
+
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = (real'(random32() % 1000000) + 0.5) / 1000000.0;
+    u2 = real'(random32() % 1000000) / 1000000.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307 * u2);
+  endfunction
+
+  function automatic void build_gauss(input int chain);
+    int  half;
+    int  turn;
+    real power;
+    real scale;
+    int  value_i;
+    int  value_q;
+    half = int'($floor(GAUSS_BAND / 2.0 * real'(GAUSS_LENGTH)));
+    for (int n = 0; n < GAUSS_LENGTH; n++) begin
+      gauss_cos[n] = $cos(6.283185307179586 * real'(n) / real'(GAUSS_LENGTH));
+      gauss_sin[n] = $sin(6.283185307179586 * real'(n) / real'(GAUSS_LENGTH));
+    end
+    for (int k = 0; k <= 2 * half; k++) begin
+      gauss_line_i[k] = gaussian();
+      gauss_line_q[k] = gaussian();
+    end
+
+    // Inverse DFT over lines -half to half
+    power = 0.0;
+    for (int n = 0; n < GAUSS_LENGTH; n++) begin
+      gauss_i[n] = 0.0;
+      gauss_q[n] = 0.0;
+      turn = (GAUSS_LENGTH - (half * n) % GAUSS_LENGTH) % GAUSS_LENGTH;
+      for (int k = 0; k <= 2 * half; k++) begin
+        gauss_i[n] += gauss_line_i[k] * gauss_cos[turn] - gauss_line_q[k] * gauss_sin[turn];
+        gauss_q[n] += gauss_line_i[k] * gauss_sin[turn] + gauss_line_q[k] * gauss_cos[turn];
+        turn += n;
+        if (turn >= GAUSS_LENGTH)
+          turn -= GAUSS_LENGTH;
+      end
+      power += gauss_i[n] * gauss_i[n] + gauss_q[n] * gauss_q[n];
+    end
+
+    scale = gen_rms[chain] * $sqrt(2.0) / $sqrt(power / real'(GAUSS_LENGTH) + 1.0e-30);
+    for (int n = 0; n < GAUSS_LENGTH; n++) begin
+      value_i = $rtoi(scale * gauss_i[n] + (gauss_i[n] >= 0.0 ? 0.5 : -0.5));
+      value_q = $rtoi(scale * gauss_q[n] + (gauss_q[n] >= 0.0 ? 0.5 : -0.5));
+      if (value_i > 32767)  value_i = 32767;
+      if (value_i < -32768) value_i = -32768;
+      if (value_q > 32767)  value_q = 32767;
+      if (value_q < -32768) value_q = -32768;
+      gauss_record[chain][n] = pack_iq(value_i, value_q);
+    end
+  endfunction
+
   function automatic logic [31:0] next_sample(input int chain, input int index);
     real sum_i;
     real sum_q;
@@ -363,6 +464,13 @@ module hakeon_iqc_tb;
     sum_q = 0.0;
     if (gen_mode[chain] == GEN_VECTOR)
       return (index >= vector_base && index < vector_base + vector_length) ? vector_tx[index - vector_base] : 32'h0;
+    if (gen_mode[chain] == GEN_GAUSS) begin
+      if (gauss_number[chain] != index / GAUSS_LENGTH) begin
+        gauss_number[chain] = index / GAUSS_LENGTH;
+        build_gauss(chain);
+      end
+      return gauss_record[chain][index % GAUSS_LENGTH];
+    end
     if (gen_mode[chain] != GEN_ZERO)
       for (int t = 0; t < tone_count[chain]; t++) begin
         sum_i += tone_amp[chain][t] * $cos(tone_phase[chain][t]);
@@ -457,39 +565,64 @@ module hakeon_iqc_tb;
     return result;
   endfunction
 
-  function automatic logic [23:0] loopback_word(input int chain, input int index);
+  // Last sample whose DAC output was high at least delay samples before the
+  // given converter cycle. A loopback sample driven in that cycle returns it.
+  function automatic int dac_source(input int chain, input longint cycle, input int delay);
+    int index;
+    index = sent_last[chain];
+    while (index >= 0 && index > sent_last[chain] - RING + 16 &&
+           accept_edge[chain][index % RING] + DAC_LATENCY + 4 * delay > cycle)
+      index--;
+    return index;
+  endfunction
+
+  // Loopback sample driven at the given converter edge
+  function automatic logic [23:0] loopback_word(input int chain, input longint cycle);
     real acc_i;
     real acc_q;
     real s_i;
     real s_q;
     real g_i;
     real g_q;
+    real noise_i;
+    real noise_q;
     int  y_i;
     int  y_q;
+    int  source;
+    int  position;
+    source = dac_source(chain, cycle, loop_delay);
     acc_i = 0.0;
     acc_q = 0.0;
     for (int t = 0; t < 8; t++) begin
-      tx_output(chain, index - loop_delay - (t - 3), s_i, s_q);
+      tx_output(chain, source - (t - 3), s_i, s_q);
       acc_i += interp_tap[t] * s_i;
       acc_q += interp_tap[t] * s_q;
     end
+    noise_i = 0.0;
+    noise_q = 0.0;
+    if (loop_noise > 0.0) begin
+      noise_i = loop_noise * gaussian();
+      noise_q = loop_noise * gaussian();
+    end
     g_i = loop_gain * $cos(loop_phase_deg * 3.141592654 / 180.0);
     g_q = loop_gain * $sin(loop_phase_deg * 3.141592654 / 180.0);
-    y_i = quantize12(g_i * acc_i - g_q * acc_q);
-    y_q = quantize12(g_i * acc_q + g_q * acc_i);
+    y_i = quantize12(g_i * acc_i - g_q * acc_q + noise_i);
+    y_q = quantize12(g_i * acc_q + g_q * acc_i + noise_q);
     if (loop_zero)
       return '0;
+
+    // Recorded loopback sample n goes out with the DAC output of case sample n
+    position = dac_source(chain, cycle, 0) - vector_base;
     if (loop_vector && loop_turn) begin
-      if (index < vector_base || index >= vector_base + 512)
+      if (position < 0 || position >= 512)
         return '0;
-      y_q = -int'($signed(vector_lb[index - vector_base][11:0]));
+      y_q = -int'($signed(vector_lb[position][11:0]));
       if (y_q > 2047)
         y_q = 2047;
-      return {y_q[11:0], vector_lb[index - vector_base][27:16]};
+      return {y_q[11:0], vector_lb[position][27:16]};
     end
     if (loop_vector)
-      return (index >= vector_base && index < vector_base + 512) ? {vector_lb[index - vector_base][27:16],
-                                                                   vector_lb[index - vector_base][11:0]} : '0;
+      return (position >= 0 && position < 512) ? {vector_lb[position][27:16], vector_lb[position][11:0]} : '0;
     return {y_q[11:0], y_i[11:0]};
   endfunction
 
@@ -507,7 +640,8 @@ module hakeon_iqc_tb;
 
   // BIST end trial. Chain 0 drives a constant up to the first converter edge
   // at which mbist_done is seen high and zero after it, and the loopback
-  // holds a single spike TRIAL_DELAY samples after the last constant sample.
+  // holds a single spike TRIAL_DELAY samples after the DAC output of the last
+  // constant sample.
   // Only a block whose first sample is that last constant sample can then
   // show D = TRIAL_DELAY. The hold crosses through two converter flip-flops
   // and the writer takes a sample in the cycle after it is accepted, so a
@@ -547,6 +681,10 @@ module hakeon_iqc_tb;
       bb1_q     <= sample[31:16];
     end
     drive_index[chain] <= index;
+    if (valid && index >= 0) begin
+      accept_edge[chain][index % RING] = conv_cycle + 1;
+      sent_last[chain] = index;
+    end
   endtask
 
   always @(posedge clk_conv) begin
@@ -598,7 +736,8 @@ module hakeon_iqc_tb;
       end
     end
     if (trial_on) begin
-      loopback = (trial_edges > 0 && gen_count[0] - 1 == trial_last + TRIAL_DELAY) ? {12'h7FF, 12'h7FF} : '0;
+      loopback = (trial_edges > 0 && trial_last >= 0 && dac_source(0, conv_cycle, TRIAL_DELAY) == trial_last) ?
+                 {12'h7FF, 12'h7FF} : '0;
       orx_valid <= trial_valid;
       orx_i     <= loopback[11:0];
       orx_q     <= loopback[23:12];
@@ -607,7 +746,7 @@ module hakeon_iqc_tb;
         trial_stop = 1'b0;
       end
     end else if (orx_enable && bb_phase == 0) begin
-      loopback = loopback_word(int'(orx_sel), gen_count[int'(orx_sel)] - int'(bb_enable[int'(orx_sel)]));
+      loopback = loopback_word(int'(orx_sel), conv_cycle);
       orx_valid <= 1'b1;
       orx_i     <= loopback[11:0];
       orx_q     <= loopback[23:12];
@@ -1519,8 +1658,9 @@ module hakeon_iqc_tb;
     orx_enable = 1'b1;
   endtask
 
-  // Every bench variable gets a value at time zero, because the sign-off
-  // tool fills uninitialised variables at random.
+  // Every bench variable gets a value at the start of each test, because the
+  // sign-off tool fills uninitialised variables at random and the test
+  // before may have left any value.
   task automatic clear_bench_state();
     core_cycle         = 0;
     conv_cycle         = 0;
@@ -1528,7 +1668,7 @@ module hakeon_iqc_tb;
     core_pin_history   = 3'b111;
     conv_pin_history   = 3'b111;
     monitor_on         = 1'b0;
-    error_count        = 0;
+    test_error_count   = 0;
     link_lock          = 1'b0;
     link_aborted       = 1'b0;
     next_tag           = 4'h0;
@@ -1550,6 +1690,7 @@ module hakeon_iqc_tb;
     reply_serial       = 0;
     orx_enable         = 1'b0;
     loop_zero          = 1'b0;
+    loop_noise         = 0.0;
     loop_vector        = 1'b0;
     loop_turn          = 1'b0;
     vector_base        = 0;
@@ -1583,12 +1724,30 @@ module hakeon_iqc_tb;
     hold_release_cycle = 0;
     coarse_passes      = 0;
     cap_lags           = 4;
+    follow_index       = 0;
+    block_events.delete();
+    block_cycles.delete();
+    bist_events.delete();
+    bist_lengths.delete();
+    bist_sources.delete();
+    rsp_build.delete();
+    for (int c = 0; c < 2; c++) begin
+      pend_set[c].delete();
+      check_queue[c].delete();
+      image_db_hist[c].delete();
+      dc_db_hist[c].delete();
+      for (int s = 0; s < 16; s++)
+        for (int w = 0; w < 16; w++)
+          table_model[c][s][w] = 32'h0;
+    end
     for (int c = 0; c < 2; c++) begin
       bb_enable[c]       = 1'b0;
       early_request[c]   = 1'b0;
       early_pending[c]   = 1'b0;
       early_events[c]    = 0;
       drive_index[c]     = -2;
+      sent_last[c]       = -1;
+      gauss_number[c]    = -1;
       gen_count[c]       = 0;
       gen_ahead[c]       = 0;
       gen_mode[c]        = GEN_MULTI;
@@ -1635,8 +1794,10 @@ module hakeon_iqc_tb;
       expect_from[c] = 64'h7fff_ffff_ffff_ffff;
       hold_from[c]   = 64'h7fff_ffff_ffff_ffff;
       last_accept[c] = -100;
-      for (int i = 0; i < RING; i++)
-        z_tag[c][i] = -1;
+      for (int i = 0; i < RING; i++) begin
+        z_tag[c][i]       = -1;
+        accept_edge[c][i] = 0;
+      end
       for (int s = 0; s < 16; s++)
         table_known[c][s] = 1'b0;
       gen_stop[c] = 32'h7fff_ffff;
@@ -1753,15 +1914,16 @@ module hakeon_iqc_tb;
     return int'(4.0 * 512.0 * conv_period_ns / core_period_ns) + 64;
   endfunction
 
-  // A block already taken runs to its end after CTRL is cleared, and its
-  // solve, set write and load follow the reader's return to idle.
+  // A block already taken runs to its end after CTRL is cleared. STATUS
+  // bit 0 stays high until its result is filed, so the wait covers its
+  // solve and set write as well.
   task automatic stop_engine(input string what);
     logic [31:0] value;
     longint      start;
     write_reg(REG_CTRL, 32'h0);
     start = core_cycle;
     read_reg(REG_STATUS, value);
-    while (value[0] && core_cycle - start < longint'(block_period_max())) begin
+    while (value[0] && core_cycle - start < longint'(block_period_max() + SOLVE_MAX)) begin
       wait_core(50);
       read_reg(REG_STATUS, value);
     end
@@ -2477,6 +2639,196 @@ module hakeon_iqc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Delays at the top of the search range
+  // --------------------------------------------------------------------------
+  // Closed loop of chain 0 under the conditions of the settled error and
+  // image bounds. The delay is changed just after a block event, before the
+  // next capture starts, so the block then waiting in the reader still
+  // belongs to the delay before.
+  task automatic test_delay_edge();
+    int    delays[4];
+    real   fractions[4];
+    int    blocks[4];
+    int    owner;
+    int    prior;
+    string what;
+    delays    = '{63, 62, 63, 61};
+    fractions = '{0.0, 0.5, 0.4, 0.5};
+    blocks    = '{12, 4, 4, 4};
+    start_traffic(GEN_MULTI);
+    set_generator(0, GEN_GAUSS, 1, 4000.0);
+    image_i    = '{0.040, -0.012, 0.004, -0.001};
+    image_q    = '{0.030, 0.006, -0.003, 0.002};
+    leak_i     = 14.0;
+    leak_q     = -9.0;
+    loop_noise = 0.5;
+    set_loopback(delays[0], fractions[0], 0.22, 270.0);
+    bring_up(1'b0);
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+
+    for (int d = 0; d < 4; d++) begin
+      for (int b = 0; b < blocks[d] + (d > 0 ? 1 : 0); b++) begin
+        owner = (d > 0 && b == 0) ? d - 1 : d;
+        prior = block_events.size();
+        what  = $sformatf("delay %.1f block %0d", real'(delays[owner]) + fractions[owner], prior);
+        wait_block_events(prior + 1, 2 * block_period_max(), what);
+        if (block_events.size() <= prior)
+          return;
+        if (d < 3 && b == blocks[d] + (d > 0 ? 1 : 0) - 1)
+          set_loopback(delays[d + 1], fractions[d + 1], 0.22, 270.0);
+        if (owner != d)
+          check_image_after(0, $sformatf("delay %.1f", real'(delays[owner]) + fractions[owner]));
+        expect_block(prior, 0, 0, delays[owner], what);
+        check_last_result(0, delays[owner], fractions[owner], what);
+      end
+    end
+
+    // Last set's window
+    wait_core(capture_cycles_max() + LOAD_ALLOWANCE);
+    check_image_after(0, $sformatf("delay %.1f", real'(delays[3]) + fractions[3]));
+    stop_engine("delay edge");
+    follow_sets = 1'b0;
+    check_convergence(0, 6.0, 1'b0, "delay edge");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // State written away and back during a capture
+  // --------------------------------------------------------------------------
+  // Chain 1 goes to state 9 and back to state 4 while the block after the one
+  // in the reader is captured. The block in the reader is still merged and
+  // writes its set, so the bins and the valid word are read after its event.
+  // The engine is then stopped, which lets a block already taken run to its
+  // end, so a merge or set write of the changed block would show. Chain 1
+  // sends Gaussian TX, because the eight tones of some seeds fail the pivot
+  // floor (result 5) for several blocks in a row.
+  localparam int BLIP_REPEATS = 3;
+  localparam int BLIP_TRIES   = 6;
+
+  task automatic test_state_blip();
+    coef_set_t   far_set;
+    logic [31:0] blocks_before;
+    logic [31:0] blocks_after;
+    logic [31:0] bins_before[$];
+    logic [31:0] bins_after[$];
+    logic [31:0] valid_before;
+    logic [31:0] valid_after;
+    int          index;
+    int          first;
+    int          normal;
+    int          changed;
+    int          waited;
+    int          offset;
+    int          gap;
+    int          moved;
+    int          first_moved;
+    int          written;
+    longint      away;
+    start_traffic(GEN_MULTI);
+    set_generator(1, GEN_GAUSS, 1, 4000.0);
+    bring_up(1'b0);
+    far_set[0] = pack_iq(6000, -4000);
+    far_set[1] = pack_iq(3000, 2000);
+    far_set[2] = pack_iq(-2500, 1500);
+    far_set[3] = pack_iq(1000, -800);
+    far_set[4] = pack_iq(300, -200);
+    write_entry(1, 9, far_set, 8'd40);
+    follow_sets = 1'b1;
+
+    for (int r = 0; r < BLIP_REPEATS; r++) begin
+      enable_engine(CTRL_ENGINE | CTRL_CAPTURE | CTRL_CHAIN1);
+      if (r == 0)
+        wait_block_events(block_events.size() + 1, 3 * block_period_max(), "state blip start");
+
+      // Only a set write puts the next capture a fixed time after the event
+      index = -1;
+      for (int tries = 0; tries < BLIP_TRIES && index < 0; tries++) begin
+        first = block_events.size();
+        wait_block_events(first + 1, 3 * block_period_max(), $sformatf("state blip %0d start", r));
+        if (block_events.size() > first && event_result(block_events[first]) == 0)
+          index = first;
+      end
+      if (index < 0) begin
+        fail($sformatf("state blip %0d: no set written in %0d blocks", r, BLIP_TRIES));
+        return;
+      end
+      expect_block(index, 1, 0, -1, $sformatf("state blip %0d start", r));
+      read_reg(REG_BLOCKS, blocks_before);
+
+      // State 9 and back, each repeat in another third of both ranges
+      offset = 700 + 100 * r + random_range(0, 99);
+      gap    = 200 + 67 * ((r + 1) % 3) + random_range(0, 66);
+      while (core_cycle < block_cycles[index] + longint'(offset))
+        @(posedge clk_core);
+      first = block_events.size();
+      if (first != index + 1)
+        fail($sformatf("state blip %0d: %0d block events before the state change", r, first - index - 1));
+      away = core_cycle;
+      write_state(1, 9);
+      while (core_cycle < away + longint'(gap))
+        @(posedge clk_core);
+      write_state(1, 4);
+      info($sformatf("state blip %0d: STATE1 9 at %0d and 4 at %0d cycles after the block event", r, offset,
+                     offset + gap));
+
+      // Block in the reader filed, engine stopped
+      normal = -1;
+      waited = 0;
+      while (normal < 0 && waited < 2 * block_period_max()) begin
+        @(posedge clk_core);
+        waited++;
+        for (int e = first; e < block_events.size() && normal < 0; e++)
+          if (event_result(block_events[e]) != 1)
+            normal = e;
+      end
+      write_reg(REG_CTRL, 32'h0);
+      cmd_read(STAT_BASE + 16'(2 * 32 * 20), 64, bins_before);
+      read_reg(COEF_BASE + 16'h14F, valid_before);
+      stop_engine($sformatf("state blip %0d", r));
+      cmd_read(STAT_BASE + 16'(2 * 32 * 20), 64, bins_after);
+      read_reg(COEF_BASE + 16'h14F, valid_after);
+      read_reg(REG_BLOCKS, blocks_after);
+
+      // One block discarded, one set written
+      changed = -1;
+      for (int e = first; e < block_events.size(); e++)
+        if (event_result(block_events[e]) == 1 && changed < 0)
+          changed = e;
+        else if (e != normal)
+          fail($sformatf("state blip %0d: block event %h after the state change", r, block_events[e]));
+      if (normal < 0)
+        fail($sformatf("state blip %0d: no block filed after the state change", r));
+      if (changed < 0) begin
+        fail($sformatf("state blip %0d: no block discarded with result 1", r));
+      end else begin
+        expect_block(changed, 1, 1, -1, $sformatf("state blip %0d", r));
+        if (int'(block_events[changed][22:19]) != 4)
+          fail($sformatf("state blip %0d: discarded block %h is not of state 4", r, block_events[changed]));
+      end
+      moved = 0;
+      for (int w = 63; w >= 0 && bins_before.size() == 64 && bins_after.size() == 64; w--)
+        if (bins_after[w] != bins_before[w]) begin
+          moved++;
+          first_moved = w;
+        end
+      if (bins_before.size() != 64 || bins_after.size() != 64)
+        fail($sformatf("state blip %0d: state 4 bins not read", r));
+      else if (moved > 0)
+        fail($sformatf("state blip %0d: %0d of 64 state 4 bin words changed, word %0d from %h to %h", r, moved,
+                       first_moved, bins_before[first_moved], bins_after[first_moved]));
+      if (valid_after != valid_before)
+        fail($sformatf("state blip %0d: state 4 valid word went from %h to %h", r, valid_before, valid_after));
+      written = (normal >= 0 && event_result(block_events[normal]) == 0) ? 1 : 0;
+      info($sformatf("state blip %0d: BLOCKS %h before, %h after", r, blocks_before, blocks_after));
+      if (blocks_after[31:16] != blocks_before[31:16] + 16'd1 ||
+          blocks_after[15:0] != blocks_before[15:0] + 16'(written))
+        fail($sformatf("state blip %0d: BLOCKS %h after %0d set written and one block discarded, %h before", r,
+                       blocks_after, written, blocks_before));
+    end
+    follow_sets = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Qualification: CW tone, zero TX and zero loopback
   // --------------------------------------------------------------------------
   task automatic test_signal();
@@ -3104,154 +3456,671 @@ module hakeon_iqc_tb;
     info($sformatf("low block: %0d of 30 bins differ from the case", mismatches));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Engine busy flag
+  // --------------------------------------------------------------------------
+  // CTRL.engine is cleared at a random point of the block flow with capture
+  // left on. Once STATUS bit 0 reads 0, the engine may write no entry, so
+  // BLOCKS and the valid word of the chain's entry must stay as they are.
+  localparam int BUSY_MOMENTS = 4;
+  localparam int BUSY_WATCH   = 3000;
+
+  task automatic test_status_busy();
+    logic [31:0] data[$];
+    logic [31:0] blocks;
+    logic [31:0] valid_word;
+    logic [31:0] value;
+    longint      cleared;
+    int          prior;
+    int          busy_seen;
+    start_traffic(GEN_MULTI);
+    bring_up(1'b0);
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_block_events(2, 30000, "busy flag start");
+    busy_seen = 0;
+
+    for (int moment = 0; moment < BUSY_MOMENTS; moment++) begin
+      wait_core(random_range(0, block_period_max()));
+      write_reg(REG_CTRL, {28'h0, CTRL_CAPTURE});
+      cleared = core_cycle;
+
+      // STATUS to BLOCKS in one packet until the engine reads idle. The set
+      // follower gets the link after each new event, or the DAC checker
+      // would miss the load.
+      cmd_read(REG_STATUS, 6, data);
+      if (data.size() == 6 && data[0][0])
+        busy_seen++;
+      while (data.size() == 6 && data[0][0] && core_cycle - cleared < longint'(2 * block_period_max())) begin
+        while (follow_index < block_events.size())
+          @(posedge clk_core);
+        cmd_read(REG_STATUS, 6, data);
+      end
+      if (data.size() != 6 || data[0][0]) begin
+        fail($sformatf("busy flag %0d: engine still busy %0d cycles after CTRL.engine was cleared", moment,
+                       core_cycle - cleared));
+        return;
+      end
+      blocks = data[5];
+      read_reg(COEF_BASE + 16'h03F, valid_word);
+      info($sformatf("busy flag %0d: idle %0d cycles after CTRL.engine was cleared, BLOCKS %h, valid word %h",
+                     moment, core_cycle - cleared, blocks, valid_word));
+
+      // No engine write while idle
+      for (int poll = 0; poll < BUSY_WATCH / 100; poll++) begin
+        wait_core(100);
+        read_reg(REG_BLOCKS, value);
+        if (value != blocks)
+          fail($sformatf("busy flag %0d: BLOCKS went from %h to %h %0d cycles after STATUS read idle", moment,
+                         blocks, value, 100 * (poll + 1)));
+        blocks = value;
+        read_reg(COEF_BASE + 16'h03F, value);
+        if (value != valid_word)
+          fail($sformatf("busy flag %0d: valid word went from %h to %h %0d cycles after STATUS read idle", moment,
+                         valid_word, value, 100 * (poll + 1)));
+        valid_word = value;
+      end
+
+      prior = block_events.size();
+      write_reg(REG_CTRL, {28'h0, CTRL_ENGINE | CTRL_CAPTURE});
+      wait_block_events(prior + 2, 3 * block_period_max(), $sformatf("busy flag %0d, engine on again", moment));
+    end
+    if (busy_seen == 0)
+      fail($sformatf("busy flag: the engine was idle at all %0d moments", BUSY_MOMENTS));
+    stop_engine("busy flag");
+    follow_sets = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mbist_start held high over a core reset
+  // --------------------------------------------------------------------------
+  localparam int PIN_RESET_WATCH = 8000;
+
+  task automatic test_bist_pin_reset();
+    coef_set_t   set;
+    logic [31:0] words[$];
+    logic        done_level;
+    int          prior;
+    int          changes;
+    start_traffic(GEN_MULTI);
+    check_identity();
+    run_bist_command(14'h0);
+
+    // BIST from the pin, which then stays high
+    prior = bist_events.size();
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    mbist_start = 1'b1;
+    wait_bist_event(prior, 14'h0, "BIST from mbist_start");
+
+    set = random_set(600);
+    write_entry(0, 3, set, 8'd9);
+    write_state(0, 3);
+    expect_active(0, set, 400, "set before the core reset");
+
+    // Core reset with the pin high
+    prior = bist_events.size();
+    pulse_core_reset(real'(CONV_RESET_MIN) * conv_period_ns + 0.1);
+    done_level = mbist_done;
+    changes    = 0;
+    for (int cycle = 0; cycle < PIN_RESET_WATCH; cycle++) begin
+      @(posedge clk_core);
+      if (mbist_done !== done_level) begin
+        changes++;
+        fail($sformatf("mbist_start held high: mbist_done went to %b %0d cycles after the core reset", mbist_done,
+                       cycle));
+        done_level = mbist_done;
+      end
+    end
+    info($sformatf("mbist_start held high: mbist_done %b after the core reset, %0d changes in %0d cycles",
+                   done_level, changes, PIN_RESET_WATCH));
+    if (bist_events.size() != prior)
+      fail($sformatf("mbist_start held high: %0d BIST events after the core reset", bist_events.size() - prior));
+    expect_reg(REG_STATUS, 32'h2, 32'h0, "no BIST running after the core reset with mbist_start high");
+    read_entry(0, 3, words);
+    for (int w = 0; w < 16 && words.size() == 16; w++)
+      if (words[w] != table_model[0][3][w])
+        fail($sformatf("mbist_start held high: entry 0/3 word %0d reads %h after the core reset, written %h", w,
+                       words[w], table_model[0][3][w]));
+    expect_active(0, set, 200, "set kept over the core reset");
+
+    // A later rise still starts BIST
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    mbist_start = 1'b0;
+    wait_core(20);
+    prior = bist_events.size();
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    mbist_start = 1'b1;
+    wait_bist_event(prior, 14'h0, "BIST from a later rise of mbist_start");
+    mbist_start = 1'b0;
+    check_tables_zero("BIST from a later rise of mbist_start");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ERRORS clear against an early valid
+  // --------------------------------------------------------------------------
+  // Chain 0's bit is already set, so the early valid sends an EARLY event
+  // only if the clear was taken before it. The early valid is planned
+  // RACE_LEAD baseband periods ahead, which leaves room for the clears that
+  // come before it. The header is taken at the third core edge after the
+  // call, because the link server picks the packet up at the next edge.
+  localparam int RACE_FIRST = -32;
+  localparam int RACE_LAST  = 28;
+  localparam int RACE_LEAD  = 12;
+
+  task automatic test_errors_race();
+    realtime     early_edge;
+    realtime     early_seen;
+    realtime     header_seen;
+    logic [31:0] value;
+    int          events;
+    int          clear_first;
+    int          early_first;
+    start_traffic(GEN_MULTI);
+    check_identity();
+    write_reg(REG_EVT_MASK, 32'h7);
+    clear_first = 0;
+    early_first = 0;
+
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      if (!errors_model[0]) begin
+        inject_early(0);
+        wait_core(50);
+      end
+      expect_reg(REG_ERRORS, 32'h1, 32'h1, "ERRORS[0] before the clear");
+      events          = early_events[0];
+      early_unchecked = 1'b1;
+
+      // Early valid and clear
+      @(posedge clk_conv);
+      while (bb_phase != 0)
+        @(posedge clk_conv);
+      early_edge = $realtime + real'(4 * RACE_LEAD + 3) * conv_period_ns;
+      fork
+        begin
+          wait_conv(4 * RACE_LEAD);
+          early_request[0] = 1'b1;
+        end
+        begin
+          do
+            @(posedge clk_conv);
+          while (!(bb0_valid === 1'b1 && drive_index[0] == -1));
+          early_seen = $realtime;
+        end
+        begin
+          @(posedge clk_core);
+          while ($realtime + 3.0 * core_period_ns < early_edge + real'(offset) * core_period_ns - 0.01)
+            @(posedge clk_core);
+          #(DRIVE_SKEW / 2.0);
+          write_reg(REG_ERRORS, 32'h1);
+        end
+        begin
+          do
+            @(posedge clk_core);
+          while (!(cmd_valid === 1'b1 && cmd_ready === 1'b1));
+          header_seen = $realtime;
+        end
+      join
+      if (early_seen - early_edge > 0.01 || early_edge - early_seen > 0.01)
+        fail($sformatf("clear at %0d: early valid at %.3f ns, planned at %.3f ns", offset, early_seen, early_edge));
+
+      // Outcome
+      wait_conv(40);
+      wait_core(20);
+      read_reg(REG_ERRORS, value);
+      events           = early_events[0] - events;
+      early_unchecked  = 1'b0;
+      early_pending[0] = 1'b0;
+      errors_model[0]  = value[0];
+      info($sformatf("clear at %0d: header %.3f ns from the early valid, bit 0 reads %0d, %0d EARLY events", offset,
+                     header_seen - early_seen, value[0], events));
+      if (value[0] && events == 1)
+        clear_first++;
+      else if (!value[0] && events == 0)
+        early_first++;
+      else
+        fail($sformatf("clear at %0d (header %.3f ns from the early valid): ERRORS[0] %0d with %0d EARLY events",
+                       offset, header_seen - early_seen, value[0], events));
+    end
+    info($sformatf("early valid race: clear first at %0d offsets, early valid first at %0d", clear_first,
+                   early_first));
+    if (clear_first == 0 || early_first == 0)
+      fail("early valid race: the sweep did not cover both orders");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Block counters
+  // --------------------------------------------------------------------------
+  // A valid word written while the next block waits gives the entry a
+  // version that is neither that block's nor one above it, so the stat
+  // store's version check discards the block with result 1.
+  task automatic test_blocks_count();
+    logic [31:0] start_count;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] value;
+    logic [7:0]  version;
+    int          first;
+    int          index;
+    int          prior;
+    int          written;
+    int          discarded;
+    start_traffic(GEN_MULTI);
+    bring_up(1'b0);
+    read_reg(REG_BLOCKS, start_count);
+    first = block_events.size();
+    follow_sets = 1'b1;
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_processed(2, 60000, "block counters start", prior);
+
+    // Valid word written 200 cycles after the event of a block that reached
+    // the solver, whose version is then the entry's
+    index = -1;
+    for (int tries = 0; tries < 4 && index < 0; tries++) begin
+      prior = block_events.size();
+      wait_block_events(prior + 1, 2 * block_period_max(), "block counters");
+      if (block_events.size() > prior && !(event_result(block_events[prior]) inside {1, 2}))
+        index = prior;
+    end
+    if (index < 0) begin
+      fail("block counters: four blocks in a row discarded");
+      return;
+    end
+    read_reg(REG_BLOCKS, count_before);
+    while (follow_index <= index)
+      @(posedge clk_core);
+    if (core_cycle > block_cycles[index] + 200)
+      fail($sformatf("block counters: valid word written %0d cycles after the block event, not 200",
+                     core_cycle - block_cycles[index]));
+    while (core_cycle < block_cycles[index] + 200)
+      @(posedge clk_core);
+    version = block_events[index][15:8];
+    write_reg(COEF_BASE + 16'h03F, {SIGNATURE, 8'h00, version + 8'd9});
+
+    // The waiting block is discarded and counted
+    wait_block_events(index + 2, 2 * block_period_max(), "block after the valid word write");
+    read_reg(REG_LAST_RESULT, value);
+    read_reg(REG_BLOCKS, count_after);
+    expect_block(index + 1, 0, 1, -1, "block after the valid word write");
+    if (value[7:0] != {4'd3, 1'b0, 3'd1})
+      fail($sformatf("block after the valid word write: LAST_RESULT %h, expected result 1 of chain 0 state 3", value));
+    info($sformatf("block counters: BLOCKS %h before, %h after the discarded block", count_before, count_after));
+    if (count_after[31:16] != count_before[31:16] + 16'd1 || count_after[15:0] != count_before[15:0])
+      fail($sformatf("block counters: BLOCKS %h after a block discarded with result 1, %h before", count_after,
+                     count_before));
+
+    // Totals against the events
+    wait_processed(2, 60000, "block counters end", prior);
+    stop_engine("block counters");
+    follow_sets = 1'b0;
+    read_reg(REG_BLOCKS, count_after);
+    written   = 0;
+    discarded = 0;
+    for (int b = first; b < block_events.size(); b++) begin
+      if (event_result(block_events[b]) == 0)
+        written++;
+      if (event_result(block_events[b]) == 1 || event_result(block_events[b]) == 2)
+        discarded++;
+    end
+    info($sformatf("block counters: %0d sets written and %0d discarded by events, BLOCKS %h from %h", written,
+                   discarded, count_after, start_count));
+    if (count_after[15:0] - start_count[15:0] != 16'(written))
+      fail($sformatf("block counters: BLOCKS[15:0] rose by %0d over %0d results 0",
+                     count_after[15:0] - start_count[15:0], written));
+    if (count_after[31:16] - start_count[31:16] != 16'(discarded))
+      fail($sformatf("block counters: BLOCKS[31:16] rose by %0d over %0d results 1 and 2",
+                     count_after[31:16] - start_count[31:16], discarded));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST mode from power-up
+  // --------------------------------------------------------------------------
+  // The converter clock never runs, so its domain keeps its random start,
+  // from which port A strobes of a capture macro may be high. The run's
+  // plusargs pin a random start that shows it, since an all-zero start
+  // does not.
+  bit assert_probe  = 1'b0;
+  bit assertions_on = 1'b0;
+
+  // The probe fails on purpose to show that this build checks assertions.
+  // Its action block replaces the error report.
+  assert property (@(posedge clk_core) !assert_probe) else assertions_on = 1'b1;
+
+  task automatic power_up_mbist();
+    rst_core_n  = 1'b1;
+    rst_conv_n  = 1'b0;
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = 8'h00;
+    mbist_start = 1'b0;
+    cmd_valid   = 1'b0;
+    cmd_data    = 32'h0;
+    cmd_last    = 1'b0;
+    rsp_ready   = 1'b1;
+    bb0_valid   = 1'b0;
+    bb1_valid   = 1'b0;
+    orx_valid   = 1'b0;
+    bb0_i = 16'h0; bb0_q = 16'h0; bb1_i = 16'h0; bb1_q = 16'h0;
+    orx_i = 12'h0; orx_q = 12'h0;
+    for (int c = 0; c < 2; c++) begin
+      cur_set[c]     = zero_set();
+      expect_from[c] = 64'h7fff_ffff_ffff_ffff;
+      hold_from[c]   = 64'h7fff_ffff_ffff_ffff;
+      last_accept[c] = -100;
+      for (int i = 0; i < RING; i++)
+        z_tag[c][i] = -1;
+      for (int s = 0; s < 16; s++)
+        table_known[c][s] = 1'b0;
+      gen_stop[c]    = 32'h7fff_ffff;
+    end
+    clear_models_core_reset();
+
+    // The converter clock stops before its first edge
+    #(1.0);
+    conv_clock_on = 1'b0;
+    repeat (3) @(posedge clk_core);
+    #(DRIVE_SKEW);
+    rst_core_n = 1'b0;
+    #(261.0);
+    monitor_on = 1'b1;
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    rst_core_n = 1'b1;
+    wait_cmd_ready(200);
+  endtask
+
+  task automatic test_mbist_mode();
+    int prior;
+    @(posedge clk_core);
+    assert_probe = 1'b1;
+    @(posedge clk_core);
+    assert_probe = 1'b0;
+    wait_core(2);
+    if (!assertions_on)
+      fail("this build does not check assertions, so the BIST_EN rule of the capture macros goes unchecked");
+    else
+      info("assertion probe failed as intended, so this build checks assertions");
+    expect_reg(REG_STATUS, 32'h42, 32'h40, "mbist mode before BIST");
+
+    prior = bist_events.size();
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    mbist_start = 1'b1;
+    wait_bist_event(prior, 14'h0, "BIST in mbist mode from power-up");
+    mbist_start = 1'b0;
+
+    // Converter reset on a running clock, for the end of the run. The pin is
+    // high for three edges first, so that the synchronized reset falls and
+    // the registers behind stopped clock gates are reset in simulation too.
+    rst_conv_n    = 1'b1;
+    conv_clock_on = 1'b1;
+    repeat (3) @(posedge clk_conv);
+    #(DRIVE_SKEW);
+    rst_conv_n = 1'b0;
+    wait_conv(CONV_RESET_MIN);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
-  // Runs, one plusargs entry each:
+  // Runs, one plusargs entry each. A run takes a list of tests, and every
+  // test starts from power-up.
   //   +test=workload
-  //   +test=reset_core
+  //   +test=reset_core,status_busy
   //   +test=reset_conv
   //   +test=reset_both +seed=3
-  //   +test=bist
+  //   +test=bist,bist_pin_reset
   //   +test=bist_fault +mbist_fault=lb1h
-  //   +test=delay
-  //   +test=phase
-  //   +test=signal
-  //   +test=errors
+  //   +test=delay,delay_edge
+  //   +test=phase,state_blip
+  //   +test=signal,blocks_count
+  //   +test=errors,errors_race
   //   +test=arbitration
-  //   +test=vectors
-  real watchdog_us;
-  bit  test_go = 1'b0;
+  //   +test=mbist_mode,vectors +verilator+rand+reset+2 +verilator+seed+7
+  real     watchdog_us;
+  realtime watchdog_end;
+  bit      test_go = 1'b0;
+  string   test_list[$];
+  int      test_error_list[$];
+  int      bist_longest;
 
+  // Every test of a run gets the whole watchdog time from its own start
   initial begin
     watchdog_us = 3000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
+    watchdog_end = watchdog_us * 1000.0;
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     $display("%t ERROR watchdog expired in test %s", $realtime, test_name);
     $display("BENCH FAIL");
     $finish;
   end
 
+  function automatic bit known_test(input string name);
+    return name inside {"workload", "reset_core", "reset_conv", "reset_both", "bist", "bist_fault",
+                        "delay", "phase", "signal", "errors", "arbitration", "vectors",
+                        "delay_edge", "state_blip",
+                        "status_busy", "bist_pin_reset", "errors_race", "blocks_count", "mbist_mode"};
+  endfunction
+
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_list.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    error_count      = 0;
+    test_error_count = 0;
+    bist_longest     = 0;
+    test_name        = "";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_tests(list);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    if (rng_state == 0)
-      rng_state = 1;
-    info($sformatf("test %s seed %0d core period %.4f ns", test_name, seed, core_period_ns));
-    clear_bench_state();
-    power_up();
-    if (!(test_name inside {"workload", "reset_core", "reset_conv", "reset_both", "bist", "bist_fault",
-                            "delay", "phase", "signal", "errors", "arbitration", "vectors"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+
+    // Whole list checked before the first test
+    foreach (test_list[t]) begin
+      test_name = test_list[t];
+      if (!known_test(test_name))
+        fail($sformatf("unknown test \"%s\"", test_name));
+      else if (test_name == "mbist_mode" && t > 0)
+        fail("mbist_mode powers up in the mbist mode, so it must be the first test of its run");
     end
-    test_go = 1'b1;
+    if (error_count > 0)
+      test_list.delete();
+
+    foreach (test_list[t]) begin
+      if (t > 0) begin
+        restart_clocks();
+        watchdog_end = $realtime + watchdog_us * 1000.0;
+      end
+      test_name = test_list[t];
+      rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+      if (rng_state == 0)
+        rng_state = 1;
+      info($sformatf("test %s (%0d of %0d) seed %0d core period %.4f ns", test_name, t + 1, test_list.size(), seed,
+                     core_period_ns));
+      clear_bench_state();
+      if (test_name == "mbist_mode")
+        power_up_mbist();
+      else
+        power_up();
+      test_go = 1'b1;
+      @(negedge test_go);
+      finish_test();
+      if (t + 1 < test_list.size())
+        settle_bench();
+      test_error_list.push_back(test_error_count);
+    end
+    finish_run();
   end
 
   // Each test runs in its own process, which keeps every compiled coroutine
-  // small enough to build quickly.
-  initial begin
-    wait (test_go);
+  // small enough to build quickly. The processes wait on edges of test_go,
+  // because a level wait is evaluated again at every step of the simulation.
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "workload") begin
       test_workload();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "reset_core") begin
       test_reset_core();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "reset_conv") begin
       test_reset_conv();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "reset_both") begin
       test_reset_both();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "bist") begin
       test_bist();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "bist_fault") begin
       test_bist_fault();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "delay") begin
       test_delay();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "phase") begin
       test_phase();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "delay_edge") begin
+      test_delay_edge();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "state_blip") begin
+      test_state_blip();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "signal") begin
       test_signal();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "errors") begin
       test_errors();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "arbitration") begin
       test_arbitration();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
-  initial begin
-    wait (test_go);
+  initial forever begin
+    @(posedge test_go);
     if (test_name == "vectors") begin
       test_vectors();
-      finish_run();
+      test_go = 1'b0;
     end
   end
 
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "status_busy") begin
+      test_status_busy();
+      test_go = 1'b0;
+    end
+  end
 
-  task automatic finish_run();
-    int longest;
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "bist_pin_reset") begin
+      test_bist_pin_reset();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "errors_race") begin
+      test_errors_race();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "blocks_count") begin
+      test_blocks_count();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "mbist_mode") begin
+      test_mbist_mode();
+      test_go = 1'b0;
+    end
+  end
+
+  // Checks at the end of every test
+  task automatic finish_test();
     wait_conv(64);
     for (int c = 0; c < 2; c++) begin
       if (check_queue[c].size() > 8 && !relaxed[c])
@@ -3261,13 +4130,48 @@ module hakeon_iqc_tb;
       info($sformatf("chain %0d: %0d outputs, %0d checked, %0d set changes", c, outputs_seen[c],
                      outputs_checked[c], adoptions[c]));
     end
-    info($sformatf("%0d events, %0d block events, %0d errors", evt_count, block_events.size(), error_count));
-    longest = 0;
+    info($sformatf("test %s: %0d events, %0d block events, %0d errors", test_name, evt_count, block_events.size(),
+                   test_error_count));
     foreach (bist_lengths[k])
-      if (bist_lengths[k] > longest)
-        longest = bist_lengths[k];
-    if (longest > 0)
-      $display("FIGURE bist_cycles %0d", longest);
+      if (bist_lengths[k] > bist_longest)
+        bist_longest = bist_lengths[k];
+  endtask
+
+  // The set follower may still hold the link for one read, and a packet in
+  // flight would be stranded by clear_bench_state, so the link must be idle
+  // for a few cycles before the next test.
+  localparam int SETTLE_MAX = 50000;
+
+  task automatic settle_bench();
+    int quiet;
+    int waited;
+    follow_sets = 1'b0;
+    quiet  = 0;
+    waited = 0;
+    while ((quiet < 4 || cut_armed || hold_agent_go) && waited < SETTLE_MAX) begin
+      @(posedge clk_core);
+      waited++;
+      quiet = (link_lock || request_serial != reply_serial) ? 0 : quiet + 1;
+    end
+    if (waited >= SETTLE_MAX)
+      fail($sformatf("link or reset agents still busy %0d core cycles after the test", SETTLE_MAX));
+  endtask
+
+  // Monitors stop as at the end of a run, and both clocks restart 20 ns on
+  // with their phases of time zero
+  task automatic restart_clocks();
+    monitor_on    = 1'b0;
+    conv_clock_on = 1'b1;
+    clock_epoch   = $floor(($realtime + 20.0) * 1000.0) / 1000.0;
+    clock_serial++;
+    #(clock_epoch - $realtime);
+  endtask
+
+  task automatic finish_run();
+    if (bist_longest > 0)
+      $display("FIGURE bist_cycles %0d", bist_longest);
+    foreach (test_error_list[t])
+      info($sformatf("test %s: %0d errors", test_list[t], test_error_list[t]));
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -46,17 +46,17 @@ fi
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 [ ${#runs[@]} -gt 0 ] || runs=(
   "+test=workload"
-  "+test=reset_core"
+  "+test=reset_core,status_busy"
   "+test=reset_conv"
   "+test=reset_both +seed=3"
-  "+test=bist"
-  "+test=bist_fault +mbist_fault=lb1h"
-  "+test=delay"
-  "+test=phase"
-  "+test=signal"
-  "+test=errors"
+  "+test=bist,bist_pin_reset"
+  "+test=bist_fault +mbist_fault=tx0l,tx0h,tx1l,tx1h,lb0l,lb0h,lb1l,lb1h,stat0,stat1,stat2,stat3,coef0,coef1"
+  "+test=delay,delay_edge"
+  "+test=phase,state_blip"
+  "+test=signal,blocks_count"
+  "+test=errors,errors_race"
   "+test=arbitration"
-  "+test=vectors"
+  "+test=mbist_mode,vectors +verilator+rand+reset+2 +verilator+seed+7"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
