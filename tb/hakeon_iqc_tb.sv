@@ -3851,15 +3851,25 @@ module hakeon_iqc_tb;
     wait_bist_event(prior, 14'h0, "BIST in mbist mode from power-up");
     mbist_start = 1'b0;
 
-    // Converter reset on a running clock, for the end of the run. The pin is
-    // high for three edges first, so that the synchronized reset falls and
-    // the registers behind stopped clock gates are reset in simulation too.
+    // Leaving the mbist mode takes a converter reset on a running clock. The
+    // converter domain has never been reset and runs from its power-up state
+    // until the reset arrives, so the core is held in reset meanwhile. The
+    // pin is high for three edges first, so that the synchronized reset falls
+    // and the registers behind stopped clock gates are reset in simulation too.
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    rst_core_n = 1'b0;
+    wait_core(4);
     rst_conv_n    = 1'b1;
     conv_clock_on = 1'b1;
     repeat (3) @(posedge clk_conv);
     #(DRIVE_SKEW);
     rst_conv_n = 1'b0;
     wait_conv(CONV_RESET_MIN);
+    @(posedge clk_core);
+    #(DRIVE_SKEW);
+    rst_core_n = 1'b1;
+    clear_models_core_reset();
   endtask
 
   // ==========================================================================
