@@ -28,7 +28,9 @@ class Transmitter:
     loopback gain and delay, 12-bit loopback receiver.
 
     image: v_0..v_3 (complex), leakage: c in DAC LSB, gain: g (complex) from
-    DAC LSB to loopback LSB, delay: integer plus fraction in samples.
+    DAC LSB to loopback LSB, delay: integer plus fraction in samples from
+    the DAC output. Loopback sample n of a block pairs with TX sample n, as
+    the capture writer pairs them.
     """
 
     def __init__(self, image, leakage, gain, delay, noise=0.5):
