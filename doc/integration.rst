@@ -218,7 +218,11 @@ block's insertion delay.
    ===========================================  ==========  =============  ==========
 
 ``test_mode`` is static in every mode, and ``scan_en`` is held at 0 in func and
-mbist, so neither has a budget there.
+mbist, so neither has a budget there. In shift the tester launches
+``scan_en`` on its one clock, which both clock ports carry, so the budget
+applies against clk_conv as well, and every path from ``scan_en`` is bounded
+by the 40 ns period less the 1.2 ns setup uncertainty
+(``flow/sdc_mode/hakeon_iqc_shift_scan_en.sdc``, read after the shift SDC).
 
 ``rst_core_n``, ``rst_conv_n`` and ``mbist_start`` are asynchronous. They
 are held to 7.0 ns from pin to first flop without hold checks, and may change

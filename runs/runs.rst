@@ -54,6 +54,7 @@ the slow corner, over both clocks.
    R34    5d7f2b7   det. route   -1.328 (both, o)      n/a                   n/a     29 gc.      n/a    n/a
    R34    5d7f2b7   ECO, rd. 0   -0.057 (both, p)      n/a                   +0.025  29 gc.      n/a    n/a
    R36    1c32fb5   GDS (q)      +0.011 / +0.014       0 / 0                 +0.023  35 gc.      0      79,831, 1,603,884
+   R37    f7e5b7b   det. route   -2.630 (both, r)      n/a                   -1.164  0 gc.       n/a    79,849 (synthesis)
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -187,3 +188,9 @@ first from a clean checkout. Its global route left 35 gcells over before
 detailed routing, which routed them with no violation. Reports in
 ``r36/``, routed picture ``r36_routed.png``.
 
+R37 (``r37_rtl_repairs.rst``): the RTL of f7e5b7b with its eight repairs,
+one ``make signoff`` in a new clone, stopped once in the global-route stage
+by ODB-0372 and started again from the detour database at defabc3. (r) The
+ECO stage's own extraction of the routed block, before round 0, worst over
+both clocks, and hold over the corners; the ECO stage was still running
+when the run was recorded.

@@ -14,6 +14,32 @@ is flat, in IHP SG13G2, with 14 SRAMs.
 
 ## Sign-off
 
+**The RTL on main is not signed off.** Commit f7e5b7b repairs eight faults
+found at the ports of release 1.0: the coarse search now counts its lags
+from the DAC output (interface specification, section 3.2), a state or set
+change at any TX sample of a capture discards the block, `STATUS` bit 0
+stays high until the block's result is filed, `mbist_start` held high over
+a core reset starts no BIST, an `ERRORS` clear in the cycle of an early
+valid is taken first, `BLOCKS[31:16]` counts every result 1 and 2, `CTRL`'s
+capture bits cross as one word, and the capture wrappers' `BIST_EN`
+assertions hold in the mbist mode. The shift mode now times `scan_en`
+(`flow/sdc_mode/hakeon_iqc_shift_scan_en.sdc`). Each repair has a test that
+fails on dae6852 and passes on f7e5b7b. The test command passes on commit
+b58a157 (bench 16 of 16 items over 12 runs holding 19 tests, coverage
+3 of 3, mutants 2 of 2, in a clean clone), and `signoff --early` on R37's
+global placement passes with the shift overlay of e12cbd7.
+
+The layout of that RTL, run R37 (`runs/r37_rtl_repairs.rst`), had finished
+detailed routing and was in its ECO stage when this README was written:
+the routed block read -2.630 ns of setup and -1.164 ns of hold on the ECO
+stage's own extraction (R36: -1.748 and -0.138 ns), after a global-route
+stage report of -0.913 ns (R36: -0.454 ns). It has not reached the
+sign-off command, so none of the layout figures
+below is of the repaired RTL.
+
+The sign-off that follows, R36, is of the RTL of release 1.0, which has
+those eight faults.
+
 Run R36 gave **`SIGNOFF PASS hakeon_iqc: 29 passed`** (not applicable:
 frozen, rebuilt, levels, faults, record) from **one `make signoff` in a
 clean clone of commit 1c32fb5**, with an empty build folder and an empty
@@ -21,11 +47,12 @@ HOME, at 14 threads (`runs/r36_clean_run.rst`; summary
 `runs/r36/signoff_summary.txt`). It started at 07:23 UTC on 2026-12-27 and
 ended at 12:13 UTC: 3 hours 27 minutes of stages to the filled GDS, the
 sign-off command (61 minutes, DRC the last) and 22 minutes of views and own
-checks. The commits after 1c32fb5 change documents, run records and the
-wording of the two reasons in `signoff/pending`, and add the IR drop map
-(`scripts/ir_map.py`, `make ir-map`, run on R36's sign-off folder after its
-`make signoff`); no flow stage or check that R36 ran is
-changed.
+checks. The commits after 1c32fb5 up to dae6852 change documents, run
+records and the wording of the two reasons in `signoff/pending`, and add
+the IR drop map (`scripts/ir_map.py`, `make ir-map`). From f7e5b7b on, the
+RTL, the testbench, the shift mode's constraints, the views and the setup
+repair options of the global-route and ECO stages (defabc3) change, so
+R36's figures are of 1c32fb5 only.
 
 Setup meets by 11.5 ps at the slow corner (+0.0115 ns, clk_core, STAT1
 read data into the solver's `shifted_held[4]`; clk_conv +0.0141 ns), hold
@@ -62,7 +89,9 @@ SDC of each mode and the spare cell list (`doc/integration.rst`, section
 6); they are build products and are not copied into the repository. Its
 results tables are `runs/r36/results.rst`. Release 1.0 was first declared
 at commit 1094c15 on run R26, which was not signed off (setup -0.213 ns);
-that declaration is replaced by this one.
+that declaration is replaced by this one. Release 1.0 has the eight faults
+that f7e5b7b repairs; no release of the repaired RTL is declared, since
+its layout is not signed off.
 
 `signoff run signoff/hakeon_iqc.toml --release` was not run, since two
 items are open: the clock budget and the starting utilization, listed in
@@ -71,16 +100,17 @@ setup margin is 11.5 ps.
 
 ## Status
 
-The figures below are R36's (commit 1c32fb5) unless a row names another
-run. The clock budget (after three recorded attempts) and the starting
+The figures below are R36's (commit 1c32fb5, the RTL of release 1.0
+before the repairs of f7e5b7b) unless a row names another run. The clock budget (after three recorded attempts) and the starting
 utilization (the outline is frozen by the die-area goal) stay open, listed
 in `signoff/pending` as the project's own rows.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
 commits 97a2dd4 and 3a14cef (design review, section 4, and the alignment
-specification, section 5.2), and of commit 6cb1968 (the return link's skid
-register, design review C19).
+specification, section 5.2), of commit 6cb1968 (the return link's skid
+register, design review C19), and of commit f7e5b7b (the eight repairs at
+the ports, `runs/r37_rtl_repairs.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -107,8 +137,9 @@ register, design review C19).
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
-| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R36 sign-off goals |
-| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass | R36 sign-off |
+| Correlation and solve | at most 3,150 core cycles a block | 1,094 (also at b58a157) | R36 sign-off goals; test command at b58a157 |
+| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass. Repaired RTL (b58a157): 16 of 16 over 12 runs holding 19 tests, coverage 3 of 3, mutants 2 of 2 | R36 sign-off; test command in a clean clone of b58a157 |
+| `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | setup +8.942 ns, hold +0.227 ns (fast), on R37's tree-stage database with placement parasitics; not yet measured by the sign-off command on a routed block | `runs/r37/probe_scan_en.tcl` (`runs/r37/probe_scan_en_cts.txt`) |
 | Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R36 sign-off gatesim, record |
 | RTL check | pass | passes on the final netlist (7 of 7) | R36 sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R36's final database by its `signoff` target and read back; models 0.016 ns (slow) early and 0.021 ns (typical) and 0.023 ns (fast) late at `rsp_valid`, within 0.10 ns; not copied into the repository | R36 `make signoff` |
@@ -206,6 +237,20 @@ described in the specification.
 | Flow at 14 threads | 1c32fb5 | run R36: the same databases as at 8 threads up to the detour stage; clean `make signoff` in 4 hours 49 minutes, SIGNOFF PASS |
 
 ## Open items
+
+- **Repaired RTL not laid out to sign-off.** Run R37 of f7e5b7b had
+  reached its ECO stage (routed: setup -2.630 ns, hold -1.164 ns) when this
+  README was written. The root of the `clk_core` tree stands about 1.5 mm
+  from its port on an unbuffered net (1.709 ns from the port to the root at
+  the slow corner, 0.852 ns at the fast corner), which clocks the root's
+  branch late: hold -0.88 ns into STAT3's `A_DIN` at the fast corner.
+  The global-route stage first stopped with ODB-0372 from the setup
+  repair's last gasp (fixed in defabc3). The command block's port paths
+  are the worst ones: `cmd_valid` reaches `u_command` through nine detour
+  buffers (about 3.0 ns at the slow corner), -2.568 ns on the detour
+  database with placement parasitics, and the global-route stage ended at
+  -0.913 ns (R36: -0.454 ns). `make signoff` must run to the end on the
+  repaired RTL before the README's figures can be of it.
 
 `signoff/pending` holds two rows under the project's own keys, which the
 sign-off command does not judge and the own checks report as OPEN: the
