@@ -39,6 +39,11 @@ once more from the saved databases after the first stop.
                              that the sign-off command reads the testbench of
                              twelve runs and the shift mode's ``scan_en``
                              constraints
+   00:30        b58a157      stopped by hand in the routing of ECO round 0,
+                             once the routed figures (section 3) showed that
+                             the ECO stage could not close the block, to free
+                             the machine for a clean CI run and a tree-stage
+                             trial
    ===========  ===========  =================================================
 
 Between f7e5b7b and b58a157 no file that a flow stage reads or that a
@@ -93,7 +98,7 @@ went on.
                                     (113), clk_conv +0.251 ns; 0 gcells over
    Detailed     3,757 s   2,164 s
    route
-   ECO          running   4,347 s   routed -2.630 ns setup, -1.164 ns hold, 19
+   ECO          stopped   4,347 s   routed -2.630 ns setup, -1.164 ns hold, 19
                                     slew and 8 load violations; round 0 changed
                                     7,749 cells (R36: 818) and left hold
                                     violations (RSZ-0064)
@@ -156,9 +161,11 @@ mode.
 5 What R37 leaves open
 ======================
 
-- R37 had not finished its ECO stage when this record was written
-  (00:30 UTC on 2026-12-28). It has not reached the sign-off command, and no
-  figure of the repaired RTL's layout is signed off.
+- R37 was stopped in its ECO stage and has not reached the sign-off
+  command, so no figure of the repaired RTL's layout is signed off. Its
+  databases up to ``11_drt.odb`` and the ECO stage's fenced database stand
+  in its build folder under ``/var/cache``; they are build products and
+  are not in the repository.
 - The root of the ``clk_core`` tree stands about 1.5 mm from its port on an
   unbuffered net, which the tree stage's slew split did not catch. The
   next layout needs the port net buffered towards the root, or the root

@@ -192,5 +192,5 @@ R37 (``r37_rtl_repairs.rst``): the RTL of f7e5b7b with its eight repairs,
 one ``make signoff`` in a new clone, stopped once in the global-route stage
 by ODB-0372 and started again from the detour database at defabc3. (r) The
 ECO stage's own extraction of the routed block, before round 0, worst over
-both clocks, and hold over the corners; the ECO stage was still running
-when the run was recorded.
+both clocks, and hold over the corners; the run was stopped by hand in
+the ECO stage's round 0.

@@ -29,9 +29,9 @@ b58a157 (bench 16 of 16 items over 12 runs holding 19 tests, coverage
 3 of 3, mutants 2 of 2, in a clean clone), and `signoff --early` on R37's
 global placement passes with the shift overlay of e12cbd7.
 
-The layout of that RTL, run R37 (`runs/r37_rtl_repairs.rst`), had finished
-detailed routing and was in its ECO stage when this README was written:
-the routed block read -2.630 ns of setup and -1.164 ns of hold on the ECO
+The layout of that RTL, run R37 (`runs/r37_rtl_repairs.rst`), finished
+detailed routing and was stopped by hand in its ECO stage, since the ECO
+stage could not close what it found: the routed block read -2.630 ns of setup and -1.164 ns of hold on the ECO
 stage's own extraction (R36: -1.748 and -0.138 ns), after a global-route
 stage report of -0.913 ns (R36: -0.454 ns). It has not reached the
 sign-off command, so none of the layout figures
@@ -238,9 +238,8 @@ described in the specification.
 
 ## Open items
 
-- **Repaired RTL not laid out to sign-off.** Run R37 of f7e5b7b had
-  reached its ECO stage (routed: setup -2.630 ns, hold -1.164 ns) when this
-  README was written. The root of the `clk_core` tree stands about 1.5 mm
+- **Repaired RTL not laid out to sign-off.** Run R37 of f7e5b7b was
+  stopped in its ECO stage (routed: setup -2.630 ns, hold -1.164 ns). The root of the `clk_core` tree stands about 1.5 mm
   from its port on an unbuffered net (1.709 ns from the port to the root at
   the slow corner, 0.852 ns at the fast corner), which clocks the root's
   branch late: hold -0.88 ns into STAT3's `A_DIN` at the fast corner.
