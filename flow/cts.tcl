@@ -879,6 +879,16 @@ foreach net [sta::find_all_clk_nets] {
       lappend loads $iterm
     }
   }
+  # A clock port drives its net from the die edge, and the builder may put
+  # the root buffer far inside (R37: clkbuf_0_clk_core 1.5 mm from the
+  # clk_core pin, 1.709 ns on the port net at the slow corner).
+  if {$driver eq {}} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      }
+    }
+  }
   if {$driver eq {}} {
     continue
   }

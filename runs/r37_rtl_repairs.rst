@@ -167,9 +167,14 @@ mode.
   in its build folder under ``/var/cache``; they are build products and
   are not in the repository.
 - The root of the ``clk_core`` tree stands about 1.5 mm from its port on an
-  unbuffered net, which the tree stage's slew split did not catch. The
-  next layout needs the port net buffered towards the root, or the root
-  placed by the port, before global routing is judged.
+  unbuffered net, which the tree stage's slew split did not catch, since it
+  looked only at nets driven by a cell. The split now takes port-driven
+  clock nets too (``flow/cts.tcl``, commit after 6bd7920). A tree-stage
+  trial on R37's legal placement put ``clock_split_1`` halfway to the root:
+  the root's input slew fell from 0.893 to 0.214 ns and its arrival stayed
+  at 0.59 to 0.62 ns on placement parasitics, with the stage's slack and
+  skew as before (``runs/r37/probe_clock_root.txt``). The trial was not
+  routed, so its effect on the routed hold is not known.
 - The command block sits about 1.1 mm from its ports. The port fences of
   runs R24 and R25 (``runs/r24_eco_port_fences.rst``) are the recorded
   attempt at such paths.

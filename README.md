@@ -242,7 +242,10 @@ described in the specification.
   stopped in its ECO stage (routed: setup -2.630 ns, hold -1.164 ns). The root of the `clk_core` tree stands about 1.5 mm
   from its port on an unbuffered net (1.709 ns from the port to the root at
   the slow corner, 0.852 ns at the fast corner), which clocks the root's
-  branch late: hold -0.88 ns into STAT3's `A_DIN` at the fast corner.
+  branch late: hold -0.88 ns into STAT3's `A_DIN` at the fast corner. The
+  tree stage's slew split now also buffers port-driven clock nets; on a
+  tree-stage trial of R37's placement it took the root's input slew from
+  0.893 to 0.214 ns (placement parasitics), and it has not been routed.
   The global-route stage first stopped with ODB-0372 from the setup
   repair's last gasp (fixed in defabc3). The command block's port paths
   are the worst ones: `cmd_valid` reaches `u_command` through nine detour
