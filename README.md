@@ -235,6 +235,11 @@ described in the specification.
 | Nets up the buffer chain into a held net held too; setup repair swaps no pins where nets are held (C23) | c036558, 5d7f2b7 | R30 and R32 stopped with ODB-0372 before; R34's global-route stage repaired past that point |
 | Global-route stage runs the ECO stage's slow-stage step after setup repair (C24) | 7f58cbc | probe on R34's global-route database (-1.241 to -0.417 ns on global-route parasitics); run R36 (136 stages, 94 sized, 47 buffered; routed -1.748 ns, R34 -1.328 ns, with other worst paths) |
 | Flow at 14 threads | 1c32fb5 | run R36: the same databases as at 8 threads up to the detour stage; clean `make signoff` in 4 hours 49 minutes, SIGNOFF PASS |
+| Eight repairs at the ports (loopback lags from the DAC output, tag change at any TX sample, `STATUS` bit 0, `mbist_start` over a core reset, `ERRORS` order, `BLOCKS` count, `CTRL` as one word, mbist-mode assertions) | f7e5b7b | a top-level or unit test for each that fails on dae6852 and passes after; test command at b58a157; run R37 to detailed routing, not signed off |
+| Testbench tests run in sequence in twelve runs | ec3dddb, b58a157 | bench 16 of 16, coverage, mutants in a clean clone of b58a157 |
+| `scan_en` timed in shift, launched on both clocks and bounded by the shift period less the uncertainty | f7e5b7b, b97d310, e12cbd7 | probe on R37's tree stage (setup +8.9 ns, hold +0.227 ns at the fast corner); `signoff --early` on R37's global placement |
+| Setup repair in the global-route and ECO stages without pin swaps and gate cloning | defabc3 | R37's global-route stage (ODB-0372 before) |
+| Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); not routed |
 
 ## Open items
 
