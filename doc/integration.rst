@@ -32,6 +32,12 @@ held-off link keeps two words besides the event queue and ``cmd_ready``
 rises one cycle after the edge that accepts a response's last word
 (interface specification, section 4.2). R36 is built from that RTL.
 
+The RTL after Release 1.0 (commit f7e5b7b) repairs eight behaviours at the
+ports, as the interface specification now states them, and the shift mode
+times ``scan_en``. That RTL has not been laid out to sign-off (run R37 was
+stopped in its ECO stage), so the layout figures and views of this document
+are those of Release 1.0, whose ports still behave as before the repairs.
+
 1 Placement
 ===========
 
