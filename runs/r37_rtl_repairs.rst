@@ -40,10 +40,10 @@ once more from the saved databases after the first stop.
                              twelve runs and the shift mode's ``scan_en``
                              constraints
    00:30        b58a157      stopped by hand in the routing of ECO round 0,
-                             once the routed figures (section 3) showed that
-                             the ECO stage could not close the block, to free
-                             the machine for a clean CI run and a tree-stage
-                             trial
+                             whose repair had left hold unrepaired
+                             (RSZ-0064), since the causes of section 3 lie
+                             before routing, to free the machine for a clean
+                             CI run and a tree-stage trial
    ===========  ===========  =================================================
 
 Between f7e5b7b and b58a157 no file that a flow stage reads or that a

@@ -30,8 +30,9 @@ b58a157 (bench 16 of 16 items over 12 runs holding 19 tests, coverage
 global placement passes with the shift overlay of e12cbd7.
 
 The layout of that RTL, run R37 (`runs/r37_rtl_repairs.rst`), finished
-detailed routing and was stopped by hand in its ECO stage, since the ECO
-stage could not close what it found: the routed block read -2.630 ns of setup and -1.164 ns of hold on the ECO
+detailed routing and was stopped by hand in its ECO stage, whose round 0
+left hold unrepaired (RSZ-0064) and whose causes (section Open items) lie
+before routing: the routed block read -2.630 ns of setup and -1.164 ns of hold on the ECO
 stage's own extraction (R36: -1.748 and -0.138 ns), after a global-route
 stage report of -0.913 ns (R36: -0.454 ns). It has not reached the
 sign-off command, so none of the layout figures
