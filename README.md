@@ -29,14 +29,20 @@ b58a157 (bench 16 of 16 items over 12 runs holding 19 tests, coverage
 3 of 3, mutants 2 of 2, in a clean clone), and `signoff --early` on R37's
 global placement passes with the shift overlay of e12cbd7.
 
-The layout of that RTL, run R37 (`runs/r37_rtl_repairs.rst`), finished
-detailed routing and was stopped by hand in its ECO stage, whose round 0
-left hold unrepaired (RSZ-0064) and whose causes (section Open items) lie
-before routing: the routed block read -2.630 ns of setup and -1.164 ns of hold on the ECO
-stage's own extraction (R36: -1.748 and -0.138 ns), after a global-route
-stage report of -0.913 ns (R36: -0.454 ns). It has not reached the
-sign-off command, so none of the layout figures
-below is of the repaired RTL.
+The layout of that RTL has not reached the sign-off command, so none of
+the layout figures below is of the repaired RTL. Run R37
+(`runs/r37_rtl_repairs.rst`) routed to -2.630 ns of setup and -1.164 ns of
+hold on the ECO stage's own extraction and was stopped, with the
+`clk_core` tree's root 1.5 mm from its port on an unbuffered net. Run R38
+(`runs/r38_clock_root.rst`) takes R37's placement on with the flow of
+bbb3fe3, whose tree stage splits that net: routed -0.832 ns and
+-0.222 ns, and after ECO round 0 -0.687 ns and +0.004 ns with no slew or
+load violation (R36's routed block: -1.748 and -0.138 ns). The 21
+endpoints left are the aligner's four gain shifts (20 bits, -0.20 to
+-0.69 ns) and the solver's `shifted_held[3]` (-0.04 ns): a chain of two
+leading-one searches, an add, a subtract and a saturation of about 7 ns
+that sizing does not shorten (section Open items). R38 was still in its
+ECO stage when this README was written.
 
 The sign-off that follows, R36, is of the RTL of release 1.0, which has
 those eight faults.
@@ -240,25 +246,32 @@ described in the specification.
 | Testbench tests run in sequence in twelve runs | ec3dddb, b58a157 | bench 16 of 16, coverage, mutants in a clean clone of b58a157 |
 | `scan_en` timed in shift, launched on both clocks and bounded by the shift period less the uncertainty | f7e5b7b, b97d310, e12cbd7 | probe on R37's tree stage (setup +8.9 ns, hold +0.227 ns at the fast corner); `signoff --early` on R37's global placement |
 | Setup repair in the global-route and ECO stages without pin swaps and gate cloning | defabc3 | R37's global-route stage (ODB-0372 before) |
-| Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); not routed |
+| Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); run R38 on the same placement: routed -0.832 ns setup and -0.222 ns hold against R37's -2.630 and -1.164 ns |
 
 ## Open items
 
-- **Repaired RTL not laid out to sign-off.** Run R37 of f7e5b7b was
-  stopped in its ECO stage (routed: setup -2.630 ns, hold -1.164 ns). The root of the `clk_core` tree stands about 1.5 mm
-  from its port on an unbuffered net (1.709 ns from the port to the root at
-  the slow corner, 0.852 ns at the fast corner), which clocks the root's
-  branch late: hold -0.88 ns into STAT3's `A_DIN` at the fast corner. The
-  tree stage's slew split now also buffers port-driven clock nets; on a
-  tree-stage trial of R37's placement it took the root's input slew from
-  0.893 to 0.214 ns (placement parasitics), and it has not been routed.
-  The global-route stage first stopped with ODB-0372 from the setup
-  repair's last gasp (fixed in defabc3). The command block's port paths
-  are the worst ones: `cmd_valid` reaches `u_command` through nine detour
-  buffers (about 3.0 ns at the slow corner), -2.568 ns on the detour
-  database with placement parasitics, and the global-route stage ended at
-  -0.913 ns (R36: -0.454 ns). `make signoff` must run to the end on the
-  repaired RTL before the README's figures can be of it.
+- **Repaired RTL not laid out to sign-off.** Run R38 of the repaired RTL
+  (`runs/r38_clock_root.rst`, flow of bbb3fe3 on R37's placement) left,
+  after ECO round 0, 21 setup misses on the stage's own extraction: the
+  aligner's `shift_kp_acquire`, `shift_ki_acquire`, `shift_kp_track` and
+  `shift_ki_track` (-0.20 to -0.69 ns) and the solver's `shifted_held[3]`
+  (-0.04 ns). Each shift register takes `gain_shift` of the sum of two
+  `msb_index` searches (`rtl/iqc_aligner.sv`), about 7 ns of logic in 35
+  stages at the slow corner; the ECO rounds' sizing moved it by 0.005 ns
+  in round 1. The paths out of those registers have +0.34 ns and hold
+  into them +0.45 ns (`runs/r38/probe_skew.txt`); a delay cell ahead of
+  their clock pins, unrouted, moved the miss from one side to the other
+  (-0.071 ns into them and -0.419 ns out of them with
+  `sg13g2_dlygate4sd3_1`, `runs/r38/probe_skew_trial.txt`), so skew alone
+  does not close them. R36 met the same RTL
+  there with another placement. The link paths that R37 missed meet on
+  R38's global-route database (`cmd_valid` +0.572 ns, `rsp_data`
+  -0.121 ns, `runs/r38/probe_grt.txt`). Six placement trials that held
+  the command block or its link logic at the west end were not taken
+  into the flow: the whole block lengthened the design's wire by a fifth
+  or more, and its link logic alone split the registers' own loops
+  (`runs/r38/placement_trials.txt`). `make signoff` must run to the end
+  on the repaired RTL before the README's figures can be of it.
 
 `signoff/pending` holds two rows under the project's own keys, which the
 sign-off command does not judge and the own checks report as OPEN: the
