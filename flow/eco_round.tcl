@@ -44,7 +44,8 @@ proc eco_electrical_summary {name} {
 # stage: the name under which the round writes its database and parasitics
 # extracted: the stage whose parasitics the round starts from
 # setup_margin, hold_margin: the repair targets (ns)
-proc eco_repair_round {label stage extracted setup_margin hold_margin} {
+# edits: a script run after the snapshot and before repair (empty: none)
+proc eco_repair_round {label stage extracted setup_margin hold_margin {edits {}}} {
   set block [ord::get_db_block]
   set build $::build
   set before [dict create]
@@ -55,6 +56,9 @@ proc eco_repair_round {label stage extracted setup_margin hold_margin} {
   estimate_parasitics -placement
   read_parasitics $build/$extracted
   global_route -start_incremental -allow_congestion
+  if {$edits ne ""} {
+    uplevel #0 $edits
+  }
   repair_design_holding -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   fix_slow_stages [expr {$setup_margin + $::env(ECO_SLOW_STAGE_SLACK)}] \
     $::env(ECO_SLOW_STAGE_DELAY) $::env(ECO_SLOW_STAGE_SLEW) $::env(ECO_SLOW_STAGE_PATHS)
