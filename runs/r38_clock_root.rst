@@ -155,10 +155,18 @@ and the trial has no hold figure.
   checks were still to run. Its databases stand in its build folder under
   ``/var/cache``; they are build products and are not in the repository.
 - The aligner's gain shifts (section 4) are what the ECO rounds did not
-  close. Ways that are open, none tried on a routed block: a scripted ECO
-  stage that delays the 20 registers' clock and speeds up the paths out
-  of them; a placement that keeps the aligner's shift logic together, as
-  R36's did; or an RTL register on ``level``, which is an RTL change that
-  the repairs of f7e5b7b do not call for.
+  close. Commit 89dab93 gives the second ECO stage a first step that puts
+  a delay cell (``sg13g2_dlygate4sd3_1``) and a buffer (``sg13g2_buf_8``)
+  ahead of the 20 registers' clock pins, one pair for each of their five
+  leaf nets (``flow/useful_skew.tcl``), before the round's repair. On
+  R38's ECO database after round 0, unrouted, it read -0.01 ns into the
+  registers, -0.41 ns out of them (into ``integral_step``), +0.12 ns of
+  hold into them and -0.18 ns of hold into a scan input, with 0.03 ns of
+  slew at their clock pins (``runs/r38/probe_useful_skew.txt``); the
+  round's slow-stage step, sizing and hold repair are to take the rest.
+  It has not run in a stage on a routed block. Other ways, not tried: a
+  placement that keeps the aligner's shift logic together, as R36's did,
+  or an RTL register on ``level``, which is an RTL change that the repairs
+  of f7e5b7b do not call for.
 - ``scan_en`` in the shift mode is still judged only by R37's tree-stage
   probe with placement parasitics.
