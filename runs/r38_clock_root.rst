@@ -40,6 +40,11 @@ and the run went on from the tree stage, whose script had changed.
    04:33        detailed routing done (3,462 s)
    05:49        ECO round 0 routed and extracted
    05:58        ECO round 1 started (146 cells new, resized or moved)
+   06:52        ECO stage done after three rounds (8,389 s); its
+                ``make`` stopped by hand before the second ECO stage,
+                and ``make signoff`` started in a clean clone of
+                9025836 on the same build folder, so that the second
+                ECO stage runs with the useful-skew step (section 5)
    ===========  =================================================
 
 2 Placement trials for the command block
@@ -96,12 +101,14 @@ repair and the ECO stage.
                                     113), clk_conv +0.018 ns; 0 gcells over
    Detailed     3,462 s   3,757 s   0 violations at the end
    route
-   ECO          running   stopped   routed -0.832 ns setup, -0.222 ns hold, 0
+   ECO          8,389 s   stopped   routed -0.832 ns setup, -0.222 ns hold, 0
                                     slew and 3 load violations (R37 -2.630,
                                     -1.164, 19 and 8; R36 -1.748, -0.138);
                                     round 0 changed 696 cells (R37 7,749) and
                                     gave -0.687 ns and +0.004 ns, no slew or
-                                    load violation
+                                    load violation; rounds 1 and 2 (146 and
+                                    71 cells) -0.686 and -0.680 ns, hold
+                                    +0.004 ns
    ===========  ========  ========  ==============================================
 
 The ECO figures are the stage's own extraction at the slow corner for
@@ -150,9 +157,11 @@ and the trial has no hold figure.
 ======================
 
 - R38 had not reached the sign-off command when this record was written:
-  its ECO stage was in round 1, and the second and third ECO stages, the
-  finishing stage, the fill, the sign-off command, the views and the own
-  checks were still to run. Its databases stand in its build folder under
+  its second ECO stage, with the useful-skew step, had just started in the
+  clone of 9025836 (synthesis ran again first, since the synthesis stamp
+  hashes the RTL files by their absolute paths, which differ between
+  clones), and the third ECO stage, the finishing stage, the fill, the
+  sign-off command, the views and the own checks were still to run. Its databases stand in its build folder under
   ``/var/cache``; they are build products and are not in the repository.
 - The aligner's gain shifts (section 4) are what the ECO rounds did not
   close. Commit 89dab93 gives the second ECO stage a first step that puts

@@ -55,7 +55,7 @@ the slow corner, over both clocks.
    R34    5d7f2b7   ECO, rd. 0   -0.057 (both, p)      n/a                   +0.025  29 gc.      n/a    n/a
    R36    1c32fb5   GDS (q)      +0.011 / +0.014       0 / 0                 +0.023  35 gc.      0      79,831, 1,603,884
    R37    f7e5b7b   det. route   -2.630 (both, r)      n/a                   -1.164  0 gc.       n/a    79,849 (synthesis)
-   R38    bbb3fe3   ECO, rd. 0   -0.687 (both, s)      n/a                   +0.004  0 gc.       n/a    79,849 (synthesis)
+   R38    bbb3fe3   ECO          -0.680 (both, s)      n/a                   +0.004  0 gc.       n/a    79,849 (synthesis)
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -201,6 +201,7 @@ R38 (``r38_clock_root.rst``): the RTL of R37 with the flow of bbb3fe3
 in a clean clone on a copy of R37's build folder, so that synthesis ran
 again (``synth.v`` byte-identical) and the stages from the tree on ran
 anew on R37's placement. (s) The ECO stage's own extraction after its
-round 0, worst over both clocks, and hold at the fast corner (routed
-before round 0: -0.832 and -0.222 ns); the run was still in the ECO stage
-when this row was written.
+three rounds, worst over both clocks, and hold at the fast corner
+(routed before round 0: -0.832 and -0.222 ns; after round 0: -0.687 ns).
+The run went on from there at 9025836 (the second ECO stage's useful-skew
+step) and had not reached the sign-off command when this row was written.

@@ -36,13 +36,16 @@ hold on the ECO stage's own extraction and was stopped, with the
 `clk_core` tree's root 1.5 mm from its port on an unbuffered net. Run R38
 (`runs/r38_clock_root.rst`) takes R37's placement on with the flow of
 bbb3fe3, whose tree stage splits that net: routed -0.832 ns and
--0.222 ns, and after ECO round 0 -0.687 ns and +0.004 ns with no slew or
-load violation (R36's routed block: -1.748 and -0.138 ns). The 21
+-0.222 ns, and after the ECO stage's three rounds -0.680 ns and
++0.004 ns with no slew or load violation (R36's routed block: -1.748 and
+-0.138 ns). The 21
 endpoints left are the aligner's four gain shifts (20 bits, -0.20 to
 -0.69 ns) and the solver's `shifted_held[3]` (-0.04 ns): a chain of two
 leading-one searches, an add, a subtract and a saturation of about 7 ns
-that sizing does not shorten (section Open items). R38 was still in its
-ECO stage when this README was written.
+that sizing does not shorten (section Open items). R38 goes on from its
+ECO stage at commit 9025836, whose second ECO stage delays those
+registers' clock (`flow/useful_skew.tcl`); that stage was running when
+this README was written.
 
 The sign-off that follows, R36, is of the RTL of release 1.0, which has
 those eight faults.
@@ -252,8 +255,9 @@ described in the specification.
 ## Open items
 
 - **Repaired RTL not laid out to sign-off.** Run R38 of the repaired RTL
-  (`runs/r38_clock_root.rst`, flow of bbb3fe3 on R37's placement) left,
-  after ECO round 0, 21 setup misses on the stage's own extraction: the
+  (`runs/r38_clock_root.rst`, flow of bbb3fe3 on R37's placement) ended
+  its ECO stage at -0.680 ns; after round 0 it had 21 setup misses on
+  the stage's own extraction, and rounds 1 and 2 gained 0.007 ns: the
   aligner's `shift_kp_acquire`, `shift_ki_acquire`, `shift_kp_track` and
   `shift_ki_track` (-0.20 to -0.69 ns) and the solver's `shifted_held[3]`
   (-0.04 ns). Each shift register takes `gain_shift` of the sum of two
@@ -349,6 +353,10 @@ items and weaknesses:
   out at -0.50 ns against R14's -0.36 ns, so it was not taken into the flow.
 - **Release sign-off bars.** `signoff run signoff/hakeon_iqc.toml
   --release` was not run, because the two items above are open.
+- **Synthesis stamp and clones.** The synthesis stamp hashes the RTL files
+  by their absolute paths, so a build folder carried to another clone
+  runs synthesis again (R38, twice; `synth.v` came out byte-identical each
+  time). Later stamps hash the build's own files and are not affected.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
