@@ -45,6 +45,9 @@ and the run went on from the tree stage, whose script had changed.
                 and ``make signoff`` started in a clean clone of
                 9025836 on the same build folder, so that the second
                 ECO stage runs with the useful-skew step (section 5)
+   06:59        second ECO stage: useful-skew step, five delay cells
+                and five buffers (``logs/13_eco.log``)
+   07:20        second ECO stage, round 0 routed and extracted
    ===========  =================================================
 
 2 Placement trials for the command block
@@ -157,7 +160,7 @@ and the trial has no hold figure.
 ======================
 
 - R38 had not reached the sign-off command when this record was written:
-  its second ECO stage, with the useful-skew step, had just started in the
+  its second ECO stage, with the useful-skew step, was in round 1 in the
   clone of 9025836 (synthesis ran again first, since the synthesis stamp
   hashes the RTL files by their absolute paths, which differ between
   clones), and the third ECO stage, the finishing stage, the fill, the
@@ -173,9 +176,21 @@ and the trial has no hold figure.
   hold into them and -0.18 ns of hold into a scan input, with 0.03 ns of
   slew at their clock pins (``runs/r38/probe_useful_skew.txt``); the
   round's slow-stage step, sizing and hold repair are to take the rest.
-  It has not run in a stage on a routed block. Other ways, not tried: a
+  In R38's second ECO stage (clone of 9025836 on the same build folder)
+  the step put the same five pairs in, the round's setup repair reached
+  +0.010 ns before routing with nine cells sized, and hold repair
+  +0.022 ns; routed and extracted, round 0 read -0.024 ns of setup on two
+  endpoints (TNS -0.036 ns, ``shift_ki_track[0]`` the worst), +0.005 ns
+  of hold and no slew or load violation. Round 1 sized two cells and
+  stayed at -0.024 ns before routing; the stage was in that round's
+  routing when this record was written. Other ways, not tried: a
   placement that keeps the aligner's shift logic together, as R36's did,
   or an RTL register on ``level``, which is an RTL change that the repairs
   of f7e5b7b do not call for.
 - ``scan_en`` in the shift mode is still judged only by R37's tree-stage
   probe with placement parasitics.
+- The last 0.024 ns: the delay ahead of the gain-shift registers is
+  0.68 ns at the slow corner (``sg13g2_dlygate4sd3_1`` 0.56 ns and
+  ``sg13g2_buf_8`` 0.12 ns, ``runs/r38/probe_useful_skew.txt``); the third
+  ECO stage and the rest of the run may or may not take it, and a larger
+  delay has not been tried.

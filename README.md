@@ -44,8 +44,10 @@ endpoints left are the aligner's four gain shifts (20 bits, -0.20 to
 leading-one searches, an add, a subtract and a saturation of about 7 ns
 that sizing does not shorten (section Open items). R38 goes on from its
 ECO stage at commit 9025836, whose second ECO stage delays those
-registers' clock (`flow/useful_skew.tcl`); that stage was running when
-this README was written.
+registers' clock (`flow/useful_skew.tcl`): its first round, routed and
+extracted, read -0.024 ns of setup on two endpoints (TNS -0.036 ns),
++0.005 ns of hold and no slew or load violation, and the stage was in its
+second round when this README was written.
 
 The sign-off that follows, R36, is of the RTL of release 1.0, which has
 those eight faults.
@@ -250,7 +252,7 @@ described in the specification.
 | `scan_en` timed in shift, launched on both clocks and bounded by the shift period less the uncertainty | f7e5b7b, b97d310, e12cbd7 | probe on R37's tree stage (setup +8.9 ns, hold +0.227 ns at the fast corner); `signoff --early` on R37's global placement |
 | Setup repair in the global-route and ECO stages without pin swaps and gate cloning | defabc3 | R37's global-route stage (ODB-0372 before) |
 | Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); run R38 on the same placement: routed -0.832 ns setup and -0.222 ns hold against R37's -2.630 and -1.164 ns |
-| Second ECO stage's first round delays the clock of the aligner's 20 gain-shift registers (delay cell and buffer on each of their five leaf nets) | 89dab93 | probe on R38's ECO database, unrouted (into them -0.69 to -0.01 ns, out of them +0.34 to -0.41 ns); not yet run in a stage |
+| Second ECO stage's first round delays the clock of the aligner's 20 gain-shift registers (delay cell and buffer on each of their five leaf nets) | 89dab93 | probe on R38's ECO database, unrouted (into them -0.69 to -0.01 ns, out of them +0.34 to -0.41 ns); R38's second ECO stage, round 0 routed: -0.680 to -0.024 ns (2 endpoints), hold +0.005 ns |
 
 ## Open items
 
@@ -272,7 +274,8 @@ described in the specification.
   ahead of their clock pins in the second ECO stage's first round
   (`flow/useful_skew.tcl`; unrouted on R38's ECO database: -0.01 ns into
   them, -0.41 ns out of them, `runs/r38/probe_useful_skew.txt`), for that
-  round's sizing to take on; it has not yet run on a routed block. R36 met the same RTL
+  round's sizing to take on. In R38's second ECO stage its first round
+  routed to -0.024 ns on two endpoints and +0.005 ns of hold. R36 met the same RTL
   there with another placement. The link paths that R37 missed meet on
   R38's global-route database (`cmd_valid` +0.572 ns, `rsp_data`
   -0.121 ns, `runs/r38/probe_grt.txt`). Six placement trials that held
