@@ -13,8 +13,8 @@ bbb3fe3, whose tree stage splits the long clock nets that a port drives
 swaps and gate cloning (commit defabc3). It is one ``make signoff`` in a
 clean clone of bbb3fe3 under ``/work/r38``, at 14 threads with an empty
 HOME, started at 02:26 UTC on 2026-12-28. An earlier start under the same
-name (clone of 0ac30f1, 01:19 UTC on 2026-12-28) ended with its session in
-synthesis and left nothing.
+name (clone of 0ac30f1, 01:19 UTC on 2026-12-28) was stopped in synthesis
+and left nothing.
 
 1 Course of the run
 ===================
