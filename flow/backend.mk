@@ -36,6 +36,18 @@ export CLOCK_FAST_RATIO     = 0.45
 
 export HOLD_SLACK_MARGIN    = 0.05
 
+# Registers whose clock pins get a delay cell and a buffer after the tree
+# (flow/useful_skew.tcl), and the two cells. Each of the aligner's gain
+# shifts takes gain_shift of the sum of two msb_index searches, about 7 ns
+# of logic in 35 stages that sizing does not shorten; in run R38 they alone
+# missed setup after the ECO stage (-0.20 to -0.69 ns), with +0.34 ns on
+# the paths out of them and +0.45 ns of hold into them. With the two cells
+# put in by R38's second ECO stage, the paths into and out of them read
+# -0.024 and -0.01 ns after its first routed round.
+export USEFUL_SKEW_REGISTERS = u_capture_reader/u_aligner/shift_k*
+export USEFUL_SKEW_CELL      = sg13g2_dlygate4sd3_1
+export USEFUL_SKEW_BUFFER    = sg13g2_buf_8
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/useful_skew.tcl
 load_stage 8_dpl
 
 # The platform's clock wire estimate has Metal2's resistance. Routed on
@@ -964,6 +965,17 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 puts "clock slew: $still clock pins still over [expr {$split_slew * 1e9}] ns after the split"
+
+# Useful skew (flow/useful_skew.tcl): the registers of USEFUL_SKEW_REGISTERS
+# take their clock through a delay cell and a buffer, ahead of the repair
+# below, so that every repair after the tree sees the paths into and out of
+# them as they will be.
+if {[llength $::env(USEFUL_SKEW_REGISTERS)] > 0} {
+  insert_useful_skew $::env(USEFUL_SKEW_REGISTERS) $::env(USEFUL_SKEW_CELL) $::env(USEFUL_SKEW_BUFFER)
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 report_clock_skew -setup
 

@@ -18,15 +18,5 @@ export ECO_MORE_ROUNDS = 3
 # each round's repair reported.
 export ECO_MORE_SETUP_MARGIN = 0.05
 
-# Registers whose clock pins get a delay cell and a buffer
-# (flow/useful_skew.tcl) in the first round, and the two cells. R38's ECO
-# stage left only the aligner's gain shifts missing setup (-0.20 to
-# -0.69 ns), with +0.34 ns on the paths out of them; an unrouted trial
-# with the delay cell alone read -0.071 ns into them and -0.419 ns out of
-# them (runs/r38/probe_skew_trial.txt).
-export USEFUL_SKEW_REGISTERS = u_capture_reader/u_aligner/shift_k*
-export USEFUL_SKEW_CELL      = sg13g2_dlygate4sd3_1
-export USEFUL_SKEW_BUFFER    = sg13g2_buf_8
-
 # The finishing stage reads this stage's database.
 export FINISH_FROM := $(ECO_MORE_STAGE)

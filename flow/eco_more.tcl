@@ -16,7 +16,6 @@ source $::env(FLOW_DIR)/antennas.tcl
 source $::env(FLOW_DIR)/size_drivers.tcl
 source $::env(FLOW_DIR)/hold_nets.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
-source $::env(FLOW_DIR)/useful_skew.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_MORE_FROM)
 set_propagated_clock [all_clocks]
@@ -48,15 +47,10 @@ protect_clock_network
 puts "eco more: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
 set extracted $::env(ECO_MORE_FROM)
 set rounds 0
-# The first round puts the delay cells of useful_skew.tcl ahead of the
-# registers of USEFUL_SKEW_REGISTERS, if any, before its repair.
-set edits [expr {[llength $::env(USEFUL_SKEW_REGISTERS)] > 0 ?
-                 [list insert_useful_skew $::env(USEFUL_SKEW_REGISTERS) $::env(USEFUL_SKEW_CELL) $::env(USEFUL_SKEW_BUFFER)] : ""}]
 while {$rounds < $::env(ECO_MORE_ROUNDS) &&
        ($violations > 0 || $setup < 0.0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
   eco_repair_round "eco more round $rounds" $stage $extracted \
-    $::env(ECO_MORE_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $edits
-  set edits ""
+    $::env(ECO_MORE_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   set extracted $stage
   lassign [eco_slack_summary "eco more after round $rounds"] setup hold
   set violations [eco_electrical_summary "eco more after round $rounds"]

@@ -17,8 +17,8 @@
 # grouped by the leaf net that clocks them, and each group gets one delay
 # cell and one buffer ahead of it, placed at the mean of its registers. The leaf net is freed
 # for the insertion only and held again, and the new net and cell are
-# held, so that repair leaves them alone. Run inside an ECO round, after
-# its snapshot of the cells, so that the round legalizes and routes them.
+# held, so that repair leaves them alone. The tree stage (flow/cts.tcl)
+# runs it once the tree is built, ahead of its repair, and legalizes them.
 
 set ::useful_skew_count 0
 

@@ -227,22 +227,32 @@ module iqc_coef_manager (
                       && ready[1] && !ready[0];
 
   logic       signature_ok;
+  logic       load_dropped;
 
+  // A load that a converter reset overlaps is dropped: its set is not
+  // offered, and a request still open when the reset begins is withdrawn,
+  // so no set read before a converter reset reaches the chain after it.
+  // The reset's end asks for a new load of every chain with a valid state.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      loader     <= IDLE;
-      load_chain <= 1'b0;
-      load_entry <= '0;
-      read_step  <= '0;
-      request    <= '0;
+      loader       <= IDLE;
+      load_chain   <= 1'b0;
+      load_entry   <= '0;
+      read_step    <= '0;
+      request      <= '0;
+      load_dropped <= 1'b0;
     end else begin
+      if (conv_in_reset)
+        load_dropped <= 1'b1;
+
       case (loader)
         IDLE: begin
           read_step <= '0;
           if (|load_start) begin
-            load_chain <= load_start[1];
-            load_entry <= chain_state[load_start[1]];
-            loader     <= READ;
+            load_chain   <= load_start[1];
+            load_entry   <= chain_state[load_start[1]];
+            load_dropped <= 1'b0;
+            loader       <= READ;
           end
         end
 
@@ -256,8 +266,9 @@ module iqc_coef_manager (
         FILL: begin
           read_step <= read_step + 4'd1;
           if (read_step == 4'd9) begin
-            request[load_chain] <= 1'b1;
-            loader              <= IDLE;
+            if (!load_dropped && !conv_in_reset)
+              request[load_chain] <= 1'b1;
+            loader <= IDLE;
           end
         end
 
@@ -265,7 +276,7 @@ module iqc_coef_manager (
       endcase
 
       for (int c = 0; c < 2; c++) begin
-        if (acknowledged[c])
+        if (acknowledged[c] || conv_in_reset)
           request[c] <= 1'b0;
       end
     end
