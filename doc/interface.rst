@@ -130,9 +130,11 @@ first TX sample to its 512th loopback sample, and the sequencer clears
 
 A block is 512 TX samples of the observed chain, its input x, and 512 loopback
 samples, captured together. Capture of a block starts at the first accepted
-sample of the observed chain after a free bank is found and, when ``orx_sel``
-has just changed, after 64 samples of that chain have passed, so the receiver
-path has settled. A block is discarded when the chain's state or the version of
+sample of the observed chain after a free bank is found and the previous block
+has taken its 512th loopback sample (a sample accepted in the same cycle as
+that loopback sample does not start the block) and, when ``orx_sel`` has just
+changed, after 64 samples of that chain have passed, so the receiver path has
+settled. A block is discarded when the chain's state or the version of
 its active set at any of its TX samples differs from those at its first, when
 the loop leaves its lock range or when it fails qualification (section 5).
 
@@ -209,8 +211,11 @@ gives the highest of statuses 3, 2 and 1.
    1 block   22:19       state
    1 block   18:16       result (6.1, ``LAST_RESULT``)
    1 block   15:8        version of the set written, or of the set kept; for
-                         result 2 and for a result 1 with D 0, the version
-                         of the chain's set at the block's first TX sample
+                         result 2 and for a result 1 because the chain's
+                         state or version changed during the capture, the
+                         version at the block's first TX sample; for a
+                         result 1 because the entry's version changed after
+                         the capture, the entry's version
    1 block   5:0         integer delay D found by the coarse search
    2 BIST    14          any macro failed
    2 BIST    13:0        fail bit for each macro, in the order of section 6.4
@@ -266,8 +271,9 @@ it.
 The chain's set is loaded from its table entry for its current state when the
 state is written, when the valid word of the current state's entry is written
 (by command or by the engine) and when a converter reset ends. A load reads the
-state at its start, so the last load always matches the state. Nothing is
-loaded while the chain's state is not valid. The chain uses the new set at most
+state at its start, so the last load always matches the state. A load that a
+converter reset overlaps is dropped, and the load at the reset's end follows.
+Nothing is loaded while the chain's state is not valid. The chain uses the new set at most
 16 cycles of ``clk_conv`` after the response of a ``STATE`` write or of a write
 of the current state's valid word, and later only while the engine writes that
 entry, another load is in flight or BIST runs.
@@ -316,8 +322,9 @@ and a load asked for meanwhile is made after BIST from the cleared entry.
 During BIST no block is captured or filed and no set is loaded. When it ends, ``mbist_done`` rises and
 stays high until the next start, ``mbist_fail`` shows whether any macro
 failed, ``BIST_RESULT`` holds a fail bit for each macro and a ``BIST`` event is
-sent. The chains then run pass-through until new sets are loaded, because every
-entry is zero. BIST takes fewer than 40,000 core cycles.
+sent. A chain with a valid state then loads its cleared entry and runs
+pass-through; a chain without one keeps its active set until its state is
+written. BIST takes fewer than 40,000 core cycles.
 
 In the test mode ``mbist`` the converter clock is stopped and ``rst_conv_n`` is
 held low, and BIST runs from ``mbist_start``.

@@ -87,7 +87,8 @@ taken it.
    =======================  ==========  ==========================================================
    bank full and tag        conv, core  level request with the tag held, per bank
    bank release             core, conv  level acknowledge, per bank
-   set load                 core, conv  160-bit set, version and state held; request, acknowledge
+   set load                 core, conv  160-bit set, version and state held; request, acknowledge;
+                                        a load that a converter reset overlaps is dropped
    configuration            core, conv  quasi-static control bits (capture, alternate, chain),
                                         taken as one word when two copies agree
    capture hold             core, conv  level request and acknowledge for BIST

@@ -29,7 +29,9 @@ cycle of the new selection counts as the first of the 64.
 
 A block starts at the first accepted sample of the observed chain for which
 capture is enabled (``CTRL.capture`` set, no capture hold), the chain has
-settled and a bank is free. That sample is TX sample 0. Its DAC output comes 8
+settled, a bank is free and the previous block has taken its 512th loopback
+sample (a sample accepted in the same cycle as that loopback sample does not
+start the block). That sample is TX sample 0. Its DAC output comes 8
 cycles after the edge that accepted it, and loopback sample 0 is the first
 ``orx_valid`` in that cycle or later, so the lags of the coarse search count
 from the DAC output. ``orx_i``, ``orx_q`` and ``orx_valid`` are registered at

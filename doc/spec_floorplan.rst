@@ -413,8 +413,8 @@ insertion delay limit follows from the 5% early and late derates, which
 cost 10% of the latency that launch and capture do not share, so a 2 ns
 tree costs at most 0.2 ns of the core period. Port budgets count from the
 mean arrival at the registers, and sign-off holds the registers on port
-paths to 0.5 ns from that mean. Every register is held to 0.4 ns, which
-leaves 0.1 ns for routing and repair. At the fast corner the insertion and
+paths to 0.5 ns from that mean. Every register but those of the useful-skew
+step below is held to 0.4 ns, which leaves 0.1 ns for routing and repair. At the fast corner the insertion and
 skew limits are the same, and the SRAM window is scaled by 0.45, the ratio
 of the tree's fast and slow delays in run R08 (1.70 ns against 3.85 ns).
 
@@ -448,6 +448,15 @@ load at least 300 um from its driver, is split once: its loads at least
 split near and far loads together for up to three rounds; three buffers
 then stacked within 35 um on the way to the STAT1 channel, and its
 registers came 0.585 ns after the clock's mean at sign-off.
+
+The aligner's 20 gain-shift registers (``u_capture_reader/u_aligner/shift_k*``)
+each take a shift computed from two leading-one searches and a sum, about
+7 ns of logic in 35 stages, while the paths out of them and hold into them
+have slack to spare (run R38, section 4 of its record). Once the tree is
+built, each leaf net that clocks some of them gets an ``sg13g2_dlygate4sd3_1``
+and an ``sg13g2_buf_8`` ahead of their clock pins, which delays them by about
+0.7 ns at the slow corner and 0.3 ns at the fast one (``flow/useful_skew.tcl``).
+The clock report lists their arrival apart from the budget.
 
 After the tree the SDC is read again with the tree built, so that the port
 budgets count from the registers' mean clock arrival. Every clock gate and

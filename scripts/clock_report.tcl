@@ -137,6 +137,29 @@ foreach net [sta::find_all_clk_nets] {
     }
   }
 }
+# The registers of the useful-skew step (USEFUL_SKEW_REGISTERS) are clocked
+# late on purpose, so they stand outside the budget and are listed apart.
+set skewed {}
+set kept {}
+foreach pin $registers {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set match 0
+  foreach pattern $::env(USEFUL_SKEW_REGISTERS) {
+    if {[string match $pattern $name]} {
+      set match 1
+    }
+  }
+  if {$match} {
+    lappend skewed $pin
+  } else {
+    lappend kept $pin
+  }
+}
+if {[llength $::env(USEFUL_SKEW_REGISTERS)] > 0 && [llength $skewed] == 0} {
+  error "clock report: no register matches USEFUL_SKEW_REGISTERS ($::env(USEFUL_SKEW_REGISTERS))"
+}
+set registers $kept
+
 if {[llength $registers] == 0 || [llength $srams] == 0} {
   error "clock report: clock network not found ([llength $registers] registers, [llength $srams] SRAM pins)"
 }
@@ -197,6 +220,17 @@ foreach scene $::env(CORNERS) {
               $scene $clock [get_full_name $pin] [expr {[arrival_at $pin $clock $scene] - $mean}] $mean $spread_max]
     }
     dict set means $clock $mean
+  }
+
+  # Useful-skew registers, from their clock's mean
+  foreach pin $skewed {
+    foreach clock $clock_names {
+      set time [arrival_at $pin $clock $scene]
+      if {$time ne {} && [dict exists $means $clock]} {
+        puts [format "  useful skew: %s %.3f ns after the %s mean" [get_full_name $pin] \
+                [expr {$time - [dict get $means $clock]}] $clock]
+      }
+    }
   }
 
   # SRAM lead over the registers around each pin: those of the pin's clock
