@@ -783,6 +783,13 @@ module hakeon_iqc_tb;
   real         dc_db_hist    [2][$];
   bit          window_open   [2];
 
+  // In exact mode a sample off the active set is counted and dropped at
+  // once, and no pending set is tried
+  bit          exact_sets    [2];
+  int          exact_misses  [2];
+  int          exact_position[2];
+  dac_record_t exact_first   [2];
+
   function automatic bit same_set(input coef_set_t a, input coef_set_t b);
     return a == b;
   endfunction
@@ -845,6 +852,15 @@ module hakeon_iqc_tb;
         void'(check_queue[chain].pop_front());
         outputs_checked[chain]++;
         measure(chain, record);
+        continue;
+      end
+      if (exact_sets[chain]) begin
+        if (exact_misses[chain] == 0) begin
+          exact_first[chain]    = record;
+          exact_position[chain] = outputs_checked[chain];
+        end
+        exact_misses[chain]++;
+        void'(check_queue[chain].pop_front());
         continue;
       end
       found = -1;
@@ -1753,6 +1769,10 @@ module hakeon_iqc_tb;
       gen_mode[c]        = GEN_MULTI;
       tone_count[c]      = 0;
       relaxed[c]         = 1'b0;
+      exact_sets[c]      = 1'b0;
+      exact_misses[c]    = 0;
+      exact_position[c]  = 0;
+      exact_first[c]     = '0;
       outputs_seen[c]    = 0;
       outputs_checked[c] = 0;
       adoptions[c]       = 0;
@@ -2191,6 +2211,201 @@ module hakeon_iqc_tb;
     conv_reset_checker(conv_cycle + 3);
     expect_active(0, entry_set(0, 6), LOAD_WAIT_MAX + 64, "chain 0 set after second converter reset");
     stop_engine("converter reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Converter reset over a load
+  // --------------------------------------------------------------------------
+  // Chain 1 goes from state 5 (a set) or 9 (an invalid entry) to state 1,
+  // alone or in one packet behind chain 0's move from state 7 to state 2.
+  // The pin falls a swept number of core cycles after the edge that takes
+  // the packet's last word, and state 13 is written while it is low. In the
+  // third kind chain 0 also goes to state 14 in the reset, so that a load of
+  // chain 0 cut by it would show too. A set read before the reset must not
+  // reach the DAC after it, so the checker runs in exact mode over the first
+  // outputs of both chains.
+  localparam int CUT_LOAD_LAST    = 60;
+  localparam int CUT_LOAD_OUTPUTS = 24;
+
+  function automatic string set_owner(input int chain, input dac_record_t record);
+    for (int state = 0; state < 16; state++)
+      if (table_model[chain][state][15][31:16] == SIGNATURE &&
+          precorrect(record.x, entry_set(chain, state)) == record.dac)
+        return $sformatf("the set of state %0d", state);
+    if (precorrect(record.x, zero_set()) == record.dac)
+      return "the zero set";
+    return "no set of its table";
+  endfunction
+
+  task automatic test_reset_conv_load();
+    string       kinds[3];
+    coef_set_t   cut_set;
+    logic [31:0] values[$];
+    int          old_state;
+    int          prior;
+    int          response_at;
+    int          waited;
+    int          resume_max;
+    bit          seen_before;
+    int          seen[3];
+    int          unseen[3];
+    int          wrong[3][2];
+    int          base[2];
+    int          count[2];
+    int          resume[2];
+    longint      first_output[2];
+    longint      fall_cycle;
+    longint      end_cycle;
+    kinds = '{"single write", "packet of both chains", "packet, both states again in reset"};
+    start_traffic(GEN_MULTI);
+    check_identity();
+    run_bist_command(14'h0);
+    write_entry(0, 7, random_set(700), 8'd3);
+    write_entry(0, 2, random_set(700), 8'd5);
+    write_entry(1, 1, random_set(700), 8'd11);
+    write_entry(1, 13, random_set(700), 8'd12);
+    write_entry(1, 5, random_set(700), 8'd13);
+    write_entry(0, 14, random_set(700), 8'd6);
+    write_state(0, 7);
+    cut_set    = entry_set(1, 1);
+    resume_max = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      seen[kind]     = 0;
+      unseen[kind]   = 0;
+      wrong[kind][0] = 0;
+      wrong[kind][1] = 0;
+      for (int offset = 0; offset <= CUT_LOAD_LAST; offset++) begin
+        old_state = (offset % 2 == 0) ? 5 : 9;
+
+        // Start point
+        if (state_model[0] != 7)
+          write_state(0, 7);
+        write_state(1, old_state);
+        for (int c = 0; c < 2; c++)
+          expect_active(c, entry_set(c, state_model[c]), 400,
+                        $sformatf("start of %s, fall %0d", kinds[kind], offset));
+        wait_conv(random_range(0, 3));
+
+        // STATE1 = 1, and the pin falls offset core cycles after the last word
+        prior       = rsp_count;
+        response_at = -1;
+        fork
+          begin
+            if (kind == 0) begin
+              write_state(1, 1);
+            end else begin
+              values = {32'd2, 32'd1};
+              cmd_write(REG_STATE0, values);
+              for (int c = 0; c < 2; c++) begin
+                state_model[c]       = int'(values[c]);
+                state_valid_model[c] = 1'b1;
+                expect_load(c, entry_set(c, state_model[c]));
+              end
+            end
+          end
+          begin
+            do
+              @(posedge clk_core);
+            while (!(cmd_valid && cmd_ready && cmd_last));
+            repeat (offset) @(posedge clk_core);
+            #(DRIVE_SKEW);
+            rst_conv_n = 1'b0;
+            fall_cycle = conv_cycle;
+            expect_from[0] = 64'h7fff_ffff_ffff_ffff;
+            expect_from[1] = 64'h7fff_ffff_ffff_ffff;
+            hold_from[0]   = 64'h7fff_ffff_ffff_ffff;
+            hold_from[1]   = 64'h7fff_ffff_ffff_ffff;
+          end
+          begin
+            do
+              @(posedge clk_core);
+            while (!(cmd_valid && cmd_ready && cmd_last));
+            response_at = 0;
+            while (rsp_count == prior) begin
+              @(posedge clk_core);
+              response_at++;
+            end
+          end
+        join
+
+        // New states once the converter domain is in reset
+        while (conv_cycle - fall_cycle < 4)
+          @(posedge clk_conv);
+        write_state(1, 13);
+        if (kind == 2)
+          write_state(0, 14);
+        while (conv_cycle - fall_cycle < CONV_RESET_MIN)
+          @(posedge clk_conv);
+        while (bb_phase != 2)
+          @(posedge clk_conv);
+        #(DRIVE_SKEW);
+        rst_conv_n  = 1'b1;
+        end_cycle   = conv_cycle + 3;
+        seen_before = same_set(cur_set[1], cut_set);
+        if (seen_before)
+          seen[kind]++;
+        else
+          unseen[kind]++;
+        conv_reset_checker(end_cycle);
+
+        // First outputs after the reset
+        for (int c = 0; c < 2; c++) begin
+          exact_sets[c]   = 1'b1;
+          exact_misses[c] = 0;
+          base[c]         = outputs_checked[c];
+          count[c]        = 0;
+          first_output[c] = -1;
+        end
+        waited = 0;
+        while ((count[0] < CUT_LOAD_OUTPUTS || count[1] < CUT_LOAD_OUTPUTS) &&
+               waited < LOAD_WAIT_MAX + DAC_LATENCY + 4 * CUT_LOAD_OUTPUTS + 16) begin
+          @(posedge clk_conv);
+          waited++;
+          for (int c = 0; c < 2; c++)
+            if ((c == 0) ? dac0_valid : dac1_valid) begin
+              if (count[c] == 0)
+                first_output[c] = conv_cycle;
+              count[c]++;
+            end
+        end
+        wait_conv(2);
+        exact_sets[0] = 1'b0;
+        exact_sets[1] = 1'b0;
+
+        // Resume time and set of every output
+        for (int c = 0; c < 2; c++) begin
+          resume[c] = (first_output[c] < 0) ? -1 : int'(first_output[c] - end_cycle);
+          if (count[c] < CUT_LOAD_OUTPUTS)
+            fail($sformatf("%s, fall %0d: chain %0d gave %0d outputs in %0d cycles after the converter reset",
+                           kinds[kind], offset, c, count[c], waited));
+          else if (resume[c] > LOAD_WAIT_MAX + DAC_LATENCY + 4)
+            fail($sformatf("%s, fall %0d: chain %0d gave its first output %0d cycles after the converter reset",
+                           kinds[kind], offset, c, resume[c]));
+          if (resume[c] > resume_max)
+            resume_max = resume[c];
+          if (exact_misses[c] > 0) begin
+            wrong[kind][c]++;
+            fail({$sformatf("%s, fall %0d core cycles after the last word: ", kinds[kind], offset),
+                  $sformatf("chain %0d output %0d after the converter reset is corrected with %s, ", c,
+                            exact_position[c] - base[c] + 1, set_owner(c, exact_first[c])),
+                  $sformatf("not with the set of state %0d (%0d of %0d outputs wrong)", state_model[c],
+                            exact_misses[c], outputs_checked[c] - base[c] + exact_misses[c])});
+          end
+        end
+        info({$sformatf("%s, fall %0d core cycles after the last word, response at %0d: ", kinds[kind], offset,
+                        response_at),
+              $sformatf("set of state 1 %s at the DAC before the reset, first outputs %0d and %0d cycles after it",
+                        seen_before ? "seen" : "not seen", resume[0], resume[1])});
+      end
+
+      info($sformatf("%s: outputs off the state's set after %0d falls on chain 0 and %0d on chain 1, of %0d",
+                     kinds[kind], wrong[kind][0], wrong[kind][1], CUT_LOAD_LAST + 1));
+      if (seen[kind] == 0 || unseen[kind] == 0)
+        fail($sformatf("%s: the set of state 1 was seen before the reset at %0d falls and not at %0d of them",
+                       kinds[kind], seen[kind], unseen[kind]));
+    end
+    info($sformatf("converter reset over a load: first output at most %0d cycles after the reset", resume_max));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3879,7 +4094,7 @@ module hakeon_iqc_tb;
   // test starts from power-up.
   //   +test=workload
   //   +test=reset_core,status_busy
-  //   +test=reset_conv
+  //   +test=reset_conv,reset_conv_load
   //   +test=reset_both +seed=3
   //   +test=bist,bist_pin_reset
   //   +test=bist_fault +mbist_fault=lb1h
@@ -3912,7 +4127,8 @@ module hakeon_iqc_tb;
     return name inside {"workload", "reset_core", "reset_conv", "reset_both", "bist", "bist_fault",
                         "delay", "phase", "signal", "errors", "arbitration", "vectors",
                         "delay_edge", "state_blip",
-                        "status_busy", "bist_pin_reset", "errors_race", "blocks_count", "mbist_mode"};
+                        "status_busy", "bist_pin_reset", "errors_race", "blocks_count", "mbist_mode",
+                        "reset_conv_load"};
   endfunction
 
   function automatic void split_tests(input string list);
@@ -3997,6 +4213,14 @@ module hakeon_iqc_tb;
     @(posedge test_go);
     if (test_name == "reset_conv") begin
       test_reset_conv();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "reset_conv_load") begin
+      test_reset_conv_load();
       test_go = 1'b0;
     end
   end
