@@ -56,6 +56,7 @@ the slow corner, over both clocks.
    R36    1c32fb5   GDS (q)      +0.011 / +0.014       0 / 0                 +0.023  35 gc.      0      79,831, 1,603,884
    R37    f7e5b7b   det. route   -2.630 (both, r)      n/a                   -1.164  0 gc.       n/a    79,849 (synthesis)
    R38    bbb3fe3   ECO          -0.680 (both, s)      n/a                   +0.004  0 gc.       n/a    79,849 (synthesis)
+   R39    559fd42   sign-off     -0.060 (func, t)      n/a                   +0.025  0 gc.       n/a    86,445 (synth., raw)
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -205,3 +206,11 @@ three rounds, worst over both clocks, and hold at the fast corner
 (routed before round 0: -0.832 and -0.222 ns; after round 0: -0.687 ns).
 The run went on from there at 9025836 (the second ECO stage's useful-skew
 step) and had not reached the sign-off command when this row was written.
+
+R39 (``r39_new_layout.rst``): the RTL of 559fd42 (the repairs of f7e5b7b
+and the set loader's mend) with the useful-skew step in the tree stage, one
+``make signoff`` in a clean clone from an empty build folder. (t) Sign-off's
+slow corner, one input endpoint; the flow's last extraction read
++0.033 ns and +0.025 ns of hold. Sign-off also fails the grid (the
+useful-skew cells' supply pins on no net) and clock-pin slew, and cannot
+run IR drop; DRC had not ended when this row was written.

@@ -1,0 +1,89 @@
+..  ==========================================================================
+..  r39_new_layout.rst    Run R39: layout of the repaired RTL with the set-load mend
+..  ==========================================================================
+
+=============================================================
+Run R39: layout of the repaired RTL with the set-load mend
+=============================================================
+
+Run R39 lays out the RTL of commit 559fd42: the eight repairs of f7e5b7b
+and the set loader's mend (a load that a converter reset overlaps is
+dropped, and an open request is withdrawn while the converter domain is in
+reset). Its flow puts the useful-skew step of ``flow/useful_skew.tcl`` in
+the tree stage, after the tree and ahead of its repair, instead of in the
+second ECO stage. It is one ``make signoff`` in a clean clone of 559fd42
+under ``/work/r39`` with an empty build folder and an empty HOME, at 14
+threads, started at 09:03 UTC on 2026-12-28. At 10:05 UTC, during the
+tree stage, the clone was moved forward to 5d55d56 by ``git pull
+--ff-only``, so that the sign-off command reads the testbench with the
+``reset_conv_load`` test. Between 559fd42 and 5d55d56 only documents,
+``scripts/clock_report.tcl`` and the testbench changed, none of which a
+flow stage reads or a stage stamp hashes.
+
+1 Stage figures
+===============
+
+The table gives each stage's time (``runs/r39/runtimes.txt``) and the
+flow's own timing at the slow corner (``runs/r39/stage_figures.txt``).
+
+.. table:: R39's stages
+
+   ===========  ========  =========================================================
+   Stage        Time      Figures
+   ===========  ========  =========================================================
+   Synthesis    191 s     86,445 cells before buffer removal (R38: 86,423)
+   Global pl.   575 s
+   Legal pl.    348 s
+   Tree         2,288 s   four delay cells and buffers ahead of the 20 gain-shift
+                          registers; clk_core -0.393 ns (14), clk_conv -0.056 ns (4)
+   Detour       727 s
+   Global rt.   1,114 s   clk_core -0.123 ns (14), clk_conv +0.115 ns; 0 gcells over
+                          (R38: -0.842 ns)
+   Detailed     3,158 s
+   ECO          4,900 s   routed -3.333 ns and -0.098 ns of hold, 13 slew and 7 load
+                          violations; round 0 -0.907 ns, round 1 +0.033 ns setup,
+                          +0.025 ns hold, no slew or load violation
+   Second ECO   288 s     started at +0.033 ns; no round
+   Third ECO    226 s     started at +0.033 ns; no round
+   Finishing    121 s     then the GDS (17 s) and its fill (941 s)
+   ===========  ========  =========================================================
+
+2 Sign-off command
+==================
+
+The sign-off command started at about 13:20 UTC. When this record was
+written (14:40 UTC) it had reported every check but DRC
+(``runs/r39/signoff_log_excerpt.txt``), and three checks had failed and
+one could not run. The views and the own checks had not run.
+
+.. table:: Misses of R39's sign-off so far
+
+   ===========  ============================================================
+   Check        Item
+   ===========  ============================================================
+   grid         16 supply pins on no net: VDD and VSS of the eight cells
+                of the useful-skew step
+   ir           cannot run, since the current of those eight cells cannot
+                be counted without their supply nets
+   slack        setup -0.060 ns in the func and mbist modes at the slow
+                corner, ``cmd_data[1]`` to ``u_command/word_addr[1]``, one
+                endpoint; the flow's last extraction read +0.033 ns
+   clocks       clock-pin slew 279.32 ps at the typical corner against
+                150 ps, 6 of 9,461 pins, the worst at
+                ``u_stat_store/u_solver/g_register[13].value[16]``
+   ===========  ============================================================
+
+Causes as read so far:
+
+- **Supply pins.** ``insert_useful_skew`` marks each new cell dont_touch,
+  and the tree stage's ``global_connect`` after it leaves those cells
+  unconnected. Connecting their supply pins before they are held, or a
+  ``global_connect`` with the hold lifted in the finishing stage, is the
+  mend; neither has been written or run yet.
+- **Clock-pin slew.** Not yet read: the net that drives those six pins and
+  its routed length have not been probed.
+- **Port path.** The 93 ps between the flow's figure and sign-off's on one
+  input path has not been read either.
+
+The layout picture of R39 has not been made, and no R39 figure enters the
+README's table of targets.

@@ -29,25 +29,29 @@ b58a157 (bench 16 of 16 items over 12 runs holding 19 tests, coverage
 3 of 3, mutants 2 of 2, in a clean clone), and `signoff --early` on R37's
 global placement passes with the shift overlay of e12cbd7.
 
-The layout of that RTL has not reached the sign-off command, so none of
-the layout figures below is of the repaired RTL. Run R37
-(`runs/r37_rtl_repairs.rst`) routed to -2.630 ns of setup and -1.164 ns of
-hold on the ECO stage's own extraction and was stopped, with the
-`clk_core` tree's root 1.5 mm from its port on an unbuffered net. Run R38
-(`runs/r38_clock_root.rst`) takes R37's placement on with the flow of
-bbb3fe3, whose tree stage splits that net: routed -0.832 ns and
--0.222 ns, and after the ECO stage's three rounds -0.680 ns and
-+0.004 ns with no slew or load violation (R36's routed block: -1.748 and
--0.138 ns). The 21
-endpoints left are the aligner's four gain shifts (20 bits, -0.20 to
--0.69 ns) and the solver's `shifted_held[3]` (-0.04 ns): a chain of two
-leading-one searches, an add, a subtract and a saturation of about 7 ns
-that sizing does not shorten (section Open items). R38 goes on from its
-ECO stage at commit 9025836, whose second ECO stage delays those
-registers' clock (`flow/useful_skew.tcl`): its first round, routed and
-extracted, read -0.024 ns of setup on two endpoints (TNS -0.036 ns),
-+0.005 ns of hold and no slew or load violation, and the stage was in its
-second round when this README was written.
+Commit 559fd42 mends the set loader as well: a load that a converter
+reset overlaps is dropped, and an open request is withdrawn while the
+converter domain is in reset, so no set read before the reset reaches a
+chain after it (interface specification, section 5.3). Its test,
+`reset_conv_load` (commit 5d55d56), fails on ba2b63e and passes on
+559fd42. The test command passes on commit 5d55d56 in a clean clone
+(lock, design, bench 16 of 16, coverage 3 of 3, mutants 2 of 2).
+
+**The layout of the repaired RTL is not signed off.** Run R39
+(`runs/r39_new_layout.rst`) lays out 559fd42 in one `make signoff` from a
+clean clone and an empty build folder, with the useful-skew step of
+`flow/useful_skew.tcl` moved into the tree stage. Its ECO stage closed the
+flow's own timing in two rounds (+0.033 ns setup, +0.025 ns hold, no slew
+or load violation), but the sign-off command, still in DRC when this
+README was written, fails three checks and cannot run a fourth: the
+useful-skew cells' 16 supply pins are on no net (grid), so IR drop cannot
+count their current; setup misses by 0.060 ns on one input path
+(`cmd_data[1]` to `u_command/word_addr[1]`, func and mbist, slow corner);
+and six clock pins of the solver's registers have 279 ps of slew at the
+typical corner against 150 ps. Runs R37 and R38 of the earlier repairs
+were stopped before sign-off (`runs/r37_rtl_repairs.rst`,
+`runs/r38_clock_root.rst`). None of the layout figures below is of the
+repaired RTL.
 
 The sign-off that follows, R36, is of the RTL of release 1.0, which has
 those eight faults.
@@ -252,10 +256,18 @@ described in the specification.
 | `scan_en` timed in shift, launched on both clocks and bounded by the shift period less the uncertainty | f7e5b7b, b97d310, e12cbd7 | probe on R37's tree stage (setup +8.9 ns, hold +0.227 ns at the fast corner); `signoff --early` on R37's global placement |
 | Setup repair in the global-route and ECO stages without pin swaps and gate cloning | defabc3 | R37's global-route stage (ODB-0372 before) |
 | Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); run R38 on the same placement: routed -0.832 ns setup and -0.222 ns hold against R37's -2.630 and -1.164 ns |
+| Useful-skew step moves to the tree stage, after the tree and ahead of its repair; the set loader drops a load that a converter reset overlaps | 559fd42 | R39: global-route stage -0.123 ns (R38 -0.842 ns), ECO stage +0.033 ns after two rounds; `reset_conv_load` fails on ba2b63e, passes on 559fd42 |
 | Second ECO stage's first round delays the clock of the aligner's 20 gain-shift registers (delay cell and buffer on each of their five leaf nets) | 89dab93 | probe on R38's ECO database, unrouted (into them -0.69 to -0.01 ns, out of them +0.34 to -0.41 ns); R38's second ECO stage, round 0 routed: -0.680 to -0.024 ns (2 endpoints), hold +0.005 ns |
 
 ## Open items
 
+- **R39's sign-off misses (commit 559fd42).** The useful-skew step marks
+  its new cells dont_touch, and the tree stage's `global_connect` then
+  leaves their supply pins unconnected (grid fails, IR drop cannot run);
+  the mend, not yet written, connects them before they are held. The
+  clock-pin slew of six solver registers (279 ps at typical) and the
+  0.060 ns setup miss on `cmd_data[1]`, which the flow's own extraction
+  read as +0.033 ns, have not yet been probed.
 - **Repaired RTL not laid out to sign-off.** Run R38 of the repaired RTL
   (`runs/r38_clock_root.rst`, flow of bbb3fe3 on R37's placement) ended
   its ECO stage at -0.680 ns; after round 0 it had 21 setup misses on
