@@ -77,9 +77,10 @@ Causes as read so far:
 
 - **Supply pins.** ``insert_useful_skew`` marks each new cell dont_touch,
   and the tree stage's ``global_connect`` after it leaves those cells
-  unconnected. Connecting their supply pins before they are held, or a
-  ``global_connect`` with the hold lifted in the finishing stage, is the
-  mend; neither has been written or run yet.
+  unconnected. The step now ties each new cell's VDD and VSS itself. On
+  R38's second-ECO database the cells that it adds are tied and the ten of
+  R38's own stage are not (``runs/r39/probe_supply_pins.txt``); no run
+  has used the mend yet.
 - **Clock-pin slew.** Not yet read: the net that drives those six pins and
   its routed length have not been probed.
 - **Port path.** The 93 ps between the flow's figure and sign-off's on one

@@ -264,7 +264,11 @@ described in the specification.
 - **R39's sign-off misses (commit 559fd42).** The useful-skew step marks
   its new cells dont_touch, and the tree stage's `global_connect` then
   leaves their supply pins unconnected (grid fails, IR drop cannot run);
-  the mend, not yet written, connects them before they are held. The
+  the mend (`flow/useful_skew.tcl`, the commit after 2126310) ties each
+  new cell's VDD and VSS itself. Tried on R38's second-ECO database
+  (`runs/r39/probe_supply_pins.txt`): the cells it adds are tied, and the
+  ten that R38's stage had added are not, so R38 had the same fault. No run
+  has used it yet, and it reruns the flow from the tree stage. The
   clock-pin slew of six solver registers (279 ps at typical) and the
   0.060 ns setup miss on `cmd_data[1]`, which the flow's own extraction
   read as +0.033 ns, have not yet been probed.
