@@ -81,8 +81,13 @@ Causes as read so far:
   R38's second-ECO database the cells that it adds are tied and the ten of
   R38's own stage are not (``runs/r39/probe_supply_pins.txt``); no run
   has used the mend yet.
-- **Clock-pin slew.** Not yet read: the net that drives those six pins and
-  its routed length have not been probed.
+- **Clock-pin slew.** The six pins are the whole leaf net
+  ``clknet_2_1__leaf_u_stat_store/u_solver/g_register[13].register_clk``
+  behind one solver register bank's clock gate: an ``sg13g2_buf_16`` at
+  (212, 983) um drives six registers spread from x 44 to 461 um and y 960
+  to 1,092 um (``runs/r39/probe_clock_slew.txt``, final database). The
+  tree stage's split of far loads did not take this net, and why has not
+  been read.
 - **Port path.** The 93 ps between the flow's figure and sign-off's on one
   input path has not been read either.
 

@@ -269,7 +269,10 @@ described in the specification.
   (`runs/r39/probe_supply_pins.txt`): the cells it adds are tied, and the
   ten that R38's stage had added are not, so R38 had the same fault. No run
   has used it yet, and it reruns the flow from the tree stage. The
-  clock-pin slew of six solver registers (279 ps at typical) and the
+  clock-pin slew (279 ps at typical) is on one gated leaf net of a solver
+  register bank whose six registers spread over 420 um
+  (`runs/r39/probe_clock_slew.txt`), which the tree stage's split did not
+  take. That net's split and the
   0.060 ns setup miss on `cmd_data[1]`, which the flow's own extraction
   read as +0.033 ns, have not yet been probed.
 - **Repaired RTL not laid out to sign-off.** Run R38 of the repaired RTL
