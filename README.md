@@ -272,9 +272,9 @@ described in the specification.
   clock-pin slew (279 ps at typical) is on one gated leaf net of a solver
   register bank whose six registers spread over 420 um
   (`runs/r39/probe_clock_slew.txt`), which the tree stage's split did not
-  take. That net's split and the
-  0.060 ns setup miss on `cmd_data[1]`, which the flow's own extraction
-  read as +0.033 ns, have not yet been probed.
+  take. Why the split missed that net, and the cause of the 0.060 ns
+  setup miss on `cmd_data[1]` (the flow's own extraction read +0.033 ns),
+  have not yet been read.
 - **Repaired RTL not laid out to sign-off.** Run R38 of the repaired RTL
   (`runs/r38_clock_root.rst`, flow of bbb3fe3 on R37's placement) ended
   its ECO stage at -0.680 ns; after round 0 it had 21 setup misses on
