@@ -9,6 +9,7 @@ include flow/config.mk
 include flow/eco.mk
 include flow/eco_more.mk
 include flow/eco_straight.mk
+include flow/eco_signoff.mk
 include flow/views.mk
 
 BUILD  := build/$(DESIGN_NAME)
@@ -60,6 +61,7 @@ $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/antennas.
 $(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/hold_nets.tcl flow/antennas.tcl flow/buffer_chains.tcl flow/fence_loads.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco_more,$(BUILD)/$(ECO_MORE_FROM).odb flow/eco_more.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco_straight,$(BUILD)/$(ECO_STRAIGHT_FROM).odb flow/eco_straight.tcl flow/straighten.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/eco_straight.mk flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco_signoff,$(BUILD)/$(ECO_SIGNOFF_FROM).odb flow/eco_signoff.tcl flow/clock_split.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/eco_signoff.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))
@@ -72,7 +74,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco eco-more eco-straight final gds
+.PHONY: synth floorplan macros pins pdn scan gpl place image timing-func cts detour grt route eco eco-more eco-straight eco-signoff final gds
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 macros:    $(BUILD)/3_macros.odb
@@ -89,6 +91,7 @@ route:     $(BUILD)/11_drt.odb
 eco:       $(BUILD)/12_eco.odb
 eco-more:  $(BUILD)/$(ECO_MORE_STAGE).odb
 eco-straight: $(BUILD)/$(ECO_STRAIGHT_STAGE).odb
+eco-signoff: $(BUILD)/$(ECO_SIGNOFF_STAGE).odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 
@@ -123,6 +126,7 @@ $(eval $(call stage,11_drt,drt,detail_route))
 $(eval $(call stage,12_eco,eco,eco))
 $(eval $(call stage,$(ECO_MORE_STAGE),eco_more,eco_more))
 $(eval $(call stage,$(ECO_STRAIGHT_STAGE),eco_straight,eco_straight))
+$(eval $(call stage,$(ECO_SIGNOFF_STAGE),eco_signoff,eco_signoff))
 $(eval $(call stage,final,finish,finish))
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb

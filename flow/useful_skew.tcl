@@ -83,15 +83,6 @@ proc insert_useful_skew {patterns cell buffer} {
         if {[[$new_inst getMaster] getName] ni [list $cell $buffer]} {
           error "useful skew: [$new_inst getName] is not a new $cell or $buffer"
         }
-        # Supply pins are tied here, since global_connect leaves a held cell
-        # unconnected (run R39's grid check).
-        foreach {pin_name net_name} {VDD VDD VSS VSS} {
-          set supply [$block findNet $net_name]
-          if {$supply eq "NULL"} {
-            error "useful skew: no supply net $net_name"
-          }
-          [$new_inst findITerm $pin_name] connect $supply
-        }
         $new_inst setDoNotTouch 1
         foreach iterm [$new_inst getITerms] {
           if {[$iterm isOutputSignal]} {
