@@ -38,11 +38,12 @@ FLOW_COMMON = flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC_FILES)
 # A stamp holds the SHA-1 of a stage's inputs and is rewritten only when one
 # of them changes, so a stage reruns on content and never on dates alone.
 # The inputs are prerequisites too, so that earlier stages are brought up to
-# date first.
+# date first. Paths are written from the checkout's root, so that a build
+# folder used from another checkout of the same files stands.
 define stamp
 $(STAMPS)/$(1).sha1: $(2) FORCE
 	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
-	@sha1sum $(2) > $$@.new
+	@sha1sum $(2) | sed 's|  $(CURDIR)/|  |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
