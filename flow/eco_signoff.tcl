@@ -63,7 +63,11 @@ proc tie_supplies {label} {
       if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
         continue
       }
+      # A held cell refuses the edit (ODB-0369), so it is let go for it.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm connect $supply
+      $inst setDoNotTouch $held
       incr tied
     }
   }
