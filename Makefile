@@ -62,7 +62,7 @@ $(eval $(call stamp,drt,$(BUILD)/10_grt.odb flow/detail_route.tcl flow/antennas.
 $(eval $(call stamp,eco,$(BUILD)/11_drt.odb flow/eco.tcl flow/hold_nets.tcl flow/antennas.tcl flow/buffer_chains.tcl flow/fence_loads.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco_more,$(BUILD)/$(ECO_MORE_FROM).odb flow/eco_more.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,eco_straight,$(BUILD)/$(ECO_STRAIGHT_FROM).odb flow/eco_straight.tcl flow/straighten.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/eco_straight.mk flow/backend.mk $(FLOW_COMMON)))
-$(eval $(call stamp,eco_signoff,$(BUILD)/$(ECO_SIGNOFF_FROM).odb flow/eco_signoff.tcl flow/clock_split.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/eco_signoff.mk flow/backend.mk $(FLOW_COMMON)))
+$(eval $(call stamp,eco_signoff,$(BUILD)/$(ECO_SIGNOFF_FROM).odb flow/eco_signoff.tcl flow/clock_split.tcl flow/straighten.tcl flow/eco_round.tcl flow/hold_nets.tcl flow/antennas.tcl flow/size_drivers.tcl flow/fastroute.tcl flow/extract.tcl flow/eco.mk flow/eco_more.mk flow/eco_signoff.mk flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,finish,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/backend.mk $(FLOW_COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb flow/backend.mk scripts/fill_gds.py))
 $(eval $(call stamp,image,$(BUILD)/8_dpl.def flow/layout_image.py))

@@ -25,9 +25,9 @@
 # buffer, and clock pins of macros (whose clocks the tree stage sets ahead
 # of the registers) are reported and left alone.
 #
-# The procedure edits the database only: the caller runs it inside the
-# incremental routing window of an ECO round, so that the router sees the
-# changed nets, and legalizes and routes after it.
+# The procedure edits the database only: the caller runs it inside an
+# incremental routing window, so that the router sees the changed nets, and
+# legalizes and routes after it.
 
 proc clock_split_slow_slew {pin} {
   set worst 0.0

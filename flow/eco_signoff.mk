@@ -19,7 +19,7 @@ export ECO_CLOCK_SLEW = $(CLOCK_SLEW_MAX)
 # Half-perimeter of a split group's bounding box at most (um)
 export CLOCK_SPLIT_GROUP = 250
 
-# Repair rounds, the first with the split, while a miss remains; setup is
+# Repair rounds after the split, while a miss remains; setup is
 # repaired to the second ECO stage's margin (ECO_MORE_SETUP_MARGIN).
 export ECO_SIGNOFF_ROUNDS = 2
 

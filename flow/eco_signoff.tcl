@@ -11,7 +11,8 @@
 #   supply pins are tied here by name, held or not.
 # - Clock leaf slew. Leaf nets that stay within the tree stage's split
 #   reach can still spread their loads too far (clock_split.tcl); they are
-#   split by cloning their driver, inside the first repair round.
+#   split by cloning their driver, and the split is routed and extracted
+#   before the repair rounds.
 # - Port budgets. The SDC places each port's delay on the register nearest
 #   to the clock's mean arrival (at_mean_arrival), measured when the SDC is
 #   read. The earlier stages read it before the extracted parasitics, so
@@ -26,6 +27,7 @@ source $::env(FLOW_DIR)/antennas.tcl
 source $::env(FLOW_DIR)/size_drivers.tcl
 source $::env(FLOW_DIR)/hold_nets.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
+source $::env(FLOW_DIR)/straighten.tcl
 source $::env(FLOW_DIR)/clock_split.tcl
 set ::clock_tree_built 1
 set from  $::env(ECO_SIGNOFF_FROM)
@@ -106,22 +108,31 @@ puts "eco signoff: $over_pins register clock pins on [dict size $over] nets over
 set split_nets [lmap {name entry} $over {lindex $entry 0}]
 
 protect_clock_network
-puts "eco signoff: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
 set extracted $from
+# The split is committed on its own, as the third ECO stage commits its
+# straightening (straighten.tcl): legalized, routed and extracted before
+# repair, since design repair stops on the new nets' missing parasitics
+# (EST-0104) when the split runs inside a repair round.
+if {[llength $split_nets] > 0} {
+  set before [straighten_snapshot]
+  global_route -start_incremental -allow_congestion
+  set clones [clock_split_nets $split_nets $::env(CLOCK_SPLIT_GROUP)]
+  puts "eco signoff: $clones driver clones on [llength $split_nets] clock nets"
+  protect_clock_network
+  straighten_commit "eco signoff split" $stage $before
+  set extracted $stage
+  lassign [eco_slack_summary "eco signoff after the split"] setup hold
+  set violations [eco_electrical_summary "eco signoff after the split"]
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    > $build/reports/${stage}_split_setup.rpt
+}
+
+puts "eco signoff: [hold_nets_into *lgcp*] nets into clock gates held for design repair"
 set rounds 0
 while {$rounds < $::env(ECO_SIGNOFF_ROUNDS) &&
-       (($rounds == 0 && [llength $split_nets] > 0) ||
-        $violations > 0 || $setup < 0.0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
-  set edits {}
-  if {$rounds == 0 && [llength $split_nets] > 0} {
-    set edits {
-      set clones [clock_split_nets $::split_nets $::env(CLOCK_SPLIT_GROUP)]
-      puts "eco signoff: $clones driver clones on [llength $::split_nets] clock nets"
-      protect_clock_network
-    }
-  }
+       ($violations > 0 || $setup < 0.0 || $hold < $::env(ECO_HOLD_MARGIN) * 1e-9)} {
   eco_repair_round "eco signoff round $rounds" $stage $extracted \
-    $::env(ECO_MORE_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $edits
+    $::env(ECO_MORE_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   set extracted $stage
   lassign [eco_slack_summary "eco signoff after round $rounds"] setup hold
   set violations [eco_electrical_summary "eco signoff after round $rounds"]
@@ -131,7 +142,7 @@ foreach net $::held_repair_nets {
   $net setDoNotTouch 0
 }
 # The rounds' global_connect leaves held cells untied, as above.
-if {[tie_supplies "eco signoff end"] > 0 || $rounds == 0} {
+if {[tie_supplies "eco signoff end"] > 0 || $extracted ne $stage} {
   write_stage $stage
 }
 if {$extracted ne $stage} {
