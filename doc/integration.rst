@@ -34,9 +34,13 @@ rises one cycle after the edge that accepts a response's last word
 
 The RTL after Release 1.0 (commit f7e5b7b) repairs eight behaviours at the
 ports, as the interface specification now states them, and the shift mode
-times ``scan_en``. That RTL has not been laid out to sign-off (run R37 was
-stopped in its ECO stage), so the layout figures and views of this document
-are those of Release 1.0, whose ports still behave as before the repairs.
+times ``scan_en``; commit 559fd42 adds the set loader's mend (interface
+specification, section 5.3). That RTL is signed off in run R40, but R40's
+views fail their read-back at the slow corner (the Liberty model reaches
+``rsp_valid`` 0.110 ns ahead of the netlist, against 0.10 ns), and no
+release of it is declared. The layout figures and views of this document
+are therefore still those of Release 1.0, whose ports behave as before the
+repairs.
 
 1 Placement
 ===========

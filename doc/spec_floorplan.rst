@@ -456,7 +456,9 @@ have slack to spare (run R38, section 4 of its record). Once the tree is
 built, each leaf net that clocks some of them gets an ``sg13g2_dlygate4sd3_1``
 and an ``sg13g2_buf_8`` ahead of their clock pins, which delays them by about
 0.7 ns at the slow corner and 0.3 ns at the fast one (``flow/useful_skew.tcl``).
-The clock report lists their arrival apart from the budget.
+The clock report lists their arrival apart from the budget. The step holds
+its cells, which ``global_connect`` then leaves untied; the fourth ECO
+stage ties their supply pins (section 6.10).
 
 After the tree the SDC is read again with the tree built, so that the port
 budgets count from the registers' mean clock arrival. Every clock gate and
@@ -600,7 +602,29 @@ and each of its loads goes on the nearest stage. A run whose straight line
 crosses a macro is left alone, since over the SRAMs Metal5 carries the
 macro grid's straps. The removal is done by database edits before the
 incremental routing window opens, and every load is connected again inside
-it. Up to two ECO rounds follow while a miss remains. Filler cells then close the rows, and metal
+it. Up to two ECO rounds follow while a miss remains.
+
+A fourth ECO stage (``flow/eco_signoff.tcl``) reads the extracted SPEF
+before the SDC, so that the port budgets are placed on the register
+nearest to the clock's mean arrival with the wires counted, as sign-off
+places them; the earlier stages read the SDC first and chose the register
+by arrivals without wires (run R39: +0.033 ns in the flow, -0.060 ns at
+sign-off on ``cmd_data[1]``). It ties the VDD and VSS pins of every cell by
+name, held cells included, since ``global_connect`` leaves a dont_touch
+cell untied, and stops if any supply pin stays on no net. Every register
+leaf clock net with a clock pin over ``CLOCK_SLEW_MAX`` at the slow corner
+on the extracted parasitics is split: its loads are halved at the median
+along the longer side until each group's bounding box is at most 250 um in
+half-perimeter, the group nearest to the driver stays on it, and each other
+group gets a clone of the driver on the same input net at the group's
+centre, so that the moved loads keep their number of tree stages. The tree
+stage's own split does not take such nets, since it moves only loads beyond
+``CLOCK_SPLIT_REACH`` of their driver (run R39: three solver register
+banks' leaf nets with loads within 270 um on both sides of their driver,
+up to 0.337 ns). Branch nets, nets not driven by a buffer and SRAM clock
+pins are left alone and reported. The split is legalized, routed and
+extracted on its own, and up to two ECO rounds follow while a miss remains.
+Filler cells then close the rows, and metal
 fill is added by the platform's rules and taken out of the keep-out again
 before the GDS is streamed with the kit's cell and SRAM layouts.
 

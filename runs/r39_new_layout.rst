@@ -77,19 +77,35 @@ Causes as read so far:
 
 - **Supply pins.** ``insert_useful_skew`` marks each new cell dont_touch,
   and the tree stage's ``global_connect`` after it leaves those cells
-  unconnected. The step now ties each new cell's VDD and VSS itself. On
-  R38's second-ECO database the cells that it adds are tied and the ten of
-  R38's own stage are not (``runs/r39/probe_supply_pins.txt``); no run
-  has used the mend yet.
-- **Clock-pin slew.** The six pins are the whole leaf net
-  ``clknet_2_1__leaf_u_stat_store/u_solver/g_register[13].register_clk``
-  behind one solver register bank's clock gate: an ``sg13g2_buf_16`` at
-  (212, 983) um drives six registers spread from x 44 to 461 um and y 960
-  to 1,092 um (``runs/r39/probe_clock_slew.txt``, final database). The
-  tree stage's split of far loads did not take this net, and why has not
-  been read.
-- **Port path.** The 93 ps between the flow's figure and sign-off's on one
-  input path has not been read either.
+  unconnected. On R38's second-ECO database a version of the step that
+  tied each new cell's VDD and VSS itself left its own cells tied and the
+  ten of R38's own stage not (``runs/r39/probe_supply_pins.txt``).
+- **Clock-pin slew.** The six pins are on two solver register banks'
+  gated leaf nets, read on R39's 14_eco database with its extracted
+  parasitics (slow corner; ``runs/r40/eco_signoff_excerpt.txt``):
+  ``g_register[13]`` (``value[16]`` 0.337 ns, ``value[2]`` 0.328 ns,
+  ``value[7]`` 0.199 ns) and ``g_register[25]`` (``value[19]`` 0.253 ns,
+  ``value[2]`` 0.253 ns, ``value[13]`` 0.243 ns). The net of
+  ``g_register[13]``, for one, has an ``sg13g2_buf_16`` at (216, 985) um
+  driving six registers from x 56 to 473 um and y 962 to 1,094 um with
+  0.275 pF of wire (``runs/r39/probe_clock_slew.txt``). The tree stage's
+  split of far loads did not take these nets because it splits only a net
+  with a load beyond ``CLOCK_SPLIT_REACH`` (300 um) of its driver, and the
+  farthest load of each lies within about 270 um, on either side of the
+  driver.
+- **Port path.** Each port's delay is placed on the register nearest to
+  the clock's mean arrival, measured when the SDC is read
+  (``at_mean_arrival``). The ECO stages read the SDC before the extracted
+  SPEF, so they measured the mean without wire parasitics and timed the
+  port from another register: read with the SDC after the SPEF, as the
+  sign-off command reads it, R39's 14_eco database gives -0.060 ns on
+  ``cmd_data[1]`` to ``u_command/word_addr[1]``, the sign-off figure.
+
+These readings were made after the first version of this record, which
+called the six pins one leaf net and left both causes unread. The supply
+pin mend that this record first named (in ``flow/useful_skew.tcl``) was
+taken back before any run used it; run R40 (``r40_signoff_eco.rst``)
+mends all three on R39's routed database instead.
 
 The layout picture of R39 has not been made, and no R39 figure enters the
 README's table of targets.

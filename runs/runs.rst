@@ -57,6 +57,7 @@ the slow corner, over both clocks.
    R37    f7e5b7b   det. route   -2.630 (both, r)      n/a                   -1.164  0 gc.       n/a    79,849 (synthesis)
    R38    bbb3fe3   ECO          -0.680 (both, s)      n/a                   +0.004  0 gc.       n/a    79,849 (synthesis)
    R39    559fd42   sign-off     -0.060 (func, t)      n/a                   +0.025  0 gc.       n/a    86,445 (synth., raw)
+   R40    c3ccd06   sign-off     +0.048 / +0.067 (u)   0 / 0                 +0.026  0 gc.       0      79,815, 1,600,173
    =====  ========  ===========  ====================  ====================  ======  ==========  =====  ===========================
 
 R01's figures come from the flow's own SDC, in which ``test_mode`` and
@@ -213,4 +214,13 @@ and the set loader's mend) with the useful-skew step in the tree stage, one
 slow corner, one input endpoint; the flow's last extraction read
 +0.033 ns and +0.025 ns of hold. Sign-off also fails the grid (the
 useful-skew cells' supply pins on no net) and clock-pin slew, and cannot
-run IR drop; DRC had not ended when this row was written.
+run IR drop; its DRC had not ended when the session that ran it ended, so
+R39 has no DRC verdict.
+
+R40 (``r40_signoff_eco.rst``): R39's layout taken on by a fourth ECO stage
+(supply pins of held cells, clock leaf nets split by cloning their driver,
+port budgets placed after the SPEF is read), in ``make signoff`` on a copy
+of R39's build folder with the flow of c3ccd06. (u) Sign-off, slow corner,
+func mode; hold at the fast corner. SIGNOFF PASS; the views' read-back
+fails at the slow corner (model 0.110 ns ahead of the netlist at
+``rsp_valid``, tolerance 0.10 ns).

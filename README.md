@@ -10,51 +10,70 @@ Farrow timing loop, correlation, a merge into per-state statistics and a
 sequenced solver that writes smoothed coefficients back to the chain. The block
 is flat, in IHP SG13G2, with 14 SRAMs.
 
-![Routed layout of run R36](runs/r36_routed.png)
+![Routed layout of run R40](runs/r40_routed.png)
 
 ## Sign-off
 
-**The RTL on main is not signed off.** Commit f7e5b7b repairs eight faults
-found at the ports of release 1.0: the coarse search now counts its lags
-from the DAC output (interface specification, section 3.2), a state or set
-change at any TX sample of a capture discards the block, `STATUS` bit 0
-stays high until the block's result is filed, `mbist_start` held high over
-a core reset starts no BIST, an `ERRORS` clear in the cycle of an early
-valid is taken first, `BLOCKS[31:16]` counts every result 1 and 2, `CTRL`'s
-capture bits cross as one word, and the capture wrappers' `BIST_EN`
-assertions hold in the mbist mode. The shift mode now times `scan_en`
-(`flow/sdc_mode/hakeon_iqc_shift_scan_en.sdc`). Each repair has a test that
-fails on dae6852 and passes on f7e5b7b. The test command passes on commit
-b58a157 (bench 16 of 16 items over 12 runs holding 19 tests, coverage
-3 of 3, mutants 2 of 2, in a clean clone), and `signoff --early` on R37's
-global placement passes with the shift overlay of e12cbd7.
+**The repaired RTL is signed off: run R40 gave `SIGNOFF PASS hakeon_iqc:
+29 passed`** (not applicable: frozen, rebuilt, levels, faults, record) on
+the layout of commit 559fd42, with the flow of commit c3ccd06
+(`runs/r40_signoff_eco.rst`; verdicts `runs/r40/signoff_summary.txt`;
+results tables `runs/r40/results.rst`). Setup meets by +0.048 ns at the
+slow corner (clk_core, `u_capture_reader/strm_x[23]` to the aligner's
+`ref_i[21]`; clk_conv +0.067 ns), hold by +0.026 ns at the fast corner,
+and grid, IR drop, clock-pin slew (106.63 ps at the typical corner), DRC,
+LVS, antennas, electrical, gate-level BIST, the RTL check, equivalence,
+bench, coverage and mutants pass.
 
-Commit 559fd42 mends the set loader as well: a load that a converter
-reset overlaps is dropped, and an open request is withdrawn while the
-converter domain is in reset, so no set read before the reset reaches a
-chain after it (interface specification, section 5.3). Its test,
-`reset_conv_load` (commit 5d55d56), fails on ba2b63e and passes on
-559fd42. The test command passes on commit 5d55d56 in a clean clone
-(lock, design, bench 16 of 16, coverage 3 of 3, mutants 2 of 2).
+The RTL of 559fd42 holds the eight repairs of commit f7e5b7b at the ports
+(the coarse search counts its lags from the DAC output, interface
+specification, section 3.2; a state or set change at any TX sample of a
+capture discards the block; `STATUS` bit 0 stays high until the block's
+result is filed; `mbist_start` held high over a core reset starts no
+BIST; an `ERRORS` clear in the cycle of an early valid is taken first;
+`BLOCKS[31:16]` counts every result 1 and 2; `CTRL`'s capture bits cross
+as one word; the capture wrappers' `BIST_EN` assertions hold in the mbist
+mode), the shift mode's `scan_en` timing, and the set loader's mend (a
+load that a converter reset overlaps is dropped, and an open request is
+withdrawn while the converter domain is in reset; interface
+specification, section 5.3). Each has a test that fails before its mend
+and passes after it (`reset_conv_load`, commit 5d55d56, for the last).
+The test command passes on commit 5d55d56 in a clean clone (lock, design,
+bench 16 of 16, coverage 3 of 3, mutants 2 of 2).
 
-**The layout of the repaired RTL is not signed off.** Run R39
-(`runs/r39_new_layout.rst`) lays out 559fd42 in one `make signoff` from a
-clean clone and an empty build folder, with the useful-skew step of
-`flow/useful_skew.tcl` moved into the tree stage. Its ECO stage closed the
-flow's own timing in two rounds (+0.033 ns setup, +0.025 ns hold, no slew
-or load violation), but the sign-off command, still in DRC when this
-README was written, fails three checks and cannot run a fourth: the
-useful-skew cells' 16 supply pins are on no net (grid), so IR drop cannot
-count their current; setup misses by 0.060 ns on one input path
-(`cmd_data[1]` to `u_command/word_addr[1]`, func and mbist, slow corner);
-and six clock pins of the solver's registers have 279 ps of slew at the
-typical corner against 150 ps. Runs R37 and R38 of the earlier repairs
-were stopped before sign-off (`runs/r37_rtl_repairs.rst`,
-`runs/r38_clock_root.rst`). None of the layout figures below is of the
-repaired RTL.
+How R40 was made: its stages up to the third ECO stage are those of run
+R39, one `make signoff` from a clean clone of 559fd42 with an empty build
+folder (`runs/r39_new_layout.rst`); R40 is `make signoff` in a clone of
+main on a copy of R39's build folder, where every earlier stage's content
+stamp matched and only the new fourth ECO stage (`flow/eco_signoff.tcl`),
+the finishing stage, the GDS and fill, the sign-off command, the views and
+the own checks ran (started 16:04 UTC on 2026-12-28, sign-off verdict at
+19:05, own checks ended at 19:28). That stage
+mends R39's three sign-off misses on the routed database: it ties the
+supply pins of held cells (the useful-skew cells were on no net), splits
+three solver register banks' clock leaf nets by cloning their driver
+(279 ps of clock-pin slew at the typical corner in R39), and reads the
+SPEF before the SDC, so that its repair times the ports from the register
+that sign-off chooses (R39: -0.060 ns on `cmd_data[1]`; R40 +0.085 ns).
+No run has built commit c3ccd06 or later from an empty build folder.
+
+**One own check fails in R40: the views' read-back.** The views were
+built, but the slow-corner Liberty model reaches `rsp_valid` from
+`clk_core` 0.110 ns (late) and 0.099 ns (early) ahead of the netlist with
+its SPEF, against the project's tolerance of 0.10 ns, so `make views`
+stopped there; the typical (-0.045 and -0.041 ns) and fast (-0.011 ns)
+comparisons were then run by hand with the same steps and are within it
+(R36: 0.016 ns early at slow, 0.021 and 0.023 ns late at typical and
+fast). Its cause has not been read (section Open items). The other own
+checks ran and pass, apart from the two listed items: `check-targets`
+(starting utilization OPEN), `check-keepout`, `check-density`, the scan
+shift of all 8 chains, the reset simulation and every `-bad` twin, and
+`check-clocks` OPEN on 62 items.
+
+### Release 1.0's sign-off (R36)
 
 The sign-off that follows, R36, is of the RTL of release 1.0, which has
-those eight faults.
+the eight faults that f7e5b7b repairs.
 
 Run R36 gave **`SIGNOFF PASS hakeon_iqc: 29 passed`** (not applicable:
 frozen, rebuilt, levels, faults, record) from **one `make signoff` in a
@@ -106,8 +125,9 @@ SDC of each mode and the spare cell list (`doc/integration.rst`, section
 results tables are `runs/r36/results.rst`. Release 1.0 was first declared
 at commit 1094c15 on run R26, which was not signed off (setup -0.213 ns);
 that declaration is replaced by this one. Release 1.0 has the eight faults
-that f7e5b7b repairs; no release of the repaired RTL is declared, since
-its layout is not signed off.
+that f7e5b7b repairs. No release of the repaired RTL is declared: its
+sign-off run R40 reused R39's stages instead of starting from an empty
+build folder, and its views' read-back fails at the slow corner.
 
 `signoff run signoff/hakeon_iqc.toml --release` was not run, since two
 items are open: the clock budget and the starting utilization, listed in
@@ -116,50 +136,52 @@ setup margin is 11.5 ps.
 
 ## Status
 
-The figures below are R36's (commit 1c32fb5, the RTL of release 1.0
-before the repairs of f7e5b7b) unless a row names another run. The clock budget (after three recorded attempts) and the starting
-utilization (the outline is frozen by the die-area goal) stay open, listed
-in `signoff/pending` as the project's own rows.
+The figures below are R40's (layout of commit 559fd42, flow of commit
+c3ccd06, sign-off on 2026-12-28) unless a row names another run. The clock
+budget (after three recorded attempts) and the starting utilization (the
+outline is frozen by the die-area goal) stay open, listed in
+`signoff/pending` as the project's own rows.
 
 **RTL freeze** was declared at commit f7c8906. The changes since, each with
 its reason, are those of commit e4b0c23 (`runs/r06_rtl_check.rst`) and of
 commits 97a2dd4 and 3a14cef (design review, section 4, and the alignment
 specification, section 5.2), of commit 6cb1968 (the return link's skid
-register, design review C19), and of commit f7e5b7b (the eight repairs at
-the ports, `runs/r37_rtl_repairs.rst`).
+register, design review C19), of commit f7e5b7b (the eight repairs at
+the ports, `runs/r37_rtl_repairs.rst`) and of commit 559fd42 (the set
+loader's mend).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 80,000; ceiling 160,000 | 79,831 logic cells at sign-off | R36 sign-off size check |
-| Starting utilization | 53% (outline frozen) | **54.82%**, open, in `signoff/pending` (carry-save correlator after the freeze; R19 53.88%) | R36 `check-targets` |
-| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,119 um2, built by the floorplan script | R36 sign-off goals, `check-targets` |
-| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R36 `check-targets`, `check-keepout` |
-| Core clock | 137.5 MHz at the slow corner | **+0.0115 ns** (func and mbist; STAT1 read data into the solver's `shifted_held[4]`; R28 +0.0043 ns) | R36 sign-off, `runs/r36/worst_setup_clk_core.txt` |
-| Converter clock | 122.88 MHz at the slow corner | +0.0141 ns (`bb1_valid` into `u_precorrector1/u_sample_gate`; R28 +0.058 ns) | R36 sign-off setup report, func mode |
-| Hold | every corner | +0.133 ns (slow), +0.070 ns (typical), +0.023 ns (fast) | R36 sign-off |
-| Clock port skew | 0.5 ns with macros | 0.360 ns (clk_conv, slow; clk_core 0.171 ns); clock slew 143.98 ps (typical, limit 150 ps) | R36 sign-off |
-| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.39 ns, within 0.28 ns; clk_conv 2.20 ns, within 0.38 ns; SRAM pins 0.11 to 0.99 ns ahead; 52 tree pins over 0.15 ns** (66 items, slow corner), open and listed in `signoff/pending`; sign-off clock slew 143.98 ps passes | R36 `check-clocks` (`runs/r36/check_clocks.txt`), R36 sign-off |
-| Static IR drop | 1.6% at the workload's power | 1.31% (VDD, 14.1 mV; VSS 1.21%); at 1.25 times the power 1.63% against 2%; drop map `runs/r36_ir_map.png` | R36 sign-off, `runs/r36/results.rst`, `make ir-map` |
-| Power | reported | 71.71 mW (workload, slow corner) | R36 sign-off |
-| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R36 sign-off |
-| DRC | clean | clean (KLayout rules and density) | R36 sign-off |
-| Density | 35% global, 25% a window | every layer and window within the limits | R36 `density_report.py` on the final GDS (`runs/r36/check_density.txt`) |
-| LVS, antennas | clean | clean | R36 sign-off |
-| Decap | at least 4% of the cell area | 13.91% (`check-targets` pass) | R36 `check-targets` |
-| Spares | within 150 um of every cell, about 2% | 117 groups, 1.85%, every cell within 140.7 um | R36 `check-targets` |
-| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R36 `check-targets` |
-| Scan | 8 chains, every flop but the spares | 9,482 flops shift through all 8 chains | R36 `scan_shift.sh` |
-| Reset | no unknown control output after reset | 8 of 8 known | R36 `reset_xsim.sh` |
+| Standard cells | about 80,000; ceiling 160,000 | 79,815 logic cells at sign-off (86,431 from synthesis before buffer removal) | R40 sign-off size check and figures |
+| Starting utilization | 53% (outline frozen) | **54.83%**, open, in `signoff/pending` (carry-save correlator after the freeze; R36 54.82%) | R40 `check-targets` |
+| Outline | 1.6:1, wide side horizontal; 4,440,000 to 4,452,000 um2 | 2,667.17 x 1,666.98 um (1.6000:1), 4,446,119 um2, built by the floorplan script | R40 sign-off goals, `check-targets` |
+| Keep-out | NE corner, 1/5 width x 1/4 height, no cells or metal | no cells, no metal or fill | R40 `check-targets`, `check-keepout` |
+| Core clock | 137.5 MHz at the slow corner | **+0.048 ns** (func and mbist; `u_capture_reader/strm_x[23]` to the aligner's `ref_i[21]`; next `cmd_data[1]` to `u_command/word_addr[1]`, +0.085 ns) | R40 sign-off setup report, func mode |
+| Converter clock | 122.88 MHz at the slow corner | +0.067 ns (`u_precorrector0/s2_first` to `result_im[3]`) | R40 sign-off setup report, func mode |
+| Hold | every corner | +0.115 ns (slow), +0.058 ns (typical), +0.026 ns (fast), func mode | R40 sign-off, `runs/r40/results.rst` |
+| Clock port skew | 0.5 ns with macros | 0.220 ns (clk_conv, slow; clk_core 0.152 ns); clock-pin slew 106.63 ps (typical, limit 150 ps) | R40 sign-off |
+| Clock budget | mean insertion at most 2.0 ns, registers within 0.4 ns, SRAM pins 0.5 to 0.9 ns ahead, clock slew at most 0.15 ns | **clk_core mean 3.066 ns (2.796 to 3.366 ns); clk_conv 2.080 ns (1.930 to 2.311 ns); SRAM BIST clock pins 0.18 to 0.32 ns ahead; 10 tree pins over 0.15 ns** (62 items), open and listed in `signoff/pending`; sign-off clock-pin slew 106.63 ps passes | R40 `check-clocks` (`runs/r40/check_clocks.txt`), R40 sign-off |
+| Static IR drop | 1.6% at the workload's power | 1.29% (VDD, 14.0 mV; VSS 1.22%); at 1.25 times the power 1.62% against 2% | R40 sign-off, `runs/r40/results.rst` |
+| Power | reported | 70.28 mW (workload, slow corner) | R40 sign-off |
+| Electrical | no slew, load or port buffer miss | none at any corner (28 of 28) | R40 sign-off |
+| DRC | clean | clean (KLayout rules and density) | R40 sign-off |
+| Density | 35% global, 25% a window | every layer and window within the limits (lowest window Metal3 26.50%) | R40 `density_report.py` on the final GDS (`runs/r40/check_density.txt`) |
+| LVS, antennas | clean | clean | R40 sign-off |
+| Decap | at least 4% of the cell area | 14.11% (`check-targets` pass) | R40 `check-targets` |
+| Spares | within 150 um of every cell, about 2% | 120 groups, 1.90%, every cell within 140.8 um | R40 `check-targets` |
+| Taps | five TopMetal2 taps a rail (3 south, 2 north) | as specified | R40 `check-targets` |
+| Scan | 8 chains, every flop but the spares | 9,461 flops shift through all 8 chains | R40 `scan_shift.sh` |
+| Reset | no unknown control output after reset | 8 of 8 known | R40 `reset_xsim.sh` |
 | Pre-corrector latency | at most 10 converter cycles | 8 (bench assertion) | `test=vectors` |
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
-| Correlation and solve | at most 3,150 core cycles a block | 1,094 (also at b58a157) | R36 sign-off goals; test command at b58a157 |
-| Bench, coverage, mutants | pass | 16 of 16 bench items; coverage and mutants pass. Repaired RTL (b58a157): 16 of 16 over 12 runs holding 19 tests, coverage 3 of 3, mutants 2 of 2 | R36 sign-off; test command in a clean clone of b58a157 |
-| `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | setup +8.942 ns, hold +0.227 ns (fast), on R37's tree-stage database with placement parasitics; not yet measured by the sign-off command on a routed block | `runs/r37/probe_scan_en.tcl` (`runs/r37/probe_scan_en_cts.txt`) |
-| Memory BIST | passes on the final netlist | gate-level bench passes on the final netlist (24 of 24 items); 2,833 cycles from a power-up command | R36 sign-off gatesim, record |
-| RTL check | pass | passes on the final netlist (7 of 7) | R36 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R36's final database by its `signoff` target and read back; models 0.016 ns (slow) early and 0.021 ns (typical) and 0.023 ns (fast) late at `rsp_valid`, within 0.10 ns; not copied into the repository | R36 `make signoff` |
-| Results tables | timing, IR, power, physical, BIST | `runs/r36/results.rst`, written by `scripts/results_tables.py` from R36's sign-off folder and reports; `runs/r28/results.rst` and earlier for the earlier runs | `scripts/results_tables.py` |
+| Correlation and solve | at most 3,150 core cycles a block | 1,094 | R40 sign-off goals |
+| Bench, coverage, mutants | pass | 16 of 16 bench items over 12 runs; coverage 3 of 3; mutants 2 of 2 | R40 sign-off; test command in a clean clone of 5d55d56 |
+| `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | the shift mode meets setup by +5.085 ns and hold by +0.026 ns over all its paths at sign-off; `scan_en`'s own paths were not broken out | R40 sign-off, shift mode |
+| Memory BIST | passes on the final netlist | gate-level bench passes on the synthesized and final netlists (24 of 24 items); 2,833 cycles from a power-up command | R40 sign-off gatesim and figures |
+| RTL check | pass | passes on the final netlist (7 of 7) | R40 sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R40's final database by its `signoff` target; **the read-back fails at slow**: the model reaches `rsp_valid` 0.110 ns (late) and 0.099 ns (early) ahead of the netlist, against 0.10 ns; typical -0.045 and -0.041 ns, fast -0.011 ns, run by hand with the same steps after the failure; not copied into the repository | R40 `make signoff`, `runs/r40_signoff_eco.rst` |
+| Results tables | timing, IR, power, physical, BIST | `runs/r40/results.rst`, written by `scripts/results_tables.py` from R40's sign-off folder and reports; `runs/r36/results.rst` and earlier for the earlier runs | `scripts/results_tables.py` |
 
 ## Build and test
 
@@ -175,7 +197,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make synth` ... `make place` | synthesis, then floorplan, macros, pins, power grid, scan, global and detailed placement, each saving a database in `build/hakeon_iqc/` |
-| `make cts` ... `make gds` | spares, clock trees with SRAM channel entries, the detour stage (BIST clock buffers and buffers along nets that the router takes round macros), global routing and repair, decap and detailed routing, the ECO stage with repair rounds, a second ECO stage with more rounds (`make eco-more`), a third that buffers detoured nets on failing paths again on the straight line and repairs (`make eco-straight`), fillers, the GDS and its tiled Activ and metal fill |
+| `make cts` ... `make gds` | spares, clock trees with SRAM channel entries, the detour stage (BIST clock buffers and buffers along nets that the router takes round macros), global routing and repair, decap and detailed routing, the ECO stage with repair rounds, a second ECO stage with more rounds (`make eco-more`), a third that buffers detoured nets on failing paths again on the straight line and repairs (`make eco-straight`), a fourth that ties held cells' supply pins, splits register clock leaf nets over the slew budget and repairs with the port budgets placed as sign-off places them (`make eco-signoff`), fillers, the GDS and its tiled Activ and metal fill |
 | `make timing-func` | placed timing in the func mode |
 | `make wire-rc WIRE_RC_FROM=<build folder> WIRE_RC_RUN=<run>` | fits the wire RC of the flow's estimates to a finished run's routed database and its extraction, and writes `flow/wire_rc.tcl` (committed; the flow never rewrites it) |
 | `make check-floorplan` | holds the placed design to the floorplan targets; `make check-floorplan-bad` shows it failing on a broken database |
@@ -186,7 +208,7 @@ KLayout, Python 3 with NumPy and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `python3 model/iqc_model.py` | closed-loop convergence of the reference model |
 | `make ir-map` | after `make signoff`: the static IR drop map of both rails from the sign-off command's voltage lists (`scripts/ir_map.py`; `make ir-map-bad` shows it failing on a broken list); R36's map is `runs/r36_ir_map.png`, written by it |
 | `make views` | the hand-off views from the finished layout: GDS, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (R36, from a clean clone at 14 threads: 3 hours 27 minutes of stages to the filled GDS, 61 minutes for the sign-off command, 22 for the views and own checks) |
+| `make signoff` | builds the GDS, runs the sign-off command in full with `--record`, builds the views (with the spare cell list), then the own checks: `check-targets`, `check-keepout`, `check-density`, `check-clocks`, `gate-checks` and the `-bad` twins on broken copies (R36, from a clean clone at 14 threads: 3 hours 27 minutes of stages to the filled GDS, 61 minutes for the sign-off command, 22 for the views and own checks; R39's stages to the third ECO stage took 3 hours 51 minutes, and R40's fourth ECO stage 61 minutes, its finishing, GDS and fill 16 minutes, its sign-off command 98 minutes, DRC the last, and its views and own checks 23 minutes) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 committed files.
@@ -257,60 +279,55 @@ described in the specification.
 | Setup repair in the global-route and ECO stages without pin swaps and gate cloning | defabc3 | R37's global-route stage (ODB-0372 before) |
 | Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); run R38 on the same placement: routed -0.832 ns setup and -0.222 ns hold against R37's -2.630 and -1.164 ns |
 | Useful-skew step moves to the tree stage, after the tree and ahead of its repair; the set loader drops a load that a converter reset overlaps | 559fd42 | R39: global-route stage -0.123 ns (R38 -0.842 ns), ECO stage +0.033 ns after two rounds; `reset_conv_load` fails on ba2b63e, passes on 559fd42 |
+| Fourth ECO stage: supply pins of held cells tied by name, register clock leaf nets over the slew budget split by cloning their driver, SPEF read before the SDC so that port budgets sit on sign-off's register, then repair rounds | 0c47230, c3ccd06 | run R40 on R39's third-ECO database: 16 supply pins tied, 6 clones on 3 leaf nets, setup -0.060 to +0.047 ns in one round; sign-off grid, IR, clock-pin slew (106.63 ps) and setup (+0.048 ns) pass; the supply check stops on a database with VSS left out (`runs/r40/probe_tie_bad.txt`) |
+| Content stamps name their inputs from the checkout's root | a6c1dac | R40 on a copy of R39's build folder from another clone: no stage before the new one ran again (R38 and R40's first start had run synthesis again) |
 | Second ECO stage's first round delays the clock of the aligner's 20 gain-shift registers (delay cell and buffer on each of their five leaf nets) | 89dab93 | probe on R38's ECO database, unrouted (into them -0.69 to -0.01 ns, out of them +0.34 to -0.41 ns); R38's second ECO stage, round 0 routed: -0.680 to -0.024 ns (2 endpoints), hold +0.005 ns |
 
 ## Open items
 
-- **R39's sign-off misses (commit 559fd42).** The useful-skew step marks
-  its new cells dont_touch, and the tree stage's `global_connect` then
-  leaves their supply pins unconnected (grid fails, IR drop cannot run);
-  the mend (`flow/useful_skew.tcl`, the commit after 2126310) ties each
-  new cell's VDD and VSS itself. Tried on R38's second-ECO database
-  (`runs/r39/probe_supply_pins.txt`): the cells it adds are tied, and the
-  ten that R38's stage had added are not, so R38 had the same fault. No run
-  has used it yet, and it reruns the flow from the tree stage. The
-  clock-pin slew (279 ps at typical) is on one gated leaf net of a solver
-  register bank whose six registers spread over 420 um
-  (`runs/r39/probe_clock_slew.txt`), which the tree stage's split did not
-  take. Why the split missed that net, and the cause of the 0.060 ns
-  setup miss on `cmd_data[1]` (the flow's own extraction read +0.033 ns),
-  have not yet been read.
-- **Repaired RTL not laid out to sign-off.** Run R38 of the repaired RTL
-  (`runs/r38_clock_root.rst`, flow of bbb3fe3 on R37's placement) ended
-  its ECO stage at -0.680 ns; after round 0 it had 21 setup misses on
-  the stage's own extraction, and rounds 1 and 2 gained 0.007 ns: the
-  aligner's `shift_kp_acquire`, `shift_ki_acquire`, `shift_kp_track` and
-  `shift_ki_track` (-0.20 to -0.69 ns) and the solver's `shifted_held[3]`
-  (-0.04 ns). Each shift register takes `gain_shift` of the sum of two
-  `msb_index` searches (`rtl/iqc_aligner.sv`), about 7 ns of logic in 35
-  stages at the slow corner; the ECO rounds' sizing moved it by 0.005 ns
-  in round 1. The paths out of those registers have +0.34 ns and hold
-  into them +0.45 ns (`runs/r38/probe_skew.txt`); a delay cell ahead of
-  their clock pins, unrouted, moved the miss from one side to the other
-  (-0.071 ns into them and -0.419 ns out of them with
-  `sg13g2_dlygate4sd3_1`, `runs/r38/probe_skew_trial.txt`), so skew alone
-  does not close them. Commit 89dab93 puts a delay cell and a buffer
-  ahead of their clock pins in the second ECO stage's first round
-  (`flow/useful_skew.tcl`; unrouted on R38's ECO database: -0.01 ns into
-  them, -0.41 ns out of them, `runs/r38/probe_useful_skew.txt`), for that
-  round's sizing to take on. In R38's second ECO stage its first round
-  routed to -0.024 ns on two endpoints and +0.005 ns of hold. R36 met the same RTL
-  there with another placement. The link paths that R37 missed meet on
-  R38's global-route database (`cmd_valid` +0.572 ns, `rsp_data`
-  -0.121 ns, `runs/r38/probe_grt.txt`). Six placement trials that held
-  the command block or its link logic at the west end were not taken
-  into the flow: the whole block lengthened the design's wire by a fifth
-  or more, and its link logic alone split the registers' own loops
-  (`runs/r38/placement_trials.txt`). `make signoff` must run to the end
-  on the repaired RTL before the README's figures can be of it.
+- **Views' read-back at the slow corner (R40).** `make views` stops
+  because the slow Liberty model reaches `rsp_valid` from `clk_core`
+  0.110 ns (late) and 0.099 ns (early) ahead of the netlist timed with its
+  SPEF, over the project's tolerance of 0.10 ns; typical (-0.045 and
+  -0.041 ns) and fast (-0.011 ns) are within it. R36's models were
+  0.016 ns early at slow. The model's `clk_core` pin is a bare 0.2053 pF
+  in the slow model, and since R38 the tree stage's split moves the
+  `clk_core` port's loads behind a buffer far from the pin, so the port
+  drives a long wire; whether that accounts for the 0.1 ns has not been
+  read. The tolerance was left as it is.
+- **No run of the current flow from an empty build folder.** R40 is
+  `make signoff` on a copy of R39's build folder: R39 built the stages to
+  the third ECO stage from an empty folder at 559fd42, and R40 added the
+  fourth ECO stage and everything after it. The content stamps show the
+  earlier stages' inputs unchanged, so an empty-folder run of c3ccd06 at 14
+  threads is expected to repeat them, but none was made, and no release
+  of the repaired RTL is declared.
+- **Clock pins left over the tree's budget (R40).** The fourth ECO stage
+  leaves four clock pins over 0.15 ns at the slow corner: three SRAM clock
+  pins (0.153 to 0.164 ns), which it does not touch since the tree stage
+  sets the SRAM clocks ahead of their registers, and
+  `u_precorrector1/prod_re[17]` (0.158 ns) on the branch net
+  `clknet_5_29_0_clk_conv_regs`. Sign-off's limit, 150 ps at the typical
+  corner, is met (106.63 ps at that register). The tree stage's own split
+  still skips leaf nets whose loads lie within `CLOCK_SPLIT_REACH` on both
+  sides of their driver; the ECO stage mends them after routing.
+- **Aligner gain-shift paths.** The aligner's gain-shift registers take
+  `gain_shift` of the sum of two `msb_index` searches (`rtl/iqc_aligner.sv`),
+  about 7 ns of logic at the slow corner, and close only with the
+  useful-skew step's delay cells ahead of their clock pins
+  (`flow/useful_skew.tcl`, in the tree stage since 559fd42; R38's record
+  `runs/r38_clock_root.rst`). R40's worst clk_core path ends in the
+  aligner too (`ref_i[21]`, +0.048 ns).
 
 `signoff/pending` holds two rows under the project's own keys, which the
 sign-off command does not judge and the own checks report as OPEN: the
 starting utilization of the floorplan check and the clock budget of
-`check-clocks`. R36's sign-off passed with them listed. These are the open
+`check-clocks`. R36's and R40's sign-offs passed with them listed. These are the open
 items and weaknesses:
 
-- **Setup margin (R36).** +0.0115 ns at the slow corner, on the STAT1 read
+- **Setup margin.** R40: +0.048 ns at the slow corner (clk_core, into the
+  aligner's `ref_i[21]`) and +0.067 ns on clk_conv. R36 (release 1.0):
+  +0.0115 ns at the slow corner, on the STAT1 read
   path into the solver's `shifted_held[4]`, and +0.0141 ns on `bb1_valid`
   into the converter clock's sample gate. A top-level clock uncertainty
   above the block's 0.218 ns takes them away. The clk_core path is of the
@@ -327,12 +344,15 @@ items and weaknesses:
   are worst after routing but did not improve the routed figure (R34
   without it: -1.328 ns). R36's global route left 35 gcells over (limit
   100), which detailed routing cleared.
-- **Starting utilization (R36).** 54.82% against 53% within a point
-  (R22 54.79%), because the carry-save accumulators add 35,894 um2 of
+- **Starting utilization.** 54.83% in R40 and 54.82% in R36 against 53%
+  within a point (R22 54.79%), because the carry-save accumulators add 35,894 um2 of
   cells after the outline was frozen by the die-area goal. Listed as open
   in `signoff/pending`.
-- **Clock budget (R36, as in every run since R14).** `check-clocks`
-  reports 66 items as OPEN: clk_core mean insertion 3.39 ns against 2.0 ns,
+- **Clock budget (as in every run since R14).** In R40 `check-clocks`
+  reports 62 items as OPEN: clk_core mean insertion 3.066 ns and clk_conv
+  2.080 ns against 2.0 ns, the SRAM BIST clock pins 0.18 to 0.32 ns ahead
+  of their registers, and 10 tree pins over 0.15 ns (worst 0.223 ns at
+  `sram_bist_clock_12/A`, fast corner). R36 reported 66 items as OPEN: clk_core mean insertion 3.39 ns against 2.0 ns,
   clk_conv 2.20 ns, SRAM clock pins 0.11 to 0.99 ns ahead of their
   registers against 0.5 to 0.9 ns (the BIST clock pins 0.11 to 0.40 ns),
   and 52 tree pins over 0.15 ns of slew at the slow corner (worst
@@ -348,9 +368,11 @@ items and weaknesses:
   clock slew, 143.98 ps at the typical corner, is 6 ps inside its limit.
 - **Stray files of the ECO stage.** R36's ECO rounds left three global
   router congestion reports in the clone's top folder under names of
-  unprintable bytes; nothing reads them, and their cause was not traced.
+  unprintable bytes, and R40's fourth ECO stage one; nothing reads them,
+  and their cause was not traced.
 - **Three copies of the ECO round.** `flow/eco.tcl`, `flow/eco_round.tcl`
-  and `flow/straighten.tcl` each hold the second half of an ECO round, so
+  and `flow/straighten.tcl` each hold the second half of an ECO round
+  (the fourth ECO stage uses the last for its clock split), so
   that each stage's database stood while the next was added; they should
   become one procedure when the ECO stages are next rebuilt.
 - **Port fences.** Fencing the cones of `rsp_ready`, `bb0_valid` and
@@ -361,7 +383,7 @@ items and weaknesses:
   minutes (`runs/r24_eco_port_fences.rst`). The release flow leaves the
   fence list empty; the solver area's routing demand must come down
   before the fences can go back.
-- **Decap share.** Decap is 13.9% of the cell area in R36 (13.5% in R28
+- **Decap share.** Decap is 14.1% of the cell area in R40 and 13.9% in R36 (13.5% in R28
   and R26), nearly three times the 5% aim, because every window that the
   estimate puts below 26% Activ keeps all its decap. Leakage and area were
   not judged against that.
@@ -374,11 +396,8 @@ items and weaknesses:
   chain of 23, and the stage's worst setup on global-route parasitics came
   out at -0.50 ns against R14's -0.36 ns, so it was not taken into the flow.
 - **Release sign-off bars.** `signoff run signoff/hakeon_iqc.toml
-  --release` was not run, because the two items above are open.
-- **Synthesis stamp and clones.** The synthesis stamp hashes the RTL files
-  by their absolute paths, so a build folder carried to another clone
-  runs synthesis again (R38, twice; `synth.v` came out byte-identical each
-  time). Later stamps hash the build's own files and are not affected.
+  --release` was not run, because the two items above are open and,
+  for the repaired RTL, because the views' read-back fails.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
