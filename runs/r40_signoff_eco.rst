@@ -129,7 +129,18 @@ fast. The cause has not been read. One difference from R36 is known: since
 R38 the tree stage's split takes port-driven clock nets, so the
 ``clk_core`` port drives its two loads, ``clock_split_1`` and
 ``delaybuf_68_clk_core``, over 205.7 fF (the sign-off setup report), and
-the model's ``clk_core`` pin is a bare 0.2053 pF.
+the model's ``clk_core`` pin is a bare 0.2053 pF. A probe of the latest
+path at slow (``runs/r40/probe_views_arc.tcl``, output
+``runs/r40/probe_views_arc.txt``) gives the same port delay in both reads
+(0.253 ns in the model's top, 0.238 ns in the netlist) and puts the
+difference inside the block: 4.554 ns from ``clk_core`` to ``rsp_valid`` in
+the model, 4.679 ns in the netlist, where the output register
+``u_command/rsp_valid`` (``sg13g2_sdfrbpq_1``) drives 0.216 pF to the port
+buffer ``output38588`` with 1.358 ns of slew (1.261 ns clock to Q, then
+0.581 ns in the ``sg13g2_buf_1``). Such a slow internal edge, far up the
+delay tables, may be what the model's tables do not follow; that was not
+shown. The register's weak drive of a long net is a weakness of the layout
+in its own right (output slack +0.128 ns at slow).
 
 The own checks ran after the views (the ``signoff`` target runs them even
 when the views fail): ``check-targets`` passes but for the starting

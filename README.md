@@ -293,8 +293,14 @@ described in the specification.
   0.016 ns early at slow. The model's `clk_core` pin is a bare 0.2053 pF
   in the slow model, and since R38 the tree stage's split moves the
   `clk_core` port's loads behind a buffer far from the pin, so the port
-  drives a long wire; whether that accounts for the 0.1 ns has not been
-  read. The tolerance was left as it is.
+  drives a long wire. A probe of the latest path
+  (`runs/r40/probe_views_arc.txt`) finds the port delay alike in both
+  reads and the 0.125 ns inside the block, on a path where the output
+  register `u_command/rsp_valid` (`sg13g2_sdfrbpq_1`) drives 0.216 pF to
+  the port buffer with 1.358 ns of slew; whether the model's tables miss
+  that slow edge has not been shown. That weak drive is a weakness of the
+  layout in its own right (output slack +0.128 ns at slow). The tolerance
+  was left as it is.
 - **No run of the current flow from an empty build folder.** R40 is
   `make signoff` on a copy of R39's build folder: R39 built the stages to
   the third ECO stage from an empty folder at 559fd42, and R40 added the
