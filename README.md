@@ -177,7 +177,7 @@ loader's mend).
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
 | Correlation and solve | at most 3,150 core cycles a block | 1,094 | R40 sign-off goals |
 | Bench, coverage, mutants | pass | 16 of 16 bench items over 12 runs; coverage 3 of 3; mutants 2 of 2 | R40 sign-off; test command in a clean clone of 5d55d56 |
-| `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | the shift mode meets setup by +5.085 ns and hold by +0.026 ns over all its paths at sign-off; `scan_en`'s own paths were not broken out | R40 sign-off, shift mode |
+| `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | from `scan_en`: setup +9.189 ns (slow) and +15.197 ns (fast), hold +1.032 ns (slow) and +0.333 ns (fast); the sign-off command's shift mode passes over all its paths (setup +5.085 ns, hold +0.026 ns) | OpenSTA on R40's views in the shift mode (`runs/r40/probe_scan_en.txt`); R40 sign-off |
 | Memory BIST | passes on the final netlist | gate-level bench passes on the synthesized and final netlists (24 of 24 items); 2,833 cycles from a power-up command | R40 sign-off gatesim and figures |
 | RTL check | pass | passes on the final netlist (7 of 7) | R40 sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R40's final database by its `signoff` target; **the read-back fails at slow**: the model reaches `rsp_valid` 0.110 ns (late) and 0.099 ns (early) ahead of the netlist, against 0.10 ns; typical -0.045 and -0.041 ns, fast -0.011 ns, run by hand with the same steps after the failure; not copied into the repository | R40 `make signoff`, `runs/r40_signoff_eco.rst` |
