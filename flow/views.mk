@@ -116,7 +116,9 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(foreach c,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_NA
 	  $(VIEWS_OPENROAD) flow/views.tcl,sdc_$*)
 
 # write_timing_model adds the driving cell of the clock port to every arc,
-# so the models are written from the func SDC without driving cells.
+# so the models are written from the func SDC without driving cells, and
+# with the transition that each clock port's driving cell gives it
+# (clock_port_slews.tcl, written with the func SDC).
 $(VIEWS_WORK)/model.sdc: $(VIEWS)/$(DESIGN_NAME)_func.sdc
 	@mkdir -p $(VIEWS_WORK)
 	grep -v "^set_driving_cell" $< > $@

@@ -59,11 +59,28 @@ proc write_parasitics {corner} {
 
 # Only the corner's own Liberty is loaded. With several corners the model of
 # the fast corner takes the slow corner's clock-to-output delays.
+#
+# The models are written without the driving cells (views.mk), which would
+# leave each clock port with an ideal edge: since R38's tree stage the
+# clk_core port drives 0.2 pF, and the slow model of R40 reached rsp_valid
+# 0.110 ns ahead of its netlist. The clock ports therefore take the
+# transition that their driving cell gives them at the corner, as the func
+# constraints step measured it (write_constraints).
 proc write_model {corner} {
   read_libraries
   read_spef $::views/${::design}_$corner.spef
   check_annotation
   read_sdc $::work/model.sdc
+  source $::work/clock_port_slews.tcl
+  if {![dict exists $::clock_port_slews $corner]} {
+    error "model: no clock port transitions for $corner in clock_port_slews.tcl"
+  }
+  dict for {port edges} [dict get $::clock_port_slews $corner] {
+    lassign $edges rise fall
+    set_input_transition -rise $rise [get_ports $port]
+    set_input_transition -fall $fall [get_ports $port]
+    puts "model: $corner $port input transition rise $rise ns fall $fall ns"
+  }
   write_timing_model -library_name ${::design}_$corner -cell_name $::design \
     $::views/${::design}_$corner.lib
 }
@@ -86,6 +103,44 @@ proc write_constraints {mode} {
     read_sdc $extra
   }
   write_sdc -no_timestamp $::views/${::design}_$mode.sdc
+  if {$mode eq "func"} {
+    write_clock_port_slews
+  }
+}
+
+# Transition at each clock port with its driving cell, by corner, for the
+# models (write_model)
+proc write_clock_port_slews {} {
+  set file [open $::work/clock_port_slews.tcl w]
+  puts $file "# Written by flow/views.tcl (write_clock_port_slews) from the func constraints"
+  puts $file "set ::clock_port_slews {}"
+  sta::worst_slack_cmd max
+  foreach clock [all_clocks] {
+    set port [get_name $clock]
+    if {[get_ports -quiet $port] eq ""} {
+      error "views: clock $port has no port of its name"
+    }
+    set pin [sta::find_pin $port]
+    foreach corner $::env(CORNERS) {
+      set edges {}
+      foreach edge {rise fall} {
+        set worst ""
+        foreach vertex [$pin vertices] {
+          set text [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max false 6]
+          if {![string is double -strict $text]} {
+            error "views: no $edge slew at $port for $corner"
+          }
+          if {$worst eq "" || $text > $worst} {
+            set worst $text
+          }
+        }
+        lappend edges $worst
+      }
+      puts $file "dict set ::clock_port_slews $corner $port [list $edges]"
+      puts "views: $corner $port transition rise [lindex $edges 0] ns fall [lindex $edges 1] ns"
+    }
+  }
+  close $file
 }
 
 # ============================================================================
