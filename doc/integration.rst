@@ -35,12 +35,13 @@ rises one cycle after the edge that accepts a response's last word
 The RTL after Release 1.0 (commit f7e5b7b) repairs eight behaviours at the
 ports, as the interface specification now states them, and the shift mode
 times ``scan_en``; commit 559fd42 adds the set loader's mend (interface
-specification, section 5.3). That RTL is signed off in run R40, but R40's
-views fail their read-back at the slow corner (the Liberty model reaches
-``rsp_valid`` 0.110 ns ahead of the netlist, against 0.10 ns), and no
-release of it is declared. The layout figures and views of this document
-are therefore still those of Release 1.0, whose ports behave as before the
-repairs.
+specification, section 5.3). That RTL is signed off in run R40, and R40's
+views pass their read-back, but no release of it is declared, since R40
+reused the stages of an earlier run instead of starting from an empty build
+folder. The layout figures of this document are still those of Release 1.0,
+whose ports behave as before the repairs. The timing models are now
+characterized with each clock port's transition from the driving cell of
+the port budget table (R40: 0.336 ns at ``clk_core`` at the slow corner).
 
 1 Placement
 ===========

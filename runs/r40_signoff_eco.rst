@@ -118,29 +118,34 @@ folder and the run's reports.
 
 The views were built from the final database. Their read-back failed at
 the slow corner, and ``make views`` stopped there: the slow Liberty model
-reaches ``rsp_valid`` from ``clk_core`` at 4.807 ns (late) and 4.174 ns
+reached ``rsp_valid`` from ``clk_core`` at 4.807 ns (late) and 4.174 ns
 (early), the netlist with the slow SPEF at 4.917 and 4.273 ns, that is
 0.110 and 0.099 ns apart against the project's tolerance of 0.10 ns. The
 typical and fast comparisons, which the stop skipped, were run afterwards
 by hand with the same two steps of ``flow/views.tcl``: typical -0.045 ns
-and -0.041 ns, fast -0.011 ns and -0.011 ns, both within it. R36's models
-were 0.016 ns early at slow and 0.021 and 0.023 ns late at typical and
-fast. The cause has not been read. One difference from R36 is known: since
-R38 the tree stage's split takes port-driven clock nets, so the
-``clk_core`` port drives its two loads, ``clock_split_1`` and
-``delaybuf_68_clk_core``, over 205.7 fF (the sign-off setup report), and
-the model's ``clk_core`` pin is a bare 0.2053 pF. A probe of the latest
-path at slow (``runs/r40/probe_views_arc.tcl``, output
-``runs/r40/probe_views_arc.txt``) gives the same port delay in both reads
-(0.253 ns in the model's top, 0.238 ns in the netlist) and puts the
+and -0.041 ns, fast -0.011 ns and -0.011 ns. R36's models were 0.016 ns
+early at slow and 0.021 and 0.023 ns late at typical and fast.
+
+A probe of the latest path at slow (``runs/r40/probe_views_arc.tcl``,
+output ``runs/r40/probe_views_arc.txt``) gives the same port delay in both
+reads (0.253 ns in the model's top, 0.238 ns in the netlist) and puts the
 difference inside the block: 4.554 ns from ``clk_core`` to ``rsp_valid`` in
-the model, 4.679 ns in the netlist, where the output register
-``u_command/rsp_valid`` (``sg13g2_sdfrbpq_1``) drives 0.216 pF to the port
-buffer ``output38588`` with 1.358 ns of slew (1.261 ns clock to Q, then
-0.581 ns in the ``sg13g2_buf_1``). Such a slow internal edge, far up the
-delay tables, may be what the model's tables do not follow; that was not
-shown. The register's weak drive of a long net is a weakness of the layout
-in its own right (output slack +0.128 ns at slow).
+the model, 4.679 ns in the netlist. The model's arc is a table of output
+load only, written from the func SDC without driving cells, so it was
+characterized with an ideal edge at ``clk_core``; in the netlist the
+driving cell gives the port 0.336 ns of slew, since the port drives its
+two loads, ``clock_split_1`` and ``delaybuf_68_clk_core``, over 205.7 fF
+(since R38 the tree stage's split takes port-driven clock nets). Commit
+4d48374 measures each clock port's transition with its driving cell at each
+corner when the func SDC is written, and writes the models with it
+(``flow/views.tcl``). ``make views`` at 4d48374 in R40's clone rebuilt all
+13 views from the final database and read them back
+(``runs/r40/views_check.txt``): model minus netlist at ``rsp_valid``
++0.038 and +0.034 ns at slow, +0.034 and +0.030 ns at typical, +0.030 and
++0.027 ns at fast, within the tolerance, with the model on the late side.
+The same path shows the output register ``u_command/rsp_valid``
+(``sg13g2_sdfrbpq_1``) driving 0.216 pF to the port buffer ``output38588``
+with 1.358 ns of slew (output slack +0.128 ns at slow).
 
 The own checks ran after the views (the ``signoff`` target runs them even
 when the views fail): ``check-targets`` passes but for the starting
@@ -152,7 +157,7 @@ is OPEN on 62 items, listed as ``clock_budget``
 (``runs/r40/check_clocks.txt``: clk_core mean 3.066 ns, clk_conv
 2.080 ns); the scan shift moves 9,461 flops through all 8 chains and the
 reset simulation finds 8 of 8 control outputs known; every ``-bad`` twin
-was rejected. The ``signoff`` target ends in failure, naming the views.
+was rejected. The ``signoff`` target ended in failure, naming the views.
 
 The routed picture is ``runs/r40_routed.png``, drawn by
 ``flow/layout_image.py`` from R40's ``final.def``.
@@ -160,8 +165,11 @@ The routed picture is ``runs/r40_routed.png``, drawn by
 4 What R40 leaves open
 ======================
 
-- The views' read-back at the slow corner, above: a listed miss of the
-  project's own check, with its cause unread.
+- The views of R40 that pass their read-back were built by ``make views``
+  at 4d48374 after R40's ``make signoff``, not by that run itself.
+- The ``clk_core`` port drives 0.2 pF (0.336 ns of slew at slow with its
+  driving cell), and ``u_command/rsp_valid`` drives 0.216 pF with
+  1.358 ns of slew; both pass sign-off.
 - R40 is not a run from an empty build folder: its first stages are R39's,
   taken over by their content stamps. A ``make signoff`` of c3ccd06 or
   later from an empty build folder has not been made.

@@ -222,5 +222,6 @@ R40 (``r40_signoff_eco.rst``): R39's layout taken on by a fourth ECO stage
 port budgets placed after the SPEF is read), in ``make signoff`` on a copy
 of R39's build folder with the flow of c3ccd06. (u) Sign-off, slow corner,
 func mode; hold at the fast corner. SIGNOFF PASS; the views' read-back
-fails at the slow corner (model 0.110 ns ahead of the netlist at
-``rsp_valid``, tolerance 0.10 ns).
+failed at the slow corner (model 0.110 ns ahead of the netlist at
+``rsp_valid``, tolerance 0.10 ns) and passes with the views rebuilt at
+4d48374 (+0.038 ns).

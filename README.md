@@ -57,18 +57,21 @@ SPEF before the SDC, so that its repair times the ports from the register
 that sign-off chooses (R39: -0.060 ns on `cmd_data[1]`; R40 +0.085 ns).
 No run has built commit c3ccd06 or later from an empty build folder.
 
-**One own check fails in R40: the views' read-back.** The views were
-built, but the slow-corner Liberty model reaches `rsp_valid` from
-`clk_core` 0.110 ns (late) and 0.099 ns (early) ahead of the netlist with
-its SPEF, against the project's tolerance of 0.10 ns, so `make views`
-stopped there; the typical (-0.045 and -0.041 ns) and fast (-0.011 ns)
-comparisons were then run by hand with the same steps and are within it
-(R36: 0.016 ns early at slow, 0.021 and 0.023 ns late at typical and
-fast). Its cause has not been read (section Open items). The other own
-checks ran and pass, apart from the two listed items: `check-targets`
-(starting utilization OPEN), `check-keepout`, `check-density`, the scan
-shift of all 8 chains, the reset simulation and every `-bad` twin, and
-`check-clocks` OPEN on 62 items.
+**The views and the own checks pass.** R40's `make signoff` built the 13
+views, but their read-back failed at the slow corner: the Liberty model
+reached `rsp_valid` from `clk_core` 0.110 ns ahead of the netlist, against
+the project's tolerance of 0.10 ns, because the models were characterized
+with an ideal edge at the clock ports while the `clk_core` port drives
+0.2 pF (0.336 ns of slew at the slow corner with its driving cell).
+Commit 4d48374 writes the models with each clock port's transition from
+its driving cell at the corner; `make views` at that commit rebuilt the 13
+views from R40's final database and read them back: model minus netlist
+at `rsp_valid` +0.038 and +0.034 ns (slow), +0.034 and +0.030 ns
+(typical), +0.030 and +0.027 ns (fast) (`runs/r40/views_check.txt`). The
+own checks of R40's `make signoff` pass, apart from the two listed items:
+`check-targets` (starting utilization OPEN), `check-keepout`,
+`check-density`, the scan shift of all 8 chains, the reset simulation and
+every `-bad` twin, and `check-clocks` OPEN on 62 items.
 
 ### Release 1.0's sign-off (R36)
 
@@ -127,7 +130,8 @@ at commit 1094c15 on run R26, which was not signed off (setup -0.213 ns);
 that declaration is replaced by this one. Release 1.0 has the eight faults
 that f7e5b7b repairs. No release of the repaired RTL is declared: its
 sign-off run R40 reused R39's stages instead of starting from an empty
-build folder, and its views' read-back fails at the slow corner.
+build folder, and its views were rebuilt after the run with a changed
+views step.
 
 `signoff run signoff/hakeon_iqc.toml --release` was not run, since two
 items are open: the clock budget and the starting utilization, listed in
@@ -180,7 +184,7 @@ loader's mend).
 | `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | from `scan_en`: setup +9.189 ns (slow) and +15.197 ns (fast), hold +1.032 ns (slow) and +0.333 ns (fast); the sign-off command's shift mode passes over all its paths (setup +5.085 ns, hold +0.026 ns) | OpenSTA on R40's views in the shift mode (`runs/r40/probe_scan_en.txt`); R40 sign-off |
 | Memory BIST | passes on the final netlist | gate-level bench passes on the synthesized and final netlists (24 of 24 items); 2,833 cycles from a power-up command | R40 sign-off gatesim and figures |
 | RTL check | pass | passes on the final netlist (7 of 7) | R40 sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R40's final database by its `signoff` target; **the read-back fails at slow**: the model reaches `rsp_valid` 0.110 ns (late) and 0.099 ns (early) ahead of the netlist, against 0.10 ns; typical -0.045 and -0.041 ns, fast -0.011 ns, run by hand with the same steps after the failure; not copied into the repository | R40 `make signoff`, `runs/r40_signoff_eco.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 views built from R40's final database and read back: models +0.038 ns (slow), +0.034 ns (typical) and +0.030 ns (fast) late at `rsp_valid`, within 0.10 ns (R40's own `signoff` target, before commit 4d48374, had the slow model 0.110 ns early); not copied into the repository | `make views` at 4d48374 on R40's build (`runs/r40/views_check.txt`) |
 | Results tables | timing, IR, power, physical, BIST | `runs/r40/results.rst`, written by `scripts/results_tables.py` from R40's sign-off folder and reports; `runs/r36/results.rst` and earlier for the earlier runs | `scripts/results_tables.py` |
 
 ## Build and test
@@ -280,34 +284,29 @@ described in the specification.
 | Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); run R38 on the same placement: routed -0.832 ns setup and -0.222 ns hold against R37's -2.630 and -1.164 ns |
 | Useful-skew step moves to the tree stage, after the tree and ahead of its repair; the set loader drops a load that a converter reset overlaps | 559fd42 | R39: global-route stage -0.123 ns (R38 -0.842 ns), ECO stage +0.033 ns after two rounds; `reset_conv_load` fails on ba2b63e, passes on 559fd42 |
 | Fourth ECO stage: supply pins of held cells tied by name, register clock leaf nets over the slew budget split by cloning their driver, SPEF read before the SDC so that port budgets sit on sign-off's register, then repair rounds | 0c47230, c3ccd06 | run R40 on R39's third-ECO database: 16 supply pins tied, 6 clones on 3 leaf nets, setup -0.060 to +0.047 ns in one round; sign-off grid, IR, clock-pin slew (106.63 ps) and setup (+0.048 ns) pass; the supply check stops on a database with VSS left out (`runs/r40/probe_tie_bad.txt`) |
+| Timing models characterized with each clock port's transition from its driving cell | 4d48374 | R40's views: slow model -0.110 ns before, +0.038 ns after, at `rsp_valid` (tolerance 0.10 ns) |
 | Content stamps name their inputs from the checkout's root | a6c1dac | R40 on a copy of R39's build folder from another clone: no stage before the new one ran again (R38 and R40's first start had run synthesis again) |
 | Second ECO stage's first round delays the clock of the aligner's 20 gain-shift registers (delay cell and buffer on each of their five leaf nets) | 89dab93 | probe on R38's ECO database, unrouted (into them -0.69 to -0.01 ns, out of them +0.34 to -0.41 ns); R38's second ECO stage, round 0 routed: -0.680 to -0.024 ns (2 endpoints), hold +0.005 ns |
 
 ## Open items
 
-- **Views' read-back at the slow corner (R40).** `make views` stops
-  because the slow Liberty model reaches `rsp_valid` from `clk_core`
-  0.110 ns (late) and 0.099 ns (early) ahead of the netlist timed with its
-  SPEF, over the project's tolerance of 0.10 ns; typical (-0.045 and
-  -0.041 ns) and fast (-0.011 ns) are within it. R36's models were
-  0.016 ns early at slow. The model's `clk_core` pin is a bare 0.2053 pF
-  in the slow model, and since R38 the tree stage's split moves the
-  `clk_core` port's loads behind a buffer far from the pin, so the port
-  drives a long wire. A probe of the latest path
-  (`runs/r40/probe_views_arc.txt`) finds the port delay alike in both
-  reads and the 0.125 ns inside the block, on a path where the output
-  register `u_command/rsp_valid` (`sg13g2_sdfrbpq_1`) drives 0.216 pF to
-  the port buffer with 1.358 ns of slew; whether the model's tables miss
-  that slow edge has not been shown. That weak drive is a weakness of the
-  layout in its own right (output slack +0.128 ns at slow). The tolerance
-  was left as it is.
+- **Clock root drive.** The `clk_core` port drives 0.2 pF of wire to its
+  two loads (since R38 the tree stage's split puts the root buffer's loads
+  behind a buffer far from the pin), 0.336 ns of slew at the slow corner
+  with the integration notes' driving cell. Sign-off passes with it, and
+  the models now take that transition, but a buffer at the pin would cut
+  it. The output register `u_command/rsp_valid` (`sg13g2_sdfrbpq_1`)
+  drives 0.216 pF to its port buffer with 1.358 ns of slew
+  (`runs/r40/probe_views_arc.txt`; output slack +0.128 ns at slow).
 - **No run of the current flow from an empty build folder.** R40 is
   `make signoff` on a copy of R39's build folder: R39 built the stages to
   the third ECO stage from an empty folder at 559fd42, and R40 added the
   fourth ECO stage and everything after it. The content stamps show the
   earlier stages' inputs unchanged, so an empty-folder run of c3ccd06 at 14
   threads is expected to repeat them, but none was made, and no release
-  of the repaired RTL is declared.
+  of the repaired RTL is declared. R40's views were rebuilt by `make
+  views` at 4d48374 after its `make signoff`, whose own views step had
+  failed.
 - **Clock pins left over the tree's budget (R40).** The fourth ECO stage
   leaves four clock pins over 0.15 ns at the slow corner: three SRAM clock
   pins (0.153 to 0.164 ns), which it does not touch since the tree stage
@@ -402,8 +401,7 @@ items and weaknesses:
   chain of 23, and the stage's worst setup on global-route parasitics came
   out at -0.50 ns against R14's -0.36 ns, so it was not taken into the flow.
 - **Release sign-off bars.** `signoff run signoff/hakeon_iqc.toml
-  --release` was not run, because the two items above are open and,
-  for the repaired RTL, because the views' read-back fails.
+  --release` was not run, because the two items above are open.
 - **Table writes by command.** A command write of an entry's set while the
   engine processes a block of that chain and state is replaced by the
   engine's write (interface specification, section 5.4). This is a rule for
