@@ -2409,6 +2409,78 @@ module hakeon_iqc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Converter reset during the settling of the receiver path
+  // --------------------------------------------------------------------------
+  // After a converter reset the writer lets 64 accepted samples of the
+  // observed chain pass before a block may start (design specification,
+  // section 5.1.1). Chain 0 first runs long enough to settle, so the count
+  // is idle whatever its power-up value. A converter reset starts a settling,
+  // SETTLE_CUT samples go by with capture enabled, and a second converter
+  // reset cuts that settling. From the second reset's end the first block
+  // case is driven so that its first sample is the 65th accepted sample. The
+  // block's event, mu and set must be the case's: a block that started at any
+  // other sample holds other TX and loopback samples.
+  localparam int SETTLE_CUT = 40;
+
+  task automatic test_reset_conv_settle();
+    logic [63:0] block_expect[39];
+    logic [31:0] words[$];
+    block_expect[0] = 64'hffff_ffff_ffff_ffff;
+    $readmemh("tests/cases/first_block_tx.hex", vector_tx);
+    $readmemh("tests/cases/first_block_lb.hex", vector_lb);
+    $readmemh("tests/cases/first_block_expect.hex", block_expect);
+    if (block_expect[0] === 64'hffff_ffff_ffff_ffff) begin
+      fail("first block case not read");
+      return;
+    end
+    check_identity();
+    run_bist_command(14'h0);
+    write_state(0, 0);
+    wait_conv(300);
+
+    // Zero samples until the case starts; the chain settles with capture off
+    gen_mode[0]   = GEN_VECTOR;
+    vector_base   = 32'h4000_0000;
+    vector_length = 512;
+    loop_vector   = 1'b1;
+    orx_enable    = 1'b1;
+    follow_sets   = 1'b0;
+    gen_stop[0]   = gen_count[0] + 100;
+    bb_enable[0]  = 1'b1;
+    while (gen_count[0] < gen_stop[0])
+      @(posedge clk_conv);
+    wait_conv(16);
+    enable_engine(CTRL_ENGINE | CTRL_CAPTURE);
+    wait_conv(64);
+
+    // A settling cut after SETTLE_CUT samples by a second converter reset
+    pulse_conv_reset(CONV_RESET_MIN);
+    wait_conv(LOAD_WAIT_MAX + 64);
+    gen_stop[0] = gen_count[0] + SETTLE_CUT;
+    while (gen_count[0] < gen_stop[0])
+      @(posedge clk_conv);
+    wait_conv(16);
+    if (block_events.size() != 0)
+      fail($sformatf("%0d block events before the cut settling ended", block_events.size()));
+    pulse_conv_reset(CONV_RESET_MIN);
+    wait_conv(LOAD_WAIT_MAX + 64);
+
+    // 64 settling samples, then the case
+    vector_base = gen_count[0] + 64;
+    gen_stop[0] = vector_base + 512;
+    while (gen_count[0] < gen_stop[0])
+      @(posedge clk_conv);
+    wait_conv(16);
+    write_reg(REG_CTRL, {28'h0, CTRL_ENGINE});
+    check_first_block(block_expect, "block after a cut settling", words);
+    wait_core(2000);
+    if (block_events.size() > 1)
+      fail($sformatf("%0d block events after a cut settling, expected 1", block_events.size()));
+    relaxed[0] = 1'b1;
+    stop_engine("cut settling");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Both resets, swept over the transfers between clocks
   // --------------------------------------------------------------------------
   task automatic test_reset_both();
@@ -3519,28 +3591,40 @@ module hakeon_iqc_tb;
       @(posedge clk_conv);
     wait_conv(16);
     write_reg(REG_CTRL, {28'h0, CTRL_ENGINE});
-    wait_block_events(1, 60000, "first block");
-    if (block_events.size() < 1)
+    check_first_block(block_expect, "first block", words);
+    if (words.size() == 0)
       return;
-    value = block_events[0];
-    info($sformatf("first block event %h, expected D %0d result %0d version %0d", value,
-                   block_expect[0], block_expect[2], block_expect[3]));
-    if (int'(value[5:0]) != int'(block_expect[0]) || int'(value[18:16]) != int'(block_expect[2]) ||
-        value[15:8] != block_expect[3][7:0])
-      fail($sformatf("first block event %h differs from the case", value));
-    read_reg(REG_LAST_RESULT, value);
-    if (value[31:16] != block_expect[1][15:0])
-      fail($sformatf("first block mu %h, case %h", value[31:16], block_expect[1][15:0]));
-    read_entry(0, 0, words);
-    for (int w = 0; w < 5 && words.size() == 16; w++)
-      if (words[w] != block_expect[4 + w][31:0])
-        fail($sformatf("first block set word %0d %h, case %h", w, words[w], block_expect[4 + w][31:0]));
     for (int w = 0; w < 16 && w < words.size(); w++)
       table_model[0][0][w] = words[w];
     relaxed[0] = 1'b1;
     wait_core(9000);
     second_block();
     low_block();
+  endtask
+
+  // The first block event, mu and the set written to entry 0 of chain 0
+  // against the first block case. The entry's words are returned, none when
+  // no block event came.
+  task automatic check_first_block(input logic [63:0] block_expect[39], input string what,
+                                   output logic [31:0] words[$]);
+    logic [31:0] value;
+    words.delete();
+    wait_block_events(1, 60000, what);
+    if (block_events.size() < 1)
+      return;
+    value = block_events[0];
+    info($sformatf("%s event %h, expected D %0d result %0d version %0d", what, value,
+                   block_expect[0], block_expect[2], block_expect[3]));
+    if (int'(value[5:0]) != int'(block_expect[0]) || int'(value[18:16]) != int'(block_expect[2]) ||
+        value[15:8] != block_expect[3][7:0])
+      fail($sformatf("%s event %h differs from the case", what, value));
+    read_reg(REG_LAST_RESULT, value);
+    if (value[31:16] != block_expect[1][15:0])
+      fail($sformatf("%s mu %h, case %h", what, value[31:16], block_expect[1][15:0]));
+    read_entry(0, 0, words);
+    for (int w = 0; w < 5 && words.size() == 16; w++)
+      if (words[w] != block_expect[4 + w][31:0])
+        fail($sformatf("%s set word %0d %h, case %h", what, w, words[w], block_expect[4 + w][31:0]));
   endtask
 
   // Same case with the loopback turned by -90 degrees, which moves C(D) to
@@ -4128,7 +4212,7 @@ module hakeon_iqc_tb;
                         "delay", "phase", "signal", "errors", "arbitration", "vectors",
                         "delay_edge", "state_blip",
                         "status_busy", "bist_pin_reset", "errors_race", "blocks_count", "mbist_mode",
-                        "reset_conv_load"};
+                        "reset_conv_load", "reset_conv_settle"};
   endfunction
 
   function automatic void split_tests(input string list);
@@ -4221,6 +4305,14 @@ module hakeon_iqc_tb;
     @(posedge test_go);
     if (test_name == "reset_conv_load") begin
       test_reset_conv_load();
+      test_go = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge test_go);
+    if (test_name == "reset_conv_settle") begin
+      test_reset_conv_settle();
       test_go = 1'b0;
     end
   end

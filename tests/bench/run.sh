@@ -47,7 +47,7 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 [ ${#runs[@]} -gt 0 ] || runs=(
   "+test=workload"
   "+test=reset_core,status_busy"
-  "+test=reset_conv,reset_conv_load"
+  "+test=reset_conv,reset_conv_load,reset_conv_settle"
   "+test=reset_both +seed=3"
   "+test=bist,bist_pin_reset"
   "+test=bist_fault +mbist_fault=tx0l,tx0h,tx1l,tx1h,lb0l,lb0h,lb1l,lb1h,stat0,stat1,stat2,stat3,coef0,coef1"
