@@ -494,6 +494,15 @@ listed below.
                              both models: mu, lock loss and all 30 sum words     4, 8 and 12
    ========================  ==================================================  ============
 
+At the top level, the bench's ``reset_conv_settle`` (run with
+``reset_conv``) checks the settling after a converter reset at the ports.
+Chain 0 settles, a converter reset starts a new settling, a second one cuts
+it after 40 accepted samples, and the first block case is then driven from
+the 65th accepted sample after the second reset with capture enabled. The
+block's event, mu and set must be the case's. A writer whose settle count
+is not reset by the converter reset starts that block 40 samples early and
+fails it (``runs/reset_conv_settle_mutant.txt``).
+
 Two conditions are not shown to matter by any bench. The reader's refusal to
 take a bank while ``conv_in_reset`` is set, and the writer's masking of
 ``bank_busy`` while ``core_in_reset_conv`` is set, can both be removed without
