@@ -180,7 +180,7 @@ loader's mend).
 | Alignment loop | at most 14 core cycles | 12 (RTL assertion) | bench, all runs |
 | Timing loop accuracy | settled error at most 0.15 sample, image at most -38 dB (alignment specification, section 5.2.10) | 0.116 sample, -41.0 dB over phases 0 to 315 and delays 0 to 63.4 (model); RTL sweep within the error bound at every case | `python3 model/iqc_align.py bound`, `tests/unit/align/run.sh` |
 | Correlation and solve | at most 3,150 core cycles a block | 1,094 | R40 sign-off goals |
-| Bench, coverage, mutants | pass | 16 of 16 bench items over 12 runs; coverage 3 of 3; mutants 2 of 2 | R40 sign-off; test command on d8732c6 in the working checkout, not a clean clone (the `reset_conv` run with `reset_conv_settle`) |
+| Bench, coverage, mutants | pass | 16 of 16 bench items over 12 runs; coverage 3 of 3; mutants 2 of 2 | R40 sign-off; test command in a clean clone of 8d6234d with an empty HOME (the `reset_conv` run with `reset_conv_settle`) |
 | `scan_en` in shift | 0.50 of the 40 ns period, met at the slow and fast corners | from `scan_en`: setup +9.189 ns (slow) and +15.197 ns (fast), hold +1.032 ns (slow) and +0.333 ns (fast); the sign-off command's shift mode passes over all its paths (setup +5.085 ns, hold +0.026 ns) | OpenSTA on R40's views in the shift mode (`runs/r40/probe_scan_en.txt`); R40 sign-off |
 | Memory BIST | passes on the final netlist | gate-level bench passes on the synthesized and final netlists (24 of 24 items); 2,833 cycles from a power-up command | R40 sign-off gatesim and figures |
 | RTL check | pass | passes on the final netlist (7 of 7) | R40 sign-off |
@@ -284,7 +284,7 @@ described in the specification.
 | Tree stage's slew split takes port-driven clock nets | 571b2bb | tree-stage trial on R37's placement (root input slew 0.893 to 0.214 ns); run R38 on the same placement: routed -0.832 ns setup and -0.222 ns hold against R37's -2.630 and -1.164 ns |
 | Useful-skew step moves to the tree stage, after the tree and ahead of its repair; the set loader drops a load that a converter reset overlaps | 559fd42 | R39: global-route stage -0.123 ns (R38 -0.842 ns), ECO stage +0.033 ns after two rounds; `reset_conv_load` fails on ba2b63e, passes on 559fd42 |
 | Fourth ECO stage: supply pins of held cells tied by name, register clock leaf nets over the slew budget split by cloning their driver, SPEF read before the SDC so that port budgets sit on sign-off's register, then repair rounds | 0c47230, c3ccd06 | run R40 on R39's third-ECO database: 16 supply pins tied, 6 clones on 3 leaf nets, setup -0.060 to +0.047 ns in one round; sign-off grid, IR, clock-pin slew (106.63 ps) and setup (+0.048 ns) pass; the supply check stops on a database with VSS left out (`runs/r40/probe_tie_bad.txt`) |
-| Bench test `reset_conv_settle`: a converter reset cuts the receiver path's settling, and the next block must start at the 65th accepted sample | d8732c6 | fails on a copy of the writer without the settle count's reset, passes on d8732c6 (`runs/reset_conv_settle_mutant.txt`); test command on d8732c6 in the working checkout: bench 16 of 16, coverage 3 of 3, mutants 2 of 2; the RTL is unchanged, and R40's sign-off ran the bench before this test was added |
+| Bench test `reset_conv_settle`: a converter reset cuts the receiver path's settling, and the next block must start at the 65th accepted sample | d8732c6 | fails on a copy of the writer without the settle count's reset, passes on d8732c6 (`runs/reset_conv_settle_mutant.txt`); test command in a clean clone of 8d6234d: bench 16 of 16, coverage 3 of 3, mutants 2 of 2; the RTL is unchanged, and R40's sign-off ran the bench before this test was added |
 | Timing models characterized with each clock port's transition from its driving cell | 4d48374 | R40's views: slow model -0.110 ns before, +0.038 ns after, at `rsp_valid` (tolerance 0.10 ns) |
 | Content stamps name their inputs from the checkout's root | a6c1dac | R40 on a copy of R39's build folder from another clone: no stage before the new one ran again (R38 and R40's first start had run synthesis again) |
 | Second ECO stage's first round delays the clock of the aligner's 20 gain-shift registers (delay cell and buffer on each of their five leaf nets) | 89dab93 | probe on R38's ECO database, unrouted (into them -0.69 to -0.01 ns, out of them +0.34 to -0.41 ns); R38's second ECO stage, round 0 routed: -0.680 to -0.024 ns (2 endpoints), hold +0.005 ns |
